@@ -239,9 +239,9 @@ Offset           Name             Access      Reset       Fields
 0x148            LOST_COUNT       RO, WC      0           packets reported lost
 0x14C            LINK_DOWN_COUNT  RO, WC      0           link-down events
 0x150            RQ_COUNT         RO          0           committed words in the receive queue
-0x154            RQ_DATA          RO, pop     --          next receive-queue word (section 5)
+0x154            RQ_DATA          RO, pop     --          next receive-queue word (section 6.1)
 0x160            RESP_HEADER      WO          --          TARGET [5:0], TAG [11:8], LINE [7:6]
-0x164            RESP_DATA        WO          --          response data word (section 6)
+0x164            RESP_DATA        WO          --          response data word (section 6.2)
 0x170            LOST_INFO        RO          0           NODE [5:0], CLASS [8] of the last lost packet
 0x10000-0x10FFC  TABLE[i]         RW          --          translation entry i = offset[11:2]
 ===============  ===============  ==========  ==========  =====================================
@@ -544,7 +544,7 @@ specification, section 3. At the pins the following hold:
 * The latency of a passing symbol that meets no contention is fixed. It is
   measured pin to pin by the bypass run, and the six-cycle part from the
   elastic buffer read to the output register is given in the specification,
-  section 2.6.
+  section 2.7.
 * The output never deletes the idle that follows a packet. The elastic
   buffer deletes at most one idle in 5,000 symbols, and only when the
   upstream clock is the faster one.

@@ -1,0 +1,743 @@
+========================
+Tringa-SMA specification
+========================
+
+1 Overview
+==========
+
+Tringa-SMA is a shared-memory cluster adapter. It sits on a PCI card behind
+the card's PCI-to-local-bus bridge and joins up to 64 hosts in a
+unidirectional ring. The local bus sees 1,024 windows of 64 KB, and each
+window is mapped onto the memory of another node. Remote loads are served
+from 64-byte lines that the chip prefetches in sequential streams, and
+posted writes are gathered into 64-byte packets. Requests from other nodes
+are queued for the local host, which applies writes and answers reads
+through a response port.
+
+The chip is built in IHP SG13G2 as one flat core with nine SRAM macros
+inside a 100-pad ring. The top module ``tringa_chip`` holds the pads, clock
+and reset structures and the test-mode pad sharing, and instantiates the
+core ``tringa_core``. The core runs at 100 MHz, the local bus at 50 MHz and
+the ring input on the 100 MHz clock forwarded by the upstream node. Each ring
+link moves one 64-byte data packet every 40 core cycles.
+
+The pins, registers, packet formats and reset behaviour at the ports are
+given in the Tringa-SMA chip interface. The design is sized for 8 prefetch
+streams (parameter ``STREAMS``, 4 to 12) and about 32,000 cells. The
+measured cell count is given in the run records of synthesis.
+
+2 Units and pipelines
+=====================
+
+2.1 Data flow
+-------------
+
+A local bus data phase becomes one command in the host command FIFO. The
+window decoder looks the command up in the translation SRAM and dispatches
+it to the read engine, the write-gather unit or the core registers. The read
+engine and the write-gather unit hand packets to the transmitter, which
+keeps a copy of each in a retry store until it is acknowledged. The receiver
+takes symbols from the ring input, passes packets for other nodes through
+the bypass FIFO to the transmitter, and sorts packets for this node into
+responses (to the read engine), requests (to the receive queue) and echoes
+(to the sequence checker). Table 2.1 lists the units.
+
+Table 2.1 Units
+
+======================================  =====  ==================================
+Unit                                    Clock  Memory
+======================================  =====  ==================================
+host interface, command and response    host   none
+FIFOs, host-domain registers
+window decoder                          core   translation SRAM, 1P 1024x32
+core registers, response port           core   none
+read engine, ``STREAMS`` trackers       core   line buffers 0 and 1, 2P 256x32
+write-gather unit                       core   stream buffers 0 and 1, 2P 256x32
+transmitter, CRC, echoes, retry         core   retry stores 0 and 1, 2P 512x32
+receiver, elastic buffer, sequence      rin,   bypass FIFO, 2P 256x16
+checker                                 core
+receive queue control                   core   receive queue, 2P 512x32
+TAP, nine BIST controllers              tck,   all nine
+                                        core
+======================================  =====  ==================================
+
+Every SRAM read is registered in a flop placed at the macro's output pins
+with no logic between them. A read address presented at clock edge t gives
+data in that register after edge t + 2.
+
+2.2 Host interface
+------------------
+
+The host interface runs the local bus protocol on ``lclk``. Each data phase
+is pushed into the command FIFO (8 entries of {write, address [26:2],
+byte enables, data, tag [2:0]}), and each read waits for its entry in the
+response FIFO (4 entries of {data, pending, error, tag}). Both FIFOs use
+Gray-coded pointers and flop storage. A response whose tag is not the one
+awaited is discarded. The host-domain registers and the bus hold timer (HOLD)
+sit in this unit, and no local bus cycle waits on the core or the ring
+longer than HOLD cycles.
+
+2.3 Window decoder
+------------------
+
+The window decoder is a four-stage pipeline. Table 2.2 gives its stages.
+
+Table 2.2 Window decoder stages
+
+=====  ============================================================
+Stage  Work
+=====  ============================================================
+A      command from the FIFO into the address register
+B      translation SRAM read with address [25:16], or table write
+C      SRAM output register
+D      decode and dispatch
+=====  ============================================================
+
+A table write takes the SRAM port in stage B, in order with the lookups, so a
+lookup behind a table write sees the new entry. Stage D dispatches in order
+and stalls while its target is not ready. A remote read goes to the read
+engine. A remote write goes to the write-gather unit and, as a snoop, to the
+read engine. A register access goes to the core registers, which answer a
+read at once. Every read command produces exactly one response, in order.
+
+2.4 Read engine
+---------------
+
+The read engine has ``STREAMS`` stream trackers. Each holds a node, the next
+line address, a direction, and ``SLOTS`` line slots (4 when ``STREAMS`` is 8
+or fewer, otherwise 2), so the line buffers hold at most 32 lines. Line
+buffer 0 holds the slots of the first half of the trackers and line buffer
+1 the rest. The receiver writes port A and the host reads port B.
+
+A host read compares its line with every slot in one cycle. A held line
+returns its word, and each word is returned at most once, so a repeated read
+(a poll) fetches the line again. A miss takes the least recently used
+tracker whose request is not outstanding, asks the write-gather unit to hand
+over any slot of the line, and then issues a read request for up to
+``SLOTS`` lines. Each tracker has at most one request outstanding, and the
+request carries the tracker index as its tag. Line slots carry a discard
+flag. A host write to a pending line sets the flag, and the response for it
+is dropped on arrival. A slot is reused only after its response has arrived
+or its request has been reported lost.
+
+In a window without PREFETCH or with STRICT a request fetches one line, which
+is discarded after the read that asked for it has been answered. A read that
+waits more than READ_WAIT cycles is answered pending with all ones.
+
+2.5 Write-gather unit
+---------------------
+
+The stream buffers hold 32 gather slots of 64 bytes. A write enters the
+slot of its node and line, using the macro's bit mask for its byte enables,
+and a byte-valid mask of 64 bits per slot is kept in flops. A slot is handed
+to the transmitter when it is full, when the next remote write goes to
+another line, after GATHER_TIMEOUT cycles, at once in a window without
+GATHER or with STRICT, and before a read of its line. A full slot becomes a
+line write and a partial slot a masked write with its byte mask. The slot
+is freed when the transmitter has copied it into a retry store.
+
+2.6 Transmitter
+---------------
+
+The transmitter chooses, in this order, passing traffic from the bypass
+FIFO, echoes, retransmissions and new packets. New packets of class 0 come
+from the write-gather unit and the read engine, and those of class 1 from
+the response port. Retry store 0 holds class 0 and retry store 1 class 1, so
+responses never wait behind requests. Each store has 24 slots of 21 words,
+enough for the longest packet, and a slot is freed as soon as its packet is
+acknowledged. The CRC is computed as the symbols leave, so a header can be
+changed for a retransmission. The ring output register is the merge point
+of the bypass path and the node's own packets.
+
+2.7 Receiver and bypass path
+----------------------------
+
+Symbols are captured on ``rin_clk`` and written into a 16-entry elastic
+buffer of 17 bits, which the core reads. The reader keeps the buffer near
+half full by deleting or inserting idles. It deletes only idles that are not
+the first after a packet, and at most one in 5,000 symbols.
+
+The destination compare takes S0 [6:0] against {0, NODE_ID}. Packets for
+other nodes pass through the bypass FIFO. Table 2.3 gives the bypass
+pipeline, one register per cycle.
+
+Table 2.3 Bypass pipeline
+
+=====  =============================================  ==========
+Cycle  Register                                       Place
+=====  =============================================  ==========
+0      elastic buffer read                            west edge
+1      16-bit destination compare and bypass select   west
+2      bypass FIFO write, port A                      centre
+3      bypass FIFO read issued, port B                centre
+4      FIFO output register at the macro              centre
+5      transit register                               east half
+6      ring output register, merge                    east edge
+=====  =============================================  ==========
+
+A symbol that meets no contention reaches the ring output register exactly
+six cycles after the elastic buffer read. An assertion in the RTL holds this
+for every such symbol, and the bypass run measures the pin-to-pin latency.
+While the node sends its own packet, passing symbols wait in the FIFO, so
+the latency grows by at most the length of that packet.
+
+Packets for this node are checked for their CRC. Read responses go to the
+read engine, requests to the receive queue and echoes to the sequence
+checker. The sequence checker keeps the expected number of every source and
+class, matches responses to outstanding requests, releases retry-store slots
+on acknowledgements, and raises a retry on a gap or a busy echo. The receive
+queue write pointer moves only after a good CRC.
+
+3 Ring protocol
+===============
+
+The retry and ordering rules are model-checked before the RTL that carries
+them, and the models and what they leave out are described in the Tringa-SMA
+protocol model. The packet formats are in the chip interface, section 7.
+
+3.1 Sequence numbers
+--------------------
+
+Sequence numbers are 6 bits. A source numbers its packets per target and
+class, and a target checks them per source and class. Class 0 holds the
+requests (line writes, masked writes and read requests) and class 1 the read
+responses. Both tables have 64 x 2 entries.
+
+A target that receives a packet of class c from source s with number n, and
+expects e, takes d = (n - e) mod 64 and acts as table 3.1 gives.
+
+Table 3.1 Target actions
+
+==========  ===============================================================
+d           Action
+==========  ===============================================================
+0           Accept if there is room and advance e. A request needs room in
+            the receive queue for its whole entry. A response always has
+            room in its line slot, or it is dropped because its slot is
+            marked discard. A request without room is dropped and answered
+            with ECHO_BUSYc carrying n, and e is unchanged.
+1 to 31     Gap. Send one ECHO_RETRYc carrying e, then drop this and every
+            later packet of s and c until number e arrives.
+32 to 63    Duplicate. Drop it and answer ECHO_ACKc carrying e - 1.
+==========  ===============================================================
+
+A packet for this node with a CRC error is dropped and counted, and no echo
+is sent, because its source and class cannot be trusted. The next packet
+from that source shows a gap and draws a retry echo, and the source's retry
+timer recovers a lost last packet.
+
+3.2 Acknowledgements
+--------------------
+
+Acknowledgements are cumulative. One rides in S0 of the next packet to the
+same node if that leaves within ECHO_DELAY cycles. Otherwise ECHO_ACKc is
+sent when four packets are waiting for acknowledgement, ECHO_DELAY cycles
+after the oldest of them arrived, or at once for a busy or a gap.
+
+3.3 Source rules
+----------------
+
+Retry store 0 holds class 0 and retry store 1 class 1, each in 24 slots. A
+slot is freed when a cumulative acknowledgement covers its number. The
+source acts on echoes as follows:
+
+* ECHO_RETRYc with number r: resend from r in order, but only if r is at or
+  after the current resend point within the window of unacknowledged
+  numbers. Otherwise the echo is ignored.
+* ECHO_BUSYc with number r: wait BACKOFF cycles and resend from r. A target
+  that has answered busy may hold at most four slots of that class. New
+  packets to it wait, and packets to other targets go on.
+* An acknowledgement or echo whose number is outside the window of
+  unacknowledged packets is ignored.
+* Retry timer. If the oldest unacknowledged packet of a class is older than
+  RETRY_TIME, the source resends from it.
+* After RETRY_LIMIT resends of the same packet, the packet is dropped and
+  reported lost (STATUS.LOST_REQUEST, LOST_COUNT, LOST_INFO), and its slot
+  is freed.
+
+3.4 Reset handshake
+-------------------
+
+When CONTROL.ENABLE goes to 1 after a core reset, the node sends a
+RESET_NOTICE to each node in MEMBERS except itself, and repeats it every
+RETRY_TIME cycles until that node answers ECHO_RESYNC. It sends no other
+packet to a node before then, and it ignores echoes and acknowledgements
+from that node until the ECHO_RESYNC arrives.
+
+A node that receives a RESET_NOTICE from s sets its sequence state for s to
+zero in both directions and both classes, renumbers the packets that it holds
+for s from 0 in their order, sets STATUS.PEER_RESET and answers ECHO_RESYNC.
+A repeated notice is answered again.
+
+3.5 Passing traffic and scrubbing
+---------------------------------
+
+Packets not addressed to this node pass through the bypass path. Exactly one
+node of a ring has CONTROL.SCRUB set. It sets PASSED in every packet that it
+forwards and replaces with idles any packet that arrives with PASSED already
+set, setting STATUS.SCRUBBED. A packet whose target is absent, or whose
+target field was corrupted, therefore leaves the ring within two turns, and
+the source's retry timer takes over.
+
+The transmitter gives passing traffic priority. A node inserts its own
+packet only when its bypass FIFO is empty and the input is not in the middle
+of a packet, and passing packets queued behind it wait at most the length of
+that packet. After each packet the node sends at least one idle, and transit
+nodes keep the idles that follow packets, so the FIFO drains.
+
+3.6 Fairness
+------------
+
+Idles carry the GO bit. A node whose oldest new packet has waited longer than
+FAIR_WAIT clears GO in the idles that it forwards. A node that sees GO at 0
+holds its next new packet, unless that packet has itself waited past
+FAIR_WAIT. After sending its starved packet, the node that cleared GO sets
+GO to 1 in forwarded idles for RING_TURN cycles. Echoes and retransmissions
+are never held by GO.
+
+3.7 Model results
+-----------------
+
+Every counterexample that the protocol models find becomes a directed test
+of the testbench, and a decision that a model forces is written into the
+rules above.
+
+4 Clocks
+========
+
+Four clocks enter the chip, and they are asynchronous to each other. Table
+4.1 gives them.
+
+Table 4.1 Clocks
+
+============  ========  ==========  ================================================
+SDC clock     Port      Period      Registers
+============  ========  ==========  ================================================
+clk_core      clk       10 ns       every core unit, all SRAMs, BIST controllers
+                                    (40 ns in shift and capture)
+clk_host      lclk      20 ns       local bus protocol, host halves of the FIFOs,
+                                    host-domain registers
+clk_rin       rin_clk   10 ns       ring input capture, elastic buffer write side
+clk_tck       tck       100 ns      TAP and its data registers
+clk_rout      rout_clk  as clk      none, generated on the output port
+============  ========  ==========  ================================================
+
+``rout_clk`` is ``clk_core`` taken from the clock tree branch that clocks the
+ring output registers and sent through the clock mux ``u_rout_clk_mux`` to
+its pad, so the clock and its data leave from the same branch. The next node
+captures on the next rising edge.
+
+Three structures cross clock domains: the command FIFO (8 entries) and the
+response FIFO (4 entries), both with Gray pointers and flop storage, and the
+elastic buffer (16 entries of 17 bits). The TAP reaches the BIST controllers
+through level signals that are synchronized and held while they are read.
+Single control bits cross through the two-flop synchronizer wrapper. Every
+crossing is constrained with ``set_max_delay -ignore_clock_latency`` of at
+most one period of the faster clock and ``set_false_path -hold``, never by a
+clock group.
+
+5 Resets
+========
+
+``rst_n`` asserts asynchronously, and each domain releases through its own
+two-stage synchronizer. The host-domain register RESET_CTRL adds a reset of
+the core (CORE) and of the ring input (RIN). A reset always clears both
+halves of every crossing it touches, through synchronized copies, so no
+pointer pair is left apart. No port accepts a transfer while the logic
+behind it is in reset. Table 5.1 gives what each reset does alone, and the
+chip interface, section 8, gives what the ports show.
+
+Table 5.1 Resets
+
+==================  ================================================================
+Reset               Effect
+==================  ================================================================
+chip (``rst_n``)    Every domain and the TAP. Registers take their reset values,
+                    CONTROL.ENABLE is 0, and the translation SRAM keeps its
+                    contents but no entry is trusted until written.
+core (CORE)         The core, the host halves of both FIFOs and the elastic
+                    buffer. The host interface answers memory-window and
+                    core-register cycles itself (reads all ones, writes dropped,
+                    HSTATUS.REFUSED) until it sees the core out of reset. Every
+                    packet held, line slot, gather slot and queue entry is lost.
+                    After release and ENABLE, the node runs the reset handshake.
+ring input (RIN)    The ring input capture and the elastic buffer. Symbols are
+                    dropped, the core reads an empty buffer and counts
+                    link-down. After release the reader starts half full and
+                    discards symbols up to the first idle. The core keeps its
+                    sequence state, and lost packets are recovered by retries.
+TAP                 Test-Logic-Reset, entered by ``rst_n`` or five TCK edges
+                    with TMS high. A running BIST is aborted and its
+                    controllers return to idle.
+==================  ================================================================
+
+There is no reset of the host domain alone. In test mode the reset
+synchronizers are bypassed and the RESET_CTRL bits are masked, so scan
+controls every asynchronous reset from ``rst_n``.
+
+6 Modes
+=======
+
+Table 6.1 gives the four modes. The timing constraints are written for each
+mode.
+
+Table 6.1 Modes
+
+=======  =============  ===========  ===================  ==========================================
+Mode     ``test_mode``  ``scan_en``  Clocks               Use
+=======  =============  ===========  ===================  ==========================================
+func     0              0            all four             normal operation
+bist     0              0            all four             BIST controllers at 100 MHz, node quiesced
+shift    1              1            clk at 40 ns, tck    scan load and unload
+capture  1              0            clk at 40 ns, tck    stuck-at capture
+=======  =============  ===========  ===================  ==========================================
+
+In shift and capture the host and ring-input registers are clocked from
+``clk`` through the clock muxes ``u_lclk_mux`` and ``u_rin_clk_mux``, and
+every macro enable, ``BIST_EN`` included, is held low.
+
+7 Memories
+==========
+
+The nine macros are from the kit's SRAM library, each behind the wrapper
+``tringa_sram_1p`` or ``tringa_sram_2p``. Table 7.1 gives them with their
+uses.
+
+Table 7.1 Memories
+
+====  ================  ====================================  ===============================
+BIST  Memory            Kit macro                             Ports
+====  ================  ====================================  ===============================
+0     translation SRAM  RM_IHPSG13_1P_1024x32_c2_bm_bist      window decoder, read and write
+1     line buffer 0     RM_IHPSG13_2P_256x32_c2_bm_bist       A receiver write, B host read
+2     line buffer 1     RM_IHPSG13_2P_256x32_c2_bm_bist       A receiver write, B host read
+3     stream buffer 0   RM_IHPSG13_2P_256x32_c2_bm_bist       A gather write, B transmitter read
+4     stream buffer 1   RM_IHPSG13_2P_256x32_c2_bm_bist       A gather write, B transmitter read
+5     retry store 0     RM_IHPSG13_2P_512x32_c2_bm_bist       A packet write, B transmitter read
+6     retry store 1     RM_IHPSG13_2P_512x32_c2_bm_bist       A packet write, B transmitter read
+7     bypass FIFO       RM_IHPSG13_2P_256x16_c2_bm_bist       A receiver write, B transmitter read
+8     receive queue     RM_IHPSG13_2P_512x32_c2_bm_bist       A receiver write, B host read
+====  ================  ====================================  ===============================
+
+The wrappers tie ``A_DLY`` and ``B_DLY`` high, drive the bit mask from the
+byte enables (all ones in BIST), and hold every enable low while
+``test_mode`` is 1. The BIST clocks of every macro are on ``clk_core``.
+
+8 Memory BIST
+=============
+
+Each macro has its own controller, and all nine can run at once. A
+controller runs March C- through the macro's BIST port, with a read of the
+same address right after every write. Table 8.1 gives the elements of the
+first pass. The second pass is the same with every address order reversed.
+
+Table 8.1 March elements, first pass
+
+=======  =====  =======================
+Element  Order  Operations per address
+=======  =====  =======================
+1        up     w0 r0
+2        up     r0 w1 r1
+3        up     r1 w0 r0
+4        down   r0 w1 r1
+5        down   r1 w0 r0
+6        up     r0
+=======  =====  =======================
+
+w0 and w1 write all zeros and all ones, and r0 and r1 read and compare. A
+pass over N words takes 15N operations, so a port takes 30N and a two-port
+macro, tested through port A and then port B, 60N. The run time of the
+largest controller is given in the run records of the BIST simulation.
+
+BIST is started and read through the TAP (chip interface, section 11). Entry
+is a handshake. The core finishes the packet in progress, reports link-down,
+refuses local bus cycles as under a core reset, idles every port of the
+macros and then raises the done signal of the quiesce. Each controller holds
+``MEN`` and ``BIST_MEN`` low for one cycle on each side of every change of
+``BIST_EN``, abort included, and keeps the other port of a two-port macro
+idle. BIST destroys the memory contents, so the quiesce holds until the core
+is reset. The final netlist is shown passing BIST by simulation.
+
+9 Scan
+======
+
+Every core register is on one of 16 scan chains of about 500 registers,
+with inputs on ``lb_ad[15:0]`` and outputs on ``lb_ad[31:16]`` (chip
+interface, table 11.3). Each chain has one clock, and a lockup latch is
+inserted where a chain crosses between branches of the clock tree. The clock
+gates are ``sg13g2_slgcp_1`` behind the wrapper ``tringa_clock_gate``, with
+the test enable on ``scan_en``. The TAP and the other ``tck`` registers are
+not scanned, so test control stays usable. The chain lengths are given in
+the run records of the scan stage, and a shift simulation runs through every
+chain.
+
+10 Pads
+=======
+
+The ring has 100 pads: 86 signal and 14 supply. The ring input is on the
+west side and the ring output on the east, so the board's ring connectors
+are at opposite ends. The local bus is split between the north and south
+sides in the order of the part that this chip replaces, and the clocks,
+reset and test pins take the places left on the west and east. Table 10.1
+gives the pads of each side.
+
+Table 10.1 Pads by side
+
+=====  ============================================================  ==========================  ====
+Side   Signal pads                                                   Supply pads                 Pads
+=====  ============================================================  ==========================  ====
+north  ``lb_ad[31:16]``, ``lb_be_n[3:2]``, ``lb_blast_n``,           VDD, VSS, IOVDD, IOVSS      25
+       ``lb_ready_n``, ``lb_int_n`` (21)
+south  ``lb_ad[15:0]``, ``lb_be_n[1:0]``, ``lb_ads_n``, ``lb_wr``    VDD, VSS, IOVDD, IOVSS      24
+       (20)
+west   ``rin_data[15:0]``, ``rin_flag``, ``rin_clk``, ``clk``,       VDD, VSS                    25
+       ``rst_n``, ``lclk``, ``test_mode``, ``scan_en`` (23)
+east   ``rout_data[15:0]``, ``rout_flag``, ``rout_clk``, ``tck``,    VDD, VSS, IOVDD, IOVSS      26
+       ``tms``, ``tdi``, ``tdo`` (22)
+=====  ============================================================  ==========================  ====
+
+The order of the pads along each side is the list in the pad script of the
+floorplan stage (flow/pads.tcl). Table 10.2 gives the pad cells.
+
+Table 10.2 Pad cells
+
+=================  ===============================  ============================================
+Pins               Cell                             Instance
+=================  ===============================  ============================================
+``lb_ad[31:0]``    sg13g2_IOPadInOut16mA            ``u_pad_lb_ad_<bit>``
+other outputs      sg13g2_IOPadOut16mA              ``u_pad_<port>``, ``u_pad_<port>_<bit>``
+inputs             sg13g2_IOPadIn                   ``u_pad_<port>``, ``u_pad_<port>_<bit>``
+core supply        sg13g2_IOPadVdd,                 ``u_pad_vdd_<side>``,
+                   sg13g2_IOPadVss                  ``u_pad_vss_<side>``
+I/O supply         sg13g2_IOPadIOVdd,               ``u_pad_iovdd_<side>``,
+                   sg13g2_IOPadIOVss                ``u_pad_iovss_<side>``
+=================  ===============================  ============================================
+
+The drive of the ring output pads may be changed after timing, and the
+choice is recorded in the run records. The west side has no I/O supply pad,
+and its 23 input pads draw from the I/O rails of the ring, which are
+continuous around the corners.
+
+11 Floorplan
+============
+
+11.1 Die and core
+-----------------
+
+The die is set by the pad ring. Pads are 80 um wide and 180 um deep, and the
+corner cells are 180 um square. The east side holds 26 pads, so the die
+height is 26 x 80 + 2 x 180 = 2,440 um. The north side holds 25, so the die
+width is 25 x 80 + 2 x 180 = 2,360 um, and the 24 pads of the south side are
+spread with pad fillers. The interior of the pad ring is 2,000 by 2,080 um
+(4.16 mm2). The seal ring lies outside the die.
+
+The core outline is fixed at RTL freeze from 52% utilization at the first
+synthesis: core area = (macro area + standard-cell area) / 0.52. Table 11.1
+gives the macro area from the macro sizes.
+
+Table 11.1 Macro area
+
+==================  =====  ==================  ============
+Macro               Count  Size (um)           Area (mm2)
+==================  =====  ==================  ============
+1P 1024x32          1      416.64 x 336.46     0.140
+2P 256x32           4      702.83 x 136.97     0.385
+2P 512x32           3      685.49 x 219.77     0.452
+2P 256x16           1      419.95 x 136.97     0.058
+total               9                          1.035
+==================  =====  ==================  ============
+
+The macros alone set a core of at least 1.99 mm2. The core is centred in the
+pad ring with the interior's aspect ratio. It fits with an I/O channel of at
+least 40 um (an outline of at most 1,920 by 2,000 um, 3.84 mm2) as long as
+the standard-cell area stays below 0.52 x 3.84 - 1.035 = 0.96 mm2.
+Beyond that the die grows. The standard-cell area and the resulting outline
+are given in the run records of synthesis and floorplan.
+
+11.2 Placement
+--------------
+
+The logic forms a cross. The horizontal arm across the middle of the core
+carries the ring path from the west pads to the east pads. The vertical arm
+carries the local bus from the north and south pads to the host interface,
+registers and window decoder at the centre. The macros fill the four
+quadrants. All signal pins of every macro are on one long edge, and that
+edge faces an arm or a channel of at least 60 um that opens into one. Every
+macro has a 40 um halo. Table 11.2 gives the placement.
+
+Table 11.2 Macro placement
+
+==========================  =====================================  =========================================
+Quadrant                    Macros                                 Reason
+==========================  =====================================  =========================================
+north-west                  receive queue, line buffer 0           written by the receiver, read by the host
+south-west                  line buffer 1, translation SRAM        receiver writes, host reads; lookups at
+                            against the vertical arm               the centre
+centre, on the ring arm     bypass FIFO                            halves the west-to-east distance per stage
+north-east                  retry store 0, stream buffer 0         read by the transmitter
+south-east                  retry store 1, stream buffer 1         read by the transmitter
+==========================  =====================================  =========================================
+
+Macros in the north quadrants have their pins facing south and those in the
+south quadrants facing north. Two macros stacked in one quadrant are 80 um
+apart (two halos), which gives a channel into the vertical arm. A quadrant
+of two stacked macros needs 703 + 2 x 40 = 783 um of width, so the two
+quadrants of a row take 1,566 um and leave the rest of the core width to the
+vertical arm.
+
+Spare cells, at least 1% of the instances, are placed in tied-off groups
+after global placement, with every standard cell within 200 um of a group.
+Free row space takes decap cells and then filler.
+
+12 Power
+========
+
+The core grid uses TopMetal1 and TopMetal2 for a core ring and a mesh, fed by
+one core VDD and one core VSS pad on each side, with Metal5 stripes across
+the Metal4 supply pins of each macro. Signals route on Metal1 to Metal5.
+
+Static IR drop must stay within 2% per rail at 1.25 times peak power. Drop
+is linear in current, so at the peak power itself the limit is
+2% / 1.25 = 1.6%, which is 19.2 mV on the 1.2 V core supply. The chip is a
+single level, so the whole limit belongs to it. Peak power is the larger of
+two bench runs: the sustained workload (full-duplex line-rate traffic with
+every stream prefetching and the bypass busy) and all nine BIST controllers
+running at once. The power figures are given in the run records of the power
+analysis.
+
+13 Timing budgets
+=================
+
+13.1 Ports
+----------
+
+Table 13.1 gives the port budgets. All are taken at the pins against the
+clock at its pin. Setup uncertainty is 300 ps and hold uncertainty 50 ps,
+with 5% OCV, at the slow corner (1.08 V, 125 C) for setup and the slow and
+fast corners for hold. Every input is driven by the board no stronger than
+a drive-8 buffer, and every output is loaded with 10 pF.
+
+Table 13.1 Port budgets
+
+=============================  ========  ==========  ==========  ============
+Ports                          Clock     Input min   Input max   Output
+=============================  ========  ==========  ==========  ============
+``lb_*``                       lclk      2.0 ns      9.0 ns      0 to 8.0 ns
+``rin_data``, ``rin_flag``     rin_clk   -0.5 ns     4.0 ns      --
+``rout_data``, ``rout_flag``   rout_clk  --          --          0 to 6.5 ns
+=============================  ========  ==========  ==========  ============
+
+The ring output limit of the sign-off is 4.5 ns. That alone accepts data that
+leaves up to 10 - 4.5 - 0.3 = 5.2 ns after ``rout_clk``, which with 0.5 ns of
+skew between two chips reaches the next node 5.7 ns after its ``rin_clk``,
+1.7 ns later than its 4.0 ns input budget. The project therefore constrains
+``rout_data`` and ``rout_flag`` to a maximum output delay of 6.5 ns, so data
+leaves within 10 - 6.5 = 3.5 ns of the clock and arrives within 3.5 + 0.5 =
+4.0 ns. On the minimum side data leaves no earlier than the clock edge and
+arrives no earlier than 0.5 ns before it, which is the -0.5 ns input minimum.
+The 17 ring input registers need hold repair, and the pad drives are chosen
+so that the rise and fall delays of pad and board edge stay inside these
+windows at both corners.
+
+13.2 SRAM outputs
+-----------------
+
+Every SRAM output goes straight to a flop at the macro's pins, so the
+clock-to-output time of the macro sets the margin. Table 13.2 gives the
+largest slow-corner clock-to-output time in each macro's Liberty table and
+the margin left in a 10 ns cycle after 5% derate and 300 ps uncertainty,
+before the flop's setup time.
+
+Table 13.2 SRAM output margins
+
+==========  ===============  ==========
+Macro       Clock to output  Margin
+==========  ===============  ==========
+1P 1024x32  7.55 ns          1.77 ns
+2P 512x32   6.86 ns          2.49 ns
+2P 256x32   5.57 ns          3.85 ns
+2P 256x16   5.39 ns          4.04 ns
+==========  ===============  ==========
+
+The translation SRAM has the least margin. Its BIST multiplexer is inside the
+macro, so the BIST path adds nothing to the functional address path that
+window decode drives at speed. The measured slack of every path is given in
+the run records of timing.
+
+13.3 Bypass path
+----------------
+
+The bypass path crosses the die from west to east in six cycles (table 2.3).
+The bypass FIFO sits at the centre on the ring arm, so the longest single
+stage, from the west edge to the FIFO or from the FIFO to the east half,
+spans about half the core width. Cycle 1 holds the 16-bit destination
+compare and the bypass select, which must fit in one cycle together.
+
+14 Link budget
+==============
+
+14.1 Symbols per packet
+-----------------------
+
+A link carries 40 symbols in 40 core cycles. One data packet takes 38 of
+them (a 37-symbol line write and its idle, or a 36-symbol read response and
+its idle with one to spare), which leaves 2 symbol times for everything
+else that crosses the link. Table 14.1 gives the cost of that traffic per
+data packet.
+
+Table 14.1 Overheads per data packet
+
+==============================  ======================  =====================
+Traffic                         Symbols                 Per data packet
+==============================  ======================  =====================
+echo for four packets           3 + 1 idle              1
+read request for four lines     5 + 1 idle              1.5
+piggybacked acknowledgement     in S0                   0
+==============================  ======================  =====================
+
+The throughput figures come from the bench's workload run, in which the bench
+acts as the second node of a two-node ring. The node's output carries its
+line writes (38) and its read requests (1.5 per line), and its acknowledgements
+of the responses ride in those requests: 39.5 symbols per data packet. The
+return link carries the read responses (37) and one echo per four writes
+(1): 38 symbols. Both are under 40. The bench reports
+``rin_packet_cycles`` and ``rout_packet_cycles``, the core cycles per data
+packet on each link over the measured window with passing and own packets
+counted alike, and each must be at most 40.
+
+Note that one host cannot source both directions at line rate. The local bus
+moves at most 16 words in 17 ``lclk`` cycles, so 64 bytes take at least 34
+core cycles whether written or read. The workload run therefore fills each
+link to line rate with passing packets from the bench as well as the node's
+own.
+
+14.2 Larger rings
+-----------------
+
+On a ring of N nodes an echo travels the part of the ring that its data did
+not cross. Take the pattern in which every node sends to the node h hops
+downstream, with every link carrying one data packet every 40 cycles. Each
+node then sends 1/h packets per 40 cycles.
+
+* Writes. Every link carries 38 symbols of data and (N - h) / h echo symbols
+  when no acknowledgement can ride back. Line rate needs 38 + (N - h) / h
+  < 40, that is N < 3h. A two-node ring reaches it with h = 1 (39 symbols),
+  and a three-node ring with h = 2 (38.5). Writes to the next node reach it
+  only on two nodes.
+* Reads. Responses cross N - h links and requests h links, and each carries
+  the other's acknowledgement. Line rate needs 37 + 1.5h / (N - h) < 40, that
+  is h < 2N / 3.
+* Writes and reads between the same two nodes. Acknowledgements ride in the
+  traffic the other way, and every link stays at or below 39.5 symbols.
+
+A single stream also needs its round trip to fit the 24 slots of its retry
+store, which cover 24 x 40 = 960 cycles at line rate. The round trip is
+N hops plus the 37-symbol packet, the echo delay of at most 160 cycles and
+the 3-symbol echo. From the pipeline a hop takes about 15 cycles (capture,
+the elastic buffer at half fill and the six bypass stages), so a single
+stream keeps line rate up to about 50 nodes. The hop latency is measured by
+the bypass run and given in its run record.
+
+A node can also take requests only as fast as its host drains the receive
+queue, one word per register read. The patterns above reach line rate only
+when every target drains at that rate.
