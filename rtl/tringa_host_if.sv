@@ -27,10 +27,10 @@ module tringa_host_if (
   input  logic [36:0] response_entry,
   output logic        response_ready,
 
-  // Core and ring input state, synchronized here
+  // Core and ring input state
   input  logic        core_available,
+  input  logic        rin_running,
   input  logic        core_interrupt,
-  input  logic        rin_reset_n,
 
   // Reset control register
   output logic        reset_core,
@@ -81,15 +81,13 @@ module tringa_host_if (
   // Core and ring input state
   // --------------------------------------------------------------------------
 
-  logic core_available_synced;
   logic core_interrupt_synced;
-  logic rin_running_synced;
 
-  tringa_sync #(.WIDTH(3)) u_status_sync (
+  tringa_sync #(.WIDTH(1)) u_interrupt_sync (
     .clk   (lclk),
     .rst_n (rst_n),
-    .d     ({core_available, core_interrupt, rin_reset_n}),
-    .q     ({core_available_synced, core_interrupt_synced, rin_running_synced})
+    .d     (core_interrupt),
+    .q     (core_interrupt_synced)
   );
 
   // --------------------------------------------------------------------------
@@ -109,9 +107,9 @@ module tringa_host_if (
   logic        set_write_refused;
   logic        set_read_timeout;
 
-  assign host_status = {22'd0, ~rin_running_synced, ~core_available_synced, 5'd0, sticky_q};
+  assign host_status = {22'd0, ~rin_running, ~core_available, 5'd0, sticky_q};
 
-  // Sticky bits, a new event wins over a clear
+  // Register window accesses are whole words, a new event wins over a clear
   always_ff @(posedge lclk or negedge rst_n) begin
     if (!rst_n) begin
       sticky_q           <= '0;
@@ -121,29 +119,10 @@ module tringa_host_if (
     end else begin
       if (host_write_q) begin
         case (push_address_q[1:0])
-          2'd0: begin
-            if (be_q[0]) begin
-              sticky_q <= sticky_q & ~ad_q[2:0];
-            end
-          end
-          2'd1: begin
-            if (be_q[0]) begin
-              reset_control_q <= ad_q[1:0];
-            end
-          end
-          2'd2: begin
-            if (be_q[0]) begin
-              hold_q[7:0] <= ad_q[7:0];
-            end
-            if (be_q[1]) begin
-              hold_q[9:8] <= ad_q[9:8];
-            end
-          end
-          default: begin
-            if (be_q[0]) begin
-              interrupt_enable_q <= ad_q[2:0];
-            end
-          end
+          2'd0:    sticky_q           <= sticky_q & ~ad_q[2:0];
+          2'd1:    reset_control_q    <= ad_q[1:0];
+          2'd2:    hold_q             <= ad_q[9:0];
+          default: interrupt_enable_q <= ad_q[2:0];
         endcase
       end
       if (set_refused) begin
@@ -199,8 +178,8 @@ module tringa_host_if (
   endfunction
 
   assign host_register_now = (state_q == IDLE) ? is_host_register(ad_q[26:2]) : host_register_q;
-  assign core_reachable    = core_available_synced;
-  assign timeout           = (wait_count_q >= hold_q);
+  assign core_reachable    = core_available;
+  assign timeout           = (wait_count_q >= hold_q) & (wait_count_q != '0);
   assign phase_ending      = ready_q;
   assign response_match    = response_valid & (response_entry[2:0] == tag_q);
 
@@ -388,7 +367,7 @@ module tringa_host_if (
     if (!rst_n) begin
       interrupt_n_q <= 1'b1;
     end else begin
-      interrupt_n_q <= ~(((sticky_q & interrupt_enable_q) != '0) | core_interrupt_synced);
+      interrupt_n_q <= ~(((sticky_q & interrupt_enable_q) != '0) | (core_interrupt_synced & ~reset_control_q[0]));
     end
   end
 
