@@ -1,0 +1,193 @@
+========================
+Tringa-SMA design review
+========================
+
+1 Findings
+==========
+
+The plan was reviewed before design work against the requirements, by
+working concrete cases through it and recomputing its budgets. A second
+review of the plan followed with six further cases (R2-1 to R2-6). Every
+finding in table 1.1 held for the plan, and the fix is part of the
+Tringa-SMA specification and chip interface. Bench runs are named by their
+``+test`` argument. Sign-off checks are those of the ``signoff`` command.
+
+Table 1.1 Findings
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Tag
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - A one-word write handed over by timeout left as a full line packet,
+       and the target overwrote the 60 bytes that were never written.
+     - serious
+     - Partial slots leave as 41-symbol masked writes carrying a 64-bit byte
+       mask, which the receive-queue entry passes to the host.
+     - ``+test=ordering``: word, byte and half-line writes in gather and
+       non-gather windows, far memory checked byte by byte
+   * - O2
+     - Two hosts each read the other's memory and miss. Both buses hang on
+       their reads, so neither host drains its receive queue.
+     - serious
+     - No bus cycle waits longer than HOLD. A read miss is answered pending
+       after READ_WAIT, a write without room is refused after HOLD, and
+       register reads never need the ring.
+     - ``+test=receive``: remote reads with the queue undrained, every
+       cycle bounded; deadlock check of the message model
+   * - O3
+     - A stale prefetch response matched a later demand read of the same
+       line, and the host read back the value from before its own write.
+     - serious
+     - Read requests carry a tag that the response returns. The later
+       generation-bit scheme was replaced by the discard flag of R2-5.
+     - ``+test=ordering``; pipeline model of the read engine slots
+   * - O4
+     - With strict priority for passing traffic, a node between two
+       saturated upstream nodes waited about 22,000 cycles per packet, and
+       its peers' retry timers fired.
+     - serious
+     - The GO bit in idles lets a starved node stop new packets upstream.
+       The retry timer is set above the bounded echo wait.
+     - ``+test=fairness``; liveness check of the message model
+   * - O5
+     - Lookups queued behind a remap of a window read the old entry, so
+       writes issued after the remap went to the old node.
+     - serious
+     - Table writes travel in order with the lookups and take the SRAM port
+       in their own pipeline stage.
+     - ``+test=ordering``: remap with the transmitter stalled, every packet's
+       target and address checked
+   * - L1
+     - After a core reset the host half of the command FIFO kept its
+       pointer and resent five old writes; after a ring input reset the
+       elastic buffer looked 23 entries full.
+     - serious
+     - Each reset clears both halves of every crossing it touches. Ports
+       refuse transfers until the logic behind them is out of reset, and the
+       elastic buffer restarts half full after the first idle.
+     - ``+test=reset_core``, ``+test=reset_rin``: reset in mid-traffic,
+       access in the first cycle after release
+   * - L2
+     - A rebooted node expected number 0 while its peers went on from 5 and
+       7, so every packet counted as a gap or a duplicate.
+     - serious
+     - A node leaving reset sends a reset notice, and its peers restart
+       their sequence state for it and renumber what they hold.
+     - ``+test=reset_chip``; node reset in the message model
+   * - L3
+     - BIST could start while the receiver wrote the bypass FIFO, and the
+       zeroed memories then left the node as packets with a good CRC.
+     - serious
+     - BIST entry quiesces the node and refuses the bus, the controllers
+       hold the enables low around every BIST_EN change, and the core must
+       be reset after BIST.
+     - ``+test=bist_abort`` with a BIST_EN assertion on every macro;
+       ``+test=bist`` on the final netlist
+   * - L4
+     - A lost cumulative echo left the sender retrying packets that the
+       target ignored; a full queue drew a retry echo for each of about 19
+       packets in flight.
+     - serious
+     - Duplicates draw a cumulative echo. A gap draws one retry echo and
+       later packets are dropped until the missing one arrives. The source
+       ignores retry echoes below its resend point and backs off on busy.
+     - ``+test=errors``: CRC error on the last echo of a burst;
+       ``+test=receive``: queue held full; message model
+   * - L5
+     - A passing packet behind the node's own packet waited about 36
+       cycles, and a fast upstream clock overflowed the bypass FIFO after
+       about 12.8 ms.
+     - serious
+     - The 6-cycle bound applies without contention. Every packet is
+       followed by an idle that transit nodes keep, and a node inserts only
+       with its FIFO empty.
+     - ``+test=bypass``: upstream clock 0.2% fast, densely packed input,
+       FIFO bound asserted
+   * - B1
+     - The link budget omitted echoes and read requests, and a full-duplex
+       node needed 43.6 symbols per 40 cycles.
+     - serious
+     - Read requests fetch up to four lines, acknowledgements ride in
+       traffic the other way, the echo delay is 160 cycles, and the budget
+       counts every symbol (39.5 out, 38 back).
+     - ``+test=workload``: ``rin_packet_cycles`` and ``rout_packet_cycles``
+       at most 40
+   * - B2
+     - The budget side of O1: a partial line sent as a line write.
+     - serious
+     - As O1.
+     - As O1
+   * - B3
+     - Next-edge capture of the ring input had only a maximum input delay,
+       so timing would pass a link that mixes two symbols at the fast
+       corner.
+     - serious
+     - Minimum input delay of -0.5 ns, hold repair on the 17 ring inputs,
+       and pad drives that keep rise and fall inside the window.
+     - sign-off timing, hold at the slow and fast corners
+   * - B4
+     - A busy target pinned the oldest retry-store entry, the class filled
+       in about 1,080 cycles and a ready target got no packets.
+     - serious
+     - 24 slots per retry store, freed one by one. A busy target holds at
+       most four, and its retries wait out the backoff.
+     - ``+test=receive``: one target held full while the node streams to
+       another at line rate
+   * - M1
+     - The host bus outputs meet 8 ns only with a strong enough pad at the
+       10 pF board load.
+     - minor
+     - Pad drive chosen per interface from the I/O Liberty.
+     - sign-off port budgets
+   * - R2-1
+     - A bit error in the target field makes a packet that no node takes. On
+       two nodes it fills a bypass FIFO for good, and that node can never
+       send again.
+     - serious
+     - One scrubbing node marks passing packets and removes marked ones, so
+       the source's retry timer resends.
+     - ``+test=errors``: corrupted target and a window mapped to an absent
+       node
+   * - R2-2
+     - With every link oversubscribed, every node clears GO and holds its
+       own packet, and the ring carries only idles for good.
+     - serious
+     - A packet that has itself waited past FAIR_WAIT is never held, and the
+       node that cleared GO sets it again for RING_TURN cycles.
+     - ``+test=fairness``: four nodes sending two hops on; liveness in the
+       message model
+   * - R2-3
+     - A corrupted reset notice leaves the target's old state. New writes
+       numbered from 0 count as duplicates, are dropped and are
+       acknowledged, so ten writes vanish.
+     - serious
+     - The notice is repeated until an ECHO_RESYNC returns, and nothing else
+       is sent to that node before it.
+     - ``+test=reset_chip``: notice corrupted once; message model
+   * - R2-4
+     - A host polling a remote flag hits its held line and reads the old
+       value forever.
+     - serious
+     - Each word of a held line is returned at most once, and a repeated
+       read fetches the line again.
+     - ``+test=polling``: far memory changed by the far host
+   * - R2-5
+     - Two writes to a line with a pending fill flip its generation bit back,
+       and the stale response is accepted.
+     - serious
+     - A discard flag replaces the generation bit, and the slot is reused
+       only after its response or its loss.
+     - ``+test=ordering``: two writes during a delayed fill
+   * - R2-6
+     - The ring output budget of 4.5 ns lets data leave 5.2 ns after the
+       clock, 1.7 ns later than the next node's 4.0 ns input budget allows.
+     - serious
+     - A project constraint of 6.5 ns maximum output delay on the ring
+       outputs keeps data within 3.5 ns of ``rout_clk``.
+     - sign-off port budgets with the project constraint
