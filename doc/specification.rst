@@ -261,8 +261,10 @@ source acts on echoes as follows:
 When CONTROL.ENABLE goes to 1 after a core reset, the node sends a
 RESET_NOTICE to each node in MEMBERS except itself, and repeats it every
 RETRY_TIME cycles until that node answers ECHO_RESYNC. It sends no other
-packet to a node before then, and it ignores echoes and acknowledgements
-from that node until the ECHO_RESYNC arrives.
+packet to a node before then. Until the ECHO_RESYNC arrives it ignores
+echoes and acknowledgements from that node and drops its other packets
+without an echo, and their source recovers them by retry after the
+handshake.
 
 A node that receives a RESET_NOTICE from s sets its sequence state for s to
 zero in both directions and both classes, renumbers the packets that it holds
@@ -295,7 +297,20 @@ FAIR_WAIT. After sending its starved packet, the node that cleared GO sets
 GO to 1 in forwarded idles for RING_TURN cycles. Echoes and retransmissions
 are never held by GO.
 
-3.7 Model results
+3.7 Echo wait
+-------------
+
+An echo that is owed leaves the target at most ECHO_DELAY cycles after the
+oldest packet it covers has arrived, plus the wait for a gap. The node
+inserts only with its bypass FIFO empty, so after its own packet of L
+symbols the wait is at most L x p / (1 - p) cycles, where p is the share of
+the output taken by passing traffic and its idles. For p up to 0.9 and the
+longest packet (41 symbols) the echo leaves within 160 + 41 + 369 = 570
+cycles. The round trip of a 64-node ring is then about 64 x 15 + 37 + 570 + 3
+= 1,570 cycles, below the RETRY_TIME default of 2,048, so a run without
+injected errors or busy targets retransmits nothing at that load.
+
+3.8 Model results
 -----------------
 
 Every counterexample that the protocol models find becomes a directed test
