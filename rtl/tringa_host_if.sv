@@ -230,8 +230,10 @@ module tringa_host_if (
 
     case (state_q)
       IDLE: begin
-        if (address_strobe_q) begin
-          state_next = write_cycle_q ? WRITE : READ_ISSUE;
+        if (address_strobe_q && write_cycle_q) begin
+          state_next = WRITE;
+        end else if (address_strobe_q) begin
+          state_next = READ_ISSUE;
         end
       end
 
@@ -284,7 +286,11 @@ module tringa_host_if (
       end
 
       default: begin
-        state_next = last_phase ? IDLE : READ_ISSUE;
+        if (last_phase) begin
+          state_next = IDLE;
+        end else begin
+          state_next = READ_ISSUE;
+        end
       end
     endcase
   end
