@@ -73,9 +73,10 @@ module tringa_bist (
 
   import tringa_pkg::*;
 
-  localparam int ADDRESS_BITS [MACROS] = '{10, 8, 8, 8, 8, 9, 9, 8, 9};
-  localparam int DATA_BITS    [MACROS] = '{32, 32, 32, 32, 32, 32, 32, 16, 32};
-  localparam int PORT_COUNT   [MACROS] = '{1, 2, 2, 2, 2, 2, 2, 2, 2};
+  // Macro sizes, index 8 first
+  localparam logic [8*MACROS-1:0] ADDRESS_BITS = {8'd9, 8'd8, 8'd9, 8'd9, 8'd8, 8'd8, 8'd8, 8'd8, 8'd10};
+  localparam logic [8*MACROS-1:0] DATA_BITS    = {8'd32, 8'd16, 8'd32, 8'd32, 8'd32, 8'd32, 8'd32, 8'd32, 8'd32};
+  localparam logic [8*MACROS-1:0] PORT_COUNT   = {8'd2, 8'd2, 8'd2, 8'd2, 8'd2, 8'd2, 8'd2, 8'd2, 8'd1};
 
   logic [8:0]        mask_sync;
   logic              toggle_sync;
@@ -149,10 +150,12 @@ module tringa_bist (
 
   // Controllers
   for (genvar index = 0; index < MACROS; index++) begin : g_macro
+    localparam int WIDTH = int'(DATA_BITS[8*index +: 8]);
+
     tringa_bist_ctrl #(
-      .ADDRESS_BITS (ADDRESS_BITS[index]),
-      .DATA_BITS    (DATA_BITS[index]),
-      .PORTS        (PORT_COUNT[index])
+      .ADDRESS_BITS (int'(ADDRESS_BITS[8*index +: 8])),
+      .DATA_BITS    (WIDTH),
+      .PORTS        (int'(PORT_COUNT[8*index +: 8]))
     ) u_ctrl (
       .clk          (clk),
       .rst_n        (rst_n),
@@ -160,8 +163,8 @@ module tringa_bist (
       .abort        (abort[index]),
       .bist_a       (port_a[index]),
       .bist_b       (port_b[index]),
-      .read_data_a  (read_data_a[index][DATA_BITS[index]-1:0]),
-      .read_data_b  (read_data_b[index][DATA_BITS[index]-1:0]),
+      .read_data_a  (read_data_a[index][WIDTH-1:0]),
+      .read_data_b  (read_data_b[index][WIDTH-1:0]),
       .busy         (),
       .done         (done[index]),
       .fail         (fail[index]),

@@ -144,9 +144,11 @@ module tringa_bist_ctrl #(
         end
 
         ENTER: begin
-          state <= abort ? LEAVE : RUN;
           if (abort) begin
+            state   <= LEAVE;
             aborted <= 1'b1;
+          end else begin
+            state <= RUN;
           end
         end
 

@@ -66,22 +66,118 @@ module tringa_tap (
 
   always_comb begin
     case (state)
-      TEST_LOGIC_RESET: next_state = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
-      RUN_TEST_IDLE:    next_state = tms ? SELECT_DR_SCAN   : RUN_TEST_IDLE;
-      SELECT_DR_SCAN:   next_state = tms ? SELECT_IR_SCAN   : CAPTURE_DR;
-      CAPTURE_DR:       next_state = tms ? EXIT1_DR         : SHIFT_DR;
-      SHIFT_DR:         next_state = tms ? EXIT1_DR         : SHIFT_DR;
-      EXIT1_DR:         next_state = tms ? UPDATE_DR        : PAUSE_DR;
-      PAUSE_DR:         next_state = tms ? EXIT2_DR         : PAUSE_DR;
-      EXIT2_DR:         next_state = tms ? UPDATE_DR        : SHIFT_DR;
-      UPDATE_DR:        next_state = tms ? SELECT_DR_SCAN   : RUN_TEST_IDLE;
-      SELECT_IR_SCAN:   next_state = tms ? TEST_LOGIC_RESET : CAPTURE_IR;
-      CAPTURE_IR:       next_state = tms ? EXIT1_IR         : SHIFT_IR;
-      SHIFT_IR:         next_state = tms ? EXIT1_IR         : SHIFT_IR;
-      EXIT1_IR:         next_state = tms ? UPDATE_IR        : PAUSE_IR;
-      PAUSE_IR:         next_state = tms ? EXIT2_IR         : PAUSE_IR;
-      EXIT2_IR:         next_state = tms ? UPDATE_IR        : SHIFT_IR;
-      default:          next_state = tms ? SELECT_DR_SCAN   : RUN_TEST_IDLE;
+      TEST_LOGIC_RESET: begin
+        if (tms) begin
+          next_state = TEST_LOGIC_RESET;
+        end else begin
+          next_state = RUN_TEST_IDLE;
+        end
+      end
+      RUN_TEST_IDLE: begin
+        if (tms) begin
+          next_state = SELECT_DR_SCAN;
+        end else begin
+          next_state = RUN_TEST_IDLE;
+        end
+      end
+      SELECT_DR_SCAN: begin
+        if (tms) begin
+          next_state = SELECT_IR_SCAN;
+        end else begin
+          next_state = CAPTURE_DR;
+        end
+      end
+      CAPTURE_DR: begin
+        if (tms) begin
+          next_state = EXIT1_DR;
+        end else begin
+          next_state = SHIFT_DR;
+        end
+      end
+      SHIFT_DR: begin
+        if (tms) begin
+          next_state = EXIT1_DR;
+        end else begin
+          next_state = SHIFT_DR;
+        end
+      end
+      EXIT1_DR: begin
+        if (tms) begin
+          next_state = UPDATE_DR;
+        end else begin
+          next_state = PAUSE_DR;
+        end
+      end
+      PAUSE_DR: begin
+        if (tms) begin
+          next_state = EXIT2_DR;
+        end else begin
+          next_state = PAUSE_DR;
+        end
+      end
+      EXIT2_DR: begin
+        if (tms) begin
+          next_state = UPDATE_DR;
+        end else begin
+          next_state = SHIFT_DR;
+        end
+      end
+      UPDATE_DR: begin
+        if (tms) begin
+          next_state = SELECT_DR_SCAN;
+        end else begin
+          next_state = RUN_TEST_IDLE;
+        end
+      end
+      SELECT_IR_SCAN: begin
+        if (tms) begin
+          next_state = TEST_LOGIC_RESET;
+        end else begin
+          next_state = CAPTURE_IR;
+        end
+      end
+      CAPTURE_IR: begin
+        if (tms) begin
+          next_state = EXIT1_IR;
+        end else begin
+          next_state = SHIFT_IR;
+        end
+      end
+      SHIFT_IR: begin
+        if (tms) begin
+          next_state = EXIT1_IR;
+        end else begin
+          next_state = SHIFT_IR;
+        end
+      end
+      EXIT1_IR: begin
+        if (tms) begin
+          next_state = UPDATE_IR;
+        end else begin
+          next_state = PAUSE_IR;
+        end
+      end
+      PAUSE_IR: begin
+        if (tms) begin
+          next_state = EXIT2_IR;
+        end else begin
+          next_state = PAUSE_IR;
+        end
+      end
+      EXIT2_IR: begin
+        if (tms) begin
+          next_state = UPDATE_IR;
+        end else begin
+          next_state = SHIFT_IR;
+        end
+      end
+      default: begin
+        if (tms) begin
+          next_state = SELECT_DR_SCAN;
+        end else begin
+          next_state = RUN_TEST_IDLE;
+        end
+      end
     endcase
   end
 
