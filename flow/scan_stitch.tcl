@@ -139,18 +139,15 @@ foreach inst $flops {
 }
 
 # Largest domain first, then its branches by size
-set branches [lsort -command {apply {{a b} {
-  set ra [dict get $::branch_root $a]
-  set rb [dict get $::branch_root $b]
-  set order [expr {[dict get $::root_size $rb] - [dict get $::root_size $ra]}]
-  if {$order == 0 && $ra ne $rb} {
-    set order [string compare [$ra getName] [$rb getName]]
-  }
-  if {$order == 0} {
-    set order [expr {[dict get $::branch_size $b] - [dict get $::branch_size $a]}]
-  }
-  return $order
-}}} [dict keys $branch_units]]
+set keys {}
+foreach branch [dict keys $branch_units] {
+  set root [dict get $branch_root $branch]
+  lappend keys [list $branch [dict get $branch_size $branch] [$root getName] [dict get $root_size $root]]
+}
+set keys [lsort -integer -decreasing -index 1 $keys]
+set keys [lsort -index 2 $keys]
+set keys [lsort -integer -decreasing -index 3 $keys]
+set branches [lmap key $keys {lindex $key 0}]
 
 # ----------------------------------------------------------------------------
 # Order by location
