@@ -48,7 +48,8 @@ def read_netlist(path, top):
             ports[name.strip()] = (kind, width)
     scan_flops = len(re.findall(r"^\s*sg13g2_sdfrb\w+\s", body, re.M))
     macros = sorted(set(re.findall(r"^\s*(RM_IHPSG13_\w+)\s", body, re.M)))
-    return ports, scan_flops, macros
+    bond_pads = sorted(set(re.findall(r"^\s*(bondpad_\w+)\s", body, re.M)))
+    return ports, scan_flops, macros, bond_pads
 
 
 # Zero-delay clock buffers would race the shift data, so flop and latch
@@ -140,7 +141,7 @@ def main():
     args = parser.parse_args()
 
     lengths = read_chains(args.chains)
-    ports, scan_flops, macros = read_netlist(args.netlist, args.top)
+    ports, scan_flops, macros, bond_pads = read_netlist(args.netlist, args.top)
     for name in ("lb_ad", "clk", "rst_n", "test_mode", "scan_en"):
         if name not in ports:
             fail(f"port {name} missing from {args.top}")
@@ -156,8 +157,13 @@ def main():
     with open(os.path.join(args.work, "scan_shift_tb.v"), "w") as out:
         out.write(testbench(args.top, ports, lengths, cycles))
 
+    # Bond pads have a layout only
+    with open(os.path.join(args.work, "bond_pads.v"), "w") as out:
+        for name in bond_pads:
+            out.write(f"module {name} (inout pad);\nendmodule\n")
+
     kit, models = cell_models(args.work)
-    sources = models + macro_models(kit, macros) + [os.path.abspath(args.netlist), "scan_shift_tb.v"]
+    sources = models + macro_models(kit, macros) + ["bond_pads.v", os.path.abspath(args.netlist), "scan_shift_tb.v"]
     log_path = os.path.join(args.work, "scan_shift.log")
     with open(log_path, "w") as log:
         build = subprocess.run(["iverilog", "-g2012", "-o", "scan_shift.vvp", "-s", "scan_shift_tb"] + sources,
