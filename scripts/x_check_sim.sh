@@ -33,6 +33,12 @@ done
 grep -qE '^\s*RM_IHPSG13_1P_' "$netlist" && models+=("$sram_dir/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
 grep -qE '^\s*RM_IHPSG13_2P_' "$netlist" && models+=("$sram_dir/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
 
+# Bond pads have a layout only
+for pad in $(grep -oE '^\s*bondpad_\w+' "$netlist" | sort -u); do
+  printf 'module %s (inout pad);\nendmodule\n' "$pad"
+done > "$work/bond_pads.v"
+models+=("$work/bond_pads.v")
+
 # ----------------------------------------------------------------------------
 # Testbench
 # ----------------------------------------------------------------------------
