@@ -1,0 +1,149 @@
+# ============================================================================
+# tringa.sdc  Clocks, ports and crossings of tringa_chip
+# ============================================================================
+
+# The mode file sets tringa_mode before sourcing this one.
+if {![info exists tringa_mode]} {
+    set tringa_mode func
+}
+set test_modes [expr {$tringa_mode in {shift capture}}]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Test mode selects clk for the host and ring-input registers and shares the
+# local bus pads with scan; functional modes hold both controls low.
+if {$test_modes} {
+    set_case_analysis 1 [get_ports test_mode]
+    if {$tringa_mode eq "shift"} {
+        set_case_analysis 1 [get_ports scan_en]
+    } else {
+        set_case_analysis 0 [get_ports scan_en]
+    }
+} else {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+# Scan shift and capture run at 25 MHz on the core clock pad.
+if {$test_modes} {
+    set core_period 40.0
+} else {
+    set core_period 10.0
+}
+create_clock -name clk_core -period $core_period [get_ports clk]
+create_clock -name clk_tck -period 100.0 [get_ports tck]
+
+if {!$test_modes} {
+    create_clock -name clk_host -period 20.0 [get_ports lclk]
+    create_clock -name clk_rin -period 10.0 [get_ports rin_clk]
+}
+
+# Forwarded ring clock, leaves with rout_data from the same branch
+create_generated_clock -name clk_rout -source [get_ports clk] -divide_by 1 [get_ports rout_clk]
+
+set_clock_uncertainty -setup 0.3 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# ----------------------------------------------------------------------------
+# Board
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
+set_load 10.0 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Local bus, clk_host
+# ----------------------------------------------------------------------------
+
+set bus_inputs [get_ports {lb_ad[*] lb_be_n[*] lb_ads_n lb_blast_n lb_wr}]
+set bus_outputs [get_ports {lb_ad[*] lb_ready_n lb_int_n}]
+
+if {!$test_modes} {
+    set_input_delay -clock clk_host -max 9.0 $bus_inputs
+    set_input_delay -clock clk_host -min 2.0 $bus_inputs
+    set_output_delay -clock clk_host -max 8.0 $bus_outputs
+    set_output_delay -clock clk_host -min 0.0 $bus_outputs
+} else {
+    # In test mode the host registers run on clk_core.
+    set bus_controls [get_ports {lb_be_n[*] lb_ads_n lb_blast_n lb_wr}]
+    set_input_delay -clock clk_core -max 10.0 $bus_controls
+    set_input_delay -clock clk_core -min 0.0 $bus_controls
+    set_output_delay -clock clk_core -max 10.0 [get_ports {lb_ready_n lb_int_n}]
+    set_output_delay -clock clk_core -min 0.0 [get_ports {lb_ready_n lb_int_n}]
+}
+
+# ----------------------------------------------------------------------------
+# Ring input, clk_rin
+# ----------------------------------------------------------------------------
+
+# The upstream chip may change data at its clock edge, and the cable skews
+# clock and data by up to 0.5 ns, hence the negative minimum.
+set ring_inputs [get_ports {rin_data[*] rin_flag}]
+
+if {!$test_modes} {
+    set_input_delay -clock clk_rin -max 4.0 $ring_inputs
+    set_input_delay -clock clk_rin -min -0.5 $ring_inputs
+} else {
+    # In test mode the ring input registers run on clk_core.
+    set_input_delay -clock clk_core -max 10.0 $ring_inputs
+    set_input_delay -clock clk_core -min 0.0 $ring_inputs
+}
+
+# ----------------------------------------------------------------------------
+# Ring output, clk_rout
+# ----------------------------------------------------------------------------
+
+# The downstream input accepts data up to 4.0 ns after its clock, and the
+# cable may add 0.5 ns of skew. Data must therefore leave within 3.5 ns of
+# rout_clk, which is an output delay of 6.5 ns in a 10 ns period, tighter
+# than the 4.5 ns budget.
+set ring_outputs [get_ports {rout_data[*] rout_flag}]
+
+set_output_delay -clock clk_rout -max 6.5 $ring_outputs
+set_output_delay -clock clk_rout -min 0.0 $ring_outputs
+
+# ----------------------------------------------------------------------------
+# Test access port, clk_tck
+# ----------------------------------------------------------------------------
+
+set_input_delay -clock clk_tck -max 20.0 [get_ports {tms tdi}]
+set_input_delay -clock clk_tck -min 0.0 [get_ports {tms tdi}]
+set_output_delay -clock clk_tck -max 20.0 [get_ports tdo]
+set_output_delay -clock clk_tck -min 0.0 [get_ports tdo]
+
+# ----------------------------------------------------------------------------
+# Scan, clk_core at 25 MHz
+# ----------------------------------------------------------------------------
+
+# Scan data enters on lb_ad[15:0] and leaves on lb_ad[31:16].
+if {$test_modes} {
+    set scan_inputs [get_ports {lb_ad[0] lb_ad[1] lb_ad[2] lb_ad[3] lb_ad[4] lb_ad[5] lb_ad[6] lb_ad[7] lb_ad[8] lb_ad[9] lb_ad[10] lb_ad[11] lb_ad[12] lb_ad[13] lb_ad[14] lb_ad[15]}]
+    set scan_outputs [get_ports {lb_ad[16] lb_ad[17] lb_ad[18] lb_ad[19] lb_ad[20] lb_ad[21] lb_ad[22] lb_ad[23] lb_ad[24] lb_ad[25] lb_ad[26] lb_ad[27] lb_ad[28] lb_ad[29] lb_ad[30] lb_ad[31]}]
+    set_input_delay -clock clk_core -max 10.0 $scan_inputs
+    set_input_delay -clock clk_core -min 0.0 $scan_inputs
+    set_output_delay -clock clk_core -max 10.0 $scan_outputs
+    set_output_delay -clock clk_core -min 0.0 $scan_outputs
+}
+
+# ----------------------------------------------------------------------------
+# Reset
+# ----------------------------------------------------------------------------
+
+# rst_n is asynchronous to every clock and is released through a two-stage
+# synchronizer in each domain; its path is bounded but not hold-checked.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
