@@ -15,9 +15,8 @@ set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
 
+# Cells, macros and pads without the grid over them
 gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/TopMetal1" visible true
-gui::set_display_controls "Layers/TopMetal2" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/names" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false
@@ -26,12 +25,12 @@ gui::fit
 save_image -area [list 0 0 $die_width $die_height] -width 1600 \
   [file join $build_dir $stage.png]
 
-# ----------------------------------------------------------------------------
-# Cell density
-# ----------------------------------------------------------------------------
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Heat Maps/Placement Density" visible true
+# Power grid alone
+gui::set_display_controls "Instances/StdCells/*" visible false
+gui::set_display_controls "Layers/Metal5" visible true
+gui::set_display_controls "Layers/TopMetal1" visible true
+gui::set_display_controls "Layers/TopMetal2" visible true
 save_image -area [list 0 0 $die_width $die_height] -width 1600 \
-  [file join $build_dir ${stage}_density.png]
+  [file join $build_dir ${stage}_grid.png]
 
 exit

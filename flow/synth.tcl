@@ -39,9 +39,13 @@ set slang_args {}
 foreach dir $include_dirs {
   lappend slang_args -I $dir
 }
-read_slang {*}$slang_args --top $design_top {*}$source_files
+# Assertions are checked in simulation and have no gates
+read_slang {*}$slang_args --ignore-assertions --top $design_top {*}$source_files
 
 hierarchy -check -top $design_top
+
+# Supply pads drive nothing, so they are kept by type as well as by the RTL
+setattr -set keep 1 t:sg13g2_IOPadVdd t:sg13g2_IOPadVss t:sg13g2_IOPadIOVdd t:sg13g2_IOPadIOVss
 
 # ----------------------------------------------------------------------------
 # Generic synthesis
