@@ -13,8 +13,11 @@ module tringa_retry_control (
   input  logic [3:0]             retry_limit,
   input  logic [63:0]            peer_synced,
 
-  // Admission
+  // Admission, answered by a pulse on check_done
+  input  logic                   require_synced,
+  input  logic                   check_valid,
   input  logic [5:0]             check_target,
+  output logic                   check_done,
   output logic                   check_admissible,
   input  logic                   allocate,
   output logic [4:0]             allocate_slot,
@@ -61,10 +64,12 @@ module tringa_retry_control (
   input  logic [5:0]             event_seq,
   input  logic                   restart_valid,
   input  logic [5:0]             restart_node,
+  output logic                   restart_ready,
 
   // Loss and statistics
   output logic                   limit_valid,
   output logic [5:0]             limit_node,
+  input  logic                   limit_ready,
   output logic                   lost_valid,
   output logic [5:0]             lost_node,
   output logic [3:0]             lost_tag,
@@ -79,151 +84,533 @@ module tringa_retry_control (
   output logic [31:0]            bist_b_read_data
 );
 
-  localparam int SLOTS      = tringa_pkg::RETRY_SLOTS;
-  localparam int SLOT_WORDS = tringa_pkg::RETRY_SLOT_WORDS;
-  localparam int REQUESTS   = 4;
-  localparam int BUSY_SLOTS = 4;
+  localparam int SLOTS       = tringa_pkg::RETRY_SLOTS;
+  localparam int SLOT_WORDS  = tringa_pkg::RETRY_SLOT_WORDS;
+  localparam int REQUESTS    = 2;
+  localparam int ACKS        = 2;
+  localparam int BUSY_SLOTS  = 4;
+  localparam int BUSY_PEERS  = 4;
 
-  typedef enum logic [1:0] {
-    ENGINE_IDLE,
-    ENGINE_WALK,
-    ENGINE_SEND
-  } engine_state_t;
+  // The next-number table sits in word 20 of slots 0 to 15, four targets
+  // to a word, one byte each. A packet never uses that word.
+  localparam logic [4:0] TABLE_WORD  = 5'd20;
+  localparam int         TABLE_WORDS = 16;
 
+  // ==========================================================================
   // Slot state
+  // ==========================================================================
+
   logic [SLOTS-1:0] valid_q;
   logic [SLOTS-1:0] reserved_q;
   logic [SLOTS-1:0] sent_q;
+  logic [SLOTS-1:0] young_q;
+  logic [SLOTS-1:0] aging_q;
+  logic [SLOTS-1:0] expired_q;
   logic [5:0]       target_q  [SLOTS];
   logic [5:0]       seq_q     [SLOTS];
-  logic [3:0]       command_q [SLOTS];
+  logic [1:0]       kind_q    [SLOTS];
   logic [3:0]       tag_q     [SLOTS];
   logic [3:0]       retries_q [SLOTS];
-  logic [7:0]       stamp_q   [SLOTS];
+  logic [BUSY_PEERS-1:0] busy_valid_q;
+  logic [5:0]            busy_peer_q [BUSY_PEERS];
+  logic                  check_busy;
+  logic                  busy_known;
+  logic [1:0]            busy_known_index;
+  logic                  busy_spare;
+  logic [1:0]            busy_spare_index;
 
-  // Per target state
-  logic [5:0]       next_seq_q [64];
-  logic [63:0]      busy_q;
+  // Single read port, normally the sweep
+  logic [4:0]       sweep_q;
+  logic             sweep_hold;
+  logic [4:0]       new_head_slot;
+  logic [4:0]       look_slot;
+  logic [5:0]       look_target;
+  logic [5:0]       look_seq;
+  logic [1:0]       look_kind;
+  logic [3:0]       look_tag;
+  logic [3:0]       look_retries;
+  logic             look_live;
 
-  // Time base, one tick every 32 cycles
-  logic [4:0]       prescale_q;
-  logic [7:0]       tick_q;
-  logic [7:0]       retry_ticks;
+  // Slot writes, one per field and cycle
+  logic             commit_write;
+  logic             renumber_write;
+  logic [5:0]       renumber_seq;
+  logic             free_by_ack;
+  logic             free_by_limit;
+  logic             first_send;
+  logic [4:0]       first_send_slot;
 
-  // New packet queue
-  logic [4:0]       new_queue_q [SLOTS];
-  logic [4:0]       new_head_q;
-  logic [4:0]       new_tail_q;
-  logic [4:0]       new_count_q;
-  logic [4:0]       head_slot;
-  logic             head_skip;
-  logic             new_pop;
+  assign look_slot    = sweep_hold ? new_head_slot : sweep_q;
+  assign look_target  = target_q[look_slot];
+  assign look_seq     = seq_q[look_slot];
+  assign look_kind    = kind_q[look_slot];
+  assign look_tag     = tag_q[look_slot];
+  assign look_retries = retries_q[look_slot];
+  assign look_live    = valid_q[look_slot] && sent_q[look_slot];
 
-  // Resend requests
-  logic [REQUESTS-1:0] request_valid_q;
-  logic [5:0]          request_target_q [REQUESTS];
-  logic [5:0]          request_seq_q    [REQUESTS];
-  logic                request_walk_q   [REQUESTS];
-  logic [15:0]         request_wait_q   [REQUESTS];
+  function automatic logic [3:0] kind_command(input logic [1:0] kind);
+    case (kind)
+      2'd0:    return tringa_pkg::CMD_LINE_WRITE;
+      2'd1:    return tringa_pkg::CMD_MASKED_WRITE;
+      2'd2:    return tringa_pkg::CMD_READ_REQUEST;
+      default: return tringa_pkg::CMD_READ_RESPONSE;
+    endcase
+  endfunction
 
-  // Resend engine
-  engine_state_t    engine_state_q;
-  logic [5:0]       engine_target_q;
-  logic [5:0]       engine_seq_q;
-  logic             offer_valid_q;
-  logic [4:0]       offer_slot_q;
-  logic [5:0]       lookup_seq;
-  logic             lookup_found;
-  logic [4:0]       lookup_slot;
-  logic             engine_drop;
-
-  // Timer scan
-  logic [4:0]       scan_q;
-  logic             scan_timeout;
-
-  // Commit of a packet to a peer that is not in step
-  logic             commit_drop;
-
-  // Restart pipeline
-  logic             restart_pending_q;
-  logic [5:0]       restart_node_q;
-  logic [4:0]       restart_count;
+  function automatic logic [1:0] command_kind(input logic [3:0] command);
+    case (command)
+      tringa_pkg::CMD_LINE_WRITE:   return 2'd0;
+      tringa_pkg::CMD_MASKED_WRITE: return 2'd1;
+      tringa_pkg::CMD_READ_REQUEST: return 2'd2;
+      default:                      return 2'd3;
+    endcase
+  endfunction
 
   // ==========================================================================
-  // Free slot and admission
+  // Sweep, one slot a cycle
   // ==========================================================================
 
-  logic             free_found;
-  logic [4:0]       free_slot;
-  logic [4:0]       target_slot_count;
+  logic new_load;
+
+  assign sweep_hold = new_load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_q <= '0;
+    end else if (!sweep_hold) begin
+      sweep_q <= (sweep_q == 5'(SLOTS - 1)) ? 5'd0 : sweep_q + 5'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Table port A owner
+  // ==========================================================================
+
+  typedef enum logic [2:0] {
+    TABLE_CLEAR,
+    TABLE_IDLE,
+    TABLE_READ,
+    TABLE_WAIT,
+    TABLE_WRITE,
+    TABLE_RESTART
+  } table_state_t;
+
+  table_state_t table_state_q;
+  logic [3:0]   clear_index_q;
+  logic [5:0]   table_target;
+  logic         table_read;
+  logic         table_write;
+  logic [7:0]   table_value;
+  logic [5:0]   table_seq;
+  logic [31:0]  port_a_read_data;
+
+  // ==========================================================================
+  // Restart of one peer
+  // ==========================================================================
+
+  typedef enum logic [1:0] {
+    RESTART_IDLE,
+    RESTART_COUNT,
+    RESTART_RENUMBER,
+    RESTART_TABLE
+  } restart_state_t;
+
+  restart_state_t restart_state_q;
+  logic [5:0]     restart_node_q;
+  logic [4:0]     restart_count_q;
+  logic [5:0]     restart_next_q;
+  logic [4:0]     restart_steps_q;
+  logic           restart_done;
+  logic           restart_active;
+
+  logic [5:0]     newest_distance;
+
+  // The newest held number, plus one, is the old next number
+  assign newest_distance = look_seq - restart_next_q;
+  assign restart_active  = (restart_state_q != RESTART_IDLE);
+  assign restart_ready  = !restart_active && (table_state_q == TABLE_IDLE);
+
+  // ==========================================================================
+  // Admission
+  // ==========================================================================
+
+  typedef enum logic [1:0] {
+    ADMIT_IDLE,
+    ADMIT_COUNT,
+    ADMIT_DONE
+  } admit_state_t;
+
+  admit_state_t admit_state_q;
+  logic [4:0]   admit_count_q;
+  logic [4:0]   admit_steps_q;
+  logic         free_found;
+  logic [4:0]   free_slot;
+  logic         admit_decide;
+  logic         admit_ok;
 
   always_comb begin
-    free_found        = 1'b0;
-    free_slot         = '0;
-    target_slot_count = '0;
+    free_found = 1'b0;
+    free_slot  = '0;
     for (int i = SLOTS - 1; i >= 0; i--) begin
       if (!valid_q[i] && !reserved_q[i]) begin
         free_found = 1'b1;
         free_slot  = 5'(i);
       end
-      if (valid_q[i] && target_q[i] == check_target) begin
-        target_slot_count = target_slot_count + 5'd1;
+    end
+  end
+
+  // Targets that answered busy, until they acknowledge again
+  always_comb begin
+    check_busy       = 1'b0;
+    busy_known       = 1'b0;
+    busy_known_index = '0;
+    busy_spare       = 1'b0;
+    busy_spare_index = '0;
+    for (int b = BUSY_PEERS - 1; b >= 0; b--) begin
+      if (busy_valid_q[b] && busy_peer_q[b] == check_target) begin
+        check_busy = 1'b1;
+      end
+      if (busy_valid_q[b] && busy_peer_q[b] == event_node) begin
+        busy_known       = 1'b1;
+        busy_known_index = 2'(b);
+      end
+      if (!busy_valid_q[b]) begin
+        busy_spare       = 1'b1;
+        busy_spare_index = 2'(b);
       end
     end
   end
 
-  assign check_admissible = free_found && !restart_pending_q &&
-                            (!busy_q[check_target] || target_slot_count < 5'(BUSY_SLOTS));
+  assign admit_decide = (admit_state_q == ADMIT_IDLE && check_valid && !check_busy) ||
+                        (admit_state_q == ADMIT_COUNT && admit_steps_q == '0);
+  assign admit_ok     = free_found && !restart_active && (table_state_q != TABLE_CLEAR) &&
+                        (peer_synced[check_target] || !require_synced) &&
+                        (admit_state_q == ADMIT_IDLE || admit_count_q < 5'(BUSY_SLOTS));
+  assign check_done       = admit_decide;
+  assign check_admissible = admit_ok;
   assign allocate_slot    = free_slot;
-  assign commit_ready     = !restart_pending_q;
-  assign commit_drop      = commit_valid && commit_ready && !peer_synced[commit_target];
+
+  // A busy target is counted over one turn of the sweep
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      admit_state_q <= ADMIT_IDLE;
+      admit_count_q <= '0;
+      admit_steps_q <= '0;
+    end else begin
+      case (admit_state_q)
+        ADMIT_IDLE: begin
+          admit_count_q <= '0;
+          admit_steps_q <= 5'(SLOTS);
+          if (check_valid && check_busy) begin
+            admit_state_q <= ADMIT_COUNT;
+          end
+        end
+        ADMIT_COUNT: begin
+          if (admit_steps_q == '0) begin
+            admit_state_q <= ADMIT_DONE;
+          end else if (!sweep_hold) begin
+            admit_steps_q <= admit_steps_q - 5'd1;
+            if (valid_q[look_slot] && look_target == check_target) begin
+              admit_count_q <= admit_count_q + 5'd1;
+            end
+          end
+        end
+        default: begin
+          admit_state_q <= ADMIT_IDLE;
+        end
+      endcase
+    end
+  end
 
   // ==========================================================================
-  // Time base and timer scan
+  // Commit through the next-number table
   // ==========================================================================
 
-  assign retry_ticks = (retry_time[15:5] > 11'd255) ? 8'd255 : retry_time[12:5];
+  logic commit_drop;
+
+  assign table_target = (table_state_q == TABLE_RESTART) ? restart_node_q : commit_target;
+  assign table_seq    = port_a_read_data[8 * commit_target[1:0] +: 6];
+  assign commit_ready = (table_state_q == TABLE_WRITE);
+  assign commit_write = commit_ready && !commit_drop;
+  assign commit_drop  = commit_ready && !peer_synced[commit_target];
+
+  always_comb begin
+    table_read  = 1'b0;
+    table_write = 1'b0;
+    table_value = '0;
+    case (table_state_q)
+      TABLE_CLEAR: begin
+        table_write = 1'b1;
+      end
+      TABLE_READ: begin
+        table_read = 1'b1;
+      end
+      TABLE_WRITE: begin
+        table_write = !commit_drop;
+        table_value = {2'b0, table_seq + 6'd1};
+      end
+      TABLE_RESTART: begin
+        table_write = !store_write;
+        table_value = {3'b0, restart_count_q};
+      end
+      default: begin
+      end
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      prescale_q <= '0;
-      tick_q     <= '0;
-      scan_q     <= '0;
+      table_state_q <= TABLE_CLEAR;
+      clear_index_q <= '0;
     end else begin
-      prescale_q <= prescale_q + 5'd1;
-      if (prescale_q == 5'd31) begin
-        tick_q <= tick_q + 8'd1;
-      end
-      scan_q <= (scan_q == 5'(SLOTS - 1)) ? 5'd0 : scan_q + 5'd1;
+      case (table_state_q)
+        TABLE_CLEAR: begin
+          clear_index_q <= clear_index_q + 4'd1;
+          if (clear_index_q == 4'(TABLE_WORDS - 1)) begin
+            table_state_q <= TABLE_IDLE;
+          end
+        end
+        TABLE_IDLE: begin
+          if (restart_state_q == RESTART_TABLE) begin
+            table_state_q <= TABLE_RESTART;
+          end else if (commit_valid && !restart_active && !restart_valid) begin
+            table_state_q <= TABLE_READ;
+          end
+        end
+        TABLE_READ: begin
+          table_state_q <= TABLE_WAIT;
+        end
+        TABLE_WAIT: begin
+          table_state_q <= TABLE_WRITE;
+        end
+        TABLE_WRITE: begin
+          table_state_q <= TABLE_IDLE;
+        end
+        default: begin
+          if (!store_write) begin
+            table_state_q <= TABLE_IDLE;
+          end
+        end
+      endcase
     end
   end
 
-  logic scan_target_queued;
+  // ==========================================================================
+  // New packet queue, in commit order
+  // ==========================================================================
+
+  logic [4:0] new_queue_q [SLOTS];
+  logic [4:0] new_head_q;
+  logic [4:0] new_tail_q;
+  logic [4:0] new_count_q;
+  logic       new_pop;
+  logic       offer_new_q;
+  logic [4:0] offer_new_slot_q;
+  logic [5:0] offer_new_target_q;
+  logic [5:0] offer_new_seq_q;
+  logic [1:0] offer_new_kind_q;
+  logic       offer_new_synced_q;
+  logic       new_target_queued;
+  logic       new_skip;
+
+  assign new_head_slot = new_queue_q[new_head_q];
+
+  // The head is copied into the offer register through the read port, and
+  // copied again after a restart of its target has renumbered it.
+  assign new_load = !offer_new_q && (new_count_q != '0) && !restart_active;
+
+  assign new_valid   = offer_new_q && !new_skip;
+  assign new_slot    = offer_new_slot_q;
+  assign new_target  = offer_new_target_q;
+  assign new_seq     = offer_new_seq_q;
+  assign new_command = kind_command(offer_new_kind_q);
+
+  // A packet whose target has a resend pending is marked sent without going
+  // out, because the resend carries it in order.
+  assign new_skip  = offer_new_q && (!offer_new_synced_q || new_target_queued);
+  assign new_pop   = new_take || new_skip;
+  assign first_send      = new_take || new_skip;
+  assign first_send_slot = offer_new_slot_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      new_head_q         <= '0;
+      new_tail_q         <= '0;
+      new_count_q        <= '0;
+      offer_new_q        <= 1'b0;
+      offer_new_slot_q   <= '0;
+      offer_new_target_q <= '0;
+      offer_new_seq_q    <= '0;
+      offer_new_kind_q   <= '0;
+      offer_new_synced_q <= 1'b0;
+      for (int i = 0; i < SLOTS; i++) begin
+        new_queue_q[i] <= '0;
+      end
+    end else begin
+      if (commit_write) begin
+        new_queue_q[new_tail_q] <= commit_slot;
+        new_tail_q <= (new_tail_q == 5'(SLOTS - 1)) ? 5'd0 : new_tail_q + 5'd1;
+      end
+      if (new_pop) begin
+        new_head_q <= (new_head_q == 5'(SLOTS - 1)) ? 5'd0 : new_head_q + 5'd1;
+      end
+      new_count_q <= new_count_q + 5'(commit_write) - 5'(new_pop);
+
+      if (new_load) begin
+        offer_new_q        <= 1'b1;
+        offer_new_slot_q   <= new_head_slot;
+        offer_new_target_q <= look_target;
+        offer_new_seq_q    <= look_seq;
+        offer_new_kind_q   <= look_kind;
+        offer_new_synced_q <= peer_synced[look_target];
+      end else if (new_take || new_skip || (restart_active && restart_node_q == offer_new_target_q)) begin
+        offer_new_q <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Retry timer, one per class
+  // ==========================================================================
+
+  // Every slot that is out collects two ticks of half RETRY_TIME, and times
+  // out on the third, so between RETRY_TIME and 1.5 RETRY_TIME after sending.
+  logic [15:0] timer_q;
+  logic        timer_tick;
+
+  assign timer_tick = (timer_q >= {1'b0, retry_time[15:1]});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timer_q <= '0;
+    end else begin
+      timer_q <= timer_tick ? 16'd0 : timer_q + 16'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Acknowledgement records, applied over one turn of the sweep
+  // ==========================================================================
+
+  logic [ACKS-1:0] ack_live_q;
+  logic [5:0]      ack_target_q [ACKS];
+  logic [5:0]      ack_seq_q    [ACKS];
+  logic [4:0]      ack_steps_q  [ACKS];
+  logic            implied_ack;
+  logic [5:0]      implied_seq;
+  logic            ack_hit;
+  logic [0:0]      ack_hit_index;
+  logic            ack_free;
+  logic [0:0]      ack_free_index;
+  logic [5:0]      ack_distance [ACKS];
+  logic [ACKS-1:0] ack_covers;
+
+  assign implied_ack = ack_valid || retry_valid || busy_valid;
+  assign implied_seq = ack_valid ? event_seq : event_seq - 6'd1;
 
   always_comb begin
-    scan_target_queued = (engine_state_q != ENGINE_IDLE) && engine_target_q == target_q[scan_q];
-    for (int r = 0; r < REQUESTS; r++) begin
-      if (request_valid_q[r] && request_target_q[r] == target_q[scan_q]) begin
-        scan_target_queued = 1'b1;
+    ack_hit        = 1'b0;
+    ack_hit_index  = '0;
+    ack_free       = 1'b0;
+    ack_free_index = '0;
+    for (int a = ACKS - 1; a >= 0; a--) begin
+      if (ack_live_q[a] && ack_target_q[a] == event_node) begin
+        ack_hit       = 1'b1;
+        ack_hit_index = 1'(a);
+      end
+      if (!ack_live_q[a]) begin
+        ack_free       = 1'b1;
+        ack_free_index = 1'(a);
+      end
+    end
+    for (int a = 0; a < ACKS; a++) begin
+      ack_distance[a] = ack_seq_q[a] - look_seq;
+      ack_covers[a]   = ack_live_q[a] && !sweep_hold && ack_target_q[a] == look_target &&
+                        !ack_distance[a][5];
+    end
+  end
+
+  assign free_by_ack = look_live && (ack_covers != '0);
+
+  logic [5:0] ack_newer;
+  assign ack_newer = implied_seq - ack_seq_q[ack_hit_index];
+
+  // An acknowledgement that finds no free record is dropped, which is safe
+  // because a later one or the retry timer covers it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_live_q <= '0;
+      for (int a = 0; a < ACKS; a++) begin
+        ack_target_q[a] <= '0;
+        ack_seq_q[a]    <= '0;
+        ack_steps_q[a]  <= '0;
+      end
+    end else begin
+      for (int a = 0; a < ACKS; a++) begin
+        if (ack_live_q[a] && !sweep_hold) begin
+          ack_steps_q[a] <= ack_steps_q[a] - 5'd1;
+          if (ack_steps_q[a] == 5'd1) begin
+            ack_live_q[a] <= 1'b0;
+          end
+        end
+        if (restart_active && ack_target_q[a] == restart_node_q) begin
+          ack_live_q[a] <= 1'b0;
+        end
+      end
+      if (implied_ack && ack_hit) begin
+        if (!ack_newer[5]) begin
+          ack_seq_q[ack_hit_index] <= implied_seq;
+        end
+        ack_steps_q[ack_hit_index] <= 5'(SLOTS);
+        ack_live_q[ack_hit_index]  <= 1'b1;
+      end else if (implied_ack && ack_free) begin
+        ack_live_q[ack_free_index]   <= 1'b1;
+        ack_target_q[ack_free_index] <= event_node;
+        ack_seq_q[ack_free_index]    <= implied_seq;
+        ack_steps_q[ack_free_index]  <= 5'(SLOTS);
       end
     end
   end
 
-  assign scan_timeout = valid_q[scan_q] && sent_q[scan_q] && peer_synced[target_q[scan_q]] &&
-                        !scan_target_queued && (8'(tick_q - stamp_q[scan_q]) >= retry_ticks);
-
   // ==========================================================================
-  // Request table
+  // Resend requests
   // ==========================================================================
 
+  typedef enum logic [1:0] {
+    ENGINE_IDLE,
+    ENGINE_OLDEST,
+    ENGINE_SEARCH,
+    ENGINE_OFFER
+  } engine_state_t;
+
+  engine_state_t       engine_state_q;
+  logic [5:0]          engine_target_q;
+  logic [5:0]          engine_seq_q;
+  logic [4:0]          engine_steps_q;
+  logic [5:0]          engine_reach_q;
+  logic [4:0]          offer_slot_q;
+  logic [1:0]          offer_kind_q;
+  logic [3:0]          offer_retries_q;
+
+  logic [REQUESTS-1:0] request_valid_q;
+  logic [5:0]          request_target_q [REQUESTS];
+  logic [5:0]          request_seq_q    [REQUESTS];
+  logic                request_walk_q   [REQUESTS];
+  logic [15:0]         request_wait_q   [REQUESTS];
   logic                event_queued;
-  logic [1:0]          event_index;
+  logic [0:0]          event_index;
   logic                request_free;
-  logic [1:0]          request_free_index;
+  logic [0:0]          request_free_index;
   logic                request_ready;
-  logic [1:0]          request_ready_index;
+  logic [0:0]          request_ready_index;
+  logic                look_queued;
+  logic                scan_timeout;
   logic                scan_free;
-  logic [1:0]          scan_free_index;
+  logic [0:0]          scan_free_index;
+  logic                engine_on_event;
+  logic                restart_request;
+
+  assign engine_on_event = (engine_state_q != ENGINE_IDLE) && engine_target_q == event_node;
 
   always_comb begin
     event_queued        = 1'b0;
@@ -232,36 +619,46 @@ module tringa_retry_control (
     request_free_index  = '0;
     request_ready       = 1'b0;
     request_ready_index = '0;
+    look_queued         = (engine_state_q != ENGINE_IDLE) && engine_target_q == look_target;
+    new_target_queued   = (engine_state_q != ENGINE_IDLE) && engine_target_q == offer_new_target_q;
     for (int r = REQUESTS - 1; r >= 0; r--) begin
       if (request_valid_q[r] && request_target_q[r] == event_node) begin
         event_queued = 1'b1;
-        event_index  = 2'(r);
+        event_index  = 1'(r);
       end
       if (!request_valid_q[r]) begin
         request_free       = 1'b1;
-        request_free_index = 2'(r);
+        request_free_index = 1'(r);
       end
       if (request_valid_q[r] && request_wait_q[r] == '0) begin
         request_ready       = 1'b1;
-        request_ready_index = 2'(r);
+        request_ready_index = 1'(r);
+      end
+      if (request_valid_q[r] && request_target_q[r] == look_target) begin
+        look_queued = 1'b1;
+      end
+      if (request_valid_q[r] && request_target_q[r] == offer_new_target_q) begin
+        new_target_queued = 1'b1;
       end
     end
   end
 
-  // The timer scan uses a free entry other than the one an event takes.
+  // The timer uses a free entry other than the one an event takes
   always_comb begin
     scan_free       = 1'b0;
     scan_free_index = '0;
     for (int r = REQUESTS - 1; r >= 0; r--) begin
-      if (!request_valid_q[r] && !((retry_valid || busy_valid || restart_pending_q) && 2'(r) == request_free_index)) begin
+      if (!request_valid_q[r] && !((retry_valid || busy_valid || restart_request) &&
+                                   1'(r) == request_free_index)) begin
         scan_free       = 1'b1;
-        scan_free_index = 2'(r);
+        scan_free_index = 1'(r);
       end
     end
   end
 
-  logic engine_on_event;
-  assign engine_on_event = (engine_state_q != ENGINE_IDLE) && engine_target_q == event_node;
+  assign scan_timeout    = !sweep_hold && look_live && expired_q[look_slot] && peer_synced[look_target] &&
+                           !look_queued && !restart_active;
+  assign restart_request = restart_done && restart_count_q != '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -279,16 +676,16 @@ module tringa_retry_control (
         end
       end
 
-      if (engine_state_q == ENGINE_IDLE && request_ready) begin
+      if (engine_state_q == ENGINE_IDLE && request_ready && !restart_active) begin
         request_valid_q[request_ready_index] <= 1'b0;
       end
 
       // A busy answer replaces any request for the target and waits
       if (busy_valid) begin
         if (event_queued) begin
-          request_seq_q[event_index]  <= event_seq;
-          request_walk_q[event_index] <= 1'b0;
-          request_wait_q[event_index] <= backoff;
+          request_seq_q[event_index]   <= event_seq;
+          request_walk_q[event_index]  <= 1'b0;
+          request_wait_q[event_index]  <= backoff;
           request_valid_q[event_index] <= 1'b1;
         end else if (request_free) begin
           request_valid_q[request_free_index]  <= 1'b1;
@@ -310,26 +707,26 @@ module tringa_retry_control (
 
       if (scan_timeout && scan_free) begin
         request_valid_q[scan_free_index]  <= 1'b1;
-        request_target_q[scan_free_index] <= target_q[scan_q];
-        request_seq_q[scan_free_index]    <= seq_q[scan_q];
+        request_target_q[scan_free_index] <= look_target;
+        request_seq_q[scan_free_index]    <= look_seq;
         request_walk_q[scan_free_index]   <= 1'b1;
         request_wait_q[scan_free_index]   <= '0;
       end
 
       // Renumbered packets go again from zero once the peer is in step
-      if (restart_pending_q) begin
+      if (restart_active) begin
         for (int r = 0; r < REQUESTS; r++) begin
           if (request_target_q[r] == restart_node_q) begin
             request_valid_q[r] <= 1'b0;
           end
         end
-        if (request_free && restart_count != '0) begin
-          request_valid_q[request_free_index]  <= 1'b1;
-          request_target_q[request_free_index] <= restart_node_q;
-          request_seq_q[request_free_index]    <= '0;
-          request_walk_q[request_free_index]   <= 1'b0;
-          request_wait_q[request_free_index]   <= '0;
-        end
+      end
+      if (restart_request && request_free) begin
+        request_valid_q[request_free_index]  <= 1'b1;
+        request_target_q[request_free_index] <= restart_node_q;
+        request_seq_q[request_free_index]    <= '0;
+        request_walk_q[request_free_index]   <= 1'b0;
+        request_wait_q[request_free_index]   <= '0;
       end
     end
   end
@@ -338,243 +735,245 @@ module tringa_retry_control (
   // Resend engine
   // ==========================================================================
 
-  assign lookup_seq = (engine_state_q == ENGINE_WALK) ? engine_seq_q - 6'd1 : engine_seq_q;
+  logic       engine_match;
+  logic       engine_abort;
+  logic       engine_drop;
+  logic [5:0] engine_back;
 
-  always_comb begin
-    lookup_found = 1'b0;
-    lookup_slot  = '0;
-    for (int i = SLOTS - 1; i >= 0; i--) begin
-      if (valid_q[i] && sent_q[i] && target_q[i] == engine_target_q && seq_q[i] == lookup_seq) begin
-        lookup_found = 1'b1;
-        lookup_slot  = 5'(i);
-      end
-    end
-  end
-
-  assign engine_drop = (engine_state_q == ENGINE_SEND) && !offer_valid_q && lookup_found &&
-                       (retries_q[lookup_slot] >= retry_limit) && !commit_drop;
-
-  logic engine_abort;
+  // Oldest search: the largest distance back from the timed-out number
+  assign engine_back  = engine_seq_q - look_seq;
+  assign engine_match = !sweep_hold && look_live && look_target == engine_target_q && look_seq == engine_seq_q &&
+                        peer_synced[look_target];
+  assign engine_drop  = (engine_state_q == ENGINE_SEARCH) && engine_match && look_retries >= retry_limit &&
+                        !limit_valid;
   assign engine_abort = (busy_valid && engine_on_event) ||
-                        (restart_pending_q && engine_target_q == restart_node_q);
+                        (restart_active && engine_target_q == restart_node_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       engine_state_q  <= ENGINE_IDLE;
       engine_target_q <= '0;
       engine_seq_q    <= '0;
-      offer_valid_q   <= 1'b0;
+      engine_steps_q  <= '0;
+      engine_reach_q  <= '0;
       offer_slot_q    <= '0;
+      offer_kind_q    <= '0;
+      offer_retries_q <= '0;
     end else if (engine_abort) begin
       engine_state_q <= ENGINE_IDLE;
-      offer_valid_q  <= 1'b0;
     end else begin
       case (engine_state_q)
         ENGINE_IDLE: begin
-          offer_valid_q <= 1'b0;
-          if (request_ready && peer_synced[request_target_q[request_ready_index]]) begin
+          engine_steps_q <= 5'(SLOTS);
+          engine_reach_q <= '0;
+          if (request_ready && !restart_active) begin
             engine_target_q <= request_target_q[request_ready_index];
             engine_seq_q    <= request_seq_q[request_ready_index];
-            engine_state_q  <= request_walk_q[request_ready_index] ? ENGINE_WALK : ENGINE_SEND;
+            engine_state_q  <= request_walk_q[request_ready_index] ? ENGINE_OLDEST : ENGINE_SEARCH;
           end
         end
-        ENGINE_WALK: begin
-          if (lookup_found) begin
-            engine_seq_q <= lookup_seq;
-          end else begin
-            engine_state_q <= ENGINE_SEND;
+        ENGINE_OLDEST: begin
+          if (engine_steps_q == '0) begin
+            engine_seq_q   <= engine_seq_q - engine_reach_q;
+            engine_steps_q <= 5'(SLOTS);
+            engine_state_q <= ENGINE_SEARCH;
+          end else if (!sweep_hold) begin
+            engine_steps_q <= engine_steps_q - 5'd1;
+            if (look_live && look_target == engine_target_q && !engine_back[5] && engine_back > engine_reach_q) begin
+              engine_reach_q <= engine_back;
+            end
+          end
+        end
+        ENGINE_SEARCH: begin
+          if (engine_match && !engine_drop && !(look_retries >= retry_limit)) begin
+            offer_slot_q    <= look_slot;
+            offer_kind_q    <= look_kind;
+            offer_retries_q <= look_retries;
+            engine_state_q <= ENGINE_OFFER;
+          end else if (engine_drop || engine_steps_q == '0) begin
+            engine_state_q <= ENGINE_IDLE;
+          end else if (!sweep_hold) begin
+            engine_steps_q <= engine_steps_q - 5'd1;
           end
         end
         default: begin
-          if (offer_valid_q) begin
-            if (!valid_q[offer_slot_q]) begin
-              offer_valid_q  <= 1'b0;
-              engine_state_q <= ENGINE_IDLE;
-            end else if (resend_take) begin
-              offer_valid_q <= 1'b0;
-              engine_seq_q  <= engine_seq_q + 6'd1;
-            end
-          end else if (!lookup_found || engine_drop) begin
+          engine_steps_q <= 5'(SLOTS);
+          if (!valid_q[offer_slot_q]) begin
             engine_state_q <= ENGINE_IDLE;
-          end else begin
-            offer_valid_q <= 1'b1;
-            offer_slot_q  <= lookup_slot;
+          end else if (resend_take) begin
+            engine_seq_q   <= engine_seq_q + 6'd1;
+            engine_state_q <= ENGINE_SEARCH;
           end
         end
       endcase
     end
   end
 
-  assign resend_valid     = offer_valid_q && valid_q[offer_slot_q];
+  assign resend_valid     = (engine_state_q == ENGINE_OFFER) && valid_q[offer_slot_q];
   assign resend_slot      = offer_slot_q;
-  assign resend_target    = target_q[offer_slot_q];
-  assign resend_seq       = seq_q[offer_slot_q];
-  assign resend_command   = command_q[offer_slot_q];
+  assign resend_target    = engine_target_q;
+  assign resend_seq       = engine_seq_q;
+  assign resend_command   = kind_command(offer_kind_q);
   assign retransmit_event = resend_take;
-  assign limit_valid      = engine_drop;
-  assign limit_node       = engine_target_q;
+  assign free_by_limit    = engine_drop;
 
-  // ==========================================================================
-  // New packet queue
-  // ==========================================================================
-
-  logic head_target_queued;
-
-  assign head_slot = new_queue_q[new_head_q];
-
-  always_comb begin
-    head_target_queued = (engine_state_q != ENGINE_IDLE) && engine_target_q == target_q[head_slot];
-    for (int r = 0; r < REQUESTS; r++) begin
-      if (request_valid_q[r] && request_target_q[r] == target_q[head_slot]) begin
-        head_target_queued = 1'b1;
+  // Limit report waits for the transmitter to take it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      limit_valid <= 1'b0;
+      limit_node  <= '0;
+    end else begin
+      if (engine_drop) begin
+        limit_valid <= 1'b1;
+        limit_node  <= engine_target_q;
+      end else if (limit_ready) begin
+        limit_valid <= 1'b0;
       end
     end
   end
 
-  // A packet whose target has a resend pending is marked sent without going
-  // out, because the resend carries it in order.
-  assign head_skip  = (new_count_q != '0) && valid_q[head_slot] &&
-                      (!peer_synced[target_q[head_slot]] || head_target_queued);
-  assign new_valid  = (new_count_q != '0) && valid_q[head_slot] && !head_skip;
-  assign new_slot   = head_slot;
-  assign new_target = target_q[head_slot];
-  assign new_seq    = seq_q[head_slot];
-  assign new_command = command_q[head_slot];
-  assign new_pop    = (new_count_q != '0) && (new_take || head_skip || !valid_q[head_slot]);
+  // ==========================================================================
+  // Restart: count the peer's slots, renumber them, then the table
+  // ==========================================================================
+
+  assign renumber_write = (restart_state_q == RESTART_RENUMBER) && !sweep_hold && valid_q[look_slot] &&
+                          look_target == restart_node_q;
+  assign renumber_seq   = look_seq - restart_next_q + 6'(restart_count_q);
+  assign restart_done   = (restart_state_q == RESTART_TABLE) && (table_state_q == TABLE_RESTART) && !store_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      new_head_q  <= '0;
-      new_tail_q  <= '0;
-      new_count_q <= '0;
-      for (int i = 0; i < SLOTS; i++) begin
-        new_queue_q[i] <= '0;
-      end
+      restart_state_q <= RESTART_IDLE;
+      restart_node_q  <= '0;
+      restart_count_q <= '0;
+      restart_next_q  <= '0;
+      restart_steps_q <= '0;
     end else begin
-      if (commit_valid && commit_ready && !commit_drop) begin
-        new_queue_q[new_tail_q] <= commit_slot;
-        new_tail_q <= (new_tail_q == 5'(SLOTS - 1)) ? 5'd0 : new_tail_q + 5'd1;
-      end
-      if (new_pop) begin
-        new_head_q <= (new_head_q == 5'(SLOTS - 1)) ? 5'd0 : new_head_q + 5'd1;
-      end
-      new_count_q <= new_count_q + 5'(commit_valid && commit_ready && !commit_drop) - 5'(new_pop);
+      case (restart_state_q)
+        RESTART_IDLE: begin
+          restart_count_q <= '0;
+          restart_next_q  <= '0;
+          restart_steps_q <= 5'(SLOTS);
+          if (restart_valid && restart_ready) begin
+            restart_node_q  <= restart_node;
+            restart_state_q <= RESTART_COUNT;
+          end
+        end
+        RESTART_COUNT: begin
+          if (restart_steps_q == '0) begin
+            restart_steps_q <= 5'(SLOTS);
+            restart_state_q <= RESTART_RENUMBER;
+          end else if (!sweep_hold) begin
+            restart_steps_q <= restart_steps_q - 5'd1;
+            if (valid_q[look_slot] && look_target == restart_node_q) begin
+              restart_count_q <= restart_count_q + 5'd1;
+              if (restart_count_q == '0 || !newest_distance[5]) begin
+                restart_next_q <= look_seq + 6'd1;
+              end
+            end
+          end
+        end
+        RESTART_RENUMBER: begin
+          if (restart_steps_q == '0) begin
+            restart_state_q <= RESTART_TABLE;
+          end else if (!sweep_hold) begin
+            restart_steps_q <= restart_steps_q - 5'd1;
+          end
+        end
+        default: begin
+          if (restart_done) begin
+            restart_state_q <= RESTART_IDLE;
+          end
+        end
+      endcase
     end
   end
 
   // ==========================================================================
-  // Restart of one peer, numbers held packets from zero in order
+  // Slot writes
   // ==========================================================================
-
-  always_comb begin
-    restart_count = '0;
-    for (int i = 0; i < SLOTS; i++) begin
-      if (valid_q[i] && target_q[i] == restart_node_q) begin
-        restart_count = restart_count + 5'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      restart_pending_q <= 1'b0;
-      restart_node_q    <= '0;
-    end else begin
-      restart_pending_q <= restart_valid;
-      restart_node_q    <= restart_node;
-    end
-  end
-
-  // ==========================================================================
-  // Slot state
-  // ==========================================================================
-
-  logic [5:0] covered_distance [SLOTS];
-  logic       implied_ack;
-  logic [5:0] implied_seq;
-
-  assign implied_ack = ack_valid || retry_valid || busy_valid;
-  assign implied_seq = ack_valid ? event_seq : event_seq - 6'd1;
-
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      covered_distance[i] = implied_seq - seq_q[i];
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_q    <= '0;
       reserved_q <= '0;
       sent_q     <= '0;
-      busy_q     <= '0;
-      for (int i = 0; i < SLOTS; i++) begin
-        target_q[i]  <= '0;
-        seq_q[i]     <= '0;
-        command_q[i] <= '0;
-        tag_q[i]     <= '0;
-        retries_q[i] <= '0;
-        stamp_q[i]   <= '0;
-      end
-      for (int t = 0; t < 64; t++) begin
-        next_seq_q[t] <= '0;
+      young_q    <= '0;
+      aging_q    <= '0;
+      expired_q  <= '0;
+      busy_valid_q <= '0;
+      for (int b = 0; b < BUSY_PEERS; b++) begin
+        busy_peer_q[b] <= '0;
       end
     end else begin
       if (allocate) begin
         reserved_q[free_slot] <= 1'b1;
       end
 
-      // Commit
-      if (commit_valid && commit_ready) begin
+      // Ageing of every slot that is out
+      if (timer_tick) begin
+        young_q   <= valid_q & sent_q;
+        aging_q   <= young_q & valid_q & sent_q;
+        expired_q <= expired_q | (aging_q & valid_q & sent_q);
+      end
+
+      if (commit_ready) begin
         reserved_q[commit_slot] <= 1'b0;
-        if (!commit_drop) begin
-          valid_q[commit_slot]     <= 1'b1;
-          sent_q[commit_slot]      <= 1'b0;
-          target_q[commit_slot]    <= commit_target;
-          seq_q[commit_slot]       <= next_seq_q[commit_target];
-          command_q[commit_slot]   <= commit_command;
-          tag_q[commit_slot]       <= commit_tag;
-          retries_q[commit_slot]   <= '0;
-          next_seq_q[commit_target] <= next_seq_q[commit_target] + 6'd1;
-        end
+      end
+      if (commit_write) begin
+        valid_q[commit_slot] <= 1'b1;
+        sent_q[commit_slot]  <= 1'b0;
       end
 
-      // First send or skip
-      if (new_take || head_skip) begin
-        sent_q[head_slot]  <= 1'b1;
-        stamp_q[head_slot] <= tick_q;
+      if (first_send) begin
+        sent_q[first_send_slot]    <= 1'b1;
+        young_q[first_send_slot]   <= 1'b0;
+        aging_q[first_send_slot]   <= 1'b0;
+        expired_q[first_send_slot] <= 1'b0;
       end
 
-      // Resend
       if (resend_take) begin
-        retries_q[offer_slot_q] <= retries_q[offer_slot_q] + 4'd1;
-        stamp_q[offer_slot_q]   <= tick_q;
+        young_q[offer_slot_q]   <= 1'b0;
+        aging_q[offer_slot_q]   <= 1'b0;
+        expired_q[offer_slot_q] <= 1'b0;
       end
 
-      // Cumulative acknowledgement
-      if (implied_ack) begin
-        busy_q[event_node] <= busy_valid;
-        for (int i = 0; i < SLOTS; i++) begin
-          if (valid_q[i] && sent_q[i] && target_q[i] == event_node && !covered_distance[i][5]) begin
-            valid_q[i] <= 1'b0;
-          end
+      if (free_by_ack || free_by_limit) begin
+        valid_q[look_slot] <= 1'b0;
+      end
+
+      // A busy target beyond the table is not limited, only backed off
+      if (busy_valid && !busy_known && busy_spare) begin
+        busy_valid_q[busy_spare_index] <= 1'b1;
+        busy_peer_q[busy_spare_index]  <= event_node;
+      end else if ((ack_valid || retry_valid) && busy_known) begin
+        busy_valid_q[busy_known_index] <= 1'b0;
+      end
+      for (int b = 0; b < BUSY_PEERS; b++) begin
+        if (restart_active && busy_peer_q[b] == restart_node_q) begin
+          busy_valid_q[b] <= 1'b0;
         end
       end
+    end
+  end
 
-      // Retry limit
-      if (engine_drop) begin
-        valid_q[lookup_slot] <= 1'b0;
+  // Field arrays, one write port each
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (commit_write && commit_slot == 5'(i)) begin
+        target_q[i] <= commit_target;
+        kind_q[i]   <= command_kind(commit_command);
+        tag_q[i]    <= commit_tag;
       end
-
-      // Restart
-      if (restart_pending_q) begin
-        busy_q[restart_node_q]     <= 1'b0;
-        next_seq_q[restart_node_q] <= 6'(restart_count);
-        for (int i = 0; i < SLOTS; i++) begin
-          if (valid_q[i] && target_q[i] == restart_node_q) begin
-            seq_q[i] <= seq_q[i] - next_seq_q[restart_node_q] + 6'(restart_count);
-          end
-        end
+      if (commit_write && commit_slot == 5'(i)) begin
+        seq_q[i] <= table_seq;
+      end else if (renumber_write && look_slot == 5'(i)) begin
+        seq_q[i] <= renumber_seq;
+      end
+      if (commit_write && commit_slot == 5'(i)) begin
+        retries_q[i] <= '0;
+      end else if (resend_take && offer_slot_q == 5'(i)) begin
+        retries_q[i] <= offer_retries_q + 4'd1;
       end
     end
   end
@@ -593,36 +992,52 @@ module tringa_retry_control (
         lost_tag     <= commit_tag;
         lost_command <= commit_command;
       end else begin
-        lost_node    <= target_q[lookup_slot];
-        lost_tag     <= tag_q[lookup_slot];
-        lost_command <= command_q[lookup_slot];
+        lost_node    <= look_target;
+        lost_tag     <= look_tag;
+        lost_command <= kind_command(look_kind);
       end
     end
   end
 
-  assign idle = (engine_state_q == ENGINE_IDLE) && !offer_valid_q && !restart_pending_q;
+  assign idle = (engine_state_q == ENGINE_IDLE) && !restart_active && (table_state_q == TABLE_IDLE) &&
+                (admit_state_q == ADMIT_IDLE);
 
   // ==========================================================================
-  // Retry store, port A writes and port B reads
+  // Retry store, port A writes and table, port B reads
   // ==========================================================================
 
-  logic [8:0] write_address;
-  logic [8:0] read_address;
+  logic [8:0]  write_address;
+  logic [8:0]  read_address;
+  logic        port_a_enable;
+  logic        port_a_write;
+  logic [4:0]  port_a_slot;
+  logic [4:0]  port_a_word;
+  logic [31:0] port_a_data;
+  logic [31:0] port_a_mask;
+  logic        table_access;
 
-  assign write_address = 9'(store_slot) * 9'(SLOT_WORDS) + 9'(store_word);
+  assign table_access  = table_read || table_write;
+  assign port_a_enable = table_access || store_write;
+  assign port_a_write  = !table_read;
+  assign port_a_slot   = (table_state_q == TABLE_CLEAR) ? {1'b0, clear_index_q} :
+                         table_access ? {1'b0, table_target[5:2]} : store_slot;
+  assign port_a_word   = table_access ? TABLE_WORD : store_word;
+  assign port_a_data   = table_access ? {4{table_value}} : store_data;
+  assign port_a_mask   = (table_state_q == TABLE_CLEAR) ? '1 :
+                         table_access ? (32'hFF << (8 * table_target[1:0])) : '1;
+
+  assign write_address = 9'(port_a_slot) * 9'(SLOT_WORDS) + 9'(port_a_word);
   assign read_address  = 9'(read_slot) * 9'(SLOT_WORDS) + 9'(read_word);
-
-  logic [31:0] unused_a_read_data;
 
   tringa_sram_2p #(.WORDS(512), .BITS(32)) u_store (
     .clk              (clk),
     .test_mode        (test_mode),
-    .a_enable         (store_write),
-    .a_write          (1'b1),
+    .a_enable         (port_a_enable),
+    .a_write          (port_a_write),
     .a_address        (write_address),
-    .a_write_data     (store_data),
-    .a_write_mask     ('1),
-    .a_read_data      (unused_a_read_data),
+    .a_write_data     (port_a_data),
+    .a_write_mask     (port_a_mask),
+    .a_read_data      (port_a_read_data),
     .b_enable         (read_enable),
     .b_write          (1'b0),
     .b_address        (read_address),
@@ -634,5 +1049,12 @@ module tringa_retry_control (
     .bist_a_read_data (bist_a_read_data),
     .bist_b_read_data (bist_b_read_data)
   );
+
+  // The table owns port A only while the packet writer is between packets
+  always_ff @(posedge clk) begin
+    if (rst_n && (table_read || (table_write && table_state_q != TABLE_RESTART))) begin
+      table_port_conflict: assert (!store_write);
+    end
+  end
 
 endmodule

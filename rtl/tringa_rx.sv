@@ -160,6 +160,7 @@ module tringa_rx (
   logic        end_accept;
   logic        end_request_q;
   logic        end_response_q;
+  logic        end_header_q;
 
   // ==========================================================================
   // Cycle 0, elastic buffer read
@@ -371,9 +372,10 @@ module tringa_rx (
           seq_q       <= new_seq;
           source_q    <= new_source;
           room_q      <= (queue_room >= words_needed);
-          candidate_q <= lookup_accepting && (new_seq == lookup_expected);
+          candidate_q <= 1'b0;
         end
         6'd2: begin
+          candidate_q    <= lookup_accepting && (seq_q == lookup_expected);
           address_high_q <= stage_data_q;
           tag_q          <= stage_data_q[5:2];
           line_q         <= stage_data_q[1:0];
@@ -450,12 +452,14 @@ module tringa_rx (
       end_candidate_q <= 1'b0;
       end_request_q   <= 1'b0;
       end_response_q  <= 1'b0;
+      end_header_q    <= 1'b0;
     end else begin
       end_valid_q     <= local_end && !end_valid_q;
       end_good_q      <= (crc_previous_q == last_symbol_q) && (index_q == expected_length);
       end_candidate_q <= candidate_q;
       end_request_q   <= request_command && room_q;
       end_response_q  <= response_command;
+      end_header_q    <= (index_q >= 6'd2);
     end
   end
 
@@ -471,6 +475,7 @@ module tringa_rx (
     .lookup_accepting   (lookup_accepting),
     .end_valid          (end_valid_q),
     .end_good           (end_good_q),
+    .end_header         (end_header_q),
     .end_command        (command_q),
     .end_source         (source_q),
     .end_seq            (seq_q),

@@ -18,6 +18,7 @@ module tringa_sequence_checker (
   // Packet end
   input  logic        end_valid,
   input  logic        end_good,
+  input  logic        end_header,
   input  logic [3:0]  end_command,
   input  logic [5:0]  end_source,
   input  logic [5:0]  end_seq,
@@ -64,8 +65,15 @@ module tringa_sequence_checker (
   localparam logic [1:0] KIND_RETRY = 2'd2;
   localparam int         PENDING    = 4;
 
-  logic [5:0]         expected_q [2][64];
-  logic [63:0]        blocked_q [2];
+  // Sequence table, {blocked, expected} per class and source, with one
+  // registered read and one write a cycle
+  logic [6:0]         table_q [128];
+  logic               table_write;
+  logic [6:0]         table_index;
+  logic [6:0]         table_value;
+  logic               restart_pending_q;
+  logic [5:0]         restart_pending_node_q;
+  logic               restart_class_q;
 
   logic [5:0]         current_expected_q;
   logic               current_blocked_q;
@@ -83,6 +91,8 @@ module tringa_sequence_checker (
   logic               take_packet;
   logic               answer_busy;
   logic               answer_retry;
+  logic               crc_retry;
+  logic               restart_write;
   logic               note_ack;
   logic [5:0]         note_seq;
   logic               restart_now;
@@ -118,9 +128,10 @@ module tringa_sequence_checker (
   // Lookup, one cycle after the source symbol
   // ==========================================================================
 
-  assign lookup_expected  = expected_q[lookup_class][lookup_source];
-  assign lookup_accepting = peer_synced[lookup_source];
+  assign lookup_expected  = current_expected_q;
+  assign lookup_accepting = peer_synced[current_source_q] && !current_stale_q;
 
+  // A restart written after the lookup makes the copy stale
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_expected_q <= '0;
@@ -128,11 +139,12 @@ module tringa_sequence_checker (
       current_stale_q    <= 1'b0;
       current_source_q   <= '0;
     end else if (lookup_valid) begin
-      current_expected_q <= expected_q[lookup_class][lookup_source];
-      current_blocked_q  <= blocked_q[lookup_class][lookup_source];
-      current_stale_q    <= 1'b0;
+      current_expected_q <= table_q[{lookup_class, lookup_source}][5:0];
+      current_blocked_q  <= table_q[{lookup_class, lookup_source}][6];
+      current_stale_q    <= restart_write && restart_pending_node_q == lookup_source;
       current_source_q   <= lookup_source;
-    end else if (restart_now && restart_target == current_source_q) begin
+    end else if ((restart_write && restart_pending_node_q == current_source_q) ||
+                 (restart_now && restart_target == current_source_q)) begin
       current_stale_q    <= 1'b1;
     end
   end
@@ -145,16 +157,18 @@ module tringa_sequence_checker (
                           (end_command == CMD_READ_REQUEST) || (end_command == CMD_READ_RESPONSE);
   assign packet_class   = (end_command == CMD_READ_RESPONSE);
   assign request_packet = data_packet && !packet_class;
-  assign source_synced  = peer_synced[end_source] && !current_stale_q;
+  assign source_synced  = peer_synced[end_source] && !current_stale_q && end_header;
   assign distance       = end_seq - current_expected_q;
   assign in_order       = (distance == 6'd0);
   assign duplicate      = distance[5];
   assign gap            = !in_order && !distance[5];
+  assign crc_retry      = end_valid && !end_good && answer_retry;
 
   assign take_packet  = end_valid && end_good && source_synced && data_packet && in_order &&
                         (end_room || !request_packet);
   assign answer_busy  = end_valid && end_good && source_synced && request_packet && in_order && !end_room;
-  assign answer_retry = end_valid && end_good && source_synced && data_packet && gap && !current_blocked_q;
+  assign answer_retry = end_valid && source_synced && data_packet && !current_blocked_q &&
+                        (end_good ? gap : 1'b1);
   assign note_ack     = take_packet || (end_valid && end_good && source_synced && data_packet && duplicate);
   assign note_seq     = take_packet ? end_seq : current_expected_q - 6'd1;
   assign end_accept   = take_packet;
@@ -172,29 +186,59 @@ module tringa_sequence_checker (
     end
   end
 
-  // Sequence tables
+  // Restart of both classes waits for a cycle without a packet decision
+  assign restart_write = restart_pending_q && !(take_packet || answer_busy || answer_retry);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int c = 0; c < 2; c++) begin
-        for (int s = 0; s < 64; s++) begin
-          expected_q[c][s] <= '0;
-        end
-        blocked_q[c] <= '0;
-      end
+      restart_pending_q      <= 1'b0;
+      restart_pending_node_q <= '0;
+      restart_class_q        <= 1'b0;
     end else begin
-      if (take_packet) begin
-        expected_q[packet_class][end_source] <= end_seq + 6'd1;
-        blocked_q[packet_class][end_source]  <= 1'b0;
-      end else if (answer_busy || answer_retry) begin
-        blocked_q[packet_class][end_source]  <= 1'b1;
+      if (restart_write) begin
+        restart_class_q <= !restart_class_q;
+        if (restart_class_q) begin
+          restart_pending_q <= 1'b0;
+        end
       end
-
       if (restart_now) begin
-        expected_q[0][restart_target] <= '0;
-        expected_q[1][restart_target] <= '0;
-        blocked_q[0][restart_target]  <= 1'b0;
-        blocked_q[1][restart_target]  <= 1'b0;
+        restart_pending_q      <= 1'b1;
+        restart_pending_node_q <= restart_target;
+        restart_class_q        <= 1'b0;
       end
+    end
+  end
+
+  // Restarts are a notice or a retry limit, many cycles apart
+  always_ff @(posedge clk) begin
+    if (rst_n && restart_now && restart_pending_q) begin
+      restart_overrun: assert (restart_target == restart_pending_node_q);
+    end
+  end
+
+  always_comb begin
+    table_write = 1'b0;
+    table_index = {packet_class, end_source};
+    table_value = {1'b0, end_seq + 6'd1};
+    if (take_packet) begin
+      table_write = 1'b1;
+    end else if (answer_busy || answer_retry) begin
+      table_write = 1'b1;
+      table_value = {1'b1, current_expected_q};
+    end else if (restart_pending_q) begin
+      table_write = 1'b1;
+      table_index = {restart_class_q, restart_pending_node_q};
+      table_value = '0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 128; i++) begin
+        table_q[i] <= '0;
+      end
+    end else if (table_write) begin
+      table_q[table_index] <= table_value;
     end
   end
 

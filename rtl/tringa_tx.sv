@@ -109,6 +109,7 @@ module tringa_tx (
   import tringa_pkg::*;
 
   localparam int LAUNCH_DEPTH = 8;
+  localparam int ECHOES       = 4;
 
   localparam logic [1:0] ENTRY_START = 2'd0;
   localparam logic [1:0] ENTRY_DATA  = 2'd1;
@@ -126,6 +127,7 @@ module tringa_tx (
   logic [63:0] due_q;
   logic [63:0] self_mask;
   logic [63:0] awaiting;
+  logic [2:0]  echo_count_q;
   logic        notice_pick_valid_q;
   logic [5:0]  notice_pick_q;
   logic        notice_take;
@@ -178,19 +180,21 @@ module tringa_tx (
     end
   end
 
-  // Next peer to notify
+  // Next peer to notify, found by walking the due mask one node a cycle
+  logic [5:0] notice_scan_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       notice_pick_valid_q <= 1'b0;
       notice_pick_q       <= '0;
+      notice_scan_q       <= '0;
     end else if (notice_take) begin
       notice_pick_valid_q <= 1'b0;
     end else if (!notice_pick_valid_q) begin
-      for (int n = 63; n >= 0; n--) begin
-        if (due_q[n]) begin
-          notice_pick_valid_q <= 1'b1;
-          notice_pick_q       <= 6'(n);
-        end
+      notice_scan_q <= notice_scan_q + 6'd1;
+      if (due_q[notice_scan_q]) begin
+        notice_pick_valid_q <= 1'b1;
+        notice_pick_q       <= notice_scan_q;
       end
     end
   end
@@ -199,12 +203,19 @@ module tringa_tx (
   // Retry control, one per class
   // ==========================================================================
 
+  logic        check0_valid;
+  logic        check0_done;
   logic        check0_admissible;
+  logic        check1_valid;
+  logic        check1_done;
   logic        check1_admissible;
   logic [4:0]  allocate0_slot;
   logic [4:0]  allocate1_slot;
-  logic        allocate0;
   logic        allocate1;
+  logic        restart0_ready;
+  logic        restart1_ready;
+  logic        restart_ready;
+  logic        notice_accept;
   logic        store0_write;
   logic [4:0]  store0_slot;
   logic [4:0]  store0_word;
@@ -276,10 +287,13 @@ module tringa_tx (
   logic [4:0]  intake_slot_q;
 
   // A reset notice restarts the peer in place; a retry limit also drops it
-  // out of step so that the notice handshake runs again.
-  assign limit_restart      = !notice_valid && (limit0_valid || limit1_valid);
+  // out of step so that the notice handshake runs again. A notice that finds
+  // a restart still running is ignored and answered on its repetition.
+  assign restart_ready      = restart0_ready && restart1_ready;
+  assign notice_accept      = notice_valid && restart_ready && (echo_count_q != 3'(ECHOES));
+  assign limit_restart      = !notice_valid && restart_ready && (limit0_valid || limit1_valid);
   assign limit_restart_node = limit0_valid ? limit0_node : limit1_node;
-  assign peer_restart       = notice_valid || limit_restart;
+  assign peer_restart       = notice_accept || limit_restart;
   assign peer_restart_node  = notice_valid ? event_node : limit_restart_node;
   assign restart_valid      = limit_restart;
   assign restart_node       = limit_restart_node;
@@ -292,9 +306,12 @@ module tringa_tx (
     .backoff          (backoff),
     .retry_limit      (retry_limit),
     .peer_synced      (synced_q),
+    .require_synced   (1'b1),
+    .check_valid      (check0_valid),
     .check_target     (intake_target_q),
+    .check_done       (check0_done),
     .check_admissible (check0_admissible),
-    .allocate         (allocate0),
+    .allocate         (read_request_ready || handoff_ready),
     .allocate_slot    (allocate0_slot),
     .store_write      (store0_write),
     .store_slot       (store0_slot),
@@ -329,8 +346,10 @@ module tringa_tx (
     .event_seq        (event_seq),
     .restart_valid    (peer_restart),
     .restart_node     (peer_restart_node),
+    .restart_ready    (restart0_ready),
     .limit_valid      (limit0_valid),
     .limit_node       (limit0_node),
+    .limit_ready      (limit_restart),
     .lost_valid       (lost0_valid),
     .lost_node        (lost0_node),
     .lost_tag         (lost0_tag),
@@ -351,7 +370,10 @@ module tringa_tx (
     .backoff          (backoff),
     .retry_limit      (retry_limit),
     .peer_synced      (synced_q),
+    .require_synced   (1'b0),
+    .check_valid      (check1_valid),
     .check_target     (response_header_target),
+    .check_done       (check1_done),
     .check_admissible (check1_admissible),
     .allocate         (allocate1),
     .allocate_slot    (allocate1_slot),
@@ -388,8 +410,10 @@ module tringa_tx (
     .event_seq        (event_seq),
     .restart_valid    (peer_restart),
     .restart_node     (peer_restart_node),
+    .restart_ready    (restart1_ready),
     .limit_valid      (limit1_valid),
     .limit_node       (limit1_node),
+    .limit_ready      (limit_restart && !limit0_valid),
     .lost_valid       (lost1_valid),
     .lost_node        (lost1_node),
     .lost_tag         (),
@@ -465,10 +489,10 @@ module tringa_tx (
   logic [4:0]    stream_store_word_q [2];
   logic          intake_admit;
 
-  assign intake_admit       = (intake_state_q == INTAKE_CHECK) && check0_admissible && synced_q[intake_target_q];
+  assign check0_valid       = (intake_state_q == INTAKE_CHECK);
+  assign intake_admit       = check0_done && check0_admissible;
   assign read_request_ready = intake_admit && !intake_handoff_q && read_request_valid;
   assign handoff_ready      = intake_admit && intake_handoff_q && handoff_valid;
-  assign allocate0          = read_request_ready || handoff_ready;
   assign stream_read_enable  = (intake_state_q == INTAKE_DATA);
   assign stream_read_address = {intake_gather_slot_q, stream_word_q[3:0]};
   assign commit0_valid       = (intake_state_q == INTAKE_COMMIT);
@@ -508,8 +532,10 @@ module tringa_tx (
           end
         end
         INTAKE_CHECK: begin
-          prefer_handoff_q <= !intake_handoff_q;
           intake_slot_q    <= allocate0_slot;
+          if (check0_done) begin
+            prefer_handoff_q <= !intake_handoff_q;
+          end
           if (read_request_ready) begin
             intake_line_q  <= read_request_line_address;
             intake_count_q <= read_request_count;
@@ -523,7 +549,7 @@ module tringa_tx (
             intake_mask_q        <= handoff_mask;
             intake_gather_slot_q <= handoff_slot;
             intake_state_q       <= INTAKE_HEADER;
-          end else begin
+          end else if (check0_done) begin
             intake_state_q <= INTAKE_IDLE;
           end
         end
@@ -622,8 +648,10 @@ module tringa_tx (
   response_state_t response_state_q;
   logic [3:0]      response_count_q;
 
-  assign response_header_ready = (response_state_q == RESPONSE_IDLE) && check1_admissible &&
-                                 !quiesce_request && enable;
+  // The check runs whether or not a header is offered, so that ready does not
+  // depend on valid.
+  assign check1_valid          = (response_state_q == RESPONSE_IDLE) && !quiesce_request && enable;
+  assign response_header_ready = check1_valid && check1_done && check1_admissible;
   assign allocate1             = response_header_valid && response_header_ready;
   assign commit1_valid         = (response_state_q == RESPONSE_COMMIT);
 
@@ -682,14 +710,11 @@ module tringa_tx (
   // Echo queue
   // ==========================================================================
 
-  localparam int ECHOES = 4;
-
   logic [5:0] echo_node_q    [ECHOES];
   logic [3:0] echo_command_q [ECHOES];
   logic [5:0] echo_seq_q     [ECHOES];
   logic [1:0] echo_head_q;
   logic [1:0] echo_tail_q;
-  logic [2:0] echo_count_q;
   logic       echo_push;
   logic [5:0] echo_push_node;
   logic [3:0] echo_push_command;
@@ -697,15 +722,15 @@ module tringa_tx (
   logic       echo_pop;
 
   // A resync answer goes ahead of the receiver's request in the same cycle
-  assign echo_request_ready = (echo_count_q != 3'(ECHOES)) && !notice_valid;
+  assign echo_request_ready = (echo_count_q != 3'(ECHOES)) && !notice_accept;
 
   always_comb begin
     echo_push         = 1'b0;
     echo_push_node    = echo_request_node;
     echo_push_seq     = echo_request_seq;
     echo_push_command = CMD_ECHO_ACK0;
-    if (notice_valid) begin
-      echo_push         = (echo_count_q != 3'(ECHOES));
+    if (notice_accept) begin
+      echo_push         = 1'b1;
       echo_push_node    = event_node;
       echo_push_seq     = event_seq;
       echo_push_command = CMD_ECHO_RESYNC;
