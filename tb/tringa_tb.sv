@@ -1,0 +1,1470 @@
+// ============================================================================
+// tringa_tb.sv  Self-checking top-level testbench of the adapter
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module tringa_tb;
+
+  import tringa_tb_pkg::*;
+
+  // ==========================================================================
+  // Clocks and pins
+  // ==========================================================================
+
+  real   clk_period;
+  real   rin_period;
+  string test;
+
+  logic        clk;
+  logic        lclk;
+  logic        rin_clk;
+  logic        tck;
+  logic        rst_n;
+  logic        test_mode;
+  logic        scan_en;
+
+  wire  [31:0] lb_ad;
+  logic [3:0]  lb_be_n;
+  logic        lb_ads_n;
+  logic        lb_blast_n;
+  logic        lb_wr;
+  logic        lb_ready_n;
+  logic        lb_int_n;
+
+  logic [15:0] rin_data;
+  logic        rin_flag;
+  logic [15:0] rout_data;
+  logic        rout_flag;
+  logic        rout_clk;
+
+  logic        tms;
+  logic        tdi;
+  logic        tdo;
+
+  initial begin
+    clk_period = 10.0;
+    rin_period = 10.0;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if ($value$plusargs("period_ns=%f", clk_period)) ;
+    if (test == "bypass") rin_period = 9.98;
+    clk = 0;
+    lclk = 0;
+    rin_clk = 0;
+    tck = 0;
+    rst_n = 0;
+    test_mode = 0;
+    scan_en = 0;
+  end
+
+  always #(clk_period / 2.0) clk = ~clk;
+
+  initial begin
+    #1.7;
+    forever #10.0 lclk = ~lclk;
+  end
+
+  initial begin
+    #3.3;
+    forever #(rin_period / 2.0) rin_clk = ~rin_clk;
+  end
+
+  initial begin
+    #7.0;
+    forever #50.0 tck = ~tck;
+  end
+
+  // ==========================================================================
+  // Chip and models
+  // ==========================================================================
+
+  tringa_chip dut (
+    .lb_ad      (lb_ad),
+    .lb_be_n    (lb_be_n),
+    .lb_ads_n   (lb_ads_n),
+    .lb_blast_n (lb_blast_n),
+    .lb_wr      (lb_wr),
+    .lb_ready_n (lb_ready_n),
+    .lb_int_n   (lb_int_n),
+    .rin_data   (rin_data),
+    .rin_flag   (rin_flag),
+    .rin_clk    (rin_clk),
+    .rout_data  (rout_data),
+    .rout_flag  (rout_flag),
+    .rout_clk   (rout_clk),
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .lclk       (lclk),
+    .tck        (tck),
+    .tms        (tms),
+    .tdi        (tdi),
+    .tdo        (tdo),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode)
+  );
+
+  tringa_tb_host u_host (
+    .lclk       (lclk),
+    .lb_ad      (lb_ad),
+    .lb_be_n    (lb_be_n),
+    .lb_ads_n   (lb_ads_n),
+    .lb_blast_n (lb_blast_n),
+    .lb_wr      (lb_wr),
+    .lb_ready_n (lb_ready_n),
+    .lb_int_n   (lb_int_n)
+  );
+
+  tringa_tb_ring u_ring (
+    .rin_clk   (rin_clk),
+    .rin_data  (rin_data),
+    .rin_flag  (rin_flag),
+    .rout_clk  (rout_clk),
+    .rout_data (rout_data),
+    .rout_flag (rout_flag)
+  );
+
+  tringa_tb_tap u_tap (
+    .tck (tck),
+    .tms (tms),
+    .tdi (tdi),
+    .tdo (tdo)
+  );
+
+  tringa_reference u_reference ();
+
+  // ==========================================================================
+  // Checking
+  // ==========================================================================
+
+  int errors;
+
+  initial errors = 0;
+
+  task automatic check(input bit condition, input string message);
+    if (!condition) begin
+      $display("%t ERROR %s: %s", $time, test, message);
+      errors++;
+    end
+  endtask
+
+  function automatic longint cycle();
+    return $time / 10;
+  endfunction
+
+  task automatic cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Bound a wait on a condition that another process sets
+  task automatic wait_until_quiet(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!u_ring.quiet() && waited < limit) begin
+      cycles(10);
+      waited += 10;
+    end
+    check(u_ring.quiet(), $sformatf("ring did not settle within %0d cycles (%s)", limit, what));
+  endtask
+
+  // ==========================================================================
+  // Registers and windows
+  // ==========================================================================
+
+  localparam logic [31:0] MEMBERS = (32'd1 << LOCAL_NODE) | (32'd1 << FAR_NODE) | (32'd1 << OTHER_NODE);
+
+  task automatic write_register(input logic [31:0] offset, input logic [31:0] value);
+    u_host.write_register(offset, value);
+    u_reference.register_write(offset, value);
+  endtask
+
+  task automatic read_register(input logic [31:0] offset, output logic [31:0] value);
+    u_host.read_register(offset, value);
+  endtask
+
+  task automatic expect_register(input logic [31:0] offset, input logic [31:0] expected,
+                                 input logic [31:0] mask, input string what);
+    logic [31:0] value;
+    read_register(offset, value);
+    check((value & mask) == (expected & mask),
+          $sformatf("%s: register %h reads %h, expected %h under mask %h", what, offset, value, expected, mask));
+  endtask
+
+  function automatic logic [31:0] window_address(int window);
+    return {6'd0, window[9:0], 16'd0};
+  endfunction
+
+  task automatic map(input int window, input int node, input logic [15:0] page, input logic [31:0] attributes);
+    logic [31:0] entry;
+    entry = ENTRY_VALID | (node << 24) | attributes | {16'd0, page};
+    u_host.write_register(TABLE_BASE + 4 * window, entry);
+    u_reference.set_entry(window, entry);
+  endtask
+
+  task automatic unmap(input int window);
+    u_host.write_register(TABLE_BASE + 4 * window, 32'h0);
+    u_reference.set_entry(window, 32'h0);
+  endtask
+
+  // Bring-up steps 1 and 2
+  task automatic wait_core_ready(input string what);
+    logic [31:0] value;
+    int          tries;
+    tries = 0;
+    do begin
+      u_host.read_register(HSTATUS, value);
+      tries++;
+    end while ((value[HSTATUS_CORE_IN_RESET] || value[HSTATUS_RIN_IN_RESET]) && tries < 100);
+    check(!value[HSTATUS_CORE_IN_RESET] && !value[HSTATUS_RIN_IN_RESET],
+          $sformatf("%s: core or ring input still in reset, HSTATUS %h", what, value));
+    expect_register(ID, ID_VALUE, 32'hFFFF_FFFF, what);
+  endtask
+
+  // Bring-up steps 5, 7 and 8, then the reset handshake with both far nodes
+  task automatic enable_node(input bit scrub, input string what);
+    int notices;
+    int waited;
+    notices = u_ring.notices;
+    u_ring.awaiting_notice[FAR_NODE] = 1;
+    u_ring.awaiting_notice[OTHER_NODE] = 1;
+    write_register(MEMBERS_LO, MEMBERS);
+    write_register(MEMBERS_HI, 32'h0);
+    write_register(INT_ENABLE, 32'h0000_0102);
+    write_register(CONTROL, LOCAL_NODE | (32'd1 << CONTROL_ENABLE) | (scrub << CONTROL_SCRUB));
+    u_ring.dut_takes = 1;
+    waited = 0;
+    while ((u_ring.awaiting_notice[FAR_NODE] || u_ring.awaiting_notice[OTHER_NODE]) && waited < 20000) begin
+      cycles(10);
+      waited += 10;
+    end
+    check(!u_ring.awaiting_notice[FAR_NODE] && !u_ring.awaiting_notice[OTHER_NODE],
+          $sformatf("%s: reset handshake with the far nodes not done", what));
+  endtask
+
+  task automatic power_on();
+    rst_n = 0;
+    #1000;
+    rst_n = 1;
+    u_ring.receive_enable = 1;
+    u_ring.transmit_enable = 1;
+    repeat (4) @(posedge lclk);
+    u_host.monitor = 1;
+    wait_core_ready("power on");
+  endtask
+
+  // ==========================================================================
+  // Host traffic
+  // ==========================================================================
+
+  logic [3:0] all_bytes[16];
+
+  initial begin
+    foreach (all_bytes[index]) all_bytes[index] = 4'hF;
+  end
+
+  function automatic logic [31:0] pattern(int tag, int line, int word);
+    return {4'hA, tag[3:0], line[19:0], word[3:0]};
+  endfunction
+
+  int pending_reads;
+  int checked_words;
+
+  initial begin
+    pending_reads = 0;
+    checked_words = 0;
+  end
+
+  task automatic write_line(input logic [31:0] address, input int tag, input int line);
+    logic [31:0] data[16];
+    foreach (data[word]) begin
+      data[word] = pattern(tag, line, word);
+      void'(u_reference.host_write(address + 4 * word, data[word], 4'hF));
+    end
+    u_host.write_burst(address, 16, data, all_bytes);
+  endtask
+
+  task automatic write_bytes(input logic [31:0] address, input logic [31:0] value, input logic [3:0] enables);
+    void'(u_reference.host_write(address, value, enables));
+    u_host.write_word(address, value, enables);
+  endtask
+
+  // Read and compare. A word that reads all ones where the model holds
+  // another value was answered pending, and is read again until it arrives.
+  task automatic read_check(input logic [31:0] address, input int words, input string what,
+                            input int tries = 40);
+    logic [31:0] data[16];
+    logic [31:0] expected;
+    logic [31:0] value;
+    int          attempt;
+    u_host.read_burst(address, words, data);
+    for (int word = 0; word < words; word++) begin
+      expected = u_reference.host_read(address + 4 * word);
+      checked_words++;
+      if (data[word] !== expected && data[word] == 32'hFFFF_FFFF) begin
+        pending_reads++;
+        attempt = 0;
+        value = data[word];
+        while (value == 32'hFFFF_FFFF && attempt < tries) begin
+          @(negedge lclk);
+          u_host.read_word(address + 4 * word, value);
+          attempt++;
+        end
+        data[word] = value;
+      end
+      check(data[word] === expected, $sformatf("%s: read %h returned %h, expected %h", what,
+                                               address + 4 * word, data[word], expected));
+    end
+  endtask
+
+  // Eight read streams in windows 0 to 7, posted lines into one write window
+  task automatic stream_traffic(input int iterations, input int write_window, input int tag,
+                                input int first_line, input int read_line);
+    for (int index = 0; index < iterations; index++) begin
+      write_line(window_address(write_window) + 64 * (first_line + index), tag, first_line + index);
+      read_check(window_address(index % 8) + 64 * (read_line + index / 8), 16, "stream read");
+    end
+  endtask
+
+  task automatic map_streams();
+    for (int stream = 0; stream < 8; stream++) begin
+      map(stream, FAR_NODE, 16'h0100 + stream, ENTRY_PREFETCH | ENTRY_WRITABLE);
+    end
+    map(8, FAR_NODE, 16'h0200, ENTRY_GATHER | ENTRY_WRITABLE);
+    map(9, FAR_NODE, 16'h0280, ENTRY_GATHER | ENTRY_WRITABLE);
+  endtask
+
+  // Every remote word written by the host holds its expected value at the far node
+  task automatic check_far_memory(input string what, input longint skip_page = -1);
+    int mismatches;
+    mismatches = 0;
+    foreach (u_reference.written_keys[index]) begin
+      longint      key;
+      int          node;
+      logic [31:0] address;
+      logic [31:0] expected;
+      logic [31:0] actual;
+      key = u_reference.written_keys[index];
+      node = int'(key >> 32);
+      address = {key[29:0], 2'b00};
+      if (skip_page >= 0 && address[31:16] == skip_page[15:0]) continue;
+      if (node != FAR_NODE && node != OTHER_NODE) continue;
+      expected = u_reference.memory_read(node, address);
+      actual = u_ring.memory_read(node, address);
+      if (actual !== expected) begin
+        mismatches++;
+        if (mismatches < 8) check(0, $sformatf("%s: node %0d word %h holds %h, expected %h", what, node,
+                                               address, actual, expected));
+      end
+    end
+    check(mismatches == 0, $sformatf("%s: %0d far words differ", what, mismatches));
+  endtask
+
+  // Writes that reached a far line, counted from the far node's log
+  function automatic int deliveries(int node, logic [31:0] line_address);
+    int count;
+    count = 0;
+    foreach (u_ring.writes[index]) begin
+      if (u_ring.writes[index].node == node && u_ring.writes[index].address == line_address) count++;
+    end
+    return count;
+  endfunction
+
+  task automatic expect_counters_clean(input string what);
+    expect_register(CRC_COUNT, 0, 32'hFFFF_FFFF, {what, " CRC_COUNT"});
+    expect_register(LOST_COUNT, 0, 32'hFFFF_FFFF, {what, " LOST_COUNT"});
+    check(u_ring.bad_crc_seen == 0, $sformatf("%s: far node saw %0d bad CRCs", what, u_ring.bad_crc_seen));
+  endtask
+
+  // ==========================================================================
+  // Receive queue service by the host
+  // ==========================================================================
+
+  logic [31:0] host_memory[longint];
+  int          entries_served;
+  int          queue_words_popped;
+  bit          serving;
+  bit          serve_stop;
+
+  class queue_entry;
+    int          command;
+    int          source;
+    int          count;
+    int          tag;
+    logic [31:0] address;
+    logic [63:0] mask;
+    logic [31:0] data[16];
+  endclass
+
+  queue_entry served_entries[$];
+
+  initial begin
+    entries_served = 0;
+    queue_words_popped = 0;
+    serving = 0;
+    serve_stop = 0;
+  end
+
+  function automatic logic [31:0] host_memory_read(logic [31:0] byte_address);
+    longint key;
+    key = longint'(byte_address[31:2]);
+    if (host_memory.exists(key)) return host_memory[key];
+    return initial_word(LOCAL_NODE, byte_address);
+  endfunction
+
+  task automatic pop(output logic [31:0] value);
+    logic [31:0] status;
+    u_host.read_register(RQ_DATA, value);
+    queue_words_popped++;
+  endtask
+
+  // Drain every committed entry, applying writes and answering reads
+  task automatic serve_queue();
+    logic [31:0] count;
+    logic [31:0] header;
+    logic [31:0] word;
+    queue_entry  entry;
+    int          length;
+    read_register(RQ_COUNT, count);
+    while (count > 0) begin
+      pop(header);
+      length = int'(header[4:0]);
+      check(32'(length + 1) <= count, $sformatf("receive-queue entry of %0d words with %0d committed", length + 1,
+                                            count));
+      entry = new();
+      entry.command = int'(header[31:28]);
+      entry.source = int'(header[21:16]);
+      entry.count = int'(header[13:12]);
+      entry.tag = int'(header[11:8]);
+      entry.mask = 64'hFFFF_FFFF_FFFF_FFFF;
+      pop(entry.address);
+      case (entry.command)
+        LINE_WRITE: check(length == 17, $sformatf("line write entry LENGTH %0d", length));
+        MASKED_WRITE: check(length == 19, $sformatf("masked write entry LENGTH %0d", length));
+        READ_REQUEST: check(length == 1, $sformatf("read request entry LENGTH %0d", length));
+        default: check(0, $sformatf("receive-queue header %h with unknown command", header));
+      endcase
+      if (entry.command == MASKED_WRITE) begin
+        pop(word);
+        entry.mask[31:0] = word;
+        pop(word);
+        entry.mask[63:32] = word;
+      end
+      if (entry.command == LINE_WRITE || entry.command == MASKED_WRITE) begin
+        for (int index = 0; index < 16; index++) begin
+          logic [31:0] merged;
+          pop(entry.data[index]);
+          merged = host_memory_read(entry.address + 4 * index);
+          for (int lane = 0; lane < 4; lane++) begin
+            if (entry.mask[index * 4 + lane]) merged[lane*8 +: 8] = entry.data[index][lane*8 +: 8];
+          end
+          host_memory[longint'((entry.address + 4 * index) >> 2)] = merged;
+        end
+      end
+      if (entry.command == READ_REQUEST) begin
+        for (int line = 0; line <= entry.count; line++) begin
+          write_register(RESP_HEADER, (entry.tag << 8) | (line << 6) | entry.source);
+          for (int index = 0; index < 16; index++) begin
+            write_register(RESP_DATA, host_memory_read(entry.address + 64 * line + 4 * index));
+          end
+        end
+      end
+      served_entries.push_back(entry);
+      entries_served++;
+      count -= 32'(length + 1);
+      if (count == 0) read_register(RQ_COUNT, count);
+    end
+  endtask
+
+  // Interrupt-driven service, as the host driver runs it
+  task automatic serve_on_interrupt();
+    serving = 1;
+    while (!serve_stop) begin
+      @(negedge lclk);
+      if (!lb_int_n) serve_queue();
+    end
+    serving = 0;
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // Sustained full-duplex traffic with passing packets filling the links
+  task automatic run_workload();
+    longint start_time;
+    longint end_time;
+    int     rin_cycles;
+    int     rout_cycles;
+    logic [31:0] value;
+
+    power_on();
+    map_streams();
+    enable_node(0, "workload");
+
+    u_ring.passing_mode = 1;
+    u_ring.passing_limit = 2;
+    u_ring.data_spacing = 39;
+
+    stream_traffic(16, 8, 1, 0, 0);
+
+    start_time = $time;
+    u_ring.window_start = start_time;
+    stream_traffic(48, 8, 1, 16, 2);
+    end_time = $time;
+    u_ring.window_end = end_time;
+
+    u_ring.passing_mode = 0;
+    stream_traffic(8, 8, 1, 64, 8);
+    wait_until_quiet(6000, "workload drain");
+
+    rin_cycles = (u_ring.rin_window_packets > 0) ?
+                 int'((end_time - start_time) / 10 + u_ring.rin_window_packets - 1) / u_ring.rin_window_packets : 0;
+    rout_cycles = (u_ring.rout_window_packets > 0) ?
+                  int'((end_time - start_time) / 10 + u_ring.rout_window_packets - 1) / u_ring.rout_window_packets : 0;
+    $display("workload: window %0d cycles, %0d packets in, %0d packets out, %0d passing, %0d reads pending",
+             (end_time - start_time) / 10, u_ring.rin_window_packets, u_ring.rout_window_packets,
+             u_ring.passing_returned, pending_reads);
+    $display("FIGURE rin_packet_cycles %0d", rin_cycles);
+    $display("FIGURE rout_packet_cycles %0d", rout_cycles);
+    check(rin_cycles > 0 && rin_cycles <= 40, $sformatf("rin_packet_cycles %0d above 40", rin_cycles));
+    check(rout_cycles > 0 && rout_cycles <= 40, $sformatf("rout_packet_cycles %0d above 40", rout_cycles));
+
+    check_far_memory("workload");
+    expect_counters_clean("workload");
+    read_register(HSTATUS, value);
+    check(value[HSTATUS_WRITE_REFUSED] == 0, "workload: a posted write was refused");
+    check(u_ring.duplicates == 0 && u_ring.gaps == 0, $sformatf("workload: %0d duplicates and %0d gaps",
+                                                                u_ring.duplicates, u_ring.gaps));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Memory BIST through the TAP
+  // --------------------------------------------------------------------------
+
+  task automatic bist_status(output logic [8:0] done, output logic [8:0] failed);
+    logic [3:0]  instruction;
+    logic [63:0] captured;
+    u_tap.scan_ir(4'h3, instruction);
+    u_tap.scan_dr(18, 64'h0, captured);
+    done = captured[8:0];
+    failed = captured[17:9];
+  endtask
+
+  task automatic run_bist();
+    logic [3:0]  instruction;
+    logic [63:0] captured;
+    logic [8:0]  done;
+    logic [8:0]  failed;
+    logic [31:0] value;
+    int          polls;
+
+    power_on();
+    u_tap.reset();
+    u_tap.scan_ir(4'h1, instruction);
+    check(instruction == 4'b0001, $sformatf("instruction register captured %b", instruction));
+    u_tap.scan_dr(32, 64'h0, captured);
+    check(captured[31:0] == IDCODE_VALUE, $sformatf("IDCODE %h", captured[31:0]));
+
+    map_streams();
+    enable_node(0, "bist");
+    stream_traffic(4, 8, 2, 0, 0);
+    wait_until_quiet(4000, "before BIST");
+
+    u_tap.scan_ir(4'h2, instruction);
+    u_tap.scan_dr(10, 64'h1FF, captured);
+    u_tap.scan_dr(10, 64'h1FF, captured);
+    check(captured[9] == 1, "BIST_RUN does not show a running controller");
+
+    // Node quiesced: refused like a core reset
+    u_host.read_word(window_address(0), value);
+    check(value == 32'hFFFF_FFFF, $sformatf("remote read during BIST returned %h", value));
+    read_register(HSTATUS, value);
+    check(value[HSTATUS_REFUSED] && value[HSTATUS_CORE_IN_RESET], $sformatf("HSTATUS during BIST %h", value));
+
+    polls = 0;
+    do begin
+      #20000;
+      bist_status(done, failed);
+      polls++;
+    end while (done != 9'h1FF && polls < 40);
+    $display("bist: done %b fail %b after %0d polls", done, failed, polls);
+    check(done == 9'h1FF, $sformatf("BIST done bits %b", done));
+    check(failed == 9'h000, $sformatf("BIST fail bits %b", failed));
+    for (int macro = 0; macro < 9; macro++) begin
+      u_tap.scan_ir(4'h4, instruction);
+      u_tap.scan_dr(14, 64'(macro), captured);
+      u_tap.scan_dr(14, 64'(macro), captured);
+      check(failed[macro] || captured[13:4] == 0, $sformatf("macro %0d reports failing address %h", macro,
+                                                            captured[13:4]));
+    end
+
+    // Still out of service until a core reset
+    read_register(HSTATUS, value);
+    check(value[HSTATUS_CORE_IN_RESET], "node back in service after BIST without a core reset");
+    core_reset_cycle();
+    u_reference.core_reset();
+    wait_core_ready("after BIST");
+    map_streams();
+    u_ring.passing_loss_allowed = 1;
+    enable_node(0, "after BIST");
+    stream_traffic(8, 9, 3, 0, 8);
+    wait_until_quiet(6000, "after BIST");
+    check_far_memory("after BIST", 16'h0200);
+  endtask
+
+  task automatic core_reset_cycle();
+    u_ring.dut_takes = 0;
+    u_host.write_register(RESET_CTRL, 32'h1);
+    #400;
+    u_host.write_register(RESET_CTRL, 32'h0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // BIST started in traffic and aborted by a TAP reset
+  // --------------------------------------------------------------------------
+
+  task automatic run_bist_abort();
+    logic [3:0]  instruction;
+    logic [63:0] captured;
+    logic [8:0]  done;
+    logic [8:0]  failed;
+    logic [31:0] value;
+    int          seen_before;
+    int          seen_after;
+
+    power_on();
+    u_tap.reset();
+    map_streams();
+    enable_node(0, "bist_abort");
+    u_ring.passing_mode = 1;
+    u_ring.passing_limit = 2;
+
+    fork
+      stream_traffic(12, 8, 4, 0, 0);
+      begin
+        cycles(500);
+        u_tap.scan_ir(4'h2, instruction);
+        u_tap.scan_dr(10, 64'h1FF, captured);
+      end
+    join
+
+    // Link down: the packet in progress ends, then only idles leave
+    u_ring.passing_loss_allowed = 1;
+    u_ring.lenient = 1;
+    cycles(200);
+    seen_before = u_ring.packets_seen;
+    u_tap.scan_ir(4'h2, instruction);
+    u_tap.scan_dr(10, 64'h1FF, captured);
+    check(captured[9] == 1, "BIST_RUN does not show a running controller");
+    cycles(2000);
+    seen_after = u_ring.packets_seen;
+    check(seen_after == seen_before, $sformatf("%0d packets left the node while BIST held it",
+                                               seen_after - seen_before));
+
+    u_host.read_word(window_address(1), value);
+    check(value == 32'hFFFF_FFFF, $sformatf("remote read during BIST returned %h", value));
+    read_register(HSTATUS, value);
+    check(value[HSTATUS_REFUSED] && value[HSTATUS_CORE_IN_RESET], $sformatf("HSTATUS during BIST %h", value));
+    u_host.write_register(HSTATUS, 32'h7);
+
+    // Abort
+    u_tap.reset();
+    bist_status(done, failed);
+    check(done == 9'h000, $sformatf("done bits %b after an abort", done));
+    u_tap.scan_ir(4'h2, instruction);
+    u_tap.scan_dr(10, 64'h0, captured);
+    check(captured[9] == 0, "a controller still runs after the TAP reset");
+
+    // Quiesced until a core reset
+    cycles(200);
+    u_host.read_word(window_address(1), value);
+    check(value == 32'hFFFF_FFFF, $sformatf("remote read after the abort returned %h", value));
+    read_register(ID, value);
+    check(value == 32'hFFFF_FFFF, $sformatf("core register read after the abort returned %h", value));
+    read_register(HSTATUS, value);
+    check(value[HSTATUS_REFUSED] && value[HSTATUS_CORE_IN_RESET], $sformatf("HSTATUS after the abort %h", value));
+    seen_after = u_ring.packets_seen;
+    check(seen_after == seen_before, "packets left the node after the abort, before the core reset");
+
+    core_reset_cycle();
+    u_reference.core_reset();
+    wait_core_ready("bist_abort recovery");
+    u_host.write_register(HSTATUS, 32'h7);
+    u_ring.lenient = 0;
+    map_streams();
+    enable_node(0, "bist_abort recovery");
+    stream_traffic(16, 9, 5, 0, 8);
+    u_ring.passing_mode = 0;
+    wait_until_quiet(8000, "bist_abort recovery");
+    check_far_memory("bist_abort", 16'h0200);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets alone in mid-traffic
+  // --------------------------------------------------------------------------
+
+  // Writes to a page that arrived after a time
+  function automatic int late_writes(int node, logic [15:0] page, longint after);
+    int count;
+    count = 0;
+    foreach (u_ring.writes[index]) begin
+      if (u_ring.writes[index].node == node && u_ring.writes[index].address[31:16] == page &&
+          u_ring.writes[index].arrival > after) count++;
+    end
+    return count;
+  endfunction
+
+  task automatic run_reset_core();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] probe;
+    longint      asserted;
+
+    power_on();
+    map_streams();
+    enable_node(0, "reset_core");
+    u_ring.passing_mode = 1;
+    u_ring.passing_limit = 2;
+    stream_traffic(20, 8, 6, 0, 0);
+
+    // Reset in mid-traffic, with posted writes still in the node
+    for (int index = 0; index < 4; index++) begin
+      write_line(window_address(8) + 64 * (100 + index), 6, 100 + index);
+    end
+    u_ring.passing_loss_allowed = 1;
+    u_ring.lenient = 1;
+    u_ring.dut_takes = 0;
+    u_host.write_register(RESET_CTRL, 32'h1);
+    asserted = $time;
+    #400;
+    read_register(HSTATUS, value);
+    check(value[HSTATUS_CORE_IN_RESET] == 1, $sformatf("CORE_IN_RESET not set, HSTATUS %h", value));
+
+    // Release with a read and a write in the next cycles: refused while the
+    // host side still sees the core in reset
+    fork
+      u_host.write_register(RESET_CTRL, 32'h0);
+      begin
+        @(negedge lclk);
+        u_host.read_word(window_address(0), probe);
+      end
+      begin
+        @(negedge lclk);
+        @(negedge lclk);
+        u_host.write_word(window_address(9) + 64 * 200, 32'h1234_5678);
+      end
+    join
+    u_reference.core_reset();
+    read_register(HSTATUS, status);
+    check(probe == 32'hFFFF_FFFF, $sformatf("read at release returned %h", probe));
+    check(status[HSTATUS_REFUSED] == 1, $sformatf("cycles at release not refused, HSTATUS %h", status));
+    u_host.write_register(HSTATUS, 32'h7);
+
+    // First cycle after CORE_IN_RESET reads 0: executed normally
+    do u_host.read_register(HSTATUS, value); while (value[HSTATUS_CORE_IN_RESET]);
+    read_register(CONTROL, value);
+    check(value == 32'h0, $sformatf("CONTROL after the core reset %h", value));
+    u_host.write_word(window_address(9) + 64 * 201, 32'h8765_4321);
+    u_host.read_word(window_address(0), value);
+    check(value == 32'hFFFF_FFFF, $sformatf("remote read with ENABLE at 0 returned %h", value));
+    read_register(STATUS, value);
+    check(value[STATUS_NO_TRANSLATION] == 1, $sformatf("STATUS %h after remote cycles with ENABLE at 0", value));
+    read_register(HSTATUS, value);
+    check(value[HSTATUS_REFUSED] == 0, $sformatf("cycle refused after CORE_IN_RESET read 0, HSTATUS %h", value));
+    u_ring.lenient = 0;
+
+    // Bring-up again, and a remote read and write at once
+    map_streams();
+    fork
+      enable_node(0, "reset_core");
+      begin
+        @(negedge lclk);
+        while (u_ring.dut_takes == 0) @(negedge lclk);
+        read_check(window_address(3) + 64 * 40, 1, "first read after enable");
+        write_line(window_address(9) + 64 * 300, 7, 300);
+      end
+    join
+    stream_traffic(16, 9, 7, 0, 20);
+    u_ring.passing_mode = 0;
+    wait_until_quiet(8000, "reset_core drain");
+
+    check(late_writes(FAR_NODE, 16'h0200, asserted + 600) == 0, "a write from before the core reset left after it");
+    check(deliveries(FAR_NODE, {16'h0280, 16'd64 * 200}) == 0, "write refused at release was delivered");
+    check(deliveries(FAR_NODE, {16'h0280, 16'd64 * 201}) == 0, "write with ENABLE at 0 was delivered");
+    check(deliveries(FAR_NODE, {16'h0280, 16'd64 * 300}) == 1, "first write after enable not delivered once");
+    for (int index = 0; index < 16; index++) begin
+      check(deliveries(FAR_NODE, {16'h0280, 16'(64 * index)}) == 1, "line after the reset not delivered once");
+    end
+    check_far_memory("reset_core", 16'h0200);
+  endtask
+
+  task automatic run_reset_rin();
+    logic [31:0] value;
+    logic [31:0] probe;
+    int          downs;
+
+    power_on();
+    map_streams();
+    write_register(RETRY_TIME, 32'd800);
+    enable_node(0, "reset_rin");
+    u_ring.passing_mode = 1;
+    u_ring.passing_limit = 2;
+    stream_traffic(20, 8, 8, 0, 0);
+
+    // Dense input so that a packet is on the link when the reset ends
+    u_ring.passing_loss_allowed = 1;
+    u_ring.passing_mode = 2;
+    u_ring.obey_go = 0;
+    write_line(window_address(8) + 64 * 20, 8, 20);
+    u_host.write_register(RESET_CTRL, 32'h2);
+    #400;
+    read_register(HSTATUS, value);
+    check(value[HSTATUS_RIN_IN_RESET] == 1, $sformatf("RIN_IN_RESET not set, HSTATUS %h", value));
+    fork
+      u_host.write_register(RESET_CTRL, 32'h0);
+      begin
+        @(negedge lclk);
+        u_host.read_word(window_address(2) + 64 * 30, probe);
+      end
+      begin
+        @(negedge lclk);
+        @(negedge lclk);
+        write_line(window_address(8) + 64 * 21, 8, 21);
+      end
+    join
+    u_ring.passing_mode = 1;
+    u_ring.obey_go = 1;
+    check(probe == 32'hFFFF_FFFF || probe == u_reference.host_read(window_address(2) + 64 * 30),
+          $sformatf("read at ring input release returned %h", probe));
+    read_check(window_address(2) + 64 * 30, 16, "read after ring input release");
+
+    stream_traffic(16, 8, 8, 22, 40);
+    u_ring.passing_mode = 0;
+    wait_until_quiet(12000, "reset_rin drain");
+
+    read_register(LINK_DOWN_COUNT, value);
+    check(value >= 1, $sformatf("LINK_DOWN_COUNT %0d after a ring input reset", value));
+    read_register(STATUS, value);
+    check(value[STATUS_LINK_DOWN] == 1, $sformatf("STATUS %h without LINK_DOWN", value));
+    for (int index = 0; index < 38; index++) begin
+      check(deliveries(FAR_NODE, {16'h0200, 16'(64 * index)}) == 1,
+            $sformatf("line %0d not delivered exactly once", index));
+    end
+    check_far_memory("reset_rin");
+  endtask
+
+  task automatic run_reset_chip();
+    logic [31:0] value;
+    logic [31:0] probe;
+    logic [31:0] data[16];
+    int          notices;
+
+    power_on();
+    map_streams();
+    enable_node(0, "reset_chip");
+    u_ring.passing_mode = 1;
+    u_ring.passing_limit = 2;
+    stream_traffic(20, 8, 9, 0, 0);
+    for (int index = 0; index < 4; index++) begin
+      write_line(window_address(8) + 64 * (100 + index), 9, 100 + index);
+    end
+
+    // Chip reset in mid-traffic; the far nodes keep their state
+    u_ring.passing_loss_allowed = 1;
+    u_ring.lenient = 1;
+    u_ring.dut_takes = 0;
+    @(negedge clk);
+    rst_n = 0;
+    u_host.monitor = 0;
+    #1000;
+    rst_n = 1;
+    u_reference.core_reset();
+
+    // Address phase at the fourth rising edge of lclk after release
+    repeat (3) @(posedge lclk);
+    u_host.monitor = 1;
+    fork
+      u_host.read_word(window_address(0), probe);
+      begin
+        @(negedge lclk);
+        u_host.write_word(window_address(9) + 64 * 200, 32'h1357_9BDF);
+      end
+    join
+    check(probe == 32'hFFFF_FFFF, $sformatf("read after chip reset returned %h", probe));
+    read_register(HSTATUS, value);
+    check(value[HSTATUS_REFUSED] == 1 || !value[HSTATUS_CORE_IN_RESET],
+          $sformatf("HSTATUS %h after the first cycles", value));
+    u_host.write_register(HSTATUS, 32'h7);
+    wait_core_ready("reset_chip");
+    u_ring.lenient = 0;
+
+    // Bring-up with the first notice lost on the ring
+    map_streams();
+    write_register(RETRY_TIME, 32'd600);
+    u_ring.drop_next_notice = 1;
+    notices = u_ring.notices;
+    fork
+      enable_node(0, "reset_chip");
+      begin
+        @(negedge lclk);
+        while (u_ring.dut_takes == 0) @(negedge lclk);
+        read_check(window_address(4) + 64 * 50, 1, "first read after the chip reset");
+        write_line(window_address(9) + 64 * 300, 10, 300);
+      end
+    join
+    check(u_ring.dropped_notices == 1, "first reset notice was not seen");
+
+    // First packet from the far node after the handshake
+    foreach (data[word]) data[word] = pattern(11, 0, word);
+    u_ring.send_line_write(FAR_NODE, 32'h0000_4000, data);
+    stream_traffic(16, 9, 10, 0, 20);
+    u_ring.passing_mode = 0;
+    wait_until_quiet(8000, "reset_chip drain");
+    serve_queue();
+
+    check(deliveries(FAR_NODE, {16'h0280, 16'd64 * 200}) == 0, "write ignored after chip reset was delivered");
+    check(deliveries(FAR_NODE, {16'h0280, 16'd64 * 300}) == 1, "first write after the chip reset not delivered once");
+    for (int index = 0; index < 16; index++) begin
+      check(deliveries(FAR_NODE, {16'h0280, 16'(64 * index)}) == 1, "line after the chip reset not delivered once");
+    end
+    check(entries_served == 1, $sformatf("%0d receive-queue entries for one remote write", entries_served));
+    if (served_entries.size() > 0) begin
+      check(served_entries[0].address == 32'h0000_4000 && served_entries[0].data[5] == pattern(11, 0, 5),
+            "remote write after the chip reset delivered wrong");
+    end
+    expect_register(STATUS, 0, 32'h0000_0006, "reset_chip STATUS");
+    check_far_memory("reset_chip", 16'h0200);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Ordering
+  // --------------------------------------------------------------------------
+
+  // Packets that reached a line, with the command and mask of each
+  task automatic expect_packets(input int node, input logic [31:0] line_address, input int count,
+                                input int command, input logic [63:0] mask, input string what);
+    int found;
+    found = 0;
+    foreach (u_ring.writes[index]) begin
+      if (u_ring.writes[index].node == node && u_ring.writes[index].address == line_address) begin
+        found++;
+        check(u_ring.writes[index].command == command,
+              $sformatf("%s: %s where %s was due", what, command_name(u_ring.writes[index].command),
+                        command_name(command)));
+        if (count == 1) check(u_ring.writes[index].mask == mask,
+                              $sformatf("%s: mask %h, expected %h", what, u_ring.writes[index].mask, mask));
+      end
+    end
+    check(found == count, $sformatf("%s: %0d packets, expected %0d", what, found, count));
+  endtask
+
+  task automatic run_ordering();
+    logic [31:0] data[16];
+    logic [3:0]  enables[16];
+    logic [31:0] base;
+    logic [31:0] value;
+    int          mark;
+
+    power_on();
+    map_streams();
+    map(10, FAR_NODE, 16'h0300, ENTRY_GATHER | ENTRY_WRITABLE | ENTRY_PREFETCH);
+    map(11, FAR_NODE, 16'h0310, ENTRY_WRITABLE);
+    map(12, FAR_NODE, 16'h0400, ENTRY_WRITABLE);
+    map(13, FAR_NODE, 16'h0600, ENTRY_GATHER | ENTRY_WRITABLE | ENTRY_PREFETCH);
+    enable_node(0, "ordering");
+
+    // O1: word, byte and half line, gathered and not
+    for (int gather = 1; gather >= 0; gather--) begin
+      base = window_address(gather ? 10 : 11);
+      write_bytes(base + 12, 32'hB00D_0001, 4'hF);
+      write_bytes(base + 64 + 4, 32'h0000_CC00, 4'b0010);
+      foreach (data[word]) begin
+        data[word] = pattern(12, 2, word);
+        enables[word] = 4'hF;
+      end
+      for (int word = 0; word < 8; word++) void'(u_reference.host_write(base + 128 + 4 * word, data[word], 4'hF));
+      u_host.write_burst(base + 128, 8, data, enables);
+      write_line(base + 192, 12, 3);
+      cycles(400);
+    end
+    wait_until_quiet(4000, "partial writes");
+    expect_packets(FAR_NODE, {16'h0300, 16'h0000}, 1, MASKED_WRITE, 64'h0000_0000_0000_F000, "gathered word");
+    expect_packets(FAR_NODE, {16'h0300, 16'h0040}, 1, MASKED_WRITE, 64'h0000_0000_0000_0020, "gathered byte");
+    expect_packets(FAR_NODE, {16'h0300, 16'h0080}, 1, MASKED_WRITE, 64'h0000_0000_FFFF_FFFF, "gathered half line");
+    expect_packets(FAR_NODE, {16'h0300, 16'h00C0}, 1, LINE_WRITE, 64'hFFFF_FFFF_FFFF_FFFF, "gathered line");
+    expect_packets(FAR_NODE, {16'h0310, 16'h0000}, 1, MASKED_WRITE, 64'h0000_0000_0000_F000, "single word");
+    expect_packets(FAR_NODE, {16'h0310, 16'h0040}, 1, MASKED_WRITE, 64'h0000_0000_0000_0020, "single byte");
+    expect_packets(FAR_NODE, {16'h0310, 16'h0080}, 8, MASKED_WRITE, 64'h0, "half line word by word");
+    expect_packets(FAR_NODE, {16'h0310, 16'h00C0}, 16, MASKED_WRITE, 64'h0, "line word by word");
+    check_far_memory("partial writes");
+
+    // Read of a line with a gathered write pending returns the write
+    write_bytes(window_address(10) + 256 + 20, 32'hFEED_0005, 4'hF);
+    read_check(window_address(10) + 256 + 20, 1, "read behind a gathered write");
+
+    // O5: remap under a stalled transmitter
+    u_ring.passing_mode = 2;
+    u_ring.obey_go = 0;
+    cycles(200);
+    mark = u_ring.writes.size();
+    for (int index = 0; index < 3; index++) write_bytes(window_address(12) + 64 * index, 32'h0500_0000 + index, 4'hF);
+    map(12, OTHER_NODE, 16'h0500, ENTRY_WRITABLE);
+    for (int index = 0; index < 3; index++) write_bytes(window_address(12) + 64 * index, 32'h0501_0000 + index, 4'hF);
+    cycles(300);
+    check(u_ring.writes.size() == mark, "transmitter was not stalled during the remap");
+    u_ring.passing_mode = 0;
+    u_ring.obey_go = 1;
+    wait_until_quiet(6000, "remap");
+    for (int index = 0; index < 3; index++) begin
+      expect_packets(FAR_NODE, {16'h0400, 16'(64 * index)}, 1, MASKED_WRITE, 64'h0000_0000_0000_000F,
+                     "write before the remap");
+      expect_packets(OTHER_NODE, {16'h0500, 16'(64 * index)}, 1, MASKED_WRITE, 64'h0000_0000_0000_000F,
+                     "write after the remap");
+    end
+
+    // O3 and two writes to a line whose fill is pending
+    for (int writes = 1; writes <= 2; writes++) begin
+      base = window_address(13) + 64 * 8 * writes;
+      u_ring.delay_enable = 1;
+      u_ring.delay_address = {16'h0600, base[15:0]};
+      u_ring.delay_time = 700;
+      u_host.read_word(base + 8, value);
+      check(value == 32'hFFFF_FFFF || value == u_reference.host_read(base + 8),
+            $sformatf("read of a delayed line returned %h", value));
+      for (int word = 0; word < writes; word++) write_bytes(base + 4 * word, 32'hD15C_A000 + word, 4'hF);
+      read_check(base, 16, $sformatf("line after %0d writes during its fill", writes), 60);
+    end
+    wait_until_quiet(6000, "ordering drain");
+    check_far_memory("ordering");
+    expect_counters_clean("ordering");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Polling
+  // --------------------------------------------------------------------------
+
+  task automatic far_host_write(input int node, input logic [31:0] remote, input logic [31:0] value);
+    u_ring.memory_write(node, remote, value, 4'hF);
+    u_reference.memory_write(node, remote, value, 4'hF);
+  endtask
+
+  task automatic run_polling();
+    logic [31:0] local_address;
+    int          order[16];
+
+    power_on();
+    map_streams();
+    map(14, FAR_NODE, 16'h0700, ENTRY_PREFETCH | ENTRY_WRITABLE);
+    map(15, FAR_NODE, 16'h0780, ENTRY_WRITABLE);
+    enable_node(0, "polling");
+
+    // A flag polled in a held line
+    local_address = window_address(14) + 64 * 4;
+    read_check(local_address, 1, "first poll");
+    for (int round = 0; round < 4; round++) begin
+      far_host_write(FAR_NODE, {16'h0700, 16'(64 * 4)}, 32'h0F1A_0000 + round);
+      cycles(50);
+      read_check(local_address, 1, $sformatf("poll %0d", round));
+    end
+
+    // Two streams on one line: ascending and descending, each word once
+    for (int index = 0; index < 8; index++) begin
+      order[2 * index] = index;
+      order[2 * index + 1] = 15 - index;
+    end
+    local_address = window_address(14) + 64 * 16;
+    foreach (order[index]) read_check(local_address + 4 * order[index], 1, "two streams on one line");
+    far_host_write(FAR_NODE, {16'h0700, 16'(64 * 16 + 12)}, 32'h0F1B_0003);
+    read_check(local_address + 12, 1, "repeated read on a shared line");
+
+    // Window without prefetch: the line goes once its read is answered
+    local_address = window_address(15) + 64 * 2;
+    read_check(local_address, 1, "read without prefetch");
+    far_host_write(FAR_NODE, {16'h0780, 16'(64 * 2 + 4)}, 32'h0F1C_0001);
+    read_check(local_address + 4, 1, "next word without prefetch");
+
+    // Streams keep working around the polls
+    stream_traffic(16, 8, 13, 0, 0);
+    wait_until_quiet(6000, "polling drain");
+    check_far_memory("polling");
+    expect_counters_clean("polling");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Link errors
+  // --------------------------------------------------------------------------
+
+  task automatic run_errors();
+    logic [31:0] value;
+    int          mark;
+    int          retries;
+    ring_packet  probe;
+    logic [31:0] data[16];
+
+    power_on();
+    map_streams();
+    map(16, ABSENT_NODE, 16'h0900, ENTRY_WRITABLE);
+    write_register(RETRY_TIME, 32'd500);
+    write_register(RETRY_LIMIT, 32'd3);
+    u_ring.dut_scrub = 1;
+    u_ring.retry_time = 600;
+    enable_node(1, "errors");
+
+    // CRC error on a read response
+    u_ring.corrupt_next_response = 1;
+    stream_traffic(8, 8, 14, 0, 0);
+    wait_until_quiet(6000, "CRC error on a response");
+    read_register(CRC_COUNT, value);
+    check(value >= 1, $sformatf("CRC_COUNT %0d after a corrupted response", value));
+    read_register(STATUS, value);
+    check(value[STATUS_CRC_ERROR], "STATUS.CRC_ERROR not set");
+    write_register(STATUS, 32'hFF);
+    write_register(CRC_COUNT, 0);
+
+    // CRC error on the echo that ends a burst of writes
+    mark = u_ring.duplicates;
+    u_ring.corrupt_next_ack_echo = 1;
+    for (int index = 0; index < 4; index++) write_line(window_address(8) + 64 * (20 + index), 14, 20 + index);
+    wait_until_quiet(8000, "CRC error on the last echo");
+    check(u_ring.corrupt_next_ack_echo == 0, "no echo was sent for the burst");
+    check(u_ring.duplicates > mark, "burst was not resent after its echo was lost");
+    read_register(RETRY_COUNT, retries);
+    check(retries >= 1, "RETRY_COUNT unchanged after a lost echo");
+
+    // Echo lost on the ring, both ways
+    mark = u_ring.duplicates;
+    u_ring.lose_next_ack_echo = 1;
+    for (int index = 0; index < 4; index++) write_line(window_address(8) + 64 * (30 + index), 14, 30 + index);
+    wait_until_quiet(8000, "lost echo");
+    check(u_ring.duplicates > mark, "writes were not resent after their echo was lost");
+    u_ring.ignore_next_dut_ack = 1;
+    read_check(window_address(5) + 64 * 20, 16, "read before a lost echo");
+    wait_until_quiet(8000, "lost echo from the node");
+
+    // Gap: a lost response draws one retry echo
+    mark = u_ring.received[ECHO_RETRY1];
+    u_ring.lose_next_response = 1;
+    read_check(window_address(6) + 64 * 20, 16, "read across a lost response");
+    read_check(window_address(6) + 64 * 21, 16, "read across a lost response");
+    wait_until_quiet(8000, "gap");
+    check(u_ring.received[ECHO_RETRY1] - mark <= 1, $sformatf("%0d retry echoes for one gap",
+                                                                u_ring.received[ECHO_RETRY1] - mark));
+
+    // Gap the other way: a lost write is resent from the retry echo
+    u_ring.lose_next_dut_packet = 1;
+    for (int index = 0; index < 3; index++) write_line(window_address(8) + 64 * (40 + index), 14, 40 + index);
+    wait_until_quiet(8000, "lost write");
+    for (int index = 0; index < 3; index++) begin
+      check(deliveries(FAR_NODE, {16'h0200, 16'(64 * (40 + index))}) == 1, "write after a gap not delivered once");
+    end
+
+    // Corrupted target: passes once, then the scrubbing node removes it
+    foreach (data[word]) data[word] = pattern(15, 0, word);
+    probe = line_write(PASS_TARGET + 1, PASS_SOURCE, 32'h0, data);
+    probe.node = -1;
+    mark = u_ring.scrub_forwarded;
+    u_ring.forward_list.push_back(probe);
+    cycles(400);
+    check(u_ring.scrub_forwarded - mark == 1, $sformatf("corrupted packet passed %0d times",
+                                                          u_ring.scrub_forwarded - mark));
+    read_register(STATUS, value);
+    check(value[STATUS_SCRUBBED], "STATUS.SCRUBBED not set");
+
+    // Absent target: scrubbed on every turn, then reported lost
+    write_bytes(window_address(16) + 64, 32'hAB5E_0001, 4'hF);
+    cycles(3500);
+    read_register(STATUS, value);
+    check(value[STATUS_LOST_REQUEST], $sformatf("STATUS %h without LOST_REQUEST", value));
+    expect_register(LOST_COUNT, 1, 32'hFFFF_FFFF, "LOST_COUNT");
+    expect_register(LOST_INFO, ABSENT_NODE, 32'h0000_013F, "LOST_INFO");
+    check(!lb_int_n, "lb_int_n not asserted for a lost request");
+
+    stream_traffic(8, 8, 14, 50, 30);
+    wait_until_quiet(8000, "errors drain");
+    check_far_memory("errors");
+    check(u_ring.bad_crc_seen == 0, "bad CRC from the node under test");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Bypass
+  // --------------------------------------------------------------------------
+
+  task automatic run_bypass();
+    logic [31:0] data[16];
+    int          lost;
+
+    power_on();
+    map_streams();
+    enable_node(0, "bypass");
+
+    // Latency without contention
+    u_ring.measure_latency = 1;
+    u_ring.passing_mode = 1;
+    u_ring.passing_limit = 1;
+    u_ring.data_spacing = 200;
+    cycles(1700);
+    u_ring.measure_latency = 0;
+    u_ring.passing_mode = 0;
+    u_ring.data_spacing = 0;
+    cycles(200);
+    $display("bypass: %0d packets, latency %0d to %0d cycles", u_ring.latency_count, u_ring.latency_min,
+             u_ring.latency_max);
+    $display("FIGURE bypass_latency_cycles %0d", u_ring.latency_max);
+    check(u_ring.latency_count >= 5, "too few latency samples");
+    check(u_ring.latency_max - u_ring.latency_min <= 1, "bypass latency without contention is not fixed");
+    check(u_ring.latency_max <= 6 + 8 + 3, $sformatf("bypass latency %0d cycles", u_ring.latency_max));
+
+    // Upstream clock 0.2% fast with densely packed input, plus own traffic
+    u_ring.passing_mode = 2;
+    u_ring.extra_idle_period = 8;
+    fork
+      begin
+        for (int index = 0; index < 8; index++) begin
+          foreach (data[word]) data[word] = pattern(9, index, word);
+          u_ring.send_line_write(FAR_NODE, 32'h0000_8000 + 64 * index, data);
+          cycles(300);
+        end
+      end
+      begin
+        for (int index = 0; index < 6; index++) begin
+          write_line(window_address(8) + 64 * index, 9, index);
+          cycles(300);
+        end
+      end
+      serve_on_interrupt();
+      begin
+        cycles(5000);
+        serve_stop = 1;
+      end
+    join
+    u_ring.passing_mode = 0;
+    wait_until_quiet(8000, "bypass drain");
+    serve_queue();
+    $display("bypass: %0d passing packets returned, %0d out at most, ack latency up to %0d cycles",
+             u_ring.passing_returned, u_ring.max_passing_out, u_ring.ack_latency_max);
+    check(entries_served == 8, $sformatf("%0d of 8 remote writes served", entries_served));
+    check(u_ring.retry_timeouts == 0, "far node had to resend: echoes did not leave in time");
+    check_far_memory("bypass");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Fairness with a saturated upstream
+  // --------------------------------------------------------------------------
+
+  task automatic run_fairness();
+    logic [31:0] value;
+    logic [31:0] data[16];
+
+    power_on();
+    map_streams();
+    enable_node(0, "fairness");
+
+    // The far side floods the link, obeys GO, and clears GO itself when
+    // its own packets starve
+    u_ring.passing_mode = 2;
+    u_ring.fairness_clear = 1;
+    u_ring.own_packet_gap_max = 0;
+    u_ring.last_own_packet = 0;
+    fork
+      stream_traffic(24, 8, 16, 0, 0);
+      begin
+        for (int index = 0; index < 6; index++) begin
+          foreach (data[word]) data[word] = pattern(10, index, word);
+          u_ring.send_line_write(FAR_NODE, 32'h0001_0000 + 64 * index, data);
+          cycles(500);
+        end
+      end
+    join
+    u_ring.passing_mode = 0;
+    wait_until_quiet(8000, "fairness drain");
+    serve_queue();
+    $display("fairness: own packets at most %0d cycles apart, ack latency up to %0d cycles, %0d passing",
+             u_ring.own_packet_gap_max, u_ring.ack_latency_max, u_ring.passing_returned);
+    check(u_ring.own_packet_gap_max <= 2 * 256 + 300,
+          $sformatf("own packets %0d cycles apart under a saturated upstream", u_ring.own_packet_gap_max));
+    check(u_ring.ack_latency_max < 2048, $sformatf("echo latency %0d cycles", u_ring.ack_latency_max));
+    check(u_ring.retry_timeouts == 0, "far node had to resend under a saturated upstream");
+    read_register(RETRY_COUNT, value);
+    check(value == 0, $sformatf("node resent %0d packets under a saturated upstream", value));
+    read_register(HSTATUS, value);
+    check(value[HSTATUS_WRITE_REFUSED] == 0, "posted write refused under a saturated upstream");
+    check(entries_served == 6, $sformatf("%0d of 6 remote writes served", entries_served));
+    check_far_memory("fairness");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Receive queue, response port, busy target and deadlock freedom
+  // --------------------------------------------------------------------------
+
+  task automatic run_receive();
+    logic [31:0] data[16];
+    logic [63:0] mask;
+    logic [31:0] value;
+    int          busy_before;
+    longint      first_arrival;
+    longint      last_arrival;
+    int          packets;
+    longint      host_start;
+    longint      host_end;
+
+    power_on();
+    map_streams();
+    map(17, OTHER_NODE, 16'h0100, ENTRY_GATHER | ENTRY_WRITABLE);
+    enable_node(0, "receive");
+
+    // Requests from the far node, served on lb_int_n
+    for (int index = 0; index < 3; index++) begin
+      foreach (data[word]) data[word] = pattern(1, index, word);
+      u_ring.send_line_write(FAR_NODE, 32'h0002_0000 + 64 * index, data);
+      for (int word = 0; word < 16; word++) u_reference.local_write(32'h0002_0000 + 64 * index + 4 * word, data[word], 4'hF);
+    end
+    mask = 64'h0000_FF00_0000_00F0;
+    foreach (data[word]) data[word] = pattern(2, 0, word);
+    u_ring.send_masked_write(FAR_NODE, 32'h0002_0040, mask, data);
+    for (int word = 0; word < 16; word++) u_reference.local_write(32'h0002_0040 + 4 * word, data[word], mask[word*4 +: 4]);
+    u_ring.send_read_request(FAR_NODE, 32'h0002_0040, 0, 3);
+    u_ring.send_read_request(FAR_NODE, 32'h0002_1000, 3, 9);
+    fork
+      serve_on_interrupt();
+      begin
+        // Pops while the receiver writes
+        for (int index = 0; index < 6; index++) begin
+          foreach (data[word]) data[word] = pattern(3, index, word);
+          u_ring.send_line_write(OTHER_NODE, 32'h0003_0000 + 64 * index, data);
+          for (int word = 0; word < 16; word++) u_reference.local_write(32'h0003_0000 + 64 * index + 4 * word, data[word], 4'hF);
+        end
+        wait_until_quiet(30000, "requests served");
+        serve_stop = 1;
+      end
+    join
+    serve_stop = 0;
+    check(entries_served == 12, $sformatf("%0d of 12 requests served", entries_served));
+    check(u_ring.responses.size() == 5, $sformatf("%0d of 5 responses", u_ring.responses.size()));
+    foreach (u_ring.responses[index]) begin
+      response_record_check(index);
+    end
+
+    // Queue held full: busy echoes, then everything once and in order
+    busy_before = u_ring.received[ECHO_BUSY0];
+    entries_served = 0;
+    served_entries.delete();
+    for (int index = 0; index < 32; index++) begin
+      foreach (data[word]) data[word] = pattern(4, index, word);
+      u_ring.send_line_write(FAR_NODE, 32'h0004_0000 + 64 * index, data);
+    end
+    cycles(3000);
+    check(u_ring.received[ECHO_BUSY0] > busy_before, "no busy echo with the receive queue full");
+    check(u_ring.received[ECHO_RETRY0] <= u_ring.received[ECHO_BUSY0] + 1,
+          $sformatf("%0d retry echoes for %0d busy echoes", u_ring.received[ECHO_RETRY0], u_ring.received[ECHO_BUSY0]));
+
+    // O2: remote reads while the queue is undrained end within the bus hold limit
+    for (int index = 0; index < 6; index++) read_check(window_address(index) + 64 * 60, 4, "read with the queue full");
+    fork
+      serve_on_interrupt();
+      begin
+        wait_until_quiet(60000, "full queue drained");
+        serve_stop = 1;
+      end
+    join
+    serve_stop = 0;
+    check(entries_served == 32, $sformatf("%0d of 32 writes served after the queue was full", entries_served));
+    foreach (served_entries[index]) begin
+      check(served_entries[index].address == 32'h0004_0000 + 64 * index,
+            $sformatf("entry %0d out of order: %h", index, served_entries[index].address));
+    end
+
+    // B4: busy target while the node streams to it and to another node
+    u_ring.busy_hold[OTHER_NODE] = 1;
+    for (int index = 0; index < 6; index++) write_line(window_address(17) + 64 * index, 5, index);
+    packets = u_ring.writes.size();
+    host_start = $time;
+    for (int index = 0; index < 40; index++) write_line(window_address(8) + 64 * index, 5, index);
+    host_end = $time;
+    cycles(200);
+    first_arrival = 0;
+    last_arrival = 0;
+    for (int index = packets; index < u_ring.writes.size(); index++) begin
+      if (u_ring.writes[index].node == FAR_NODE) begin
+        if (first_arrival == 0) first_arrival = u_ring.writes[index].arrival;
+        last_arrival = u_ring.writes[index].arrival;
+      end
+    end
+    $display("receive: 40 lines to the ready node in %0d cycles on the ring, %0d on the bus",
+             (last_arrival - first_arrival) / 10, (host_end - host_start) / 10);
+    check((last_arrival - first_arrival) / 10 <= 39 * 40 + 80,
+          $sformatf("ready node got 40 lines in %0d cycles beside a busy one", (last_arrival - first_arrival) / 10));
+    u_ring.busy_hold[OTHER_NODE] = 0;
+    wait_until_quiet(12000, "busy target released");
+    read_register(STATUS, value);
+    check(value[STATUS_BUSY_SEEN], "STATUS.BUSY_SEEN not set");
+    for (int index = 0; index < 6; index++) begin
+      check(deliveries(OTHER_NODE, {16'h0100, 16'(64 * index)}) == 1, "write to the busy node not delivered once");
+    end
+    check_far_memory("receive");
+    expect_counters_clean("receive");
+  endtask
+
+  task automatic response_record_check(input int index);
+    logic [31:0] base;
+    int          tag;
+    tag = u_ring.responses[index].tag;
+    check(tag == 3 || tag == 9, $sformatf("response with tag %0d", tag));
+    base = (tag == 3) ? 32'h0002_0040 : 32'h0002_1000 + 64 * u_ring.responses[index].line;
+    for (int word = 0; word < 16; word++) begin
+      check(u_ring.responses[index].data[word] == u_reference.local_read(base + 4 * word),
+            $sformatf("response tag %0d line %0d word %0d: %h, expected %h", tag, u_ring.responses[index].line,
+                      word, u_ring.responses[index].data[word], u_reference.local_read(base + 4 * word)));
+    end
+  endtask
+
+  // ==========================================================================
+  // Sequencer
+  // ==========================================================================
+
+  // CRC of the bench's own encoder against the byte-wise reference value
+  task automatic check_encoder();
+    logic [15:0] crc;
+    crc = 16'hFFFF;
+    crc = crc_step(crc, 16'h3132);
+    crc = crc_step(crc, 16'h3334);
+    crc = crc_step(crc, 16'h3536);
+    crc = crc_step(crc, 16'h3738);
+    check(crc == 16'hA12B, $sformatf("bench CRC of \"12345678\" is %h", crc));
+    crc = crc_step(crc_step(16'hFFFF, 16'h0001), 16'h6142);
+    check(crc == 16'hE36D, $sformatf("bench CRC of the echo example is %h", crc));
+  endtask
+
+  initial begin
+    int total;
+    check_encoder();
+    case (test)
+      "workload":   run_workload();
+      "bist":       run_bist();
+      "bist_abort": run_bist_abort();
+      "reset_core": run_reset_core();
+      "reset_rin":  run_reset_rin();
+      "reset_chip": run_reset_chip();
+      "ordering":   run_ordering();
+      "polling":    run_polling();
+      "errors":     run_errors();
+      "bypass":     run_bypass();
+      "fairness":   run_fairness();
+      "receive":    run_receive();
+      default:      check(0, $sformatf("unknown test %s", test));
+    endcase
+    total = errors + u_host.errors + u_ring.errors;
+    $display("%s: %0d host transfers, %0d words checked, %0d reads answered pending, %0d far retransmissions",
+             test, u_host.transfers, checked_words, pending_reads, u_ring.retransmissions);
+    if (total == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", total);
+    $finish(0);
+  end
+
+  // Watchdog
+  initial begin
+    #3ms;
+    $display("%t ERROR %s: watchdog expired", $time, test);
+    $display("BENCH FAIL (watchdog)");
+    $finish(0);
+  end
+
+endmodule

@@ -1,0 +1,225 @@
+// ============================================================================
+// tringa_tb_host.sv  Local bus host model for the testbench
+// ============================================================================
+
+module tringa_tb_host (
+  input  logic        lclk,
+  inout  wire  [31:0] lb_ad,
+  output logic [3:0]  lb_be_n,
+  output logic        lb_ads_n,
+  output logic        lb_blast_n,
+  output logic        lb_wr,
+  input  logic        lb_ready_n,
+  input  logic        lb_int_n
+);
+
+  import tringa_tb_pkg::*;
+
+  // ==========================================================================
+  // Bus request
+  // ==========================================================================
+
+  class bus_request;
+    logic [31:0] address;
+    bit          write;
+    int          phases;
+    logic [31:0] data[16];
+    logic [3:0]  enables[16];
+    bit          done;
+    bit          hung;
+    int          wait_cycles;
+    longint      end_time;
+  endclass
+
+  bus_request requests[$];
+  bus_request current;
+
+  int          errors;
+  bit          monitor;
+  int          phase_limit;
+  longint      transfers;
+  int          longest_wait;
+
+  logic        drive;
+  logic [31:0] drive_value;
+  int          phase;
+  int          waited;
+  bit          in_data_phase;
+  bit          turnaround;
+
+  assign lb_ad = drive ? drive_value : 32'bz;
+
+  initial begin
+    errors = 0;
+    monitor = 0;
+    phase_limit = 66;
+    transfers = 0;
+    longest_wait = 0;
+    drive = 0;
+    drive_value = 0;
+    phase = 0;
+    waited = 0;
+    in_data_phase = 0;
+    turnaround = 0;
+    current = null;
+    lb_ads_n = 1;
+    lb_blast_n = 1;
+    lb_wr = 0;
+    lb_be_n = 4'hF;
+  end
+
+  // ==========================================================================
+  // Bus engine
+  // ==========================================================================
+
+  // Everything is driven and observed on the falling edge of lclk. An output
+  // seen there is what the host samples at the next rising edge, and an input
+  // set there is what the chip samples at that edge, so a data phase whose
+  // lb_ready_n is seen low ends at the next rising edge. Each data phase must
+  // end within HOLD + 2 cycles, so the limit follows HOLD.
+  always @(negedge lclk) begin
+    if (current == null) begin
+      in_data_phase = 0;
+      if (turnaround) begin
+        turnaround = 0;
+        lb_ads_n = 1;
+        lb_blast_n = 1;
+        lb_wr = 0;
+        lb_be_n = 4'hF;
+        drive = 0;
+      end else if (requests.size() > 0) begin
+        current = requests.pop_front();
+        lb_ads_n = 0;
+        lb_wr = current.write;
+        lb_be_n = ~current.enables[0];
+        lb_blast_n = 1;
+        drive = 1;
+        drive_value = current.address;
+        phase = -1;
+        waited = 0;
+      end else begin
+        lb_ads_n = 1;
+        lb_blast_n = 1;
+        lb_wr = 0;
+        lb_be_n = 4'hF;
+        drive = 0;
+      end
+    end else begin
+      if (phase < 0) begin
+        phase = 0;
+        waited = 0;
+      end
+      in_data_phase = 1;
+      lb_ads_n = 1;
+      lb_be_n = ~current.enables[phase];
+      lb_blast_n = (phase == current.phases - 1) ? 1'b0 : 1'b1;
+      if (current.write) begin
+        drive = 1;
+        drive_value = current.data[phase];
+      end else begin
+        drive = 0;
+      end
+
+      if (!lb_ready_n) begin
+        if (!current.write) current.data[phase] = lb_ad;
+        if (waited > longest_wait) longest_wait = waited;
+        current.wait_cycles += waited;
+        phase++;
+        waited = 0;
+        if (phase == current.phases) begin
+          turnaround = !current.write;
+          current.done = 1;
+          current.end_time = $time;
+          transfers++;
+          current = null;
+        end
+      end else begin
+        waited++;
+        if (waited > phase_limit) begin
+          $display("%t ERROR host: data phase at %h still open after %0d lclk cycles", $time,
+                   current.address + 4 * phase, waited);
+          errors++;
+          current.hung = 1;
+          turnaround = 1;
+          current.done = 1;
+          current = null;
+          drive = 0;
+          lb_blast_n = 1;
+        end
+      end
+    end
+  end
+
+  // Ready outside a data phase
+  always @(negedge lclk) begin
+    #1;
+    if (monitor && !in_data_phase && !lb_ready_n) begin
+      $display("%t ERROR host: lb_ready_n low outside a data phase", $time);
+      errors++;
+    end
+  end
+
+  // ==========================================================================
+  // Transfers
+  // ==========================================================================
+
+  task automatic run(bus_request request);
+    request.done = 0;
+    request.hung = 0;
+    request.wait_cycles = 0;
+    requests.push_back(request);
+    while (!request.done) @(negedge lclk);
+  endtask
+
+  task automatic write_burst(input logic [31:0] address, input int phases, input logic [31:0] data[16],
+                             input logic [3:0] enables[16]);
+    bus_request request;
+    request = new();
+    request.address = address;
+    request.write = 1;
+    request.phases = phases;
+    request.data = data;
+    request.enables = enables;
+    run(request);
+  endtask
+
+  task automatic read_burst(input logic [31:0] address, input int phases, output logic [31:0] data[16]);
+    bus_request request;
+    request = new();
+    request.address = address;
+    request.write = 0;
+    request.phases = phases;
+    for (int index = 0; index < 16; index++) begin
+      request.enables[index] = 4'hF;
+      request.data[index] = 32'h0;
+    end
+    run(request);
+    data = request.data;
+  endtask
+
+  task automatic write_word(input logic [31:0] address, input logic [31:0] value,
+                            input logic [3:0] enable = 4'hF);
+    logic [31:0] data[16];
+    logic [3:0]  enables[16];
+    for (int index = 0; index < 16; index++) begin
+      data[index] = value;
+      enables[index] = enable;
+    end
+    write_burst(address, 1, data, enables);
+  endtask
+
+  task automatic read_word(input logic [31:0] address, output logic [31:0] value);
+    logic [31:0] data[16];
+    read_burst(address, 1, data);
+    value = data[0];
+  endtask
+
+  task automatic write_register(input logic [31:0] offset, input logic [31:0] value);
+    write_word(REGISTER_WINDOW | offset, value);
+  endtask
+
+  task automatic read_register(input logic [31:0] offset, output logic [31:0] value);
+    read_word(REGISTER_WINDOW | offset, value);
+  endtask
+
+endmodule

@@ -1,0 +1,962 @@
+// ============================================================================
+// tringa_tb_ring.sv  Far side of a two-node ring for the testbench
+// ============================================================================
+
+module tringa_tb_ring (
+  input  logic        rin_clk,
+  output logic [15:0] rin_data,
+  output logic        rin_flag,
+  input  logic        rout_clk,
+  input  logic [15:0] rout_data,
+  input  logic        rout_flag
+);
+
+  import tringa_tb_pkg::*;
+
+  // ==========================================================================
+  // Records
+  // ==========================================================================
+
+  class write_record;
+    int          node;
+    int          command;
+    logic [31:0] address;
+    logic [63:0] mask;
+    logic [31:0] data[16];
+    longint      arrival;
+  endclass
+
+  class response_record;
+    int          node;
+    int          tag;
+    int          line;
+    logic [31:0] data[16];
+    longint      arrival;
+  endclass
+
+  class request_record;
+    int          node;
+    logic [31:0] address;
+    int          count;
+    int          tag;
+    longint      arrival;
+  endclass
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+
+  int     errors;
+  bit     receive_enable;
+  bit     transmit_enable;
+  bit     serves[64];
+  int     echo_delay;
+  int     ack_threshold;
+  int     retry_time;
+  int     backoff_time;
+  int     fair_wait;
+  int     ring_turn;
+  bit     fairness_clear;
+  bit     obey_go;
+  int     passing_mode;           // 0 none, 1 fill, 2 dense
+  int     passing_limit;          // passing packets out at once in fill mode
+  int     data_spacing;           // least rin cycles between data packet starts
+  int     gap_idles;              // idles after each packet
+  int     extra_idle_period;      // one more idle after every N packets, 0 never
+  bit     dut_scrub;
+  bit     scrubber;
+  bit     busy_hold[64];
+  int     response_turnaround;    // rin cycles before a read is answered
+  bit     delay_enable;
+  logic [31:0] delay_address;
+  int     delay_time;
+  bit     measure_latency;
+  bit     dut_takes;              // node under test is enabled and takes its packets
+  bit     passing_loss_allowed;   // passing packets may be lost (resets, BIST)
+  bit     lenient;                // cut or damaged packets are dropped without error
+  bit     awaiting_notice[64];    // node under test must send nothing but a notice
+
+  // One-shot faults
+  bit     corrupt_next_response;
+  bit     corrupt_next_ack_echo;
+  bit     lose_next_ack_echo;
+  bit     lose_next_response;
+  bit     lose_next_dut_packet;
+  bit     ignore_next_dut_ack;
+  bit     drop_next_notice;
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
+
+  // Index of a node and class pair
+  function automatic int pair(int node, int packet_class);
+    return node * 2 + packet_class;
+  endfunction
+
+  int     expect_number[128];
+  bit     retry_wait[128];
+  int     pending_acks[128];
+  longint pending_since[128];
+  bit     accepted_any[128];
+  int     next_number[128];
+  int     resend_point[128];
+  longint not_before[128];
+
+  ring_packet held[128][$];
+  ring_packet resend_list[$];
+  ring_packet echo_list[$];
+  ring_packet new_list[$];
+  ring_packet forward_list[$];
+  ring_packet passing_sent[$];
+  ring_packet probe_sent[$];
+
+  logic [31:0] memory[longint];
+
+  write_record    writes[$];
+  response_record responses[$];
+  request_record  read_requests[$];
+
+  // ==========================================================================
+  // Statistics
+  // ==========================================================================
+
+  int     received[16];
+  int     sent[16];
+  int     duplicates;
+  int     gaps;
+  int     busy_echoes;
+  int     retry_timeouts;
+  int     ignored_retries;
+  int     bad_crc_seen;
+  int     notices;
+  int     passing_returned;
+  int     passing_injected;
+  int     absent_removed;
+  int     lost_injected;
+  int     retransmissions;
+  int     passing_lost;
+  int     damaged;
+  int     dropped_notices;
+  int     scrub_forwarded;
+  int     packets_seen;
+  longint ack_latency_max;
+  longint ack_latency_sum;
+  int     ack_latency_count;
+  longint window_start;
+  longint window_end;
+  int     rin_window_packets;
+  int     rout_window_packets;
+  longint latency_min;
+  longint latency_max;
+  int     latency_count;
+  longint own_packet_gap_max;
+  longint last_own_packet;
+  int     max_passing_out;
+  longint last_notice_time;
+  longint last_data_start;
+
+  // GO bits
+  bit     go_in;
+  longint turn_until;
+
+  initial begin
+    errors = 0;
+    receive_enable = 0;
+    transmit_enable = 0;
+    echo_delay = 160;
+    ack_threshold = 4;
+    retry_time = 1500;
+    backoff_time = 256;
+    fair_wait = 256;
+    ring_turn = 800;
+    fairness_clear = 0;
+    obey_go = 1;
+    passing_mode = 0;
+    passing_limit = 1;
+    data_spacing = 0;
+    gap_idles = 1;
+    extra_idle_period = 0;
+    dut_scrub = 0;
+    scrubber = 1;
+    response_turnaround = 4;
+    delay_enable = 0;
+    delay_address = 0;
+    delay_time = 0;
+    measure_latency = 0;
+    corrupt_next_response = 0;
+    corrupt_next_ack_echo = 0;
+    lose_next_ack_echo = 0;
+    lose_next_response = 0;
+    lose_next_dut_packet = 0;
+    ignore_next_dut_ack = 0;
+    drop_next_notice = 0;
+    dut_takes = 0;
+    passing_loss_allowed = 0;
+    lenient = 0;
+    for (int node = 0; node < 64; node++) begin
+      serves[node] = 0;
+      busy_hold[node] = 0;
+      awaiting_notice[node] = 0;
+    end
+    serves[FAR_NODE] = 1;
+    serves[OTHER_NODE] = 1;
+    for (int index = 0; index < 128; index++) begin
+      expect_number[index] = 0;
+      retry_wait[index] = 0;
+      pending_acks[index] = 0;
+      pending_since[index] = 0;
+      accepted_any[index] = 0;
+      next_number[index] = 0;
+      resend_point[index] = 0;
+      not_before[index] = 0;
+    end
+    for (int index = 0; index < 16; index++) begin
+      received[index] = 0;
+      sent[index] = 0;
+    end
+    duplicates = 0;
+    gaps = 0;
+    busy_echoes = 0;
+    retry_timeouts = 0;
+    ignored_retries = 0;
+    bad_crc_seen = 0;
+    notices = 0;
+    passing_returned = 0;
+    passing_injected = 0;
+    absent_removed = 0;
+    lost_injected = 0;
+    retransmissions = 0;
+    passing_lost = 0;
+    damaged = 0;
+    dropped_notices = 0;
+    scrub_forwarded = 0;
+    packets_seen = 0;
+    ack_latency_max = 0;
+    ack_latency_sum = 0;
+    ack_latency_count = 0;
+    window_start = -1;
+    window_end = -1;
+    rin_window_packets = 0;
+    rout_window_packets = 0;
+    latency_min = 1 << 30;
+    latency_max = 0;
+    latency_count = 0;
+    own_packet_gap_max = 0;
+    last_own_packet = 0;
+    max_passing_out = 0;
+    last_notice_time = -1;
+    last_data_start = -1000;
+    go_in = 1;
+    turn_until = 0;
+    rin_data = 16'h0001;
+    rin_flag = 0;
+  end
+
+  // Time in core cycles of 10 ns
+  function automatic longint now();
+    return $time / 10;
+  endfunction
+
+  function automatic bit in_window(longint time_ns);
+    return window_start >= 0 && time_ns >= window_start && (window_end < 0 || time_ns < window_end);
+  endfunction
+
+  function automatic void fail(string message);
+    $display("%t ERROR ring: %s", $time, message);
+    errors++;
+  endfunction
+
+  // ==========================================================================
+  // Far memory
+  // ==========================================================================
+
+  function automatic longint memory_key(int node, logic [31:0] byte_address);
+    return (longint'(node) << 32) | longint'(byte_address[31:2]);
+  endfunction
+
+  function automatic logic [31:0] memory_read(int node, logic [31:0] byte_address);
+    longint key;
+    key = memory_key(node, byte_address);
+    if (memory.exists(key)) return memory[key];
+    return initial_word(node, byte_address);
+  endfunction
+
+  function automatic void memory_write(int node, logic [31:0] byte_address, logic [31:0] value,
+                                       logic [3:0] enables);
+    logic [31:0] word;
+    word = memory_read(node, byte_address);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (enables[lane]) word[lane*8 +: 8] = value[lane*8 +: 8];
+    end
+    memory[memory_key(node, byte_address)] = word;
+  endfunction
+
+  // ==========================================================================
+  // Source side
+  // ==========================================================================
+
+  function automatic void acknowledge(int node, int packet_class, int number);
+    int         index;
+    ring_packet packet;
+    longint     latency;
+    index = pair(node, packet_class);
+    if (next_number[index] > 0 || held[index].size() > 0) begin
+      if (held[index].size() > 0 && sequence_distance(number, held[index][0].number) < 32) begin
+        if (sequence_distance(number, (next_number[index] - 1) & 63) inside {[1:31]}) begin
+          fail($sformatf("node %0d class %0d acknowledged %0d, beyond the last number sent %0d", node,
+                         packet_class, number, (next_number[index] - 1) & 63));
+        end
+      end
+    end
+    while (held[index].size() > 0 && sequence_distance(number, held[index][0].number) < 32) begin
+      packet = held[index].pop_front();
+      packet.held = 0;
+      latency = now() - packet.first_sent_time;
+      if (latency > ack_latency_max) ack_latency_max = latency;
+      ack_latency_sum += latency;
+      ack_latency_count++;
+    end
+    if (held[index].size() > 0 && sequence_distance(held[index][0].number, resend_point[index]) < 32) begin
+      resend_point[index] = held[index][0].number;
+    end
+  endfunction
+
+  function automatic void resend_from(int index, int number);
+    ring_packet kept[$];
+    foreach (resend_list[position]) begin
+      if (pair(resend_list[position].node, resend_list[position].packet_class) != index) begin
+        kept.push_back(resend_list[position]);
+      end else begin
+        resend_list[position].queued = 0;
+      end
+    end
+    resend_list = kept;
+    foreach (held[index][position]) begin
+      if (sequence_distance(held[index][position].number, number) < 32) begin
+        held[index][position].queued = 1;
+        resend_list.push_back(held[index][position]);
+      end
+    end
+  endfunction
+
+  function automatic void retry_from(int node, int packet_class, int number);
+    int index;
+    index = pair(node, packet_class);
+    acknowledge(node, packet_class, (number - 1) & 63);
+    if (sequence_distance(number, resend_point[index]) < 32) begin
+      resend_from(index, number);
+      resend_point[index] = number;
+    end else begin
+      ignored_retries++;
+    end
+  endfunction
+
+  function automatic void busy_answer(int node, int packet_class, int number);
+    int index;
+    index = pair(node, packet_class);
+    acknowledge(node, packet_class, (number - 1) & 63);
+    not_before[index] = now() + backoff_time;
+    resend_from(index, number);
+    resend_point[index] = number;
+  endfunction
+
+  // Reset notice from the node under test: restart both directions
+  function automatic void peer_reset(int node);
+    ring_packet kept[$];
+    for (int packet_class = 0; packet_class < 2; packet_class++) begin
+      int index;
+      index = pair(node, packet_class);
+      expect_number[index] = 0;
+      retry_wait[index] = 0;
+      pending_acks[index] = 0;
+      accepted_any[index] = 0;
+      foreach (held[index][position]) held[index][position].set_sequence(position);
+      next_number[index] = held[index].size();
+      resend_point[index] = 0;
+      not_before[index] = 0;
+      resend_from(index, 0);
+    end
+    foreach (echo_list[position]) begin
+      if (echo_list[position].node != node) kept.push_back(echo_list[position]);
+    end
+    echo_list = kept;
+    queue_echo(node, ECHO_RESYNC, 0);
+    notices++;
+    last_notice_time = $time;
+  endfunction
+
+  function automatic void queue_echo(int node, int command, int number);
+    ring_packet packet;
+    packet = echo(LOCAL_NODE, node, command, number);
+    packet.node = node;
+    echo_list.push_back(packet);
+  endfunction
+
+  // ==========================================================================
+  // Requests from this side to the node under test
+  // ==========================================================================
+
+  function automatic void queue_new(ring_packet packet, int node, longint release_time);
+    packet.node = node;
+    packet.created_time = release_time;
+    new_list.push_back(packet);
+  endfunction
+
+  function automatic void send_line_write(int node, logic [31:0] address, logic [31:0] data[16]);
+    queue_new(line_write(LOCAL_NODE, node, address, data), node, now());
+  endfunction
+
+  function automatic void send_masked_write(int node, logic [31:0] address, logic [63:0] mask,
+                                            logic [31:0] data[16]);
+    queue_new(masked_write(LOCAL_NODE, node, address, mask, data), node, now());
+  endfunction
+
+  function automatic void send_read_request(int node, logic [31:0] address, int count, int tag);
+    queue_new(read_request(LOCAL_NODE, node, address, count, tag), node, now());
+  endfunction
+
+  // ==========================================================================
+  // Target side
+  // ==========================================================================
+
+  function automatic void accept(ring_packet packet, int node);
+    write_record    record;
+    request_record  request;
+    response_record answer;
+    ring_packet     response;
+    logic [31:0]    line_data[16];
+    logic [63:0]    mask;
+    case (packet.command())
+      LINE_WRITE, MASKED_WRITE: begin
+        record = new();
+        record.node = node;
+        record.command = packet.command();
+        record.address = packet.address();
+        record.mask = packet.byte_mask();
+        record.arrival = $time;
+        mask = record.mask;
+        for (int word = 0; word < 16; word++) begin
+          record.data[word] = packet.data_word(word);
+          memory_write(node, record.address + 4 * word, record.data[word], mask[word*4 +: 4]);
+        end
+        writes.push_back(record);
+      end
+      READ_REQUEST: begin
+        request = new();
+        request.node = node;
+        request.address = packet.address();
+        request.count = packet.request_count();
+        request.tag = packet.request_tag();
+        request.arrival = $time;
+        read_requests.push_back(request);
+        for (int line = 0; line <= request.count; line++) begin
+          for (int word = 0; word < 16; word++) begin
+            line_data[word] = memory_read(node, request.address + 64 * line + 4 * word);
+          end
+          response = read_response(LOCAL_NODE, node, request.tag, line, line_data);
+          if (delay_enable && (request.address + 64 * line) == delay_address) begin
+            queue_new(response, node, now() + delay_time);
+            delay_enable = 0;
+          end else begin
+            queue_new(response, node, now() + response_turnaround);
+          end
+        end
+      end
+      READ_RESPONSE: begin
+        answer = new();
+        answer.node = node;
+        answer.tag = packet.response_tag();
+        answer.line = packet.response_line();
+        answer.arrival = $time;
+        for (int word = 0; word < 16; word++) answer.data[word] = packet.data_word(word);
+        responses.push_back(answer);
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void sequence_check(ring_packet packet, int node);
+    int packet_class;
+    int index;
+    int distance;
+    int number;
+    packet_class = command_class(packet.command());
+    index = pair(node, packet_class);
+    number = packet.sequence_number();
+    distance = sequence_distance(number, expect_number[index]);
+    if (distance == 0) begin
+      if (is_request(packet.command()) && busy_hold[node]) begin
+        queue_echo(node, packet_class ? ECHO_BUSY1 : ECHO_BUSY0, number);
+        busy_echoes++;
+        return;
+      end
+      accept(packet, node);
+      expect_number[index] = (expect_number[index] + 1) & 63;
+      retry_wait[index] = 0;
+      accepted_any[index] = 1;
+      if (pending_acks[index] == 0) pending_since[index] = now();
+      pending_acks[index]++;
+    end else if (distance >= 32) begin
+      duplicates++;
+      queue_echo(node, packet_class ? ECHO_ACK1 : ECHO_ACK0, (expect_number[index] - 1) & 63);
+    end else begin
+      if (!retry_wait[index]) begin
+        queue_echo(node, packet_class ? ECHO_RETRY1 : ECHO_RETRY0, expect_number[index]);
+        retry_wait[index] = 1;
+        gaps++;
+      end
+    end
+  endfunction
+
+  function automatic void served_packet(ring_packet packet);
+    int node;
+    int command;
+    node = packet.target();
+    command = packet.command();
+    if (packet.source() != LOCAL_NODE) begin
+      fail($sformatf("packet from unexpected source: %s", packet.describe()));
+      return;
+    end
+    if (packet.passed()) fail($sformatf("own packet left with PASSED set: %s", packet.describe()));
+    if (command == RESET_NOTICE && drop_next_notice) begin
+      drop_next_notice = 0;
+      dropped_notices++;
+      return;
+    end
+    if (awaiting_notice[node] && command != RESET_NOTICE) begin
+      fail($sformatf("packet to node %0d before its reset handshake: %s", node, packet.describe()));
+      return;
+    end
+    if (packet.ack_valid()) acknowledge(node, packet.ack_class(), packet.ack_number());
+    received[command]++;
+    case (command)
+      RESET_NOTICE: peer_reset(node);
+      ECHO_ACK0, ECHO_ACK1: begin
+        if (command == ECHO_ACK1 && ignore_next_dut_ack) begin
+          ignore_next_dut_ack = 0;
+          lost_injected++;
+        end else begin
+          acknowledge(node, command - ECHO_ACK0, packet.sequence_number());
+        end
+      end
+      ECHO_BUSY0, ECHO_BUSY1: busy_answer(node, command - ECHO_BUSY0, packet.sequence_number());
+      ECHO_RETRY0, ECHO_RETRY1: retry_from(node, command - ECHO_RETRY0, packet.sequence_number());
+      ECHO_RESYNC: fail("resync echo without a reset notice from this side");
+      LINE_WRITE, MASKED_WRITE, READ_REQUEST, READ_RESPONSE: begin
+        if (lose_next_dut_packet) begin
+          lose_next_dut_packet = 0;
+          lost_injected++;
+        end else begin
+          sequence_check(packet, node);
+        end
+      end
+      default: fail($sformatf("unknown command %0d", command));
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Passing traffic
+  // ==========================================================================
+
+  logic [31:0] passing_counter;
+
+  function automatic ring_packet passing_packet();
+    ring_packet  packet;
+    logic [31:0] data[16];
+    for (int word = 0; word < 16; word++) data[word] = {passing_counter[15:0], 12'h5A0, word[3:0]};
+    packet = line_write(PASS_TARGET, PASS_SOURCE, {passing_counter[25:0], 6'd0}, data);
+    packet.set_sequence(int'(passing_counter[5:0]));
+    passing_counter++;
+    return packet;
+  endfunction
+
+  function automatic void passing_check(logic [15:0] symbols[$], longint start_time);
+    logic [15:0] expected[$];
+    ring_packet  head;
+    bit          same;
+    if (passing_sent.size() == 0) begin
+      fail("passing packet that was never sent");
+      return;
+    end
+
+    // Packets cut by a reset are lost, never altered
+    forever begin
+      head = passing_sent.pop_front();
+      head.sealed(expected);
+      expected[0][15] = expected[0][15] | dut_scrub;
+      same = expected.size() == symbols.size();
+      if (same) begin
+        foreach (expected[index]) if (expected[index] !== symbols[index]) same = 0;
+      end
+      if (same || !passing_loss_allowed || passing_sent.size() == 0) break;
+      passing_lost++;
+    end
+    if (!same) fail($sformatf("passing packet changed or lost (expected %h %h len %0d, got %h %h len %0d)",
+                              expected[0], expected[1], expected.size(), symbols[0], symbols[1],
+                              symbols.size()));
+    passing_returned++;
+    if (measure_latency) begin
+      longint latency;
+      latency = (start_time - head.sent_time + 9) / 10;
+      if (latency < latency_min) latency_min = latency;
+      if (latency > latency_max) latency_max = latency;
+      latency_count++;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Receiver
+  // ==========================================================================
+
+  logic [15:0] receive_symbols[$];
+  longint      receive_start;
+
+  function automatic void handle(logic [15:0] symbols[$], longint start_time);
+    ring_packet packet;
+    int         command;
+    int         target;
+    packet = new();
+    packet.symbols = symbols;
+    packets_seen++;
+    if (symbols.size() < 3) begin
+      if (lenient) begin
+        damaged++;
+        return;
+      end
+      fail($sformatf("runt packet of %0d symbols", symbols.size()));
+      return;
+    end
+    command = packet.command();
+    target = packet.target();
+    if (in_window(start_time) && is_data_packet(command) && symbols.size() >= 36) rout_window_packets++;
+
+    // Passing traffic and probes
+    if (target == PASS_TARGET && packet.source() == PASS_SOURCE) begin
+      passing_check(symbols, start_time);
+      return;
+    end
+    if (target == PASS_TARGET + 1) begin
+      fail("packet marked as passed came back through a scrubbing node");
+      return;
+    end
+
+    if (symbols.size() != expected_symbols(command) || !packet.crc_good()) begin
+      if (lenient) begin
+        damaged++;
+      end else if (symbols.size() != expected_symbols(command)) begin
+        fail($sformatf("%s has %0d symbols, expected %0d", command_name(command), symbols.size(),
+                       expected_symbols(command)));
+      end else begin
+        bad_crc_seen++;
+        fail($sformatf("bad CRC from the node under test: %s", packet.describe()));
+      end
+      return;
+    end
+
+    if (serves[target]) begin
+      if (is_data_packet(command)) begin
+        if (last_own_packet > 0 && now() - last_own_packet > own_packet_gap_max) begin
+          own_packet_gap_max = now() - last_own_packet;
+        end
+        last_own_packet = now();
+      end
+      served_packet(packet);
+    end else if (target == LOCAL_NODE && dut_takes) begin
+      fail($sformatf("packet addressed to the node under test came out of it: %s", packet.describe()));
+    end else if (dut_scrub) begin
+      // The node under test scrubs, so this side only passes the packet on
+      if (packet.passed()) begin
+        foreach (scrub_list[index]) begin
+          if (scrub_list[index] == symbols) fail($sformatf("scrubbing node passed a marked packet: %s",
+                                                           packet.describe()));
+        end
+        scrub_list.push_back(symbols);
+      end
+      packet.symbols.pop_back();
+      packet.node = -1;
+      forward_list.push_back(packet);
+      scrub_forwarded++;
+    end else if (scrubber) begin
+      if (packet.passed()) begin
+        absent_removed++;
+      end else begin
+        packet.symbols.pop_back();
+        packet.symbols[0][15] = 1'b1;
+        packet.node = -1;
+        forward_list.push_back(packet);
+      end
+    end else begin
+      fail($sformatf("packet for absent node %0d with no scrubbing node: %s", target, packet.describe()));
+    end
+  endfunction
+
+  // Marked packets already passed on once
+  typedef logic [15:0] symbol_list_t[$];
+  symbol_list_t scrub_list[$];
+
+  always @(negedge rout_clk) begin
+    if (receive_enable) begin
+      if (rout_flag) begin
+        if (receive_symbols.size() == 0) receive_start = $time - 5;
+        receive_symbols.push_back(rout_data);
+        if (receive_symbols.size() > 64) begin
+          fail("packet longer than 64 symbols");
+          receive_symbols.delete();
+        end
+      end else begin
+        if (receive_symbols.size() > 0) begin
+          handle(receive_symbols, receive_start);
+          receive_symbols.delete();
+        end
+        if (rout_data[15:1] != 15'd0) fail($sformatf("idle symbol %h", rout_data));
+        go_in = rout_data[0];
+      end
+    end else begin
+      receive_symbols.delete();
+    end
+  end
+
+  // ==========================================================================
+  // Transmitter
+  // ==========================================================================
+
+  logic [15:0] transmit_symbols[$];
+  int          transmit_index;
+  int          idles_due;
+  int          packets_sent;
+  bit          starved;
+
+  initial begin
+    transmit_index = 0;
+    idles_due = 0;
+    packets_sent = 0;
+    starved = 0;
+    passing_counter = 0;
+  end
+
+  // Oldest new packet that the go bit holds back
+  function automatic longint oldest_wait();
+    longint oldest;
+    oldest = 0;
+    foreach (new_list[index]) begin
+      if (new_list[index].created_time <= now() && now() - new_list[index].created_time > oldest) begin
+        oldest = now() - new_list[index].created_time;
+      end
+    end
+    return oldest;
+  endfunction
+
+  function automatic bit outgoing_go();
+    if (now() < turn_until) return 1;
+    if (fairness_clear && oldest_wait() > fair_wait) return 0;
+    return go_in;
+  endfunction
+
+  function automatic void piggyback(ring_packet packet);
+    int index0;
+    int index1;
+    index0 = pair(packet.node, 0);
+    index1 = pair(packet.node, 1);
+    if (pending_acks[index0] > 0 || (pending_acks[index1] == 0 && accepted_any[index0])) begin
+      packet.set_ack(1, 0, (expect_number[index0] - 1) & 63);
+      pending_acks[index0] = 0;
+    end else if (pending_acks[index1] > 0 || accepted_any[index1]) begin
+      packet.set_ack(1, 1, (expect_number[index1] - 1) & 63);
+      pending_acks[index1] = 0;
+    end else begin
+      packet.set_ack(0, 0, 0);
+    end
+  endfunction
+
+  // Pick the next packet: passing traffic, echoes, due acknowledgements,
+  // retransmissions, new packets, then filler traffic.
+  function automatic ring_packet choose();
+    ring_packet packet;
+    bit         go_allows;
+    bit         spacing_allows;
+
+    if (forward_list.size() > 0) return forward_list.pop_front();
+    if (echo_list.size() > 0) return echo_list.pop_front();
+
+    foreach (serves[node]) begin
+      if (!serves[node]) continue;
+      for (int packet_class = 0; packet_class < 2; packet_class++) begin
+        int index;
+        index = pair(node, packet_class);
+        if (pending_acks[index] > 0 &&
+            (pending_acks[index] >= ack_threshold || now() - pending_since[index] >= echo_delay)) begin
+          packet = echo(LOCAL_NODE, node, packet_class ? ECHO_ACK1 : ECHO_ACK0,
+                        (expect_number[index] - 1) & 63);
+          packet.node = node;
+          pending_acks[index] = 0;
+          return packet;
+        end
+      end
+    end
+
+    // Retry timers
+    foreach (serves[node]) begin
+      if (!serves[node]) continue;
+      for (int packet_class = 0; packet_class < 2; packet_class++) begin
+        int index;
+        index = pair(node, packet_class);
+        if (held[index].size() > 0 && !held[index][0].queued &&
+            now() - held[index][0].sent_time > retry_time) begin
+          retry_timeouts++;
+          resend_from(index, held[index][0].number);
+        end
+      end
+    end
+
+    while (resend_list.size() > 0 && !resend_list[0].held) void'(resend_list.pop_front());
+    if (resend_list.size() > 0) begin
+      packet = resend_list[0];
+      if (not_before[pair(packet.node, packet.packet_class)] <= now()) begin
+        void'(resend_list.pop_front());
+        packet.queued = 0;
+        return packet;
+      end
+    end
+
+    spacing_allows = now() - last_data_start >= data_spacing;
+    foreach (new_list[index]) begin
+      int pair_index;
+      packet = new_list[index];
+      pair_index = pair(packet.node, packet.packet_class);
+      if (packet.created_time > now()) continue;
+      if (held[pair_index].size() >= 24) continue;
+      if (is_data_packet(packet.command()) && !spacing_allows) continue;
+      go_allows = !obey_go || go_in || now() - packet.created_time > fair_wait;
+      if (!go_allows) continue;
+      new_list.delete(index);
+      if (now() - packet.created_time > fair_wait && fairness_clear) turn_until = now() + ring_turn;
+      return packet;
+    end
+
+    if (passing_mode != 0 && spacing_allows && (!obey_go || go_in)) begin
+      if (passing_mode == 2 ? passing_sent.size() < 64 : passing_sent.size() < passing_limit) begin
+        packet = passing_packet();
+        packet.node = -2;
+        return packet;
+      end
+    end
+    return null;
+  endfunction
+
+  function automatic void start(ring_packet packet);
+    int command;
+    int index;
+    command = packet.command();
+    if (packet.node >= 0) begin
+      index = pair(packet.node, packet.packet_class);
+      if (is_data_packet(command) || command == READ_REQUEST) begin
+        if (packet.number < 0) begin
+          packet.set_sequence(next_number[index]);
+          next_number[index] = (next_number[index] + 1) & 63;
+          packet.first_sent_time = now();
+          packet.held = 1;
+          held[index].push_back(packet);
+        end else begin
+          retransmissions++;
+        end
+        packet.sends++;
+        packet.sent_time = now();
+        piggyback(packet);
+      end
+    end
+    packet.sealed(transmit_symbols);
+
+    // Faults
+    if (command == READ_RESPONSE && packet.sends == 1 && lose_next_response) begin
+      lose_next_response = 0;
+      lost_injected++;
+      transmit_symbols.delete();
+      return;
+    end
+    if (command == READ_RESPONSE && corrupt_next_response) begin
+      corrupt_next_response = 0;
+      transmit_symbols[transmit_symbols.size() - 1] ^= 16'h0100;
+    end
+    if ((command == ECHO_ACK0 || command == ECHO_ACK1) && corrupt_next_ack_echo) begin
+      corrupt_next_ack_echo = 0;
+      transmit_symbols[transmit_symbols.size() - 1] ^= 16'h0001;
+    end
+    if ((command == ECHO_ACK0 || command == ECHO_ACK1) && lose_next_ack_echo) begin
+      lose_next_ack_echo = 0;
+      lost_injected++;
+      transmit_symbols.delete();
+      return;
+    end
+
+    sent[command]++;
+    if (command == ECHO_RESYNC) awaiting_notice[packet.node] = 0;
+    if (is_data_packet(command)) begin
+      last_data_start = now();
+      if (in_window($time)) rin_window_packets++;
+    end
+    if (packet.node == -2) begin
+      packet.sent_time = $time + 5;
+      passing_sent.push_back(packet);
+      passing_injected++;
+      if (passing_sent.size() > max_passing_out) max_passing_out = passing_sent.size();
+    end
+    packets_sent++;
+  endfunction
+
+  // Symbols change on the falling edge of rin_clk and are taken by the node
+  // under test on the rising edge.
+  always @(negedge rin_clk) begin
+    ring_packet packet;
+    if (!transmit_enable) begin
+      rin_flag = 0;
+      rin_data = {15'd0, outgoing_go()};
+      transmit_symbols.delete();
+      transmit_index = 0;
+      idles_due = 0;
+    end else begin
+      if (transmit_index >= transmit_symbols.size() && idles_due == 0) begin
+        transmit_symbols.delete();
+        transmit_index = 0;
+        packet = choose();
+        if (packet != null) begin
+          start(packet);
+          if (transmit_symbols.size() == 0) idles_due = 1;
+        end
+      end
+      if (transmit_index < transmit_symbols.size()) begin
+        rin_flag = 1;
+        rin_data = transmit_symbols[transmit_index];
+        transmit_index++;
+        if (transmit_index == transmit_symbols.size()) begin
+          idles_due = gap_idles;
+          if (extra_idle_period > 0 && packets_sent % extra_idle_period == 0) idles_due++;
+        end
+      end else begin
+        rin_flag = 0;
+        rin_data = {15'd0, outgoing_go()};
+        if (idles_due > 0) idles_due--;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Queries
+  // ==========================================================================
+
+  function automatic bit quiet();
+    int outstanding;
+    outstanding = resend_list.size() + echo_list.size() + new_list.size() + forward_list.size() +
+                  passing_sent.size();
+    foreach (serves[node]) begin
+      if (serves[node]) outstanding += held[pair(node, 0)].size() + held[pair(node, 1)].size() +
+                                       pending_acks[pair(node, 0)] + pending_acks[pair(node, 1)];
+    end
+    return outstanding == 0 && transmit_index >= transmit_symbols.size();
+  endfunction
+
+  function automatic int held_count(int node, int packet_class);
+    return held[pair(node, packet_class)].size();
+  endfunction
+
+endmodule
