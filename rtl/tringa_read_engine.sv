@@ -10,6 +10,7 @@ module tringa_read_engine
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_enable,
 
   // Register values and status
   input  logic [11:0] read_wait,
@@ -852,29 +853,59 @@ module tringa_read_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int tracker = 0; tracker < STREAMS; tracker++) begin
-        tracker_valid[tracker]       <= 1'b0;
-        tracker_node[tracker]        <= '0;
-        tracker_down[tracker]        <= 1'b0;
-        tracker_prefetch[tracker]    <= 1'b0;
-        tracker_at_end[tracker]      <= 1'b0;
-        tracker_next_line[tracker]   <= '0;
-        tracker_behind_line[tracker] <= '0;
-        for (int slot = 0; slot < SLOTS; slot++) begin
-          tracker_map[tracker][slot] <= SLOT_BITS'(slot);
-        end
+        tracker_valid[tracker] <= 1'b0;
       end
     end else if (commit_now) begin
-      tracker_valid[request_tracker]     <= 1'b1;
-      tracker_node[request_tracker]      <= commit_node;
-      tracker_down[request_tracker]      <= commit_down;
-      tracker_at_end[request_tracker]    <= commit_at_end;
-      tracker_next_line[request_tracker] <= commit_next_line;
-      tracker_map[request_tracker]       <= commit_map;
-      if (request_demand) begin
-        tracker_prefetch[request_tracker]    <= commit_prefetch;
-        tracker_behind_line[request_tracker] <= commit_behind_line;
-      end
+      tracker_valid[request_tracker] <= 1'b1;
     end
+  end
+
+  // Tracker rows are clocked only when a request for them is committed
+  for (genvar tracker = 0; tracker < STREAMS; tracker++) begin : g_tracker
+    logic                 commit_clock;
+    logic                 demand_clock;
+    logic [5:0]           row_node;
+    logic                 row_down;
+    logic                 row_at_end;
+    logic [25:0]          row_next_line;
+    logic [SLOT_BITS-1:0] row_map [SLOTS];
+    logic                 row_prefetch;
+    logic [25:0]          row_behind_line;
+
+    tringa_clock_gate u_commit_gate (
+      .clk         (clk),
+      .enable      (commit_now && int'(request_tracker) == tracker),
+      .test_enable (scan_enable),
+      .gated_clk   (commit_clock)
+    );
+
+    tringa_clock_gate u_demand_gate (
+      .clk         (clk),
+      .enable      (commit_now && request_demand && int'(request_tracker) == tracker),
+      .test_enable (scan_enable),
+      .gated_clk   (demand_clock)
+    );
+
+    always_ff @(posedge commit_clock) begin
+      row_node      <= commit_node;
+      row_down      <= commit_down;
+      row_at_end    <= commit_at_end;
+      row_next_line <= commit_next_line;
+      row_map       <= commit_map;
+    end
+
+    always_ff @(posedge demand_clock) begin
+      row_prefetch    <= commit_prefetch;
+      row_behind_line <= commit_behind_line;
+    end
+
+    assign tracker_node[tracker]        = row_node;
+    assign tracker_down[tracker]        = row_down;
+    assign tracker_at_end[tracker]      = row_at_end;
+    assign tracker_next_line[tracker]   = row_next_line;
+    assign tracker_map[tracker]         = row_map;
+    assign tracker_prefetch[tracker]    = row_prefetch;
+    assign tracker_behind_line[tracker] = row_behind_line;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1025,7 +1056,6 @@ module tringa_read_engine
         slot_state[line]    <= SLOT_EMPTY;
         slot_discard[line]  <= 1'b0;
         slot_notify[line]   <= 1'b0;
-        slot_line[line]     <= '0;
         slot_returned[line] <= '0;
       end
     end else begin
@@ -1034,7 +1064,6 @@ module tringa_read_engine
           slot_state[line]    <= SLOT_FILLING;
           slot_discard[line]  <= 1'b0;
           slot_notify[line]   <= 1'b0;
-          slot_line[line]     <= {commit_group, commit_slot_low[line % SLOTS]};
           slot_returned[line] <= '0;
         end else if (commit_clear_vector[line]) begin
           slot_state[line] <= SLOT_EMPTY;
@@ -1065,6 +1094,25 @@ module tringa_read_engine
         end
       end
     end
+  end
+
+  // Line addresses, each row clocked only when its slot is filled
+  for (genvar line = 0; line < LINES; line++) begin : g_slot_line
+    logic        fill_clock;
+    logic [25:0] row_line;
+
+    tringa_clock_gate u_fill_gate (
+      .clk         (clk),
+      .enable      (commit_fill_vector[line]),
+      .test_enable (scan_enable),
+      .gated_clk   (fill_clock)
+    );
+
+    always_ff @(posedge fill_clock) begin
+      row_line <= {commit_group, commit_slot_low[line % SLOTS]};
+    end
+
+    assign slot_line[line] = row_line;
   end
 
   // ==========================================================================
