@@ -5,7 +5,7 @@
 module tringa_core
   import tringa_pkg::*;
 #(
-  parameter int STREAMS = 8
+  parameter int STREAMS = 4
 ) (
   // Clocks
   input  logic        clk,

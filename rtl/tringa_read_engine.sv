@@ -5,7 +5,7 @@
 module tringa_read_engine
   import tringa_pkg::*;
 #(
-  parameter int STREAMS = 8
+  parameter int STREAMS = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
