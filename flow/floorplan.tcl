@@ -126,6 +126,9 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization_core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+
+# The synthesized cell area stays in the database as the core's sizing basis.
+odb::dbDoubleProperty_create $block synth_cell_area_um2 $cell_area
 set utilization_side [expr {sqrt($utilization_core_area)}]
 
 set die_width  [expr {max($ring_width_x + 2 * ($sealring_offset + $bondpad_size), $utilization_side + 2 * $core_inset)}]

@@ -44,8 +44,10 @@ read_slang {*}$slang_args --ignore-assertions --top $design_top {*}$source_files
 
 hierarchy -check -top $design_top
 
-# Supply pads drive nothing, so they are kept by type as well as by the RTL
-setattr -set keep 1 t:sg13g2_IOPadVdd t:sg13g2_IOPadVss t:sg13g2_IOPadIOVdd t:sg13g2_IOPadIOVss
+# Every pad stays with the net at its core-side output, read or not: supply
+# pads drive nothing, and scan takes its enable from the pad after synthesis.
+setattr -set keep 1 t:sg13g2_IOPad*
+setattr -set keep 1 t:sg13g2_IOPad* %co:+\[p2c\] w:* %i
 
 # ----------------------------------------------------------------------------
 # Generic synthesis

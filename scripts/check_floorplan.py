@@ -109,10 +109,11 @@ def check_floorplan(block, tech, settings):
     pads = [i for i in insts if i.getMaster().isPad()]
     cells = [i for i in insts if i.getMaster().isCore()]
 
-    # Utilization, or a core that fills the pad ring less the I/O channel
+    # Core sized from the synthesized netlist at the starting utilization, or
+    # filling the pad ring less the I/O channel where the ring is larger
     cell_area = sum(microns(block, i.getMaster().getWidth()) * microns(block, i.getMaster().getHeight()) for i in cells)
     macro_area = sum(microns(block, i.getMaster().getWidth()) * microns(block, i.getMaster().getHeight()) for i in macros)
-    utilization = (cell_area + macro_area) / core_area
+    basis = odb.dbDoubleProperty_find(block, "synth_cell_area_um2")
     ring = [p for p in pads if p.getMaster().getType().startswith("PAD_") and p.getMaster().getType() != "PAD_SPACER"]
     edges = {"west": [], "south": [], "east": [], "north": []}
     for pad in ring:
@@ -127,13 +128,18 @@ def check_floorplan(block, tech, settings):
         channel = float(settings.get("io_channel", 40.0))
         margins = [core[0] - inner[0], core[1] - inner[1], inner[2] - core[2], inner[3] - core[3]]
         pad_limited = all(abs(m - channel) <= 5.0 for m in margins)
-    if pad_limited:
-        good = utilization <= TARGET_UTILIZATION + UTILIZATION_TOLERANCE
-        detail = f"{100 * utilization:.1f}% in a pad-limited core, I/O channel {min(margins):.1f} to {max(margins):.1f} um"
+    placed = f"placed cells and macros fill {100 * (cell_area + macro_area) / core_area:.1f}%"
+    if basis is None:
+        result("floorplan", "utilization", False, f"no sizing basis in the database, {placed}")
     else:
-        good = abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE
-        detail = f"{100 * utilization:.1f}% against {100 * TARGET_UTILIZATION:.0f}%, core not set by the pad ring"
-    result("floorplan", "utilization", good, detail)
+        starting = (basis.getValue() + macro_area) / core_area
+        if pad_limited:
+            good = starting <= TARGET_UTILIZATION + UTILIZATION_TOLERANCE
+            detail = f"{100 * starting:.1f}% at synthesis in a core set by the pad ring, {placed}"
+        else:
+            good = abs(starting - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE
+            detail = f"{100 * starting:.1f}% at synthesis against {100 * TARGET_UTILIZATION:.0f}%, {placed}"
+        result("floorplan", "utilization", good, detail)
 
     # Macros: placed, inside the core, apart, pins on a horizontal edge
     boxes = {m.getName(): box_um(block, m.getBBox()) for m in macros}
