@@ -13,18 +13,22 @@ set test_modes [expr {$tringa_mode in {shift capture}}]
 # ----------------------------------------------------------------------------
 
 # Test mode selects clk for the host and ring-input registers and shares the
-# local bus pads with scan; functional modes hold both controls low.
+# local bus pads with scan; functional modes hold both controls low. The
+# input pads pass no constant, so the case is set on their core-side pins too.
 if {$test_modes} {
-    set_case_analysis 1 [get_ports test_mode]
-    if {$tringa_mode eq "shift"} {
-        set_case_analysis 1 [get_ports scan_en]
-    } else {
-        set_case_analysis 0 [get_ports scan_en]
-    }
+    set test_mode_value 1
 } else {
-    set_case_analysis 0 [get_ports test_mode]
-    set_case_analysis 0 [get_ports scan_en]
+    set test_mode_value 0
 }
+if {$tringa_mode eq "shift"} {
+    set scan_en_value 1
+} else {
+    set scan_en_value 0
+}
+set_case_analysis $test_mode_value [get_ports test_mode]
+set_case_analysis $test_mode_value [get_pins u_pad_test_mode/p2c]
+set_case_analysis $scan_en_value [get_ports scan_en]
+set_case_analysis $scan_en_value [get_pins u_pad_scan_en/p2c]
 
 # ----------------------------------------------------------------------------
 # Clocks
@@ -137,6 +141,11 @@ if {$test_modes} {
     set_input_delay -clock clk_core -min 0.0 $scan_inputs
     set_output_delay -clock clk_core -max 10.0 $scan_outputs
     set_output_delay -clock clk_core -min 0.0 $scan_outputs
+
+    # The scan-input half is held as input by test_mode, but its output
+    # enable path is still timed.
+    set_output_delay -clock clk_core -max 10.0 $scan_inputs
+    set_output_delay -clock clk_core -min 0.0 $scan_inputs
 }
 
 # ----------------------------------------------------------------------------
@@ -147,3 +156,57 @@ if {$test_modes} {
 # synchronizer in each domain; its path is bounded but not hold-checked.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+# The four input clocks are asynchronous. Every crossing ends in a two-stage
+# synchronizer (Gray pointers, level flags, reset releases) or in a FIFO word
+# or held level that a synchronized pointer or toggle qualifies. Each
+# direction is bounded to one period of the faster clock, so that the bits of
+# a pointer reach their capture flops within one edge of each other, and
+# carries no hold check. Host and ring-input clocks exist only in the
+# functional modes.
+
+if {!$test_modes} {
+    # Command FIFO pointer and words, reset register
+    set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks clk_core]
+    # Command FIFO pointer and words, reset register, no hold check
+    set_false_path -hold -from [get_clocks clk_host] -to [get_clocks clk_core]
+
+    # Response FIFO pointer and words, core flags, interrupt
+    set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_host]
+    # Response FIFO pointer and words, core flags, interrupt, no hold check
+    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_host]
+
+    # Elastic buffer write pointer and words
+    set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_rin] -to [get_clocks clk_core]
+    # Elastic buffer write pointer and words, no hold check
+    set_false_path -hold -from [get_clocks clk_rin] -to [get_clocks clk_core]
+
+    # Elastic buffer read pointer, buffer reset release
+    set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_rin]
+    # Elastic buffer read pointer, buffer reset release, no hold check
+    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_rin]
+
+    # Ring-input reset release from the reset register
+    set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks clk_rin]
+    # Ring-input reset release from the reset register, no hold check
+    set_false_path -hold -from [get_clocks clk_host] -to [get_clocks clk_rin]
+
+    # Ring-input running flag
+    set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_rin] -to [get_clocks clk_host]
+    # Ring-input running flag, no hold check
+    set_false_path -hold -from [get_clocks clk_rin] -to [get_clocks clk_host]
+}
+
+# BIST run mask and start toggle
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_tck] -to [get_clocks clk_core]
+# BIST run mask and start toggle, no hold check
+set_false_path -hold -from [get_clocks clk_tck] -to [get_clocks clk_core]
+
+# BIST done, fail and first failing address
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_tck]
+# BIST done, fail and first failing address, no hold check
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_tck]
