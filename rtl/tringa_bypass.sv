@@ -29,12 +29,13 @@ module tringa_bypass (
 );
 
   localparam int WORDS        = 256;
-  localparam int POINTER_BITS = 9;
+  localparam int POINTER_BITS = 8;
+  localparam int LIMIT        = 64;
 
   logic [POINTER_BITS-1:0] write_pointer_q;
   logic [POINTER_BITS-1:0] read_pointer_q;
   logic [POINTER_BITS-1:0] fill;
-  logic [WORDS-1:0]        flag_q;
+  logic [LIMIT-1:0]        flag_q;
   logic                    full;
   logic                    write_enable;
   logic                    read_enable;
@@ -44,8 +45,12 @@ module tringa_bypass (
   logic                    output_flag_q;
   logic [15:0]             unused_a_read_data;
 
+  // The fill is held to 64 words so that a 64-bit flag ring covers every
+  // stored symbol. Reads stop only while the node sends its own packet, which
+  // starts with the FIFO empty, so the fill never passes that packet's length
+  // and the few symbols in the pipeline.
   assign fill         = write_pointer_q - read_pointer_q;
-  assign full         = fill[POINTER_BITS-1];
+  assign full         = (fill == POINTER_BITS'(LIMIT));
   assign empty        = (fill == '0);
   assign overflow     = write_valid && full;
   assign write_enable = write_valid && !full;
@@ -69,7 +74,7 @@ module tringa_bypass (
 
   always_ff @(posedge clk) begin
     if (write_enable) begin
-      flag_q[write_pointer_q[7:0]] <= write_flag;
+      flag_q[write_pointer_q[5:0]] <= write_flag;
     end
   end
 
@@ -82,7 +87,7 @@ module tringa_bypass (
       output_flag_q  <= 1'b0;
     end else begin
       read_stage_q   <= read_enable;
-      flag_stage_q   <= flag_q[read_pointer_q[7:0]];
+      flag_stage_q   <= flag_q[read_pointer_q[5:0]];
       output_valid_q <= read_stage_q;
       output_flag_q  <= flag_stage_q;
     end
@@ -109,6 +114,13 @@ module tringa_bypass (
     .bist_a_read_data (bist_a_read_data),
     .bist_b_read_data (bist_b_read_data)
   );
+
+  // Fill bound
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      fill_bound: assert (!(write_valid && full));
+    end
+  end
 
   assign output_valid = output_valid_q;
   assign output_flag  = output_flag_q;
