@@ -2,7 +2,9 @@
 // tringa_retry_control.sv  Retry store slots, acknowledgement and resend
 // ============================================================================
 
-module tringa_retry_control (
+module tringa_retry_control #(
+  parameter bit RESPONSES = 1'b0
+) (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   test_mode,
@@ -96,6 +98,11 @@ module tringa_retry_control (
   localparam logic [4:0] TABLE_WORD  = 5'd20;
   localparam int         TABLE_WORDS = 16;
 
+  // Word 19 of a request slot holds its command and tag, {tag, command}
+  // in bits 7:0. A store of responses needs neither, since every packet in
+  // it is a read response.
+  localparam logic [4:0] COMMAND_WORD = 5'd19;
+
   // ==========================================================================
   // Slot state
   // ==========================================================================
@@ -108,8 +115,6 @@ module tringa_retry_control (
   logic [SLOTS-1:0] expired_q;
   logic [5:0]       target_q  [SLOTS];
   logic [5:0]       seq_q     [SLOTS];
-  logic [1:0]       kind_q    [SLOTS];
-  logic [3:0]       tag_q     [SLOTS];
   logic [3:0]       retries_q [SLOTS];
   logic [BUSY_PEERS-1:0] busy_valid_q;
   logic [5:0]            busy_peer_q [BUSY_PEERS];
@@ -126,8 +131,6 @@ module tringa_retry_control (
   logic [4:0]       look_slot;
   logic [5:0]       look_target;
   logic [5:0]       look_seq;
-  logic [1:0]       look_kind;
-  logic [3:0]       look_tag;
   logic [3:0]       look_retries;
   logic             look_live;
 
@@ -140,31 +143,25 @@ module tringa_retry_control (
   logic             first_send;
   logic [4:0]       first_send_slot;
 
+  // Command fetch on port B between packet reads
+  logic             fetch_request;
+  logic             fetch_engine;
+  logic [4:0]       fetch_slot;
+  logic             fetch_issue;
+  logic [1:0]       fetch_pending_q;
+  logic             fetch_engine_q;
+  logic [4:0]       fetch_slot_q;
+  logic             fetch_return;
+  logic             fetch_engine_done;
+  logic             fetch_new_done;
+  logic [3:0]       fetch_command;
+  logic [3:0]       fetch_tag;
+
   assign look_slot    = sweep_hold ? new_head_slot : sweep_q;
   assign look_target  = target_q[look_slot];
   assign look_seq     = seq_q[look_slot];
-  assign look_kind    = kind_q[look_slot];
-  assign look_tag     = tag_q[look_slot];
   assign look_retries = retries_q[look_slot];
   assign look_live    = valid_q[look_slot] && sent_q[look_slot];
-
-  function automatic logic [3:0] kind_command(input logic [1:0] kind);
-    case (kind)
-      2'd0:    return tringa_pkg::CMD_LINE_WRITE;
-      2'd1:    return tringa_pkg::CMD_MASKED_WRITE;
-      2'd2:    return tringa_pkg::CMD_READ_REQUEST;
-      default: return tringa_pkg::CMD_READ_RESPONSE;
-    endcase
-  endfunction
-
-  function automatic logic [1:0] command_kind(input logic [3:0] command);
-    case (command)
-      tringa_pkg::CMD_LINE_WRITE:   return 2'd0;
-      tringa_pkg::CMD_MASKED_WRITE: return 2'd1;
-      tringa_pkg::CMD_READ_REQUEST: return 2'd2;
-      default:                      return 2'd3;
-    endcase
-  endfunction
 
   // ==========================================================================
   // Sweep, one slot a cycle
@@ -408,7 +405,8 @@ module tringa_retry_control (
   logic [4:0] offer_new_slot_q;
   logic [5:0] offer_new_target_q;
   logic [5:0] offer_new_seq_q;
-  logic [1:0] offer_new_kind_q;
+  logic [3:0] offer_new_command_q;
+  logic       offer_new_fetched_q;
   logic       offer_new_synced_q;
   logic       new_target_queued;
   logic       new_skip;
@@ -419,11 +417,11 @@ module tringa_retry_control (
   // copied again after a restart of its target has renumbered it.
   assign new_load = !offer_new_q && (new_count_q != '0) && !restart_active;
 
-  assign new_valid   = offer_new_q && !new_skip;
+  assign new_valid   = offer_new_q && offer_new_fetched_q && !new_skip;
   assign new_slot    = offer_new_slot_q;
   assign new_target  = offer_new_target_q;
   assign new_seq     = offer_new_seq_q;
-  assign new_command = kind_command(offer_new_kind_q);
+  assign new_command = offer_new_command_q;
 
   // A packet whose target has a resend pending is marked sent without going
   // out, because the resend carries it in order.
@@ -441,7 +439,8 @@ module tringa_retry_control (
       offer_new_slot_q   <= '0;
       offer_new_target_q <= '0;
       offer_new_seq_q    <= '0;
-      offer_new_kind_q   <= '0;
+      offer_new_command_q <= '0;
+      offer_new_fetched_q <= 1'b0;
       offer_new_synced_q <= 1'b0;
       for (int i = 0; i < SLOTS; i++) begin
         new_queue_q[i] <= '0;
@@ -461,10 +460,14 @@ module tringa_retry_control (
         offer_new_slot_q   <= new_head_slot;
         offer_new_target_q <= look_target;
         offer_new_seq_q    <= look_seq;
-        offer_new_kind_q   <= look_kind;
+        offer_new_command_q <= tringa_pkg::CMD_READ_RESPONSE;
+        offer_new_fetched_q <= RESPONSES;
         offer_new_synced_q <= peer_synced[look_target];
       end else if (new_take || new_skip || (restart_active && restart_node_q == offer_new_target_q)) begin
         offer_new_q <= 1'b0;
+      end else if (fetch_new_done) begin
+        offer_new_command_q <= fetch_command;
+        offer_new_fetched_q <= 1'b1;
       end
     end
   end
@@ -576,10 +579,11 @@ module tringa_retry_control (
   // Resend requests
   // ==========================================================================
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     ENGINE_IDLE,
     ENGINE_OLDEST,
     ENGINE_SEARCH,
+    ENGINE_FETCH,
     ENGINE_OFFER
   } engine_state_t;
 
@@ -589,7 +593,8 @@ module tringa_retry_control (
   logic [4:0]          engine_steps_q;
   logic [5:0]          engine_reach_q;
   logic [4:0]          offer_slot_q;
-  logic [1:0]          offer_kind_q;
+  logic [3:0]          offer_command_q;
+  logic                offer_drop_q;
   logic [3:0]          offer_retries_q;
 
   logic [REQUESTS-1:0] request_valid_q;
@@ -757,7 +762,8 @@ module tringa_retry_control (
       engine_steps_q  <= '0;
       engine_reach_q  <= '0;
       offer_slot_q    <= '0;
-      offer_kind_q    <= '0;
+      offer_command_q <= '0;
+      offer_drop_q    <= 1'b0;
       offer_retries_q <= '0;
     end else if (engine_abort) begin
       engine_state_q <= ENGINE_IDLE;
@@ -787,13 +793,23 @@ module tringa_retry_control (
         ENGINE_SEARCH: begin
           if (engine_match && !engine_drop && !(look_retries >= retry_limit)) begin
             offer_slot_q    <= look_slot;
-            offer_kind_q    <= look_kind;
             offer_retries_q <= look_retries;
-            engine_state_q <= ENGINE_OFFER;
-          end else if (engine_drop || engine_steps_q == '0) begin
+            offer_drop_q    <= 1'b0;
+            engine_state_q  <= ENGINE_FETCH;
+          end else if (engine_drop) begin
+            offer_slot_q    <= look_slot;
+            offer_drop_q    <= 1'b1;
+            engine_state_q  <= ENGINE_FETCH;
+          end else if (engine_steps_q == '0) begin
             engine_state_q <= ENGINE_IDLE;
           end else if (!sweep_hold) begin
             engine_steps_q <= engine_steps_q - 5'd1;
+          end
+        end
+        ENGINE_FETCH: begin
+          offer_command_q <= fetch_command;
+          if (fetch_engine_done) begin
+            engine_state_q <= offer_drop_q ? ENGINE_IDLE : ENGINE_OFFER;
           end
         end
         default: begin
@@ -813,9 +829,42 @@ module tringa_retry_control (
   assign resend_slot      = offer_slot_q;
   assign resend_target    = engine_target_q;
   assign resend_seq       = engine_seq_q;
-  assign resend_command   = kind_command(offer_kind_q);
+  assign resend_command   = offer_command_q;
   assign retransmit_event = resend_take;
-  assign free_by_limit    = engine_drop;
+  assign free_by_limit    = fetch_engine_done && offer_drop_q && valid_q[offer_slot_q];
+
+  // ==========================================================================
+  // Command fetch
+  // ==========================================================================
+
+  // One read of word 19 at a time, in a cycle without a packet read. Its
+  // result counts only if the requester still waits for the same slot.
+  assign fetch_engine  = (engine_state_q == ENGINE_FETCH);
+  assign fetch_request = fetch_engine || (offer_new_q && !offer_new_fetched_q);
+  assign fetch_slot    = fetch_engine ? offer_slot_q : offer_new_slot_q;
+  assign fetch_issue   = !RESPONSES && fetch_request && (fetch_pending_q == '0) && !read_enable;
+  assign fetch_return  = fetch_pending_q[1];
+  assign fetch_command = RESPONSES ? tringa_pkg::CMD_READ_RESPONSE : read_data[3:0];
+  assign fetch_tag     = read_data[7:4];
+
+  assign fetch_engine_done = RESPONSES ? fetch_engine :
+                             (fetch_return && fetch_engine_q && fetch_engine && fetch_slot_q == offer_slot_q);
+  assign fetch_new_done    = !RESPONSES && fetch_return && !fetch_engine_q && offer_new_q && !offer_new_fetched_q &&
+                             fetch_slot_q == offer_new_slot_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_pending_q <= '0;
+      fetch_engine_q  <= 1'b0;
+      fetch_slot_q    <= '0;
+    end else begin
+      fetch_pending_q <= {fetch_pending_q[0], fetch_issue};
+      if (fetch_issue) begin
+        fetch_engine_q <= fetch_engine;
+        fetch_slot_q   <= fetch_slot;
+      end
+    end
+  end
 
   // Limit report waits for the transmitter to take it
   always_ff @(posedge clk or negedge rst_n) begin
@@ -823,7 +872,7 @@ module tringa_retry_control (
       limit_valid <= 1'b0;
       limit_node  <= '0;
     end else begin
-      if (engine_drop) begin
+      if (free_by_limit) begin
         limit_valid <= 1'b1;
         limit_node  <= engine_target_q;
       end else if (limit_ready) begin
@@ -938,8 +987,11 @@ module tringa_retry_control (
         expired_q[offer_slot_q] <= 1'b0;
       end
 
-      if (free_by_ack || free_by_limit) begin
+      if (free_by_ack) begin
         valid_q[look_slot] <= 1'b0;
+      end
+      if (free_by_limit) begin
+        valid_q[offer_slot_q] <= 1'b0;
       end
 
       // A busy target beyond the table is not limited, only backed off
@@ -962,8 +1014,6 @@ module tringa_retry_control (
     for (int i = 0; i < SLOTS; i++) begin
       if (commit_write && commit_slot == 5'(i)) begin
         target_q[i] <= commit_target;
-        kind_q[i]   <= command_kind(commit_command);
-        tag_q[i]    <= commit_tag;
       end
       if (commit_write && commit_slot == 5'(i)) begin
         seq_q[i] <= table_seq;
@@ -986,21 +1036,21 @@ module tringa_retry_control (
       lost_tag     <= '0;
       lost_command <= '0;
     end else begin
-      lost_valid <= commit_drop || engine_drop;
+      lost_valid <= commit_drop || free_by_limit;
       if (commit_drop) begin
         lost_node    <= commit_target;
         lost_tag     <= commit_tag;
         lost_command <= commit_command;
       end else begin
-        lost_node    <= look_target;
-        lost_tag     <= look_tag;
-        lost_command <= kind_command(look_kind);
+        lost_node    <= engine_target_q;
+        lost_tag     <= fetch_tag;
+        lost_command <= fetch_command;
       end
     end
   end
 
   assign idle = (engine_state_q == ENGINE_IDLE) && !restart_active && (table_state_q == TABLE_IDLE) &&
-                (admit_state_q == ADMIT_IDLE);
+                (admit_state_q == ADMIT_IDLE) && !fetch_request && (fetch_pending_q == '0);
 
   // ==========================================================================
   // Retry store, port A writes and table, port B reads
@@ -1012,6 +1062,8 @@ module tringa_retry_control (
   logic        port_a_write;
   logic [4:0]  port_a_slot;
   logic [4:0]  port_a_word;
+  logic [4:0]  port_b_slot;
+  logic [4:0]  port_b_word;
   logic [31:0] port_a_data;
   logic [31:0] port_a_mask;
   logic        table_access;
@@ -1027,7 +1079,9 @@ module tringa_retry_control (
                          table_access ? (32'hFF << (8 * table_target[1:0])) : '1;
 
   assign write_address = 9'(port_a_slot) * 9'(SLOT_WORDS) + 9'(port_a_word);
-  assign read_address  = 9'(read_slot) * 9'(SLOT_WORDS) + 9'(read_word);
+  assign port_b_slot   = read_enable ? read_slot : fetch_slot;
+  assign port_b_word   = read_enable ? read_word : COMMAND_WORD;
+  assign read_address  = 9'(port_b_slot) * 9'(SLOT_WORDS) + 9'(port_b_word);
 
   tringa_sram_2p #(.WORDS(512), .BITS(32)) u_store (
     .clk              (clk),
@@ -1038,7 +1092,7 @@ module tringa_retry_control (
     .a_write_data     (port_a_data),
     .a_write_mask     (port_a_mask),
     .a_read_data      (port_a_read_data),
-    .b_enable         (read_enable),
+    .b_enable         (read_enable || fetch_issue),
     .b_write          (1'b0),
     .b_address        (read_address),
     .b_write_data     ('0),

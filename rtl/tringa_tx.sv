@@ -362,7 +362,7 @@ module tringa_tx (
     .bist_b_read_data (store0_bist_b_read_data)
   );
 
-  tringa_retry_control u_retry1 (
+  tringa_retry_control #(.RESPONSES(1'b1)) u_retry1 (
     .clk              (clk),
     .rst_n            (rst_n),
     .test_mode        (test_mode),
@@ -464,10 +464,11 @@ module tringa_tx (
   // Request intake, retry store 0
   // ==========================================================================
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     INTAKE_IDLE,
     INTAKE_CHECK,
     INTAKE_HEADER,
+    INTAKE_COMMAND,
     INTAKE_MASK_LOW,
     INTAKE_MASK_HIGH,
     INTAKE_DATA,
@@ -554,7 +555,10 @@ module tringa_tx (
           end
         end
         INTAKE_HEADER: begin
-          stream_word_q <= '0;
+          stream_word_q  <= '0;
+          intake_state_q <= INTAKE_COMMAND;
+        end
+        INTAKE_COMMAND: begin
           if (!intake_handoff_q) begin
             intake_state_q <= INTAKE_COMMIT;
           end else if (intake_full_q) begin
@@ -616,6 +620,11 @@ module tringa_tx (
         end else begin
           store0_data = {intake_line_q[9:0], intake_count_q, intake_tag_q, intake_line_q[25:10]};
         end
+      end
+      INTAKE_COMMAND: begin
+        store0_write = 1'b1;
+        store0_word  = 5'd19;
+        store0_data  = {24'b0, commit0_tag, commit0_command};
       end
       INTAKE_MASK_LOW: begin
         store0_write = 1'b1;
