@@ -43,7 +43,7 @@ def read_netlist(path, top):
         fail(f"module {top} not found in {path}")
     body = match.group(1)
     ports = {}
-    for kind, width, names in re.findall(r"\b(input|output|inout)\s*(\[[^\]]*\])?\s*([^;]*);", body):
+    for kind, width, names in re.findall(r"^\s*(input|output|inout)\s+(\[[^\]]*\])?\s*([^;]*);", body, re.M):
         for name in names.split(","):
             ports[name.strip()] = (kind, width)
     scan_flops = len(re.findall(r"^\s*sg13g2_sdfrb\w+\s", body, re.M))
