@@ -285,6 +285,7 @@ module tringa_tx (
   logic [5:0]  response_tag_q;
   logic [4:0]  response_slot_q;
   logic [4:0]  intake_slot_q;
+  logic        intake_allocate;
 
   // A reset notice restarts the peer in place; a retry limit also drops it
   // out of step so that the notice handshake runs again. A notice that finds
@@ -311,7 +312,7 @@ module tringa_tx (
     .check_target     (intake_target_q),
     .check_done       (check0_done),
     .check_admissible (check0_admissible),
-    .allocate         (read_request_ready || handoff_ready),
+    .allocate         (intake_allocate),
     .allocate_slot    (allocate0_slot),
     .store_write      (store0_write),
     .store_slot       (store0_slot),
@@ -479,21 +480,25 @@ module tringa_tx (
   intake_state_t intake_state_q;
   logic          intake_handoff_q;
   logic          prefer_handoff_q;
-  logic [25:0]   intake_line_q;
-  logic [1:0]    intake_count_q;
   logic [3:0]    intake_tag_q;
   logic          intake_full_q;
-  logic [63:0]   intake_mask_q;
   logic [4:0]    intake_gather_slot_q;
   logic [4:0]    stream_word_q;
   logic [1:0]    stream_pending_q;
   logic [4:0]    stream_store_word_q [2];
   logic          intake_admit;
+  logic          intake_offered;
 
   assign check0_valid       = (intake_state_q == INTAKE_CHECK);
   assign intake_admit       = check0_done && check0_admissible;
-  assign read_request_ready = intake_admit && !intake_handoff_q && read_request_valid;
-  assign handoff_ready      = intake_admit && intake_handoff_q && handoff_valid;
+  assign intake_offered     = intake_handoff_q ? handoff_valid : read_request_valid;
+  assign intake_allocate    = intake_admit && intake_offered;
+
+  // The producer holds its request until ready, so the header and mask are
+  // written from its outputs and ready comes with the last of them.
+  assign read_request_ready = (intake_state_q == INTAKE_COMMAND) && !intake_handoff_q && read_request_valid;
+  assign handoff_ready      = intake_handoff_q && handoff_valid &&
+                              (intake_state_q == (intake_full_q ? INTAKE_COMMAND : INTAKE_MASK_HIGH));
   assign stream_read_enable  = (intake_state_q == INTAKE_DATA);
   assign stream_read_address = {intake_gather_slot_q, stream_word_q[3:0]};
   assign commit0_valid       = (intake_state_q == INTAKE_COMMIT);
@@ -508,16 +513,17 @@ module tringa_tx (
       prefer_handoff_q     <= 1'b0;
       intake_target_q      <= '0;
       intake_slot_q        <= '0;
-      intake_line_q        <= '0;
-      intake_count_q       <= '0;
       intake_tag_q         <= '0;
       intake_full_q        <= 1'b0;
-      intake_mask_q        <= '0;
       intake_gather_slot_q <= '0;
       stream_word_q        <= '0;
       handoff_done         <= 1'b0;
     end else begin
       handoff_done <= 1'b0;
+      if (handoff_ready) begin
+        intake_gather_slot_q <= handoff_slot;
+      end
+
       case (intake_state_q)
         INTAKE_IDLE: begin
           if (!quiesce_request && enable) begin
@@ -537,19 +543,10 @@ module tringa_tx (
           if (check0_done) begin
             prefer_handoff_q <= !intake_handoff_q;
           end
-          if (read_request_ready) begin
-            intake_line_q  <= read_request_line_address;
-            intake_count_q <= read_request_count;
-            intake_tag_q   <= read_request_tag;
+          if (intake_allocate) begin
+            intake_tag_q   <= intake_handoff_q ? 4'd0 : read_request_tag;
+            intake_full_q  <= intake_handoff_q && handoff_full;
             intake_state_q <= INTAKE_HEADER;
-          end else if (handoff_ready) begin
-            intake_line_q        <= handoff_line_address;
-            intake_count_q       <= '0;
-            intake_tag_q         <= '0;
-            intake_full_q        <= handoff_full;
-            intake_mask_q        <= handoff_mask;
-            intake_gather_slot_q <= handoff_slot;
-            intake_state_q       <= INTAKE_HEADER;
           end else if (check0_done) begin
             intake_state_q <= INTAKE_IDLE;
           end
@@ -594,6 +591,13 @@ module tringa_tx (
     end
   end
 
+  // Producer held until ready
+  always_ff @(posedge clk) begin
+    if (rst_n && intake_state_q inside {INTAKE_HEADER, INTAKE_COMMAND, INTAKE_MASK_LOW, INTAKE_MASK_HIGH}) begin
+      producer_held: assert (intake_offered);
+    end
+  end
+
   // Stream buffer data arrives two cycles after the read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -616,9 +620,10 @@ module tringa_tx (
       INTAKE_HEADER: begin
         store0_write = 1'b1;
         if (intake_handoff_q) begin
-          store0_data = {intake_line_q[9:0], 6'b0, intake_line_q[25:10]};
+          store0_data = {handoff_line_address[9:0], 6'b0, handoff_line_address[25:10]};
         end else begin
-          store0_data = {intake_line_q[9:0], intake_count_q, intake_tag_q, intake_line_q[25:10]};
+          store0_data = {read_request_line_address[9:0], read_request_count, read_request_tag,
+                         read_request_line_address[25:10]};
         end
       end
       INTAKE_COMMAND: begin
@@ -629,12 +634,12 @@ module tringa_tx (
       INTAKE_MASK_LOW: begin
         store0_write = 1'b1;
         store0_word  = 5'd1;
-        store0_data  = intake_mask_q[31:0];
+        store0_data  = handoff_mask[31:0];
       end
       INTAKE_MASK_HIGH: begin
         store0_write = 1'b1;
         store0_word  = 5'd2;
-        store0_data  = intake_mask_q[63:32];
+        store0_data  = handoff_mask[63:32];
       end
       default: begin
         store0_write = stream_pending_q[1];
