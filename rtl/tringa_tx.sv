@@ -123,13 +123,18 @@ module tringa_tx (
   logic        enable_q;
   logic [5:0]  round_q;
   logic [15:0] round_timer_q;
+  logic        round_start;
+  logic        round_all_q;
   logic [63:0] synced_q;
-  logic [63:0] due_q;
   logic [63:0] self_mask;
   logic [63:0] awaiting;
+  logic [63:0] notice_due;
   logic [2:0]  echo_count_q;
+  logic        notice_walk_q;
+  logic [5:0]  notice_scan_q;
   logic        notice_pick_valid_q;
   logic [5:0]  notice_pick_q;
+  logic        notice_pending;
   logic        notice_take;
   logic        limit_restart;
   logic [5:0]  limit_restart_node;
@@ -138,61 +143,67 @@ module tringa_tx (
   assign awaiting    = members & ~self_mask & ~synced_q;
   assign peer_synced = synced_q;
 
+  // A round starts when the node is enabled, when RETRY_TIME passes with a
+  // peer still out of step, and when a retry limit puts a peer out of step.
+  assign round_start = (enable && !enable_q) ||
+                       (enable && round_timer_q >= retry_time && awaiting != '0) ||
+                       limit_restart;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_q      <= 1'b0;
       round_q       <= '0;
       round_timer_q <= '0;
+      round_all_q   <= 1'b0;
       synced_q      <= '0;
-      due_q         <= '0;
     end else begin
       enable_q <= enable;
 
-      if (enable && !enable_q) begin
+      if (round_start) begin
         round_q       <= round_q + 6'd1;
+        round_all_q   <= enable && !enable_q;
         round_timer_q <= '0;
-        due_q         <= members & ~self_mask;
+      end else if (enable && round_timer_q >= retry_time) begin
+        round_timer_q <= '0;
       end else if (enable) begin
-        if (round_timer_q >= retry_time) begin
-          round_timer_q <= '0;
-          if (awaiting != '0) begin
-            round_q <= round_q + 6'd1;
-            due_q   <= awaiting;
-          end
-        end else begin
-          round_timer_q <= round_timer_q + 16'd1;
-        end
-      end
-
-      if (notice_take) begin
-        due_q[notice_pick_q] <= 1'b0;
+        round_timer_q <= round_timer_q + 16'd1;
       end
 
       // An answer counts only for the latest notice sent to that peer
-      if (resync_valid && !synced_q[event_node] && event_seq == round_q && !due_q[event_node]) begin
+      if (resync_valid && !synced_q[event_node] && event_seq == round_q && !notice_pending) begin
         synced_q[event_node] <= 1'b1;
       end
 
       if (limit_restart) begin
         synced_q[limit_restart_node] <= 1'b0;
-        due_q[limit_restart_node]    <= 1'b1;
       end
     end
   end
 
-  // Next peer to notify, found by walking the due mask one node a cycle
-  logic [5:0] notice_scan_q;
+  // Each round walks the nodes once and notifies every peer still out of
+  // step, or every member in the first round after enable.
+  assign notice_due     = round_all_q ? (members & ~self_mask) : awaiting;
+  assign notice_pending = (notice_walk_q && event_node >= notice_scan_q) ||
+                          (notice_pick_valid_q && event_node == notice_pick_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      notice_walk_q       <= 1'b0;
       notice_pick_valid_q <= 1'b0;
       notice_pick_q       <= '0;
       notice_scan_q       <= '0;
+    end else if (round_start) begin
+      notice_walk_q       <= 1'b1;
+      notice_pick_valid_q <= 1'b0;
+      notice_scan_q       <= '0;
     end else if (notice_take) begin
       notice_pick_valid_q <= 1'b0;
-    end else if (!notice_pick_valid_q) begin
+    end else if (notice_walk_q && !notice_pick_valid_q) begin
       notice_scan_q <= notice_scan_q + 6'd1;
-      if (due_q[notice_scan_q]) begin
+      if (notice_scan_q == 6'd63) begin
+        notice_walk_q <= 1'b0;
+      end
+      if (notice_due[notice_scan_q]) begin
         notice_pick_valid_q <= 1'b1;
         notice_pick_q       <= notice_scan_q;
       end
