@@ -395,42 +395,47 @@ module tringa_rx (
     end
   end
 
-  // Receive queue words
+  // Receive queue and response words share one data register, because a
+  // packet is either a request or a response.
+  logic [31:0] word_q;
+
+  assign queue_word_data = word_q;
+  assign response_data   = word_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_word_valid <= 1'b0;
-      queue_word_data  <= '0;
       response_valid   <= 1'b0;
       response_tag     <= '0;
       response_line    <= '0;
       response_word    <= '0;
-      response_data    <= '0;
+      word_q           <= '0;
     end else begin
       queue_word_valid <= 1'b0;
       response_valid   <= 1'b0;
 
-      if (local_symbol && candidate_q && request_command && room_q) begin
-        if (index_q == 6'd3) begin
-          queue_word_valid       <= 1'b1;
-          queue_word_data        <= '0;
-          queue_word_data[31:28] <= command_q;
-          queue_word_data[21:16] <= source_q;
-          if (command_q == CMD_READ_REQUEST) begin
-            queue_word_data[13:12] <= stage_data_q[5:4];
-            queue_word_data[11:8]  <= stage_data_q[3:0];
-            queue_word_data[4:0]   <= 5'd1;
-          end else if (command_q == CMD_MASKED_WRITE) begin
-            queue_word_data[4:0]   <= 5'd19;
-          end else begin
-            queue_word_data[4:0]   <= 5'd17;
-          end
-        end else if (index_q == 6'd4) begin
-          queue_word_valid <= 1'b1;
-          queue_word_data  <= {address_high_q, last_symbol_q[15:6], 6'b0};
-        end else if (index_q >= 6'd5 && index_q[0]) begin
-          queue_word_valid <= 1'b1;
-          queue_word_data  <= {stage_data_q, low_half_q};
+      if (index_q == 6'd3) begin
+        word_q        <= '0;
+        word_q[31:28] <= command_q;
+        word_q[21:16] <= source_q;
+        if (command_q == CMD_READ_REQUEST) begin
+          word_q[13:12] <= stage_data_q[5:4];
+          word_q[11:8]  <= stage_data_q[3:0];
+          word_q[4:0]   <= 5'd1;
+        end else if (command_q == CMD_MASKED_WRITE) begin
+          word_q[4:0]   <= 5'd19;
+        end else begin
+          word_q[4:0]   <= 5'd17;
         end
+      end else if (index_q == 6'd4 && request_command) begin
+        word_q <= {address_high_q, last_symbol_q[15:6], 6'b0};
+      end else begin
+        word_q <= {stage_data_q, low_half_q};
+      end
+
+      if (local_symbol && candidate_q && request_command && room_q &&
+          (index_q == 6'd3 || index_q == 6'd4 || (index_q >= 6'd5 && index_q[0]))) begin
+        queue_word_valid <= 1'b1;
       end
 
       if (local_symbol && candidate_q && response_command && index_q >= 6'd4 && !index_q[0] &&
@@ -439,7 +444,6 @@ module tringa_rx (
         response_tag   <= tag_q;
         response_line  <= line_q;
         response_word  <= 4'((index_q - 6'd4) >> 1);
-        response_data  <= {stage_data_q, low_half_q};
       end
     end
   end

@@ -103,7 +103,7 @@ module tringa_sequence_checker (
   logic               pending_class_q [PENDING];
   logic [5:0]         pending_seq_q   [PENDING];
   logic [2:0]         pending_count_q [PENDING];
-  logic [15:0]        pending_age_q   [PENDING];
+  logic [15:0]        pending_left_q  [PENDING];
   logic [PENDING-1:0] pending_match;
   logic [PENDING-1:0] pending_due;
   logic [PENDING-1:0] pending_piggyback;
@@ -312,7 +312,7 @@ module tringa_sequence_checker (
       pending_match[i]     = pending_valid_q[i] && pending_node_q[i] == end_source &&
                              pending_class_q[i] == packet_class;
       pending_due[i]       = pending_valid_q[i] &&
-                             (pending_count_q[i] >= 3'd4 || pending_age_q[i] >= echo_delay);
+                             (pending_count_q[i] >= 3'd4 || pending_left_q[i] == '0);
       pending_piggyback[i] = pending_valid_q[i] && pending_node_q[i] == piggyback_node;
       if (pending_match[i]) begin
         pending_hit       = 1'b1;
@@ -351,12 +351,13 @@ module tringa_sequence_checker (
         pending_class_q[i] <= 1'b0;
         pending_seq_q[i]   <= '0;
         pending_count_q[i] <= '0;
-        pending_age_q[i]   <= '0;
+        pending_left_q[i]  <= '0;
       end
     end else begin
+      // Cycles left to ECHO_DELAY after the oldest packet of each entry
       for (int i = 0; i < PENDING; i++) begin
-        if (pending_valid_q[i] && pending_age_q[i] != 16'hFFFF) begin
-          pending_age_q[i] <= pending_age_q[i] + 16'd1;
+        if (pending_valid_q[i] && pending_left_q[i] != '0) begin
+          pending_left_q[i] <= pending_left_q[i] - 16'd1;
         end
       end
 
@@ -378,7 +379,7 @@ module tringa_sequence_checker (
         pending_class_q[pending_free_index] <= packet_class;
         pending_seq_q[pending_free_index]   <= note_seq;
         pending_count_q[pending_free_index] <= 3'd1;
-        pending_age_q[pending_free_index]   <= '0;
+        pending_left_q[pending_free_index]  <= echo_delay;
       end
 
       if (restart_now) begin
