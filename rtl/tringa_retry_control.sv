@@ -2,9 +2,7 @@
 // tringa_retry_control.sv  Retry store slots, acknowledgement and resend
 // ============================================================================
 
-module tringa_retry_control #(
-  parameter bit RESPONSES = 1'b0
-) (
+module tringa_retry_control (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   test_mode,
@@ -98,10 +96,10 @@ module tringa_retry_control #(
   localparam logic [4:0] TABLE_WORD  = 5'd20;
   localparam int         TABLE_WORDS = 16;
 
-  // Word 19 of a request slot holds its command and tag, {tag, command}
-  // in bits 7:0. A store of responses needs neither, since every packet in
-  // it is a read response.
-  localparam logic [4:0] COMMAND_WORD = 5'd19;
+  // Word 19 of a slot holds {retries, tag, command} in bits 11:0. It is
+  // written with the packet and its resend count is updated on port B.
+  localparam logic [4:0]  COMMAND_WORD = 5'd19;
+  localparam logic [31:0] RETRIES_MASK = 32'h0000_0F00;
 
   // ==========================================================================
   // Slot state
@@ -115,7 +113,6 @@ module tringa_retry_control #(
   logic [SLOTS-1:0] expired_q;
   logic [5:0]       target_q  [SLOTS];
   logic [5:0]       seq_q     [SLOTS];
-  logic [3:0]       retries_q [SLOTS];
   logic [BUSY_PEERS-1:0] busy_valid_q;
   logic [5:0]            busy_peer_q [BUSY_PEERS];
   logic                  check_busy;
@@ -131,7 +128,6 @@ module tringa_retry_control #(
   logic [4:0]       look_slot;
   logic [5:0]       look_target;
   logic [5:0]       look_seq;
-  logic [3:0]       look_retries;
   logic             look_live;
 
   // Slot writes, one per field and cycle
@@ -156,11 +152,16 @@ module tringa_retry_control #(
   logic             fetch_new_done;
   logic [3:0]       fetch_command;
   logic [3:0]       fetch_tag;
+  logic [3:0]       fetch_retries;
+  logic             fetch_over_limit;
+  logic             bump_valid_q;
+  logic [4:0]       bump_slot_q;
+  logic [3:0]       bump_retries_q;
+  logic             bump_issue;
 
   assign look_slot    = sweep_hold ? new_head_slot : sweep_q;
   assign look_target  = target_q[look_slot];
   assign look_seq     = seq_q[look_slot];
-  assign look_retries = retries_q[look_slot];
   assign look_live    = valid_q[look_slot] && sent_q[look_slot];
 
   // ==========================================================================
@@ -461,7 +462,7 @@ module tringa_retry_control #(
         offer_new_target_q <= look_target;
         offer_new_seq_q    <= look_seq;
         offer_new_command_q <= tringa_pkg::CMD_READ_RESPONSE;
-        offer_new_fetched_q <= RESPONSES;
+        offer_new_fetched_q <= 1'b0;
         offer_new_synced_q <= peer_synced[look_target];
       end else if (new_take || new_skip || (restart_active && restart_node_q == offer_new_target_q)) begin
         offer_new_q <= 1'b0;
@@ -594,7 +595,6 @@ module tringa_retry_control #(
   logic [5:0]          engine_reach_q;
   logic [4:0]          offer_slot_q;
   logic [3:0]          offer_command_q;
-  logic                offer_drop_q;
   logic [3:0]          offer_retries_q;
 
   logic [REQUESTS-1:0] request_valid_q;
@@ -742,15 +742,12 @@ module tringa_retry_control #(
 
   logic       engine_match;
   logic       engine_abort;
-  logic       engine_drop;
   logic [5:0] engine_back;
 
   // Oldest search: the largest distance back from the timed-out number
   assign engine_back  = engine_seq_q - look_seq;
   assign engine_match = !sweep_hold && look_live && look_target == engine_target_q && look_seq == engine_seq_q &&
                         peer_synced[look_target];
-  assign engine_drop  = (engine_state_q == ENGINE_SEARCH) && engine_match && look_retries >= retry_limit &&
-                        !limit_valid;
   assign engine_abort = (busy_valid && engine_on_event) ||
                         (restart_active && engine_target_q == restart_node_q);
 
@@ -763,7 +760,6 @@ module tringa_retry_control #(
       engine_reach_q  <= '0;
       offer_slot_q    <= '0;
       offer_command_q <= '0;
-      offer_drop_q    <= 1'b0;
       offer_retries_q <= '0;
     end else if (engine_abort) begin
       engine_state_q <= ENGINE_IDLE;
@@ -791,15 +787,9 @@ module tringa_retry_control #(
           end
         end
         ENGINE_SEARCH: begin
-          if (engine_match && !engine_drop && !(look_retries >= retry_limit)) begin
-            offer_slot_q    <= look_slot;
-            offer_retries_q <= look_retries;
-            offer_drop_q    <= 1'b0;
-            engine_state_q  <= ENGINE_FETCH;
-          end else if (engine_drop) begin
-            offer_slot_q    <= look_slot;
-            offer_drop_q    <= 1'b1;
-            engine_state_q  <= ENGINE_FETCH;
+          if (engine_match) begin
+            offer_slot_q   <= look_slot;
+            engine_state_q <= ENGINE_FETCH;
           end else if (engine_steps_q == '0) begin
             engine_state_q <= ENGINE_IDLE;
           end else if (!sweep_hold) begin
@@ -808,8 +798,9 @@ module tringa_retry_control #(
         end
         ENGINE_FETCH: begin
           offer_command_q <= fetch_command;
+          offer_retries_q <= fetch_retries;
           if (fetch_engine_done) begin
-            engine_state_q <= offer_drop_q ? ENGINE_IDLE : ENGINE_OFFER;
+            engine_state_q <= fetch_over_limit ? ENGINE_IDLE : ENGINE_OFFER;
           end
         end
         default: begin
@@ -831,7 +822,7 @@ module tringa_retry_control #(
   assign resend_seq       = engine_seq_q;
   assign resend_command   = offer_command_q;
   assign retransmit_event = resend_take;
-  assign free_by_limit    = fetch_engine_done && offer_drop_q && valid_q[offer_slot_q];
+  assign free_by_limit    = fetch_engine_done && fetch_over_limit && !limit_valid && valid_q[offer_slot_q];
 
   // ==========================================================================
   // Command fetch
@@ -842,15 +833,43 @@ module tringa_retry_control #(
   assign fetch_engine  = (engine_state_q == ENGINE_FETCH);
   assign fetch_request = fetch_engine || (offer_new_q && !offer_new_fetched_q);
   assign fetch_slot    = fetch_engine ? offer_slot_q : offer_new_slot_q;
-  assign fetch_issue   = !RESPONSES && fetch_request && (fetch_pending_q == '0) && !read_enable;
+  assign fetch_issue   = fetch_request && (fetch_pending_q == '0) && !read_enable && !bump_valid_q;
   assign fetch_return  = fetch_pending_q[1];
-  assign fetch_command = RESPONSES ? tringa_pkg::CMD_READ_RESPONSE : read_data[3:0];
+  assign fetch_command = read_data[3:0];
   assign fetch_tag     = read_data[7:4];
+  assign fetch_retries = read_data[11:8];
 
-  assign fetch_engine_done = RESPONSES ? fetch_engine :
-                             (fetch_return && fetch_engine_q && fetch_engine && fetch_slot_q == offer_slot_q);
-  assign fetch_new_done    = !RESPONSES && fetch_return && !fetch_engine_q && offer_new_q && !offer_new_fetched_q &&
+  assign fetch_over_limit  = (fetch_retries >= retry_limit);
+  assign fetch_engine_done = fetch_return && fetch_engine_q && fetch_engine && fetch_slot_q == offer_slot_q;
+  assign fetch_new_done    = fetch_return && !fetch_engine_q && offer_new_q && !offer_new_fetched_q &&
                              fetch_slot_q == offer_new_slot_q;
+
+  // The resend count is written back in the cycle after the packet is
+  // taken, before the transmitter starts its body reads.
+  assign bump_issue = bump_valid_q && !read_enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bump_valid_q   <= 1'b0;
+      bump_slot_q    <= '0;
+      bump_retries_q <= '0;
+    end else begin
+      if (resend_take) begin
+        bump_valid_q   <= 1'b1;
+        bump_slot_q    <= offer_slot_q;
+        bump_retries_q <= offer_retries_q + 4'd1;
+      end else if (bump_issue) begin
+        bump_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  // One write-back at a time
+  always_ff @(posedge clk) begin
+    if (rst_n && resend_take) begin
+      bump_overrun: assert (!bump_valid_q || bump_issue);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1020,11 +1039,6 @@ module tringa_retry_control #(
       end else if (renumber_write && look_slot == 5'(i)) begin
         seq_q[i] <= renumber_seq;
       end
-      if (commit_write && commit_slot == 5'(i)) begin
-        retries_q[i] <= '0;
-      end else if (resend_take && offer_slot_q == 5'(i)) begin
-        retries_q[i] <= offer_retries_q + 4'd1;
-      end
     end
   end
 
@@ -1050,7 +1064,7 @@ module tringa_retry_control #(
   end
 
   assign idle = (engine_state_q == ENGINE_IDLE) && !restart_active && (table_state_q == TABLE_IDLE) &&
-                (admit_state_q == ADMIT_IDLE) && !fetch_request && (fetch_pending_q == '0);
+                (admit_state_q == ADMIT_IDLE) && !fetch_request && (fetch_pending_q == '0) && !bump_valid_q;
 
   // ==========================================================================
   // Retry store, port A writes and table, port B reads
@@ -1079,7 +1093,7 @@ module tringa_retry_control #(
                          table_access ? (32'hFF << (8 * table_target[1:0])) : '1;
 
   assign write_address = 9'(port_a_slot) * 9'(SLOT_WORDS) + 9'(port_a_word);
-  assign port_b_slot   = read_enable ? read_slot : fetch_slot;
+  assign port_b_slot   = read_enable ? read_slot : bump_valid_q ? bump_slot_q : fetch_slot;
   assign port_b_word   = read_enable ? read_word : COMMAND_WORD;
   assign read_address  = 9'(port_b_slot) * 9'(SLOT_WORDS) + 9'(port_b_word);
 
@@ -1092,11 +1106,11 @@ module tringa_retry_control #(
     .a_write_data     (port_a_data),
     .a_write_mask     (port_a_mask),
     .a_read_data      (port_a_read_data),
-    .b_enable         (read_enable || fetch_issue),
-    .b_write          (1'b0),
+    .b_enable         (read_enable || fetch_issue || bump_issue),
+    .b_write          (bump_issue),
     .b_address        (read_address),
-    .b_write_data     ('0),
-    .b_write_mask     ('0),
+    .b_write_data     ({20'b0, bump_retries_q, 8'b0}),
+    .b_write_mask     (RETRIES_MASK),
     .b_read_data      (read_data),
     .bist_a           (bist_a),
     .bist_b           (bist_b),

@@ -374,7 +374,7 @@ module tringa_tx (
     .bist_b_read_data (store0_bist_b_read_data)
   );
 
-  tringa_retry_control #(.RESPONSES(1'b1)) u_retry1 (
+  tringa_retry_control u_retry1 (
     .clk              (clk),
     .rst_n            (rst_n),
     .test_mode        (test_mode),
@@ -667,6 +667,7 @@ module tringa_tx (
   typedef enum logic [1:0] {
     RESPONSE_IDLE,
     RESPONSE_DATA,
+    RESPONSE_COMMAND,
     RESPONSE_COMMIT
   } response_state_t;
 
@@ -702,9 +703,12 @@ module tringa_tx (
           if (response_data_valid) begin
             response_count_q <= response_count_q + 4'd1;
             if (response_count_q == 4'd15) begin
-              response_state_q <= RESPONSE_COMMIT;
+              response_state_q <= RESPONSE_COMMAND;
             end
           end
+        end
+        RESPONSE_COMMAND: begin
+          response_state_q <= RESPONSE_COMMIT;
         end
         default: begin
           if (commit1_ready) begin
@@ -728,6 +732,10 @@ module tringa_tx (
       store1_write = 1'b1;
       store1_word  = 5'(response_count_q) + 5'd1;
       store1_data  = response_data_word;
+    end else if (response_state_q == RESPONSE_COMMAND) begin
+      store1_write = 1'b1;
+      store1_word  = 5'd19;
+      store1_data  = {24'b0, response_tag_q[5:2], CMD_READ_RESPONSE};
     end
   end
 
