@@ -133,7 +133,7 @@ if {[info exists ::env(SDC_FILE)]} {
 set scan_replace_hook flow/scan_replace.tcl
 set scan_stitch_hook  flow/scan_stitch.tcl
 
-# Global-route layer adjustments, also read by the placer
+# Global-route layer adjustments for the congestion estimate
 set layer_adjustments {
   Metal2 0.65
   Metal3 0.50

@@ -107,7 +107,8 @@ if {$pad_count != $listed_count} {
 # ----------------------------------------------------------------------------
 # Die and core
 # ----------------------------------------------------------------------------
-# The ring sets the die unless the core at the starting utilization needs more.
+# The ring sets the die unless the core at the starting utilization needs
+# more, and then each side of the core grows only as far as it must.
 set ring_depth  [expr {$sealring_offset + $bondpad_size + $io_length}]
 set core_inset  [expr {$ring_depth + $io_channel}]
 
@@ -131,10 +132,23 @@ set utilization_core_area [expr {($cell_area + $macro_area) / $core_utilization}
 odb::dbDoubleProperty_create $block synth_cell_area_um2 $cell_area
 set utilization_side [expr {sqrt($utilization_core_area)}]
 
-set die_width  [expr {max($ring_width_x + 2 * ($sealring_offset + $bondpad_size), $utilization_side + 2 * $core_inset)}]
-set die_height [expr {max($ring_height_y + 2 * ($sealring_offset + $bondpad_size), $utilization_side + 2 * $core_inset)}]
-set die_width  [expr {ceil($die_width)}]
-set die_height [expr {ceil($die_height)}]
+set ring_core_width  [expr {$ring_width_x + 2 * ($sealring_offset + $bondpad_size) - 2 * $core_inset}]
+set ring_core_height [expr {$ring_height_y + 2 * ($sealring_offset + $bondpad_size) - 2 * $core_inset}]
+if {$ring_core_width * $ring_core_height >= $utilization_core_area} {
+  set core_width  $ring_core_width
+  set core_height $ring_core_height
+} elseif {$ring_core_height >= $utilization_side} {
+  set core_height $ring_core_height
+  set core_width  [expr {$utilization_core_area / $core_height}]
+} elseif {$ring_core_width >= $utilization_side} {
+  set core_width  $ring_core_width
+  set core_height [expr {$utilization_core_area / $core_width}]
+} else {
+  set core_width  $utilization_side
+  set core_height $utilization_side
+}
+set die_width  [expr {ceil($core_width + 2 * $core_inset)}]
+set die_height [expr {ceil($core_height + 2 * $core_inset)}]
 
 set core_x0 [expr {ceil($core_inset / $site_width) * $site_width}]
 set core_y0 [expr {ceil($core_inset / $row_height) * $row_height}]

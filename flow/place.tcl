@@ -73,20 +73,3 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > [file join $report_dir 4_place_electrical.rpt]
 
 write_db [file join $build_dir 4_place.odb]
-
-# Global route for the congestion picture only, not saved. Clock, scan
-# enable and reset trees are built later, so their nets are left out.
-set tree_nets 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [llength [$net getITerms]] > 500} {
-    $net setSpecial
-    incr tree_nets
-  }
-}
-utl::report "congestion estimate leaves out $tree_nets nets of over 500 pins"
-
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -allow_congestion -verbose \
-  -congestion_report_file [file join $report_dir 4_place_congestion.rpt]

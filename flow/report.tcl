@@ -1,5 +1,5 @@
 # ============================================================================
-# report.tcl  Layout picture of one stage's database
+# report.tcl  Congestion estimate and pictures of one stage
 # ============================================================================
 
 source flow/config.tcl
@@ -8,8 +8,26 @@ set stage $::env(STAGE)
 read_db [file join $build_dir $stage.odb]
 set block [ord::get_db_block]
 
+set report_dir [file join $build_dir reports]
+file mkdir $report_dir
+
 # ----------------------------------------------------------------------------
-# Whole die
+# Congestion estimate
+# ----------------------------------------------------------------------------
+# A global route that is not saved. Clock, scan enable and reset trees are
+# built later, so their nets are left out, and a few rounds of rip-up show
+# where overflow stays.
+set_routing_layers -signal $min_route_layer-$max_route_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -verbose \
+  -skip_large_fanout_nets 500 \
+  -congestion_iterations 10 \
+  -congestion_report_file [file join $report_dir ${stage}_congestion.rpt]
+
+# ----------------------------------------------------------------------------
+# Pictures
 # ----------------------------------------------------------------------------
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
@@ -32,5 +50,12 @@ gui::set_display_controls "Layers/TopMetal1" visible true
 gui::set_display_controls "Layers/TopMetal2" visible true
 save_image -area [list 0 0 $die_width $die_height] -width 1600 \
   [file join $build_dir ${stage}_grid.png]
+
+# Global-route congestion over the cells
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Instances/StdCells/*" visible true
+gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+save_image -area [list 0 0 $die_width $die_height] -width 1600 \
+  [file join $build_dir ${stage}_congestion.png]
 
 exit

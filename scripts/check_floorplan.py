@@ -115,19 +115,30 @@ def check_floorplan(block, tech, settings):
     macro_area = sum(microns(block, i.getMaster().getWidth()) * microns(block, i.getMaster().getHeight()) for i in macros)
     basis = odb.dbDoubleProperty_find(block, "synth_cell_area_um2")
     ring = [p for p in pads if p.getMaster().getType().startswith("PAD_") and p.getMaster().getType() != "PAD_SPACER"]
-    edges = {"west": [], "south": [], "east": [], "north": []}
+    by_side = {"west": [], "south": [], "east": [], "north": []}
     for pad in ring:
-        box = box_um(block, pad.getBBox())
-        side = nearest_side(box, die)
-        edges[side].append({"west": box[2], "south": box[3], "east": box[0], "north": box[1]}[side])
-    sides_with_pads = [side for side, values in edges.items() if values]
+        by_side[nearest_side(box_um(block, pad.getBBox()), die)].append(pad)
+    sides_with_pads = [side for side, members in by_side.items() if members]
     result("floorplan", "pad_ring", len(sides_with_pads) == 4, f"pads on {', '.join(sides_with_pads) or 'no side'}")
-    pad_limited = False
-    if len(sides_with_pads) == 4:
-        inner = [max(edges["west"]), max(edges["south"]), min(edges["east"]), min(edges["north"])]
-        channel = float(settings.get("io_channel", 40.0))
-        margins = [core[0] - inner[0], core[1] - inner[1], inner[2] - core[2], inner[3] - core[3]]
-        pad_limited = all(abs(m - channel) <= 5.0 for m in margins)
+
+    # Shortest side that its pads allow: pad widths, a filler beside each
+    # supply pad, corners and the bond pad and seal ring depth
+    gap = float(settings.get("supply_pad_gap", 5.0))
+    depth = sum(float(settings.get(key, 0.0)) for key in ("sealring_offset", "bondpad_size", "io_length"))
+    corner = float(settings.get("io_length", 180.0))
+
+    def side_need(side):
+        along = 0 if side in ("north", "south") else 1
+        members = sorted(by_side[side], key=lambda pad: box_um(block, pad.getBBox())[along])
+        length = sum(box_um(block, pad.getBBox())[along + 2] - box_um(block, pad.getBBox())[along] for pad in members)
+        for first, second in zip(members, members[1:]):
+            if "PAD_POWER" in (first.getMaster().getType(), second.getMaster().getType()):
+                length += gap
+        return length + 2 * corner + 2 * (depth - corner)
+
+    pad_limited = (len(sides_with_pads) == 4
+                   and die[2] - die[0] <= max(side_need("north"), side_need("south")) + 1.0
+                   and die[3] - die[1] <= max(side_need("west"), side_need("east")) + 1.0)
     placed = f"placed cells and macros fill {100 * (cell_area + macro_area) / core_area:.1f}%"
     if basis is None:
         result("floorplan", "utilization", False, f"no sizing basis in the database, {placed}")
