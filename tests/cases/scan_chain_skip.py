@@ -17,6 +17,14 @@ def escaped(name):
     return "\\" + name + " "
 
 
+# A bus bit is written as the escaped bus name and its index
+def reference(name, text):
+    bit = re.fullmatch(r"(.*)\[(\d+)\]", name)
+    if bit and re.search(r"wire\s+\[[^\]]*\]\s+" + re.escape(escaped(bit.group(1))), text):
+        return escaped(bit.group(1)) + "[" + bit.group(2) + "]"
+    return escaped(name)
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("netlist")
 parser.add_argument("chains")
@@ -41,7 +49,8 @@ source_net = flops[middle - 2][2]
 
 text = open(args.netlist).read()
 cell = re.compile(r"(\s" + re.escape(escaped(victim)) + r"\s*\((?:(?!\);).)*?\.SCD\()([^)]*)(\))", re.S)
-text, count = cell.subn(lambda match: match.group(1) + escaped(source_net) + match.group(3), text)
+source = reference(source_net, text)
+text, count = cell.subn(lambda match: match.group(1) + source + match.group(3), text)
 if count != 1:
     raise SystemExit(f"flop {victim} found {count} times")
 open(args.output, "w").write(text)
