@@ -7,6 +7,7 @@ import argparse
 import os
 import random
 import re
+import shutil
 import subprocess
 import sys
 
@@ -140,6 +141,9 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
+    for tool in ("iverilog", "vvp"):
+        if shutil.which(tool) is None:
+            fail(f"{tool} not installed")
     lengths = read_chains(args.chains)
     ports, scan_flops, macros, bond_pads = read_netlist(args.netlist, args.top)
     for name in ("lb_ad", "clk", "rst_n", "test_mode", "scan_en"):
