@@ -140,12 +140,12 @@ module tringa_tb;
 
   initial errors = 0;
 
-  task automatic check(input bit condition, input string message);
+  function automatic void check(input bit condition, input string message);
     if (!condition) begin
       $display("%t ERROR %s: %s", $time, test, message);
       errors++;
     end
-  endtask
+  endfunction
 
   function automatic longint cycle();
     return $time / 10;
@@ -159,11 +159,11 @@ module tringa_tb;
   task automatic wait_until_quiet(input int limit, input string what);
     int waited;
     waited = 0;
-    while (!u_ring.quiet() && waited < limit) begin
+    while (!u_ring.quiet && waited < limit) begin
       cycles(10);
       waited += 10;
     end
-    check(u_ring.quiet(), $sformatf("ring did not settle within %0d cycles (%s)", limit, what));
+    check(u_ring.quiet, $sformatf("ring did not settle within %0d cycles (%s)", limit, what));
   endtask
 
   // ==========================================================================
@@ -273,7 +273,7 @@ module tringa_tb;
     checked_words = 0;
   end
 
-  task automatic write_line(input logic [31:0] address, input int tag, input int line);
+  task automatic write_line_body(input logic [31:0] address, input int tag, input int line);
     logic [31:0] data[16];
     foreach (data[word]) begin
       data[word] = pattern(tag, line, word);
@@ -289,8 +289,8 @@ module tringa_tb;
 
   // Read and compare. A word that reads all ones where the model holds
   // another value was answered pending, and is read again until it arrives.
-  task automatic read_check(input logic [31:0] address, input int words, input string what,
-                            input int tries = 40);
+  task automatic read_check_body(input logic [31:0] address, input int words, input string what,
+                                 input int tries);
     logic [31:0] data[16];
     logic [31:0] expected;
     logic [31:0] value;
@@ -316,8 +316,8 @@ module tringa_tb;
   endtask
 
   // Eight read streams in windows 0 to 7, posted lines into one write window
-  task automatic stream_traffic(input int iterations, input int write_window, input int tag,
-                                input int first_line, input int read_line);
+  task automatic stream_traffic_body(input int iterations, input int write_window, input int tag,
+                                     input int first_line, input int read_line);
     for (int index = 0; index < iterations; index++) begin
       write_line(window_address(write_window) + 64 * (first_line + index), tag, first_line + index);
       read_check(window_address(index % 8) + 64 * (read_line + index / 8), 16, "stream read");
@@ -417,7 +417,7 @@ module tringa_tb;
   endtask
 
   // Drain every committed entry, applying writes and answering reads
-  task automatic serve_queue();
+  task automatic serve_queue_body();
     logic [31:0] count;
     logic [31:0] header;
     logic [31:0] word;
@@ -482,6 +482,110 @@ module tringa_tb;
       if (!lb_int_n) serve_queue();
     end
     serving = 0;
+  endtask
+
+  // ==========================================================================
+  // Services
+  // ==========================================================================
+
+  // The longer host sequences run in processes of their own and are called
+  // through a handshake, so that each is compiled once however often it is used.
+  bit          read_busy;
+  bit          read_go;
+  logic [31:0] read_address;
+  int          read_words;
+  string       read_what;
+  int          read_tries;
+
+  bit          line_busy;
+  bit          line_go;
+  logic [31:0] line_address;
+  int          line_tag;
+  int          line_index;
+
+  bit          stream_busy;
+  bit          stream_go;
+  int          stream_arguments[5];
+
+  bit          serve_busy;
+  bit          serve_go;
+
+  initial begin
+    read_busy = 0;
+    read_go = 0;
+    line_busy = 0;
+    line_go = 0;
+    stream_busy = 0;
+    stream_go = 0;
+    serve_busy = 0;
+    serve_go = 0;
+  end
+
+  always begin
+    wait (read_go);
+    read_check_body(read_address, read_words, read_what, read_tries);
+    read_go = 0;
+  end
+
+  always begin
+    wait (line_go);
+    write_line_body(line_address, line_tag, line_index);
+    line_go = 0;
+  end
+
+  always begin
+    wait (stream_go);
+    stream_traffic_body(stream_arguments[0], stream_arguments[1], stream_arguments[2], stream_arguments[3],
+                        stream_arguments[4]);
+    stream_go = 0;
+  end
+
+  always begin
+    wait (serve_go);
+    serve_queue_body();
+    serve_go = 0;
+  end
+
+  task automatic read_check(input logic [31:0] address, input int words, input string what,
+                            input int tries = 40);
+    while (read_busy) @(negedge lclk);
+    read_busy = 1;
+    read_address = address;
+    read_words = words;
+    read_what = what;
+    read_tries = tries;
+    read_go = 1;
+    wait (!read_go);
+    read_busy = 0;
+  endtask
+
+  task automatic write_line(input logic [31:0] address, input int tag, input int line);
+    while (line_busy) @(negedge lclk);
+    line_busy = 1;
+    line_address = address;
+    line_tag = tag;
+    line_index = line;
+    line_go = 1;
+    wait (!line_go);
+    line_busy = 0;
+  endtask
+
+  task automatic stream_traffic(input int iterations, input int write_window, input int tag,
+                                input int first_line, input int read_line);
+    while (stream_busy) @(negedge lclk);
+    stream_busy = 1;
+    stream_arguments = '{iterations, write_window, tag, first_line, read_line};
+    stream_go = 1;
+    wait (!stream_go);
+    stream_busy = 0;
+  endtask
+
+  task automatic serve_queue();
+    while (serve_busy) @(negedge lclk);
+    serve_busy = 1;
+    serve_go = 1;
+    wait (!serve_go);
+    serve_busy = 0;
   endtask
 
   // ==========================================================================
@@ -1433,24 +1537,83 @@ module tringa_tb;
     check(crc == 16'hE36D, $sformatf("bench CRC of the echo example is %h", crc));
   endtask
 
+  // Each run in its own process keeps the generated code of one run apart
+  bit finished;
+
+  initial begin
+    finished = 0;
+    check_encoder();
+  end
+
+  initial if (test == "workload") begin
+    run_workload();
+    finished = 1;
+  end
+
+  initial if (test == "bist") begin
+    run_bist();
+    finished = 1;
+  end
+
+  initial if (test == "bist_abort") begin
+    run_bist_abort();
+    finished = 1;
+  end
+
+  initial if (test == "reset_core") begin
+    run_reset_core();
+    finished = 1;
+  end
+
+  initial if (test == "reset_rin") begin
+    run_reset_rin();
+    finished = 1;
+  end
+
+  initial if (test == "reset_chip") begin
+    run_reset_chip();
+    finished = 1;
+  end
+
+  initial if (test == "ordering") begin
+    run_ordering();
+    finished = 1;
+  end
+
+  initial if (test == "polling") begin
+    run_polling();
+    finished = 1;
+  end
+
+  initial if (test == "errors") begin
+    run_errors();
+    finished = 1;
+  end
+
+  initial if (test == "bypass") begin
+    run_bypass();
+    finished = 1;
+  end
+
+  initial if (test == "fairness") begin
+    run_fairness();
+    finished = 1;
+  end
+
+  initial if (test == "receive") begin
+    run_receive();
+    finished = 1;
+  end
+
   initial begin
     int total;
-    check_encoder();
-    case (test)
-      "workload":   run_workload();
-      "bist":       run_bist();
-      "bist_abort": run_bist_abort();
-      "reset_core": run_reset_core();
-      "reset_rin":  run_reset_rin();
-      "reset_chip": run_reset_chip();
-      "ordering":   run_ordering();
-      "polling":    run_polling();
-      "errors":     run_errors();
-      "bypass":     run_bypass();
-      "fairness":   run_fairness();
-      "receive":    run_receive();
-      default:      check(0, $sformatf("unknown test %s", test));
-    endcase
+    #1;
+    if (!(test inside {"workload", "bist", "bist_abort", "reset_core", "reset_rin", "reset_chip", "ordering",
+                       "polling", "errors", "bypass", "fairness", "receive"})) begin
+      check(0, $sformatf("unknown test %s", test));
+      finished = 1;
+    end
+    wait (finished);
     total = errors + u_host.errors + u_ring.errors;
     $display("%s: %0d host transfers, %0d words checked, %0d reads answered pending, %0d far retransmissions",
              test, u_host.transfers, checked_words, pending_reads, u_ring.retransmissions);

@@ -29,6 +29,34 @@ module tringa_tb_host (
     bit          hung;
     int          wait_cycles;
     longint      end_time;
+
+    function new();
+      done = 0;
+      hung = 0;
+      wait_cycles = 0;
+      end_time = 0;
+      for (int index = 0; index < 16; index++) begin
+        data[index] = 32'h0;
+        enables[index] = 4'hF;
+      end
+    endfunction
+
+    function void single(logic [31:0] word_address, bit is_write, logic [31:0] value, logic [3:0] enable);
+      address = word_address;
+      write = is_write;
+      phases = 1;
+      data[0] = value;
+      enables[0] = enable;
+    endfunction
+
+    function void burst(logic [31:0] first_address, bit is_write, int count, logic [31:0] values[16],
+                        logic [3:0] lanes[16]);
+      address = first_address;
+      write = is_write;
+      phases = count;
+      data = values;
+      enables = lanes;
+    endfunction
   endclass
 
   bus_request requests[$];
@@ -164,9 +192,6 @@ module tringa_tb_host (
   // ==========================================================================
 
   task automatic run(bus_request request);
-    request.done = 0;
-    request.hung = 0;
-    request.wait_cycles = 0;
     requests.push_back(request);
     while (!request.done) @(negedge lclk);
   endtask
@@ -175,43 +200,32 @@ module tringa_tb_host (
                              input logic [3:0] enables[16]);
     bus_request request;
     request = new();
-    request.address = address;
-    request.write = 1;
-    request.phases = phases;
-    request.data = data;
-    request.enables = enables;
+    request.burst(address, 1, phases, data, enables);
     run(request);
   endtask
 
   task automatic read_burst(input logic [31:0] address, input int phases, output logic [31:0] data[16]);
     bus_request request;
     request = new();
-    request.address = address;
-    request.write = 0;
-    request.phases = phases;
-    for (int index = 0; index < 16; index++) begin
-      request.enables[index] = 4'hF;
-      request.data[index] = 32'h0;
-    end
+    request.burst(address, 0, phases, request.data, request.enables);
     run(request);
     data = request.data;
   endtask
 
   task automatic write_word(input logic [31:0] address, input logic [31:0] value,
                             input logic [3:0] enable = 4'hF);
-    logic [31:0] data[16];
-    logic [3:0]  enables[16];
-    for (int index = 0; index < 16; index++) begin
-      data[index] = value;
-      enables[index] = enable;
-    end
-    write_burst(address, 1, data, enables);
+    bus_request request;
+    request = new();
+    request.single(address, 1, value, enable);
+    run(request);
   endtask
 
   task automatic read_word(input logic [31:0] address, output logic [31:0] value);
-    logic [31:0] data[16];
-    read_burst(address, 1, data);
-    value = data[0];
+    bus_request request;
+    request = new();
+    request.single(address, 0, 32'h0, 4'hF);
+    run(request);
+    value = request.data[0];
   endtask
 
   task automatic write_register(input logic [31:0] offset, input logic [31:0] value);

@@ -75,6 +75,7 @@ module tringa_tb_ring (
   bit     passing_loss_allowed;   // passing packets may be lost (resets, BIST)
   bit     lenient;                // cut or damaged packets are dropped without error
   bit     awaiting_notice[64];    // node under test must send nothing but a notice
+  bit     trace;
 
   // One-shot faults
   bit     corrupt_next_response;
@@ -191,6 +192,7 @@ module tringa_tb_ring (
     lose_next_dut_packet = 0;
     ignore_next_dut_ack = 0;
     drop_next_notice = 0;
+    trace = $test$plusargs("trace");
     dut_takes = 0;
     passing_loss_allowed = 0;
     lenient = 0;
@@ -619,6 +621,9 @@ module tringa_tb_ring (
     packet = new();
     packet.symbols = symbols;
     packets_seen++;
+    if (trace) $display("%t ring in : %s ack %0d/%0d/%0d passed %0d crc %0d", $time, packet.describe(),
+                        packet.ack_valid(), packet.ack_class(), packet.ack_number(), packet.passed(),
+                        packet.crc_good());
     if (symbols.size() < 3) begin
       if (lenient) begin
         damaged++;
@@ -890,6 +895,8 @@ module tringa_tb_ring (
     end
 
     sent[command]++;
+    if (trace && packet.node != -2) $display("%t ring out: %s ack %0d/%0d/%0d", $time, packet.describe(),
+                                             packet.ack_valid(), packet.ack_class(), packet.ack_number());
     if (command == ECHO_RESYNC) awaiting_notice[packet.node] = 0;
     if (is_data_packet(command)) begin
       last_data_start = now();
@@ -944,7 +951,12 @@ module tringa_tb_ring (
   // Queries
   // ==========================================================================
 
-  function automatic bit quiet();
+  // Nothing owed either way, refreshed every cycle
+  bit quiet;
+
+  initial quiet = 0;
+
+  always @(posedge rin_clk) begin
     int outstanding;
     outstanding = resend_list.size() + echo_list.size() + new_list.size() + forward_list.size() +
                   passing_sent.size();
@@ -952,8 +964,8 @@ module tringa_tb_ring (
       if (serves[node]) outstanding += held[pair(node, 0)].size() + held[pair(node, 1)].size() +
                                        pending_acks[pair(node, 0)] + pending_acks[pair(node, 1)];
     end
-    return outstanding == 0 && transmit_index >= transmit_symbols.size();
-  endfunction
+    quiet = outstanding == 0 && transmit_index >= transmit_symbols.size();
+  end
 
   function automatic int held_count(int node, int packet_class);
     return held[pair(node, packet_class)].size();
