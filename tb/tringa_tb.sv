@@ -158,12 +158,16 @@ module tringa_tb;
   // Bound a wait on a condition that another process sets
   task automatic wait_until_quiet(input int limit, input string what);
     int waited;
+    int settled;
     waited = 0;
-    while (!u_ring.quiet && waited < limit) begin
+    settled = 0;
+    cycles(20);
+    while (settled < 200 && waited < limit) begin
       cycles(10);
       waited += 10;
+      settled = u_ring.quiet ? settled + 10 : 0;
     end
-    check(u_ring.quiet, $sformatf("ring did not settle within %0d cycles (%s)", limit, what));
+    check(settled >= 200, $sformatf("ring did not settle within %0d cycles (%s)", limit, what));
   endtask
 
   // ==========================================================================
@@ -602,7 +606,12 @@ module tringa_tb;
 
     power_on();
     map_streams();
+    for (int window = 0; window < 10; window++) begin
+      expect_register(TABLE_BASE + 4 * window, u_reference.table_entry[window], 32'hFFFF_FFFF, "table entry");
+    end
     enable_node(0, "workload");
+    expect_register(CONTROL, LOCAL_NODE | (32'd1 << CONTROL_ENABLE), 32'h0000_033F, "CONTROL");
+    expect_register(MEMBERS_LO, MEMBERS, 32'hFFFF_FFFF, "MEMBERS_LO");
 
     u_ring.passing_mode = 1;
     u_ring.passing_limit = 2;
@@ -1624,7 +1633,7 @@ module tringa_tb;
 
   // Watchdog
   initial begin
-    #3ms;
+    #1200us;
     $display("%t ERROR %s: watchdog expired", $time, test);
     $display("BENCH FAIL (watchdog)");
     $finish(0);

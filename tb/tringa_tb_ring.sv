@@ -141,6 +141,7 @@ module tringa_tb_ring (
   int     dropped_notices;
   int     scrub_forwarded;
   int     packets_seen;
+  int     notice_numbering;
   longint ack_latency_max;
   longint ack_latency_sum;
   int     ack_latency_count;
@@ -234,6 +235,7 @@ module tringa_tb_ring (
     dropped_notices = 0;
     scrub_forwarded = 0;
     packets_seen = 0;
+    notice_numbering = 0;
     ack_latency_max = 0;
     ack_latency_sum = 0;
     ack_latency_count = 0;
@@ -533,7 +535,13 @@ module tringa_tb_ring (
     if (packet.ack_valid()) acknowledge(node, packet.ack_class(), packet.ack_number());
     received[command]++;
     case (command)
-      RESET_NOTICE: peer_reset(node);
+      RESET_NOTICE: begin
+        if (packet.sequence_number() != 0) begin
+          notice_numbering++;
+          if (notice_numbering == 1) fail($sformatf("reset notice carries SEQ %0d", packet.sequence_number()));
+        end
+        peer_reset(node);
+      end
       ECHO_ACK0, ECHO_ACK1: begin
         if (command == ECHO_ACK1 && ignore_next_dut_ack) begin
           ignore_next_dut_ack = 0;
