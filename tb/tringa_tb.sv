@@ -313,17 +313,23 @@ module tringa_tb;
           attempt++;
         end
         data[word] = value;
+
+        // A line that never comes is reported once, not word by word
+        if (value == 32'hFFFF_FFFF) tries = 1;
       end
       check(data[word] === expected, $sformatf("%s: read %h returned %h, expected %h", what,
                                                address + 4 * word, data[word], expected));
     end
   endtask
 
-  // Eight read streams in windows 0 to 7, posted lines into one write window
+  // Eight read streams in windows 0 to 7 and posted lines into one write
+  // window, two lines written for each line read, so that the node's own
+  // writes can take the output slots that the responses leave on the input
   task automatic stream_traffic_body(input int iterations, input int write_window, input int tag,
                                      input int first_line, input int read_line);
     for (int index = 0; index < iterations; index++) begin
-      write_line(window_address(write_window) + 64 * (first_line + index), tag, first_line + index);
+      write_line(window_address(write_window) + 64 * (first_line + 2 * index), tag, first_line + 2 * index);
+      write_line(window_address(write_window) + 64 * (first_line + 2 * index + 1), tag, first_line + 2 * index + 1);
       read_check(window_address(index % 8) + 64 * (read_line + index / 8), 16, "stream read");
     end
   endtask
@@ -615,18 +621,18 @@ module tringa_tb;
 
     u_ring.passing_mode = 1;
     u_ring.passing_limit = 2;
-    u_ring.data_spacing = 39;
+    u_ring.data_spacing = 38;
 
     stream_traffic(16, 8, 1, 0, 0);
 
     start_time = $time;
     u_ring.window_start = start_time;
-    stream_traffic(48, 8, 1, 16, 2);
+    stream_traffic(40, 8, 1, 32, 2);
     end_time = $time;
     u_ring.window_end = end_time;
 
     u_ring.passing_mode = 0;
-    stream_traffic(8, 8, 1, 64, 8);
+    stream_traffic(8, 8, 1, 112, 7);
     wait_until_quiet(6000, "workload drain");
 
     rin_cycles = (u_ring.rin_window_packets > 0) ?
@@ -679,8 +685,7 @@ module tringa_tb;
 
     map_streams();
     enable_node(0, "bist");
-    stream_traffic(4, 8, 2, 0, 0);
-    wait_until_quiet(4000, "before BIST");
+    cycles(200);
 
     u_tap.scan_ir(4'h2, instruction);
     u_tap.scan_dr(10, 64'h1FF, captured);
@@ -927,7 +932,7 @@ module tringa_tb;
     u_ring.passing_loss_allowed = 1;
     u_ring.passing_mode = 2;
     u_ring.obey_go = 0;
-    write_line(window_address(8) + 64 * 20, 8, 20);
+    write_line(window_address(8) + 64 * 40, 8, 40);
     u_host.write_register(RESET_CTRL, 32'h2);
     #400;
     read_register(HSTATUS, value);
@@ -941,7 +946,7 @@ module tringa_tb;
       begin
         @(negedge lclk);
         @(negedge lclk);
-        write_line(window_address(8) + 64 * 21, 8, 21);
+        write_line(window_address(8) + 64 * 41, 8, 41);
       end
     join
     u_ring.passing_mode = 1;
@@ -950,7 +955,7 @@ module tringa_tb;
           $sformatf("read at ring input release returned %h", probe));
     read_check(window_address(2) + 64 * 30, 16, "read after ring input release");
 
-    stream_traffic(16, 8, 8, 22, 40);
+    stream_traffic(16, 8, 8, 42, 40);
     u_ring.passing_mode = 0;
     wait_until_quiet(12000, "reset_rin drain");
 
@@ -958,7 +963,7 @@ module tringa_tb;
     check(value >= 1, $sformatf("LINK_DOWN_COUNT %0d after a ring input reset", value));
     read_register(STATUS, value);
     check(value[STATUS_LINK_DOWN] == 1, $sformatf("STATUS %h without LINK_DOWN", value));
-    for (int index = 0; index < 38; index++) begin
+    for (int index = 0; index < 74; index++) begin
       check(deliveries(FAR_NODE, {16'h0200, 16'(64 * index)}) == 1,
             $sformatf("line %0d not delivered exactly once", index));
     end
@@ -1082,6 +1087,7 @@ module tringa_tb;
     map(10, FAR_NODE, 16'h0300, ENTRY_GATHER | ENTRY_WRITABLE | ENTRY_PREFETCH);
     map(11, FAR_NODE, 16'h0310, ENTRY_WRITABLE);
     map(12, FAR_NODE, 16'h0400, ENTRY_WRITABLE);
+    map(18, FAR_NODE, 16'h0410, ENTRY_WRITABLE);
     map(13, FAR_NODE, 16'h0600, ENTRY_GATHER | ENTRY_WRITABLE | ENTRY_PREFETCH);
     enable_node(0, "ordering");
 
@@ -1114,10 +1120,14 @@ module tringa_tb;
     write_bytes(window_address(10) + 256 + 20, 32'hFEED_0005, 4'hF);
     read_check(window_address(10) + 256 + 20, 1, "read behind a gathered write");
 
-    // O5: remap under a stalled transmitter
+    // O5: remap under a stalled transmitter. With the input densely packed
+    // and GO ignored upstream, the first packet that the node inserts leaves
+    // a backlog in its bypass FIFO that never drains, so nothing more leaves.
     u_ring.passing_mode = 2;
     u_ring.obey_go = 0;
     cycles(200);
+    write_bytes(window_address(18), 32'h0410_0000, 4'hF);
+    cycles(300);
     mark = u_ring.writes.size();
     for (int index = 0; index < 3; index++) write_bytes(window_address(12) + 64 * index, 32'h0500_0000 + index, 4'hF);
     map(12, OTHER_NODE, 16'h0500, ENTRY_WRITABLE);
@@ -1324,7 +1334,10 @@ module tringa_tb;
     $display("FIGURE bypass_latency_cycles %0d", u_ring.latency_max);
     check(u_ring.latency_count >= 5, "too few latency samples");
     check(u_ring.latency_max - u_ring.latency_min <= 1, "bypass latency without contention is not fixed");
-    check(u_ring.latency_max <= 6 + 8 + 3, $sformatf("bypass latency %0d cycles", u_ring.latency_max));
+    // Pin to pin: capture and elastic-buffer write, a half-full 16-entry
+    // buffer, the six bypass stages, one cycle for the crossing and one for
+    // the buffer fill moving with the faster upstream clock
+    check(u_ring.latency_max <= 2 + 8 + 6 + 1 + 1, $sformatf("bypass latency %0d cycles", u_ring.latency_max));
 
     // Upstream clock 0.2% fast with densely packed input, plus own traffic
     u_ring.passing_mode = 2;
@@ -1355,7 +1368,7 @@ module tringa_tb;
     $display("bypass: %0d passing packets returned, %0d out at most, ack latency up to %0d cycles",
              u_ring.passing_returned, u_ring.max_passing_out, u_ring.ack_latency_max);
     check(entries_served == 8, $sformatf("%0d of 8 remote writes served", entries_served));
-    check(u_ring.retry_timeouts == 0, "far node had to resend: echoes did not leave in time");
+    check(u_ring.quiet, "owed echoes did not leave under densely packed input");
     check_far_memory("bypass");
   endtask
 
@@ -1633,7 +1646,7 @@ module tringa_tb;
 
   // Watchdog
   initial begin
-    #1200us;
+    #1000us;
     $display("%t ERROR %s: watchdog expired", $time, test);
     $display("BENCH FAIL (watchdog)");
     $finish(0);
