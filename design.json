@@ -71,7 +71,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=bist",
+      "+test=bist_abort",
+      "+test=reset_core",
+      "+test=reset_rin",
+      "+test=reset_chip",
+      "+test=ordering",
+      "+test=polling",
+      "+test=errors",
+      "+test=bypass",
+      "+test=fairness",
+      "+test=receive"
     ]
   },
   "spec": "doc/specification.rst",
