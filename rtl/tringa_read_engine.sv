@@ -175,7 +175,6 @@ module tringa_read_engine
   slot_state_t          slot_state     [LINES];
   logic                 slot_discard   [LINES];
   logic                 slot_notify    [LINES];
-  logic [25:0]          slot_line      [LINES];
   logic [15:0]          slot_returned  [LINES];
 
   logic                 tracker_valid       [STREAMS];
@@ -185,7 +184,8 @@ module tringa_read_engine
   logic                 tracker_at_end      [STREAMS];
   logic [25:0]          tracker_next_line   [STREAMS];
   logic [25:0]          tracker_behind_line [STREAMS];
-  logic [SLOT_BITS-1:0] tracker_map         [STREAMS][SLOTS];
+  logic [GROUP_BITS-1:0] tracker_group      [STREAMS];
+  logic [SLOT_BITS-1:0] tracker_first_low   [STREAMS];
 
   logic [PAIRS-1:0]     lru_older;
 
@@ -250,6 +250,7 @@ module tringa_read_engine
   logic [5:0]           compare_node;
   logic [25:0]          compare_line;
   logic [STREAMS-1:0]   compare_node_equal;
+  logic [STREAMS-1:0]   compare_group_hit;
   logic [LINES-1:0]     compare_slot_hit;
   logic [STREAMS-1:0]   compare_stream_hit;
   logic [STREAMS-1:0]   compare_reverse_hit;
@@ -281,14 +282,17 @@ module tringa_read_engine
 
   always_comb begin
     for (int tracker = 0; tracker < STREAMS; tracker++) begin
+      logic [SLOT_BITS-1:0] offset;
       compare_node_equal[tracker]  = tracker_valid[tracker] & (tracker_node[tracker] == compare_node);
       compare_stream_hit[tracker]  = compare_node_equal[tracker] & (tracker_next_line[tracker] == compare_line);
       compare_reverse_hit[tracker] = compare_node_equal[tracker] & (tracker_behind_line[tracker] == compare_line);
-    end
-    for (int line = 0; line < LINES; line++) begin
-      compare_slot_hit[line] = compare_node_equal[line / SLOTS]
-                             & ~slot_is_empty[line]
-                             & (slot_line[line] == compare_line);
+      compare_group_hit[tracker]   = compare_node_equal[tracker] & (tracker_group[tracker] == compare_line[25:SLOT_BITS]);
+      offset = compare_line[SLOT_BITS-1:0] - tracker_first_low[tracker];
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        compare_slot_hit[tracker*SLOTS + slot] = compare_group_hit[tracker]
+                                               & ~slot_is_empty[tracker*SLOTS + slot]
+                                               & (int'(offset) == slot);
+      end
     end
   end
 
@@ -568,26 +572,17 @@ module tringa_read_engine
 
   assign demand_taken = (request_state == REQUEST_IDLE) & (read_state == READ_DEMAND) & ~quiesce_request;
 
-  // Prefetch candidates: idle prefetching trackers with room for the rest of
-  // their next line group
+  // Prefetch candidates: idle prefetching trackers with every slot empty.
+  // A tracker's next line always starts a group in its direction, so the
+  // next group needs every slot.
   logic [STREAMS-1:0]       prefetch_ready;
 
   always_comb begin
     for (int tracker = 0; tracker < STREAMS; tracker++) begin
-      logic [2:0]           empty_count;
-      logic [2:0]           needed;
-      logic [SLOT_BITS-1:0] low;
-      empty_count = '0;
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        empty_count = empty_count + 3'(slot_is_empty[tracker*SLOTS + slot]);
-      end
-      low    = tracker_next_line[tracker][SLOT_BITS-1:0];
-      needed = tracker_down[tracker] ? 3'(low) + 3'd1 : 3'(SLOTS) - 3'(low);
       prefetch_ready[tracker] = tracker_valid[tracker]
                               & tracker_prefetch[tracker]
                               & ~tracker_at_end[tracker]
-                              & ~tracker_outstanding[tracker]
-                              & (empty_count >= needed);
+                              & (&slot_is_empty[tracker*SLOTS +: SLOTS]);
     end
   end
 
@@ -640,8 +635,7 @@ module tringa_read_engine
   logic                       load_down;
   logic                       load_more;
   logic [5:0]                 load_node;
-  logic [SLOTS-1:0]           load_empty;
-  logic                       load_outstanding;
+  logic                       load_empty;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -649,8 +643,7 @@ module tringa_read_engine
       load_down        <= 1'b0;
       load_more        <= 1'b0;
       load_node        <= '0;
-      load_empty       <= '0;
-      load_outstanding <= 1'b0;
+      load_empty       <= 1'b0;
     end else if (request_state == REQUEST_LOAD) begin
       if (request_demand) begin
         load_base <= current_line;
@@ -667,25 +660,22 @@ module tringa_read_engine
         load_node <= tracker_node[request_tracker];
         load_down <= tracker_down[request_tracker];
       end
-      load_empty       <= slot_is_empty[int'(request_tracker) * SLOTS +: SLOTS];
-      load_outstanding <= tracker_outstanding[request_tracker];
+      load_empty       <= &slot_is_empty[int'(request_tracker) * SLOTS +: SLOTS];
     end
   end
 
-  // Plan of the request for the chosen tracker
+  // Plan of the request for the chosen tracker. Slot k of the tracker takes
+  // line k of the request, so a slot's line follows from the tracker's group
+  // and first low bits.
   logic [SLOT_BITS-1:0]       plan_low;
   logic [GROUP_BITS-1:0]      plan_group;
   logic [GROUP_BITS-1:0]      plan_next_group;
   logic [SLOT_BITS-1:0]       plan_first_low;
   logic [1:0]                 plan_count;
   logic [SLOTS-1:0]           plan_fill;
-  logic [SLOT_BITS-1:0]       plan_slot_low [SLOTS];
-  logic [SLOT_BITS-1:0]       plan_map      [SLOTS];
   logic                       plan_ok;
 
   always_comb begin
-    logic [2:0] assigned;
-
     plan_low        = load_base[SLOT_BITS-1:0];
     plan_group      = load_base[25:SLOT_BITS];
     plan_next_group = load_down ? plan_group - 1'b1 : plan_group + 1'b1;
@@ -701,35 +691,18 @@ module tringa_read_engine
       plan_count     = 2'(plan_low);
     end
 
-    // A demand takes every slot of its tracker; a prefetch takes empty slots
-    assigned = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      plan_fill[slot]     = 1'b0;
-      plan_slot_low[slot] = '0;
-      plan_map[slot]      = SLOT_BITS'(slot);
-    end
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (request_demand) begin
-        if (slot <= int'(plan_count)) begin
-          plan_fill[slot]     = 1'b1;
-          plan_slot_low[slot] = plan_first_low + SLOT_BITS'(slot);
-        end
-      end else if (load_empty[slot] && assigned <= 3'(plan_count)) begin
-        plan_fill[slot]                   = 1'b1;
-        plan_slot_low[slot]               = plan_first_low + SLOT_BITS'(assigned);
-        plan_map[assigned[SLOT_BITS-1:0]] = SLOT_BITS'(slot);
-        assigned                          = assigned + 3'd1;
-      end
+      plan_fill[slot] = slot <= int'(plan_count);
     end
 
-    plan_ok = request_demand | (~load_outstanding & (assigned == 3'(plan_count) + 3'd1));
+    // A demand takes every slot of its tracker; a prefetch needs them empty
+    plan_ok = request_demand | load_empty;
   end
 
   // Registered plan, written into the tracker in the commit cycle
   logic [GROUP_BITS-1:0]      commit_group;
   logic [SLOTS-1:0]           commit_fill;
-  logic [SLOT_BITS-1:0]       commit_slot_low [SLOTS];
-  logic [SLOT_BITS-1:0]       commit_map      [SLOTS];
+  logic [SLOT_BITS-1:0]       commit_first_low;
   logic                       commit_down;
   logic                       commit_prefetch;
   logic                       commit_at_end;
@@ -760,10 +733,7 @@ module tringa_read_engine
       commit_node         <= '0;
       commit_first_line   <= '0;
       commit_count        <= '0;
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        commit_slot_low[slot] <= '0;
-        commit_map[slot]      <= '0;
-      end
+      commit_first_low    <= '0;
       flush_valid               <= 1'b0;
       read_request_valid        <= 1'b0;
     end else begin
@@ -793,8 +763,7 @@ module tringa_read_engine
           request_state      <= plan_ok ? REQUEST_COMMIT : REQUEST_IDLE;
           commit_group       <= plan_group;
           commit_fill        <= plan_fill;
-          commit_slot_low    <= plan_slot_low;
-          commit_map         <= plan_map;
+          commit_first_low   <= plan_first_low;
           commit_down        <= load_down;
           commit_prefetch    <= load_more;
           commit_at_end      <= load_down ? (plan_group[PAGE_GROUPS-1:0] == '0)
@@ -868,7 +837,8 @@ module tringa_read_engine
     logic                 row_down;
     logic                 row_at_end;
     logic [25:0]          row_next_line;
-    logic [SLOT_BITS-1:0] row_map [SLOTS];
+    logic [GROUP_BITS-1:0] row_group;
+    logic [SLOT_BITS-1:0] row_first_low;
     logic                 row_prefetch;
     logic [25:0]          row_behind_line;
 
@@ -891,7 +861,8 @@ module tringa_read_engine
       row_down      <= commit_down;
       row_at_end    <= commit_at_end;
       row_next_line <= commit_next_line;
-      row_map       <= commit_map;
+      row_group     <= commit_group;
+      row_first_low <= commit_first_low;
     end
 
     always_ff @(posedge demand_clock) begin
@@ -903,7 +874,8 @@ module tringa_read_engine
     assign tracker_down[tracker]        = row_down;
     assign tracker_at_end[tracker]      = row_at_end;
     assign tracker_next_line[tracker]   = row_next_line;
-    assign tracker_map[tracker]         = row_map;
+    assign tracker_group[tracker]       = row_group;
+    assign tracker_first_low[tracker]   = row_first_low;
     assign tracker_prefetch[tracker]    = row_prefetch;
     assign tracker_behind_line[tracker] = row_behind_line;
   end
@@ -941,9 +913,7 @@ module tringa_read_engine
   logic [31:0]              port_a_data;
 
   always_comb begin
-    logic [SLOT_BITS-1:0] slot;
-    slot               = tracker_map[response_stage_tag][response_stage_line[SLOT_BITS-1:0]];
-    response_index     = line_index_of(response_stage_tag, slot);
+    response_index     = line_index_of(response_stage_tag, response_stage_line[SLOT_BITS-1:0]);
     response_slot_open = response_stage_valid
                        & (int'(response_stage_tag) < STREAMS)
                        & (int'(response_stage_line) < SLOTS)
@@ -1007,7 +977,7 @@ module tringa_read_engine
       end_apply_valid <= end_stage_valid
                        & (int'(end_stage_tag) < STREAMS)
                        & (int'(end_stage_line) < SLOTS);
-      end_apply_index <= line_index_of(end_stage_tag, tracker_map[end_stage_tag][end_stage_line[SLOT_BITS-1:0]]);
+      end_apply_index <= line_index_of(end_stage_tag, end_stage_line[SLOT_BITS-1:0]);
 
       lost_apply_valid <= request_lost_valid & (int'(request_lost_tag) < STREAMS);
       lost_apply_tag   <= request_lost_tag;
@@ -1056,7 +1026,6 @@ module tringa_read_engine
         slot_state[line]    <= SLOT_EMPTY;
         slot_discard[line]  <= 1'b0;
         slot_notify[line]   <= 1'b0;
-        slot_returned[line] <= '0;
       end
     end else begin
       for (int line = 0; line < LINES; line++) begin
@@ -1064,7 +1033,6 @@ module tringa_read_engine
           slot_state[line]    <= SLOT_FILLING;
           slot_discard[line]  <= 1'b0;
           slot_notify[line]   <= 1'b0;
-          slot_returned[line] <= '0;
         end else if (commit_clear_vector[line]) begin
           slot_state[line] <= SLOT_EMPTY;
         end else begin
@@ -1082,7 +1050,6 @@ module tringa_read_engine
           end
 
           if (serve_now && int'(check_ready_index) == line) begin
-            slot_returned[line] <= slot_returned[line] | word_select;
             if (serve_free) begin
               slot_state[line] <= SLOT_EMPTY;
             end
@@ -1096,23 +1063,31 @@ module tringa_read_engine
     end
   end
 
-  // Line addresses, each row clocked only when its slot is filled
-  for (genvar line = 0; line < LINES; line++) begin : g_slot_line
-    logic        fill_clock;
-    logic [25:0] row_line;
+  // Returned words, each row clocked only when its slot is filled or served.
+  // A slot is never filled and served in the same cycle, because a fill needs
+  // an empty slot and a demand fill never meets a served word.
+  for (genvar line = 0; line < LINES; line++) begin : g_returned
+    logic        returned_clock;
+    logic [15:0] row_returned;
 
-    tringa_clock_gate u_fill_gate (
+    tringa_clock_gate u_returned_gate (
       .clk         (clk),
-      .enable      (commit_fill_vector[line]),
+      .enable      (commit_fill_vector[line] || (serve_now && int'(check_ready_index) == line)),
       .test_enable (scan_enable),
-      .gated_clk   (fill_clock)
+      .gated_clk   (returned_clock)
     );
 
-    always_ff @(posedge fill_clock) begin
-      row_line <= {commit_group, commit_slot_low[line % SLOTS]};
+    always_ff @(posedge returned_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        row_returned <= '0;
+      end else if (commit_fill_vector[line]) begin
+        row_returned <= '0;
+      end else begin
+        row_returned <= row_returned | word_select;
+      end
     end
 
-    assign slot_line[line] = row_line;
+    assign slot_returned[line] = row_returned;
   end
 
   // ==========================================================================
@@ -1192,6 +1167,12 @@ module tringa_read_engine
 
   // Only one source moves the recency order in a cycle
   assert property (@(posedge clk) disable iff (!rst_n) !(serve_now && commit_now && request_demand));
+
+  // A prefetch is committed only into a tracker whose slots are all empty
+  assert property (@(posedge clk) disable iff (!rst_n) !(commit_now && !request_demand) || load_empty);
+
+  // A slot is never filled while it is served
+  assert property (@(posedge clk) disable iff (!rst_n) !(serve_now && commit_fill_vector[check_ready_index]));
 
   // A response word never lands in both line buffers
   assert property (@(posedge clk) disable iff (!rst_n) !(port_a_enable[0] && port_a_enable[1]));
