@@ -63,7 +63,7 @@ module tringa_gather
   typedef enum logic [2:0] {
     FLUSH_IDLE,
     FLUSH_DRAIN,
-    FLUSH_MATCH,
+    FLUSH_SWEEP,
     FLUSH_WAIT,
     FLUSH_RELEASE
   } flush_state_t;
@@ -74,6 +74,7 @@ module tringa_gather
 
   // Slots are opened, handed off and freed in ring order, so three pointers
   // with a wrap bit describe them; at most one slot is open at a time.
+  // The hand-off head is the oldest slot that the transmitter has not taken.
   logic [5:0]   tail;
   logic [5:0]   handoff_head;
   logic [5:0]   free_head;
@@ -81,8 +82,7 @@ module tringa_gather
 
   logic [5:0]   slot_node      [SLOTS];
   logic [25:0]  slot_line      [SLOTS];
-  logic [63:0]  slot_mask      [SLOTS];
-  logic [SLOTS-1:0] slot_unhanded;
+  logic [7:0]   slot_mask_low  [SLOTS];
 
   logic         open_valid;
   logic [4:0]   open_slot;
@@ -107,11 +107,15 @@ module tringa_gather
   logic [3:0]   intake_be;
   logic [31:0]  intake_data;
   logic         intake_alone;
+  logic         intake_stall;
+  logic         spill_busy;
 
-  // One write may open a slot in the intake stage while the next is accepted
+  // One write may open a slot in the intake stage while the next is accepted.
+  // A write waits in the intake stage while the previous mask is spilled.
   assign write_ready = ~quiesce_request
                      & (flush_state != FLUSH_DRAIN)
-                     & (flush_state != FLUSH_MATCH)
+                     & (flush_state != FLUSH_SWEEP)
+                     & ~(intake_valid & spill_busy)
                      & (intake_valid ? (used <= 6'd30) : (used <= 6'd31));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -123,7 +127,7 @@ module tringa_gather
       intake_be    <= '0;
       intake_data  <= '0;
       intake_alone <= 1'b0;
-    end else begin
+    end else if (!intake_stall) begin
       intake_valid <= write_valid & write_ready;
       if (write_valid && write_ready) begin
         intake_node  <= write_node;
@@ -144,30 +148,32 @@ module tringa_gather
   logic         open_expired;
   logic         flush_close;
   logic         intake_same;
+  logic         close_allowed;
   logic         close_now;
   logic         open_new;
+  logic         open_clock;
   logic [4:0]   intake_slot;
   logic [63:0]  intake_bytes;
 
   assign open_full    = &open_mask;
   assign open_expired = open_age >= gather_timeout;
-  assign flush_close  = (flush_state == FLUSH_MATCH)
-                      & (open_node == flush_node)
-                      & (open_line[25:2] == flush_line_address[25:2]);
 
-  // A slot that is about to close takes no more data
+  // A slot that is about to close takes no more data. The intake stage is
+  // empty while a flush sweeps, so a flush close never meets a write.
   assign intake_same = intake_valid
                      & open_valid
                      & ~close_pending
                      & ~open_full
                      & ~open_expired
-                     & ~flush_close
                      & (open_node == intake_node)
                      & (open_line == intake_line);
 
-  assign close_now   = open_valid & (close_pending | open_full | open_expired | flush_close | (intake_valid & ~intake_same));
-  assign open_new    = intake_valid & ~intake_same;
-  assign intake_slot = intake_same ? open_slot : tail[4:0];
+  assign close_now    = open_valid
+                      & close_allowed
+                      & (close_pending | open_full | open_expired | flush_close | (intake_valid & ~intake_same));
+  assign intake_stall = intake_valid & ~intake_same & open_valid & ~close_allowed;
+  assign open_new     = intake_valid & ~intake_same & ~intake_stall;
+  assign intake_slot  = intake_same ? open_slot : tail[4:0];
 
   always_comb begin
     intake_bytes = '0;
@@ -181,7 +187,6 @@ module tringa_gather
       open_slot     <= '0;
       open_node     <= '0;
       open_line     <= '0;
-      open_mask     <= '0;
       open_age      <= '0;
       close_pending <= 1'b0;
     end else begin
@@ -199,21 +204,90 @@ module tringa_gather
         open_slot     <= tail[4:0];
         open_node     <= intake_node;
         open_line     <= intake_line;
-        open_mask     <= intake_bytes;
         open_age      <= '0;
         close_pending <= intake_alone;
       end else if (intake_same) begin
-        open_mask     <= open_mask | intake_bytes;
         close_pending <= intake_alone;
       end
     end
   end
 
-  // Slot records, each row clocked only when it is written. The address is
-  // written when the slot opens and the mask once, when it closes.
+  // Byte mask of the open slot
+  tringa_clock_gate u_open_mask_gate (
+    .clk         (clk),
+    .enable      (open_new | intake_same),
+    .test_enable (scan_enable),
+    .gated_clk   (open_clock)
+  );
+
+  always_ff @(posedge open_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      open_mask <= '0;
+    end else if (open_new) begin
+      open_mask <= intake_bytes;
+    end else begin
+      open_mask <= open_mask | intake_bytes;
+    end
+  end
+
+  // ==========================================================================
+  // Mask spill into the slot rows
+  // ==========================================================================
+
+  // A closed mask moves into its row one byte a cycle, so that every row is a
+  // plain byte shift chain and only the lowest byte of a row is ever read.
+  // A close waits while the previous spill has more than one byte to go.
+  logic [63:0]  spill_mask;
+  logic [4:0]   spill_slot;
+  logic [2:0]   spill_count;
+  logic         spill_clock;
+
+  assign close_allowed = ~spill_busy | (&spill_count);
+
+  tringa_clock_gate u_spill_gate (
+    .clk         (clk),
+    .enable      (close_now | spill_busy),
+    .test_enable (scan_enable),
+    .gated_clk   (spill_clock)
+  );
+
+  always_ff @(posedge spill_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      spill_mask <= '0;
+    end else if (close_now) begin
+      spill_mask <= open_mask;
+    end else begin
+      spill_mask <= {8'h00, spill_mask[63:8]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spill_busy  <= 1'b0;
+      spill_slot  <= '0;
+      spill_count <= '0;
+    end else if (close_now) begin
+      spill_busy  <= 1'b1;
+      spill_slot  <= open_slot;
+      spill_count <= '0;
+    end else if (spill_busy) begin
+      spill_busy  <= ~(&spill_count);
+      spill_count <= spill_count + 3'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Slot rows
+  // ==========================================================================
+
+  logic         stage_step;
+
+  // Each row is clocked only when it is written. The address is written when
+  // the slot opens. The mask shifts in from the spill register and shifts out
+  // into the hand-off register, which leaves the row empty.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-    logic        open_clock;
-    logic        close_clock;
+    logic        open_row_clock;
+    logic        mask_row_clock;
     logic [5:0]  row_node;
     logic [25:0] row_line;
     logic [63:0] row_mask;
@@ -222,29 +296,40 @@ module tringa_gather
       .clk         (clk),
       .enable      (open_new && int'(tail[4:0]) == slot),
       .test_enable (scan_enable),
-      .gated_clk   (open_clock)
+      .gated_clk   (open_row_clock)
     );
 
-    tringa_clock_gate u_close_gate (
+    tringa_clock_gate u_mask_gate (
       .clk         (clk),
-      .enable      (close_now && int'(open_slot) == slot),
+      .enable      ((spill_busy && int'(spill_slot) == slot) || (stage_step && int'(handoff_head[4:0]) == slot)),
       .test_enable (scan_enable),
-      .gated_clk   (close_clock)
+      .gated_clk   (mask_row_clock)
     );
 
-    always_ff @(posedge open_clock) begin
+    always_ff @(posedge open_row_clock) begin
       row_node <= intake_node;
       row_line <= intake_line;
     end
 
-    always_ff @(posedge close_clock) begin
-      row_mask <= open_mask;
+    always_ff @(posedge mask_row_clock) begin
+      row_mask <= {spill_mask[7:0], row_mask[63:8]};
     end
 
-    assign slot_node[slot] = row_node;
-    assign slot_line[slot] = row_line;
-    assign slot_mask[slot] = row_mask;
+    assign slot_node[slot]     = row_node;
+    assign slot_line[slot]     = row_line;
+    assign slot_mask_low[slot] = row_mask[7:0];
   end
+
+  // Address read port, shared by the hand-off and the flush sweep
+  logic         stage_first;
+  logic [5:0]   sweep_position;
+  logic [4:0]   port_slot;
+  logic [5:0]   port_node;
+  logic [25:0]  port_line;
+
+  assign port_slot = stage_first ? handoff_head[4:0] : sweep_position[4:0];
+  assign port_node = slot_node[port_slot];
+  assign port_line = slot_line[port_slot];
 
   // ==========================================================================
   // Stream buffer port A
@@ -263,8 +348,8 @@ module tringa_gather
       port_a_data      <= '0;
       port_a_mask      <= '0;
     end else begin
-      port_a_enable[0] <= intake_valid & ~intake_slot[4];
-      port_a_enable[1] <= intake_valid & intake_slot[4];
+      port_a_enable[0] <= intake_valid & ~intake_stall & ~intake_slot[4];
+      port_a_enable[1] <= intake_valid & ~intake_stall & intake_slot[4];
       if (intake_valid) begin
         port_a_address <= {intake_slot[3:0], intake_word};
         port_a_data    <= intake_data;
@@ -277,51 +362,72 @@ module tringa_gather
   // Hand-off
   // ==========================================================================
 
+  // The head mask is staged one byte a cycle into the hand-off register, so a
+  // slot is offered nine cycles after it becomes available. The address is
+  // read in the first staging cycle, and the last byte is held back while
+  // quiesce is requested.
   logic         handoff_available;
-  logic         handoff_load;
   logic         handoff_accept;
-  logic [63:0]  head_mask;
+  logic         stage_start;
+  logic         staging;
+  logic [2:0]   stage_count;
+  logic         handoff_mask_clock;
 
-  assign handoff_available = (handoff_head != tail) & ~(open_valid & (handoff_head[4:0] == open_slot));
+  assign handoff_available = (handoff_head != tail)
+                           & ~(open_valid & (handoff_head[4:0] == open_slot))
+                           & ~(spill_busy & (handoff_head[4:0] == spill_slot));
   assign handoff_accept    = handoff_valid & handoff_ready;
-  assign handoff_load      = handoff_available & (~handoff_valid | handoff_ready) & ~quiesce_request;
-  assign head_mask         = slot_mask[handoff_head[4:0]];
+  assign stage_start       = handoff_available & ~handoff_valid & ~staging & ~quiesce_request;
+  assign stage_step        = staging & ~((&stage_count) & quiesce_request);
+  assign handoff_slot      = handoff_head[4:0];
+  assign handoff_full      = &handoff_mask;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       handoff_head         <= '0;
       handoff_valid        <= 1'b0;
-      handoff_slot         <= '0;
       handoff_node         <= '0;
       handoff_line_address <= '0;
-      handoff_full         <= 1'b0;
-      handoff_mask         <= '0;
+      staging              <= 1'b0;
+      stage_first          <= 1'b0;
+      stage_count          <= '0;
     end else begin
-      if (handoff_load) begin
-        handoff_head         <= handoff_head + 6'd1;
-        handoff_valid        <= 1'b1;
-        handoff_slot         <= handoff_head[4:0];
-        handoff_node         <= slot_node[handoff_head[4:0]];
-        handoff_line_address <= slot_line[handoff_head[4:0]];
-        handoff_full         <= &head_mask;
-        handoff_mask         <= head_mask;
-      end else if (handoff_accept) begin
+      stage_first <= stage_start;
+      if (stage_first) begin
+        handoff_node         <= port_node;
+        handoff_line_address <= port_line;
+      end
+
+      if (stage_start) begin
+        staging     <= 1'b1;
+        stage_count <= '0;
+      end else if (stage_step) begin
+        stage_count <= stage_count + 3'd1;
+        if (&stage_count) begin
+          staging       <= 1'b0;
+          handoff_valid <= 1'b1;
+        end
+      end
+
+      if (handoff_accept) begin
         handoff_valid <= 1'b0;
+        handoff_head  <= handoff_head + 6'd1;
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  tringa_clock_gate u_handoff_mask_gate (
+    .clk         (clk),
+    .enable      (stage_step),
+    .test_enable (scan_enable),
+    .gated_clk   (handoff_mask_clock)
+  );
+
+  always_ff @(posedge handoff_mask_clock or negedge rst_n) begin
     if (!rst_n) begin
-      slot_unhanded <= '0;
+      handoff_mask <= '0;
     end else begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (open_new && int'(tail[4:0]) == slot) begin
-          slot_unhanded[slot] <= 1'b1;
-        end else if (handoff_accept && int'(handoff_slot) == slot) begin
-          slot_unhanded[slot] <= 1'b0;
-        end
-      end
+      handoff_mask <= {slot_mask_low[handoff_head[4:0]], handoff_mask[63:8]};
     end
   end
 
@@ -339,27 +445,51 @@ module tringa_gather
   // ==========================================================================
 
   // A flush covers the aligned group of four lines around its address, so
-  // that one flush serves a whole prefetch request.
-  logic [SLOTS-1:0] flush_pending;
-  logic [SLOTS-1:0] flush_match;
+  // that one flush serves a whole prefetch request. Writes are held while
+  // the sweep compares the slots from the head to the tail, one a cycle,
+  // and the flush ends when the newest matching slot has been taken.
+  logic         sweep_step;
+  logic         sweep_untaken;
+  logic         sweep_hit;
+  logic [5:0]   sweep_distance;
+  logic         flush_seen;
+  logic [4:0]   flush_last;
 
-  always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      flush_match[slot] = slot_unhanded[slot]
-                        & (slot_node[slot] == flush_node)
-                        & (slot_line[slot][25:2] == flush_line_address[25:2]);
-    end
-  end
+  assign sweep_distance = sweep_position - handoff_head;
+  assign sweep_untaken  = ~sweep_distance[5] & ~(handoff_accept & (sweep_distance == 6'd0));
+  assign sweep_hit      = (flush_state == FLUSH_SWEEP)
+                        & (sweep_position != tail)
+                        & ~stage_first
+                        & sweep_untaken
+                        & (port_node == flush_node)
+                        & (port_line[25:2] == flush_line_address[25:2]);
+
+  // A matching open slot is closed when the sweep reaches it
+  assign flush_close = sweep_hit & open_valid & (sweep_position[4:0] == open_slot);
+  assign sweep_step  = (flush_state == FLUSH_SWEEP)
+                     & (sweep_position != tail)
+                     & ~stage_first
+                     & ~(flush_close & ~close_allowed);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      flush_state   <= FLUSH_IDLE;
-      flush_pending <= '0;
-      flush_done    <= 1'b0;
+      flush_state    <= FLUSH_IDLE;
+      flush_done     <= 1'b0;
+      flush_seen     <= 1'b0;
+      flush_last     <= '0;
+      sweep_position <= '0;
     end else begin
       flush_done <= 1'b0;
-      if (handoff_accept) begin
-        flush_pending[handoff_slot] <= 1'b0;
+
+      if (sweep_hit && sweep_step) begin
+        flush_seen <= 1'b1;
+        flush_last <= sweep_position[4:0];
+      end else if (handoff_accept && handoff_slot == flush_last) begin
+        flush_seen <= 1'b0;
+      end
+
+      if (sweep_step) begin
+        sweep_position <= sweep_position + 6'd1;
       end
 
       case (flush_state)
@@ -371,17 +501,19 @@ module tringa_gather
 
         FLUSH_DRAIN: begin
           if (!intake_valid) begin
-            flush_state <= FLUSH_MATCH;
+            flush_state    <= FLUSH_SWEEP;
+            sweep_position <= handoff_head;
           end
         end
 
-        FLUSH_MATCH: begin
-          flush_state   <= FLUSH_WAIT;
-          flush_pending <= flush_match & ~({{(SLOTS-1){1'b0}}, handoff_accept} << handoff_slot);
+        FLUSH_SWEEP: begin
+          if (sweep_position == tail) begin
+            flush_state <= FLUSH_WAIT;
+          end
         end
 
         FLUSH_WAIT: begin
-          if (flush_pending == '0) begin
+          if (!flush_seen || (handoff_accept && handoff_slot == flush_last)) begin
             flush_state <= FLUSH_RELEASE;
             flush_done  <= 1'b1;
           end
@@ -484,10 +616,15 @@ module tringa_gather
   // ==========================================================================
 
   // Only a slot that the transmitter took can come back
-  assert property (@(posedge clk) disable iff (!rst_n)
-                  !handoff_done || ((free_head != handoff_head) && !(handoff_valid && free_head[4:0] == handoff_slot)));
+  assert property (@(posedge clk) disable iff (!rst_n) !handoff_done || (free_head != handoff_head));
 
   // Never more slots in use than the buffers hold
   assert property (@(posedge clk) disable iff (!rst_n) used <= 6'd32);
+
+  // A row is never spilled into and staged out at once
+  assert property (@(posedge clk) disable iff (!rst_n) !(spill_busy && stage_step && spill_slot == handoff_head[4:0]));
+
+  // A waiting write never loses its place
+  assert property (@(posedge clk) disable iff (!rst_n) !(intake_stall && write_ready));
 
 endmodule
