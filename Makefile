@@ -9,7 +9,7 @@ SHELL       := /bin/bash
 
 BUILD_DIR   ?= build/tringa
 DESIGN_JSON ?= design.json
-SDC_FILE    ?= flow/sdc/tringa_func.sdc
+SDC_FILE    ?= flow/sdc/tringa_flow.sdc
 THREADS     := 8
 
 export BUILD_DIR DESIGN_JSON SDC_FILE
@@ -29,7 +29,7 @@ floorplan_INPUTS := flow/floorplan.tcl flow/macros.tcl flow/config.tcl $(BUILD_D
                     $(wildcard flow/scan_replace.tcl)
 pdn_INPUTS       := flow/pdn.tcl flow/config.tcl $(BUILD_DIR)/2_floorplan.odb
 place_INPUTS     := flow/place.tcl flow/config.tcl $(BUILD_DIR)/3_pdn.odb \
-                    $(wildcard $(SDC_FILE)) $(wildcard flow/scan_stitch.tcl)
+                    $(wildcard $(SDC_FILE)) flow/sdc/tringa.sdc $(wildcard flow/scan_stitch.tcl)
 image_INPUTS     := flow/report.tcl flow/config.tcl $(BUILD_DIR)/4_place.odb
 
 # ----------------------------------------------------------------------------

@@ -15,6 +15,8 @@ set test_modes [expr {$tringa_mode in {shift capture}}]
 # Test mode selects clk for the host and ring-input registers and shares the
 # local bus pads with scan; functional modes hold both controls low. The
 # input pads pass no constant, so the case is set on their core-side pins too.
+# The flow's own mode is functional with scan_en left free, so that placement
+# buffers the scan enable net and repairs hold on the scan paths.
 if {$test_modes} {
     set test_mode_value 1
 } else {
@@ -27,8 +29,10 @@ if {$tringa_mode eq "shift"} {
 }
 set_case_analysis $test_mode_value [get_ports test_mode]
 set_case_analysis $test_mode_value [get_pins u_pad_test_mode/p2c]
-set_case_analysis $scan_en_value [get_ports scan_en]
-set_case_analysis $scan_en_value [get_pins u_pad_scan_en/p2c]
+if {$tringa_mode ne "flow"} {
+    set_case_analysis $scan_en_value [get_ports scan_en]
+    set_case_analysis $scan_en_value [get_pins u_pad_scan_en/p2c]
+}
 
 # ----------------------------------------------------------------------------
 # Clocks
@@ -146,6 +150,21 @@ if {$test_modes} {
     # enable path is still timed.
     set_output_delay -clock clk_core -max 10.0 $scan_inputs
     set_output_delay -clock clk_core -min 0.0 $scan_inputs
+}
+
+# In the functional modes the chain heads' scan data pins also hang on
+# lb_ad[15:0]. With scan_en low the scan flops ignore them, so these
+# inputs reach no clk_core register in function.
+if {!$test_modes} {
+    set chain_inputs [get_ports {lb_ad[0] lb_ad[1] lb_ad[2] lb_ad[3] lb_ad[4] lb_ad[5] lb_ad[6] lb_ad[7] lb_ad[8] lb_ad[9] lb_ad[10] lb_ad[11] lb_ad[12] lb_ad[13] lb_ad[14] lb_ad[15]}]
+    # Scan data only, ignored while scan_en is low
+    set_false_path -from $chain_inputs -to [get_clocks clk_core]
+}
+
+# The flow times scan_en as a core-clock input so that its net is buffered.
+if {$tringa_mode eq "flow"} {
+    set_input_delay -clock clk_core -max 2.0 [get_ports scan_en]
+    set_input_delay -clock clk_core -min 0.0 [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------
