@@ -70,7 +70,8 @@ Table 1.1 Findings
      - serious
      - Each reset clears both halves of every crossing it touches. Ports
        refuse transfers until the logic behind them is out of reset, and the
-       elastic buffer restarts half full after the first idle.
+       elastic buffer restarts at its starting fill and discards up to the
+       first idle.
      - ``+test=reset_core``, ``+test=reset_rin``: reset in mid-traffic,
        access in the first cycle after release
    * - L2
@@ -94,9 +95,10 @@ Table 1.1 Findings
        target ignored; a full queue drew a retry echo for each of about 19
        packets in flight.
      - serious
-     - Duplicates draw a cumulative echo. A gap draws one retry echo and
-       later packets are dropped until the missing one arrives. The source
-       ignores retry echoes below its resend point and backs off on busy.
+     - Duplicates are counted into the cumulative acknowledgement. A gap
+       draws one retry echo and later packets are dropped until the missing
+       one arrives. The source ignores a retry echo while a resend to that
+       target is under way and backs off on busy.
      - ``+test=errors``: CRC error on the last echo of a burst;
        ``+test=receive``: queue held full; message model
    * - L5
@@ -104,9 +106,9 @@ Table 1.1 Findings
        cycles, and a fast upstream clock overflowed the bypass FIFO after
        about 12.8 ms.
      - serious
-     - The 6-cycle bound applies without contention. Every packet is
-       followed by an idle that transit nodes keep, and a node inserts only
-       with its FIFO empty.
+     - The 6-cycle bound applies without contention. The bypass FIFO keeps
+       exactly one idle after each packet, and a node inserts only with its
+       FIFO empty, which holds the fill within 64 words.
      - ``+test=bypass``: upstream clock 0.2% fast, densely packed input,
        FIFO bound asserted
    * - B1
@@ -160,16 +162,19 @@ Table 1.1 Findings
      - serious
      - A packet that has itself waited past FAIR_WAIT is never held, and the
        node that cleared GO sets it again for RING_TURN cycles.
-     - ``+test=fairness``: four nodes sending two hops on; liveness in the
-       message model
+     - ``+test=fairness``: saturated upstream that obeys and clears GO;
+       liveness in the message model
    * - R2-3
      - A corrupted reset notice leaves the target's old state. New writes
        numbered from 0 count as duplicates, are dropped and are
        acknowledged, so ten writes vanish.
      - serious
-     - The notice is repeated until an ECHO_RESYNC returns, and nothing else
-       is sent to that node before it.
-     - ``+test=reset_chip``: notice corrupted once; message model
+     - The notice is repeated in numbered rounds until an ECHO_RESYNC with
+       the latest round returns, and nothing else is sent to that node
+       before it.
+     - ``+test=reset_chip``: first notice lost on the ring;
+       ``+test=reset_core``: first resync answers an older notice; message
+       model
    * - R2-4
      - A host polling a remote flag hits its held line and reads the old
        value forever.
@@ -188,6 +193,7 @@ Table 1.1 Findings
      - The ring output budget of 4.5 ns lets data leave 5.2 ns after the
        clock, 1.7 ns later than the next node's 4.0 ns input budget allows.
      - serious
-     - A project constraint of 6.5 ns maximum output delay on the ring
-       outputs keeps data within 3.5 ns of ``rout_clk``.
-     - sign-off port budgets with the project constraint
+     - A project constraint of 6.5 ns maximum output delay on ``rout_data``
+       and ``rout_flag`` against ``rout_clk`` keeps data within 3.5 ns of
+       the clock.
+     - sign-off timing with the 6.5 ns output delay of flow/sdc/tringa.sdc

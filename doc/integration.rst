@@ -65,7 +65,9 @@ remote window are refused.
 
 A node in reset, in BIST or without power breaks the ring. Packets that
 other nodes send through it are lost and are recovered by their retries,
-or reported lost after RETRY_LIMIT resends.
+or reported lost after RETRY_LIMIT resends. After a loss the sender runs
+the reset handshake with that node again (specification, section 3.3), so
+traffic resumes once the ring is whole.
 
 3.2 Register sequence
 ---------------------
@@ -86,6 +88,7 @@ Step  Register             Action
 6     timer registers      change only if the ring needs other values
 7     INT_ENABLE           enable at least RQ_NONEMPTY and LOST_REQUEST
 8     CONTROL              NODE_ID, SCRUB on exactly one node of the ring, ENABLE = 1
+                           (once after each core reset)
 ====  ===================  ===========================================================
 
 The translation SRAM is not cleared by a reset, so step 4 must write every
@@ -106,7 +109,8 @@ must be drained steadily, because a full queue makes other nodes back off.
 
 A remote read that returns all ones may be a real value or a read answered
 pending. STATUS.LINE_PENDING tells them apart, and repeating the read returns
-the line once it has arrived. A host that polls a remote flag simply reads
+the line once it has arrived. STATUS.LINE_ARRIVED, enabled in INT_ENABLE,
+tells the host when to repeat it. A host that polls a remote flag simply reads
 it again, and each read after the first fetches the line afresh.
 
 A single remote write is posted. To know that it has been delivered, read

@@ -223,7 +223,7 @@ Offset           Name             Access      Reset       Fields
 0x100            ID               RO          0x54524E47  "TRNG"
 0x104            CONTROL          RW          0           NODE_ID [5:0], ENABLE [8], SCRUB [9]
 0x108            STATUS           W1C         0           table 4.2
-0x10C            INT_ENABLE       RW          0           bit i enables STATUS bit i
+0x10C            INT_ENABLE       RW          0           [9:0], bit i enables STATUS bit i
 0x110            MEMBERS_LO       RW          0           node present, nodes 31..0
 0x114            MEMBERS_HI       RW          0           node present, nodes 63..32
 0x118            READ_WAIT        RW          112         core cycles before a read is answered pending
@@ -231,7 +231,7 @@ Offset           Name             Access      Reset       Fields
 0x120            RETRY_TIME       RW          2048        retry timer, core cycles
 0x124            FAIR_WAIT        RW          256         fairness wait limit, core cycles
 0x128            RING_TURN        RW          800         core cycles with GO set again
-0x12C            GATHER_TIMEOUT   RW          64          core cycles a partial gather slot waits
+0x12C            GATHER_TIMEOUT   RW          64          core cycles from a slot's first write
 0x130            BACKOFF          RW          256         busy backoff, core cycles
 0x134            RETRY_LIMIT      RW          8           resends before a packet is reported lost
 0x140            CRC_COUNT        RO, WC      0           packets for this node with a CRC error
@@ -262,14 +262,16 @@ Bit  Name            Set when
 0    LINE_PENDING    a remote read is answered pending (section 5.2)
 1    LOST_REQUEST    a packet is reported lost after RETRY_LIMIT resends
 2    CRC_ERROR       a packet for this node fails its CRC
-3    LINK_DOWN       the ring input is in reset, or memory BIST quiesces
-                     the node
+3    LINK_DOWN       the ring input is in reset, the elastic buffer runs
+                     empty, or memory BIST quiesces the node
 4    BUSY_SEEN       a busy echo arrives
 5    NO_TRANSLATION  a remote access finds its window invalid, not
                      writable for a write, or the node not enabled
 6    PEER_RESET      a reset notice arrives from another node
 7    SCRUBBED        the scrubbing node removes a packet
 8    RQ_NONEMPTY     level, RO
+9    LINE_ARRIVED    a line that a read answered pending waited for has
+                     arrived
 ===  ==============  ===================================================
 
 Table 4.3 gives a translation entry.
@@ -297,8 +299,13 @@ After reset the node forwards passing packets and sends nothing of its own.
 Software writes CONTROL.NODE_ID, MEMBERS, the translation entries it uses and
 any timer it changes, and then sets CONTROL.ENABLE. The node then performs the
 reset handshake with every node in MEMBERS (specification, section 3.4).
-While ENABLE is 0 every remote access is handled as one to an invalid window,
-and packets addressed to NODE_ID are forwarded like passing packets.
+ENABLE is set once after each core reset. To take a node out of service and
+back, software resets the core.
+
+While ENABLE is 0 the node takes no packet and sends nothing of its own (no
+request, response, echo or notice). Packets addressed to NODE_ID are forwarded
+like passing packets, and every remote access is handled as one to an
+invalid window.
 
 5 Remote memory window
 ======================
@@ -317,10 +324,11 @@ Window attributes               Packet
 GATHER = 1, STRICT = 0          Writes to one line merge into one gather
                                 slot. The slot is sent when all 64 bytes are
                                 written (line write), when the next remote
-                                write goes to another line, after
-                                GATHER_TIMEOUT cycles without a write, or
-                                before a read of the same line (masked write
-                                if not full).
+                                write goes to another line, GATHER_TIMEOUT
+                                cycles after its first write, or when a
+                                read request flushes it (specification,
+                                section 2.5). A slot that is not full leaves
+                                as a masked write.
 GATHER = 0 or STRICT = 1        Every data phase is sent at once as its own
                                 masked write.
 ==============================  ============================================
@@ -342,12 +350,13 @@ request also leaves only after every write dispatched before it.
 
 A read that misses issues a demand read for its line, after any gather slot
 of that line has been sent. In a PREFETCH window the stream tracker also
-asks for the following lines, up to four lines in one read request (two
-when the design is built with more than 8 streams). If the line has not
+asks for the following lines, up to four lines in one read request
+(specification, section 2.4). If the line has not
 arrived after READ_WAIT core cycles, the read is answered with all ones and
-STATUS.LINE_PENDING is set. The line still arrives and is held, and the next
-read of the word returns it. A read of a line whose read request is reported
-lost is answered with all ones, and STATUS.LOST_REQUEST is set.
+STATUS.LINE_PENDING is set. The line still arrives and is held,
+STATUS.LINE_ARRIVED is set when it does, and the next read of the word
+returns it. A read of a line whose read request is reported lost is answered
+with all ones, STATUS.LOST_REQUEST is set and LINE_PENDING is not.
 
 With the default settings READ_WAIT (1,120 ns) ends before HOLD (1,280 ns),
 so a read that misses is answered pending and does not time out. Software
@@ -411,7 +420,9 @@ Bits   Field   Value
 
 Line i of a request is at its address + 64 * i. The sixteenth RESP_DATA
 write waits in the command queue until a response slot is free, which is
-at most until an earlier response is acknowledged or reported lost.
+at most until an earlier response is acknowledged or reported lost. A
+response to a node that is not in step is dropped and reported lost
+(specification, section 3.3).
 
 7 Ring link
 ===========
@@ -448,9 +459,10 @@ S1      5:0      SOURCE  sending node
 ======  =======  ======  ================================================
 
 With ACKV set, S0 acknowledges every packet of class ACKC that TARGET sent
-to SOURCE, up to and including number ACKSEQ. Any packet may carry it. A
-node takes a packet when S0[6:0] equals {0, NODE_ID} and CONTROL.ENABLE is
-set, and forwards every other packet unchanged except for PASSED. A packet
+to SOURCE, up to and including number ACKSEQ. Only data packets (CMD 1 to
+4) carry it. Echoes and reset notices are sent with ACKV at 0, and with ACKV
+at 0 the receiver ignores ACKC and ACKSEQ. A node takes a packet when
+S0[6:0] equals {0, NODE_ID} and CONTROL.ENABLE is set, and forwards every other packet unchanged except for PASSED. A packet
 with BCAST set is forwarded.
 
 Table 7.2 gives the commands. The class of a request is 0 and that of a
@@ -465,14 +477,14 @@ CMD   Name           Class  Symbols  SEQ
 2     MASKED_WRITE   0      41       packet number
 3     READ_REQUEST   0      5        packet number
 4     READ_RESPONSE  1      36       packet number
-5     RESET_NOTICE   --     3        0
+5     RESET_NOTICE   --     3        notice round
 6     ECHO_ACK0      0      3        last number accepted
 7     ECHO_ACK1      1      3        last number accepted
 8     ECHO_BUSY0     0      3        number refused
 9     ECHO_BUSY1     1      3        number refused
 10    ECHO_RETRY0    0      3        number expected
 11    ECHO_RETRY1    1      3        number expected
-12    ECHO_RESYNC    --     3        0
+12    ECHO_RESYNC    --     3        round of the notice answered
 ====  =============  =====  =======  ==============================
 
 Other CMD values are reserved. A packet for this node with a reserved
@@ -545,9 +557,10 @@ specification, section 3. At the pins the following hold:
   measured pin to pin by the bypass run, and the six-cycle part from the
   elastic buffer read to the output register is given in the specification,
   section 2.7.
-* The output never deletes the idle that follows a packet. The elastic
-  buffer deletes at most one idle in 5,000 symbols, and only when the
-  upstream clock is the faster one.
+* The output never deletes the idle that follows a packet. Further idles
+  between passing packets are not kept in number, and every idle leaves
+  with the node's own GO bit. The elastic buffer deletes at most one idle in
+  5,000 symbols, and only when the upstream clock is the faster one.
 * The two ring clocks may differ by up to 100 ppm from nominal each.
 
 8 Reset behaviour
@@ -595,7 +608,7 @@ CORE               Writing 0 to RESET_CTRL.CORE releases the core. Both
                    line and receive-queue word is lost. The node sends reset
                    notices once ENABLE is set again.
 RIN                Writing 0 to RESET_CTRL.RIN releases the ring input. The
-                   elastic buffer restarts half full and discards every
+                   elastic buffer restarts at a fill of 6 and discards every
                    symbol up to the first idle, so a packet whose first
                    symbol arrives before that idle is dropped and recovered
                    by its sender's retry. Sequence state is kept.
@@ -624,8 +637,9 @@ Table 9.1 Outcomes
    * - Case
      - Outcome
    * - Read of a line with a gathered write pending
-     - The gather slot is sent first, and the read request is issued only
-       after the write has reached the transmitter. Both are class 0 to the
+     - The gather slot is sent first (specification, section 2.5), and the
+       read request is issued only after the write has reached the
+       transmitter. Both are class 0 to the
        same node, so the target applies the write first and the read
        returns the written bytes.
    * - Host write to a line whose prefetch is valid
@@ -656,9 +670,10 @@ Table 9.1 Outcomes
    * - Echo that arrives after its packet was retried
      - The first acknowledgement that covers a number frees its slot. An
        acknowledgement, busy or retry echo whose number is outside the
-       window of unacknowledged packets is ignored, and a retry echo below
-       the current resend point is ignored. The retried copy reaches the
-       target as a duplicate and is dropped with a cumulative echo.
+       window of unacknowledged packets is ignored, and so is a retry echo
+       that meets a resend already under way (specification, section 3.3).
+       The retried copy reaches the target as a duplicate, is dropped, and
+       is counted into the cumulative acknowledgement.
    * - Polling a remote word
      - Each word of a held line is returned to the host at most once. The
        second read of the word fetches the line again and sees the remote
@@ -696,11 +711,14 @@ Timer                  Default     Started by
 echo delay             160         the oldest unacknowledged packet from a source
                                    and class; an echo also leaves when 4 packets
                                    are pending, and at once for busy or gap
-retry time             2048        the oldest unacknowledged packet of a class
+retry time             2048        the last send of each unacknowledged packet
+                                   (specification, section 3.3)
+notice round           2048        the previous round of reset notices, while a
+                                   member is out of step (RETRY_TIME)
 backoff                256         a busy echo, before the packet is resent
 fair wait              256         a new packet waiting to be sent
 ring turn              800         the starved packet leaving, GO set in idles
-gather timeout         64          the last write to a partial gather slot
+gather timeout         64          the first write to a gather slot
 =====================  ==========  ===============================================
 
 11 Test access

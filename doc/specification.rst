@@ -22,9 +22,11 @@ the ring input on the 100 MHz clock forwarded by the upstream node. Each ring
 link moves one 64-byte data packet every 40 core cycles.
 
 The pins, registers, packet formats and reset behaviour at the ports are
-given in the Tringa-SMA chip interface. The design is sized for 8 prefetch
-streams (parameter ``STREAMS``, 4 to 12) and about 32,000 cells. The
-measured cell count is given in the run records of synthesis.
+given in the Tringa-SMA chip interface. The design has 4 prefetch streams
+(parameter ``STREAMS``, 4 to 12). The plan sized it at 8 streams and about
+32,000 cells, and ``STREAMS`` was set to the value whose first synthesis came
+nearest that count. The counts at both values are given in the run record
+R01 First synthesis and stream count, section 3.
 
 2 Units and pipelines
 =====================
@@ -105,44 +107,60 @@ read at once. Every read command produces exactly one response, in order.
 
 The read engine has ``STREAMS`` stream trackers. Each holds a node, the next
 line address, a direction, and ``SLOTS`` line slots (4 when ``STREAMS`` is 8
-or fewer, otherwise 2), so the line buffers hold at most 32 lines. Line
-buffer 0 holds the slots of the first half of the trackers and line buffer
-1 the rest. The receiver writes port A and the host reads port B.
+or fewer, otherwise 2). The line buffers have room for 32 lines, and with 4
+trackers of 4 slots 16 of them are used. Line buffer 0 holds the slots of the
+first half of the trackers and line buffer 1 the rest. The receiver writes
+port A and the host reads port B.
 
-A host read compares its line with every slot in one cycle. A held line
-returns its word, and each word is returned at most once, so a repeated read
-(a poll) fetches the line again. A miss takes the least recently used
-tracker whose request is not outstanding, asks the write-gather unit to hand
-over any slot of the line, and then issues a read request for up to
-``SLOTS`` lines. Each tracker has at most one request outstanding, and the
-request carries the tracker index as its tag. Line slots carry a discard
+Reads are handled one at a time. A host read compares its line with every
+slot in one registered cycle, and a hit is answered 6 cycles after the read
+is accepted. Each word of a held line is returned at most once. A read of a
+word that was already returned drops every copy of the line and fetches it
+again, so a poll sees the remote memory afresh. A miss takes the least
+recently used tracker whose request is not outstanding and issues a read
+request for up to ``SLOTS`` lines, after the write-gather unit has handed
+over the writes of those lines (section 2.5). A request stays inside one
+aligned group of ``SLOTS`` lines, and a prefetch never crosses a 64 KB page
+of the remote node. Each tracker has at most one request outstanding, and
+the request carries the tracker index as its tag. Line slots carry a discard
 flag. A host write to a pending line sets the flag, and the response for it
 is dropped on arrival. A slot is reused only after its response has arrived
 or its request has been reported lost.
 
 In a window without PREFETCH or with STRICT a request fetches one line, which
 is discarded after the read that asked for it has been answered. A read that
-waits more than READ_WAIT cycles is answered pending with all ones.
+waits more than READ_WAIT cycles is answered pending with all ones, and
+STATUS.LINE_ARRIVED is set when a line that such an answer waited for
+arrives. A read whose request is reported lost is answered with all ones and
+the error bit, not as pending.
 
 2.5 Write-gather unit
 ---------------------
 
-The stream buffers hold 32 gather slots of 64 bytes. A write enters the
-slot of its node and line, using the macro's bit mask for its byte enables,
-and a byte-valid mask of 64 bits per slot is kept in flops. A slot is handed
-to the transmitter when it is full, when the next remote write goes to
-another line, after GATHER_TIMEOUT cycles, at once in a window without
-GATHER or with STRICT, and before a read of its line. A full slot becomes a
-line write and a partial slot a masked write with its byte mask. The slot
-is freed when the transmitter has copied it into a retry store.
+The stream buffers hold 32 gather slots of 64 bytes, which are used as a
+ring. At most one slot is open at a time. A write to the node and line of
+the open slot merges into it, using the macro's bit mask for its byte
+enables, and a byte-valid mask of 64 bits per slot is kept in flops. The open
+slot is closed when it is full, when the next remote write goes to another
+line, GATHER_TIMEOUT cycles after its first write, at once in a window
+without GATHER or with STRICT, and when a read request needs it. Closed slots
+are handed to the transmitter in ring order. A full slot becomes a line write
+and a partial slot a masked write with its byte mask. Slots are freed in the
+same order, when the transmitter has copied them into a retry store.
+
+Every read request, prefetches included, first flushes the gathered writes
+of its aligned group of four lines. The read engine issues the request only
+when no slot of that group remains to be handed over, so one flush serves a
+whole prefetch.
 
 2.6 Transmitter
 ---------------
 
 The transmitter chooses, in this order, passing traffic from the bypass
-FIFO, echoes, retransmissions and new packets. New packets of class 0 come
-from the write-gather unit and the read engine, and those of class 1 from
-the response port. Retry store 0 holds class 0 and retry store 1 class 1, so
+FIFO, echoes, reset notices, retransmissions and new packets. The node's own
+packet starts only when the bypass FIFO is empty and no write into it is
+pending. New packets of class 0 come from the write-gather unit and the read
+engine, and those of class 1 from the response port. Retry store 0 holds class 0 and retry store 1 class 1, so
 responses never wait behind requests. Each store has 24 slots of 21 words,
 enough for the longest packet, and a slot is freed as soon as its packet is
 acknowledged. The CRC is computed as the symbols leave, so a header can be
@@ -153,13 +171,24 @@ of the bypass path and the node's own packets.
 ----------------------------
 
 Symbols are captured on ``rin_clk`` and written into a 16-entry elastic
-buffer of 17 bits, which the core reads. The reader keeps the buffer near
-half full by deleting or inserting idles. It deletes only idles that are not
-the first after a packet, and at most one in 5,000 symbols.
+buffer of 17 bits, which the core reads. The read side starts when it sees 6
+or more entries and discards symbols up to the first idle. The write side
+deletes an idle only when it is the second of two idles and the write-side
+fill is 13 or more, so the idle after a packet is never deleted. The read
+side inserts an idle only after an idle and at a read-side fill of 3 or
+less. A buffer that runs empty reports the link down and starts again as
+after a ring input reset.
 
 The destination compare takes S0 [6:0] against {0, NODE_ID}. Packets for
-other nodes pass through the bypass FIFO. Table 2.3 gives the bypass
-pipeline, one register per cycle.
+other nodes pass through the bypass FIFO, which stores the symbols of each
+passing packet and exactly one idle after it. Every other idle is dropped at
+the FIFO input, and the output sends idles with the node's current GO bit
+whenever it has nothing else to send. The fill of the FIFO is held to 64 of
+the macro's 256 words, and an assertion in the RTL checks that bound. Because
+the node's own packet starts only with the FIFO empty (section 2.6), the
+fill never exceeds the longest packet with its idle plus the slack of the
+elastic buffer, which is well inside 64 words. Table 2.3 gives the bypass pipeline, one register
+per cycle.
 
 Table 2.3 Bypass pipeline
 
@@ -185,7 +214,8 @@ Packets for this node are checked for their CRC. Read responses go to the
 read engine, requests to the receive queue and echoes to the sequence
 checker. The sequence checker keeps the expected number of every source and
 class, matches responses to outstanding requests, releases retry-store slots
-on acknowledgements, and raises a retry on a gap or a busy echo. The receive
+on acknowledgements, and raises a retry on a gap, a CRC error or a busy
+echo. The receive
 queue write pointer moves only after a good CRC.
 
 3 Ring protocol
@@ -203,8 +233,11 @@ class, and a target checks them per source and class. Class 0 holds the
 requests (line writes, masked writes and read requests) and class 1 the read
 responses. Both tables have 64 x 2 entries.
 
-A target that receives a packet of class c from source s with number n, and
-expects e, takes d = (n - e) mod 64 and acts as table 3.1 gives.
+A target drops every packet from a source that is not in step with it
+(section 3.4). A target that receives a packet of class c from a source s in
+step with number n, and expects e, takes d = (n - e) mod 64 and acts as
+table 3.1 gives. A source and class is blocked after a busy or a retry echo,
+until the awaited number arrives.
 
 Table 3.1 Target actions
 
@@ -215,61 +248,95 @@ d           Action
             the receive queue for its whole entry. A response always has
             room in its line slot, or it is dropped because its slot is
             marked discard. A request without room is dropped and answered
-            with ECHO_BUSYc carrying n, and e is unchanged.
-1 to 31     Gap. Send one ECHO_RETRYc carrying e, then drop this and every
-            later packet of s and c until number e arrives.
-32 to 63    Duplicate. Drop it and answer ECHO_ACKc carrying e - 1.
+            with ECHO_BUSYc carrying n, e is unchanged, and s and c are
+            blocked as for a gap.
+1 to 31     Gap. Unless s and c are already blocked, send one ECHO_RETRYc
+            carrying e. Drop this and every later packet of s and c until
+            number e arrives.
+32 to 63    Duplicate. Drop it and count it into the pending
+            acknowledgement of s and c, which carries e - 1.
 ==========  ===============================================================
 
-A packet for this node with a CRC error is dropped and counted, and no echo
-is sent, because its source and class cannot be trusted. The next packet
-from that source shows a gap and draws a retry echo, and the source's retry
-timer recovers a lost last packet.
+A packet for this node that fails its CRC is dropped and counted in
+CRC_COUNT. If its CMD is a data command (1 to 4), the source named in S1 is
+in step and its class is not already blocked, the target sends one
+ECHO_RETRYc with the class c of CMD and SEQ set to e, to that source. It
+then drops later packets of that source and class until e arrives, as for
+a gap. A corrupted S1 can name the wrong source or class, and the echo then
+causes at most a resend that its target drops as a duplicate.
 
 3.2 Acknowledgements
 --------------------
 
-Acknowledgements are cumulative. One rides in S0 of the next packet to the
-same node if that leaves within ECHO_DELAY cycles. Otherwise ECHO_ACKc is
-sent when four packets are waiting for acknowledgement, ECHO_DELAY cycles
-after the oldest of them arrived, or at once for a busy or a gap.
+Acknowledgements are cumulative. A pending acknowledgement rides in S0 of
+the next data packet to the same node. Echoes and reset notices carry none
+and are sent with ACKV at 0. Without a data packet to carry it, ECHO_ACKc is
+sent when four packets are waiting for acknowledgement or ECHO_DELAY cycles
+after the oldest of them arrived. A duplicate counts as a packet waiting for
+acknowledgement and draws no echo of its own. Busy and retry echoes are sent
+at once. The checker keeps four pending acknowledgements, and one for a
+fifth source and class leaves at once as an echo.
 
 3.3 Source rules
 ----------------
 
 Retry store 0 holds class 0 and retry store 1 class 1, each in 24 slots. A
 slot is freed when a cumulative acknowledgement covers its number. The
-source acts on echoes as follows:
+source acts on echoes and timers as follows:
 
-* ECHO_RETRYc with number r: resend from r in order, but only if r is at or
-  after the current resend point within the window of unacknowledged
-  numbers. Otherwise the echo is ignored.
-* ECHO_BUSYc with number r: wait BACKOFF cycles and resend from r. A target
-  that has answered busy may hold at most four slots of that class. New
-  packets to it wait, and packets to other targets go on.
+* ECHO_RETRYc with number r: acknowledge r - 1 and resend from r in order.
+  The echo is ignored while a resend to that target is queued or running.
+* ECHO_BUSYc with number r: acknowledge r - 1, wait BACKOFF cycles and
+  resend from r. The busy echo replaces any resend queued for that target.
+  Up to four busy targets are tracked per class. A tracked target may hold
+  at most four slots of that class until it acknowledges again, new packets
+  to it wait, and packets to other targets go on. A busy target beyond the
+  four tracked is backed off but not limited.
 * An acknowledgement or echo whose number is outside the window of
   unacknowledged packets is ignored.
-* Retry timer. If the oldest unacknowledged packet of a class is older than
-  RETRY_TIME, the source resends from it.
+* Retry timer. The timer of each class works in steps of RETRY_TIME / 2, so
+  a packet times out between 1 and 1.5 times RETRY_TIME after it was last
+  sent. The source then resends from the oldest unacknowledged packet of
+  that target.
 * After RETRY_LIMIT resends of the same packet, the packet is dropped and
   reported lost (STATUS.LOST_REQUEST, LOST_COUNT, LOST_INFO), and its slot
-  is freed.
+  is freed. The peer is then restarted locally. The other packets held for
+  it are renumbered from 0, the receiver's sequence state for it is
+  cleared, and the reset handshake runs again (section 3.4).
+
+A read request or a gather hand-off is accepted into retry store 0 only
+while a slot is free, its target is in step, and the target has not used its
+four slots as a busy target. Otherwise it waits. A new packet whose target is
+out of step, or has a resend queued or running, is marked sent without going
+out, and the resend carries it in order. A response is taken into retry
+store 1 whenever a slot is free, and one whose target is out of step when it
+is committed is dropped and reported lost.
 
 3.4 Reset handshake
 -------------------
 
-When CONTROL.ENABLE goes to 1 after a core reset, the node sends a
-RESET_NOTICE to each node in MEMBERS except itself, and repeats it every
-RETRY_TIME cycles until that node answers ECHO_RESYNC. It sends no other
-packet to a node before then. Until the ECHO_RESYNC arrives it ignores
-echoes and acknowledgements from that node and drops its other packets
-without an echo, and their source recovers them by retry after the
-handshake.
+The notices are sent in rounds. When CONTROL.ENABLE goes to 1 after a core
+reset, the node starts round 1 and sends a RESET_NOTICE to each node in
+MEMBERS except itself. A new round starts every RETRY_TIME cycles while a
+member has not answered, and whenever a retry limit restarts a peer, and it
+sends a notice to each member still out of step. The round number is
+incremented for each new round, modulo 64, and every notice carries it in
+SEQ. A peer answers with ECHO_RESYNC carrying the same number. The answer
+counts, and the peer is in step, only if the number matches the latest
+notice sent to that peer. An answer to an earlier notice is ignored, because
+a repeated notice may still be in flight, and the peer's second restart
+would renumber data that the earlier answer had let through.
+
+Until a peer is in step, the node drops every packet from it except a reset
+notice or a resync, and sends it nothing but notices and resync answers.
+Packets dropped in this way are recovered by retry after the handshake.
 
 A node that receives a RESET_NOTICE from s sets its sequence state for s to
 zero in both directions and both classes, renumbers the packets that it holds
 for s from 0 in their order, sets STATUS.PEER_RESET and answers ECHO_RESYNC.
-A repeated notice is answered again.
+A repeated notice is answered again. A notice that arrives while a restart
+of any peer is still running is not answered, and the answer is given when s
+repeats the notice.
 
 3.5 Passing traffic and scrubbing
 ---------------------------------
@@ -281,11 +348,12 @@ set, setting STATUS.SCRUBBED. A packet whose target is absent, or whose
 target field was corrupted, therefore leaves the ring within two turns, and
 the source's retry timer takes over.
 
-The transmitter gives passing traffic priority. A node inserts its own
-packet only when its bypass FIFO is empty and the input is not in the middle
-of a packet, and passing packets queued behind it wait at most the length of
-that packet. After each packet the node sends at least one idle, and transit
-nodes keep the idles that follow packets, so the FIFO drains.
+The transmitter gives passing traffic priority (section 2.6), so passing
+packets queued behind the node's own packet wait at most the length of that
+packet. After each packet the node sends
+at least one idle. The bypass FIFO keeps the idle that follows each passing
+packet, so every packet reaches the next node with its idle, and each
+further idle on the input lets the FIFO drain by one word.
 
 3.6 Fairness
 ------------
@@ -307,8 +375,9 @@ symbols the wait is at most L x p / (1 - p) cycles, where p is the share of
 the output taken by passing traffic and its idles. For p up to 0.9 and the
 longest packet (41 symbols) the echo leaves within 160 + 41 + 369 = 570
 cycles. The round trip of a 64-node ring is then about 64 x 15 + 37 + 570 + 3
-= 1,570 cycles, below the RETRY_TIME default of 2,048, so a run without
-injected errors or busy targets retransmits nothing at that load.
+= 1,570 cycles, below the RETRY_TIME default of 2,048, the earliest time
+at which a packet can time out, so a run without injected errors or busy
+targets retransmits nothing at that load.
 
 3.8 Model results
 -----------------
@@ -378,9 +447,10 @@ core (CORE)         The core, the host halves of both FIFOs and the elastic
                     After release and ENABLE, the node runs the reset handshake.
 ring input (RIN)    The ring input capture and the elastic buffer. Symbols are
                     dropped, the core reads an empty buffer and counts
-                    link-down. After release the reader starts half full and
-                    discards symbols up to the first idle. The core keeps its
-                    sequence state, and lost packets are recovered by retries.
+                    link-down. After release the reader starts at a fill of
+                    6 and discards symbols up to the first idle. The core
+                    keeps its sequence state, and lost packets are recovered
+                    by retries.
 TAP                 Test-Logic-Reset, entered by ``rst_n`` or five TCK edges
                     with TMS high. A running BIST is aborted and its
                     controllers return to idle.
@@ -476,13 +546,14 @@ is reset. The final netlist is shown passing BIST by simulation.
 9 Scan
 ======
 
-Every core register is on one of 16 scan chains of about 500 registers,
-with inputs on ``lb_ad[15:0]`` and outputs on ``lb_ad[31:16]`` (chip
-interface, table 11.3). Each chain has one clock, and a lockup latch is
-inserted where a chain crosses between branches of the clock tree. The clock
-gates are ``sg13g2_slgcp_1`` behind the wrapper ``tringa_clock_gate``, with
-the test enable on ``scan_en``. The TAP and the other ``tck`` registers are
-not scanned, so test control stays usable. The chain lengths are given in
+Every register outside the ``tck`` domain is on one of 16 scan chains of
+about 766 flops, with inputs on ``lb_ad[15:0]`` and outputs on
+``lb_ad[31:16]`` (chip interface, table 11.3). The scan stitching of the
+present netlist links 12,248 flops. A lockup latch is inserted where a chain
+changes from one branch of the clock tree to another. The clock gates are
+``sg13g2_slgcp_1`` behind the wrapper ``tringa_clock_gate``, with the test
+enable on ``scan_en``. The TAP and the other ``tck`` registers are not
+scanned, so test control stays usable. The length of each chain is given in
 the run records of the scan stage, and a shift simulation runs through every
 chain.
 
@@ -749,8 +820,8 @@ A single stream also needs its round trip to fit the 24 slots of its retry
 store, which cover 24 x 40 = 960 cycles at line rate. The round trip is
 N hops plus the 37-symbol packet, the echo delay of at most 160 cycles and
 the 3-symbol echo. From the pipeline a hop takes about 15 cycles (capture,
-the elastic buffer at half fill and the six bypass stages), so a single
-stream keeps line rate up to about 50 nodes. The hop latency is measured by
+the elastic buffer near its starting fill of 6 and the six bypass stages),
+so a single stream keeps line rate up to about 50 nodes. The hop latency is measured by
 the bypass run and given in its run record.
 
 A node can also take requests only as fast as its host drains the receive
