@@ -170,6 +170,17 @@ module tringa_tb;
     check(settled >= 200, $sformatf("ring did not settle within %0d cycles (%s)", limit, what));
   endtask
 
+  // Resends after a lost echo come only when the node's retry timer expires,
+  // which the far side cannot see, so wait for the first duplicate
+  task automatic wait_for_duplicate(input int mark, input int limit);
+    int waited;
+    waited = 0;
+    while (u_ring.duplicates <= mark && waited < limit) begin
+      cycles(10);
+      waited += 10;
+    end
+  endtask
+
   // ==========================================================================
   // Registers and windows
   // ==========================================================================
@@ -271,10 +282,14 @@ module tringa_tb;
 
   int pending_reads;
   int checked_words;
+  int refused_reads;
+  bit refusal_allowed;
 
   initial begin
     pending_reads = 0;
     checked_words = 0;
+    refused_reads = 0;
+    refusal_allowed = 0;
   end
 
   task automatic write_line_body(input logic [31:0] address, input int tag, input int line);
@@ -303,6 +318,12 @@ module tringa_tb;
     for (int word = 0; word < words; word++) begin
       expected = u_reference.host_read(address + 4 * word);
       checked_words++;
+
+      // Memory BIST refuses cycles like a core reset once it has been started
+      if (refusal_allowed && data[word] === 32'hFFFF_FFFF) begin
+        refused_reads++;
+        continue;
+      end
       if (data[word] !== expected && data[word] == 32'hFFFF_FFFF) begin
         pending_reads++;
         attempt = 0;
@@ -761,6 +782,9 @@ module tringa_tb;
       begin
         cycles(500);
         u_tap.scan_ir(4'h2, instruction);
+        refusal_allowed = 1;
+        u_ring.passing_loss_allowed = 1;
+        u_ring.lenient = 1;
         u_tap.scan_dr(10, 64'h1FF, captured);
       end
     join
@@ -803,8 +827,10 @@ module tringa_tb;
     seen_after = u_ring.packets_seen;
     check(seen_after == seen_before, "packets left the node after the abort, before the core reset");
 
+    check(refused_reads > 0, "no stream read was refused after BIST was started");
     core_reset_cycle();
     u_reference.core_reset();
+    refusal_allowed = 0;
     wait_core_ready("bist_abort recovery");
     u_host.write_register(HSTATUS, 32'h7);
     u_ring.lenient = 0;
@@ -890,8 +916,10 @@ module tringa_tb;
     check(value[HSTATUS_REFUSED] == 0, $sformatf("cycle refused after CORE_IN_RESET read 0, HSTATUS %h", value));
     u_ring.lenient = 0;
 
-    // Bring-up again, and a remote read and write at once
+    // Bring-up again with the first resync answering an older round, and a
+    // remote read and write at once
     map_streams();
+    u_ring.stale_next_resync = 1;
     fork
       enable_node(0, "reset_core");
       begin
@@ -905,10 +933,11 @@ module tringa_tb;
     u_ring.passing_mode = 0;
     wait_until_quiet(8000, "reset_core drain");
 
+    check(u_ring.stale_resyncs == 1, "no resync answered an older notice");
     check(late_writes(FAR_NODE, 16'h0200, asserted + 600) == 0, "a write from before the core reset left after it");
-    check(deliveries(FAR_NODE, {16'h0280, 16'd64 * 200}) == 0, "write refused at release was delivered");
-    check(deliveries(FAR_NODE, {16'h0280, 16'd64 * 201}) == 0, "write with ENABLE at 0 was delivered");
-    check(deliveries(FAR_NODE, {16'h0280, 16'd64 * 300}) == 1, "first write after enable not delivered once");
+    check(deliveries(FAR_NODE, {16'h0280, 16'(64 * 200)}) == 0, "write refused at release was delivered");
+    check(deliveries(FAR_NODE, {16'h0280, 16'(64 * 201)}) == 0, "write with ENABLE at 0 was delivered");
+    check(deliveries(FAR_NODE, {16'h0280, 16'(64 * 300)}) == 1, "first write after enable not delivered once");
     for (int index = 0; index < 16; index++) begin
       check(deliveries(FAR_NODE, {16'h0280, 16'(64 * index)}) == 1, "line after the reset not delivered once");
     end
@@ -1039,8 +1068,8 @@ module tringa_tb;
     wait_until_quiet(8000, "reset_chip drain");
     serve_queue();
 
-    check(deliveries(FAR_NODE, {16'h0280, 16'd64 * 200}) == 0, "write ignored after chip reset was delivered");
-    check(deliveries(FAR_NODE, {16'h0280, 16'd64 * 300}) == 1, "first write after the chip reset not delivered once");
+    check(deliveries(FAR_NODE, {16'h0280, 16'(64 * 200)}) == 0, "write ignored after chip reset was delivered");
+    check(deliveries(FAR_NODE, {16'h0280, 16'(64 * 300)}) == 1, "first write after the chip reset not delivered once");
     for (int index = 0; index < 16; index++) begin
       check(deliveries(FAR_NODE, {16'h0280, 16'(64 * index)}) == 1, "line after the chip reset not delivered once");
     end
@@ -1247,6 +1276,7 @@ module tringa_tb;
     mark = u_ring.duplicates;
     u_ring.corrupt_next_ack_echo = 1;
     for (int index = 0; index < 4; index++) write_line(window_address(8) + 64 * (20 + index), 14, 20 + index);
+    wait_for_duplicate(mark, 4000);
     wait_until_quiet(8000, "CRC error on the last echo");
     check(u_ring.corrupt_next_ack_echo == 0, "no echo was sent for the burst");
     check(u_ring.duplicates > mark, "burst was not resent after its echo was lost");
@@ -1257,6 +1287,7 @@ module tringa_tb;
     mark = u_ring.duplicates;
     u_ring.lose_next_ack_echo = 1;
     for (int index = 0; index < 4; index++) write_line(window_address(8) + 64 * (30 + index), 14, 30 + index);
+    wait_for_duplicate(mark, 4000);
     wait_until_quiet(8000, "lost echo");
     check(u_ring.duplicates > mark, "writes were not resent after their echo was lost");
     u_ring.ignore_next_dut_ack = 1;

@@ -85,6 +85,7 @@ module tringa_tb_ring (
   bit     lose_next_dut_packet;
   bit     ignore_next_dut_ack;
   bit     drop_next_notice;
+  bit     stale_next_resync;
 
   // ==========================================================================
   // State
@@ -141,7 +142,8 @@ module tringa_tb_ring (
   int     dropped_notices;
   int     scrub_forwarded;
   int     packets_seen;
-  int     notice_numbering;
+  int     notice_number[64];
+  int     stale_resyncs;
   longint ack_latency_max;
   longint ack_latency_sum;
   int     ack_latency_count;
@@ -193,6 +195,7 @@ module tringa_tb_ring (
     lose_next_dut_packet = 0;
     ignore_next_dut_ack = 0;
     drop_next_notice = 0;
+    stale_next_resync = 0;
     trace = $test$plusargs("trace");
     dut_takes = 0;
     passing_loss_allowed = 0;
@@ -201,6 +204,7 @@ module tringa_tb_ring (
       serves[node] = 0;
       busy_hold[node] = 0;
       awaiting_notice[node] = 0;
+      notice_number[node] = -1;
     end
     serves[FAR_NODE] = 1;
     serves[OTHER_NODE] = 1;
@@ -235,7 +239,7 @@ module tringa_tb_ring (
     dropped_notices = 0;
     scrub_forwarded = 0;
     packets_seen = 0;
-    notice_numbering = 0;
+    stale_resyncs = 0;
     ack_latency_max = 0;
     ack_latency_sum = 0;
     ack_latency_count = 0;
@@ -365,8 +369,9 @@ module tringa_tb_ring (
     resend_point[index] = number;
   endfunction
 
-  // Reset notice from the node under test: restart both directions
-  function automatic void peer_reset(int node);
+  // Reset notice from the node under test: restart both directions and
+  // answer with the notice's round number
+  function automatic void peer_reset(int node, int number);
     ring_packet kept[$];
     for (int packet_class = 0; packet_class < 2; packet_class++) begin
       int index;
@@ -385,7 +390,13 @@ module tringa_tb_ring (
       if (echo_list[position].node != node) kept.push_back(echo_list[position]);
     end
     echo_list = kept;
-    queue_echo(node, ECHO_RESYNC, 0);
+    notice_number[node] = number;
+    if (stale_next_resync) begin
+      stale_next_resync = 0;
+      stale_resyncs++;
+      number = (number - 1) & 63;
+    end
+    queue_echo(node, ECHO_RESYNC, number);
     notices++;
     last_notice_time = $time;
   endfunction
@@ -535,13 +546,7 @@ module tringa_tb_ring (
     if (packet.ack_valid()) acknowledge(node, packet.ack_class(), packet.ack_number());
     received[command]++;
     case (command)
-      RESET_NOTICE: begin
-        if (packet.sequence_number() != 0) begin
-          notice_numbering++;
-          if (notice_numbering == 1) fail($sformatf("reset notice carries SEQ %0d", packet.sequence_number()));
-        end
-        peer_reset(node);
-      end
+      RESET_NOTICE: peer_reset(node, packet.sequence_number());
       ECHO_ACK0, ECHO_ACK1: begin
         if (command == ECHO_ACK1 && ignore_next_dut_ack) begin
           ignore_next_dut_ack = 0;
@@ -599,8 +604,20 @@ module tringa_tb_ring (
       if (same) begin
         foreach (expected[index]) if (expected[index] !== symbols[index]) same = 0;
       end
-      if (same || !passing_loss_allowed || passing_sent.size() == 0) break;
+      if (same || !passing_loss_allowed) break;
+
+      // A packet that a reset cut short leaves as a runt of its first symbols
+      if (lenient && symbols.size() < expected.size()) begin
+        same = 1;
+        foreach (symbols[index]) if (expected[index] !== symbols[index]) same = 0;
+        if (same) begin
+          passing_lost++;
+          damaged++;
+          return;
+        end
+      end
       passing_lost++;
+      if (passing_sent.size() == 0) break;
     end
     if (!same) fail($sformatf("passing packet changed or lost (expected %h %h len %0d, got %h %h len %0d)",
                               expected[0], expected[1], expected.size(), symbols[0], symbols[1],
@@ -649,7 +666,7 @@ module tringa_tb_ring (
       passing_check(symbols, start_time);
       return;
     end
-    if (target == PASS_TARGET + 1) begin
+    if (target == PASS_TARGET + 1 && !dut_scrub) begin
       fail("packet marked as passed came back through a scrubbing node");
       return;
     end
@@ -905,7 +922,7 @@ module tringa_tb_ring (
     sent[command]++;
     if (trace && packet.node != -2) $display("%t ring out: %s ack %0d/%0d/%0d", $time, packet.describe(),
                                              packet.ack_valid(), packet.ack_class(), packet.ack_number());
-    if (command == ECHO_RESYNC) awaiting_notice[packet.node] = 0;
+    if (command == ECHO_RESYNC && packet.number == notice_number[packet.node]) awaiting_notice[packet.node] = 0;
     if (is_data_packet(command)) begin
       last_data_start = now();
       if (in_window($time)) rin_window_packets++;
@@ -964,8 +981,17 @@ module tringa_tb_ring (
 
   initial quiet = 0;
 
+  // A passing packet that has not come back within PASSING_TIMEOUT cycles is
+  // lost, which only a reset or BIST may cause
+  localparam longint PASSING_TIMEOUT = 3000;
+
   always @(posedge rin_clk) begin
     int outstanding;
+    while (passing_sent.size() > 0 && now() - passing_sent[0].sent_time / 10 > PASSING_TIMEOUT) begin
+      void'(passing_sent.pop_front());
+      passing_lost++;
+      if (!passing_loss_allowed) fail("passing packet never came back");
+    end
     outstanding = resend_list.size() + echo_list.size() + new_list.size() + forward_list.size() +
                   passing_sent.size();
     foreach (serves[node]) begin
