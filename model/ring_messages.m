@@ -23,7 +23,7 @@ const
   FAIR_WAIT      : 1;    -- ticks before a waiting node clears GO
   RING_TURN      : 4;    -- ticks GO is forced high after a starved send
   WAIT_MAX       : 3;
-  OVERTAKE_LIMIT : 8;    -- new packets of node 0 that may pass a waiting node 1
+  OVERTAKE_LIMIT : 5;    -- new packets of node 0 that may pass a waiting node 1
   HOP_LIMIT      : 6;    -- two laps of the ring
   FAULT_WINDOW   : 2;    -- retry-store slots of node 0 in the fault scenario
   FAULT_LIMIT    : 3;    -- faults in one run of the fault scenario
