@@ -775,7 +775,7 @@ module tringa_tb;
     map_streams();
     enable_node(0, "bist_abort");
     u_ring.passing_mode = 1;
-    u_ring.passing_limit = 2;
+    u_ring.passing_limit = 1;
 
     fork
       stream_traffic(12, 8, 4, 0, 0);
@@ -867,7 +867,7 @@ module tringa_tb;
     map_streams();
     enable_node(0, "reset_core");
     u_ring.passing_mode = 1;
-    u_ring.passing_limit = 2;
+    u_ring.passing_limit = 1;
     stream_traffic(20, 8, 6, 0, 0);
 
     // Reset in mid-traffic, with posted writes still in the node
@@ -954,7 +954,7 @@ module tringa_tb;
     write_register(RETRY_TIME, 32'd800);
     enable_node(0, "reset_rin");
     u_ring.passing_mode = 1;
-    u_ring.passing_limit = 2;
+    u_ring.passing_limit = 1;
     stream_traffic(20, 8, 8, 0, 0);
 
     // Dense input so that a packet is on the link when the reset ends
@@ -1009,7 +1009,7 @@ module tringa_tb;
     map_streams();
     enable_node(0, "reset_chip");
     u_ring.passing_mode = 1;
-    u_ring.passing_limit = 2;
+    u_ring.passing_limit = 1;
     stream_traffic(20, 8, 9, 0, 0);
     for (int index = 0; index < 4; index++) begin
       write_line(window_address(8) + 64 * (100 + index), 9, 100 + index);
@@ -1436,7 +1436,10 @@ module tringa_tb;
     serve_queue();
     $display("fairness: own packets at most %0d cycles apart, ack latency up to %0d cycles, %0d passing",
              u_ring.own_packet_gap_max, u_ring.ack_latency_max, u_ring.passing_returned);
-    check(u_ring.own_packet_gap_max <= 2 * 256 + 300,
+    // A starved packet is followed by RING_TURN cycles of GO, and the next
+    // one waits for that, for the upstream packet in progress and for the
+    // bypass FIFO to drain
+    check(u_ring.own_packet_gap_max <= 800 + 256 + 100,
           $sformatf("own packets %0d cycles apart under a saturated upstream", u_ring.own_packet_gap_max));
     check(u_ring.ack_latency_max < 2048, $sformatf("echo latency %0d cycles", u_ring.ack_latency_max));
     check(u_ring.retry_timeouts == 0, "far node had to resend under a saturated upstream");

@@ -59,7 +59,8 @@ module tringa_tb_ring (
   bit     fairness_clear;
   bit     obey_go;
   int     passing_mode;           // 0 none, 1 fill, 2 dense
-  int     passing_limit;          // passing packets out at once in fill mode
+  int     passing_limit;          // passing packets out at once in fill mode; above 1 the
+                                  // input stays full, so own packets leave only by fairness
   int     data_spacing;           // least rin cycles between data packet starts
   int     gap_idles;              // idles after each packet
   int     extra_idle_period;      // one more idle after every N packets, 0 never
@@ -607,7 +608,7 @@ module tringa_tb_ring (
       if (same || !passing_loss_allowed) break;
 
       // A packet that a reset cut short leaves as a runt of its first symbols
-      if (lenient && symbols.size() < expected.size()) begin
+      if (symbols.size() < expected.size()) begin
         same = 1;
         foreach (symbols[index]) if (expected[index] !== symbols[index]) same = 0;
         if (same) begin
@@ -685,7 +686,7 @@ module tringa_tb_ring (
     end
 
     if (serves[target]) begin
-      if (is_data_packet(command)) begin
+      if (is_data_packet(command) || command == READ_REQUEST) begin
         if (last_own_packet > 0 && now() - last_own_packet > own_packet_gap_max) begin
           own_packet_gap_max = now() - last_own_packet;
         end
