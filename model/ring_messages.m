@@ -39,7 +39,7 @@ type
   UnitKind   : enum { GAP, PACKET };
   Command    : enum { WRITE, ECHO_ACK, ECHO_BUSY, ECHO_RETRY, RESET_NOTICE, ECHO_RESYNC };
   EchoKind   : enum { NO_ECHO, BUSY_ECHO, RETRY_ECHO };
-  Handshake  : enum { SYNCED, NOTICE_WAIT, NOTICE_DUE, NOTICE_SENT };
+  Handshake  : enum { SYNCED, NOTICE_DUE, NOTICE_SENT };
   Scenario   : enum { FAIRNESS, FAULTS };
 
   Unit : record
@@ -330,7 +330,8 @@ begin
     receiver[s].resync_owed := true;
 
   case ECHO_RESYNC:
-    -- only an answer to a notice of this incarnation completes the handshake
+    -- An answer counts only after this incarnation has sent its notice,
+    -- because an answer to an earlier incarnation's notice may arrive first.
     if receiver[s].handshake = NOTICE_SENT then
       receiver[s].handshake := SYNCED;
     end;
@@ -366,7 +367,8 @@ function SourceHasWork(s : SourceId) : boolean;
 begin
   return sender[s].resync_owed
        | sender[s].restart = NOTICE_DUE
-       | !sender[s].backoff & sender[s].sent < sender[s].held
+       | sender[s].restart = SYNCED & !sender[s].backoff
+         & sender[s].sent < sender[s].held
        | SourceNewReady(s);
 end;
 
@@ -384,7 +386,8 @@ begin
   elsif sender[s].restart = NOTICE_DUE then
     MakePacket(unit, TARGET_NODE, s, RESET_NOTICE, 0);
     sender[s].restart := NOTICE_SENT;
-  elsif !sender[s].backoff & sender[s].sent < sender[s].held then
+  elsif sender[s].restart = SYNCED & !sender[s].backoff
+        & sender[s].sent < sender[s].held then
     MakePacket(unit, TARGET_NODE, s, WRITE,
                SeqAdd(sender[s].base_seq, sender[s].sent));
     unit.ghost := GhostAdd(sender[s].base_ghost, sender[s].sent);
@@ -740,16 +743,13 @@ begin
     receiver[s].echo := NO_ECHO;
     undefine receiver[s].echo_seq;
     receiver[s].resync_owed := false;
-    receiver[s].handshake := NOTICE_WAIT;
+    receiver[s].handshake := NOTICE_DUE;
   end;
 end;
 
 ruleset s : SourceId do
-  -- The first notice waits a retry time after reset too, so that no notice
-  -- of an earlier incarnation is still in the ring.
   rule "reset notice timer expires"
-    (receiver[s].handshake = NOTICE_WAIT | receiver[s].handshake = NOTICE_SENT)
-    & SourceQuiet(s)
+    receiver[s].handshake = NOTICE_SENT & SourceQuiet(s)
   ==>
   begin
     receiver[s].handshake := NOTICE_DUE;
