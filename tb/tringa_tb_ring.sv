@@ -640,6 +640,10 @@ module tringa_tb_ring (
   logic [15:0] receive_symbols[$];
   longint      receive_start;
 
+  // Marked packets already passed on once
+  typedef logic [15:0] symbol_list_t[$];
+  symbol_list_t scrub_list[$];
+
   function automatic void handle(logic [15:0] symbols[$], longint start_time);
     ring_packet packet;
     int         command;
@@ -697,12 +701,20 @@ module tringa_tb_ring (
       fail($sformatf("packet addressed to the node under test came out of it: %s", packet.describe()));
     end else if (dut_scrub) begin
       // The node under test scrubs, so this side only passes the packet on
+      // A resend of an own packet leaves unmarked and may be marked again
       if (packet.passed()) begin
         foreach (scrub_list[index]) begin
           if (scrub_list[index] == symbols) fail($sformatf("scrubbing node passed a marked packet: %s",
                                                            packet.describe()));
         end
         scrub_list.push_back(symbols);
+      end else begin
+        symbol_list_t marked;
+        marked = symbols;
+        marked[0][15] = 1'b1;
+        for (int index = scrub_list.size() - 1; index >= 0; index--) begin
+          if (scrub_list[index] == marked) scrub_list.delete(index);
+        end
       end
       packet.symbols.pop_back();
       packet.node = -1;
@@ -721,10 +733,6 @@ module tringa_tb_ring (
       fail($sformatf("packet for absent node %0d with no scrubbing node: %s", target, packet.describe()));
     end
   endfunction
-
-  // Marked packets already passed on once
-  typedef logic [15:0] symbol_list_t[$];
-  symbol_list_t scrub_list[$];
 
   always @(negedge rout_clk) begin
     if (receive_enable) begin
