@@ -388,10 +388,21 @@ module tringa_rx (
         default: begin
         end
       endcase
-    end else if (end_valid_q || !stage_local_q) begin
+    end else if (local_end || !stage_local_q) begin
       index_q        <= '0;
       crc_q          <= 16'hFFFF;
       crc_previous_q <= 16'hFFFF;
+    end
+  end
+
+  // The parser restarts in the idle after a packet, because the next packet
+  // may follow that one idle and its first symbol arrives with end_valid_q.
+  logic previous_local_symbol_q;
+
+  always_ff @(posedge clk) begin
+    previous_local_symbol_q <= local_symbol;
+    if (rst_n && local_symbol && !previous_local_symbol_q) begin
+      parser_restart: assert (index_q == 6'd0);
     end
   end
 
