@@ -113,7 +113,7 @@ module tringa_reference;
       CONTROL:                  return 32'h0000_033F;
       HOLD:                     return 32'h0000_03FF;
       HINT_ENABLE:              return 32'h0000_0007;
-      INT_ENABLE:               return 32'h0000_01FF;
+      INT_ENABLE:               return 32'h0000_03FF;
       MEMBERS_LO, MEMBERS_HI:   return 32'hFFFF_FFFF;
       ID:                       return 32'hFFFF_FFFF;
       default:                  return 32'h0;

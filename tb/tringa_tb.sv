@@ -1201,6 +1201,8 @@ module tringa_tb;
 
   task automatic run_polling();
     logic [31:0] local_address;
+    logic [31:0] value;
+    logic [31:0] pending;
     int          order[16];
 
     power_on();
@@ -1208,6 +1210,22 @@ module tringa_tb;
     map(14, FAR_NODE, 16'h0700, ENTRY_PREFETCH | ENTRY_WRITABLE);
     map(15, FAR_NODE, 16'h0780, ENTRY_WRITABLE);
     enable_node(0, "polling");
+
+    // A read answered pending, and its line arriving later
+    local_address = window_address(14) + 64 * 40;
+    u_ring.delay_enable = 1;
+    u_ring.delay_address = {16'h0700, 16'(64 * 40)};
+    u_ring.delay_time = 700;
+    write_register(STATUS, 32'h3FF);
+    u_host.read_word(local_address, value);
+    check(value == 32'hFFFF_FFFF, $sformatf("read of a delayed line returned %h", value));
+    pending = (32'd1 << STATUS_LINE_PENDING) | (32'd1 << STATUS_LINE_ARRIVED);
+    expect_register(STATUS, 32'd1 << STATUS_LINE_PENDING, pending, "STATUS after a pending answer");
+    cycles(1000);
+    expect_register(STATUS, pending, pending, "STATUS after the pending line arrived");
+    write_register(STATUS, pending);
+    expect_register(STATUS, 32'h0, pending, "STATUS after clearing LINE_PENDING and LINE_ARRIVED");
+    read_check(local_address, 16, "line that arrived after a pending answer");
 
     // A flag polled in a held line
     local_address = window_address(14) + 64 * 4;
