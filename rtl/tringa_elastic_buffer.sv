@@ -31,6 +31,7 @@ module tringa_elastic_buffer (
   } read_state_t;
 
   logic [16:0]             capture_q;
+  logic                    capture_valid_q;
   logic [16:0]             storage [DEPTH];
   logic [POINTER_BITS-1:0] write_pointer_q;
   logic [POINTER_BITS-1:0] write_gray_q;
@@ -66,12 +67,16 @@ module tringa_elastic_buffer (
   // Write side
   // ==========================================================================
 
-  // Input capture
+  // The capture register's reset value is not a symbol from the pins, and
+  // written as an idle it would end the read side's discarding in the middle
+  // of a packet, so nothing is written until a symbol has been captured.
   always_ff @(posedge rin_clk or negedge rin_rst_n) begin
     if (!rin_rst_n) begin
-      capture_q <= '0;
+      capture_q       <= '0;
+      capture_valid_q <= 1'b0;
     end else begin
-      capture_q <= {rin_flag, rin_data};
+      capture_q       <= {rin_flag, rin_data};
+      capture_valid_q <= 1'b1;
     end
   end
 
@@ -88,7 +93,7 @@ module tringa_elastic_buffer (
 
   // Only the second of two idles may go, so every packet keeps its idle.
   assign delete_idle  = !capture_q[16] && previous_idle_q && (write_fill >= POINTER_BITS'(DELETE_FILL));
-  assign write_enable = !delete_idle && !buffer_full;
+  assign write_enable = capture_valid_q && !delete_idle && !buffer_full;
 
   always_ff @(posedge rin_clk) begin
     if (write_enable) begin
