@@ -1279,12 +1279,18 @@ module tringa_tb;
     u_ring.retry_time = 600;
     enable_node(1, "errors");
 
-    // CRC error on a read response
+    // CRC error on a read response: one retry echo for its number
+    mark = u_ring.received[ECHO_RETRY1];
     u_ring.corrupt_next_response = 1;
     stream_traffic(8, 8, 14, 0, 0);
     wait_until_quiet(6000, "CRC error on a response");
+    check(u_ring.received[ECHO_RETRY1] - mark == 1, $sformatf("%0d retry echoes for one corrupted response",
+                                                              u_ring.received[ECHO_RETRY1] - mark));
+    check(u_ring.last_retry_number == u_ring.corrupted_number,
+          $sformatf("retry echo carries %0d for corrupted response %0d", u_ring.last_retry_number,
+                    u_ring.corrupted_number));
     read_register(CRC_COUNT, value);
-    check(value >= 1, $sformatf("CRC_COUNT %0d after a corrupted response", value));
+    check(value == 1, $sformatf("CRC_COUNT %0d after one corrupted response", value));
     read_register(STATUS, value);
     check(value[STATUS_CRC_ERROR], "STATUS.CRC_ERROR not set");
     write_register(STATUS, 32'hFF);

@@ -80,6 +80,8 @@ module tringa_tb_ring (
 
   // One-shot faults
   bit     corrupt_next_response;
+  int     corrupted_number;
+  int     last_retry_number;
   bit     corrupt_next_ack_echo;
   bit     lose_next_ack_echo;
   bit     lose_next_response;
@@ -190,6 +192,8 @@ module tringa_tb_ring (
     delay_time = 0;
     measure_latency = 0;
     corrupt_next_response = 0;
+    corrupted_number = -1;
+    last_retry_number = -1;
     corrupt_next_ack_echo = 0;
     lose_next_ack_echo = 0;
     lose_next_response = 0;
@@ -557,7 +561,10 @@ module tringa_tb_ring (
         end
       end
       ECHO_BUSY0, ECHO_BUSY1: busy_answer(node, command - ECHO_BUSY0, packet.sequence_number());
-      ECHO_RETRY0, ECHO_RETRY1: retry_from(node, command - ECHO_RETRY0, packet.sequence_number());
+      ECHO_RETRY0, ECHO_RETRY1: begin
+        last_retry_number = packet.sequence_number();
+        retry_from(node, command - ECHO_RETRY0, packet.sequence_number());
+      end
       ECHO_RESYNC: fail("resync echo without a reset notice from this side");
       LINE_WRITE, MASKED_WRITE, READ_REQUEST, READ_RESPONSE: begin
         if (lose_next_dut_packet) begin
@@ -915,6 +922,7 @@ module tringa_tb_ring (
     end
     if (command == READ_RESPONSE && corrupt_next_response) begin
       corrupt_next_response = 0;
+      corrupted_number = packet.number;
       transmit_symbols[transmit_symbols.size() - 1] ^= 16'h0100;
     end
     if ((command == ECHO_ACK0 || command == ECHO_ACK1) && corrupt_next_ack_echo) begin
