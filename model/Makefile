@@ -25,15 +25,15 @@ $(BUILD)/%.verifier: $(BUILD)/%.c
 	$(CC) -std=c11 -O2 -mcx16 -o $@ $< -lpthread
 
 # A run passes only when the verifier exits cleanly inside the limit and
-# reports no error; a time-out, crash or error fails the target.
+# reports no error. A time-out, a crash or an error fails the target.
 $(BUILD)/%.pass: $(BUILD)/%.verifier
 	rm -f $@
 	/usr/bin/time -f "elapsed %e s" timeout $(LIMIT) $< > $(BUILD)/$*.log 2>&1; \
 	  status=$$?; \
-	  cat $(BUILD)/$*.log; \
-	  if [ $$status -ne 0 ]; then echo "$*: verifier failed with status $$status"; exit 1; fi
+	  if [ $$status -ne 0 ]; then cat $(BUILD)/$*.log; echo "$*: verifier failed with status $$status"; exit 1; fi
 	grep -q "No error found" $(BUILD)/$*.log
-	grep -E "states|elapsed" $(BUILD)/$*.log > $@
+	grep -E "states, .*rules fired|^elapsed" $(BUILD)/$*.log > $@
+	echo "$*: pass"; cat $@
 
 clean:
 	rm -rf $(BUILD)

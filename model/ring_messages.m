@@ -93,7 +93,6 @@ var
   receiver     : array [SourceId] of Receiver;
   queue_full   : boolean;
   echo_turn    : SourceId;
-  lost_reports : array [SourceId] of 0..1;
   faults       : 0..FAULT_LIMIT;
 
 -- ----------------------------------------------------------------------------
@@ -197,7 +196,6 @@ begin
     -- Drop every held packet, report each lost and restart the pair,
     -- because a single dropped number would leave the target in a gap.
     receiver[s].next_ghost := GhostAdd(sender[s].base_ghost, sender[s].held);
-    lost_reports[s] := 1;
     FreeUpTo(s, sender[s].held);
     sender[s].base_seq := 0;
     sender[s].backoff := false;
@@ -443,7 +441,7 @@ end;
 -- ----------------------------------------------------------------------------
 
 procedure NodeStep(i : NodeId; input : Unit; var output : Unit;
-                   var sent_new : boolean; var new_waiting : boolean);
+                   var sent_new : boolean);
 var
   was_empty : boolean;
   own       : Unit;
@@ -452,7 +450,6 @@ var
   forwarded : boolean;
 begin
   sent_new := false;
-  new_waiting := false;
   go_seen := input.go;
 
   -- input side
@@ -514,7 +511,6 @@ begin
   -- fairness, counting every own packet that waits for the bypass
   output.go := go_seen;
   if i != TARGET_NODE & scenario = FAIRNESS then
-    new_waiting := !sent_new & SourceNewReady(i);
     if own.kind = PACKET then
       if sender[i].wait > FAIR_WAIT then
         sender[i].turn := RING_TURN;
@@ -570,7 +566,6 @@ startstate "ring idle"
     receiver[s].resync_owed := false;
     receiver[s].next_ghost := 0;
     receiver[s].delivered := false;
-    lost_reports[s] := 0;
   end;
   queue_full := false;
   echo_turn := 0;
@@ -589,7 +584,6 @@ var
   input       : array [NodeId] of Unit;
   output      : array [NodeId] of Unit;
   sent_new    : array [NodeId] of boolean;
-  new_waiting : array [NodeId] of boolean;
 begin
   for s : SourceId do
     receiver[s].delivered := false;
@@ -598,7 +592,7 @@ begin
     input[i] := link[(i + NODE_COUNT - 1) % NODE_COUNT];
   end;
   for i : NodeId do
-    NodeStep(i, input[i], output[i], sent_new[i], new_waiting[i]);
+    NodeStep(i, input[i], output[i], sent_new[i]);
   end;
   for i : NodeId do
     link[i] := output[i];
