@@ -138,16 +138,47 @@ module tringa_tx (
   logic        notice_take;
   logic        limit_restart;
   logic [5:0]  limit_restart_node;
+  logic        round_timeout;
+  logic [63:0] in_step;
+  logic [63:0] marked_q;
+  logic [63:0] marked_live;
+  logic [3:0]  marked_rounds_q;
+  logic        give_up;
 
+  // A node outside MEMBERS gets no notice and counts as in step, so its
+  // packets leave, are scrubbed, and reach the retry limit.
   assign self_mask   = 64'd1 << node_id;
   assign awaiting    = members & ~self_mask & ~synced_q;
-  assign peer_synced = synced_q;
+  assign in_step     = synced_q | ~members;
+  assign peer_synced = in_step;
 
   // A round starts when the node is enabled, when RETRY_TIME passes with a
   // peer still out of step, and when a retry limit puts a peer out of step.
-  assign round_start = (enable && !enable_q) ||
-                       (enable && round_timer_q >= retry_time && awaiting != '0) ||
-                       limit_restart;
+  assign round_timeout = enable && round_timer_q >= retry_time && awaiting != '0;
+  assign round_start   = (enable && !enable_q) || round_timeout || limit_restart;
+
+  // Members out of step are marked as a group when no marked member is left
+  // out of step. A marked member that RETRY_LIMIT rounds of notices have not
+  // brought into step is taken as in step when RETRY_TIME passes after the
+  // last of them, so that its held packets meet the retry limit instead of
+  // blocking the requests behind them.
+  assign marked_live = marked_q & awaiting;
+  assign give_up     = round_timeout && marked_live != '0 && marked_rounds_q >= retry_limit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marked_q        <= '0;
+      marked_rounds_q <= '0;
+    end else if (marked_live == '0) begin
+      marked_q        <= awaiting | (limit_restart ? 64'd1 << limit_restart_node : 64'd0);
+      marked_rounds_q <= 4'(round_start);
+    end else if (give_up) begin
+      marked_q        <= awaiting & ~marked_live;
+      marked_rounds_q <= 4'd1;
+    end else if (round_start && marked_rounds_q != 4'hF) begin
+      marked_rounds_q <= marked_rounds_q + 4'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -167,6 +198,10 @@ module tringa_tx (
         round_timer_q <= '0;
       end else if (enable) begin
         round_timer_q <= round_timer_q + 16'd1;
+      end
+
+      if (give_up) begin
+        synced_q <= synced_q | marked_live;
       end
 
       // An answer counts only for the latest notice sent to that peer
@@ -317,7 +352,7 @@ module tringa_tx (
     .retry_time       (retry_time),
     .backoff          (backoff),
     .retry_limit      (retry_limit),
-    .peer_synced      (synced_q),
+    .peer_synced      (in_step),
     .require_synced   (1'b1),
     .check_valid      (check0_valid),
     .check_target     (intake_target_q),
@@ -381,7 +416,7 @@ module tringa_tx (
     .retry_time       (retry_time),
     .backoff          (backoff),
     .retry_limit      (retry_limit),
-    .peer_synced      (synced_q),
+    .peer_synced      (in_step),
     .require_synced   (1'b0),
     .check_valid      (check1_valid),
     .check_target     (response_header_target),
