@@ -640,6 +640,10 @@ module tringa_tb;
     expect_register(CONTROL, LOCAL_NODE | (32'd1 << CONTROL_ENABLE), 32'h0000_033F, "CONTROL");
     expect_register(MEMBERS_LO, MEMBERS, 32'hFFFF_FFFF, "MEMBERS_LO");
 
+    // The passing fill keeps the input full, so most own packets leave
+    // through the go bit; short fairness timers keep that turn short
+    write_register(FAIR_WAIT, 32'd64);
+    write_register(RING_TURN, 32'd64);
     u_ring.passing_mode = 1;
     u_ring.passing_limit = 2;
     u_ring.data_spacing = 38;
