@@ -127,6 +127,12 @@ flag. A host write to a pending line sets the flag, and the response for it
 is dropped on arrival. A slot is reused only after its response has arrived
 or its request has been reported lost.
 
+Note that a loss report does not prove that the request was lost (section
+3.3). A late response to a request reported lost can still arrive after the
+tracker has issued its next request, and it then fills the new request's
+slot with the old line. This is a known weakness of the design, and nothing
+in it guards against the case.
+
 In a window without PREFETCH or with STRICT a request fetches one line, which
 is discarded after the read that asked for it has been answered. A read that
 waits more than READ_WAIT cycles is answered pending with all ones, and
@@ -145,13 +151,19 @@ slot is closed when it is full, when the next remote write goes to another
 line, GATHER_TIMEOUT cycles after its first write, at once in a window
 without GATHER or with STRICT, and when a read request needs it. Closed slots
 are handed to the transmitter in ring order. A full slot becomes a line write
-and a partial slot a masked write with its byte mask. Slots are freed in the
-same order, when the transmitter has copied them into a retry store.
+and a partial slot a masked write with its byte mask. When the oldest slot
+not yet handed over is closed, it is offered to the transmitter 9 cycles
+later, because its byte mask is staged into the hand-off register one byte a
+cycle. Slots are freed in ring order, when the transmitter has copied them
+into a retry store.
 
 Every read request, prefetches included, first flushes the gathered writes
-of its aligned group of four lines. The read engine issues the request only
-when no slot of that group remains to be handed over, so one flush serves a
-whole prefetch.
+of its aligned group of four lines. The flush sweeps the slots from the
+oldest to the newest, one slot per cycle, and closes a matching open slot
+when it reaches it. A flush can therefore take up to about 32 cycles, and
+writes are held while it runs. The read engine issues the request only when
+no slot of that group remains to be handed over, so one flush serves a whole
+prefetch.
 
 2.6 Transmitter
 ---------------
@@ -160,12 +172,13 @@ The transmitter chooses, in this order, passing traffic from the bypass
 FIFO, echoes, reset notices, retransmissions and new packets. The node's own
 packet starts only when the bypass FIFO is empty and no write into it is
 pending. New packets of class 0 come from the write-gather unit and the read
-engine, and those of class 1 from the response port. Retry store 0 holds class 0 and retry store 1 class 1, so
-responses never wait behind requests. Each store has 24 slots of 21 words,
-enough for the longest packet, and a slot is freed as soon as its packet is
-acknowledged. The CRC is computed as the symbols leave, so a header can be
-changed for a retransmission. The ring output register is the merge point
-of the bypass path and the node's own packets.
+engine, and those of class 1 from the response port. Retry store 0 holds
+class 0 and retry store 1 class 1, so responses never wait behind requests.
+Each store has 24 slots of 21 words, enough for the longest packet, and a
+slot is freed as soon as its packet is acknowledged. The CRC is computed as
+the symbols leave, so a header can be changed for a retransmission. The ring
+output register is the merge point of the bypass path and the node's own
+packets.
 
 2.7 Receiver and bypass path
 ----------------------------
@@ -187,8 +200,8 @@ whenever it has nothing else to send. The fill of the FIFO is held to 64 of
 the macro's 256 words, and an assertion in the RTL checks that bound. Because
 the node's own packet starts only with the FIFO empty (section 2.6), the
 fill never exceeds the longest packet with its idle plus the slack of the
-elastic buffer, which is well inside 64 words. Table 2.3 gives the bypass pipeline, one register
-per cycle.
+elastic buffer, which is well inside 64 words. Table 2.3 gives the bypass
+pipeline, one register per cycle.
 
 Table 2.3 Bypass pipeline
 
@@ -206,17 +219,28 @@ Cycle  Register                                       Place
 
 A symbol that meets no contention reaches the ring output register exactly
 six cycles after the elastic buffer read. An assertion in the RTL holds this
-for every such symbol, and the bypass run measures the pin-to-pin latency.
+for every such symbol, and the bypass run checks that the pin-to-pin latency
+is fixed.
 While the node sends its own packet, passing symbols wait in the FIFO, so
 the latency grows by at most the length of that packet.
 
 Packets for this node are checked for their CRC. Read responses go to the
 read engine, requests to the receive queue and echoes to the sequence
-checker. The sequence checker keeps the expected number of every source and
-class, matches responses to outstanding requests, releases retry-store slots
-on acknowledgements, and raises a retry on a gap, a CRC error or a busy
-echo. The receive
-queue write pointer moves only after a good CRC.
+checker. The receive queue write pointer moves only after a good CRC.
+
+The sequence checker keeps the expected number of every source and class,
+matches responses to outstanding requests, releases retry-store slots on
+acknowledgements, and raises a retry on a gap, a CRC error or a busy echo.
+It reads the source's entry and the tag's line slot in the cycle after S1,
+classifies the number in the next cycle, and writes both tables in the cycle
+after the CRC symbol, or drops the write on a CRC error. The next header's
+read always comes after that write, so the write needs no bypass to the
+read. The transmitter clears the entry of a peer that it restarts, and the
+host side updates line slots (request, write and read of a held line). A
+clear or an update that falls between a packet's table read and its table
+write is forwarded into the checker's read and classify registers, and one
+in the same cycle as the table write is written after it, so the table
+write never undoes it.
 
 3 Ring protocol
 ===============
@@ -275,7 +299,9 @@ sent when four packets are waiting for acknowledgement or ECHO_DELAY cycles
 after the oldest of them arrived. A duplicate counts as a packet waiting for
 acknowledgement and draws no echo of its own. Busy and retry echoes are sent
 at once. The checker keeps four pending acknowledgements, and one for a
-fifth source and class leaves at once as an echo.
+fifth source and class leaves at once as an echo. The echo generator serves
+the sources in turn, so a busy source cannot hold back the acknowledgements
+of another.
 
 3.3 Source rules
 ----------------
@@ -287,22 +313,30 @@ source acts on echoes and timers as follows:
 * ECHO_RETRYc with number r: acknowledge r - 1 and resend from r in order.
   The echo is ignored while a resend to that target is queued or running.
 * ECHO_BUSYc with number r: acknowledge r - 1, wait BACKOFF cycles and
-  resend from r. The busy echo replaces any resend queued for that target.
-  Up to four busy targets are tracked per class. A tracked target may hold
-  at most four slots of that class until it acknowledges again, new packets
-  to it wait, and packets to other targets go on. A busy target beyond the
-  four tracked is backed off but not limited.
+  resend from r. The busy echo replaces any resend queued for that target,
+  and it counts as a resend toward RETRY_LIMIT. Up to four busy targets are
+  tracked per class. A tracked target may hold at most four slots of that
+  class until it acknowledges again, new packets to it wait, and packets to
+  other targets go on. A busy target beyond the four tracked is backed off
+  but not limited.
 * An acknowledgement or echo whose number is outside the window of
   unacknowledged packets is ignored.
 * Retry timer. The timer of each class works in steps of RETRY_TIME / 2, so
   a packet times out between 1 and 1.5 times RETRY_TIME after it was last
   sent. The source then resends from the oldest unacknowledged packet of
   that target.
-* After RETRY_LIMIT resends of the same packet, the packet is dropped and
-  reported lost (STATUS.LOST_REQUEST, LOST_COUNT, LOST_INFO), and its slot
-  is freed. The peer is then restarted locally. The other packets held for
-  it are renumbered from 0, the receiver's sequence state for it is
-  cleared, and the reset handshake runs again (section 3.4).
+* Retry limit. When a packet has been resent RETRY_LIMIT times, every
+  packet held for that target and class is dropped, each is reported lost
+  (STATUS.LOST_REQUEST, LOST_COUNT, LOST_INFO), and their slots are freed.
+  When a busy echo reaches the limit, the source stops resending and the
+  drop waits for the retry timer, because packets of that target and class
+  may still be on the ring. The pair is then restarted. The sequence state
+  for the peer is cleared in both directions and both classes, packets of
+  the other class still held for it are renumbered from 0, and a new round
+  of the reset handshake starts (section 3.4).
+
+A loss report therefore means that delivery is not known. A packet whose
+acknowledgements were lost can be reported lost and still have arrived.
 
 A read request or a gather hand-off is accepted into retry store 0 only
 while a slot is free, its target is in step, and the target has not used its
@@ -327,6 +361,12 @@ notice sent to that peer. An answer to an earlier notice is ignored, because
 a repeated notice may still be in flight, and the peer's second restart
 would renumber data that the earlier answer had let through.
 
+A target that is not in MEMBERS gets no notice and is treated as in step.
+Its packets leave, the scrubbing node removes them (section 3.5), they time
+out, and after RETRY_LIMIT resends they are dropped and reported lost, so
+the packets behind them move on. A member that has not answered RETRY_LIMIT
+rounds of notices is treated in the same way.
+
 Until a peer is in step, the node drops every packet from it except a reset
 notice or a resync, and sends it nothing but notices and resync answers.
 Packets dropped in this way are recovered by retry after the handshake.
@@ -334,9 +374,11 @@ Packets dropped in this way are recovered by retry after the handshake.
 A node that receives a RESET_NOTICE from s sets its sequence state for s to
 zero in both directions and both classes, renumbers the packets that it holds
 for s from 0 in their order, sets STATUS.PEER_RESET and answers ECHO_RESYNC.
-A repeated notice is answered again. A notice that arrives while a restart
-of any peer is still running is not answered, and the answer is given when s
-repeats the notice.
+The notice does not change whether s is in step for this node, which
+depends only on the answers to this node's own notices. A repeated notice
+is answered again. A notice that arrives while a restart of any peer is
+still running is not answered, and the answer is given when s repeats the
+notice.
 
 3.5 Passing traffic and scrubbing
 ---------------------------------
@@ -350,20 +392,22 @@ the source's retry timer takes over.
 
 The transmitter gives passing traffic priority (section 2.6), so passing
 packets queued behind the node's own packet wait at most the length of that
-packet. After each packet the node sends
-at least one idle. The bypass FIFO keeps the idle that follows each passing
-packet, so every packet reaches the next node with its idle, and each
-further idle on the input lets the FIFO drain by one word.
+packet. After each packet the node sends at least one idle. The bypass FIFO
+keeps the idle that follows each passing packet, so every packet reaches the
+next node with its idle, and each further idle on the input lets the FIFO
+drain by one word.
 
 3.6 Fairness
 ------------
 
-Idles carry the GO bit. A node whose oldest new packet has waited longer than
-FAIR_WAIT clears GO in the idles that it forwards. A node that sees GO at 0
-holds its next new packet, unless that packet has itself waited past
-FAIR_WAIT. After sending its starved packet, the node that cleared GO sets
-GO to 1 in forwarded idles for RING_TURN cycles. Echoes and retransmissions
-are never held by GO.
+Idles carry the GO bit, and a node forwards the GO bit that it receives
+unless it clears or sets it as follows. A node whose oldest own packet
+waiting for the bypass FIFO to empty (a new packet, a retransmission or an
+owed echo) has waited longer than FAIR_WAIT clears GO in the idles that it
+forwards. A node that sees GO at 0 holds its next new packet, unless that
+packet has itself waited past FAIR_WAIT. After sending its starved packet,
+the node that cleared GO sets GO to 1 in forwarded idles for RING_TURN
+cycles. Echoes and retransmissions are never held by GO.
 
 3.7 Echo wait
 -------------
@@ -531,8 +575,7 @@ Element  Order  Operations per address
 
 w0 and w1 write all zeros and all ones, and r0 and r1 read and compare. A
 pass over N words takes 15N operations, so a port takes 30N and a two-port
-macro, tested through port A and then port B, 60N. The run time of the
-largest controller is given in the run records of the BIST simulation.
+macro, tested through port A and then port B, 60N.
 
 BIST is started and read through the TAP (chip interface, section 11). Entry
 is a handshake. The core finishes the packet in progress, reports link-down,
@@ -541,16 +584,18 @@ macros and then raises the done signal of the quiesce. Each controller holds
 ``MEN`` and ``BIST_MEN`` low for one cycle on each side of every change of
 ``BIST_EN``, abort included, and keeps the other port of a two-port macro
 idle. BIST destroys the memory contents, so the quiesce holds until the core
-is reset. The final netlist is shown passing BIST by simulation.
+is reset. BIST is simulated on the final netlist, and the result and the run
+time of the largest controller are given in the run records of the BIST
+simulation.
 
 9 Scan
 ======
 
 Every register outside the ``tck`` domain is on one of 16 scan chains of
-about 766 flops, with inputs on ``lb_ad[15:0]`` and outputs on
-``lb_ad[31:16]`` (chip interface, table 11.3). The scan stitching of the
-present netlist links 12,248 flops. A lockup latch is inserted where a chain
-changes from one branch of the clock tree to another. The clock gates are
+equal length, with inputs on ``lb_ad[15:0]`` and outputs on
+``lb_ad[31:16]`` (chip interface, table 11.3). The chains are stitched by
+placement, and a lockup latch is inserted where a chain changes from one
+branch of the clock tree to another. The clock gates are
 ``sg13g2_slgcp_1`` behind the wrapper ``tringa_clock_gate``, with the test
 enable on ``scan_en``. The TAP and the other ``tck`` registers are not
 scanned, so test control stays usable. The length of each chain is given in
@@ -564,26 +609,52 @@ The ring has 100 pads: 86 signal and 14 supply. The ring input is on the
 west side and the ring output on the east, so the board's ring connectors
 are at opposite ends. The local bus is split between the north and south
 sides in the order of the part that this chip replaces, and the clocks,
-reset and test pins take the places left on the west and east. Table 10.1
-gives the pads of each side.
+reset and test pins take the places left on the west and east. The north
+side holds 25 pads, the south 24, the west 25 and the east 26. Every side
+has one core supply pair (VDD, VSS), and every side except the west has one
+I/O supply pair (IOVDD, IOVSS). The forwarded ring clocks sit in the middle
+of their data, the I/O supplies among the switching outputs and the core
+supplies near the quarter points.
 
-Table 10.1 Pads by side
+Table 10.1 gives the order of the pads along each side. Position 1 is the
+west end of the north and south sides and the south end of the west and
+east sides. The order is set in the floorplan script (flow/floorplan.tcl),
+which stops when the list and the pads of the netlist differ.
 
-=====  ============================================================  ==========================  ====
-Side   Signal pads                                                   Supply pads                 Pads
-=====  ============================================================  ==========================  ====
-north  ``lb_ad[31:16]``, ``lb_be_n[3:2]``, ``lb_blast_n``,           VDD, VSS, IOVDD, IOVSS      25
-       ``lb_ready_n``, ``lb_int_n`` (21)
-south  ``lb_ad[15:0]``, ``lb_be_n[1:0]``, ``lb_ads_n``, ``lb_wr``    VDD, VSS, IOVDD, IOVSS      24
-       (20)
-west   ``rin_data[15:0]``, ``rin_flag``, ``rin_clk``, ``clk``,       VDD, VSS                    25
-       ``rst_n``, ``lclk``, ``test_mode``, ``scan_en`` (23)
-east   ``rout_data[15:0]``, ``rout_flag``, ``rout_clk``, ``tck``,    VDD, VSS, IOVDD, IOVSS      26
-       ``tms``, ``tdi``, ``tdo`` (22)
-=====  ============================================================  ==========================  ====
+Table 10.1 Pad order
 
-The order of the pads along each side is the list in the pad script of the
-floorplan stage (flow/pads.tcl). Table 10.2 gives the pad cells.
+========  ==================  ==================  ==================  ==================
+Position  North               South               West                East
+========  ==================  ==================  ==================  ==================
+1         ``lb_ad[16]``       ``lb_ad[0]``        ``scan_en``         ``tck``
+2         ``lb_ad[17]``       ``lb_ad[1]``        ``test_mode``       ``tms``
+3         ``lb_ad[18]``       ``lb_ad[2]``        VSS                 VSS
+4         ``lb_ad[19]``       ``lb_ad[3]``        ``rin_data[0]``     ``rout_data[0]``
+5         VSS                 VSS                 ``rin_data[1]``     ``rout_data[1]``
+6         ``lb_ad[20]``       ``lb_ad[4]``        ``rin_data[2]``     ``rout_data[2]``
+7         ``lb_ad[21]``       ``lb_ad[5]``        ``rin_data[3]``     ``rout_data[3]``
+8         ``lb_ad[22]``       ``lb_ad[6]``        ``rin_data[4]``     IOVSS
+9         ``lb_ad[23]``       ``lb_ad[7]``        ``rin_data[5]``     ``rout_data[4]``
+10        IOVSS               IOVSS               ``rin_data[6]``     ``rout_data[5]``
+11        ``lb_be_n[2]``      ``lb_be_n[0]``      ``rin_data[7]``     ``rout_data[6]``
+12        ``lb_be_n[3]``      ``lb_be_n[1]``      ``rin_flag``        ``rout_data[7]``
+13        ``lb_blast_n``      ``lb_ads_n``        ``rin_clk``         ``rout_flag``
+14        ``lb_ready_n``      ``lb_wr``           ``rin_data[8]``     ``rout_clk``
+15        ``lb_int_n``        IOVDD               ``rin_data[9]``     ``rout_data[8]``
+16        IOVDD               ``lb_ad[8]``        ``rin_data[10]``    ``rout_data[9]``
+17        ``lb_ad[24]``       ``lb_ad[9]``        ``rin_data[11]``    ``rout_data[10]``
+18        ``lb_ad[25]``       ``lb_ad[10]``       ``rin_data[12]``    ``rout_data[11]``
+19        ``lb_ad[26]``       ``lb_ad[11]``       ``rin_data[13]``    IOVDD
+20        ``lb_ad[27]``       VDD                 ``rin_data[14]``    ``rout_data[12]``
+21        VDD                 ``lb_ad[12]``       ``rin_data[15]``    ``rout_data[13]``
+22        ``lb_ad[28]``       ``lb_ad[13]``       ``clk``             ``rout_data[14]``
+23        ``lb_ad[29]``       ``lb_ad[14]``       VDD                 ``rout_data[15]``
+24        ``lb_ad[30]``       ``lb_ad[15]``       ``rst_n``           VDD
+25        ``lb_ad[31]``                           ``lclk``            ``tdi``
+26                                                                    ``tdo``
+========  ==================  ==================  ==================  ==================
+
+Table 10.2 gives the pad cells.
 
 Table 10.2 Pad cells
 
@@ -610,18 +681,46 @@ continuous around the corners.
 11.1 Die and core
 -----------------
 
-The die is set by the pad ring. Pads are 80 um wide and 180 um deep, and the
-corner cells are 180 um square. The east side holds 26 pads, so the die
-height is 26 x 80 + 2 x 180 = 2,440 um. The north side holds 25, so the die
-width is 25 x 80 + 2 x 180 = 2,360 um, and the 24 pads of the south side are
-spread with pad fillers. The interior of the pad ring is 2,000 by 2,080 um
-(4.16 mm2). The seal ring lies outside the die.
+The die is set by the pad ring. Each I/O cell is 80 um wide and 180 um
+deep, and the corner cells are 180 um square. A 70 um bond pad lies outside
+each I/O cell, and a 70 um allowance for the seal ring lies outside the bond
+pads. A supply pad never abuts another pad, so a 5 um I/O filler is placed
+on each side of it that faces a neighbour. Table 11.1 gives the length of
+pads that each side needs.
 
-The core outline is fixed at RTL freeze from 52% utilization at the first
-synthesis: core area = (macro area + standard-cell area) / 0.52. Table 11.1
-gives the macro area from the macro sizes.
+Table 11.1 Side lengths
 
-Table 11.1 Macro area
+=====  ====  ===========  ===================  ===========
+Side   Pads  Supply pads  Fillers              Length (um)
+=====  ====  ===========  ===================  ===========
+north  25    4            8 x 5 um             2,040
+south  24    4            8 x 5 um             1,960
+west   25    2            4 x 5 um             2,020
+east   26    4            8 x 5 um             2,120
+=====  ====  ===========  ===================  ===========
+
+The longer side of each pair sets the ring, and each corner adds 180 um, so
+the outer edge of the I/O cells measures 2,040 + 2 x 180 = 2,400 um by
+2,120 + 2 x 180 = 2,480 um. The bond pads and the seal-ring allowance add
+140 um on every edge, which gives a die of 2,680 x 2,760 um. On the shorter
+side of each pair the spare length is shared out evenly between the gaps
+and the two ends. The interior of the pad ring is 2,040 x 2,120 um.
+
+The core sits 40 um inside the pad ring, which leaves room for the core
+power ring and the pad escapes, and its corners are rounded inwards to the
+site and row grid. The core is 1,959.84 x 2,033.64 um (3.986 mm2) with its
+lower-left corner at (360, 362.88).
+
+The core must hold the starting utilization of 52%, that is an area of
+(synthesized cell area + macro area) / 0.52. It takes the whole interior of
+the pad ring as long as that is large enough, and only otherwise grows, each
+side as far as it must, with the die around it. At the present netlist the
+ring interior sets the core, and it does so while the synthesized cell area
+stays below 0.52 x 3.986 - 1.035 = 1.037 mm2. Table 11.2 gives the macro
+area from the macro sizes. The cell area of each netlist and the resulting
+utilization are given in the run records of synthesis and floorplan.
+
+Table 11.2 Macro area
 
 ==================  =====  ==================  ============
 Macro               Count  Size (um)           Area (mm2)
@@ -633,43 +732,56 @@ Macro               Count  Size (um)           Area (mm2)
 total               9                          1.035
 ==================  =====  ==================  ============
 
-The macros alone set a core of at least 1.99 mm2. The core is centred in the
-pad ring with the interior's aspect ratio. It fits with an I/O channel of at
-least 40 um (an outline of at most 1,920 by 2,000 um, 3.84 mm2) as long as
-the standard-cell area stays below 0.52 x 3.84 - 1.035 = 0.96 mm2.
-Beyond that the die grows. The standard-cell area and the resulting outline
-are given in the run records of synthesis and floorplan.
-
 11.2 Placement
 --------------
 
-The logic forms a cross. The horizontal arm across the middle of the core
-carries the ring path from the west pads to the east pads. The vertical arm
-carries the local bus from the north and south pads to the host interface,
-registers and window decoder at the centre. The macros fill the four
-quadrants. All signal pins of every macro are on one long edge, and that
-edge faces an arm or a channel of at least 60 um that opens into one. Every
-macro has a 40 um halo. Table 11.2 gives the placement.
+The logic forms a cross. The ring arm runs across the middle of the core
+and carries the ring path from the west pads to the east pads. The host arm
+runs from the north pads to the south pads and carries the local bus to the
+host interface, registers and window decoder at the centre. The macros fill
+the four quadrants, the receiver's memories in the west and the
+transmitter's in the east, and the bypass FIFO sits at the centre. Every macro has all its
+signal pins on its long lower edge, which faces south in orientation R0 and
+north in MX. Table 11.3 gives the placement as built by the macro script of
+the floorplan stage (flow/macros.tcl).
 
-Table 11.2 Macro placement
+Table 11.3 Macro placement
 
-==========================  =====================================  =========================================
-Quadrant                    Macros                                 Reason
-==========================  =====================================  =========================================
-north-west                  receive queue, line buffer 0           written by the receiver, read by the host
-south-west                  line buffer 1, translation SRAM        receiver writes, host reads; lookups at
-                            against the vertical arm               the centre
-centre, on the ring arm     bypass FIFO                            halves the west-to-east distance per stage
-north-east                  retry store 0, stream buffer 0         read by the transmitter
-south-east                  retry store 1, stream buffer 1         read by the transmitter
-==========================  =====================================  =========================================
+==========  ================  ==============================  ===========  =====================
+Quadrant    Macro             Position                        Orientation  Pins face
+==========  ================  ==============================  ===========  =====================
+north-west  receive queue     north-west corner of the core   R0           south, channel
+north-west  line buffer 0     below the receive queue         R0           south, ring arm
+north-east  stream buffer 0   north-east corner of the core   R0           south, channel
+north-east  retry store 0     below stream buffer 0           R0           south, ring arm
+south-west  line buffer 1     south-west corner of the core   MX           north, channel
+south-west  translation SRAM  above line buffer 1, at its     MX           north, ring arm
+                              east end
+south-east  stream buffer 1   south-east corner of the core   MX           north, channel
+south-east  retry store 1     above stream buffer 1           MX           north, ring arm
+centre      bypass FIFO       in the host arm, centred, with  R0           south, ring arm
+                              its lower edge level with
+                              line buffer 0
+==========  ================  ==============================  ===========  =====================
 
-Macros in the north quadrants have their pins facing south and those in the
-south quadrants facing north. Two macros stacked in one quadrant are 80 um
-apart (two halos), which gives a channel into the vertical arm. A quadrant
-of two stacked macros needs 703 + 2 x 40 = 783 um of width, so the two
-quadrants of a row take 1,566 um and leave the rest of the core width to the
-vertical arm.
+The placement follows these rules:
+
+* In each quadrant the macro with the heavier traffic faces the ring arm.
+* The translation SRAM sits at the corner of both arms, next to the window
+  decoder, because its lookup path has the least margin of all the macros
+  (section 13.2).
+* The bypass FIFO sits at the centre of the ring arm, which halves the
+  longest stage of the bypass pipeline (section 13.3).
+* The outer macro of each quadrant faces a channel of at least 140 um (two
+  halos and 60 um of cells) between the two macros, which opens into the
+  host arm.
+* Every macro has a 40 um halo, and the rows are cut around it.
+
+From the macro sizes the host arm is 1,959.84 - 2 x 702.83 = 554 um wide
+between the line buffers and stream buffers. Beside the bypass FIFO it
+narrows to passages of about 67 um to the west and 84 um to the east. The
+ring arm is about 923 um high in the west and 1,040 um in the east, where
+the south-east pair of macros is lower than the south-west pair.
 
 Spare cells, at least 1% of the instances, are placed in tied-off groups
 after global placement, with every standard cell within 200 um of a group.
@@ -747,8 +859,8 @@ Macro       Clock to output  Margin
 
 The translation SRAM has the least margin. Its BIST multiplexer is inside the
 macro, so the BIST path adds nothing to the functional address path that
-window decode drives at speed. The measured slack of every path is given in
-the run records of timing.
+window decode drives at speed. Path slacks are given in the run records of
+timing.
 
 13.3 Bypass path
 ----------------
@@ -821,8 +933,8 @@ store, which cover 24 x 40 = 960 cycles at line rate. The round trip is
 N hops plus the 37-symbol packet, the echo delay of at most 160 cycles and
 the 3-symbol echo. From the pipeline a hop takes about 15 cycles (capture,
 the elastic buffer near its starting fill of 6 and the six bypass stages),
-so a single stream keeps line rate up to about 50 nodes. The hop latency is measured by
-the bypass run and given in its run record.
+so a single stream keeps line rate up to about 50 nodes. The bypass run
+reports the hop latency (``bypass_latency_cycles``).
 
 A node can also take requests only as fast as its host drains the receive
 queue, one word per register read. The patterns above reach line rate only
