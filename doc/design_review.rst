@@ -187,7 +187,8 @@ Table 1.1 Findings
        and the stale response is accepted.
      - serious
      - A discard flag replaces the generation bit, and the slot is reused
-       only after its response or its loss.
+       only after its response or its loss. A late response after a loss
+       report stays a known weakness (specification, section 2.4).
      - ``+test=ordering``: two writes during a delayed fill
    * - R2-6
      - The ring output budget of 4.5 ns lets data leave 5.2 ns after the

@@ -9,9 +9,7 @@ The chip takes the place of an earlier part on a PCI card and keeps its
 pinout. The local bus pads on the north and south sides connect to the
 card's PCI-to-local-bus bridge, and the ring input (west) and ring output
 (east) connect to ring connectors at opposite ends of the card. The pad
-order of each side is the list in the pad script of the floorplan stage
-(flow/pads.tcl), and the pads of each side are given in the specification,
-section 10.
+order of each side is given in the specification, section 10.
 
 Table 1.1 gives the supplies. Each side has one core supply pair, and the
 north, south and east sides each have one I/O supply pair.
@@ -94,7 +92,10 @@ Step  Register             Action
 The translation SRAM is not cleared by a reset, so step 4 must write every
 entry. After step 8 the node exchanges reset notices with every member. Remote
 accesses may start at once, and packets to a member wait until it has
-answered. Nodes may be enabled in any order.
+answered or has left RETRY_LIMIT rounds of notices unanswered. Nodes may be
+enabled in any order. Packets to a node outside MEMBERS, for example through
+a window mapped to an absent node, are reported lost (specification, section
+3.4).
 
 3.3 Host software
 -----------------

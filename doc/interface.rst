@@ -233,7 +233,7 @@ Offset           Name             Access      Reset       Fields
 0x128            RING_TURN        RW          800         core cycles with GO set again
 0x12C            GATHER_TIMEOUT   RW          64          core cycles from a slot's first write
 0x130            BACKOFF          RW          256         busy backoff, core cycles
-0x134            RETRY_LIMIT      RW          8           resends before a packet is reported lost
+0x134            RETRY_LIMIT      RW          8           resends, busy echoes included, before loss
 0x140            CRC_COUNT        RO, WC      0           packets for this node with a CRC error
 0x144            RETRY_COUNT      RO, WC      0           packets resent
 0x148            LOST_COUNT       RO, WC      0           packets reported lost
@@ -260,7 +260,8 @@ Table 4.2 STATUS bits
 Bit  Name            Set when
 ===  ==============  ===================================================
 0    LINE_PENDING    a remote read is answered pending (section 5.2)
-1    LOST_REQUEST    a packet is reported lost after RETRY_LIMIT resends
+1    LOST_REQUEST    a packet is reported lost, and its delivery is not
+                     known (specification, section 3.3)
 2    CRC_ERROR       a packet for this node fails its CRC
 3    LINK_DOWN       the ring input is in reset, the elastic buffer runs
                      empty, or memory BIST quiesces the node
@@ -553,10 +554,9 @@ specification, section 3. At the pins the following hold:
 
 * A passing packet leaves ``rout`` with its symbols unchanged, except that
   the scrubbing node sets PASSED.
-* The latency of a passing symbol that meets no contention is fixed. It is
-  measured pin to pin by the bypass run, and the six-cycle part from the
-  elastic buffer read to the output register is given in the specification,
-  section 2.7.
+* The latency of a passing symbol that meets no contention is fixed. The
+  six-cycle part from the elastic buffer read to the output register is
+  given in the specification, section 2.7.
 * The output never deletes the idle that follows a packet. Further idles
   between passing packets are not kept in number, and every idle leaves
   with the node's own GO bit. The elastic buffer deletes at most one idle in
@@ -696,6 +696,11 @@ Table 9.1 Outcomes
    * - Read responses and requests on one link
      - Responses use their own retry store and never wait behind requests.
        The order between the classes is free.
+   * - Late response to a read request reported lost
+     - If the tracker has issued its next request, the late response fills
+       that request's line slot, and reads of the new line can return the
+       old line's data. This is a known weakness (specification, section
+       2.4).
 
 10 Response and acknowledgement timers
 ======================================
@@ -716,7 +721,8 @@ retry time             2048        the last send of each unacknowledged packet
 notice round           2048        the previous round of reset notices, while a
                                    member is out of step (RETRY_TIME)
 backoff                256         a busy echo, before the packet is resent
-fair wait              256         a new packet waiting to be sent
+fair wait              256         an own packet (new, resent or echo) waiting
+                                   for the bypass FIFO to empty
 ring turn              800         the starved packet leaving, GO set in idles
 gather timeout         64          the first write to a gather slot
 =====================  ==========  ===============================================

@@ -374,6 +374,8 @@ Packets dropped in this way are recovered by retry after the handshake.
 A node that receives a RESET_NOTICE from s sets its sequence state for s to
 zero in both directions and both classes, renumbers the packets that it holds
 for s from 0 in their order, sets STATUS.PEER_RESET and answers ECHO_RESYNC.
+Delivery to s therefore restarts at the oldest unacknowledged packet, and a
+packet that s had delivered without acknowledging it is delivered again.
 The notice does not change whether s is in step for this node, which
 depends only on the answers to this node's own notices. A repeated notice
 is answered again. A notice that arrives while a restart of any peer is
