@@ -357,13 +357,12 @@ are those of the chip interface.
 The models forced the following decisions. Each is written into the
 specification, section 3, or listed in section 7 where it is still open.
 
-* Fairness counts every own packet that waits for the bypass FIFO to empty.
-  The specification, section 3.6, still names only new packets and must be
-  changed.
+* Fairness counts every own packet that waits for the bypass FIFO to empty
+  (specification, section 3.6).
 * At the retry limit the source drops every packet held for the target and
-  class and reports each lost. The specification, section 3.3, keeps the
-  other packets and renumbers them, which delivers a packet twice when the
-  acknowledgements were lost (counterexample 6), and must be changed.
+  class and reports each lost (specification, section 3.3). Keeping the
+  other packets and renumbering them delivers a packet twice when the
+  acknowledgements were lost (counterexample 6).
 * A loss report means that delivery is not known. A packet whose
   acknowledgements were lost can be reported lost and still have arrived.
 * After a reset of the target, delivery restarts at the source's oldest
@@ -391,7 +390,9 @@ specification, section 3, or listed in section 7 where it is still open.
   response to that request can still arrive, because a loss report does not
   prove that the request was lost. It would then fill the new request's
   slot. A generation field in the response's tag symbol (bits 13:6 are
-  free) would reject it. Neither model checks this.
+  free) would reject it, but the read request has no free bit to carry it.
+  The specification lists this as a known weakness. Neither model checks
+  it.
 * The specification's retry-echo rule (ignored while a resend is queued or
   running), the acknowledgement carried by retry and busy echoes, and the
   duplicate that draws no echo of its own are not in the message model.
