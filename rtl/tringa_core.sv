@@ -200,6 +200,7 @@ module tringa_core
   logic        line_pending_event;
   logic        line_arrived_event;
   logic        no_translation_event;
+  logic        write_dropped_event;
   logic        lost_valid;
   logic [5:0]  lost_node;
   logic        lost_class;
@@ -266,6 +267,7 @@ module tringa_core
     .link_down_event      (link_down_event),
     .busy_seen_event      (busy_valid),
     .no_translation_event (no_translation_event),
+    .write_dropped_event  (write_dropped_event),
     .peer_reset_event     (peer_reset_event),
     .scrubbed_event       (scrubbed_event),
     .retry_event          (retransmit_event),
@@ -325,6 +327,7 @@ module tringa_core
     .rst_n                (core_rst_n),
     .test_mode            (test_mode),
     .node_enable          (node_enable),
+    .read_wait            (read_wait),
     .command_valid        (command_valid),
     .command_entry        (command_entry),
     .command_ready        (command_ready),
@@ -362,6 +365,7 @@ module tringa_core
     .register_read_data   (register_read_data),
     .line_pending_event   (line_pending_event),
     .no_translation_event (no_translation_event),
+    .write_dropped_event  (write_dropped_event),
     .bist                 (translation_bist),
     .bist_read_data       (translation_read_data),
     .quiesce_request      (quiesce_request),

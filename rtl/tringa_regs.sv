@@ -36,6 +36,7 @@ module tringa_regs (
   input  logic        link_down_event,
   input  logic        busy_seen_event,
   input  logic        no_translation_event,
+  input  logic        write_dropped_event,
   input  logic        peer_reset_event,
   input  logic        scrubbed_event,
   input  logic        retry_event,
@@ -123,7 +124,7 @@ module tringa_regs (
   // --------------------------------------------------------------------------
 
   logic [9:0]  control_q;
-  logic [9:0]  interrupt_enable_q;
+  logic [10:0] interrupt_enable_q;
   logic [63:0] members_q;
   logic [15:0] read_wait_q;
   logic [15:0] echo_delay_q;
@@ -152,7 +153,7 @@ module tringa_regs (
         control_q <= {register_write_data[9:8], 2'b00, register_write_data[5:0]};
       end
       if (written(INDEX_INT_ENABLE)) begin
-        interrupt_enable_q <= register_write_data[9:0];
+        interrupt_enable_q <= register_write_data[10:0];
       end
       if (written(INDEX_MEMBERS_LO)) begin
         members_q[31:0] <= register_write_data;
@@ -207,7 +208,8 @@ module tringa_regs (
   logic [7:0]  status_q;
   logic [7:0]  status_events;
   logic        line_arrived_q;
-  logic [9:0]  status;
+  logic        write_dropped_q;
+  logic [10:0] status;
   logic [31:0] crc_count_q;
   logic [31:0] retry_count_q;
   logic [31:0] lost_count_q;
@@ -217,20 +219,23 @@ module tringa_regs (
   assign status_events = {scrubbed_event, peer_reset_event, no_translation_event, busy_seen_event,
                           link_down_event, crc_error_event, lost_request_event, line_pending_event};
 
-  assign status = {line_arrived_q, (queue_count != 10'd0), status_q};
+  assign status = {write_dropped_q, line_arrived_q, (queue_count != 10'd0), status_q};
 
   // A new event wins over a clear in the same cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status_q       <= '0;
-      line_arrived_q <= 1'b0;
+      status_q        <= '0;
+      line_arrived_q  <= 1'b0;
+      write_dropped_q <= 1'b0;
     end else begin
       if (written(INDEX_STATUS)) begin
-        status_q       <= (status_q & ~register_write_data[7:0]) | status_events;
-        line_arrived_q <= (line_arrived_q & ~register_write_data[9]) | line_arrived_event;
+        status_q        <= (status_q & ~register_write_data[7:0]) | status_events;
+        line_arrived_q  <= (line_arrived_q & ~register_write_data[9]) | line_arrived_event;
+        write_dropped_q <= (write_dropped_q & ~register_write_data[10]) | write_dropped_event;
       end else begin
-        status_q       <= status_q | status_events;
-        line_arrived_q <= line_arrived_q | line_arrived_event;
+        status_q        <= status_q | status_events;
+        line_arrived_q  <= line_arrived_q | line_arrived_event;
+        write_dropped_q <= write_dropped_q | write_dropped_event;
       end
     end
   end
@@ -343,8 +348,8 @@ module tringa_regs (
     case (register_index)
       INDEX_ID:              register_read_data = ID_VALUE;
       INDEX_CONTROL:         register_read_data = {22'd0, control_q};
-      INDEX_STATUS:          register_read_data = {22'd0, status};
-      INDEX_INT_ENABLE:      register_read_data = {22'd0, interrupt_enable_q};
+      INDEX_STATUS:          register_read_data = {21'd0, status};
+      INDEX_INT_ENABLE:      register_read_data = {21'd0, interrupt_enable_q};
       INDEX_MEMBERS_LO:      register_read_data = members_q[31:0];
       INDEX_MEMBERS_HI:      register_read_data = members_q[63:32];
       INDEX_READ_WAIT:       register_read_data = {16'd0, read_wait_q};

@@ -9,6 +9,7 @@ module tringa_window (
 
   // Configuration
   input  logic                   node_enable,
+  input  logic [15:0]            read_wait,
 
   // Command FIFO read half
   input  logic                   command_valid,
@@ -60,6 +61,7 @@ module tringa_window (
   // Status events
   output logic                   line_pending_event,
   output logic                   no_translation_event,
+  output logic                   write_dropped_event,
 
   // Memory BIST and quiesce
   input  tringa_pkg::bist_port_t bist,
@@ -302,10 +304,13 @@ module tringa_window (
   logic      fire_register;
   logic      fire_local;
   logic      fire_drop;
+  logic      fire_refuse;
   logic      remote_off;
   logic      read_fired;
   logic [2:0] answers_in_flight_q;
   logic [2:0] engine_reads_q;
+  logic [15:0] gather_stall_q;
+  logic        gather_stalled;
 
   assign enter = c_valid_q & decoded_keep;
 
@@ -327,7 +332,8 @@ module tringa_window (
   assign fire_register = register_valid & register_ready;
   assign fire_local    = d0_valid_q & ((d0_q.target == TARGET_LOCAL) | (remote_off & ~d0_q.write)) & locals_allowed;
   assign fire_drop     = d0_valid_q & remote_off & d0_q.write;
-  assign dispatch      = fire_engine | fire_gather | fire_register | fire_local | fire_drop;
+  assign fire_refuse   = write_valid & ~write_ready & gather_stalled;
+  assign dispatch      = fire_engine | fire_gather | fire_register | fire_local | fire_drop | fire_refuse;
   assign read_fired    = fire_engine | fire_local | (fire_register & ~d0_q.write);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -368,6 +374,24 @@ module tringa_window (
   assign write_data         = d0_q.data;
   assign write_gather       = d0_q.gather;
   assign write_strict       = d0_q.strict;
+
+  // Gather stall limit
+  // The count restarts whenever the gather can take a write and runs only
+  // while a write waits for it. Once it reaches READ_WAIT / 2, every remote
+  // write that meets a gather still unable to take it is refused at once, so
+  // a register read queued behind seven such writes is still answered within
+  // the bus hold time.
+  assign gather_stalled = (gather_stall_q >= {1'b0, read_wait[15:1]});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gather_stall_q <= '0;
+    end else if (write_ready) begin
+      gather_stall_q <= '0;
+    end else if (write_valid && !gather_stalled) begin
+      gather_stall_q <= gather_stall_q + 1'b1;
+    end
+  end
 
   assign snoop_valid        = fire_gather;
   assign snoop_node         = d0_q.node;
@@ -433,9 +457,11 @@ module tringa_window (
     if (!rst_n) begin
       line_pending_event   <= 1'b0;
       no_translation_event <= 1'b0;
+      write_dropped_event  <= 1'b0;
     end else begin
       line_pending_event   <= read_answer_valid & read_answer_pending;
       no_translation_event <= (c_valid_q & decoded_miss) | (d0_valid_q & remote_off & dispatch);
+      write_dropped_event  <= fire_refuse;
     end
   end
 
@@ -447,6 +473,19 @@ module tringa_window (
   // Checks
   // --------------------------------------------------------------------------
 
+  // Cycles the write at dispatch has waited for the gather
+  logic [16:0] write_wait_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_wait_q <= '0;
+    end else if (write_valid && !dispatch) begin
+      write_wait_q <= write_wait_q + 1'b1;
+    end else begin
+      write_wait_q <= '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
       // An engine answer never meets a local answer
@@ -455,6 +494,8 @@ module tringa_window (
       assert (!(read_answer_valid && engine_reads_q == 3'd0));
       // The decode queue never overflows
       assert (!(enter && d0_valid_q && d1_valid_q && !dispatch));
+      // A remote write waits at most READ_WAIT / 2 cycles at dispatch
+      assert (write_wait_q <= 17'(read_wait[15:1]));
     end
   end
 
