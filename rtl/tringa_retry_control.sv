@@ -12,6 +12,7 @@ module tringa_retry_control (
   input  logic [15:0]            backoff,
   input  logic [3:0]             retry_limit,
   input  logic [63:0]            peer_synced,
+  input  logic                   quiesce,
 
   // Admission, answered by a pulse on check_done
   input  logic                   require_synced,
@@ -416,7 +417,7 @@ module tringa_retry_control (
 
   // The head is copied into the offer register through the read port, and
   // copied again after a restart of its target has renumbered it.
-  assign new_load = !offer_new_q && (new_count_q != '0) && !restart_active;
+  assign new_load = !offer_new_q && (new_count_q != '0) && !restart_active && !quiesce;
 
   assign new_valid   = offer_new_q && offer_new_fetched_q && !new_skip;
   assign new_slot    = offer_new_slot_q;
@@ -681,7 +682,7 @@ module tringa_retry_control (
         end
       end
 
-      if (engine_state_q == ENGINE_IDLE && request_ready && !restart_active) begin
+      if (engine_state_q == ENGINE_IDLE && request_ready && !restart_active && !quiesce) begin
         request_valid_q[request_ready_index] <= 1'b0;
       end
 
@@ -748,8 +749,11 @@ module tringa_retry_control (
   assign engine_back  = engine_seq_q - look_seq;
   assign engine_match = !sweep_hold && look_live && look_target == engine_target_q && look_seq == engine_seq_q &&
                         peer_synced[look_target];
+  // A quiesce ends every resend, since the transmitter takes none until the
+  // core reset that must follow it, and the store's ports must go idle.
   assign engine_abort = (busy_valid && engine_on_event) ||
-                        (restart_active && engine_target_q == restart_node_q);
+                        (restart_active && engine_target_q == restart_node_q) ||
+                        quiesce;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -768,7 +772,7 @@ module tringa_retry_control (
         ENGINE_IDLE: begin
           engine_steps_q <= 5'(SLOTS);
           engine_reach_q <= '0;
-          if (request_ready && !restart_active) begin
+          if (request_ready && !restart_active && !quiesce) begin
             engine_target_q <= request_target_q[request_ready_index];
             engine_seq_q    <= request_seq_q[request_ready_index];
             engine_state_q  <= request_walk_q[request_ready_index] ? ENGINE_OLDEST : ENGINE_SEARCH;
@@ -1065,6 +1069,23 @@ module tringa_retry_control (
 
   assign idle = (engine_state_q == ENGINE_IDLE) && !restart_active && (table_state_q == TABLE_IDLE) &&
                 (admit_state_q == ADMIT_IDLE) && !fetch_request && (fetch_pending_q == '0) && !bump_valid_q;
+
+  // Once idle in a quiesce, the store stays idle until reset
+  logic quiesce_idle_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiesce_idle_q <= 1'b0;
+    end else begin
+      quiesce_idle_q <= quiesce && (idle || quiesce_idle_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && quiesce_idle_q) begin
+      quiesce_held: assert (idle);
+    end
+  end
 
   // ==========================================================================
   // Retry store, port A writes and table, port B reads
