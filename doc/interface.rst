@@ -223,10 +223,10 @@ Offset           Name             Access      Reset       Fields
 0x100            ID               RO          0x54524E47  "TRNG"
 0x104            CONTROL          RW          0           NODE_ID [5:0], ENABLE [8], SCRUB [9]
 0x108            STATUS           W1C         0           table 4.2
-0x10C            INT_ENABLE       RW          0           [9:0], bit i enables STATUS bit i
+0x10C            INT_ENABLE       RW          0           [10:0], bit i enables STATUS bit i
 0x110            MEMBERS_LO       RW          0           node present, nodes 31..0
 0x114            MEMBERS_HI       RW          0           node present, nodes 63..32
-0x118            READ_WAIT        RW          112         core cycles before a read is answered pending
+0x118            READ_WAIT        RW          80          core cycles before a read is answered pending
 0x11C            ECHO_DELAY       RW          160         core cycles before a lone echo is sent
 0x120            RETRY_TIME       RW          2048        retry timer, core cycles
 0x124            FAIR_WAIT        RW          256         fairness wait limit, core cycles
@@ -273,6 +273,8 @@ Bit  Name            Set when
 8    RQ_NONEMPTY     level, RO
 9    LINE_ARRIVED    a line that a read answered pending waited for has
                      arrived
+10   WRITE_DROPPED   a remote write is dropped because the write-gather
+                     unit could not take it (section 5.2)
 ===  ==============  ===================================================
 
 Table 4.3 gives a translation entry.
@@ -359,9 +361,21 @@ STATUS.LINE_ARRIVED is set when it does, and the next read of the word
 returns it. A read of a line whose read request is reported lost is answered
 with all ones, STATUS.LOST_REQUEST is set and LINE_PENDING is not.
 
-With the default settings READ_WAIT (1,120 ns) ends before HOLD (1,280 ns),
-so a read that misses is answered pending and does not time out. Software
-that raises READ_WAIT must raise HOLD to keep that order.
+A read that misses is answered about READ_WAIT + 32 core cycles after its
+data phase starts, counting the clock crossings and the decoder pipeline.
+READ_WAIT + 32 core cycles must therefore stay below 2 x HOLD, so that the
+answer arrives before the host interface times the read out. The defaults
+(80 and 64) keep 16 cycles of margin, and software that raises READ_WAIT
+must raise HOLD with it.
+
+A remote write that waits at dispatch while the write-gather unit cannot
+take it is dropped once it has waited READ_WAIT / 2 core cycles, and so is
+every later remote write that finds the unit still unable to take one. A
+dropped write has no effect and sets STATUS.WRITE_DROPPED. The bound keeps a
+register read that is queued behind stalled writes inside the host's HOLD
+limit while the ring is stopped. A read behind a backlog of writes that the
+unit takes slowly, and a read behind a RESP_DATA write that waits for a free
+response slot, can still time out (HSTATUS.READ_TIMEOUT).
 
 6 Receive queue and response port
 =================================

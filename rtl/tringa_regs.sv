@@ -140,7 +140,7 @@ module tringa_regs (
       control_q          <= '0;
       interrupt_enable_q <= '0;
       members_q          <= '0;
-      read_wait_q        <= 16'd112;
+      read_wait_q        <= 16'd80;
       echo_delay_q       <= 16'd160;
       retry_time_q       <= 16'd2048;
       fair_wait_q        <= 16'd256;
