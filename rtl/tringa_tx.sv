@@ -853,7 +853,6 @@ module tringa_tx (
   } generate_state_t;
 
   logic [1:0]  launch_kind_q [LAUNCH_DEPTH];
-  logic        launch_new_q  [LAUNCH_DEPTH];
   logic [15:0] launch_data_q [LAUNCH_DEPTH];
   logic [2:0]  launch_head_q;
   logic [2:0]  launch_tail_q;
@@ -869,7 +868,6 @@ module tringa_tx (
   logic [3:0]  packet_command_q;
   logic        packet_class_q;
   logic        packet_data_q;
-  logic        packet_new_q;
   logic [4:0]  packet_words_q;
   logic [1:0]  read_pending_q;
   logic [1:0]  read_first_q;
@@ -877,7 +875,7 @@ module tringa_tx (
   logic [3:0]  launch_space;
   logic        hold_new;
   logic        starved;
-  logic        queued_new_q;
+  logic        own_waiting;
   logic        choose_echo;
   logic        choose_notice;
   logic        may_launch;
@@ -915,7 +913,6 @@ module tringa_tx (
       packet_command_q <= '0;
       packet_class_q   <= 1'b0;
       packet_data_q    <= 1'b0;
-      packet_new_q     <= 1'b0;
       packet_words_q   <= '0;
       body_slot_q      <= '0;
       body_word_q      <= '0;
@@ -931,7 +928,6 @@ module tringa_tx (
       case (generate_state_q)
         GENERATE_IDLE: begin
           body_word_q  <= '0;
-          packet_new_q <= new0_take || new1_take;
           if (choose_echo) begin
             packet_target_q  <= echo_node_q[echo_head_q];
             packet_seq_q     <= echo_seq_q[echo_head_q];
@@ -1048,12 +1044,10 @@ module tringa_tx (
   // ==========================================================================
 
   logic [1:0]  head_kind;
-  logic        head_new;
   logic        start_now;
   logic        own_active_q;
 
   assign head_kind  = launch_kind_q[launch_head_q];
-  assign head_new   = launch_new_q[launch_head_q];
   assign start_now  = !own_active_q && (launch_count_q >= 4'd4) && head_kind == ENTRY_START && bypass_quiet;
   assign launch_pop = own_active_q || start_now;
 
@@ -1064,14 +1058,12 @@ module tringa_tx (
       launch_count_q <= '0;
       for (int i = 0; i < LAUNCH_DEPTH; i++) begin
         launch_kind_q[i] <= ENTRY_END;
-        launch_new_q[i]  <= 1'b0;
         launch_data_q[i] <= '0;
       end
     end else begin
       for (int p = 0; p < 2; p++) begin
         if (2'(p) < launch_push_count) begin
           launch_kind_q[launch_tail_q + 3'(p)] <= launch_push_kind[p];
-          launch_new_q[launch_tail_q + 3'(p)]  <= packet_new_q;
           launch_data_q[launch_tail_q + 3'(p)] <= launch_push_data[p];
         end
       end
@@ -1184,25 +1176,24 @@ module tringa_tx (
   // Fairness
   // ==========================================================================
 
+  // Every own packet counts toward starvation, so that a node with only
+  // resends or echoes to send can still stop the traffic ahead of it. GO
+  // holds back new packets only.
+  assign own_waiting = (!own_active_q && launch_count_q != '0) || (echo_count_q != '0) || notice_pick_valid_q ||
+                       resend0_valid || resend1_valid || new0_valid || new1_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queued_new_q <= 1'b0;
-      wait_q       <= '0;
-      turn_q       <= '0;
+      wait_q <= '0;
+      turn_q <= '0;
     end else begin
-      if (new0_take || new1_take) begin
-        queued_new_q <= 1'b1;
-      end else if (start_now && head_new) begin
-        queued_new_q <= 1'b0;
-      end
-
-      if (start_now && head_new) begin
+      if (start_now || !own_waiting) begin
         wait_q <= '0;
-      end else if ((queued_new_q || new0_valid || new1_valid) && wait_q != 16'hFFFF) begin
+      end else if (wait_q != 16'hFFFF) begin
         wait_q <= wait_q + 16'd1;
       end
 
-      if (start_now && head_new && starved) begin
+      if (start_now && starved) begin
         turn_q <= ring_turn;
       end else if (turn_q != '0) begin
         turn_q <= turn_q - 16'd1;
