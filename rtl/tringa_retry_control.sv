@@ -412,6 +412,7 @@ module tringa_retry_control (
   logic       offer_new_synced_q;
   logic       new_target_queued;
   logic       new_skip;
+  logic       new_hold;
 
   assign new_head_slot = new_queue_q[new_head_q];
 
@@ -419,7 +420,7 @@ module tringa_retry_control (
   // copied again after a restart of its target has renumbered it.
   assign new_load = !offer_new_q && (new_count_q != '0) && !restart_active && !quiesce;
 
-  assign new_valid   = offer_new_q && offer_new_fetched_q && !new_skip;
+  assign new_valid   = offer_new_q && offer_new_fetched_q && !new_skip && !new_hold;
   assign new_slot    = offer_new_slot_q;
   assign new_target  = offer_new_target_q;
   assign new_seq     = offer_new_seq_q;
@@ -427,7 +428,10 @@ module tringa_retry_control (
 
   // A packet whose target has a resend pending is marked sent without going
   // out, because the resend carries it in order.
-  assign new_skip  = offer_new_q && (!offer_new_synced_q || new_target_queued);
+  // One to a target being dropped waits, and is renumbered by the restart
+  // that follows the drop.
+  assign new_hold  = engine_drop_q && offer_new_target_q == engine_target_q;
+  assign new_skip  = offer_new_q && !new_hold && (!offer_new_synced_q || new_target_queued);
   assign new_pop   = new_take || new_skip;
   assign first_send      = new_take || new_skip;
   assign first_send_slot = offer_new_slot_q;
@@ -586,7 +590,8 @@ module tringa_retry_control (
     ENGINE_OLDEST,
     ENGINE_SEARCH,
     ENGINE_FETCH,
-    ENGINE_OFFER
+    ENGINE_OFFER,
+    ENGINE_DROP
   } engine_state_t;
 
   engine_state_t       engine_state_q;
@@ -594,6 +599,8 @@ module tringa_retry_control (
   logic [5:0]          engine_seq_q;
   logic [4:0]          engine_steps_q;
   logic [5:0]          engine_reach_q;
+  logic                engine_busy_q;
+  logic                engine_drop_q;
   logic [4:0]          offer_slot_q;
   logic [3:0]          offer_command_q;
   logic [3:0]          offer_retries_q;
@@ -602,6 +609,7 @@ module tringa_retry_control (
   logic [5:0]          request_target_q [REQUESTS];
   logic [5:0]          request_seq_q    [REQUESTS];
   logic                request_walk_q   [REQUESTS];
+  logic                request_busy_q   [REQUESTS];
   logic [15:0]         request_wait_q   [REQUESTS];
   logic                event_queued;
   logic [0:0]          event_index;
@@ -673,6 +681,7 @@ module tringa_retry_control (
         request_target_q[r] <= '0;
         request_seq_q[r]    <= '0;
         request_walk_q[r]   <= 1'b0;
+        request_busy_q[r]   <= 1'b0;
         request_wait_q[r]   <= '0;
       end
     end else begin
@@ -691,6 +700,7 @@ module tringa_retry_control (
         if (event_queued) begin
           request_seq_q[event_index]   <= event_seq;
           request_walk_q[event_index]  <= 1'b0;
+          request_busy_q[event_index]  <= 1'b1;
           request_wait_q[event_index]  <= backoff;
           request_valid_q[event_index] <= 1'b1;
         end else if (request_free) begin
@@ -698,6 +708,7 @@ module tringa_retry_control (
           request_target_q[request_free_index] <= event_node;
           request_seq_q[request_free_index]    <= event_seq;
           request_walk_q[request_free_index]   <= 1'b0;
+          request_busy_q[request_free_index]   <= 1'b1;
           request_wait_q[request_free_index]   <= backoff;
         end
       end
@@ -708,6 +719,7 @@ module tringa_retry_control (
         request_target_q[request_free_index] <= event_node;
         request_seq_q[request_free_index]    <= event_seq;
         request_walk_q[request_free_index]   <= 1'b0;
+        request_busy_q[request_free_index]   <= 1'b0;
         request_wait_q[request_free_index]   <= '0;
       end
 
@@ -716,6 +728,7 @@ module tringa_retry_control (
         request_target_q[scan_free_index] <= look_target;
         request_seq_q[scan_free_index]    <= look_seq;
         request_walk_q[scan_free_index]   <= 1'b1;
+        request_busy_q[scan_free_index]   <= 1'b0;
         request_wait_q[scan_free_index]   <= '0;
       end
 
@@ -732,6 +745,7 @@ module tringa_retry_control (
         request_target_q[request_free_index] <= restart_node_q;
         request_seq_q[request_free_index]    <= '0;
         request_walk_q[request_free_index]   <= 1'b0;
+        request_busy_q[request_free_index]   <= 1'b0;
         request_wait_q[request_free_index]   <= '0;
       end
     end
@@ -744,14 +758,24 @@ module tringa_retry_control (
   logic       engine_match;
   logic       engine_abort;
   logic [5:0] engine_back;
+  logic       drop_match;
+  logic       drop_start;
+  logic       drop_done;
 
   // Oldest search: the largest distance back from the timed-out number
   assign engine_back  = engine_seq_q - look_seq;
   assign engine_match = !sweep_hold && look_live && look_target == engine_target_q && look_seq == engine_seq_q &&
                         peer_synced[look_target];
+  // A packet at the retry limit starts a drop of every packet out to its
+  // target, unless a busy echo asked for the resend. That packet waits for
+  // its retry timer instead, because copies may still be on the ring.
+  assign drop_match = !sweep_hold && look_live && look_target == engine_target_q;
+  assign drop_start = fetch_engine_done && !engine_drop_q && fetch_over_limit && !engine_busy_q && !limit_valid;
+  assign drop_done  = (engine_state_q == ENGINE_DROP) && !drop_match && engine_steps_q == '0 && !engine_abort;
+
   // A quiesce ends every resend, since the transmitter takes none until the
   // core reset that must follow it, and the store's ports must go idle.
-  assign engine_abort = (busy_valid && engine_on_event) ||
+  assign engine_abort = (busy_valid && engine_on_event && !engine_drop_q) ||
                         (restart_active && engine_target_q == restart_node_q) ||
                         quiesce;
 
@@ -762,11 +786,14 @@ module tringa_retry_control (
       engine_seq_q    <= '0;
       engine_steps_q  <= '0;
       engine_reach_q  <= '0;
+      engine_busy_q   <= 1'b0;
+      engine_drop_q   <= 1'b0;
       offer_slot_q    <= '0;
       offer_command_q <= '0;
       offer_retries_q <= '0;
     end else if (engine_abort) begin
       engine_state_q <= ENGINE_IDLE;
+      engine_drop_q  <= 1'b0;
     end else begin
       case (engine_state_q)
         ENGINE_IDLE: begin
@@ -775,6 +802,8 @@ module tringa_retry_control (
           if (request_ready && !restart_active && !quiesce) begin
             engine_target_q <= request_target_q[request_ready_index];
             engine_seq_q    <= request_seq_q[request_ready_index];
+            engine_busy_q   <= request_busy_q[request_ready_index];
+            engine_drop_q   <= 1'b0;
             engine_state_q  <= request_walk_q[request_ready_index] ? ENGINE_OLDEST : ENGINE_SEARCH;
           end
         end
@@ -803,17 +832,35 @@ module tringa_retry_control (
         ENGINE_FETCH: begin
           offer_command_q <= fetch_command;
           offer_retries_q <= fetch_retries;
+          engine_steps_q  <= 5'(SLOTS);
           if (fetch_engine_done) begin
-            engine_state_q <= fetch_over_limit ? ENGINE_IDLE : ENGINE_OFFER;
+            if (engine_drop_q || drop_start) begin
+              engine_drop_q  <= 1'b1;
+              engine_state_q <= ENGINE_DROP;
+            end else begin
+              engine_state_q <= fetch_over_limit ? ENGINE_IDLE : ENGINE_OFFER;
+            end
           end
         end
-        default: begin
+        ENGINE_OFFER: begin
           engine_steps_q <= 5'(SLOTS);
           if (!valid_q[offer_slot_q]) begin
             engine_state_q <= ENGINE_IDLE;
           end else if (resend_take) begin
             engine_seq_q   <= engine_seq_q + 6'd1;
             engine_state_q <= ENGINE_SEARCH;
+          end
+        end
+        default: begin
+          // A full turn without a packet to the target ends the drop
+          if (drop_match) begin
+            offer_slot_q   <= look_slot;
+            engine_state_q <= ENGINE_FETCH;
+          end else if (engine_steps_q == '0) begin
+            engine_drop_q  <= 1'b0;
+            engine_state_q <= ENGINE_IDLE;
+          end else if (!sweep_hold) begin
+            engine_steps_q <= engine_steps_q - 5'd1;
           end
         end
       endcase
@@ -826,7 +873,7 @@ module tringa_retry_control (
   assign resend_seq       = engine_seq_q;
   assign resend_command   = offer_command_q;
   assign retransmit_event = resend_take;
-  assign free_by_limit    = fetch_engine_done && fetch_over_limit && !limit_valid && valid_q[offer_slot_q];
+  assign free_by_limit    = fetch_engine_done && (engine_drop_q || drop_start) && valid_q[offer_slot_q];
 
   // ==========================================================================
   // Command fetch
@@ -889,13 +936,22 @@ module tringa_retry_control (
     end
   end
 
+  // A drop leaves no packet out to its target
+  always_ff @(posedge clk) begin
+    if (rst_n && drop_done) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        drop_complete: assert (!(valid_q[i] && sent_q[i] && target_q[i] == engine_target_q));
+      end
+    end
+  end
+
   // Limit report waits for the transmitter to take it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       limit_valid <= 1'b0;
       limit_node  <= '0;
     end else begin
-      if (free_by_limit) begin
+      if (drop_done) begin
         limit_valid <= 1'b1;
         limit_node  <= engine_target_q;
       end else if (limit_ready) begin
