@@ -6,9 +6,14 @@ include = "signoff/tringa.limits.toml"
 design = "design.json"
 patience = 6
 
+# The whole run reads the finished layout; -D database=4_place reads an
+# earlier stage while working.
+[vars]
+database = "final"
+
 [files]
 synth = "build/tringa/1_synth.v"
-odb   = "build/tringa/final.odb"
+odb   = "build/tringa/$database.odb"
 gds   = "build/tringa/final.gds"
 
 # ----------------------------------------------------------------------------
@@ -62,3 +67,55 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the locked ones
+# ----------------------------------------------------------------------------
+
+# Test access port at 10 MHz: TDI and TMS are taken on the rising edge of
+# TCK, TDO changes on the falling edge.
+[[timing.port]]
+name      = ["tms", "tdi"]
+input_ns  = [0.0, 20.0]
+
+[[timing.port]]
+name      = ["tdo"]
+output_ns = [0.0, 20.0]
+
+# Scan modes run every register on clk_core at 40 ns; the bus pads carry
+# scan data and the ring pads stay timed against the core clock.
+[[timing.port]]
+name      = ["lb_*"]
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name      = ["rin_data*", "rin_flag"]
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 10.0]
+
+[[timing.port]]
+name      = ["rout_data*", "rout_flag"]
+modes     = ["shift", "capture"]
+output_ns = [0.0, 4.5]
+
+# Every output pad drives the board's 10 pF, beyond the pad's own Liberty
+# limit; its tables reach that load.
+[[timing.macro_pin]]
+name   = ["u_pad_lb_ad_*/pad", "u_pad_lb_ready_n/pad", "u_pad_lb_int_n/pad", "u_pad_rout_data_*/pad", "u_pad_rout_flag/pad", "u_pad_rout_clk/pad", "u_pad_tdo/pad"]
+reason = "the board loads every output with 10 pF, above the pad's Liberty capacitance limit, inside its delay tables"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+stage  = "layout"
+reason = "scan flops, chain stitching, lockup latches and the scan-out multiplexers are added after placement; they change nothing while scan_en and test_mode are low"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock-tree branch or clock"

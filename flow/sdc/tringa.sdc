@@ -141,8 +141,8 @@ set_output_delay -clock clk_tck -min 0.0 [get_ports tdo]
 if {$test_modes} {
     set scan_inputs [get_ports {lb_ad[0] lb_ad[1] lb_ad[2] lb_ad[3] lb_ad[4] lb_ad[5] lb_ad[6] lb_ad[7] lb_ad[8] lb_ad[9] lb_ad[10] lb_ad[11] lb_ad[12] lb_ad[13] lb_ad[14] lb_ad[15]}]
     set scan_outputs [get_ports {lb_ad[16] lb_ad[17] lb_ad[18] lb_ad[19] lb_ad[20] lb_ad[21] lb_ad[22] lb_ad[23] lb_ad[24] lb_ad[25] lb_ad[26] lb_ad[27] lb_ad[28] lb_ad[29] lb_ad[30] lb_ad[31]}]
-    set_input_delay -clock clk_core -max 10.0 $scan_inputs
-    set_input_delay -clock clk_core -min 0.0 $scan_inputs
+    set_input_delay -clock clk_core -max 10.0 [get_ports {lb_ad[*]}]
+    set_input_delay -clock clk_core -min 0.0 [get_ports {lb_ad[*]}]
     set_output_delay -clock clk_core -max 10.0 $scan_outputs
     set_output_delay -clock clk_core -min 0.0 $scan_outputs
 
@@ -153,12 +153,22 @@ if {$test_modes} {
 }
 
 # In the functional modes the chain heads' scan data pins also hang on
-# lb_ad[15:0]. With scan_en low the scan flops ignore them, so these
-# inputs reach no clk_core register in function.
+# lb_ad[15:0]. With scan_en low the scan flops do not sample them, so their
+# checks are disabled there; shift and capture time them against clk_core.
 if {!$test_modes} {
-    set chain_inputs [get_ports {lb_ad[0] lb_ad[1] lb_ad[2] lb_ad[3] lb_ad[4] lb_ad[5] lb_ad[6] lb_ad[7] lb_ad[8] lb_ad[9] lb_ad[10] lb_ad[11] lb_ad[12] lb_ad[13] lb_ad[14] lb_ad[15]}]
-    # Scan data only, ignored while scan_en is low
-    set_false_path -from $chain_inputs -to [get_clocks clk_core]
+    set chain_heads {}
+    foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
+        set pad_net [get_nets -of_objects [get_pins u_pad_lb_ad_$bit/p2c]]
+        foreach pin [get_pins -quiet -of_objects $pad_net -filter "direction == input"] {
+            if {[get_property $pin lib_pin_name] eq "SCD"} {
+                lappend chain_heads [get_cells -of_objects $pin]
+            }
+        }
+    }
+    if {[llength $chain_heads] > 0} {
+        # Scan data of the chain heads, not sampled while scan_en is low
+        set_disable_timing -from CLK -to SCD $chain_heads
+    }
 }
 
 # The flow times scan_en as a core-clock input so that its net is buffered.
