@@ -428,9 +428,6 @@ module tringa_retry_control (
 
   // A packet whose target has a resend pending is marked sent without going
   // out, because the resend carries it in order.
-  // One to a target being dropped waits, and is renumbered by the restart
-  // that follows the drop.
-  assign new_hold  = engine_drop_q && offer_new_target_q == engine_target_q;
   assign new_skip  = offer_new_q && !new_hold && (!offer_new_synced_q || new_target_queued);
   assign new_pop   = new_take || new_skip;
   assign first_send      = new_take || new_skip;
@@ -772,6 +769,10 @@ module tringa_retry_control (
   assign drop_match = !sweep_hold && look_live && look_target == engine_target_q;
   assign drop_start = fetch_engine_done && !engine_drop_q && fetch_over_limit && !engine_busy_q && !limit_valid;
   assign drop_done  = (engine_state_q == ENGINE_DROP) && !drop_match && engine_steps_q == '0 && !engine_abort;
+
+  // A new packet to a target being dropped waits, and is renumbered by the
+  // restart that follows the drop.
+  assign new_hold   = engine_drop_q && offer_new_target_q == engine_target_q;
 
   // A quiesce ends every resend, since the transmitter takes none until the
   // core reset that must follow it, and the store's ports must go idle.
