@@ -946,6 +946,10 @@ module tringa_tb;
       check(deliveries(FAR_NODE, {16'h0280, 16'(64 * index)}) == 1, "line after the reset not delivered once");
     end
     check_far_memory("reset_core", 16'h0200);
+
+    data_before_resync();
+    stale_resync_before_notice();
+    check_far_memory("reset_core, peers out of step", 16'h0200);
   endtask
 
   task automatic run_reset_rin();
@@ -1256,6 +1260,8 @@ module tringa_tb;
     far_host_write(FAR_NODE, {16'h0780, 16'(64 * 2 + 4)}, 32'h0F1C_0001);
     read_check(local_address + 4, 1, "next word without prefetch");
 
+    write_against_response();
+
     // Streams keep working around the polls
     stream_traffic(16, 8, 13, 0, 0);
     wait_until_quiet(6000, "polling drain");
@@ -1277,6 +1283,7 @@ module tringa_tb;
     power_on();
     map_streams();
     map(16, ABSENT_NODE, 16'h0900, ENTRY_WRITABLE);
+    map(19, FAR_NODE, 16'h0A00, ENTRY_WRITABLE);
     write_register(RETRY_TIME, 32'd500);
     write_register(RETRY_LIMIT, 32'd3);
     u_ring.dut_scrub = 1;
@@ -1359,6 +1366,8 @@ module tringa_tb;
     expect_register(LOST_COUNT, 1, 32'hFFFF_FFFF, "LOST_COUNT");
     expect_register(LOST_INFO, ABSENT_NODE, 32'h0000_013F, "LOST_INFO");
     check(!lb_int_n, "lb_int_n not asserted for a lost request");
+
+    retry_limit_cases();
 
     stream_traffic(8, 8, 14, 50, 30);
     wait_until_quiet(8000, "errors drain");
@@ -1477,6 +1486,11 @@ module tringa_tb;
     check(value[HSTATUS_WRITE_REFUSED] == 0, "posted write refused under a saturated upstream");
     check(entries_served == 6, $sformatf("%0d of 6 remote writes served", entries_served));
     check_far_memory("fairness");
+
+    starved_own_packets();
+    serve_queue();
+    check(entries_served == 7, $sformatf("%0d of 7 remote writes served", entries_served));
+    check_far_memory("fairness, starved own packets");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1493,6 +1507,8 @@ module tringa_tb;
     int          packets;
     longint      host_start;
     longint      host_end;
+    int          ready_lines;
+    int          waited;
 
     power_on();
     map_streams();
@@ -1570,17 +1586,27 @@ module tringa_tb;
     cycles(200);
     first_arrival = 0;
     last_arrival = 0;
+    ready_lines = 0;
     for (int index = packets; index < u_ring.writes.size(); index++) begin
       if (u_ring.writes[index].node == FAR_NODE) begin
         if (first_arrival == 0) first_arrival = u_ring.writes[index].arrival;
         last_arrival = u_ring.writes[index].arrival;
+        ready_lines++;
       end
     end
-    $display("receive: 40 lines to the ready node in %0d cycles on the ring, %0d on the bus",
+    $display("receive: %0d of 40 lines to the ready node in %0d cycles on the ring, %0d on the bus", ready_lines,
              (last_arrival - first_arrival) / 10, (host_end - host_start) / 10);
+    check(ready_lines == 40, $sformatf("ready node got %0d of 40 lines while another target was busy", ready_lines));
     check((last_arrival - first_arrival) / 10 <= 39 * 40 + 80,
           $sformatf("ready node got 40 lines in %0d cycles beside a busy one", (last_arrival - first_arrival) / 10));
     u_ring.busy_hold[OTHER_NODE] = 0;
+
+    // The node may still hold lines that the far side cannot see
+    waited = 0;
+    while (deliveries(FAR_NODE, {16'h0200, 16'(64 * 39)}) == 0 && waited < 20000) begin
+      cycles(10);
+      waited += 10;
+    end
     wait_until_quiet(12000, "busy target released");
     read_register(STATUS, value);
     check(value[STATUS_BUSY_SEEN], "STATUS.BUSY_SEEN not set");
@@ -1601,6 +1627,443 @@ module tringa_tb;
       check(u_ring.responses[index].data[word] == u_reference.local_read(base + 4 * word),
             $sformatf("response tag %0d line %0d word %0d: %h, expected %h", tag, u_ring.responses[index].line,
                       word, u_ring.responses[index].data[word], u_reference.local_read(base + 4 * word)));
+    end
+  endtask
+
+  // ==========================================================================
+  // Protocol model cases
+  // ==========================================================================
+
+  // Echo wait of the specification, section 3.7, and a trip across the link
+  localparam longint ECHO_WAIT_BOUND = 570;
+  localparam longint LINK_TRIP       = 60;
+
+  // A host line that the reference model does not keep, for writes that
+  // must be reported lost
+  task automatic write_line_unrecorded(input logic [31:0] address, input int tag, input int line);
+    logic [31:0] data[16];
+    foreach (data[word]) data[word] = pattern(tag, line, word);
+    u_host.write_burst(address, 16, data, all_bytes);
+  endtask
+
+  // Line writes from the node that reached a far line after a time
+  function automatic int writes_after(int node, logic [31:0] line_address, longint after);
+    int count;
+    count = 0;
+    foreach (u_ring.writes[index]) begin
+      if (u_ring.writes[index].node == node && u_ring.writes[index].address == line_address &&
+          u_ring.writes[index].arrival > after) count++;
+    end
+    return count;
+  endfunction
+
+  // Enable without waiting for the far node's answer
+  task automatic enable_only();
+    write_register(MEMBERS_LO, MEMBERS);
+    write_register(MEMBERS_HI, 32'h0);
+    write_register(INT_ENABLE, 32'h0000_0102);
+    write_register(CONTROL, LOCAL_NODE | (32'd1 << CONTROL_ENABLE));
+    u_ring.dut_takes = 1;
+  endtask
+
+  task automatic wait_notice(input int mark, input string what);
+    int waited;
+    waited = 0;
+    while (u_ring.notices <= mark && waited < 20000) begin
+      cycles(10);
+      waited += 10;
+    end
+    check(u_ring.notices > mark, $sformatf("%s: no reset notice from the node", what));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test 1: a retransmission and an owed echo under a saturated input
+  // --------------------------------------------------------------------------
+
+  task automatic starved_turn_check(input longint arrived, input string what);
+    int misses;
+    misses = u_ring.go_high_misses;
+    u_ring.go_high_from = u_ring.now();
+    u_ring.go_high_until = arrived + 800 - 60;
+    cycles(800);
+    check(u_ring.go_high_misses == misses, $sformatf("%s: %0d idles with GO at 0 during the ring turn", what,
+                                                     u_ring.go_high_misses - misses));
+    u_ring.go_high_until = -1;
+  endtask
+
+  task automatic starved_own_packets();
+    logic [31:0] data[16];
+    longint      released;
+    longint      arrived;
+    longint      mark_time;
+    int          lows;
+    int          mark;
+    int          waited;
+
+    u_ring.fairness_clear = 0;
+    u_ring.passing_mode = 0;
+    wait_until_quiet(8000, "before the starved retransmission");
+
+    // Retransmission: the write is taken as a CRC error, and the saturated
+    // input starts right behind the retry echo
+    mark_time = u_ring.now();
+    u_ring.saturate_on_crc_fail = 1;
+    u_ring.fail_crc_next_write = 1;
+    write_line(window_address(8) + 64 * 200, 17, 200);
+    waited = 0;
+    while (u_ring.sent_time_of[ECHO_RETRY0] < mark_time && waited < 5000) begin
+      cycles(1);
+      waited++;
+    end
+    released = u_ring.sent_time_of[ECHO_RETRY0];
+    lows = u_ring.go_low_idles;
+    waited = 0;
+    while (u_ring.arrival_time[LINE_WRITE] <= released && waited < 4000) begin
+      cycles(1);
+      waited++;
+    end
+    arrived = u_ring.arrival_time[LINE_WRITE];
+    $display("fairness: retransmission %0d cycles after its retry echo, %0d idles with GO at 0",
+             arrived - released, u_ring.go_low_idles - lows);
+    check(released >= mark_time, "no retry echo for the write taken as a CRC error");
+    check(arrived > released, "retransmission never left under a saturated input");
+    check(u_ring.go_low_idles > lows, "GO never went to 0 while the retransmission waited");
+    check(arrived - released <= ECHO_WAIT_BOUND + LINK_TRIP,
+          $sformatf("retransmission left %0d cycles after its retry echo", arrived - released));
+    starved_turn_check(arrived, "retransmission");
+    u_ring.saturate_on_crc_fail = 0;
+    u_ring.passing_mode = 0;
+    wait_until_quiet(8000, "after the starved retransmission");
+    check(deliveries(FAR_NODE, {16'h0200, 16'(64 * 200)}) == 1, "starved retransmission not delivered once");
+
+    // Owed echo for a write from the far node
+    u_ring.passing_mode = 2;
+    cycles(300);
+    mark = u_ring.received[ECHO_ACK0];
+    mark_time = u_ring.now();
+    lows = u_ring.go_low_idles;
+    foreach (data[word]) data[word] = pattern(10, 8, word);
+    u_ring.send_line_write(FAR_NODE, 32'h0001_0000 + 64 * 8, data);
+    waited = 0;
+    while (u_ring.received[ECHO_ACK0] == mark && waited < 4000) begin
+      cycles(1);
+      waited++;
+    end
+    released = u_ring.sent_time_of[LINE_WRITE];
+    arrived = u_ring.arrival_time[ECHO_ACK0];
+    $display("fairness: owed echo %0d cycles after the write left the far node, %0d idles with GO at 0",
+             arrived - released, u_ring.go_low_idles - lows);
+    check(u_ring.received[ECHO_ACK0] > mark, "owed echo never left under a saturated input");
+    check(u_ring.go_low_idles > lows, "GO never went to 0 while the echo waited");
+    check(arrived - released <= ECHO_WAIT_BOUND + LINK_TRIP,
+          $sformatf("owed echo left %0d cycles after its write", arrived - released));
+    starved_turn_check(arrived, "owed echo");
+    u_ring.passing_mode = 0;
+    wait_until_quiet(8000, "after the starved echo");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Tests 2 and 4: packets from a peer that is not in step
+  // --------------------------------------------------------------------------
+
+  task automatic data_before_resync();
+    logic [31:0] data[16];
+    int          mark;
+    int          waited;
+    int          served;
+
+    u_ring.passing_mode = 0;
+    wait_until_quiet(8000, "before the unacknowledged lines");
+    u_ring.withhold_acks[2 * FAR_NODE] = 1;
+    write_line(window_address(9) + 64 * 400, 18, 400);
+    write_line(window_address(9) + 64 * 401, 18, 401);
+    waited = 0;
+    while (deliveries(FAR_NODE, {16'h0280, 16'(64 * 401)}) == 0 && waited < 4000) begin
+      cycles(10);
+      waited += 10;
+    end
+
+    // Core reset with both lines unacknowledged
+    core_reset_cycle();
+    u_reference.core_reset();
+    u_ring.withhold_acks[2 * FAR_NODE] = 0;
+    wait_core_ready("data before resync");
+    map_streams();
+    mark = u_ring.notices;
+    u_ring.hold_resync[FAR_NODE] = 1;
+    u_ring.awaiting_notice[FAR_NODE] = 1;
+    u_ring.awaiting_notice[OTHER_NODE] = 1;
+    enable_only();
+    waited = 0;
+    while (u_ring.held_resync[FAR_NODE] < 0 && waited < 20000) begin
+      cycles(10);
+      waited += 10;
+    end
+    check(u_ring.held_resync[FAR_NODE] >= 0, "data before resync: no reset notice to the far node");
+
+    // A response and a line write, both numbered 0, before the answer
+    foreach (data[word]) data[word] = pattern(5, 1, word);
+    u_ring.queue_new(read_response(LOCAL_NODE, FAR_NODE, 0, 0, data), FAR_NODE, u_ring.now());
+    foreach (data[word]) data[word] = pattern(5, 2, word);
+    u_ring.send_line_write(FAR_NODE, 32'h0005_0000, data);
+    cycles(400);
+    expect_register(RQ_COUNT, 0, 32'hFFFF_FFFF, "line write taken from a peer before its resync");
+    check(u_ring.held_count(FAR_NODE, 0) == 1 && u_ring.held_count(FAR_NODE, 1) == 1,
+          "packets from a peer before its resync were acknowledged");
+
+    // Answer, resend from 0: each packet once
+    served = entries_served;
+    u_ring.release_resync(FAR_NODE);
+    wait_until_quiet(8000, "after the resync");
+    serve_queue();
+    check(entries_served - served == 1, $sformatf("%0d receive-queue entries for one write resent after the resync",
+                                                  entries_served - served));
+    if (served_entries.size() > 0) begin
+      check(served_entries[served_entries.size() - 1].address == 32'h0005_0000,
+            "write resent after the resync delivered wrong");
+    end
+    check(deliveries(FAR_NODE, {16'h0280, 16'(64 * 400)}) == 1 && deliveries(FAR_NODE, {16'h0280, 16'(64 * 401)}) == 1,
+          "line from before the core reset delivered again");
+  endtask
+
+  // The far node's notice goes first and leaves a backlog in the bypass FIFO
+  // under a densely packed input, so the notice to the other node waits for
+  // a gap, which only the stale answer opens.
+  task automatic stale_resync_before_notice();
+    logic [31:0] data[16];
+    int          stale;
+    int          waited;
+    int          served;
+
+    // First incarnation: its notice to the other node is answered late
+    core_reset_cycle();
+    u_reference.core_reset();
+    wait_core_ready("stale resync");
+    map_streams();
+    u_ring.hold_resync[OTHER_NODE] = 1;
+    enable_only();
+    waited = 0;
+    while (u_ring.held_resync[OTHER_NODE] < 0 && waited < 20000) begin
+      cycles(10);
+      waited += 10;
+    end
+    stale = u_ring.held_resync[OTHER_NODE];
+    u_ring.held_resync[OTHER_NODE] = -1;
+
+    // Second incarnation
+    core_reset_cycle();
+    u_reference.core_reset();
+    wait_core_ready("stale resync");
+    map_streams();
+    u_ring.passing_loss_allowed = 1;
+    u_ring.passing_mode = 2;
+    u_ring.obey_go = 0;
+    cycles(200);
+    u_ring.awaiting_notice[FAR_NODE] = 1;
+    enable_only();
+    waited = 0;
+    while (u_ring.awaiting_notice[FAR_NODE] && waited < 20000) begin
+      cycles(1);
+      waited++;
+    end
+    u_ring.queue_echo(OTHER_NODE, ECHO_RESYNC, stale);
+    foreach (data[word]) data[word] = pattern(6, 3, word);
+    u_ring.send_line_write(OTHER_NODE, 32'h0006_0000, data);
+    waited = 0;
+    while (u_ring.held_resync[OTHER_NODE] < 0 && waited < 20000) begin
+      cycles(10);
+      waited += 10;
+    end
+    $display("reset_core: stale resync sent at %0d, notice to the other node at %0d",
+             u_ring.sent_time_of[ECHO_RESYNC], u_ring.notice_time[OTHER_NODE]);
+    check(u_ring.held_resync[OTHER_NODE] >= 0, "stale resync: no notice to the other node");
+    check(u_ring.notice_time[OTHER_NODE] > u_ring.sent_time_of[ECHO_RESYNC] + 20,
+          "stale resync: the node's notice left before the stale answer arrived");
+
+    // The data waits for the answer to the new notice
+    u_ring.passing_mode = 1;
+    u_ring.obey_go = 1;
+    cycles(400);
+    expect_register(RQ_COUNT, 0, 32'hFFFF_FFFF, "line write taken before the answer to the new notice");
+    served = entries_served;
+    u_ring.release_resync(OTHER_NODE);
+    u_ring.passing_mode = 0;
+    wait_until_quiet(8000, "after the new resync");
+    serve_queue();
+    check(entries_served - served == 1, $sformatf("%0d receive-queue entries after the new resync", entries_served - served));
+    if (served_entries.size() > 0) begin
+      check(served_entries[served_entries.size() - 1].address == 32'h0006_0000, "write after the new resync delivered wrong");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Tests 3, 5, 6 and 7: retry limit
+  // --------------------------------------------------------------------------
+
+  // Resends before the limit and the interval from the last one to the
+  // notice, which time the response of test 7
+  longint limit_notice_delay;
+  int     limit_resends;
+
+  initial begin
+    limit_notice_delay = -1;
+    limit_resends = 0;
+  end
+
+  task automatic expect_lost(input int count, input string what);
+    logic [31:0] value;
+    read_register(STATUS, value);
+    check(value[STATUS_LOST_REQUEST], $sformatf("%s: STATUS %h without LOST_REQUEST", what, value));
+    expect_register(LOST_COUNT, count, 32'hFFFF_FFFF, {what, " LOST_COUNT"});
+    expect_register(LOST_INFO, FAR_NODE, 32'h0000_013F, {what, " LOST_INFO"});
+    write_register(STATUS, 32'h3FF);
+    write_register(LOST_COUNT, 0);
+  endtask
+
+  task automatic retry_limit_cases();
+    logic [31:0] value;
+    logic [31:0] line;
+    longint      restart;
+    longint      last_send;
+    longint      target_cycle;
+    int          mark;
+    int          duplicates;
+    int          busy;
+    int          waited;
+
+    write_register(STATUS, 32'h3FF);
+    write_register(LOST_COUNT, 0);
+    write_register(CRC_COUNT, 0);
+    wait_until_quiet(8000, "before the retry limit");
+
+    // Test 3: lines taken but never acknowledged
+    mark = u_ring.notices;
+    duplicates = u_ring.duplicate_times.size();
+    u_ring.withhold_acks[2 * FAR_NODE] = 1;
+    write_line(window_address(9) + 64 * 60, 19, 60);
+    write_line(window_address(9) + 64 * 61, 19, 61);
+    wait_notice(mark, "retry limit");
+    restart = u_ring.now();
+    u_ring.withhold_acks[2 * FAR_NODE] = 0;
+    limit_resends = u_ring.duplicate_times.size() - duplicates;
+    if (u_ring.duplicate_times.size() > duplicates) begin
+      limit_notice_delay = restart - u_ring.duplicate_times[u_ring.duplicate_times.size() - 1];
+    end
+    $display("errors: retry limit after %0d resends, notice %0d cycles after the last",
+             u_ring.duplicate_times.size() - duplicates, limit_notice_delay);
+    expect_lost(2, "retry limit");
+    wait_until_quiet(8000, "after the retry limit");
+    write_line(window_address(9) + 64 * 62, 19, 62);
+    wait_until_quiet(8000, "first write after the retry limit");
+    check(writes_after(FAR_NODE, {16'h0280, 16'(64 * 60)}, restart * 10) == 0 &&
+          writes_after(FAR_NODE, {16'h0280, 16'(64 * 61)}, restart * 10) == 0, "line reported lost was sent again");
+    foreach (u_ring.writes[index]) begin
+      if (u_ring.writes[index].address == {16'h0280, 16'(64 * 62)}) begin
+        check(u_ring.writes[index].number == 0, $sformatf("first write after the restart numbered %0d",
+                                                          u_ring.writes[index].number));
+      end
+    end
+
+    // Test 6: lines delivered, every acknowledgement corrupted on the way back
+    mark = u_ring.notices;
+    u_ring.corrupt_acks[FAR_NODE] = 1;
+    write_line(window_address(9) + 64 * 63, 19, 63);
+    write_line(window_address(9) + 64 * 64, 19, 64);
+    wait_notice(mark, "lost acknowledgements");
+    restart = u_ring.now();
+    u_ring.corrupt_acks[FAR_NODE] = 0;
+    expect_lost(2, "lost acknowledgements");
+    wait_until_quiet(8000, "after the lost acknowledgements");
+    check(deliveries(FAR_NODE, {16'h0280, 16'(64 * 63)}) == 1 && deliveries(FAR_NODE, {16'h0280, 16'(64 * 64)}) == 1,
+          "line with lost acknowledgements written twice");
+    write_register(CRC_COUNT, 0);
+
+    // Test 5: busy echoes up to the limit
+    mark = u_ring.notices;
+    busy = u_ring.busy_echoes;
+    u_ring.busy_hold[FAR_NODE] = 1;
+    write_line_unrecorded(window_address(9) + 64 * 65, 19, 65);
+    write_line_unrecorded(window_address(9) + 64 * 66, 19, 66);
+    wait_notice(mark, "busy at the retry limit");
+    restart = u_ring.now();
+    u_ring.busy_hold[FAR_NODE] = 0;
+    last_send = u_ring.sent_time_of[ECHO_BUSY0];
+    $display("errors: %0d busy echoes, notice %0d cycles after the last, last write %0d cycles before it",
+             u_ring.busy_echoes - busy, restart - last_send, restart - u_ring.arrival_time[LINE_WRITE]);
+    check(restart - last_send >= 500 - LINK_TRIP, $sformatf("notice %0d cycles after the busy echo at the limit",
+                                                            restart - last_send));
+    check(u_ring.arrival_time[LINE_WRITE] < last_send + LINK_TRIP, "write sent after the busy echo at the limit");
+    expect_lost(2, "busy at the retry limit");
+    wait_until_quiet(8000, "after the busy limit");
+    check(deliveries(FAR_NODE, {16'h0280, 16'(64 * 65)}) == 0 && deliveries(FAR_NODE, {16'h0280, 16'(64 * 66)}) == 0,
+          "write reported lost at the busy limit was delivered");
+
+    // Test 7: a response held so that it arrives just before the node gives up
+    line = window_address(19) + 64 * 5;
+    u_ring.delay_enable = 1;
+    u_ring.delay_address = {16'h0A00, 16'(64 * 5)};
+    u_ring.delay_time = 100000;
+    u_host.read_word(line, value);
+    check(value == 32'hFFFF_FFFF, $sformatf("held response: read returned %h", value));
+    cycles(400);
+    mark = u_ring.notices;
+    duplicates = u_ring.duplicate_times.size();
+    u_ring.withhold_acks[2 * FAR_NODE] = 1;
+    write_line(window_address(9) + 64 * 67, 19, 67);
+    write_line(window_address(9) + 64 * 68, 19, 68);
+    waited = 0;
+    while (u_ring.duplicate_times.size() < duplicates + limit_resends && u_ring.notices == mark && waited < 20000) begin
+      cycles(1);
+      waited++;
+    end
+    if (limit_notice_delay > 0 && u_ring.notices == mark) begin
+      target_cycle = u_ring.duplicate_times[u_ring.duplicate_times.size() - 1] + limit_notice_delay - 59;
+      u_ring.release_delayed(target_cycle);
+    end else begin
+      u_ring.release_delayed(u_ring.now());
+    end
+    wait_notice(mark, "restart during a response");
+    restart = u_ring.now();
+    u_ring.withhold_acks[2 * FAR_NODE] = 0;
+    $display("errors: held response left %0d cycles before the notice", restart - u_ring.sent_time_of[READ_RESPONSE]);
+    check(restart - u_ring.sent_time_of[READ_RESPONSE] inside {[20:60]},
+          $sformatf("held response left %0d cycles before the notice, not inside the restart",
+                    restart - u_ring.sent_time_of[READ_RESPONSE]));
+    expect_lost(2, "restart during a response");
+    wait_until_quiet(8000, "after the restart during a response");
+    read_check(line, 16, "line whose response met the restart", 60);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test 8: host write against an arriving response
+  // --------------------------------------------------------------------------
+
+  task automatic write_against_response();
+    logic [31:0] line;
+    logic [31:0] value;
+    longint      written;
+    int          requests;
+
+    for (int offset = -64; offset <= 16; offset += 8) begin
+      line = window_address(15) + 64 * (100 + offset / 8 + 8);
+      u_ring.delay_enable = 1;
+      u_ring.delay_address = {16'h0780, line[15:0]};
+      u_ring.delay_time = 100000;
+      u_host.read_word(line + 8, value);
+      check(value == 32'hFFFF_FFFF, $sformatf("held response: read returned %h", value));
+      requests = u_ring.read_requests.size();
+      fork
+        write_bytes(line + 8, 32'hC0DE_0000 + offset + 64, 4'hF);
+        begin
+          @(negedge lb_ads_n);
+          written = u_ring.now();
+          u_ring.release_delayed(written + offset);
+        end
+      join
+      cycles(200);
+      read_check(line + 8, 1, $sformatf("write %0d cycles against its response", offset), 60);
+      check(u_ring.read_requests.size() > requests, $sformatf("no new demand read after a write %0d cycles against its response",
+                                                              offset));
     end
   endtask
 

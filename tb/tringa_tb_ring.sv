@@ -20,6 +20,7 @@ module tringa_tb_ring (
   class write_record;
     int          node;
     int          command;
+    int          number;
     logic [31:0] address;
     logic [63:0] mask;
     logic [31:0] data[16];
@@ -77,6 +78,11 @@ module tringa_tb_ring (
   bit     lenient;                // cut or damaged packets are dropped without error
   bit     awaiting_notice[64];    // node under test must send nothing but a notice
   bit     trace;
+  bit     withhold_acks[128];     // accept, but acknowledge nothing, not even duplicates
+  bit     corrupt_acks[64];       // every acknowledgement echo to the node fails its CRC
+  bit     hold_resync[64];        // keep the answer to a reset notice until released
+  int     held_resync[64];        // round number of the held answer, -1 none
+  longint notice_time[64];
 
   // One-shot faults
   bit     corrupt_next_response;
@@ -89,6 +95,9 @@ module tringa_tb_ring (
   bit     ignore_next_dut_ack;
   bit     drop_next_notice;
   bit     stale_next_resync;
+  bit     fail_crc_next_write;
+  bit     saturate_on_crc_fail;   // start a saturated input behind the retry echo
+  int     crc_failed_number;
 
   // ==========================================================================
   // State
@@ -162,6 +171,17 @@ module tringa_tb_ring (
   int     max_passing_out;
   longint last_notice_time;
   longint last_data_start;
+  longint arrival_time[16];       // last packet of each command from the node under test
+  longint sent_time_of[16];       // last packet of each command sent by this side
+  longint duplicate_times[$];
+  ring_packet delayed_packet;
+
+  // GO bit seen in the idles from the node under test
+  int     go_low_idles;
+  longint go_low_last;
+  longint go_high_from;
+  longint go_high_until;
+  int     go_high_misses;
 
   // GO bits
   bit     go_in;
@@ -201,6 +221,15 @@ module tringa_tb_ring (
     ignore_next_dut_ack = 0;
     drop_next_notice = 0;
     stale_next_resync = 0;
+    fail_crc_next_write = 0;
+    saturate_on_crc_fail = 0;
+    crc_failed_number = -1;
+    delayed_packet = null;
+    go_low_idles = 0;
+    go_low_last = -1;
+    go_high_from = -1;
+    go_high_until = -1;
+    go_high_misses = 0;
     trace = $test$plusargs("trace");
     dut_takes = 0;
     passing_loss_allowed = 0;
@@ -210,6 +239,10 @@ module tringa_tb_ring (
       busy_hold[node] = 0;
       awaiting_notice[node] = 0;
       notice_number[node] = -1;
+      corrupt_acks[node] = 0;
+      hold_resync[node] = 0;
+      held_resync[node] = -1;
+      notice_time[node] = -1;
     end
     serves[FAR_NODE] = 1;
     serves[OTHER_NODE] = 1;
@@ -222,10 +255,13 @@ module tringa_tb_ring (
       next_number[index] = 0;
       resend_point[index] = 0;
       not_before[index] = 0;
+      withhold_acks[index] = 0;
     end
     for (int index = 0; index < 16; index++) begin
       received[index] = 0;
       sent[index] = 0;
+      arrival_time[index] = -1;
+      sent_time_of[index] = -1;
     end
     duplicates = 0;
     gaps = 0;
@@ -401,9 +437,28 @@ module tringa_tb_ring (
       stale_resyncs++;
       number = (number - 1) & 63;
     end
-    queue_echo(node, ECHO_RESYNC, number);
+    notice_time[node] = now();
+    if (hold_resync[node]) held_resync[node] = number;
+    else queue_echo(node, ECHO_RESYNC, number);
     notices++;
     last_notice_time = $time;
+  endfunction
+
+  // Send the held answer, then resend both classes from their oldest packet
+  function automatic void release_resync(int node);
+    hold_resync[node] = 0;
+    if (held_resync[node] < 0) return;
+    queue_echo(node, ECHO_RESYNC, held_resync[node]);
+    held_resync[node] = -1;
+    for (int packet_class = 0; packet_class < 2; packet_class++) begin
+      if (held[pair(node, packet_class)].size() > 0) resend_from(pair(node, packet_class), held[pair(node, packet_class)][0].number);
+    end
+  endfunction
+
+  // Let the delayed response leave at a chosen core cycle
+  function automatic void release_delayed(longint at_cycle);
+    if (delayed_packet != null) delayed_packet.created_time = at_cycle;
+    delayed_packet = null;
   endfunction
 
   function automatic void queue_echo(int node, int command, int number);
@@ -452,6 +507,7 @@ module tringa_tb_ring (
         record = new();
         record.node = node;
         record.command = packet.command();
+        record.number = packet.sequence_number();
         record.address = packet.address();
         record.mask = packet.byte_mask();
         record.arrival = $time;
@@ -477,6 +533,7 @@ module tringa_tb_ring (
           response = read_response(LOCAL_NODE, node, request.tag, line, line_data);
           if (delay_enable && (request.address + 64 * line) == delay_address) begin
             queue_new(response, node, now() + delay_time);
+            delayed_packet = response;
             delay_enable = 0;
           end else begin
             queue_new(response, node, now() + response_turnaround);
@@ -508,18 +565,21 @@ module tringa_tb_ring (
     if (distance == 0) begin
       if (is_request(packet.command()) && busy_hold[node]) begin
         queue_echo(node, packet_class ? ECHO_BUSY1 : ECHO_BUSY0, number);
+        retry_wait[index] = 1;
         busy_echoes++;
         return;
       end
       accept(packet, node);
       expect_number[index] = (expect_number[index] + 1) & 63;
       retry_wait[index] = 0;
+      if (withhold_acks[index]) return;
       accepted_any[index] = 1;
       if (pending_acks[index] == 0) pending_since[index] = now();
       pending_acks[index]++;
     end else if (distance >= 32) begin
       duplicates++;
-      queue_echo(node, packet_class ? ECHO_ACK1 : ECHO_ACK0, (expect_number[index] - 1) & 63);
+      duplicate_times.push_back(now());
+      if (!withhold_acks[index]) queue_echo(node, packet_class ? ECHO_ACK1 : ECHO_ACK0, (expect_number[index] - 1) & 63);
     end else begin
       if (!retry_wait[index]) begin
         queue_echo(node, packet_class ? ECHO_RETRY1 : ECHO_RETRY0, expect_number[index]);
@@ -550,6 +610,7 @@ module tringa_tb_ring (
     end
     if (packet.ack_valid()) acknowledge(node, packet.ack_class(), packet.ack_number());
     received[command]++;
+    arrival_time[command] = now();
     case (command)
       RESET_NOTICE: peer_reset(node, packet.sequence_number());
       ECHO_ACK0, ECHO_ACK1: begin
@@ -567,7 +628,16 @@ module tringa_tb_ring (
       end
       ECHO_RESYNC: fail("resync echo without a reset notice from this side");
       LINE_WRITE, MASKED_WRITE, READ_REQUEST, READ_RESPONSE: begin
-        if (lose_next_dut_packet) begin
+        if (command == LINE_WRITE && fail_crc_next_write) begin
+          // Taken as a CRC error at this target: one retry echo for the expected number
+          fail_crc_next_write = 0;
+          crc_failed_number = packet.sequence_number();
+          if (saturate_on_crc_fail) passing_mode = 2;
+          if (!retry_wait[pair(node, 0)]) begin
+            queue_echo(node, ECHO_RETRY0, expect_number[pair(node, 0)]);
+            retry_wait[pair(node, 0)] = 1;
+          end
+        end else if (lose_next_dut_packet) begin
           lose_next_dut_packet = 0;
           lost_injected++;
         end else begin
@@ -757,6 +827,11 @@ module tringa_tb_ring (
         end
         if (rout_data[15:1] != 15'd0) fail($sformatf("idle symbol %h", rout_data));
         go_in = rout_data[0];
+        if (!go_in) begin
+          go_low_idles++;
+          go_low_last = now();
+          if (now() >= go_high_from && now() < go_high_until) go_high_misses++;
+        end
       end
     end else begin
       receive_symbols.delete();
@@ -804,7 +879,9 @@ module tringa_tb_ring (
     int index1;
     index0 = pair(packet.node, 0);
     index1 = pair(packet.node, 1);
-    if (pending_acks[index0] > 0 || (pending_acks[index1] == 0 && accepted_any[index0])) begin
+    if (corrupt_acks[packet.node] || withhold_acks[index0] || withhold_acks[index1]) begin
+      packet.set_ack(0, 0, 0);
+    end else if (pending_acks[index0] > 0 || (pending_acks[index1] == 0 && accepted_any[index0])) begin
       packet.set_ack(1, 0, (expect_number[index0] - 1) & 63);
       pending_acks[index0] = 0;
     end else if (pending_acks[index1] > 0 || accepted_any[index1]) begin
@@ -929,6 +1006,9 @@ module tringa_tb_ring (
       corrupt_next_ack_echo = 0;
       transmit_symbols[transmit_symbols.size() - 1] ^= 16'h0001;
     end
+    if ((command == ECHO_ACK0 || command == ECHO_ACK1) && packet.node >= 0 && corrupt_acks[packet.node]) begin
+      transmit_symbols[transmit_symbols.size() - 1] ^= 16'h0080;
+    end
     if ((command == ECHO_ACK0 || command == ECHO_ACK1) && lose_next_ack_echo) begin
       lose_next_ack_echo = 0;
       lost_injected++;
@@ -937,6 +1017,7 @@ module tringa_tb_ring (
     end
 
     sent[command]++;
+    if (packet.node >= 0) sent_time_of[command] = now();
     if (trace && packet.node != -2) $display("%t ring out: %s ack %0d/%0d/%0d", $time, packet.describe(),
                                              packet.ack_valid(), packet.ack_class(), packet.ack_number());
     if (command == ECHO_RESYNC && packet.number == notice_number[packet.node]) awaiting_notice[packet.node] = 0;
