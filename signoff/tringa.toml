@@ -119,3 +119,50 @@ reason = "scan flops, chain stitching, lockup latches and the scan-out multiplex
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock-tree branch or clock"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+# Test modes bypass the reset synchronizers, so that scan controls every
+# asynchronous reset straight from rst_n.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["capture", "shift"]
+reason = "reset synchronizers are bypassed in test mode; rst_n is held by the tester during shift and capture"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_command_fifo.u_write_pointer_sync.d", "u_core.u_command_fifo.read_gray_q", "u_core.u_response_fifo.u_write_pointer_sync.d", "u_core.u_response_fifo.read_gray_q", "u_core.u_rx.u_elastic_buffer.u_write_pointer_sync.d", "u_core.u_rx.u_elastic_buffer.read_gray_q"]
+reason = "Gray-coded FIFO pointers, one bit changes per push or pop"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.core_interrupt", "u_core.u_reset_ctrl.core_available_q"]
+reason = "single-bit levels from the core to the host domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.bist_run_mask", "u_core.bist_start_toggle", "u_core.bist_address_select", "u_core.bist_fail_address", "u_core.u_bist.g_macro[*].u_ctrl.done", "u_core.u_bist.g_macro[*].u_ctrl.fail"]
+reason = "TAP levels held stable for four TCK cycles around each update and qualified by a toggle; BIST results read only after done"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "u_core.reset_core", "u_core.reset_rin", "u_core.u_reset_ctrl.rin_running_q", "u_core.u_reset_ctrl.u_core_reset.sync_q", "u_core.u_reset_ctrl.u_host_fifo_reset.sync_q"]
+reason = "chip reset and the host register's CORE and RIN bits, asserted asynchronously and released through a two-stage synchronizer in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_command_fifo.storage"]
+reason = "command FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_response_fifo.storage"]
+reason = "response FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_rx.u_elastic_buffer.storage"]
+reason = "elastic buffer words, read only behind the synchronized write pointer"
