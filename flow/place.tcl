@@ -60,6 +60,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Repair buffers join the supply nets
+global_connect
+
 # ----------------------------------------------------------------------------
 # Reports and save
 # ----------------------------------------------------------------------------
