@@ -94,7 +94,7 @@ module tringa_reference;
   function automatic logic [31:0] register_reset(logic [31:0] offset);
     case (offset)
       ID:             return ID_VALUE;
-      READ_WAIT:      return 32'd112;
+      READ_WAIT:      return 32'd80;
       ECHO_DELAY:     return 32'd160;
       RETRY_TIME:     return 32'd2048;
       FAIR_WAIT:      return 32'd256;
@@ -113,7 +113,7 @@ module tringa_reference;
       CONTROL:                  return 32'h0000_033F;
       HOLD:                     return 32'h0000_03FF;
       HINT_ENABLE:              return 32'h0000_0007;
-      INT_ENABLE:               return 32'h0000_03FF;
+      INT_ENABLE:               return 32'h0000_07FF;
       MEMBERS_LO, MEMBERS_HI:   return 32'hFFFF_FFFF;
       ID:                       return 32'hFFFF_FFFF;
       default:                  return 32'h0;

@@ -708,6 +708,19 @@ module tringa_tb;
     u_tap.scan_dr(32, 64'h0, captured);
     check(captured[31:0] == IDCODE_VALUE, $sformatf("IDCODE %h", captured[31:0]));
 
+    // Pause states of both scans
+    u_tap.scan_ir(4'hF, instruction);
+    u_tap.scan_ir_paused(4'h1, 0, instruction);
+    check(instruction == 4'b0001, $sformatf("instruction register captured %b through Pause-IR", instruction));
+    u_tap.capture_dr_only();
+    u_tap.scan_dr_paused(32, 13, 0, 64'h0, captured);
+    check(captured[31:0] == IDCODE_VALUE, $sformatf("IDCODE %h through Pause-DR", captured[31:0]));
+    u_tap.scan_dr_paused(32, 9, 1, 64'h0, captured);
+    check(captured[8:0] == IDCODE_VALUE[8:0], $sformatf("IDCODE low bits %h before an early update", captured[8:0]));
+    u_tap.scan_ir_paused(4'h1, 1, instruction);
+    u_tap.scan_dr(32, 64'h0, captured);
+    check(captured[31:0] == IDCODE_VALUE, $sformatf("IDCODE %h after an IR scan left at Capture-IR", captured[31:0]));
+
     map_streams();
     enable_node(0, "bist");
     cycles(200);
@@ -1261,6 +1274,8 @@ module tringa_tb;
     read_check(local_address + 4, 1, "next word without prefetch");
 
     write_against_response();
+    register_sweep();
+    read_timeout();
 
     // Streams keep working around the polls
     stream_traffic(16, 8, 13, 0, 0);
@@ -1630,6 +1645,71 @@ module tringa_tb;
     end
   endtask
 
+  // --------------------------------------------------------------------------
+  // Register window and bus hold
+  // --------------------------------------------------------------------------
+
+  task automatic register_sweep();
+    logic [31:0] offsets[8];
+    logic [31:0] value;
+    offsets = '{READ_WAIT, ECHO_DELAY, RETRY_TIME, FAIR_WAIT, RING_TURN, GATHER_TIMEOUT, BACKOFF, RETRY_LIMIT};
+    foreach (offsets[index]) begin
+      value = (offsets[index] == RETRY_LIMIT) ? 32'd5 : 32'hA5A5_0000 | (32'h1357 + index);
+      expect_register(offsets[index], u_reference.register_reset(offsets[index]), 32'hFFFF_FFFF, "timer default");
+      u_host.write_register(offsets[index], value);
+      expect_register(offsets[index], value & 32'h0000_FFFF, 32'hFFFF_FFFF, "timer written");
+      u_host.write_register(offsets[index], u_reference.register_reset(offsets[index]));
+    end
+    foreach (offsets[index]) begin
+      expect_register(offsets[index], u_reference.register_reset(offsets[index]), 32'hFFFF_FFFF, "timer restored");
+    end
+
+    // Counters clear on any write
+    u_host.write_register(RETRY_COUNT, 32'h1234);
+    u_host.write_register(LINK_DOWN_COUNT, 32'h1);
+    u_host.write_register(CRC_COUNT, 32'h0);
+    expect_register(RETRY_COUNT, 0, 32'hFFFF_FFFF, "RETRY_COUNT after a write");
+    expect_register(LINK_DOWN_COUNT, 0, 32'hFFFF_FFFF, "LINK_DOWN_COUNT after a write");
+
+    // Host-domain registers
+    u_host.write_register(HINT_ENABLE, 32'hFFFF_FFFF);
+    expect_register(HINT_ENABLE, 32'h7, 32'hFFFF_FFFF, "HINT_ENABLE");
+    u_host.write_register(HINT_ENABLE, 32'h0);
+    u_host.write_register(HOLD, 32'h0000_FC80);
+    expect_register(HOLD, 32'h80, 32'hFFFF_FFFF, "HOLD");
+    u_host.write_register(HOLD, 32'd64);
+    expect_register(HOLD, 32'd64, 32'hFFFF_FFFF, "HOLD restored");
+  endtask
+
+  // A read that waits past HOLD ends with all ones and READ_TIMEOUT, and the
+  // late answer is discarded
+  task automatic read_timeout();
+    logic [31:0] value;
+    logic [31:0] line;
+    line = window_address(15) + 64 * 200;
+    write_register(READ_WAIT, 32'd1000);
+    u_host.write_register(HSTATUS, 32'h7);
+    u_host.write_register(HINT_ENABLE, 32'h4);
+    u_ring.delay_enable = 1;
+    u_ring.delay_address = {16'h0780, line[15:0]};
+    u_ring.delay_time = 600;
+    u_host.read_word(line + 4, value);
+    check(value == 32'hFFFF_FFFF, $sformatf("read past HOLD returned %h", value));
+    read_register(HSTATUS, value);
+    check(value[HSTATUS_READ_TIMEOUT], $sformatf("HSTATUS %h without READ_TIMEOUT", value));
+    repeat (2) @(negedge lclk);
+    check(!lb_int_n, "lb_int_n not asserted for READ_TIMEOUT");
+    u_host.write_register(HSTATUS, 32'h7);
+    u_host.write_register(HINT_ENABLE, 32'h0);
+    repeat (2) @(negedge lclk);
+    check(lb_int_n, "lb_int_n still asserted after READ_TIMEOUT was cleared");
+    // The timed-out read still runs in the core, so wait for its late answer
+    cycles(1200);
+    expect_register(ID, ID_VALUE, 32'hFFFF_FFFF, "first core read after a late answer");
+    write_register(READ_WAIT, u_reference.register_reset(READ_WAIT));
+    read_check(line + 4, 1, "word whose first read timed out", 60);
+  endtask
+
   // ==========================================================================
   // Protocol model cases
   // ==========================================================================
@@ -1869,6 +1949,9 @@ module tringa_tb;
     u_ring.queue_echo(OTHER_NODE, ECHO_RESYNC, stale);
     foreach (data[word]) data[word] = pattern(6, 3, word);
     u_ring.send_line_write(OTHER_NODE, 32'h0006_0000, data);
+    cycles(1500);
+    u_ring.passing_mode = 1;
+    u_ring.obey_go = 1;
     waited = 0;
     while (u_ring.held_resync[OTHER_NODE] < 0 && waited < 20000) begin
       cycles(10);
@@ -1881,8 +1964,6 @@ module tringa_tb;
           "stale resync: the node's notice left before the stale answer arrived");
 
     // The data waits for the answer to the new notice
-    u_ring.passing_mode = 1;
-    u_ring.obey_go = 1;
     cycles(400);
     expect_register(RQ_COUNT, 0, 32'hFFFF_FFFF, "line write taken before the answer to the new notice");
     served = entries_served;
