@@ -136,6 +136,7 @@ module tringa_tx (
   logic [5:0]  notice_pick_q;
   logic        notice_pending;
   logic        notice_take;
+  logic        notice_flight_q;
   logic        limit_restart;
   logic [5:0]  limit_restart_node;
   logic        round_timeout;
@@ -216,10 +217,12 @@ module tringa_tx (
   end
 
   // Each round walks the nodes once and notifies every peer still out of
-  // step, or every member in the first round after enable.
+  // step, or every member in the first round after enable. A notice counts
+  // as sent only once it leaves the launch queue, so the walk waits for it
+  // before the next pick, and an answer that comes earlier is ignored.
   assign notice_due     = round_all_q ? (members & ~self_mask) : awaiting;
   assign notice_pending = (notice_walk_q && event_node >= notice_scan_q) ||
-                          (notice_pick_valid_q && event_node == notice_pick_q);
+                          ((notice_pick_valid_q || notice_flight_q) && event_node == notice_pick_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -233,7 +236,7 @@ module tringa_tx (
       notice_scan_q       <= '0;
     end else if (notice_take) begin
       notice_pick_valid_q <= 1'b0;
-    end else if (notice_walk_q && !notice_pick_valid_q) begin
+    end else if (notice_walk_q && !notice_pick_valid_q && !notice_flight_q) begin
       notice_scan_q <= notice_scan_q + 6'd1;
       if (notice_scan_q == 6'd63) begin
         notice_walk_q <= 1'b0;
@@ -1159,6 +1162,24 @@ module tringa_tx (
         rout_flag <= 1'b0;
         rout_data <= {15'b0, go_out};
       end
+    end
+  end
+
+  // Notice in the launch queue, known by its source symbol behind the start
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      notice_flight_q <= 1'b0;
+    end else if (notice_take) begin
+      notice_flight_q <= 1'b1;
+    end else if (start_now && launch_data_q[launch_head_q + 3'd1][15:12] == CMD_RESET_NOTICE) begin
+      notice_flight_q <= 1'b0;
+    end
+  end
+
+  // One notice in flight, so that its node stays in notice_pick_q
+  always_ff @(posedge clk) begin
+    if (rst_n && notice_take) begin
+      single_notice: assert (!notice_flight_q);
     end
   end
 
