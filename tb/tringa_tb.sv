@@ -1671,6 +1671,11 @@ module tringa_tb;
     expect_register(RETRY_COUNT, 0, 32'hFFFF_FFFF, "RETRY_COUNT after a write");
     expect_register(LINK_DOWN_COUNT, 0, 32'hFFFF_FFFF, "LINK_DOWN_COUNT after a write");
 
+    // Offsets outside the map read 0 and ignore writes
+    u_host.write_word(REGISTER_WINDOW | 32'h0002_0000, 32'hFFFF_FFFF);
+    expect_register(32'h0002_0000, 32'h0, 32'hFFFF_FFFF, "unlisted offset");
+    expect_register(32'h0000_01F0, 32'h0, 32'hFFFF_FFFF, "unlisted core offset");
+
     // Host-domain registers
     u_host.write_register(HINT_ENABLE, 32'hFFFF_FFFF);
     expect_register(HINT_ENABLE, 32'h7, 32'hFFFF_FFFF, "HINT_ENABLE");
