@@ -175,10 +175,8 @@ module tringa_gather
   assign open_new     = intake_valid & ~intake_same & ~intake_stall;
   assign intake_slot  = intake_same ? open_slot : tail[4:0];
 
-  always_comb begin
-    intake_bytes = '0;
-    intake_bytes[int'(intake_word) * 4 +: 4] = intake_be;
-  end
+  // A shift, not an indexed part-select, so that every tool reads it alike
+  assign intake_bytes = 64'(intake_be) << {intake_word, 2'b00};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
