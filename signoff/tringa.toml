@@ -166,3 +166,17 @@ reason = "response FIFO words, read only behind the synchronized write pointer"
 scheme = "qualified"
 from   = ["u_core.u_rx.u_elastic_buffer.storage"]
 reason = "elastic buffer words, read only behind the synchronized write pointer"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "tringa_gather"
+text   = ["default: begin"]
+reason = "the flush state has five codes in three bits; codes 5 to 7 are never written, so no input reaches the default arm"
+
+[[coverage.exclude]]
+module = "tringa_read_engine"
+text   = ["default: begin"]
+reason = "the read and request states use six and seven of eight codes; the unused codes are never written, so no input reaches the default arms"
