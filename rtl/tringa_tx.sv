@@ -140,6 +140,7 @@ module tringa_tx (
   logic        limit_restart;
   logic [5:0]  limit_restart_node;
   logic        round_timeout;
+  logic        walk_busy;
   logic [63:0] in_step;
   logic [63:0] marked_q;
   logic [63:0] marked_live;
@@ -155,7 +156,10 @@ module tringa_tx (
 
   // A round starts when the node is enabled, when RETRY_TIME passes with a
   // peer still out of step, and when a retry limit puts a peer out of step.
-  assign round_timeout = enable && round_timer_q >= retry_time && awaiting != '0;
+  // RETRY_TIME counts from the last notice of a round leaving, so that a
+  // round counts only once its notices are on the ring.
+  assign walk_busy     = notice_walk_q || notice_pick_valid_q || notice_flight_q;
+  assign round_timeout = enable && !walk_busy && round_timer_q >= retry_time && awaiting != '0;
   assign round_start   = (enable && !enable_q) || round_timeout || limit_restart;
 
   // Members out of step are marked as a group when no marked member is left
@@ -195,7 +199,7 @@ module tringa_tx (
         round_q       <= round_q + 6'd1;
         round_all_q   <= enable && !enable_q;
         round_timer_q <= '0;
-      end else if (enable && round_timer_q >= retry_time) begin
+      end else if (enable && (walk_busy || round_timer_q >= retry_time)) begin
         round_timer_q <= '0;
       end else if (enable) begin
         round_timer_q <= round_timer_q + 16'd1;
