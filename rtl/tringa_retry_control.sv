@@ -874,7 +874,10 @@ module tringa_retry_control (
   assign resend_seq       = engine_seq_q;
   assign resend_command   = offer_command_q;
   assign retransmit_event = resend_take;
-  assign free_by_limit    = fetch_engine_done && (engine_drop_q || drop_start) && valid_q[offer_slot_q];
+  // A drop that meets a commit drop leaves its slot for the next turn of the
+  // sweep, so that each loss is reported on its own.
+  assign free_by_limit    = fetch_engine_done && (engine_drop_q || drop_start) && valid_q[offer_slot_q] &&
+                            !commit_drop;
 
   // ==========================================================================
   // Command fetch
