@@ -201,6 +201,8 @@ module tringa_core
   logic        line_arrived_event;
   logic        no_translation_event;
   logic        write_dropped_event;
+  logic [3:0]  busy_limit_valid;
+  logic [23:0] busy_limit_node;
   logic        lost_valid;
   logic [5:0]  lost_node;
   logic        lost_class;
@@ -357,6 +359,8 @@ module tringa_core
     .write_data           (write_data),
     .write_gather         (write_gather),
     .write_strict         (write_strict),
+    .busy_limit_valid     (busy_limit_valid),
+    .busy_limit_node      (busy_limit_node),
     .register_valid       (register_valid),
     .register_write       (register_write),
     .register_index       (register_index),
@@ -668,6 +672,8 @@ module tringa_core
     .restart_valid             (restart_valid),
     .restart_node              (restart_node),
     .peer_synced               (peer_synced),
+    .busy_limit_valid          (busy_limit_valid),
+    .busy_limit_node           (busy_limit_node),
     .lost_valid                (lost_valid),
     .lost_node                 (lost_node),
     .lost_class                (lost_class),

@@ -18,6 +18,7 @@ module tringa_retry_control (
   input  logic                   require_synced,
   input  logic                   check_valid,
   input  logic [5:0]             check_target,
+  input  logic                   check_unlimited,
   output logic                   check_done,
   output logic                   check_admissible,
   input  logic                   allocate,
@@ -66,6 +67,10 @@ module tringa_retry_control (
   input  logic                   restart_valid,
   input  logic [5:0]             restart_node,
   output logic                   restart_ready,
+
+  // Busy targets that hold their four slots
+  output logic [3:0]             busy_limit_valid,
+  output logic [23:0]            busy_limit_node,
 
   // Loss and statistics
   output logic                   limit_valid,
@@ -117,6 +122,7 @@ module tringa_retry_control (
   logic [BUSY_PEERS-1:0] busy_valid_q;
   logic [5:0]            busy_peer_q [BUSY_PEERS];
   logic                  check_busy;
+  logic                  check_limited;
   logic                  busy_known;
   logic [1:0]            busy_known_index;
   logic                  busy_spare;
@@ -280,11 +286,15 @@ module tringa_retry_control (
     end
   end
 
-  assign admit_decide = (admit_state_q == ADMIT_IDLE && check_valid && !check_busy) ||
+  // A gather hand-off is not limited here, since the window decoder holds
+  // writes to a busy target at its limit and only a slot closed before that
+  // can still arrive. Holding it would stop the gather ring for every node.
+  assign check_limited = check_busy && !check_unlimited;
+  assign admit_decide  = (admit_state_q == ADMIT_IDLE && check_valid && !check_limited) ||
                         (admit_state_q == ADMIT_COUNT && admit_steps_q == '0);
-  assign admit_ok     = free_found && !restart_active && (table_state_q != TABLE_CLEAR) &&
-                        (peer_synced[check_target] || !require_synced) &&
-                        (admit_state_q == ADMIT_IDLE || admit_count_q < 5'(BUSY_SLOTS));
+  assign admit_ok      = free_found && !restart_active && (table_state_q != TABLE_CLEAR) &&
+                         (peer_synced[check_target] || !require_synced) &&
+                         (admit_state_q == ADMIT_IDLE || admit_count_q < 5'(BUSY_SLOTS));
   assign check_done       = admit_decide;
   assign check_admissible = admit_ok;
   assign allocate_slot    = free_slot;
@@ -300,7 +310,7 @@ module tringa_retry_control (
         ADMIT_IDLE: begin
           admit_count_q <= '0;
           admit_steps_q <= 5'(SLOTS);
-          if (check_valid && check_busy) begin
+          if (check_valid && check_limited) begin
             admit_state_q <= ADMIT_COUNT;
           end
         end
@@ -319,6 +329,43 @@ module tringa_retry_control (
         end
       endcase
     end
+  end
+
+  // Slots of each busy target, counted over a turn of the sweep. A target
+  // at its four slots is reported until it acknowledges, so that writes to
+  // it can be held before they enter the gather ring.
+  logic [2:0]            busy_count_q [BUSY_PEERS];
+  logic [BUSY_PEERS-1:0] busy_full_q;
+  logic                  turn_end;
+
+  assign turn_end = !sweep_hold && sweep_q == 5'(SLOTS - 1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_full_q <= '0;
+      for (int b = 0; b < BUSY_PEERS; b++) begin
+        busy_count_q[b] <= '0;
+      end
+    end else begin
+      for (int b = 0; b < BUSY_PEERS; b++) begin
+        if (!busy_valid_q[b]) begin
+          busy_count_q[b] <= '0;
+          busy_full_q[b]  <= 1'b0;
+        end else if (turn_end) begin
+          busy_count_q[b] <= '0;
+          busy_full_q[b]  <= (busy_count_q[b] + 3'(valid_q[look_slot] && look_target == busy_peer_q[b])) >=
+                             3'(BUSY_SLOTS);
+        end else if (!sweep_hold && valid_q[look_slot] && look_target == busy_peer_q[b] &&
+                     busy_count_q[b] != 3'(BUSY_SLOTS)) begin
+          busy_count_q[b] <= busy_count_q[b] + 3'd1;
+        end
+      end
+    end
+  end
+
+  for (genvar b = 0; b < BUSY_PEERS; b++) begin : g_busy_limit
+    assign busy_limit_valid[b]       = busy_valid_q[b] && busy_full_q[b];
+    assign busy_limit_node[6*b +: 6] = busy_peer_q[b];
   end
 
   // ==========================================================================

@@ -85,6 +85,10 @@ module tringa_tx (
   output logic [5:0]             restart_node,
   output logic [63:0]            peer_synced,
 
+  // Busy targets of class 0 at their slot limit
+  output logic [3:0]             busy_limit_valid,
+  output logic [23:0]            busy_limit_node,
+
   // Status events
   output logic                   lost_valid,
   output logic [5:0]             lost_node,
@@ -334,6 +338,7 @@ module tringa_tx (
   logic [5:0]  peer_restart_node;
 
   logic [5:0]  intake_target_q;
+  logic        intake_handoff_q;
   logic [5:0]  response_target_q;
   logic [5:0]  response_tag_q;
   logic [4:0]  response_slot_q;
@@ -364,6 +369,7 @@ module tringa_tx (
     .require_synced   (1'b1),
     .check_valid      (check0_valid),
     .check_target     (intake_target_q),
+    .check_unlimited  (intake_handoff_q),
     .check_done       (check0_done),
     .check_admissible (check0_admissible),
     .allocate         (intake_allocate),
@@ -402,6 +408,8 @@ module tringa_tx (
     .restart_valid    (peer_restart),
     .restart_node     (peer_restart_node),
     .restart_ready    (restart0_ready),
+    .busy_limit_valid (busy_limit_valid),
+    .busy_limit_node  (busy_limit_node),
     .limit_valid      (limit0_valid),
     .limit_node       (limit0_node),
     .limit_ready      (limit_restart),
@@ -429,6 +437,7 @@ module tringa_tx (
     .require_synced   (1'b0),
     .check_valid      (check1_valid),
     .check_target     (response_header_target),
+    .check_unlimited  (1'b0),
     .check_done       (check1_done),
     .check_admissible (check1_admissible),
     .allocate         (allocate1),
@@ -467,6 +476,8 @@ module tringa_tx (
     .restart_valid    (peer_restart),
     .restart_node     (peer_restart_node),
     .restart_ready    (restart1_ready),
+    .busy_limit_valid (),
+    .busy_limit_node  (),
     .limit_valid      (limit1_valid),
     .limit_node       (limit1_node),
     .limit_ready      (limit_restart && !limit0_valid),
@@ -533,7 +544,6 @@ module tringa_tx (
   } intake_state_t;
 
   intake_state_t intake_state_q;
-  logic          intake_handoff_q;
   logic          prefer_handoff_q;
   logic [3:0]    intake_tag_q;
   logic          intake_full_q;

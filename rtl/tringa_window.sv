@@ -50,6 +50,10 @@ module tringa_window (
   output logic                   write_gather,
   output logic                   write_strict,
 
+  // Busy targets at their slot limit in the transmitter
+  input  logic [3:0]             busy_limit_valid,
+  input  logic [23:0]            busy_limit_node,
+
   // Core registers
   output logic                   register_valid,
   output logic                   register_write,
@@ -311,6 +315,8 @@ module tringa_window (
   logic [2:0] engine_reads_q;
   logic [15:0] gather_stall_q;
   logic        gather_stalled;
+  logic        gather_offer;
+  logic        limit_hit;
 
   assign enter = c_valid_q & decoded_keep;
 
@@ -324,7 +330,19 @@ module tringa_window (
   assign remote_off = ~node_enable & ((d0_q.target == TARGET_ENGINE) | (d0_q.target == TARGET_GATHER));
 
   assign read_valid     = d0_valid_q & (d0_q.target == TARGET_ENGINE) & node_enable & answer_room;
-  assign write_valid    = d0_valid_q & (d0_q.target == TARGET_GATHER) & node_enable;
+  // A write to a busy target at its slot limit is held here, so that the
+  // gather ring never waits on it and writes to other nodes go on.
+  always_comb begin
+    limit_hit = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      if (busy_limit_valid[b] && busy_limit_node[6*b +: 6] == d0_q.node) begin
+        limit_hit = 1'b1;
+      end
+    end
+  end
+
+  assign gather_offer   = d0_valid_q & (d0_q.target == TARGET_GATHER) & node_enable;
+  assign write_valid    = gather_offer & ~limit_hit;
   assign register_valid = d0_valid_q & (d0_q.target == TARGET_REGISTER) & (d0_q.write | locals_allowed);
 
   assign fire_engine   = read_valid & read_ready;
@@ -332,7 +350,7 @@ module tringa_window (
   assign fire_register = register_valid & register_ready;
   assign fire_local    = d0_valid_q & ((d0_q.target == TARGET_LOCAL) | (remote_off & ~d0_q.write)) & locals_allowed;
   assign fire_drop     = d0_valid_q & remote_off & d0_q.write;
-  assign fire_refuse   = write_valid & ~write_ready & gather_stalled;
+  assign fire_refuse   = gather_offer & ~(write_ready & ~limit_hit) & gather_stalled;
   assign dispatch      = fire_engine | fire_gather | fire_register | fire_local | fire_drop | fire_refuse;
   assign read_fired    = fire_engine | fire_local | (fire_register & ~d0_q.write);
 
@@ -376,8 +394,8 @@ module tringa_window (
   assign write_strict       = d0_q.strict;
 
   // Gather stall limit
-  // The count restarts whenever the gather can take a write and runs only
-  // while a write waits for it. Once it reaches READ_WAIT / 2, every remote
+  // The count restarts whenever the gather can take the write at dispatch
+  // and runs only while a write waits, for the gather or for a busy target. Once it reaches READ_WAIT / 2, every remote
   // write that meets a gather still unable to take it is refused at once, so
   // a register read queued behind seven such writes is still answered within
   // the bus hold time.
@@ -386,9 +404,9 @@ module tringa_window (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gather_stall_q <= '0;
-    end else if (write_ready) begin
+    end else if (write_ready && !(gather_offer && limit_hit)) begin
       gather_stall_q <= '0;
-    end else if (write_valid && !gather_stalled) begin
+    end else if (gather_offer && !gather_stalled) begin
       gather_stall_q <= gather_stall_q + 1'b1;
     end
   end
@@ -479,7 +497,7 @@ module tringa_window (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_wait_q <= '0;
-    end else if (write_valid && !dispatch) begin
+    end else if (gather_offer && !dispatch) begin
       write_wait_q <= write_wait_q + 1'b1;
     end else begin
       write_wait_q <= '0;
