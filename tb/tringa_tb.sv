@@ -1911,9 +1911,9 @@ module tringa_tb;
           "line from before the core reset delivered again");
   endtask
 
-  // The far node's notice goes first and leaves a backlog in the bypass FIFO
-  // under a densely packed input, so the notice to the other node waits for
-  // a gap, which only the stale answer opens.
+  // Under a densely packed input the node's notices wait behind the bypass
+  // backlog, so the stale answer from the other node arrives before the
+  // node's notice to it has left. Answer times are kept per node.
   task automatic stale_resync_before_notice();
     logic [31:0] data[16];
     int          stale;
@@ -1963,10 +1963,11 @@ module tringa_tb;
       waited += 10;
     end
     $display("reset_core: stale resync sent at %0d, notice to the other node at %0d",
-             u_ring.sent_time_of[ECHO_RESYNC], u_ring.notice_time[OTHER_NODE]);
+             u_ring.resync_sent_time[OTHER_NODE], u_ring.notice_time[OTHER_NODE]);
     check(u_ring.held_resync[OTHER_NODE] >= 0, "stale resync: no notice to the other node");
-    check(u_ring.notice_time[OTHER_NODE] > u_ring.sent_time_of[ECHO_RESYNC] + 20,
-          "stale resync: the node's notice left before the stale answer arrived");
+    check(u_ring.notice_time[OTHER_NODE] > u_ring.resync_sent_time[OTHER_NODE] + 20,
+          $sformatf("stale resync: the node's notice to node %0d left at %0d, before its stale answer arrived (sent at %0d)",
+                    OTHER_NODE, u_ring.notice_time[OTHER_NODE], u_ring.resync_sent_time[OTHER_NODE]));
 
     // The data waits for the answer to the new notice
     cycles(400);

@@ -173,6 +173,7 @@ module tringa_tb_ring (
   longint last_data_start;
   longint arrival_time[16];       // last packet of each command from the node under test
   longint sent_time_of[16];       // last packet of each command sent by this side
+  longint resync_sent_time[64];   // last resync answer sent to the node under test, per answering node
   longint duplicate_times[$];
   ring_packet delayed_packet;
 
@@ -243,6 +244,7 @@ module tringa_tb_ring (
       hold_resync[node] = 0;
       held_resync[node] = -1;
       notice_time[node] = -1;
+      resync_sent_time[node] = -1;
     end
     serves[FAR_NODE] = 1;
     serves[OTHER_NODE] = 1;
@@ -1018,6 +1020,7 @@ module tringa_tb_ring (
 
     sent[command]++;
     if (packet.node >= 0) sent_time_of[command] = now();
+    if (command == ECHO_RESYNC && packet.node >= 0) resync_sent_time[packet.node] = now();
     if (trace && packet.node != -2) $display("%t ring out: %s ack %0d/%0d/%0d", $time, packet.describe(),
                                              packet.ack_valid(), packet.ack_class(), packet.ack_number());
     if (command == ECHO_RESYNC && packet.number == notice_number[packet.node]) awaiting_notice[packet.node] = 0;
