@@ -355,6 +355,30 @@ module tringa_tb;
     end
   endtask
 
+  // One read stream per stream tracker. Each stream is read a group of four
+  // lines at a time, in turn, and every group is followed by four posted line
+  // writes. The read that empties a tracker starts the prefetch of its next
+  // group, so the four writes reach the transmitter while the four responses
+  // leave their holes in the input.
+  localparam int READ_STREAMS = 4;
+  localparam int GROUP_LINES  = 4;
+
+  task automatic group_traffic_body(input int lines, input int write_window, input int tag,
+                                    input int first_line, input int read_line);
+    int group;
+    int line;
+    for (int index = 0; index < lines; index++) begin
+      group = index / GROUP_LINES;
+      line = read_line + (group / READ_STREAMS) * GROUP_LINES + index % GROUP_LINES;
+      read_check(window_address(group % READ_STREAMS) + 64 * line, 16, "stream read");
+      if (index % GROUP_LINES == GROUP_LINES - 1) begin
+        for (int written = index - GROUP_LINES + 1; written <= index; written++) begin
+          write_line(window_address(write_window) + 64 * (first_line + written), tag, first_line + written);
+        end
+      end
+    end
+  endtask
+
   task automatic map_streams();
     for (int stream = 0; stream < 8; stream++) begin
       map(stream, FAR_NODE, 16'h0100 + stream, ENTRY_PREFETCH | ENTRY_WRITABLE);
@@ -538,6 +562,10 @@ module tringa_tb;
   bit          stream_go;
   int          stream_arguments[5];
 
+  bit          group_busy;
+  bit          group_go;
+  int          group_arguments[5];
+
   bit          serve_busy;
   bit          serve_go;
 
@@ -548,6 +576,8 @@ module tringa_tb;
     line_go = 0;
     stream_busy = 0;
     stream_go = 0;
+    group_busy = 0;
+    group_go = 0;
     serve_busy = 0;
     serve_go = 0;
   end
@@ -569,6 +599,13 @@ module tringa_tb;
     stream_traffic_body(stream_arguments[0], stream_arguments[1], stream_arguments[2], stream_arguments[3],
                         stream_arguments[4]);
     stream_go = 0;
+  end
+
+  always begin
+    wait (group_go);
+    group_traffic_body(group_arguments[0], group_arguments[1], group_arguments[2], group_arguments[3],
+                       group_arguments[4]);
+    group_go = 0;
   end
 
   always begin
@@ -611,6 +648,16 @@ module tringa_tb;
     stream_busy = 0;
   endtask
 
+  task automatic group_traffic(input int lines, input int write_window, input int tag, input int first_line,
+                               input int read_line);
+    while (group_busy) @(negedge lclk);
+    group_busy = 1;
+    group_arguments = '{lines, write_window, tag, first_line, read_line};
+    group_go = 1;
+    wait (!group_go);
+    group_busy = 0;
+  endtask
+
   task automatic serve_queue();
     while (serve_busy) @(negedge lclk);
     serve_busy = 1;
@@ -640,24 +687,26 @@ module tringa_tb;
     expect_register(CONTROL, LOCAL_NODE | (32'd1 << CONTROL_ENABLE), 32'h0000_033F, "CONTROL");
     expect_register(MEMBERS_LO, MEMBERS, 32'hFFFF_FFFF, "MEMBERS_LO");
 
-    // The passing fill keeps the input full, so most own packets leave
-    // through the go bit; short fairness timers keep that turn short
+    // The passing fill keeps the input full. Line writes leave in the holes
+    // of the responses, and read requests, which find no hole, leave through
+    // the go bit; short fairness timers keep that wait short.
     write_register(FAIR_WAIT, 32'd64);
     write_register(RING_TURN, 32'd64);
     u_ring.passing_mode = 1;
     u_ring.passing_limit = 2;
     u_ring.data_spacing = 38;
 
-    stream_traffic(16, 8, 1, 0, 0);
+    // Lines 0 to 3 of every stream, then lines 4 on, one write per line read
+    group_traffic(16, 8, 1, 0, 0);
 
     start_time = $time;
     u_ring.window_start = start_time;
-    stream_traffic(40, 8, 1, 32, 2);
+    group_traffic(40, 8, 1, 32, 4);
     end_time = $time;
     u_ring.window_end = end_time;
 
     u_ring.passing_mode = 0;
-    stream_traffic(8, 8, 1, 112, 7);
+    group_traffic(8, 8, 1, 112, 16);
     wait_until_quiet(6000, "workload drain");
 
     rin_cycles = (u_ring.rin_window_packets > 0) ?
