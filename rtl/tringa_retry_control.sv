@@ -120,7 +120,9 @@ module tringa_retry_control (
   logic [5:0]       target_q  [SLOTS];
   logic [5:0]       seq_q     [SLOTS];
   logic [BUSY_PEERS-1:0] busy_valid_q;
-  logic [5:0]            busy_peer_q [BUSY_PEERS];
+  logic [5:0]            busy_peer_q  [BUSY_PEERS];
+  logic [5:0]            busy_seq_q   [BUSY_PEERS];
+  logic [2:0]            busy_level_q [BUSY_PEERS];
   logic                  check_busy;
   logic                  check_limited;
   logic                  busy_known;
@@ -626,6 +628,45 @@ module tringa_retry_control (
   end
 
   // ==========================================================================
+  // Busy probe
+  // ==========================================================================
+
+  // Probe state of a busy target. Each busy echo for the same number again
+  // doubles the backoff, up to 16 x BACKOFF; an acknowledgement that covers
+  // the number ends the probe.
+  logic        busy_tracked;
+  logic        busy_repeat;
+  logic [2:0]  busy_level;
+  logic [19:0] busy_wait;
+  logic [5:0]  probe_distance;
+  logic        probe_end;
+  logic        look_probe_other;
+  logic        new_target_probing;
+
+  assign busy_tracked   = busy_known || busy_spare;
+  assign busy_repeat    = busy_known && busy_seq_q[busy_known_index] == event_seq;
+  assign busy_level     = !busy_repeat ? 3'd0 :
+                          (busy_level_q[busy_known_index] == 3'd4) ? 3'd4 : busy_level_q[busy_known_index] + 3'd1;
+  assign busy_wait      = {4'b0, backoff} << busy_level;
+  assign probe_distance = implied_seq - busy_seq_q[busy_known_index];
+  assign probe_end      = (ack_valid || retry_valid) && busy_known && !probe_distance[5];
+
+  // While a probe is out, only the probed number times out, because the
+  // packets behind it were refused and go again once it is acknowledged.
+  always_comb begin
+    look_probe_other   = 1'b0;
+    new_target_probing = 1'b0;
+    for (int b = 0; b < BUSY_PEERS; b++) begin
+      if (busy_valid_q[b] && busy_peer_q[b] == look_target && busy_seq_q[b] != look_seq) begin
+        look_probe_other = 1'b1;
+      end
+      if (busy_valid_q[b] && busy_peer_q[b] == offer_new_target_q) begin
+        new_target_probing = 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Resend requests
   // ==========================================================================
 
@@ -644,6 +685,7 @@ module tringa_retry_control (
   logic [4:0]          engine_steps_q;
   logic [5:0]          engine_reach_q;
   logic                engine_busy_q;
+  logic                engine_probe_q;
   logic                engine_drop_q;
   logic [4:0]          offer_slot_q;
   logic [3:0]          offer_command_q;
@@ -654,7 +696,8 @@ module tringa_retry_control (
   logic [5:0]          request_seq_q    [REQUESTS];
   logic                request_walk_q   [REQUESTS];
   logic                request_busy_q   [REQUESTS];
-  logic [15:0]         request_wait_q   [REQUESTS];
+  logic                request_probe_q  [REQUESTS];
+  logic [19:0]         request_wait_q   [REQUESTS];
   logic                event_queued;
   logic [0:0]          event_index;
   logic                request_free;
@@ -678,7 +721,8 @@ module tringa_retry_control (
     request_ready       = 1'b0;
     request_ready_index = '0;
     look_queued         = (engine_state_q != ENGINE_IDLE) && engine_target_q == look_target;
-    new_target_queued   = (engine_state_q != ENGINE_IDLE) && engine_target_q == offer_new_target_q;
+    new_target_queued   = ((engine_state_q != ENGINE_IDLE) && engine_target_q == offer_new_target_q) ||
+                          new_target_probing;
     for (int r = REQUESTS - 1; r >= 0; r--) begin
       if (request_valid_q[r] && request_target_q[r] == event_node) begin
         event_queued = 1'b1;
@@ -706,7 +750,7 @@ module tringa_retry_control (
     scan_free       = 1'b0;
     scan_free_index = '0;
     for (int r = REQUESTS - 1; r >= 0; r--) begin
-      if (!request_valid_q[r] && !((retry_valid || busy_valid || restart_request) &&
+      if (!request_valid_q[r] && !((retry_valid || busy_valid || probe_end || restart_request) &&
                                    1'(r) == request_free_index)) begin
         scan_free       = 1'b1;
         scan_free_index = 1'(r);
@@ -715,7 +759,7 @@ module tringa_retry_control (
   end
 
   assign scan_timeout    = !sweep_hold && look_live && expired_q[look_slot] && peer_synced[look_target] &&
-                           !look_queued && !restart_active;
+                           !look_queued && !look_probe_other && !restart_active;
   assign restart_request = restart_done && restart_count_q != '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -726,12 +770,13 @@ module tringa_retry_control (
         request_seq_q[r]    <= '0;
         request_walk_q[r]   <= 1'b0;
         request_busy_q[r]   <= 1'b0;
+        request_probe_q[r]  <= 1'b0;
         request_wait_q[r]   <= '0;
       end
     end else begin
       for (int r = 0; r < REQUESTS; r++) begin
         if (request_valid_q[r] && request_wait_q[r] != '0) begin
-          request_wait_q[r] <= request_wait_q[r] - 16'd1;
+          request_wait_q[r] <= request_wait_q[r] - 20'd1;
         end
       end
 
@@ -739,13 +784,16 @@ module tringa_retry_control (
         request_valid_q[request_ready_index] <= 1'b0;
       end
 
-      // A busy answer replaces any request for the target and waits
+      // A busy answer replaces any request for the target and waits. A
+      // tracked target gets the refused packet alone, an untracked one
+      // everything from it after BACKOFF.
       if (busy_valid) begin
         if (event_queued) begin
           request_seq_q[event_index]   <= event_seq;
           request_walk_q[event_index]  <= 1'b0;
           request_busy_q[event_index]  <= 1'b1;
-          request_wait_q[event_index]  <= backoff;
+          request_probe_q[event_index] <= busy_tracked;
+          request_wait_q[event_index]  <= busy_wait;
           request_valid_q[event_index] <= 1'b1;
         end else if (request_free) begin
           request_valid_q[request_free_index]  <= 1'b1;
@@ -753,18 +801,42 @@ module tringa_retry_control (
           request_seq_q[request_free_index]    <= event_seq;
           request_walk_q[request_free_index]   <= 1'b0;
           request_busy_q[request_free_index]   <= 1'b1;
-          request_wait_q[request_free_index]   <= backoff;
+          request_probe_q[request_free_index]  <= busy_tracked;
+          request_wait_q[request_free_index]   <= busy_wait;
         end
       end
 
-      // A retry-from is taken only when no resend for the target is under way
-      if (retry_valid && !event_queued && !engine_on_event && request_free) begin
+      // A retry-from is taken only when no resend for the target is under
+      // way, and an outstanding probe counts as one
+      if (retry_valid && !event_queued && !engine_on_event && !busy_known && request_free) begin
         request_valid_q[request_free_index]  <= 1'b1;
         request_target_q[request_free_index] <= event_node;
         request_seq_q[request_free_index]    <= event_seq;
         request_walk_q[request_free_index]   <= 1'b0;
         request_busy_q[request_free_index]   <= 1'b0;
+        request_probe_q[request_free_index]  <= 1'b0;
         request_wait_q[request_free_index]   <= '0;
+      end
+
+      // The probed number acknowledged: the rest goes at once in order,
+      // unless an ordered resend to the target is already running. Without
+      // a free entry the retry timer resends it.
+      if (probe_end && !(engine_on_event && !engine_probe_q)) begin
+        if (event_queued) begin
+          request_seq_q[event_index]   <= implied_seq + 6'd1;
+          request_walk_q[event_index]  <= 1'b0;
+          request_busy_q[event_index]  <= 1'b0;
+          request_probe_q[event_index] <= 1'b0;
+          request_wait_q[event_index]  <= '0;
+        end else if (request_free) begin
+          request_valid_q[request_free_index]  <= 1'b1;
+          request_target_q[request_free_index] <= event_node;
+          request_seq_q[request_free_index]    <= implied_seq + 6'd1;
+          request_walk_q[request_free_index]   <= 1'b0;
+          request_busy_q[request_free_index]   <= 1'b0;
+          request_probe_q[request_free_index]  <= 1'b0;
+          request_wait_q[request_free_index]   <= '0;
+        end
       end
 
       if (scan_timeout && scan_free) begin
@@ -773,6 +845,7 @@ module tringa_retry_control (
         request_seq_q[scan_free_index]    <= look_seq;
         request_walk_q[scan_free_index]   <= 1'b1;
         request_busy_q[scan_free_index]   <= 1'b0;
+        request_probe_q[scan_free_index]  <= 1'b0;
         request_wait_q[scan_free_index]   <= '0;
       end
 
@@ -790,6 +863,7 @@ module tringa_retry_control (
         request_seq_q[request_free_index]    <= '0;
         request_walk_q[request_free_index]   <= 1'b0;
         request_busy_q[request_free_index]   <= 1'b0;
+        request_probe_q[request_free_index]  <= 1'b0;
         request_wait_q[request_free_index]   <= '0;
       end
     end
@@ -835,6 +909,7 @@ module tringa_retry_control (
       engine_steps_q  <= '0;
       engine_reach_q  <= '0;
       engine_busy_q   <= 1'b0;
+      engine_probe_q  <= 1'b0;
       engine_drop_q   <= 1'b0;
       offer_slot_q    <= '0;
       offer_command_q <= '0;
@@ -851,6 +926,7 @@ module tringa_retry_control (
             engine_target_q <= request_target_q[request_ready_index];
             engine_seq_q    <= request_seq_q[request_ready_index];
             engine_busy_q   <= request_busy_q[request_ready_index];
+            engine_probe_q  <= request_probe_q[request_ready_index];
             engine_drop_q   <= 1'b0;
             engine_state_q  <= request_walk_q[request_ready_index] ? ENGINE_OLDEST : ENGINE_SEARCH;
           end
@@ -896,7 +972,7 @@ module tringa_retry_control (
             engine_state_q <= ENGINE_IDLE;
           end else if (resend_take) begin
             engine_seq_q   <= engine_seq_q + 6'd1;
-            engine_state_q <= ENGINE_SEARCH;
+            engine_state_q <= engine_probe_q ? ENGINE_IDLE : ENGINE_SEARCH;
           end
         end
         default: begin
@@ -1082,7 +1158,9 @@ module tringa_retry_control (
       expired_q  <= '0;
       busy_valid_q <= '0;
       for (int b = 0; b < BUSY_PEERS; b++) begin
-        busy_peer_q[b] <= '0;
+        busy_peer_q[b]  <= '0;
+        busy_seq_q[b]   <= '0;
+        busy_level_q[b] <= '0;
       end
     end else begin
       if (allocate) begin
@@ -1124,11 +1202,16 @@ module tringa_retry_control (
         valid_q[offer_slot_q] <= 1'b0;
       end
 
-      // A busy target beyond the table is not limited, only backed off
-      if (busy_valid && !busy_known && busy_spare) begin
+      // A busy target beyond the table is neither limited nor probed
+      if (busy_valid && busy_known) begin
+        busy_seq_q[busy_known_index]   <= event_seq;
+        busy_level_q[busy_known_index] <= busy_level;
+      end else if (busy_valid && busy_spare) begin
         busy_valid_q[busy_spare_index] <= 1'b1;
         busy_peer_q[busy_spare_index]  <= event_node;
-      end else if ((ack_valid || retry_valid) && busy_known) begin
+        busy_seq_q[busy_spare_index]   <= event_seq;
+        busy_level_q[busy_spare_index] <= '0;
+      end else if (probe_end) begin
         busy_valid_q[busy_known_index] <= 1'b0;
       end
       for (int b = 0; b < BUSY_PEERS; b++) begin
