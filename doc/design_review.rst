@@ -98,7 +98,8 @@ Table 1.1 Findings
      - Duplicates are counted into the cumulative acknowledgement. A gap
        draws one retry echo and later packets are dropped until the missing
        one arrives. The source ignores a retry echo while a resend to that
-       target is under way and backs off on busy.
+       target is under way, and after a busy echo it resends only the
+       refused packet until the target takes it.
      - ``+test=errors``: CRC error on the last echo of a burst;
        ``+test=receive``: queue held full; message model
    * - L5
@@ -137,8 +138,10 @@ Table 1.1 Findings
      - A busy target pinned the oldest retry-store entry, the class filled
        in about 1,080 cycles and a ready target got no packets.
      - serious
-     - 24 slots per retry store, freed one by one. A busy target holds at
-       most four, and its retries wait out the backoff.
+     - 24 slots per retry store, freed one by one. Once a busy target holds
+       four slots, reads to it wait and writes to it are held at dispatch,
+       and only the refused packet is resent after the backoff
+       (specification, section 3.3).
      - ``+test=receive``: one target held full while the node streams to
        another at line rate
    * - M1

@@ -92,10 +92,10 @@ Step  Register             Action
 The translation SRAM is not cleared by a reset, so step 4 must write every
 entry. After step 8 the node exchanges reset notices with every member. Remote
 accesses may start at once, and packets to a member wait until it has
-answered or has left RETRY_LIMIT rounds of notices unanswered. Nodes may be
-enabled in any order. Packets to a node outside MEMBERS, for example through
-a window mapped to an absent node, are reported lost (specification, section
-3.4).
+answered or the node has given up on it (specification, section 3.4).
+Nodes may be enabled in any order. Packets to a node outside MEMBERS, for
+example through a window mapped to an absent node, are reported lost
+(specification, section 3.4).
 
 3.3 Host software
 -----------------

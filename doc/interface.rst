@@ -232,8 +232,8 @@ Offset           Name             Access      Reset       Fields
 0x124            FAIR_WAIT        RW          256         fairness wait limit, core cycles
 0x128            RING_TURN        RW          800         core cycles with GO set again
 0x12C            GATHER_TIMEOUT   RW          64          core cycles from a slot's first write
-0x130            BACKOFF          RW          256         busy backoff, core cycles
-0x134            RETRY_LIMIT      RW          8           resends, busy echoes included, before loss
+0x130            BACKOFF          RW          256         first busy backoff, core cycles
+0x134            RETRY_LIMIT      RW          8           resends of a packet before loss
 0x140            CRC_COUNT        RO, WC      0           packets for this node with a CRC error
 0x144            RETRY_COUNT      RO, WC      0           packets resent
 0x148            LOST_COUNT       RO, WC      0           packets reported lost
@@ -273,8 +273,7 @@ Bit  Name            Set when
 8    RQ_NONEMPTY     level, RO
 9    LINE_ARRIVED    a line that a read answered pending waited for has
                      arrived
-10   WRITE_DROPPED   a remote write is dropped because the write-gather
-                     unit could not take it (section 5.2)
+10   WRITE_DROPPED   a remote write is refused at dispatch (section 5.2)
 ===  ==============  ===================================================
 
 Table 4.3 gives a translation entry.
@@ -368,10 +367,11 @@ answer arrives before the host interface times the read out. The defaults
 (80 and 64) keep 16 cycles of margin, and software that raises READ_WAIT
 must raise HOLD with it.
 
-A remote write that waits at dispatch while the write-gather unit cannot
-take it is dropped once it has waited READ_WAIT / 2 core cycles, and so is
-every later remote write that finds the unit still unable to take one. A
-dropped write has no effect and sets STATUS.WRITE_DROPPED. The bound keeps a
+A remote write waits at dispatch while the write-gather unit cannot take
+it, and while its target is a busy target at its slot limit (specification,
+section 3.3). Once it has waited READ_WAIT / 2 core cycles it is dropped,
+and so is every later remote write that cannot be taken at once. A dropped
+write has no effect and sets STATUS.WRITE_DROPPED. The bound keeps a
 register read that is queued behind stalled writes inside the host's HOLD
 limit while the ring is stopped. A read behind a backlog of writes that the
 unit takes slowly, and a read behind a RESP_DATA write that waits for a free
@@ -732,11 +732,14 @@ echo delay             160         the oldest unacknowledged packet from a sourc
                                    are pending, and at once for busy or gap
 retry time             2048        the last send of each unacknowledged packet
                                    (specification, section 3.3)
-notice round           2048        the previous round of reset notices, while a
-                                   member is out of step (RETRY_TIME)
-backoff                256         a busy echo, before the packet is resent
-fair wait              256         an own packet (new, resent or echo) waiting
-                                   for the bypass FIFO to empty
+notice round           2048        the last notice of the previous round
+                                   leaving, while a member is out of step
+                                   (RETRY_TIME)
+backoff                256         a busy echo, before the refused packet is
+                                   resent, longer for a repeated busy echo
+                                   (specification, section 3.3)
+fair wait              256         any own packet (new, resent, echo or
+                                   notice) waiting, cleared when one starts
 ring turn              800         the starved packet leaving, GO set in idles
 gather timeout         64          the first write to a gather slot
 =====================  ==========  ===============================================

@@ -229,18 +229,25 @@ read engine, requests to the receive queue and echoes to the sequence
 checker. The receive queue write pointer moves only after a good CRC.
 
 The sequence checker keeps the expected number of every source and class,
-matches responses to outstanding requests, releases retry-store slots on
-acknowledgements, and raises a retry on a gap, a CRC error or a busy echo.
-It reads the source's entry and the tag's line slot in the cycle after S1,
-classifies the number in the next cycle, and writes both tables in the cycle
-after the CRC symbol, or drops the write on a CRC error. The next header's
-read always comes after that write, so the write needs no bypass to the
-read. The transmitter clears the entry of a peer that it restarts, and the
-host side updates line slots (request, write and read of a held line). A
-clear or an update that falls between a packet's table read and its table
-write is forwarded into the checker's read and classify registers, and one
-in the same cycle as the table write is written after it, so the table
-write never undoes it.
+decides whether each packet is taken, keeps the pending acknowledgements,
+sends busy and retry echoes, and passes the acknowledgements and echoes
+that arrive to the transmitter. It reads the source's entry in the cycle
+after S1, classifies the number in the next cycle, and writes the entry in
+the cycle after the CRC symbol. A packet with a CRC error leaves the
+expected number unchanged. The next header's read always comes after that
+write, so the write needs no bypass to the read.
+
+The entries of a peer are cleared in both classes when a reset notice from
+it arrives and when the transmitter restarts it at a retry limit. A clear
+waits for a cycle without a packet's table write. A clear of the source of
+a packet that falls between that packet's table read and its table write
+marks the lookup stale, and the packet is dropped without an echo or an
+acknowledgement. This keeps the table right, and it also drops a packet
+that the peer's earlier incarnation numbered 0. The pipeline model of the
+Tringa-SMA protocol model (section 3) forwards the clear into the read and
+classify registers instead. The read engine settles the line slot of a
+response when the response ends, from the slot's state in that cycle, so a
+host update made while the response arrives is not lost.
 
 3 Ring protocol
 ===============
@@ -299,73 +306,140 @@ sent when four packets are waiting for acknowledgement or ECHO_DELAY cycles
 after the oldest of them arrived. A duplicate counts as a packet waiting for
 acknowledgement and draws no echo of its own. Busy and retry echoes are sent
 at once. The checker keeps four pending acknowledgements, and one for a
-fifth source and class leaves at once as an echo. The echo generator serves
-the sources in turn, so a busy source cannot hold back the acknowledgements
-of another.
+fifth source and class leaves at once as an echo.
+
+The echo generator does not serve the sources strictly in turn. A busy or
+retry echo, or an acknowledgement that finds no pending entry, replaces a
+due acknowledgement that still waits behind a full echo queue. That
+acknowledgement is not sent, and the source's retry timer recovers it. This
+is a known weakness of the design. The Tringa-SMA protocol model (section 6)
+takes the echo generator to serve the sources in turn.
 
 3.3 Source rules
 ----------------
 
 Retry store 0 holds class 0 and retry store 1 class 1, each in 24 slots. A
-slot is freed when a cumulative acknowledgement covers its number. The
-source acts on echoes and timers as follows:
+slot is freed when a cumulative acknowledgement covers its number. A read
+request or a gather hand-off is accepted into retry store 0 only while a
+slot is free and its target is in step, and otherwise waits. A response is
+taken into retry store 1 whenever a slot is free, and one whose target is
+out of step when it is committed is dropped and reported lost. A new packet
+whose target is out of step, or has a resend queued or running, is marked
+sent without going out, and the resend carries it in order.
+
+The source acts on echoes and timers as follows:
 
 * ECHO_RETRYc with number r: acknowledge r - 1 and resend from r in order.
   The echo is ignored while a resend to that target is queued or running.
-* ECHO_BUSYc with number r: acknowledge r - 1, wait BACKOFF cycles and
-  resend from r. The busy echo replaces any resend queued for that target,
-  and it counts as a resend toward RETRY_LIMIT. Up to four busy targets are
-  tracked per class. A tracked target may hold at most four slots of that
-  class until it acknowledges again, new packets to it wait, and packets to
-  other targets go on. A busy target beyond the four tracked is backed off
-  but not limited.
+* ECHO_BUSYc with number r: acknowledge r - 1 and treat the target as busy
+  (below). The busy echo replaces any resend queued or running for that
+  target.
 * An acknowledgement or echo whose number is outside the window of
   unacknowledged packets is ignored.
 * Retry timer. The timer of each class works in steps of RETRY_TIME / 2, so
   a packet times out between 1 and 1.5 times RETRY_TIME after it was last
   sent. The source then resends from the oldest unacknowledged packet of
-  that target.
-* Retry limit. When a packet has been resent RETRY_LIMIT times, every
-  packet held for that target and class is dropped, each is reported lost
-  (STATUS.LOST_REQUEST, LOST_COUNT, LOST_INFO), and their slots are freed.
-  When a busy echo reaches the limit, the source stops resending and the
-  drop waits for the retry timer, because packets of that target and class
-  may still be on the ring. The pair is then restarted. The sequence state
-  for the peer is cleared in both directions and both classes, packets of
-  the other class still held for it are renumbered from 0, and a new round
-  of the reset handshake starts (section 3.4).
+  that target, in order.
+* Retry limit. A packet that has already been resent RETRY_LIMIT times is
+  not sent again. Instead every packet of that target and class that has
+  been sent, or marked sent, is dropped and its slot freed. Each is reported
+  lost on its own: STATUS.LOST_REQUEST is set, LOST_COUNT counts it,
+  LOST_INFO names its target and class, and a read request's loss goes to
+  its tracker (section 2.4). New packets to that target wait while the drop
+  runs. The pair is then restarted. Packets that were never sent are not
+  dropped, and the restart renumbers them.
+
+Every resend counts toward RETRY_LIMIT, the resend after a busy echo
+included. When a busy echo brings a packet to the limit, nothing is resent,
+and the drop waits for the retry timer, because packets of that target and
+class may still be on the ring.
 
 A loss report therefore means that delivery is not known. A packet whose
 acknowledgements were lost can be reported lost and still have arrived.
 
-A read request or a gather hand-off is accepted into retry store 0 only
-while a slot is free, its target is in step, and the target has not used its
-four slots as a busy target. Otherwise it waits. A new packet whose target is
-out of step, or has a resend queued or running, is marked sent without going
-out, and the resend carries it in order. A response is taken into retry
-store 1 whenever a slot is free, and one whose target is out of step when it
-is committed is dropped and reported lost.
+A pair restart clears the sequence state for the peer in both directions
+and both classes, renumbers from 0 in their order the packets still held
+for it in both classes, and starts a new round of the reset handshake
+(section 3.4).
+
+Up to four busy targets are tracked per class. On ECHO_BUSYc r from a
+tracked target t, the source waits a backoff and then resends packet r
+alone, as a probe. The backoff is BACKOFF for the first busy echo for r and
+doubles for each further busy echo for the same r, up to 16 x BACKOFF. A
+busy echo for another number starts again at BACKOFF. Target t stays busy
+until an acknowledgement covers r, and while it is busy:
+
+* a resend to t counts as queued, so new packets to t are marked sent
+  without going out,
+* an ECHO_RETRYc from t that does not cover r is ignored,
+* only the retry timer of packet r counts, and when it expires the timer
+  rule above resends from the oldest unacknowledged packet of t in order,
+* new packets to t are held at four slots (below).
+
+An acknowledgement below r does not end the busy state. An acknowledgement
+a that covers r, carried by an echo or in S0, or implied as e - 1 by an
+ECHO_RETRYc with number e, returns the backoff to BACKOFF, lifts the limit,
+and resends at once, in order from a + 1, the rest held for t. If both
+resend request entries of the class are taken at that moment, the retry
+timer resends them instead.
+
+A tracked busy target of class 0 that holds four slots is at its limit.
+The retry store counts each busy target's slots over a turn of its sweep,
+so the limit is reported up to about 48 cycles late. A read request to a
+target at its limit waits. A remote write to it is held at window dispatch
+and refused after READ_WAIT / 2 cycles, which sets STATUS.WRITE_DROPPED
+(chip interface, section 5.2). A gather hand-off to it is accepted even at
+the limit, because a slot closed before the limit was reported would
+otherwise stop the gather ring for every node. A busy target can therefore
+hold more than four slots, but only with slots closed before its limit was
+reported.
+
+A fifth busy target is not tracked. It keeps the plain rule: wait BACKOFF
+and resend from r in order, with no doubling and no limit. The message model
+of the Tringa-SMA protocol model (section 2.3) uses this rule for every busy
+target and does not check the probe.
+
+Note that a waiting probe holds one of the two resend request entries of
+its class for up to 16 x BACKOFF. While two targets of a class are busy,
+retries to other targets can therefore be delayed. This is a known weakness
+of the design.
 
 3.4 Reset handshake
 -------------------
 
-The notices are sent in rounds. When CONTROL.ENABLE goes to 1 after a core
-reset, the node starts round 1 and sends a RESET_NOTICE to each node in
-MEMBERS except itself. A new round starts every RETRY_TIME cycles while a
-member has not answered, and whenever a retry limit restarts a peer, and it
-sends a notice to each member still out of step. The round number is
-incremented for each new round, modulo 64, and every notice carries it in
-SEQ. A peer answers with ECHO_RESYNC carrying the same number. The answer
-counts, and the peer is in step, only if the number matches the latest
-notice sent to that peer. An answer to an earlier notice is ignored, because
-a repeated notice may still be in flight, and the peer's second restart
-would renumber data that the earlier answer had let through.
+The notices are sent in rounds, and every notice carries the round number,
+modulo 64, in SEQ. Round 1 starts when CONTROL.ENABLE goes to 1 after a core
+reset and sends a RESET_NOTICE to each node in MEMBERS except this node. A
+later round sends a notice to each member still out of step. It starts
+RETRY_TIME cycles after the last notice of the previous round has left,
+while a member is out of step, and at every pair restart at a retry limit
+(section 3.3). A round takes the members in node order. A notice counts as
+sent only when it leaves the launch queue, and the next member is picked
+only then.
 
-A target that is not in MEMBERS gets no notice and is treated as in step.
-Its packets leave, the scrubbing node removes them (section 3.5), they time
-out, and after RETRY_LIMIT resends they are dropped and reported lost, so
-the packets behind them move on. A member that has not answered RETRY_LIMIT
-rounds of notices is treated in the same way.
+A peer answers a notice with ECHO_RESYNC carrying its round number. The
+answer counts, and the peer is then in step, only if it carries the current
+round number and arrives after this round's notice to that peer has left.
+Every other answer is ignored, because a repeated notice may still be in
+flight, and the peer's second restart would renumber data that the earlier
+answer had let through.
+
+A node that is not in MEMBERS gets no notice and is in step for sending and
+receiving. Packets to it leave, the scrubbing node removes them (section
+3.5), and they time out. After RETRY_LIMIT resends they are dropped and
+reported lost as at any retry limit (section 3.3), so the packets behind
+them move on.
+
+A member that never answers is given up on. The members out of step are
+marked as a group whenever no marked member is still out of step, and each
+round start adds one to the group's count. When the round timer expires
+with marked members still out of step and the count at or above
+RETRY_LIMIT, those members are taken as in step and get no more notices.
+Their packets then meet the retry limit as for a node outside MEMBERS. A
+member that is out of step alone therefore gets exactly RETRY_LIMIT
+rounds. One that goes out of step while an earlier group is counting gets
+between RETRY_LIMIT and 2 x RETRY_LIMIT - 1 rounds. A member given up on
+goes back out of step only through a pair restart at a retry limit.
 
 Until a peer is in step, the node drops every packet from it except a reset
 notice or a resync, and sends it nothing but notices and resync answers.
@@ -403,13 +477,15 @@ drain by one word.
 ------------
 
 Idles carry the GO bit, and a node forwards the GO bit that it receives
-unless it clears or sets it as follows. A node whose oldest own packet
-waiting for the bypass FIFO to empty (a new packet, a retransmission or an
-owed echo) has waited longer than FAIR_WAIT clears GO in the idles that it
-forwards. A node that sees GO at 0 holds its next new packet, unless that
-packet has itself waited past FAIR_WAIT. After sending its starved packet,
-the node that cleared GO sets GO to 1 in forwarded idles for RING_TURN
-cycles. Echoes and retransmissions are never held by GO.
+unless it clears or sets it as follows. Each node has a wait counter that
+runs while any own packet (a new packet, a retransmission, an echo or a
+reset notice) waits to start, and clears when one of them starts or when
+none waits. A node whose counter has reached FAIR_WAIT is starved, and it
+clears GO in the idles that it sends. A node that sees GO at 0 holds its
+new packets unless it is starved itself. Any own packet that starts while
+the node is starved makes the node set GO to 1 in the idles that it sends
+for the next RING_TURN cycles. Echoes, reset notices and retransmissions
+are never held by GO.
 
 3.7 Echo wait
 -------------
@@ -582,7 +658,9 @@ macro, tested through port A and then port B, 60N.
 BIST is started and read through the TAP (chip interface, section 11). Entry
 is a handshake. The core finishes the packet in progress, reports link-down,
 refuses local bus cycles as under a core reset, idles every port of the
-macros and then raises the done signal of the quiesce. Each controller holds
+macros and then raises the done signal of the quiesce. The transmitter
+gives up every resend and starts neither a resend nor a new packet once the
+quiesce is requested. Each controller holds
 ``MEN`` and ``BIST_MEN`` low for one cycle on each side of every change of
 ``BIST_EN``, abort included, and keeps the other port of a two-port macro
 idle. BIST destroys the memory contents, so the quiesce holds until the core
@@ -895,15 +973,22 @@ read request for four lines     5 + 1 idle              1.5
 piggybacked acknowledgement     in S0                   0
 ==============================  ======================  =====================
 
-The throughput figures come from the bench's workload run, in which the bench
-acts as the second node of a two-node ring. The node's output carries its
-line writes (38) and its read requests (1.5 per line), and its acknowledgements
-of the responses ride in those requests: 39.5 symbols per data packet. The
-return link carries the read responses (37) and one echo per four writes
-(1): 38 symbols. Both are under 40. The bench reports
-``rin_packet_cycles`` and ``rout_packet_cycles``, the core cycles per data
-packet on each link over the measured window with passing and own packets
-counted alike, and each must be at most 40.
+The throughput is measured in the bench's workload run, in which the bench
+acts as the second node of a two-node ring. The workload reads four streams,
+one per tracker, each a group of four lines at a time, and writes four lines
+after each group. The node's output carries its line writes (38) and its
+read requests (1.5 per line read), which is 39.5 symbols per data packet.
+The node also acknowledges the responses with echoes. The four-pending rule
+(section 3.2) sends an ECHO_ACK1 at the fourth response of every four-line
+request, before a read request is ready to carry the acknowledgement. Each
+of these echoes leaves in a hole that a consumed response frees on the
+output, so it takes no slot from passing traffic. The return link carries
+the read responses (37) and one echo per four writes (1), which is 38
+symbols. Both are under 40. The bench reports ``rin_packet_cycles`` and
+``rout_packet_cycles``, the core cycles per data packet on each link over
+the measured window with passing and own packets counted alike, and each
+must be at most 40. The figures of each run are given in the run records of
+the bench.
 
 Note that one host cannot source both directions at line rate. The local bus
 moves at most 16 words in 17 ``lclk`` cycles, so 64 bytes take at least 34
@@ -924,11 +1009,14 @@ node then sends 1/h packets per 40 cycles.
   < 40, that is N < 3h. A two-node ring reaches it with h = 1 (39 symbols),
   and a three-node ring with h = 2 (38.5). Writes to the next node reach it
   only on two nodes.
-* Reads. Responses cross N - h links and requests h links, and each carries
-  the other's acknowledgement. Line rate needs 37 + 1.5h / (N - h) < 40, that
-  is h < 2N / 3.
-* Writes and reads between the same two nodes. Acknowledgements ride in the
-  traffic the other way, and every link stays at or below 39.5 symbols.
+* Reads. Responses cross N - h links and carry the acknowledgements of the
+  requests. The requests and the ECHO_ACK1 sent for every four responses
+  cross h links, 1.5 + 1 = 2.5 symbols per line. Line rate needs
+  37 + 2.5h / (N - h) < 40, that is h < 6N / 11.
+* Writes and reads between the same two nodes. Acknowledgements of writes
+  and requests ride in the traffic the other way, the echoes for the
+  responses leave in holes as in section 14.1, and every link stays at or
+  below 39.5 symbols.
 
 A single stream also needs its round trip to fit the 24 slots of its retry
 store, which cover 24 x 40 = 960 cycles at line rate. The round trip is
