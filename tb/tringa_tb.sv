@@ -1572,6 +1572,9 @@ module tringa_tb;
     longint      host_start;
     longint      host_end;
     int          ready_lines;
+    int          probe_packets;
+    int          probe_slots;
+    longint      ready_bound;
     int          waited;
 
     power_on();
@@ -1647,22 +1650,25 @@ module tringa_tb;
     host_start = $time;
     for (int index = 0; index < 40; index++) write_line(window_address(8) + 64 * index, 5, index);
     host_end = $time;
+
+    // Every slot that a packet to the busy node takes holds the ready
+    // node's lines back by one slot, so the count waits that much longer
     cycles(200);
-    first_arrival = 0;
-    last_arrival = 0;
-    ready_lines = 0;
-    for (int index = packets; index < u_ring.writes.size(); index++) begin
-      if (u_ring.writes[index].node == FAR_NODE) begin
-        if (first_arrival == 0) first_arrival = u_ring.writes[index].arrival;
-        last_arrival = u_ring.writes[index].arrival;
-        ready_lines++;
-      end
+    waited = 0;
+    ready_lines = ready_line_arrivals(packets, first_arrival, last_arrival);
+    while (ready_lines < 40 && waited < 40 * busy_slots(host_start, $time, probe_packets)) begin
+      cycles(10);
+      waited += 10;
+      ready_lines = ready_line_arrivals(packets, first_arrival, last_arrival);
     end
-    $display("receive: %0d of 40 lines to the ready node in %0d cycles on the ring, %0d on the bus", ready_lines,
-             (last_arrival - first_arrival) / 10, (host_end - host_start) / 10);
+    probe_slots = busy_slots(first_arrival, last_arrival, probe_packets);
+    ready_bound = (39 + probe_slots) * 40 + 80;
+    $display("receive: %0d of 40 lines to the ready node in %0d cycles on the ring, %0d on the bus, %0d packets to the busy node in %0d slots between them",
+             ready_lines, (last_arrival - first_arrival) / 10, (host_end - host_start) / 10, probe_packets, probe_slots);
     check(ready_lines == 40, $sformatf("ready node got %0d of 40 lines while another target was busy", ready_lines));
-    check((last_arrival - first_arrival) / 10 <= 39 * 40 + 80,
-          $sformatf("ready node got 40 lines in %0d cycles beside a busy one", (last_arrival - first_arrival) / 10));
+    check((last_arrival - first_arrival) / 10 <= ready_bound,
+          $sformatf("ready node got 40 lines in %0d cycles beside a busy one, above (39 + %0d busy slots) x 40 + 80 = %0d",
+                    (last_arrival - first_arrival) / 10, probe_slots, ready_bound));
     u_ring.busy_hold[OTHER_NODE] = 0;
 
     // The node may still hold lines that the far side cannot see
@@ -1680,6 +1686,39 @@ module tringa_tb;
     check_far_memory("receive");
     expect_counters_clean("receive");
   endtask
+
+  // Lines that reached the ready node after a mark in the far node's log
+  function automatic int ready_line_arrivals(input int mark, output longint first_arrival,
+                                             output longint last_arrival);
+    int count;
+    count = 0;
+    first_arrival = 0;
+    last_arrival = 0;
+    for (int index = mark; index < u_ring.writes.size(); index++) begin
+      if (u_ring.writes[index].node == FAR_NODE) begin
+        if (first_arrival == 0) first_arrival = u_ring.writes[index].arrival;
+        last_arrival = u_ring.writes[index].arrival;
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Link slots of 40 cycles taken by packets to the busy node between two
+  // times, each packet with its idle
+  function automatic int busy_slots(input longint from_time, input longint to_time, output int packets);
+    int slots;
+    slots = 0;
+    packets = 0;
+    foreach (u_ring.link_start[index]) begin
+      if (u_ring.link_target[index] == OTHER_NODE && u_ring.link_start[index] > from_time &&
+          u_ring.link_start[index] < to_time) begin
+        packets++;
+        slots += (u_ring.link_symbols[index] + 1 + 39) / 40;
+      end
+    end
+    return slots;
+  endfunction
 
   task automatic response_record_check(input int index);
     logic [31:0] base;
@@ -2129,6 +2168,10 @@ module tringa_tb;
     check(restart - last_send >= 500 - LINK_TRIP, $sformatf("notice %0d cycles after the busy echo at the limit",
                                                             restart - last_send));
     check(u_ring.arrival_time[LINE_WRITE] < last_send + LINK_TRIP, "write sent after the busy echo at the limit");
+    // Only the oldest line draws busy echoes: one for its first send and one
+    // for each of its RETRY_LIMIT (3) resends, and none after the limit
+    check(u_ring.busy_echoes - busy == 3 + 1, $sformatf("%0d busy echoes up to the retry limit, expected 4",
+                                                        u_ring.busy_echoes - busy));
     expect_lost(2, "busy at the retry limit");
     wait_until_quiet(8000, "after the busy limit");
     check(deliveries(FAR_NODE, {16'h0280, 16'(64 * 65)}) == 0 && deliveries(FAR_NODE, {16'h0280, 16'(64 * 66)}) == 0,

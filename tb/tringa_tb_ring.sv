@@ -175,6 +175,9 @@ module tringa_tb_ring (
   longint sent_time_of[16];       // last packet of each command sent by this side
   longint resync_sent_time[64];   // last resync answer sent to the node under test, per answering node
   longint duplicate_times[$];
+  longint link_start[$];          // every packet from the node under test to a served node
+  int     link_target[$];
+  int     link_symbols[$];
   ring_packet delayed_packet;
 
   // GO bit seen in the idles from the node under test
@@ -775,6 +778,9 @@ module tringa_tb_ring (
         end
         last_own_packet = now();
       end
+      link_start.push_back(start_time);
+      link_target.push_back(target);
+      link_symbols.push_back(symbols.size());
       served_packet(packet);
     end else if (target == LOCAL_NODE && dut_takes) begin
       fail($sformatf("packet addressed to the node under test came out of it: %s", packet.describe()));
