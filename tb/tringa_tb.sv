@@ -2132,6 +2132,8 @@ module tringa_tb;
     wait_until_quiet(8000, "first write after the retry limit");
     check(writes_after(FAR_NODE, {16'h0280, 16'(64 * 60)}, restart * 10) == 0 &&
           writes_after(FAR_NODE, {16'h0280, 16'(64 * 61)}, restart * 10) == 0, "line reported lost was sent again");
+    check(u_ring.first_request_number[FAR_NODE] == 0, $sformatf("first request after the restart left numbered %0d",
+                                                               u_ring.first_request_number[FAR_NODE]));
     foreach (u_ring.writes[index]) begin
       if (u_ring.writes[index].address == {16'h0280, 16'(64 * 62)}) begin
         check(u_ring.writes[index].number == 0, $sformatf("first write after the restart numbered %0d",

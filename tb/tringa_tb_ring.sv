@@ -174,6 +174,7 @@ module tringa_tb_ring (
   longint arrival_time[16];       // last packet of each command from the node under test
   longint sent_time_of[16];       // last packet of each command sent by this side
   longint resync_sent_time[64];   // last resync answer sent to the node under test, per answering node
+  int     first_request_number[64]; // number of the first request from the node under test after its notice
   longint duplicate_times[$];
   longint link_start[$];          // every packet from the node under test to a served node
   int     link_target[$];
@@ -248,6 +249,7 @@ module tringa_tb_ring (
       held_resync[node] = -1;
       notice_time[node] = -1;
       resync_sent_time[node] = -1;
+      first_request_number[node] = -1;
     end
     serves[FAR_NODE] = 1;
     serves[OTHER_NODE] = 1;
@@ -437,6 +439,7 @@ module tringa_tb_ring (
     end
     echo_list = kept;
     notice_number[node] = number;
+    first_request_number[node] = -1;
     if (stale_next_resync) begin
       stale_next_resync = 0;
       stale_resyncs++;
@@ -633,6 +636,7 @@ module tringa_tb_ring (
       end
       ECHO_RESYNC: fail("resync echo without a reset notice from this side");
       LINE_WRITE, MASKED_WRITE, READ_REQUEST, READ_RESPONSE: begin
+        if (is_request(command) && first_request_number[node] < 0) first_request_number[node] = packet.sequence_number();
         if (command == LINE_WRITE && fail_crc_next_write) begin
           // Taken as a CRC error at this target: one retry echo for the expected number
           fail_crc_next_write = 0;
