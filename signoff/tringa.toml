@@ -180,3 +180,12 @@ reason = "the flush state has five codes in three bits; codes 5 to 7 are never w
 module = "tringa_read_engine"
 text   = ["default: begin"]
 reason = "the read and request states use six and seven of eight codes; the unused codes are never written, so no input reaches the default arms"
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+# The pad ring sets the die; the derivation is in the RTL freeze record.
+[[goal]]
+figure = "die_area_um2"
+max    = 7396800

@@ -1,0 +1,44 @@
+==============
+R04 RTL freeze
+==============
+
+1 Declaration
+=============
+
+The RTL is frozen at commit 13095e9, at which every one of the bench's
+twelve runs passes, the workload prints 39 core cycles per data packet on
+both links, and the early sign-off of the placed database passes. From this
+commit on, an RTL change needs a reason from a report, a review or a failing
+test, written in its commit message.
+
+2 Core outline and die
+======================
+
+The core is sized from the frozen netlist's standard-cell area and the nine
+macros at the starting utilization of 52%. The figures come from
+``make synth`` and ``make floorplan`` at that commit (``synth_stat.txt`` and
+the floorplan log).
+
+=====================================  ==============
+Quantity                               Value
+=====================================  ==============
+Synthesized cells, pads and macros     45,303
+Standard-cell area at synthesis        934,917 um2
+Macro area, nine SRAMs                 1,034,720 um2
+Core area needed at 52%                3,787,763 um2
+Die that the 100-pad ring needs        2,680 x 2,760 um
+Core inside the ring, 40 um channel    1,959.84 x 2,033.64 um
+Core area                              3,985,609 um2
+Starting utilization of that core      49.4%
+=====================================  ==============
+
+The pad ring needs the larger die: each side holds its I/O cells of 80 um,
+the 180 um corners, a 70 um bond pad outside each cell, a 70 um seal-ring
+allowance and 5 um I/O fillers beside the supply pads (specification,
+section 11.1). The 52% core (3.79 mm2) fits inside the ring's interior, so
+the core fills that interior less the 40 um I/O channel that carries the
+power ring and the pad escapes. The die area is therefore
+
+    die_area_um2 = 2,680 x 2,760 = 7,396,800
+
+and the configuration carries it as a goal.
