@@ -48,6 +48,10 @@ module tringa_tb;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if ($value$plusargs("period_ns=%f", clk_period)) ;
     if (test == "bypass") rin_period = 9.98;
+
+    // Upstream clock 0.2% slow, well beyond the ring's tolerance, so that the
+    // elastic buffer must insert idles many times in one run
+    if (test == "polling") rin_period = 10.02;
     clk = 0;
     lclk = 0;
     rin_clk = 0;
@@ -749,7 +753,9 @@ module tringa_tb;
     logic [8:0]  failed;
     logic [31:0] value;
     int          polls;
+    logic [3:0]  unlisted[3];
 
+    unlisted = '{4'h0, 4'h9, 4'hC};
     power_on();
     u_tap.reset();
     u_tap.scan_ir(4'h1, instruction);
@@ -770,14 +776,29 @@ module tringa_tb;
     u_tap.scan_dr(32, 64'h0, captured);
     check(captured[31:0] == IDCODE_VALUE, $sformatf("IDCODE %h after an IR scan left at Capture-IR", captured[31:0]));
 
+    // Unlisted instructions select BYPASS: one bit of delay, capturing 0
+    foreach (unlisted[index]) begin
+      u_tap.scan_ir(unlisted[index], instruction);
+      u_tap.scan_dr(33, 64'h1_2345_6789, captured);
+      check(captured[0] == 1'b0 && captured[32:1] == 32'h2345_6789,
+            $sformatf("instruction %h shifts %h, not one bit of BYPASS", unlisted[index], captured[32:0]));
+    end
+
     map_streams();
     enable_node(0, "bist");
+    write_register(STATUS, 32'h7FF);
+    write_register(INT_ENABLE, 32'd1 << STATUS_LINK_DOWN);
     cycles(200);
+    check(lb_int_n, "lb_int_n low before BIST with only LINK_DOWN enabled");
 
     u_tap.scan_ir(4'h2, instruction);
     u_tap.scan_dr(10, 64'h1FF, captured);
     u_tap.scan_dr(10, 64'h1FF, captured);
     check(captured[9] == 1, "BIST_RUN does not show a running controller");
+
+    // The quiesce reports link-down, and the core term of the interrupt
+    // stays live because the core is not reset
+    check(!lb_int_n, "lb_int_n not asserted for LINK_DOWN once BIST quiesced the node");
 
     // Node quiesced: refused like a core reset
     u_host.read_word(window_address(0), value);
@@ -1274,6 +1295,7 @@ module tringa_tb;
     logic [31:0] value;
     logic [31:0] pending;
     int          order[16];
+    int          go_mark;
 
     power_on();
     map_streams();
@@ -1323,6 +1345,17 @@ module tringa_tb;
     read_check(local_address + 4, 1, "next word without prefetch");
 
     write_against_response();
+    expect_register(LINK_DOWN_COUNT, 0, 32'hFFFF_FFFF, "link-down with a slower upstream clock");
+
+    // GO at 0 from upstream leaves in every idle, the ones that the elastic
+    // buffer inserts for the slower clock included
+    u_ring.force_go_low = 1;
+    cycles(100);
+    go_mark = u_ring.go_high_idles;
+    cycles(4000);
+    check(u_ring.go_high_idles == go_mark, $sformatf("%0d idles with GO at 1 while every idle upstream had GO at 0",
+                                                     u_ring.go_high_idles - go_mark));
+    u_ring.force_go_low = 0;
     register_sweep();
     read_timeout();
 
@@ -1331,6 +1364,7 @@ module tringa_tb;
     wait_until_quiet(6000, "polling drain");
     check_far_memory("polling");
     expect_counters_clean("polling");
+    expect_register(LINK_DOWN_COUNT, 0, 32'hFFFF_FFFF, "link-down with a slower upstream clock, after the sweep");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1669,11 +1703,26 @@ module tringa_tb;
     check((last_arrival - first_arrival) / 10 <= ready_bound,
           $sformatf("ready node got 40 lines in %0d cycles beside a busy one, above (39 + %0d busy slots) x 40 + 80 = %0d",
                     (last_arrival - first_arrival) / 10, probe_slots, ready_bound));
+
+    // Writes held at dispatch for the busy node at its limit are dropped
+    // after READ_WAIT / 2; the model keeps none of them
+    write_register(STATUS, 32'd1 << STATUS_WRITE_DROPPED);
+    for (int index = 0; index < 4; index++) u_host.write_word(window_address(17) + 64 * (16 + index), 32'hD0D0_0000 + index);
+    cycles(300);
+    read_register(STATUS, value);
+    check(value[STATUS_WRITE_DROPPED], $sformatf("STATUS %h without WRITE_DROPPED after writes to a busy node at its limit", value));
+    write_register(STATUS, 32'd1 << STATUS_WRITE_DROPPED);
+    read_register(STATUS, value);
+    check(!value[STATUS_WRITE_DROPPED], $sformatf("STATUS %h: WRITE_DROPPED not cleared by writing 1", value));
+    read_register(HSTATUS, value);
+    check(!value[HSTATUS_WRITE_REFUSED], "dropped writes were refused on the bus as well");
     u_ring.busy_hold[OTHER_NODE] = 0;
 
-    // The node may still hold lines that the far side cannot see
+    // The node may still hold lines that the far side cannot see, and the
+    // next probe to the released node can be up to 16 x BACKOFF away
     waited = 0;
-    while (deliveries(FAR_NODE, {16'h0200, 16'(64 * 39)}) == 0 && waited < 20000) begin
+    while ((deliveries(FAR_NODE, {16'h0200, 16'(64 * 39)}) == 0 ||
+            deliveries(OTHER_NODE, {16'h0100, 16'(64 * 5)}) == 0) && waited < 20000) begin
       cycles(10);
       waited += 10;
     end

@@ -85,6 +85,7 @@ package tringa_tb_pkg;
   localparam int STATUS_SCRUBBED       = 7;
   localparam int STATUS_RQ_NONEMPTY    = 8;
   localparam int STATUS_LINE_ARRIVED   = 9;
+  localparam int STATUS_WRITE_DROPPED  = 10;
 
   // CONTROL fields
   localparam int CONTROL_ENABLE = 8;

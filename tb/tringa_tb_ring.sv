@@ -58,6 +58,7 @@ module tringa_tb_ring (
   int     fair_wait;
   int     ring_turn;
   bit     fairness_clear;
+  bit     force_go_low;           // every idle to the node under test carries GO at 0
   bit     obey_go;
   int     passing_mode;           // 0 none, 1 fill, 2 dense
   int     passing_limit;          // passing packets out at once in fill mode; above 1 the
@@ -187,6 +188,7 @@ module tringa_tb_ring (
   longint go_high_from;
   longint go_high_until;
   int     go_high_misses;
+  int     go_high_idles;
 
   // GO bits
   bit     go_in;
@@ -203,6 +205,7 @@ module tringa_tb_ring (
     fair_wait = 256;
     ring_turn = 800;
     fairness_clear = 0;
+    force_go_low = 0;
     obey_go = 1;
     passing_mode = 0;
     passing_limit = 1;
@@ -235,6 +238,7 @@ module tringa_tb_ring (
     go_high_from = -1;
     go_high_until = -1;
     go_high_misses = 0;
+    go_high_idles = 0;
     trace = $test$plusargs("trace");
     dut_takes = 0;
     passing_loss_allowed = 0;
@@ -839,6 +843,7 @@ module tringa_tb_ring (
         end
         if (rout_data[15:1] != 15'd0) fail($sformatf("idle symbol %h", rout_data));
         go_in = rout_data[0];
+        if (go_in) go_high_idles++;
         if (!go_in) begin
           go_low_idles++;
           go_low_last = now();
@@ -881,6 +886,7 @@ module tringa_tb_ring (
   endfunction
 
   function automatic bit outgoing_go();
+    if (force_go_low) return 0;
     if (now() < turn_until) return 1;
     if (fairness_clear && oldest_wait() > fair_wait) return 0;
     return go_in;
