@@ -2391,6 +2391,12 @@ module tringa_tb;
       finished = 1;
     end
     wait (finished);
+
+    // Without injected faults or a busy target nothing times out at the far node
+    if (test inside {"workload", "ordering", "polling", "bypass", "fairness"}) begin
+      check(u_ring.retransmissions == 0, $sformatf("far node resent %0d packets in a run without faults",
+                                                   u_ring.retransmissions));
+    end
     total = errors + u_host.errors + u_ring.errors;
     $display("%s: %0d host transfers, %0d words checked, %0d reads answered pending, %0d far retransmissions",
              test, u_host.transfers, checked_words, pending_reads, u_ring.retransmissions);

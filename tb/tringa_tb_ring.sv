@@ -114,6 +114,8 @@ module tringa_tb_ring (
   int     pending_acks[128];
   longint pending_since[128];
   bit     accepted_any[128];
+  int     last_acked[128];        // last number the node under test acknowledged, -1 none
+  bit     resent_since_ack[128];  // a resend may draw a repeated acknowledgement
   int     next_number[128];
   int     resend_point[128];
   longint not_before[128];
@@ -263,6 +265,8 @@ module tringa_tb_ring (
       pending_acks[index] = 0;
       pending_since[index] = 0;
       accepted_any[index] = 0;
+      last_acked[index] = -1;
+      resent_since_ack[index] = 0;
       next_number[index] = 0;
       resend_point[index] = 0;
       not_before[index] = 0;
@@ -432,6 +436,8 @@ module tringa_tb_ring (
       retry_wait[index] = 0;
       pending_acks[index] = 0;
       accepted_any[index] = 0;
+      last_acked[index] = -1;
+      resent_since_ack[index] = 0;
       foreach (held[index][position]) held[index][position].set_sequence(position);
       next_number[index] = held[index].size();
       resend_point[index] = 0;
@@ -620,12 +626,23 @@ module tringa_tb_ring (
       fail($sformatf("packet to node %0d before its reset handshake: %s", node, packet.describe()));
       return;
     end
-    if (packet.ack_valid()) acknowledge(node, packet.ack_class(), packet.ack_number());
+    if (packet.ack_valid()) begin
+      acknowledge(node, packet.ack_class(), packet.ack_number());
+      last_acked[pair(node, packet.ack_class())] = packet.ack_number();
+      resent_since_ack[pair(node, packet.ack_class())] = 0;
+    end
     received[command]++;
     arrival_time[command] = now();
     case (command)
       RESET_NOTICE: peer_reset(node, packet.sequence_number());
       ECHO_ACK0, ECHO_ACK1: begin
+        // An echo is owed only for a packet not yet acknowledged, or a duplicate
+        if (packet.sequence_number() == last_acked[pair(node, command - ECHO_ACK0)] &&
+            !resent_since_ack[pair(node, command - ECHO_ACK0)]) begin
+          fail($sformatf("%s repeats the last acknowledgement with no resend since", packet.describe()));
+        end
+        last_acked[pair(node, command - ECHO_ACK0)] = packet.sequence_number();
+        resent_since_ack[pair(node, command - ECHO_ACK0)] = 0;
         if (command == ECHO_ACK1 && ignore_next_dut_ack) begin
           ignore_next_dut_ack = 0;
           lost_injected++;
@@ -1002,6 +1019,7 @@ module tringa_tb_ring (
           retransmissions++;
         end
         packet.sends++;
+        if (packet.sends > 1) resent_since_ack[index] = 1;
         packet.sent_time = now();
         piggyback(packet);
       end
