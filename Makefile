@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile  Tringa-SMA flow from RTL to placement
+# Makefile  Tringa-SMA flow from RTL to GDS and sign-off
 # ============================================================================
 
 SHELL       := /bin/bash
@@ -30,20 +30,37 @@ floorplan_INPUTS := flow/floorplan.tcl flow/macros.tcl flow/config.tcl $(BUILD_D
 pdn_INPUTS       := flow/pdn.tcl flow/config.tcl $(BUILD_DIR)/2_floorplan.odb
 place_INPUTS     := flow/place.tcl flow/config.tcl $(BUILD_DIR)/3_pdn.odb \
                     $(wildcard $(SDC_FILE)) flow/sdc/tringa.sdc $(wildcard flow/scan_stitch.tcl)
+cts_INPUTS       := flow/cts.tcl flow/corners.tcl flow/config.tcl $(BUILD_DIR)/4_place.odb \
+                    $(wildcard $(SDC_FILE)) flow/sdc/tringa.sdc
+grt_INPUTS       := flow/global_route.tcl flow/corners.tcl flow/config.tcl $(BUILD_DIR)/5_cts.odb \
+                    $(wildcard $(SDC_FILE)) flow/sdc/tringa.sdc
+route_INPUTS     := flow/route.tcl flow/corners.tcl flow/config.tcl $(BUILD_DIR)/6_1_grt.odb \
+                    $(wildcard $(SDC_FILE)) flow/sdc/tringa.sdc
+eco_INPUTS       := flow/eco.tcl flow/corners.tcl flow/config.tcl $(BUILD_DIR)/6_route.odb \
+                    $(wildcard $(SDC_FILE)) flow/sdc/tringa.sdc
+finish_INPUTS    := flow/finish.tcl flow/config.tcl $(BUILD_DIR)/7_eco.odb
 image_INPUTS     := flow/report.tcl flow/config.tcl $(BUILD_DIR)/4_place.odb
+route_image_INPUTS := flow/report.tcl flow/config.tcl $(BUILD_DIR)/6_route.odb
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: all synth floorplan pdn place image check check-bad cts route finish gds clean FORCE
+.PHONY: all synth floorplan pdn place image cts grt route route-image eco finish gds \
+        check check-bad ci signoff clean FORCE
 
-all: place image
+all: gds image route-image
 
-synth:     $(BUILD_DIR)/1_synth.v
-floorplan: $(BUILD_DIR)/2_floorplan.odb
-pdn:       $(BUILD_DIR)/3_pdn.odb
-place:     $(BUILD_DIR)/4_place.odb
-image:     $(BUILD_DIR)/4_place.png
+synth:       $(BUILD_DIR)/1_synth.v
+floorplan:   $(BUILD_DIR)/2_floorplan.odb
+pdn:         $(BUILD_DIR)/3_pdn.odb
+place:       $(BUILD_DIR)/4_place.odb
+image:       $(BUILD_DIR)/4_place.png
+cts:         $(BUILD_DIR)/5_cts.odb
+grt:         $(BUILD_DIR)/6_1_grt.odb
+route:       $(BUILD_DIR)/6_route.odb
+route-image: $(BUILD_DIR)/6_route.png
+eco:         $(BUILD_DIR)/7_eco.odb
+finish gds:  $(BUILD_DIR)/final.gds
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -62,6 +79,12 @@ $(STAMPS)/floorplan.sha: $(BUILD_DIR)/1_synth.v
 $(STAMPS)/pdn.sha:       $(BUILD_DIR)/2_floorplan.odb
 $(STAMPS)/place.sha:     $(BUILD_DIR)/3_pdn.odb
 $(STAMPS)/image.sha:     $(BUILD_DIR)/4_place.odb
+$(STAMPS)/cts.sha:       $(BUILD_DIR)/4_place.odb
+$(STAMPS)/grt.sha:       $(BUILD_DIR)/5_cts.odb
+$(STAMPS)/route.sha:     $(BUILD_DIR)/6_1_grt.odb
+$(STAMPS)/eco.sha:       $(BUILD_DIR)/6_route.odb
+$(STAMPS)/finish.sha:    $(BUILD_DIR)/7_eco.odb
+$(STAMPS)/route_image.sha: $(BUILD_DIR)/6_route.odb
 
 FORCE:
 
@@ -107,6 +130,40 @@ $(BUILD_DIR)/4_place.png: $(STAMPS)/image.sha
 	$(call run_stage,4_place_image,STAGE=4_place $(XVFB) openroad -no_splash -gui flow/report.tcl)
 	@test -f $@
 
+$(BUILD_DIR)/5_cts.odb: $(STAMPS)/cts.sha
+	@rm -f $@
+	$(call run_stage,5_cts,$(OPENROAD) flow/cts.tcl)
+	@test -f $@
+
+# Global routing stops short of its database unless setup is within 0.5 ns.
+$(BUILD_DIR)/6_1_grt.odb: $(STAMPS)/grt.sha
+	@rm -f $@
+	$(call run_stage,6_1_grt,$(OPENROAD) flow/global_route.tcl)
+	@test -f $@
+
+$(BUILD_DIR)/6_route.odb: $(STAMPS)/route.sha
+	@rm -f $@
+	$(call run_stage,6_route,$(OPENROAD) flow/route.tcl)
+	@test -f $@
+
+$(BUILD_DIR)/6_route.png: $(STAMPS)/route_image.sha
+	@command -v xvfb-run > /dev/null || { echo "route-image: xvfb-run is missing (apt-get install -y xvfb)"; exit 1; }
+	@rm -f $@
+	$(call run_stage,6_route_image,STAGE=6_route $(XVFB) openroad -no_splash -gui flow/report.tcl)
+	@test -f $@
+
+$(BUILD_DIR)/7_eco.odb: $(STAMPS)/eco.sha
+	@rm -f $@
+	$(call run_stage,7_eco,$(OPENROAD) flow/eco.tcl)
+	@test -f $@
+
+# finish.tcl writes final.odb, final.def and final.v, then streams the GDS
+# with KLayout and adds the seal ring and fill.
+$(BUILD_DIR)/final.gds: $(STAMPS)/finish.sha
+	@rm -f $@
+	$(call run_stage,8_finish,$(OPENROAD) flow/finish.tcl)
+	@test -f $@
+
 # ----------------------------------------------------------------------------
 # Floorplan and scan check
 # ----------------------------------------------------------------------------
@@ -133,11 +190,51 @@ check-bad:
 	@echo "check-bad: failed as expected on every planted fault"
 
 # ----------------------------------------------------------------------------
-# Later stages
+# Continuous integration
 # ----------------------------------------------------------------------------
-cts route finish gds:
-	@echo "$@: this stage has no script yet; the flow ends at placement ($(BUILD_DIR)/4_place.odb)"
-	@exit 1
+# Each step must pass, in this order. The bad cases must fail.
+X_CHECK_WORK := build/dft/x_check
+ci:
+	signoff run signoff/tringa.toml --only lock,design,bench,mutants --out build/signoff_ci
+	$(MAKE) place check
+	signoff run signoff/tringa.toml --early $(BUILD_DIR)/4_place.odb --out build/signoff_early
+	scripts/x_check_sim.sh $(BUILD_DIR)/1_synth.v $(X_CHECK_WORK)
+	$(MAKE) x-check-bad check-bad
+
+.PHONY: x-check-bad scan-shift-bad
+x-check-bad: $(BUILD_DIR)/1_synth.v
+	@mkdir -p $(X_CHECK_WORK)_bad
+	sed -f tests/cases/x_check_no_reset.sed $< > $(X_CHECK_WORK)_bad/no_reset.v
+	@if scripts/x_check_sim.sh $(X_CHECK_WORK)_bad/no_reset.v $(X_CHECK_WORK)_bad > $(X_CHECK_WORK)_bad/run.log 2>&1; then \
+	  echo "x-check-bad: the netlist without resets passed"; exit 1; \
+	fi
+	@echo "x-check-bad: failed as expected"
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The whole flow to GDS, the sign-off command, then the project's own checks
+# on the final netlist and database.
+SHIFT_WORK := build/dft/shift
+signoff:
+	$(MAKE) gds image route-image
+	signoff run signoff/tringa.toml --out build/signoff/tringa
+	python3 scripts/scan_shift_sim.py $(BUILD_DIR)/final.v --chains $(BUILD_DIR)/scan_chains.txt --work $(SHIFT_WORK)
+	$(MAKE) scan-shift-bad
+	scripts/x_check_sim.sh $(BUILD_DIR)/final.v $(X_CHECK_WORK)_final
+	openroad -python -exit scripts/check_floorplan.py --db $(BUILD_DIR)/final.odb --settings flow/config.tcl
+	$(MAKE) check-bad
+
+scan-shift-bad: $(BUILD_DIR)/final.v
+	@mkdir -p $(SHIFT_WORK)_bad
+	python3 tests/cases/scan_chain_skip.py $< $(BUILD_DIR)/scan_chains.txt $(SHIFT_WORK)_bad/chain_skip.v
+	@if python3 scripts/scan_shift_sim.py $(SHIFT_WORK)_bad/chain_skip.v --chains $(BUILD_DIR)/scan_chains.txt \
+	    --work $(SHIFT_WORK)_bad > $(SHIFT_WORK)_bad/run.log 2>&1; then \
+	  echo "scan-shift-bad: the shortened chain passed"; exit 1; \
+	fi
+	@echo "scan-shift-bad: failed as expected"
+
+$(BUILD_DIR)/final.v: $(BUILD_DIR)/final.gds
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -117,9 +117,13 @@ set y [snap_y [expr {[macro_edge stream_buffer_1 yMax] + $pin_channel}] ceil]
 put_macro retry_store_1 $x $y MX
 
 # Centre: the bypass FIFO on the host arm, its pins on the ring arm, halfway
-# between the west compare stage and the east output stage
+# between the west compare stage and the east output stage. It sits two
+# halos below the north macros: level with them it left two 84 um gaps for
+# every wire between the north pads and the centre, and global routing
+# overflowed there.
 set x [snap_x [expr {$frame_xc - [macro_width bypass_fifo] / 2.0}] round]
-set y [expr {min([macro_edge line_buffer_0 yMin], [macro_edge retry_store_0 yMin])}]
+set wall [expr {min([macro_edge line_buffer_0 yMin], [macro_edge retry_store_0 yMin])}]
+set y [snap_y [expr {$wall - 2 * $macro_halo - [macro_height bypass_fifo]}] floor]
 put_macro bypass_fifo $x $y R0
 
 # ----------------------------------------------------------------------------

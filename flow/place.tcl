@@ -45,8 +45,12 @@ global_placement \
   -pad_left 1 \
   -pad_right 1
 
+# Stitching adds pins after the constraints were read, so they are read
+# again: the timer otherwise reports the scan-data paths from lb_ad[15:0]
+# that the functional constraints cut.
 if {[file exists $scan_stitch_hook]} {
   source $scan_stitch_hook
+  read_sdc $sdc_file
 }
 
 # ----------------------------------------------------------------------------

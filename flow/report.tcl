@@ -17,14 +17,24 @@ file mkdir $report_dir
 # A global route that is not saved. Clock, scan enable and reset trees are
 # built later, so their nets are left out, and a few rounds of rip-up show
 # where overflow stays.
-set_routing_layers -signal $min_route_layer-$max_route_layer
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+# A routed stage keeps its own wires and gets no estimate.
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
 }
-global_route -allow_congestion -verbose \
-  -skip_large_fanout_nets 500 \
-  -congestion_iterations 10 \
-  -congestion_report_file [file join $report_dir ${stage}_congestion.rpt]
+if {!$routed} {
+  set_routing_layers -signal $min_route_layer-$max_route_layer
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -allow_congestion -verbose \
+    -skip_large_fanout_nets 500 \
+    -congestion_iterations 10 \
+    -congestion_report_file [file join $report_dir ${stage}_congestion.rpt]
+}
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -51,11 +61,21 @@ gui::set_display_controls "Layers/TopMetal2" visible true
 save_image -area [list 0 0 $die_width $die_height] -width 1600 \
   [file join $build_dir ${stage}_grid.png]
 
-# Global-route congestion over the cells
+# Global-route congestion over the cells, or the signal wires once routed
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/StdCells/*" visible true
-gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-save_image -area [list 0 0 $die_width $die_height] -width 1600 \
-  [file join $build_dir ${stage}_congestion.png]
+if {$routed} {
+  foreach layer $signal_layers {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  save_image -area [list 0 0 $die_width $die_height] -width 1600 \
+    [file join $build_dir ${stage}_wires.png]
+} else {
+  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+  save_image -area [list 0 0 $die_width $die_height] -width 1600 \
+    [file join $build_dir ${stage}_congestion.png]
+}
 
 exit

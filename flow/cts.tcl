@@ -1,0 +1,231 @@
+# ============================================================================
+# cts.tcl  Clock trees, forwarded ring clock and timing repair
+# ============================================================================
+
+source flow/config.tcl
+set_thread_count $thread_count
+source flow/corners.tcl
+
+read_db [file join $build_dir 4_place.odb]
+set block [ord::get_db_block]
+read_sdc $sdc_file
+set_flow_parasitics
+set_dont_use $dont_use_cells
+
+set report_dir [file join $build_dir reports]
+file mkdir $report_dir
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# Liberty's fanout limit of 8 binds clock nets too, so leaves take at most
+# eight sinks and the trunk is buffered every 100 um.
+set cts_cluster_size     8
+set cts_cluster_diameter 60
+set cts_buffer_distance  100
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set max_fanout           8
+
+repair_clock_inverters
+
+# Non-default rules on the trunk stop repair_timing later (ODB-0445).
+clock_tree_synthesis \
+  -sink_clustering_enable \
+  -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -macro_clustering_size 4 \
+  -distance_between_buffers $cts_buffer_distance \
+  -buf_list $cts_buffers \
+  -root_buf sg13g2_buf_16 \
+  -apply_ndr none \
+  -repair_clock_nets
+
+estimate_parasitics -placement
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Forwarded ring clock
+# ----------------------------------------------------------------------------
+# rout_clk leaves through u_rout_clk_mux from the leaf net that clocks most of
+# the ring output registers, so that clock and data share the tree down to
+# the last buffer. The leaf keeps its fanout of eight: if it is full, one of
+# its other registers moves to the net that the mux leaves.
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set leaf_votes [dict create]
+set output_registers {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_pad_rout_(data_[0-9]+|flag)$} [$inst getName]]} {
+    continue
+  }
+  # Synthesis may leave an inverter or buffer between register and pad.
+  set register [[driver_iterm [[$inst findITerm c2p] getNet]] getInst]
+  for {set depth 0} {[$register findITerm CLK] eq "NULL" && $depth < 4} {incr depth} {
+    set register [[driver_iterm [[$register findITerm A] getNet]] getInst]
+  }
+  lappend output_registers [$register getName]
+  set leaf [[$register findITerm CLK] getNet]
+  dict incr leaf_votes [$leaf getName]
+}
+if {[llength $output_registers] != 17} {
+  error "found [llength $output_registers] ring output registers, expected 17"
+}
+set leaf_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_votes] 0]
+set leaf [$block findNet $leaf_name]
+
+set clock_mux [$block findInst u_rout_clk_mux.u_mux]
+set mux_input [$clock_mux findITerm A0]
+set mux_net [$mux_input getNet]
+
+# The register that makes room goes to the nearest leaf with a free load.
+proc nearest_free_leaf {inst taken} {
+  lassign [$inst getLocation] x y
+  set best NULL
+  set best_distance 1e18
+  foreach buffer [$::block getInsts] {
+    if {![string match clkbuf_leaf_* [$buffer getName]]} {
+      continue
+    }
+    set net [[driver_iterm_of_inst $buffer] getNet]
+    if {[$net getName] eq $taken || [load_count $net] >= $::max_fanout} {
+      continue
+    }
+    lassign [$buffer getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  return $best
+}
+
+proc driver_iterm_of_inst {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+if {[$mux_net getName] ne $leaf_name} {
+  if {[load_count $leaf] >= $max_fanout} {
+    set moved NULL
+    foreach iterm [$leaf getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [lsearch -exact $output_registers [$inst getName]] < 0} {
+        set moved $iterm
+        break
+      }
+    }
+    if {$moved eq "NULL"} {
+      error "leaf $leaf_name holds only ring output registers"
+    }
+    set target [nearest_free_leaf [$moved getInst] $leaf_name]
+    if {$target eq "NULL"} {
+      error "no leaf with a free load for [[$moved getInst] getName]"
+    }
+    $moved disconnect
+    $moved connect $target
+    utl::report "rout_clk: [[$moved getInst] getName] moved from $leaf_name to [$target getName]"
+  }
+  $mux_input disconnect
+  $mux_input connect $leaf
+}
+utl::report "rout_clk: forwarded from leaf $leaf_name, [dict get $leaf_votes $leaf_name] of 17 ring output registers"
+
+# ----------------------------------------------------------------------------
+# Ring port delays by hand
+# ----------------------------------------------------------------------------
+# One corner at a time, the ring outputs missed hold by 0.64 ns (slow) and
+# 0.55 ns (fast) with 2.0 ns of setup to spare, and the ring inputs missed
+# hold against the -0.5 ns minimum by 0.65 ns, where repair_timing stopped
+# after one delay cell (RSZ-0064). A dlygate4sd3 gives 0.71 ns slow and
+# 0.23 ns fast, so three of them on an output overshot setup by 0.14 ns.
+set output_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
+set input_delay_cells  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
+
+estimate_parasitics -placement
+set bits {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
+foreach pad [concat [lmap bit $bits {list rout_data_$bit}] rout_flag] {
+  set index 0
+  foreach cell $output_delay_cells {
+    insert_buffer -buffer_cell $cell -load_pins [get_pins u_pad_$pad/c2p] \
+      -buffer_name ${pad}_delay_$index -net_name ${pad}_delayed
+    incr index
+  }
+}
+
+foreach pad [concat [lmap bit $bits {list rin_data_$bit}] rin_flag] {
+  set net [[[$block findInst u_pad_$pad] findITerm p2c] getNet]
+  set index 0
+  foreach cell $input_delay_cells {
+    insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+      -buffer_name ${pad}_delay_$index -net_name ${pad}_delayed
+    incr index
+  }
+}
+set_dont_touch [get_cells *_delay_*]
+
+# ----------------------------------------------------------------------------
+# Timing repair at both corners
+# ----------------------------------------------------------------------------
+# The constraints are read again with the tree in place, so that port
+# budgets and the forwarded clock see propagated latency.
+read_flow_constraints
+
+# With both corners in one session the forwarded clock takes the fast
+# corner's latency against slow data, so repair here would chase false
+# misses on the ring outputs. They are balanced by hand above and judged
+# one corner at a time.
+set_false_path -to [get_ports {rout_data[*] rout_flag}]
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+
+repair_design -max_wire_length 800
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10000 -verbose
+repair_timing -hold -hold_margin 0.08 -verbose
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports and save
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_design_area
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} \
+  > [file join $report_dir 5_cts_setup.rpt]
+report_checks -path_delay min -group_path_count 3 -scenes fast -format full_clock_expanded \
+  > [file join $report_dir 5_cts_hold.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > [file join $report_dir 5_cts_electrical.rpt]
+
+write_db [file join $build_dir 5_cts.odb]
