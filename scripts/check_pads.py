@@ -42,27 +42,27 @@ def stop(message):
 # A simple rst table: its border gives the column spans, a row whose first
 # column is blank continues the row above.
 def rst_table(lines, title):
-    try:
-        start = next(index for index, line in enumerate(lines) if line.strip().startswith(title))
-    except StopIteration:
-        stop(f"'{title}' not found in the specification")
+    captions = [index for index, line in enumerate(lines) if re.fullmatch(r"Table [\d.]+ " + title, line.strip())]
+    if len(captions) != 1:
+        stop(f"{len(captions)} tables captioned '{title}' in the specification, expected one")
+    start = captions[0]
     borders = [index for index in range(start, min(start + 200, len(lines)))
                if re.fullmatch(r"=+( +=+)*", lines[index].strip())]
     if len(borders) < 3 or lines[borders[0]] != lines[borders[1]] or lines[borders[0]] != lines[borders[2]]:
         stop(f"'{title}' is not a simple table with a header")
-    spans = [match.span() for match in re.finditer(r"=+", lines[borders[0]])]
-    header = [lines[borders[0] + 1][a:b if n < len(spans) - 1 else None].strip()
-              for n, (a, b) in enumerate(spans)]
+    starts = [match.start() for match in re.finditer(r"=+", lines[borders[0]])]
+
+    def split(line):
+        if line[:starts[0]].strip():
+            stop(f"'{title}': text left of the table in '{line.strip()}'")
+        return [line[a:b].strip() for a, b in zip(starts, starts[1:] + [None])]
+
+    header = split(lines[borders[0] + 1])
     rows = []
     for line in lines[borders[1] + 1:borders[2]]:
         if not line.strip():
             continue
-        if line[:spans[0][0]].strip():
-            stop(f"'{title}': text left of the table in '{line.strip()}'")
-        cells = []
-        for n, (a, b) in enumerate(spans):
-            end = spans[n + 1][0] if n < len(spans) - 1 else None
-            cells.append(line[a:end].strip())
+        cells = split(line)
         if cells[0] == "" and rows:
             rows[-1] = [f"{old} {new}".strip() for old, new in zip(rows[-1], cells)]
         else:
@@ -82,7 +82,7 @@ def instance_name(entry, side):
 
 
 def read_pad_order(lines):
-    header, rows = rst_table(lines, "Table 10.1 Pad order")
+    header, rows = rst_table(lines, "Pad order")
     if [name.lower() for name in header[1:]] != SIDES:
         stop(f"pad order columns are {header}, expected Position and {', '.join(SIDES)}")
     order = {side: [] for side in SIDES}
@@ -99,7 +99,7 @@ def read_pad_order(lines):
 
 # Pins column: ``lb_ad[31:0]``, other outputs, inputs, core supply, I/O supply
 def read_pad_cells(lines):
-    header, rows = rst_table(lines, "Table 10.2 Pad cells")
+    header, rows = rst_table(lines, "Pad cells")
     cells = {}
     for pins, cell, _ in rows:
         names = [name.strip() for name in cell.split(",")]
