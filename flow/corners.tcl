@@ -20,10 +20,15 @@ foreach corner {slow fast} {
   }
 }
 
-# Flow constraints with propagated clocks once the tree exists
+# Flow constraints with propagated clocks once the tree exists. With both
+# corners in one session the forwarded clock takes the fast corner's latency
+# against slow data, so repair would chase false misses on the ring outputs:
+# they are balanced by hand in the clock tree stage and judged one corner at
+# a time.
 proc read_flow_constraints {} {
   set ::clock_tree_built 1
   read_sdc $::sdc_file
+  set_false_path -to [get_ports {rout_data[*] rout_flag}]
 }
 
 proc set_flow_parasitics {} {

@@ -192,12 +192,6 @@ set_dont_touch [get_cells *_delay_*]
 # The constraints are read again with the tree in place, so that port
 # budgets and the forwarded clock see propagated latency.
 read_flow_constraints
-
-# With both corners in one session the forwarded clock takes the fast
-# corner's latency against slow data, so repair here would chase false
-# misses on the ring outputs. They are balanced by hand above and judged
-# one corner at a time.
-set_false_path -to [get_ports {rout_data[*] rout_flag}]
 estimate_parasitics -placement
 
 report_worst_slack -max

@@ -56,6 +56,15 @@ if {[file exists $scan_stitch_hook]} {
 # ----------------------------------------------------------------------------
 # Electrical repair and legalisation
 # ----------------------------------------------------------------------------
+# Synthesis leaves one tie cell a polarity, and every flop without a reset
+# and every lockup latch takes RESET_B from the high one (7,556 loads, which
+# repair_design leaves alone): split both at the fanout limit, each tie cell
+# beside its loads.
+foreach {cell port} [concat $tie_high $tie_low] {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 5 -max_fanout 8 $library/$cell/$port
+}
+
 estimate_parasitics -placement
 repair_design
 
