@@ -153,17 +153,28 @@ if {$test_modes} {
 }
 
 # In the functional modes the chain heads' scan data pins also hang on
-# lb_ad[15:0]. With scan_en low the scan flops do not sample them, so their
-# checks are disabled there; shift and capture time them against clk_core.
+# lb_ad[15:0], directly or through repair and hold buffers. With scan_en low
+# the scan flops do not sample them, so their checks are disabled there;
+# shift and capture time them against clk_core.
+proc chain_heads_on {net} {
+    set heads {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {[get_property $pin lib_pin_name] eq "SCD"} {
+            lappend heads $cell
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+            set output [get_pins -of_objects $cell -filter "direction == output"]
+            lappend heads {*}[chain_heads_on [get_nets -of_objects $output]]
+        }
+    }
+    return $heads
+}
+
 if {!$test_modes} {
     set chain_heads {}
     foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
-        set pad_net [get_nets -of_objects [get_pins u_pad_lb_ad_$bit/p2c]]
-        foreach pin [get_pins -quiet -of_objects $pad_net -filter "direction == input"] {
-            if {[get_property $pin lib_pin_name] eq "SCD"} {
-                lappend chain_heads [get_cells -of_objects $pin]
-            }
-        }
+        lappend chain_heads {*}[chain_heads_on [get_nets -of_objects [get_pins u_pad_lb_ad_$bit/p2c]]]
     }
     if {[llength $chain_heads] > 0} {
         # Scan data of the chain heads, not sampled while scan_en is low
