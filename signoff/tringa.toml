@@ -69,6 +69,19 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
 # ----------------------------------------------------------------------------
+# Power: the peak workload
+# ----------------------------------------------------------------------------
+
+# All nine BIST controllers together draw more on the core supply than the
+# line-rate traffic (scripts/check_power_workloads.py: 71.5 against 49.3 mW
+# on the synthesized netlist), so power and static drop are taken from the
+# BIST run, over the window in which every controller is running.
+[power]
+workload = "test=bist"
+from_ns  = 42515
+to_ns    = 82515
+
+# ----------------------------------------------------------------------------
 # Port budgets beyond the locked ones
 # ----------------------------------------------------------------------------
 
