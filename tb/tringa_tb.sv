@@ -1735,8 +1735,117 @@ module tringa_tb;
     for (int index = 0; index < 6; index++) begin
       check(deliveries(OTHER_NODE, {16'h0100, 16'(64 * index)}) == 1, "write to the busy node not delivered once");
     end
+    four_pending_acks();
+    response_store_full();
     check_far_memory("receive");
     expect_counters_clean("receive");
+  endtask
+
+  // Pending acknowledgements of four source and class pairs at once: a line
+  // write from each far node, then a response from each, back to back. The
+  // node has nothing to carry them, so each pair gets one echo of its own.
+  task automatic four_pending_acks();
+    logic [31:0] data[16];
+    logic [31:0] value;
+    int          requests;
+    int          mark;
+    int          waited;
+    int          nodes[4];
+    int          expected[4];
+    int          echoes[4];
+    int          numbers[4];
+
+    map(10, FAR_NODE, 16'h0300, ENTRY_WRITABLE);
+    map(18, OTHER_NODE, 16'h0180, ENTRY_WRITABLE);
+    u_ring.park_responses = 1;
+    requests = u_ring.read_requests.size();
+    u_host.read_word(window_address(10), value);
+    u_host.read_word(window_address(18), value);
+    waited = 0;
+    while (u_ring.read_requests.size() < requests + 2 && waited < 2000) begin
+      cycles(10);
+      waited += 10;
+    end
+    check(u_ring.read_requests.size() == requests + 2, "read requests for the parked responses not sent");
+    cycles(400);
+
+    nodes = '{FAR_NODE, OTHER_NODE, FAR_NODE, OTHER_NODE};
+    for (int index = 0; index < 4; index++) begin
+      expected[index] = u_ring.next_number[2 * nodes[index] + index / 2];
+      echoes[index] = 0;
+      numbers[index] = -1;
+    end
+    mark = u_ring.ack_echoes.size();
+    for (int index = 0; index < 2; index++) begin
+      foreach (data[word]) data[word] = pattern(6, index, word);
+      u_ring.send_line_write(nodes[index], 32'h0005_0000 + 64 * index, data);
+      for (int word = 0; word < 16; word++) u_reference.local_write(32'h0005_0000 + 64 * index + 4 * word, data[word], 4'hF);
+    end
+    u_ring.release_parked();
+    fork
+      serve_on_interrupt();
+      begin
+        cycles(1500);
+        wait_until_quiet(4000, "four pending acknowledgements");
+        serve_stop = 1;
+      end
+    join
+    serve_stop = 0;
+
+    for (int index = mark; index < u_ring.ack_echoes.size(); index++) begin
+      for (int entry = 0; entry < 4; entry++) begin
+        if (u_ring.ack_echoes[index].node == nodes[entry] && u_ring.ack_echoes[index].packet_class == entry / 2) begin
+          echoes[entry]++;
+          numbers[entry] = u_ring.ack_echoes[index].number;
+        end
+      end
+    end
+    for (int entry = 0; entry < 4; entry++) begin
+      check(echoes[entry] == 1 && numbers[entry] == expected[entry],
+            $sformatf("node %0d class %0d: %0d acknowledgement echoes, last for %0d, expected one for %0d",
+                      nodes[entry], entry / 2, echoes[entry], numbers[entry], expected[entry]));
+    end
+    read_check(window_address(10), 16, "parked response from the far node");
+    read_check(window_address(18), 16, "parked response from the other node");
+  endtask
+
+  // Retry store 1 holds exactly 24 responses while none is acknowledged.
+  // The first round uses every slot, and the second finds all 24 free again.
+  task automatic response_store_full();
+    int previous;
+    int waited;
+
+    write_register(RETRY_TIME, 32'd30000);
+    for (int round = 0; round < 2; round++) begin
+      u_ring.withhold_acks[2 * FAR_NODE + 1] = 1;
+      previous = u_ring.responses.size();
+      for (int index = 0; index < 6; index++) begin
+        u_ring.send_read_request(FAR_NODE, 32'h0006_0000 + 32'h1000 * round + 32'h100 * index, 3, index);
+      end
+      fork
+        serve_on_interrupt();
+        begin
+          waited = 0;
+          while (u_ring.responses.size() < previous + 24 && waited < 20000) begin
+            cycles(10);
+            waited += 10;
+          end
+          cycles(500);
+          serve_stop = 1;
+        end
+      join
+      serve_stop = 0;
+      check(u_ring.responses.size() - previous == 24,
+            $sformatf("round %0d: %0d of 24 responses left with none acknowledged", round,
+                      u_ring.responses.size() - previous));
+
+      // One acknowledgement of the last response frees every slot
+      u_ring.withhold_acks[2 * FAR_NODE + 1] = 0;
+      u_ring.pending_acks[2 * FAR_NODE + 1] = 1;
+      u_ring.pending_since[2 * FAR_NODE + 1] = u_ring.now() - 1000;
+      wait_until_quiet(4000, "responses acknowledged");
+    end
+    write_register(RETRY_TIME, 32'd2048);
   endtask
 
   // Lines that reached the ready node after a mark in the far node's log

@@ -27,6 +27,13 @@ module tringa_tb_ring (
     longint      arrival;
   endclass
 
+  class echo_record;
+    int     node;
+    int     packet_class;
+    int     number;
+    longint arrival;
+  endclass
+
   class response_record;
     int          node;
     int          tag;
@@ -84,6 +91,7 @@ module tringa_tb_ring (
   bit     hold_resync[64];        // keep the answer to a reset notice until released
   int     held_resync[64];        // round number of the held answer, -1 none
   longint notice_time[64];
+  bit     park_responses;         // responses wait until released, in the order released
 
   // One-shot faults
   bit     corrupt_next_response;
@@ -117,6 +125,7 @@ module tringa_tb_ring (
   int     last_acked[128];        // last number the node under test acknowledged, -1 none
   bit     resent_since_ack[128];  // a resend may draw a repeated acknowledgement
   int     next_number[128];
+  bit     numbered_any[128];      // a packet numbered since the last restart of the pair
   int     resend_point[128];
   longint not_before[128];
 
@@ -127,6 +136,8 @@ module tringa_tb_ring (
   ring_packet forward_list[$];
   ring_packet passing_sent[$];
   ring_packet probe_sent[$];
+  ring_packet parked[$];
+  echo_record ack_echoes[$];
 
   logic [31:0] memory[longint];
 
@@ -257,6 +268,7 @@ module tringa_tb_ring (
       resync_sent_time[node] = -1;
       first_request_number[node] = -1;
     end
+    park_responses = 0;
     serves[FAR_NODE] = 1;
     serves[OTHER_NODE] = 1;
     for (int index = 0; index < 128; index++) begin
@@ -268,6 +280,7 @@ module tringa_tb_ring (
       last_acked[index] = -1;
       resent_since_ack[index] = 0;
       next_number[index] = 0;
+      numbered_any[index] = 0;
       resend_point[index] = 0;
       not_before[index] = 0;
       withhold_acks[index] = 0;
@@ -365,13 +378,14 @@ module tringa_tb_ring (
     ring_packet packet;
     longint     latency;
     index = pair(node, packet_class);
-    if (next_number[index] > 0 || held[index].size() > 0) begin
-      if (held[index].size() > 0 && sequence_distance(number, held[index][0].number) < 32) begin
-        if (sequence_distance(number, (next_number[index] - 1) & 63) inside {[1:31]}) begin
-          fail($sformatf("node %0d class %0d acknowledged %0d, beyond the last number sent %0d", node,
-                         packet_class, number, (next_number[index] - 1) & 63));
-        end
-      end
+
+    // Only numbers this side has sent since the pair last restarted
+    if (!numbered_any[index]) begin
+      fail($sformatf("node %0d class %0d acknowledged %0d with nothing of that class sent", node, packet_class,
+                     number));
+    end else if (sequence_distance(number, (next_number[index] - 1) & 63) inside {[1:31]}) begin
+      fail($sformatf("node %0d class %0d acknowledged %0d, beyond the last number sent %0d", node,
+                     packet_class, number, (next_number[index] - 1) & 63));
     end
     while (held[index].size() > 0 && sequence_distance(number, held[index][0].number) < 32) begin
       packet = held[index].pop_front();
@@ -440,6 +454,7 @@ module tringa_tb_ring (
       resent_since_ack[index] = 0;
       foreach (held[index][position]) held[index][position].set_sequence(position);
       next_number[index] = held[index].size();
+      numbered_any[index] = held[index].size() > 0;
       resend_point[index] = 0;
       not_before[index] = 0;
       resend_from(index, 0);
@@ -477,6 +492,23 @@ module tringa_tb_ring (
   function automatic void release_delayed(longint at_cycle);
     if (delayed_packet != null) delayed_packet.created_time = at_cycle;
     delayed_packet = null;
+  endfunction
+
+  localparam longint PARKED = 64'h7FFF_FFFF_FFFF;
+
+  // Parked responses go after every new packet queued so far
+  function automatic void release_parked();
+    ring_packet kept[$];
+    foreach (new_list[index]) begin
+      if (new_list[index].created_time != PARKED) kept.push_back(new_list[index]);
+    end
+    foreach (parked[index]) begin
+      parked[index].created_time = now();
+      kept.push_back(parked[index]);
+    end
+    new_list = kept;
+    parked.delete();
+    park_responses = 0;
   endfunction
 
   function automatic void queue_echo(int node, int command, int number);
@@ -549,7 +581,10 @@ module tringa_tb_ring (
             line_data[word] = memory_read(node, request.address + 64 * line + 4 * word);
           end
           response = read_response(LOCAL_NODE, node, request.tag, line, line_data);
-          if (delay_enable && (request.address + 64 * line) == delay_address) begin
+          if (park_responses) begin
+            queue_new(response, node, PARKED);
+            parked.push_back(response);
+          end else if (delay_enable && (request.address + 64 * line) == delay_address) begin
             queue_new(response, node, now() + delay_time);
             delayed_packet = response;
             delay_enable = 0;
@@ -643,6 +678,15 @@ module tringa_tb_ring (
         end
         last_acked[pair(node, command - ECHO_ACK0)] = packet.sequence_number();
         resent_since_ack[pair(node, command - ECHO_ACK0)] = 0;
+        begin
+          echo_record record;
+          record = new();
+          record.node = node;
+          record.packet_class = command - ECHO_ACK0;
+          record.number = packet.sequence_number();
+          record.arrival = now();
+          ack_echoes.push_back(record);
+        end
         if (command == ECHO_ACK1 && ignore_next_dut_ack) begin
           ignore_next_dut_ack = 0;
           lost_injected++;
@@ -1012,6 +1056,7 @@ module tringa_tb_ring (
         if (packet.number < 0) begin
           packet.set_sequence(next_number[index]);
           next_number[index] = (next_number[index] + 1) & 63;
+          numbered_any[index] = 1;
           packet.first_sent_time = now();
           packet.held = 1;
           held[index].push_back(packet);
