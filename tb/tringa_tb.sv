@@ -835,6 +835,52 @@ module tringa_tb;
     stream_traffic(8, 9, 3, 0, 8);
     wait_until_quiet(6000, "after BIST");
     check_far_memory("after BIST", 16'h0200);
+
+    // Partial masks, started while a passing packet crosses the node, the
+    // second time one cycle later so that the quiesce ends a cycle later
+    for (int offset = 0; offset < 2; offset++) partial_bist(offset);
+  endtask
+
+  task automatic partial_bist(input int offset);
+    logic [3:0]  instruction;
+    logic [63:0] captured;
+    logic [8:0]  done;
+    logic [8:0]  failed;
+    int          polls;
+
+    core_reset_cycle();
+    u_reference.core_reset();
+    wait_core_ready("partial BIST");
+    u_ring.passing_loss_allowed = 0;
+    u_tap.scan_ir(4'h2, instruction);
+
+    // Update-DR comes on the fourteenth rising TCK edge of the scan
+    @(posedge tck);
+    fork
+      u_tap.scan_dr(10, 64'h020, captured);
+      begin
+        repeat (13) @(posedge tck);
+        repeat (offset) begin
+          @(negedge rin_clk);
+          #1;
+        end
+        u_ring.passing_limit = 1;
+        u_ring.passing_mode = 1;
+        wait (u_ring.passing_sent.size() > 0);
+        u_ring.passing_mode = 0;
+      end
+    join
+
+    // Retry store 0 alone, 60 x 512 operations
+    polls = 0;
+    do begin
+      #20000;
+      bist_status(done, failed);
+      polls++;
+    end while (done == 9'h000 && polls < 20);
+    check(done == 9'h020 && failed == 9'h000,
+          $sformatf("BIST with mask 020, offset %0d: done %b fail %b", offset, done, failed));
+    u_ring.passing_loss_allowed = 1;
   endtask
 
   task automatic core_reset_cycle();
@@ -2519,7 +2565,7 @@ module tringa_tb;
 
   // Watchdog
   initial begin
-    #1000us;
+    #1500us;
     $display("%t ERROR %s: watchdog expired", $time, test);
     $display("BENCH FAIL (watchdog)");
     $finish(0);
