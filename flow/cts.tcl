@@ -197,8 +197,10 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-repair_design -max_wire_length 800
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10000 -verbose
+# Setup reads about 0.6 ns worse on global-route parasitics than here, and
+# repair there is slow, so the tree stage repairs with 0.3 ns in hand.
+repair_design_every_mode -max_wire_length 800
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 10000 -verbose
 repair_timing -hold -hold_margin 0.08 -verbose
 
 detailed_placement

@@ -273,7 +273,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 global_route -start_incremental
-repair_design
+repair_design_every_mode
 repair_timing -setup -setup_margin 0.0 -verbose
 repair_timing -hold -hold_margin 0.08 -verbose
 detailed_placement
