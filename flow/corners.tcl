@@ -35,3 +35,38 @@ proc set_flow_parasitics {} {
   set_wire_rc -signal -layer Metal3
   set_wire_rc -clock -layer Metal5
 }
+
+# Extracted parasitics a corner. The kit's rule deck holds one nominal
+# model, so the slow corner takes it 11% high and the fast corner 11% low,
+# as the sign-off extraction does. The router's patches are dropped by
+# extraction, so the database must be written first.
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+set rc_scale(slow) 1.11
+set rc_scale(fast) 0.89
+
+proc read_extracted_parasitics {stage} {
+  define_process_corner -ext_model_index 0 X
+  foreach corner {slow fast} {
+    set scale $::rc_scale($corner)
+    extract_parasitics -ext_model_file $::rcx_rules
+    adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+    set spef [file join $::build_dir ${stage}_$corner.spef]
+    write_spef $spef
+    read_spef -corner $corner $spef
+  }
+}
+
+# Electrical repair with test_mode free. Its case analysis makes the BIST
+# and scan controls constant, and repair_design leaves constant nets alone
+# (a die-wide SRAM write-enable net on a buf_1 kept 4.4 ns of slew), yet the
+# test modes switch them.
+proc repair_design_every_mode {args} {
+  set test_pins [list [get_ports test_mode] [get_pins u_pad_test_mode/p2c]]
+  foreach pin $test_pins {
+    unset_case_analysis $pin
+  }
+  repair_design {*}$args
+  foreach pin $test_pins {
+    set_case_analysis 0 $pin
+  }
+}
