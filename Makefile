@@ -38,7 +38,8 @@ route_INPUTS     := flow/route.tcl flow/corners.tcl flow/config.tcl $(BUILD_DIR)
                     $(wildcard $(SDC_FILE)) flow/sdc/tringa.sdc
 eco_INPUTS       := flow/eco.tcl flow/corners.tcl flow/config.tcl $(BUILD_DIR)/6_route.odb \
                     $(wildcard $(SDC_FILE)) flow/sdc/tringa.sdc
-finish_INPUTS    := flow/finish.tcl flow/config.tcl $(BUILD_DIR)/7_eco.odb
+finish_INPUTS    := flow/finish.tcl flow/config.tcl scripts/stream_gds.py scripts/fill.py \
+                    $(BUILD_DIR)/7_eco.odb
 image_INPUTS     := flow/report.tcl flow/config.tcl $(BUILD_DIR)/4_place.odb
 route_image_INPUTS := flow/report.tcl flow/config.tcl $(BUILD_DIR)/6_route.odb
 
@@ -158,10 +159,12 @@ $(BUILD_DIR)/7_eco.odb: $(STAMPS)/eco.sha
 	@test -f $@
 
 # finish.tcl writes final.odb, final.def and final.v, then streams the GDS
-# with KLayout and adds the seal ring and fill.
+# with KLayout and adds the seal ring and fill. It runs on 4 threads.
+FINISH_OPENROAD := openroad -no_splash -threads 4 -exit
+
 $(BUILD_DIR)/final.gds: $(STAMPS)/finish.sha
 	@rm -f $@
-	$(call run_stage,8_finish,$(OPENROAD) flow/finish.tcl)
+	$(call run_stage,8_finish,$(FINISH_OPENROAD) flow/finish.tcl)
 	@test -f $@
 
 # ----------------------------------------------------------------------------
