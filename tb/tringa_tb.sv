@@ -1512,6 +1512,7 @@ module tringa_tb;
     check(!lb_int_n, "lb_int_n not asserted for a lost request");
 
     retry_limit_cases();
+    far_node_restart();
 
     stream_traffic(8, 8, 14, 50, 30);
     wait_until_quiet(8000, "errors drain");
@@ -2291,6 +2292,57 @@ module tringa_tb;
     limit_notice_delay = -1;
     limit_resends = 0;
   end
+
+  // The far node restarts while the node holds 24 unacknowledged lines for
+  // it. The node renumbers them from 0 and delivers them again, once each
+  // and in their order.
+  task automatic far_node_restart();
+    logic [31:0] value;
+    int          mark;
+    int          waited;
+    longint      restart_time;
+    int          position;
+
+    write_register(RETRY_TIME, 32'd8000);
+    write_register(STATUS, 32'h7FF);
+    wait_until_quiet(8000, "before the far node restart");
+    u_ring.withhold_acks[2 * FAR_NODE] = 1;
+    mark = u_ring.writes.size();
+    for (int index = 0; index < 24; index++) write_line(window_address(9) + 64 * (400 + index), 20, 400 + index);
+    waited = 0;
+    while (u_ring.writes.size() < mark + 24 && waited < 6000) begin
+      cycles(10);
+      waited += 10;
+    end
+    check(u_ring.writes.size() - mark == 24, $sformatf("%0d of 24 lines sent before the far node restart",
+                                                       u_ring.writes.size() - mark));
+
+    restart_time = $time;
+    u_ring.restart_node(FAR_NODE, 1);
+    waited = 0;
+    while (late_writes(FAR_NODE, 16'h0280, restart_time) < 24 && waited < 20000) begin
+      cycles(10);
+      waited += 10;
+    end
+    wait_until_quiet(12000, "after the far node restart");
+    check(u_ring.resync_received_time[FAR_NODE] >= 0, "no resync answer to the far node's notice");
+    read_register(STATUS, value);
+    check(value[STATUS_PEER_RESET], $sformatf("STATUS %h without PEER_RESET after a notice", value));
+
+    position = 0;
+    foreach (u_ring.writes[index]) begin
+      if (u_ring.writes[index].node != FAR_NODE || u_ring.writes[index].arrival <= restart_time) continue;
+      check(u_ring.writes[index].address == {16'h0280, 16'(64 * (400 + position))} &&
+            u_ring.writes[index].number == position,
+            $sformatf("delivery %0d after the far node restart: line %h numbered %0d, expected line %h numbered %0d",
+                      position, u_ring.writes[index].address, u_ring.writes[index].number,
+                      {16'h0280, 16'(64 * (400 + position))}, position));
+      position++;
+    end
+    check(position == 24, $sformatf("%0d of 24 held lines delivered after the far node restart", position));
+    write_register(STATUS, 32'h7FF);
+    write_register(RETRY_TIME, 32'd500);
+  endtask
 
   task automatic expect_lost(input int count, input string what);
     logic [31:0] value;

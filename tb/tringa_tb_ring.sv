@@ -92,6 +92,8 @@ module tringa_tb_ring (
   int     held_resync[64];        // round number of the held answer, -1 none
   longint notice_time[64];
   bit     park_responses;         // responses wait until released, in the order released
+  int     restart_round[64];      // round of this side's own notice to the node under test, -1 none
+  longint resync_received_time[64];
 
   // One-shot faults
   bit     corrupt_next_response;
@@ -267,6 +269,8 @@ module tringa_tb_ring (
       notice_time[node] = -1;
       resync_sent_time[node] = -1;
       first_request_number[node] = -1;
+      restart_round[node] = -1;
+      resync_received_time[node] = -1;
     end
     park_responses = 0;
     serves[FAR_NODE] = 1;
@@ -511,6 +515,31 @@ module tringa_tb_ring (
     park_responses = 0;
   endfunction
 
+  // A served node restarts: it sends its reset notice and starts both
+  // directions from zero. It must hold no packet for the node under test.
+  function automatic void restart_node(int node, int round);
+    ring_packet packet;
+    for (int packet_class = 0; packet_class < 2; packet_class++) begin
+      int index;
+      index = pair(node, packet_class);
+      if (held[index].size() > 0) fail($sformatf("node %0d restarts with %0d packets held", node, held[index].size()));
+      expect_number[index] = 0;
+      retry_wait[index] = 0;
+      pending_acks[index] = 0;
+      accepted_any[index] = 0;
+      last_acked[index] = -1;
+      resent_since_ack[index] = 0;
+      next_number[index] = 0;
+      numbered_any[index] = 0;
+      resend_point[index] = 0;
+      withhold_acks[index] = 0;
+    end
+    restart_round[node] = round;
+    packet = echo(LOCAL_NODE, node, RESET_NOTICE, round);
+    packet.node = node;
+    echo_list.push_back(packet);
+  endfunction
+
   function automatic void queue_echo(int node, int command, int number);
     ring_packet packet;
     packet = echo(LOCAL_NODE, node, command, number);
@@ -699,7 +728,14 @@ module tringa_tb_ring (
         last_retry_number = packet.sequence_number();
         retry_from(node, command - ECHO_RETRY0, packet.sequence_number());
       end
-      ECHO_RESYNC: fail("resync echo without a reset notice from this side");
+      ECHO_RESYNC: begin
+        if (restart_round[node] < 0 || packet.sequence_number() != restart_round[node]) begin
+          fail($sformatf("%s answers no reset notice from this side", packet.describe()));
+        end else begin
+          restart_round[node] = -1;
+          resync_received_time[node] = now();
+        end
+      end
       LINE_WRITE, MASKED_WRITE, READ_REQUEST, READ_RESPONSE: begin
         if (is_request(command) && first_request_number[node] < 0) first_request_number[node] = packet.sequence_number();
         if (command == LINE_WRITE && fail_crc_next_write) begin
