@@ -1091,8 +1091,10 @@ module tringa_retry_control (
   // Restart: count the peer's slots, renumber them, then the table
   // ==========================================================================
 
-  assign renumber_write = (restart_state_q == RESTART_RENUMBER) && !sweep_hold && valid_q[look_slot] &&
-                          look_target == restart_node_q;
+  // The sweep's last step hands over to the table; the slot under the
+  // pointer then was renumbered on the first step already.
+  assign renumber_write = (restart_state_q == RESTART_RENUMBER) && (restart_steps_q != '0) && !sweep_hold &&
+                          valid_q[look_slot] && look_target == restart_node_q;
   assign renumber_seq   = look_seq - restart_next_q + 6'(restart_count_q);
   assign restart_done   = (restart_state_q == RESTART_TABLE) && (table_state_q == TABLE_RESTART) && !store_write;
 
