@@ -78,8 +78,8 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 # BIST run, over the window in which every controller is running.
 [power]
 workload = "test=bist"
-from_ns  = 42515
-to_ns    = 82515
+from_ns  = "bist_power_from_ns"
+to_ns    = "bist_power_to_ns"
 
 # ----------------------------------------------------------------------------
 # Port budgets beyond the locked ones

@@ -796,6 +796,10 @@ module tringa_tb;
     u_tap.scan_dr(10, 64'h1FF, captured);
     check(captured[9] == 1, "BIST_RUN does not show a running controller");
 
+    // Power window: all nine controllers run for far longer than 42 us
+    $display("FIGURE bist_power_from_ns %0d", $time + 2000);
+    $display("FIGURE bist_power_to_ns %0d", $time + 42000);
+
     // The quiesce reports link-down, and the core term of the interrupt
     // stays live because the core is not reset
     check(!lb_int_n, "lb_int_n not asserted for LINK_DOWN once BIST quiesced the node");
