@@ -42,3 +42,20 @@ power ring and the pad escapes. The die area is therefore
     die_area_um2 = 2,680 x 2,760 = 7,396,800
 
 and the configuration carries it as a goal.
+
+3 Changes after freeze
+======================
+
+Table 2 lists each RTL change made after the freeze with its reason.
+
+=======  ==============================  ===========================================
+Commit   File                            Reason
+=======  ==============================  ===========================================
+f5919a4  rtl/tringa_retry_control.sv     failing test: the errors run's peer
+                                         restart delivered 8 of 24 held lines,
+                                         because the restart sweep renumbered its
+                                         first slot twice
+=======  ==============================  ===========================================
+
+The change adds one term to a slot-write enable and leaves the cell count
+and the outline derivation above unchanged within the synthesis noise.
