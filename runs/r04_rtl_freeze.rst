@@ -57,5 +57,6 @@ f5919a4  rtl/tringa_retry_control.sv     failing test: the errors run's peer
                                          first slot twice
 =======  ==============================  ===========================================
 
-The change adds one term to a slot-write enable and leaves the cell count
-and the outline derivation above unchanged within the synthesis noise.
+The change adds one term to a slot-write enable. Synthesis of f5919a4 gives
+45,376 cells and 933,935 um2 of standard cells (core at 52%: 3,785,876
+um2), so the core and die above stand.
