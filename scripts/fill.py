@@ -47,10 +47,10 @@ METAL_PASSES = {"Metal1": DENSE_PASSES, "Metal2": DENSE_PASSES, "Metal3": SPARSE
                 "Metal4": SPARSE_PASSES, "Metal5": SPARSE_PASSES}
 
 # Activ fill: 3.4 um squares on a 5 um grid, each crossed by two GatPoly
-# stripes that overhang the square by 0.2 to 0.4 um, as in a dummy device.
+# stripes that overhang the square by 0.2 to 0.35 um, as in a dummy device.
 ACTIV_SIZE = 3.4
 ACTIV_PITCH = 5.0
-STRIPE_LENGTH = 4.2
+STRIPE_LENGTH = 4.1
 STRIPE_WIDTH = 1.4
 STRIPE_BOTTOMS = (-0.2, 2.2)
 FRONT_SPACE = 1.5
