@@ -46,7 +46,7 @@ route_image_INPUTS := flow/report.tcl flow/config.tcl $(BUILD_DIR)/6_route.odb
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: all synth floorplan pdn place image cts grt route route-image eco finish gds \
+.PHONY: all synth floorplan pdn place image cts grt route route-image eco modes finish gds \
         check check-bad ci signoff clean FORCE
 
 all: gds image route-image
@@ -157,6 +157,17 @@ $(BUILD_DIR)/7_eco.odb: $(STAMPS)/eco.sha
 	@rm -f $@
 	$(call run_stage,7_eco,$(OPENROAD) flow/eco.tcl)
 	@test -f $@
+
+# Every mode at one corner a session, on a stage's own extraction: the ring
+# outputs are judged only here.
+MODES_STAGE ?= 7_eco
+modes: $(BUILD_DIR)/$(MODES_STAGE).odb
+	@mkdir -p $(LOGS)
+	STAGE=$(MODES_STAGE) CORNER=slow $(OPENROAD) flow/mode_report.tcl > $(LOGS)/$(MODES_STAGE)_modes_slow.log 2>&1 & \
+	STAGE=$(MODES_STAGE) CORNER=fast $(OPENROAD) flow/mode_report.tcl > $(LOGS)/$(MODES_STAGE)_modes_fast.log 2>&1; \
+	wait $$!
+	@cat $(BUILD_DIR)/reports/$(MODES_STAGE)_modes_slow.txt
+	@tail -n +2 $(BUILD_DIR)/reports/$(MODES_STAGE)_modes_fast.txt
 
 # finish.tcl writes final.odb, final.def and final.v, then streams the GDS
 # with KLayout and adds the seal ring and fill. It runs on 4 threads.

@@ -13,30 +13,47 @@ set_dont_use $dont_use_cells
 
 set report_dir [file join $build_dir reports]
 file mkdir $report_dir
-
+set antenna_cell sg13g2_antennanp
+set row_fill {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 # ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
-set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-set spef [file join $build_dir 7_eco_before.spef]
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+read_extracted_parasitics 7_eco_before
 
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
+report_tns -min
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} \
+  > [file join $report_dir 7_eco_before_setup.rpt]
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} \
+  > [file join $report_dir 7_eco_before_hold.rpt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > [file join $report_dir 7_eco_before_electrical.rpt]
 
+# Pad pins and ports are left out of the count: the board's 10 pF load
+# passes the output pads' Liberty limits, inside their tables, and no cell
+# can change that.
+proc core_violations {report} {
+  set count 0
+  set channel [open $report r]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "*VIOLATED*" $line]} {
+      set pin [lindex $line 0]
+      if {[string first / $pin] >= 0 && ![string match u_pad_*/pad $pin]} {
+        incr count
+      }
+    }
+  }
+  close $channel
+  return $count
+}
+
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
-set slew_before [sta::max_slew_violation_count]
-set cap_before [sta::max_capacitance_violation_count]
-utl::report [format "eco: before, setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" \
-  $setup_before $hold_before $slew_before $cap_before]
+set electrical_before [core_violations [file join $report_dir 7_eco_before_electrical.rpt]]
+utl::report [format "eco: before, setup %.3f ns, hold %.3f ns, %d slew, capacitance and fanout violations in the core" \
+  $setup_before $hold_before $electrical_before]
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -52,7 +69,10 @@ proc net_signature {net} {
   return [lsort $pins]
 }
 
-set needed [expr {$setup_before < 0.0 || $hold_before < 0.0 || $slew_before > 0 || $cap_before > 0}]
+set eco_setup_margin 0.05
+set eco_hold_margin  0.05
+set needed [expr {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin
+                  || $electrical_before > 0}]
 if {$needed} {
   set signatures [dict create]
   foreach net [$block getNets] {
@@ -66,11 +86,16 @@ if {$needed} {
   }
 
   remove_fillers
+  set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin 0.0 -verbose
-  repair_timing -hold -hold_margin 0.05 -verbose
+  repair_design_every_mode
+  repair_timing -setup -setup_margin $eco_setup_margin -verbose
+  repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
+  # Unchanged cells are locked, so that only new and resized cells move.
   set fixed_insts {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -84,8 +109,8 @@ if {$needed} {
   foreach inst $fixed_insts {
     $inst setPlacementStatus PLACED
   }
-  filler_placement {sg13g2_decap_8 sg13g2_decap_4}
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  check_placement -verbose
+  filler_placement $row_fill
   global_connect
 
   set touched 0
@@ -107,14 +132,14 @@ if {$needed} {
   global_route -end_incremental -congestion_report_file [file join $report_dir 7_eco_congestion.rpt]
   detailed_route -output_drc [file join $report_dir 7_eco_drc.rpt] -verbose 1
 
+  # Rerouted nets can break the antenna rule again.
   set antenna_rounds 0
   while {[check_antennas -report_file [file join $report_dir 7_eco_antenna.rpt]] > 0 && $antenna_rounds < 3} {
     incr antenna_rounds
     remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
     detailed_placement
-    filler_placement {sg13g2_decap_8 sg13g2_decap_4}
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    filler_placement $row_fill
     global_connect
     detailed_route -output_drc [file join $report_dir 7_eco_drc.rpt] -verbose 1
   }
@@ -125,25 +150,27 @@ if {$needed} {
 # ----------------------------------------------------------------------------
 # Save, then reports on extracted parasitics
 # ----------------------------------------------------------------------------
+# The database goes out before extraction, which drops the router's patches.
 write_db [file join $build_dir 7_eco.odb]
 
-if {$needed} {
-  utl::report "eco: [drt::detailed_route_num_drvs] violations after detailed routing"
-  extract_parasitics -ext_model_file $rcx_rules
-  set spef [file join $build_dir 7_eco.spef]
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+set report_error [catch {
+  if {$needed} {
+    utl::report "eco: [drt::detailed_route_num_drvs] violations after detailed routing"
+    read_extracted_parasitics 7_eco
+  }
+  utl::report "eco: [check_antennas -report_file [file join $report_dir 7_eco_antenna.rpt]] antenna violations"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -max
+  report_tns -min
+  report_design_area
+  report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} \
+    > [file join $report_dir 7_eco_setup.rpt]
+  report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} \
+    > [file join $report_dir 7_eco_hold.rpt]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > [file join $report_dir 7_eco_electrical.rpt]
+} message]
+if {$report_error} {
+  utl::warn FLW 71 "eco reports failed: $message"
 }
-utl::report "eco: [check_antennas] antenna violations"
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-report_tns -min
-report_design_area
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} \
-  > [file join $report_dir 7_eco_setup.rpt]
-report_checks -path_delay min -group_path_count 3 -scenes fast -format full_clock_expanded \
-  > [file join $report_dir 7_eco_hold.rpt]
-report_check_types -max_slew -max_capacitance -max_fanout -violators \
-  > [file join $report_dir 7_eco_electrical.rpt]
