@@ -210,7 +210,8 @@ check-bad:
 X_CHECK_WORK := build/dft/x_check
 ci:
 	signoff run signoff/tringa.toml --only lock,design,bench,mutants --out build/signoff_ci
-	$(MAKE) place check
+	$(MAKE) place check check-pads pads-bad spares-bad
+	signoff run signoff/tringa.toml --only placement,macros,grid -D database=4_place --out build/signoff_ci_layout
 	signoff run signoff/tringa.toml --early $(BUILD_DIR)/4_place.odb --out build/signoff_early
 	scripts/x_check_sim.sh $(BUILD_DIR)/1_synth.v $(X_CHECK_WORK)
 	$(MAKE) x-check-bad check-bad
@@ -225,6 +226,60 @@ x-check-bad: $(BUILD_DIR)/1_synth.v
 	@echo "x-check-bad: failed as expected"
 
 # ----------------------------------------------------------------------------
+# Pads, spares and peak power
+# ----------------------------------------------------------------------------
+OWN_CHECKS := build/own_checks
+CELL_LEFS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+# $(call expect_failures,name,log,expected lines)
+define expect_failures
+	@while read -r expected; do \
+	  grep -qF -- "$$expected" $(2) || { echo "$(1): missing '$$expected'"; exit 1; }; \
+	done < $(3)
+	@echo "$(1): failed as expected on every planted fault"
+endef
+
+.PHONY: check-pads pads-bad spares-bad power-bad model
+check-pads: $(BUILD_DIR)/4_place.odb
+	openroad -python -exit scripts/check_pads.py $< --work $(OWN_CHECKS)/pads
+
+pads-bad: $(BUILD_DIR)/3_pdn.odb
+	@mkdir -p $(OWN_CHECKS)/pads_bad
+	cp $< $(OWN_CHECKS)/pads_bad/pads_good.odb
+	openroad -python -exit tests/cases/pads_misplaced.py $(OWN_CHECKS)/pads_bad/pads_good.odb \
+	  $(OWN_CHECKS)/pads_bad/pads_misplaced.odb > $(OWN_CHECKS)/pads_bad/generate.log 2>&1
+	@if openroad -python -exit scripts/check_pads.py $(OWN_CHECKS)/pads_bad/pads_misplaced.odb \
+	    --work $(OWN_CHECKS)/pads_bad > $(OWN_CHECKS)/pads_bad/check.log 2>&1; then \
+	  echo "pads-bad: the misplaced pad ring passed"; exit 1; \
+	fi
+	$(call expect_failures,pads-bad,$(OWN_CHECKS)/pads_bad/check.log,tests/cases/pads_expected_failures.txt)
+
+spares-bad:
+	@mkdir -p $(OWN_CHECKS)/spares_bad
+	python3 tests/cases/spares_bad.py $(OWN_CHECKS)/spares_bad
+	@if openroad -python -exit scripts/check_spares.py $(OWN_CHECKS)/spares_bad/spares_bad.def \
+	    $(addprefix --lef ,$(CELL_LEFS)) --map $(OWN_CHECKS)/spares_bad/spares_bad_map.txt \
+	    --work $(OWN_CHECKS)/spares_bad > $(OWN_CHECKS)/spares_bad/check.log 2>&1; then \
+	  echo "spares-bad: the bad spare groups passed"; exit 1; \
+	fi
+	$(call expect_failures,spares-bad,$(OWN_CHECKS)/spares_bad/check.log,tests/cases/spares_expected_failures.txt)
+
+# Same netlist and folder as the real check, so its simulation build is reused
+power-bad: $(BUILD_DIR)/final.v
+	@if python3 scripts/check_power_workloads.py $< --config tests/cases/power_smaller_workload.toml \
+	    --work $(OWN_CHECKS)/power > $(OWN_CHECKS)/power_bad.log 2>&1; then \
+	  echo "power-bad: the smaller workload passed as the peak"; exit 1; \
+	fi
+	@grep -q "draws more on the core supply" $(OWN_CHECKS)/power_bad.log || \
+	  { tail -n 5 $(OWN_CHECKS)/power_bad.log; echo "power-bad: failed for another reason"; exit 1; }
+	@echo "power-bad: failed as expected"
+
+# The protocol models, outside CI
+model:
+	$(MAKE) -C model model
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # The whole flow to GDS, the sign-off command, then the project's own checks
@@ -237,7 +292,10 @@ signoff:
 	$(MAKE) scan-shift-bad
 	scripts/x_check_sim.sh $(BUILD_DIR)/final.v $(X_CHECK_WORK)_final
 	openroad -python -exit scripts/check_floorplan.py --db $(BUILD_DIR)/final.odb --settings flow/config.tcl
-	$(MAKE) check-bad
+	openroad -python -exit scripts/check_pads.py $(BUILD_DIR)/final.odb --work $(OWN_CHECKS)/pads
+	openroad -python -exit scripts/check_spares.py $(BUILD_DIR)/final.odb --map $(BUILD_DIR)/spare_cells.txt --work $(OWN_CHECKS)/spares
+	python3 scripts/check_power_workloads.py $(BUILD_DIR)/final.v --work $(OWN_CHECKS)/power
+	$(MAKE) check-bad pads-bad spares-bad power-bad
 
 scan-shift-bad: $(BUILD_DIR)/final.v
 	@mkdir -p $(SHIFT_WORK)_bad
