@@ -2,16 +2,28 @@
 Run log
 ========
 
-Each row is one run of the flow or of the sign-off command that decided
-something. The records beside this file give the tool's lines, the
-diagnosis and the fix. Slack figures are at the slow corner in the
-functional mode unless the record says otherwise.
+Each row is one run of the flow, the bench or the sign-off command that
+decided something. The records beside this file give the tool's lines, the
+diagnosis and the fix. Slack is at the slow corner in the flow's functional
+mode unless the record says otherwise; area is standard-cell area with its
+utilization of the core.
 
 Table 1 lists the runs.
 
-====  ===============================  =========  =========  =========  =========  ========  =====  ===============  ============
-Run   What                             Stage      WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC    Area             Record
-====  ===============================  =========  =========  =========  =========  ========  =====  ===============  ============
-R01   first synthesis, stream count    synthesis  --         --         --         --        --     48,069 cells     r01_first_synthesis.rst
-R05   early sign-off, placed database  placement  --         --         --         --        --     43,151 cells     r05_early_signoff.rst
-====  ===============================  =========  =========  =========  =========  ========  =====  ===============  ============
+====  =======================================  =========  ======  ======  =====  ========  =====  ===============  =============================
+Run   What                                     Stage      WNS     TNS     Hold   Overflow  DRC    Area             Record
+====  =======================================  =========  ======  ======  =====  ========  =====  ===============  =============================
+R01   first synthesis, stream count            synthesis  --      --      --     --        --     48,069 cells     r01_first_synthesis.rst
+R02   bench bring-up on the full RTL           bench      --      --      --     --        --     --               r02_bench_bringup.rst
+R03   workload at line rate                    bench      --      --      --     --        --     --               r03_workload_line_rate.rst
+R04   RTL freeze, core outline and die         synthesis  --      --      --     --        --     934,917 um2      r04_rtl_freeze.rst
+R05   early sign-off, placed database          placement  --      --      --     --        --     43,151 cells     r05_early_signoff.rst
+R06   coverage and mutant bars                 bench      --      --      --     --        --     --               r06_verification_closure.rst
+R07   placement, first try                     placement  -2.03   -41.6   --     4,235     --     --               r07_place_to_global_route.rst
+R07   placement, bypass FIFO moved             placement  -2.05   -41.3   --     0         --     2,166,576 (54%)  r07_place_to_global_route.rst
+R07   clock tree, tie cells split              cts        +0.23   0       +0.07  --        --     2,419,788 (61%)  r07_place_to_global_route.rst
+R07   global route, RTL f5919a4                grt        0.00    0       +0.08  0         --     2,455,945 (62%)  r07_place_to_global_route.rst
+====  =======================================  =========  ======  ======  =====  ========  =====  ===============  =============================
+
+Placement slack is with ideal clocks; its worst paths are the ring outputs,
+whose forwarded clock carries the pad delay only once the tree is built.
