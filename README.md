@@ -62,7 +62,9 @@ sign-off and must be installed. The kit is read from `$PDK_ROOT/ihp-sg13g2`.
 | `make model` | the two Murphi protocol models (outside CI) |
 
 `build/` may be a link to a cache folder. Each stage is redone when the
-content of its inputs changes, not their dates.
+content of its inputs changes, not their dates. From an empty build folder,
+`make ci` takes about 30 minutes on this machine (15 cores); a run from a
+fresh clone with an empty HOME passed at commit 6f42901.
 
 ## Repository
 
