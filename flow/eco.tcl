@@ -11,6 +11,9 @@ set block [ord::get_db_block]
 read_flow_constraints
 set_dont_use $dont_use_cells
 
+# Wire resistance for the buffers that repair adds on routed nets
+set_flow_parasitics
+
 set report_dir [file join $build_dir reports]
 file mkdir $report_dir
 set antenna_cell sg13g2_antennanp
@@ -151,6 +154,15 @@ if {$needed} {
 # Save, then reports on extracted parasitics
 # ----------------------------------------------------------------------------
 # The database goes out before extraction, which drops the router's patches.
+# A net named like an instance stops netlist readers; the spare tie nets of
+# earlier global routes were named after their tie cells.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+  }
+}
+
 write_db [file join $build_dir 7_eco.odb]
 
 set report_error [catch {

@@ -126,7 +126,7 @@ for {set y [expr {$core_y0 + $spare_pitch / 2}]} {$y < $core_y1} {set y [expr {$
         if {$tie_loads >= 8} {
           set tie [odb::dbInst_create $block $tie_master ${group}_tie_$tie_index]
           place_near $tie [expr {$group_x - 3.0 * ($tie_index + 1)}] $group_y
-          set tie_net [odb::dbNet_create $block ${group}_tie_$tie_index]
+          set tie_net [odb::dbNet_create $block ${group}_low_$tie_index]
           [$tie findITerm L_LO] connect $tie_net
           lappend spare_insts $tie
           incr tie_index
