@@ -67,7 +67,8 @@ proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set location [[$iterm getInst] getLocation]
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[join $location ,]"
+    set master [[$iterm getInst] getMaster]
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[join $location ,]/[$master getName]"
   }
   return [lsort $pins]
 }
