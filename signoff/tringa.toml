@@ -7,14 +7,15 @@ design = "design.json"
 patience = 6
 
 # The whole run reads the finished layout; -D database=4_place reads an
-# earlier stage while working.
+# earlier stage while working, and -D build=... another build folder.
 [vars]
+build    = "build/tringa"
 database = "final"
 
 [files]
-synth = "build/tringa/1_synth.v"
-odb   = "build/tringa/$database.odb"
-gds   = "build/tringa/final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/$database.odb"
+gds   = "$build/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
