@@ -23,7 +23,12 @@ R07   placement, first try                     placement  -2.03   -41.6   --    
 R07   placement, bypass FIFO moved             placement  -2.05   -41.3   --     0         --     2,166,576 (54%)  r07_place_to_global_route.rst
 R07   clock tree, tie cells split              cts        +0.23   0       +0.07  --        --     2,419,788 (61%)  r07_place_to_global_route.rst
 R07   global route, RTL f5919a4                grt        0.00    0       +0.08  0         --     2,455,945 (62%)  r07_place_to_global_route.rst
+R08   detailed route, sign-off extraction      route      -4.17   -3352   -0.06  0         0      2,461,971 (62%)  r08_route_and_signoff.rst
+R08   ECO stage, repair then reroute           eco        -0.36   -11.6   --     --        --     --               r08_route_and_signoff.rst
 ====  =======================================  =========  ======  ======  =====  ========  =====  ===============  =============================
 
 Placement slack is with ideal clocks; its worst paths are the ring outputs,
-whose forwarded clock carries the pad delay only once the tree is built.
+whose forwarded clock carries the pad delay only once the tree is built. The
+R08 route row is the sign-off command's own extraction at the slow corner
+(setup) and fast corner (hold). The ECO row gives the repair's own figure
+before its reroute, which stopped on DRT-1010, so no ECO database was saved.

@@ -78,3 +78,36 @@ it touched, repairs antennas again, connects supplies and renames the
 clashing nets. Its first run stopped on RSZ-0089 (no wire resistance for new
 buffers) and was restarted with the flow's wire RC. Figures after the ECO
 are in the run table.
+
+6 ECO runs
+==========
+
+The ECO stage ran twice on the routed database. Repair on the extracted
+parasitics took setup from -4.17 ns to -0.36 ns (TNS -11.6 ns) with 568
+buffers and 163 resized cells, and hold repair followed. Both runs then
+stopped in the ECO's detailed route on existing wires:
+
+.. code-block:: text
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2319.84, 604.8) end=(2360.16, 608.16),
+                    layer Metal3 on net rout_data_0_delayed29204
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2219.04, 862.26) end=(2221.92, 909.72),
+                    layer Metal3 on net u_core.u_tx.u_retry1.port_a_data[26]
+   Error: eco.tcl, 152 DRT-1010
+
+72 nets carry such wires, among them the ring-output delay nets that reach
+the east pads off the routing grid. The second run also rerouted the nets of
+resized cells, which did not change the list, so the wires are not made by
+the ECO's own edits. The next step is to destroy the wires of every net
+that the checker names, as the closing notes advise for DRT-1231, and to
+route the pad nets on the grid in the first place. No ECO database was
+saved.
+
+7 Finish on the routed database
+===============================
+
+To exercise the finish stage on a real routed layout, the routed database
+before the ECO was finished in a separate build folder (build/noeco, a copy
+of 6_route.odb as the ECO's output, outside make's own chain): GDS merge,
+seal ring and tiled fill took 146 s and wrote final.gds. The sign-off runs
+of that GDS are in the run table.
