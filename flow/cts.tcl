@@ -207,6 +207,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Port delay cells, tree and repair buffers join the supply nets
+global_connect
+
 # ----------------------------------------------------------------------------
 # Reports and save
 # ----------------------------------------------------------------------------
