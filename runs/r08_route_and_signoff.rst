@@ -109,5 +109,10 @@ saved.
 To exercise the finish stage on a real routed layout, the routed database
 before the ECO was finished in a separate build folder (build/noeco, a copy
 of 6_route.odb as the ECO's output, outside make's own chain): GDS merge,
-seal ring and tiled fill took 146 s and wrote final.gds. The sign-off runs
-of that GDS are in the run table.
+seal ring and tiled fill took 146 s and wrote final.gds. On that finished
+layout sign-off's routing check passed five of six items (router rules,
+opens, shorts and pins inside the die); the sixth is the top-layer item of
+the 86 chip ports on the bond pads. Antenna passed; the grid item of the
+delay cells stood as before, and the clock-tree stage now connects them.
+The DRC and LVS decks on this GDS had not finished at the end of the
+session.
