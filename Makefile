@@ -28,15 +28,15 @@ synth_INPUTS     := flow/synth.tcl flow/config.tcl $(wildcard $(DESIGN_JSON)) $(
 floorplan_INPUTS := flow/floorplan.tcl flow/macros.tcl flow/config.tcl $(BUILD_DIR)/1_synth.v \
                     $(wildcard flow/scan_replace.tcl)
 pdn_INPUTS       := flow/pdn.tcl flow/config.tcl $(BUILD_DIR)/2_floorplan.odb
-place_INPUTS     := flow/place.tcl flow/config.tcl $(BUILD_DIR)/3_pdn.odb \
+place_INPUTS     := flow/place.tcl flow/parasitics.tcl flow/config.tcl $(BUILD_DIR)/3_pdn.odb \
                     $(wildcard $(SDC_FILE)) flow/sdc/tringa.sdc $(wildcard flow/scan_stitch.tcl)
-cts_INPUTS       := flow/cts.tcl flow/corners.tcl flow/config.tcl $(BUILD_DIR)/4_place.odb \
+cts_INPUTS       := flow/cts.tcl flow/corners.tcl flow/parasitics.tcl flow/config.tcl $(BUILD_DIR)/4_place.odb \
                     $(wildcard $(SDC_FILE)) flow/sdc/tringa.sdc
-grt_INPUTS       := flow/global_route.tcl flow/corners.tcl flow/config.tcl $(BUILD_DIR)/5_cts.odb \
+grt_INPUTS       := flow/global_route.tcl flow/corners.tcl flow/parasitics.tcl flow/config.tcl $(BUILD_DIR)/5_cts.odb \
                     $(wildcard $(SDC_FILE)) flow/sdc/tringa.sdc
-route_INPUTS     := flow/route.tcl flow/corners.tcl flow/config.tcl $(BUILD_DIR)/6_1_grt.odb \
+route_INPUTS     := flow/route.tcl flow/corners.tcl flow/parasitics.tcl flow/config.tcl $(BUILD_DIR)/6_1_grt.odb \
                     $(wildcard $(SDC_FILE)) flow/sdc/tringa.sdc
-eco_INPUTS       := flow/eco.tcl flow/corners.tcl flow/config.tcl $(BUILD_DIR)/6_route.odb \
+eco_INPUTS       := flow/eco.tcl flow/corners.tcl flow/parasitics.tcl flow/config.tcl $(BUILD_DIR)/6_route.odb \
                     $(wildcard $(SDC_FILE)) flow/sdc/tringa.sdc
 finish_INPUTS    := flow/finish.tcl flow/config.tcl scripts/stream_gds.py scripts/fill.py \
                     $(BUILD_DIR)/7_eco.odb

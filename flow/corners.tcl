@@ -31,18 +31,11 @@ proc read_flow_constraints {} {
   set_false_path -to [get_ports {rout_data[*] rout_flag}]
 }
 
-proc set_flow_parasitics {} {
-  set_wire_rc -signal -layer Metal3
-  set_wire_rc -clock -layer Metal5
-}
+source flow/parasitics.tcl
 
-# Extracted parasitics a corner. The kit's rule deck holds one nominal
-# model, so the slow corner takes it 11% high and the fast corner 11% low,
-# as the sign-off extraction does. The router's patches are dropped by
+# Extracted parasitics a corner. The router's patches are dropped by
 # extraction, so the database must be written first.
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-set rc_scale(slow) 1.11
-set rc_scale(fast) 0.89
 
 proc read_extracted_parasitics {stage} {
   define_process_corner -ext_model_index 0 X

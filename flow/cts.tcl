@@ -95,13 +95,23 @@ set clock_mux [$block findInst u_rout_clk_mux.u_mux]
 set mux_input [$clock_mux findITerm A0]
 set mux_net [$mux_input getNet]
 
-# The register that makes room goes to the nearest leaf with a free load.
+# The register that makes room goes to the nearest leaf of the same tree
+# with a free load. The tree builder names a tree's buffers after its root
+# net: clkbuf_leaf_N_ROOT.
+proc clock_root {net_name} {
+  if {[regexp {^clknet_(?:leaf_[0-9]+|[0-9]+_[0-9]+_[0-9]+)_(.+)$} $net_name -> root]} {
+    return $root
+  }
+  return ""
+}
+
 proc nearest_free_leaf {inst taken} {
   lassign [$inst getLocation] x y
+  set root [clock_root $taken]
   set best NULL
   set best_distance 1e18
   foreach buffer [$::block getInsts] {
-    if {![string match clkbuf_leaf_* [$buffer getName]]} {
+    if {![string match clkbuf_leaf_*_$root [$buffer getName]]} {
       continue
     }
     set net [[driver_iterm_of_inst $buffer] getNet]
@@ -152,6 +162,45 @@ if {[$mux_net getName] ne $leaf_name} {
   $mux_input connect $leaf
 }
 utl::report "rout_clk: forwarded from leaf $leaf_name, [dict get $leaf_votes $leaf_name] of 17 ring output registers"
+
+# ----------------------------------------------------------------------------
+# Registers left on the trunk
+# ----------------------------------------------------------------------------
+# The tree builder hung three registers on a level-5 trunk net, up to 1.1 mm
+# from its buffer; on the routed layout of R08 they saw 322 ps of clock slew
+# at the typical corner. A register more than 150 um from the buffer that
+# clocks it moves to the nearest leaf of its tree with a free load.
+set far_limit 150000
+set far_moves 0
+foreach net [$block getNets] {
+  set driver [driver_iterm $net]
+  if {$driver eq "NULL" || [clock_root [$net getName]] eq ""
+      || [string match clknet_leaf_* [$net getName]]} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] dx dy
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"
+        || [string match clk* [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {abs($x - $dx) + abs($y - $dy) <= $far_limit} {
+      continue
+    }
+    set target [nearest_free_leaf $inst [$net getName]]
+    if {$target eq "NULL"} {
+      utl::warn FLW 31 "no free leaf near [$inst getName] on [$net getName]"
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $target
+    incr far_moves
+    utl::report "clock: [$inst getName] moved from [$net getName] to [$target getName]"
+  }
+}
+utl::report "clock: $far_moves registers moved from trunk nets to leaves"
 
 # ----------------------------------------------------------------------------
 # Ring port delays by hand

@@ -21,7 +21,12 @@ set row_fill {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 # ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
-read_extracted_parasitics 7_eco_before
+# The route stage extracts each corner after saving its database. They are
+# read here, not extracted again, so that this session's wires are the ones
+# that the router wrote.
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $build_dir 6_route_$corner.spef]
+}
 
 report_worst_slack -max
 report_worst_slack -min
@@ -117,21 +122,42 @@ if {$needed} {
   filler_placement $row_fill
   global_connect
 
+  # The router cannot read back every wire that it wrote: where a path turns
+  # onto a point with a wire extension, the reader joins the segment before
+  # the turn to the point after it and stops on a diagonal (DRT-1010, on 72
+  # nets in the first ECO runs, none of them diagonal in the database). The
+  # nets whose wires hold an extended point are routed again with the
+  # touched ones.
+  proc has_extended_point {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$op == $::odb::dbWireDecoder_POINT_EXT} {
+        return 1
+      }
+    }
+    return 0
+  }
+
   set touched 0
+  set extended 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
     set name [$net getName]
+    set wire [$net getWire]
     if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
-      set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
       incr touched
+    } elseif {$wire ne "NULL" && [has_extended_point $wire]} {
+      odb::dbWire_destroy $wire
+      incr extended
     }
   }
-  utl::report "eco: $touched nets rerouted"
+  utl::report "eco: $touched touched nets and $extended nets with extended points rerouted"
 
   global_route -end_incremental -congestion_report_file [file join $report_dir 7_eco_congestion.rpt]
   detailed_route -output_drc [file join $report_dir 7_eco_drc.rpt] -verbose 1

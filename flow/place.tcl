@@ -32,8 +32,8 @@ if {[file exists $sdc_file]} {
   read_sdc $plain_sdc
 }
 
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal5
+source flow/parasitics.tcl
+set_flow_parasitics slow
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 
 # ----------------------------------------------------------------------------
