@@ -277,7 +277,18 @@ repair_design_every_mode
 repair_timing -setup -setup_margin 0.0 -verbose
 repair_timing -hold -hold_margin 0.08 -verbose
 detailed_placement
-global_route -end_incremental -congestion_report_file [file join $report_dir 6_route_congestion_repair.rpt]
+# The incremental reroute runs no congestion iterations of its own, and with
+# the correlated wire parasitics the repair's 400 buffers and 180 hold
+# buffers left overflow there (GRT-0116) where the first route had none. The
+# block is routed again from scratch once repair is done.
+global_route -end_incremental -allow_congestion
+if {[catch {
+  global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file [file join $report_dir 6_route_congestion_repair.rpt]
+} message]} {
+  write_db [file join $build_dir 6_1_grt_failed.odb]
+  error "global route after repair: $message"
+}
 
 repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
 check_placement -verbose
