@@ -290,6 +290,18 @@ if {[catch {
   error "global route after repair: $message"
 }
 
+# The fresh route differs from the incremental one that repair saw: setup
+# went from -0.21 to -0.52 ns. One more round of setup repair runs on the
+# final routes, and its few nets are rerouted incrementally.
+estimate_parasitics -global_routing
+if {[sta::worst_slack -max] < 0.0} {
+  utl::report [format "global route: setup %.3f ns on the fresh route, repairing again" [sta::worst_slack -max]]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0.0 -verbose
+  detailed_placement
+  global_route -end_incremental -congestion_report_file [file join $report_dir 6_route_congestion_repair2.rpt]
+}
+
 repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
 check_placement -verbose
 
