@@ -37,14 +37,25 @@ FILLER, NOFILL, SLIT = 22, 23, 24
 # Fill patterns, um
 # ----------------------------------------------------------------------------
 # Metal fill: squares on a fixed grid, then smaller squares in what is left,
-# as (size, space) pairs. Spacing to drawn metal is above the 0.42 um minimum
-# to keep coupling low. Metal3 to Metal5 already carry the pads, the SRAMs
-# and the grid, so their grid is sparser to stay well below the 60% maximum.
-METAL_SPACE = 1.0
-DENSE_PASSES = [(3.0, 1.2), (1.2, 0.8)]
-SPARSE_PASSES = [(3.0, 1.6), (1.2, 0.8)]
+# as (size, space) pairs, then the channels between routed wires. The
+# space to drawn metal is the 0.42 um minimum with 10 nm in hand: with 1.0 um
+# the routed core reached only 12.8% on Metal2 in an 800 um window (25% is
+# the minimum) and 27.8% over the die (35%). Metal1 and Metal2 take the dense
+# grid, 69% where nothing else is drawn; Metal3 to Metal5, which also carry
+# the pads, the SRAMs and the grid, take 51%, below the 60% global and 75%
+# local maxima.
+METAL_SPACE = 0.43
+DENSE_PASSES = [(3.0, 0.6), (1.2, 0.45), (1.0, 0.45)]
+SPARSE_PASSES = [(3.0, 1.2), (1.2, 0.45), (1.0, 0.45)]
 METAL_PASSES = {"Metal1": DENSE_PASSES, "Metal2": DENSE_PASSES, "Metal3": SPARSE_PASSES,
                 "Metal4": SPARSE_PASSES, "Metal5": SPARSE_PASSES}
+
+# Channel fill: pieces at least the 1.0 um minimum fill width across, cut
+# into tiles below the 5.0 um maximum with more than the 0.42 um fill space
+# between them.
+CHANNEL_MIN_WIDTH = 1.0
+CHANNEL_TILE = 4.5
+CHANNEL_SPACE = 0.5
 
 # Activ fill: 3.4 um squares on a 5 um grid, each crossed by two GatPoly
 # stripes that overhang the square by 0.2 to 0.35 um, as in a dummy device.
@@ -170,9 +181,26 @@ for name, number in METALS.items():
     for size, space in passes:
         cell = fill_cell(f"fill_{name}_{size:g}", [((number, FILLER), (0, 0, size, size))])
         box = pya.Box(0, 0, um(size), um(size))
-        last = (size, space) == passes[-1]
-        free = place_fill(free, cell, box, um(size + space), um(space), not last)
+        free = place_fill(free, cell, box, um(size + space), um(space), True)
         log(f"{name}: {count_placed(cell)} squares of {size:g} um")
+
+    # Channels between routed wires, too narrow for the square grid: what is
+    # left at least the minimum fill width across, cut into tiles no wider
+    # than the maximum fill width, with the minimum fill space between them.
+    half = um(CHANNEL_MIN_WIDTH / 2)
+    channels = free.sized(-half).sized(half)
+    tiles = pya.Region()
+    pitch = um(CHANNEL_TILE + CHANNEL_SPACE)
+    area = inside.bbox()
+    for x in range(area.left - area.left % pitch, area.right, pitch):
+        tiles.insert(pya.Box(x, area.bottom, x + um(CHANNEL_TILE), area.top))
+    columns = channels & tiles
+    tiles = pya.Region()
+    for y in range(area.bottom - area.bottom % pitch, area.top, pitch):
+        tiles.insert(pya.Box(area.left, y, area.right, y + um(CHANNEL_TILE)))
+    pieces = (columns & tiles).sized(-half).sized(half)
+    top_cell.shapes(layer((number, FILLER))).insert(pieces)
+    log(f"{name}: {pieces.count()} channel pieces, {pieces.area() / UM ** 2 / 1e6:.3f} mm2")
 
 # ----------------------------------------------------------------------------
 # Activ and GatPoly fill
