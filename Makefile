@@ -293,7 +293,7 @@ signoff:
 	scripts/x_check_sim.sh $(BUILD_DIR)/final.v $(X_CHECK_WORK)_final
 	openroad -python -exit scripts/check_floorplan.py --db $(BUILD_DIR)/final.odb --settings flow/config.tcl
 	openroad -python -exit scripts/check_pads.py $(BUILD_DIR)/final.odb --work $(OWN_CHECKS)/pads
-	openroad -python -exit scripts/check_spares.py $(BUILD_DIR)/final.odb --map $(BUILD_DIR)/spare_cells.txt --work $(OWN_CHECKS)/spares
+	openroad -python -exit scripts/check_spares.py $(BUILD_DIR)/final.odb --map $(BUILD_DIR)/spare_cells_final.txt --work $(OWN_CHECKS)/spares
 	python3 scripts/check_power_workloads.py $(BUILD_DIR)/final.v --work $(OWN_CHECKS)/power
 	$(MAKE) check-bad pads-bad spares-bad power-bad
 

@@ -10,17 +10,64 @@ read_db [file join $build_dir 7_eco.odb]
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Supplies of kept cells
+# ----------------------------------------------------------------------------
+# global_connect passes over dont_touch cells, so the ring-port delay cells
+# of the clock-tree stage kept their supply pins off the nets (404 pins in
+# sign-off's grid check of the routed layout). Their rails abut the row
+# rails, so only the database's connections are missing.
+set kept {}
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend kept $inst
+      break
+    }
+  }
+}
+foreach inst $kept {
+  $inst setDoNotTouch 0
+}
+global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+utl::report "finish: supply pins of [llength $kept] kept cells connected"
+
+# ----------------------------------------------------------------------------
+# Spare-cell map of the final layout
+# ----------------------------------------------------------------------------
+# Repair after global routing legalizes around the spares and may move them:
+# the map of the global-route stage is written again from this database.
+set spare_map [open [file join $build_dir spare_cells_final.txt] w]
+puts $spare_map "# written by flow/finish.tcl from the final database"
+puts $spare_map [format "%-8s %-24s %-18s %10s %10s" group instance master x_um y_um]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {[regexp {^(spare_[0-9]+)_} [$inst getName] -> group]} {
+    lassign [$inst getLocation] x y
+    puts $spare_map [format "%-8s %-24s %-18s %10.2f %10.2f" $group [$inst getName] \
+      [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+}
+close $spare_map
+
+# ----------------------------------------------------------------------------
 # Database, DEF and netlist
 # ----------------------------------------------------------------------------
 write_db [file join $build_dir final.odb]
 set final_def [file join $build_dir final.def]
 write_def $final_def
 
-# Fill and decap have no function and stay out of the netlist.
+# Fill, decap and the I/O ring's fillers and corners have no function and
+# stay out of the netlist.
 set physical_only {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
-    if {[regexp {^sg13g2_(fill|decap)_} [$master getName]]} {
+    if {[regexp {^sg13g2_((fill|decap)_|Filler[0-9]+$|Corner$)} [$master getName]]} {
       lappend physical_only [$master getName]
     }
   }
