@@ -134,11 +134,13 @@ def cell_models(kit, work, masters):
             out.write(PAD_DRIVES.replace("DRIVE", drive))
     modelled |= set(re.findall(r"^module\s+(\w+)", open(io_v).read(), re.M))
 
-    # Bond pads have a layout only
+    # Bond pads have a layout only. Their pin is written as an input, which
+    # only reads the chip port: as an inout on an input port, Verilator
+    # refuses the final netlist (ASSIGNIN).
     stubs_v = os.path.join(work, "bond_pads.v")
     with open(stubs_v, "w") as out:
         for name in sorted(m for m in masters if m.startswith("bondpad_")):
-            out.write(f"module {name} (inout pad);\nendmodule\n")
+            out.write(f"module {name} (input pad);\nendmodule\n")
             modelled.add(name)
 
     sram_dir = os.path.join(kit, "sg13g2_sram", "verilog")
