@@ -153,9 +153,13 @@ $(BUILD_DIR)/6_route.png: $(STAMPS)/route_image.sha
 	$(call run_stage,6_route_image,STAGE=6_route $(XVFB) openroad -no_splash -gui flow/report.tcl)
 	@test -f $@
 
+# Two ECO rounds, each in its own session: the second repairs on the first
+# one's extraction (flow/eco.tcl).
 $(BUILD_DIR)/7_eco.odb: $(STAMPS)/eco.sha
-	@rm -f $@
-	$(call run_stage,7_eco,$(OPENROAD) flow/eco.tcl)
+	@rm -f $@ $(BUILD_DIR)/7_eco_1.odb
+	$(call run_stage,7_eco_1,ECO_ROUND=1 $(OPENROAD) flow/eco.tcl)
+	@test -f $(BUILD_DIR)/7_eco_1.odb
+	$(call run_stage,7_eco_2,ECO_ROUND=2 $(OPENROAD) flow/eco.tcl)
 	@test -f $@
 
 # Every mode at one corner a session, on a stage's own extraction: the ring

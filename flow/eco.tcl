@@ -6,7 +6,24 @@ source flow/config.tcl
 set_thread_count $thread_count
 source flow/corners.tcl
 
-read_db [file join $build_dir 6_route.odb]
+# Two rounds, each in a session of its own: the first repairs on the route
+# stage's extraction and writes 7_eco_1, the second repairs what the first
+# left on that layout's own extraction and writes 7_eco. Extraction drops the
+# router's patches from the session's database, so a round cannot go on in
+# the session that extracted.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$eco_round == 1} {
+  set eco_input  6_route
+  set eco_output 7_eco_1
+} elseif {$eco_round == 2} {
+  set eco_input  7_eco_1
+  set eco_output 7_eco
+} else {
+  error "ECO_ROUND must be 1 or 2, not $eco_round"
+}
+utl::report "eco: round $eco_round, $eco_input to $eco_output"
+
+read_db [file join $build_dir $eco_input.odb]
 set block [ord::get_db_block]
 read_flow_constraints
 set_dont_use $dont_use_cells
@@ -21,11 +38,11 @@ set row_fill {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 # ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
-# The route stage extracts each corner after saving its database. They are
+# The stage before extracts each corner after saving its database. They are
 # read here, not extracted again, so that this session's wires are the ones
 # that the router wrote.
 foreach corner {slow fast} {
-  read_spef -corner $corner [file join $build_dir 6_route_$corner.spef]
+  read_spef -corner $corner [file join $build_dir ${eco_input}_$corner.spef]
 }
 
 report_worst_slack -max
@@ -33,11 +50,11 @@ report_worst_slack -min
 report_tns -max
 report_tns -min
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} \
-  > [file join $report_dir 7_eco_before_setup.rpt]
+  > [file join $report_dir ${eco_output}_before_setup.rpt]
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} \
-  > [file join $report_dir 7_eco_before_hold.rpt]
+  > [file join $report_dir ${eco_output}_before_hold.rpt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
-  > [file join $report_dir 7_eco_before_electrical.rpt]
+  > [file join $report_dir ${eco_output}_before_electrical.rpt]
 
 # Pad pins and ports are left out of the count: the board's 10 pF load
 # passes the output pads' Liberty limits, inside their tables, and no cell
@@ -59,7 +76,7 @@ proc core_violations {report} {
 
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
-set electrical_before [core_violations [file join $report_dir 7_eco_before_electrical.rpt]]
+set electrical_before [core_violations [file join $report_dir ${eco_output}_before_electrical.rpt]]
 utl::report [format "eco: before, setup %.3f ns, hold %.3f ns, %d slew, capacitance and fanout violations in the core" \
   $setup_before $hold_before $electrical_before]
 
@@ -78,10 +95,149 @@ proc net_signature {net} {
   return [lsort $pins]
 }
 
+# ----------------------------------------------------------------------------
+# Test clock multiplexer
+# ----------------------------------------------------------------------------
+# In shift and capture the host registers take the core clock through
+# u_lclk_mux. The tree builder hung its A1 pin on a leaf of the core tree, so
+# those registers saw the whole core tree and then the host tree: on the
+# routed layout of R09 the host port registers came 1.58 ns after the mean of
+# the port registers in the scan modes, where the limit is 1.2 ns. The pin
+# moves to the core tree net whose arrival comes nearest the core registers'
+# mean arrival less the host tree's latency behind the multiplexer, among
+# the trunk nets within 250 um that have a free load. In the functional modes
+# the multiplexer passes lclk and the pin is only a load. The latencies are
+# read here, in the flow's functional mode, on the extracted parasitics: the
+# host tree's from lclk's own arrival at A0, which takes the same path from
+# the multiplexer down. The first round moves the pin; the second reports.
+proc pin_arrival {name} {
+  set latest ""
+  foreach vertex [[get_pins $name] vertices] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set time [[$paths next] arrival]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+    $paths finish
+  }
+  return $latest
+}
+
+# Register and latch clock pins below a net, through buffers and inverters
+proc clock_sinks_below {net} {
+  set sinks {}
+  set stack [list $net]
+  while {[llength $stack]} {
+    set current [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[regexp {^sg13g2_(buf|inv|lgcp|slgcp)_} [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend stack [$output getNet]
+          }
+        }
+      } elseif {![$master isBlock] && [[$iterm getMTerm] getName] in {CLK GATE_N}} {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+# Pins that no clock reaches in this mode (a register clocked only in test)
+# are left out; none reached is an error.
+proc mean_arrival {pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set time [pin_arrival $pin]
+    if {$time ne ""} {
+      set total [expr {$total + $time}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no clock arrival at any of [llength $pins] pins"
+  }
+  return [expr {$total / $count}]
+}
+
+set test_clock_move {}
+# Arrivals are searched only once a slack has been asked for.
+sta::worst_slack -max
+set test_mux [$block findInst u_lclk_mux.u_mux]
+if {$test_mux eq "NULL"} {
+  error "u_lclk_mux.u_mux not found"
+}
+set core_sinks {}
+foreach root {clk_pad clk_pad_regs} {
+  set root_buffer [$block findInst clkbuf_0_$root]
+  if {$root_buffer eq "NULL"} {
+    error "clock tree root clkbuf_0_$root not found"
+  }
+  set core_sinks [concat $core_sinks [clock_sinks_below [[$root_buffer findITerm X] getNet]]]
+}
+set host_sinks [clock_sinks_below [[$test_mux findITerm X] getNet]]
+if {[llength $core_sinks] == 0 || [llength $host_sinks] == 0} {
+  error "test clock: [llength $core_sinks] core and [llength $host_sinks] host clock sinks found"
+}
+set core_mean [mean_arrival $core_sinks]
+set host_mean [mean_arrival $host_sinks]
+set target [expr {$core_mean - ($host_mean - [pin_arrival u_lclk_mux.u_mux/A0])}]
+set a1_iterm [$test_mux findITerm A1]
+set a1_now [pin_arrival u_lclk_mux.u_mux/A1]
+if {$a1_now eq ""} {
+  error "no clock arrival at u_lclk_mux.u_mux/A1"
+}
+utl::report [format "test clock: core registers %.3f ns, host registers %.3f ns after lclk at A0; A1 on %s at %.3f ns, target %.3f ns" \
+  [expr {$core_mean * 1e9}] [expr {($host_mean - [pin_arrival u_lclk_mux.u_mux/A0]) * 1e9}] \
+  [[$a1_iterm getNet] getName] [expr {$a1_now * 1e9}] [expr {$target * 1e9}]]
+lassign [$test_mux getLocation] mux_x mux_y
+set best_net NULL
+set best_error [expr {abs($a1_now - $target)}]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^clkbuf_[0-9_]+_clk_pad(_regs)?$} $name]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {abs($x - $mux_x) + abs($y - $mux_y) > 250000} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {[llength [$net getITerms]] - 1 >= 8} {
+    continue
+  }
+  set time [pin_arrival $name/X]
+  if {$time eq ""} {
+    continue
+  }
+  set error [expr {abs($time - $target)}]
+  if {$error < $best_error - 20e-12} {
+    set best_error $error
+    set best_net $net
+  }
+}
+# The first round decides; the second only reports.
+if {$best_net ne "NULL" && $eco_round == 1} {
+  set test_clock_move $best_net
+  utl::report [format "test clock: A1 moves to %s, %.3f ns from the target" [$best_net getName] [expr {$best_error * 1e9}]]
+} else {
+  utl::report "test clock: A1 stays on [[$a1_iterm getNet] getName]"
+}
+
 set eco_setup_margin 0.05
 set eco_hold_margin  0.05
 set needed [expr {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin
-                  || $electrical_before > 0}]
+                  || $electrical_before > 0 || $test_clock_move ne {}}]
 if {$needed} {
   set signatures [dict create]
   foreach net [$block getNets] {
@@ -92,6 +248,11 @@ if {$needed} {
   set masters [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+
+  if {$test_clock_move ne {}} {
+    $a1_iterm disconnect
+    $a1_iterm connect $test_clock_move
   }
 
   remove_fillers
@@ -159,19 +320,19 @@ if {$needed} {
   }
   utl::report "eco: $touched touched nets and $extended nets with extended points rerouted"
 
-  global_route -end_incremental -congestion_report_file [file join $report_dir 7_eco_congestion.rpt]
-  detailed_route -output_drc [file join $report_dir 7_eco_drc.rpt] -verbose 1
+  global_route -end_incremental -congestion_report_file [file join $report_dir ${eco_output}_congestion.rpt]
+  detailed_route -output_drc [file join $report_dir ${eco_output}_drc.rpt] -verbose 1
 
   # Rerouted nets can break the antenna rule again.
   set antenna_rounds 0
-  while {[check_antennas -report_file [file join $report_dir 7_eco_antenna.rpt]] > 0 && $antenna_rounds < 3} {
+  while {[check_antennas -report_file [file join $report_dir ${eco_output}_antenna.rpt]] > 0 && $antenna_rounds < 3} {
     incr antenna_rounds
     remove_fillers
     repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
     detailed_placement
     filler_placement $row_fill
     global_connect
-    detailed_route -output_drc [file join $report_dir 7_eco_drc.rpt] -verbose 1
+    detailed_route -output_drc [file join $report_dir ${eco_output}_drc.rpt] -verbose 1
   }
 } else {
   utl::report "eco: no violation to repair"
@@ -190,25 +351,28 @@ foreach net [$block getNets] {
   }
 }
 
-write_db [file join $build_dir 7_eco.odb]
+write_db [file join $build_dir $eco_output.odb]
 
 set report_error [catch {
   if {$needed} {
     utl::report "eco: [drt::detailed_route_num_drvs] violations after detailed routing"
-    read_extracted_parasitics 7_eco
   }
-  utl::report "eco: [check_antennas -report_file [file join $report_dir 7_eco_antenna.rpt]] antenna violations"
+  # The second round reads the first one's extraction.
+  if {$needed || $eco_round == 1} {
+    read_extracted_parasitics $eco_output
+  }
+  utl::report "eco: [check_antennas -report_file [file join $report_dir ${eco_output}_antenna.rpt]] antenna violations"
   report_worst_slack -max
   report_worst_slack -min
   report_tns -max
   report_tns -min
   report_design_area
   report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} \
-    > [file join $report_dir 7_eco_setup.rpt]
+    > [file join $report_dir ${eco_output}_setup.rpt]
   report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} \
-    > [file join $report_dir 7_eco_hold.rpt]
+    > [file join $report_dir ${eco_output}_hold.rpt]
   report_check_types -max_slew -max_capacitance -max_fanout -violators \
-    > [file join $report_dir 7_eco_electrical.rpt]
+    > [file join $report_dir ${eco_output}_electrical.rpt]
 } message]
 if {$report_error} {
   utl::warn FLW 71 "eco reports failed: $message"

@@ -40,22 +40,32 @@ FILLER, NOFILL, SLIT = 22, 23, 24
 # as (size, space) pairs, then the channels between routed wires. The
 # space to drawn metal is the 0.42 um minimum with 10 nm in hand: with 1.0 um
 # the routed core reached only 12.8% on Metal2 in an 800 um window (25% is
-# the minimum) and 27.8% over the die (35%). Metal1 and Metal2 take the dense
-# grid, 69% where nothing else is drawn; Metal3 to Metal5, which also carry
-# the pads, the SRAMs and the grid, take 51%, below the 60% global and 75%
-# local maxima.
+# the minimum) and 27.8% over the die (35%). Metal1 takes the dense grid,
+# 69% where nothing else is drawn; Metal4 and Metal5, which also carry the
+# pads, the SRAMs and the grid, take 51%, below the 60% global and 75% local
+# maxima.
+#
+# Metal2 and Metal3 carry most of the routing, and between their wires and
+# via pads the square grids left the 800 um windows over the logic at 22.7%
+# (Metal2) and 24.7% (Metal3) on the routed layout of R09, where 46% and 35%
+# of the window was free. These two layers take no squares: the free area
+# is cut by the grid's own tiles and gaps, and every part that is at least
+# the minimum fill width across stays (34% and 31% in those windows). Where
+# nothing is drawn this is the same grid as the squares.
 METAL_SPACE = 0.43
 DENSE_PASSES = [(3.0, 0.6), (1.2, 0.45), (1.0, 0.45)]
 SPARSE_PASSES = [(3.0, 1.2), (1.2, 0.45), (1.0, 0.45)]
-METAL_PASSES = {"Metal1": DENSE_PASSES, "Metal2": DENSE_PASSES, "Metal3": SPARSE_PASSES,
+METAL_PASSES = {"Metal1": DENSE_PASSES, "Metal2": [], "Metal3": [],
                 "Metal4": SPARSE_PASSES, "Metal5": SPARSE_PASSES}
 
-# Channel fill: pieces at least the 1.0 um minimum fill width across, cut
-# into tiles below the 5.0 um maximum with more than the 0.42 um fill space
-# between them.
+# Channel fill, as (tile, space) a layer: pieces at least the 1.0 um minimum
+# fill width across, cut into tiles below the 5.0 um maximum fill width with
+# more than the 0.42 um fill space between them.
 CHANNEL_MIN_WIDTH = 1.0
-CHANNEL_TILE = 4.5
-CHANNEL_SPACE = 0.5
+CHANNEL_GRID = {"Metal1": (4.5, 0.5), "Metal2": (3.0, 0.6), "Metal3": (3.0, 0.9),
+                "Metal4": (4.5, 0.5), "Metal5": (4.5, 0.5)}
+FILL_WIDTH = 1.0
+FILL_SPACE = 0.42
 
 # Activ fill: 3.4 um squares on a 5 um grid, each crossed by two GatPoly
 # stripes that overhang the square by 0.2 to 0.35 um, as in a dummy device.
@@ -184,23 +194,54 @@ for name, number in METALS.items():
         free = place_fill(free, cell, box, um(size + space), um(space), True)
         log(f"{name}: {count_placed(cell)} squares of {size:g} um")
 
-    # Channels between routed wires, too narrow for the square grid: what is
-    # left at least the minimum fill width across, cut into tiles no wider
-    # than the maximum fill width, with the minimum fill space between them.
+    # Channels between routed wires, too narrow for the square grid, or on
+    # Metal2 and Metal3 the whole free area: what is left at least the
+    # minimum fill width across, cut into the layer's tiles.
+    # A piece that then breaks the fill width or space rule (a notch, or an
+    # edge of a cut corner) is split into rectangles, each shrunk by half
+    # the fill space, so that its parts stand apart; parts under the
+    # minimum width are dropped.
     half = um(CHANNEL_MIN_WIDTH / 2)
-    channels = free.sized(-half).sized(half)
+    channels = free.sized(-half, -half, 4).sized(half, half, 4)
+    tile, tile_space = CHANNEL_GRID[name]
     tiles = pya.Region()
-    pitch = um(CHANNEL_TILE + CHANNEL_SPACE)
+    pitch = um(tile + tile_space)
     area = inside.bbox()
     for x in range(area.left - area.left % pitch, area.right, pitch):
-        tiles.insert(pya.Box(x, area.bottom, x + um(CHANNEL_TILE), area.top))
+        tiles.insert(pya.Box(x, area.bottom, x + um(tile), area.top))
     columns = channels & tiles
     tiles = pya.Region()
     for y in range(area.bottom - area.bottom % pitch, area.top, pitch):
-        tiles.insert(pya.Box(area.left, y, area.right, y + um(CHANNEL_TILE)))
-    pieces = (columns & tiles).sized(-half).sized(half)
+        tiles.insert(pya.Box(area.left, y, area.right, y + um(tile)))
+    pieces = (columns & tiles).sized(-half, -half, 4).sized(half, half, 4)
+    pieces.merged_semantics = True
+    errors = pya.Region()
+    errors.insert(pieces.width_check(um(FILL_WIDTH)).polygons(1))
+    errors.insert(pieces.space_check(um(FILL_SPACE)).polygons(1))
+    broken = pieces.interacting(errors)
+    pieces -= broken
+    parts = pya.Region()
+    shrink = um(FILL_SPACE / 2) + 10
+    for polygon in broken.each():
+        for part in polygon.decompose_trapezoids(pya.Polygon.TD_htrapezoids):
+            box = part.bbox().enlarged(-shrink, -shrink)
+            if part.is_box() and min(box.width(), box.height()) >= um(FILL_WIDTH):
+                parts.insert(box)
+    pieces += parts
+    # Parts of a split piece that still meet another piece too closely are
+    # dropped.
+    errors = pya.Region()
+    errors.insert(pieces.width_check(um(FILL_WIDTH)).polygons(1))
+    errors.insert(pieces.space_check(um(FILL_SPACE)).polygons(1))
+    dropped = pieces.interacting(errors)
+    pieces -= dropped
+    left = pieces.width_check(um(FILL_WIDTH)).count() + pieces.space_check(um(FILL_SPACE)).count()
+    if left:
+        fail(f"{name}: {left} fill width or space errors left in the channel pieces")
     top_cell.shapes(layer((number, FILLER))).insert(pieces)
-    log(f"{name}: {pieces.count()} channel pieces, {pieces.area() / UM ** 2 / 1e6:.3f} mm2")
+    log(f"{name}: {pieces.count()} channel pieces ({broken.count()} split into {parts.count()} rectangles, "
+        f"{dropped.count()} dropped), "
+        f"{pieces.area() / UM ** 2 / 1e6:.3f} mm2")
 
 # ----------------------------------------------------------------------------
 # Activ and GatPoly fill
