@@ -153,13 +153,10 @@ $(BUILD_DIR)/6_route.png: $(STAMPS)/route_image.sha
 	$(call run_stage,6_route_image,STAGE=6_route $(XVFB) openroad -no_splash -gui flow/report.tcl)
 	@test -f $@
 
-# Two ECO rounds, each in its own session: the second repairs on the first
-# one's extraction (flow/eco.tcl).
+# One ECO round; flow/eco.tcl can run a second (ECO_ROUNDS=2).
 $(BUILD_DIR)/7_eco.odb: $(STAMPS)/eco.sha
-	@rm -f $@ $(BUILD_DIR)/7_eco_1.odb
-	$(call run_stage,7_eco_1,ECO_ROUND=1 $(OPENROAD) flow/eco.tcl)
-	@test -f $(BUILD_DIR)/7_eco_1.odb
-	$(call run_stage,7_eco_2,ECO_ROUND=2 $(OPENROAD) flow/eco.tcl)
+	@rm -f $@
+	$(call run_stage,7_eco,$(OPENROAD) flow/eco.tcl)
 	@test -f $@
 
 # Every mode at one corner a session, on a stage's own extraction: the ring
@@ -181,6 +178,23 @@ $(BUILD_DIR)/final.gds: $(STAMPS)/finish.sha
 	@rm -f $@
 	$(call run_stage,8_finish,$(FINISH_OPENROAD) flow/finish.tcl)
 	@test -f $@
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Abstract LEF, netlists, SPEF and a timing model at each corner, the
+# functional constraints, with the GDS, the spare map and the scan chains,
+# in $(BUILD_DIR)/handoff. Each corner is written in a session of its own.
+HANDOFF := $(BUILD_DIR)/handoff
+.PHONY: handoff
+handoff: $(BUILD_DIR)/final.gds
+	@mkdir -p $(HANDOFF)
+	$(call run_stage,9_handoff_slow,HANDOFF_CORNER=slow $(FINISH_OPENROAD) flow/handoff.tcl)
+	$(call run_stage,9_handoff_fast,HANDOFF_CORNER=fast $(FINISH_OPENROAD) flow/handoff.tcl)
+	cp $(BUILD_DIR)/final.gds $(HANDOFF)/tringa_chip.gds
+	cp $(BUILD_DIR)/spare_cells_final.txt $(HANDOFF)/spare_cells.txt
+	cp $(BUILD_DIR)/scan_chains.txt $(HANDOFF)/scan_chains.txt
+	@ls -l $(HANDOFF)
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan check
@@ -290,7 +304,7 @@ model:
 # on the final netlist and database.
 SHIFT_WORK := build/dft/shift
 signoff:
-	$(MAKE) gds image route-image
+	$(MAKE) gds image route-image handoff
 	signoff run signoff/tringa.toml --out build/signoff/tringa
 	python3 scripts/scan_shift_sim.py $(BUILD_DIR)/final.v --chains $(BUILD_DIR)/scan_chains.txt --work $(SHIFT_WORK)
 	$(MAKE) scan-shift-bad

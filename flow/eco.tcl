@@ -6,21 +6,19 @@ source flow/config.tcl
 set_thread_count $thread_count
 source flow/corners.tcl
 
-# Two rounds, each in a session of its own: the first repairs on the route
-# stage's extraction and writes 7_eco_1, the second repairs what the first
-# left on that layout's own extraction and writes 7_eco. Extraction drops the
+# One round by default. With ECO_ROUNDS=2 a second round, in a session of
+# its own, repairs what the first left on the first round's own extraction;
+# the first then writes 7_eco_1 and the second 7_eco. Extraction drops the
 # router's patches from the session's database, so a round cannot go on in
-# the session that extracted.
+# the session that extracted. The make flow runs one round: in both trials
+# of a second round its reroute made setup worse (see the end of this file).
+set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-if {$eco_round == 1} {
-  set eco_input  6_route
-  set eco_output 7_eco_1
-} elseif {$eco_round == 2} {
-  set eco_input  7_eco_1
-  set eco_output 7_eco
-} else {
-  error "ECO_ROUND must be 1 or 2, not $eco_round"
+if {$eco_rounds ni {1 2} || $eco_round ni {1 2} || $eco_round > $eco_rounds} {
+  error "ECO_ROUND $eco_round of ECO_ROUNDS $eco_rounds: one or two rounds"
 }
+set eco_input  [expr {$eco_round == 1 ? "6_route" : "7_eco_1"}]
+set eco_output [expr {$eco_round == $eco_rounds ? "7_eco" : "7_eco_$eco_round"}]
 utl::report "eco: round $eco_round, $eco_input to $eco_output"
 
 read_db [file join $build_dir $eco_input.odb]
@@ -234,6 +232,73 @@ if {$best_net ne "NULL" && $eco_round == 1} {
   utl::report "test clock: A1 stays on [[$a1_iterm getNet] getName]"
 }
 
+# ----------------------------------------------------------------------------
+# Slew that repair_design leaves
+# ----------------------------------------------------------------------------
+# On the extracted layout of the first ECO round, repair_design left 72 slew
+# violations in the core: SRAM address and enable pins behind a buf_1 that
+# drives 0.14 pF (1.23 ns against the macro's 0.595 ns), and gates such as an
+# o21ai_1 driving 0.2 pF of routed wire (2.95 ns against 2.51). Each driver
+# still over a limit after repair is dealt with here: a buffer becomes a
+# buf_8, and any other cell gets a buf_8 beside it that takes over its loads.
+# Pad pins and ports are left out, as in the count above; so are clock-tree
+# buffers, kept cells and macros.
+proc repair_remaining_slew {report} {
+  report_check_types -max_slew -violators > $report
+  set channel [open $report r]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set done {}
+  set resized 0
+  set inserted 0
+  foreach line $lines {
+    if {![string match "*VIOLATED*" $line]} {
+      continue
+    }
+    set name [lindex $line 0]
+    if {[string first / $name] < 0 || [string match u_pad_*/pad $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set net_name [get_full_name $net]
+    if {[lsearch -exact $done $net_name] >= 0} {
+      continue
+    }
+    lappend done $net_name
+    set db_net [$::block findNet $net_name]
+    set driver NULL
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || [$driver isDoNotTouch] || [[$driver getMaster] isBlock]
+        || [string match clkbuf* [$driver getName]] || [$db_net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^sg13g2_buf_(1|2|4)$} $master]} {
+      replace_cell [$driver getName] sg13g2_buf_8
+      incr resized
+    } else {
+      lassign [$driver getLocation] x y
+      set index [expr {$resized + $inserted}]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name slew_fix_${::eco_round}_$index -net_name slew_fix_net_${::eco_round}_$index
+      incr inserted
+    }
+  }
+  utl::report "eco: slew left after repair on [llength $done] nets: $resized buffers resized, $inserted buffers inserted"
+}
+
 set eco_setup_margin 0.05
 set eco_hold_margin  0.05
 set needed [expr {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin
@@ -264,6 +329,7 @@ if {$needed} {
   repair_design_every_mode
   repair_timing -setup -setup_margin $eco_setup_margin -verbose
   repair_timing -hold -hold_margin $eco_hold_margin -verbose
+  repair_remaining_slew [file join $report_dir ${eco_output}_slew_left.rpt]
 
   # Unchanged cells are locked, so that only new and resized cells move.
   set fixed_insts {}
@@ -358,7 +424,7 @@ set report_error [catch {
     utl::report "eco: [drt::detailed_route_num_drvs] violations after detailed routing"
   }
   # The second round reads the first one's extraction.
-  if {$needed || $eco_round == 1} {
+  if {$needed || $eco_output eq "7_eco_1"} {
     read_extracted_parasitics $eco_output
   }
   utl::report "eco: [check_antennas -report_file [file join $report_dir ${eco_output}_antenna.rpt]] antenna violations"
@@ -376,4 +442,35 @@ set report_error [catch {
 } message]
 if {$report_error} {
   utl::warn FLW 71 "eco reports failed: $message"
+}
+
+# ----------------------------------------------------------------------------
+# The better of the two rounds
+# ----------------------------------------------------------------------------
+# Each round reroutes some 2,500 nets besides the touched ones (the extended
+# points above), so a round's extracted slack can come out worse than the
+# layout it started from: on the first try of two rounds, the second took
+# setup from -0.350 to -0.95 ns on the flow's extraction, through nets whose
+# new routes carried three times the estimated capacitance. The second round
+# keeps its layout only if its extracted setup slack is within 10 ps of the
+# first round's and its hold slack is met or no worse; otherwise the first
+# round's database and extraction stand as 7_eco. A second trial, with the
+# slew repair below, went from -0.350 to -0.876 ns.
+if {$eco_round == 2 && $needed} {
+  if {$report_error} {
+    error "eco: round 2 has no extracted slack to compare with round 1"
+  }
+  set setup_after [sta::worst_slack -max]
+  set hold_after [sta::worst_slack -min]
+  utl::report [format "eco: round 1 setup %.3f ns, hold %.3f ns; round 2 setup %.3f ns, hold %.3f ns" \
+    $setup_before $hold_before $setup_after $hold_after]
+  if {$setup_after < $setup_before - 0.01 || ($hold_after < 0 && $hold_after < $hold_before)} {
+    file copy -force [file join $build_dir 7_eco_1.odb] [file join $build_dir 7_eco.odb]
+    foreach corner {slow fast} {
+      file copy -force [file join $build_dir 7_eco_1_$corner.spef] [file join $build_dir 7_eco_$corner.spef]
+    }
+    utl::report "eco: round 2 is worse; the first round's layout stands as 7_eco"
+  } else {
+    utl::report "eco: round 2's layout stands as 7_eco"
+  }
 }
