@@ -25,6 +25,14 @@ R07   clock tree, tie cells split              cts        +0.23   0       +0.07 
 R07   global route, RTL f5919a4                grt        0.00    0       +0.08  0         --     2,455,945 (62%)  r07_place_to_global_route.rst
 R08   detailed route, sign-off extraction      route      -4.17   -3352   -0.06  0         0      2,461,971 (62%)  r08_route_and_signoff.rst
 R08   ECO stage, repair then reroute           eco        -0.36   -11.6   --     --        --     --               r08_route_and_signoff.rst
+R09   global route, fitted wire RC             grt        -0.24   -6.33   +0.03  0         --     2,455,945 (62%)  r09_eco_and_whole_signoff.rst
+R09   ECO, reroute with extended points        eco        -0.37   -12.45  +0.01  --        0      --               r09_eco_and_whole_signoff.rst
+R09   whole sign-off, commit 25dbc24           signoff    -0.207  -0.49   0.013  --        fill   1,449,040        r09_eco_and_whole_signoff.rst
+R10   clean rebuild to detailed route          route      --      --      --     0         0      2,482,403 (62%)  r10_clean_rebuild_and_signoff.rst
+R10   ECO, one round, slew repair              eco        -0.38   -12.60  +0.01  --        0      2,483,767 (62%)  r10_clean_rebuild_and_signoff.rst
+R10   ECO trial, second round                  eco        -0.95   -1.39   +0.05  --        0      --               r10_clean_rebuild_and_signoff.rst
+R10   ECO trial, macro-input buffers           eco        -0.46   -13.87  -0.06  --        0      --               r10_clean_rebuild_and_signoff.rst
+R10   whole sign-off, commit 154a033           signoff    -0.181  -0.45   0.011  --        0      1,449,520        r10_clean_rebuild_and_signoff.rst
 ====  =======================================  =========  ======  ======  =====  ========  =====  ===============  =============================
 
 Placement slack is with ideal clocks; its worst paths are the ring outputs,
@@ -32,3 +40,9 @@ whose forwarded clock carries the pad delay only once the tree is built. The
 R08 route row is the sign-off command's own extraction at the slow corner
 (setup) and fast corner (hold). The ECO row gives the repair's own figure
 before its reroute, which stopped on DRT-1010, so no ECO database was saved.
+
+The R09 and R10 ECO rows are the flow's own extraction after the reroute.
+The sign-off rows are the sign-off command's extraction: setup at the slow
+corner and hold at the fast corner, over every mode, with standard-cell area
+without fill. The R09 sign-off DRC column counts fill rule misses, which R10
+closed. The R10 trial rows were not kept (record section 7).
