@@ -17,7 +17,10 @@ the result.
 =========
 
 ``make place``, ``make route``, ``make gds image route-image handoff``, 8
-pinned threads a stage (finish and hand-off 4). The stages before the ECO
+pinned threads a stage (finish and hand-off 4). These are the steps of
+``make signoff``, run one at a time so that work could go on between them;
+the sign-off command then ran with ``--record`` and the own checks by their
+``make signoff`` commands. The stages before the ECO
 have the same inputs as in R09 and gave the same figures, to the via:
 
 ==================  ===========  ==========  =======  ========  ===================================
@@ -104,6 +107,10 @@ and its open items:
    PASS  ir           drop/VDD 0.9055 % (at most 1.6), drop/VSS 0.713 %
    figures: setup_slack_ns=-0.18115 hold_slack_ns=0.0107 power_mw=122.53 wire_length_um=5.5079e+06
             cell_area_um2=1.4495e+06 synth_cells=45353
+
+gatesim ran all twelve bench runs on the final netlist from four seeds
+each, ``+test=bist`` among them (all nine BIST controllers, both address
+orders, every port of the two-port macros).
 
 Passed: lock, design, size, placement, structure, bench, antenna, equiv,
 crossings, parasitics, coverage, corners, grid, constrained, clocks,

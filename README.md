@@ -66,7 +66,9 @@ Own checks on the final netlist and layout (R10): scan shift through all
 16 chains PASS, four-state reset check PASS (29,600 samples), floorplan and
 scan plan 135 of 135, pads PASS, spares PASS, peak power PASS (BIST draws
 103.95 mW on the core supply against 80.87 mW for the traffic workload).
-Each check's bad case fails as expected.
+Each check's bad case fails as expected. Memory BIST passes in simulation
+of the final netlist (sign-off's gatesim: `+test=bist` and `+test=bist_abort`
+from four seeds, with the other ten bench runs).
 
 ## Building
 
