@@ -109,8 +109,9 @@ and its open items:
             cell_area_um2=1.4495e+06 synth_cells=45353
 
 gatesim ran all twelve bench runs on the final netlist from four seeds
-each, ``+test=bist`` among them (all nine BIST controllers, both address
-orders, every port of the two-port macros).
+each. In ``+test=bist`` all nine BIST controllers report done and none a
+failure; each controller runs March C- in both address orders on every port
+of its macro, as the specification's memory BIST section sets out.
 
 Passed: lock, design, size, placement, structure, bench, antenna, equiv,
 crossings, parasitics, coverage, corners, grid, constrained, clocks,
