@@ -145,6 +145,14 @@ limits give every port a drive-8 board driver and a 10 pF board load, and on
 an inout port both meet on one pin, where the driver's limit is 2.4 pF. The
 limit misstates the requirement; the item stays pending.
 
+The DRC run's back-end deck also wrote 1,134 markers of the kit's
+recommended rule Pad.fR (Metal2 to TopMetal2 exit of at least 7 um from the
+pad opening) at the 100 bond pads; sign-off's drc check passes with them.
+The I/O cell's pad pin reaches 3 um past the bond pad before the cell's own
+I/O supply bus, so every pad has a 3 um exit. Meeting the recommendation
+would take bond pads set outward with a strap in every metal, a floorplan
+change; it is listed here as a weakness.
+
 The routing top-layer item is the 86 chip ports on the kit's bond pads in
 TopMetal2; no core net is above Metal5 (own floorplan check). It stays a
 'tool:' row; it was tried again in this run.

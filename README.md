@@ -57,6 +57,10 @@ Open, each in `signoff/pending`:
   The project's own floorplan check holds signal routing to Metal1-Metal5
   instead (0 signal nets above Metal5).
 
+Noted, not a sign-off miss: the DRC run reports 1,134 markers of the kit's
+recommended pad metal-exit rule (Pad.fR, 7 um) at the bond pads, where the
+I/O cell's pad pin gives 3 um before the cell's supply bus (R10 record).
+
 Closed in R10: scan-mode port skew, since the test clock multiplexer now
 takes the core clock from the tree's trunk. The fill meets the DRC width,
 space and density rules, since Metal2 and Metal3 fill is cut from the free
