@@ -191,5 +191,7 @@ the ECO stage while a trial's database stood in the build folder.
   nets before repair, 5 after, 2 macro-input buffers): the worst SRAM input
   slew fell to 0.64 ns on the flow's extraction, but setup fell to -0.46 ns
   (TNS -13.87 ns) and hold to -0.06 ns (a removal check at the fast corner),
-  and a clock leaf took a ninth load. The flow was left as in R10, and the
-  ECO was run again to restore its database.
+  and a clock leaf took a ninth load. The flow was left as in R10, and
+  ``make gds`` ran the ECO again (957 s): its database came out identical
+  to the one of R10, so make did not run the finish stage again, and
+  final.gds kept its content (SHA-256 fe1806e1...).
