@@ -95,7 +95,9 @@ content of its inputs changes, not their dates. From an empty build folder
 the flow to GDS takes about 85 minutes at 8 threads a stage (R10), and the whole
 sign-off run about 70 minutes at 15 jobs. From an empty build folder,
 `make ci` takes about 30 minutes on this machine (15 cores); a run from a
-fresh clone with an empty HOME passed at commit 6f42901.
+fresh clone with an empty HOME passed at commit 6f42901, and `.ci/run`
+with an empty HOME passed at commit ec4c313 on a build folder that already
+held the placed stage (4.5 minutes).
 
 ## Repository
 
