@@ -35,7 +35,7 @@ module tringa_bist_ctrl #(
 
   state_t                  state;
   logic                    port;
-  logic                    background;
+  logic                    reverse;
   logic [2:0]              element;
   logic [1:0]              operation;
   logic [ADDRESS_BITS-1:0] address;
@@ -46,9 +46,11 @@ module tringa_bist_ctrl #(
   logic                    step_value;
   logic                    last_operation;
   logic                    last_address;
+  logic                    element_down;
+  logic                    next_down;
   logic                    descending;
   logic                    last_element;
-  logic                    last_background;
+  logic                    last_pass;
   logic                    last_port;
 
   logic                    issue_valid;
@@ -56,23 +58,22 @@ module tringa_bist_ctrl #(
   logic                    issue_port;
   logic [ADDRESS_BITS-1:0] issue_address;
   logic                    issue_value;
-  logic                    issue_background;
   logic [DATA_BITS-1:0]    issue_data;
   logic                    bist_select;
 
   logic [READ_LATENCY-1:0] check_valid;
   logic [READ_LATENCY-1:0] check_port;
   logic [READ_LATENCY-1:0] check_value;
-  logic [READ_LATENCY-1:0] check_background;
   logic [READ_LATENCY-1:0][ADDRESS_BITS-1:0] check_address;
   logic [DATA_BITS-1:0]    expected_data;
   logic [DATA_BITS-1:0]    observed_data;
   logic                    mismatch;
 
   // Element table
-  // Elements 0 to 2 ascend and 3 to 5 descend, and every write is followed
-  // at once by a read of the same cell:
-  //   up(w0,r0) up(r0,w1,r1) up(r1,w0,r0) down(r0,w1,r1) down(r1,w0,r0) down(r0)
+  // Every write is followed at once by a read of the same cell. The first
+  // pass runs
+  //   up(w0,r0) up(r0,w1,r1) up(r1,w0,r0) down(r0,w1,r1) down(r1,w0,r0) up(r0)
+  // and the second pass the same with every address order reversed.
   always_comb begin
     step_write     = 1'b0;
     step_value     = 1'b0;
@@ -103,27 +104,20 @@ module tringa_bist_ctrl #(
     endcase
   end
 
-  assign descending      = (element >= 3'd3);
+  assign element_down    = (element == 3'd3) || (element == 3'd4);
+  assign next_down       = ((element == 3'd2) || (element == 3'd3)) ^ reverse;
+  assign descending      = element_down ^ reverse;
   assign last_address    = descending ? (address == '0) : (address == LAST_ADDRESS);
   assign last_element    = (element == 3'd5);
-  assign last_background = background;
+  assign last_pass       = reverse;
   assign last_port       = (PORTS == 1) ? 1'b1 : port;
-
-  // Data backgrounds
-  // Each pass runs twice, once on solid data (0 = all zeros) and once on
-  // alternating bits (0 = 0x5555), so that shorts between neighbouring
-  // bit lines see opposite values in both states. Only the value and the
-  // background bit are registered, and the word is decoded from them.
-  function automatic logic [DATA_BITS-1:0] pattern(input logic value, input logic alternate);
-    return {(DATA_BITS / 2){value, value ^ alternate}};
-  endfunction
 
   // Sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= IDLE;
       port        <= 1'b0;
-      background  <= 1'b0;
+      reverse     <= 1'b0;
       element     <= '0;
       operation   <= '0;
       address     <= '0;
@@ -135,7 +129,7 @@ module tringa_bist_ctrl #(
           if (start && !abort) begin
             state      <= ENTER;
             port       <= 1'b0;
-            background <= 1'b0;
+            reverse    <= 1'b0;
             element    <= '0;
             operation  <= '0;
             address    <= '0;
@@ -164,15 +158,16 @@ module tringa_bist_ctrl #(
               address <= descending ? address - 1'b1 : address + 1'b1;
             end else if (!last_element) begin
               element <= element + 3'd1;
-              address <= (element >= 3'd2) ? LAST_ADDRESS : '0;
+              address <= next_down ? LAST_ADDRESS : '0;
             end else begin
               element <= '0;
-              address <= '0;
-              if (!last_background) begin
-                background <= 1'b1;
+              if (!last_pass) begin
+                reverse <= 1'b1;
+                address <= LAST_ADDRESS;
               end else if (!last_port) begin
-                background <= 1'b0;
-                port       <= 1'b1;
+                reverse <= 1'b0;
+                port    <= 1'b1;
+                address <= '0;
               end else begin
                 state <= LEAVE;
               end
@@ -212,7 +207,6 @@ module tringa_bist_ctrl #(
       issue_port       <= 1'b0;
       issue_address    <= '0;
       issue_value      <= 1'b0;
-      issue_background <= 1'b0;
     end else begin
       bist_select      <= (state == ENTER) || (state == RUN) || (state == LEAVE);
       issue_valid      <= (state == RUN) && !abort;
@@ -220,11 +214,10 @@ module tringa_bist_ctrl #(
       issue_port       <= port;
       issue_address    <= address;
       issue_value      <= step_value;
-      issue_background <= background;
     end
   end
 
-  assign issue_data = pattern(issue_value, issue_background);
+  assign issue_data = {DATA_BITS{issue_value}};
 
   always_comb begin
     bist_a             = '0;
@@ -255,12 +248,11 @@ module tringa_bist_ctrl #(
   always_ff @(posedge clk) begin
     check_port       <= {check_port[READ_LATENCY-2:0], issue_port};
     check_value      <= {check_value[READ_LATENCY-2:0], issue_value};
-    check_background <= {check_background[READ_LATENCY-2:0], issue_background};
     check_address    <= {check_address[READ_LATENCY-2:0], issue_address};
   end
 
   // Compare
-  assign expected_data = pattern(check_value[READ_LATENCY-1], check_background[READ_LATENCY-1]);
+  assign expected_data = {DATA_BITS{check_value[READ_LATENCY-1]}};
   assign observed_data = check_port[READ_LATENCY-1] ? read_data_b : read_data_a;
   assign mismatch      = check_valid[READ_LATENCY-1] && (observed_data != expected_data);
 

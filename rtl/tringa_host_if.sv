@@ -52,16 +52,23 @@ module tringa_host_if (
   // Input capture
   // --------------------------------------------------------------------------
 
+  logic        bus_open_q;
   logic        address_strobe_q;
   logic        write_cycle_q;
   logic [31:0] ad_q;
   logic [3:0]  be_q;
 
+  // The host reset synchronizer releases this domain after the second rising
+  // edge of lclk that follows rst_n. The bus opens one edge later, so that an
+  // address phase sampled before the fourth edge is ignored (interface,
+  // table 8.2).
   always_ff @(posedge lclk or negedge rst_n) begin
     if (!rst_n) begin
+      bus_open_q       <= 1'b0;
       address_strobe_q <= 1'b0;
     end else begin
-      address_strobe_q <= ~lb_ads_n;
+      bus_open_q       <= 1'b1;
+      address_strobe_q <= ~lb_ads_n & bus_open_q;
     end
   end
 
