@@ -250,7 +250,7 @@ ci:
 	signoff run signoff/tringa.toml --only placement,macros,grid -D database=4_place --out build/signoff_ci_layout
 	signoff run signoff/tringa.toml --early $(BUILD_DIR)/4_place.odb --out build/signoff_early
 	scripts/x_check_sim.sh $(BUILD_DIR)/1_synth.v $(X_CHECK_WORK)
-	$(MAKE) x-check-bad check-bad
+	$(MAKE) x-check-bad check-bad march-check-bad
 
 .PHONY: x-check-bad scan-shift-bad
 x-check-bad: $(BUILD_DIR)/1_synth.v
@@ -350,6 +350,42 @@ bist-gate-bad: $(BUILD_DIR)/final.v
 	$(call expect_failures,bist-gate-bad,$(BIST_GATE_WORK)_bad/bist_gate.log,tests/cases/bist_stuck_bit_expected.txt)
 
 # ----------------------------------------------------------------------------
+# March sequence check
+# ----------------------------------------------------------------------------
+# The bench's BIST run on a copy of the RTL with the earlier March variant in
+# its controller must stop in the March check.
+MARCH_BAD_WORK := build/march_check_bad
+MARCH_BAD_LOG  := $(MARCH_BAD_WORK)/signoff/bench/run.test=bist.log
+
+# The project's design file and sign-off configuration, with every RTL path
+# moved to the copy and the BIST run alone
+define MARCH_BAD_DESIGN
+import json, sys
+design = json.load(open("design.json"))
+design["files"] = [sys.argv[1] + "/" + path if path.startswith("rtl/") else path for path in design["files"]]
+design["bench"]["plusargs"] = ["+test=bist"]
+json.dump(design, open(sys.argv[1] + "/design.json", "w"), indent=2)
+endef
+export MARCH_BAD_DESIGN
+
+.PHONY: march-check-bad
+march-check-bad:
+	@rm -rf $(MARCH_BAD_WORK)
+	@mkdir -p $(MARCH_BAD_WORK)
+	cp -r rtl $(MARCH_BAD_WORK)/rtl
+	patch -s -p1 -d $(MARCH_BAD_WORK) < tests/cases/bist_march_variant.patch
+	python3 -c "$$MARCH_BAD_DESIGN" $(MARCH_BAD_WORK)
+	sed 's|^design = .*|design = "$(MARCH_BAD_WORK)/design.json"|' signoff/tringa.toml > $(MARCH_BAD_WORK)/march_check_bad.toml
+	@if signoff run $(MARCH_BAD_WORK)/march_check_bad.toml --only bench --out $(MARCH_BAD_WORK)/signoff -j 4 \
+	    > $(MARCH_BAD_WORK)/signoff.log 2>&1; then \
+	  echo "march-check-bad: the earlier March variant passed the bench"; exit 1; \
+	fi
+	@grep -q "pass 1 element 6 address 0: expected r0, saw r at" $(MARCH_BAD_LOG) || \
+	  { tail -n 5 $(MARCH_BAD_WORK)/signoff.log; echo "march-check-bad: failed for another reason"; exit 1; }
+	@grep -m 1 "%Error" $(MARCH_BAD_LOG)
+	@echo "march-check-bad: failed as expected"
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # The whole flow to GDS, the sign-off command, then the project's own checks
@@ -365,7 +401,7 @@ signoff:
 	openroad -python -exit scripts/check_pads.py $(BUILD_DIR)/final.odb --work $(OWN_CHECKS)/pads
 	openroad -python -exit scripts/check_spares.py $(BUILD_DIR)/final.odb --map $(BUILD_DIR)/spare_cells_final.txt --work $(OWN_CHECKS)/spares
 	python3 scripts/check_power_workloads.py $(BUILD_DIR)/final.v --work $(OWN_CHECKS)/power
-	$(MAKE) check-bad pads-bad pad-table-bad spares-bad power-bad bist-gate-bad
+	$(MAKE) check-bad pads-bad pad-table-bad spares-bad power-bad bist-gate-bad march-check-bad
 
 scan-shift-bad: $(BUILD_DIR)/final.v
 	@mkdir -p $(SHIFT_WORK)_bad

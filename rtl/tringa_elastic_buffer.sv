@@ -23,6 +23,7 @@ module tringa_elastic_buffer (
   localparam int START_FILL    = 6;
   localparam int INSERT_FILL   = 3;
   localparam int DELETE_FILL   = 13;
+  localparam int STALL_CYCLES  = 8;
 
   typedef enum logic [1:0] {
     WAITING,
@@ -53,6 +54,9 @@ module tringa_elastic_buffer (
   logic [16:0]             head_symbol;
   logic                    insert_idle;
   logic                    read_enable;
+  logic [POINTER_BITS-1:0] write_gray_seen_q;
+  logic [3:0]              stall_count_q;
+  logic                    write_stalled;
 
   function automatic logic [POINTER_BITS-1:0] gray_to_binary(input logic [POINTER_BITS-1:0] gray);
     logic [POINTER_BITS-1:0] binary;
@@ -134,6 +138,27 @@ module tringa_elastic_buffer (
   assign insert_idle = (read_state_q == RUNNING) && last_idle_q && (read_fill <= POINTER_BITS'(INSERT_FILL));
   assign read_enable = (read_state_q != WAITING) && !insert_idle && (read_fill != '0);
 
+  // Input clock loss
+  // The write pointer moves on nearly every rin_clk edge, since only the
+  // second of two idles is deleted. On an idle ring the read side holds its
+  // fill by inserting idles, so a lost clock never empties the buffer; a
+  // pointer that stands still for STALL_CYCLES core cycles counts as empty.
+  always_ff @(posedge clk or negedge buffer_rst_n) begin
+    if (!buffer_rst_n) begin
+      write_gray_seen_q <= '0;
+      stall_count_q     <= '0;
+    end else begin
+      write_gray_seen_q <= write_gray_in_core;
+      if (write_gray_in_core != write_gray_seen_q) begin
+        stall_count_q <= '0;
+      end else if (!write_stalled) begin
+        stall_count_q <= stall_count_q + 4'd1;
+      end
+    end
+  end
+
+  assign write_stalled = (stall_count_q == 4'(STALL_CYCLES));
+
   // Read state
   always_ff @(posedge clk or negedge buffer_rst_n) begin
     if (!buffer_rst_n) begin
@@ -153,7 +178,7 @@ module tringa_elastic_buffer (
           end
         end
         default: begin
-          if (read_fill == '0 && !insert_idle) begin
+          if (read_fill == '0 || write_stalled) begin
             read_state_q <= WAITING;
           end
         end

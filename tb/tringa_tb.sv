@@ -68,9 +68,15 @@ module tringa_tb;
     forever #10.0 lclk = ~lclk;
   end
 
+  // The upstream clock can be held to model a lost ring input
+  bit rin_clock_held;
+
   initial begin
     #3.3;
-    forever #(rin_period / 2.0) rin_clk = ~rin_clk;
+    forever begin
+      #(rin_period / 2.0);
+      if (!rin_clock_held) rin_clk = ~rin_clk;
+    end
   end
 
   initial begin
@@ -906,6 +912,32 @@ module tringa_tb;
                                                             captured[13:4]));
     end
 
+    // Stuck cell in line buffer 0, with line buffer 1 run beside it clean
+    cell_fault_scope = "u_line_buffer0";
+    cell_fault_address = 'h5B;
+    cell_fault_bit = 7;
+    cell_fault_value = 1;
+    cell_fault_armed = 1;
+    u_tap.scan_ir(4'h2, instruction);
+    u_tap.scan_dr(10, 64'h006, captured);
+    polls = 0;
+    do begin
+      #20000;
+      bist_status(done, failed);
+      polls++;
+    end while (done[2:1] != 2'b11 && polls < 20);
+    cell_fault_armed = 0;
+    check(done == 9'h1FF && failed == 9'h002,
+          $sformatf("BIST of line buffers with a stuck cell in line buffer 0: done %b fail %b", done, failed));
+    for (int macro = 1; macro < 3; macro++) begin
+      u_tap.scan_ir(4'h4, instruction);
+      u_tap.scan_dr(14, 64'(macro), captured);
+      u_tap.scan_dr(14, 64'(macro), captured);
+      check(captured[13:4] == ((macro == 1) ? 10'h05B : 10'h000),
+            $sformatf("macro %0d reports failing address %h with a stuck cell at 05B in macro 1", macro,
+                      captured[13:4]));
+    end
+
     // Still out of service until a core reset
     read_register(HSTATUS, value);
     check(value[HSTATUS_CORE_IN_RESET], "node back in service after BIST without a core reset");
@@ -1371,6 +1403,90 @@ module tringa_tb;
     check(served_at(32'h0000_7000) == 1 && served_at(32'h0000_7040) == 1,
           $sformatf("far writes around the ring input reset delivered %0d and %0d times", served_at(32'h0000_7000),
                     served_at(32'h0000_7040)));
+
+    // Upstream clock lost for 40 cycles inside a far packet
+    read_register(LINK_DOWN_COUNT, downs);
+    read_register(CRC_COUNT, probe);
+    write_register(STATUS, 32'h7FF);
+    foreach (data[word]) data[word] = pattern(14, 2, word);
+    u_ring.send_line_write(FAR_NODE, 32'h0000_7080, data);
+    @(posedge rin_clk iff rin_flag);
+    repeat (8) @(posedge rin_clk);
+    rin_clock_held = 1;
+    #400;
+    rin_clock_held = 0;
+    wait_until_quiet(12000, "ring input clock loss");
+    read_register(STATUS, value);
+    check(value[STATUS_LINK_DOWN] == 1, $sformatf("STATUS %h without LINK_DOWN after the ring input clock loss", value));
+    expect_register(LINK_DOWN_COUNT, downs + 1, 32'hFFFF_FFFF, "LINK_DOWN_COUNT after the ring input clock loss");
+    read_register(CRC_COUNT, value);
+    check(value - probe <= 1, $sformatf("CRC_COUNT rose by %0d for one packet cut by the ring input clock loss",
+                                        value - probe));
+    serve_queue();
+    check(served_at(32'h0000_7080) == 1,
+          $sformatf("far write cut by the ring input clock loss delivered %0d times", served_at(32'h0000_7080)));
+    check_far_memory("ring input clock loss");
+
+    // Upstream clock lost once the idle after a far packet is written
+    wait_until_quiet(12000, "ring input idle before clock loss after a packet");
+    read_register(LINK_DOWN_COUNT, downs);
+    read_register(CRC_COUNT, probe);
+    write_register(STATUS, 32'h7FF);
+    foreach (data[word]) data[word] = pattern(14, 4, word);
+    u_ring.send_line_write(FAR_NODE, 32'h0000_7100, data);
+    @(posedge rin_clk iff rin_flag);
+    @(negedge rin_flag);
+    repeat (2) @(posedge rin_clk);
+    rin_clock_held = 1;
+    #400;
+    rin_clock_held = 0;
+    wait_until_quiet(12000, "ring input clock loss after a packet");
+    read_register(STATUS, value);
+    check(value[STATUS_LINK_DOWN] == 1,
+          $sformatf("STATUS %h without LINK_DOWN after the ring input clock loss after a packet", value));
+    expect_register(LINK_DOWN_COUNT, downs + 1, 32'hFFFF_FFFF,
+                    "LINK_DOWN_COUNT after the ring input clock loss after a packet");
+    expect_register(CRC_COUNT, probe, 32'hFFFF_FFFF, "CRC_COUNT after the ring input clock loss after a packet");
+    serve_queue();
+    check(served_at(32'h0000_7100) == 1,
+          $sformatf("far write before the clock loss after a packet delivered %0d times", served_at(32'h0000_7100)));
+
+    // Upstream clock lost for 40 cycles between packets
+    wait_until_quiet(12000, "ring input idle before clock loss");
+    read_register(LINK_DOWN_COUNT, downs);
+    read_register(CRC_COUNT, probe);
+    write_register(STATUS, 32'h7FF);
+    read_register(STATUS, value);
+    check(value[STATUS_LINK_DOWN] == 0, $sformatf("STATUS %h with LINK_DOWN before the idle clock loss", value));
+    @(posedge rin_clk iff u_ring.quiet && !rin_flag);
+    repeat (8) @(posedge rin_clk iff !rin_flag);
+    rin_clock_held = 1;
+    #400;
+    rin_clock_held = 0;
+
+    foreach (data[word]) data[word] = pattern(14, 3, word);
+    u_ring.send_line_write(FAR_NODE, 32'h0000_70C0, data);
+    write_line(window_address(9) + 64, 15, 1);
+    wait_until_quiet(12000, "ring input idle clock loss");
+    read_register(STATUS, value);
+    check(value[STATUS_LINK_DOWN] == 1,
+          $sformatf("STATUS %h without LINK_DOWN after the ring input clock loss between packets", value));
+    expect_register(LINK_DOWN_COUNT, downs + 1, 32'hFFFF_FFFF,
+                    "LINK_DOWN_COUNT after the ring input clock loss between packets");
+    expect_register(CRC_COUNT, probe, 32'hFFFF_FFFF, "CRC_COUNT after the ring input clock loss between packets");
+
+    serve_queue();
+    check(served_at(32'h0000_70C0) == 1,
+          $sformatf("far write after the idle clock loss delivered %0d times", served_at(32'h0000_70C0)));
+    foreach (data[word]) begin
+      check(host_memory_read(32'h0000_70C0 + 4 * word) == data[word],
+            $sformatf("host word %h holds %h after the idle clock loss, expected %h", 32'h0000_70C0 + 4 * word,
+                      host_memory_read(32'h0000_70C0 + 4 * word), data[word]));
+    end
+    check(deliveries(FAR_NODE, {16'h0280, 16'h0040}) == 1,
+          $sformatf("line written after the idle clock loss delivered %0d times",
+                    deliveries(FAR_NODE, {16'h0280, 16'h0040})));
+    check_far_memory("ring input idle clock loss");
   endtask
 
   task automatic run_reset_chip();

@@ -387,4 +387,16 @@ package tringa_tb_pkg;
     return packet;
   endfunction
 
+  // ==========================================================================
+  // Memory cell fault for BIST runs
+  // ==========================================================================
+
+  // The cell is held at its stuck value while armed, in the one macro whose
+  // instance path contains the scope string.
+  bit          cell_fault_armed;
+  string       cell_fault_scope;
+  int          cell_fault_address;
+  int          cell_fault_bit;
+  bit          cell_fault_value;
+
 endpackage
