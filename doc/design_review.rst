@@ -94,7 +94,10 @@ Table 1.1 Findings
        be reset after BIST.
      - ``+test=bist_abort`` with a BIST_EN assertion on every macro, IDCODE
        in the first scan after the abort, and TAP resets in bus and ring
-       traffic; ``+test=bist`` on the final netlist
+       traffic; ``+test=bist`` on the final netlist; the March sequence
+       check on every macro's BIST port, which holds the enables' guard
+       cycles and the idle second port in both runs, on the RTL and on both
+       netlists
    * - L4
      - A lost cumulative echo left the sender retrying packets that the
        target ignored; a full queue drew a retry echo for each of about 19
@@ -206,3 +209,68 @@ Table 1.1 Findings
        and ``rout_flag`` against ``rout_clk`` keeps data within 3.5 ns of
        the clock.
      - sign-off timing with the 6.5 ns output delay of flow/sdc/tringa.sdc
+
+2 Findings during implementation
+================================
+
+Table 2.1 lists what the bench and the mutant runs found after the RTL
+freeze, with the fix and the check that now covers it. The mutant numbers
+are those of the sign-off command's default draw.
+
+Table 2.1 Findings after freeze
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Tag
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - An address phase sampled at the third rising ``lclk`` edge after
+       ``rst_n`` rose was answered, where the chip interface (table 8.2)
+       ignores it. The host reset synchronizer releases the domain after
+       the second edge.
+     - minor
+     - The bus opens one edge after the host domain leaves reset.
+     - ``+test=reset_chip``, on the RTL and both netlists
+   * - F2
+     - The BIST controllers ended on a descending read and repeated the
+       first pass on an alternating-bit background in the same orders,
+       unlike the specification's March table (section 8, table 8.1).
+     - minor
+     - The controller runs the table's elements and reverses every order in
+       the second pass, on solid data.
+     - March sequence check in ``+test=bist`` and ``+test=bist_abort``;
+       ``make march-check-bad`` fails on the earlier variant
+   * - F3
+     - Mutant 5 (the BIST failing-address pipeline) survived, since the
+       kit's models hold no fault.
+     - minor
+     - None in the design; the bench gained a fault.
+     - ``+test=bist``: a cell of line buffer 0 stuck at 1 during a second
+       BIST of two macros, with the fail bits and both failing addresses
+       read through the TAP
+   * - F4
+     - Mutant 91 (the elastic buffer's read enable on an empty buffer)
+       survived.
+     - minor
+     - None in the design; the bench gained a case.
+     - ``+test=reset_rin``: ring input clock stopped for 400 ns inside a
+       far packet, with LINK_DOWN, its counter, the CRC count and one
+       resent write checked
+   * - F5
+     - Bench cases for mutant 91, read against the specification: with the
+       ring input clock lost right after the idle that ends a packet, the
+       elastic buffer went on inserting idles on an empty buffer; with it
+       lost on an idle ring, the insertions held the fill at 3. Neither
+       reported the link down.
+     - minor
+     - An empty buffer always returns the read side to waiting, and so does
+       a synchronized write pointer that stands still for 8 core cycles
+       (specification, section 2.7). Both report the link down.
+     - ``+test=reset_rin``: ring input clock stopped after a packet's idle
+       and on an idle ring, with LINK_DOWN, its counter, the CRC count and
+       traffic afterwards checked

@@ -552,15 +552,6 @@ routing top layer         86 nets above Metal5                            They a
                                                                           floorplan check finds no signal net above
                                                                           Metal5, and the row is listed as a fault of
                                                                           the check.
-address phase after       a phase sampled at the third rising ``lclk``    The chip interface (table 8.2) says it is
-``rst_n``                 edge after ``rst_n`` rises is answered          ignored. The host reset synchronizer has two
-                                                                          stages. The board must start its first phase
-                                                                          at the fourth edge or later.
-BIST March elements       last element reads descending; second pass      The specification (section 8, table 8.1) gives
-                          uses an alternating-bit background              an ascending last element and a second pass
-                                                                          with every order reversed and solid data. Both
-                                                                          run six sweeps each way a port; found by
-                                                                          reading the RTL, not by a test.
 pad exit rule (Pad.fR)    1,134 markers at the 100 bond pads              The kit recommends a metal exit of at least
                                                                           7 um from the pad opening. The I/O cell's pad
                                                                           pin reaches only 3 um past the bond pad before

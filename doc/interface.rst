@@ -264,7 +264,8 @@ Bit  Name            Set when
                      known (specification, section 3.3)
 2    CRC_ERROR       a packet for this node fails its CRC
 3    LINK_DOWN       the ring input is in reset, the elastic buffer runs
-                     empty, or memory BIST quiesces the node
+                     empty or its input stops for 8 core cycles, or
+                     memory BIST quiesces the node
 4    BUSY_SEEN       a busy echo arrives
 5    NO_TRANSLATION  a remote access finds its window invalid, not
                      writable for a write, or the node not enabled

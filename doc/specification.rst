@@ -189,8 +189,11 @@ or more entries and discards symbols up to the first idle. The write side
 deletes an idle only when it is the second of two idles and the write-side
 fill is 13 or more, so the idle after a packet is never deleted. The read
 side inserts an idle only after an idle and at a read-side fill of 3 or
-less. A buffer that runs empty reports the link down and starts again as
-after a ring input reset.
+less. On an idle ring these insertions hold the fill at 3 even after the
+upstream clock has stopped, so the read side also watches the synchronized
+write pointer. A buffer that runs empty, or whose write pointer stands still
+for 8 core cycles, reports the link down and starts again as after a ring
+input reset.
 
 The destination compare takes S0 [6:0] against {0, NODE_ID}. Packets for
 other nodes pass through the bypass FIFO, which stores the symbols of each

@@ -55,8 +55,31 @@ f5919a4  rtl/tringa_retry_control.sv     failing test: the errors run's peer
                                          restart delivered 8 of 24 held lines,
                                          because the restart sweep renumbered its
                                          first slot twice
+f26a183  rtl/tringa_host_if.sv           failing test: reset_chip saw an address
+                                         phase at the third rising lclk edge after
+                                         rst_n answered, where the chip interface
+                                         (table 8.2) ignores it
+f26a183  rtl/tringa_bist_ctrl.sv         the March elements differed from the
+                                         specification's table 8.1 (last element
+                                         descending, second pass on an
+                                         alternating background in the same orders)
+750d944  rtl/tringa_elastic_buffer.sv    failing test: a ring input clock lost after
+                                         a packet's idle, or on an idle ring, never
+                                         reported the link down, since idle
+                                         insertion kept the read side running
 =======  ==============================  ===========================================
 
 The change adds one term to a slot-write enable. Synthesis of f5919a4 gives
 45,376 cells and 933,935 um2 of standard cells (core at 52%: 3,785,876
 um2), so the core and die above stand.
+
+The host interface change of f26a183 adds one register that opens the bus
+one edge after the host domain leaves reset. The BIST change replaces the
+background bit of each controller by an order bit and drops the alternating
+data pattern. Synthesis of f26a183 gives 45,406 cells and 934,290 um2 of
+standard cells, so the core and die stand.
+
+The elastic buffer change of 750d944 returns the read side to waiting on
+an empty buffer and when the synchronized write pointer stands still for 8
+core cycles (specification, section 2.7): one 4-bit counter and one
+5-bit register.
