@@ -274,3 +274,12 @@ Table 2.1 Findings after freeze
      - ``+test=reset_rin``: ring input clock stopped after a packet's idle
        and on an idle ring, with LINK_DOWN, its counter, the CRC count and
        traffic afterwards checked
+   * - F6
+     - Control mutants 92, 94 and 104 (the fifth pending acknowledgement,
+       a new response committed during a resend, and the target of retry
+       slot 13) survived.
+     - minor
+     - None in the design; the bench gained three cases.
+     - ``+test=receive``: an echo to a node outside MEMBERS ahead of four
+       pending ones, one response committed during a twenty-packet resend,
+       and 24 held responses to two nodes each delivered to its requester

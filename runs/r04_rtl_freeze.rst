@@ -82,4 +82,5 @@ standard cells, so the core and die stand.
 The elastic buffer change of 750d944 returns the read side to waiting on
 an empty buffer and when the synchronized write pointer stands still for 8
 core cycles (specification, section 2.7): one 4-bit counter and one
-5-bit register.
+5-bit register. Synthesis of 750d944 gives 45,576 cells and 935,121 um2 of
+standard cells, so the core and die stand.

@@ -2227,6 +2227,7 @@ module tringa_tb;
     end
     four_pending_acks();
     response_store_full();
+    response_during_resend();
     check_far_memory("receive");
     expect_counters_clean("receive");
   endtask
@@ -2234,19 +2235,25 @@ module tringa_tb;
   // Pending acknowledgements of four source and class pairs at once: a line
   // write from each far node, then a response from each, back to back. The
   // node has nothing to carry them, so each pair gets one echo of its own.
+  // A line write from a node outside MEMBERS follows as a fifth pair, and
+  // ECHO_DELAY is raised so that the four are still pending when it arrives.
   task automatic four_pending_acks();
     logic [31:0] data[16];
     logic [31:0] value;
     int          requests;
     int          mark;
     int          waited;
-    int          nodes[4];
-    int          expected[4];
-    int          echoes[4];
-    int          numbers[4];
+    int          nodes[5];
+    int          expected[5];
+    int          echoes[5];
+    int          numbers[5];
+    int          classes[5];
+    longint      arrivals[5];
 
     map(10, FAR_NODE, 16'h0300, ENTRY_WRITABLE);
     map(18, OTHER_NODE, 16'h0180, ENTRY_WRITABLE);
+    write_register(ECHO_DELAY, 32'd1000);
+    u_ring.serves[OUTSIDE_NODE] = 1;
     u_ring.park_responses = 1;
     requests = u_ring.read_requests.size();
     u_host.read_word(window_address(10), value);
@@ -2259,11 +2266,13 @@ module tringa_tb;
     check(u_ring.read_requests.size() == requests + 2, "read requests for the parked responses not sent");
     cycles(400);
 
-    nodes = '{FAR_NODE, OTHER_NODE, FAR_NODE, OTHER_NODE};
-    for (int index = 0; index < 4; index++) begin
-      expected[index] = u_ring.next_number[2 * nodes[index] + index / 2];
+    nodes = '{FAR_NODE, OTHER_NODE, FAR_NODE, OTHER_NODE, OUTSIDE_NODE};
+    classes = '{0, 0, 1, 1, 0};
+    for (int index = 0; index < 5; index++) begin
+      expected[index] = u_ring.next_number[2 * nodes[index] + classes[index]];
       echoes[index] = 0;
       numbers[index] = -1;
+      arrivals[index] = -1;
     end
     mark = u_ring.ack_echoes.size();
     for (int index = 0; index < 2; index++) begin
@@ -2272,54 +2281,81 @@ module tringa_tb;
       for (int word = 0; word < 16; word++) u_reference.local_write(32'h0005_0000 + 64 * index + 4 * word, data[word], 4'hF);
     end
     u_ring.release_parked();
+    foreach (data[word]) data[word] = pattern(6, 2, word);
+    u_ring.send_line_write(OUTSIDE_NODE, 32'h0005_0080, data);
+    for (int word = 0; word < 16; word++) u_reference.local_write(32'h0005_0080 + 4 * word, data[word], 4'hF);
     fork
       serve_on_interrupt();
       begin
-        cycles(1500);
-        wait_until_quiet(4000, "four pending acknowledgements");
+        cycles(2500);
+        wait_until_quiet(4000, "five pending acknowledgements");
         serve_stop = 1;
       end
     join
     serve_stop = 0;
 
     for (int index = mark; index < u_ring.ack_echoes.size(); index++) begin
-      for (int entry = 0; entry < 4; entry++) begin
-        if (u_ring.ack_echoes[index].node == nodes[entry] && u_ring.ack_echoes[index].packet_class == entry / 2) begin
+      for (int entry = 0; entry < 5; entry++) begin
+        if (u_ring.ack_echoes[index].node == nodes[entry] &&
+            u_ring.ack_echoes[index].packet_class == classes[entry]) begin
           echoes[entry]++;
           numbers[entry] = u_ring.ack_echoes[index].number;
+          arrivals[entry] = u_ring.ack_echoes[index].arrival;
         end
       end
     end
-    for (int entry = 0; entry < 4; entry++) begin
+    for (int entry = 0; entry < 5; entry++) begin
       check(echoes[entry] == 1 && numbers[entry] == expected[entry],
             $sformatf("node %0d class %0d: %0d acknowledgement echoes, last for %0d, expected one for %0d",
-                      nodes[entry], entry / 2, echoes[entry], numbers[entry], expected[entry]));
+                      nodes[entry], classes[entry], echoes[entry], numbers[entry], expected[entry]));
     end
+
+    // The fifth pair finds no free entry, so its echo leaves at once
+    for (int entry = 0; entry < 4; entry++) begin
+      check(arrivals[4] >= 0 && arrivals[4] < arrivals[entry],
+            $sformatf("echo to the node outside MEMBERS at %0d, not before the pending one to node %0d class %0d at %0d",
+                      arrivals[4], nodes[entry], classes[entry], arrivals[entry]));
+    end
+    u_ring.serves[OUTSIDE_NODE] = 0;
+    write_register(ECHO_DELAY, 32'd160);
     read_check(window_address(10), 16, "parked response from the far node");
     read_check(window_address(18), 16, "parked response from the other node");
   endtask
 
   // Retry store 1 holds exactly 24 responses while none is acknowledged.
   // The first round uses every slot, and the second finds all 24 free again.
+  // In the first round one response to the other node is committed between
+  // responses to the far node.
   task automatic response_store_full();
     int previous;
-    int waited;
+    int other_answers;
+    int other_tag;
+    int far_answers;
 
     write_register(RETRY_TIME, 32'd30000);
     for (int round = 0; round < 2; round++) begin
       u_ring.withhold_acks[2 * FAR_NODE + 1] = 1;
+      u_ring.withhold_acks[2 * OTHER_NODE + 1] = 1;
       previous = u_ring.responses.size();
-      for (int index = 0; index < 6; index++) begin
-        u_ring.send_read_request(FAR_NODE, 32'h0006_0000 + 32'h1000 * round + 32'h100 * index, 3, index);
-      end
       fork
         serve_on_interrupt();
         begin
-          waited = 0;
-          while (u_ring.responses.size() < previous + 24 && waited < 20000) begin
-            cycles(10);
-            waited += 10;
+          if (round == 0) begin
+            for (int index = 0; index < 4; index++) begin
+              u_ring.send_read_request(FAR_NODE, 32'h0006_0000 + 32'h100 * index, (index < 3) ? 3 : 0, index);
+            end
+            wait_responses(previous + 13, 12000);
+            u_ring.send_read_request(OTHER_NODE, 32'h0006_0400, 0, 4);
+            wait_responses(previous + 14, 4000);
+            for (int index = 5; index < 8; index++) begin
+              u_ring.send_read_request(FAR_NODE, 32'h0006_0000 + 32'h100 * index, (index < 7) ? 3 : 1, index);
+            end
+          end else begin
+            for (int index = 0; index < 6; index++) begin
+              u_ring.send_read_request(FAR_NODE, 32'h0006_1000 + 32'h100 * index, 3, index);
+            end
           end
+          wait_responses(previous + 24, 20000);
           cycles(500);
           serve_stop = 1;
         end
@@ -2329,13 +2365,95 @@ module tringa_tb;
             $sformatf("round %0d: %0d of 24 responses left with none acknowledged", round,
                       u_ring.responses.size() - previous));
 
-      // One acknowledgement of the last response frees every slot
+      // Every response reaches the node that asked for it
+      other_answers = 0;
+      other_tag = -1;
+      far_answers = 0;
+      for (int index = previous; index < u_ring.responses.size(); index++) begin
+        if (u_ring.responses[index].node == OTHER_NODE) begin
+          other_answers++;
+          other_tag = u_ring.responses[index].tag;
+        end
+        if (u_ring.responses[index].node == FAR_NODE) far_answers++;
+      end
+      check(other_answers == ((round == 0) ? 1 : 0) && far_answers == ((round == 0) ? 23 : 24) &&
+            (round == 1 || other_tag == 4),
+            $sformatf("round %0d: %0d responses at the far node, %0d at the other node (tag %0d)",
+                      round, far_answers, other_answers, other_tag));
+
+      // One acknowledgement of the last response of each pair frees every slot
       u_ring.withhold_acks[2 * FAR_NODE + 1] = 0;
+      u_ring.withhold_acks[2 * OTHER_NODE + 1] = 0;
       u_ring.pending_acks[2 * FAR_NODE + 1] = 1;
       u_ring.pending_since[2 * FAR_NODE + 1] = u_ring.now() - 1000;
+      if (round == 0) begin
+        u_ring.pending_acks[2 * OTHER_NODE + 1] = 1;
+        u_ring.pending_since[2 * OTHER_NODE + 1] = u_ring.now() - 1000;
+      end
       wait_until_quiet(4000, "responses acknowledged");
     end
     write_register(RETRY_TIME, 32'd2048);
+  endtask
+
+  task automatic wait_responses(input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (u_ring.responses.size() < count && waited < limit) begin
+      cycles(10);
+      waited += 10;
+    end
+  endtask
+
+  // A response committed while the retry timer resends the earlier ones to
+  // the same node leaves once, in order behind them
+  task automatic response_during_resend();
+    int previous;
+    int mark;
+    int answers;
+
+    previous = u_ring.responses.size();
+    u_ring.send_read_request(FAR_NODE, 32'h0007_0000, 0, 8);
+    fork
+      serve_on_interrupt();
+      begin
+        wait_responses(previous + 1, 4000);
+        wait_until_quiet(4000, "response before the resend");
+        serve_stop = 1;
+      end
+    join
+    serve_stop = 0;
+
+    // Twenty responses left unacknowledged until their timer expires
+    u_ring.withhold_acks[2 * FAR_NODE + 1] = 1;
+    mark = u_ring.duplicates;
+    fork
+      serve_on_interrupt();
+      begin
+        for (int index = 0; index < 5; index++) begin
+          u_ring.send_read_request(FAR_NODE, 32'h0007_1000 + 32'h100 * index, 3, index);
+        end
+        wait_responses(previous + 21, 8000);
+        wait_for_duplicate(mark, 6000);
+        check(u_ring.duplicates > mark, "no resend of unacknowledged responses");
+        u_ring.send_read_request(FAR_NODE, 32'h0007_2000, 0, 9);
+        wait_responses(previous + 22, 4000);
+        cycles(200);
+        serve_stop = 1;
+      end
+    join
+    serve_stop = 0;
+    u_ring.withhold_acks[2 * FAR_NODE + 1] = 0;
+    u_ring.pending_acks[2 * FAR_NODE + 1] = 1;
+    u_ring.pending_since[2 * FAR_NODE + 1] = u_ring.now() - 1000;
+    wait_until_quiet(8000, "responses resent");
+
+    answers = 0;
+    for (int index = previous; index < u_ring.responses.size(); index++) begin
+      if (u_ring.responses[index].node == FAR_NODE && u_ring.responses[index].tag == 9) answers++;
+    end
+    check(answers == 1 && u_ring.responses.size() - previous == 22,
+          $sformatf("response during a resend arrived %0d times, %0d of 22 responses in all", answers,
+                    u_ring.responses.size() - previous));
   endtask
 
   // Lines that reached the ready node after a mark in the far node's log

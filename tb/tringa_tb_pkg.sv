@@ -31,6 +31,7 @@ package tringa_tb_pkg;
   localparam int PASS_SOURCE  = 17;
   localparam int PASS_TARGET  = 33;
   localparam int ABSENT_NODE  = 40;
+  localparam int OUTSIDE_NODE = 9;
 
   // ==========================================================================
   // Core register offsets in the register window
