@@ -402,6 +402,62 @@ proc repair_remaining_slew {report} {
   utl::report "eco: slew left after repair on [llength $done] nets: $resized buffers resized, $inserted buffers inserted"
 }
 
+# ----------------------------------------------------------------------------
+# Weak drivers on near-critical paths
+# ----------------------------------------------------------------------------
+# On the routed layout of R14, repair_timing stalled at -0.18 ns on one path:
+# an a221oi_1 drove 0.10 pF of routed wire at 1.93 ns of slew (1.63 ns of
+# delay), and an a22oi_1 drove 0.07 pF at 0.97 ns. Neither cell comes in a
+# larger size, rebuffering fails on the extracted nets (RSZ-0075), and both
+# slews lie inside the Liberty limit, so repair_design leaves them. Every
+# gate on a path within the setup margin whose output slew exceeds the limit
+# below gets a buf_8 beside it that takes over its loads, and a smaller
+# buffer there becomes a buf_8. Kept cells, clock nets, macros and pads are
+# left out.
+set path_slew_limit 0.5
+
+proc split_slow_drivers {slew_limit slack_limit} {
+  set paths [find_timing_paths -path_delay max -slack_max $slack_limit \
+    -group_path_count 1000 -endpoint_path_count 1]
+  set drivers [dict create]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"
+          || [get_property $pin slew_max] <= $slew_limit} {
+        continue
+      }
+      set db_iterm [sta::sta_to_db_pin $pin]
+      set driver [$db_iterm getInst]
+      set db_net [$db_iterm getNet]
+      if {$db_net eq "NULL" || [$driver isDoNotTouch] || [[$driver getMaster] isBlock]
+          || [string match u_pad_* [$driver getName]] || [string match clkbuf* [$driver getName]]
+          || [$db_net getSigType] eq "CLOCK"} {
+        continue
+      }
+      dict set drivers [$driver getName] [list $driver [get_nets -of_objects $pin]]
+    }
+  }
+  set resized 0
+  set inserted 0
+  dict for {name entry} $drivers {
+    lassign $entry driver net
+    set master [[$driver getMaster] getName]
+    if {[regexp {^sg13g2_buf_(1|2|4)$} $master]} {
+      replace_cell $name sg13g2_buf_8
+      incr resized
+    } else {
+      lassign [$driver getLocation] x y
+      set index [expr {$resized + $inserted}]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name path_fix_${::eco_round}_$index -net_name path_fix_net_${::eco_round}_$index
+      incr inserted
+    }
+  }
+  utl::report "eco: [llength $paths] paths within $slack_limit ns, [dict size $drivers] drivers over $slew_limit ns: $resized buffers resized, $inserted buffers inserted"
+}
+
 # Repair's own slack fell by 0.20 ns (R11) and 0.27 ns (R12) once the
 # touched nets were routed, and sign-off read 0.15 to 0.2 ns better than the
 # flow's extraction, so repair keeps 0.25 ns in hand.
@@ -429,6 +485,7 @@ if {$needed} {
       -location $location -buffer_name $name -net_name ${name}_net
   }
   repair_design_every_mode -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  split_slow_drivers $path_slew_limit $eco_setup_margin
   repair_timing -setup -setup_margin $eco_setup_margin -verbose
   repair_timing -hold -hold_margin $eco_hold_margin -verbose
   repair_remaining_slew [file join $report_dir ${eco_output}_slew_left.rpt]
