@@ -45,6 +45,13 @@ R12   ECO, ring scan buffers, before route     eco        -0.07   -0.45   +0.05 
 R12   same, sign-off parasitics fail           signoff    +0.022  0       0.009  --        --     --               r12_closure_rebuild_and_signoff.rst
 R12   ECO, ring scan buffers in the route      eco        -0.07   -0.42   +0.05  --        0      2,493,850 (63%)  r12_closure_rebuild_and_signoff.rst
 R12   whole sign-off, commit faf921e           signoff    +0.022  0       0.009  --        0      1,459,130        r12_closure_rebuild_and_signoff.rst
+R13   rebuild, RTL f26a183, global route       grt        +0.27   0       -0.05  0         --     2,480,479 (62%)  r13_post_freeze_rebuilds.rst
+R13   ECO, flow extraction                     eco        -0.39   -10.93  +0.05  --        0      2,486,353 (62%)  r13_post_freeze_rebuilds.rst
+R13   same, sign-off slack only                signoff    -0.044  -0.04   0.036  --        --     --               r13_post_freeze_rebuilds.rst
+R14   release candidate 0b87504, global route  grt        +0.12   0       +0.08  0         --     2,487,835 (62%)  r13_post_freeze_rebuilds.rst
+R14   ECO, flow extraction                     eco        -0.30   -8.09   +0.07  --        0      2,495,178 (63%)  r13_post_freeze_rebuilds.rst
+R14   same, sign-off slack only                signoff    -0.168  -1.89   0.088  --        --     --               r13_post_freeze_rebuilds.rst
+R14   ECO with weak-driver buffers, sign-off   signoff    +0.233  0       0.088  --        0      --               r13_post_freeze_rebuilds.rst
 ====  =======================================  =========  ======  ======  =====  ========  =====  ===============  =============================
 
 Placement slack is with ideal clocks; its worst paths are the ring outputs,
@@ -60,3 +67,7 @@ without fill. The R09 sign-off DRC column counts fill rule misses, which R10
 closed. The R10 trial rows were not kept (record section 7). The R11 rows
 ran on R10's routed layout in a scratch folder and were not kept. The R12
 sign-off rows before the whole run are the slack check alone.
+
+R13 and R14 ran in fresh clones. Their sign-off rows are the slack check
+alone on the finished layout; the last R14 row is the ECO stage run again on
+R14's routed database with commit 8fc2fdd, in a scratch folder.
