@@ -250,7 +250,7 @@ ci:
 	signoff run signoff/tringa.toml --only placement,macros,grid -D database=4_place --out build/signoff_ci_layout
 	signoff run signoff/tringa.toml --early $(BUILD_DIR)/4_place.odb --out build/signoff_early
 	scripts/x_check_sim.sh $(BUILD_DIR)/1_synth.v $(X_CHECK_WORK)
-	$(MAKE) x-check-bad check-bad march-check-bad
+	$(MAKE) bist-rtl-checks x-check-bad check-bad march-check-bad
 
 .PHONY: x-check-bad scan-shift-bad
 x-check-bad: $(BUILD_DIR)/1_synth.v
@@ -352,31 +352,52 @@ bist-gate-bad: $(BUILD_DIR)/final.v
 # ----------------------------------------------------------------------------
 # March sequence check
 # ----------------------------------------------------------------------------
-# The bench's BIST run on a copy of the RTL with the earlier March variant in
-# its controller must stop in the March check.
+# The March check and the stuck SRAM cell are modules bound into the kit's
+# SRAM models. The sign-off bench may not reach inside the design, so they
+# run in a BIST bench of their own: the project's bench with those two files
+# added, the BIST runs alone and the stuck-cell case switched on. The sign-off
+# command's bench step serves as the simulator, on a copy of the
+# configuration whose design file names the extra files.
+BIST_RTL_WORK := build/bist_rtl
 MARCH_BAD_WORK := build/march_check_bad
-MARCH_BAD_LOG  := $(MARCH_BAD_WORK)/signoff/bench/run.test=bist.log
+MARCH_BAD_LOG  := $(MARCH_BAD_WORK)/signoff/bench/run.test=bist,cell_fault.log
 
-# The project's design file and sign-off configuration, with every RTL path
-# moved to the copy and the BIST run alone
-define MARCH_BAD_DESIGN
+define BIST_BENCH_DESIGN
 import json, sys
+work, rtl = sys.argv[1], sys.argv[2]
 design = json.load(open("design.json"))
-design["files"] = [sys.argv[1] + "/" + path if path.startswith("rtl/") else path for path in design["files"]]
-design["bench"]["plusargs"] = ["+test=bist"]
-json.dump(design, open(sys.argv[1] + "/design.json", "w"), indent=2)
+design["files"] = [rtl + "/" + path[4:] if path.startswith("rtl/") else path for path in design["files"]]
+files = design["bench"]["files"]
+files[-1:-1] = ["tb/tringa_march_check.sv", "tb/tringa_tb_fault.sv"]
+design["bench"]["plusargs"] = ["+test=bist +cell_fault", "+test=bist_abort"]
+json.dump(design, open(work + "/design.json", "w"), indent=2)
 endef
-export MARCH_BAD_DESIGN
+export BIST_BENCH_DESIGN
 
-.PHONY: march-check-bad
+# $(1) work folder, $(2) RTL folder
+define bist_bench
+	@mkdir -p $(1)
+	python3 -c "$$BIST_BENCH_DESIGN" $(1) $(2)
+	sed 's|^design = .*|design = "$(1)/design.json"|' signoff/tringa.toml > $(1)/bist_bench.toml
+endef
+
+.PHONY: bist-rtl-checks march-check-bad
+bist-rtl-checks:
+	@rm -rf $(BIST_RTL_WORK)
+	$(call bist_bench,$(BIST_RTL_WORK),rtl)
+	signoff run $(BIST_RTL_WORK)/bist_bench.toml --only bench --out $(BIST_RTL_WORK)/signoff -j 2
+	@grep -c "^march:" $(BIST_RTL_WORK)/signoff/bench/run.*.log
+	@echo "bist-rtl-checks: March check and stuck cell passed"
+
+# The BIST bench on a copy of the RTL with the earlier March variant in its
+# controller must stop in the March check.
 march-check-bad:
 	@rm -rf $(MARCH_BAD_WORK)
 	@mkdir -p $(MARCH_BAD_WORK)
 	cp -r rtl $(MARCH_BAD_WORK)/rtl
 	patch -s -p1 -d $(MARCH_BAD_WORK) < tests/cases/bist_march_variant.patch
-	python3 -c "$$MARCH_BAD_DESIGN" $(MARCH_BAD_WORK)
-	sed 's|^design = .*|design = "$(MARCH_BAD_WORK)/design.json"|' signoff/tringa.toml > $(MARCH_BAD_WORK)/march_check_bad.toml
-	@if signoff run $(MARCH_BAD_WORK)/march_check_bad.toml --only bench --out $(MARCH_BAD_WORK)/signoff -j 4 \
+	$(call bist_bench,$(MARCH_BAD_WORK),$(MARCH_BAD_WORK)/rtl)
+	@if signoff run $(MARCH_BAD_WORK)/bist_bench.toml --only bench --out $(MARCH_BAD_WORK)/signoff -j 2 \
 	    > $(MARCH_BAD_WORK)/signoff.log 2>&1; then \
 	  echo "march-check-bad: the earlier March variant passed the bench"; exit 1; \
 	fi
@@ -392,7 +413,7 @@ march-check-bad:
 # on the final netlist and database.
 SHIFT_WORK := build/dft/shift
 signoff:
-	$(MAKE) gds image route-image bist-gate handoff
+	$(MAKE) gds image route-image bist-gate handoff bist-rtl-checks
 	signoff run signoff/tringa.toml --record -j 15 -D build=$(BUILD_DIR) --out build/signoff/tringa
 	python3 scripts/scan_shift_sim.py $(BUILD_DIR)/final.v --chains $(BUILD_DIR)/scan_chains.txt --work $(SHIFT_WORK)
 	$(MAKE) scan-shift-bad

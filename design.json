@@ -64,8 +64,6 @@
       "tb/tringa_tb_host.sv",
       "tb/tringa_tb_ring.sv",
       "tb/tringa_tb_tap.sv",
-      "tb/tringa_march_check.sv",
-      "tb/tringa_tb_fault.sv",
       "tb/tringa_tb.sv"
     ],
     "inc": [],

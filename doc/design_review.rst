@@ -96,8 +96,8 @@ Table 1.1 Findings
        in the first scan after the abort, and TAP resets in bus and ring
        traffic; ``+test=bist`` on the final netlist; the March sequence
        check on every macro's BIST port, which holds the enables' guard
-       cycles and the idle second port in both runs, on the RTL and on both
-       netlists
+       cycles and the idle second port in both runs, on the RTL (``make
+       bist-rtl-checks``) and on the final netlist (``make bist-gate``)
    * - L4
      - A lost cumulative echo left the sender retrying packets that the
        target ignored; a full queue drew a retry echo for each of about 19
@@ -243,16 +243,20 @@ Table 2.1 Findings after freeze
      - minor
      - The controller runs the table's elements and reverses every order in
        the second pass, on solid data.
-     - March sequence check in ``+test=bist`` and ``+test=bist_abort``;
-       ``make march-check-bad`` fails on the earlier variant
+     - March sequence check in the BIST bench (``make bist-rtl-checks``) and
+       on the final netlist (``make bist-gate``); ``make march-check-bad``
+       fails on the earlier variant
    * - F3
      - Mutant 5 (the BIST failing-address pipeline) survived, since the
        kit's models hold no fault.
      - minor
      - None in the design; the bench gained a fault.
-     - ``+test=bist``: a cell of line buffer 0 stuck at 1 during a second
-       BIST of two macros, with the fail bits and both failing addresses
-       read through the TAP
+     - ``+test=bist +cell_fault`` in the BIST bench (``make
+       bist-rtl-checks``): a cell of line buffer 0 stuck at 1 during a
+       second BIST of two macros, with the fail bits and both failing
+       addresses read through the TAP. The sign-off bench may not reach into
+       the SRAM models, so its mutant run does not see this case and mutant
+       5 survives there
    * - F4
      - Mutant 91 (the elastic buffer's read enable on an empty buffer)
        survived.

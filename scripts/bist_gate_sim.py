@@ -16,6 +16,9 @@ import time
 TOP = "tringa_chip"
 BENCH_TOP = "tringa_tb"
 MONITOR = "tb/tringa_bist_monitor.sv"
+# The March sequence check binds into the SRAM models, which the sign-off
+# bench may not do, so it joins the bench here.
+MARCH_CHECK = "tb/tringa_march_check.sv"
 TESTS = ("bist", "bist_abort")
 CORE_PERIOD_NS = 10
 TCK_PERIOD_NS = 100
@@ -606,7 +609,8 @@ def main():
     top = os.path.join(work, "tringa_bist_gate.sv")
     with open(top, "w") as out:
         out.write(wrapper(controllers))
-    sources = [pads] + macros + cores + [flat] + bench_sources() + [os.path.abspath(need_file(MONITOR, "monitor")), top]
+    sources = [pads] + macros + cores + [flat] + bench_sources() + [os.path.abspath(need_file(MARCH_CHECK, "March check")),
+                                                          os.path.abspath(need_file(MONITOR, "monitor")), top]
     binary = build(sources, work, args.threads)
 
     runs = {}

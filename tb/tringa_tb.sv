@@ -913,29 +913,33 @@ module tringa_tb;
     end
 
     // Stuck cell in line buffer 0, with line buffer 1 run beside it clean
-    cell_fault_scope = "u_line_buffer0";
-    cell_fault_address = 'h5B;
-    cell_fault_bit = 7;
-    cell_fault_value = 1;
-    cell_fault_armed = 1;
-    u_tap.scan_ir(4'h2, instruction);
-    u_tap.scan_dr(10, 64'h006, captured);
-    polls = 0;
-    do begin
-      #20000;
-      bist_status(done, failed);
-      polls++;
-    end while (done[2:1] != 2'b11 && polls < 20);
-    cell_fault_armed = 0;
-    check(done == 9'h1FF && failed == 9'h002,
-          $sformatf("BIST of line buffers with a stuck cell in line buffer 0: done %b fail %b", done, failed));
-    for (int macro = 1; macro < 3; macro++) begin
-      u_tap.scan_ir(4'h4, instruction);
-      u_tap.scan_dr(14, 64'(macro), captured);
-      u_tap.scan_dr(14, 64'(macro), captured);
-      check(captured[13:4] == ((macro == 1) ? 10'h05B : 10'h000),
-            $sformatf("macro %0d reports failing address %h with a stuck cell at 05B in macro 1", macro,
-                      captured[13:4]));
+    // The fault is a bound module that holds one cell of the SRAM model, so
+    // the case runs only in the BIST bench that adds it (+cell_fault).
+    if ($test$plusargs("cell_fault")) begin
+      cell_fault_scope = "u_line_buffer0";
+      cell_fault_address = 'h5B;
+      cell_fault_bit = 7;
+      cell_fault_value = 1;
+      cell_fault_armed = 1;
+      u_tap.scan_ir(4'h2, instruction);
+      u_tap.scan_dr(10, 64'h006, captured);
+      polls = 0;
+      do begin
+        #20000;
+        bist_status(done, failed);
+        polls++;
+      end while (done[2:1] != 2'b11 && polls < 20);
+      cell_fault_armed = 0;
+      check(done == 9'h1FF && failed == 9'h002,
+            $sformatf("BIST of line buffers with a stuck cell in line buffer 0: done %b fail %b", done, failed));
+      for (int macro = 1; macro < 3; macro++) begin
+        u_tap.scan_ir(4'h4, instruction);
+        u_tap.scan_dr(14, 64'(macro), captured);
+        u_tap.scan_dr(14, 64'(macro), captured);
+        check(captured[13:4] == ((macro == 1) ? 10'h05B : 10'h000),
+              $sformatf("macro %0d reports failing address %h with a stuck cell at 05B in macro 1", macro,
+                        captured[13:4]));
+      end
     end
 
     // Still out of service until a core reset
