@@ -197,7 +197,10 @@ Pin           SDC clock   Function   Scan      Source
 
 ``tck`` may stop when the TAP is not used. In scan shift and capture the
 chip replaces ``lclk`` and ``rin_clk`` by ``clk`` inside, so only ``clk``
-and ``tck`` need to run.
+and ``tck`` need to run. If ``rin_clk`` stops in service (upstream node
+without power or cable pulled), the elastic buffer reports the link down
+within 8 core cycles of its last write, also on an idle ring, and restarts
+as after a ring input reset once the clock returns.
 
 4.2 Pin timing
 --------------
