@@ -13,14 +13,14 @@ inside a 100-pad ring, on a 2,680 x 2,760 um die.
 
 ## Status
 
-**Not signed off.** The whole `signoff run --record` of run R12 ran on the
-finished layout that `make signoff` found current at commit faf921e (78
-minutes; figures in `runs/signoff.csv`, record in
-`runs/r12_closure_rebuild_and_signoff.rst`). The command's verdict:
-**SIGNOFF OPEN**, 23 checks passed, 6 open, each with a row in
-`signoff/pending`. Timing, slew, capacitance, DRC, LVS, power and IR close
-at their targets; two rows are `tool:` rows, and four carry one functional
-miss of the bench (below).
+**Not signed off yet.** Release 1.0 is being made from commit 4183742: one
+`make signoff` in a fresh clone with an empty build folder (run R15). Until
+its record lands, the figures below are those of R12 (commit faf921e). Since
+R12 the RTL gained three fixes (R04, table 2), the bench gained checks for
+the BIST March table, resets and a lost ring input clock, and the ECO gained
+a buffer beside every weak driver on a near-critical path. The first release
+candidate (R14, commit 0b87504) missed setup by 0.168 ns at sign-off, and
+the ECO fix gave +0.233 ns on its routed layout (`runs/r13_post_freeze_rebuilds.rst`).
 
 | Target (specification) | Limit | Measured, R12 at faf921e | Status |
 |---|---|---|---|
