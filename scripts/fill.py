@@ -229,13 +229,18 @@ for name, number in METALS.items():
                 parts.insert(box)
     pieces += parts
     # Parts of a split piece that still meet another piece too closely are
-    # dropped.
+    # dropped, and so are pieces whose corner comes within the fill space of
+    # a square's corner: the squares' margin keeps edges apart but not
+    # corners (two markers of 0.19 um on Metal5 in R15).
+    squares = pya.Region(top_cell.begin_shapes_rec(layer((number, FILLER))))
     errors = pya.Region()
     errors.insert(pieces.width_check(um(FILL_WIDTH)).polygons(1))
     errors.insert(pieces.space_check(um(FILL_SPACE)).polygons(1))
+    errors.insert(pieces.separation_check(squares, um(FILL_SPACE)).polygons(1))
     dropped = pieces.interacting(errors)
     pieces -= dropped
-    left = pieces.width_check(um(FILL_WIDTH)).count() + pieces.space_check(um(FILL_SPACE)).count()
+    left = (pieces.width_check(um(FILL_WIDTH)).count() + pieces.space_check(um(FILL_SPACE)).count()
+            + pieces.separation_check(squares, um(FILL_SPACE)).count())
     if left:
         fail(f"{name}: {left} fill width or space errors left in the channel pieces")
     top_cell.shapes(layer((number, FILLER))).insert(pieces)
