@@ -10,8 +10,8 @@ and the ring input (west) and ring output (east) connect to ring connectors
 at opposite ends of the card.
 
 The chip is not signed off. Every measured figure in these notes comes from
-run R12, the rebuild of the layout at commit faf921e and its whole sign-off
-run, unless a figure names another run. Section 9 lists what R12 left open.
+run R15, one ``make signoff`` in a fresh clone of commit 4183742, unless a
+figure names another run. Section 9 lists what R15 left open.
 
 1 Pads
 ======
@@ -22,7 +22,7 @@ run, unless a figure names another run. Section 9 lists what R12 left open.
 Table 1.1 gives the order of the pads along each side, as set by the
 Tringa-SMA specification, section 10. Position 1 is the west end of the
 north and south sides and the south end of the west and east sides. The
-pads check of R12 found the final layout in this order.
+pads check of R15 found the final layout in this order.
 
 Table 1.1 Pad order
 
@@ -110,9 +110,9 @@ IOVDD, IOVSS    3 + 3  3.3 V    north, south, east
 ==============  =====  =======  =========================
 
 Memory BIST with all nine controllers running is the peak load of the core
-supply. In R12 it drew 103.42 mW against 80.25 mW for the line-rate traffic
-workload. With the pads the traffic workload draws more, 142.85 mW against
-114.75 mW. These figures are taken at the typical corner from the bench's
+supply. In R15 it drew 103.14 mW against 79.98 mW for the line-rate traffic
+workload. With the pads the traffic workload draws more, 142.58 mW against
+114.47 mW. These figures are taken at the typical corner from the bench's
 activity on the final netlist, with 9 pF on every output.
 
 2.2 Power grid
@@ -142,8 +142,8 @@ to the TopMetal2 straps. Over each macro the Metal5 straps cross the
 macro's VDD!, VDDARRAY! and VSS! pins on Metal4 and meet the TopMetal1
 straps above. The signal routing stays on Metal1 to Metal5.
 
-The static IR drop at the peak power of 121.2 mW was 0.95% (11.4 mV) in
-R12, against a limit of 1.6% at the peak. The analysis
+The static IR drop at the peak power of 120.5 mW was 1.03% (12.3 mV) in
+R15, against a limit of 1.6% at the peak. The analysis
 covers VDD and VSS with ideal supplies at the pads. It leaves out the pads'
 own current and does not analyse IOVDD and IOVSS.
 
@@ -388,7 +388,7 @@ all                                     11,862  93
 =====  ==============  ===============  ======  ==============
 
 A full load or unload takes 742 shift cycles, which is 29.68 us at 25 MHz.
-In R12 a shift simulation of the final netlist passed through all 16
+In R15 a shift simulation of the final netlist passed through all 16
 chains. No test patterns and no fault coverage figure come with the
 hand-off.
 
@@ -465,9 +465,11 @@ Index  Memory            Words x bits  Core cycles  Time
 8      receive queue     512 x 32      30,720       307.2 us
 =====  ================  ============  ===========  ========
 
-In R12 ``make bist-gate`` ran ``+test=bist`` and ``+test=bist_abort`` on
-the final netlist. All nine controllers ran both address orders on every
-port and reported done and no failure, in 30,722 BIST_EN cycles (307.37 us)
+In R15 ``make bist-gate`` ran ``+test=bist`` and ``+test=bist_abort`` on
+the final netlist, with a check of every BIST-port operation against the
+March table of the specification (section 8, table 8.1). All nine
+controllers ran both address orders on every port and reported done and no
+failure, in 30,722 BIST_EN cycles (307.37 us)
 for the 1024 x 32 and 512 x 32 macros and 15,362 (153.77 us) for the
 256-word ones, and the abort run passed. The log is the hand-off's
 ``bist_gate.log``. With a stuck data bit in a copy of the bypass FIFO's
@@ -525,26 +527,27 @@ fast   1.32 V, -40 C      1.32 V, -55 C       1.32 V, 3.6 V   0.89
 The constraint files are written by the timer after it has read each mode.
 The pad table is read from the final database and checked against the
 specification's pad order and cells before the manifest is written. The
-spare map contains 968 cells in tied-off groups, 1.37% of the 70,637
-instances, with every standard cell within 167.4 um of a group.
+spare map contains 968 cells in tied-off groups, 1.37% of the 70,650
+instances, with every standard cell within 160.4 um of a group.
 
-In R12 ``make handoff`` wrote every view of the table above. Its own
-extraction, with the flow's scale factors, gave setup -0.07 ns at the slow
-corner and hold +0.04 ns at the fast one, so the timing views are a little
-more pessimistic than the sign-off extraction (setup +0.022 ns, hold
-+0.009 ns). The manifest names commit faf921e.
+In R15 ``make handoff`` wrote every view of the table above. Its own
+extraction, with the flow's scale factors, gave setup +0.21 ns at the slow
+corner and hold +0.07 ns at the fast one, so the timing views are a little
+more pessimistic than the sign-off extraction (setup +0.233 ns, hold
++0.088 ns). The manifest names commit 4183742. The GDS of R15 carries the
+two fill markers of section 9.
 
 9 Misses and weaknesses
 =======================
 
-Table 9.1 gives every miss and weakness that R12 left, with its figure. The
-first three rows stand on the sign-off's pending list. Setup, hold, slew and
+Table 9.1 gives every miss and weakness that R15 left, with its figure. The
+first two rows stand on the sign-off's pending list. Setup, hold, slew and
 every other capacitance limit are met.
 
-Table 9.1 Misses and weaknesses, R12
+Table 9.1 Misses and weaknesses, R15
 
 ========================  ==============================================  ===============================================
-Item                      Figure (R12)                                    Cause and state
+Item                      Figure (R15)                                    Cause and state
 ========================  ==============================================  ===============================================
 capacitance, bus ports    the 32 ``lb_ad`` ports, 9.29 pF against         The sign-off command holds the board's load on
                           2.4 pF                                          a bidirectional port to the limit of the
@@ -555,6 +558,16 @@ routing top layer         86 nets above Metal5                            They a
                                                                           floorplan check finds no signal net above
                                                                           Metal5, and the row is listed as a fault of
                                                                           the check.
+metal fill space          2 markers of M5Fil.b at (1156.73, 1217.94) um   A channel fill piece's corner stood 0.19 um
+                                                                          from a fill square's corner. The fill script
+                                                                          now checks pieces against squares (commit
+                                                                          7a2e1e8) and drops that piece on R15's
+                                                                          database; it fails the sign-off DRC of R15.
+surviving mutants         2, 18, 22, 5 of 30; 100 of 20                   The interface bounds no RIN_IN_RESET release
+                                                                          time (2, 18, 22); the stuck cell that catches 5
+                                                                          binds into an SRAM model, which the sign-off
+                                                                          bench may not hold; 100 changes nothing at the
+                                                                          ports.
 pad exit rule (Pad.fR)    1,134 markers at the 100 bond pads              The kit recommends a metal exit of at least
                                                                           7 um from the pad opening. The I/O cell's pad
                                                                           pin reaches only 3 um past the bond pad before
@@ -565,7 +578,7 @@ pad exit rule (Pad.fR)    1,134 markers at the 100 bond pads              The ki
 Meeting the Pad.fR recommendation would take bond pads set further out with
 a strap in every metal, which is a change of the floorplan.
 
-Some parts were not checked in R12. The DRC takes the SRAM macros, the I/O
+Some parts were not checked in R15. The DRC takes the SRAM macros, the I/O
 cells, the I/O fillers and the bond pad as the kit's black boxes. The IR
 drop analysis leaves out IOVDD, IOVSS and the pads' own current. Scan
 capture has no test patterns (section 6.2).

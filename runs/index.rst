@@ -52,6 +52,9 @@ R14   release candidate 0b87504, global route  grt        +0.12   0       +0.08 
 R14   ECO, flow extraction                     eco        -0.30   -8.09   +0.07  --        0      2,495,178 (63%)  r13_post_freeze_rebuilds.rst
 R14   same, sign-off slack only                signoff    -0.168  -1.89   0.088  --        --     --               r13_post_freeze_rebuilds.rst
 R14   ECO with weak-driver buffers, sign-off   signoff    +0.233  0       0.088  --        0      --               r13_post_freeze_rebuilds.rst
+R15   release run 4183742, global route        grt        +0.12   0       +0.08  0         --     2,487,835 (62%)  r15_release_run.rst
+R15   ECO, flow extraction                     eco        +0.26   0       +0.07  --        0      2,495,668 (63%)  r15_release_run.rst
+R15   whole sign-off, commit 4183742           signoff    +0.233  0       0.088  --        2      1,460,948        r15_release_run.rst
 ====  =======================================  =========  ======  ======  =====  ========  =====  ===============  =============================
 
 Placement slack is with ideal clocks; its worst paths are the ring outputs,
@@ -71,3 +74,5 @@ sign-off rows before the whole run are the slack check alone.
 R13 and R14 ran in fresh clones. Their sign-off rows are the slack check
 alone on the finished layout; the last R14 row is the ECO stage run again on
 R14's routed database with commit 8fc2fdd, in a scratch folder.
+R15 is the release run, one ``make signoff`` in a fresh clone; its DRC
+column counts the two fill markers that failed it.

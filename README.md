@@ -13,34 +13,38 @@ inside a 100-pad ring, on a 2,680 x 2,760 um die.
 
 ## Status
 
-**Not signed off yet.** Release 1.0 is being made from commit 4183742: one
-`make signoff` in a fresh clone with an empty build folder (run R15). Until
-its record lands, the figures below are those of R12 (commit faf921e). Since
-R12 the RTL gained three fixes (R04, table 2), the bench gained checks for
-the BIST March table, resets and a lost ring input clock, and the ECO gained
-a buffer beside every weak driver on a near-critical path. The first release
-candidate (R14, commit 0b87504) missed setup by 0.168 ns at sign-off, and
-the ECO fix gave +0.233 ns on its routed layout (`runs/r13_post_freeze_rebuilds.rst`).
+**Not signed off; release 1.0 not made.** The release run R15 was one
+`make signoff` in a fresh clone of commit 4183742 with an empty build
+folder (166 minutes; record in `runs/r15_release_run.rst`, figures in
+`runs/signoff.csv`, picture above). The sign-off command's verdict:
 
-| Target (specification) | Limit | Measured, R12 at faf921e | Status |
+    SIGNOFF FAIL tringa (not signed off): 25 passed; failed: drc; open: routing, electrical
+
+The DRC found two markers of the Metal5 fill space rule (M5Fil.b) at one
+place, where a piece of the project's own channel fill came 0.19 um from a
+fill square's corner. Commit 7a2e1e8 fixes the fill script, and on R15's
+database it drops exactly that piece. The sign-off DRC of that fixed GDS
+is recorded in the R15 record. Every other check passed. The two open checks are the two `tool:` rows below.
+
+| Target (specification) | Limit | Measured, R15 at 4183742 | Status |
 |---|---|---|---|
-| Setup at the slow corner with OCV, 100 MHz core | slack >= 0 | +0.022 ns, every mode (R10: -0.181 ns) | met |
-| Hold at the fast corner, every mode | slack >= 0 | +0.009 ns | met |
+| Setup at the slow corner with OCV, 100 MHz core | slack >= 0 | +0.233 ns, every mode (typical +1.347, fast +1.950) | met |
+| Hold at the fast corner, every mode | slack >= 0 | +0.088 ns (slow +0.290, typical +0.165) | met |
 | Host bus 9 ns in, 8 ns out, 2 ns hold; ring 4.0 ns in, 4.5 ns out | port budgets in every mode | sdc, constrained and slack port items pass | met |
 | Clock skew at port registers, clock-pin slew | sign-off limits | clocks 44 of 44 items | met |
 | Bypass latency | at most 6 core cycles | bench assertion holds in every run | met |
 | Starting core utilization | 52% | core 3,985,609 um2 from 52% at freeze (R04) | met |
 | Die area | at most 7,396,800 um2 (locked goal) | 7,396,800 um2 | met |
-| Static IR drop at 1.25 x peak | 2% (1.6% at the peak) | 0.95% at the BIST peak, 121.17 mW | met |
+| Static IR drop at 1.25 x peak | 2% (1.6% at the peak) | 1.03% (12.3 mV) at the BIST peak, 120.50 mW | met |
 | Antenna | 0 | 0 | met |
-| DRC on the final GDS with seal ring and fill | clean, no waiver | clean: maximal, density and the other decks | met |
+| DRC on the final GDS with seal ring and fill | clean, no waiver | 2 fill markers (M5Fil.b); fix in 7a2e1e8 | open |
 | LVS | clean | 26 of 26 items | met |
-| Spare cells | >= 1%, every cell within 200 um | 968 cells, 1.37%, worst 167.4 um | met |
+| Spare cells | >= 1%, every cell within 200 um | 968 cells, 1.37%, worst 160.4 um | met |
 | Free row space | decap, then filler | decap before detailed routing, filler after | met |
 | Slew, capacitance, fanout | kit and SDC limits, 9 pF board load | 0 pins over, except the 32 lb_ad ports (tool) | met, one `tool:` row |
 | Routing layers | Metal1 to Metal5 | core on Metal2 to Metal5; 86 ports on bond pads (tool) | open (tool) |
-| Bench, coverage, mutants, gate simulation | every run passes; coverage and mutant bars | 17 of 18 runs; reset_chip fails one check | open |
-| Size | about 32,000 cells (estimate) | 45,353 cells at synthesis, 1,459,130 um2 routed | -- |
+| Bench, coverage, mutants, gate simulation | every run passes; 90% lines and branches; 85% and 70% of mutants | 18 of 18 runs; 96.7% lines, 94.5% branches; 26 of 30 and 19 of 20 mutants; 24 of 24 netlist runs | met |
+| Size | about 32,000 cells (estimate) | 45,553 cells at synthesis, 1,460,948 um2 routed | -- |
 
 Open, each in `signoff/pending`:
 - `tool:` electrical, the 32 `lb_ad` ports. The sign-off command holds the
@@ -53,49 +57,57 @@ Open, each in `signoff/pending`:
   above Metal5, because their pins sit on the kit's bond pads in TopMetal2.
   The project's floorplan check holds signal routing to Metal1 to Metal5
   instead (0 signal nets above Metal5).
-- Bench `+test=reset_chip`, and with it gatesim on both netlists, coverage
-  and mutants, which run only when every bench run passes. The chip
-  interface (table 8.2) says that an address phase before the fourth rising
-  `lclk` edge after `rst_n` rises is ignored. The host reset synchronizer
-  has two stages, so a phase sampled at the third edge is answered when
-  `rst_n` rises early in the `lclk` period. The check stays in as a listed
-  miss; closing it needs a three-stage host synchronizer (an RTL change and
-  a rebuild) or a corrected table. Coverage and mutants last passed in R10's
-  run, on the bench before these reset checks.
 
-Noted, not a sign-off miss: the DRC run notes 1,134 markers of the kit's
-recommended pad metal-exit rule (Pad.fR, 7 um) at the bond pads, where the
-I/O cell's pad pin gives 3 um before the cell's supply bus. Meeting it would
-need the bond pads set outward with a strap, a floorplan change.
+Closed since R12 (R04, table 2; design review, table 2.1):
+- The host bus opens one `lclk` edge after the host domain leaves reset, so
+  an address phase before the fourth edge after `rst_n` rises is ignored, as
+  the chip interface (table 8.2) says. `+test=reset_chip` passes on the RTL
+  and both netlists.
+- The BIST controllers run the specification's March table (section 8,
+  table 8.1). A March check follows every BIST-port operation, on the RTL
+  (`make bist-rtl-checks`) and on the final netlist (`make bist-gate`).
+- A ring input clock lost after a packet or on an idle ring now reports the
+  link down: the elastic buffer also counts a write pointer that stands
+  still for 8 core cycles as empty (specification, section 2.7).
+- The ECO gives every weak driver on a near-critical path a buf_8 beside
+  it. The release candidate R14 had missed setup by 0.168 ns behind an
+  a221oi_1 on 0.10 pF of routed wire (`runs/r13_post_freeze_rebuilds.rst`).
 
-Noted by reading, not by a test: the BIST controller does not run the March
-of the specification (section 8, table 8.1) exactly. Its last element reads
-in descending order where the table says ascending, and its second pass
-repeats the first with an alternating-bit background (0x5555) where the
-specification reverses every address order with all-zero and all-one data.
-Both give six ascending and six descending sweeps a port, so the BIST log
-cannot tell them apart. The specification or the RTL must be brought into
-line.
+Listed, not a sign-off miss:
+- The DRC notes 1,134 markers of the kit's recommended pad metal-exit rule
+  (Pad.fR, 7 um) at the bond pads, where the I/O cell's pad pin gives 3 um
+  before the cell's supply bus. Meeting it would need the bond pads set
+  outward with a strap, a floorplan change.
+- Surviving mutants: 2, 18 and 22 in the ring input reset synchronizers
+  (the interface gives no bound on when RIN_IN_RESET drops), 5 (the BIST
+  failing address, caught only by the stuck cell of the BIST bench, which
+  the sign-off bench may not hold) and 100 (gather staging under the BIST
+  quiesce, which changes nothing at the ports).
+- The hand-off timing views use the flow's extraction (setup +0.21 ns,
+  hold +0.07 ns in R15), a little more pessimistic than sign-off.
+- The ring output delay chains are not placed at their pads. In R13 one
+  chain ended 150 um from its pad, whose input slew then rose to 0.49 ns,
+  and that bit missed setup by 0.044 ns. All ring outputs pass in R15.
+- `tms` and `tdi` are constrained with a 20 ns input delay, where a tester
+  changes them at 50 ns; `scan_en` is untimed in the shift and capture
+  modes.
 
-Closed in R12: setup and every slew and capacitance miss of R10. SRAM
-inputs and far SRAM outputs get their own buffer at the macro's pin edge,
-repair keeps 20% off slew and capacitance limits and uses no drive-1
-buffer, global-route repair keeps 0.3 ns in hand, and the ECO no longer
-reroutes 2,500 untouched nets (R11 found the cause: extraction re-encodes
-wires that the router then misreads). The ring output registers of
-setup-short bits shed their scan load.
+Own checks on R15's final netlist and layout, run by hand in the release
+clone because `make signoff` stops when the sign-off command fails: scan
+shift through all 16 chains PASS, four-state reset check PASS (29,600
+samples), floorplan and scan plan 135 of 135, pads and the hand-off pad
+table PASS, spares PASS, memory BIST on the final netlist with the March
+check PASS (`make bist-gate`), BIST bench of the RTL PASS. Peak power PASS:
+BIST draws 103.14 mW on the core supply against 79.98 mW for the traffic
+workload. The first peak-power run stopped when the C++ compiler crashed
+(bus error) while the DRC shared the machine; the second passed. The bad
+cases of scan shift, floorplan, pads, pad table and spares failed as
+expected, and so did those of peak power, the BIST gate simulation
+(stuck data bit) and the March check (earlier March variant).
 
-Own checks on the final netlist and layout (R12): scan shift through all
-16 chains PASS, four-state reset check PASS (29,600 samples), floorplan and
-scan plan 135 of 135, pads and the hand-off pad table PASS, spares PASS,
-memory BIST on the final netlist PASS (all nine controllers, both address
-orders on every port; `make bist-gate`). Each check's bad case fails as
-expected. Peak power PASS: BIST draws 103.42 mW on the core supply against
-80.25 mW for the traffic workload.
-
-Release 1.0 has not been made: its run must be one `make signoff` from a
-clean checkout, and R12 ran in a build folder that the flow stages had
-filled step by step.
+Release 1.0 needs one `make signoff` from a fresh clone of a commit that
+holds 7a2e1e8, with every check of the sign-off command passing but the two
+`tool:` rows, and the own checks passing.
 
 ## Building
 
@@ -110,21 +122,18 @@ the layout pictures), rumur (Debian package, for `make model` only) and the
 | `make place` | synthesis, floorplan with the pad ring, power grid, scan, placement in `build/tringa/` |
 | `make gds` | clock tree, routing, ECO, fill, seal ring and `build/tringa/final.gds` |
 | `make handoff` | hand-off views in `build/tringa/handoff/`: GDS, abstract LEF, netlists, SPEF and timing models at the slow, typical and fast corners, the SDC of every mode, pad table, spare map, scan chains and a manifest |
-| `make bist-gate` | memory BIST and BIST abort on the final netlist, log in the hand-off folder |
+| `make bist-gate` | memory BIST and BIST abort on the final netlist with the March check, log in the hand-off folder |
+| `make bist-rtl-checks` | the BIST bench on the RTL: March check and a stuck SRAM cell, which bind into the SRAM models |
 | `make signoff` | every stage, the BIST simulation, the hand-off views, the whole `signoff run --record` and the project's own checks |
 | `make model` | the two Murphi protocol models (outside CI) |
 
 `build/` may be a link to a cache folder, and `BUILD_DIR` moves the flow's
 folder, which `make signoff` also passes to the sign-off command. Each stage
 is redone when the content of its inputs changes, not their dates. From an
-empty build folder the flow to GDS takes about 90 minutes at 8 threads a
-stage (R12), and the whole sign-off run about 80 minutes at 15 jobs. From
-an empty build folder, `make ci` takes about 30 minutes on this machine (15
-cores); a run from a fresh clone with an empty HOME passed at commit
-6f42901, and `.ci/run` with an empty HOME passed at commit b3a34aa on a
-build folder that already held the placed stage (3 minutes). While the
-reset_chip miss stands, CI's bench call reports it as pending and measures
-neither coverage nor mutants.
+empty build folder the flow to GDS takes about 85 minutes at 8 threads a
+stage (R15), and the whole sign-off run about 80 minutes at 15 jobs. A fresh
+clone of commit 4183742 ran `.ci/run` (which calls `make ci`) with an empty
+HOME and passed in 20 minutes, while the release flow shared the machine.
 
 ## Repository
 
