@@ -55,6 +55,7 @@ R14   ECO with weak-driver buffers, sign-off   signoff    +0.233  0       0.088 
 R15   release run 4183742, global route        grt        +0.12   0       +0.08  0         --     2,487,835 (62%)  r15_release_run.rst
 R15   ECO, flow extraction                     eco        +0.26   0       +0.07  --        0      2,495,668 (63%)  r15_release_run.rst
 R15   whole sign-off, commit 4183742           signoff    +0.233  0       0.088  --        2      1,460,948        r15_release_run.rst
+R15   fill fix 7a2e1e8, sign-off DRC alone     drc        --      --      --     --        0      --               r15_release_run.rst
 ====  =======================================  =========  ======  ======  =====  ========  =====  ===============  =============================
 
 Placement slack is with ideal clocks; its worst paths are the ring outputs,

@@ -100,8 +100,16 @@ database in a scratch folder, drops exactly that piece:
    R15     fill: Metal5: 12753 channel pieces (9 split into 0 rectangles, 0 dropped), 0.061 mm2
    fixed   fill: Metal5: 12752 channel pieces (9 split into 0 rectangles, 1 dropped), 0.061 mm2
 
-The sign-off DRC check on that GDS (``signoff run --only drc``) was started
-after the fix; its result is added below when it ends.
+The sign-off command's DRC check alone on that GDS (``signoff run --only
+drc``, 74 minutes) passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4451 s
+
+This is a check of the fix on R15's database in a scratch folder, not a
+release run: the other checks were not run again on that GDS, which differs
+from R15's only in one Metal5 fill piece.
 
 4 Own checks
 ============

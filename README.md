@@ -23,8 +23,9 @@ folder (166 minutes; record in `runs/r15_release_run.rst`, figures in
 The DRC found two markers of the Metal5 fill space rule (M5Fil.b) at one
 place, where a piece of the project's own channel fill came 0.19 um from a
 fill square's corner. Commit 7a2e1e8 fixes the fill script, and on R15's
-database it drops exactly that piece. The sign-off DRC of that fixed GDS
-is recorded in the R15 record. Every other check passed. The two open checks are the two `tool:` rows below.
+database it drops exactly that piece. The sign-off DRC check alone then
+passed on that fixed GDS (3 of 3 items); the other checks were not run
+again on it. Every other check of R15 passed. The two open checks are the two `tool:` rows below.
 
 | Target (specification) | Limit | Measured, R15 at 4183742 | Status |
 |---|---|---|---|
@@ -37,7 +38,7 @@ is recorded in the R15 record. Every other check passed. The two open checks are
 | Die area | at most 7,396,800 um2 (locked goal) | 7,396,800 um2 | met |
 | Static IR drop at 1.25 x peak | 2% (1.6% at the peak) | 1.03% (12.3 mV) at the BIST peak, 120.50 mW | met |
 | Antenna | 0 | 0 | met |
-| DRC on the final GDS with seal ring and fill | clean, no waiver | 2 fill markers (M5Fil.b); fix in 7a2e1e8 | open |
+| DRC on the final GDS with seal ring and fill | clean, no waiver | 2 fill markers (M5Fil.b); clean on R15's database with fix 7a2e1e8 (DRC alone) | open until the release run |
 | LVS | clean | 26 of 26 items | met |
 | Spare cells | >= 1%, every cell within 200 um | 968 cells, 1.37%, worst 160.4 um | met |
 | Free row space | decap, then filler | decap before detailed routing, filler after | met |
