@@ -562,7 +562,7 @@ metal fill space          2 markers of M5Fil.b at (1156.73, 1217.94) um   A chan
                                                                           from a fill square's corner. The fill script
                                                                           now checks pieces against squares (commit
                                                                           7a2e1e8) and drops that piece on R15's
-                                                                          database; it fails the sign-off DRC of R15.
+                                                                          database, where the DRC check alone passes.
 surviving mutants         2, 18, 22, 5 of 30; 100 of 20                   The interface bounds no RIN_IN_RESET release
                                                                           time (2, 18, 22); the stuck cell that catches 5
                                                                           binds into an SRAM model, which the sign-off
