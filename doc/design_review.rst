@@ -287,3 +287,17 @@ Table 2.1 Findings after freeze
      - ``+test=receive``: an echo to a node outside MEMBERS ahead of four
        pending ones, one response committed during a twenty-packet resend,
        and 24 held responses to two nodes each delivered to its requester
+   * - F7
+     - Mutants 18 and 22 (the ring input running flag and its host-domain
+       synchronizer) survived, since the chip interface gave no rule for
+       RIN_IN_RESET after RESET_CTRL.RIN returns to 0.
+     - minor
+     - None in the design. The chip interface (section 3, HSTATUS) now
+       states that RIN_IN_RESET stays 1 while ``rin_clk`` is stopped and
+       gives the bound on its release.
+     - ``+test=reset_rin``: RESET_CTRL.RIN pulsed with ``rin_clk`` stopped,
+       20 HSTATUS reads over 2 us, the release bound after the restart and
+       a far write taken afterwards. Mutant 2 (the first stage of the ring
+       input buffer reset synchronizer) still survives, since releasing
+       the elastic buffer's write side one ``rin_clk`` edge early changes
+       nothing at the ports

@@ -202,7 +202,11 @@ CORE_IN_RESET is 1 while the core is held in reset, while it is leaving
 reset and has not yet been seen out of it by the host domain, and while
 memory BIST holds the core (section 11.2). It is 1 after ``rst_n`` until the
 core reset has been released. RIN_IN_RESET is 1 while RESET_CTRL.RIN is 1
-or ``rst_n`` is low. A HOLD of 0 acts as 1.
+or ``rst_n`` is low, and until the ring input has left reset and the host
+domain has seen it. The ring input leaves reset on rising edges of
+``rin_clk``, so RIN_IN_RESET stays 1 while ``rin_clk`` is stopped. With
+``rin_clk`` running, it reads 0 at most three ``rin_clk`` periods and three
+``lclk`` periods after the request ends. A HOLD of 0 acts as 1.
 
 4 Core registers
 ================

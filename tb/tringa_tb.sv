@@ -1311,6 +1311,11 @@ module tringa_tb;
     longint      asserted;
     longint      released;
     longint      own_arrival;
+    longint      resumed;
+    longint      started;
+    longint      first_clear;
+    int          held_reads;
+    int          clears;
 
     power_on();
     map_streams();
@@ -1491,6 +1496,76 @@ module tringa_tb;
           $sformatf("line written after the idle clock loss delivered %0d times",
                     deliveries(FAR_NODE, {16'h0280, 16'h0040})));
     check_far_memory("ring input idle clock loss");
+
+    // Ring input reset pulsed with its clock stopped
+    wait_until_quiet(12000, "ring input idle before a reset with the clock stopped");
+    read_register(LINK_DOWN_COUNT, downs);
+    write_register(STATUS, 32'h7FF);
+    @(posedge rin_clk iff u_ring.quiet && !rin_flag);
+    @(negedge rin_clk);
+    rin_clock_held = 1;
+    write_register(RESET_CTRL, 32'h2);
+    write_register(RESET_CTRL, 32'h0);
+
+    // The data phase ends at the next rising lclk edge at the latest
+    released = $time + 10;
+    expect_register(RESET_CTRL, 0, 32'hFFFF_FFFF, "RESET_CTRL after the reset pulse with rin_clk stopped");
+    held_reads = 0;
+    clears = 0;
+    first_clear = -1;
+    while ($time < released + 2000) begin
+      read_register(HSTATUS, value);
+      held_reads++;
+      if (!value[HSTATUS_RIN_IN_RESET]) begin
+        clears++;
+        if (first_clear < 0) first_clear = $time - released;
+      end
+    end
+    check(clears == 0,
+          $sformatf("RIN_IN_RESET read 0 in %0d of %0d reads with rin_clk stopped, first %0d ns after the request ended",
+                    clears, held_reads, first_clear));
+    read_register(STATUS, value);
+    check(value[STATUS_LINK_DOWN] == 1, $sformatf("STATUS %h without LINK_DOWN while rin_clk is stopped", value));
+
+    // The clock stops low, so its first edge after the restart rises
+    resumed = $time;
+    rin_clock_held = 0;
+    wait ($realtime >= resumed + 3.0 * rin_period + 3.0 * 20.0);
+    started = $time;
+    $display("reset_rin: %0d HSTATUS reads with rin_clk stopped, next read %0d ns after the restart", held_reads,
+             started - resumed);
+    read_register(HSTATUS, value);
+    check(value[HSTATUS_RIN_IN_RESET] == 0,
+          $sformatf("HSTATUS %h with RIN_IN_RESET in a read started %0d ns after rin_clk restarted", value,
+                    started - resumed));
+
+    // Ring input back in service
+    foreach (data[word]) data[word] = pattern(14, 5, word);
+    u_ring.send_line_write(FAR_NODE, 32'h0000_7140, data);
+    wait_until_quiet(12000, "ring input after a reset with the clock stopped");
+    read_register(STATUS, value);
+    check(value[STATUS_LINK_DOWN] == 1,
+          $sformatf("STATUS %h without LINK_DOWN after a reset with rin_clk stopped", value));
+    read_register(LINK_DOWN_COUNT, value);
+    check(value > downs, $sformatf("LINK_DOWN_COUNT %0d after a reset with rin_clk stopped, %0d before", value,
+                                   downs));
+    read_register(LINK_DOWN_COUNT, downs);
+    write_register(STATUS, 32'h7FF);
+    cycles(1000);
+    read_register(STATUS, value);
+    check(value[STATUS_LINK_DOWN] == 0,
+          $sformatf("STATUS %h with LINK_DOWN on an idle ring after a reset with rin_clk stopped", value));
+    expect_register(LINK_DOWN_COUNT, downs, 32'hFFFF_FFFF,
+                    "LINK_DOWN_COUNT on an idle ring after a reset with rin_clk stopped");
+    serve_queue();
+    check(served_at(32'h0000_7140) == 1,
+          $sformatf("far write after a reset with rin_clk stopped delivered %0d times", served_at(32'h0000_7140)));
+    foreach (data[word]) begin
+      check(host_memory_read(32'h0000_7140 + 4 * word) == data[word],
+            $sformatf("host word %h holds %h after a reset with rin_clk stopped, expected %h",
+                      32'h0000_7140 + 4 * word, host_memory_read(32'h0000_7140 + 4 * word), data[word]));
+    end
+    check_far_memory("ring input reset with rin_clk stopped");
   endtask
 
   task automatic run_reset_chip();
