@@ -9,9 +9,11 @@ on the north and south sides connect to the card's PCI-to-local-bus bridge,
 and the ring input (west) and ring output (east) connect to ring connectors
 at opposite ends of the card.
 
-The chip is not signed off. Every measured figure in these notes comes from
-run R15, one ``make signoff`` in a fresh clone of commit 4183742, unless a
-figure names another run. Section 9 lists what R15 left open.
+These notes describe release 1.0, commit d8144c0. The chip is not signed
+off: the sign-off command leaves two checks open, both listed in section 9.
+Every measured figure comes from run R16, the release run, one ``make
+signoff`` in a fresh clone of that commit, unless a figure names another
+run.
 
 1 Pads
 ======
@@ -22,7 +24,7 @@ figure names another run. Section 9 lists what R15 left open.
 Table 1.1 gives the order of the pads along each side, as set by the
 Tringa-SMA specification, section 10. Position 1 is the west end of the
 north and south sides and the south end of the west and east sides. The
-pads check of R15 found the final layout in this order.
+pads check of R16 found the final layout in this order.
 
 Table 1.1 Pad order
 
@@ -110,7 +112,7 @@ IOVDD, IOVSS    3 + 3  3.3 V    north, south, east
 ==============  =====  =======  =========================
 
 Memory BIST with all nine controllers running is the peak load of the core
-supply. In R15 it drew 103.14 mW against 79.98 mW for the line-rate traffic
+supply. In R16 it drew 103.14 mW against 79.98 mW for the line-rate traffic
 workload. With the pads the traffic workload draws more, 142.58 mW against
 114.47 mW. These figures are taken at the typical corner from the bench's
 activity on the final netlist, with 9 pF on every output.
@@ -143,7 +145,7 @@ macro's VDD!, VDDARRAY! and VSS! pins on Metal4 and meet the TopMetal1
 straps above. The signal routing stays on Metal1 to Metal5.
 
 The static IR drop at the peak power of 120.5 mW was 1.03% (12.3 mV) in
-R15, against a limit of 1.6% at the peak. The analysis
+R16, against a limit of 1.6% at the peak. The analysis
 covers VDD and VSS with ideal supplies at the pads. It leaves out the pads'
 own current and does not analyse IOVDD and IOVSS.
 
@@ -388,7 +390,7 @@ all                                     11,862  93
 =====  ==============  ===============  ======  ==============
 
 A full load or unload takes 742 shift cycles, which is 29.68 us at 25 MHz.
-In R15 a shift simulation of the final netlist passed through all 16
+In R16 a shift simulation of the final netlist passed through all 16
 chains. No test patterns and no fault coverage figure come with the
 hand-off.
 
@@ -465,7 +467,7 @@ Index  Memory            Words x bits  Core cycles  Time
 8      receive queue     512 x 32      30,720       307.2 us
 =====  ================  ============  ===========  ========
 
-In R15 ``make bist-gate`` ran ``+test=bist`` and ``+test=bist_abort`` on
+In R16 ``make bist-gate`` ran ``+test=bist`` and ``+test=bist_abort`` on
 the final netlist, with a check of every BIST-port operation against the
 March table of the specification (section 8, table 8.1). All nine
 controllers ran both address orders on every port and reported done and no
@@ -530,24 +532,25 @@ specification's pad order and cells before the manifest is written. The
 spare map contains 968 cells in tied-off groups, 1.37% of the 70,650
 instances, with every standard cell within 160.4 um of a group.
 
-In R15 ``make handoff`` wrote every view of the table above. Its own
+In R16 ``make handoff`` wrote every view of the table above. Its own
 extraction, with the flow's scale factors, gave setup +0.21 ns at the slow
 corner and hold +0.07 ns at the fast one, so the timing views are a little
 more pessimistic than the sign-off extraction (setup +0.233 ns, hold
-+0.088 ns). The manifest names commit 4183742. The GDS of R15 carries the
-two fill markers of section 9.
++0.088 ns). The manifest names commit d8144c0 for every view but the BIST
+log, which ``make bist-gate`` writes; the manifest gives its writer and no
+commit. In R16 it came from the same run at d8144c0.
 
 9 Misses and weaknesses
 =======================
 
-Table 9.1 gives every miss and weakness that R15 left, with its figure. The
+Table 9.1 gives every miss and weakness that R16 left, with its figure. The
 first two rows stand on the sign-off's pending list. Setup, hold, slew and
 every other capacitance limit are met.
 
-Table 9.1 Misses and weaknesses, R15
+Table 9.1 Misses and weaknesses, R16
 
 ========================  ==============================================  ===============================================
-Item                      Figure (R15)                                    Cause and state
+Item                      Figure (R16)                                    Cause and state
 ========================  ==============================================  ===============================================
 capacitance, bus ports    the 32 ``lb_ad`` ports, 9.29 pF against         The sign-off command holds the board's load on
                           2.4 pF                                          a bidirectional port to the limit of the
@@ -558,16 +561,11 @@ routing top layer         86 nets above Metal5                            They a
                                                                           floorplan check finds no signal net above
                                                                           Metal5, and the row is listed as a fault of
                                                                           the check.
-metal fill space          2 markers of M5Fil.b at (1156.73, 1217.94) um   A channel fill piece's corner stood 0.19 um
-                                                                          from a fill square's corner. The fill script
-                                                                          now checks pieces against squares (commit
-                                                                          7a2e1e8) and drops that piece on R15's
-                                                                          database, where the DRC check alone passes.
-surviving mutants         2, 18, 22, 5 of 30; 100 of 20                   The interface bounds no RIN_IN_RESET release
-                                                                          time (2, 18, 22); the stuck cell that catches 5
-                                                                          binds into an SRAM model, which the sign-off
-                                                                          bench may not hold; 100 changes nothing at the
-                                                                          ports.
+surviving mutants         2 and 5 of 30, 100 of 20 (at 608be6e);          2 releases the elastic buffer's write side one
+                          18 and 22 also survive at d8144c0               ring clock edge early, which no port shows;
+                                                                          the stuck cell that catches 5 binds into an
+                                                                          SRAM model, which the sign-off bench may not
+                                                                          hold; 100 changes nothing at the ports.
 pad exit rule (Pad.fR)    1,134 markers at the 100 bond pads              The kit recommends a metal exit of at least
                                                                           7 um from the pad opening. The I/O cell's pad
                                                                           pin reaches only 3 um past the bond pad before
@@ -578,7 +576,7 @@ pad exit rule (Pad.fR)    1,134 markers at the 100 bond pads              The ki
 Meeting the Pad.fR recommendation would take bond pads set further out with
 a strap in every metal, which is a change of the floorplan.
 
-Some parts were not checked in R15. The DRC takes the SRAM macros, the I/O
+Some parts were not checked in R16. The DRC takes the SRAM macros, the I/O
 cells, the I/O fillers and the bond pad as the kit's black boxes. The IR
 drop analysis leaves out IOVDD, IOVSS and the pads' own current. Scan
 capture has no test patterns (section 6.2).

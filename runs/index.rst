@@ -56,6 +56,10 @@ R15   release run 4183742, global route        grt        +0.12   0       +0.08 
 R15   ECO, flow extraction                     eco        +0.26   0       +0.07  --        0      2,495,668 (63%)  r15_release_run.rst
 R15   whole sign-off, commit 4183742           signoff    +0.233  0       0.088  --        2      1,460,948        r15_release_run.rst
 R15   fill fix 7a2e1e8, sign-off DRC alone     drc        --      --      --     --        0      --               r15_release_run.rst
+R16   release 1.0 d8144c0, global route        grt        +0.12   0       +0.08  0         --     2,487,835 (62%)  r16_release_1_0.rst
+R16   ECO, flow extraction                     eco        +0.26   0       +0.07  --        0      2,495,668 (63%)  r16_release_1_0.rst
+R16   whole sign-off, commit d8144c0           signoff    +0.233  0       0.088  --        0      1,460,948        r16_release_1_0.rst
+R16   bench and netlist runs, commit 608be6e   bench      --      --      --     --        --     --               r16_release_1_0.rst
 ====  =======================================  =========  ======  ======  =====  ========  =====  ===============  =============================
 
 Placement slack is with ideal clocks; its worst paths are the ring outputs,
@@ -77,3 +81,8 @@ alone on the finished layout; the last R14 row is the ECO stage run again on
 R14's routed database with commit 8fc2fdd, in a scratch folder.
 R15 is the release run, one ``make signoff`` in a fresh clone; its DRC
 column counts the two fill markers that failed it.
+R16 is the release run, one ``make signoff`` in a fresh clone of d8144c0,
+which passed every step; its layout repeats R15's but for one fill piece.
+The last R16 row is the bench, coverage, mutant and gate-simulation checks
+of a later commit that changes only the bench and the chip interface, on
+R16's final netlist.

@@ -13,21 +13,19 @@ inside a 100-pad ring, on a 2,680 x 2,760 um die.
 
 ## Status
 
-**Not signed off; release 1.0 not made.** The release run R15 was one
-`make signoff` in a fresh clone of commit 4183742 with an empty build
-folder (166 minutes; record in `runs/r15_release_run.rst`, figures in
-`runs/signoff.csv`, picture above). The sign-off command's verdict:
+**Release 1.0 is commit d8144c0, tagged `v1.0`.** It was made by one
+`make signoff` in a fresh clone of that commit with no build folder, run
+R16 (174.5 minutes; record in `runs/r16_release_1_0.rst`, figures in
+`runs/signoff.csv`, picture above). Every step passed. The sign-off
+command's verdict:
 
-    SIGNOFF FAIL tringa (not signed off): 25 passed; failed: drc; open: routing, electrical
+    SIGNOFF OPEN tringa (not signed off): 26 passed; open: routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The DRC found two markers of the Metal5 fill space rule (M5Fil.b) at one
-place, where a piece of the project's own channel fill came 0.19 um from a
-fill square's corner. Commit 7a2e1e8 fixes the fill script, and on R15's
-database it drops exactly that piece. The sign-off DRC check alone then
-passed on that fixed GDS (3 of 3 items); the other checks were not run
-again on it. Every other check of R15 passed. The two open checks are the two `tool:` rows below.
+The chip is not signed off. The two open checks are the two `tool:` rows
+below, and nothing else failed. The lock check had nothing to compare in
+the clone; `signoff lock` in the project's checkout passes.
 
-| Target (specification) | Limit | Measured, R15 at 4183742 | Status |
+| Target (specification) | Limit | Measured, R16 at d8144c0 | Status |
 |---|---|---|---|
 | Setup at the slow corner with OCV, 100 MHz core | slack >= 0 | +0.233 ns, every mode (typical +1.347, fast +1.950) | met |
 | Hold at the fast corner, every mode | slack >= 0 | +0.088 ns (slow +0.290, typical +0.165) | met |
@@ -38,7 +36,7 @@ again on it. Every other check of R15 passed. The two open checks are the two `t
 | Die area | at most 7,396,800 um2 (locked goal) | 7,396,800 um2 | met |
 | Static IR drop at 1.25 x peak | 2% (1.6% at the peak) | 1.03% (12.3 mV) at the BIST peak, 120.50 mW | met |
 | Antenna | 0 | 0 | met |
-| DRC on the final GDS with seal ring and fill | clean, no waiver | 2 fill markers (M5Fil.b); clean on R15's database with fix 7a2e1e8 (DRC alone) | open until the release run |
+| DRC on the final GDS with seal ring and fill | clean, no waiver | 0 markers (3 of 3 items) | met |
 | LVS | clean | 26 of 26 items | met |
 | Spare cells | >= 1%, every cell within 200 um | 968 cells, 1.37%, worst 160.4 um | met |
 | Free row space | decap, then filler | decap before detailed routing, filler after | met |
@@ -59,56 +57,48 @@ Open, each in `signoff/pending`:
   The project's floorplan check holds signal routing to Metal1 to Metal5
   instead (0 signal nets above Metal5).
 
-Closed since R12 (R04, table 2; design review, table 2.1):
-- The host bus opens one `lclk` edge after the host domain leaves reset, so
-  an address phase before the fourth edge after `rst_n` rises is ignored, as
-  the chip interface (table 8.2) says. `+test=reset_chip` passes on the RTL
-  and both netlists.
-- The BIST controllers run the specification's March table (section 8,
-  table 8.1). A March check follows every BIST-port operation, on the RTL
-  (`make bist-rtl-checks`) and on the final netlist (`make bist-gate`).
-- A ring input clock lost after a packet or on an idle ring now reports the
-  link down: the elastic buffer also counts a write pointer that stands
-  still for 8 core cycles as empty (specification, section 2.7).
-- The ECO gives every weak driver on a near-critical path a buf_8 beside
-  it. The release candidate R14 had missed setup by 0.168 ns behind an
-  a221oi_1 on 0.10 pF of routed wire (`runs/r13_post_freeze_rebuilds.rst`).
+Both rows were tried again with the sign-off command at version 1.6d on the
+R15 layout before the release run, and both failed as before.
+
+Own checks of R16, each followed by its bad case, which failed as expected:
+scan shift through all 16 chains PASS, four-state reset check PASS (29,600
+samples), floorplan and scan plan 135 of 135, pads and the hand-off pad
+table PASS, spares PASS, peak power PASS (BIST draws 103.14 mW on the core
+supply against 79.98 mW for the traffic workload), memory BIST on the final
+netlist with the March check PASS, BIST bench of the RTL PASS.
+
+The hand-off views of R16 are those of `make handoff` below. Their own
+extraction reads setup +0.21 ns at the slow corner and hold +0.07 ns at the
+fast one.
+
+After the release, commit 608be6e adds the chip interface's rule for
+HSTATUS.RIN_IN_RESET with `rin_clk` stopped and a bench check of it. It
+changes no RTL, constraint or script. On R16's final netlist the bench,
+coverage, mutant and gate-simulation checks pass at 608be6e, with 28 of 30
+mutants caught (mutants 18 and 22 now caught) and the other figures
+unchanged.
 
 Listed, not a sign-off miss:
 - The DRC notes 1,134 markers of the kit's recommended pad metal-exit rule
   (Pad.fR, 7 um) at the bond pads, where the I/O cell's pad pin gives 3 um
   before the cell's supply bus. Meeting it would need the bond pads set
   outward with a strap, a floorplan change.
-- Surviving mutants: 2, 18 and 22 in the ring input reset synchronizers
-  (the interface gives no bound on when RIN_IN_RESET drops), 5 (the BIST
-  failing address, caught only by the stuck cell of the BIST bench, which
-  the sign-off bench may not hold) and 100 (gather staging under the BIST
-  quiesce, which changes nothing at the ports).
-- The hand-off timing views use the flow's extraction (setup +0.21 ns,
-  hold +0.07 ns in R15), a little more pessimistic than sign-off.
+- Surviving mutants: 2 (the first stage of the ring input buffer reset
+  synchronizer, which releases the elastic buffer's write side one ring
+  clock edge early and changes nothing at the ports), 5 (the BIST failing
+  address, caught only by the stuck cell of the BIST bench, which the
+  sign-off bench may not hold) and 100 (gather staging under the BIST
+  quiesce, which changes nothing at the ports). At the release commit 18
+  and 22 survive too.
+- The hand-off timing views use the flow's extraction, a little more
+  pessimistic than sign-off. The manifest gives no commit for the BIST log,
+  which another target writes.
 - The ring output delay chains are not placed at their pads. In R13 one
   chain ended 150 um from its pad, whose input slew then rose to 0.49 ns,
-  and that bit missed setup by 0.044 ns. All ring outputs pass in R15.
+  and that bit missed setup by 0.044 ns. All ring outputs pass in R16.
 - `tms` and `tdi` are constrained with a 20 ns input delay, where a tester
   changes them at 50 ns; `scan_en` is untimed in the shift and capture
   modes.
-
-Own checks on R15's final netlist and layout, run by hand in the release
-clone because `make signoff` stops when the sign-off command fails: scan
-shift through all 16 chains PASS, four-state reset check PASS (29,600
-samples), floorplan and scan plan 135 of 135, pads and the hand-off pad
-table PASS, spares PASS, memory BIST on the final netlist with the March
-check PASS (`make bist-gate`), BIST bench of the RTL PASS. Peak power PASS:
-BIST draws 103.14 mW on the core supply against 79.98 mW for the traffic
-workload. The first peak-power run stopped when the C++ compiler crashed
-(bus error) while the DRC shared the machine; the second passed. The bad
-cases of scan shift, floorplan, pads, pad table and spares failed as
-expected, and so did those of peak power, the BIST gate simulation
-(stuck data bit) and the March check (earlier March variant).
-
-Release 1.0 needs one `make signoff` from a fresh clone of a commit that
-holds 7a2e1e8, with every check of the sign-off command passing but the two
-`tool:` rows, and the own checks passing.
 
 ## Building
 
@@ -131,10 +121,9 @@ the layout pictures), rumur (Debian package, for `make model` only) and the
 `build/` may be a link to a cache folder, and `BUILD_DIR` moves the flow's
 folder, which `make signoff` also passes to the sign-off command. Each stage
 is redone when the content of its inputs changes, not their dates. From an
-empty build folder the flow to GDS takes about 85 minutes at 8 threads a
-stage (R15), and the whole sign-off run about 80 minutes at 15 jobs. A fresh
-clone of commit 4183742 ran `.ci/run` (which calls `make ci`) with an empty
-HOME and passed in 20 minutes, while the release flow shared the machine.
+empty build folder the flow to GDS takes about 76 minutes at 8 threads a
+stage, the whole sign-off run about 70 minutes at 15 jobs, and all of
+`make signoff` about 175 minutes (R16).
 
 ## Repository
 
