@@ -486,9 +486,23 @@ def table(header, rows):
     return text
 
 
+def checkout_commit():
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    head = subprocess.run(["git", "--no-optional-locks", "-C", root, "rev-parse", "HEAD"], capture_output=True,
+                          text=True)
+    if head.returncode != 0:
+        return "not recorded"
+    status = subprocess.run(["git", "--no-optional-locks", "-C", root, "status", "--porcelain",
+                             "--untracked-files=no"], capture_output=True, text=True)
+    if status.returncode != 0:
+        return "not recorded"
+    return head.stdout.strip() + ("-dirty" if status.stdout.strip() else "")
+
+
 def write_log(path, netlist, model_patch, controllers, runs, verdict_problems):
     out = ["# " + "=" * 76, "# bist_gate.log  Memory BIST on the final netlist (scripts/bist_gate_sim.py)",
            "# " + "=" * 76, ""]
+    out.append(f"commit   {checkout_commit()}")
     out.append(f"netlist  {os.path.abspath(netlist)}")
     out.append("models   cells from the typical Liberty, kit SRAM models with FUNCTIONAL, zero delay")
     if model_patch:

@@ -5,6 +5,7 @@
 
 import argparse
 import os
+import re
 import subprocess
 import sys
 
@@ -59,8 +60,16 @@ if git("status", "--porcelain", "--untracked-files=no"):
 # ----------------------------------------------------------------------------
 # Manifest
 # ----------------------------------------------------------------------------
-# Files that other targets add carry no commit here, since this run did not
-# write them.
+# Files that other targets add carry the commit that their own header names.
+def header_commit(path):
+    with open(path, errors="replace") as text:
+        for _, line in zip(range(20), text):
+            match = re.match(r"commit\s+([0-9a-f]{40}(-dirty)?)\s*$", line)
+            if match:
+                return match.group(1)
+    return "not recorded"
+
+
 rows = []
 for name in sorted(os.listdir(arguments.folder)):
     path = os.path.join(arguments.folder, name)
@@ -69,7 +78,7 @@ for name in sorted(os.listdir(arguments.folder)):
     if name in views:
         writer, source = views[name], commit
     elif name in others:
-        writer, source = others[name], "not recorded"
+        writer, source = others[name], header_commit(path)
     else:
         writer, source = "not a listed view", "not recorded"
     rows.append((name, os.path.getsize(path), writer, source))
