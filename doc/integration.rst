@@ -538,7 +538,9 @@ corner and hold +0.07 ns at the fast one, so the timing views are a little
 more pessimistic than the sign-off extraction (setup +0.233 ns, hold
 +0.088 ns). The manifest names commit d8144c0 for every view but the BIST
 log, which ``make bist-gate`` writes; the manifest gives its writer and no
-commit. In R16 it came from the same run at d8144c0.
+commit. In R16 it came from the same run at d8144c0. Since commit fb23637
+the BIST log names the commit of its checkout, and the manifest takes it
+from the log.
 
 9 Misses and weaknesses
 =======================

@@ -226,3 +226,21 @@ still passed it; one that held it 16 periods longer failed.
 
 These runs were not recorded in runs/signoff.csv, which keeps the release
 run's figures.
+
+6.2 Commit of the BIST log
+--------------------------
+
+Commit fb23637 writes the checkout's commit into the BIST log's header, and
+the manifest takes a file's commit from that header when another target
+wrote it. ``scripts/bist_gate_sim.py`` ran at fb23637 on R16's final netlist
+into a scratch copy of the hand-off folder (160 s, ``BIST GATE PASS``), and
+the manifest script then listed the log with that commit:
+
+.. code-block:: text
+
+   bist_gate.log                   4607  make bist-gate                 fb2363765b14aef9068cd619b4b74d55dc64104e
+
+A log whose commit line is malformed is listed as not recorded. In that
+scratch manifest the other views also carry fb23637, since the script was
+run by hand there; they were written at d8144c0. No ``make handoff`` has
+run at fb23637.

@@ -91,8 +91,10 @@ Listed, not a sign-off miss:
   quiesce, which changes nothing at the ports). At the release commit 18
   and 22 survive too.
 - The hand-off timing views use the flow's extraction, a little more
-  pessimistic than sign-off. The manifest gives no commit for the BIST log,
-  which another target writes.
+  pessimistic than sign-off. In the release's hand-off the manifest gives
+  no commit for the BIST log, which another target writes. Since commit
+  fb23637 the log names its commit and the manifest takes it from there
+  (tried on R16's netlist, not yet in a release run).
 - The ring output delay chains are not placed at their pads. In R13 one
   chain ended 150 um from its pad, whose input slew then rose to 0.49 ns,
   and that bit missed setup by 0.044 ns. All ring outputs pass in R16.
