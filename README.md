@@ -125,7 +125,9 @@ folder, which `make signoff` also passes to the sign-off command. Each stage
 is redone when the content of its inputs changes, not their dates. From an
 empty build folder the flow to GDS takes about 76 minutes at 8 threads a
 stage, the whole sign-off run about 70 minutes at 15 jobs, and all of
-`make signoff` about 175 minutes (R16).
+`make signoff` about 175 minutes (R16). A fresh clone of commit a616614
+ran `.ci/run` (which calls `make ci`) with an empty HOME and passed in 12
+minutes.
 
 ## Repository
 
