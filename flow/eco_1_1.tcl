@@ -1,0 +1,459 @@
+# ============================================================================
+# eco_1_1.tcl  Metal-only request generation ECO on the 1.0 layout
+# ============================================================================
+
+source flow/config.tcl
+set_thread_count $thread_count
+source flow/corners.tcl
+
+set eco_start $::env(ECO_START)
+read_db $eco_start
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+read_flow_constraints
+
+set report_dir [file join $build_dir reports]
+file mkdir $report_dir
+set eco_log [open [file join $report_dir eco_1_1_changes.txt] w]
+puts $eco_log "# written by flow/eco_1_1.tcl from $eco_start"
+
+# ----------------------------------------------------------------------------
+# Queries
+# ----------------------------------------------------------------------------
+proc fail {message} {
+  utl::error FLW 101 "eco_1_1: $message"
+}
+
+proc net_named {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    fail "net $name not found"
+  }
+  return $net
+}
+
+proc inst_named {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    fail "instance $name not found"
+  }
+  return $inst
+}
+
+proc pin_of {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    fail "[$inst getName] has no pin $pin"
+  }
+  return $iterm
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  fail "net [$net getName] has no driving cell"
+}
+
+# Through repair buffers, to the logic cell that makes a net's value
+proc source_cell {net} {
+  set iterm [driver_of $net]
+  set inst [$iterm getInst]
+  while {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+    set inst [[driver_of [[pin_of $inst A] getNet]] getInst]
+  }
+  return $inst
+}
+
+proc expect_master {inst pattern} {
+  set master [[$inst getMaster] getName]
+  if {![string match $pattern $master]} {
+    fail "[$inst getName] is $master, expected $pattern"
+  }
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+               [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc mean_point {insts} {
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    lassign [centre_of $inst] cx cy
+    set x [expr {$x + $cx}]
+    set y [expr {$y + $cy}]
+  }
+  set count [llength $insts]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Groups are spare_<n>_<cell>, their tie cells spare_<n>_tie_<k> on nets
+# spare_<n>_low_<k>. Each cell of the fix takes the nearest free spare of its
+# type; a tie input takes the nearest tie net.
+set spares {}
+set tie_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^spare_([0-9]+)_tie_[0-9]+$} $name -> group]} {
+    lappend tie_nets [[pin_of $inst L_LO] getNet]
+  } elseif {[regexp {^spare_([0-9]+)_(\w+)$} $name -> group cell]} {
+    dict lappend spares $cell $inst
+  }
+}
+set used_spares {}
+
+proc take_spare {cell point} {
+  lassign $point x y
+  set best NULL
+  set best_distance 1e9
+  foreach inst [dict get $::spares $cell] {
+    if {[lsearch -exact $::used_spares $inst] >= 0} {
+      continue
+    }
+    lassign [centre_of $inst] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    fail "no free spare $cell"
+  }
+  lappend ::used_spares $best
+  $best setDoNotTouch 0
+  puts $::eco_log [format "spare %-24s for point %8.1f %8.1f at %6.1f um" [$best getName] $x $y $best_distance]
+  return $best
+}
+
+# A tie net keeps at most eight loads.
+proc nearest_tie {point} {
+  lassign $point x y
+  set best NULL
+  set best_distance 1e9
+  foreach net $::tie_nets {
+    if {[llength [$net getITerms]] > 8} {
+      continue
+    }
+    lassign [centre_of [[driver_of $net] getInst]] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    fail "no tie net with room near $x $y"
+  }
+  return $best
+}
+
+# Every net whose pins change is rerouted.
+set touched {}
+
+proc wire {inst pin net} {
+  if {[$inst isDoNotTouch]} {
+    fail "[$inst getName] is dont_touch"
+  }
+  set iterm [pin_of $inst $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    lappend ::touched $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  lappend ::touched $net
+  puts $::eco_log [format "connect %-40s %-8s %s (was %s)" [$inst getName] $pin [$net getName] \
+    [expr {$old eq "NULL" ? "open" : [$old getName]}]]
+}
+
+proc new_net {name} {
+  if {[$::block findNet $name] ne "NULL"} {
+    fail "net $name exists already"
+  }
+  return [odb::dbNet_create $::block $name]
+}
+
+# Output of a spare onto a new net
+proc drive {inst pin name} {
+  set net [new_net $name]
+  wire $inst $pin $net
+  return $net
+}
+
+# ----------------------------------------------------------------------------
+# Functional nets of the fix
+# ----------------------------------------------------------------------------
+set chip_reset [[pin_of [inst_named u_pad_rst_n] p2c] getNet]
+set tracker_bits [list [net_named {u_core.read_request_tag[0]}] [net_named {u_core.read_request_tag[1]}]]
+set end_tag_bits [list [net_named {u_core.response_end_tag[0]}] [net_named {u_core.response_end_tag[1]}] \
+                       [net_named {u_core.response_end_tag[2]}]]
+
+set commit_enables {}
+set commit_gates {}
+foreach tracker {0 1 2 3} {
+  set gate [inst_named "u_core.u_read_engine.g_tracker\\\[$tracker\\\].u_commit_gate.u_gate"]
+  lappend commit_gates $gate
+  lappend commit_enables [[pin_of $gate GATE] getNet]
+}
+
+# Hold multiplexers of the staged end and word tags, bit 2
+proc hold_mux {held_name new_name} {
+  set held [net_named $held_name]
+  set new [net_named $new_name]
+  foreach iterm [$held getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "A0"
+        && [[pin_of $inst A1] getNet] eq $new} {
+      expect_master $inst sg13g2_mux2_*
+      return $inst
+    }
+  }
+  fail "no hold multiplexer from $new_name to $held_name"
+}
+set end_hold  [hold_mux {u_core.u_read_engine.end_stage_tag[2]} {u_core.response_end_tag[2]}]
+set word_hold [hold_mux {u_core.u_read_engine.response_index[4]} {u_core.response_tag[2]}]
+
+# Loads of the loss report's tag bit 2, scan data pins apart
+set lost_loads {}
+foreach iterm [[net_named {u_core.request_lost_tag[2]}] getITerms] {
+  if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+    lappend lost_loads $iterm
+  }
+}
+if {[llength $lost_loads] == 0} {
+  fail "request_lost_tag\[2\] has no functional load"
+}
+
+# Retry store 0 write data. Bit 17 carries tag bit 1 in the header word as
+# a21oi(header, nor2b(handoff, tag[1])) into the bit's o21ai; bit 18 takes
+# the same term with tag bit 2 on the C1 input of its a221oi.
+set bit17_out [source_cell [net_named {u_core.u_tx.u_retry0.port_a_data[17]}]]
+expect_master $bit17_out sg13g2_o21ai_*
+set bit17_term [source_cell [[pin_of $bit17_out A2] getNet]]
+expect_master $bit17_term sg13g2_a21oi_*
+set header_net [[pin_of $bit17_term A1] getNet]
+set tag1_gate [source_cell [[pin_of $bit17_term A2] getNet]]
+expect_master $tag1_gate sg13g2_nor2b_*
+if {[[pin_of $tag1_gate B_N] getNet] ne [lindex $tracker_bits 1]} {
+  fail "bit 17 of the header word is not taken from tag bit 1"
+}
+set handoff_net [[pin_of $tag1_gate A] getNet]
+
+set bit18_out [source_cell [net_named {u_core.u_tx.u_retry0.port_a_data[18]}]]
+expect_master $bit18_out sg13g2_o21ai_*
+set bit18_sum [source_cell [[pin_of $bit18_out A2] getNet]]
+expect_master $bit18_sum sg13g2_a221oi_*
+set bit18_other [[pin_of $bit18_sum C1] getNet]
+
+# ----------------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------------
+# A spare flop takes the nearest leaf of the core clock's register tree that
+# has room below the fanout limit of 8. The tree of the clock gates and
+# macros arrives about 0.5 ns earlier, and a generation flop on it missed
+# hold by 0.08 ns at the fast corner into the staged end tag.
+set core_leaves {}
+foreach net [$block getNets] {
+  if {[string match clknet_leaf_*_clk_pad_regs [$net getName]]} {
+    lappend core_leaves $net
+  }
+}
+if {[llength $core_leaves] == 0} {
+  fail "no leaf net of the core clock tree"
+}
+
+proc nearest_leaf {point} {
+  lassign $point x y
+  set best NULL
+  set best_distance 1e9
+  foreach net $::core_leaves {
+    if {[llength [$net getITerms]] - 1 >= 8} {
+      continue
+    }
+    lassign [centre_of [[driver_of $net] getInst]] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    fail "no clock leaf with room near $x $y"
+  }
+  return $best
+}
+
+# ----------------------------------------------------------------------------
+# Generations
+# ----------------------------------------------------------------------------
+# One flop a tracker on the chip reset, next = Q xor commit enable, built as
+# a21oi(Q, enable, nor2(Q, enable)).
+set tag_source [source_cell [lindex $tracker_bits 0]]
+set end_source [source_cell [lindex $end_tag_bits 0]]
+set generation_point [mean_point [concat $commit_gates [list $tag_source $end_source]]]
+
+set generations {}
+foreach tracker {0 1 2 3} {
+  set enable [lindex $commit_enables $tracker]
+  set flop [take_spare dfrbpq_1 $generation_point]
+  set flop_point [centre_of $flop]
+  set same [take_spare nor2_1 $flop_point]
+  set next [take_spare a21oi_1 $flop_point]
+
+  set generation [drive $flop Q eco_generation_$tracker]
+  lappend generations $generation
+  wire $flop CLK [nearest_leaf $flop_point]
+  wire $flop RESET_B $chip_reset
+  wire $same A $generation
+  wire $same B $enable
+  drive $same Y eco_generation_same_$tracker
+  wire $next A1 $generation
+  wire $next A2 $enable
+  wire $next B1 [$block findNet eco_generation_same_$tracker]
+  wire $flop D [drive $next Y eco_generation_next_$tracker]
+}
+
+# Four to one on two select nets
+proc select_generation {name selects point} {
+  lassign $::generations g0 g1 g2 g3
+  lassign $selects low high
+  set mux_low  [take_spare mux2_1 $point]
+  set mux_high [take_spare mux2_1 $point]
+  set mux_out  [take_spare mux2_1 $point]
+  wire $mux_low A0 $g0
+  wire $mux_low A1 $g1
+  wire $mux_low S $low
+  wire $mux_high A0 $g2
+  wire $mux_high A1 $g3
+  wire $mux_high S $low
+  wire $mux_out A0 [drive $mux_low X ${name}_01]
+  wire $mux_out A1 [drive $mux_high X ${name}_23]
+  wire $mux_out S $high
+  return [drive $mux_out X $name]
+}
+
+# ----------------------------------------------------------------------------
+# Request tag bit 2 into the header word
+# ----------------------------------------------------------------------------
+set request_generation [select_generation eco_request_generation $tracker_bits [centre_of $tag_source]]
+
+# bit 18 = other | header & ~handoff & generation
+set tx_point [centre_of $bit18_sum]
+set tx_mask [take_spare mux2_1 $tx_point]
+set tx_term [take_spare a21oi_1 $tx_point]
+set tx_invert [take_spare inv_2 $tx_point]
+wire $tx_mask A0 $request_generation
+wire $tx_mask S $handoff_net
+wire $tx_term A1 $header_net
+wire $tx_term A2 [drive $tx_mask X eco_header_generation]
+wire $tx_term B1 $bit18_other
+wire $tx_invert A [drive $tx_term Y eco_store_bit18_n]
+wire $bit18_sum C1 [drive $tx_invert Y eco_store_bit18]
+
+# ----------------------------------------------------------------------------
+# End of a response: a stale generation stages as tag bit 2
+# ----------------------------------------------------------------------------
+set end_point [centre_of $end_hold]
+set end_generation [select_generation eco_end_generation [lrange $end_tag_bits 0 1] $end_point]
+set end_same [take_spare nor2_1 $end_point]
+set end_stale [take_spare a21oi_1 $end_point]
+set end_tag2 [lindex $end_tag_bits 2]
+wire $end_same A $end_tag2
+wire $end_same B $end_generation
+wire $end_stale A1 $end_tag2
+wire $end_stale A2 $end_generation
+wire $end_stale B1 [drive $end_same Y eco_end_same]
+wire $end_hold A1 [drive $end_stale Y eco_end_stale]
+
+# ----------------------------------------------------------------------------
+# Word tags and loss reports: bit 2 is the generation, not a tracker bit
+# ----------------------------------------------------------------------------
+wire $word_hold A1 [nearest_tie [centre_of $word_hold]]
+foreach iterm $lost_loads {
+  set inst [$iterm getInst]
+  wire $inst [[$iterm getMTerm] getName] [nearest_tie [centre_of $inst]]
+}
+
+# ----------------------------------------------------------------------------
+# Route the touched nets
+# ----------------------------------------------------------------------------
+# A tie net whose loads all went to the fix is taken off its tie cell, since
+# the router stops on a net with one pin (DRT-0222).
+set routed {}
+foreach net [lsort -unique $touched] {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    puts $eco_log "removed net [$net getName], no load left"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    foreach iterm [$net getITerms] {
+      set tie [$iterm getInst]
+      $tie setDoNotTouch 0
+      $iterm disconnect
+      $tie setDoNotTouch 1
+    }
+    odb::dbNet_destroy $net
+  } else {
+    lappend routed $net
+  }
+}
+set touched $routed
+set used_file [open [file join $build_dir spares_used.txt] w]
+puts $used_file "# written by flow/eco_1_1.tcl: spare cells that the ECO uses"
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $used_spares] {
+  puts $used_file [$inst getName]
+}
+close $used_file
+puts $eco_log "spares used: [llength $used_spares], nets rerouted: [llength $touched]"
+close $eco_log
+utl::report "eco_1_1: [llength $used_spares] spare cells used, [llength $touched] nets to reroute"
+
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file [file join $report_dir eco_1_1_congestion.rpt]
+detailed_route -output_drc [file join $report_dir eco_1_1_drc.rpt] -verbose 1
+
+write_db [file join $build_dir 7_eco.odb]
+
+# ----------------------------------------------------------------------------
+# Reports on extracted parasitics
+# ----------------------------------------------------------------------------
+set report_error [catch {
+  utl::report "eco_1_1: [drt::detailed_route_num_drvs] violations after detailed routing"
+  utl::report "eco_1_1: [check_antennas -report_file [file join $report_dir eco_1_1_antenna.rpt]] antenna violations"
+  read_extracted_parasitics 7_eco
+  report_worst_slack -max
+  report_worst_slack -min
+  report_checks -path_delay max -through [get_nets eco_*] -format full_clock_expanded -fields {slew cap fanout} \
+    > [file join $report_dir eco_1_1_setup.rpt]
+  report_checks -path_delay min -through [get_nets eco_*] -format full_clock_expanded -fields {slew cap fanout} \
+    > [file join $report_dir eco_1_1_hold.rpt]
+} message]
+if {$report_error} {
+  utl::warn FLW 102 "eco_1_1: reports failed: $message"
+}
