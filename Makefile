@@ -450,7 +450,7 @@ tools:
 	scripts/check_tools.sh
 
 signoff: tools
-	$(MAKE) gds image route-image eco-gds eco-bist-gate eco-handoff eco-bist-rtl-checks
+	$(MAKE) gds image route-image eco-synth eco-gds eco-bist-gate eco-handoff eco-bist-rtl-checks
 	signoff run signoff/tringa_1_1.toml --record -j 15 --out build/signoff/tringa_1_1
 	$(MAKE) eco-own-checks
 	$(MAKE) check-bad pads-bad pad-table-bad spares-bad spares-used-bad power-bad bist-gate-bad \

@@ -199,7 +199,8 @@ Table 1.1 Findings
      - serious
      - A discard flag replaces the generation bit, and the slot is reused
        only after its response or its loss. A late response after a loss
-       report stays a known weakness (specification, section 2.4).
+       report was left as a known weakness of release 1.0 and is closed in
+       release 1.1 (table 2.1, F8).
      - ``+test=ordering``: two writes during a delayed fill
    * - R2-6
      - The ring output budget of 4.5 ns lets data leave 5.2 ns after the
@@ -214,8 +215,9 @@ Table 1.1 Findings
 ================================
 
 Table 2.1 lists what the bench and the mutant runs found after the RTL
-freeze, with the fix and the check that now covers it. The mutant numbers
-are those of the sign-off command's default draw.
+freeze, and the known weakness that release 1.1 closes, with the fix and
+the check that now covers it. The mutant numbers are those of the sign-off
+command's default draw.
 
 Table 2.1 Findings after freeze
 
@@ -301,3 +303,102 @@ Table 2.1 Findings after freeze
        input buffer reset synchronizer) still survives, since releasing
        the elastic buffer's write side one ``rin_clk`` edge early changes
        nothing at the ports
+   * - F8
+     - A late response to a read request reported lost arrived after the
+       tracker's next request and filled that slot with the old line, and
+       after a core reset the peers delivered again the responses that they
+       held. On the 1.0 RTL the ``errors`` run reports "read 00131500 after
+       a lost request of its tracker returned 4c800500, the data of line
+       00131400 (tag 2) reported lost", and the ``reset_core`` run "read
+       00150500 after a core reset returned 4cc000a0, the data of line
+       00150280 read before it (tag 0)".
+     - serious
+     - Release 1.1 gives each tracker a one-bit request generation, inverted
+       at every commit and sent in TAG [2]. The end of a response whose
+       generation differs is dropped, a loss report ignores TAG [2], and
+       only ``rst_n`` clears the generations. The residue is stated in the
+       specification, section 2.4.
+     - ``+test=errors``, step late_response_after_loss;
+       ``+test=reset_core``, step redelivery_after_core_reset. Both fail on
+       the 1.0 RTL and pass on the patched RTL
+
+3 Review of the release 1.1 plan
+================================
+
+The plan for release 1.1, a metal-only ECO of the read engine on the 1.0
+layout with corrections of the constraints, was reviewed before the work in
+one pass against the requirements, the specification, the flow scripts and
+the sign-off command's help. The review worked cases through the plan at
+ordinary operation, at limits and mode changes, and against the budgets.
+Every finding in table 3.1 held, and the plan was changed as its fix says.
+
+Table 3.1 Findings on the release 1.1 plan
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Tag
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The bench already has twelve runs, the sign-off command's maximum, so
+       a thirteenth run for the new cases fails the bench check before any
+       layout work. The runs also sit near their 40 s.
+     - serious
+     - The cases are steps of existing runs with short protocol timers:
+       late_response_after_loss in ``errors`` and
+       redelivery_after_core_reset in ``reset_core``.
+     - ``+test=errors`` and ``+test=reset_core`` fail on the 1.0 RTL (table
+       2.1, F8) and pass on the patched RTL; all 12 runs pass in 37.3 s
+       against the 40 s allowed
+   * - E2
+     - Spare groups near the read engine are few, each holds one flop and
+       one mux, and every spare input is tied low, clock and reset included.
+       A wide generation field needs groups beyond the 200 um reach, and its
+       flops have no clock.
+     - serious
+     - The fix is sized to the groups within reach: one bit of generation
+       a tracker, and only the end of a response is checked. The logic takes
+       31 spare cells near the read engine and transmitter (6 flops, 8 mux2,
+       5 nor2, 6 a21oi, 4 buf_2, 2 inverters). Each spare flop is clocked
+       from a leaf net of the ``clk_core`` register tree with room below the
+       fanout limit of 8, and reset through a synchronizer of two spare
+       flops.
+     - Run R17: the cells and groups used, sign-off slack (78 of 78 items),
+       clocks (44 of 44) and crossings (14 of 14) on the ECO layout. Its
+       antenna and fanout misses are open
+   * - E3
+     - Every sign-off mode sets ``scan_en`` by case analysis, so an input
+       delay on it would be reported as timed while no path from it is
+       checked.
+     - serious
+     - ``scan_en`` is free in the capture mode, with an input delay of 18 to
+       22 ns against ``clk_core``.
+     - Capture mode timing: 11,936 scan-enable endpoints (11,845 scan flops
+       and 91 clock gates), worst setup slack 11.08 ns on the flow's
+       extraction of the 1.0 routed layout
+   * - E4
+     - Peers deliver again the responses that they hold after a reset
+       notice, and a generation that is reset with the core matches them to
+       new requests.
+     - serious
+     - Only the chip reset clears the generations. The residue is stated in
+       the specification, section 2.4.
+     - ``+test=reset_core``, step redelivery_after_core_reset
+   * - E5
+     - The spare check requires every spare input on a tie cell, so it fails
+       on every spare that the ECO uses. The frozen check reads the
+       database, while fill exists only in the GDS.
+     - serious
+     - The spare check takes the ECO's list of used spares (``--used``),
+       judges the rest and reports used and remaining counts, with a failing
+       case for an unknown name. A base-layer check compares every layer
+       below Metal1 of the 1.0 and 1.1 GDS and fails on a copy with one cell
+       moved.
+     - Run R17: the spare check passes with 39 used and 929 remaining, the
+       base layers of the 1.0 and ECO GDS are identical, and each check's
+       failing case fails as expected. The release run of 1.1 is still to
+       come

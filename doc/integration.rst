@@ -9,11 +9,13 @@ on the north and south sides connect to the card's PCI-to-local-bus bridge,
 and the ring input (west) and ring output (east) connect to ring connectors
 at opposite ends of the card.
 
-These notes describe release 1.0, commit d8144c0. The chip is not signed
-off: the sign-off command leaves two checks open, both listed in section 9.
-Every measured figure comes from run R16, the release run, one ``make
-signoff`` in a fresh clone of that commit, unless a figure names another
-run.
+These notes describe release 1.1, a metal-only ECO on the layout of
+release 1.0 (commit d8144c0) that uses the chip's spare cells, together
+with corrections of the constraints. Section 10 gives what changed.
+Release 1.0 is not signed off, because the sign-off command leaves two
+checks open, both listed in section 9. Every measured figure comes from run
+R16, the release run of 1.0, one ``make signoff`` in a fresh clone of that
+commit, unless a figure names another run.
 
 1 Pads
 ======
@@ -226,7 +228,8 @@ Pins                               Clock     Requirement
                                              0.5 ns before and 4.0 ns after the edge
 ``rout_data``, ``rout_flag``       rout_clk  the chip changes them between 0 and 3.5 ns after
                                              the edge
-``tms``, ``tdi``                   tck       settled within 20 ns after the edge
+``tms``, ``tdi``                   tck       the tester changes them at the falling edge, 48.0
+                                             to 52.0 ns after the rising edge
 ``tdo``                            tck       changes on the falling edge and is settled 20 ns
                                              before the next rising edge
 ``rst_n``                          none      asynchronous
@@ -238,10 +241,6 @@ budget, so that with 0.5 ns of skew the data reaches the next node within
 its 4.0 ns input budget (specification, section 13.1). Setup is checked
 at the slow corner (1.08 V, 125 C) and hold at the slow and fast corners,
 with the uncertainty and OCV of that section.
-
-Note that a tester which changes ``tms`` and ``tdi`` at the falling edge of
-``tck``, as the testbench does, presents them 50 ns after the rising edge at
-10 MHz, which is later than the 20 ns that the constraints assume.
 
 4.3 Constraint files
 --------------------
@@ -257,7 +256,7 @@ File                         ``test_mode``  ``scan_en``  Clocks
 ``tringa_chip_func.sdc``     0              0            all four, ``clk`` at 10 ns
 ``tringa_chip_bist.sdc``     0              0            all four, ``clk`` at 10 ns
 ``tringa_chip_shift.sdc``    1              1            ``clk`` at 40 ns, ``tck``
-``tringa_chip_capture.sdc``  1              0            ``clk`` at 40 ns, ``tck``
+``tringa_chip_capture.sdc``  1              free         ``clk`` at 40 ns, ``tck``
 ===========================  =============  ===========  ============================
 
 In shift and capture the local bus controls, the ring inputs and the scan
@@ -265,6 +264,12 @@ pins are timed against ``clk`` with 10 ns of input and output delay. The
 flow itself places and routes with the functional constraints and
 ``scan_en`` left free, so that the scan enable net is buffered and the scan
 paths are repaired for hold.
+
+In capture ``scan_en`` is left free and timed against ``clk`` with an input
+delay of 18.0 to 22.0 ns, so the capture constraints check the scan enable
+net to every scan flop and clock gate (11,845 scan flops and 91 gated clock
+cells), together with the shift and capture paths. Release 1.0 held it at 0
+in capture.
 
 5 Reset and bring-up
 ====================
@@ -351,9 +356,9 @@ only functional clock. Every memory is disabled, and ``rst_n`` drives every
 asynchronous reset directly, so it must be held high while the chains
 shift. The TAP is not on the chains and can be used during scan.
 
-``scan_en`` is a constant in the shift and capture constraints, so its
-change is not timed. The tester should change it with ``clk`` low and leave
-a whole period before the next rising edge.
+The tester changes ``scan_en`` at the falling edge of ``clk``, between 18
+and 22 ns after the rising edge. The capture constraints time it from there
+to the next rising edge, and the shift constraints hold it at 1.
 
 6.2 Chains
 ----------
@@ -370,28 +375,29 @@ Table 6.1 Scan chains
 =====  ==============  ===============  ======  ==============
 Chain  Scan in         Scan out         Flops   Lockup latches
 =====  ==============  ===============  ======  ==============
-0      ``lb_ad[0]``    ``lb_ad[16]``    741     0
-1      ``lb_ad[1]``    ``lb_ad[17]``    741     1
-2      ``lb_ad[2]``    ``lb_ad[18]``    742     0
-3      ``lb_ad[3]``    ``lb_ad[19]``    742     23
-4      ``lb_ad[4]``    ``lb_ad[20]``    741     0
-5      ``lb_ad[5]``    ``lb_ad[21]``    742     0
+0      ``lb_ad[0]``    ``lb_ad[16]``    740     0
+1      ``lb_ad[1]``    ``lb_ad[17]``    740     1
+2      ``lb_ad[2]``    ``lb_ad[18]``    741     0
+3      ``lb_ad[3]``    ``lb_ad[19]``    741     23
+4      ``lb_ad[4]``    ``lb_ad[20]``    740     0
+5      ``lb_ad[5]``    ``lb_ad[21]``    740     0
 6      ``lb_ad[6]``    ``lb_ad[22]``    741     0
-7      ``lb_ad[7]``    ``lb_ad[23]``    741     0
-8      ``lb_ad[8]``    ``lb_ad[24]``    741     23
-9      ``lb_ad[9]``    ``lb_ad[25]``    742     0
-10     ``lb_ad[10]``   ``lb_ad[26]``    741     15
+7      ``lb_ad[7]``    ``lb_ad[23]``    740     0
+8      ``lb_ad[8]``    ``lb_ad[24]``    740     23
+9      ``lb_ad[9]``    ``lb_ad[25]``    740     0
+10     ``lb_ad[10]``   ``lb_ad[26]``    740     15
 11     ``lb_ad[11]``   ``lb_ad[27]``    741     0
-12     ``lb_ad[12]``   ``lb_ad[28]``    742     8
-13     ``lb_ad[13]``   ``lb_ad[29]``    741     0
-14     ``lb_ad[14]``   ``lb_ad[30]``    742     12
+12     ``lb_ad[12]``   ``lb_ad[28]``    740     8
+13     ``lb_ad[13]``   ``lb_ad[29]``    740     0
+14     ``lb_ad[14]``   ``lb_ad[30]``    740     12
 15     ``lb_ad[15]``   ``lb_ad[31]``    741     11
-all                                     11,862  93
+all                                     11,845  93
 =====  ==============  ===============  ======  ==============
 
-A full load or unload takes 742 shift cycles, which is 29.68 us at 25 MHz.
+A full load or unload takes 741 shift cycles, which is 29.64 us at 25 MHz.
 In R16 a shift simulation of the final netlist passed through all 16
-chains. No test patterns and no fault coverage figure come with the
+chains. The six spare flops that release 1.1 uses are not on the chains
+(section 10). No test patterns and no fault coverage figure come with the
 hand-off.
 
 7 Memory BIST
@@ -530,7 +536,9 @@ The constraint files are written by the timer after it has read each mode.
 The pad table is read from the final database and checked against the
 specification's pad order and cells before the manifest is written. The
 spare map contains 968 cells in tied-off groups, 1.37% of the 70,650
-instances, with every standard cell within 160.4 um of a group.
+instances, with every standard cell within 160.4 um of a group. The ECO
+layout of R17 uses 39 of them (section 10), and the hand-off of 1.1 lists
+those in ``spares_used.txt``.
 
 In R16 ``make handoff`` wrote every view of the table above. Its own
 extraction, with the flow's scale factors, gave setup +0.21 ns at the slow
@@ -578,13 +586,92 @@ pad exit rule (Pad.fR)    1,134 markers at the 100 bond pads              The ki
 Meeting the Pad.fR recommendation would take bond pads set further out with
 a strap in every metal, which is a change of the floorplan.
 
+Release 1.1 corrects three further items of release 1.0. The constraints
+of 1.0 took ``tms`` and ``tdi`` as settled 20 ns after the rising edge of
+``tck``, where a tester changes them at about 50 ns, and they left
+``scan_en`` untimed in shift and capture. The bench's check of the
+RIN_IN_RESET release started its HSTATUS read at the bound, so it accepted
+an answer given later than the bound.
+
 Some parts were not checked in R16. The DRC takes the SRAM macros, the I/O
 cells, the I/O fillers and the bond pad as the kit's black boxes. The IR
 drop analysis leaves out IOVDD, IOVSS and the pads' own current. Scan
 capture has no test patterns (section 6.2).
 
-The specification also lists three known weaknesses of the ring protocol.
-A late response to a request that was reported lost can fill the next
-request's slot (section 2.4). The echo generator can drop a due
-acknowledgement behind a full echo queue (section 3.2). A waiting busy probe
-can delay retries to other targets (section 3.3).
+The specification also lists two known weaknesses of the ring protocol.
+The echo generator can drop a due acknowledgement behind a full echo queue
+(section 3.2). A waiting busy probe can delay retries to other targets
+(section 3.3). In release 1.0 a late response to a request that was reported
+lost, or one delivered again after a core reset, could fill the next
+request's slot. Release 1.1 closes that case except when the tracker has
+committed an even number of requests (two or more) while the response was
+on the ring, or when a peer holds the response across a chip reset of this
+node (section 2.4).
+
+10 Release 1.1
+==============
+
+Release 1.1 is a metal-only ECO on the layout of release 1.0, made with the
+chip's spare cells, together with corrections of the constraints and the
+bench. The RTL, constraints and flow scripts of 1.0 stay unchanged in the
+repository, so ``make`` still rebuilds the 1.0 database. Every change of
+1.1 to the RTL, the testbench and the constraints is a patch in
+``eco/1.1``: ``generation.patch`` for the RTL, ``bench.patch`` for the
+testbench and ``constraints.patch`` for the SDC. ``make eco-source``
+applies them to a copy under ``build/tringa_1_1/src``.
+Table 10.1 gives the changes.
+
+Table 10.1 Changes since release 1.0
+
+==========================  ============================================  ============================================
+Item                        Release 1.0                                   Release 1.1
+==========================  ============================================  ============================================
+stale line after a loss     a late or redelivered response fills the      request generation in TAG [2], and the end
+report or a core reset      next request's slot with the old line         of a stale response is dropped
+                                                                          (specification, section 2.4)
+``tms``, ``tdi``            input delay 20 ns against ``tck``             input delay 48.0 to 52.0 ns, changed at the
+                                                                          falling edge (chip interface, section 11.4)
+``scan_en``                 constant in every mode                        free in capture, input delay 18.0 to 22.0 ns
+                                                                          against ``clk``
+RIN_IN_RESET release check  HSTATUS read started at the bound             HSTATUS read answered at the first ``lclk``
+                                                                          edge at or after the bound, at four restart
+                                                                          phases
+==========================  ============================================  ============================================
+
+The ECO script (``flow/eco_1_1.tcl``) starts from the final database of
+1.0, wires spare cells into the read engine and the transmitter, and
+reroutes only the nets whose pins change. Each cell of the fix takes the
+nearest free spare of its type. In R17 it used 39 spare cells in 17 groups:
+6 flops, 8 mux2, 5 nor2, 6 a21oi, 4 buf_2 and 10 inverters. Four flops hold
+the request generations and two form their reset synchronizer, which is
+released by ``rst_n`` and bypassed in test mode like the others. Every
+spare flop is clocked from a leaf net of the ``clk_core`` register tree
+with room below the fanout limit of 8. A leaf of the tree of the clock gates
+and macros, about 0.5 ns earlier, gave a hold miss of 0.08 ns at the fast
+corner into the staged end tag. The four buf_2 take the new loads of
+existing nets that would otherwise drive more than eight. Eight of the
+inverters add gate area to nets that broke the antenna rule after the
+reroute, since no diode may be added.
+
+The six spare flops are outside the scan chains, so the scan shift check
+covers every other flop as in 1.0. They are reached only by the chip reset
+and functional clocking.
+
+The ECO layout of R17 is not signed off. Two rerouted nets still break the
+antenna rule, and two drivers drive nine and eleven loads after the antenna
+inverters were added (run record R17).
+
+The bench of 1.1 checks the RIN_IN_RESET bound of the chip interface
+(section 3) exactly, 90 ns at a 10 ns ``rin_clk`` and a 20 ns ``lclk``, at
+four restart phases. A copy of the RTL with two more ``lclk`` stages on that
+path fails it (98.4 ns against 90.0 ns). The late response after a loss
+report and the response delivered again after a core reset are steps of the
+``errors`` and ``reset_core`` runs, which fail on the 1.0 RTL and pass on
+the patched RTL.
+
+The sign-off configuration of 1.1 (``signoff/tringa_1_1.toml``) has the
+locked limits of 1.0 and a ``[frozen]`` table that keeps the base layers,
+ports, pins and outline of the 1.0 layout, with goals of no cell added,
+removed, moved or resized. ``make eco-handoff`` writes the views of table
+8.1 from the ECO layout into ``build/tringa_1_1/handoff``, with the list of
+the spares used added.

@@ -7,7 +7,8 @@ ring input and the ring output. The local bus carries both the remote memory
 window and the register window. The test interface (TAP, scan and test mode)
 shares pads with the local bus. This document gives what can be seen at the
 pins and in the registers. The units behind them, the protocol rules and the
-timing budgets are in the Tringa-SMA specification.
+timing budgets are in the Tringa-SMA specification. The document describes
+release 1.1 and notes where release 1.0 differs.
 
 1 Pins
 ======
@@ -206,7 +207,12 @@ or ``rst_n`` is low, and until the ring input has left reset and the host
 domain has seen it. The ring input leaves reset on rising edges of
 ``rin_clk``, so RIN_IN_RESET stays 1 while ``rin_clk`` is stopped. With
 ``rin_clk`` running, it reads 0 at most three ``rin_clk`` periods and three
-``lclk`` periods after the request ends. A HOLD of 0 acts as 1.
+``lclk`` periods after the request ends. When ``rin_clk`` starts again after
+the request has ended, it reads 0 within three ``rin_clk`` periods and three
+``lclk`` periods of the first rising ``rin_clk`` edge. The value read is the
+one that the chip presents at the rising ``lclk`` edge at which it signals
+ready (``lb_ready_n`` low) for the HSTATUS read, and the bound is taken to
+that edge. A HOLD of 0 acts as 1.
 
 4 Core registers
 ================
@@ -411,9 +417,14 @@ rest    write only: 16 data words
 CMD is the packet command (table 7.2). LENGTH is the number of words that
 follow the header: 1 for a read request, 17 for a line write and 19 for a
 masked write. COUNT and TAG are 0 except in a read request, where COUNT is
-the number of lines less one and TAG identifies the requester. Data word k
-holds bytes 4k to 4k+3 of the line, little endian. Bit i of the byte mask
-enables byte i of the line.
+the number of lines less one and TAG identifies the request at its
+requester. Data word k holds bytes 4k to 4k+3 of the line, little endian.
+Bit i of the byte mask enables byte i of the line.
+
+In a read request from this chip TAG [1:0] is the stream tracker, TAG [2]
+the tracker's request generation and TAG [3] is 0 (specification, section
+2.4). Release 1.0 sends TAG [2] as 0. A responder returns TAG unchanged in
+every response to the request, whatever its value.
 
 The host must apply writes and answer read requests in queue order, so that
 a read request sees every write that arrived before it from the same node.
@@ -715,11 +726,17 @@ Table 9.1 Outcomes
    * - Read responses and requests on one link
      - Responses use their own retry store and never wait behind requests.
        The order between the classes is free.
-   * - Late response to a read request reported lost
-     - If the tracker has issued its next request, the late response fills
-       that request's line slot, and reads of the new line can return the
-       old line's data. This is a known weakness (specification, section
-       2.4).
+   * - Late response to a read request reported lost, or delivered again
+       after a core reset
+     - If the tracker has issued its next request, the late response may
+       write its words into that request's line slot, but its end is
+       dropped, because its TAG [2] differs from the tracker's generation.
+       The awaited response writes every word again before its own end, so
+       reads of the new line return the new line's data. The late response
+       is still taken if the tracker has committed an even number of
+       requests (two or more) since the one that it answers (specification,
+       section 2.4). In release 1.0 it fills the slot, and reads of the new
+       line can return the old line's data.
 
 10 Response and acknowledgement timers
 ======================================
@@ -830,3 +847,29 @@ Pin                Use in scan
 The TAP registers are not scanned, and the TAP remains usable in scan. The
 number of registers in each chain is given in the integration notes
 (section 6) and in the hand-off's scan chain list.
+
+11.4 Test pin timing
+--------------------
+
+The tester changes ``tms`` and ``tdi`` at the falling edge of ``tck``, and
+the chip samples them at the next rising edge. ``tdo`` changes at the
+falling edge of ``tck``. In scan the tester changes ``scan_en`` at the
+falling edge of ``clk``. Table 11.4 gives the windows, taken from the rising
+edge of the clock at its pin.
+
+Table 11.4 Test pin timing
+
+=================  =====  ======  ==============================  =======================================
+Pins               Clock  Period  Change                          Taken
+=================  =====  ======  ==============================  =======================================
+``tms``, ``tdi``   tck    100 ns  48.0 to 52.0 ns after the       next rising edge of ``tck``
+                                  rising edge
+``tdo``            tck    100 ns  at the falling edge, settled    next rising edge of ``tck``, by the
+                                  20 ns before the next rising    tester
+                                  edge
+``scan_en``        clk    40 ns   18.0 to 22.0 ns after the       next rising edge of ``clk``, at every
+                                  rising edge                     scan flop and test-enabled clock gate
+=================  =====  ======  ==============================  =======================================
+
+Release 1.0 was constrained for ``tms`` and ``tdi`` settled 20 ns after the
+rising edge of ``tck``, and it held ``scan_en`` constant in every mode.

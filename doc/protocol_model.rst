@@ -388,11 +388,12 @@ specification, section 3, or listed in section 7 where it is still open.
 
 * A tracker slot is reused once its request is reported lost, and a
   response to that request can still arrive, because a loss report does not
-  prove that the request was lost. It would then fill the new request's
-  slot. A generation field in the response's tag symbol (bits 13:6 are
-  free) would reject it, but the read request has no free bit to carry it.
-  The specification lists this as a known weakness. Neither model checks
-  it.
+  prove that the request was lost. In release 1.0 it then fills the new
+  request's slot. Release 1.1 carries a one-bit request generation in TAG
+  bit 2 and drops the end of a response of the other generation
+  (specification, section 2.4). Neither model has tags with a generation,
+  so neither checks the fix or its residue. The testbench covers both in
+  the runs errors and reset_core.
 * The specification's retry-echo rule (ignored while a resend is queued or
   running), the acknowledgement carried by retry and busy echoes, and the
   duplicate that draws no echo of its own are not in the message model.

@@ -122,16 +122,11 @@ request for up to ``SLOTS`` lines, after the write-gather unit has handed
 over the writes of those lines (section 2.5). A request stays inside one
 aligned group of ``SLOTS`` lines, and a prefetch never crosses a 64 KB page
 of the remote node. Each tracker has at most one request outstanding, and
-the request carries the tracker index as its tag. Line slots carry a discard
-flag. A host write to a pending line sets the flag, and the response for it
-is dropped on arrival. A slot is reused only after its response has arrived
-or its request has been reported lost.
-
-Note that a loss report does not prove that the request was lost (section
-3.3). A late response to a request reported lost can still arrive after the
-tracker has issued its next request, and it then fills the new request's
-slot with the old line. This is a known weakness of the design, and nothing
-in it guards against the case.
+the request carries a tag that names the tracker and its request generation
+(below). Line slots carry a discard flag. A host write to a pending line
+sets the flag, and the response for it is dropped on arrival. A slot is
+reused only after its response has arrived or its request has been reported
+lost.
 
 In a window without PREFETCH or with STRICT a request fetches one line, which
 is discarded after the read that asked for it has been answered. A read that
@@ -139,6 +134,43 @@ waits more than READ_WAIT cycles is answered pending with all ones, and
 STATUS.LINE_ARRIVED is set when a line that such an answer waited for
 arrives. A read whose request is reported lost is answered with all ones and
 the error bit, not as pending.
+
+Note that a loss report does not prove that the request was lost (section
+3.3). A late response to a request reported lost can still arrive after the
+tracker's next request has been issued, and it would then fill that
+request's slot with the old line. A core reset has the same hazard, because
+the peers renumber and deliver again the responses that they still hold
+(section 3.4).
+
+Each tracker therefore keeps a one-bit request generation, which is inverted
+whenever the tracker commits a request. The read request carries TAG =
+{0, generation, tracker [1:0]} (chip interface, section 6.1). The words of a
+response are written into a filling slot of its tracker whatever their
+generation, but the end of a response whose TAG [2] differs from the
+tracker's current generation is dropped, so that line never becomes ready.
+Every line of a response carries all 16 words, so the awaited response
+writes every word again before its own end, as it does after a response
+with a bad CRC. A loss report names the tracker by TAG [3] and TAG [1:0] and
+ignores TAG [2]. The transmitter therefore does not keep TAG [2] with the
+command that it stores in word 19 of a retry slot. The generation exists
+only with ``STREAMS`` at 4 or fewer, because with more trackers every tag
+bit is a tracker bit.
+
+The generations are cleared by the chip reset (``rst_n``) alone and are kept
+through a core reset. Their reset is released through a two-stage
+synchronizer of its own on ``clk_core``, which test mode bypasses as it
+does the others (section 5).
+
+A late response is still taken as the answer to a later request of its
+tracker if, while the response was on the ring, that tracker has committed
+an even number of requests (two or more) since the request that the
+response answers. After a chip reset the generations start at 0 again, so a
+response that a peer holds across a chip reset of this node can be taken by
+the first or the second request of its tracker. A node of release 1.0 sends
+tags below 4 and returns every tag unchanged, so it works with nodes of
+release 1.1 both as requester and as responder. As a requester it keeps the
+weakness of release 1.0, in which the tag is the tracker index alone and a
+late response fills the next request's slot.
 
 2.5 Write-gather unit
 ---------------------
@@ -452,7 +484,9 @@ A node that receives a RESET_NOTICE from s sets its sequence state for s to
 zero in both directions and both classes, renumbers the packets that it holds
 for s from 0 in their order, sets STATUS.PEER_RESET and answers ECHO_RESYNC.
 Delivery to s therefore restarts at the oldest unacknowledged packet, and a
-packet that s had delivered without acknowledging it is delivered again.
+packet that s had delivered without acknowledging it is delivered again. A
+read response delivered again in this way is judged by its request
+generation (section 2.4).
 The notice does not change whether s is in step for this node, which
 depends only on the answers to this node's own notices. A repeated notice
 is answered again. A notice that arrives while a restart of any peer is
@@ -569,7 +603,9 @@ core (CORE)         The core, the host halves of both FIFOs and the elastic
                     core-register cycles itself (reads all ones, writes dropped,
                     HSTATUS.REFUSED) until it sees the core out of reset. Every
                     packet held, line slot, gather slot and queue entry is lost.
-                    After release and ENABLE, the node runs the reset handshake.
+                    The read engine keeps its request generations (section
+                    2.4). After release and ENABLE, the node runs the reset
+                    handshake.
 ring input (RIN)    The ring input capture and the elastic buffer. Symbols are
                     dropped, the core reads an empty buffer and counts
                     link-down. After release the reader starts at a fill of
@@ -605,6 +641,11 @@ capture  1              0            clk at 40 ns, tck    stuck-at capture
 In shift and capture the host and ring-input registers are clocked from
 ``clk`` through the clock muxes ``u_lclk_mux`` and ``u_rin_clk_mux``, and
 every macro enable, ``BIST_EN`` included, is held low.
+
+The capture constraints leave ``scan_en`` free and time it from the
+tester's change at the falling edge of ``clk`` (chip interface, section
+11.4), so the scan enable net to every scan flop and clock gate is checked
+with the capture paths. The shift constraints hold it at 1.
 
 7 Memories
 ==========
@@ -681,7 +722,9 @@ placement, and a lockup latch is inserted where a chain changes from one
 branch of the clock tree to another. The clock gates are
 ``sg13g2_slgcp_1`` behind the wrapper ``tringa_clock_gate``, with the test
 enable on ``scan_en``. The TAP and the other ``tck`` registers are not
-scanned, so test control stays usable. The length of each chain is given in
+scanned, so test control stays usable. In the layout of release 1.1 the four
+request generation flops (section 2.4) are spare flops wired by the ECO, and
+they are not on the chains. The length of each chain is given in
 the integration notes (section 6), and a shift simulation runs through every
 chain.
 

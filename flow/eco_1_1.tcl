@@ -156,8 +156,10 @@ proc nearest_tie {point} {
   return $best
 }
 
-# Every net whose pins change is rerouted.
+# Every net whose pins change is rerouted. Existing nets that gain loads are
+# kept for the fanout pass.
 set touched {}
+set gained {}
 
 proc wire {inst pin net} {
   if {[$inst isDoNotTouch]} {
@@ -171,6 +173,9 @@ proc wire {inst pin net} {
   }
   $iterm connect $net
   lappend ::touched $net
+  if {![string match eco_* [$net getName]]} {
+    dict lappend ::gained [$net getName] $iterm
+  }
   puts $::eco_log [format "connect %-40s %-8s %s (was %s)" [$inst getName] $pin [$net getName] \
     [expr {$old eq "NULL" ? "open" : [$old getName]}]]
 }
@@ -190,9 +195,22 @@ proc drive {inst pin name} {
 }
 
 # ----------------------------------------------------------------------------
+# Incremental global route
+# ----------------------------------------------------------------------------
+# Started ahead of the edits: the nets made or rewired from here on get new
+# guides, and a net made before the start would stay unrouted.
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
 # Functional nets of the fix
 # ----------------------------------------------------------------------------
 set chip_reset [[pin_of [inst_named u_pad_rst_n] p2c] getNet]
+set test_mode_net [[pin_of [inst_named u_pad_test_mode] p2c] getNet]
+
 set tracker_bits [list [net_named {u_core.read_request_tag[0]}] [net_named {u_core.read_request_tag[1]}]]
 set end_tag_bits [list [net_named {u_core.response_end_tag[0]}] [net_named {u_core.response_end_tag[1]}] \
                        [net_named {u_core.response_end_tag[2]}]]
@@ -301,6 +319,26 @@ set tag_source [source_cell [lindex $tracker_bits 0]]
 set end_source [source_cell [lindex $end_tag_bits 0]]
 set generation_point [mean_point [concat $commit_gates [list $tag_source $end_source]]]
 
+# The generations' own reset synchronizer, as tringa_reset_sync: two flops
+# released by rst_n and a multiplexer that takes rst_n itself in test mode.
+# The first flop's D is 1 from an inverter on a tie net.
+set sync_first [take_spare dfrbpq_1 $generation_point]
+set sync_point [centre_of $sync_first]
+set sync_second [take_spare dfrbpq_1 $sync_point]
+set sync_high [take_spare inv_2 $sync_point]
+set sync_select [take_spare mux2_1 $sync_point]
+wire $sync_high A [nearest_tie $sync_point]
+wire $sync_first D [drive $sync_high Y eco_generation_reset_high]
+wire $sync_first CLK [nearest_leaf $sync_point]
+wire $sync_first RESET_B $chip_reset
+wire $sync_second D [drive $sync_first Q eco_generation_reset_meta]
+wire $sync_second CLK [nearest_leaf [centre_of $sync_second]]
+wire $sync_second RESET_B $chip_reset
+wire $sync_select A0 [drive $sync_second Q eco_generation_reset_sync]
+wire $sync_select A1 $chip_reset
+wire $sync_select S $test_mode_net
+set generation_reset [drive $sync_select X eco_generation_reset]
+
 set generations {}
 foreach tracker {0 1 2 3} {
   set enable [lindex $commit_enables $tracker]
@@ -312,7 +350,7 @@ foreach tracker {0 1 2 3} {
   set generation [drive $flop Q eco_generation_$tracker]
   lappend generations $generation
   wire $flop CLK [nearest_leaf $flop_point]
-  wire $flop RESET_B $chip_reset
+  wire $flop RESET_B $generation_reset
   wire $same A $generation
   wire $same B $enable
   drive $same Y eco_generation_same_$tracker
@@ -384,51 +422,105 @@ foreach iterm $lost_loads {
 }
 
 # ----------------------------------------------------------------------------
-# Route the touched nets
+# Fanout
 # ----------------------------------------------------------------------------
-# A tie net whose loads all went to the fix is taken off its tie cell, since
-# the router stops on a net with one pin (DRT-0222).
-set routed {}
-foreach net [lsort -unique $touched] {
-  set loads 0
+# An existing net that now drives more than eight loads, the cells' fanout
+# limit, hands its new loads to a spare buf_2, with its scan data pins first
+# and then its nearest loads until it is back at eight. Clock and tie nets
+# are chosen with room and are left out.
+proc input_loads {net} {
+  set loads {}
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
-      incr loads
+      lappend loads $iterm
     }
   }
-  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
-    puts $eco_log "removed net [$net getName], no load left"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  return $loads
+}
+
+set buffer_count 0
+foreach name [lsort [dict keys $gained]] {
+  set net [net_named $name]
+  if {[lsearch -exact $core_leaves $net] >= 0 || [lsearch -exact $tie_nets $net] >= 0} {
+    continue
+  }
+  set loads [input_loads $net]
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set new_loads [lsort -unique [dict get $gained $name]]
+  set buffer [take_spare buf_2 [mean_point [lmap iterm $new_loads {$iterm getInst}]]]
+  lassign [centre_of $buffer] buffer_x buffer_y
+  set buffered [drive $buffer X eco_buffer_$buffer_count]
+  incr buffer_count
+
+  set others {}
+  foreach iterm $loads {
+    if {[lsearch -exact $new_loads $iterm] >= 0 || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      continue
     }
-    foreach iterm [$net getITerms] {
-      set tie [$iterm getInst]
-      $tie setDoNotTouch 0
-      $iterm disconnect
-      $tie setDoNotTouch 1
-    }
-    odb::dbNet_destroy $net
-  } else {
-    lappend routed $net
+    lassign [centre_of [$iterm getInst]] x y
+    set scan [expr {[[$iterm getMTerm] getName] eq "SCD" ? 0 : 1}]
+    lappend others [list $scan [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}] $iterm]
+  }
+  set moving $new_loads
+  set extra [expr {[llength $loads] + 1 - [llength $new_loads] - 8}]
+  foreach entry [lrange [lsort -index 0 -integer [lsort -index 1 -real $others]] 0 [expr {$extra - 1}]] {
+    lappend moving [lindex $entry 2]
+  }
+  wire $buffer A $net
+  foreach iterm $moving {
+    wire [$iterm getInst] [[$iterm getMTerm] getName] $buffered
+  }
+  if {[llength [input_loads $net]] > 8 || [llength [input_loads $buffered]] > 8} {
+    fail "$name still drives more than eight loads after buffering"
   }
 }
-set touched $routed
-set used_file [open [file join $build_dir spares_used.txt] w]
-puts $used_file "# written by flow/eco_1_1.tcl: spare cells that the ECO uses"
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $used_spares] {
-  puts $used_file [$inst getName]
+
+# ----------------------------------------------------------------------------
+# Route the touched nets
+# ----------------------------------------------------------------------------
+# A tie net whose loads all went to the fix takes one input of an unused
+# spare of its group from another tie net, since the router stops on a net
+# with one pin (DRT-0222) and a tie cell with nothing connected drops out of
+# the netlist.
+proc refill_tie_nets {} {
+  foreach net [lsort -unique $::touched] {
+    if {![regexp {^(spare_[0-9]+)_low_[0-9]+$} [$net getName] -> group] || [llength [input_loads $net]] > 0} {
+      continue
+    }
+    set donor NULL
+    foreach other $::tie_nets {
+      if {$other eq $net || ![string match ${group}_low_* [$other getName]]} {
+        continue
+      }
+      set loads [input_loads $other]
+      if {[llength $loads] < 2} {
+        continue
+      }
+      foreach iterm $loads {
+        if {[lsearch -exact $::used_spares [$iterm getInst]] < 0} {
+          set donor $iterm
+          break
+        }
+      }
+      if {$donor ne "NULL"} {
+        break
+      }
+    }
+    if {$donor eq "NULL"} {
+      fail "no unused spare input for the emptied tie net [$net getName]"
+    }
+    set spare [$donor getInst]
+    $spare setDoNotTouch 0
+    wire $spare [[$donor getMTerm] getName] $net
+    $spare setDoNotTouch 1
+  }
 }
-close $used_file
-puts $eco_log "spares used: [llength $used_spares], nets rerouted: [llength $touched]"
-close $eco_log
+refill_tie_nets
+set touched [lsort -unique $touched]
 utl::report "eco_1_1: [llength $used_spares] spare cells used, [llength $touched] nets to reroute"
 
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
 foreach net $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -437,6 +529,78 @@ foreach net $touched {
 }
 global_route -end_incremental -congestion_report_file [file join $report_dir eco_1_1_congestion.rpt]
 detailed_route -output_drc [file join $report_dir eco_1_1_drc.rpt] -verbose 1
+
+# ----------------------------------------------------------------------------
+# Antenna
+# ----------------------------------------------------------------------------
+# A rerouted net can break the antenna rule. No diode may be added, and on a
+# routed database repair_antennas -jumper_only inserts no jumper (GRT-0121).
+# The input of an unused spare inverter beside the failing pin adds gate
+# area to the net instead (0.48 um2 against 0.18 to 0.4 um2 for most inputs),
+# and the net is routed again.
+proc antenna_failures {report} {
+  set failures {}
+  set channel [open $report r]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      unset -nocomplain pin_inst
+      continue
+    }
+    if {[regexp {^\s+Pin:\s+(\S+)/\S+\s} $line -> inst]} {
+      set pin_inst $inst
+      continue
+    }
+    if {[string match "*VIOLATED*" $line] && [info exists net] && [info exists pin_inst]} {
+      dict set failures $net $pin_inst
+    }
+  }
+  close $channel
+  return $failures
+}
+
+set antenna_report [file join $report_dir eco_1_1_antenna.rpt]
+set antenna_rounds 0
+while {[check_antennas -report_file $antenna_report] > 0 && $antenna_rounds < 3} {
+  incr antenna_rounds
+  set failures [antenna_failures $antenna_report]
+  global_route -start_incremental
+  set rerouted {}
+  dict for {name inst_name} $failures {
+    set net [net_named $name]
+    set load [take_spare inv_2 [centre_of [inst_named $inst_name]]]
+    wire $load A $net
+    puts $eco_log "antenna round $antenna_rounds: [$load getName] loads $name beside $inst_name"
+    lappend rerouted $net
+  }
+  refill_tie_nets
+  foreach net [lsort -unique $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && ([lsearch -exact $rerouted $net] >= 0 || [string match spare_*_low_* [$net getName]])} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc [file join $report_dir eco_1_1_drc.rpt] -verbose 1
+}
+set touched [lsort -unique $touched]
+set used_file [open [file join $build_dir spares_used.txt] w]
+puts $used_file "# written by flow/eco_1_1.tcl: spare cells that the ECO uses"
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $used_spares] {
+  puts $used_file [$inst getName]
+}
+close $used_file
+puts $eco_log "spares used: [llength $used_spares], nets rerouted: [llength [lsort -unique $touched]]"
+close $eco_log
+
+set unrouted {}
+foreach net $touched {
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  fail "[llength $unrouted] touched nets have no wire: [lrange $unrouted 0 9]"
+}
 
 write_db [file join $build_dir 7_eco.odb]
 

@@ -210,11 +210,13 @@ reason = "the read and request states use six and seven of eight codes; the unus
 # Frozen layout
 # ----------------------------------------------------------------------------
 
+# The ECO reroutes its nets on Metal1 to Metal5 and their vias, so the held
+# layers are the ones above, which carry the supply grid and the pad pins.
 [frozen]
 start  = "$start/final.odb"
 keep   = ["base_layers", "ports", "pins", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
-reason = "release 1.1 is a metal-only ECO on the 1.0 layout: spare cells are rewired and only the routing layers change"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.1 is a metal-only ECO on the 1.0 layout: spare cells are rewired and only the signal routing layers change"
 
 # ----------------------------------------------------------------------------
 # Goals
@@ -236,9 +238,10 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
+# The ECO touches about 80 nets; the router also redraws some neighbours.
 [[goal]]
 figure = "nets_rerouted"
-max    = 80
+max    = 160
 
 # The die area goal (7,396,800 um2, from the RTL freeze record's derivation)
 # is set with the limits.

@@ -22,7 +22,7 @@ index dd2abd9..85ccb66 100644
      .rst_n                     (core_rst_n),
      .test_mode                 (test_mode),
 diff --git a/rtl/tringa_read_engine.sv b/rtl/tringa_read_engine.sv
-index cd6250a..ce78df5 100644
+index cd6250a..a2ec82d 100644
 --- a/rtl/tringa_read_engine.sv
 +++ b/rtl/tringa_read_engine.sv
 @@ -9,6 +9,7 @@ module tringa_read_engine
@@ -63,7 +63,7 @@ index cd6250a..ce78df5 100644
          waited_lost <= 1'b1;
        end
  
-@@ -807,7 +815,46 @@ module tringa_read_engine
+@@ -807,7 +815,54 @@ module tringa_read_engine
    assign read_request_node         = commit_node;
    assign read_request_line_address = commit_first_line;
    assign read_request_count        = commit_count;
@@ -83,11 +83,19 @@ index cd6250a..ce78df5 100644
 +  // generations, because after a core reset the peers deliver again the
 +  // responses that they still hold.
 +  if (GENERATION) begin : g_generation
++    logic generation_rst_n;
 +    logic request_generation;
 +    logic end_stale;
 +
-+    always_ff @(posedge clk or negedge chip_rst_n) begin
-+      if (!chip_rst_n) begin
++    tringa_reset_sync u_generation_reset (
++      .clk       (clk),
++      .rst_n_in  (chip_rst_n),
++      .test_mode (test_mode),
++      .rst_n_out (generation_rst_n)
++    );
++
++    always_ff @(posedge clk or negedge generation_rst_n) begin
++      if (!generation_rst_n) begin
 +        tracker_generation <= '0;
 +      end else if (commit_now) begin
 +        tracker_generation[request_tracker[1:0]] <= ~tracker_generation[request_tracker[1:0]];
@@ -111,7 +119,7 @@ index cd6250a..ce78df5 100644
  
    // ==========================================================================
    // Tracker fields and recency
-@@ -934,7 +981,7 @@ module tringa_read_engine
+@@ -934,7 +989,7 @@ module tringa_read_engine
      end else begin
        response_stage_valid <= response_valid & ~quiesce_request;
        if (response_valid) begin
@@ -120,7 +128,7 @@ index cd6250a..ce78df5 100644
          response_stage_line <= response_line;
          response_stage_word <= response_word;
          response_stage_data <= response_data;
-@@ -970,7 +1017,7 @@ module tringa_read_engine
+@@ -970,7 +1025,7 @@ module tringa_read_engine
      end else begin
        end_stage_valid <= response_end_valid & response_end_crc_good & ~quiesce_request;
        if (response_end_valid) begin
@@ -129,7 +137,7 @@ index cd6250a..ce78df5 100644
          end_stage_line <= response_end_line;
        end
  
-@@ -979,8 +1026,8 @@ module tringa_read_engine
+@@ -979,8 +1034,8 @@ module tringa_read_engine
                         & (int'(end_stage_line) < SLOTS);
        end_apply_index <= line_index_of(end_stage_tag, end_stage_line[SLOT_BITS-1:0]);
  
