@@ -60,6 +60,14 @@ R16   release 1.0 d8144c0, global route        grt        +0.12   0       +0.08 
 R16   ECO, flow extraction                     eco        +0.26   0       +0.07  --        0      2,495,668 (63%)  r16_release_1_0.rst
 R16   whole sign-off, commit d8144c0           signoff    +0.233  0       0.088  --        0      1,460,948        r16_release_1_0.rst
 R16   bench and netlist runs, commit 608be6e   bench      --      --      --     --        --     --               r16_release_1_0.rst
+R17   1.0 rebuilt from empty, global route     grt        +0.12   0       +0.08  0         --     2,487,835 (62%)  r17_eco_1_1_trials.rst
+R17   1.0 rebuilt, ECO stage                   eco        +0.26   0       +0.07  --        0      2,495,668 (63%)  r17_eco_1_1_trials.rst
+R17   1.1 ECO trial 1, new nets unrouted       eco        +0.26   0       -0.08  --        0      --               r17_eco_1_1_trials.rst
+R17   1.1 ECO trial 2, sign-off without DRC    signoff    +0.233  0       0.088  --        --     --               r17_eco_1_1_trials.rst
+R17   1.1 ECO trial 3, whole sign-off          signoff    +0.233  0       0.088  --        0      1,460,948        r17_eco_1_1_trials.rst
+R17   1.1 ECO trial 4, not kept                eco        +0.26   0       +0.07  --        0      --               r17_eco_1_1_trials.rst
+R17   1.1 ECO trial 5, existing wires kept     eco        +0.26   0       +0.07  --        0      --               r17_eco_1_1_trials.rst
+R17   tool check, xvfb-run hidden              tools      --      --      --     --        --     --               r17_eco_1_1_trials.rst
 ====  =======================================  =========  ======  ======  =====  ========  =====  ===============  =============================
 
 Placement slack is with ideal clocks; its worst paths are the ring outputs,
@@ -86,3 +94,8 @@ which passed every step; its layout repeats R15's but for one fill piece.
 The last R16 row is the bench, coverage, mutant and gate-simulation checks
 of a later commit that changes only the bench and the chip interface, on
 R16's final netlist.
+R17 ran in the working checkout: the 1.0 layout rebuilt from an empty
+build folder and five trials of the release 1.1 ECO on it. Its trial rows
+are the ECO session's extraction, or the sign-off command's where the row
+says sign-off. The tool-check row is ``make signoff`` with ``xvfb-run``
+hidden, which stopped in 2.6 s before the first stage.

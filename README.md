@@ -13,9 +13,49 @@ inside a 100-pad ring, on a 2,680 x 2,760 um die.
 
 ## Status
 
-**Release 1.0 is commit d8144c0, tagged `v1.0`.** It was made by one
-`make signoff` in a fresh clone of that commit with no build folder, run
-R16 (174.5 minutes; record in `runs/r16_release_1_0.rst`, figures in
+**Release 1.1 is in progress and not released.** It fixes the stale
+prefetch line after a loss report or a core reset (a known weakness of 1.0,
+specification section 2.4) as a metal-only ECO on the 1.0 layout with the
+chip's spare cells, and corrects three constraints of the 1.0 hand-off:
+`tms` and `tdi` change at the falling edge of `tck` (48 to 52 ns), `scan_en`
+is free and timed in the capture mode (18 to 22 ns), and the bench holds
+the RIN_IN_RESET release to the chip interface's bound. The 1.0 RTL,
+constraints and flow scripts are unchanged; the 1.1 changes are the patches
+in `eco/1.1`, the ECO script `flow/eco_1_1.tcl` and the sign-off
+configuration `signoff/tringa_1_1.toml` (record `runs/r17_eco_1_1_trials.rst`).
+
+Run R17 (commit 8ab9679, in the working checkout, not a release run) rebuilt
+the 1.0 layout from an empty build folder, ran the ECO and the whole
+sign-off of its layout:
+
+    SIGNOFF FAIL tringa-1.1 (not signed off): 27 passed; failed: antenna, electrical; open: routing; not applicable: rebuilt, levels, faults, record
+
+| Check of the ECO layout, R17 | Result |
+|---|---|
+| New bench steps on the 1.0 RTL | both fail (stale line returned), as they must |
+| Bench, coverage, mutants on the patched RTL | 18 of 18; lines 96.9%, branches 94.6%; 28 of 30 and 19 of 20 mutants |
+| Equivalence with the patched synthesis, RTL check | 6 of 6, 6 of 6 |
+| Frozen: base layers, ports, pins, outline, TopVia1 to TopMetal2 | 8 of 8; 0 cells added, removed, moved or resized; 99 nets rerouted |
+| Setup and hold, every mode and corner | setup +0.233 ns, hold +0.088 ns (as 1.0) |
+| Crossings, clocks, gate simulation, LVS, IR drop | 14 of 14, 44 of 44, 24 of 24, 26 of 26, 1.03% at 120.54 mW |
+| DRC with seal ring and fill | 0 markers (3 of 3 items) |
+| Antenna | **2 nets over the ratio (open)** |
+| Fanout | **2 drivers over 8 loads (open)** |
+| Spare cells | 39 used in 17 groups (6 flops), 929 remaining, 1.37% in all |
+| Base layers of the 1.0 and 1.1 GDS | identical (18 layers below Metal1) |
+| Own checks and their failing cases | all pass; every failing case fails |
+
+The antenna and fanout misses come from rerouting long existing nets whole.
+A fifth trial keeps their wires and routes only the new branches: no open
+net, frozen 8 of 8, and one antenna miss left, on a net whose driver has no
+room for another load (record sections 3 and 7). Its script is the one in
+`flow/eco_1_1.tcl`; the figures above come from the third trial's script
+at 8ab9679. The release run of 1.1, one `make signoff` in a
+fresh clone, has not run, so there is no 1.1 commit or tag yet.
+
+**Release 1.0 is commit d8144c0.** It was made by one `make signoff` (now
+`make signoff-1.0`) in a fresh clone of that commit with no build folder,
+run R16 (174.5 minutes; record in `runs/r16_release_1_0.rst`, figures in
 `runs/signoff.csv`, picture above). Every step passed. The sign-off
 command's verdict:
 
@@ -98,9 +138,9 @@ Listed, not a sign-off miss:
 - The ring output delay chains are not placed at their pads. In R13 one
   chain ended 150 um from its pad, whose input slew then rose to 0.49 ns,
   and that bit missed setup by 0.044 ns. All ring outputs pass in R16.
-- `tms` and `tdi` are constrained with a 20 ns input delay, where a tester
-  changes them at 50 ns; `scan_en` is untimed in the shift and capture
-  modes.
+- In 1.0 `tms` and `tdi` are constrained with a 20 ns input delay, where a
+  tester changes them at 50 ns, and `scan_en` is untimed in the shift and
+  capture modes. The 1.1 constraints correct both.
 
 ## Building
 
@@ -108,6 +148,9 @@ The tools are those of the machine image: Yosys with `read_slang`, OpenROAD
 and OpenSTA, KLayout, Verilator, Icarus Verilog, xvfb (Debian package, for
 the layout pictures), rumur (Debian package, for `make model` only) and the
 `signoff` command, which is the project's sign-off and must be installed. The kit is read from `$PDK_ROOT/ihp-sg13g2`.
+`scripts/check_tools.sh` runs first in `make signoff` and `make ci` and
+stops within seconds with one line for each missing program, Python module
+or kit folder (R17: 2.6 s with `xvfb-run` hidden).
 
 | command | result |
 |---|---|
@@ -117,7 +160,12 @@ the layout pictures), rumur (Debian package, for `make model` only) and the
 | `make handoff` | hand-off views in `build/tringa/handoff/`: GDS, abstract LEF, netlists, SPEF and timing models at the slow, typical and fast corners, the SDC of every mode, pad table, spare map, scan chains and a manifest |
 | `make bist-gate` | memory BIST and BIST abort on the final netlist with the March check, log in the hand-off folder |
 | `make bist-rtl-checks` | the BIST bench on the RTL: March check and a stuck SRAM cell, which bind into the SRAM models |
-| `make signoff` | every stage, the BIST simulation, the hand-off views, the whole `signoff run --record` and the project's own checks |
+| `make eco-source`, `make eco-synth` | the copy of `rtl/`, `tb/` and `flow/` under `build/tringa_1_1/src` with the patches of `eco/1.1`, and its synthesis |
+| `make eco-gds` | the ECO on the 1.0 final database, then fill, seal ring and `build/tringa_1_1/final.gds` |
+| `make eco-handoff`, `make eco-bist-gate` | hand-off views and the BIST simulation of the ECO layout in `build/tringa_1_1/handoff/` |
+| `make signoff` | release 1.1: the 1.0 flow to GDS, the ECO, its BIST simulation and hand-off views, `signoff run signoff/tringa_1_1.toml --record` and the project's own checks with their failing cases |
+| `make signoff-1.0` | release 1.0 as it was released: every stage, the BIST simulation, the hand-off views, `signoff run signoff/tringa.toml --record` and the own checks |
+| `make tools` | the tool check that `make signoff`, `make signoff-1.0` and `make ci` run first |
 | `make model` | the two Murphi protocol models (outside CI) |
 
 `build/` may be a link to a cache folder, and `BUILD_DIR` moves the flow's
@@ -125,9 +173,9 @@ folder, which `make signoff` also passes to the sign-off command. Each stage
 is redone when the content of its inputs changes, not their dates. From an
 empty build folder the flow to GDS takes about 76 minutes at 8 threads a
 stage, the whole sign-off run about 70 minutes at 15 jobs, and all of
-`make signoff` about 175 minutes (R16). A fresh clone of commit a616614
-ran `.ci/run` (which calls `make ci`) with an empty HOME and passed in 12
-minutes.
+`make signoff-1.0` about 175 minutes (R16). A fresh clone of commit
+8ab9679 ran `.ci/run` (which calls `make ci`, now with the 1.1 bench) with
+an empty HOME and passed in 18 minutes, on a machine busy with R17.
 
 ## Repository
 
@@ -138,7 +186,8 @@ minutes.
 | `model/` | Murphi models of the ring protocol and the sequence checker pipeline |
 | `flow/` | Yosys and OpenROAD scripts per stage; `flow/sdc/` holds the constraints by mode |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `scripts/` | own checks: floorplan and scan plan, pads, spares, peak power, scan shift, four-state reset |
+| `scripts/` | own checks: floorplan and scan plan, pads, spares, peak power, scan shift, four-state reset, base layers, clock trees, tools |
+| `eco/1.1/` | release 1.1 patches of the RTL, the bench and the constraints, applied to a copy by make |
 | `doc/` | specification, chip interface, integration notes, design review, protocol model |
 | `runs/` | run table and a record of each run that decided something |
 | `tests/cases/` | bad inputs on which the own checks must fail |
