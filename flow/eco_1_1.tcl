@@ -211,6 +211,39 @@ global_route -start_incremental
 set chip_reset [[pin_of [inst_named u_pad_rst_n] p2c] getNet]
 set test_mode_net [[pin_of [inst_named u_pad_test_mode] p2c] getNet]
 
+# The branch of a buffered net whose driver is nearest to a point and has
+# room below eight loads. test_mode crosses the die; a new pin on its pad net
+# drew a long wire that broke the antenna rule on the new gate.
+proc nearest_branch {net point} {
+  lassign $point x y
+  set best NULL
+  set best_distance 1e9
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue branch]
+    set loads 0
+    foreach iterm [$branch getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+        lappend queue [[pin_of $inst X] getNet]
+      }
+    }
+    if {$loads >= 8} {
+      continue
+    }
+    lassign [centre_of [[driver_of $branch] getInst]] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance < $best_distance} {
+      set best $branch
+      set best_distance $distance
+    }
+  }
+  return $best
+}
 set tracker_bits [list [net_named {u_core.read_request_tag[0]}] [net_named {u_core.read_request_tag[1]}]]
 set end_tag_bits [list [net_named {u_core.response_end_tag[0]}] [net_named {u_core.response_end_tag[1]}] \
                        [net_named {u_core.response_end_tag[2]}]]
@@ -336,7 +369,7 @@ wire $sync_second CLK [nearest_leaf [centre_of $sync_second]]
 wire $sync_second RESET_B $chip_reset
 wire $sync_select A0 [drive $sync_second Q eco_generation_reset_sync]
 wire $sync_select A1 $chip_reset
-wire $sync_select S $test_mode_net
+wire $sync_select S [nearest_branch $test_mode_net $sync_point]
 set generation_reset [drive $sync_select X eco_generation_reset]
 
 set generations {}
@@ -449,7 +482,16 @@ foreach name [lsort [dict keys $gained]] {
     continue
   }
   set new_loads [lsort -unique [dict get $gained $name]]
-  set buffer [take_spare buf_2 [mean_point [lmap iterm $new_loads {$iterm getInst}]]]
+
+  # Beside the net's own pins, so that the long wire is the buffer's output
+  # with the new gates on it, not a branch of the old net to one small gate
+  set old_pins {}
+  foreach iterm [$net getITerms] {
+    if {[lsearch -exact $new_loads $iterm] < 0} {
+      lappend old_pins [$iterm getInst]
+    }
+  }
+  set buffer [take_spare buf_2 [mean_point $old_pins]]
   lassign [centre_of $buffer] buffer_x buffer_y
   set buffered [drive $buffer X eco_buffer_$buffer_count]
   incr buffer_count
@@ -521,8 +563,14 @@ refill_tie_nets
 set touched [lsort -unique $touched]
 utl::report "eco_1_1: [llength $used_spares] spare cells used, [llength $touched] nets to reroute"
 
+# Existing nets keep their wires, and the router joins each new pin to the
+# old wire. Routed again whole, long nets broke the antenna rule at pins far
+# from the change (trials 1 to 4 of R17).
 foreach net $touched {
   set wire [$net getWire]
+  if {$wire ne "NULL" && ![string match eco_* [$net getName]] && ![string match spare_*_low_* [$net getName]]} {
+    continue
+  }
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
@@ -567,6 +615,10 @@ while {[check_antennas -report_file $antenna_report] > 0 && $antenna_rounds < 3}
   set rerouted {}
   dict for {name inst_name} $failures {
     set net [net_named $name]
+    if {[llength [input_loads $net]] >= 8} {
+      puts $eco_log "antenna round $antenna_rounds: $name has no room for another load"
+      continue
+    }
     set load [take_spare inv_2 [centre_of [inst_named $inst_name]]]
     wire $load A $net
     puts $eco_log "antenna round $antenna_rounds: [$load getName] loads $name beside $inst_name"
