@@ -472,6 +472,7 @@ proc input_loads {net} {
 }
 
 set buffer_count 0
+set buffer_of {}
 foreach name [lsort [dict keys $gained]] {
   set net [net_named $name]
   if {[lsearch -exact $core_leaves $net] >= 0 || [lsearch -exact $tie_nets $net] >= 0} {
@@ -494,6 +495,7 @@ foreach name [lsort [dict keys $gained]] {
   set buffer [take_spare buf_2 [mean_point $old_pins]]
   lassign [centre_of $buffer] buffer_x buffer_y
   set buffered [drive $buffer X eco_buffer_$buffer_count]
+  dict set buffer_of $name $buffered
   incr buffer_count
 
   set others {}
@@ -615,6 +617,29 @@ while {[check_antennas -report_file $antenna_report] > 0 && $antenna_rounds < 3}
   set rerouted {}
   dict for {name inst_name} $failures {
     set net [net_named $name]
+    if {[llength [input_loads $net]] >= 8 && [dict exists $buffer_of $name]} {
+      # Room first: the load nearest to the net's fanout buffer moves to it
+      set buffered [dict get $buffer_of $name]
+      lassign [centre_of [[driver_of $buffered] getInst]] bx by
+      set nearest NULL
+      set nearest_distance 1e9
+      foreach iterm [input_loads $net] {
+        set inst [$iterm getInst]
+        if {[string match spare_* [$inst getName]] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+          continue
+        }
+        lassign [centre_of $inst] x y
+        set distance [expr {abs($x - $bx) + abs($y - $by)}]
+        if {$distance < $nearest_distance} {
+          set nearest $iterm
+          set nearest_distance $distance
+        }
+      }
+      if {$nearest ne "NULL" && [llength [input_loads $buffered]] < 8} {
+        wire [$nearest getInst] [[$nearest getMTerm] getName] $buffered
+        lappend rerouted $buffered
+      }
+    }
     if {[llength [input_loads $net]] >= 8} {
       puts $eco_log "antenna round $antenna_rounds: $name has no room for another load"
       continue

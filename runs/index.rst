@@ -67,6 +67,7 @@ R17   1.1 ECO trial 2, sign-off without DRC    signoff    +0.233  0       0.088 
 R17   1.1 ECO trial 3, whole sign-off          signoff    +0.233  0       0.088  --        0      1,460,948        r17_eco_1_1_trials.rst
 R17   1.1 ECO trial 4, not kept                eco        +0.26   0       +0.07  --        0      --               r17_eco_1_1_trials.rst
 R17   1.1 ECO trial 5, existing wires kept     eco        +0.26   0       +0.07  --        0      --               r17_eco_1_1_trials.rst
+R17   1.1 ECO trial 6, sign-off checks part   signoff    +0.233  0       0.088  --        --     --               r17_eco_1_1_trials.rst
 R17   tool check, xvfb-run hidden              tools      --      --      --     --        --     --               r17_eco_1_1_trials.rst
 ====  =======================================  =========  ======  ======  =====  ========  =====  ===============  =============================
 
@@ -95,7 +96,8 @@ The last R16 row is the bench, coverage, mutant and gate-simulation checks
 of a later commit that changes only the bench and the chip interface, on
 R16's final netlist.
 R17 ran in the working checkout: the 1.0 layout rebuilt from an empty
-build folder and five trials of the release 1.1 ECO on it. Its trial rows
+build folder and six trials of the release 1.1 ECO on it. Its trial rows
 are the ECO session's extraction, or the sign-off command's where the row
-says sign-off. The tool-check row is ``make signoff`` with ``xvfb-run``
+says sign-off; the trial 6 row ran antenna, frozen, routing, parasitics,
+slack and electrical only. The tool-check row is ``make signoff`` with ``xvfb-run``
 hidden, which stopped in 2.6 s before the first stage.

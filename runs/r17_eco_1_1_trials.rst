@@ -3,7 +3,7 @@ R17 Release 1.1 ECO trials on the 1.0 layout
 =============================================
 
 R17 rebuilt the 1.0 layout from an empty build folder and ran the release
-1.1 ECO on it five times, with the whole sign-off of the third trial. It is
+1.1 ECO on it six times, with the whole sign-off of the third trial. It is
 a development run in the working checkout, not the release run of 1.1,
 which must be one ``make signoff`` in a fresh clone. The ECO layout of R17
 is not signed off: two nets break the antenna rule and two drivers are over
@@ -80,7 +80,10 @@ Trial  Spares  Nets   Antenna    Setup    Hold     Result and cause
 4      32      80     3 nets     +0.26    +0.07    fanout buffers beside the old pins, test_mode from
                                                    its nearest branch: not kept
 5      32      81     1 net      +0.26    +0.07    as 4, wires of existing nets kept: routing and
-                                                   frozen pass, the next script
+                                                   frozen pass
+6      33      81     0          +0.26    +0.07    as 5, a full net first hands a load to its
+                                                   fanout buffer: antenna, fanout,
+                                                   routing, frozen and slack pass
 =====  ======  =====  =========  =======  =======  ==================================================
 
 Trial 1 built the new nets before ``global_route -start_incremental``, so
@@ -124,9 +127,25 @@ the top-layer ``tool:`` row), frozen 8 of 8, and one antenna miss:
 
    fail nets: 1 nets break an antenna rule: u_core.read_request_tag[0] on Metal3 at _43742_/A (ratio 289.97, at most 200.00)
 
-Its other checks did not run. The layout of trial 3 is the one signed off
-below and is kept in the build folder; ``flow/eco_1_1.tcl`` of commit
-8ab9679 made it, and the script of trial 5 is the next commit's.
+Trial 6 adds one step to the antenna rounds: a net with eight loads first
+moves its load nearest to its fanout buffer onto the buffer, and then takes
+the antenna inverter. Its one round loaded ``read_request_tag[0]`` and a
+``test_mode`` branch. The sign-off command on its ECO database:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed
+   PASS  frozen       8 of 8 items passed
+   OPEN  routing      5 of 6 items passed (top-layer tool row only)
+   OPEN  electrical   25 of 37 items passed (the lb_ad tool rows only)
+   PASS  slack        78 of 78 items passed (setup +0.233 ns, hold +0.088 ns)
+   PASS  parasitics   3 of 3 items passed
+   frozen figures: 0 cells added, removed, moved or resized, 93 nets rerouted
+
+Its other checks (DRC, LVS, equivalence, gate simulation and the rest) did
+not run. The layout of trial 3 is the one signed off below and is kept in
+the build folder; ``flow/eco_1_1.tcl`` of commit 8ab9679 made it. The
+script of trial 6 is the one now in ``flow/eco_1_1.tcl``.
 
 4 Sign-off of trial 3
 =====================
@@ -253,13 +272,11 @@ With the normal PATH the check reports 23 programs and folders found in
 * Antenna: two nets of the trial 3 layout break the rule. In trials 1 to 4
   the misses sat on long existing nets that the ECO routed again whole,
   often at pins far from the new cells (a ``test_mode`` buffer, a
-  transmitter gate). Trial 5 keeps those wires and leaves one miss, on
-  ``read_request_tag[0]`` at a transmitter gate, whose driver has no room
-  for an antenna load. A diode would make the ECO an all-layer one, which
-  the fix itself does not need; the next trial will move an existing load
-  of that net to the fanout buffer instead.
+  transmitter gate). Trial 5 keeps those wires and leaves one miss, and
+  trial 6 clears it by making room on the full net. The whole sign-off of
+  the trial 6 script has not run.
 * Fanout: in trial 3 ``place19501`` drives 11 loads and ``_67980_`` 9
-  after the antenna inverters. Trials 4 and 5 add no antenna load to a net
-  with eight loads; their fanout was not checked by the sign-off command.
+  after the antenna inverters. Trials 4 to 6 add no antenna load to a net
+  with eight loads, and trial 6 has no fanout miss.
 * The release run of 1.1 (one ``make signoff`` in a fresh clone) has not
   run.

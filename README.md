@@ -46,11 +46,13 @@ sign-off of its layout:
 | Own checks and their failing cases | all pass; every failing case fails |
 
 The antenna and fanout misses come from rerouting long existing nets whole.
-A fifth trial keeps their wires and routes only the new branches: no open
-net, frozen 8 of 8, and one antenna miss left, on a net whose driver has no
-room for another load (record sections 3 and 7). Its script is the one in
-`flow/eco_1_1.tcl`; the figures above come from the third trial's script
-at 8ab9679. The release run of 1.1, one `make signoff` in a
+A sixth trial keeps their wires, routes only the new branches and makes
+room on a full net before adding an antenna load. On its database the
+sign-off command passes antenna, frozen (0 cells added, removed, moved or
+resized), slack (+0.233 / +0.088 ns) and parasitics, and routing and
+electrical are open only for the two `tool:` rows; its other checks have
+not run (record section 3). Its script is the one in `flow/eco_1_1.tcl`;
+the table above comes from the third trial's script at 8ab9679. The release run of 1.1, one `make signoff` in a
 fresh clone, has not run, so there is no 1.1 commit or tag yet.
 
 **Release 1.0 is commit d8144c0.** It was made by one `make signoff` (now
