@@ -659,7 +659,10 @@ and functional clocking.
 
 The ECO layout of R17 is not signed off. Two rerouted nets still break the
 antenna rule, and two drivers drive nine and eleven loads after the antenna
-inverters were added (run record R17).
+inverters were added. The present script keeps the wires of existing nets
+and makes room on a full net before it adds an antenna load. Its layout
+passed the sign-off command's antenna, frozen, slack and fanout checks, and
+its whole sign-off has not run (run record R17, section 3).
 
 The bench of 1.1 checks the RIN_IN_RESET bound of the chip interface
 (section 3) exactly, 90 ns at a 10 ns ``rin_clk`` and a 20 ns ``lclk``, at
