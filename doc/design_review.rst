@@ -215,8 +215,9 @@ Table 1.1 Findings
 ================================
 
 Table 2.1 lists what the bench and the mutant runs found after the RTL
-freeze, and the known weakness that release 1.1 closes, with the fix and
-the check that now covers it. The mutant numbers are those of the sign-off
+freeze, the known weakness that release 1.1 closes and a capacitance miss
+of the 1.0 layout found after its release, with the fix and the check that
+now covers it. The mutant numbers are those of the sign-off
 command's default draw.
 
 Table 2.1 Findings after freeze
@@ -321,6 +322,23 @@ Table 2.1 Findings after freeze
      - ``+test=errors``, step late_response_after_loss;
        ``+test=reset_core``, step redelivery_after_core_reset. Both fail on
        the 1.0 RTL and pass on the patched RTL
+   * - F9
+     - Three core outputs of the 1.0 layout are over their Liberty limit of
+       300 fF at the slow corner: ``_77744_/Q`` (sdfrbpq_1,
+       ``u_core.queue_word_valid``) at 317 fF, and the repair buffers
+       ``place21687/X`` and ``place21678/X`` (buf_1, stream buffer read
+       data towards the retry stores) at 308 and 301 fF. The sign-off items
+       that hold them also hold the 32 ``lb_ad`` ports, whose pending row
+       is a fault of the check, so the sign-off verdict did not show them,
+       and the 1.0 records counted no core capacitance miss. Found by
+       reading the pins of the electrical report of the 1.0 layout again.
+     - minor
+     - Release 1.0 is frozen with them. The release 1.1 ECO puts a spare
+       buf_2 (600 fF limit) between each driver and its far loads, a
+       quarter of the way towards them, and removes the old wire.
+     - The release run of 1.1: the electrical report of the ECO layout
+       lists only the 32 ``lb_ad`` ports at every corner; the ECO's own
+       report (``eco_1_1_electrical.rpt``)
 
 3 Review of the release 1.1 plan
 ================================

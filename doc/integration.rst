@@ -555,7 +555,9 @@ from the log.
 
 Table 9.1 gives every miss and weakness that R16 left, with its figure. The
 first two rows stand on the sign-off's pending list. Setup, hold, slew and
-every other capacitance limit are met.
+fanout are met. Three core outputs miss their capacitance limit at the slow
+corner (third row); the sign-off items that hold them are those of the
+first row, so the verdict of R16 did not show them.
 
 Table 9.1 Misses and weaknesses, R16
 
@@ -571,6 +573,10 @@ routing top layer         86 nets above Metal5                            They a
                                                                           floorplan check finds no signal net above
                                                                           Metal5, and the row is listed as a fault of
                                                                           the check.
+capacitance, core outputs ``_77744_/Q`` 317 fF, ``place21687/X`` 308 fF,    A flop and two buf_1 repair buffers on wires
+                          ``place21678/X`` 301 fF, each against 300 fF,   of 640 to 1,100 um. Found after the release in
+                          slow corner only                                the pins of the electrical report; release
+                                                                          1.1 buffers them with spare buf_2 cells.
 surviving mutants         2 and 5 of 30, 100 of 20 (at 608be6e);          2 releases the elastic buffer's write side one
                           18 and 22 also survive at d8144c0               ring clock edge early, which no port shows;
                                                                           the stuck cell that catches 5 binds into an

@@ -522,6 +522,49 @@ foreach name [lsort [dict keys $gained]] {
 }
 
 # ----------------------------------------------------------------------------
+# Capacitance
+# ----------------------------------------------------------------------------
+# The sign-off of release 1.0 finds three core outputs over their Liberty
+# limit of 300 fF at the slow corner, each a weak cell on a long wire:
+# _77744_/Q (sdfrbpq_1, u_core.queue_word_valid, 317 fF, loads 510 and
+# 600 um away and a scan data pin beside it), and place21687/X and
+# place21678/X (buf_1, 308 and 301 fF, each to one buf_8 640 um north, on
+# stream buffer read data towards the retry stores). A spare buf_2 (600 fF)
+# takes the far loads. It stands nearest to the point a quarter of the way
+# from the driver towards them, so that the driver keeps a short wire; a
+# load within 60 um stays on the driver. The old net's wire is removed, or
+# its branches to the far loads would stay on the driver as floating metal.
+set capacity_nets {}
+set capacity_count 0
+foreach {name pin master} {_77744_ Q sg13g2_sdfrbpq_1 place21687 X sg13g2_buf_1 place21678 X sg13g2_buf_1} {
+  set inst [inst_named $name]
+  expect_master $inst $master
+  set net [[pin_of $inst $pin] getNet]
+  lassign [centre_of $inst] dx dy
+  set far {}
+  set far_insts {}
+  foreach iterm [input_loads $net] {
+    lassign [centre_of [$iterm getInst]] x y
+    if {abs($x - $dx) + abs($y - $dy) > 60.0} {
+      lappend far $iterm
+      lappend far_insts [$iterm getInst]
+    }
+  }
+  if {[llength $far] == 0} {
+    fail "[$net getName] has no load beyond 60 um"
+  }
+  lassign [mean_point $far_insts] fx fy
+  set buffer [take_spare buf_2 [list [expr {$dx + 0.25 * ($fx - $dx)}] [expr {$dy + 0.25 * ($fy - $dy)}]]]
+  set buffered [drive $buffer X eco_capacity_$capacity_count]
+  incr capacity_count
+  wire $buffer A $net
+  foreach iterm $far {
+    wire [$iterm getInst] [[$iterm getMTerm] getName] $buffered
+  }
+  lappend capacity_nets $net
+}
+
+# ----------------------------------------------------------------------------
 # Route the touched nets
 # ----------------------------------------------------------------------------
 # A tie net whose loads all went to the fix takes one input of an unused
@@ -570,7 +613,8 @@ utl::report "eco_1_1: [llength $used_spares] spare cells used, [llength $touched
 # from the change (trials 1 to 4 of R17).
 foreach net $touched {
   set wire [$net getWire]
-  if {$wire ne "NULL" && ![string match eco_* [$net getName]] && ![string match spare_*_low_* [$net getName]]} {
+  if {$wire ne "NULL" && ![string match eco_* [$net getName]] && ![string match spare_*_low_* [$net getName]]
+      && [lsearch -exact $capacity_nets $net] < 0} {
     continue
   }
   if {$wire ne "NULL"} {
@@ -694,6 +738,8 @@ set report_error [catch {
     > [file join $report_dir eco_1_1_setup.rpt]
   report_checks -path_delay min -through [get_nets eco_*] -format full_clock_expanded -fields {slew cap fanout} \
     > [file join $report_dir eco_1_1_hold.rpt]
+  report_check_types -max_capacitance -max_slew -max_fanout -violators \
+    > [file join $report_dir eco_1_1_electrical.rpt]
 } message]
 if {$report_error} {
   utl::warn FLW 102 "eco_1_1: reports failed: $message"
