@@ -19,6 +19,15 @@ LOGS     := $(BUILD_DIR)/logs
 OPENROAD := openroad -no_splash -threads $(THREADS) -exit
 XVFB     := xvfb-run -a -s "-screen 0 1920x1080x24"
 
+# Release 1.1: the ECO's build folder and its patched copy of the sources.
+# Set here, ahead of every rule that names them as prerequisites, since make
+# expands a rule's prerequisites when it reads the rule.
+ECO_DIR     := build/tringa_1_1
+ECO_SRC     := $(ECO_DIR)/src
+ECO_LOGS    := $(ECO_DIR)/logs
+ECO_HANDOFF := $(ECO_DIR)/handoff
+ECO_ABS     := $(abspath $(ECO_DIR))
+
 # ----------------------------------------------------------------------------
 # Stage inputs
 # ----------------------------------------------------------------------------
@@ -518,11 +527,8 @@ $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.gds
 # SDC files then source each other from the copy. design.json of the copy
 # names its files from inside it, for the tools that run there; the one in
 # $(ECO_DIR) names them from the project's root, for the sign-off command.
-ECO_DIR     := build/tringa_1_1
-ECO_SRC     := $(ECO_DIR)/src
-ECO_LOGS    := $(ECO_DIR)/logs
+# ECO_DIR and ECO_SRC are set at the top of this file.
 ECO_PATCHES := $(sort $(wildcard eco/1.1/*.patch))
-ECO_HANDOFF := $(ECO_DIR)/handoff
 
 eco_source_INPUTS := $(ECO_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard flow/*.tcl) \
                      $(wildcard flow/sdc/*.sdc)
@@ -597,8 +603,6 @@ $(ECO_DIR)/final.v: $(ECO_DIR)/final.gds
 
 # Hand-off views and BIST simulation of the ECO layout. handoff.tcl and the
 # BIST bench run inside the copy, so that they read its constraints and bench.
-ECO_ABS := $(abspath $(ECO_DIR))
-
 eco-bist-gate: $(ECO_DIR)/final.v
 	@mkdir -p $(ECO_HANDOFF)
 	cd $(ECO_SRC) && python3 $(CURDIR)/scripts/bist_gate_sim.py $(ECO_ABS)/final.v --work $(ECO_ABS)/bist_gate \
