@@ -385,9 +385,10 @@ Table 3.1 Findings on the release 1.1 plan
        from a leaf net of the ``clk_core`` register tree with room below the
        fanout limit of 8, and reset through a synchronizer of two spare
        flops.
-     - Run R17: the cells and groups used, sign-off slack (78 of 78 items),
-       clocks (44 of 44) and crossings (14 of 14) on the ECO layout. Its
-       antenna and fanout misses are open
+     - Release run R18: 38 spare cells in 16 groups (the 31 of the fix,
+       three buf_2 of F9 and four antenna loads), sign-off slack (78 of 78
+       items), clocks (44 of 44), crossings (14 of 14) and antenna on the
+       ECO layout; the clock-tree table of the R18 record
    * - E3
      - Every sign-off mode sets ``scan_en`` by case analysis, so an input
        delay on it would be reported as timed while no path from it is
@@ -416,7 +417,6 @@ Table 3.1 Findings on the release 1.1 plan
        case for an unknown name. A base-layer check compares every layer
        below Metal1 of the 1.0 and 1.1 GDS and fails on a copy with one cell
        moved.
-     - Run R17: the spare check passes with 39 used and 929 remaining, the
-       base layers of the 1.0 and ECO GDS are identical, and each check's
-       failing case fails as expected. The release run of 1.1 is still to
-       come
+     - Release run R18: the spare check passes with 38 used and 930
+       remaining, the base layers of the 1.0 and ECO GDS are identical, and
+       each check's failing case fails as expected

@@ -537,8 +537,8 @@ The pad table is read from the final database and checked against the
 specification's pad order and cells before the manifest is written. The
 spare map contains 968 cells in tied-off groups, 1.37% of the 70,650
 instances, with every standard cell within 160.4 um of a group. The ECO
-layout of R17 uses 39 of them (section 10), and the hand-off of 1.1 lists
-those in ``spares_used.txt``.
+layout of release 1.1 (R18) uses 38 of them (section 10), and the hand-off
+of 1.1 lists those in ``spares_used.txt``.
 
 In R16 ``make handoff`` wrote every view of the table above. Its own
 extraction, with the flow's scale factors, gave setup +0.21 ns at the slow
@@ -647,28 +647,28 @@ RIN_IN_RESET release check  HSTATUS read started at the bound             HSTATU
 The ECO script (``flow/eco_1_1.tcl``) starts from the final database of
 1.0, wires spare cells into the read engine and the transmitter, and
 reroutes only the nets whose pins change. Each cell of the fix takes the
-nearest free spare of its type. In R17 it used 39 spare cells in 17 groups:
-6 flops, 8 mux2, 5 nor2, 6 a21oi, 4 buf_2 and 10 inverters. Four flops hold
-the request generations and two form their reset synchronizer, which is
-released by ``rst_n`` and bypassed in test mode like the others. Every
-spare flop is clocked from a leaf net of the ``clk_core`` register tree
-with room below the fanout limit of 8. A leaf of the tree of the clock gates
-and macros, about 0.5 ns earlier, gave a hold miss of 0.08 ns at the fast
-corner into the staged end tag. The four buf_2 take the new loads of
-existing nets that would otherwise drive more than eight. Eight of the
-inverters add gate area to nets that broke the antenna rule after the
-reroute, since no diode may be added.
+nearest free spare of its type. In the release run R18 it used 38 spare
+cells in 16 groups: 6 flops, 8 mux2, 5 nor2, 6 a21oi, 7 buf_2 and 6
+inverters. Four flops hold the request generations and two form their
+reset synchronizer, which is released by ``rst_n`` and bypassed in test
+mode like the others. Every spare flop is clocked from a leaf net of the
+``clk_core`` register tree with room below the fanout limit of 8. A leaf of
+the tree of the clock gates and macros, about 0.5 ns earlier, gave a hold
+miss of 0.08 ns at the fast corner into the staged end tag (R17, trial 1).
+Four buf_2 take the new loads of existing nets that would otherwise drive
+more than eight, and three more split the nets of the three core outputs
+of 1.0 that were over their capacitance limit (section 9). Two inverters
+belong to the fix; the other four add gate area to nets that broke the
+antenna rule after the reroute, since no diode may be added.
+
+Existing nets keep their wires, and the router joins each new pin to the
+old wire; only new nets, emptied tie nets and the three split nets are
+routed again whole. Routed again whole, long nets broke the antenna rule
+at pins far from the change (R17, trials 1 to 4).
 
 The six spare flops are outside the scan chains, so the scan shift check
-covers every other flop as in 1.0. They are reached only by the chip reset
-and functional clocking.
-
-The ECO layout of R17 is not signed off. Two rerouted nets still break the
-antenna rule, and two drivers drive nine and eleven loads after the antenna
-inverters were added. The present script keeps the wires of existing nets
-and makes room on a full net before it adds an antenna load. Its layout
-passed the sign-off command's antenna, frozen, slack and fanout checks, and
-its whole sign-off has not run (run record R17, section 3).
+covers every other flop (11,845 in 16 chains) as in 1.0. They are reached
+only by the chip reset and functional clocking.
 
 The bench of 1.1 checks the RIN_IN_RESET bound of the chip interface
 (section 3) exactly, 90 ns at a 10 ns ``rin_clk`` and a 20 ns ``lclk``, at

@@ -64,8 +64,9 @@ command's verdict:
     SIGNOFF OPEN tringa (not signed off): 26 passed; open: routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 The chip is not signed off. The two open checks are the two `tool:` rows
-below, and nothing else failed. The lock check had nothing to compare in
-the clone; `signoff lock` in the project's checkout passes.
+below; under the capacitance row three core outputs also miss their limit
+(found in R18, see below). The lock check had nothing to compare in the
+clone; `signoff lock` in the project's checkout passes.
 
 | Target (specification) | Limit | Measured, R16 at d8144c0 | Status |
 |---|---|---|---|
@@ -82,7 +83,7 @@ the clone; `signoff lock` in the project's checkout passes.
 | LVS | clean | 26 of 26 items | met |
 | Spare cells | >= 1%, every cell within 200 um | 968 cells, 1.37%, worst 160.4 um | met |
 | Free row space | decap, then filler | decap before detailed routing, filler after | met |
-| Slew, capacitance, fanout | kit and SDC limits, 9 pF board load | 0 pins over, except the 32 lb_ad ports (tool) | met, one `tool:` row |
+| Slew, capacitance, fanout | kit and SDC limits, 9 pF board load | slew and fanout 0 pins over; capacitance: the 32 lb_ad ports (tool) and, at the slow corner, three core outputs at 301 to 317 fF against 300 fF (found in R18) | **missed** (three core outputs, mended in 1.1), one `tool:` row |
 | Routing layers | Metal1 to Metal5 | core on Metal2 to Metal5; 86 ports on bond pads (tool) | open (tool) |
 | Bench, coverage, mutants, gate simulation | every run passes; 90% lines and branches; 85% and 70% of mutants | 18 of 18 runs; 96.7% lines, 94.5% branches; 26 of 30 and 19 of 20 mutants; 24 of 24 netlist runs | met |
 | Size | about 32,000 cells (estimate) | 45,553 cells at synthesis, 1,460,948 um2 routed | -- |
@@ -92,15 +93,20 @@ Open, each in `signoff/pending`:
   board's 9 pF load on a bidirectional port to the capacitance limit of the
   board's own driver, which the locked limits make at most drive 8
   (sg13g2_buf_8, 2.4 pF), below any board load. No layout can change it.
-  The pads' own pins stay judged under `[[timing.macro_pin]]` and pass, and
-  no other pin is over its limit.
+  The pads' own pins stay judged under `[[timing.macro_pin]]` and pass. At
+  the slow corner the same items also hold three core outputs of 1.0 over
+  their 300 fF limit (`_77744_/Q` 317 fF, `place21687/X` 308 fF,
+  `place21678/X` 301 fF). They are a miss of the 1.0 layout, not of the
+  tool: the R16 record counted 0 core capacitance misses because the
+  verdict showed only the pending row. Release 1.1 mends them.
 - `tool:` routing top layer. The check counts the 86 chip ports as nets
   above Metal5, because their pins sit on the kit's bond pads in TopMetal2.
   The project's floorplan check holds signal routing to Metal1 to Metal5
   instead (0 signal nets above Metal5).
 
 Both rows were tried again with the sign-off command at version 1.6d on the
-R15 layout before the release run, and both failed as before.
+R15 layout before the release run, and on the rebuilt 1.0 layout in R18,
+and failed as before.
 
 Own checks of R16, each followed by its bad case, which failed as expected:
 scan shift through all 16 chains PASS, four-state reset check PASS (29,600
