@@ -573,9 +573,9 @@ routing top layer         86 nets above Metal5                            They a
                                                                           floorplan check finds no signal net above
                                                                           Metal5, and the row is listed as a fault of
                                                                           the check.
-capacitance, core outputs ``_77744_/Q`` 317 fF, ``place21687/X`` 308 fF,    A flop and two buf_1 repair buffers on wires
+capacitance, core pins    ``_77744_/Q`` 317 fF, ``place21687/X`` 308 fF,  A flop and two buf_1 repair buffers on wires
                           ``place21678/X`` 301 fF, each against 300 fF,   of 640 to 1,100 um. Found after the release in
-                          slow corner only                                the pins of the electrical report; release
+                          slow corner only (R18)                          the pins of the electrical report; release
                                                                           1.1 buffers them with spare buf_2 cells.
 surviving mutants         2 and 5 of 30, 100 of 20 (at 608be6e);          2 releases the elastic buffer's write side one
                           18 and 22 also survive at d8144c0               ring clock edge early, which no port shows;
@@ -669,6 +669,50 @@ at pins far from the change (R17, trials 1 to 4).
 The six spare flops are outside the scan chains, so the scan shift check
 covers every other flop (11,845 in 16 chains) as in 1.0. They are reached
 only by the chip reset and functional clocking.
+
+Table 10.2 gives each clock tree on the final layouts of the release run
+R18, measured by ``scripts/clock_tree_report.tcl`` (``make clock-trees``)
+in the functional mode without OCV derate: registers and macro clock pins,
+buffers, clock gates, levels, the earliest and latest clock arrival at a
+register, the skew over all registers, and the skew over the flops alone.
+The 1.0 figures use the flow's own extraction at its corner scale, the 1.1
+figures the SPEF of the 1.1 hand-off, so a difference of a few picoseconds
+is partly extraction.
+
+Table 10.2 Clock trees, 1.0 and 1.1 layout, R18 (ns)
+
+=========  ======  ======  =====  ======  =====  ======  ========  ======  =====  =========
+Clock      Corner  Layout  Regs   Macros  Bufs   Levels  Earliest  Latest  Skew   Flop skew
+=========  ======  ======  =====  ======  =====  ======  ========  ======  =====  =========
+clk_core   slow    1.0     10914  17      3093   18      2.064     3.148   1.085  0.542
+clk_core   slow    1.1     10920  17      3093   18      2.064     3.149   1.085  0.539
+clk_core   fast    1.0     10914  17      3093   18      0.879     1.397   0.518  0.287
+clk_core   fast    1.1     10920  17      3093   18      0.879     1.398   0.519  0.287
+clk_host   slow    1.0     727    0       222    15      2.718     3.270   0.553  0.553
+clk_host   slow    1.1     727    0       222    15      2.706     3.259   0.553  0.553
+clk_host   fast    1.0     727    0       222    15      1.159     1.446   0.286  0.286
+clk_host   fast    1.1     727    0       222    15      1.154     1.440   0.286  0.286
+clk_tck    slow    both    129    0       80     7       1.525     1.603   0.078  0.078
+clk_tck    fast    both    129    0       80     7       0.641     0.676   0.034  0.034
+clk_rin    slow    both    314    0       61     4       1.085     1.111   0.026  0.026
+clk_rin    fast    both    314    0       61     4       0.446     0.465   0.019  0.019
+=========  ======  ======  =====  ======  =====  ======  ========  ======  =====  =========
+
+The ECO adds the six spare flops to ``clk_core``, on leaf nets of its
+register tree, and no clock buffer; its latest arrival moved by 1 ps and its skew
+by 1 ps or less at both corners (slow 1.085 ns, fast 0.518 to 0.519 ns). The earliest
+``clk_core`` arrival is the clock pin of a retry store SRAM. The other
+clocks gain no load, and their changes come from extraction alone.
+
+The release run R18 (commit a756860) ended with the sign-off command's
+verdict SIGNOFF OPEN for ``tringa-1.1``: 27 checks passed, and the two
+open checks are the two ``tool:`` rows of section 9 (the ``lb_ad``
+capacitance, now with no other pin over its limit, and the ports on
+TopMetal2). Frozen: 0 cells added, removed, moved or resized, 109 nets
+rerouted. Setup +0.233 ns and hold +0.088 ns over every mode and corner,
+DRC with seal ring and fill 0 markers, LVS 26 of 26, equivalence with the
+patched synthesis 6 of 6, IR drop 1.03% at 120.54 mW. The hand-off views
+of 1.1 (``make eco-handoff``) are written one corner a session, as in 1.0.
 
 The bench of 1.1 checks the RIN_IN_RESET bound of the chip interface
 (section 3) exactly, 90 ns at a 10 ns ``rin_clk`` and a 20 ns ``lclk``, at

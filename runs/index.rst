@@ -67,8 +67,15 @@ R17   1.1 ECO trial 2, sign-off without DRC    signoff    +0.233  0       0.088 
 R17   1.1 ECO trial 3, whole sign-off          signoff    +0.233  0       0.088  --        0      1,460,948        r17_eco_1_1_trials.rst
 R17   1.1 ECO trial 4, not kept                eco        +0.26   0       +0.07  --        0      --               r17_eco_1_1_trials.rst
 R17   1.1 ECO trial 5, existing wires kept     eco        +0.26   0       +0.07  --        0      --               r17_eco_1_1_trials.rst
-R17   1.1 ECO trial 6, sign-off checks part   signoff    +0.233  0       0.088  --        --     --               r17_eco_1_1_trials.rst
+R17   1.1 ECO trial 6, sign-off checks         signoff    +0.233  0       0.088  --        --     --               r17_eco_1_1_trials.rst
 R17   tool check, xvfb-run hidden              tools      --      --      --     --        --     --               r17_eco_1_1_trials.rst
+R18   tool rows again, sign-off 1.6d           signoff    --      --      --     --        --     --               r18_release_1_1.rst
+R18   1.1 ECO trial 7, capacitance buffers     eco        +0.26   0       +0.07  --        0      --               r18_release_1_1.rst
+R18   first release run 8236052, stopped       make       --      --      --     --        --     --               r18_release_1_1.rst
+R18   release 1.1 a756860, global route        grt        +0.12   0       +0.08  0         --     2,487,835 (62%)  r18_release_1_1.rst
+R18   1.0 rebuilt, ECO stage                   eco        +0.26   0       +0.07  --        0      2,495,668 (63%)  r18_release_1_1.rst
+R18   1.1 ECO, flow extraction                 eco        +0.26   0       +0.07  --        0      --               r18_release_1_1.rst
+R18   whole sign-off, commit a756860           signoff    +0.233  0       0.088  --        0      1,460,948        r18_release_1_1.rst
 ====  =======================================  =========  ======  ======  =====  ========  =====  ===============  =============================
 
 Placement slack is with ideal clocks; its worst paths are the ring outputs,
@@ -101,3 +108,10 @@ are the ECO session's extraction, or the sign-off command's where the row
 says sign-off; the trial 6 row ran antenna, frozen, routing, parasitics,
 slack and electrical only. The tool-check row is ``make signoff`` with ``xvfb-run``
 hidden, which stopped in 2.6 s before the first stage.
+R18 is the release run of 1.1, one ``make signoff`` in a fresh clone of
+a756860. Its first three rows ran before it: the routing and electrical
+checks on the 1.0 layout and on R17's trial 6, the ECO with the
+capacitance buffers in the working checkout, and a first release run of
+8236052 that make stopped after the ECO's hand-off views. Its grt and eco
+rows are the flow's own extraction, and its sign-off row the sign-off
+command's.

@@ -27,11 +27,11 @@ tringa-1.1,core_area_um2,3.98561e+06
 tringa-1.1,die_area_um2,7.3968e+06
 tringa-1.1,excepted_endpoints,24392
 tringa-1.1,exceptions,23
-tringa-1.1,hold_slack_ns,0.08798
+tringa-1.1,hold_slack_ns,0.087611
 tringa-1.1,max_delays_ns,10
 tringa-1.1,period_ns,10
-tringa-1.1,power_mw,120.545
-tringa-1.1,setup_slack_ns,0.232977
+tringa-1.1,power_mw,120.544
+tringa-1.1,setup_slack_ns,0.232979
 tringa-1.1,synth_cells,45526
 tringa-1.1,timed_endpoints,133878
-tringa-1.1,wire_length_um,5.47338e+06
+tringa-1.1,wire_length_um,5.47123e+06

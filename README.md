@@ -13,47 +13,95 @@ inside a 100-pad ring, on a 2,680 x 2,760 um die.
 
 ## Status
 
-**Release 1.1 is in progress and not released.** It fixes the stale
-prefetch line after a loss report or a core reset (a known weakness of 1.0,
-specification section 2.4) as a metal-only ECO on the 1.0 layout with the
-chip's spare cells, and corrects three constraints of the 1.0 hand-off:
-`tms` and `tdi` change at the falling edge of `tck` (48 to 52 ns), `scan_en`
-is free and timed in the capture mode (18 to 22 ns), and the bench holds
-the RIN_IN_RESET release to the chip interface's bound. The 1.0 RTL,
-constraints and flow scripts are unchanged; the 1.1 changes are the patches
-in `eco/1.1`, the ECO script `flow/eco_1_1.tcl` and the sign-off
-configuration `signoff/tringa_1_1.toml` (record `runs/r17_eco_1_1_trials.rst`).
+**Release 1.1 is commit a756860, tag `v1.1`.** It was made by one `make
+signoff` in a fresh clone of that commit with an empty build folder, run
+R18 (242 minutes; record `runs/r18_release_1_1.rst`, figures in
+`runs/signoff.csv`). The sign-off command's verdict:
 
-Run R17 (commit 8ab9679, in the working checkout, not a release run) rebuilt
-the 1.0 layout from an empty build folder, ran the ECO and the whole
-sign-off of its layout:
+    SIGNOFF OPEN tringa-1.1 (not signed off): 27 passed; open: routing, electrical; not applicable: lock, rebuilt, levels, faults, record
 
-    SIGNOFF FAIL tringa-1.1 (not signed off): 27 passed; failed: antenna, electrical; open: routing; not applicable: rebuilt, levels, faults, record
+The chip is not signed off. The two open checks are the two `tool:` rows
+of `signoff/pending`, as in 1.0, and nothing else failed.
 
-| Check of the ECO layout, R17 | Result |
+What changed since 1.0 (commit d8144c0):
+- **Stale prefetch line.** A late response to a read request reported
+  lost, or one that a peer delivers again after a core reset, filled the
+  next request's slot with the old line (a known weakness of 1.0). Each of
+  the four read trackers now sends a one-bit request generation in TAG [2],
+  inverted at every request it commits, and the end of a response of the
+  other generation is dropped. Only the chip reset clears the generations,
+  through their own two-flop synchronizer. What is left is stated in the
+  specification, section 2.4: a late response can still be taken after an
+  even number of requests of its tracker while it was on the ring, or by
+  the first or second request after a chip reset. A 1.0 node works with a
+  1.1 node in both roles.
+- **Constraints.** `tms` and `tdi` change at the falling edge of `tck`
+  (input delay 48 to 52 ns, was 20 ns), and `scan_en` is free in the
+  capture mode with an input delay of 18 to 22 ns against `clk`, so that
+  mode now times 11,936 scan-enable endpoints.
+- **Bench.** Two new steps in the `errors` and `reset_core` runs fail on
+  the 1.0 RTL and pass on 1.1, and the RIN_IN_RESET release is held to
+  the chip interface's bound of 90 ns.
+- **Capacitance.** Three core outputs of the 1.0 layout were over their
+  300 fF limit at the slow corner (`_77744_/Q` 317 fF, `place21687/X`
+  308 fF, `place21678/X` 301 fF). The sign-off items that hold them also
+  hold the 32 `lb_ad` ports of the pending `tool:` row, so the 1.0 verdict
+  did not show them. The ECO buffers each with a spare buf_2.
+- **Layout.** A metal-only ECO on the 1.0 database (`flow/eco_1_1.tcl`)
+  wires 38 spare cells in 16 groups: 6 flops, 8 mux2, 5 nor2, 6 a21oi,
+  7 buf_2 and 6 inverters (4 of them antenna loads). No cell was added,
+  removed, moved or resized. The six spare flops are outside the scan
+  chains; the scan shift check covers the other 11,845 flops in 16 chains
+  as in 1.0.
+
+The 1.0 RTL, constraints and flow scripts are unchanged; the 1.1 changes
+to RTL, bench and constraints are the patches in `eco/1.1`, applied by
+make to a copy under `build/tringa_1_1/src`.
+
+| Check of release 1.1, R18 at a756860 | Result |
 |---|---|
-| New bench steps on the 1.0 RTL | both fail (stale line returned), as they must |
-| Bench, coverage, mutants on the patched RTL | 18 of 18; lines 96.9%, branches 94.6%; 28 of 30 and 19 of 20 mutants |
+| New bench steps on the 1.0 RTL (R17) | both fail (stale line returned), as they must |
+| Bench, coverage, mutants on the patched RTL | bench 18 of 18 items (12 runs); lines 96.9%, branches 94.6%; 28 of 30 and 19 of 20 mutants caught |
 | Equivalence with the patched synthesis, RTL check | 6 of 6, 6 of 6 |
-| Frozen: base layers, ports, pins, outline, TopVia1 to TopMetal2 | 8 of 8; 0 cells added, removed, moved or resized; 99 nets rerouted |
-| Setup and hold, every mode and corner | setup +0.233 ns, hold +0.088 ns (as 1.0) |
-| Crossings, clocks, gate simulation, LVS, IR drop | 14 of 14, 44 of 44, 24 of 24, 26 of 26, 1.03% at 120.54 mW |
-| DRC with seal ring and fill | 0 markers (3 of 3 items) |
-| Antenna | **2 nets over the ratio (open)** |
-| Fanout | **2 drivers over 8 loads (open)** |
-| Spare cells | 39 used in 17 groups (6 flops), 929 remaining, 1.37% in all |
-| Base layers of the 1.0 and 1.1 GDS | identical (18 layers below Metal1) |
-| Own checks and their failing cases | all pass; every failing case fails |
+| Frozen: base layers, ports, pins, outline, TopVia1 to TopMetal2 | 8 of 8; 0 cells added, removed, moved or resized; 109 nets rerouted (goal at most 160) |
+| Setup and hold, every mode and corner | 78 of 78 items; setup +0.233 ns, hold +0.088 ns (as 1.0) |
+| Crossings, clocks, gate simulation | crossings 14 of 14, clocks 44 of 44, gate simulation 24 of 24 |
+| DRC with seal ring and fill, LVS | DRC 0 markers (3 of 3 items, 5,006 s), LVS 26 of 26 |
+| Antenna | 0 nets over the ratio (1 of 1 item) |
+| Slew, capacitance, fanout | slew and fanout 0 pins over; capacitance only the 32 lb_ad ports (tool), at every corner |
+| Static IR drop | 1.03% (12.3 mV) at 120.54 mW |
+| Spare cells | 38 used in 16 groups, 930 remaining (1.32%); spare check PASS |
+| Base layers of the 1.0 and 1.1 GDS | identical (18 layers below Metal1), base-layer check PASS |
+| Wire length | 5,471,232 um, 7,885 um more than 1.0 |
+| BIST simulation on the ECO netlist, hand-off views | bist and bist_abort pass; views at the slow, typical and fast corners, one corner a session |
+| Own checks and their failing cases | scan shift, four-state reset (29,600 samples), floorplan 135 of 135, pads, spares, peak power, base layers, clock trees, BIST bench of the RTL: all pass; all ten failing cases fail as expected |
 
-The antenna and fanout misses come from rerouting long existing nets whole.
-A sixth trial keeps their wires, routes only the new branches and makes
-room on a full net before adding an antenna load. On its database the
-sign-off command passes antenna, frozen (0 cells added, removed, moved or
-resized), slack (+0.233 / +0.088 ns) and parasitics, and routing and
-electrical are open only for the two `tool:` rows; its other checks have
-not run (record section 3). Its script is the one in `flow/eco_1_1.tcl`;
-the table above comes from the third trial's script at 8ab9679. The release run of 1.1, one `make signoff` in a
-fresh clone, has not run, so there is no 1.1 commit or tag yet.
+The 1.0 layout that the ECO starts from was rebuilt in R18 from the
+unchanged files. Its final DEF has the content hash of R17's rebuild
+(`9bd061ee...`), and its GDS differs from R17's only in the dates of the
+library and cell records.
+
+Open, each in `signoff/pending` (tried again with the sign-off command at
+version 1.6d in R18, failing as before):
+- `tool:` electrical, the 32 `lb_ad` ports. The sign-off command holds the
+  board's 9 pF load on a bidirectional port to the capacitance limit of the
+  board's own driver, which the locked limits make at most drive 8
+  (sg13g2_buf_8, 2.4 pF), below any board load. No layout can change it.
+  The pads' own pins stay judged under `[[timing.macro_pin]]` and pass. In
+  1.1 no other pin is over its limit.
+- `tool:` routing top layer. The check counts the 86 chip ports as nets
+  above Metal5, because their pins sit on the kit's bond pads in TopMetal2.
+  The project's floorplan check holds signal routing to Metal1 to Metal5
+  instead (0 signal nets above Metal5).
+
+Listed for 1.1, not a sign-off miss: the ECO keeps the wires of existing
+nets, so a load that moved to a new net can leave a stub on its old net
+(how much of the 7,885 um is stubs was not measured); the patched copy
+under `build/tringa_1_1/src` sources its SDC files by absolute path and
+breaks if its folder is moved (R18 record, section 6); the layout picture
+above is the 1.0 layout, which the metal-only ECO leaves unchanged below
+Metal1. The weaknesses listed for 1.0 below, other than the capacitance
+miss and the three constraints, stand for 1.1.
 
 **Release 1.0 is commit d8144c0.** It was made by one `make signoff` (now
 `make signoff-1.0`) in a fresh clone of that commit with no build folder,
@@ -179,11 +227,13 @@ or kit folder (R17: 2.6 s with `xvfb-run` hidden).
 `build/` may be a link to a cache folder, and `BUILD_DIR` moves the flow's
 folder, which `make signoff` also passes to the sign-off command. Each stage
 is redone when the content of its inputs changes, not their dates. From an
-empty build folder the flow to GDS takes about 76 minutes at 8 threads a
-stage, the whole sign-off run about 70 minutes at 15 jobs, and all of
-`make signoff-1.0` about 175 minutes (R16). A fresh clone of commit
-8ab9679 ran `.ci/run` (which calls `make ci`, now with the 1.1 bench) with
-an empty HOME and passed in 18 minutes, on a machine busy with R17.
+empty build folder the 1.0 flow to GDS takes about 85 minutes at 8 threads
+a stage, the 1.1 ECO to its GDS and views about 30 minutes, the sign-off
+run of 1.1 about 84 minutes at 15 jobs, and all of `make signoff`
+242 minutes (R18); `make signoff-1.0` took about 175 minutes (R16). A
+fresh clone of commit 8236052 ran `.ci/run` (which calls `make ci`, with
+the 1.1 bench) with an empty HOME and passed in 830 s, on a machine busy
+with R18.
 
 ## Repository
 
