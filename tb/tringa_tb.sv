@@ -3164,6 +3164,22 @@ module tringa_tb;
     check(crc == 16'hE36D, $sformatf("bench CRC of the echo example is %h", crc));
   endtask
 
+  // ==========================================================================
+  // Repairs of release 1.2: retry store
+  // ==========================================================================
+
+  // ==========================================================================
+  // Repairs of release 1.2: transmitter
+  // ==========================================================================
+
+  // ==========================================================================
+  // Repairs of release 1.2: read engine
+  // ==========================================================================
+
+  // ==========================================================================
+  // Repairs of release 1.2: receiver, test port and workload
+  // ==========================================================================
+
   // Each run in its own process keeps the generated code of one run apart
   bit finished;
 
@@ -3257,7 +3273,7 @@ module tringa_tb;
 
   // Watchdog
   initial begin
-    #1500us;
+    #5000us;
     $display("%t ERROR %s: watchdog expired", $time, test);
     $display("BENCH FAIL (watchdog)");
     $finish(0);

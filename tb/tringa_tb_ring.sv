@@ -1219,6 +1219,22 @@ module tringa_tb_ring (
     quiet = outstanding == 0 && transmit_index >= transmit_symbols.size();
   end
 
+  // ==========================================================================
+  // Stimulus for the repairs of release 1.2: retry store
+  // ==========================================================================
+
+  // ==========================================================================
+  // Stimulus for the repairs of release 1.2: transmitter
+  // ==========================================================================
+
+  // ==========================================================================
+  // Stimulus for the repairs of release 1.2: read engine
+  // ==========================================================================
+
+  // ==========================================================================
+  // Stimulus for the repairs of release 1.2: receiver, test port and workload
+  // ==========================================================================
+
   function automatic int held_count(int node, int packet_class);
     return held[pair(node, packet_class)].size();
   endfunction
