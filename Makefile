@@ -19,15 +19,6 @@ LOGS     := $(BUILD_DIR)/logs
 OPENROAD := openroad -no_splash -threads $(THREADS) -exit
 XVFB     := xvfb-run -a -s "-screen 0 1920x1080x24"
 
-# Release 1.1: the ECO's build folder and its patched copy of the sources.
-# Set here, ahead of every rule that names them as prerequisites, since make
-# expands a rule's prerequisites when it reads the rule.
-ECO_DIR     := build/tringa_1_1
-ECO_SRC     := $(ECO_DIR)/src
-ECO_LOGS    := $(ECO_DIR)/logs
-ECO_HANDOFF := $(ECO_DIR)/handoff
-ECO_ABS     := $(abspath $(ECO_DIR))
-
 # ----------------------------------------------------------------------------
 # Stage inputs
 # ----------------------------------------------------------------------------
@@ -251,13 +242,10 @@ check-bad:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# Each step must pass, in this order. The bad cases must fail. The 1.1 bench
-# runs on the patched copy.
+# Each step must pass, in this order. The bad cases must fail.
 X_CHECK_WORK := build/dft/x_check
 ci: tools
 	signoff run signoff/tringa.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci
-	$(MAKE) eco-source
-	signoff run signoff/tringa_1_1.toml --only lock,design,bench --out build/signoff_ci_1_1
 	$(MAKE) place check check-pads pads-bad pad-table-bad spares-bad
 	signoff run signoff/tringa.toml --only placement,macros,grid -D database=4_place --out build/signoff_ci_layout
 	signoff run signoff/tringa.toml --early $(BUILD_DIR)/4_place.odb --out build/signoff_early
@@ -288,7 +276,7 @@ define expect_failures
 	@echo "$(1): failed as expected on every planted fault"
 endef
 
-.PHONY: check-pads pads-bad pad-table-bad spares-bad spares-used-bad base-layers-bad power-bad model
+.PHONY: check-pads pads-bad pad-table-bad spares-bad power-bad model
 check-pads: $(BUILD_DIR)/4_place.odb
 	openroad -python -exit scripts/check_pads.py $< --work $(OWN_CHECKS)/pads
 
@@ -327,32 +315,27 @@ spares-bad:
 	fi
 	$(call expect_failures,spares-bad,$(OWN_CHECKS)/spares_bad/check.log,tests/cases/spares_expected_failures.txt)
 
-# The spare check with a list of used spares must pass on the good list and
-# fail on a list that names a logic cell.
-spares-used-bad:
-	@mkdir -p $(OWN_CHECKS)/spares_used_bad
-	python3 tests/cases/spares_used_bad.py $(OWN_CHECKS)/spares_used_bad
-	openroad -python -exit scripts/check_spares.py $(OWN_CHECKS)/spares_used_bad/spares_used.def \
-	  $(addprefix --lef ,$(CELL_LEFS)) --used $(OWN_CHECKS)/spares_used_bad/spares_used_good.txt \
-	  --work $(OWN_CHECKS)/spares_used_bad/good > $(OWN_CHECKS)/spares_used_bad/good.log 2>&1 || \
-	  { tail -n 20 $(OWN_CHECKS)/spares_used_bad/good.log; echo "spares-used-bad: the good list failed"; exit 1; }
-	@if openroad -python -exit scripts/check_spares.py $(OWN_CHECKS)/spares_used_bad/spares_used.def \
-	    $(addprefix --lef ,$(CELL_LEFS)) --used $(OWN_CHECKS)/spares_used_bad/spares_used_bad.txt \
-	    --work $(OWN_CHECKS)/spares_used_bad/bad > $(OWN_CHECKS)/spares_used_bad/check.log 2>&1; then \
-	  echo "spares-used-bad: the list with a logic cell passed"; exit 1; \
-	fi
-	$(call expect_failures,spares-used-bad,$(OWN_CHECKS)/spares_used_bad/check.log,tests/cases/spares_used_expected_failures.txt)
+# Capacitance at every corner on the hand-off extraction: no violator other
+# than the 32 lb_ad ports. The failing case adds a load beyond the limit of
+# the rst_n pad's core-side pin.
+CAP_WORK := $(OWN_CHECKS)/capacitance
+.PHONY: capacitance capacitance-bad
+capacitance: $(BUILD_DIR)/final.gds
+	@mkdir -p $(CAP_WORK)
+	for corner in slow typ fast; do \
+	  CAP_CORNER=$$corner CAP_REPORT=$(CAP_WORK)/$$corner.rpt \
+	    openroad -no_splash -threads 4 -exit scripts/check_capacitance.tcl > $(CAP_WORK)/$$corner.log 2>&1 || \
+	    { tail -n 20 $(CAP_WORK)/$$corner.log; exit 1; }; \
+	  grep "^capacitance $$corner:" $(CAP_WORK)/$$corner.log; \
+	done
 
-# The layers below Metal1 of a copy of the 1.0 GDS with one cell moved must
-# differ from the 1.0 GDS.
-BASE_BAD_WORK := $(OWN_CHECKS)/base_layers_bad
-base-layers-bad: $(BUILD_DIR)/final.gds
-	@mkdir -p $(BASE_BAD_WORK)
-	$(PYTHON_EXE) tests/cases/base_layers_moved.py $< $(BASE_BAD_WORK)/moved.gds > $(BASE_BAD_WORK)/generate.log 2>&1
-	@if $(PYTHON_EXE) scripts/check_base_layers.py $< $(BASE_BAD_WORK)/moved.gds > $(BASE_BAD_WORK)/check.log 2>&1; then \
-	  echo "base-layers-bad: the layout with a moved cell passed"; exit 1; \
+capacitance-bad: $(BUILD_DIR)/final.gds
+	@mkdir -p $(CAP_WORK)_bad
+	@if CAP_CORNER=slow CAP_REPORT=$(CAP_WORK)_bad/slow.rpt CAP_EXTRA_SDC=tests/cases/capacitance_extra_load.sdc \
+	    openroad -no_splash -threads 4 -exit scripts/check_capacitance.tcl > $(CAP_WORK)_bad/check.log 2>&1; then \
+	  echo "capacitance-bad: the extra load passed"; exit 1; \
 	fi
-	$(call expect_failures,base-layers-bad,$(BASE_BAD_WORK)/check.log,tests/cases/base_layers_expected_failures.txt)
+	$(call expect_failures,capacitance-bad,$(CAP_WORK)_bad/check.log,tests/cases/capacitance_expected_failures.txt)
 
 # Same netlist and folder as the real check, so its simulation build is reused
 power-bad: $(BUILD_DIR)/final.v
@@ -449,64 +432,42 @@ march-check-bad:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Release 1.1: the 1.0 flow to GDS, the ECO on its final database, the
-# sign-off command on the ECO layout, then the project's own checks.
-# signoff-1.0 signs off the 1.0 layout as it was released. Both start with
-# the tool check, so that a missing tool stops them before the first stage.
-SHIFT_WORK := build/dft/shift
-.PHONY: tools signoff signoff-1.0 eco-own-checks eco-bist-rtl-checks clock-trees
+# The flow to GDS and the hand-off views, the sign-off command on the
+# finished chip, then the project's own checks and their failing cases. The
+# tool check comes first, so that a missing tool stops the run before the
+# first stage.
+SHIFT_WORK   := build/dft/shift
+SIGNOFF_OUT  := build/signoff/tringa
+.PHONY: tools signoff own-checks clock-trees
 tools:
 	scripts/check_tools.sh
 
 signoff: tools
-	$(MAKE) gds image route-image eco-synth eco-gds eco-bist-gate eco-handoff eco-bist-rtl-checks
-	signoff run signoff/tringa_1_1.toml --record -j 15 --out build/signoff/tringa_1_1
-	$(MAKE) eco-own-checks
-	$(MAKE) check-bad pads-bad pad-table-bad spares-bad spares-used-bad power-bad bist-gate-bad \
-	  march-check-bad base-layers-bad scan-shift-bad
-
-signoff-1.0: tools
 	$(MAKE) gds image route-image bist-gate handoff bist-rtl-checks
-	signoff run signoff/tringa.toml --record -j 15 -D build=$(BUILD_DIR) --out build/signoff/tringa
+	signoff run signoff/tringa.toml --record -j 15 --out $(SIGNOFF_OUT)
+	$(MAKE) own-checks
+	$(MAKE) check-bad pads-bad pad-table-bad spares-bad power-bad bist-gate-bad march-check-bad \
+	  scan-shift-bad x-check-bad capacitance-bad
+
+own-checks: $(BUILD_DIR)/final.gds
 	python3 scripts/scan_shift_sim.py $(BUILD_DIR)/final.v --chains $(BUILD_DIR)/scan_chains.txt --work $(SHIFT_WORK)
-	$(MAKE) scan-shift-bad
 	scripts/x_check_sim.sh $(BUILD_DIR)/final.v $(X_CHECK_WORK)_final
 	openroad -python -exit scripts/check_floorplan.py --db $(BUILD_DIR)/final.odb --settings flow/config.tcl
 	openroad -python -exit scripts/check_pads.py $(BUILD_DIR)/final.odb --work $(OWN_CHECKS)/pads
-	openroad -python -exit scripts/check_spares.py $(BUILD_DIR)/final.odb --map $(BUILD_DIR)/spare_cells_final.txt --work $(OWN_CHECKS)/spares
+	openroad -python -exit scripts/check_spares.py $(BUILD_DIR)/final.odb --map $(BUILD_DIR)/spare_cells_final.txt \
+	  --work $(OWN_CHECKS)/spares
 	python3 scripts/check_power_workloads.py $(BUILD_DIR)/final.v --work $(OWN_CHECKS)/power
-	$(MAKE) check-bad pads-bad pad-table-bad spares-bad power-bad bist-gate-bad march-check-bad
+	$(MAKE) capacitance clock-trees
 
-# Clock-tree figures of both layouts at the slow and fast corners. The
-# script reads the constraints and settings of its working folder, so the
-# ECO layout is measured inside the copy.
+# Clock-tree figures at the slow and fast corners
 CLOCK_REPORTS := build/clock_trees
-clock-trees: $(BUILD_DIR)/final.gds $(ECO_DIR)/final.gds
+clock-trees: $(BUILD_DIR)/final.gds
 	@mkdir -p $(CLOCK_REPORTS)
 	for corner in slow fast; do \
-	  BUILD_DIR=$(BUILD_DIR) CORNER=$$corner CLOCK_REPORT=$(CLOCK_REPORTS)/tringa_1_0_$$corner.txt \
-	    openroad -no_splash -threads 4 -exit scripts/clock_tree_report.tcl > $(CLOCK_REPORTS)/tringa_1_0_$$corner.log 2>&1 || exit 1; \
-	  (cd $(ECO_SRC) && BUILD_DIR=$(ECO_ABS) CORNER=$$corner CLOCK_REPORT=$(abspath $(CLOCK_REPORTS))/tringa_1_1_$$corner.txt \
-	    openroad -no_splash -threads 4 -exit $(CURDIR)/scripts/clock_tree_report.tcl) \
-	    > $(CLOCK_REPORTS)/tringa_1_1_$$corner.log 2>&1 || exit 1; \
+	  BUILD_DIR=$(BUILD_DIR) CORNER=$$corner CLOCK_REPORT=$(CLOCK_REPORTS)/tringa_$$corner.txt \
+	    openroad -no_splash -threads 4 -exit scripts/clock_tree_report.tcl > $(CLOCK_REPORTS)/tringa_$$corner.log 2>&1 || exit 1; \
 	done
-	@cat $(CLOCK_REPORTS)/tringa_1_0_slow.txt $(CLOCK_REPORTS)/tringa_1_1_slow.txt \
-	  $(CLOCK_REPORTS)/tringa_1_0_fast.txt $(CLOCK_REPORTS)/tringa_1_1_fast.txt
-
-# The BIST bench of the March check on the patched RTL
-eco-bist-rtl-checks: $(ECO_SRC)/design.json
-	$(MAKE) bist-rtl-checks BIST_RTL_SOURCE=$(ECO_SRC)/rtl BIST_RTL_WORK=build/bist_rtl_1_1
-
-eco-own-checks: $(ECO_DIR)/final.gds
-	python3 scripts/scan_shift_sim.py $(ECO_DIR)/final.v --chains $(ECO_DIR)/scan_chains.txt --work $(SHIFT_WORK)_1_1
-	scripts/x_check_sim.sh $(ECO_DIR)/final.v $(X_CHECK_WORK)_1_1
-	openroad -python -exit scripts/check_floorplan.py --db $(ECO_DIR)/final.odb --settings flow/config.tcl
-	openroad -python -exit scripts/check_pads.py $(ECO_DIR)/final.odb --work $(OWN_CHECKS)/pads_1_1
-	openroad -python -exit scripts/check_spares.py $(ECO_DIR)/final.odb --map $(ECO_DIR)/spare_cells_final.txt \
-	  --used $(ECO_DIR)/spares_used.txt --work $(OWN_CHECKS)/spares_1_1
-	python3 scripts/check_power_workloads.py $(ECO_DIR)/final.v --work $(OWN_CHECKS)/power_1_1
-	$(PYTHON_EXE) scripts/check_base_layers.py $(BUILD_DIR)/final.gds $(ECO_DIR)/final.gds
-	$(MAKE) clock-trees
+	@cat $(CLOCK_REPORTS)/tringa_slow.txt $(CLOCK_REPORTS)/tringa_fast.txt
 
 scan-shift-bad: $(BUILD_DIR)/final.v
 	@mkdir -p $(SHIFT_WORK)_bad
@@ -518,112 +479,6 @@ scan-shift-bad: $(BUILD_DIR)/final.v
 	@echo "scan-shift-bad: failed as expected"
 
 $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.gds
-
-# ----------------------------------------------------------------------------
-# Release 1.1: request generation ECO on the 1.0 layout
-# ----------------------------------------------------------------------------
-# The 1.0 files stay as they are and rebuild the 1.0 database. The patches
-# in eco/1.1 go into a copy of rtl/, tb/ and flow/ under $(ECO_SRC), whose
-# SDC files then source each other from the copy. design.json of the copy
-# names its files from inside it, for the tools that run there; the one in
-# $(ECO_DIR) names them from the project's root, for the sign-off command.
-# ECO_DIR and ECO_SRC are set at the top of this file.
-ECO_PATCHES := $(sort $(wildcard eco/1.1/*.patch))
-
-eco_source_INPUTS := $(ECO_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard flow/*.tcl) \
-                     $(wildcard flow/sdc/*.sdc)
-eco_synth_INPUTS  := flow/synth.tcl flow/config.tcl $(eco_source_INPUTS) $(ECO_DIR)/design.json
-eco_route_INPUTS  := flow/eco_1_1.tcl flow/corners.tcl flow/parasitics.tcl flow/config.tcl $(BUILD_DIR)/final.odb \
-                     $(eco_source_INPUTS)
-eco_finish_INPUTS := flow/finish.tcl flow/config.tcl scripts/stream_gds.py scripts/fill.py $(ECO_DIR)/7_eco.odb
-
-$(STAMPS)/eco_synth.sha:  $(ECO_SRC)/design.json
-$(STAMPS)/eco_route.sha:  $(BUILD_DIR)/final.gds $(ECO_SRC)/design.json
-$(STAMPS)/eco_finish.sha: $(ECO_DIR)/7_eco.odb
-
-define ECO_DESIGN
-import json, sys
-source, build = sys.argv[1], sys.argv[2]
-design = json.load(open("design.json"))
-json.dump(design, open(source + "/design.json", "w"), indent=2)
-def moved(path):
-    return source + "/" + path if path.split("/")[0] in ("rtl", "tb") else path
-design["files"] = [moved(path) for path in design["files"]]
-design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
-design["model"] = moved(design["model"])
-design["flow"]["sdc"] = [source + "/" + path for path in design["flow"]["sdc"]]
-json.dump(design, open(build + "/design.json", "w"), indent=2)
-endef
-export ECO_DESIGN
-
-# $(call eco_stage,name,command)
-define eco_stage
-	@mkdir -p $(ECO_LOGS)
-	@echo "$(1): running, log in $(ECO_LOGS)/$(1).log"
-	@start=$$SECONDS; \
-	if ! $(2) > $(ECO_LOGS)/$(1).log 2>&1; then \
-	  tail -n 20 $(ECO_LOGS)/$(1).log; echo "$(1): failed"; exit 1; \
-	fi; \
-	echo "$(1): done in $$((SECONDS - start)) s" | tee -a $(ECO_LOGS)/$(1).log
-endef
-
-.PHONY: eco-source eco-synth eco-route eco-gds eco-handoff eco-bist-gate
-eco-source: $(ECO_SRC)/design.json
-eco-synth:  $(ECO_DIR)/1_synth.v
-eco-route:  $(ECO_DIR)/7_eco.odb
-eco-gds:    $(ECO_DIR)/final.gds
-
-$(ECO_SRC)/design.json: $(STAMPS)/eco_source.sha
-	@test -n "$(ECO_PATCHES)" || { echo "eco-source: no patch in eco/1.1"; exit 1; }
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb flow $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch; done
-	sed -i 's#^source flow/sdc/#source $(abspath $(ECO_SRC))/flow/sdc/#' $(ECO_SRC)/flow/sdc/*.sdc
-	python3 -c "$$ECO_DESIGN" $(ECO_SRC) $(ECO_DIR)
-
-$(ECO_DIR)/1_synth.v: $(STAMPS)/eco_synth.sha
-	@rm -f $@
-	$(call eco_stage,1_synth,BUILD_DIR=$(ECO_DIR) DESIGN_JSON=$(ECO_DIR)/design.json yosys -c flow/synth.tcl)
-	@test -f $@
-
-$(ECO_DIR)/7_eco.odb: $(STAMPS)/eco_route.sha
-	@rm -f $@
-	$(call eco_stage,7_eco,BUILD_DIR=$(ECO_DIR) ECO_START=$(BUILD_DIR)/final.odb \
-	  SDC_FILE=$(ECO_SRC)/flow/sdc/tringa_flow.sdc $(OPENROAD) flow/eco_1_1.tcl)
-	@test -f $@
-
-$(ECO_DIR)/final.gds: $(STAMPS)/eco_finish.sha
-	@rm -f $@
-	$(call eco_stage,8_finish,BUILD_DIR=$(ECO_DIR) $(FINISH_OPENROAD) flow/finish.tcl)
-	cp $(BUILD_DIR)/scan_chains.txt $(ECO_DIR)/scan_chains.txt
-	@test -f $@
-
-$(ECO_DIR)/final.v: $(ECO_DIR)/final.gds
-
-# Hand-off views and BIST simulation of the ECO layout. handoff.tcl and the
-# BIST bench run inside the copy, so that they read its constraints and bench.
-eco-bist-gate: $(ECO_DIR)/final.v
-	@mkdir -p $(ECO_HANDOFF)
-	cd $(ECO_SRC) && python3 $(CURDIR)/scripts/bist_gate_sim.py $(ECO_ABS)/final.v --work $(ECO_ABS)/bist_gate \
-	  --log $(ECO_ABS)/handoff/bist_gate.log
-
-eco-handoff: $(ECO_DIR)/final.gds
-	@mkdir -p $(ECO_HANDOFF)
-	@rm -f $(ECO_HANDOFF)/MANIFEST $(foreach view,$(HANDOFF_VIEWS),$(ECO_HANDOFF)/$(firstword $(subst =, ,$(view))))
-	$(call eco_stage,9_handoff_slow,(cd $(ECO_SRC) && BUILD_DIR=$(ECO_ABS) HANDOFF_CORNER=slow $(FINISH_OPENROAD) flow/handoff.tcl))
-	$(call eco_stage,9_handoff_typ,(cd $(ECO_SRC) && BUILD_DIR=$(ECO_ABS) HANDOFF_CORNER=typ $(FINISH_OPENROAD) flow/handoff.tcl))
-	$(call eco_stage,9_handoff_fast,(cd $(ECO_SRC) && BUILD_DIR=$(ECO_ABS) HANDOFF_CORNER=fast $(FINISH_OPENROAD) flow/handoff.tcl))
-	@grep -H "worst slack" $(ECO_LOGS)/9_handoff_slow.log $(ECO_LOGS)/9_handoff_typ.log $(ECO_LOGS)/9_handoff_fast.log
-	openroad -python -exit scripts/pad_table.py $(ECO_DIR)/final.odb $(ECO_HANDOFF)/tringa_chip_pads.txt
-	python3 scripts/check_pads.py --table $(ECO_HANDOFF)/tringa_chip_pads.txt
-	cp $(ECO_DIR)/final.gds $(ECO_HANDOFF)/tringa_chip.gds
-	cp $(ECO_DIR)/spare_cells_final.txt $(ECO_HANDOFF)/spare_cells.txt
-	cp $(ECO_DIR)/spares_used.txt $(ECO_HANDOFF)/spares_used.txt
-	cp $(ECO_DIR)/scan_chains.txt $(ECO_HANDOFF)/scan_chains.txt
-	python3 scripts/handoff_manifest.py $(ECO_HANDOFF) $(HANDOFF_VIEWS) spares_used.txt=copy:spares_used.txt \
-	  --other bist_gate.log=make:eco-bist-gate
-	@cat $(ECO_HANDOFF)/MANIFEST
 
 clean:
 	rm -rf $(BUILD_DIR)

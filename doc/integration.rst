@@ -280,9 +280,9 @@ in capture.
 The board holds ``rst_n`` low for at least 1 us with ``clk``, ``lclk`` and
 ``rin_clk`` running, and with ``test_mode`` and ``scan_en`` tied low.
 ``rst_n`` asserts asynchronously, and each domain leaves reset through its
-own synchronizer, so every clock must run while ``rst_n`` is released. The
-first local bus cycle may start at the fourth ``lclk`` edge after ``rst_n``
-rises. Until HSTATUS.CORE_IN_RESET reads 0, cycles to core registers and to
+own synchronizer, so every clock must run while ``rst_n`` is released. An
+address phase sampled at the fourth rising edge of ``lclk`` after ``rst_n``
+rises, or later, is taken. One sampled earlier is ignored. Until HSTATUS.CORE_IN_RESET reads 0, cycles to core registers and to
 the remote window are refused. ``tck`` must give at least two rising edges
 after ``rst_n`` rises before the TAP is used.
 
@@ -447,8 +447,9 @@ Step  Action
       the bring-up sequence of table 5.1 from step 1.
 ====  ====================================================================
 
-A BIST_RUN with a mask of 0, or a TAP reset, aborts the run and leaves the
-done bits at 0. While BIST runs, HSTATUS.CORE_IN_RESET reads 1, local bus
+A BIST_RUN with a mask of 0, or a TAP reset, aborts the run. The abort
+clears the done bit of every controller that was running, and a controller
+that had finished keeps its done and fail bits. While BIST runs, HSTATUS.CORE_IN_RESET reads 1, local bus
 cycles to the core are refused and STATUS.LINK_DOWN is set.
 
 7.3 Run time

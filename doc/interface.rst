@@ -175,9 +175,10 @@ HSTATUS.READ_TIMEOUT after an RQ_DATA read as a lost receive-queue word.
 -------------
 
 ``lb_int_n`` is low while ``(HSTATUS & HINT_ENABLE) != 0`` or
-``(STATUS & INT_ENABLE) != 0``. The core term is synchronized into the host
-domain, so it follows STATUS by up to three ``lclk`` cycles. During a core
-reset the core term is 0.
+``(STATUS & INT_ENABLE) != 0``. It follows a change of HSTATUS or
+HINT_ENABLE within three ``lclk`` cycles. The core term is synchronized into
+the host domain, so it follows STATUS by up to three ``lclk`` cycles, also
+while memory BIST holds the core. During a core reset the core term is 0.
 
 3 Host-domain registers
 =======================
@@ -196,7 +197,8 @@ Offset  Name         Access  Reset  Fields
                                     RIN_IN_RESET [9] RO
 0x004   RESET_CTRL   RW      0      CORE [0], RIN [1]
 0x008   HOLD         RW      64     HOLD [9:0], bus hold limit in ``lclk`` cycles
-0x00C   HINT_ENABLE  RW      0      bit i enables HSTATUS bit i onto ``lb_int_n``
+0x00C   HINT_ENABLE  RW      0      HINT_ENABLE [2:0], bit i enables HSTATUS bit i
+                                    onto ``lb_int_n``; bits 31:3 read 0
 ======  ===========  ======  =====  =============================================
 
 CORE_IN_RESET is 1 while the core is held in reset, while it is leaving
@@ -275,7 +277,10 @@ Bit  Name            Set when
 2    CRC_ERROR       a packet for this node fails its CRC
 3    LINK_DOWN       the ring input is in reset, the elastic buffer runs
                      empty or its input stops for 8 core cycles, or
-                     memory BIST quiesces the node
+                     memory BIST quiesces the node. The ring input
+                     starting after a chip or core reset is not a
+                     link-down, and one outage of ``rin_clk`` counts once
+                     in LINK_DOWN_COUNT, however long
 4    BUSY_SEEN       a busy echo arrives
 5    NO_TRANSLATION  a remote access finds its window invalid, not
                      writable for a write, or the node not enabled
@@ -353,7 +358,9 @@ over, and the target delivers them to its host in that order.
 5.2 Reads
 ---------
 
-A remote read of a valid window is served by the read engine. A line slot
+A remote read of a valid window is served by the read engine. A read of a
+window that is invalid, or made while the node is not enabled, returns all
+ones. A line slot
 holds one 64-byte line of one remote node. A read that finds its word in a
 held line returns it. Each word of a held line is returned at most once. A
 read of a word that was already returned discards the line and fetches it
@@ -449,9 +456,9 @@ Bits   Field   Value
 11:8   TAG     TAG of the read request
 =====  ======  =================================================
 
-Line i of a request is at its address + 64 * i. The sixteenth RESP_DATA
-write waits in the command queue until a response slot is free, which is
-at most until an earlier response is acknowledged or reported lost. A
+Line i of a request is at its address + 64 * i. The second RESP_DATA write
+waits in the command queue until a response slot is free, which is at most
+until an earlier response is acknowledged or reported lost. A
 response to a node that is not in step is dropped and reported lost
 (specification, section 3.3).
 
@@ -615,6 +622,9 @@ ring output  idles with GO = 1               idles with GO = 1              own 
 TAP          Test-Logic-Reset                no change                      no change                    BIST aborted
 ===========  ==============================  =============================  ===========================  ===================
 
+A packet that is on ``rout`` when a core reset or a ring input reset begins
+is cut, and the next node drops it as a CRC error.
+
 Table 8.2 gives the state after each reset and the first access that is
 accepted after it.
 
@@ -623,9 +633,9 @@ Table 8.2 Release
 =================  ==========================================================
 Reset              Release
 =================  ==========================================================
-``rst_n``          The host interface takes an address phase that starts at
-                   the fourth rising edge of ``lclk`` after ``rst_n`` rises
-                   or later; an earlier one is ignored. Core registers and
+``rst_n``          An address phase sampled at the fourth rising edge of
+                   ``lclk`` after ``rst_n`` rises, or later, is taken. One
+                   sampled earlier is ignored. Core registers and
                    the remote window are refused until
                    HSTATUS.CORE_IN_RESET reads 0. All registers hold their
                    reset values, RESET_CTRL is 0 and CONTROL.ENABLE is 0.
@@ -823,7 +833,9 @@ algorithm and then with every order reversed. On a two-port macro it tests
 port A and then port B. A controller sets its done bit when it finishes, and
 its fail bit at the first mismatch, whose address it keeps for
 BIST_ADDR. After BIST the memories hold test data, and the node stays out of
-service until the core is reset. An abort leaves done at 0.
+service until the core is reset. An abort, by a mask of 0 or by
+Test-Logic-Reset, clears the done bit of every controller that was running.
+A controller that had finished keeps its done and fail bits.
 
 11.3 Scan
 ---------

@@ -144,7 +144,9 @@ the peers renumber and deliver again the responses that they still hold
 
 Each tracker therefore keeps a one-bit request generation, which is inverted
 whenever the tracker commits a request. The read request carries TAG =
-{0, generation, tracker [1:0]} (chip interface, section 6.1). The words of a
+{0, generation, tracker [1:0]} (chip interface, section 6.1), with the
+generation after its commit has inverted it, so the first request of a
+tracker after a chip reset has TAG [2] = 1. The words of a
 response are written into a filling slot of its tracker whatever their
 generation, but the end of a response whose TAG [2] differs from the
 tracker's current generation is dropped, so that line never becomes ready.
@@ -338,7 +340,9 @@ Acknowledgements are cumulative. A pending acknowledgement rides in S0 of
 the next data packet to the same node. Echoes and reset notices carry none
 and are sent with ACKV at 0. Without a data packet to carry it, ECHO_ACKc is
 sent when four packets are waiting for acknowledgement or ECHO_DELAY cycles
-after the oldest of them arrived. A duplicate counts as a packet waiting for
+after the oldest of them arrived. An echo that is already queued leaves with
+its own number, even if a later data packet carried a newer acknowledgement
+in S0. A duplicate counts as a packet waiting for
 acknowledgement and draws no echo of its own. Busy and retry echoes are sent
 at once. The checker keeps four pending acknowledgements, and one for a
 fifth source and class leaves at once as an echo.
@@ -374,7 +378,11 @@ The source acts on echoes and timers as follows:
 * Retry timer. The timer of each class works in steps of RETRY_TIME / 2, so
   a packet times out between 1 and 1.5 times RETRY_TIME after it was last
   sent. The source then resends from the oldest unacknowledged packet of
-  that target, in order.
+  that target, in order. The timer of a packet starts when the transmitter
+  takes it for sending, which can be up to the wait for a gap in passing
+  traffic before its S0 leaves on ``rout``. A timeout of a packet whose
+  target has a resend queued or running takes effect when that resend
+  ends.
 * Retry limit. A packet that has already been resent RETRY_LIMIT times is
   not sent again. Instead every packet of that target and class that has
   been sent, or marked sent, is dropped and its slot freed. Each is reported
@@ -395,7 +403,9 @@ acknowledgements were lost can be reported lost and still have arrived.
 A pair restart clears the sequence state for the peer in both directions
 and both classes, renumbers from 0 in their order the packets still held
 for it in both classes, and starts a new round of the reset handshake
-(section 3.4).
+(section 3.4). After the handshake the renumbered packets go again on the
+target's retry echo or on the retry timer, and new packets to the target
+may leave before them.
 
 Up to four busy targets are tracked per class. On ECHO_BUSYc r from a
 tracked target t, the source waits a backoff and then resends packet r
@@ -471,9 +481,9 @@ round start adds one to the group's count. When the round timer expires
 with marked members still out of step and the count at or above
 RETRY_LIMIT, those members are taken as in step and get no more notices.
 Their packets then meet the retry limit as for a node outside MEMBERS. A
-member that is out of step alone therefore gets exactly RETRY_LIMIT
-rounds. One that goes out of step while an earlier group is counting gets
-between RETRY_LIMIT and 2 x RETRY_LIMIT - 1 rounds. A member given up on
+member that never answers therefore gets between RETRY_LIMIT and
+2 x RETRY_LIMIT - 1 rounds, also when the members are out of step together
+at ENABLE. A member given up on
 goes back out of step only through a pair restart at a retry limit.
 
 Until a peer is in step, the node drops every packet from it except a reset

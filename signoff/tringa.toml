@@ -3,6 +3,7 @@
 # ============================================================================
 
 include = "signoff/tringa.limits.toml"
+name = "tringa-1.2"
 design = "design.json"
 patience = 6
 
