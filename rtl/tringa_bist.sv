@@ -13,6 +13,7 @@ module tringa_bist (
   output logic [8:0]             done,
   output logic [8:0]             fail,
   output logic [9:0]             fail_address,
+  output logic                   running,
 
   // Quiesce
   output logic                   quiesce_request,
@@ -89,6 +90,7 @@ module tringa_bist (
   logic              quiesce_done_q;
   logic [8:0]        start;
   logic [8:0]        abort;
+  logic [8:0]        busy;
   logic [9:0]        ctrl_fail_address [MACROS];
   bist_port_t        port_a [MACROS];
   bist_port_t        port_b [MACROS];
@@ -165,11 +167,21 @@ module tringa_bist (
       .bist_b       (port_b[index]),
       .read_data_a  (read_data_a[index][WIDTH-1:0]),
       .read_data_b  (read_data_b[index][WIDTH-1:0]),
-      .busy         (),
+      .busy         (busy[index]),
       .done         (done[index]),
       .fail         (fail[index]),
       .fail_address (ctrl_fail_address[index])
     );
+  end
+
+  // A run counts from its request, quiesce included, until the last
+  // controller stops. The start pulse covers the cycle between the two.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else begin
+      running <= start_pending || (start != '0) || (busy != '0);
+    end
   end
 
   // First failing address of the selected macro

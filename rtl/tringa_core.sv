@@ -188,7 +188,7 @@ module tringa_core
   logic [15:0] ring_turn;
   logic [15:0] gather_timeout;
   logic [15:0] backoff;
-  logic [15:0] retry_limit;
+  logic [3:0]  retry_limit;
 
   logic        register_valid;
   logic        register_write;
@@ -226,7 +226,6 @@ module tringa_core
   logic [3:0]  response_port_tag;
   logic [3:0]  response_port_index;
   logic [31:0] response_port_data;
-  logic        response_port_last;
 
   logic        quiesce_request;
   logic        quiesce_done;
@@ -286,7 +285,6 @@ module tringa_core
     .response_port_tag    (response_port_tag),
     .response_port_index  (response_port_index),
     .response_port_data   (response_port_data),
-    .response_port_last   (response_port_last),
     .interrupt            (core_interrupt),
     .quiesce_request      (quiesce_request),
     .core_available       (core_available)
@@ -537,22 +535,23 @@ module tringa_core
   // Response port
   // ==========================================================================
 
-  // The registers offer each word with its header; the transmitter takes the
-  // header once, then the sixteen words without back-pressure.
+  // The registers offer each word with its header. Word 0 is offered as a
+  // header first, which starts a response in the transmitter and discards
+  // one left incomplete. Every word is then taken without back-pressure.
   logic response_header_valid;
   logic response_header_ready;
-  logic response_header_sent_q;
+  logic response_header_taken_q;
 
-  assign response_header_valid = response_port_valid & ~response_header_sent_q;
-  assign response_port_ready   = response_header_sent_q;
+  assign response_header_valid = response_port_valid & (response_port_index == 4'd0) & ~response_header_taken_q;
+  assign response_port_ready   = (response_port_index != 4'd0) | response_header_taken_q;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      response_header_sent_q <= 1'b0;
+      response_header_taken_q <= 1'b0;
     end else if (response_header_valid & response_header_ready) begin
-      response_header_sent_q <= 1'b1;
-    end else if (response_port_valid & response_port_ready & response_port_last) begin
-      response_header_sent_q <= 1'b0;
+      response_header_taken_q <= 1'b1;
+    end else if (response_port_valid & response_port_ready) begin
+      response_header_taken_q <= 1'b0;
     end
   end
 
@@ -615,7 +614,7 @@ module tringa_core
     .fair_wait                 (fair_wait),
     .ring_turn                 (ring_turn),
     .backoff                   (backoff),
-    .retry_limit               (retry_limit[3:0]),
+    .retry_limit               (retry_limit),
     .rout_data                 (rout_data),
     .rout_flag                 (rout_flag),
     .bypass_read_allow         (bypass_read_allow),
@@ -804,6 +803,7 @@ module tringa_core
   logic [8:0] bist_done;
   logic [8:0] bist_fail;
   logic [9:0] bist_fail_address;
+  logic       bist_running;
 
   tringa_tap u_tap (
     .tck                 (tck),
@@ -816,7 +816,8 @@ module tringa_core
     .bist_address_select (bist_address_select),
     .bist_done           (bist_done),
     .bist_fail           (bist_fail),
-    .bist_fail_address   (bist_fail_address)
+    .bist_fail_address   (bist_fail_address),
+    .bist_running        (bist_running)
   );
 
   // Quiesce completes once every unit has stopped using its macros
@@ -838,6 +839,7 @@ module tringa_core
     .done                       (bist_done),
     .fail                       (bist_fail),
     .fail_address               (bist_fail_address),
+    .running                    (bist_running),
     .quiesce_request            (quiesce_request),
     .quiesce_done               (quiesce_done),
     .translation_bist           (translation_bist),

@@ -26,7 +26,7 @@ module tringa_regs (
   output logic [15:0] ring_turn,
   output logic [15:0] gather_timeout,
   output logic [15:0] backoff,
-  output logic [15:0] retry_limit,
+  output logic [3:0]  retry_limit,
 
   // Status events
   input  logic        line_pending_event,
@@ -57,7 +57,6 @@ module tringa_regs (
   output logic [3:0]  response_port_tag,
   output logic [3:0]  response_port_index,
   output logic [31:0] response_port_data,
-  output logic        response_port_last,
 
   // Interrupt and quiesce
   output logic        interrupt,
@@ -133,7 +132,7 @@ module tringa_regs (
   logic [15:0] ring_turn_q;
   logic [15:0] gather_timeout_q;
   logic [15:0] backoff_q;
-  logic [15:0] retry_limit_q;
+  logic [3:0]  retry_limit_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -147,7 +146,7 @@ module tringa_regs (
       ring_turn_q        <= 16'd800;
       gather_timeout_q   <= 16'd64;
       backoff_q          <= 16'd256;
-      retry_limit_q      <= 16'd8;
+      retry_limit_q      <= 4'd8;
     end else begin
       if (written(INDEX_CONTROL)) begin
         control_q <= {register_write_data[9:8], 2'b00, register_write_data[5:0]};
@@ -183,7 +182,7 @@ module tringa_regs (
         backoff_q <= register_write_data[15:0];
       end
       if (written(INDEX_RETRY_LIMIT)) begin
-        retry_limit_q <= register_write_data[15:0];
+        retry_limit_q <= register_write_data[3:0];
       end
     end
   end
@@ -295,8 +294,8 @@ module tringa_regs (
   logic [3:0] response_word_index_q;
   logic [31:0] response_data_q;
 
-  // A word with index 0 begins a response, so the transmitter drops any
-  // partial one that a new RESP_HEADER left behind
+  // A header write restarts the word index, and word 0 carries the new
+  // header to the transmitter, which discards any incomplete response
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       response_started_q <= 1'b0;
@@ -338,7 +337,6 @@ module tringa_regs (
   assign response_port_tag    = response_tag_q;
   assign response_port_index  = response_word_index_q;
   assign response_port_data   = response_data_q;
-  assign response_port_last   = (response_word_index_q == 4'd15);
 
   // --------------------------------------------------------------------------
   // Read data
@@ -359,7 +357,7 @@ module tringa_regs (
       INDEX_RING_TURN:       register_read_data = {16'd0, ring_turn_q};
       INDEX_GATHER_TIMEOUT:  register_read_data = {16'd0, gather_timeout_q};
       INDEX_BACKOFF:         register_read_data = {16'd0, backoff_q};
-      INDEX_RETRY_LIMIT:     register_read_data = {16'd0, retry_limit_q};
+      INDEX_RETRY_LIMIT:     register_read_data = {28'd0, retry_limit_q};
       INDEX_CRC_COUNT:       register_read_data = crc_count_q;
       INDEX_RETRY_COUNT:     register_read_data = retry_count_q;
       INDEX_LOST_COUNT:      register_read_data = lost_count_q;

@@ -101,7 +101,6 @@ module tringa_rx (
   typedef enum logic [1:0] {
     ROUTE_PASS,
     ROUTE_LOCAL,
-    ROUTE_BOTH,
     ROUTE_DROP
   } route_t;
 
@@ -147,6 +146,7 @@ module tringa_rx (
   logic [15:0] crc_input;
   logic        request_command;
   logic        response_command;
+  logic        reserved_command;
   logic [9:0]  words_needed;
   logic [5:0]  lookup_expected;
   logic        lookup_accepting;
@@ -191,8 +191,6 @@ module tringa_rx (
       start_route = ROUTE_DROP;
     end else if (own_target) begin
       start_route = ROUTE_LOCAL;
-    end else if (enable && input_data[6]) begin
-      start_route = ROUTE_BOTH;
     end else begin
       start_route = ROUTE_PASS;
     end
@@ -218,10 +216,8 @@ module tringa_rx (
       end
 
       // Packet symbols and the one idle after a passing packet
-      stage_write_q <= (input_flag || previous_flag_q) &&
-                       (symbol_route == ROUTE_PASS || symbol_route == ROUTE_BOTH);
-      stage_local_q <= (input_flag || previous_flag_q) &&
-                       (symbol_route == ROUTE_LOCAL || symbol_route == ROUTE_BOTH);
+      stage_write_q <= (input_flag || previous_flag_q) && (symbol_route == ROUTE_PASS);
+      stage_local_q <= (input_flag || previous_flag_q) && (symbol_route == ROUTE_LOCAL);
       stage_flag_q  <= input_flag;
       stage_data_q  <= input_data;
       if (packet_start && scrub) begin
@@ -315,6 +311,7 @@ module tringa_rx (
   assign request_command  = (command_q == CMD_LINE_WRITE) || (command_q == CMD_MASKED_WRITE) ||
                             (command_q == CMD_READ_REQUEST);
   assign response_command = (command_q == CMD_READ_RESPONSE);
+  assign reserved_command = (command_q == 4'd0) || (command_q > CMD_ECHO_RESYNC);
 
   always_comb begin
     case (command_q)
@@ -470,7 +467,8 @@ module tringa_rx (
       end_header_q    <= 1'b0;
     end else begin
       end_valid_q     <= local_end && !end_valid_q;
-      end_good_q      <= (crc_previous_q == last_symbol_q) && (index_q == expected_length);
+      end_good_q      <= (crc_previous_q == last_symbol_q) &&
+                         ((index_q == expected_length) || (reserved_command && index_q >= 6'd2));
       end_candidate_q <= candidate_q;
       end_request_q   <= request_command && room_q;
       end_response_q  <= response_command;

@@ -114,6 +114,7 @@ module tringa_sequence_checker (
   logic [1:0]         pending_due_index;
   logic [1:0]         piggyback_index;
   logic               piggyback_clear;
+  logic               hit_covered;
 
   logic               echo_valid_q;
   logic [5:0]         echo_node_q;
@@ -335,13 +336,17 @@ module tringa_sequence_checker (
   assign piggyback_class = pending_class_q[piggyback_index];
   assign piggyback_seq   = pending_seq_q[piggyback_index];
 
-  // The entry is kept if a newer packet has moved its number on meanwhile.
-  assign piggyback_clear = piggyback_taken && piggyback_valid &&
-                           !(note_ack && pending_hit && pending_hit_index == piggyback_index);
+  assign piggyback_clear = piggyback_taken && piggyback_valid;
 
   assign urgent_echo    = answer_busy || answer_retry || (note_ack && !pending_hit && !pending_free);
   assign echo_slot_free = !echo_valid_q || echo_request_ready;
   assign due_echo       = (pending_due != '0) && echo_slot_free && !urgent_echo;
+
+  // A packet noted in the cycle in which its entry's number leaves, in an
+  // echo or a piggyback, is the only one left waiting, so the entry starts
+  // again from it.
+  assign hit_covered = (piggyback_clear && piggyback_index == pending_hit_index) ||
+                       (due_echo && pending_due_index == pending_hit_index);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -369,7 +374,12 @@ module tringa_sequence_checker (
         pending_valid_q[piggyback_index] <= 1'b0;
       end
 
-      if (note_ack && pending_hit) begin
+      if (note_ack && pending_hit && hit_covered) begin
+        pending_seq_q[pending_hit_index]   <= note_seq;
+        pending_count_q[pending_hit_index] <= 3'd1;
+        pending_left_q[pending_hit_index]  <= echo_delay;
+        pending_valid_q[pending_hit_index] <= 1'b1;
+      end else if (note_ack && pending_hit) begin
         pending_seq_q[pending_hit_index]   <= note_seq;
         pending_count_q[pending_hit_index] <= pending_count_q[pending_hit_index] + 3'd1;
         pending_valid_q[pending_hit_index] <= 1'b1;

@@ -17,7 +17,8 @@ module tringa_tap (
   // BIST results from the core clock
   input  logic [8:0] bist_done,
   input  logic [8:0] bist_fail,
-  input  logic [9:0] bist_fail_address
+  input  logic [9:0] bist_fail_address,
+  input  logic       bist_running
 );
 
   // ==========================================================================
@@ -59,6 +60,7 @@ module tringa_tap (
   logic [8:0]  done_sync;
   logic [8:0]  fail_sync;
   logic [9:0]  fail_address_sync;
+  logic        running_sync;
 
   // ==========================================================================
   // State machine
@@ -219,11 +221,11 @@ module tringa_tap (
   // ==========================================================================
 
   // Status from the core clock
-  tringa_sync #(.WIDTH(28)) u_status_sync (
+  tringa_sync #(.WIDTH(29)) u_status_sync (
     .clk   (tck),
     .rst_n (rst_n),
-    .d     ({bist_fail_address, bist_fail, bist_done}),
-    .q     ({fail_address_sync, fail_sync, done_sync})
+    .d     ({bist_running, bist_fail_address, bist_fail, bist_done}),
+    .q     ({running_sync, fail_address_sync, fail_sync, done_sync})
   );
 
   // Length and capture value per instruction
@@ -235,7 +237,7 @@ module tringa_tap (
       end
       IR_BIST_RUN: begin
         dr_length  = 6'd10;
-        dr_capture = 32'({bist_start_toggle, bist_run_mask});
+        dr_capture = 32'({running_sync, bist_run_mask});
       end
       IR_BIST_STATUS: begin
         dr_length  = 6'd18;

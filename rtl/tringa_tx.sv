@@ -727,12 +727,17 @@ module tringa_tx (
 
   response_state_t response_state_q;
   logic [3:0]      response_count_q;
+  logic            response_admit;
+  logic            response_restart;
 
   // The check runs whether or not a header is offered, so that ready does not
-  // depend on valid.
+  // depend on valid. A header during the data words restarts the response in
+  // the slot that it holds, so the discarded response leaves no slot behind.
   assign check1_valid          = (response_state_q == RESPONSE_IDLE) && !quiesce_request && enable;
-  assign response_header_ready = check1_valid && check1_done && check1_admissible;
-  assign allocate1             = response_header_valid && response_header_ready;
+  assign response_admit        = check1_valid && check1_done && check1_admissible;
+  assign response_restart      = response_header_valid && (response_state_q == RESPONSE_DATA);
+  assign response_header_ready = response_admit || (response_state_q == RESPONSE_DATA);
+  assign allocate1             = response_header_valid && response_admit;
   assign commit1_valid         = (response_state_q == RESPONSE_COMMIT);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -754,7 +759,11 @@ module tringa_tx (
           end
         end
         RESPONSE_DATA: begin
-          if (response_data_valid) begin
+          if (response_restart) begin
+            response_count_q  <= '0;
+            response_target_q <= response_header_target;
+            response_tag_q    <= response_header_tag;
+          end else if (response_data_valid) begin
             response_count_q <= response_count_q + 4'd1;
             if (response_count_q == 4'd15) begin
               response_state_q <= RESPONSE_COMMAND;
@@ -781,6 +790,9 @@ module tringa_tx (
     if (allocate1) begin
       store1_write = 1'b1;
       store1_slot  = allocate1_slot;
+      store1_data  = {26'b0, response_header_tag};
+    end else if (response_restart) begin
+      store1_write = 1'b1;
       store1_data  = {26'b0, response_header_tag};
     end else if (response_state_q == RESPONSE_DATA && response_data_valid) begin
       store1_write = 1'b1;
