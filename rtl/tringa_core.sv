@@ -237,6 +237,7 @@ module tringa_core
   logic        busy_valid;
   logic        resync_valid;
   logic        notice_valid;
+  logic        notice_room;
   logic [5:0]  event_node;
   logic        event_class;
   logic [5:0]  event_seq;
@@ -655,6 +656,7 @@ module tringa_core
     .busy_valid                (busy_valid),
     .resync_valid              (resync_valid),
     .notice_valid              (notice_valid),
+    .notice_room               (notice_room),
     .event_node                (event_node),
     .event_class               (event_class),
     .event_seq                 (event_seq),
@@ -741,6 +743,7 @@ module tringa_core
     .busy_valid            (busy_valid),
     .resync_valid          (resync_valid),
     .notice_valid          (notice_valid),
+    .notice_room           (notice_room),
     .event_node            (event_node),
     .event_class           (event_class),
     .event_seq             (event_seq),

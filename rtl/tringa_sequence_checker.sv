@@ -34,6 +34,7 @@ module tringa_sequence_checker (
   output logic        busy_valid,
   output logic        resync_valid,
   output logic        notice_valid,
+  input  logic        notice_room,
   output logic [5:0]  event_node,
   output logic        event_class,
   output logic [5:0]  event_seq,
@@ -177,7 +178,7 @@ module tringa_sequence_checker (
   always_comb begin
     restart_now    = 1'b0;
     restart_target = restart_node;
-    if (end_valid && end_good && end_command == CMD_RESET_NOTICE) begin
+    if (end_valid && end_good && end_command == CMD_RESET_NOTICE && notice_room) begin
       restart_now    = 1'b1;
       restart_target = end_source;
     end else if (restart_valid) begin
@@ -284,7 +285,7 @@ module tringa_sequence_checker (
             resync_valid <= 1'b1;
           end
           CMD_RESET_NOTICE: begin
-            notice_valid <= 1'b1;
+            notice_valid <= notice_room;
           end
           default: begin
             ack_valid   <= data_packet && end_ack_valid && source_synced;

@@ -67,6 +67,7 @@ module tringa_tx (
   input  logic                   busy_valid,
   input  logic                   resync_valid,
   input  logic                   notice_valid,
+  output logic                   notice_room,
   input  logic [5:0]             event_node,
   input  logic                   event_class,
   input  logic [5:0]             event_seq,
@@ -114,6 +115,7 @@ module tringa_tx (
 
   localparam int LAUNCH_DEPTH = 8;
   localparam int ECHOES       = 4;
+  localparam int IDLE_RUN     = 1024;
 
   localparam logic [1:0] ENTRY_START = 2'd0;
   localparam logic [1:0] ENTRY_DATA  = 2'd1;
@@ -344,18 +346,52 @@ module tringa_tx (
   logic [4:0]  response_slot_q;
   logic [4:0]  intake_slot_q;
   logic        intake_allocate;
+  logic        notice_held_q;
+  logic [5:0]  notice_node_q;
+  logic [5:0]  notice_seq_q;
+  logic        notice_live;
+  logic [5:0]  notice_node;
+  logic [5:0]  notice_seq;
 
   // A reset notice restarts the peer in place; a retry limit also drops it
-  // out of step so that the notice handshake runs again. A notice that finds
-  // a restart still running is ignored and answered on its repetition.
+  // out of step so that the notice handshake runs again. A notice waits in
+  // the hold while a restart or a commit runs or the echo queue is full. The
+  // receiver takes a notice only while the hold is free, so every notice
+  // that clears the receive side is also answered and renumbered here.
+  assign notice_live        = notice_valid || notice_held_q;
+  assign notice_node        = notice_held_q ? notice_node_q : event_node;
+  assign notice_seq         = notice_held_q ? notice_seq_q : event_seq;
+  assign notice_room        = !notice_held_q && !notice_valid;
   assign restart_ready      = restart0_ready && restart1_ready;
-  assign notice_accept      = notice_valid && restart_ready && (echo_count_q != 3'(ECHOES));
-  assign limit_restart      = !notice_valid && restart_ready && (limit0_valid || limit1_valid);
+  assign notice_accept      = notice_live && restart_ready && (echo_count_q != 3'(ECHOES));
+  assign limit_restart      = !notice_live && restart_ready && (limit0_valid || limit1_valid);
   assign limit_restart_node = limit0_valid ? limit0_node : limit1_node;
   assign peer_restart       = notice_accept || limit_restart;
-  assign peer_restart_node  = notice_valid ? event_node : limit_restart_node;
+  assign peer_restart_node  = notice_live ? notice_node : limit_restart_node;
   assign restart_valid      = limit_restart;
   assign restart_node       = limit_restart_node;
+
+  // Notice hold
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      notice_held_q <= 1'b0;
+      notice_node_q <= '0;
+      notice_seq_q  <= '0;
+    end else if (notice_valid && !notice_accept) begin
+      notice_held_q <= 1'b1;
+      notice_node_q <= event_node;
+      notice_seq_q  <= event_seq;
+    end else if (notice_accept) begin
+      notice_held_q <= 1'b0;
+    end
+  end
+
+  // The receiver passes no notice while one is held
+  always_ff @(posedge clk) begin
+    if (rst_n && notice_valid) begin
+      notice_overrun: assert (!notice_held_q);
+    end
+  end
 
   tringa_retry_control u_retry0 (
     .clk              (clk),
@@ -818,8 +854,8 @@ module tringa_tx (
     echo_push_command = CMD_ECHO_ACK0;
     if (notice_accept) begin
       echo_push         = 1'b1;
-      echo_push_node    = event_node;
-      echo_push_seq     = event_seq;
+      echo_push_node    = notice_node;
+      echo_push_seq     = notice_seq;
       echo_push_command = CMD_ECHO_RESYNC;
     end else if (echo_request_valid && echo_request_ready) begin
       echo_push = 1'b1;
@@ -893,7 +929,6 @@ module tringa_tx (
   logic        hold_new;
   logic        starved;
   logic        own_waiting;
-  logic        choose_echo;
   logic        choose_notice;
   logic        may_launch;
   logic [31:0] body_data;
@@ -903,16 +938,15 @@ module tringa_tx (
                         (launch_space >= 4'd2);
   assign hold_new     = !go_in && !starved;
 
-  // Priority: echoes, notices, retransmissions, new packets
-  assign choose_echo   = may_launch && (echo_count_q != '0);
-  assign choose_notice = may_launch && !choose_echo && notice_pick_valid_q;
-  assign resend1_take  = may_launch && !choose_echo && !choose_notice && resend1_valid;
-  assign resend0_take  = may_launch && !choose_echo && !choose_notice && !resend1_valid && resend0_valid;
-  assign new1_take     = may_launch && !choose_echo && !choose_notice && !resend1_valid && !resend0_valid &&
+  // Priority: notices, retransmissions, new packets. Echoes do not pass
+  // through the generator, they start from the echo queue at the output.
+  assign choose_notice = may_launch && notice_pick_valid_q;
+  assign resend1_take  = may_launch && !choose_notice && resend1_valid;
+  assign resend0_take  = may_launch && !choose_notice && !resend1_valid && resend0_valid;
+  assign new1_take     = may_launch && !choose_notice && !resend1_valid && !resend0_valid &&
                          !hold_new && new1_valid;
-  assign new0_take     = may_launch && !choose_echo && !choose_notice && !resend1_valid && !resend0_valid &&
+  assign new0_take     = may_launch && !choose_notice && !resend1_valid && !resend0_valid &&
                          !hold_new && !new1_valid && new0_valid;
-  assign echo_pop      = choose_echo;
   assign notice_take   = choose_notice;
 
   assign piggyback_node  = packet_target_q;
@@ -945,13 +979,7 @@ module tringa_tx (
       case (generate_state_q)
         GENERATE_IDLE: begin
           body_word_q  <= '0;
-          if (choose_echo) begin
-            packet_target_q  <= echo_node_q[echo_head_q];
-            packet_seq_q     <= echo_seq_q[echo_head_q];
-            packet_command_q <= echo_command_q[echo_head_q];
-            packet_data_q    <= 1'b0;
-            generate_state_q <= GENERATE_START;
-          end else if (choose_notice) begin
+          if (choose_notice) begin
             packet_target_q  <= notice_pick_q;
             packet_seq_q     <= round_q;
             packet_command_q <= CMD_RESET_NOTICE;
@@ -1062,11 +1090,37 @@ module tringa_tx (
 
   logic [1:0]  head_kind;
   logic        start_now;
+  logic        start_echo;
+  logic        own_start;
   logic        own_active_q;
+  logic        own_echo_q;
+  logic        echo_due;
+  logic        echo_lane;
+  logic [1:0]  echo_symbol_q;
+  logic [15:0] echo_data;
+  logic [1:0]  own_kind;
+  logic [15:0] own_data;
+  logic        own_pop;
+  logic        idle_due;
+
+  // An owed echo takes the first gap ahead of a packet already waiting in
+  // the launch queue. Its four entries (start, source, CRC, end) are read
+  // straight from the echo queue, and the entry kind is the symbol index.
+  assign echo_due   = enable && !quiesce_request && (echo_count_q != '0);
+  assign start_echo = !own_active_q && echo_due && bypass_quiet && !idle_due;
+  assign start_now  = !own_active_q && !echo_due && (launch_count_q >= 4'd4) && head_kind == ENTRY_START &&
+                      bypass_quiet && !idle_due;
+  assign own_start  = start_now || start_echo;
+  assign echo_lane  = start_echo || (own_active_q && own_echo_q);
+  assign echo_data  = (echo_symbol_q == 2'd0) ? {10'b0, echo_node_q[echo_head_q]} :
+                                                {echo_command_q[echo_head_q], echo_seq_q[echo_head_q], node_id};
+  assign echo_pop   = echo_lane && (echo_symbol_q == 2'd1);
 
   assign head_kind  = launch_kind_q[launch_head_q];
-  assign start_now  = !own_active_q && (launch_count_q >= 4'd4) && head_kind == ENTRY_START && bypass_quiet;
-  assign launch_pop = own_active_q || start_now;
+  assign launch_pop = (own_active_q && !own_echo_q) || start_now;
+  assign own_pop    = launch_pop || echo_lane;
+  assign own_kind   = echo_lane ? echo_symbol_q : head_kind;
+  assign own_data   = echo_lane ? echo_data : launch_data_q[launch_head_q];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1117,9 +1171,31 @@ module tringa_tx (
 
   assign bypass_read_allow = !own_active_q;
 
+  // Second idle on the ring output
+  // Own packets are held once IDLE_RUN symbols have left without two idles
+  // in a row. The next gap in the passing traffic then leaves as a second
+  // idle, which the elastic buffer of a slower node downstream can delete.
+  logic [10:0] idle_run_q;
+  logic        rout_next_idle;
+
+  assign rout_next_idle = own_c_valid_q ? !own_c_flag_q : !(transit_valid_q && transit_flag_q);
+  assign idle_due       = idle_run_q >= 11'(IDLE_RUN);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_run_q <= '0;
+    end else if (rout_next_idle && !rout_flag) begin
+      idle_run_q <= '0;
+    end else if (!idle_due) begin
+      idle_run_q <= idle_run_q + 11'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       own_active_q    <= 1'b0;
+      own_echo_q      <= 1'b0;
+      echo_symbol_q   <= '0;
       own_a_valid_q   <= 1'b0;
       own_a_kind_q    <= ENTRY_END;
       own_a_data_q    <= '0;
@@ -1136,15 +1212,25 @@ module tringa_tx (
       rout_flag       <= 1'b0;
       rout_data       <= 16'h0001;
     end else begin
-      if (start_now) begin
+      if (own_start) begin
         own_active_q <= 1'b1;
-      end else if (own_active_q && head_kind == ENTRY_END) begin
+      end else if (own_active_q && own_kind == ENTRY_END) begin
         own_active_q <= 1'b0;
       end
 
-      own_a_valid_q <= launch_pop;
-      own_a_kind_q  <= head_kind;
-      own_a_data_q  <= launch_data_q[launch_head_q];
+      if (start_echo) begin
+        own_echo_q <= 1'b1;
+      end else if (start_now) begin
+        own_echo_q <= 1'b0;
+      end
+
+      if (echo_lane) begin
+        echo_symbol_q <= echo_symbol_q + 2'd1;
+      end
+
+      own_a_valid_q <= own_pop;
+      own_a_kind_q  <= own_kind;
+      own_a_data_q  <= own_data;
 
       own_b_valid_q <= own_a_valid_q;
       own_b_kind_q  <= own_a_kind_q;
@@ -1199,7 +1285,7 @@ module tringa_tx (
 
   // The own queue never runs dry inside a packet
   always_ff @(posedge clk) begin
-    if (rst_n && own_active_q) begin
+    if (rst_n && own_active_q && !own_echo_q) begin
       launch_underflow: assert (launch_count_q != '0);
     end
     if (rst_n && own_c_valid_q) begin
@@ -1213,8 +1299,10 @@ module tringa_tx (
 
   // Every own packet counts toward starvation, so that a node with only
   // resends or echoes to send can still stop the traffic ahead of it. GO
-  // holds back new packets only.
-  assign own_waiting = (!own_active_q && launch_count_q != '0) || (echo_count_q != '0) || notice_pick_valid_q ||
+  // holds back new packets only. A packet in the generator still waits,
+  // since it has left the retry store but not yet reached the launch queue.
+  assign own_waiting = (!own_active_q && launch_count_q != '0) || (generate_state_q != GENERATE_IDLE) ||
+                       (echo_count_q != '0) || notice_pick_valid_q ||
                        resend0_valid || resend1_valid || new0_valid || new1_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1222,13 +1310,13 @@ module tringa_tx (
       wait_q <= '0;
       turn_q <= '0;
     end else begin
-      if (start_now || !own_waiting) begin
+      if (own_start || !own_waiting) begin
         wait_q <= '0;
       end else if (wait_q != 16'hFFFF) begin
         wait_q <= wait_q + 16'd1;
       end
 
-      if (start_now && starved) begin
+      if (own_start && starved) begin
         turn_q <= ring_turn;
       end else if (turn_q != '0) begin
         turn_q <= turn_q - 16'd1;
@@ -1243,7 +1331,7 @@ module tringa_tx (
   // Quiesce
   // ==========================================================================
 
-  assign quiet = quiesce_request && !own_active_q && !start_now && (generate_state_q == GENERATE_IDLE) &&
+  assign quiet = quiesce_request && !own_active_q && !own_start && (generate_state_q == GENERATE_IDLE) &&
                  (read_pending_q == '0) && (intake_state_q == INTAKE_IDLE) &&
                  (response_state_q == RESPONSE_IDLE) && retry0_idle && retry1_idle && bypass_empty &&
                  !own_a_valid_q && !own_b_valid_q;
