@@ -2105,6 +2105,7 @@ module tringa_tb;
     check(entries_served == 8, $sformatf("%0d of 8 remote writes served", entries_served));
     check(u_ring.quiet, "owed echoes did not leave under densely packed input");
     check_far_memory("bypass");
+    rout_second_idles_fast_upstream();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2158,6 +2159,7 @@ module tringa_tb;
     serve_queue();
     check(entries_served == 7, $sformatf("%0d of 7 remote writes served", entries_served));
     check_far_memory("fairness, starved own packets");
+    transmitter_fairness_cases();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2309,6 +2311,7 @@ module tringa_tb;
     response_during_resend();
     check_far_memory("receive");
     expect_counters_clean("receive");
+    transmitter_receive_cases();
   endtask
 
   // Pending acknowledgements of four source and class pairs at once: a line
@@ -3171,6 +3174,456 @@ module tringa_tb;
   // ==========================================================================
   // Repairs of release 1.2: transmitter
   // ==========================================================================
+
+  // Two idles in a row leave rout at least once in every 2,500 symbols
+  // (chip interface, section 7.5), so that a downstream node whose clock is
+  // up to 200 ppm slower can delete the second of them in time
+  localparam int ROUT_RUN_BOUND = 2500;
+
+  // Windows of the transmitter cases
+  localparam int PLAIN_FAR    = 40;
+  localparam int PLAIN_OTHER  = 41;
+  localparam int GATHER_OTHER = 42;
+
+  task automatic map_transmitter_windows();
+    map(PLAIN_FAR, FAR_NODE, 16'h0D20, ENTRY_WRITABLE);
+    map(PLAIN_OTHER, OTHER_NODE, 16'h0D30, ENTRY_WRITABLE);
+    map(GATHER_OTHER, OTHER_NODE, 16'h0D40, ENTRY_GATHER | ENTRY_WRITABLE);
+  endtask
+
+  // Host writes one word every 150 cycles until stopped
+  bit paced_stop;
+  int paced_count;
+
+  initial paced_count = 0;
+
+  task automatic paced_writes(input int window, input int tag);
+    while (!paced_stop) begin
+      write_bytes(window_address(window) + 64 * (paced_count % 1024), pattern(tag, paced_count, 0), 4'hF);
+      paced_count++;
+      cycles(150);
+    end
+  endtask
+
+  // Writes that reached a far page after a mark in the far node's log
+  function automatic int page_deliveries(input int node, input logic [15:0] page, input int mark);
+    int count;
+    count = 0;
+    for (int index = mark; index < u_ring.writes.size(); index++) begin
+      if (u_ring.writes[index].node == node && u_ring.writes[index].address[31:16] == page) count++;
+    end
+    return count;
+  endfunction
+
+  // Words of one far page that differ from the reference model
+  function automatic int page_mismatches(input int node, input logic [15:0] page);
+    int count;
+    count = 0;
+    foreach (u_reference.written_keys[index]) begin
+      longint      key;
+      logic [31:0] address;
+      key = u_reference.written_keys[index];
+      address = {key[29:0], 2'b00};
+      if (int'(key >> 32) == node && address[31:16] == page &&
+          u_ring.memory_read(node, address) !== u_reference.memory_read(node, address)) count++;
+    end
+    return count;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Due echo against a new packet already queued
+  // --------------------------------------------------------------------------
+
+  // Under dense passing traffic the masked writes to the other node wait in
+  // the node for a gap. The acknowledgement of a line write from the far node
+  // falls due meanwhile, and it must take the first gap that an own packet
+  // can use. The margin covers the checker's pipeline and the echo's way to
+  // the output.
+  localparam longint ECHO_DUE_MARGIN = 40;
+
+  task automatic echo_ahead_of_queued_packet();
+    logic [31:0] data[16];
+    longint      queued;
+    longint      due;
+    longint      echo_start;
+    longint      start;
+    int          number;
+    int          mark;
+    int          links;
+    int          written;
+    int          delivered;
+    int          waited;
+    int          overtaken;
+    int          far_retry;
+    longint      first_overtaker;
+
+    // The far node times out at the reset value of RETRY_TIME, so that a late
+    // echo shows as an overtaking packet and not as a resend
+    map_transmitter_windows();
+    u_ring.passing_mode = 0;
+    wait_until_quiet(8000, "before the due echoes");
+    far_retry = u_ring.retry_time;
+    u_ring.retry_time = u_reference.register_reset(RETRY_TIME);
+    delivered = u_ring.writes.size();
+    written = paced_count;
+    for (int round = 0; round < 2; round++) begin
+      u_ring.passing_mode = 2;
+      mark = u_ring.ack_echoes.size();
+      links = u_ring.link_start.size();
+      paced_stop = 0;
+      echo_start = -1;
+      due = -1;
+      fork
+        paced_writes(PLAIN_OTHER, 11);
+        begin
+          cycles(450);
+          number = u_ring.next_number[u_ring.pair(FAR_NODE, 0)];
+          queued = u_ring.now();
+          foreach (data[word]) data[word] = pattern(11, round, word);
+          u_ring.send_line_write(FAR_NODE, 32'h0001_2000 + 64 * round, data);
+          waited = 0;
+          while (u_ring.sent_time_of[LINE_WRITE] < queued && waited < 2000) begin
+            cycles(1);
+            waited++;
+          end
+          due = u_ring.sent_time_of[LINE_WRITE] + 37 + u_reference.register_reset(ECHO_DELAY);
+          waited = 0;
+          while (echo_start < 0 && waited < 4000) begin
+            cycles(10);
+            waited += 10;
+            for (int index = mark; index < u_ring.ack_echoes.size(); index++) begin
+              if (echo_start < 0 && u_ring.ack_echoes[index].node == FAR_NODE &&
+                  u_ring.ack_echoes[index].packet_class == 0 &&
+                  sequence_distance(u_ring.ack_echoes[index].number, number) < 32) begin
+                echo_start = u_ring.ack_echoes[index].arrival - 3;
+              end
+            end
+          end
+          paced_stop = 1;
+        end
+      join
+      check(echo_start >= 0, $sformatf("due echo, round %0d: no acknowledgement of the line write", round));
+
+      // New packets that started after the echo was due and before it
+      overtaken = 0;
+      first_overtaker = -1;
+      for (int index = links; index < u_ring.link_start.size(); index++) begin
+        start = u_ring.link_start[index] / 10;
+        if (u_ring.link_target[index] == OTHER_NODE && start > due + ECHO_DUE_MARGIN && start < echo_start) begin
+          if (overtaken == 0) first_overtaker = start;
+          overtaken++;
+        end
+      end
+      $display("fairness: due echo, round %0d: due at %0d, left at %0d, %0d new packets between", round, due,
+               echo_start, overtaken);
+      check(overtaken == 0,
+            $sformatf("due echo, round %0d: a new packet to node %0d started %0d cycles after the acknowledgement was due and %0d cycles ahead of it",
+                      round, OTHER_NODE, first_overtaker - due, echo_start - first_overtaker));
+
+      // Every write of the round leaves before the next one starts
+      u_ring.passing_mode = 0;
+      waited = 0;
+      while (page_deliveries(OTHER_NODE, 16'h0D30, delivered) < paced_count - written && waited < 20000) begin
+        cycles(10);
+        waited += 10;
+      end
+      wait_until_quiet(8000, "after a due echo");
+    end
+    check(page_deliveries(OTHER_NODE, 16'h0D30, delivered) == paced_count - written,
+          $sformatf("due echoes: %0d of %0d writes to node %0d delivered", page_deliveries(OTHER_NODE, 16'h0D30, delivered),
+                    paced_count - written, OTHER_NODE));
+    u_ring.retry_time = far_retry;
+    serve_queue();
+    check(page_mismatches(OTHER_NODE, 16'h0D30) == 0,
+          $sformatf("due echoes: %0d words written to node %0d differ", page_mismatches(OTHER_NODE, 16'h0D30),
+                    OTHER_NODE));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Ring turn after a write held by GO at 0
+  // --------------------------------------------------------------------------
+
+  task automatic starved_write_turn();
+    int     fair_waits[3];
+    int     turns[3];
+    longint mark_time;
+    longint arrived;
+    int     misses;
+    int     waited;
+
+    fair_waits = '{60, 300, 700};
+    turns = '{1500, 200, 800};
+    map_transmitter_windows();
+    u_ring.passing_mode = 0;
+    wait_until_quiet(8000, "before the starved writes");
+    u_ring.force_go_low = 1;
+    for (int index = 0; index < 3; index++) begin
+      write_register(FAIR_WAIT, fair_waits[index]);
+      write_register(RING_TURN, turns[index]);
+      cycles(100);
+      mark_time = u_ring.now();
+      write_bytes(window_address(PLAIN_FAR) + 64 * index, pattern(12, index, 0), 4'hF);
+      waited = 0;
+      while (u_ring.arrival_time[MASKED_WRITE] <= mark_time && waited < 4000) begin
+        cycles(1);
+        waited++;
+      end
+      arrived = u_ring.arrival_time[MASKED_WRITE];
+      check(arrived > mark_time, $sformatf("write held by GO at 0 never left (FAIR_WAIT %0d)", fair_waits[index]));
+
+      // The turn starts with the write, which the far node sees 41 symbols
+      // and the link trip later
+      misses = u_ring.go_high_misses;
+      u_ring.go_high_from = arrived;
+      u_ring.go_high_until = arrived + turns[index] - LINK_TRIP;
+      cycles(turns[index]);
+      u_ring.go_high_until = -1;
+      $display("fairness: write held by GO at 0 left %0d cycles after it was posted, FAIR_WAIT %0d, RING_TURN %0d",
+               arrived - mark_time, fair_waits[index], turns[index]);
+      check(u_ring.go_high_misses == misses,
+            $sformatf("%0d idles with GO at 0 in the ring turn after a starved write (FAIR_WAIT %0d, RING_TURN %0d)",
+                      u_ring.go_high_misses - misses, fair_waits[index], turns[index]));
+    end
+    u_ring.force_go_low = 0;
+    write_register(FAIR_WAIT, u_reference.register_reset(FAIR_WAIT));
+    write_register(RING_TURN, u_reference.register_reset(RING_TURN));
+    wait_until_quiet(8000, "after the starved writes");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Second idles on rout under passing load
+  // --------------------------------------------------------------------------
+
+  // The upstream sends passing line writes at the line rate, one every 40
+  // cycles, and holds them on GO at 0. The host writes whole lines to the
+  // other node as fast as the bus takes them. The node cannot send them all,
+  // so the reference model keeps none of them, and the writes that are
+  // dropped at dispatch are cleared from STATUS afterwards.
+  task automatic rout_second_idles(input int lines, input string what);
+    int mark;
+
+    map_transmitter_windows();
+    u_ring.passing_mode = 0;
+    wait_until_quiet(8000, {what, ": before the line writes"});
+    mark = u_ring.errors;
+    u_ring.data_spacing = 40;
+    u_ring.passing_mode = 2;
+    u_ring.run_watch_start();
+    for (int index = 0; index < lines; index++) begin
+      write_line_unrecorded(window_address(GATHER_OTHER) + 64 * index, 13, index);
+    end
+    u_ring.passing_mode = 0;
+    wait_until_quiet(12000, {what, ": after the line writes"});
+    u_ring.run_watch = 0;
+    u_ring.data_spacing = 0;
+    write_register(STATUS, 32'd1 << STATUS_WRITE_DROPPED);
+    $display("%s: longest run on rout without two idles %0d symbols, ending at %0d, %0d passing packets", what,
+             u_ring.run_longest, u_ring.run_longest_end, u_ring.passing_returned);
+    check(u_ring.run_longest <= ROUT_RUN_BOUND,
+          $sformatf("%s: rout ran %0d symbols without two idles in a row, above %0d", what, u_ring.run_longest,
+                    ROUT_RUN_BOUND));
+    check(u_ring.errors == mark, $sformatf("%s: %0d passing packets changed or lost", what, u_ring.errors - mark));
+  endtask
+
+  // The upstream clock 200 ppm faster than the core clock
+  task automatic rout_second_idles_fast_upstream();
+    real period;
+    period = rin_period;
+    rin_period = 10.0 / 1.0002;
+    rout_second_idles(150, "bypass, upstream 200 ppm fast");
+    rin_period = period;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // RESP_HEADER in the middle of a response
+  // --------------------------------------------------------------------------
+
+  task automatic response_restart();
+    int          counts[3];
+    int          previous;
+    int          found;
+    int          matching;
+
+    counts = '{1, 7, 15};
+    foreach (counts[case_index]) begin
+      wait_until_quiet(8000, "before a restarted response");
+      previous = u_ring.responses.size();
+      write_register(RESP_HEADER, (32'd11 << 8) | (32'd2 << 6) | FAR_NODE);
+      for (int word = 0; word < counts[case_index]; word++) begin
+        write_register(RESP_DATA, pattern(14, counts[case_index], word));
+      end
+      write_register(RESP_HEADER, (32'd8 << 8) | (32'd0 << 6) | FAR_NODE);
+      for (int word = 0; word < 16; word++) write_register(RESP_DATA, pattern(15, counts[case_index], word));
+      wait_responses(previous + 1, 2000);
+      wait_until_quiet(8000, "after a restarted response");
+
+      found = u_ring.responses.size() - previous;
+      for (int index = previous; index < u_ring.responses.size(); index++) begin
+        matching = 0;
+        for (int word = 0; word < 16; word++) begin
+          if (u_ring.responses[index].data[word] == pattern(15, counts[case_index], word)) matching++;
+        end
+        check(u_ring.responses[index].tag == 8 && u_ring.responses[index].line == 0 && matching == 16,
+              $sformatf("RESP_HEADER after %0d words: response TAG %0d LINE %0d with %0d of the 16 words written after the second header",
+                        counts[case_index], u_ring.responses[index].tag, u_ring.responses[index].line, matching));
+      end
+      check(found == 1, $sformatf("RESP_HEADER after %0d words: %0d responses, expected one", counts[case_index],
+                                  found));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reset notice from the far node during a hand-off to the other node
+  // --------------------------------------------------------------------------
+
+  // A notice leaves the far node as soon as it is queued, so its answer
+  // comes back after the notice's own trip, the packet that the node has on
+  // rout and the trip back
+  localparam longint NOTICE_ANSWER_BOUND = 150;
+
+  localparam int HANDOFF_ONE_WRITE  = 0;
+  localparam int HANDOFF_TWO_WRITES = 1;
+  localparam int HANDOFF_LINE_WORDS = 2;
+  localparam int HANDOFF_READ_MISS  = 3;
+  localparam int HANDOFF_RESPONSE   = 4;
+
+  int notice_round;
+
+  initial notice_round = 20;
+
+  task automatic handoff_action(input int kind, input int index);
+    logic [31:0] data[16];
+    logic [3:0]  enables[16];
+    logic [31:0] address;
+    logic [31:0] value;
+    int          words;
+
+    address = window_address(PLAIN_OTHER) + 64 * (index % 512);
+    case (kind)
+      HANDOFF_READ_MISS: begin
+        u_host.read_word(address + 4, value);
+        check(value == 32'hFFFF_FFFF || value == u_reference.host_read(address + 4),
+              $sformatf("read miss against a notice returned %h", value));
+      end
+      HANDOFF_RESPONSE: begin
+        write_register(RESP_HEADER, (32'(index % 16) << 8) | OTHER_NODE);
+        for (int word = 0; word < 16; word++) write_register(RESP_DATA, pattern(3, index, word));
+      end
+      default: begin
+        words = (kind == HANDOFF_ONE_WRITE) ? 1 : (kind == HANDOFF_TWO_WRITES) ? 2 : 16;
+        foreach (data[word]) begin
+          data[word] = pattern(4, index, word);
+          enables[word] = 4'hF;
+        end
+        for (int word = 0; word < words; word++) void'(u_reference.host_write(address + 4 * word, data[word], 4'hF));
+        u_host.write_burst(address, words, data, enables);
+      end
+    endcase
+  endtask
+
+  function automatic string handoff_name(input int kind);
+    case (kind)
+      HANDOFF_ONE_WRITE:  return "one write";
+      HANDOFF_TWO_WRITES: return "two writes";
+      HANDOFF_LINE_WORDS: return "sixteen writes";
+      HANDOFF_READ_MISS:  return "a read miss";
+      default:            return "a response";
+    endcase
+  endfunction
+
+  task automatic notice_against_handoff(input int kind, input int delay, input int index);
+    logic [31:0] data[16];
+    longint      queued;
+    longint      answered;
+    int          served;
+    int          waited;
+    int          position;
+    int          round;
+    string       what;
+
+    what = $sformatf("notice from node %0d %0d cycles after %s to node %0d", FAR_NODE, delay, handoff_name(kind),
+                     OTHER_NODE);
+    wait_until_quiet(8000, {what, ": before"});
+    notice_round = (notice_round + 1) & 63;
+    round = notice_round;
+    queued = -1;
+    fork
+      handoff_action(kind, index);
+      begin
+        @(negedge lb_ads_n);
+        cycles(delay);
+        queued = u_ring.now();
+        u_ring.restart_node(FAR_NODE, round);
+      end
+    join
+
+    // The answer comes at once, or the far node repeats its notice
+    waited = 0;
+    while (u_ring.restart_round[FAR_NODE] >= 0 && waited < 600) begin
+      cycles(1);
+      waited++;
+    end
+    answered = (u_ring.restart_round[FAR_NODE] < 0) ? u_ring.resync_received_time[FAR_NODE] : -1;
+    check(answered >= 0, $sformatf("%s: not answered", what));
+    check(answered < 0 || answered - queued <= NOTICE_ANSWER_BOUND,
+          $sformatf("%s: answered after %0d cycles", what, answered - queued));
+    if (answered < 0) begin
+      u_ring.restart_node(FAR_NODE, round);
+      waited = 0;
+      while (u_ring.restart_round[FAR_NODE] >= 0 && waited < 2000) begin
+        cycles(10);
+        waited += 10;
+      end
+      check(u_ring.restart_round[FAR_NODE] < 0, $sformatf("%s: repeated notice not answered", what));
+    end
+    wait_until_quiet(8000, {what, ": after the answer"});
+
+    // Both directions start again at 0
+    position = u_ring.writes.size();
+    write_bytes(window_address(PLAIN_FAR) + 64 * (index % 512), pattern(5, index, 0), 4'hF);
+    foreach (data[word]) data[word] = pattern(6, index, word);
+    u_ring.send_line_write(FAR_NODE, 32'h0008_0000 + 64 * (index % 512), data);
+    wait_until_quiet(8000, {what, ": after the writes to the far node"});
+    served = entries_served;
+    serve_queue();
+    check(entries_served - served == 1, $sformatf("%s: %0d receive-queue entries for one write from the far node",
+                                                  what, entries_served - served));
+    for (int entry = position; entry < u_ring.writes.size(); entry++) begin
+      if (u_ring.writes[entry].node == FAR_NODE) begin
+        check(u_ring.writes[entry].number == 0, $sformatf("%s: write to the far node numbered %0d after the answer",
+                                                          what, u_ring.writes[entry].number));
+      end
+    end
+  endtask
+
+  task automatic notices_against_handoffs();
+    int kinds[$];
+    int delays[$];
+
+    // Delays from the hand-off's first address strobe at which the notice
+    // reaches the transmitter while the hand-off is committed to the retry
+    // store. Each lies inside a window of three cycles in this bench.
+    map_transmitter_windows();
+    kinds = '{HANDOFF_ONE_WRITE, HANDOFF_TWO_WRITES, HANDOFF_TWO_WRITES, HANDOFF_LINE_WORDS, HANDOFF_LINE_WORDS,
+              HANDOFF_READ_MISS, HANDOFF_RESPONSE};
+    delays = '{43, 43, 72, 72, 101, 16, 97};
+    foreach (kinds[index]) notice_against_handoff(kinds[index], delays[index], index);
+    check(page_mismatches(FAR_NODE, 16'h0D20) == 0 && page_mismatches(OTHER_NODE, 16'h0D30) == 0,
+          $sformatf("notices against hand-offs: %0d words written to node %0d and %0d to node %0d differ",
+                    page_mismatches(FAR_NODE, 16'h0D20), FAR_NODE, page_mismatches(OTHER_NODE, 16'h0D30), OTHER_NODE));
+  endtask
+
+  // Cases run at the end of the fairness, bypass and receive runs
+  task automatic transmitter_fairness_cases();
+    rout_second_idles(200, "fairness, passing load");
+    echo_ahead_of_queued_packet();
+    starved_write_turn();
+  endtask
+
+  task automatic transmitter_receive_cases();
+    response_restart();
+    notices_against_handoffs();
+  endtask
 
   // ==========================================================================
   // Repairs of release 1.2: read engine

@@ -1227,6 +1227,43 @@ module tringa_tb_ring (
   // Stimulus for the repairs of release 1.2: transmitter
   // ==========================================================================
 
+  // Longest run of rout symbols between two idles in a row, while watched
+  bit     run_watch;
+  bit     run_last_idle;
+  int     run_symbols;
+  int     run_longest;
+  longint run_longest_end;
+
+  initial begin
+    run_watch = 0;
+    run_last_idle = 0;
+    run_symbols = 0;
+    run_longest = 0;
+    run_longest_end = -1;
+  end
+
+  always @(negedge rout_clk) begin
+    if (!run_watch) begin
+      run_last_idle = 0;
+      run_symbols = 0;
+    end else if (!rout_flag && run_last_idle) begin
+      run_symbols = 0;
+    end else begin
+      run_symbols++;
+      run_last_idle = !rout_flag;
+      if (run_symbols > run_longest) begin
+        run_longest = run_symbols;
+        run_longest_end = now();
+      end
+    end
+  end
+
+  function automatic void run_watch_start();
+    run_watch = 1;
+    run_longest = 0;
+    run_longest_end = -1;
+  endfunction
+
   // ==========================================================================
   // Stimulus for the repairs of release 1.2: read engine
   // ==========================================================================
