@@ -3635,6 +3635,10 @@ module tringa_tb;
   // Repairs of release 1.2: receiver, test port and workload
   // ==========================================================================
 
+  // ==========================================================================
+  // Repairs of release 1.2: write-gather unit
+  // ==========================================================================
+
   // Each run in its own process keeps the generated code of one run apart
   bit finished;
 
