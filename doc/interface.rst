@@ -245,7 +245,7 @@ Offset           Name             Access      Reset       Fields
 0x128            RING_TURN        RW          800         core cycles with GO set again
 0x12C            GATHER_TIMEOUT   RW          64          core cycles from a slot's first write
 0x130            BACKOFF          RW          256         first busy backoff, core cycles
-0x134            RETRY_LIMIT      RW          8           resends of a packet before loss
+0x134            RETRY_LIMIT      RW          8           [3:0], resends of a packet before loss
 0x140            CRC_COUNT        RO, WC      0           packets for this node with a CRC error
 0x144            RETRY_COUNT      RO, WC      0           packets resent
 0x148            LOST_COUNT       RO, WC      0           packets reported lost
@@ -259,7 +259,8 @@ Offset           Name             Access      Reset       Fields
 ===============  ===============  ==========  ==========  =====================================
 
 WC marks a counter that is cleared by any write. The timer registers are 16
-bits wide, the counters 32 bits, and unused bits read as 0. The translation
+bits wide, except RETRY_LIMIT with 4 bits, the counters 32 bits, and unused
+bits read as 0. The translation
 table is not reset. Software must write every entry that it uses, and an
 entry is valid only after it has been written with VALID set.
 
@@ -500,8 +501,9 @@ With ACKV set, S0 acknowledges every packet of class ACKC that TARGET sent
 to SOURCE, up to and including number ACKSEQ. Only data packets (CMD 1 to
 4) carry it. Echoes and reset notices are sent with ACKV at 0, and with ACKV
 at 0 the receiver ignores ACKC and ACKSEQ. A node takes a packet when
-S0[6:0] equals {0, NODE_ID} and CONTROL.ENABLE is set, and forwards every other packet unchanged except for PASSED. A packet
-with BCAST set is forwarded.
+S0[6:0] equals {0, NODE_ID} and CONTROL.ENABLE is set, and forwards every
+other packet unchanged except for PASSED. A packet with BCAST set is
+forwarded whatever its target, and is neither taken nor answered.
 
 Table 7.2 gives the commands. The class of a request is 0 and that of a
 response 1. An echo names the class it is about.
@@ -526,7 +528,8 @@ CMD   Name           Class  Symbols  SEQ
 ====  =============  =====  =======  ==============================
 
 Other CMD values are reserved. A packet for this node with a reserved
-command and a good CRC is dropped.
+command and a good CRC is dropped at any length, and no counter or status
+bit records it.
 
 7.3 Packet formats
 ------------------
@@ -598,7 +601,14 @@ specification, section 3. At the pins the following hold:
   between passing packets are not kept in number, and every idle leaves
   with the node's own GO bit. The elastic buffer deletes at most one idle in
   5,000 symbols, and only when the upstream clock is the faster one.
-* The two ring clocks may differ by up to 100 ppm from nominal each.
+* The two ring clocks may differ by up to 100 ppm from nominal each. The
+  elastic buffer deletes only the second of two idles, so the ring input
+  must carry two idles in a row at least once in every 2,500 symbols.
+* The node's output keeps to the same bound. After 1,024 symbols without
+  two idles in a row it starts no packet of its own until two idles have
+  left. This holds while its input carries, beyond the idle after each
+  packet, at least 48 idles in every 1,400 symbols, as any ring at or below
+  the line rate does (70 at the line rate).
 
 8 Reset behaviour
 =================
@@ -792,8 +802,10 @@ Table 11.1 TAP instructions
 IR    Name         DR   Contents
 ====  ===========  ===  ==================================================
 0x1   IDCODE       32   0x1054D001
-0x2   BIST_RUN     10   run mask [8:0]; bit 9 captures 1 while a controller
-                        runs and is ignored on update
+0x2   BIST_RUN     10   run mask [8:0]; bit 9 captures 1 from the update
+                        that starts a run, quiesce included, until every
+                        started controller has finished or been aborted, and
+                        is ignored on update
 0x3   BIST_STATUS  18   done [8:0], fail [17:9], read only
 0x4   BIST_ADDR    14   macro select [3:0] on update; first failing
                         address [13:4] of the selected macro on capture

@@ -203,9 +203,13 @@ prefetch.
 ---------------
 
 The transmitter chooses, in this order, passing traffic from the bypass
-FIFO, echoes, reset notices, retransmissions and new packets. The node's own
-packet starts only when the bypass FIFO is empty and no write into it is
-pending. New packets of class 0 come from the write-gather unit and the read
+FIFO, echoes, reset notices, retransmissions and new packets. An echo starts
+straight from the echo queue, so the first gap that an own packet can use
+carries an owed echo ahead of a packet already waiting in the launch queue.
+The node's own packet starts only when the bypass FIFO is empty and no write
+into it is pending. After 1,024 symbols on the output without two idles in a
+row, no own packet starts until two idles have left (chip interface,
+section 7.5). New packets of class 0 come from the write-gather unit and the read
 engine, and those of class 1 from the response port. Retry store 0 holds
 class 0 and retry store 1 class 1, so responses never wait behind requests.
 Each store has 24 slots of 21 words, enough for the longest packet, and a
@@ -275,7 +279,7 @@ expected number unchanged. The next header's read always comes after that
 write, so the write needs no bypass to the read.
 
 The entries of a peer are cleared in both classes when a reset notice from
-it arrives and when the transmitter restarts it at a retry limit. A clear
+it is taken and when the transmitter restarts it at a retry limit. A clear
 waits for a cycle without a packet's table write. A clear of the source of
 a packet that falls between that packet's table read and its table write
 marks the lookup stale, and the packet is dropped without an echo or an
@@ -340,9 +344,11 @@ Acknowledgements are cumulative. A pending acknowledgement rides in S0 of
 the next data packet to the same node. Echoes and reset notices carry none
 and are sent with ACKV at 0. Without a data packet to carry it, ECHO_ACKc is
 sent when four packets are waiting for acknowledgement or ECHO_DELAY cycles
-after the oldest of them arrived. An echo that is already queued leaves with
-its own number, even if a later data packet carried a newer acknowledgement
-in S0. A duplicate counts as a packet waiting for
+after the oldest of them arrived. A packet that arrives in the cycle in
+which its pending acknowledgement leaves starts the count and the wait
+again from itself. An echo that is already queued leaves with its own
+number, even if a later data packet carried a newer acknowledgement in
+S0. A duplicate counts as a packet waiting for
 acknowledgement and draws no echo of its own. Busy and retry echoes are sent
 at once. The checker keeps four pending acknowledgements, and one for a
 fifth source and class leaves at once as an echo.
@@ -500,8 +506,10 @@ generation (section 2.4).
 The notice does not change whether s is in step for this node, which
 depends only on the answers to this node's own notices. A repeated notice
 is answered again. A notice that arrives while a restart of any peer is
-still running is not answered, and the answer is given when s repeats the
-notice.
+running, while the retry store commits a packet, or with the echo queue
+full waits in a one-entry hold, and the node acts on it as above once they
+end. A further notice that arrives while one waits in the hold is dropped
+before it changes any state, and is answered when its sender repeats it.
 
 3.5 Passing traffic and scrubbing
 ---------------------------------
