@@ -93,7 +93,6 @@ module tringa_retry_control (
   localparam int SLOTS       = tringa_pkg::RETRY_SLOTS;
   localparam int SLOT_WORDS  = tringa_pkg::RETRY_SLOT_WORDS;
   localparam int REQUESTS    = 2;
-  localparam int ACKS        = 2;
   localparam int BUSY_SLOTS  = 4;
   localparam int BUSY_PEERS  = 4;
 
@@ -143,7 +142,6 @@ module tringa_retry_control (
   logic             commit_write;
   logic             renumber_write;
   logic [5:0]       renumber_seq;
-  logic             free_by_ack;
   logic             free_by_limit;
   logic             first_send;
   logic [4:0]       first_send_slot;
@@ -229,6 +227,7 @@ module tringa_retry_control (
   logic [4:0]     restart_steps_q;
   logic           restart_done;
   logic           restart_active;
+  logic           restart_drop_wait;
 
   logic [5:0]     newest_distance;
 
@@ -544,88 +543,43 @@ module tringa_retry_control (
   end
 
   // ==========================================================================
-  // Acknowledgement records, applied over one turn of the sweep
+  // Acknowledgements and echoes, applied to every slot at once
   // ==========================================================================
 
-  logic [ACKS-1:0] ack_live_q;
-  logic [5:0]      ack_target_q [ACKS];
-  logic [5:0]      ack_seq_q    [ACKS];
-  logic [4:0]      ack_steps_q  [ACKS];
-  logic            implied_ack;
-  logic [5:0]      implied_seq;
-  logic            ack_hit;
-  logic [0:0]      ack_hit_index;
-  logic            ack_free;
-  logic [0:0]      ack_free_index;
-  logic [5:0]      ack_distance [ACKS];
-  logic [ACKS-1:0] ack_covers;
+  logic [5:0]       event_back [SLOTS];
+  logic [SLOTS-1:0] event_match;
+  logic [SLOTS-1:0] event_exact;
+  logic [SLOTS-1:0] event_covers;
+  logic [SLOTS-1:0] ack_free;
+  logic             event_held;
+  logic             ack_take;
+  logic             retry_take;
+  logic             busy_take;
+  logic [5:0]       implied_seq;
 
-  assign implied_ack = ack_valid || retry_valid || busy_valid;
+  // The held numbers of a target span fewer than 32, so a distance back
+  // below 32 marks a slot at or before the echo's number.
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      event_back[i]   = event_seq - seq_q[i];
+      event_match[i]  = valid_q[i] && sent_q[i] && target_q[i] == event_node;
+      event_exact[i]  = event_match[i] && seq_q[i] == event_seq;
+      event_covers[i] = event_match[i] && !event_back[i][5];
+    end
+  end
+
+  // An echo counts only when its number is that of a packet out and not
+  // acknowledged, so one outside that window changes nothing. A target under
+  // restart takes none until its slots are renumbered.
+  assign event_held  = (event_exact != '0) && !(restart_active && restart_node_q == event_node);
+  assign ack_take    = ack_valid && event_held;
+  assign retry_take  = retry_valid && event_held;
+  assign busy_take   = busy_valid && event_held;
   assign implied_seq = ack_valid ? event_seq : event_seq - 6'd1;
 
-  always_comb begin
-    ack_hit        = 1'b0;
-    ack_hit_index  = '0;
-    ack_free       = 1'b0;
-    ack_free_index = '0;
-    for (int a = ACKS - 1; a >= 0; a--) begin
-      if (ack_live_q[a] && ack_target_q[a] == event_node) begin
-        ack_hit       = 1'b1;
-        ack_hit_index = 1'(a);
-      end
-      if (!ack_live_q[a]) begin
-        ack_free       = 1'b1;
-        ack_free_index = 1'(a);
-      end
-    end
-    for (int a = 0; a < ACKS; a++) begin
-      ack_distance[a] = ack_seq_q[a] - look_seq;
-      ack_covers[a]   = ack_live_q[a] && !sweep_hold && ack_target_q[a] == look_target &&
-                        !ack_distance[a][5];
-    end
-  end
-
-  assign free_by_ack = look_live && (ack_covers != '0);
-
-  logic [5:0] ack_newer;
-  assign ack_newer = implied_seq - ack_seq_q[ack_hit_index];
-
-  // An acknowledgement that finds no free record is dropped, which is safe
-  // because a later one or the retry timer covers it.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ack_live_q <= '0;
-      for (int a = 0; a < ACKS; a++) begin
-        ack_target_q[a] <= '0;
-        ack_seq_q[a]    <= '0;
-        ack_steps_q[a]  <= '0;
-      end
-    end else begin
-      for (int a = 0; a < ACKS; a++) begin
-        if (ack_live_q[a] && !sweep_hold) begin
-          ack_steps_q[a] <= ack_steps_q[a] - 5'd1;
-          if (ack_steps_q[a] == 5'd1) begin
-            ack_live_q[a] <= 1'b0;
-          end
-        end
-        if (restart_active && ack_target_q[a] == restart_node_q) begin
-          ack_live_q[a] <= 1'b0;
-        end
-      end
-      if (implied_ack && ack_hit) begin
-        if (!ack_newer[5]) begin
-          ack_seq_q[ack_hit_index] <= implied_seq;
-        end
-        ack_steps_q[ack_hit_index] <= 5'(SLOTS);
-        ack_live_q[ack_hit_index]  <= 1'b1;
-      end else if (implied_ack && ack_free) begin
-        ack_live_q[ack_free_index]   <= 1'b1;
-        ack_target_q[ack_free_index] <= event_node;
-        ack_seq_q[ack_free_index]    <= implied_seq;
-        ack_steps_q[ack_free_index]  <= 5'(SLOTS);
-      end
-    end
-  end
+  // A retry or busy echo acknowledges the numbers before its own
+  assign ack_free = ack_take ? event_covers :
+                    (retry_take || busy_take) ? (event_covers & ~event_exact) : '0;
 
   // ==========================================================================
   // Busy probe
@@ -649,7 +603,7 @@ module tringa_retry_control (
                           (busy_level_q[busy_known_index] == 3'd4) ? 3'd4 : busy_level_q[busy_known_index] + 3'd1;
   assign busy_wait      = {4'b0, backoff} << busy_level;
   assign probe_distance = implied_seq - busy_seq_q[busy_known_index];
-  assign probe_end      = (ack_valid || retry_valid) && busy_known && !probe_distance[5];
+  assign probe_end      = (ack_take || retry_take) && busy_known && !probe_distance[5];
 
   // While a probe is out, only the probed number times out, because the
   // packets behind it were refused and go again once it is acknowledged.
@@ -710,6 +664,7 @@ module tringa_retry_control (
   logic [0:0]          scan_free_index;
   logic                engine_on_event;
   logic                restart_request;
+  logic                restart_resend_q;
 
   assign engine_on_event = (engine_state_q != ENGINE_IDLE) && engine_target_q == event_node;
 
@@ -720,8 +675,10 @@ module tringa_retry_control (
     request_free_index  = '0;
     request_ready       = 1'b0;
     request_ready_index = '0;
-    look_queued         = (engine_state_q != ENGINE_IDLE) && engine_target_q == look_target;
+    look_queued         = ((engine_state_q != ENGINE_IDLE) && engine_target_q == look_target) ||
+                          (restart_resend_q && restart_node_q == look_target);
     new_target_queued   = ((engine_state_q != ENGINE_IDLE) && engine_target_q == offer_new_target_q) ||
+                          (restart_resend_q && restart_node_q == offer_new_target_q) ||
                           new_target_probing;
     for (int r = REQUESTS - 1; r >= 0; r--) begin
       if (request_valid_q[r] && request_target_q[r] == event_node) begin
@@ -732,7 +689,7 @@ module tringa_retry_control (
         request_free       = 1'b1;
         request_free_index = 1'(r);
       end
-      if (request_valid_q[r] && request_wait_q[r] == '0) begin
+      if (request_valid_q[r] && request_wait_q[r] == '0 && peer_synced[request_target_q[r]]) begin
         request_ready       = 1'b1;
         request_ready_index = 1'(r);
       end
@@ -750,7 +707,7 @@ module tringa_retry_control (
     scan_free       = 1'b0;
     scan_free_index = '0;
     for (int r = REQUESTS - 1; r >= 0; r--) begin
-      if (!request_valid_q[r] && !((retry_valid || busy_valid || probe_end || restart_request) &&
+      if (!request_valid_q[r] && !((retry_take || busy_take || probe_end || restart_request) &&
                                    1'(r) == request_free_index)) begin
         scan_free       = 1'b1;
         scan_free_index = 1'(r);
@@ -760,7 +717,18 @@ module tringa_retry_control (
 
   assign scan_timeout    = !sweep_hold && look_live && expired_q[look_slot] && peer_synced[look_target] &&
                            !look_queued && !look_probe_other && !restart_active;
-  assign restart_request = restart_done && restart_count_q != '0;
+  assign restart_request = (restart_done && restart_count_q != '0) || restart_resend_q;
+
+  // A restart's resend waits for a free entry, and a later restart takes
+  // its place. New packets to the peer are marked sent meanwhile, so that
+  // they follow the renumbered ones.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_resend_q <= 1'b0;
+    end else begin
+      restart_resend_q <= restart_request && !request_free && !(restart_valid && restart_ready);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -787,7 +755,7 @@ module tringa_retry_control (
       // A busy answer replaces any request for the target and waits. A
       // tracked target gets the refused packet alone, an untracked one
       // everything from it after BACKOFF.
-      if (busy_valid) begin
+      if (busy_take) begin
         if (event_queued) begin
           request_seq_q[event_index]   <= event_seq;
           request_walk_q[event_index]  <= 1'b0;
@@ -808,7 +776,7 @@ module tringa_retry_control (
 
       // A retry-from is taken only when no resend for the target is under
       // way, and an outstanding probe counts as one
-      if (retry_valid && !event_queued && !engine_on_event && !busy_known && request_free) begin
+      if (retry_take && !event_queued && !engine_on_event && !busy_known && request_free) begin
         request_valid_q[request_free_index]  <= 1'b1;
         request_target_q[request_free_index] <= event_node;
         request_seq_q[request_free_index]    <= event_seq;
@@ -849,7 +817,9 @@ module tringa_retry_control (
         request_wait_q[scan_free_index]   <= '0;
       end
 
-      // Renumbered packets go again from zero once the peer is in step
+      // Renumbered packets go again from zero once the peer is in step. The
+      // entry waits for that, so that packets marked sent meanwhile leave
+      // ahead of any new packet.
       if (restart_active) begin
         for (int r = 0; r < REQUESTS; r++) begin
           if (request_target_q[r] == restart_node_q) begin
@@ -876,6 +846,10 @@ module tringa_retry_control (
   logic       engine_match;
   logic       engine_abort;
   logic [5:0] engine_back;
+  logic [5:0] engine_ahead;
+  logic [4:0] engine_ahead_q;
+  logic       engine_later;
+  logic       engine_skip;
   logic       drop_match;
   logic       drop_start;
   logic       drop_done;
@@ -884,21 +858,37 @@ module tringa_retry_control (
   assign engine_back  = engine_seq_q - look_seq;
   assign engine_match = !sweep_hold && look_live && look_target == engine_target_q && look_seq == engine_seq_q &&
                         peer_synced[look_target];
+
+  // A run carries every held number from its start to the newest. When the
+  // number sought was acknowledged meanwhile, the search goes on from the
+  // nearest held number after it. A packet marked sent during the search
+  // can lie behind the sweep, so the search then restarts its turn.
+  assign engine_ahead = look_seq - engine_seq_q;
+  assign engine_later = look_live && look_target == engine_target_q && peer_synced[look_target] &&
+                        engine_ahead != '0 && !engine_ahead[5] &&
+                        (engine_ahead_q == '0 || engine_ahead[4:0] < engine_ahead_q);
+  assign engine_skip  = new_skip && offer_new_target_q == engine_target_q;
+
   // A packet at the retry limit starts a drop of every packet out to its
   // target, unless a busy echo asked for the resend. That packet waits for
   // its retry timer instead, because copies may still be on the ring.
   assign drop_match = !sweep_hold && look_live && look_target == engine_target_q;
-  assign drop_start = fetch_engine_done && !engine_drop_q && fetch_over_limit && !engine_busy_q && !limit_valid;
+  assign drop_start = fetch_engine_done && !engine_drop_q && fetch_over_limit && !engine_busy_q && !limit_valid &&
+                      valid_q[offer_slot_q];
   assign drop_done  = (engine_state_q == ENGINE_DROP) && !drop_match && engine_steps_q == '0 && !engine_abort;
 
   // A new packet to a target being dropped waits, and is renumbered by the
-  // restart that follows the drop.
-  assign new_hold   = engine_drop_q && offer_new_target_q == engine_target_q;
+  // restart that follows the drop. The hold starts with the fetch that can
+  // find the packet at the limit and lasts into the restart, since a packet
+  // sent in between would go out under both numberings.
+  assign new_hold   = ((engine_drop_q || engine_state_q == ENGINE_FETCH) && offer_new_target_q == engine_target_q) ||
+                      (limit_valid && offer_new_target_q == limit_node) ||
+                      (restart_active && offer_new_target_q == restart_node_q);
 
   // A quiesce ends every resend, since the transmitter takes none until the
   // core reset that must follow it, and the store's ports must go idle.
-  assign engine_abort = (busy_valid && engine_on_event && !engine_drop_q) ||
-                        (restart_active && engine_target_q == restart_node_q) ||
+  assign engine_abort = (busy_take && engine_on_event && !engine_drop_q) ||
+                        (restart_active && engine_target_q == restart_node_q && !engine_drop_q) ||
                         quiesce;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -908,6 +898,7 @@ module tringa_retry_control (
       engine_seq_q    <= '0;
       engine_steps_q  <= '0;
       engine_reach_q  <= '0;
+      engine_ahead_q  <= '0;
       engine_busy_q   <= 1'b0;
       engine_probe_q  <= 1'b0;
       engine_drop_q   <= 1'b0;
@@ -922,6 +913,7 @@ module tringa_retry_control (
         ENGINE_IDLE: begin
           engine_steps_q <= 5'(SLOTS);
           engine_reach_q <= '0;
+          engine_ahead_q <= '0;
           if (request_ready && !restart_active && !quiesce) begin
             engine_target_q <= request_target_q[request_ready_index];
             engine_seq_q    <= request_seq_q[request_ready_index];
@@ -946,11 +938,23 @@ module tringa_retry_control (
         ENGINE_SEARCH: begin
           if (engine_match) begin
             offer_slot_q   <= look_slot;
+            engine_ahead_q <= '0;
             engine_state_q <= ENGINE_FETCH;
+          end else if (engine_skip) begin
+            engine_steps_q <= 5'(SLOTS);
           end else if (engine_steps_q == '0) begin
-            engine_state_q <= ENGINE_IDLE;
+            engine_ahead_q <= '0;
+            if (engine_ahead_q != '0 && !engine_probe_q) begin
+              engine_seq_q   <= engine_seq_q + 6'(engine_ahead_q);
+              engine_steps_q <= 5'(SLOTS);
+            end else begin
+              engine_state_q <= ENGINE_IDLE;
+            end
           end else if (!sweep_hold) begin
             engine_steps_q <= engine_steps_q - 5'd1;
+            if (engine_later) begin
+              engine_ahead_q <= engine_ahead[4:0];
+            end
           end
         end
         ENGINE_FETCH: begin
@@ -962,14 +966,14 @@ module tringa_retry_control (
               engine_drop_q  <= 1'b1;
               engine_state_q <= ENGINE_DROP;
             end else begin
-              engine_state_q <= fetch_over_limit ? ENGINE_IDLE : ENGINE_OFFER;
+              engine_state_q <= (fetch_over_limit && valid_q[offer_slot_q]) ? ENGINE_IDLE : ENGINE_OFFER;
             end
           end
         end
         ENGINE_OFFER: begin
           engine_steps_q <= 5'(SLOTS);
           if (!valid_q[offer_slot_q]) begin
-            engine_state_q <= ENGINE_IDLE;
+            engine_state_q <= engine_probe_q ? ENGINE_IDLE : ENGINE_SEARCH;
           end else if (resend_take) begin
             engine_seq_q   <= engine_seq_q + 6'd1;
             engine_state_q <= engine_probe_q ? ENGINE_IDLE : ENGINE_SEARCH;
@@ -1096,6 +1100,11 @@ module tringa_retry_control (
   assign renumber_write = (restart_state_q == RESTART_RENUMBER) && (restart_steps_q != '0) && !sweep_hold &&
                           valid_q[look_slot] && look_target == restart_node_q;
   assign renumber_seq   = look_seq - restart_next_q + 6'(restart_count_q);
+
+  // Renumbering needs the held numbers in one unbroken range. A drop frees
+  // its packets in slot order, so a restart of its target lets it finish
+  // before the count starts.
+  assign restart_drop_wait = engine_drop_q && engine_target_q == restart_node_q;
   assign restart_done   = (restart_state_q == RESTART_TABLE) && (table_state_q == TABLE_RESTART) && !store_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1120,7 +1129,7 @@ module tringa_retry_control (
           if (restart_steps_q == '0) begin
             restart_steps_q <= 5'(SLOTS);
             restart_state_q <= RESTART_RENUMBER;
-          end else if (!sweep_hold) begin
+          end else if (!sweep_hold && !restart_drop_wait) begin
             restart_steps_q <= restart_steps_q - 5'd1;
             if (valid_q[look_slot] && look_target == restart_node_q) begin
               restart_count_q <= restart_count_q + 5'd1;
@@ -1197,18 +1206,20 @@ module tringa_retry_control (
         expired_q[offer_slot_q] <= 1'b0;
       end
 
-      if (free_by_ack) begin
-        valid_q[look_slot] <= 1'b0;
+      for (int i = 0; i < SLOTS; i++) begin
+        if (ack_free[i]) begin
+          valid_q[i] <= 1'b0;
+        end
       end
       if (free_by_limit) begin
         valid_q[offer_slot_q] <= 1'b0;
       end
 
       // A busy target beyond the table is neither limited nor probed
-      if (busy_valid && busy_known) begin
+      if (busy_take && busy_known) begin
         busy_seq_q[busy_known_index]   <= event_seq;
         busy_level_q[busy_known_index] <= busy_level;
-      end else if (busy_valid && busy_spare) begin
+      end else if (busy_take && busy_spare) begin
         busy_valid_q[busy_spare_index] <= 1'b1;
         busy_peer_q[busy_spare_index]  <= event_node;
         busy_seq_q[busy_spare_index]   <= event_seq;
@@ -1262,20 +1273,23 @@ module tringa_retry_control (
   assign idle = (engine_state_q == ENGINE_IDLE) && !restart_active && (table_state_q == TABLE_IDLE) &&
                 (admit_state_q == ADMIT_IDLE) && !fetch_request && (fetch_pending_q == '0) && !bump_valid_q;
 
-  // Once idle in a quiesce, the store stays idle until reset
+  // Once idle in a quiesce with no slot reserved, the store starts no new
+  // work until reset. A hand-off that was under way when the quiesce came
+  // still commits through the table, so the store is held to this only
+  // after its slot is committed.
   logic quiesce_idle_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       quiesce_idle_q <= 1'b0;
     end else begin
-      quiesce_idle_q <= quiesce && (idle || quiesce_idle_q);
+      quiesce_idle_q <= quiesce && ((idle && reserved_q == '0 && !check_valid) || quiesce_idle_q);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst_n && quiesce_idle_q) begin
-      quiesce_held: assert (idle);
+      quiesce_held: assert (idle && !allocate && !commit_valid);
     end
   end
 
