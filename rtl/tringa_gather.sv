@@ -107,6 +107,7 @@ module tringa_gather
   logic [3:0]   intake_be;
   logic [31:0]  intake_data;
   logic         intake_alone;
+  logic         intake_strict;
   logic         intake_stall;
   logic         spill_busy;
 
@@ -120,22 +121,24 @@ module tringa_gather
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      intake_valid <= 1'b0;
-      intake_node  <= '0;
-      intake_line  <= '0;
-      intake_word  <= '0;
-      intake_be    <= '0;
-      intake_data  <= '0;
-      intake_alone <= 1'b0;
+      intake_valid  <= 1'b0;
+      intake_node   <= '0;
+      intake_line   <= '0;
+      intake_word   <= '0;
+      intake_be     <= '0;
+      intake_data   <= '0;
+      intake_alone  <= 1'b0;
+      intake_strict <= 1'b0;
     end else if (!intake_stall) begin
-      intake_valid <= write_valid & write_ready;
+      intake_valid  <= write_valid & write_ready;
       if (write_valid && write_ready) begin
-        intake_node  <= write_node;
-        intake_line  <= write_line_address;
-        intake_word  <= write_word;
-        intake_be    <= write_be;
-        intake_data  <= write_data;
-        intake_alone <= ~write_gather | write_strict;
+        intake_node   <= write_node;
+        intake_line   <= write_line_address;
+        intake_word   <= write_word;
+        intake_be     <= write_be;
+        intake_data   <= write_data;
+        intake_alone  <= ~write_gather | write_strict;
+        intake_strict <= write_strict;
       end
     end
   end
@@ -158,9 +161,11 @@ module tringa_gather
   assign open_full    = &open_mask;
   assign open_expired = open_age >= gather_timeout;
 
-  // A slot that is about to close takes no more data. The intake stage is
-  // empty while a flush sweeps, so a flush close never meets a write.
+  // A slot that is about to close takes no more data, and a STRICT write
+  // never merges. The intake stage is empty while a flush sweeps, so a
+  // flush close never meets a write.
   assign intake_same = intake_valid
+                     & ~intake_strict
                      & open_valid
                      & ~close_pending
                      & ~open_full
