@@ -376,11 +376,18 @@ The source acts on echoes and timers as follows:
 
 * ECHO_RETRYc with number r: acknowledge r - 1 and resend from r in order.
   The echo is ignored while a resend to that target is queued or running.
+  A resend run carries every held number from its start to the newest, in
+  order, and skips a number acknowledged meanwhile.
 * ECHO_BUSYc with number r: acknowledge r - 1 and treat the target as busy
   (below). The busy echo replaces any resend queued or running for that
   target.
-* An acknowledgement or echo whose number is outside the window of
-  unacknowledged packets is ignored.
+* An acknowledgement, busy or retry echo counts only when its number is
+  that of a packet of its class sent to that target and not yet
+  acknowledged. Any other is ignored, and frees, resends and probes
+  nothing. This includes a retry echo for the number after the newest sent,
+  whose implied acknowledgement the retry timer then recovers. Every
+  acknowledgement and echo is compared with all 24 slots in the cycle it
+  arrives, so none is dropped or deferred at any arrival rate.
 * Retry timer. The timer of each class works in steps of RETRY_TIME / 2, so
   a packet times out between 1 and 1.5 times RETRY_TIME after it was last
   sent. The source then resends from the oldest unacknowledged packet of
@@ -394,9 +401,10 @@ The source acts on echoes and timers as follows:
   been sent, or marked sent, is dropped and its slot freed. Each is reported
   lost on its own: STATUS.LOST_REQUEST is set, LOST_COUNT counts it,
   LOST_INFO names its target and class, and a read request's loss goes to
-  its tracker (section 2.4). New packets to that target wait while the drop
-  runs. The pair is then restarted. Packets that were never sent are not
-  dropped, and the restart renumbers them.
+  its tracker (section 2.4). New packets of that class wait from the fetch
+  that finds the limit until the restart has renumbered them. The pair is
+  then restarted. Packets that were never sent are not dropped, and the
+  restart renumbers them.
 
 Every resend counts toward RETRY_LIMIT, the resend after a busy echo
 included. When a busy echo brings a packet to the limit, nothing is resent,
@@ -409,9 +417,10 @@ acknowledgements were lost can be reported lost and still have arrived.
 A pair restart clears the sequence state for the peer in both directions
 and both classes, renumbers from 0 in their order the packets still held
 for it in both classes, and starts a new round of the reset handshake
-(section 3.4). After the handshake the renumbered packets go again on the
-target's retry echo or on the retry timer, and new packets to the target
-may leave before them.
+(section 3.4). The resend from 0 of the renumbered packets waits until the
+target is in step again, and new packets to the target follow it in order.
+A restart of a peer whose drop is running starts when the drop ends, and
+echoes from a peer are ignored while its restart runs.
 
 Up to four busy targets are tracked per class. On ECHO_BUSYc r from a
 tracked target t, the source waits a backoff and then resends packet r
