@@ -348,8 +348,13 @@ GATHER = 1, STRICT = 0          Writes to one line merge into one gather
                                 read request flushes it (specification,
                                 section 2.5). A slot that is not full leaves
                                 as a masked write.
-GATHER = 0 or STRICT = 1        Every data phase is sent at once as its own
-                                masked write.
+GATHER = 0, STRICT = 0          Every data phase is sent at once as its own
+                                masked write. A data phase to the line of
+                                the open gather slot merges into that slot,
+                                and the slot is sent at once.
+STRICT = 1                      Every data phase is sent at once as its own
+                                masked write, alone. The open gather slot is
+                                sent first.
 ==============================  ============================================
 
 A write also discards any copy of its line held by the read engine (section

@@ -180,10 +180,12 @@ late response fills the next request's slot.
 The stream buffers hold 32 gather slots of 64 bytes, which are used as a
 ring. At most one slot is open at a time. A write to the node and line of
 the open slot merges into it, using the macro's bit mask for its byte
-enables, and a byte-valid mask of 64 bits per slot is kept in flops. The open
-slot is closed when it is full, when the next remote write goes to another
-line, GATHER_TIMEOUT cycles after its first write, at once in a window
-without GATHER or with STRICT, and when a read request needs it. Closed slots
+enables, and a byte-valid mask of 64 bits per slot is kept in flops. A write
+through a STRICT window never merges. It closes the open slot and takes a
+slot of its own. The open slot is closed when it is full, when the next
+remote write goes to another line or comes through a STRICT window,
+GATHER_TIMEOUT cycles after its first write, at once in a window without
+GATHER or with STRICT, and when a read request needs it. Closed slots
 are handed to the transmitter in ring order. A full slot becomes a line write
 and a partial slot a masked write with its byte mask. When the oldest slot
 not yet handed over is closed, it is offered to the transmitter 9 cycles
