@@ -1566,6 +1566,7 @@ module tringa_tb;
                       32'h0000_7140 + 4 * word, host_memory_read(32'h0000_7140 + 4 * word), data[word]));
     end
     check_far_memory("ring input reset with rin_clk stopped");
+    retry_store_restarts();
   endtask
 
   task automatic run_reset_chip();
@@ -2040,6 +2041,7 @@ module tringa_tb;
     wait_until_quiet(8000, "errors drain");
     check_far_memory("errors");
     check(u_ring.bad_crc_seen == 0, "bad CRC from the node under test");
+    retry_store_echoes();
   endtask
 
   // --------------------------------------------------------------------------
@@ -3167,6 +3169,424 @@ module tringa_tb;
   // ==========================================================================
   // Repairs of release 1.2: retry store
   // ==========================================================================
+
+  // A node outside MEMBERS besides OUTSIDE_NODE, served by the ring model
+  localparam int SECOND_OUTSIDE_NODE = 27;
+
+  // Far line of a plain window that the retry store cases map
+  function automatic logic [31:0] store_line(input int window, input int line);
+    return {16'h0B00 + 16'(window), 16'(64 * line)};
+  endfunction
+
+  task automatic wait_delivered(input int node, input logic [31:0] line_address, input int limit);
+    int waited;
+    waited = 0;
+    while (deliveries(node, line_address) == 0 && waited < limit) begin
+      cycles(10);
+      waited += 10;
+    end
+  endtask
+
+  // Single writes to a node that takes every packet and acknowledges none.
+  // The first 24 fill retry store 0, so the next two wait at its intake
+  // until the retry limit drops the 24. They are handed over while the drop
+  // runs, wait for the pair restart, and then leave once with new numbers.
+  task automatic drop_meets_new_writes();
+    logic [31:0] lost;
+    logic [31:0] status;
+    int          first;
+    int          mark;
+    int          written;
+    int          count;
+    int          undelivered;
+    int          position;
+    logic [31:0] previous;
+    longint      notice;
+
+    map(40, OTHER_NODE, 16'h0B28, ENTRY_WRITABLE);
+    wait_until_quiet(12000, "before the drop with new writes");
+    write_register(RETRY_TIME, 32'd300);
+    write_register(RETRY_LIMIT, 32'd1);
+    write_register(STATUS, 32'h7FF);
+    write_register(LOST_COUNT, 0);
+    first = u_ring.writes.size();
+    mark = u_ring.notices;
+    u_ring.withhold_acks[2 * OTHER_NODE] = 1;
+    for (written = 0; written < 26; written++) begin
+      u_host.write_word(window_address(40) + 64 * written, 32'hD5A0_0000 + written);
+    end
+    wait_notice(mark, "drop with new writes");
+    notice = u_ring.last_notice_time;
+    u_ring.withhold_acks[2 * OTHER_NODE] = 0;
+
+    // The two writes may wait out a retry timeout after the answer
+    wait_delivered(OTHER_NODE, store_line(40, written - 1), 4000);
+    cycles(500);
+    wait_until_quiet(12000, "after the drop with new writes");
+
+    // Each write lands at most once, and one that never landed is reported lost
+    undelivered = 0;
+    for (int line = 0; line < written; line++) begin
+      count = deliveries(OTHER_NODE, store_line(40, line));
+      check(count <= 1, $sformatf("drop with new writes: write %0d of %0d delivered %0d times", line, written,
+                                  count));
+      if (count == 0) undelivered++;
+    end
+    read_register(LOST_COUNT, lost);
+    check(undelivered <= lost, $sformatf("drop with new writes: %0d writes never delivered, %0d reported lost",
+                                         undelivered, lost));
+    for (int line = 24; line < written; line++) begin
+      check(deliveries(OTHER_NODE, store_line(40, line)) == 1,
+            $sformatf("drop with new writes: write %0d, held at the intake by the full store, delivered %0d times",
+                      line, deliveries(OTHER_NODE, store_line(40, line))));
+    end
+    read_register(HSTATUS, status);
+    check(status[HSTATUS_WRITE_REFUSED] == 0, "drop with new writes: a write was refused");
+
+    // After the restart the writes leave numbered from 0 in their order
+    position = 0;
+    for (int index = first; index < u_ring.writes.size(); index++) begin
+      if (u_ring.writes[index].node != OTHER_NODE || u_ring.writes[index].arrival <= notice) continue;
+      check(u_ring.writes[index].number == position,
+            $sformatf("drop with new writes: delivery %0d after the restart numbered %0d", position,
+                      u_ring.writes[index].number));
+      if (position > 0) begin
+        check(u_ring.writes[index].address > previous,
+              $sformatf("drop with new writes: line %h delivered after line %h", u_ring.writes[index].address,
+                        previous));
+      end
+      previous = u_ring.writes[index].address;
+      position++;
+    end
+    check(position > 0, "drop with new writes: nothing delivered after the restart");
+    $display("reset_rin: %0d writes across a drop at the retry limit, %0d lost, %0d delivered after the restart",
+             written, lost, position);
+
+    write_register(RETRY_TIME, 32'd800);
+    write_register(RETRY_LIMIT, 32'd8);
+    write_register(STATUS, 32'h7FF);
+    write_register(LOST_COUNT, 0);
+  endtask
+
+  // A node acknowledges every write that it has taken and sends its reset
+  // notice a few idles later. The acknowledgement takes full effect, so the
+  // node under test holds nothing to renumber, and its next write is 0.
+  // The idles put the notice at several points of the acknowledgement's
+  // sweep of the retry store.
+  task automatic acknowledge_before_notice();
+    int     words[6];
+    int     idles[6];
+    int     line;
+    int     first_line;
+    int     first;
+    int     number;
+    int     waited;
+    longint restarted;
+
+    words = '{2, 3, 4, 5, 6, 4};
+    idles = '{1, 3, 5, 8, 12, 20};
+    map(41, FAR_NODE, 16'h0B29, ENTRY_WRITABLE);
+    write_register(RETRY_TIME, 32'd1200);
+    line = 0;
+    foreach (words[trial]) begin
+      wait_until_quiet(12000, "before an acknowledgement ahead of a notice");
+      first_line = line;
+      first = u_ring.writes.size();
+      u_ring.withhold_acks[2 * FAR_NODE] = 1;
+      for (int word = 0; word < words[trial]; word++) begin
+        u_host.write_word(window_address(41) + 64 * line, 32'hD6A0_0000 + line);
+        line++;
+      end
+      waited = 0;
+      while (u_ring.writes.size() < first + words[trial] && waited < 2000) begin
+        cycles(10);
+        waited += 10;
+      end
+      check(u_ring.writes.size() == first + words[trial],
+            $sformatf("acknowledgement ahead of a notice: %0d of %0d writes arrived", u_ring.writes.size() - first,
+                      words[trial]));
+      number = u_ring.writes[u_ring.writes.size() - 1].number;
+      restarted = u_ring.now();
+      u_ring.acknowledge_then_restart(FAR_NODE, number, idles[trial], 40 + trial);
+      waited = 0;
+      while (u_ring.resync_received_time[FAR_NODE] < restarted && waited < 4000) begin
+        cycles(10);
+        waited += 10;
+      end
+      check(u_ring.resync_received_time[FAR_NODE] >= restarted,
+            $sformatf("acknowledgement ahead of a notice: notice %0d idles after ECHO_ACK0 %0d not answered",
+                      idles[trial], number));
+
+      // Next write after the answer
+      cycles(100);
+      u_host.write_word(window_address(41) + 64 * line, 32'hD6A0_0000 + line);
+      line++;
+      wait_until_quiet(12000, "after an acknowledgement ahead of a notice");
+      for (int index = first_line; index < line - 1; index++) begin
+        check(deliveries(FAR_NODE, store_line(41, index)) == 1,
+              $sformatf("%0d writes acknowledged %0d idles before a notice: write %0d delivered %0d times",
+                        words[trial], idles[trial], index - first_line, deliveries(FAR_NODE, store_line(41, index))));
+      end
+      check(deliveries(FAR_NODE, store_line(41, line - 1)) == 1 &&
+            u_ring.writes[u_ring.writes.size() - 1].address == store_line(41, line - 1) &&
+            u_ring.writes[u_ring.writes.size() - 1].number == 0,
+            $sformatf("%0d writes acknowledged %0d idles before a notice: next write delivered %0d times, last delivery line %h numbered %0d",
+                      words[trial], idles[trial], deliveries(FAR_NODE, store_line(41, line - 1)),
+                      u_ring.writes[u_ring.writes.size() - 1].address, u_ring.writes[u_ring.writes.size() - 1].number));
+    end
+    write_register(RETRY_TIME, 32'd800);
+    write_register(STATUS, 32'h7FF);
+  endtask
+
+  // A resend run from a retry echo carries a write marked sent during the
+  // run. An acknowledgement covering part of the run arrives while it goes
+  // on, and a write handed over after the run must still leave behind the
+  // marked one, so the far node sees no gap.
+  task automatic acknowledge_during_resend();
+    int          first;
+    int          oldest;
+    int          duplicates;
+    int          gaps;
+    int          waited;
+    logic [31:0] marked;
+    logic [31:0] later;
+
+    map(42, FAR_NODE, 16'h0B2A, ENTRY_WRITABLE);
+    wait_until_quiet(12000, "before an acknowledgement during a resend");
+    write_register(RETRY_TIME, 32'd6000);
+    gaps = u_ring.gaps;
+    first = u_ring.writes.size();
+    u_ring.withhold_acks[2 * FAR_NODE] = 1;
+    for (int line = 0; line < 12; line++) u_host.write_word(window_address(42) + 64 * line, 32'hDCA0_0000 + line);
+    waited = 0;
+    while (u_ring.writes.size() < first + 12 && waited < 3000) begin
+      cycles(10);
+      waited += 10;
+    end
+    check(u_ring.writes.size() == first + 12, "acknowledgement during a resend: the twelve writes did not arrive");
+    oldest = u_ring.writes[first].number;
+
+    // Resend from the oldest; a new write once the first resend is in
+    duplicates = u_ring.duplicates;
+    waited = 0;
+    u_ring.queue_echo(FAR_NODE, ECHO_RETRY0, oldest);
+    while (u_ring.duplicates == duplicates && waited < 6000) begin
+      cycles(1);
+      waited++;
+    end
+    u_host.write_word(window_address(42) + 64 * 12, 32'hDCA0_000C);
+
+    // Acknowledge the first seven while the resend is at the fourth
+    while (u_ring.duplicates < duplicates + 3 && waited < 6000) begin
+      cycles(1);
+      waited++;
+    end
+    u_ring.queue_echo(FAR_NODE, ECHO_ACK0, (oldest + 6) & 63);
+    cycles(900);
+    u_host.write_word(window_address(42) + 64 * 13, 32'hDCA0_000D);
+    cycles(600);
+    u_ring.withhold_acks[2 * FAR_NODE] = 0;
+    u_ring.pending_acks[2 * FAR_NODE] = 1;
+    u_ring.pending_since[2 * FAR_NODE] = u_ring.now() - 1000;
+    wait_until_quiet(12000, "after an acknowledgement during a resend");
+
+    marked = store_line(42, 12);
+    later = store_line(42, 13);
+    check(u_ring.gaps == gaps,
+          $sformatf("acknowledgement during a resend: %0d gaps at the far node, a write left ahead of the one marked sent during the resend",
+                    u_ring.gaps - gaps));
+    check(deliveries(FAR_NODE, marked) == 1 && deliveries(FAR_NODE, later) == 1,
+          $sformatf("acknowledgement during a resend: write marked sent delivered %0d times, the next %0d times",
+                    deliveries(FAR_NODE, marked), deliveries(FAR_NODE, later)));
+    write_register(RETRY_TIME, 32'd800);
+  endtask
+
+  // Retry limits across the register's width: a write to a node that takes
+  // nothing leaves once and is resent as often as RETRY_LIMIT reads back
+  task automatic retry_limit_range();
+    int          limits[5];
+    logic [31:0] limit;
+    logic [31:0] lost;
+    int          sends;
+    int          notices;
+    int          mark;
+    int          settled;
+    int          waited;
+
+    limits = '{1, 3, 16, 17, 31};
+    write_register(RETRY_TIME, 32'd100);
+    wait_until_quiet(8000, "before the retry limit range");
+    foreach (limits[index]) begin
+      write_register(RETRY_LIMIT, limits[index]);
+      read_register(RETRY_LIMIT, limit);
+      write_register(STATUS, 32'h7FF);
+      write_register(LOST_COUNT, 0);
+      sends = u_ring.unmarked_sends[ABSENT_NODE];
+      u_host.write_word(window_address(16) + 64 * (8 + index), 32'hD1A0_0000 + index);
+      lost = 0;
+      waited = 0;
+      while (lost == 0 && waited < 200 * (limits[index] + 2)) begin
+        cycles(40);
+        waited += 40;
+        read_register(LOST_COUNT, lost);
+      end
+
+      // Two more timeouts without a send
+      cycles(300);
+      sends = u_ring.unmarked_sends[ABSENT_NODE] - sends;
+      $display("errors: RETRY_LIMIT %0d reads back %0d, %0d sends before the loss", limits[index], limit, sends);
+      check(lost == 1, $sformatf("RETRY_LIMIT %0d: LOST_COUNT %0d after one write to an absent node", limits[index],
+                                 lost));
+      check(sends == 1 + int'(limit),
+            $sformatf("RETRY_LIMIT %0d reads back %0d: write to an absent node sent %0d times, expected %0d",
+                      limits[index], limit, sends, 1 + limit));
+    end
+
+    // A member that takes nothing and answers no notice: the limit also
+    // sets the rounds of notices that the pair restart starts
+    map(51, FAR_NODE, 16'h0B33, ENTRY_WRITABLE);
+    write_register(RETRY_LIMIT, 32'd17);
+    read_register(RETRY_LIMIT, limit);
+    sends = u_ring.unmarked_sends[FAR_NODE];
+    notices = u_ring.notices;
+    u_ring.withhold_acks[2 * FAR_NODE] = 1;
+    u_ring.hold_resync[FAR_NODE] = 1;
+    u_host.write_word(window_address(51), 32'hD1B0_0000);
+    waited = 0;
+    while (u_ring.notices == notices && waited < 200 * (int'(limit) + 2)) begin
+      cycles(10);
+      waited += 10;
+    end
+    sends = u_ring.unmarked_sends[FAR_NODE] - sends;
+    check(sends == 1 + int'(limit),
+          $sformatf("RETRY_LIMIT 17 reads back %0d: write to a member that takes nothing sent %0d times, expected %0d",
+                    limit, sends, 1 + limit));
+
+    // Rounds counted until the notices stop
+    settled = 0;
+    while (settled < 600 && waited < 400 * (int'(limit) + 6)) begin
+      mark = u_ring.notices;
+      cycles(10);
+      waited += 10;
+      settled = (u_ring.notices == mark) ? settled + 10 : 0;
+    end
+    $display("errors: RETRY_LIMIT reads back %0d, %0d sends and %0d rounds of notices to a silent member", limit,
+             sends, u_ring.notices - notices);
+    check(u_ring.notices - notices == int'(limit),
+          $sformatf("RETRY_LIMIT 17 reads back %0d: %0d rounds of notices to a member that never answers", limit,
+                    u_ring.notices - notices));
+    u_ring.withhold_acks[2 * FAR_NODE] = 0;
+    u_ring.release_resync(FAR_NODE);
+
+    write_register(RETRY_LIMIT, 32'd3);
+    write_register(RETRY_TIME, 32'd500);
+    write_register(STATUS, 32'h7FF);
+    write_register(LOST_COUNT, 0);
+    wait_until_quiet(8000, "after the retry limit range");
+  endtask
+
+  // Four nodes each take one write and acknowledge it, the echoes one idle
+  // apart. Every acknowledgement frees its slot, so nothing is resent.
+  task automatic acknowledgements_back_to_back();
+    int          nodes[4];
+    int          numbers[4];
+    int          duplicates;
+    logic [31:0] retries;
+    int          waited;
+
+    nodes = '{FAR_NODE, OTHER_NODE, OUTSIDE_NODE, SECOND_OUTSIDE_NODE};
+    write_register(RETRY_TIME, 32'd1000);
+    foreach (nodes[index]) begin
+      map(43 + index, nodes[index], 16'h0B00 + 16'(43 + index), ENTRY_WRITABLE);
+      u_ring.serves[nodes[index]] = 1;
+    end
+    wait_until_quiet(8000, "before four acknowledgements");
+    duplicates = u_ring.duplicates;
+    read_register(RETRY_COUNT, retries);
+    foreach (nodes[index]) begin
+      u_ring.withhold_acks[2 * nodes[index]] = 1;
+      u_host.write_word(window_address(43 + index), 32'hD8A0_0000 + index);
+    end
+    foreach (nodes[index]) begin
+      wait_delivered(nodes[index], store_line(43 + index, 0), 2000);
+      numbers[index] = u_ring.expect_number[2 * nodes[index]] - 1;
+    end
+    foreach (nodes[index]) begin
+      u_ring.queue_echo(nodes[index], ECHO_ACK0, numbers[index] & 63);
+      u_ring.withhold_acks[2 * nodes[index]] = 0;
+    end
+
+    // Past the latest timeout of 1.5 x RETRY_TIME
+    cycles(1800);
+    foreach (nodes[index]) begin
+      check(deliveries(nodes[index], store_line(43 + index, 0)) == 1,
+            $sformatf("four acknowledgements: write to node %0d delivered %0d times", nodes[index],
+                      deliveries(nodes[index], store_line(43 + index, 0))));
+    end
+    check(u_ring.duplicates == duplicates,
+          $sformatf("four acknowledgements one idle apart: %0d writes resent", u_ring.duplicates - duplicates));
+    expect_register(RETRY_COUNT, retries, 32'hFFFF_FFFF, "four acknowledgements one idle apart, RETRY_COUNT");
+    write_register(RETRY_TIME, 32'd500);
+  endtask
+
+  // Three writes that the node takes and acknowledges, then one that it
+  // loses, then an echo whose number is outside the window of
+  // unacknowledged packets. The echo changes nothing, the retry timer
+  // resends the lost write, and the next write leaves as usual.
+  task automatic echo_outside_window(input int node, input int window, input int command, input int offset);
+    int          expected;
+    int          injected;
+    int          waited;
+    string       what;
+
+    what = $sformatf("%s outside the window from node %0d", command_name(command), node);
+    map(window, node, 16'h0B00 + 16'(window), ENTRY_WRITABLE);
+    for (int line = 0; line < 3; line++) u_host.write_word(window_address(window) + 64 * line, 32'hD7A0_0000 + line);
+    wait_until_quiet(8000, what);
+
+    expected = u_ring.expect_number[2 * node];
+    injected = u_ring.lost_injected;
+    u_ring.lose_next_dut_packet = 1;
+    u_host.write_word(window_address(window) + 64 * 3, 32'hD7A0_0003);
+    waited = 0;
+    while (u_ring.lost_injected == injected && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    u_ring.queue_echo(node, command, (expected + offset) & 63);
+    wait_delivered(node, store_line(window, 3), 2500);
+    check(deliveries(node, store_line(window, 3)) == 1,
+          $sformatf("%s %0d for node %0d, newest sent %0d: the lost write was delivered %0d times", command_name(command),
+                    (expected + offset) & 63, node, expected, deliveries(node, store_line(window, 3))));
+
+    u_host.write_word(window_address(window) + 64 * 4, 32'hD7A0_0004);
+    wait_delivered(node, store_line(window, 4), 1000);
+    check(deliveries(node, store_line(window, 4)) == 1,
+          $sformatf("%s %0d for node %0d: the next write was delivered %0d times", command_name(command),
+                    (expected + offset) & 63, node, deliveries(node, store_line(window, 4))));
+    wait_until_quiet(8000, what);
+  endtask
+
+  task automatic retry_store_restarts();
+    drop_meets_new_writes();
+    acknowledge_before_notice();
+    acknowledge_during_resend();
+  endtask
+
+  task automatic retry_store_echoes();
+    logic [31:0] lost;
+
+    retry_limit_range();
+    acknowledgements_back_to_back();
+    read_register(LOST_COUNT, lost);
+    echo_outside_window(FAR_NODE, 47, ECHO_ACK0, 10);
+    echo_outside_window(OTHER_NODE, 48, ECHO_RETRY0, 8);
+    echo_outside_window(OUTSIDE_NODE, 49, ECHO_BUSY0, 20);
+    echo_outside_window(SECOND_OUTSIDE_NODE, 50, ECHO_BUSY0, -3);
+    expect_register(LOST_COUNT, lost, 32'hFFFF_FFFF, "echoes outside the window, LOST_COUNT");
+    u_ring.serves[OUTSIDE_NODE] = 0;
+    u_ring.serves[SECOND_OUTSIDE_NODE] = 0;
+  endtask
 
   // ==========================================================================
   // Repairs of release 1.2: transmitter

@@ -1223,6 +1223,46 @@ module tringa_tb_ring (
   // Stimulus for the repairs of release 1.2: retry store
   // ==========================================================================
 
+  // Requests leaving the node under test with PASSED clear, per target. A
+  // packet that goes round comes back marked, so each count is a number of
+  // sends, also for a node that takes nothing.
+  int          unmarked_sends[64];
+  int          watch_position;
+  logic [15:0] watch_first;
+
+  initial begin
+    foreach (unmarked_sends[node]) unmarked_sends[node] = 0;
+    watch_position = 0;
+    watch_first = '0;
+  end
+
+  always @(negedge rout_clk) begin
+    if (!rout_flag) begin
+      watch_position = 0;
+    end else begin
+      if (watch_position == 0) watch_first = rout_data;
+      if (watch_position == 1 && int'(rout_data[5:0]) == LOCAL_NODE && !watch_first[15] &&
+          is_request(int'(rout_data[15:12]))) begin
+        unmarked_sends[watch_first[5:0]]++;
+      end
+      watch_position++;
+    end
+  end
+
+  // An acknowledgement echo, then a reset notice from the same node a
+  // given number of idles after the echo's last symbol
+  task automatic acknowledge_then_restart(input int node, input int number, input int idles, input int round);
+    longint queued;
+    queued = now();
+    queue_echo(node, ECHO_ACK0, number);
+
+    // Symbols change on the falling edge, so the notice is queued half a
+    // cycle ahead of the edge on which it is to start
+    while (sent_time_of[ECHO_ACK0] < queued) @(posedge rin_clk);
+    repeat (2 + idles) @(posedge rin_clk);
+    restart_node(node, round);
+  endtask
+
   // ==========================================================================
   // Stimulus for the repairs of release 1.2: transmitter
   // ==========================================================================
