@@ -776,11 +776,11 @@ module tringa_tb;
     expect_register(CONTROL, LOCAL_NODE | (32'd1 << CONTROL_ENABLE), 32'h0000_033F, "CONTROL");
     expect_register(MEMBERS_LO, MEMBERS, 32'hFFFF_FFFF, "MEMBERS_LO");
 
-    // The passing fill keeps the input full. Line writes leave in the holes
-    // of the responses, and read requests, which find no hole, leave through
-    // the go bit; short fairness timers keep that wait short.
-    write_register(FAIR_WAIT, 32'd64);
-    write_register(RING_TURN, 32'd64);
+    // Every register stays at its reset value. The passing fill keeps the
+    // input full, so line writes leave in the holes of the responses and
+    // read requests, which find no hole, leave through the go bit.
+    expect_register(FAIR_WAIT, 32'd256, 32'h0000_FFFF, "FAIR_WAIT");
+    expect_register(RING_TURN, 32'd800, 32'h0000_FFFF, "RING_TURN");
     u_ring.passing_mode = 1;
     u_ring.passing_limit = 2;
     u_ring.data_spacing = 38;
@@ -1121,6 +1121,8 @@ module tringa_tb;
     bist_status(done, failed);
     check(done == 9'h000, $sformatf("done bits %b after TAP resets in traffic", done));
     check_far_memory("bist_abort, TAP resets in traffic", 16'h0200);
+    bist_running_flag();
+    bist_in_write_traffic();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1299,6 +1301,7 @@ module tringa_tb;
     data_before_resync();
     stale_resync_before_notice();
     check_far_memory("reset_core, peers out of step", 16'h0200);
+    echo_after_piggyback();
   endtask
 
   task automatic run_reset_rin();
@@ -1739,6 +1742,8 @@ module tringa_tb;
     u_host.monitor = 1;
     wait_core_ready("second chip reset");
     expect_register(HSTATUS, 0, 32'h0000_0007, "HSTATUS after an ignored cycle");
+    reserved_commands();
+    broadcast_forwarded();
   endtask
 
   // --------------------------------------------------------------------------
@@ -3179,6 +3184,212 @@ module tringa_tb;
   // ==========================================================================
   // Repairs of release 1.2: receiver, test port and workload
   // ==========================================================================
+
+  // Lines 0 and 1 of a four-line request arrive, a masked write carries
+  // their acknowledgement, line 2 arrives about when that write starts and
+  // line 3 after it ends. With two responses waiting, no lone ECHO_ACK1 may
+  // leave before ECHO_DELAY after line 2. Line 2 is moved a cycle at a time
+  // across the start of the write.
+  task automatic echo_after_piggyback();
+    logic [31:0] value;
+    longint      line2_sent;
+    int          echoes;
+    int          writes;
+    int          waited;
+    int          far_retry;
+
+    // The far node's retry timer must outlast the echo delay
+    far_retry = u_ring.retry_time;
+    u_ring.retry_time = 4000;
+    write_register(ECHO_DELAY, 32'd1500);
+    u_ring.park_responses = 1;
+    for (int offset = 6; offset <= 18; offset++) begin
+      u_host.read_word(window_address(5) + 32'h400 * offset + 32'h4000, value);
+      waited = 0;
+      while ((u_ring.parked.size() < 4 || u_ring.held_count(FAR_NODE, 1) > 0) && waited < 3000) begin
+        cycles(10);
+        waited += 10;
+      end
+      check(u_ring.parked.size() == 4, $sformatf("%0d responses to a four-line read", u_ring.parked.size()));
+      u_ring.release_one_parked();
+      u_ring.release_one_parked();
+      cycles(100);
+
+      echoes = u_ring.received[ECHO_ACK1];
+      writes = u_ring.received[MASKED_WRITE];
+      write_bytes(window_address(6) + 32'h40 * offset, pattern(1, offset, 0), 4'hF);
+      cycles(offset);
+      u_ring.release_one_parked();
+      line2_sent = cycle();
+      waited = 0;
+      while (u_ring.received[MASKED_WRITE] == writes && waited < 2000) begin
+        cycles(1);
+        waited++;
+      end
+      u_ring.release_one_parked();
+      cycles(300);
+      check(u_ring.received[ECHO_ACK1] == echoes,
+            $sformatf("ECHO_ACK1 %0d left %0d cycles after line 2 of a request, with two responses waiting and ECHO_DELAY 1500 (line 2 sent %0d cycles after the host write)",
+                      u_ring.last_acked[2 * FAR_NODE + 1], u_ring.arrival_time[ECHO_ACK1] - line2_sent, offset));
+    end
+    u_ring.park_responses = 0;
+    wait_until_quiet(4000, "echo after a piggyback");
+    write_register(ECHO_DELAY, 32'd160);
+    u_ring.retry_time = far_retry;
+  endtask
+
+  // Packets for this node with a reserved command and a good CRC are
+  // dropped without a count, and the next packet in sequence is taken
+  task automatic reserved_commands();
+    int          commands[4];
+    int          lengths[7];
+    ring_packet  packet;
+    logic [31:0] value;
+    logic [31:0] data[16];
+
+    commands = '{0, 13, 14, 15};
+    lengths = '{3, 4, 5, 6, 8, 37, 41};
+    enable_node(0, "reserved commands");
+    write_register(STATUS, 32'h7FF);
+    write_register(CRC_COUNT, 32'h0);
+
+    foreach (commands[index]) begin
+      foreach (lengths[position]) begin
+        packet = header(LOCAL_NODE, FAR_NODE, commands[index]);
+        while (packet.symbols.size() < lengths[position] - 1) begin
+          packet.symbols.push_back(pattern(commands[index], position, packet.symbols.size()) & 16'hFFFF);
+        end
+        u_ring.send_raw(packet);
+      end
+    end
+    while (u_ring.forward_list.size() > 0) cycles(10);
+    cycles(100);
+
+    read_register(CRC_COUNT, value);
+    check(value == 0, $sformatf("CRC_COUNT %0d after 28 packets with reserved commands and a good CRC", value));
+    read_register(STATUS, value);
+    check(!value[STATUS_CRC_ERROR], "STATUS.CRC_ERROR set by packets with reserved commands and a good CRC");
+    expect_register(RQ_COUNT, 0, 32'hFFFF_FFFF, "receive queue after packets with reserved commands");
+
+    foreach (data[word]) data[word] = pattern(13, 112, word);
+    u_ring.send_line_write(FAR_NODE, 32'h0000_7000, data);
+    wait_until_quiet(4000, "after packets with reserved commands");
+    serve_queue();
+    check(served_at(32'h0000_7000) == 1, "line write after packets with reserved commands not taken once");
+  endtask
+
+  // A packet with BCAST set is forwarded unchanged and never taken, even
+  // with TARGET equal to NODE_ID and the number the node expects next
+  task automatic broadcast_forwarded();
+    ring_packet  packet;
+    logic [31:0] data[16];
+    int          echoes;
+    int          number;
+
+    echoes = 0;
+    for (int command = ECHO_ACK0; command <= ECHO_RETRY1; command++) echoes += u_ring.received[command];
+    number = u_ring.next_number[2 * FAR_NODE];
+    foreach (data[word]) data[word] = pattern(14, 116, word);
+    packet = line_write(LOCAL_NODE, FAR_NODE, 32'h0000_7400, data);
+    packet.set_sequence(number);
+    u_ring.send_broadcast(packet);
+    packet = read_response(OTHER_NODE, FAR_NODE, 3, 1, data);
+    packet.set_sequence(u_ring.next_number[2 * FAR_NODE + 1]);
+    u_ring.send_broadcast(packet);
+
+    // Longer than ECHO_DELAY, so that an acknowledgement would have left
+    cycles(600);
+    check(u_ring.broadcast_back.size() == 2, $sformatf("%0d of 2 broadcast packets forwarded",
+                                                       u_ring.broadcast_back.size()));
+    foreach (u_ring.broadcast_back[index]) begin
+      check(u_ring.broadcast_back[index] == u_ring.broadcast_sent[index],
+            $sformatf("broadcast packet %0d forwarded changed", index));
+    end
+    expect_register(RQ_COUNT, 0, 32'hFFFF_FFFF, "receive queue after a broadcast line write to this node");
+    for (int command = ECHO_ACK0; command <= ECHO_RETRY1; command++) echoes -= u_ring.received[command];
+    check(echoes == 0, $sformatf("%0d echoes answered broadcast packets", -echoes));
+
+    // The same number, without BCAST, is then the next packet taken
+    foreach (data[word]) data[word] = pattern(14, 117, word);
+    u_ring.send_line_write(FAR_NODE, 32'h0000_7800, data);
+    wait_until_quiet(4000, "after broadcast packets");
+    serve_queue();
+    check(served_at(32'h0000_7400) == 0, "broadcast line write taken into the receive queue");
+    check(served_at(32'h0000_7800) == 1, "line write after a broadcast packet not taken once");
+  endtask
+
+  // Memory BIST started with posted remote writes still in the node. The
+  // run that is let finish must pass every macro, and the others are
+  // aborted once the node is quiesced.
+  task automatic bist_in_write_traffic();
+    logic [3:0]  instruction;
+    logic [63:0] captured;
+    logic [8:0]  done;
+    logic [8:0]  failed;
+    int          delays[5];
+    int          polls;
+
+    delays = '{200, 100, 50, 25, 0};
+    foreach (delays[index]) begin
+      core_reset_cycle();
+      u_reference.core_reset();
+      wait_core_ready("BIST in write traffic");
+      map_streams();
+      enable_node(0, "BIST in write traffic");
+      u_tap.scan_ir(4'h2, instruction);
+      for (int write = 0; write < 8; write++) begin
+        write_bytes(window_address(write % 4) + 64 * (96 + write) + 4 * write, pattern(15, write, index), 4'hF);
+      end
+      cycles(delays[index]);
+      u_tap.scan_dr(10, 64'h1FF, captured);
+      if (index < $size(delays) - 1) begin
+        cycles(400);
+        u_tap.scan_dr(10, 64'h000, captured);
+      end
+    end
+
+    polls = 0;
+    do begin
+      #20000;
+      bist_status(done, failed);
+      polls++;
+    end while (done != 9'h1FF && polls < 40);
+    check(done == 9'h1FF && failed == 9'h000,
+          $sformatf("BIST started with posted writes in the node: done %b fail %b", done, failed));
+  endtask
+
+  // BIST_RUN bit 9 reads 1 while controllers run and 0 once they are
+  // aborted by a zero mask or by Test-Logic-Reset. Each abort is tried
+  // after two run times, so that a value that follows the number of starts
+  // cannot pass both.
+  task automatic bist_running_flag();
+    logic [3:0]  instruction;
+    logic [63:0] captured;
+    int          run_cycles[2];
+    string       abort;
+
+    run_cycles = '{100, 2000};
+    for (int by_reset = 1; by_reset >= 0; by_reset--) begin
+      abort = by_reset ? "Test-Logic-Reset" : "a zero mask";
+      foreach (run_cycles[index]) begin
+        u_tap.scan_ir(4'h2, instruction);
+        u_tap.scan_dr(10, 64'h1FF, captured);
+        cycles(run_cycles[index]);
+        if (by_reset) begin
+          u_tap.reset();
+          u_tap.scan_ir(4'h2, instruction);
+        end else begin
+          u_tap.scan_dr(10, 64'h000, captured);
+          check(captured[9] == 1, $sformatf("BIST_RUN bit 9 reads 0 while the controllers run, after %0d cycles",
+                                            run_cycles[index]));
+        end
+        u_tap.idle(10);
+        u_tap.scan_dr(10, 64'h000, captured);
+        check(captured[9] == 0, $sformatf("BIST_RUN bit 9 reads 1 after an abort by %s after %0d cycles", abort,
+                                          run_cycles[index]));
+      end
+    end
+  endtask
 
   // Each run in its own process keeps the generated code of one run apart
   bit finished;

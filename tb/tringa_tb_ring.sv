@@ -853,6 +853,7 @@ module tringa_tb_ring (
     command = packet.command();
     target = packet.target();
     if (in_window(start_time) && is_data_packet(command) && symbols.size() >= 36) rout_window_packets++;
+    if (broadcast_returned(symbols)) return;
 
     // Passing traffic and probes
     if (target == PASS_TARGET && packet.source() == PASS_SOURCE) begin
@@ -1234,6 +1235,41 @@ module tringa_tb_ring (
   // ==========================================================================
   // Stimulus for the repairs of release 1.2: receiver, test port and workload
   // ==========================================================================
+
+  // Broadcast packets sent to the node under test, and what came back of them
+  symbol_list_t broadcast_sent[$];
+  symbol_list_t broadcast_back[$];
+
+  function automatic void send_broadcast(ring_packet packet);
+    logic [15:0] symbols[$];
+    packet.symbols[0][6] = 1'b1;
+    packet.node = -1;
+    packet.sealed(symbols);
+    broadcast_sent.push_back(symbols);
+    forward_list.push_back(packet);
+  endfunction
+
+  // The node under test sends no packet with BCAST set of its own, so one
+  // that comes out while probes are out is taken as a forwarded probe
+  function automatic bit broadcast_returned(logic [15:0] symbols[$]);
+    if (broadcast_back.size() >= broadcast_sent.size() || !symbols[0][6]) return 0;
+    broadcast_back.push_back(symbols);
+    return 1;
+  endfunction
+
+  // Parked responses leave one at a time, in the order they were parked
+  function automatic void release_one_parked();
+    ring_packet packet;
+    if (parked.size() == 0) return;
+    packet = parked.pop_front();
+    packet.created_time = now();
+  endfunction
+
+  // Packet as built, with a good CRC and outside the numbering of any pair
+  function automatic void send_raw(ring_packet packet);
+    packet.node = -1;
+    forward_list.push_back(packet);
+  endfunction
 
   function automatic int held_count(int node, int packet_class);
     return held[pair(node, packet_class)].size();
