@@ -4060,9 +4060,6 @@ module tringa_tb;
   // Repairs of release 1.2: receiver, test port and workload
   // ==========================================================================
 
-  // Repairs of release 1.2: write-gather unit
-  // ==========================================================================
-=======
   // Lines 0 and 1 of a four-line request arrive, a masked write carries
   // their acknowledgement, line 2 arrives about when that write starts and
   // line 3 after it ends. With two responses waiting, no lone ECHO_ACK1 may
@@ -4269,7 +4266,10 @@ module tringa_tb;
     end
   endtask
 
-  // ===================================================================
+  // ==========================================================================
+  // Repairs of release 1.2: write-gather unit
+  // ==========================================================================
+
   // Each run in its own process keeps the generated code of one run apart
   bit finished;
 
