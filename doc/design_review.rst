@@ -420,3 +420,170 @@ Table 3.1 Findings on the release 1.1 plan
      - Release run R18: the spare check passes with 38 used and 930
        remaining, the base layers of the 1.0 and ECO GDS are identical, and
        each check's failing case fails as expected
+
+4 Findings at the ports after release 1.1
+=========================================
+
+Release 1.1 was driven at its ports against the chip interface and the
+specification, with the chip at its default configuration and the core at
+``STREAMS`` = 12. Table 4.1 lists what failed, with the repair of release
+1.2 and the bench step that fails on the release 1.1 RTL and passes on 1.2.
+Steps are named as tasks of the bench run in which they run.
+
+Table 4.1 Findings at the ports
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Tag
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A STRICT read request overtook earlier writes to other lines of the
+       same node, because a read flushed only the gather slots of its own
+       group.
+     - serious
+     - A STRICT read request leaves only after every write dispatched
+       before it to that node.
+     - ``+test=ordering``, strict_read_ordering
+   * - P2
+     - A refetch planned lines that another tracker still held, so a word
+       was returned twice, the second time stale.
+     - serious
+     - A demand plans only lines that no other tracker holds or awaits, and
+       a read of a returned word drops every copy of its line.
+     - ``+test=polling``, refetch_after_change
+   * - P3
+     - RESP_HEADER after some RESP_DATA writes did not restart the
+       response; old and new words left under the old tag.
+     - serious
+     - A header restarts the response at any data word, in the slot that
+       it holds.
+     - ``+test=receive``, response_restart
+   * - P4
+     - A read answered pending before its demand was taken was never
+       requested, and LINE_ARRIVED never came.
+     - serious
+     - The line of such a read is kept and requested once a tracker and the
+       request engine are free.
+     - ``+test=polling``, pending_without_tracker and
+       pending_behind_busy_engine
+   * - P5
+     - At a retry-limit drop a waiting new packet left with the old number
+       and again after the restart, and was applied twice.
+     - serious
+     - New packets of the class wait from the fetch that finds the limit
+       until the restart.
+     - ``+test=reset_rin``, drop_meets_new_writes
+   * - P6
+     - An acknowledgement just before a peer's reset notice was half
+       applied, and the renumbered range broke.
+     - serious
+     - Every acknowledgement takes effect in the cycle it arrives, and a
+       restart waits for a running drop to the same peer.
+     - ``+test=reset_rin``, acknowledge_before_notice
+   * - P7
+     - An echo outside the window of unacknowledged packets freed packets
+       or stopped the pair.
+     - major
+     - An echo counts only for a number sent and not yet acknowledged.
+     - ``+test=errors``, echo_outside_window
+   * - P8
+     - The third of three acknowledgements within one sweep was dropped and
+       its packet resent.
+     - major
+     - Every echo is compared with all 24 slots at once, with no record to
+       run out of.
+     - ``+test=errors``, acknowledgements_back_to_back
+   * - P9
+     - A due echo waited behind a new packet already in the launch queue,
+       for a second gap.
+     - major
+     - An echo starts from the echo queue at the first gap.
+     - ``+test=fairness``, echo_ahead_of_queued_packet
+   * - P10
+     - A packet held by GO 0 until starvation left, but GO 1 was not sent
+       for RING_TURN.
+     - major
+     - The wait counter runs while the generator hands a packet to the
+       launch queue.
+     - ``+test=fairness``, starved_write_turn
+   * - P11
+     - The output ran over 15,000 symbols without two idles in a row, and a
+       node downstream with a faster writer clock dropped a symbol.
+     - major
+     - After 1,024 symbols without two idles no own packet starts until two
+       idles leave. The chip interface, section 7.5, gives the bound of
+       2,500 symbols and what the input needs.
+     - ``+test=fairness``, rout_second_idles; ``+test=bypass``,
+       rout_second_idles_fast_upstream
+   * - P12
+     - A new packet left before an older number that was marked sent but
+       never sent.
+     - major
+     - A resend run goes on past a number acknowledged meanwhile.
+     - ``+test=reset_rin``, acknowledge_during_resend
+   * - P13
+     - A peer's reset notice that met a hand-off into the retry store was
+       not acted on by the transmitter.
+     - major
+     - The notice waits in a one-entry hold until it can be taken.
+     - ``+test=receive``, notices_against_handoffs
+   * - P14
+     - A lone ECHO_ACK left at the fourth packet although a piggyback had
+       covered the earlier ones.
+     - minor
+     - A packet that arrives as its acknowledgement leaves restarts the
+       count and the timer.
+     - ``+test=reset_core``, echo_after_piggyback
+   * - P15
+     - A packet with a reserved command and a good CRC counted as a CRC
+       error.
+     - minor
+     - Such packets are dropped at any length without counting.
+     - ``+test=reset_chip``, reserved_commands
+   * - P16
+     - A BCAST packet was taken as well as forwarded.
+     - major
+     - BCAST packets are only forwarded.
+     - ``+test=reset_chip``, broadcast_forwarded
+   * - P17
+     - RETRY_LIMIT acted modulo 16 while the register held 16 bits.
+     - minor
+     - The register holds and reads back the 4 bits that the logic uses.
+     - ``+test=errors``, retry_limit_range
+   * - P18
+     - BIST_RUN bit 9 read 1 after an abort.
+     - minor
+     - Bit 9 is a running flag.
+     - ``+test=bist_abort``, bist_running_flag
+   * - P19
+     - The assertion quiesce_held fired when BIST started with host writes
+       in flight, while the function worked.
+     - minor
+     - The assertion holds from the idle, empty store onwards.
+     - ``+test=bist_abort``, bist_in_write_traffic
+   * - P20
+     - A STRICT write to the line of the open gather slot merged into it.
+     - major
+     - A STRICT write closes the open slot and leaves alone.
+     - ``+test=ordering``, strict_write_alone
+   * - P21
+     - The line-rate figures were measured with FAIR_WAIT and RING_TURN
+       at 64, not at their reset values.
+     - minor
+     - The workload run measures at the reset value of every register.
+     - ``+test=workload``, figures bench_rin_packet_cycles and
+       bench_rout_packet_cycles
+   * - P22
+     - The pending capacitance rows of the sign-off command cover every
+       capacitance item, so a core output over its limit could not change
+       the verdict.
+     - major
+     - The project's capacitance check fails on any violator other than
+       the board-loaded ports and pads, at every corner, and has a failing
+       case.
+     - ``make capacitance`` and ``make capacitance-bad`` in the release run
