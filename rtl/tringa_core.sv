@@ -383,6 +383,7 @@ module tringa_core
   logic        flush_valid;
   logic [5:0]  flush_node;
   logic [25:0] flush_line_address;
+  logic        flush_strict;
   logic        flush_done;
 
   logic        read_request_valid;
@@ -461,6 +462,7 @@ module tringa_core
     .flush_valid                   (flush_valid),
     .flush_node                    (flush_node),
     .flush_line_address            (flush_line_address),
+    .flush_strict                  (flush_strict),
     .flush_done                    (flush_done),
     .read_request_valid            (read_request_valid),
     .read_request_ready            (read_request_ready),
@@ -509,6 +511,7 @@ module tringa_core
     .flush_valid                     (flush_valid),
     .flush_node                      (flush_node),
     .flush_line_address              (flush_line_address),
+    .flush_strict                    (flush_strict),
     .flush_done                      (flush_done),
     .handoff_valid                   (handoff_valid),
     .handoff_ready                   (handoff_ready),

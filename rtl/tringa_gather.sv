@@ -28,6 +28,7 @@ module tringa_gather
   input  logic        flush_valid,
   input  logic [5:0]  flush_node,
   input  logic [25:0] flush_line_address,
+  input  logic        flush_strict,
   output logic        flush_done,
 
   // Hand-off to the transmitter
@@ -443,9 +444,10 @@ module tringa_gather
   // ==========================================================================
 
   // A flush covers the aligned group of four lines around its address, so
-  // that one flush serves a whole prefetch request. Writes are held while
-  // the sweep compares the slots from the head to the tail, one a cycle,
-  // and the flush ends when the newest matching slot has been taken.
+  // that one flush serves a whole prefetch request, and every line of the
+  // node for a read of a STRICT window. Writes are held while the sweep
+  // compares the slots from the head to the tail, one a cycle, and the
+  // flush ends when the newest matching slot has been taken.
   logic         sweep_step;
   logic         sweep_untaken;
   logic         sweep_hit;
@@ -460,7 +462,7 @@ module tringa_gather
                         & ~stage_first
                         & sweep_untaken
                         & (port_node == flush_node)
-                        & (port_line[25:2] == flush_line_address[25:2]);
+                        & (flush_strict | (port_line[25:2] == flush_line_address[25:2]));
 
   // A matching open slot is closed when the sweep reaches it
   assign flush_close = sweep_hit & open_valid & (sweep_position[4:0] == open_slot);

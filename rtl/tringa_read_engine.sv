@@ -39,6 +39,7 @@ module tringa_read_engine
   output logic        flush_valid,
   output logic [5:0]  flush_node,
   output logic [25:0] flush_line_address,
+  output logic        flush_strict,
   input  logic        flush_done,
 
   // Read requests to the transmitter
@@ -218,6 +219,7 @@ module tringa_read_engine
   logic [25:0]                current_line;
   logic [3:0]                 current_word;
   logic                       current_prefetch;
+  logic                       current_strict;
   logic [11:0]                wait_timer;
   logic                       wait_expired;
   logic                       waited_valid;
@@ -231,7 +233,10 @@ module tringa_read_engine
   logic                       demand_taken;
   logic                       demand_finished;
 
-  assign read_ready   = (read_state == READ_IDLE) & ~quiesce_request;
+  logic                       record_valid;
+  logic                       record_busy;
+
+  assign read_ready   = (read_state == READ_IDLE) & ~quiesce_request & ~record_busy;
   assign read_accept  = read_valid & read_ready;
   assign wait_expired = wait_timer == '0;
 
@@ -275,10 +280,16 @@ module tringa_read_engine
     end
   end
 
+  // The request engine uses the compare for its plan in a cycle that no
+  // snoop or read takes. The match registers then keep their value.
+  logic                 plan_compare;
+  logic [5:0]           plan_node;
+  logic [25:0]          plan_line;
+
   assign compare_snoop  = snoop_held;
   assign compare_active = snoop_held | (read_state == READ_COMPARE);
-  assign compare_node   = snoop_held ? snoop_held_node : current_node;
-  assign compare_line   = snoop_held ? snoop_held_line : current_line;
+  assign compare_node   = snoop_held ? snoop_held_node : (plan_compare ? plan_node : current_node);
+  assign compare_line   = snoop_held ? snoop_held_line : (plan_compare ? plan_line : current_line);
 
   always_comb begin
     for (int tracker = 0; tracker < STREAMS; tracker++) begin
@@ -403,6 +414,42 @@ module tringa_read_engine
     end
   end
 
+  // One line whose read was answered pending before its request. A further
+  // such read finds the record full and is only answered pending, and the
+  // host repeats it on the LINE_ARRIVED that the recorded line sets.
+  logic                     record_set;
+  logic                     record_clear;
+  logic [5:0]               record_node;
+  logic [25:0]              record_line;
+  logic                     record_strict;
+
+  assign record_set = answer_pending & ~notify_now & ~record_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_valid <= 1'b0;
+    end else if (record_set) begin
+      record_valid <= 1'b1;
+    end else if (record_clear) begin
+      record_valid <= 1'b0;
+    end
+  end
+
+  logic                     record_clock;
+
+  tringa_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record_set),
+    .test_enable (scan_enable),
+    .gated_clk   (record_clock)
+  );
+
+  always_ff @(posedge record_clock) begin
+    record_node   <= current_node;
+    record_line   <= current_line;
+    record_strict <= current_strict;
+  end
+
   // ==========================================================================
   // Read state machine
   // ==========================================================================
@@ -414,6 +461,7 @@ module tringa_read_engine
       current_line     <= '0;
       current_word     <= '0;
       current_prefetch <= 1'b0;
+      current_strict   <= 1'b0;
       wait_timer       <= '0;
       waited_valid     <= 1'b0;
       waited_tracker   <= '0;
@@ -437,6 +485,7 @@ module tringa_read_engine
             current_line     <= read_line_address;
             current_word     <= read_word;
             current_prefetch <= read_prefetch & ~read_strict;
+            current_strict   <= read_strict;
             wait_timer       <= read_wait;
             waited_valid     <= 1'b0;
             waited_lost      <= 1'b0;
@@ -559,6 +608,10 @@ module tringa_read_engine
 
   request_state_t           request_state;
   logic                     request_demand;
+  logic                     request_record;
+  logic                     record_start;
+  logic                     commit_now;
+  logic                     prefetch_end;
   logic [TRACKER_BITS-1:0]  request_tracker;
   logic [STREAMS-1:0]       prefetch_candidate;
   logic [TRACKER_BITS-1:0]  prefetch_pointer;
@@ -571,6 +624,20 @@ module tringa_read_engine
   logic [TRACKER_BITS-1:0]  choose_tracker;
 
   assign demand_taken = (request_state == REQUEST_IDLE) & (read_state == READ_DEMAND) & ~quiesce_request;
+
+  // The recorded line is served only while no read is in progress, and reads
+  // wait until its request is committed, so that the commit never meets a
+  // served word or a move of the recency order.
+  assign record_start = (request_state == REQUEST_IDLE)
+                      & record_valid
+                      & (read_state == READ_IDLE)
+                      & ~read_valid
+                      & (|lru_eligible)
+                      & ~quiesce_request;
+  assign record_busy  = request_record
+                      & (request_state != REQUEST_IDLE)
+                      & (request_state != REQUEST_FLUSH)
+                      & (request_state != REQUEST_ISSUE);
 
   // Prefetch candidates: idle prefetching trackers with every slot empty.
   // A tracker's next line always starts a group in its direction, so the
@@ -590,7 +657,9 @@ module tringa_read_engine
     if (!rst_n) begin
       prefetch_candidate <= '0;
     end else begin
-      prefetch_candidate <= prefetch_ready;
+      for (int tracker = 0; tracker < STREAMS; tracker++) begin
+        prefetch_candidate[tracker] <= prefetch_ready[tracker] & ~(prefetch_end && int'(request_tracker) == tracker);
+      end
     end
   end
 
@@ -621,7 +690,7 @@ module tringa_read_engine
       end
     end
 
-    if (demand_kind == KIND_NEW) begin
+    if (demand_kind == KIND_NEW || request_record) begin
       choose_ok      = |lru_pick;
       choose_tracker = first_tracker_set(lru_pick);
     end else begin
@@ -645,7 +714,12 @@ module tringa_read_engine
       load_node        <= '0;
       load_empty       <= 1'b0;
     end else if (request_state == REQUEST_LOAD) begin
-      if (request_demand) begin
+      if (request_record) begin
+        load_base <= record_line;
+        load_more <= 1'b0;
+        load_node <= record_node;
+        load_down <= 1'b0;
+      end else if (request_demand) begin
         load_base <= current_line;
         load_more <= current_prefetch;
         load_node <= current_node;
@@ -664,15 +738,41 @@ module tringa_read_engine
     end
   end
 
+  // Slots of the trackers other than the chosen one that hold or await a
+  // line. A slot whose fill is to be discarded does not count.
+  logic [LINES-1:0]           slot_taken;
+  logic                       line_taken;
+  logic                       group_shared;
+
+  assign plan_compare = (request_state == REQUEST_PLAN) & (read_state != READ_COMPARE) & ~snoop_held;
+  assign plan_node    = load_node;
+  assign plan_line    = load_base;
+
+  always_comb begin
+    for (int line = 0; line < LINES; line++) begin
+      slot_taken[line] = ~slot_is_empty[line]
+                       & ~(slot_is_filling[line] & slot_is_discarded[line])
+                       & (int'(request_tracker) != line / SLOTS);
+    end
+    line_taken   = |(compare_slot_hit & slot_taken);
+    group_shared = 1'b0;
+    for (int tracker = 0; tracker < STREAMS; tracker++) begin
+      group_shared = group_shared | (compare_group_hit[tracker] & (|slot_taken[tracker*SLOTS +: SLOTS]));
+    end
+  end
+
   // Plan of the request for the chosen tracker. Slot k of the tracker takes
   // line k of the request, so a slot's line follows from the tracker's group
-  // and first low bits.
+  // and first low bits. A request into a group that another tracker uses
+  // fetches its first line alone, so that a line is held or pending in one
+  // slot at most.
   logic [SLOT_BITS-1:0]       plan_low;
   logic [GROUP_BITS-1:0]      plan_group;
   logic [GROUP_BITS-1:0]      plan_next_group;
   logic [SLOT_BITS-1:0]       plan_first_low;
   logic [1:0]                 plan_count;
   logic [SLOTS-1:0]           plan_fill;
+  logic                       plan_blocked;
   logic                       plan_ok;
 
   always_comb begin
@@ -680,7 +780,7 @@ module tringa_read_engine
     plan_group      = load_base[25:SLOT_BITS];
     plan_next_group = load_down ? plan_group - 1'b1 : plan_group + 1'b1;
 
-    if (!load_more) begin
+    if (!load_more || group_shared) begin
       plan_first_low = plan_low;
       plan_count     = 2'd0;
     end else if (!load_down) begin
@@ -696,8 +796,25 @@ module tringa_read_engine
     end
 
     // A demand takes every slot of its tracker; a prefetch needs them empty
-    plan_ok = request_demand | load_empty;
+    plan_blocked = line_taken;
+    plan_ok      = ~plan_blocked & (request_demand | load_empty);
   end
+
+  // A prefetch whose first line another tracker has ends its stream, and
+  // the tracker is released without a request
+  assign prefetch_end = plan_compare & ~request_demand & load_empty & plan_blocked;
+
+  // A recorded line that another tracker has needs no request. A pending
+  // copy is marked to raise LINE_ARRIVED when it lands, and a held copy
+  // raises it at once.
+  logic                       record_served;
+  logic [LINES-1:0]           record_notify_vector;
+  logic                       record_arrived;
+
+  assign record_served        = plan_compare & request_record & plan_blocked;
+  assign record_notify_vector = {LINES{record_served}} & compare_slot_hit & slot_is_filling & ~slot_is_discarded;
+  assign record_arrived       = record_served & (|(compare_slot_hit & slot_is_ready));
+  assign record_clear         = plan_compare & request_record;
 
   // Registered plan, written into the tracker in the commit cycle
   logic [GROUP_BITS-1:0]      commit_group;
@@ -711,16 +828,19 @@ module tringa_read_engine
   logic [5:0]                 commit_node;
   logic [25:0]                commit_first_line;
   logic [1:0]                 commit_count;
-  logic                       commit_now;
+  logic                       commit_strict;
 
   assign commit_now      = request_state == REQUEST_COMMIT;
-  assign demand_finished = (request_state == REQUEST_CHOOSE && !choose_ok)
-                         | (commit_now && request_demand);
+  assign demand_finished = ~request_record
+                         & ((request_state == REQUEST_CHOOSE && !choose_ok)
+                          | (plan_compare && request_demand && !plan_ok)
+                          | (commit_now && request_demand));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_state       <= REQUEST_IDLE;
       request_demand      <= 1'b0;
+      request_record      <= 1'b0;
       request_tracker     <= '0;
       prefetch_pointer    <= '0;
       commit_group        <= '0;
@@ -734,6 +854,7 @@ module tringa_read_engine
       commit_first_line   <= '0;
       commit_count        <= '0;
       commit_first_low    <= '0;
+      commit_strict       <= 1'b0;
       flush_valid               <= 1'b0;
       read_request_valid        <= 1'b0;
     end else begin
@@ -742,9 +863,15 @@ module tringa_read_engine
           if (demand_taken) begin
             request_state  <= REQUEST_CHOOSE;
             request_demand <= 1'b1;
+            request_record <= 1'b0;
+          end else if (record_start) begin
+            request_state  <= REQUEST_CHOOSE;
+            request_demand <= 1'b1;
+            request_record <= 1'b1;
           end else if (prefetch_any && !quiesce_request) begin
             request_state    <= REQUEST_LOAD;
             request_demand   <= 1'b0;
+            request_record   <= 1'b0;
             request_tracker  <= prefetch_choice;
             prefetch_pointer <= (int'(prefetch_choice) == STREAMS - 1) ? '0 : prefetch_choice + 1'b1;
           end
@@ -760,19 +887,22 @@ module tringa_read_engine
         end
 
         REQUEST_PLAN: begin
-          request_state      <= plan_ok ? REQUEST_COMMIT : REQUEST_IDLE;
-          commit_group       <= plan_group;
-          commit_fill        <= plan_fill;
-          commit_first_low   <= plan_first_low;
-          commit_down        <= load_down;
-          commit_prefetch    <= load_more;
-          commit_at_end      <= load_down ? (plan_group[PAGE_GROUPS-1:0] == '0)
-                                          : (&plan_group[PAGE_GROUPS-1:0]);
-          commit_next_line   <= {plan_next_group, {SLOT_BITS{load_down}}};
-          commit_behind_line <= load_down ? load_base + 26'd1 : load_base - 26'd1;
-          commit_node        <= load_node;
-          commit_first_line  <= {plan_group, plan_first_low};
-          commit_count       <= plan_count;
+          if (plan_compare) begin
+            request_state      <= plan_ok ? REQUEST_COMMIT : REQUEST_IDLE;
+            commit_group       <= plan_group;
+            commit_fill        <= plan_fill;
+            commit_first_low   <= plan_first_low;
+            commit_down        <= load_down;
+            commit_prefetch    <= load_more;
+            commit_at_end      <= load_down ? (plan_group[PAGE_GROUPS-1:0] == '0)
+                                            : (&plan_group[PAGE_GROUPS-1:0]);
+            commit_next_line   <= {plan_next_group, {SLOT_BITS{load_down}}};
+            commit_behind_line <= load_down ? load_base + 26'd1 : load_base - 26'd1;
+            commit_node        <= load_node;
+            commit_first_line  <= {plan_group, plan_first_low};
+            commit_count       <= plan_count;
+            commit_strict      <= request_record ? record_strict : (request_demand & current_strict);
+          end
         end
 
         REQUEST_COMMIT: begin
@@ -804,6 +934,7 @@ module tringa_read_engine
 
   assign flush_node                = commit_node;
   assign flush_line_address        = commit_first_line;
+  assign flush_strict              = commit_strict;
   assign read_request_node         = commit_node;
   assign read_request_line_address = commit_first_line;
   assign read_request_count        = commit_count;
@@ -826,6 +957,8 @@ module tringa_read_engine
       end
     end else if (commit_now) begin
       tracker_valid[request_tracker] <= 1'b1;
+    end else if (prefetch_end) begin
+      tracker_valid[request_tracker] <= 1'b0;
     end
   end
 
@@ -993,6 +1126,7 @@ module tringa_read_engine
   logic [LINES-1:0]     lost_vector;
   logic [LINES-1:0]     commit_fill_vector;
   logic [LINES-1:0]     commit_clear_vector;
+  logic [LINES-1:0]     commit_notify_vector;
 
   always_comb begin
     invalidate_vector = '0;
@@ -1004,10 +1138,11 @@ module tringa_read_engine
     end
 
     for (int line = 0; line < LINES; line++) begin
-      end_vector[line]          = end_apply_valid & (int'(end_apply_index) == line) & slot_is_filling[line];
-      lost_vector[line]         = lost_apply_valid & (int'(lost_apply_tag) == line / SLOTS) & slot_is_filling[line];
-      commit_fill_vector[line]  = commit_now & (int'(request_tracker) == line / SLOTS) & commit_fill[line % SLOTS];
-      commit_clear_vector[line] = commit_now & request_demand & (int'(request_tracker) == line / SLOTS);
+      end_vector[line]           = end_apply_valid & (int'(end_apply_index) == line) & slot_is_filling[line];
+      lost_vector[line]          = lost_apply_valid & (int'(lost_apply_tag) == line / SLOTS) & slot_is_filling[line];
+      commit_fill_vector[line]   = commit_now & (int'(request_tracker) == line / SLOTS) & commit_fill[line % SLOTS];
+      commit_clear_vector[line]  = commit_now & request_demand & (int'(request_tracker) == line / SLOTS);
+      commit_notify_vector[line] = commit_now & request_record & (int'(request_tracker) * SLOTS == line);
     end
   end
 
@@ -1016,7 +1151,8 @@ module tringa_read_engine
     if (!rst_n) begin
       line_pending_set <= 1'b0;
     end else begin
-      line_pending_set <= |(end_vector & slot_is_notified & ~slot_is_discarded & ~invalidate_vector & ~lost_vector);
+      line_pending_set <= (|(end_vector & slot_is_notified & ~slot_is_discarded & ~invalidate_vector & ~lost_vector))
+                        | record_arrived;
     end
   end
 
@@ -1032,7 +1168,7 @@ module tringa_read_engine
         if (commit_fill_vector[line]) begin
           slot_state[line]    <= SLOT_FILLING;
           slot_discard[line]  <= 1'b0;
-          slot_notify[line]   <= 1'b0;
+          slot_notify[line]   <= commit_notify_vector[line];
         end else if (commit_clear_vector[line]) begin
           slot_state[line] <= SLOT_EMPTY;
         end else begin
@@ -1055,7 +1191,7 @@ module tringa_read_engine
             end
           end
 
-          if (notify_now && int'(check_filling_index) == line) begin
+          if ((notify_now && int'(check_filling_index) == line) || record_notify_vector[line]) begin
             slot_notify[line] <= 1'b1;
           end
         end
