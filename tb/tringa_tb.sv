@@ -1847,6 +1847,7 @@ module tringa_tb;
     wait_until_quiet(6000, "ordering drain");
     check_far_memory("ordering");
     expect_counters_clean("ordering");
+    strict_on_gather_line();
   endtask
 
   // --------------------------------------------------------------------------
@@ -3638,6 +3639,108 @@ module tringa_tb;
   // ==========================================================================
   // Repairs of release 1.2: write-gather unit
   // ==========================================================================
+
+  // Packets that reached a far line, in their order of arrival
+  function automatic void line_packets(input int node, input logic [31:0] line_address, output int found[$]);
+    found.delete();
+    foreach (u_ring.writes[index]) begin
+      if (u_ring.writes[index].node == node && u_ring.writes[index].address == line_address) found.push_back(index);
+    end
+  endfunction
+
+  function automatic logic [63:0] word_mask(input int word, input logic [3:0] enables);
+    return 64'(enables) << (4 * word);
+  endfunction
+
+  localparam int GATHER_WINDOW = 60;
+
+  // Four gathered words of a line, then one more write to that line through
+  // another window of the same page before the slot times out
+  task automatic gather_then_write(input int window, input int line, input int word, input logic [3:0] enables,
+                                   input logic [31:0] value, output longint written);
+    logic [31:0] data[16];
+    logic [3:0]  gathered[16];
+    logic [31:0] base;
+
+    base = window_address(GATHER_WINDOW) + 64 * line;
+    foreach (data[index]) begin
+      data[index] = pattern(13, line, index);
+      gathered[index] = 4'hF;
+    end
+    for (int index = 0; index < 4; index++) void'(u_reference.host_write(base + 4 * index, data[index], 4'hF));
+    u_host.write_burst(base, 4, data, gathered);
+    write_bytes(window_address(window) + 64 * line + 4 * word, value, enables);
+    written = cycle();
+  endtask
+
+  // Writes through STRICT and plain windows to the line of the open gather slot
+  task automatic strict_on_gather_line();
+    logic [31:0] line_address;
+    logic [63:0] mask;
+    longint      written[3];
+    int          words[3];
+    logic [3:0]  enables[3];
+    int          found[$];
+    string       what;
+
+    map(GATHER_WINDOW, FAR_NODE, 16'h0D00, ENTRY_GATHER | ENTRY_WRITABLE);
+    map(61, FAR_NODE, 16'h0D00, ENTRY_STRICT | ENTRY_WRITABLE);
+    map(62, FAR_NODE, 16'h0D00, ENTRY_STRICT | ENTRY_GATHER | ENTRY_WRITABLE);
+    map(63, FAR_NODE, 16'h0D00, ENTRY_WRITABLE);
+
+    // The timeout is set far out, so that only the second write can close the slot
+    write_register(GATHER_TIMEOUT, 32'd4000);
+
+    // Line 0: STRICT word over a gathered word. Line 1: STRICT bytes beside
+    // the gathered words. Line 2: plain write beside them.
+    words = '{2, 9, 9};
+    enables = '{4'hF, 4'b0110, 4'hF};
+    for (int line = 0; line < 3; line++) begin
+      gather_then_write(61 + line, line, words[line], enables[line], 32'h57C7_0000 + line, written[line]);
+      cycles(800);
+    end
+    wait_until_quiet(3000, "writes on a gather line");
+
+    // STRICT writes leave alone, after the gathered words
+    for (int line = 0; line < 2; line++) begin
+      what = $sformatf("STRICT write on the open gather line, window %0d", 61 + line);
+      line_address = {16'h0D00, 16'(64 * line)};
+      line_packets(FAR_NODE, line_address, found);
+      mask = word_mask(words[line], enables[line]);
+      check(found.size() == 2,
+            $sformatf("%s: %0d packets, first mask %h, expected the gathered words (mask %h), then the STRICT word alone (mask %h)",
+                      what, found.size(), found.size() > 0 ? u_ring.writes[found[0]].mask : 64'h0, 64'hFFFF, mask));
+      if (found.size() != 2) continue;
+
+      check(u_ring.writes[found[0]].command == MASKED_WRITE && u_ring.writes[found[0]].mask == 64'h0000_0000_0000_FFFF,
+            $sformatf("%s: first packet %s mask %h, expected the gathered words, mask %h", what,
+                      command_name(u_ring.writes[found[0]].command), u_ring.writes[found[0]].mask, 64'hFFFF));
+      check(u_ring.writes[found[1]].command == MASKED_WRITE && u_ring.writes[found[1]].mask == mask,
+            $sformatf("%s: second packet %s mask %h, expected the STRICT word alone, mask %h", what,
+                      command_name(u_ring.writes[found[1]].command), u_ring.writes[found[1]].mask, mask));
+      check(u_ring.writes[found[1]].arrival / 10 - written[line] < 400,
+            $sformatf("%s: STRICT word arrived %0d cycles after its write", what,
+                      u_ring.writes[found[1]].arrival / 10 - written[line]));
+    end
+
+    // A plain write merges into the slot and sends it at once
+    what = "plain write on the open gather line";
+    line_packets(FAR_NODE, {16'h0D00, 16'h0080}, found);
+    mask = 64'hFFFF | word_mask(words[2], enables[2]);
+    check(found.size() == 1, $sformatf("%s: %0d packets, expected one with the gathered words and the write", what,
+                                       found.size()));
+    if (found.size() == 1) begin
+      check(u_ring.writes[found[0]].command == MASKED_WRITE && u_ring.writes[found[0]].mask == mask,
+            $sformatf("%s: %s mask %h, expected mask %h", what, command_name(u_ring.writes[found[0]].command),
+                      u_ring.writes[found[0]].mask, mask));
+      check(u_ring.writes[found[0]].arrival / 10 - written[2] < 400,
+            $sformatf("%s: slot arrived %0d cycles after the write", what,
+                      u_ring.writes[found[0]].arrival / 10 - written[2]));
+    end
+
+    check_far_memory("writes on a gather line");
+    write_register(GATHER_TIMEOUT, 32'd64);
+  endtask
 
   // Each run in its own process keeps the generated code of one run apart
   bit finished;
