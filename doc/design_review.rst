@@ -570,7 +570,7 @@ Table 4.1 Findings at the ports
      - A STRICT write to the line of the open gather slot merged into it.
      - major
      - A STRICT write closes the open slot and leaves alone.
-     - ``+test=ordering``, strict_write_alone
+     - ``+test=ordering``, strict_on_gather_line
    * - P21
      - The line-rate figures were measured with FAIR_WAIT and RING_TURN
        at 64, not at their reset values.
