@@ -381,7 +381,12 @@ asks for the following lines, up to four lines in one read request
 arrived after READ_WAIT core cycles, the read is answered with all ones and
 STATUS.LINE_PENDING is set. The line still arrives and is held,
 STATUS.LINE_ARRIVED is set when it does, and the next read of the word
-returns it. A read of a line whose read request is reported lost is answered
+returns it. A read answered pending before its line was requested, because
+every tracker or the request engine was busy, has its line kept in a
+record of one line, which is requested once a tracker and the request
+engine are free. While the record is taken, a further such read is answered
+pending and its line is not fetched, so the host repeats every read
+answered pending when LINE_ARRIVED is set. A read of a line whose read request is reported lost is answered
 with all ones, STATUS.LOST_REQUEST is set and LINE_PENDING is not.
 
 A read that misses is answered about READ_WAIT + 32 core cycles after its
@@ -694,9 +699,9 @@ Table 9.1 Outcomes
    * - Read of a line with a gathered write pending
      - The gather slot is sent first (specification, section 2.5), and the
        read request is issued only after the write has reached the
-       transmitter. Both are class 0 to the
-       same node, so the target applies the write first and the read
-       returns the written bytes.
+       transmitter. Both are class 0 to the same node, so the target applies
+       the write first and the read returns the written bytes. A read of a
+       STRICT window does the same for every gathered write to its node.
    * - Host write to a line whose prefetch is valid
      - The held line is discarded when the write is dispatched. The next
        read misses and fetches the line after the write has been sent, so it
@@ -714,7 +719,8 @@ Table 9.1 Outcomes
        write uses the old entry, and every access after it uses the new one.
        Data gathered before the change still go to the old node.
    * - Two streams on one line
-     - A line is held or pending in at most one slot. Both streams hit that
+     - A line is held or pending in at most one slot. A request fetches no
+       line that another tracker holds or awaits. Both streams hit that
        slot. A word is returned once, and a second read of the same word
        fetches the line again. Which stream is served first follows the
        order of the data phases.

@@ -119,7 +119,11 @@ word that was already returned drops every copy of the line and fetches it
 again, so a poll sees the remote memory afresh. A miss takes the least
 recently used tracker whose request is not outstanding and issues a read
 request for up to ``SLOTS`` lines, after the write-gather unit has handed
-over the writes of those lines (section 2.5). A request stays inside one
+over the writes of those lines (section 2.5). Before it commits, the request
+is compared with every tracker's slots. If another tracker holds or awaits
+a line of the request's group, only the first line is requested, and if it
+holds or awaits that line, no request is made and the read is served from
+that slot (a prefetch then ends its stream). A request stays inside one
 aligned group of ``SLOTS`` lines, and a prefetch never crosses a 64 KB page
 of the remote node. Each tracker has at most one request outstanding, and
 the request carries a tag that names the tracker and its request generation
@@ -132,8 +136,12 @@ In a window without PREFETCH or with STRICT a request fetches one line, which
 is discarded after the read that asked for it has been answered. A read that
 waits more than READ_WAIT cycles is answered pending with all ones, and
 STATUS.LINE_ARRIVED is set when a line that such an answer waited for
-arrives. A read whose request is reported lost is answered with all ones and
-the error bit, not as pending.
+arrives. A read answered pending before any request for its line was made
+has that line recorded, if the one-line record is free. The record is
+requested as a single line when the request engine is idle and a tracker
+has no request outstanding, behind a waiting demand and ahead of
+prefetches. A core reset clears it. A read whose request is reported lost
+is answered with all ones and the error bit, not as pending.
 
 Note that a loss report does not prove that the request was lost (section
 3.3). A late response to a request reported lost can still arrive after the
@@ -194,7 +202,8 @@ cycle. Slots are freed in ring order, when the transmitter has copied them
 into a retry store.
 
 Every read request, prefetches included, first flushes the gathered writes
-of its aligned group of four lines. The flush sweeps the slots from the
+of its aligned group of four lines, and a read of a STRICT window flushes
+every gathered write to its node. The flush sweeps the slots from the
 oldest to the newest, one slot per cycle, and closes a matching open slot
 when it reaches it. A flush can therefore take up to about 32 cycles, and
 writes are held while it runs. The read engine issues the request only when
@@ -516,7 +525,14 @@ read response delivered again in this way is judged by its request
 generation (section 2.4).
 The notice does not change whether s is in step for this node, which
 depends only on the answers to this node's own notices. A repeated notice
-is answered again. A notice that arrives while a restart of any peer is
+is answered again. A restart takes 53 core cycles whatever the number of
+packets held, because its count and renumbering sweeps visit all 24 slots
+of each store. The answer is queued in the cycle in which the notice is
+taken. The answer to this node's own notice counts if its CRC symbol
+reaches ``rin`` at most fill + 9 core cycles before the notice's S0 leaves
+on ``rout``, where fill is the read-side fill of the elastic buffer. That is
+16 cycles at the fill of 7 that equal clocks keep after a ring input reset,
+and about 12 to 19 cycles over the fills of normal service. A notice that arrives while a restart of any peer is
 running, while the retry store commits a packet, or with the echo queue
 full waits in a one-entry hold, and the node acts on it as above once they
 end. A further notice that arrives while one waits in the hold is dropped
