@@ -336,7 +336,8 @@ must be drained steadily, because a full queue makes other nodes back off.
 A remote read that returns all ones may be a real value or a read answered
 pending. STATUS.LINE_PENDING tells them apart, and repeating the read returns
 the line once it has arrived. STATUS.LINE_ARRIVED, enabled in INT_ENABLE,
-tells the host when to repeat it. A host that polls a remote flag simply reads
+tells the host when to repeat it, and the host then repeats every read that
+was answered pending. A host that polls a remote flag simply reads
 it again, and each read after the first fetches the line afresh.
 
 A single remote write is posted. To know that it has been delivered, read
