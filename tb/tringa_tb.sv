@@ -1847,6 +1847,7 @@ module tringa_tb;
     wait_until_quiet(6000, "ordering drain");
     check_far_memory("ordering");
     expect_counters_clean("ordering");
+    strict_read_ordering();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1933,6 +1934,7 @@ module tringa_tb;
     check_far_memory("polling");
     expect_counters_clean("polling");
     expect_register(LINK_DOWN_COUNT, 0, 32'hFFFF_FFFF, "link-down with a slower upstream clock, after the sweep");
+    read_engine_polling();
   endtask
 
   // --------------------------------------------------------------------------
@@ -3175,6 +3177,253 @@ module tringa_tb;
   // ==========================================================================
   // Repairs of release 1.2: read engine
   // ==========================================================================
+
+  localparam logic [31:0] PENDING_BITS = (32'd1 << STATUS_LINE_PENDING) | (32'd1 << STATUS_LINE_ARRIVED);
+
+  // Arrival of the first read request after a mark that covers a line, or -1
+  function automatic longint request_arrival(input int node, input logic [31:0] line_address, input int mark);
+    for (int index = mark; index < u_ring.read_requests.size(); index++) begin
+      if (u_ring.read_requests[index].node == node && line_address >= u_ring.read_requests[index].address &&
+          line_address < u_ring.read_requests[index].address + 64 * (u_ring.read_requests[index].count + 1)) begin
+        return u_ring.read_requests[index].arrival;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_request(input int node, input logic [31:0] line_address, input int mark, input int limit,
+                              output longint arrival);
+    int waited;
+    waited = 0;
+    arrival = request_arrival(node, line_address, mark);
+    while (arrival < 0 && waited < limit) begin
+      cycles(10);
+      waited += 10;
+      arrival = request_arrival(node, line_address, mark);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // STRICT read behind writes to other lines of its node
+  // --------------------------------------------------------------------------
+
+  // A burst to one window of the node, then at once a read of a word in the
+  // STRICT window 21 of the same node, in another group of four lines
+  task automatic strict_read_case(input int window, input int words, input int line);
+    logic [31:0] data[16];
+    logic [31:0] written;
+    logic [31:0] written_line;
+    logic [31:0] read_line;
+    longint      served;
+    int          write_mark;
+    int          request_mark;
+    int          applied;
+    int          late;
+    string       what;
+
+    written = window_address(window) + 64 * line + 4;
+    written_line = u_reference.remote_address(written) & 32'hFFFF_FFC0;
+    read_line = window_address(21) + 64 * (line + 256);
+    what = $sformatf("STRICT read of %h after %0d words to %h", u_reference.remote_address(read_line), words,
+                     u_reference.remote_address(written));
+    foreach (data[word]) data[word] = pattern(14, line, word);
+    for (int word = 0; word < words; word++) void'(u_reference.host_write(written + 4 * word, data[word], 4'hF));
+    write_mark = u_ring.writes.size();
+    request_mark = u_ring.read_requests.size();
+    u_host.write_burst(written, words, data, all_bytes);
+    read_check(read_line + 8, 1, what, 60);
+    wait_until_quiet(4000, what);
+
+    served = request_arrival(FAR_NODE, u_reference.remote_address(read_line), request_mark);
+    applied = 0;
+    late = 0;
+    for (int index = write_mark; index < u_ring.writes.size(); index++) begin
+      if (u_ring.writes[index].node == FAR_NODE && u_ring.writes[index].address == written_line) begin
+        applied++;
+        if (served >= 0 && u_ring.writes[index].arrival > served) late++;
+      end
+    end
+    check(served >= 0, $sformatf("%s: no read request reached the node", what));
+    check(applied > 0 && late == 0,
+          $sformatf("%s: the read request reached the node ahead of %0d of the %0d packets written before it", what,
+                    late, applied));
+  endtask
+
+  task automatic strict_read_ordering();
+    int bursts[3];
+
+    bursts = '{1, 3, 8};
+    map(20, FAR_NODE, 16'h3000, ENTRY_STRICT | ENTRY_WRITABLE);
+    map(21, FAR_NODE, 16'h3001, ENTRY_STRICT | ENTRY_WRITABLE);
+    map(22, FAR_NODE, 16'h3002, ENTRY_GATHER | ENTRY_WRITABLE);
+    map(23, FAR_NODE, 16'h3003, ENTRY_WRITABLE);
+    foreach (bursts[index]) begin
+      strict_read_case(20, bursts[index], 16 + index);
+      strict_read_case(22, bursts[index], 32 + index);
+      strict_read_case(23, bursts[index], 48 + index);
+    end
+    check_far_memory("STRICT reads");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Second read of a word after the node changed it
+  // --------------------------------------------------------------------------
+
+  // Two groups of a stream are read, then three words are each read, changed
+  // at the node and read again. READ_WAIT is raised so that no read is
+  // answered pending.
+  task automatic refetch_after_change();
+    logic [31:0] base;
+    logic [31:0] remote;
+    logic [11:0] offsets[3];
+    int          mark;
+
+    map(24, FAR_NODE, 16'h0900, ENTRY_PREFETCH | ENTRY_WRITABLE);
+    write_register(READ_WAIT, 32'd1900);
+    u_host.write_register(HOLD, 32'd1023);
+    u_host.phase_limit = 1025;
+    base = window_address(24);
+    for (int line = 0; line < 8; line++) read_check(base + 64 * line, 16, "stream of two groups");
+
+    offsets = '{12'h0C0, 12'h1B4, 12'h1DC};
+    foreach (offsets[index]) begin
+      remote = u_reference.remote_address(base + offsets[index]);
+      read_check(base + offsets[index], 1, "first read of a word");
+      far_host_write(FAR_NODE, remote, 32'h0F2D_0000 + index);
+      mark = u_ring.read_requests.size();
+      read_check(base + offsets[index], 1, $sformatf("read of %h after the node changed it", remote));
+      check(request_arrival(FAR_NODE, {remote[31:6], 6'd0}, mark) >= 0,
+            $sformatf("second read of %h was answered without fetching its line again", remote));
+    end
+
+    write_register(READ_WAIT, u_reference.register_reset(READ_WAIT));
+    u_host.write_register(HOLD, 32'd64);
+    u_host.phase_limit = 66;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reads answered pending while no request can be made
+  // --------------------------------------------------------------------------
+
+  // Every tracker waits for a slow node, and a read of another node is
+  // answered pending
+  task automatic pending_without_tracker();
+    logic [31:0] late_line;
+    logic [31:0] remote;
+    logic [31:0] value;
+    longint      arrival;
+    int          mark;
+
+    map(25, FAR_NODE, 16'h0A00, ENTRY_WRITABLE);
+    map(26, OTHER_NODE, 16'h0A80, ENTRY_WRITABLE);
+    wait_until_quiet(6000, "before every tracker is taken");
+
+    mark = u_ring.read_requests.size();
+    u_ring.park_responses = 1;
+    for (int tracker = 0; tracker < READ_STREAMS; tracker++) begin
+      u_host.read_word(window_address(25) + 256 * tracker, value);
+      check(value == 32'hFFFF_FFFF, $sformatf("read of a line that its node answers late returned %h", value));
+    end
+
+    late_line = window_address(26) + 64 * 6;
+    remote = u_reference.remote_address(late_line);
+    write_register(STATUS, PENDING_BITS);
+    u_host.read_word(late_line + 4, value);
+    check(value == 32'hFFFF_FFFF, $sformatf("read with every tracker waiting returned %h", value));
+    expect_register(STATUS, 32'd1 << STATUS_LINE_PENDING, PENDING_BITS,
+                    "STATUS after a read with every tracker waiting");
+    cycles(1000);
+
+    // The slow node answers. Its lines raise LINE_ARRIVED too, so the other
+    // node's response is held until the status has been cleared.
+    u_ring.release_parked();
+    u_ring.park_responses = 1;
+    wait_request(OTHER_NODE, remote, mark, 4000, arrival);
+    check(arrival >= 0, $sformatf("no read request for %h within 4000 cycles of a tracker becoming free, %s", remote,
+                                  "after its read was answered pending"));
+    cycles(300);
+    write_register(STATUS, PENDING_BITS);
+    expect_register(STATUS, 32'h0, PENDING_BITS, "STATUS cleared before the late line arrives");
+    u_ring.release_parked();
+    cycles(600);
+    expect_register(STATUS, 32'd1 << STATUS_LINE_ARRIVED, 32'd1 << STATUS_LINE_ARRIVED,
+                    $sformatf("LINE_ARRIVED for %h, whose read was answered pending with every tracker waiting", remote));
+    mark = u_ring.read_requests.size();
+    read_check(late_line + 4, 1, "repeated read of a line answered pending with every tracker waiting");
+    check(request_arrival(OTHER_NODE, remote, mark) < 0,
+          $sformatf("repeated read of %h fetched the line again after LINE_ARRIVED", remote));
+    for (int tracker = 0; tracker < READ_STREAMS; tracker++) begin
+      read_check(window_address(25) + 256 * tracker, 1, "line of the slow node");
+    end
+    write_register(STATUS, PENDING_BITS);
+  endtask
+
+  // A prefetch waits at the transmitter intake while the output carries only
+  // passing traffic, and a read of another line is answered pending
+  task automatic pending_behind_busy_engine();
+    logic [31:0] stream;
+    logic [31:0] late_line;
+    logic [31:0] remote;
+    logic [31:0] value;
+    longint      arrival;
+    int          write_mark;
+    int          request_mark;
+
+    map(27, FAR_NODE, 16'h0B00, ENTRY_PREFETCH | ENTRY_WRITABLE);
+    stream = window_address(27);
+    for (int line = 0; line < 3; line++) read_check(stream + 64 * line, 16, "stream group");
+    read_check(stream + 192, 15, "stream group");
+    wait_until_quiet(6000, "before the output is stalled");
+
+    // Dense passing traffic with GO ignored upstream lets the first own
+    // packet out and then nothing more. The writes behind it fill the 24
+    // slots of the retry store.
+    u_ring.passing_mode = 2;
+    u_ring.obey_go = 0;
+    cycles(200);
+    write_bytes(window_address(25) + 64 * 40, 32'h0A00_0040, 4'hF);
+    cycles(300);
+    write_mark = u_ring.writes.size();
+    request_mark = u_ring.read_requests.size();
+    for (int index = 0; index < 26; index++) begin
+      write_bytes(window_address(25) + 64 * (41 + index), 32'h0A00_0041 + index, 4'hF);
+    end
+    cycles(1000);
+
+    // The last word of the group starts a prefetch that cannot be handed over
+    read_check(stream + 252, 1, "last word of a stream group");
+    late_line = window_address(26) + 64 * 20;
+    remote = u_reference.remote_address(late_line);
+    write_register(STATUS, PENDING_BITS);
+    u_host.read_word(late_line + 8, value);
+    check(value == 32'hFFFF_FFFF, $sformatf("read behind a waiting prefetch returned %h", value));
+    expect_register(STATUS, 32'd1 << STATUS_LINE_PENDING, PENDING_BITS,
+                    "STATUS after a read behind a waiting prefetch");
+    cycles(300);
+    check(u_ring.writes.size() == write_mark && u_ring.read_requests.size() == request_mark,
+          "output was not stalled while the retry store filled");
+
+    u_ring.passing_mode = 0;
+    u_ring.obey_go = 1;
+    wait_request(OTHER_NODE, remote, request_mark, 4000, arrival);
+    check(arrival >= 0, $sformatf("no read request for %h within 4000 cycles of the output resuming, %s", remote,
+                                  "after its read was answered pending"));
+    cycles(600);
+    expect_register(STATUS, 32'd1 << STATUS_LINE_ARRIVED, 32'd1 << STATUS_LINE_ARRIVED,
+                    $sformatf("LINE_ARRIVED for %h, whose read was answered pending behind a waiting prefetch", remote));
+    read_check(late_line + 8, 1, "repeated read of a line answered pending behind a waiting prefetch");
+    write_register(STATUS, PENDING_BITS);
+    wait_until_quiet(6000, "after the stalled output");
+  endtask
+
+  task automatic read_engine_polling();
+    refetch_after_change();
+    pending_without_tracker();
+    pending_behind_busy_engine();
+    wait_until_quiet(6000, "read engine cases");
+    check_far_memory("read engine cases");
+    expect_counters_clean("read engine cases");
+  endtask
 
   // ==========================================================================
   // Repairs of release 1.2: receiver, test port and workload
