@@ -163,6 +163,11 @@ from   = ["u_core.bist_run_mask", "u_core.bist_start_toggle", "u_core.bist_addre
 reason = "TAP levels held stable for four TCK cycles around each update and qualified by a toggle; BIST results read only after done"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.bist_running"]
+reason = "BIST running flag, a single-bit level into the two-stage status synchronizer of the TAP"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "u_core.reset_core", "u_core.reset_rin", "u_core.u_reset_ctrl.rin_running_q", "u_core.u_reset_ctrl.u_core_reset.sync_q", "u_core.u_reset_ctrl.u_host_fifo_reset.sync_q"]
 reason = "chip reset and the host register's CORE and RIN bits, asserted asynchronously and released through a two-stage synchronizer in each domain"
