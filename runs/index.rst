@@ -76,6 +76,8 @@ R18   release 1.1 a756860, global route        grt        +0.12   0       +0.08 
 R18   1.0 rebuilt, ECO stage                   eco        +0.26   0       +0.07  --        0      2,495,668 (63%)  r18_release_1_1.rst
 R18   1.1 ECO, flow extraction                 eco        +0.26   0       +0.07  --        0      --               r18_release_1_1.rst
 R18   whole sign-off, commit a756860           signoff    +0.233  0       0.088  --        0      1,460,948        r18_release_1_1.rst
+R19   1.2 bench, repairs and their steps       bench      --      --      --     --        --     --               r19_release_1_2_repairs.rst
+R19   1.2 trial without read engine repair     cts        +0.06   --      +0.08  --        --     2,468,352 (62%)  r19_release_1_2_repairs.rst
 ====  =======================================  =========  ======  ======  =====  ========  =====  ===============  =============================
 
 Placement slack is with ideal clocks; its worst paths are the ring outputs,
@@ -115,3 +117,6 @@ capacitance buffers in the working checkout, and a first release run of
 8236052 that make stopped after the ECO's hand-off views. Its grt and eco
 rows are the flow's own extraction, and its sign-off row the sign-off
 command's.
+R19 is the bench of release 1.2 and a trial of the flow with most of its
+repairs, in the working checkout; the trial row is the flow's own report
+after the clock tree.
