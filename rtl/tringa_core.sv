@@ -440,6 +440,7 @@ module tringa_core
   ) u_read_engine (
     .clk                           (clk),
     .rst_n                         (core_rst_n),
+    .chip_rst_n                    (rst_n),
     .test_mode                     (test_mode),
     .scan_enable                   (scan_en),
     .read_wait                     (read_wait[11:0]),
@@ -607,7 +608,9 @@ module tringa_core
   logic        tx_quiet;
   logic        rx_quiet;
 
-  tringa_tx u_tx (
+  tringa_tx #(
+    .TAG_GENERATION (STREAMS <= 4)
+  ) u_tx (
     .clk                       (clk),
     .rst_n                     (core_rst_n),
     .test_mode                 (test_mode),

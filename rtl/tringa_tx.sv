@@ -2,7 +2,9 @@
 // tringa_tx.sv  Ring transmitter, retry stores and output merge
 // ============================================================================
 
-module tringa_tx (
+module tringa_tx #(
+  parameter bit TAG_GENERATION = 1'b0
+) (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   test_mode,
@@ -607,6 +609,12 @@ module tringa_tx (
                                                   CMD_READ_REQUEST;
   assign commit0_tag         = intake_tag_q;
 
+  // A loss report needs the tracker only, so a request's generation bit goes
+  // out in the header but is not kept with the command.
+  logic [3:0] tag_keep;
+
+  assign tag_keep = TAG_GENERATION ? 4'b1011 : 4'b1111;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       intake_state_q       <= INTAKE_IDLE;
@@ -645,7 +653,7 @@ module tringa_tx (
             prefer_handoff_q <= !intake_handoff_q;
           end
           if (intake_allocate) begin
-            intake_tag_q   <= intake_handoff_q ? 4'd0 : read_request_tag;
+            intake_tag_q   <= intake_handoff_q ? 4'd0 : read_request_tag & tag_keep;
             intake_full_q  <= intake_handoff_q && handoff_full;
             intake_state_q <= INTAKE_HEADER;
           end else if (check0_done) begin

@@ -87,11 +87,12 @@ to_ns    = "bist_power_to_ns"
 # Port budgets beyond the locked ones
 # ----------------------------------------------------------------------------
 
-# Test access port at 10 MHz: TDI and TMS are taken on the rising edge of
-# TCK, TDO changes on the falling edge.
+# Test access port at 10 MHz: the tester changes TDI and TMS at the falling
+# edge of TCK, 50 ns after the rising edge, within 2 ns. TDO changes on the
+# falling edge.
 [[timing.port]]
 name      = ["tms", "tdi"]
-input_ns  = [0.0, 20.0]
+input_ns  = [48.0, 52.0]
 
 [[timing.port]]
 name      = ["tdo"]
@@ -104,6 +105,13 @@ name      = ["lb_*"]
 modes     = ["shift", "capture"]
 input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# In capture scan_en is free: the tester changes it at the falling edge of
+# clk, 20 ns after the rising edge, within 2 ns.
+[[timing.port]]
+name      = ["scan_en"]
+modes     = ["capture"]
+input_ns  = [18.0, 22.0]
 
 [[timing.port]]
 name      = ["rin_data*", "rin_flag"]

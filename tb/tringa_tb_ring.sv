@@ -48,6 +48,7 @@ module tringa_tb_ring (
     int          count;
     int          tag;
     longint      arrival;
+    ring_packet  answer;          // response of its first line
   endclass
 
   // ==========================================================================
@@ -80,6 +81,8 @@ module tringa_tb_ring (
   bit     delay_enable;
   logic [31:0] delay_address;
   int     delay_time;
+  int     release_tracker;        // release the delayed response at a request from this tracker, -1 never
+  logic [15:0] release_page;      // remote page of that request
   bit     measure_latency;
   bit     dut_takes;              // node under test is enabled and takes its packets
   bit     passing_loss_allowed;   // passing packets may be lost (resets, BIST)
@@ -87,6 +90,7 @@ module tringa_tb_ring (
   bit     awaiting_notice[64];    // node under test must send nothing but a notice
   bit     trace;
   bit     withhold_acks[128];     // accept, but acknowledge nothing, not even duplicates
+  bit     discard_acks[128];      // acknowledgements from the node under test are lost
   bit     corrupt_acks[64];       // every acknowledgement echo to the node fails its CRC
   bit     hold_resync[64];        // keep the answer to a reset notice until released
   int     held_resync[64];        // round number of the held answer, -1 none
@@ -197,6 +201,7 @@ module tringa_tb_ring (
   int     link_target[$];
   int     link_symbols[$];
   ring_packet delayed_packet;
+  int     release_request_tag;    // tag of the request that released the delayed response
 
   // GO bit seen in the idles from the node under test
   int     go_low_idles;
@@ -234,6 +239,9 @@ module tringa_tb_ring (
     delay_enable = 0;
     delay_address = 0;
     delay_time = 0;
+    release_tracker = -1;
+    release_page = 0;
+    release_request_tag = -1;
     measure_latency = 0;
     corrupt_next_response = 0;
     corrupted_number = -1;
@@ -289,6 +297,7 @@ module tringa_tb_ring (
       resend_point[index] = 0;
       not_before[index] = 0;
       withhold_acks[index] = 0;
+      discard_acks[index] = 0;
     end
     for (int index = 0; index < 16; index++) begin
       received[index] = 0;
@@ -606,11 +615,20 @@ module tringa_tb_ring (
         request.tag = packet.request_tag();
         request.arrival = $time;
         read_requests.push_back(request);
+
+        // The tracker's late response goes ahead of this request's own
+        if (release_tracker >= 0 && delayed_packet != null && request.tag[1:0] == release_tracker[1:0] &&
+            request.address[31:16] == release_page) begin
+          release_request_tag = request.tag;
+          release_tracker = -1;
+          release_delayed(now());
+        end
         for (int line = 0; line <= request.count; line++) begin
           for (int word = 0; word < 16; word++) begin
             line_data[word] = memory_read(node, request.address + 64 * line + 4 * word);
           end
           response = read_response(LOCAL_NODE, node, request.tag, line, line_data);
+          if (line == 0) request.answer = response;
           if (park_responses) begin
             queue_new(response, node, PARKED);
             parked.push_back(response);
@@ -691,7 +709,7 @@ module tringa_tb_ring (
       fail($sformatf("packet to node %0d before its reset handshake: %s", node, packet.describe()));
       return;
     end
-    if (packet.ack_valid()) begin
+    if (packet.ack_valid() && !discard_acks[pair(node, packet.ack_class())]) begin
       acknowledge(node, packet.ack_class(), packet.ack_number());
       last_acked[pair(node, packet.ack_class())] = packet.ack_number();
       resent_since_ack[pair(node, packet.ack_class())] = 0;
@@ -719,6 +737,8 @@ module tringa_tb_ring (
         end
         if (command == ECHO_ACK1 && ignore_next_dut_ack) begin
           ignore_next_dut_ack = 0;
+          lost_injected++;
+        end else if (discard_acks[pair(node, command - ECHO_ACK0)]) begin
           lost_injected++;
         end else begin
           acknowledge(node, command - ECHO_ACK0, packet.sequence_number());

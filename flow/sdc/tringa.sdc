@@ -16,7 +16,8 @@ set test_modes [expr {$tringa_mode in {shift capture}}]
 # local bus pads with scan; functional modes hold both controls low. The
 # input pads pass no constant, so the case is set on their core-side pins too.
 # The flow's own mode is functional with scan_en left free, so that placement
-# buffers the scan enable net and repairs hold on the scan paths.
+# buffers the scan enable net and repairs hold on the scan paths. The capture
+# mode file takes the case off scan_en again after sourcing this one.
 if {$test_modes} {
     set test_mode_value 1
 } else {
@@ -128,8 +129,12 @@ set_output_delay -clock clk_rout -min 0.0 $ring_outputs
 # Test access port, clk_tck
 # ----------------------------------------------------------------------------
 
-set_input_delay -clock clk_tck -max 20.0 [get_ports {tms tdi}]
-set_input_delay -clock clk_tck -min 0.0 [get_ports {tms tdi}]
+# The tester and the testbench change tms and tdi at the falling edge of tck,
+# 50 ns after the rising edge, and tester edge placement and board skew may
+# move that by 2 ns either way.
+set_input_delay -clock clk_tck -max 52.0 [get_ports {tms tdi}]
+set_input_delay -clock clk_tck -min 48.0 [get_ports {tms tdi}]
+
 set_output_delay -clock clk_tck -max 20.0 [get_ports tdo]
 set_output_delay -clock clk_tck -min 0.0 [get_ports tdo]
 
