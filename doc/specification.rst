@@ -1081,8 +1081,8 @@ the read responses (37) and one echo per four writes (1), which is 38
 symbols. Both are under 40. The bench reports ``rin_packet_cycles`` and
 ``rout_packet_cycles``, the core cycles per data packet on each link over
 the measured window with passing and own packets counted alike, and each
-must be at most 40. The figures of each run are given in the run records of
-the bench.
+must be at most 40 with every register at its reset value. The figures of
+each run are given in the run records of the bench.
 
 Note that one host cannot source both directions at line rate. The local bus
 moves at most 16 words in 17 ``lclk`` cycles, so 64 bytes take at least 34
