@@ -2050,6 +2050,7 @@ module tringa_tb;
     check_far_memory("errors");
     check(u_ring.bad_crc_seen == 0, "bad CRC from the node under test");
     retry_store_echoes();
+    retry_store_survivors();
   endtask
 
   // --------------------------------------------------------------------------
@@ -4620,6 +4621,141 @@ module tringa_tb;
 
     check_far_memory("writes on a gather line");
     write_register(GATHER_TIMEOUT, 32'd64);
+  endtask
+
+  // ==========================================================================
+  // Mutant survivors of release 1.2
+  // ==========================================================================
+
+  // A far node outside MEMBERS that never answers busy
+  localparam int FIFTH_NODE = 30;
+
+  // Four nodes each refuse one write with a busy echo, so that four busy
+  // targets of class 0 are tracked at once. A fifth node then takes a write
+  // and acknowledges it, and its next write must leave at once, because it
+  // never answered busy. The four are released before their first probe.
+  task automatic write_beside_four_busy_targets();
+    int nodes[4];
+    int busy;
+    int waited;
+
+    nodes = '{FAR_NODE, OTHER_NODE, OUTSIDE_NODE, SECOND_OUTSIDE_NODE};
+    write_register(RETRY_TIME, 32'd2000);
+    write_register(BACKOFF, 32'd1500);
+    map(57, FIFTH_NODE, 16'h0B39, ENTRY_WRITABLE);
+    u_ring.serves[FIFTH_NODE] = 1;
+    foreach (nodes[index]) begin
+      map(52 + index, nodes[index], 16'h0B00 + 16'(52 + index), ENTRY_WRITABLE);
+      u_ring.serves[nodes[index]] = 1;
+    end
+    wait_until_quiet(8000, "before four busy targets");
+
+    // One refused write to each busy node
+    busy = u_ring.busy_echoes;
+    foreach (nodes[index]) begin
+      u_ring.busy_hold[nodes[index]] = 1;
+      u_host.write_word(window_address(52 + index), 32'hE7A0_0000 + index);
+    end
+    waited = 0;
+    while (u_ring.busy_echoes < busy + 4 && waited < 1000) begin
+      cycles(10);
+      waited += 10;
+    end
+    check(u_ring.busy_echoes == busy + 4,
+          $sformatf("four busy targets: %0d of 4 writes refused busy", u_ring.busy_echoes - busy));
+
+    // First write to the fifth node and its acknowledgement
+    u_host.write_word(window_address(57), 32'hE7B0_0000);
+    wait_delivered(FIFTH_NODE, store_line(57, 0), 1000);
+    waited = 0;
+    while (u_ring.pending_acks[2 * FIFTH_NODE] > 0 && waited < 1000) begin
+      cycles(10);
+      waited += 10;
+    end
+    cycles(50);
+
+    // Second write, with nothing queued for the node
+    u_host.write_word(window_address(57) + 64, 32'hE7B0_0001);
+    wait_delivered(FIFTH_NODE, store_line(57, 1), 600);
+    check(deliveries(FIFTH_NODE, store_line(57, 0)) == 1 && deliveries(FIFTH_NODE, store_line(57, 1)) == 1,
+          $sformatf("four busy targets: node %0d, which never answered busy, got its first write %0d times and its second %0d times within 600 cycles",
+                    FIFTH_NODE, deliveries(FIFTH_NODE, store_line(57, 0)), deliveries(FIFTH_NODE, store_line(57, 1))));
+
+    // Released, each busy node gets its write by probe or retry timer
+    foreach (nodes[index]) u_ring.busy_hold[nodes[index]] = 0;
+    foreach (nodes[index]) wait_delivered(nodes[index], store_line(52 + index, 0), 4000);
+    wait_until_quiet(8000, "after four busy targets");
+    foreach (nodes[index]) begin
+      check(deliveries(nodes[index], store_line(52 + index, 0)) == 1,
+            $sformatf("four busy targets: refused write to node %0d delivered %0d times after its release", nodes[index],
+                      deliveries(nodes[index], store_line(52 + index, 0))));
+    end
+
+    u_ring.serves[OUTSIDE_NODE] = 0;
+    u_ring.serves[SECOND_OUTSIDE_NODE] = 0;
+    u_ring.serves[FIFTH_NODE] = 0;
+    write_register(BACKOFF, 32'd256);
+    write_register(RETRY_TIME, 32'd500);
+    write_register(STATUS, 32'h7FF);
+  endtask
+
+  // The far node sends its reset notice while the node holds four writes
+  // for it, and one idle later an acknowledgement of all four under their
+  // old numbers. Echoes from a peer are ignored while its restart runs, so
+  // the four are delivered again, numbered from 0 in their order.
+  task automatic acknowledgement_during_restart();
+    int     first;
+    int     newest;
+    int     position;
+    int     waited;
+    longint restarted;
+
+    map(56, FAR_NODE, 16'h0B38, ENTRY_WRITABLE);
+    write_register(RETRY_TIME, 32'd6000);
+    wait_until_quiet(8000, "before an acknowledgement during a restart");
+    first = u_ring.writes.size();
+    u_ring.withhold_acks[2 * FAR_NODE] = 1;
+    for (int line = 0; line < 4; line++) u_host.write_word(window_address(56) + 64 * line, 32'hE6A0_0000 + line);
+    waited = 0;
+    while (u_ring.writes.size() < first + 4 && waited < 2000) begin
+      cycles(10);
+      waited += 10;
+    end
+    check(u_ring.writes.size() == first + 4,
+          $sformatf("acknowledgement during a restart: %0d of 4 writes arrived", u_ring.writes.size() - first));
+    newest = u_ring.writes[u_ring.writes.size() - 1].number;
+
+    // Notice, then the acknowledgement right behind it
+    restarted = $time;
+    u_ring.restart_node(FAR_NODE, 50);
+    u_ring.queue_echo(FAR_NODE, ECHO_ACK0, newest);
+    waited = 0;
+    while (late_writes(FAR_NODE, 16'h0B38, restarted) < 4 && waited < 3000) begin
+      cycles(10);
+      waited += 10;
+    end
+    wait_until_quiet(8000, "after an acknowledgement during a restart");
+    check(u_ring.resync_received_time[FAR_NODE] >= restarted / 10,
+          "acknowledgement during a restart: the far node's notice was not answered");
+
+    position = 0;
+    for (int index = first + 4; index < u_ring.writes.size(); index++) begin
+      if (u_ring.writes[index].node != FAR_NODE) continue;
+      check(u_ring.writes[index].address == store_line(56, position) && u_ring.writes[index].number == position,
+            $sformatf("acknowledgement during a restart: delivery %0d after the notice is line %h numbered %0d",
+                      position, u_ring.writes[index].address, u_ring.writes[index].number));
+      position++;
+    end
+    check(position == 4,
+          $sformatf("acknowledgement during a restart: %0d of 4 held writes delivered again after the far node's notice, with ECHO_ACK0 %0d one idle behind it",
+                    position, newest));
+    write_register(RETRY_TIME, 32'd500);
+    write_register(STATUS, 32'h7FF);
+  endtask
+
+  task automatic retry_store_survivors();
+    write_beside_four_busy_targets();
+    acknowledgement_during_restart();
   endtask
 
   // Each run in its own process keeps the generated code of one run apart
