@@ -587,3 +587,17 @@ Table 4.1 Findings at the ports
        the board-loaded ports and pads, at every corner, and has a failing
        case.
      - ``make capacitance`` and ``make capacitance-bad`` in the release run
+   * - P23
+     - Mutant 6, which lets echoes of a peer count while its restart runs,
+       survived the bench.
+     - minor
+     - A bench step sends an acknowledgement one idle behind the peer's
+       reset notice and checks that every held packet is delivered again.
+     - ``+test=errors``, acknowledgement_during_restart
+   * - P24
+     - Mutant 100, which rewrites a tracked busy target once all four are
+       taken, survived the bench.
+     - minor
+     - A bench step writes to a fifth node beside four tracked busy targets
+       and checks that its writes leave.
+     - ``+test=errors``, write_beside_four_busy_targets

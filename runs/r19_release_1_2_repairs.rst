@@ -92,7 +92,21 @@ Lines 97.45%, branches 95.43%, mutants 27 of 30 and control mutants 18 of
 20. Survivors 2 and 5 are those of release 1.0. Survivor 101 is the gather
 staging under the BIST quiesce, survivor 100 of earlier draws. Survivors 6
 (echoes during a restart) and 100 (busy target tracking) are new code of the
-retry store.
+retry store. Two bench steps in the errors run now catch them (design
+review, P23 and P24). Mutant 101 changes nothing at the ports: the quiesce
+ends only with a core reset, which also clears the staging, and a staging
+started under the mutant is never handed off. At commit 7d62560, with the
+release 1.1 changes in the sources and the two new steps:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  bench        18 of 18 items passed, 70 s
+   PASS  coverage     5 of 5 items passed, 71 s
+   PASS  mutants      2 of 2 items passed, 422 s
+
+Lines 97.71%, branches 95.81%, mutants 28 of 30 and control mutants 19 of
+20 (survivors 2, 5 and 101), with 20.0 s of bench run time.
 
 4 Layout trial
 ==============
