@@ -448,6 +448,8 @@ module tringa_retry_control (
 
   logic [4:0] new_queue_q [SLOTS];
   logic [4:0] new_head_q;
+  logic [4:0] new_head_next;
+  logic [4:0] new_head_slot_q;
   logic [4:0] new_tail_q;
   logic [4:0] new_count_q;
   logic       new_pop;
@@ -462,7 +464,12 @@ module tringa_retry_control (
   logic       new_skip;
   logic       new_hold;
 
-  assign new_head_slot = new_queue_q[new_head_q];
+  // The head's slot is kept in a register, loaded with the queue entry that
+  // the head will point to, so that the sweep's look-up of the head does not
+  // start from a read of the queue (setup at global route).
+  assign new_head_next = !new_pop ? new_head_q :
+                         (new_head_q == 5'(SLOTS - 1)) ? 5'd0 : new_head_q + 5'd1;
+  assign new_head_slot = new_head_slot_q;
 
   // The head is copied into the offer register through the read port, and
   // copied again after a restart of its target has renumbered it.
@@ -484,6 +491,7 @@ module tringa_retry_control (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       new_head_q         <= '0;
+      new_head_slot_q    <= '0;
       new_tail_q         <= '0;
       new_count_q        <= '0;
       offer_new_q        <= 1'b0;
@@ -501,8 +509,11 @@ module tringa_retry_control (
         new_queue_q[new_tail_q] <= commit_slot;
         new_tail_q <= (new_tail_q == 5'(SLOTS - 1)) ? 5'd0 : new_tail_q + 5'd1;
       end
-      if (new_pop) begin
-        new_head_q <= (new_head_q == 5'(SLOTS - 1)) ? 5'd0 : new_head_q + 5'd1;
+      new_head_q <= new_head_next;
+      if (commit_write && new_tail_q == new_head_next) begin
+        new_head_slot_q <= commit_slot;
+      end else begin
+        new_head_slot_q <= new_queue_q[new_head_next];
       end
       new_count_q <= new_count_q + 5'(commit_write) - 5'(new_pop);
 
@@ -520,6 +531,13 @@ module tringa_retry_control (
         offer_new_command_q <= fetch_command;
         offer_new_fetched_q <= 1'b1;
       end
+    end
+  end
+
+  // The register follows the queue entry at the head
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      head_slot_copy: assert (new_head_slot_q == new_queue_q[new_head_q]);
     end
   end
 
