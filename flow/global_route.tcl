@@ -279,7 +279,12 @@ report_worst_slack -min
 set grt_setup_margin 0.3
 global_route -start_incremental
 repair_design_every_mode -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin $grt_setup_margin -verbose
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -max_passes 10000 -verbose
+
+# The ring inputs' hold is set by the delay chains of the tree stage. Hold
+# repair cannot buffer a pad's core-side pin whose only loads are those
+# chains (RSZ-3009 on u_pad_rin_flag/p2c), so those nets are left to them.
+set_dont_touch [get_nets -of_objects [get_pins {u_pad_rin_data_*/p2c u_pad_rin_flag/p2c}]]
 repair_timing -hold -hold_margin 0.08 -verbose
 detailed_placement
 # The incremental reroute runs no congestion iterations of its own, and with
@@ -302,7 +307,7 @@ estimate_parasitics -global_routing
 if {[sta::worst_slack -max] < $grt_setup_margin} {
   utl::report [format "global route: setup %.3f ns on the fresh route, repairing again" [sta::worst_slack -max]]
   global_route -start_incremental
-  repair_timing -setup -setup_margin $grt_setup_margin -verbose
+  repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -max_passes 10000 -verbose
   detailed_placement
   global_route -end_incremental -congestion_report_file [file join $report_dir 6_route_congestion_repair2.rpt]
 }
