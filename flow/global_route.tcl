@@ -282,9 +282,23 @@ repair_design_every_mode -slew_margin $repair_slew_margin -cap_margin $repair_ca
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -max_passes 10000 -verbose
 
 # The ring inputs' hold is set by the delay chains of the tree stage. Hold
-# repair cannot buffer a pad's core-side pin whose only loads are those
-# chains (RSZ-3009 on u_pad_rin_flag/p2c), so those nets are left to them.
-set_dont_touch [get_nets -of_objects [get_pins {u_pad_rin_data_*/p2c u_pad_rin_flag/p2c}]]
+# repair stops with RSZ-3009 when it tries to buffer a net whose only load
+# is a chain cell (the pad's core-side net, then the nets between chain
+# cells), so those nets are left as they are; the chain's output net stays
+# free for repair.
+set chain_nets {}
+foreach inst [$block getInsts] {
+  if {![string match rin_*_delay_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend chain_nets [[$iterm getNet] getName]
+    }
+  }
+}
+set_dont_touch [get_nets $chain_nets]
+utl::report "hold repair: [llength $chain_nets] ring input chain nets left to the delay chains"
 repair_timing -hold -hold_margin 0.08 -verbose
 detailed_placement
 # The incremental reroute runs no congestion iterations of its own, and with
