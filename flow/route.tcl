@@ -59,8 +59,21 @@ set bus_control_delay [lrepeat 7 sg13g2_dlygate4sd3_1]
 set ring_input_delay  [lrepeat 2 sg13g2_dlygate4sd3_1]
 
 # The tree stage's port delays are kept, and freed only while these go in.
+# The global route stage keeps the ring input chains' nets from its hold
+# repair, and those nets take the test delays here.
 estimate_parasitics -placement
 unset_dont_touch [get_cells *_delay_*]
+set chain_nets {}
+foreach inst [$block getInsts] {
+  if {[string match rin_*_delay_* [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend chain_nets [[$iterm getNet] getName]
+      }
+    }
+  }
+}
+unset_dont_touch [get_nets $chain_nets]
 foreach pad {lb_be_n_0 lb_be_n_1 lb_be_n_2 lb_be_n_3 lb_ads_n lb_blast_n lb_wr} {
   delay_input_pad $pad $bus_control_delay
 }
