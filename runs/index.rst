@@ -78,6 +78,10 @@ R18   1.1 ECO, flow extraction                 eco        +0.26   0       +0.07 
 R18   whole sign-off, commit a756860           signoff    +0.233  0       0.088  --        0      1,460,948        r18_release_1_1.rst
 R19   1.2 bench, repairs and their steps       bench      --      --      --     --        --     --               r19_release_1_2_repairs.rst
 R19   1.2 trial without read engine repair     cts        +0.06   --      +0.08  --        --     2,468,352 (62%)  r19_release_1_2_repairs.rst
+R20   start 1 at 1079f0e, global route     grt        -0.73   -87.97  -0.05  0         --     2,521,322 (63%)  r20_release_1_2.rst
+R20   start 2 at fb3aabf, first route      grt        -1.52   --      -0.17  0         --     --               r20_release_1_2.rst
+R20   trial exp1, TNS repair, chains kept  grt        -0.10   -3.89   -0.18  0         --     --               r20_release_1_2.rst
+R20   start 4 at fcd8518, global route     grt        -0.10   -3.89   -0.18  0         --     --               r20_release_1_2.rst
 ====  =======================================  =========  ======  ======  =====  ========  =====  ===============  =============================
 
 Placement slack is with ideal clocks; its worst paths are the ring outputs,
@@ -120,3 +124,5 @@ command's.
 R19 is the bench of release 1.2 and a trial of the flow with most of its
 repairs, in the working checkout; the trial row is the flow's own report
 after the clock tree.
+R20 is the release run of 1.2, in a fresh clone; its rows are the flow's
+own reports. Start 3 was stopped by hand and has no row.
