@@ -459,10 +459,16 @@ def judge_full_run(run, controllers):
 def judge_abort(run, controllers):
     problems = run["problems"]
     started = sorted(set(session["index"] for session in run["sessions"]))
+    # The abort run also starts runs that finish, so only a session that ends
+    # short of the controller's full March length counts as aborted.
+    full = {c["index"]: 30 * c["words"] * c["ports"] for c in controllers}
     for session in run["sessions"]:
         label = f"controller {session['index']}"
-        if session["done"]:
+        finished = session["cycles"] >= full.get(session["index"], 0)
+        if session["done"] and not finished:
             problems.append(f"{label}: done flag set after the abort")
+        if finished and not session["done"]:
+            problems.append(f"{label}: ran to the end without its done flag")
         for port, figures in session["ports"].items():
             if figures["functional"]:
                 problems.append(f"{label} port {port}: {figures['functional']} functional accesses during BIST")
