@@ -13,12 +13,35 @@ inside a 100-pad ring, on a 2,680 x 2,760 um die.
 
 ## Status
 
-**Release 1.2 is not yet signed off.** Its release run R20 (record
-`runs/r20_release_1_2.rst`) is under way at commit 6e4762d: the first three
-starts stopped at global and detailed routing and were mended, and the
-fourth passed global route at -0.10 ns of setup. Until its results are
-entered here, no figure of the 1.2 layout is claimed, and the picture above
-is that of release 1.0.
+**Release 1.2 is commit 6e4762d, with the BIST gate script of ac1bcac, and
+it is not signed off.** It was built by `make signoff` in a fresh clone with
+an empty build folder, run R20 (record `runs/r20_release_1_2.rst`, figures
+in `runs/signoff.csv`, picture above). The run stopped four times on the
+way, at global route, detailed route and the BIST gate simulation. Each cause
+was mended in the sources, and the last two starts resumed in the same
+clone from the stage whose script had changed. The sign-off command's
+verdict:
+
+    (DRC with seal ring and fill still running when this was written; every
+    other check had reported, as listed below)
+
+Three sign-off items miss, besides the two `tool:` rows:
+- **Setup, one ring input bit.** `rin_data[14]` to its elastic buffer
+  register misses by 0.789 ns at the slow corner in the func and bist
+  modes (1 of 25,203 endpoints). The bit's six delay cells (two for test
+  mode, four for hold) were placed zigzag between y = 1,845 and 2,083 um
+  and 480 um from the register, so each cell drives 0.06 to 0.09 pF and
+  takes 0.9 to 1.2 ns. The chain is dont_touch, so no repair stage
+  touched it.
+- **Output hold, one ring output bit.** `rout_data[7]` misses hold by
+  0.004 ns at the fast corner in every mode.
+- **Port clock skew.** Four of the 90 `clk_host` port registers arrive up
+  to 0.625 ns apart (limit 0.6 ns) at the slow corner.
+
+The mend is an ECO stage on the routed database: place the `rin_data[14]`
+chain in a line between its pad and register, add one delay cell to the
+`rout_data[7]` chain, and move the four late host-port registers to an
+earlier leaf of the `clk_host` tree. It was not done in this release.
 
 What changed since 1.1 (commit a756860):
 - **RTL repairs.** Release 1.1 was driven at its ports against the chip
@@ -53,18 +76,55 @@ What changed since 1.1 (commit a756860):
   for every pin other than the board-loaded ports and pads, at every corner
   (`make capacitance`, with a failing case).
 
-Open, each in `signoff/pending` (as in 1.0 and 1.1):
-- `tool:` electrical, the 32 `lb_ad` ports. The sign-off command holds the
-  board's 9 pF load on a bidirectional port to the capacitance limit of the
-  board's own driver, which the locked limits make at most drive 8
-  (sg13g2_buf_8, 2.4 pF), below any board load. No layout can change it.
-  The command cannot name single pins in a pending row, so the row covers
-  every capacitance item. The project's capacitance check stands in for
-  every other pin at every corner.
+Table of targets against the release run R20:
+
+| Target (specification) | Limit | Measured, R20 | Status |
+|---|---|---|---|
+| Setup at the slow corner with OCV, 100 MHz core | slack >= 0 | -0.789 ns on `rin_data[14]` in the func and bist modes, 1 of 25,203 endpoints; every other endpoint meets | **missed** |
+| Hold at the fast corner, every mode | slack >= 0 | -0.004 ns on the `rout_data[7]` output hold in every mode; every register path meets | **missed** |
+| Host bus 9 ns in, 8 ns out, 2 ns hold; ring 4.0 ns in, 4.5 ns out | port budgets in every mode | sdc 45 of 45, constrained 33 of 33; the two slack items above | **missed** (two ring bits) |
+| Clock skew at port registers, clock-pin slew | sign-off limits | clocks 42 of 44 items; `clk_host` port skew 0.625 ns against 0.6 ns in the func and bist modes | **missed** |
+| Bypass latency | at most 6 core cycles | bench assertion holds in every run | met |
+| Line rate, each ring link | one 64-byte data packet every 40 core cycles | 39 cycles on `rin` and 39 on `rout`, workload run with every register at its reset value (FAIR_WAIT 256, RING_TURN 800) | met |
+| Starting core utilization | 52% | 52%, floorplan check | met |
+| Die area | at most 7,396,800 um2 (locked goal) | 7,396,800 um2 | met |
+| Static IR drop at 1.25 x peak | 2% (1.6% at the peak) | 0.91% on VDD (10.9 mV) at 110 mW, the BIST window | met |
+| Antenna | 0 | 0 (1 of 1 item) | met |
+| DRC on the final GDS with seal ring and fill | clean, no waiver | running when this was written | -- |
+| LVS | clean | 26 of 26 items | met |
+| Spare cells | >= 1%, every cell within 200 um | 968 cells, 1.30% of 74,469 instances, worst 164.9 um | met |
+| Slew, capacitance, fanout | kit and SDC limits, 9 pF board load | slew and fanout 0 pins over; capacitance only the 32 `lb_ad` ports (tool) at every corner, and the own check passes at the slow, typical and fast corners | open (tool) |
+| Routing layers | Metal1 to Metal5 | core on Metal2 to Metal5; 86 ports on bond pads (tool) | open (tool) |
+| Bench, coverage, mutants, gate simulation | every run passes; 90% lines and branches; 85% and 70% of mutants | bench 18 of 18 items; mutants 28 of 30 and 19 of 20 (survivors 2, 5, 101); coverage passes; gate simulation 24 of 24 | met |
+| Size | about 32,000 cells (estimate) | 48,004 cells at synthesis with `STREAMS` at 4, its least value; 2,538,007 um2 of cells after the ECO stage (64%) | -- |
+
+Open, each in `signoff/pending` (tried again with the sign-off command at
+version 1.6d in R20, failing as before):
+- `tool:` electrical, the 32 `lb_ad` ports, at every corner and in every
+  mode. The sign-off command holds the board's 9 pF load on a bidirectional
+  port to the capacitance limit of the board's own driver, which the locked
+  limits make at most drive 8 (sg13g2_buf_8, 2.4 pF), below any board load.
+  No layout can change it. The command cannot name single pins in a pending
+  row, so the row covers every capacitance item. The project's capacitance
+  check stands in for every other pin. In R20 it found 85 violators at each
+  of the slow, typical and fast corners, exactly the 32 `lb_ad` ports and
+  the 53 output pads under the board load, and passed.
 - `tool:` routing top layer. The check counts the 86 chip ports as nets
   above Metal5, because their pins sit on the kit's bond pads in TopMetal2.
   The project's floorplan check holds signal routing to Metal1 to Metal5
-  instead.
+  instead (135 of 135 items pass in R20).
+
+Own checks of R20. They ran in the release clone beside the sign-off
+command (`make own-checks` and the failing cases, at lower priority, with
+the built stages taken as they were), since the whole run would otherwise
+have ended after this session. Scan shift through all 16 chains (11,813
+scan flops) PASS, four-state reset check PASS (29,600 samples), floorplan
+and scan plan 135 of 135, pads PASS, spares PASS, peak power PASS (BIST
+draws 103.58 mW on the core supply against 80.27 mW for the traffic
+workload), capacitance PASS at the three corners, clock trees reported
+(`clk_core` skew 1.205 ns over all sinks and 0.723 ns between registers at
+the slow corner), memory BIST on the final netlist PASS, BIST bench of the
+RTL PASS. The failing cases were running when this was written.
 
 Listed, not a sign-off miss:
 - With the interleaved traffic pattern of one line write after each line
@@ -97,23 +157,29 @@ Listed, not a sign-off miss:
   rule (Pad.fR, 7 um) at the bond pads, where the I/O cell's pad pin gives
   3 um before the cell's supply bus. Meeting it would need the bond pads
   set outward with a strap, a floorplan change.
-- Surviving mutants at 7d62560: 2 (the first stage of the ring input
-  buffer's reset synchronizer), 5 (the BIST failing address, caught only by
-  the stuck cell of the BIST bench) and 101 (gather staging under the BIST
-  quiesce), none of which changes anything at the ports (R19 record).
+- Surviving mutants: 2 (the first stage of the ring input buffer's reset
+  synchronizer), 5 (the BIST failing address, caught only by the stuck cell
+  of the BIST bench) and 101 (gather staging under the BIST quiesce), none of
+  which changes anything at the ports (R19 record, section 3).
 - The hand-off timing views use the flow's extraction, a little more
   pessimistic than sign-off.
-- The ring output delay chains are not placed at their pads; in R13 one
-  chain ended 150 um from its pad and that bit missed setup by 0.044 ns.
+- The ring delay chains are not placed at their pads. In R20 this costs the
+  setup miss of `rin_data[14]` above, as it cost a ring output bit 0.044 ns
+  in R13.
+- The retry stores grew by about 1,070 cells each, from comparing every
+  echo with all 24 slots. The chip has 48,004 cells at synthesis against
+  45,553 for 1.0, with `STREAMS` at its least value.
 
 **Release 1.1 is commit a756860, tag `v1.1`**, a metal-only ECO of 1.0
 made by one `make signoff` in a fresh clone (R18, 242 minutes): SIGNOFF
-OPEN with only the two `tool:` rows open, and three core outputs of the 1.0
-layout over 300 fF at the slow corner mended by spare buffers. Its record
-is `runs/r18_release_1_1.rst`. **Release 1.0 is commit d8144c0** (R16,
-`runs/r16_release_1_0.rst`), SIGNOFF OPEN with the same two rows, which
-also hid those three capacitance misses. Their figures are the `tringa` and
-`tringa-1.1` rows of `runs/signoff.csv`.
+OPEN with only the two `tool:` rows open, after three core outputs of the
+1.0 layout over 300 fF at the slow corner were mended by spare buffers. Its
+record is `runs/r18_release_1_1.rst`. **Release 1.0 is commit d8144c0**
+(R16, `runs/r16_release_1_0.rst`), SIGNOFF OPEN with the same two rows,
+which also hid those three capacitance misses. Their figures are the
+`tringa` and `tringa-1.1` rows of `runs/signoff.csv`. The scripts and
+patches of the 1.1 ECO stay in the tree outside the build and CI and run
+at a756860.
 
 ## Building
 
