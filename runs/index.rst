@@ -82,6 +82,8 @@ R20   start 1 at 1079f0e, global route     grt        -0.73   -87.97  -0.05  0  
 R20   start 2 at fb3aabf, first route      grt        -1.52   --      -0.17  0         --     --               r20_release_1_2.rst
 R20   trial exp1, TNS repair, chains kept  grt        -0.10   -3.89   -0.18  0         --     --               r20_release_1_2.rst
 R20   start 4 at fcd8518, global route     grt        -0.10   -3.89   -0.18  0         --     --               r20_release_1_2.rst
+R20   release 1.2, ECO stage                eco        -0.81   -0.81   +0.04  --        0      2,538,007 (64%)  r20_release_1_2.rst
+R20   whole sign-off, commit ac1bcac        signoff    -0.789  -0.789  -0.004 --        --     --               r20_release_1_2.rst
 ====  =======================================  =========  ======  ======  =====  ========  =====  ===============  =============================
 
 Placement slack is with ideal clocks; its worst paths are the ring outputs,

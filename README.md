@@ -124,7 +124,8 @@ draws 103.58 mW on the core supply against 80.27 mW for the traffic
 workload), capacitance PASS at the three corners, clock trees reported
 (`clk_core` skew 1.205 ns over all sinks and 0.723 ns between registers at
 the slow corner), memory BIST on the final netlist PASS, BIST bench of the
-RTL PASS. The failing cases were running when this was written.
+RTL PASS. All ten failing cases fail as they should, the capacitance
+check's with 1 pF of extra load on the `rst_n` pad's core-side net.
 
 Listed, not a sign-off miss:
 - With the interleaved traffic pattern of one line write after each line
@@ -208,8 +209,8 @@ or kit folder (R17: 2.6 s with `xvfb-run` hidden).
 folder. Each stage is redone when the content of its inputs changes, not
 their dates. From an empty build folder the flow to GDS took about 85 minutes at 8
 threads a stage for release 1.1 (R18); the 1.2 stage times are in the R20
-record. A fresh clone of commit ffbedd8 ran `.ci/run` (which calls
-`make ci`) with an empty HOME and passed in 1,178 s.
+record. A fresh clone of commit bea4953 ran `.ci/run` (which calls
+`make ci`) with an empty HOME and passed in 1,144 s.
 
 ## Repository
 
