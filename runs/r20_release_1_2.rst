@@ -124,8 +124,17 @@ stage, so no later repair moved or resized them.
 3 Sign-off
 ==========
 
-The sign-off command ran at ac1bcac with 15 jobs. Every check but DRC had
-reported when this record was written:
+The sign-off command ran at ac1bcac with 15 jobs (4,997 s for the whole
+``make signoff`` from the BIST gate on):
+
+.. code-block:: text
+
+   SIGNOFF FAIL tringa-1.2 (not signed off): 24 passed; failed: slack, clocks; open: routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+   PASS  drc          3 of 3 items passed, 4746 s
+         note: not counted: 1134 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2 ... Pad.fR_TM2)
+   PASS  goals        3 of 3 items passed
+
+The other checks:
 
 .. code-block:: text
 
@@ -143,7 +152,8 @@ reported when this record was written:
    OPEN  routing      5 of 6 items passed (top layer, the 86 ports on bond pads, tool row)
    PASS  rtl 6/6, lvs 26/26
 
-Static drop is 0.91% on VDD and 0.78% on VSS at 110 mW over the BIST
+Wire length is 6,050,120 um and power 121.35 mW (runs/signoff.csv, rows
+tringa-1.2). Static drop is 0.91% on VDD and 0.78% on VSS at 110 mW over the BIST
 window. Mutants 28 of 30 and 19 of 20 are caught (survivors 2, 5 and 101).
 The two ``tool:`` rows were tried again with the sign-off command at
 version 1.6d and fail as before.
@@ -154,8 +164,8 @@ version 1.6d and fail as before.
 The own checks and their failing cases ran in the release clone beside
 the sign-off command, at lower priority and with the built stages taken as
 they were, because the whole run would otherwise have ended after the
-working session. ``make signoff`` runs them again after the sign-off
-command.
+working session. ``make signoff`` stopped when the sign-off command
+returned FAIL, before its own copy of them.
 
 .. code-block:: text
 

@@ -22,8 +22,7 @@ was mended in the sources, and the last two starts resumed in the same
 clone from the stage whose script had changed. The sign-off command's
 verdict:
 
-    (DRC with seal ring and fill still running when this was written; every
-    other check had reported, as listed below)
+    SIGNOFF FAIL tringa-1.2 (not signed off): 24 passed; failed: slack, clocks; open: routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 Three sign-off items miss, besides the two `tool:` rows:
 - **Setup, one ring input bit.** `rin_data[14]` to its elastic buffer
@@ -90,13 +89,13 @@ Table of targets against the release run R20:
 | Die area | at most 7,396,800 um2 (locked goal) | 7,396,800 um2 | met |
 | Static IR drop at 1.25 x peak | 2% (1.6% at the peak) | 0.91% on VDD (10.9 mV) at 110 mW, the BIST window | met |
 | Antenna | 0 | 0 (1 of 1 item) | met |
-| DRC on the final GDS with seal ring and fill | clean, no waiver | running when this was written | -- |
+| DRC on the final GDS with seal ring and fill | clean, no waiver | 0 markers (3 of 3 items, 4,746 s); the kit's Pad.fR recommendation at the bond pads, 1,134 markers inside the pad cells, is not counted | met |
 | LVS | clean | 26 of 26 items | met |
 | Spare cells | >= 1%, every cell within 200 um | 968 cells, 1.30% of 74,469 instances, worst 164.9 um | met |
 | Slew, capacitance, fanout | kit and SDC limits, 9 pF board load | slew and fanout 0 pins over; capacitance only the 32 `lb_ad` ports (tool) at every corner, and the own check passes at the slow, typical and fast corners | open (tool) |
 | Routing layers | Metal1 to Metal5 | core on Metal2 to Metal5; 86 ports on bond pads (tool) | open (tool) |
 | Bench, coverage, mutants, gate simulation | every run passes; 90% lines and branches; 85% and 70% of mutants | bench 18 of 18 items; mutants 28 of 30 and 19 of 20 (survivors 2, 5, 101); coverage passes; gate simulation 24 of 24 | met |
-| Size | about 32,000 cells (estimate) | 48,004 cells at synthesis with `STREAMS` at 4, its least value; 2,538,007 um2 of cells after the ECO stage (64%) | -- |
+| Size | about 32,000 cells (estimate) | 48,004 cells at synthesis with `STREAMS` at 4, its least value (48,361 as the sign-off command counts them); 2,538,007 um2 of cells after the ECO stage (64%) | -- |
 
 Open, each in `signoff/pending` (tried again with the sign-off command at
 version 1.6d in R20, failing as before):
@@ -117,7 +116,8 @@ version 1.6d in R20, failing as before):
 Own checks of R20. They ran in the release clone beside the sign-off
 command (`make own-checks` and the failing cases, at lower priority, with
 the built stages taken as they were), since the whole run would otherwise
-have ended after this session. Scan shift through all 16 chains (11,813
+have ended after the working session. `make signoff` itself stopped when
+the sign-off command returned FAIL, before its own copy of them. Scan shift through all 16 chains (11,813
 scan flops) PASS, four-state reset check PASS (29,600 samples), floorplan
 and scan plan 135 of 135, pads PASS, spares PASS, peak power PASS (BIST
 draws 103.58 mW on the core supply against 80.27 mW for the traffic
@@ -154,7 +154,7 @@ Listed, not a sign-off miss:
 - Several new bench steps hit timing windows of a few cycles (notices
   against hand-offs, the echo after a piggyback, acknowledgements before a
   notice); a timing change elsewhere can make them pass on a defective RTL.
-- The DRC of 1.0 and 1.1 noted 1,134 markers of the kit's recommended pad metal-exit
+- The DRC notes 1,134 markers of the kit's recommended pad metal-exit
   rule (Pad.fR, 7 um) at the bond pads, where the I/O cell's pad pin gives
   3 um before the cell's supply bus. Meeting it would need the bond pads
   set outward with a strap, a floorplan change.
