@@ -16,9 +16,10 @@ inside a 100-pad ring, on a 2,680 x 2,760 um die.
 **Release 1.2 is commit 6e4762d, with the BIST gate script of ac1bcac, and
 it is not signed off.** It was built by `make signoff` in a fresh clone with
 an empty build folder, run R20 (record `runs/r20_release_1_2.rst`, figures
-in `runs/signoff.csv`, picture above). The run stopped four times on the
-way, at global route, detailed route and the BIST gate simulation. Each cause
-was mended in the sources, and the last two starts resumed in the same
+in `runs/signoff.csv`, picture above). It stopped five times on the
+way (twice at global route, once by hand, at detailed route and at the BIST
+gate simulation). Each cause was mended in the sources; the first four
+starts began from an empty folder, and the last two resumed in the same
 clone from the stage whose script had changed. The sign-off command's
 verdict:
 
