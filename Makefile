@@ -38,15 +38,19 @@ route_INPUTS     := flow/route.tcl flow/corners.tcl flow/parasitics.tcl flow/con
                     $(wildcard $(SDC_FILE)) flow/sdc/tringa.sdc
 eco_INPUTS       := flow/eco.tcl flow/ring_outputs.tcl flow/corners.tcl flow/parasitics.tcl flow/config.tcl $(BUILD_DIR)/6_route.odb \
                     $(wildcard $(SDC_FILE)) flow/sdc/tringa.sdc
+closure_INPUTS   := flow/closure.tcl flow/ring_output_cells.tcl flow/ring_outputs.tcl flow/corners.tcl \
+                    flow/parasitics.tcl flow/config.tcl flow/sdc/tringa_func.sdc $(BUILD_DIR)/7_eco.odb \
+                    $(BUILD_DIR)/7_eco_slow.spef $(BUILD_DIR)/7_eco_fast.spef \
+                    $(wildcard $(SDC_FILE)) flow/sdc/tringa.sdc
 finish_INPUTS    := flow/finish.tcl flow/config.tcl scripts/stream_gds.py scripts/fill.py \
-                    $(BUILD_DIR)/7_eco.odb
+                    $(BUILD_DIR)/7_closure.odb
 image_INPUTS     := flow/report.tcl flow/config.tcl $(BUILD_DIR)/4_place.odb
 route_image_INPUTS := flow/report.tcl flow/config.tcl $(BUILD_DIR)/6_route.odb
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: all synth floorplan pdn place image cts grt route route-image eco modes finish gds \
+.PHONY: all synth floorplan pdn place image cts grt route route-image eco closure modes finish gds \
         check check-bad ci signoff clean FORCE
 
 all: gds image route-image
@@ -61,6 +65,7 @@ grt:         $(BUILD_DIR)/6_1_grt.odb
 route:       $(BUILD_DIR)/6_route.odb
 route-image: $(BUILD_DIR)/6_route.png
 eco:         $(BUILD_DIR)/7_eco.odb
+closure:     $(BUILD_DIR)/7_closure.odb
 finish gds:  $(BUILD_DIR)/final.gds
 
 # ----------------------------------------------------------------------------
@@ -84,7 +89,8 @@ $(STAMPS)/cts.sha:       $(BUILD_DIR)/4_place.odb
 $(STAMPS)/grt.sha:       $(BUILD_DIR)/5_cts.odb
 $(STAMPS)/route.sha:     $(BUILD_DIR)/6_1_grt.odb
 $(STAMPS)/eco.sha:       $(BUILD_DIR)/6_route.odb
-$(STAMPS)/finish.sha:    $(BUILD_DIR)/7_eco.odb
+$(STAMPS)/closure.sha:   $(BUILD_DIR)/7_eco.odb
+$(STAMPS)/finish.sha:    $(BUILD_DIR)/7_closure.odb
 $(STAMPS)/route_image.sha: $(BUILD_DIR)/6_route.odb
 
 FORCE:
@@ -159,9 +165,17 @@ $(BUILD_DIR)/7_eco.odb: $(STAMPS)/eco.sha
 	$(call run_stage,7_eco,$(OPENROAD) flow/eco.tcl)
 	@test -f $@
 
+# Placement and cell changes on the routed database for the items that the
+# ECO's repair leaves: input delay chains, ring output delay cells and long
+# clock-tree nets (flow/closure.tcl).
+$(BUILD_DIR)/7_closure.odb: $(STAMPS)/closure.sha
+	@rm -f $@
+	$(call run_stage,7_closure,$(OPENROAD) flow/closure.tcl)
+	@test -f $@
+
 # Every mode at one corner a session, on a stage's own extraction: the ring
 # outputs are judged only here.
-MODES_STAGE ?= 7_eco
+MODES_STAGE ?= 7_closure
 modes: $(BUILD_DIR)/$(MODES_STAGE).odb
 	@mkdir -p $(LOGS)
 	STAGE=$(MODES_STAGE) CORNER=slow $(OPENROAD) flow/mode_report.tcl > $(LOGS)/$(MODES_STAGE)_modes_slow.log 2>&1 & \

@@ -6,7 +6,7 @@ source flow/config.tcl
 set finish_threads 4
 set_thread_count $finish_threads
 
-read_db [file join $build_dir 7_eco.odb]
+read_db [file join $build_dir 7_closure.odb]
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
