@@ -215,9 +215,9 @@ Table 1.1 Findings
 ================================
 
 Table 2.1 lists what the bench and the mutant runs found after the RTL
-freeze, the known weakness that release 1.1 closes and a capacitance miss
-of the 1.0 layout found after its release, with the fix and the check that
-now covers it. The mutant numbers are those of the sign-off
+freeze, the known weakness that release 1.1 closes, a capacitance miss
+of the 1.0 layout found after its release and the three sign-off misses of
+the first 1.2 layout, with the fix and the check that now covers it. The mutant numbers are those of the sign-off
 command's default draw.
 
 Table 2.1 Findings after freeze
@@ -339,6 +339,42 @@ Table 2.1 Findings after freeze
      - The release run of 1.1: the electrical report of the ECO layout
        lists only the 32 ``lb_ad`` ports at every corner; the ECO's own
        report (``eco_1_1_electrical.rpt``)
+   * - F10
+     - The first 1.2 layout (R20) missed setup by 0.789 ns from
+       ``rin_data[14]`` to its elastic buffer register at the slow corner.
+       The bit's six kept delay cells were legalised in a zigzag, two of
+       them 235 um from the others, so the chain walked 1,042 um more than
+       the direct path and each cell drove 0.06 to 0.09 pF.
+     - serious
+     - The closure stage (``flow/closure.tcl``) places every input delay
+       chain that detours by more than 100 um and keeps under 1 ns of
+       setup evenly along the path from its pad pin to its sink. It moved
+       the chains of ``rin_data[14]`` and ``rin_data[15]``.
+     - Sign-off slack in R21: setup met at every mode and corner; the
+       stage's log gives each chain's walk before and after
+   * - F11
+     - In R20 ``rout_data[7]`` missed output hold by 0.004 ns at the fast
+       corner in every mode, and six more ring outputs kept under 0.02 ns,
+       while their setup at the slow corner kept 0.66 to 0.83 ns. The ring
+       outputs are judged one corner a session, so no repair of the
+       multi-corner stages saw them.
+     - minor
+     - The closure stage swaps the last delay cell of each ring output
+       with under 0.1 ns of setup or hold for the delay cell that leaves
+       the larger of the two, each read in a session of its own corner.
+     - Sign-off slack in R21: output hold and output setup met at every
+       mode and corner
+   * - F12
+     - In R20 four of the 90 ``clk_host`` port registers arrived 0.625 ns
+       after the mean at the slow corner, against 0.6 ns. One level-5 net
+       of the host tree, ``clknet_5_31_0_lclk_core``, ran 1.5 mm to two
+       leaf buffers and took 0.48 ns of wire delay.
+     - minor
+     - The closure stage gives every clock-tree net with over 0.3 ns of
+       wire delay at the slow corner a buf_16 repeater between its driver
+       and its far loads.
+     - Sign-off clocks in R21: port skew within its limit for every clock,
+       mode and corner
 
 3 Review of the release 1.1 plan
 ================================

@@ -10,81 +10,84 @@ utilization of the core.
 
 Table 1 lists the runs.
 
-====  =======================================  =========  ======  ======  =====  ========  =====  ===============  =============================
-Run   What                                     Stage      WNS     TNS     Hold   Overflow  DRC    Area             Record
-====  =======================================  =========  ======  ======  =====  ========  =====  ===============  =============================
-R01   first synthesis, stream count            synthesis  --      --      --     --        --     48,069 cells     r01_first_synthesis.rst
-R02   bench bring-up on the full RTL           bench      --      --      --     --        --     --               r02_bench_bringup.rst
-R03   workload at line rate                    bench      --      --      --     --        --     --               r03_workload_line_rate.rst
-R04   RTL freeze, core outline and die         synthesis  --      --      --     --        --     934,917 um2      r04_rtl_freeze.rst
-R05   early sign-off, placed database          placement  --      --      --     --        --     43,151 cells     r05_early_signoff.rst
-R06   coverage and mutant bars                 bench      --      --      --     --        --     --               r06_verification_closure.rst
-R07   placement, first try                     placement  -2.03   -41.6   --     4,235     --     --               r07_place_to_global_route.rst
-R07   placement, bypass FIFO moved             placement  -2.05   -41.3   --     0         --     2,166,576 (54%)  r07_place_to_global_route.rst
-R07   clock tree, tie cells split              cts        +0.23   0       +0.07  --        --     2,419,788 (61%)  r07_place_to_global_route.rst
-R07   global route, RTL f5919a4                grt        0.00    0       +0.08  0         --     2,455,945 (62%)  r07_place_to_global_route.rst
-R08   detailed route, sign-off extraction      route      -4.17   -3352   -0.06  0         0      2,461,971 (62%)  r08_route_and_signoff.rst
-R08   ECO stage, repair then reroute           eco        -0.36   -11.6   --     --        --     --               r08_route_and_signoff.rst
-R09   global route, fitted wire RC             grt        -0.24   -6.33   +0.03  0         --     2,455,945 (62%)  r09_eco_and_whole_signoff.rst
-R09   ECO, reroute with extended points        eco        -0.37   -12.45  +0.01  --        0      --               r09_eco_and_whole_signoff.rst
-R09   whole sign-off, commit 25dbc24           signoff    -0.207  -0.49   0.013  --        fill   1,449,040        r09_eco_and_whole_signoff.rst
-R10   clean rebuild to detailed route          route      --      --      --     0         0      2,482,403 (62%)  r10_clean_rebuild_and_signoff.rst
-R10   ECO, one round, slew repair              eco        -0.38   -12.60  +0.01  --        0      2,483,767 (62%)  r10_clean_rebuild_and_signoff.rst
-R10   ECO trial, second round                  eco        -0.95   -1.39   +0.05  --        0      --               r10_clean_rebuild_and_signoff.rst
-R10   ECO trial, macro-input buffers           eco        -0.46   -13.87  -0.06  --        0      --               r10_clean_rebuild_and_signoff.rst
-R10   whole sign-off, commit 154a033           signoff    -0.181  -0.45   0.011  --        0      1,449,520        r10_clean_rebuild_and_signoff.rst
-R11   ECO alone on R10 routed layout           eco        -0.19   -1.17   +0.01  --        0      --               r11_eco_reroute_cause.rst
-R11   same, sign-off slack and electrical      signoff    +0.030  0       0.009  --        --     --               r11_eco_reroute_cause.rst
-R12   placement, SRAM pin buffers              placement  -2.05   -341.9  --     --        --     2,258,283 (57%)  r12_closure_rebuild_and_signoff.rst
-R12   clock tree                               cts        +0.02   0       +0.07  --        --     2,443,549 (61%)  r12_closure_rebuild_and_signoff.rst
-R12   global route, 0.3 ns setup margin        grt        +0.09   0       -0.01  0         --     2,487,142 (62%)  r12_closure_rebuild_and_signoff.rst
-R12   detailed route, flow extraction          route      -0.334  -12.75  +0.04  0         0      2,493,144 (63%)  r12_closure_rebuild_and_signoff.rst
-R12   ECO, margin 0.05 ns                      eco        -0.21   -4.93   +0.05  --        0      --               r12_closure_rebuild_and_signoff.rst
-R12   same, sign-off slack only                signoff    -0.221  -0.38   0.009  --        --     --               r12_closure_rebuild_and_signoff.rst
-R12   ECO, ring scan buffers, before route     eco        -0.07   -0.45   +0.05  --        0      --               r12_closure_rebuild_and_signoff.rst
-R12   same, sign-off parasitics fail           signoff    +0.022  0       0.009  --        --     --               r12_closure_rebuild_and_signoff.rst
-R12   ECO, ring scan buffers in the route      eco        -0.07   -0.42   +0.05  --        0      2,493,850 (63%)  r12_closure_rebuild_and_signoff.rst
-R12   whole sign-off, commit faf921e           signoff    +0.022  0       0.009  --        0      1,459,130        r12_closure_rebuild_and_signoff.rst
-R13   rebuild, RTL f26a183, global route       grt        +0.27   0       -0.05  0         --     2,480,479 (62%)  r13_post_freeze_rebuilds.rst
-R13   ECO, flow extraction                     eco        -0.39   -10.93  +0.05  --        0      2,486,353 (62%)  r13_post_freeze_rebuilds.rst
-R13   same, sign-off slack only                signoff    -0.044  -0.04   0.036  --        --     --               r13_post_freeze_rebuilds.rst
-R14   release candidate 0b87504, global route  grt        +0.12   0       +0.08  0         --     2,487,835 (62%)  r13_post_freeze_rebuilds.rst
-R14   ECO, flow extraction                     eco        -0.30   -8.09   +0.07  --        0      2,495,178 (63%)  r13_post_freeze_rebuilds.rst
-R14   same, sign-off slack only                signoff    -0.168  -1.89   0.088  --        --     --               r13_post_freeze_rebuilds.rst
-R14   ECO with weak-driver buffers, sign-off   signoff    +0.233  0       0.088  --        0      --               r13_post_freeze_rebuilds.rst
-R15   release run 4183742, global route        grt        +0.12   0       +0.08  0         --     2,487,835 (62%)  r15_release_run.rst
-R15   ECO, flow extraction                     eco        +0.26   0       +0.07  --        0      2,495,668 (63%)  r15_release_run.rst
-R15   whole sign-off, commit 4183742           signoff    +0.233  0       0.088  --        2      1,460,948        r15_release_run.rst
-R15   fill fix 7a2e1e8, sign-off DRC alone     drc        --      --      --     --        0      --               r15_release_run.rst
-R16   release 1.0 d8144c0, global route        grt        +0.12   0       +0.08  0         --     2,487,835 (62%)  r16_release_1_0.rst
-R16   ECO, flow extraction                     eco        +0.26   0       +0.07  --        0      2,495,668 (63%)  r16_release_1_0.rst
-R16   whole sign-off, commit d8144c0           signoff    +0.233  0       0.088  --        0      1,460,948        r16_release_1_0.rst
-R16   bench and netlist runs, commit 608be6e   bench      --      --      --     --        --     --               r16_release_1_0.rst
-R17   1.0 rebuilt from empty, global route     grt        +0.12   0       +0.08  0         --     2,487,835 (62%)  r17_eco_1_1_trials.rst
-R17   1.0 rebuilt, ECO stage                   eco        +0.26   0       +0.07  --        0      2,495,668 (63%)  r17_eco_1_1_trials.rst
-R17   1.1 ECO trial 1, new nets unrouted       eco        +0.26   0       -0.08  --        0      --               r17_eco_1_1_trials.rst
-R17   1.1 ECO trial 2, sign-off without DRC    signoff    +0.233  0       0.088  --        --     --               r17_eco_1_1_trials.rst
-R17   1.1 ECO trial 3, whole sign-off          signoff    +0.233  0       0.088  --        0      1,460,948        r17_eco_1_1_trials.rst
-R17   1.1 ECO trial 4, not kept                eco        +0.26   0       +0.07  --        0      --               r17_eco_1_1_trials.rst
-R17   1.1 ECO trial 5, existing wires kept     eco        +0.26   0       +0.07  --        0      --               r17_eco_1_1_trials.rst
-R17   1.1 ECO trial 6, sign-off checks         signoff    +0.233  0       0.088  --        --     --               r17_eco_1_1_trials.rst
-R17   tool check, xvfb-run hidden              tools      --      --      --     --        --     --               r17_eco_1_1_trials.rst
-R18   tool rows again, sign-off 1.6d           signoff    --      --      --     --        --     --               r18_release_1_1.rst
-R18   1.1 ECO trial 7, capacitance buffers     eco        +0.26   0       +0.07  --        0      --               r18_release_1_1.rst
-R18   first release run 8236052, stopped       make       --      --      --     --        --     --               r18_release_1_1.rst
-R18   release 1.1 a756860, global route        grt        +0.12   0       +0.08  0         --     2,487,835 (62%)  r18_release_1_1.rst
-R18   1.0 rebuilt, ECO stage                   eco        +0.26   0       +0.07  --        0      2,495,668 (63%)  r18_release_1_1.rst
-R18   1.1 ECO, flow extraction                 eco        +0.26   0       +0.07  --        0      --               r18_release_1_1.rst
-R18   whole sign-off, commit a756860           signoff    +0.233  0       0.088  --        0      1,460,948        r18_release_1_1.rst
-R19   1.2 bench, repairs and their steps       bench      --      --      --     --        --     --               r19_release_1_2_repairs.rst
-R19   1.2 trial without read engine repair     cts        +0.06   --      +0.08  --        --     2,468,352 (62%)  r19_release_1_2_repairs.rst
-R20   start 1 at 1079f0e, global route     grt        -0.73   -87.97  -0.05  0         --     2,521,322 (63%)  r20_release_1_2.rst
-R20   start 2 at fb3aabf, first route      grt        -1.52   --      -0.17  0         --     --               r20_release_1_2.rst
-R20   trial exp1, TNS repair, chains kept  grt        -0.10   -3.89   -0.18  0         --     --               r20_release_1_2.rst
-R20   start 4 at fcd8518, global route     grt        -0.10   -3.89   -0.18  0         --     --               r20_release_1_2.rst
-R20   release 1.2, ECO stage                eco        -0.81   -0.81   +0.04  --        0      2,538,007 (64%)  r20_release_1_2.rst
-R20   whole sign-off, commit ac1bcac        signoff    -0.789  -0.789  -0.004 --        --     --               r20_release_1_2.rst
-====  =======================================  =========  ======  ======  =====  ========  =====  ===============  =============================
+====  =======================================  =========  ======  ======  ======  ========  =====  ===============  =============================
+Run   What                                     Stage      WNS     TNS     Hold    Overflow  DRC    Area             Record
+====  =======================================  =========  ======  ======  ======  ========  =====  ===============  =============================
+R01   first synthesis, stream count            synthesis  --      --      --      --        --     48,069 cells     r01_first_synthesis.rst
+R02   bench bring-up on the full RTL           bench      --      --      --      --        --     --               r02_bench_bringup.rst
+R03   workload at line rate                    bench      --      --      --      --        --     --               r03_workload_line_rate.rst
+R04   RTL freeze, core outline and die         synthesis  --      --      --      --        --     934,917 um2      r04_rtl_freeze.rst
+R05   early sign-off, placed database          placement  --      --      --      --        --     43,151 cells     r05_early_signoff.rst
+R06   coverage and mutant bars                 bench      --      --      --      --        --     --               r06_verification_closure.rst
+R07   placement, first try                     placement  -2.03   -41.6   --      4,235     --     --               r07_place_to_global_route.rst
+R07   placement, bypass FIFO moved             placement  -2.05   -41.3   --      0         --     2,166,576 (54%)  r07_place_to_global_route.rst
+R07   clock tree, tie cells split              cts        +0.23   0       +0.07   --        --     2,419,788 (61%)  r07_place_to_global_route.rst
+R07   global route, RTL f5919a4                grt        0.00    0       +0.08   0         --     2,455,945 (62%)  r07_place_to_global_route.rst
+R08   detailed route, sign-off extraction      route      -4.17   -3352   -0.06   0         0      2,461,971 (62%)  r08_route_and_signoff.rst
+R08   ECO stage, repair then reroute           eco        -0.36   -11.6   --      --        --     --               r08_route_and_signoff.rst
+R09   global route, fitted wire RC             grt        -0.24   -6.33   +0.03   0         --     2,455,945 (62%)  r09_eco_and_whole_signoff.rst
+R09   ECO, reroute with extended points        eco        -0.37   -12.45  +0.01   --        0      --               r09_eco_and_whole_signoff.rst
+R09   whole sign-off, commit 25dbc24           signoff    -0.207  -0.49   0.013   --        fill   1,449,040        r09_eco_and_whole_signoff.rst
+R10   clean rebuild to detailed route          route      --      --      --      0         0      2,482,403 (62%)  r10_clean_rebuild_and_signoff.rst
+R10   ECO, one round, slew repair              eco        -0.38   -12.60  +0.01   --        0      2,483,767 (62%)  r10_clean_rebuild_and_signoff.rst
+R10   ECO trial, second round                  eco        -0.95   -1.39   +0.05   --        0      --               r10_clean_rebuild_and_signoff.rst
+R10   ECO trial, macro-input buffers           eco        -0.46   -13.87  -0.06   --        0      --               r10_clean_rebuild_and_signoff.rst
+R10   whole sign-off, commit 154a033           signoff    -0.181  -0.45   0.011   --        0      1,449,520        r10_clean_rebuild_and_signoff.rst
+R11   ECO alone on R10 routed layout           eco        -0.19   -1.17   +0.01   --        0      --               r11_eco_reroute_cause.rst
+R11   same, sign-off slack and electrical      signoff    +0.030  0       0.009   --        --     --               r11_eco_reroute_cause.rst
+R12   placement, SRAM pin buffers              placement  -2.05   -341.9  --      --        --     2,258,283 (57%)  r12_closure_rebuild_and_signoff.rst
+R12   clock tree                               cts        +0.02   0       +0.07   --        --     2,443,549 (61%)  r12_closure_rebuild_and_signoff.rst
+R12   global route, 0.3 ns setup margin        grt        +0.09   0       -0.01   0         --     2,487,142 (62%)  r12_closure_rebuild_and_signoff.rst
+R12   detailed route, flow extraction          route      -0.334  -12.75  +0.04   0         0      2,493,144 (63%)  r12_closure_rebuild_and_signoff.rst
+R12   ECO, margin 0.05 ns                      eco        -0.21   -4.93   +0.05   --        0      --               r12_closure_rebuild_and_signoff.rst
+R12   same, sign-off slack only                signoff    -0.221  -0.38   0.009   --        --     --               r12_closure_rebuild_and_signoff.rst
+R12   ECO, ring scan buffers, before route     eco        -0.07   -0.45   +0.05   --        0      --               r12_closure_rebuild_and_signoff.rst
+R12   same, sign-off parasitics fail           signoff    +0.022  0       0.009   --        --     --               r12_closure_rebuild_and_signoff.rst
+R12   ECO, ring scan buffers in the route      eco        -0.07   -0.42   +0.05   --        0      2,493,850 (63%)  r12_closure_rebuild_and_signoff.rst
+R12   whole sign-off, commit faf921e           signoff    +0.022  0       0.009   --        0      1,459,130        r12_closure_rebuild_and_signoff.rst
+R13   rebuild, RTL f26a183, global route       grt        +0.27   0       -0.05   0         --     2,480,479 (62%)  r13_post_freeze_rebuilds.rst
+R13   ECO, flow extraction                     eco        -0.39   -10.93  +0.05   --        0      2,486,353 (62%)  r13_post_freeze_rebuilds.rst
+R13   same, sign-off slack only                signoff    -0.044  -0.04   0.036   --        --     --               r13_post_freeze_rebuilds.rst
+R14   release candidate 0b87504, global route  grt        +0.12   0       +0.08   0         --     2,487,835 (62%)  r13_post_freeze_rebuilds.rst
+R14   ECO, flow extraction                     eco        -0.30   -8.09   +0.07   --        0      2,495,178 (63%)  r13_post_freeze_rebuilds.rst
+R14   same, sign-off slack only                signoff    -0.168  -1.89   0.088   --        --     --               r13_post_freeze_rebuilds.rst
+R14   ECO with weak-driver buffers, sign-off   signoff    +0.233  0       0.088   --        0      --               r13_post_freeze_rebuilds.rst
+R15   release run 4183742, global route        grt        +0.12   0       +0.08   0         --     2,487,835 (62%)  r15_release_run.rst
+R15   ECO, flow extraction                     eco        +0.26   0       +0.07   --        0      2,495,668 (63%)  r15_release_run.rst
+R15   whole sign-off, commit 4183742           signoff    +0.233  0       0.088   --        2      1,460,948        r15_release_run.rst
+R15   fill fix 7a2e1e8, sign-off DRC alone     drc        --      --      --      --        0      --               r15_release_run.rst
+R16   release 1.0 d8144c0, global route        grt        +0.12   0       +0.08   0         --     2,487,835 (62%)  r16_release_1_0.rst
+R16   ECO, flow extraction                     eco        +0.26   0       +0.07   --        0      2,495,668 (63%)  r16_release_1_0.rst
+R16   whole sign-off, commit d8144c0           signoff    +0.233  0       0.088   --        0      1,460,948        r16_release_1_0.rst
+R16   bench and netlist runs, commit 608be6e   bench      --      --      --      --        --     --               r16_release_1_0.rst
+R17   1.0 rebuilt from empty, global route     grt        +0.12   0       +0.08   0         --     2,487,835 (62%)  r17_eco_1_1_trials.rst
+R17   1.0 rebuilt, ECO stage                   eco        +0.26   0       +0.07   --        0      2,495,668 (63%)  r17_eco_1_1_trials.rst
+R17   1.1 ECO trial 1, new nets unrouted       eco        +0.26   0       -0.08   --        0      --               r17_eco_1_1_trials.rst
+R17   1.1 ECO trial 2, sign-off without DRC    signoff    +0.233  0       0.088   --        --     --               r17_eco_1_1_trials.rst
+R17   1.1 ECO trial 3, whole sign-off          signoff    +0.233  0       0.088   --        0      1,460,948        r17_eco_1_1_trials.rst
+R17   1.1 ECO trial 4, not kept                eco        +0.26   0       +0.07   --        0      --               r17_eco_1_1_trials.rst
+R17   1.1 ECO trial 5, existing wires kept     eco        +0.26   0       +0.07   --        0      --               r17_eco_1_1_trials.rst
+R17   1.1 ECO trial 6, sign-off checks         signoff    +0.233  0       0.088   --        --     --               r17_eco_1_1_trials.rst
+R17   tool check, xvfb-run hidden              tools      --      --      --      --        --     --               r17_eco_1_1_trials.rst
+R18   tool rows again, sign-off 1.6d           signoff    --      --      --      --        --     --               r18_release_1_1.rst
+R18   1.1 ECO trial 7, capacitance buffers     eco        +0.26   0       +0.07   --        0      --               r18_release_1_1.rst
+R18   first release run 8236052, stopped       make       --      --      --      --        --     --               r18_release_1_1.rst
+R18   release 1.1 a756860, global route        grt        +0.12   0       +0.08   0         --     2,487,835 (62%)  r18_release_1_1.rst
+R18   1.0 rebuilt, ECO stage                   eco        +0.26   0       +0.07   --        0      2,495,668 (63%)  r18_release_1_1.rst
+R18   1.1 ECO, flow extraction                 eco        +0.26   0       +0.07   --        0      --               r18_release_1_1.rst
+R18   whole sign-off, commit a756860           signoff    +0.233  0       0.088   --        0      1,460,948        r18_release_1_1.rst
+R19   1.2 bench, repairs and their steps       bench      --      --      --      --        --     --               r19_release_1_2_repairs.rst
+R19   1.2 trial without read engine repair     cts        +0.06   --      +0.08   --        --     2,468,352 (62%)  r19_release_1_2_repairs.rst
+R20   start 1 at 1079f0e, global route         grt        -0.73   -87.97  -0.05   0         --     2,521,322 (63%)  r20_release_1_2.rst
+R20   start 2 at fb3aabf, first route          grt        -1.52   --      -0.17   0         --     --               r20_release_1_2.rst
+R20   trial exp1, TNS repair, chains kept      grt        -0.10   -3.89   -0.18   0         --     --               r20_release_1_2.rst
+R20   start 4 at fcd8518, global route         grt        -0.10   -3.89   -0.18   0         --     --               r20_release_1_2.rst
+R20   release 1.2, ECO stage                   eco        -0.81   -0.81   +0.04   --        0      2,538,007 (64%)  r20_release_1_2.rst
+R20   whole sign-off, commit ac1bcac           signoff    -0.789  -0.789  -0.004  --        --     --               r20_release_1_2.rst
+R21   trial, closure stage on R20 eco          closure    +0.14   0       +0.04   --        0      2,538,068 (64%)  r21_release_1_2_closure.rst
+R21   release 1.2, closure stage               closure    +0.08   0       +0.04   --        0      2,538,068 (64%)  r21_release_1_2_closure.rst
+R21   whole sign-off, commit ab93992           signoff    +0.132  0       +0.051  --        0      1,503,348        r21_release_1_2_closure.rst
+====  =======================================  =========  ======  ======  ======  ========  =====  ===============  =============================
 
 Placement slack is with ideal clocks; its worst paths are the ring outputs,
 whose forwarded clock carries the pad delay only once the tree is built. The
@@ -128,3 +131,8 @@ repairs, in the working checkout; the trial row is the flow's own report
 after the clock tree.
 R20 is the release run of 1.2, in a fresh clone; its rows are the flow's
 own reports. Start 3 was stopped by hand and has no row.
+R21 ran the closure stage on a copy of R20's ECO database in a scratch
+folder (trial), then ``make signoff`` in R20's release clone at ab93992,
+which began at the closure stage. Its closure rows are the stage's own
+extraction, and its sign-off row the sign-off command's, with the command's
+cell area.

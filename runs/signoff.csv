@@ -40,16 +40,16 @@ tringa-1.2,bench_bist_power_to_ns,83957
 tringa-1.2,bench_bypass_latency_cycles,18
 tringa-1.2,bench_rin_packet_cycles,39
 tringa-1.2,bench_rout_packet_cycles,39
-tringa-1.2,cell_area_um2,1.50329e+06
+tringa-1.2,cell_area_um2,1.50335e+06
 tringa-1.2,core_area_um2,3.98561e+06
 tringa-1.2,die_area_um2,7.3968e+06
 tringa-1.2,excepted_endpoints,24148
 tringa-1.2,exceptions,23
-tringa-1.2,hold_slack_ns,-0.003936
+tringa-1.2,hold_slack_ns,0.050686
 tringa-1.2,max_delays_ns,10
 tringa-1.2,period_ns,10
-tringa-1.2,power_mw,121.35
-tringa-1.2,setup_slack_ns,-0.78902
+tringa-1.2,power_mw,121.343
+tringa-1.2,setup_slack_ns,0.1319
 tringa-1.2,synth_cells,48361
 tringa-1.2,timed_endpoints,133319
-tringa-1.2,wire_length_um,6.05012e+06
+tringa-1.2,wire_length_um,6.04823e+06

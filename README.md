@@ -13,35 +13,36 @@ inside a 100-pad ring, on a 2,680 x 2,760 um die.
 
 ## Status
 
-**Release 1.2 is commit 6e4762d, with the BIST gate script of ac1bcac, and
-it is not signed off.** It was built by `make signoff` in a fresh clone with
-an empty build folder, run R20 (record `runs/r20_release_1_2.rst`, figures
-in `runs/signoff.csv`, picture above). It stopped five times on the
-way (twice at global route, once by hand, at detailed route and at the BIST
-gate simulation). Each cause was mended in the sources; the first four
-starts began from an empty folder, and the last two resumed in the same
-clone from the stage whose script had changed. The sign-off command's
-verdict:
+**Release 1.2 is commit ab93992.** It is not signed off: the sign-off
+command leaves two checks open, both on its pending list as faults of the
+check (`tool:` rows below); every other check passes. The layout was built
+by `make signoff` in one release clone: run R20 laid the chip out from the
+RTL through the ECO stage (record `runs/r20_release_1_2.rst`), and run
+R21 resumed in the same clone at ab93992 from the new closure stage, whose
+scripts were the only changed inputs (record
+`runs/r21_release_1_2_closure.rst`). The figures below and in
+`runs/signoff.csv` (rows `tringa-1.2`) and the picture above come from R21;
+later commits change only documents and run records. The sign-off
+command's verdict:
 
-    SIGNOFF FAIL tringa-1.2 (not signed off): 24 passed; failed: slack, clocks; open: routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN tringa-1.2 (not signed off): 26 passed; open: routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-Three sign-off items miss, besides the two `tool:` rows:
-- **Setup, one ring input bit.** `rin_data[14]` to its elastic buffer
-  register misses by 0.789 ns at the slow corner in the func and bist
-  modes (1 of 25,203 endpoints). The bit's six delay cells (two for test
-  mode, four for hold) were placed zigzag between y = 1,845 and 2,083 um
-  and 480 um from the register, so each cell drives 0.06 to 0.09 pF and
-  takes 0.9 to 1.2 ns. The chain is dont_touch, so no repair stage
-  touched it.
-- **Output hold, one ring output bit.** `rout_data[7]` misses hold by
-  0.004 ns at the fast corner in every mode.
-- **Port clock skew.** Four of the 90 `clk_host` port registers arrive up
-  to 0.625 ns apart (limit 0.6 ns) at the slow corner.
-
-The mend is an ECO stage on the routed database: place the `rin_data[14]`
-chain in a line between its pad and register, add one delay cell to the
-`rout_data[7]` chain, and move the four late host-port registers to an
-earlier leaf of the `clk_host` tree. It was not done in this release.
+The first pass through sign-off (R20) failed on three items, which the
+closure stage (`flow/closure.tcl`, `make closure`, between the ECO stage
+and the GDS) now mends by rule on the routed database:
+- setup -0.789 ns from `rin_data[14]` to its register: the bit's six kept
+  delay cells had been legalised in a zigzag. Input chains that detour by
+  more than 100 um and keep under 1 ns of setup are placed again evenly
+  from the pad to the register; `rin_data[14]` now keeps 0.94 ns on the
+  flow's extraction.
+- output hold -0.004 ns on `rout_data[7]` at the fast corner: each ring
+  output with under 0.1 ns of setup or hold gets the last delay cell that
+  leaves the larger of the two, read one corner a session. Twelve ports
+  changed; the worst ring output now keeps 0.132 ns of setup and 0.124 ns
+  of hold in sign-off.
+- `clk_host` port skew 0.625 ns against 0.6 ns: one host-tree net ran
+  1.5 mm with 0.48 ns of wire delay. Clock-tree nets with over 0.3 ns of
+  wire delay get a buf_16 repeater; the skew is now 0.323 ns.
 
 What changed since 1.1 (commit a756860):
 - **RTL repairs.** Release 1.1 was driven at its ports against the chip
@@ -70,63 +71,62 @@ What changed since 1.1 (commit a756860):
   route stage's test-mode delays handle the ring input delay chains
   without the tool errors that stopped the first release starts. The retry
   store keeps the head of its new-packet queue in a register (R20 record,
-  section 1).
+  section 1). The closure stage is new (above).
 - **Capacitance check.** The sign-off command's pending capacitance row
   covers every capacitance item, so the project's own check now stands in
   for every pin other than the board-loaded ports and pads, at every corner
   (`make capacitance`, with a failing case).
 
-Table of targets against the release run R20:
+Table of targets against the release run R21:
 
-| Target (specification) | Limit | Measured, R20 | Status |
+| Target (specification) | Limit | Measured, R21 | Status |
 |---|---|---|---|
-| Setup at the slow corner with OCV, 100 MHz core | slack >= 0 | -0.789 ns on `rin_data[14]` in the func and bist modes, 1 of 25,203 endpoints; every other endpoint meets | **missed** |
-| Hold at the fast corner, every mode | slack >= 0 | -0.004 ns on the `rout_data[7]` output hold in every mode; every register path meets | **missed** |
-| Host bus 9 ns in, 8 ns out, 2 ns hold; ring 4.0 ns in, 4.5 ns out | port budgets in every mode | sdc 45 of 45, constrained 33 of 33; the two slack items above | **missed** (two ring bits) |
-| Clock skew at port registers, clock-pin slew | sign-off limits | clocks 42 of 44 items; `clk_host` port skew 0.625 ns against 0.6 ns in the func and bist modes | **missed** |
+| Setup at the slow corner with OCV, 100 MHz core | slack >= 0 | +0.132 ns (`rout_flag` output setup); +0.325 ns between registers; every mode | met |
+| Hold at the fast corner, every mode | slack >= 0 | +0.051 ns (func and bist), +0.053 ns (shift and capture); ring output hold +0.124 ns | met |
+| Host bus 9 ns in, 8 ns out, 2 ns hold; ring 4.0 ns in, 4.5 ns out | port budgets in every mode | sdc 45 of 45, constrained 33 of 33, slack 78 of 78 | met |
+| Clock skew at port registers, clock-pin slew | sign-off limits | clocks 44 of 44; `clk_host` port skew 0.323 ns (limit 0.6), `clk_core` 0.198 ns (0.5); clock slew 71 ps (150) | met |
 | Bypass latency | at most 6 core cycles | bench assertion holds in every run | met |
 | Line rate, each ring link | one 64-byte data packet every 40 core cycles | 39 cycles on `rin` and 39 on `rout`, workload run with every register at its reset value (FAIR_WAIT 256, RING_TURN 800) | met |
 | Starting core utilization | 52% | 52%, floorplan check | met |
 | Die area | at most 7,396,800 um2 (locked goal) | 7,396,800 um2 | met |
-| Static IR drop at 1.25 x peak | 2% (1.6% at the peak) | 0.91% on VDD (10.9 mV) at 110 mW, the BIST window | met |
+| Static IR drop at 1.25 x peak | 2% (1.6% at the peak) | 0.91% on VDD (10.9 mV) and 0.78% on VSS at 110 mW, the BIST window | met |
 | Antenna | 0 | 0 (1 of 1 item) | met |
-| DRC on the final GDS with seal ring and fill | clean, no waiver | 0 markers (3 of 3 items, 4,746 s); the kit's Pad.fR recommendation at the bond pads, 1,134 markers inside the pad cells, is not counted | met |
+| DRC on the final GDS with seal ring and fill | clean, no waiver | 0 markers (3 of 3 items, 4,317 s); the kit's Pad.fR recommendation at the bond pads, 1,134 markers inside the pad cells, is not counted | met |
 | LVS | clean | 26 of 26 items | met |
-| Spare cells | >= 1%, every cell within 200 um | 968 cells, 1.30% of 74,469 instances, worst 164.9 um | met |
+| Spare cells | >= 1%, every cell within 200 um | 968 cells, 1.30% of 74,470 instances, worst 164.9 um | met |
 | Slew, capacitance, fanout | kit and SDC limits, 9 pF board load | slew and fanout 0 pins over; capacitance only the 32 `lb_ad` ports (tool) at every corner, and the own check passes at the slow, typical and fast corners | open (tool) |
 | Routing layers | Metal1 to Metal5 | core on Metal2 to Metal5; 86 ports on bond pads (tool) | open (tool) |
-| Bench, coverage, mutants, gate simulation | every run passes; 90% lines and branches; 85% and 70% of mutants | bench 18 of 18 items; mutants 28 of 30 and 19 of 20 (survivors 2, 5, 101); coverage passes; gate simulation 24 of 24 | met |
-| Size | about 32,000 cells (estimate) | 48,004 cells at synthesis with `STREAMS` at 4, its least value (48,361 as the sign-off command counts them); 2,538,007 um2 of cells after the ECO stage (64%) | -- |
+| Bench, coverage, mutants, gate simulation | every run passes; 90% lines and branches; 85% and 70% of mutants | bench 18 of 18 items; lines 97.71%, branches 95.82%; mutants 28 of 30 and 19 of 20 (survivors 2, 5, 101); gate simulation 24 of 24 | met |
+| Size | about 32,000 cells (estimate) | 48,004 cells at synthesis with `STREAMS` at 4, its least value (48,361 as the sign-off command counts them); 2,538,068 um2 of cells after the closure stage (64%) | -- |
 
 Open, each in `signoff/pending` (tried again with the sign-off command at
-version 1.6d in R20, failing as before):
+version 1.6d in R21, failing as before):
 - `tool:` electrical, the 32 `lb_ad` ports, at every corner and in every
   mode. The sign-off command holds the board's 9 pF load on a bidirectional
   port to the capacitance limit of the board's own driver, which the locked
   limits make at most drive 8 (sg13g2_buf_8, 2.4 pF), below any board load.
   No layout can change it. The command cannot name single pins in a pending
   row, so the row covers every capacitance item. The project's capacitance
-  check stands in for every other pin. In R20 it found 85 violators at each
-  of the slow, typical and fast corners, exactly the 32 `lb_ad` ports and
-  the 53 output pads under the board load, and passed.
+  check stands in for every other pin (own checks below).
 - `tool:` routing top layer. The check counts the 86 chip ports as nets
   above Metal5, because their pins sit on the kit's bond pads in TopMetal2.
   The project's floorplan check holds signal routing to Metal1 to Metal5
-  instead (135 of 135 items pass in R20).
+  instead.
 
-Own checks of R20. They ran in the release clone beside the sign-off
-command (`make own-checks` and the failing cases, at lower priority, with
-the built stages taken as they were), since the whole run would otherwise
-have ended after the working session. `make signoff` itself stopped when
-the sign-off command returned FAIL, before its own copy of them. Scan shift through all 16 chains (11,813
-scan flops) PASS, four-state reset check PASS (29,600 samples), floorplan
-and scan plan 135 of 135, pads PASS, spares PASS, peak power PASS (BIST
-draws 103.58 mW on the core supply against 80.27 mW for the traffic
-workload), capacitance PASS at the three corners, clock trees reported
-(`clk_core` skew 1.205 ns over all sinks and 0.723 ns between registers at
-the slow corner), memory BIST on the final netlist PASS, BIST bench of the
-RTL PASS. All ten failing cases fail as they should, the capacitance
-check's with 1 pF of extra load on the `rst_n` pad's core-side net.
+Own checks of R21, run by `make signoff` after the sign-off command: scan
+shift through all 16 chains (11,813 scan flops) PASS, four-state reset
+check PASS (29,600 samples), floorplan and scan plan 135 of 135, pads PASS,
+spares PASS, peak power PASS (BIST draws 103.59 mW on the core supply
+against 80.29 mW for the traffic workload), capacitance PASS at the slow,
+typical and fast corners (85 violators at each: exactly the 32 `lb_ad`
+ports and the 53 output pads under the board load), memory BIST on the
+final netlist PASS, BIST bench of the RTL PASS. The clock trees at the slow
+corner: `clk_core` skew 1.205 ns over all sinks and 0.723 ns between
+registers, `clk_host` 0.522 ns (0.867 ns before the closure stage).
+All ten failing cases failed as they should (check-bad, pads-bad,
+pad-table-bad, spares-bad, power-bad, bist-gate-bad, march-check-bad,
+scan-shift-bad, x-check-bad, capacitance-bad). The whole `make signoff` of
+R21, from the closure stage on, took two hours.
 
 Listed, not a sign-off miss:
 - With the interleaved traffic pattern of one line write after each line
@@ -165,12 +165,23 @@ Listed, not a sign-off miss:
   which changes anything at the ports (R19 record, section 3).
 - The hand-off timing views use the flow's extraction, a little more
   pessimistic than sign-off.
-- The ring delay chains are not placed at their pads. In R20 this costs the
-  setup miss of `rin_data[14]` above, as it cost a ring output bit 0.044 ns
-  in R13.
+- The closure stage spreads a pulled-apart input chain evenly from pad to
+  register. That cost `rin_data[15]`, whose chain it also moved, 0.09 ns
+  against the compact placement beside its pad (0.67 ns of setup left on
+  the flow's extraction); a chain whose cells stay together keeps the
+  compact shape (R21 record, section 2).
+- R21 resumed R20's clone at the closure stage, so every stage before it
+  is R20's (built at the commits of the R20 record, table 1.1, the last
+  ac1bcac). The sources of ab93992 differ from ac1bcac in the closure
+  stage, the finishing stage's input and their make rules, besides
+  documents. The closure stage's rules were tried on this one layout only.
 - The retry stores grew by about 1,070 cells each, from comparing every
   echo with all 24 slots. The chip has 48,004 cells at synthesis against
   45,553 for 1.0, with `STREAMS` at its least value.
+
+The first pass of release 1.2 through sign-off (R20, commit ac1bcac)
+ended SIGNOFF FAIL on the three items above; its figures were the
+`tringa-1.2` rows of `runs/signoff.csv` until R21 renewed them.
 
 **Release 1.1 is commit a756860, tag `v1.1`**, a metal-only ECO of 1.0
 made by one `make signoff` in a fresh clone (R18, 242 minutes): SIGNOFF
@@ -197,7 +208,8 @@ or kit folder (R17: 2.6 s with `xvfb-run` hidden).
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants, the flow through placement, the floorplan, pad and spare checks, early sign-off, four-state check |
 | `make place` | synthesis, floorplan with the pad ring, power grid, scan, placement in `build/tringa/` |
-| `make gds` | clock tree, routing, ECO, fill, seal ring and `build/tringa/final.gds` |
+| `make gds` | clock tree, routing, ECO, closure stage, fill, seal ring and `build/tringa/final.gds` |
+| `make closure` | the closure stage on the ECO database: input delay chains, ring output delay cells, long clock-tree nets (`flow/closure.tcl`) |
 | `make handoff` | hand-off views in `build/tringa/handoff/`: GDS, abstract LEF, netlists, SPEF and timing models at the slow, typical and fast corners, the SDC of every mode, pad table, spare map, scan chains and a manifest |
 | `make bist-gate` | memory BIST and BIST abort on the final netlist with the March check, log in the hand-off folder |
 | `make bist-rtl-checks` | the BIST bench on the RTL: March check and a stuck SRAM cell, which bind into the SRAM models |
@@ -210,8 +222,9 @@ or kit folder (R17: 2.6 s with `xvfb-run` hidden).
 folder. Each stage is redone when the content of its inputs changes, not
 their dates. From an empty build folder the flow to GDS took about 85 minutes at 8
 threads a stage for release 1.1 (R18); the 1.2 stage times are in the R20
-record. A fresh clone of commit bea4953 ran `.ci/run` (which calls
-`make ci`) with an empty HOME and passed in 1,144 s.
+record, and the closure stage took 618 s in R21. A fresh clone of commit
+ab93992 ran `.ci/run` (which calls `make ci`) with an empty HOME and
+passed in 1,082 s.
 
 ## Repository
 
