@@ -9,13 +9,12 @@ on the north and south sides connect to the card's PCI-to-local-bus bridge,
 and the ring input (west) and ring output (east) connect to ring connectors
 at opposite ends of the card.
 
-These notes describe release 1.1, a metal-only ECO on the layout of
-release 1.0 (commit d8144c0) that uses the chip's spare cells, together
-with corrections of the constraints. Section 10 gives what changed.
-Release 1.0 is not signed off, because the sign-off command leaves two
-checks open, both listed in section 9. Every measured figure comes from run
-R16, the release run of 1.0, one ``make signoff`` in a fresh clone of that
-commit, unless a figure names another run.
+These notes describe release 1.2, laid out from its RTL and mended on the
+routed database by the closure stage. Section 10 gives what changed since
+the earlier releases. Release 1.2 is not signed off, because the sign-off
+command leaves two checks open, both listed in section 9. Every measured
+figure comes from run R21, the release run of 1.2, one ``make signoff`` at
+commit ab93992, unless a figure names another run.
 
 1 Pads
 ======
@@ -26,7 +25,7 @@ commit, unless a figure names another run.
 Table 1.1 gives the order of the pads along each side, as set by the
 Tringa-SMA specification, section 10. Position 1 is the west end of the
 north and south sides and the south end of the west and east sides. The
-pads check of R16 found the final layout in this order.
+pads check of R21 found the final layout in this order.
 
 Table 1.1 Pad order
 
@@ -114,9 +113,9 @@ IOVDD, IOVSS    3 + 3  3.3 V    north, south, east
 ==============  =====  =======  =========================
 
 Memory BIST with all nine controllers running is the peak load of the core
-supply. In R16 it drew 103.14 mW against 79.98 mW for the line-rate traffic
-workload. With the pads the traffic workload draws more, 142.58 mW against
-114.47 mW. These figures are taken at the typical corner from the bench's
+supply. It draws 103.59 mW against 80.29 mW for the line-rate traffic
+workload. With the pads the traffic workload draws more, 142.49 mW against
+114.92 mW. These figures are taken at the typical corner from the bench's
 activity on the final netlist, with 9 pF on every output.
 
 2.2 Power grid
@@ -146,10 +145,12 @@ to the TopMetal2 straps. Over each macro the Metal5 straps cross the
 macro's VDD!, VDDARRAY! and VSS! pins on Metal4 and meet the TopMetal1
 straps above. The signal routing stays on Metal1 to Metal5.
 
-The static IR drop at the peak power of 120.5 mW was 1.03% (12.3 mV) in
-R16, against a limit of 1.6% at the peak. The analysis
-covers VDD and VSS with ideal supplies at the pads. It leaves out the pads'
-own current and does not analyse IOVDD and IOVSS.
+The static IR drop at the peak is 0.91% (10.9 mV) on VDD and 0.78%
+(9.3 mV) on VSS, against a limit of 1.6% at the peak. The sign-off command
+takes the BIST workload from its own simulation, 121.3 mW at the typical
+corner, and analyses the 110 mW of it that the pad cells do not draw. The
+analysis covers VDD and VSS with ideal supplies at the pads. It leaves out
+the pads' own current and does not analyse IOVDD and IOVSS.
 
 3 Board load and drive
 ======================
@@ -165,10 +166,10 @@ both sit on each of them. The bridge drives them in the address phase and
 in write data phases, and the chip drives them in read data phases and in
 scan (section 6).
 
-At 9 pF each ``lb_ad`` pad pin carries 9.29 pF, inside the pad's delay
-tables. The sign-off command still holds the board's load on each of these
-ports to the 2.4 pF limit of the drive-8 board driver, which no load can
-meet (section 9).
+At 9 pF each ``lb_ad`` pad pin carries 9.29 pF at the slow corner, inside
+the pad's delay tables. The sign-off command still holds the board's load
+on each of these ports to the 2.4 pF limit of the drive-8 board driver,
+which no load can meet (section 9).
 
 On each ring link the board and cable must keep the skew between the
 forwarded clock and its data within 0.5 ns, and ``rin_clk`` of a node is
@@ -267,9 +268,8 @@ paths are repaired for hold.
 
 In capture ``scan_en`` is left free and timed against ``clk`` with an input
 delay of 18.0 to 22.0 ns, so the capture constraints check the scan enable
-net to every scan flop and clock gate (11,845 scan flops and 91 gated clock
-cells), together with the shift and capture paths. Release 1.0 held it at 0
-in capture.
+net to every scan flop and clock gate (11,813 scan flops and 92 clock
+gates), together with the shift and capture paths.
 
 5 Reset and bring-up
 ====================
@@ -376,30 +376,29 @@ Table 6.1 Scan chains
 =====  ==============  ===============  ======  ==============
 Chain  Scan in         Scan out         Flops   Lockup latches
 =====  ==============  ===============  ======  ==============
-0      ``lb_ad[0]``    ``lb_ad[16]``    740     0
-1      ``lb_ad[1]``    ``lb_ad[17]``    740     1
-2      ``lb_ad[2]``    ``lb_ad[18]``    741     0
-3      ``lb_ad[3]``    ``lb_ad[19]``    741     23
-4      ``lb_ad[4]``    ``lb_ad[20]``    740     0
-5      ``lb_ad[5]``    ``lb_ad[21]``    740     0
-6      ``lb_ad[6]``    ``lb_ad[22]``    741     0
-7      ``lb_ad[7]``    ``lb_ad[23]``    740     0
-8      ``lb_ad[8]``    ``lb_ad[24]``    740     23
-9      ``lb_ad[9]``    ``lb_ad[25]``    740     0
-10     ``lb_ad[10]``   ``lb_ad[26]``    740     15
-11     ``lb_ad[11]``   ``lb_ad[27]``    741     0
-12     ``lb_ad[12]``   ``lb_ad[28]``    740     8
-13     ``lb_ad[13]``   ``lb_ad[29]``    740     0
-14     ``lb_ad[14]``   ``lb_ad[30]``    740     12
-15     ``lb_ad[15]``   ``lb_ad[31]``    741     11
-all                                     11,845  93
+0      ``lb_ad[0]``    ``lb_ad[16]``    738     0
+1      ``lb_ad[1]``    ``lb_ad[17]``    738     1
+2      ``lb_ad[2]``    ``lb_ad[18]``    739     0
+3      ``lb_ad[3]``    ``lb_ad[19]``    739     23
+4      ``lb_ad[4]``    ``lb_ad[20]``    738     0
+5      ``lb_ad[5]``    ``lb_ad[21]``    738     0
+6      ``lb_ad[6]``    ``lb_ad[22]``    739     0
+7      ``lb_ad[7]``    ``lb_ad[23]``    738     23
+8      ``lb_ad[8]``    ``lb_ad[24]``    738     0
+9      ``lb_ad[9]``    ``lb_ad[25]``    738     0
+10     ``lb_ad[10]``   ``lb_ad[26]``    738     16
+11     ``lb_ad[11]``   ``lb_ad[27]``    739     0
+12     ``lb_ad[12]``   ``lb_ad[28]``    738     8
+13     ``lb_ad[13]``   ``lb_ad[29]``    738     0
+14     ``lb_ad[14]``   ``lb_ad[30]``    738     12
+15     ``lb_ad[15]``   ``lb_ad[31]``    739     11
+all                                     11,813  94
 =====  ==============  ===============  ======  ==============
 
-A full load or unload takes 741 shift cycles, which is 29.64 us at 25 MHz.
-In R16 a shift simulation of the final netlist passed through all 16
-chains. The six spare flops that release 1.1 uses are not on the chains
-(section 10). No test patterns and no fault coverage figure come with the
-hand-off.
+A full load or unload takes 739 shift cycles, which is 29.56 us at 25 MHz.
+A shift simulation of the final netlist passes through all 16 chains with
+no mismatch. The spare flops are not on the chains. No test patterns and no
+fault coverage figure come with the hand-off.
 
 7 Memory BIST
 =============
@@ -475,7 +474,7 @@ Index  Memory            Words x bits  Core cycles  Time
 8      receive queue     512 x 32      30,720       307.2 us
 =====  ================  ============  ===========  ========
 
-In R16 ``make bist-gate`` ran ``+test=bist`` and ``+test=bist_abort`` on
+In R21 ``make bist-gate`` ran ``+test=bist`` and ``+test=bist_abort`` on
 the final netlist, with a check of every BIST-port operation against the
 March table of the specification (section 8, table 8.1). All nine
 controllers ran both address orders on every port and reported done and no
@@ -537,53 +536,54 @@ fast   1.32 V, -40 C      1.32 V, -55 C       1.32 V, 3.6 V   0.89
 The constraint files are written by the timer after it has read each mode.
 The pad table is read from the final database and checked against the
 specification's pad order and cells before the manifest is written. The
-spare map contains 968 cells in tied-off groups, 1.37% of the 70,650
-instances, with every standard cell within 160.4 um of a group. The ECO
-layout of release 1.1 (R18) uses 38 of them (section 10), and the hand-off
-of 1.1 lists those in ``spares_used.txt``.
+spare map contains 968 cells in 121 tied-off groups, 1.30% of the 74,470
+instances, with every standard cell within 164.9 um of a group. Release
+1.2 uses none of them.
 
-In R16 ``make handoff`` wrote every view of the table above. Its own
-extraction, with the flow's scale factors, gave setup +0.21 ns at the slow
-corner and hold +0.07 ns at the fast one, so the timing views are a little
-more pessimistic than the sign-off extraction (setup +0.233 ns, hold
-+0.088 ns). The manifest names commit d8144c0 for every view but the BIST
-log, which ``make bist-gate`` writes; the manifest gives its writer and no
-commit. In R16 it came from the same run at d8144c0. Since commit fb23637
-the BIST log names the commit of its checkout, and the manifest takes it
-from the log.
+In R21 ``make handoff`` wrote every view of the table above. Its own
+extraction, with the flow's scale factors, gives setup +0.11 ns at the slow
+corner and hold +0.03 ns at the fast one, so the timing views are a little
+more pessimistic than the sign-off extraction (setup +0.132 ns, hold
++0.051 ns). The manifest names commit ab93992 for every view, the BIST log
+included.
 
 9 Misses and weaknesses
 =======================
 
-Table 9.1 gives every miss and weakness that R16 left, with its figure. The
-first two rows stand on the sign-off's pending list. Setup, hold, slew and
-fanout are met. Three core outputs miss their capacitance limit at the slow
-corner (third row); the sign-off items that hold them are those of the
-first row, so the verdict of R16 did not show them.
+Table 9.1 gives every miss and weakness that R21 left, with its figure. The
+first two rows stand on the sign-off command's pending list and are its
+only open checks. Setup, hold, slew, fanout and port skew are met. The
+pending capacitance row covers every capacitance item of the command, so
+the project's own capacitance check judges the other pins at the slow,
+typical and fast corners. It finds no pin over its limit other than the 32
+``lb_ad`` ports and the 53 pad pins that drive the board.
 
-Table 9.1 Misses and weaknesses, R16
+Table 9.1 Misses and weaknesses, R21
 
 ========================  ==============================================  ===============================================
-Item                      Figure (R16)                                    Cause and state
+Item                      Figure (R21)                                    Cause and state
 ========================  ==============================================  ===============================================
 capacitance, bus ports    the 32 ``lb_ad`` ports, 9.29 pF against         The sign-off command holds the board's load on
-                          2.4 pF                                          a bidirectional port to the limit of the
+                          2.4 pF at the slow corner                       a bidirectional port to the limit of the
                                                                           board's drive-8 driver. No layout can change
-                                                                          it; the row is listed as a fault of the check.
+                                                                          it, and the row is listed as a fault of the
+                                                                          check.
 routing top layer         86 nets above Metal5                            They are the 86 signal ports, whose pins sit
                                                                           on the bond pads in TopMetal2. The project's
                                                                           floorplan check finds no signal net above
                                                                           Metal5, and the row is listed as a fault of
                                                                           the check.
-capacitance, core pins    ``_77744_/Q`` 317 fF, ``place21687/X`` 308 fF,  A flop and two buf_1 repair buffers on wires
-                          ``place21678/X`` 301 fF, each against 300 fF,   of 640 to 1,100 um. Found after the release in
-                          slow corner only (R18)                          the pins of the electrical report; release
-                                                                          1.1 buffers them with spare buf_2 cells.
-surviving mutants         2 and 5 of 30, 100 of 20 (at 608be6e);          2 releases the elastic buffer's write side one
-                          18 and 22 also survive at d8144c0               ring clock edge early, which no port shows;
-                                                                          the stuck cell that catches 5 binds into an
-                                                                          SRAM model, which the sign-off bench may not
-                                                                          hold; 100 changes nothing at the ports.
+surviving mutants         2 and 5 of 30, 101 of 20                        2 holds the first stage of the ring input
+                                                                          buffer's reset synchronizer at 1, so the write
+                                                                          side leaves reset one ring clock edge early,
+                                                                          which no port shows. 5 inverts a bit of a
+                                                                          BIST controller's failing address. Only the
+                                                                          stuck cell of the BIST bench catches it, and
+                                                                          that cell binds into an SRAM model, which the
+                                                                          sign-off bench may not hold. 101 lets the
+                                                                          write-gather unit start staging under the
+                                                                          BIST quiesce, which ends only with a core
+                                                                          reset that also clears the staging.
 pad exit rule (Pad.fR)    1,134 markers at the 100 bond pads              The kit recommends a metal exit of at least
                                                                           7 um from the pad opening. The I/O cell's pad
                                                                           pin reaches only 3 um past the bond pad before
@@ -594,40 +594,59 @@ pad exit rule (Pad.fR)    1,134 markers at the 100 bond pads              The ki
 Meeting the Pad.fR recommendation would take bond pads set further out with
 a strap in every metal, which is a change of the floorplan.
 
-Release 1.1 corrects three further items of release 1.0. The constraints
-of 1.0 took ``tms`` and ``tdi`` as settled 20 ns after the rising edge of
-``tck``, where a tester changes them at about 50 ns, and they left
-``scan_en`` untimed in shift and capture. The bench's check of the
-RIN_IN_RESET release started its HSTATUS read at the bound, so it accepted
-an answer given later than the bound.
+Some parts are not checked. The DRC and LVS take the SRAM macros, the I/O
+cells, the I/O fillers, the corner cells and the bond pad as the kit's
+black boxes. The kit's LEF gives no gate area for the inputs of the
+bidirectional and output pad cells and of the bond pad, so the antenna
+check skips them. Equivalence with the synthesized netlist is proved with
+``scan_en`` and ``test_mode`` at 0 only. The IR drop analysis leaves out
+IOVDD, IOVSS and the pads' own current. Scan capture has no test patterns
+(section 6.2).
 
-Some parts were not checked in R16. The DRC takes the SRAM macros, the I/O
-cells, the I/O fillers and the bond pad as the kit's black boxes. The IR
-drop analysis leaves out IOVDD, IOVSS and the pads' own current. Scan
-capture has no test patterns (section 6.2).
-
-The specification also lists two known weaknesses of the ring protocol.
-The echo generator can drop a due acknowledgement behind a full echo queue
+The specification also lists known weaknesses of the ring protocol. The
+echo generator can drop a due acknowledgement behind a full echo queue
 (section 3.2). A waiting busy probe can delay retries to other targets
-(section 3.3). In release 1.0 a late response to a request that was reported
-lost, or one delivered again after a core reset, could fill the next
-request's slot. Release 1.1 closes that case except when the tracker has
-committed an even number of requests (two or more) while the response was
-on the ring, or when a peer holds the response across a chip reset of this
-node (section 2.4).
+(section 3.3). A late response to a request that was reported lost, or one
+delivered again after a core reset, is dropped by the request generation,
+except when the tracker has committed an even number of requests (two or
+more) while the response was on the ring, or when a peer holds the response
+across a chip reset of this node (section 2.4).
 
-10 Release 1.1
-==============
+10 Release history
+==================
+
+Each release was made by one ``make signoff`` run. Release 1.0 is commit
+d8144c0 (R16), release 1.1 commit a756860 (R18) and release 1.2 commit
+ab93992 (R21). None is signed off. Each ended with the verdict SIGNOFF OPEN,
+with the two ``tool:`` rows of table 9.1 as the only open checks.
+
+10.1 Release 1.0
+----------------
+
+Release 1.0 is the first layout of the chip. R16 gave setup +0.233 ns and
+hold +0.088 ns over every mode and corner, 120.5 mW, and a static IR drop of
+1.03% (12.3 mV). Three core outputs of the 1.0 layout miss their
+capacitance limit of 300 fF at the slow corner: ``_77744_/Q`` at 317 fF,
+``place21687/X`` at 308 fF and ``place21678/X`` at 301 fF. They are a flop
+and two buf_1 repair buffers on wires of 640 to 1,100 um. The sign-off
+items that hold them are those of the pending ``lb_ad`` row, so the verdict
+of R16 did not show them, and they were found in R18 in the pins of the
+electrical report. Release 1.1 buffers them with spare buf_2 cells, and the
+project's capacitance check of release 1.2 fails on any such pin.
+
+10.2 Release 1.1
+----------------
 
 Release 1.1 is a metal-only ECO on the layout of release 1.0, made with the
 chip's spare cells, together with corrections of the constraints and the
-bench. The RTL, constraints and flow scripts of 1.0 stay unchanged in the
-repository, so ``make`` still rebuilds the 1.0 database. Every change of
-1.1 to the RTL, the testbench and the constraints is a patch in
-``eco/1.1``: ``generation.patch`` for the RTL, ``bench.patch`` for the
-testbench and ``constraints.patch`` for the SDC. ``make eco-source``
-applies them to a copy under ``build/tringa_1_1/src``.
-Table 10.1 gives the changes.
+bench. Its changes to the RTL, the testbench and the constraints are
+patches in ``eco/1.1`` (``generation.patch``, ``bench.patch`` and
+``constraints.patch``), applied to a copy of the 1.0 sources. The ECO
+script (``flow/eco_1_1.tcl``), the patches and the sign-off configuration
+of 1.1 (``signoff/tringa_1_1.toml``) stay in the tree outside the build.
+They run at commit a756860, where ``make signoff`` rebuilds the 1.0
+database, applies the ECO and writes the 1.1 hand-off with the list of the
+spares used. Table 10.1 gives the changes.
 
 Table 10.1 Changes since release 1.0
 
@@ -646,40 +665,37 @@ RIN_IN_RESET release check  HSTATUS read started at the bound             HSTATU
                                                                           phases
 ==========================  ============================================  ============================================
 
-The ECO script (``flow/eco_1_1.tcl``) starts from the final database of
-1.0, wires spare cells into the read engine and the transmitter, and
-reroutes only the nets whose pins change. Each cell of the fix takes the
-nearest free spare of its type. In the release run R18 it used 38 spare
-cells in 16 groups: 6 flops, 8 mux2, 5 nor2, 6 a21oi, 7 buf_2 and 6
-inverters. Four flops hold the request generations and two form their
-reset synchronizer, which is released by ``rst_n`` and bypassed in test
-mode like the others. Every spare flop is clocked from a leaf net of the
-``clk_core`` register tree with room below the fanout limit of 8. A leaf of
-the tree of the clock gates and macros, about 0.5 ns earlier, gave a hold
-miss of 0.08 ns at the fast corner into the staged end tag (R17, trial 1).
-Four buf_2 take the new loads of existing nets that would otherwise drive
-more than eight, and three more split the nets of the three core outputs
-of 1.0 that were over their capacitance limit (section 9). Two inverters
-belong to the fix; the other four add gate area to nets that broke the
-antenna rule after the reroute, since no diode may be added.
+The ECO script starts from the final database of 1.0, wires spare cells
+into the read engine and the transmitter, and reroutes only the nets whose
+pins change. Each cell of the fix takes the nearest free spare of its type.
+In R18 it used 38 spare cells in 16 groups: 6 flops, 8 mux2, 5 nor2,
+6 a21oi, 7 buf_2 and 6 inverters. Four flops hold the request generations
+and two form their reset synchronizer, which is released by ``rst_n`` and
+bypassed in test mode like the others. Every spare flop is clocked from a
+leaf net of the ``clk_core`` register tree with room below the fanout
+limit of 8. A leaf of the tree of the clock gates and macros, about 0.5 ns
+earlier, gave a hold miss of 0.08 ns at the fast corner into the staged end
+tag (R17, trial 1). Four buf_2 take the new loads of existing nets that
+would otherwise drive more than eight, and three more split the three core
+outputs of 1.0 that were over their capacitance limit (section 10.1). Two
+inverters belong to the fix. The other four add gate area to nets that
+broke the antenna rule after the reroute, since no diode may be added.
 
 Existing nets keep their wires, and the router joins each new pin to the
-old wire; only new nets, emptied tie nets and the three split nets are
+old wire. Only new nets, emptied tie nets and the three split nets are
 routed again whole. Routed again whole, long nets broke the antenna rule
-at pins far from the change (R17, trials 1 to 4).
+at pins far from the change (R17, trials 1 to 4). The six spare flops are
+outside the scan chains, so the scan shift check covers every other flop
+(11,845 in 16 chains) as in 1.0.
 
-The six spare flops are outside the scan chains, so the scan shift check
-covers every other flop (11,845 in 16 chains) as in 1.0. They are reached
-only by the chip reset and functional clocking.
-
-Table 10.2 gives each clock tree on the final layouts of the release run
+Table 10.2 gives each clock tree on the final layouts of 1.0 and 1.1 in
 R18, measured by ``scripts/clock_tree_report.tcl`` (``make clock-trees``)
 in the functional mode without OCV derate: registers and macro clock pins,
-buffers, clock gates, levels, the earliest and latest clock arrival at a
-register, the skew over all registers, and the skew over the flops alone.
-The 1.0 figures use the flow's own extraction at its corner scale, the 1.1
-figures the SPEF of the 1.1 hand-off, so a difference of a few picoseconds
-is partly extraction.
+buffers, levels, the earliest and latest clock arrival at a register, the
+skew over all registers, and the skew over the flops alone. The 1.0
+figures use the flow's own extraction at its corner scale, the 1.1 figures
+the SPEF of the 1.1 hand-off, so a difference of a few picoseconds is
+partly extraction.
 
 Table 10.2 Clock trees, 1.0 and 1.1 layout, R18 (ns)
 
@@ -701,32 +717,95 @@ clk_rin    fast    both    314    0       61     4       0.446     0.465   0.019
 =========  ======  ======  =====  ======  =====  ======  ========  ======  =====  =========
 
 The ECO adds the six spare flops to ``clk_core``, on leaf nets of its
-register tree, and no clock buffer; its latest arrival moved by 1 ps and its skew
-by 1 ps or less at both corners (slow 1.085 ns, fast 0.518 to 0.519 ns). The earliest
-``clk_core`` arrival is the clock pin of a retry store SRAM. The other
-clocks gain no load, and their changes come from extraction alone.
+register tree, and no clock buffer. Its latest arrival moved by 1 ps and
+its skew by 1 ps or less at both corners. The other clocks gain no load,
+and their changes come from extraction alone.
 
-The release run R18 (commit a756860) ended with the sign-off command's
-verdict SIGNOFF OPEN for ``tringa-1.1``: 27 checks passed, and the two
-open checks are the two ``tool:`` rows of section 9 (the ``lb_ad``
-capacitance, now with no other pin over its limit, and the ports on
-TopMetal2). Frozen: 0 cells added, removed, moved or resized, 109 nets
-rerouted. Setup +0.233 ns and hold +0.088 ns over every mode and corner,
-DRC with seal ring and fill 0 markers, LVS 26 of 26, equivalence with the
-patched synthesis 6 of 6, IR drop 1.03% at 120.54 mW. The hand-off views
-of 1.1 (``make eco-handoff``) are written one corner a session, as in 1.0.
+The ``[frozen]`` table of the 1.1 configuration keeps the base layers,
+ports, pins and outline of the 1.0 layout, with goals of no cell added,
+removed, moved or resized. R18 ended with SIGNOFF OPEN for ``tringa-1.1``:
+27 checks passed, and the two open checks were the two ``tool:`` rows. No
+cell was added, removed, moved or resized, and 109 nets were rerouted.
+Setup was +0.233 ns and hold +0.088 ns over every mode and corner, DRC with
+seal ring and fill gave 0 markers, LVS 26 of 26, equivalence with the
+patched synthesis 6 of 6, and the IR drop 1.03% at 120.54 mW.
 
 The bench of 1.1 checks the RIN_IN_RESET bound of the chip interface
 (section 3) exactly, 90 ns at a 10 ns ``rin_clk`` and a 20 ns ``lclk``, at
-four restart phases. A copy of the RTL with two more ``lclk`` stages on that
-path fails it (98.4 ns against 90.0 ns). The late response after a loss
-report and the response delivered again after a core reset are steps of the
-``errors`` and ``reset_core`` runs, which fail on the 1.0 RTL and pass on
-the patched RTL.
+four restart phases. The late response after a loss report and the
+response delivered again after a core reset are steps of the ``errors`` and
+``reset_core`` runs, which fail on the 1.0 RTL and pass on the patched
+RTL.
 
-The sign-off configuration of 1.1 (``signoff/tringa_1_1.toml``) has the
-locked limits of 1.0 and a ``[frozen]`` table that keeps the base layers,
-ports, pins and outline of the 1.0 layout, with goals of no cell added,
-removed, moved or resized. ``make eco-handoff`` writes the views of table
-8.1 from the ECO layout into ``build/tringa_1_1/handoff``, with the list of
-the spares used added.
+10.3 Release 1.2
+----------------
+
+Release 1.2 takes the changes of 1.1 into the sources themselves: the
+request generation in the RTL, its two bench steps, and the test port and
+``scan_en`` constraints of table 10.1. It repairs the defects found
+at the ports of release 1.1, which the design review lists in its section
+4, table 4.1, each with the bench step or check that fails on 1.1 and
+passes on 1.2.
+Among them, the project's capacitance check now covers every pin that the
+pending capacitance row hides. The retry store keeps the slot at the head
+of its new-packet queue in a register, so that the sweep's look-up of the
+head no longer starts from a read of the queue. The sign-off configuration
+is ``signoff/tringa.toml``, and it freezes nothing.
+
+The chip is laid out again from the RTL. R20 made that layout, and it
+ended with three sign-off misses: setup -0.789 ns from ``rin_data[14]``,
+whose six delay cells had been legalized apart, output hold -0.004 ns on
+``rout_data[7]`` at the fast corner, and a ``clk_host`` port skew of
+0.625 ns against 0.6 ns. A closure stage (``flow/closure.tcl``, ``make
+closure``) now runs on the routed database between the ECO and finishing
+stages and mends each of these by a rule. It places an input delay chain
+that detours by more than 100 um and keeps under 1 ns of setup evenly
+along the path from its pad to its register. It gives each ring output with
+under 0.1 ns of setup or hold the last delay cell (dlygate4sd1, sd2 or sd3)
+that centres the port in its timing window, read one corner a session. It
+gives a clock-tree net with more than 0.3 ns of wire delay at the slow
+corner a buf_16 repeater for its far loads. Only nets whose pins changed or
+moved are routed again.
+
+R21 ran ``make signoff`` at ab93992 in the clone of R20, and the stages
+before the closure stage were taken from R20 unchanged. The closure stage
+placed the ``rin_data[14]`` chain along the 634 um path from its pad to its
+register and the ``rin_data[15]`` chain along its 746 um path. It chose a
+new last cell for twelve ring outputs, put a repeater on
+``clknet_5_31_0_lclk_core``, and routed 40 nets again. The sign-off command
+gave SIGNOFF OPEN for ``tringa-1.2``: 26 checks passed, and the two open
+checks are the ``tool:`` rows of table 9.1. Setup is +0.132 ns (output setup
+of ``rout_flag``, slow corner) and hold +0.051 ns (fast corner) over every
+mode and corner. The ``clk_host`` port skew is 0.323 ns against 0.6 ns at
+the slow corner. DRC with seal ring and fill has 0 markers, LVS passes 26 of
+26 items and equivalence 6 of 6. The bench passes 18 of 18 items, and
+mutants 28 of 30 and 19 of 20 are caught. The project's own checks pass:
+scan shift, the four-state check, floorplan and scan plan (135 of 135),
+pads, spares, power workloads, capacitance at three corners, the BIST gate
+simulation and the BIST bench on the RTL. Each of their ten failing cases
+fails as it should.
+
+Table 10.3 gives each clock tree of the 1.2 layout in R21, measured in the
+same way on the SPEF of the hand-off, with the clock gates of each tree
+added.
+
+Table 10.3 Clock trees, 1.2 layout, R21 (ns)
+
+=========  ======  =====  ======  =====  =====  ======  ========  ======  =====  =========
+Clock      Corner  Regs   Macros  Bufs   Gates  Levels  Earliest  Latest  Skew   Flop skew
+=========  ======  =====  ======  =====  =====  ======  ========  ======  =====  =========
+clk_core   slow    10883  17      3066   93     18      2.163     3.367   1.205  0.723
+clk_core   fast    10883  17      3066   93     18      0.912     1.489   0.577  0.362
+clk_host   slow    727    0       228    1      16      2.675     3.197   0.522  0.522
+clk_host   fast    727    0       228    1      16      1.140     1.378   0.239  0.239
+clk_tck    slow    131    0       68     0      7       1.419     1.510   0.091  0.091
+clk_tck    fast    131    0       68     0      7       0.593     0.630   0.038  0.038
+clk_rin    slow    314    0       59     1      4       1.121     1.145   0.024  0.024
+clk_rin    fast    314    0       59     1      4       0.459     0.479   0.020  0.020
+=========  ======  =====  ======  =====  =====  ======  ========  ======  =====  =========
+
+The earliest ``clk_core`` arrival is the clock pin of a retry store SRAM.
+The repeater of the closure stage brought the latest ``clk_host`` arrival
+at the slow corner from 3.542 ns in R20 to 3.197 ns, and its skew from
+0.867 ns to 0.522 ns. It added one buffer and one level to that tree. The
+other trees are those of R20.
