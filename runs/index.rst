@@ -87,6 +87,7 @@ R20   whole sign-off, commit ac1bcac           signoff    -0.789  -0.789  -0.004
 R21   trial, closure stage on R20 eco          closure    +0.14   0       +0.04   --        0      2,538,068 (64%)  r21_release_1_2_closure.rst
 R21   release 1.2, closure stage               closure    +0.08   0       +0.04   --        0      2,538,068 (64%)  r21_release_1_2_closure.rst
 R21   whole sign-off, commit ab93992           signoff    +0.132  0       +0.051  --        0      1,503,348        r21_release_1_2_closure.rst
+R21   rebuild from empty, commit ad42af1       closure    +0.08   0       +0.04   --        0      2,538,068 (64%)  r21_release_1_2_closure.rst
 ====  =======================================  =========  ======  ======  ======  ========  =====  ===============  =============================
 
 Placement slack is with ideal clocks; its worst paths are the ring outputs,
@@ -133,6 +134,7 @@ R20 is the release run of 1.2, in a fresh clone; its rows are the flow's
 own reports. Start 3 was stopped by hand and has no row.
 R21 ran the closure stage on a copy of R20's ECO database in a scratch
 folder (trial), then ``make signoff`` in R20's release clone at ab93992,
-which began at the closure stage. Its closure rows are the stage's own
-extraction, and its sign-off row the sign-off command's, with the command's
-cell area.
+which began at the closure stage, and last ``make gds`` from an empty
+folder in a fresh clone, which repeated its layout byte for byte. Its
+closure rows are the stage's own extraction, and its sign-off row the
+sign-off command's, with the command's cell area.

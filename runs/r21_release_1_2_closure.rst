@@ -209,12 +209,30 @@ pad-table-bad, spares-bad, power-bad, bist-gate-bad, march-check-bad,
 scan-shift-bad, x-check-bad and capacitance-bad. ``make signoff`` ended
 without error about two hours after it started the closure stage.
 
-5 Not done
+5 Rebuild from an empty folder
+==============================
+
+To check that the release layout follows from the committed files alone,
+``make gds`` ran in a fresh clone of ad42af1 (the flow of ab93992; the
+commit adds only documents and run records) with an empty build folder, at
+8 threads a stage, in 6,826 s. Every stage printed the figures of R20 and
+R21: global route -0.10 ns setup, -0.18 ns hold and -3.89 ns TNS, route 0
+violations, the ECO stage's repair from -1.101 ns, and the closure stage's
+40 nets and the same cell choices. The databases of the route, ECO and
+closure stages and ``final.def`` are byte for byte those of R21. The GDS
+files differ in 4,746 bytes, all of them inside the creation and
+modification dates of the library and of its 790 structures:
+
+.. code-block:: text
+
+   6_route.odb 7_eco.odb 7_closure.odb final.def   identical
+   final.gds   records 15489872, date records 791, differing bytes 4746, outside date fields 0
+
+The sign-off command was not run on this copy; its layout is R21's.
+
+6 Not done
 ==========
 
-- The closure stage ran on one layout. A layout built from an empty folder
-  at ab93992 repeats R20's stages at the same thread count and should give
-  the same database, but no such run was made.
 - The chain rule spreads a chain evenly, which is not the best shape for
   every chain (section 2, ``rin_data[15]``).
 - The two ``tool:`` rows stay open; the own capacitance and floorplan

@@ -172,9 +172,10 @@ Listed, not a sign-off miss:
   compact shape (R21 record, section 2).
 - R21 resumed R20's clone at the closure stage, so every stage before it
   is R20's (built at the commits of the R20 record, table 1.1, the last
-  ac1bcac). The sources of ab93992 differ from ac1bcac in the closure
-  stage, the finishing stage's input and their make rules, besides
-  documents. The closure stage's rules were tried on this one layout only.
+  ac1bcac). A `make gds` from an empty folder in a fresh clone of the same
+  flow gave byte-identical databases and DEF, and a GDS that differs only
+  in its date fields (R21 record, section 5). The closure stage's rules
+  were tried on this one layout only.
 - The retry stores grew by about 1,070 cells each, from comparing every
   echo with all 24 slots. The chip has 48,004 cells at synthesis against
   45,553 for 1.0, with `STREAMS` at its least value.
