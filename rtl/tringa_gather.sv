@@ -449,7 +449,7 @@ module tringa_gather
   // ==========================================================================
 
   // A flush covers the aligned group of four lines around its address, so
-  // that one flush serves a whole prefetch request, and every line of the
+  // that one flush serves a whole prefetch request, and every slot of every
   // node for a read of a STRICT window. Writes are held while the sweep
   // compares the slots from the head to the tail, one a cycle, and the
   // flush ends when the newest matching slot has been taken.
@@ -466,8 +466,8 @@ module tringa_gather
                         & (sweep_position != tail)
                         & ~stage_first
                         & sweep_untaken
-                        & (port_node == flush_node)
-                        & (flush_strict | (port_line[25:2] == flush_line_address[25:2]));
+                        & (flush_strict | ((port_node == flush_node)
+                                         & (port_line[25:2] == flush_line_address[25:2])));
 
   // A matching open slot is closed when the sweep reaches it
   assign flush_close = sweep_hit & open_valid & (sweep_position[4:0] == open_slot);

@@ -662,6 +662,7 @@ module tringa_retry_control (
   logic [4:0]          offer_slot_q;
   logic [3:0]          offer_command_q;
   logic [3:0]          offer_retries_q;
+  logic [SLOTS-1:0]    unsent_q;
 
   logic [REQUESTS-1:0] request_valid_q;
   logic [5:0]          request_target_q [REQUESTS];
@@ -1039,13 +1040,36 @@ module tringa_retry_control (
   assign fetch_tag     = read_data[7:4];
   assign fetch_retries = read_data[11:8];
 
-  assign fetch_over_limit  = (fetch_retries >= retry_limit);
+  // A packet marked sent by the new queue without going out has not been
+  // sent yet: its first send, by a resend run, is not counted as a resend,
+  // and it is never at the limit before that send.
+  assign fetch_over_limit  = (fetch_retries >= retry_limit) && !unsent_q[offer_slot_q];
   assign fetch_engine_done = fetch_return && fetch_engine_q && fetch_engine && fetch_slot_q == offer_slot_q;
   assign fetch_new_done    = fetch_return && !fetch_engine_q && offer_new_q && !offer_new_fetched_q &&
                              fetch_slot_q == offer_new_slot_q;
 
+  // A packet marked sent by new_skip waits in its slot for a resend run to
+  // carry it. The flag is set by that skip and cleared by any take of the
+  // slot and by the next commit into it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unsent_q <= '0;
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if ((commit_write && commit_slot == 5'(i)) ||
+            (new_take && offer_new_slot_q == 5'(i)) ||
+            (resend_take && offer_slot_q == 5'(i))) begin
+          unsent_q[i] <= 1'b0;
+        end else if (new_skip && offer_new_slot_q == 5'(i)) begin
+          unsent_q[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
   // The resend count is written back in the cycle after the packet is
-  // taken, before the transmitter starts its body reads.
+  // taken, before the transmitter starts its body reads. The first send of
+  // an unsent packet is no resend and leaves the count as it is.
   assign bump_issue = bump_valid_q && !read_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1054,7 +1078,7 @@ module tringa_retry_control (
       bump_slot_q    <= '0;
       bump_retries_q <= '0;
     end else begin
-      if (resend_take) begin
+      if (resend_take && !unsent_q[offer_slot_q]) begin
         bump_valid_q   <= 1'b1;
         bump_slot_q    <= offer_slot_q;
         bump_retries_q <= offer_retries_q + 4'd1;

@@ -3,7 +3,7 @@
 # ============================================================================
 
 include = "signoff/tringa.limits.toml"
-name = "tringa-1.2"
+name = "tringa-1.3"
 design = "design.json"
 patience = 6
 
