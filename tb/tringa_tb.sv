@@ -2006,6 +2006,7 @@ module tringa_tb;
     check_far_memory("ordering");
     expect_counters_clean("ordering");
     strict_read_ordering();
+    strict_read_other_node();
     strict_on_gather_line();
   endtask
 
@@ -2195,6 +2196,7 @@ module tringa_tb;
     check(!lb_int_n, "lb_int_n not asserted for a lost request");
 
     retry_limit_cases();
+    first_send_in_resend_run();
     late_response_after_loss();
     far_node_restart();
 
@@ -4879,6 +4881,265 @@ module tringa_tb;
 
     check_far_memory("writes on a gather line");
     write_register(GATHER_TIMEOUT, 32'd64);
+  endtask
+
+  // ==========================================================================
+  // Repairs of release 1.3
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // STRICT read behind a gathered write to another node
+  // --------------------------------------------------------------------------
+
+  localparam int GATHER_FAR   = 28;
+  localparam int STRICT_OTHER = 29;
+
+  // Words gathered for the far node, then in the next bus cycle a read
+  // through the STRICT window of the other node. The write must start on
+  // rout before the read request.
+  task automatic strict_read_other_node_case(input int words, input int line);
+    logic [31:0] data[16];
+    logic [31:0] written;
+    logic [31:0] written_line;
+    logic [31:0] read_address;
+    longint      write_start;
+    longint      request_start;
+    int          write_command;
+    int          packets;
+    int          links;
+    int          mismatches;
+    string       what;
+
+    written = window_address(GATHER_FAR) + 64 * line;
+    written_line = u_reference.remote_address(written);
+    read_address = window_address(STRICT_OTHER) + 64 * line + 8;
+    what = $sformatf("STRICT read of %h at node %0d after %0d gathered words to %h at node %0d",
+                     u_reference.remote_address(read_address), OTHER_NODE, words, written_line, FAR_NODE);
+    foreach (data[word]) data[word] = pattern(11, line, word);
+    for (int word = 0; word < words; word++) void'(u_reference.host_write(written + 4 * word, data[word], 4'hF));
+    links = u_ring.link_start.size();
+    u_host.write_burst(written, words, data, all_bytes);
+    read_check(read_address, 1, what, 60);
+    wait_until_quiet(4000, what);
+
+    write_start = -1;
+    request_start = -1;
+    write_command = 0;
+    packets = 0;
+    for (int index = links; index < u_ring.link_start.size(); index++) begin
+      if (u_ring.link_target[index] == FAR_NODE && u_ring.link_address[index] == written_line &&
+          u_ring.link_command[index] inside {LINE_WRITE, MASKED_WRITE}) begin
+        packets++;
+        if (write_start < 0) begin
+          write_start = u_ring.link_start[index];
+          write_command = u_ring.link_command[index];
+        end
+      end
+      if (u_ring.link_target[index] == OTHER_NODE && u_ring.link_command[index] == READ_REQUEST &&
+          request_start < 0) begin
+        request_start = u_ring.link_start[index];
+      end
+    end
+    check(request_start >= 0, $sformatf("%s: no READ_REQUEST reached node %0d", what, OTHER_NODE));
+    check(packets == 1 && write_command == MASKED_WRITE,
+          $sformatf("%s: %0d packets to the line, first %s, expected one MASKED_WRITE", what, packets,
+                    command_name(write_command)));
+    if (request_start >= 0 && write_start >= 0) begin
+      check(write_start < request_start,
+            $sformatf("%s: READ_REQUEST started on rout %0d cycles before the MASKED_WRITE", what,
+                      (write_start - request_start) / 10));
+    end
+
+    mismatches = 0;
+    for (int word = 0; word < words; word++) begin
+      if (u_ring.memory_read(FAR_NODE, written_line + 4 * word) !== data[word]) mismatches++;
+    end
+    check(mismatches == 0, $sformatf("%s: %0d of the %0d words differ at node %0d", what, mismatches, words,
+                                     FAR_NODE));
+  endtask
+
+  task automatic strict_read_other_node();
+    int bursts[3];
+
+    bursts = '{1, 3, 8};
+    map(GATHER_FAR, FAR_NODE, 16'h3010, ENTRY_GATHER | ENTRY_WRITABLE);
+    map(STRICT_OTHER, OTHER_NODE, 16'h3020, ENTRY_STRICT);
+    foreach (bursts[index]) strict_read_other_node_case(bursts[index], 4 * index + 1);
+    check_far_memory("STRICT reads behind writes to another node");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // First send of a packet by a resend run
+  // --------------------------------------------------------------------------
+
+  localparam int RUN_WINDOW = 32;
+
+  bit run_posting;
+  bit run_stopped;
+  int run_posted;
+
+  initial begin
+    run_posting = 0;
+    run_stopped = 1;
+    run_posted = 0;
+  end
+
+  // One word to each line of the window, every four bus cycles, which is
+  // faster than the link takes them. Writes that wait out READ_WAIT / 2 at
+  // dispatch while the store is full are dropped, so the reference model
+  // does not keep them.
+  task automatic post_run_writes();
+    run_stopped = 0;
+    while (run_posting && run_posted < 1024) begin
+      u_host.write_word(window_address(RUN_WINDOW) + 64 * run_posted, 32'h5E4D_0000 + run_posted);
+      run_posted++;
+      repeat (2) @(negedge lclk);
+    end
+    run_stopped = 1;
+  endtask
+
+  // Lines of the window that the far node took between two times, in ns
+  function automatic void run_lines_taken(input longint from_time, input longint to_time,
+                                          output logic [31:0] lines[$]);
+    lines.delete();
+    foreach (u_ring.writes[index]) begin
+      if (u_ring.writes[index].node == FAR_NODE && u_ring.writes[index].address[31:16] == 16'h0E00 &&
+          u_ring.writes[index].arrival >= from_time && u_ring.writes[index].arrival < to_time) begin
+        lines.push_back(u_ring.writes[index].address);
+      end
+    end
+  endfunction
+
+  // Sends of a far line on rout, before and from a time in ns
+  function automatic void run_sends(input logic [31:0] line, input longint split, output int sends,
+                                    output int late_sends, output int number);
+    sends = 0;
+    late_sends = 0;
+    number = -1;
+    foreach (u_ring.link_start[index]) begin
+      if (u_ring.link_target[index] != FAR_NODE || u_ring.link_command[index] != MASKED_WRITE ||
+          u_ring.link_address[index] != line) continue;
+      if (u_ring.link_start[index] < split) begin
+        sends++;
+        number = u_ring.link_number[index];
+      end else begin
+        late_sends++;
+      end
+    end
+  endfunction
+
+  // The far node takes every packet. It withholds its acknowledgements
+  // until the retry limit restarts the pair, then acknowledges the resend
+  // from 0, which also carries the writes that the node marks sent while it
+  // runs, and then withholds them again. Every packet of the second loss
+  // has had its first send from a resend run and must leave 1 + RETRY_LIMIT
+  // times before the notice.
+  task automatic first_send_in_resend_run();
+    logic [31:0] first_lost[$];
+    logic [31:0] second_lost[$];
+    logic [31:0] status;
+    longint      first_notice;
+    longint      withheld;
+    longint      second_notice;
+    int          mark;
+    int          first;
+    int          posted;
+    int          newest;
+    int          taken;
+    int          sends;
+    int          late_sends;
+    int          number;
+    int          misses;
+    int          waited;
+
+    map(RUN_WINDOW, FAR_NODE, 16'h0E00, ENTRY_WRITABLE);
+    wait_until_quiet(8000, "before the resend run case");
+    write_register(RETRY_TIME, 32'd300);
+    write_register(RETRY_LIMIT, 32'd1);
+    write_register(STATUS, 32'h7FF);
+    write_register(LOST_COUNT, 0);
+
+    // First loss: nothing acknowledged. Its packets are not counted one by
+    // one, because those that the first resend run carried are dropped with
+    // the oldest after a single send.
+    mark = u_ring.notices;
+    u_ring.withhold_acks[2 * FAR_NODE] = 1;
+    run_posted = 0;
+    run_posting = 1;
+    fork
+      post_run_writes();
+    join_none
+    wait_notice(mark, "resend run, first loss");
+    first_notice = u_ring.last_notice_time;
+    u_ring.withhold_acks[2 * FAR_NODE] = 0;
+
+    // The resend from 0 carries the renumbered writes and then the new ones
+    // that the node marks sent while it runs. Acknowledgements stop between
+    // two echoes, once a write posted after the notice has been taken, so
+    // that none of the later packets is acknowledged.
+    mark = u_ring.notices;
+    posted = run_posted + 1;
+    first = u_ring.writes.size();
+    taken = 0;
+    newest = -1;
+    waited = 0;
+    while ((newest < posted || u_ring.pending_acks[2 * FAR_NODE] != 0) && waited < 8000) begin
+      @(posedge clk);
+      for (; first < u_ring.writes.size(); first++) begin
+        if (u_ring.writes[first].node == FAR_NODE && u_ring.writes[first].address[31:16] == 16'h0E00) begin
+          taken++;
+          newest = int'(u_ring.writes[first].address[15:6]);
+        end
+      end
+      waited++;
+    end
+    check(newest >= posted,
+          $sformatf("resend run: no write posted after the restart taken within 8000 cycles, %0d taken", taken));
+    u_ring.withhold_acks[2 * FAR_NODE] = 1;
+    withheld = $time;
+    run_posting = 0;
+
+    // Second loss
+    wait_notice(mark, "resend run, second loss");
+    second_notice = -1;
+    foreach (u_ring.link_start[index]) begin
+      if (u_ring.link_target[index] == FAR_NODE && u_ring.link_command[index] == RESET_NOTICE &&
+          u_ring.link_start[index] > withheld && second_notice < 0) begin
+        second_notice = u_ring.link_start[index];
+      end
+    end
+    u_ring.withhold_acks[2 * FAR_NODE] = 0;
+    wait (run_stopped);
+    wait_until_quiet(12000, "after the resend run case");
+
+    run_lines_taken(0, first_notice, first_lost);
+    run_lines_taken(withheld, second_notice, second_lost);
+    $display("errors: resend run, %0d writes, %0d lost at the first limit, %0d taken before the second, %0d lost there",
+             run_posted, first_lost.size(), taken, second_lost.size());
+    check(second_lost.size() > 0, "resend run: no packet taken while the acknowledgements were withheld again");
+
+    // Sends of each packet of the second loss
+    misses = 0;
+    foreach (second_lost[index]) begin
+      run_sends(second_lost[index], second_notice, sends, late_sends, number);
+      if (sends != 2 || late_sends != 0) begin
+        misses++;
+        if (misses <= 4) begin
+          check(0, $sformatf("resend run: line %h (seq %0d) left %0d times before the RESET_NOTICE and %0d times after, expected 2 (1 + RETRY_LIMIT 1) and 0",
+                             second_lost[index], number, sends, late_sends));
+        end
+      end
+    end
+    check(misses == 0,
+          $sformatf("resend run: %0d of the %0d packets of the second loss left other than 1 + RETRY_LIMIT times",
+                    misses, second_lost.size()));
+
+    read_register(HSTATUS, status);
+    check(status[HSTATUS_WRITE_REFUSED] == 0, "resend run: a write was refused");
+    expect_lost(first_lost.size() + second_lost.size(), "resend run");
+    write_register(STATUS, 32'h7FF);
+    write_register(RETRY_TIME, 32'd500);
+    write_register(RETRY_LIMIT, 32'd3);
   endtask
 
   // ==========================================================================

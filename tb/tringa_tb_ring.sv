@@ -200,6 +200,9 @@ module tringa_tb_ring (
   longint link_start[$];          // every packet from the node under test to a served node
   int     link_target[$];
   int     link_symbols[$];
+  int     link_command[$];
+  int     link_number[$];
+  logic [31:0] link_address[$];   // line of a request, else 0
   ring_packet delayed_packet;
   int     release_request_tag;    // tag of the request that released the delayed response
 
@@ -909,6 +912,9 @@ module tringa_tb_ring (
       link_start.push_back(start_time);
       link_target.push_back(target);
       link_symbols.push_back(symbols.size());
+      link_command.push_back(command);
+      link_number.push_back(packet.sequence_number());
+      link_address.push_back(is_request(command) ? packet.address() : 32'h0);
       served_packet(packet);
     end else if (target == LOCAL_NODE && dut_takes) begin
       fail($sformatf("packet addressed to the node under test came out of it: %s", packet.describe()));
