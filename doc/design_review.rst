@@ -482,8 +482,8 @@ Table 4.1 Findings at the ports
        same node, because a read flushed only the gather slots of its own
        group.
      - serious
-     - A STRICT read request leaves only after every write dispatched
-       before it to that node.
+     - A STRICT read flushes every gather slot of its node. Release 1.3
+       widens this to every node (table 5.1, P25).
      - ``+test=ordering``, strict_read_ordering
    * - P2
      - A refetch planned lines that another tracker still held, so a word
@@ -637,3 +637,41 @@ Table 4.1 Findings at the ports
      - A bench step writes to a fifth node beside four tracked busy targets
        and checks that its writes leave.
      - ``+test=errors``, write_beside_four_busy_targets
+
+5 Findings at the ports after release 1.2
+=========================================
+
+Release 1.2 was driven at its ports against the chip interface and the
+specification in the same way as release 1.1 (section 4). Table 5.1 lists
+what failed, with the repair of release 1.3 and the bench step that fails
+on the release 1.2 RTL and passes on 1.3.
+
+Table 5.1 Findings at the ports after release 1.2
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Tag
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P25
+     - A STRICT read request to one node left 70 to 84 core cycles ahead
+       of a gathered write to another node posted before it, because the
+       flush of a STRICT read swept only the gather slots of its own node.
+     - serious
+     - The flush of a STRICT read sweeps the gather slots of every node,
+       so the request leaves after every write dispatched before it.
+     - ``+test=ordering``, strict_read_other_node
+   * - P26
+     - A packet that was marked sent while a resend to its target was
+       pending counted its first send, made by the resend run, as a
+       resend, so it left only once before it was reported lost at
+       RETRY_LIMIT 1.
+     - major
+     - A slot flag marks a packet that was marked sent without going out.
+       Its first send by a resend run is not counted, and it is not at the
+       limit before that send.
+     - ``+test=errors``, first_send_in_resend_run

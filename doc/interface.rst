@@ -701,7 +701,7 @@ Table 9.1 Outcomes
        read request is issued only after the write has reached the
        transmitter. Both are class 0 to the same node, so the target applies
        the write first and the read returns the written bytes. A read of a
-       STRICT window does the same for every gathered write to its node.
+       STRICT window does the same for every gathered write, to any node.
    * - Host write to a line whose prefetch is valid
      - The held line is discarded when the write is dispatched. The next
        read misses and fetches the line after the write has been sent, so it

@@ -203,11 +203,11 @@ into a retry store.
 
 Every read request, prefetches included, first flushes the gathered writes
 of its aligned group of four lines, and a read of a STRICT window flushes
-every gathered write to its node. The flush sweeps the slots from the
+every gathered write, to any node. The flush sweeps the slots from the
 oldest to the newest, one slot per cycle, and closes a matching open slot
 when it reaches it. A flush can therefore take up to about 32 cycles, and
 writes are held while it runs. The read engine issues the request only when
-no slot of that group remains to be handed over, so one flush serves a whole
+no matching slot remains to be handed over, so one flush serves a whole
 prefetch.
 
 2.6 Transmitter
@@ -418,7 +418,9 @@ The source acts on echoes and timers as follows:
   restart renumbers them.
 
 Every resend counts toward RETRY_LIMIT, the resend after a busy echo
-included. When a busy echo brings a packet to the limit, nothing is resent,
+included. A packet that was marked sent without going out is first sent
+by a resend run, and that send is not counted, so every packet leaves
+1 + RETRY_LIMIT times before it is reported lost. When a busy echo brings a packet to the limit, nothing is resent,
 and the drop waits for the retry timer, because packets of that target and
 class may still be on the ring.
 
