@@ -419,8 +419,9 @@ The source acts on echoes and timers as follows:
 
 Every resend counts toward RETRY_LIMIT, the resend after a busy echo
 included. A packet that was marked sent without going out is first sent
-by a resend run, and that send is not counted, so every packet leaves
-1 + RETRY_LIMIT times before it is reported lost. When a busy echo brings a packet to the limit, nothing is resent,
+by a resend run, and that send is not counted, so the packet that
+reaches the limit has left 1 + RETRY_LIMIT times. Packets dropped with it
+can have left fewer times. When a busy echo brings a packet to the limit, nothing is resent,
 and the drop waits for the retry timer, because packets of that target and
 class may still be on the ring.
 
