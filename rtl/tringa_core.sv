@@ -391,6 +391,7 @@ module tringa_core
   logic [25:0] read_request_line_address;
   logic [1:0]  read_request_count;
   logic [3:0]  read_request_tag;
+  logic        read_request_strict;
   logic        request_lost_valid;
   logic [3:0]  request_lost_tag;
 
@@ -470,6 +471,7 @@ module tringa_core
     .read_request_line_address     (read_request_line_address),
     .read_request_count            (read_request_count),
     .read_request_tag              (read_request_tag),
+    .read_request_strict           (read_request_strict),
     .request_lost_valid            (request_lost_valid),
     .request_lost_tag              (request_lost_tag),
     .response_valid                (response_word_valid),
@@ -637,6 +639,7 @@ module tringa_core
     .read_request_line_address (read_request_line_address),
     .read_request_count        (read_request_count),
     .read_request_tag          (read_request_tag),
+    .read_request_strict       (read_request_strict),
     .request_lost_valid        (request_lost_valid),
     .request_lost_tag          (request_lost_tag),
     .handoff_valid             (handoff_valid),

@@ -50,6 +50,7 @@ module tringa_read_engine
   output logic [25:0] read_request_line_address,
   output logic [1:0]  read_request_count,
   output logic [3:0]  read_request_tag,
+  output logic        read_request_strict,
 
   input  logic        request_lost_valid,
   input  logic [3:0]  request_lost_tag,
@@ -947,6 +948,7 @@ module tringa_read_engine
   assign read_request_line_address = commit_first_line;
   assign read_request_count        = commit_count;
   assign read_request_tag          = request_tag;
+  assign read_request_strict       = commit_strict;
 
   // ==========================================================================
   // Request generations

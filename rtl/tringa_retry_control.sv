@@ -37,6 +37,7 @@ module tringa_retry_control (
   input  logic [5:0]             commit_target,
   input  logic [3:0]             commit_command,
   input  logic [3:0]             commit_tag,
+  input  logic                   commit_strict,
 
   // Launch candidates
   output logic                   resend_valid,
@@ -463,6 +464,9 @@ module tringa_retry_control (
   logic       new_target_queued;
   logic       new_skip;
   logic       new_hold;
+  logic [SLOTS-1:0] strict_q;
+  logic       offer_new_strict_q;
+  logic       strict_wait;
 
   // The head's slot is kept in a register, loaded with the queue entry that
   // the head will point to, so that the sweep's look-up of the head does not
@@ -501,11 +505,14 @@ module tringa_retry_control (
       offer_new_command_q <= '0;
       offer_new_fetched_q <= 1'b0;
       offer_new_synced_q <= 1'b0;
+      offer_new_strict_q <= 1'b0;
+      strict_q           <= '0;
       for (int i = 0; i < SLOTS; i++) begin
         new_queue_q[i] <= '0;
       end
     end else begin
       if (commit_write) begin
+        strict_q[commit_slot]   <= commit_strict;
         new_queue_q[new_tail_q] <= commit_slot;
         new_tail_q <= (new_tail_q == 5'(SLOTS - 1)) ? 5'd0 : new_tail_q + 5'd1;
       end
@@ -525,6 +532,7 @@ module tringa_retry_control (
         offer_new_command_q <= tringa_pkg::CMD_READ_RESPONSE;
         offer_new_fetched_q <= 1'b0;
         offer_new_synced_q <= peer_synced[look_target];
+        offer_new_strict_q <= strict_q[new_head_slot];
       end else if (new_take || new_skip || (restart_active && restart_node_q == offer_new_target_q)) begin
         offer_new_q <= 1'b0;
       end else if (fetch_new_done) begin
@@ -902,7 +910,20 @@ module tringa_retry_control (
   // sent in between would go out under both numberings.
   assign new_hold   = ((engine_drop_q || engine_state_q == ENGINE_FETCH) && offer_new_target_q == engine_target_q) ||
                       (limit_valid && offer_new_target_q == limit_node) ||
-                      (restart_active && offer_new_target_q == restart_node_q);
+                      (restart_active && offer_new_target_q == restart_node_q) ||
+                      strict_wait;
+
+  // A STRICT read request waits while a packet to another target that was
+  // marked sent without going out is still held, since that packet leaves
+  // only with its target's resend run.
+  always_comb begin
+    strict_wait = 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (valid_q[i] && unsent_q[i] && target_q[i] != offer_new_target_q) begin
+        strict_wait = offer_new_q && offer_new_strict_q;
+      end
+    end
+  end
 
   // A quiesce ends every resend, since the transmitter takes none until the
   // core reset that must follow it, and the store's ports must go idle.

@@ -39,6 +39,7 @@ module tringa_tx #(
   input  logic [25:0]            read_request_line_address,
   input  logic [1:0]             read_request_count,
   input  logic [3:0]             read_request_tag,
+  input  logic                   read_request_strict,
   output logic                   request_lost_valid,
   output logic [3:0]             request_lost_tag,
 
@@ -422,6 +423,7 @@ module tringa_tx #(
     .commit_target    (intake_target_q),
     .commit_command   (commit0_command),
     .commit_tag       (commit0_tag),
+    .commit_strict    (intake_strict_q),
     .resend_valid     (resend0_valid),
     .resend_slot      (resend0_slot),
     .resend_target    (resend0_target),
@@ -490,6 +492,7 @@ module tringa_tx #(
     .commit_target    (response_target_q),
     .commit_command   (CMD_READ_RESPONSE),
     .commit_tag       (response_tag_q[5:2]),
+    .commit_strict    (1'b0),
     .resend_valid     (resend1_valid),
     .resend_slot      (resend1_slot),
     .resend_target    (resend1_target),
@@ -584,6 +587,7 @@ module tringa_tx #(
   intake_state_t intake_state_q;
   logic          prefer_handoff_q;
   logic [3:0]    intake_tag_q;
+  logic          intake_strict_q;
   logic          intake_full_q;
   logic [4:0]    intake_gather_slot_q;
   logic [4:0]    stream_word_q;
@@ -623,6 +627,7 @@ module tringa_tx #(
       intake_target_q      <= '0;
       intake_slot_q        <= '0;
       intake_tag_q         <= '0;
+      intake_strict_q      <= 1'b0;
       intake_full_q        <= 1'b0;
       intake_gather_slot_q <= '0;
       stream_word_q        <= '0;
@@ -654,6 +659,7 @@ module tringa_tx #(
           end
           if (intake_allocate) begin
             intake_tag_q   <= intake_handoff_q ? 4'd0 : read_request_tag & tag_keep;
+            intake_strict_q <= !intake_handoff_q && read_request_strict;
             intake_full_q  <= intake_handoff_q && handoff_full;
             intake_state_q <= INTAKE_HEADER;
           end else if (check0_done) begin
