@@ -644,7 +644,8 @@ Table 4.1 Findings at the ports
 Release 1.2 was driven at its ports against the chip interface and the
 specification in the same way as release 1.1 (section 4). Table 5.1 lists
 what failed, with the repair of release 1.3 and the bench step that fails
-on the release 1.2 RTL and passes on 1.3.
+on the release 1.2 RTL and passes on 1.3. P27 was found by a probe of the
+P25 repair and fails on the RTL with only P25 and P26 mended.
 
 Table 5.1 Findings at the ports after release 1.2
 
@@ -665,6 +666,16 @@ Table 5.1 Findings at the ports after release 1.2
      - The flush of a STRICT read sweeps the gather slots of every node,
        so the request leaves after every write dispatched before it.
      - ``+test=ordering``, strict_read_other_node
+   * - P27
+     - With P25 mended, a STRICT read request to one node still left up to
+       392 core cycles ahead of a write to another node posted before it,
+       when that node had a resend pending, so that the write was marked
+       sent and waited for the resend run (48 of 263 trials of a probe).
+     - serious
+     - A STRICT read request waits at the head of the retry store's queue
+       of new packets while a packet to another target is marked sent and
+       not yet carried by its resend run.
+     - ``+test=ordering``, strict_read_behind_resend
    * - P26
      - A packet that was marked sent while a resend to its target was
        pending counted its first send, made by the resend run, as a

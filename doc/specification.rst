@@ -381,7 +381,10 @@ slot is free and its target is in step, and otherwise waits. A response is
 taken into retry store 1 whenever a slot is free, and one whose target is
 out of step when it is committed is dropped and reported lost. A new packet
 whose target is out of step, or has a resend queued or running, is marked
-sent without going out, and the resend carries it in order.
+sent without going out, and the resend carries it in order. A read request
+of a STRICT window waits at the head of the queue of new packets while a
+packet to another target is marked sent and not yet carried, so that it
+leaves after every write dispatched before it.
 
 The source acts on echoes and timers as follows:
 

@@ -290,6 +290,7 @@ module tringa_tx #(
   logic        commit0_ready;
   logic [3:0]  commit0_command;
   logic [3:0]  commit0_tag;
+  logic        intake_strict_q;
   logic        commit1_valid;
   logic        commit1_ready;
 
@@ -587,7 +588,6 @@ module tringa_tx #(
   intake_state_t intake_state_q;
   logic          prefer_handoff_q;
   logic [3:0]    intake_tag_q;
-  logic          intake_strict_q;
   logic          intake_full_q;
   logic [4:0]    intake_gather_slot_q;
   logic [4:0]    stream_word_q;
