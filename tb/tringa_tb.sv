@@ -2007,6 +2007,7 @@ module tringa_tb;
     expect_counters_clean("ordering");
     strict_read_ordering();
     strict_read_other_node();
+    strict_read_behind_resend();
     strict_on_gather_line();
   endtask
 
@@ -5140,6 +5141,169 @@ module tringa_tb;
     write_register(STATUS, 32'h7FF);
     write_register(RETRY_TIME, 32'd500);
     write_register(RETRY_LIMIT, 32'd3);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // STRICT read behind a write carried by another node's resend
+  // --------------------------------------------------------------------------
+
+  localparam int RESEND_WRITES = 33;
+  localparam int RESEND_STRICT = 34;
+  localparam int RESEND_READS  = 35;
+
+  localparam int BY_RETRY_ECHO  = 0;
+  localparam int BY_RETRY_TIMER = 1;
+
+  // A write to the far node is posted while a resend to that node is due,
+  // so it is marked sent and leaves only with the resend run. A read through
+  // the STRICT window of the other node follows in the next bus cycle, and
+  // its request must start on rout after the write.
+  //
+  // For a retry echo the far node loses the first of two writes and answers
+  // the second with ECHO_RETRY0, and the write is posted delay cycles after
+  // the first left, so that it reaches the retry store just after the echo.
+  // For the retry timer the far node withholds its acknowledgements of six
+  // read requests, and the write is posted delay cycles after the first
+  // resend. That run leaves gaps between its short packets.
+  task automatic strict_read_behind_resend_case(input int cause, input int delay, input int pad, input int trial);
+    logic [31:0] written;
+    logic [31:0] written_line;
+    logic [31:0] value;
+    logic [31:0] read_address;
+    longint      base;
+    longint      run_start;
+    longint      write_start;
+    longint      request_start;
+    int          links;
+    int          index;
+    int          requests;
+    int          waited;
+    bit          written_out;
+    int          seen[64];
+    string       what;
+
+    written = window_address(RESEND_WRITES) + 64 * 4 * trial + 64 * 2 + 8;
+    written_line = u_reference.remote_address(written) & ~32'h3F;
+    read_address = window_address(RESEND_STRICT) + 64 * trial + 4;
+    what = cause == BY_RETRY_ECHO ? "retry echo" : "retry timer";
+    what = $sformatf("STRICT read behind a %s resend, trial %0d (delay %0d, pad %0d)", what, trial, delay, pad);
+    wait_until_quiet(12000, what);
+    cycles(pad);
+    links = u_ring.link_start.size();
+
+    // Resend to the far node
+    if (cause == BY_RETRY_ECHO) begin
+      u_ring.lose_next_dut_packet = 1;
+      for (int line = 0; line < 2; line++) begin
+        write_bytes(window_address(RESEND_WRITES) + 64 * 4 * trial + 64 * line, 32'h5E50_0000 + 16 * trial + line,
+                    4'hF);
+      end
+      waited = 0;
+      while (u_ring.link_start.size() == links && waited < 4000) begin
+        @(posedge clk);
+        waited++;
+      end
+      check(u_ring.link_start.size() > links, $sformatf("%s: no write left for the far node", what));
+      base = u_ring.link_start.size() > links ? u_ring.link_start[links] : $time;
+    end else begin
+      u_ring.withhold_acks[2 * FAR_NODE] = 1;
+      for (int line = 0; line < 6; line++) begin
+        u_host.read_word(window_address(RESEND_READS) + 64 * (8 * trial + line), value);
+      end
+      requests = 0;
+      index = links;
+      waited = 0;
+      while (requests <= 6 && waited < 6000) begin
+        if (index < u_ring.link_start.size()) begin
+          if (u_ring.link_target[index] == FAR_NODE && u_ring.link_command[index] == READ_REQUEST) requests++;
+          index++;
+        end else begin
+          @(posedge clk);
+          waited++;
+        end
+      end
+      check(requests > 6, $sformatf("%s: no read request resent within 6000 cycles", what));
+      base = $time;
+    end
+
+    // Write, then the STRICT read
+    while ($time < base + 10 * delay) @(posedge clk);
+    write_bytes(written, 32'h5E5F_0000 + trial, 4'hF);
+    read_check(read_address, 1, what, 60);
+
+    // The withheld acknowledgements are given once the write has left, so
+    // that nothing times out into the next trial
+    written_out = 0;
+    index = links;
+    waited = 0;
+    while (!written_out && waited < 3000) begin
+      if (index < u_ring.link_start.size()) begin
+        written_out = u_ring.link_target[index] == FAR_NODE && u_ring.link_address[index] == written_line;
+        index++;
+      end else begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    if (cause == BY_RETRY_TIMER) begin
+      u_ring.withhold_acks[2 * FAR_NODE] = 0;
+      cycles(100);
+      u_ring.queue_echo(FAR_NODE, ECHO_ACK0, (u_ring.expect_number[2 * FAR_NODE] - 1) & 63);
+    end
+    wait_until_quiet(12000, what);
+
+    // Order on rout
+    foreach (seen[number]) seen[number] = 0;
+    run_start = -1;
+    write_start = -1;
+    request_start = -1;
+    for (index = links; index < u_ring.link_start.size(); index++) begin
+      if (u_ring.link_target[index] == FAR_NODE &&
+          u_ring.link_command[index] inside {MASKED_WRITE, READ_REQUEST}) begin
+        if (seen[u_ring.link_number[index]] > 0 && run_start < 0) run_start = u_ring.link_start[index];
+        seen[u_ring.link_number[index]]++;
+        if (u_ring.link_address[index] == written_line && write_start < 0) write_start = u_ring.link_start[index];
+      end
+      if (u_ring.link_target[index] == OTHER_NODE && u_ring.link_command[index] == READ_REQUEST &&
+          request_start < 0) begin
+        request_start = u_ring.link_start[index];
+      end
+    end
+    $display("ordering: %s: resend run from cycle %0d, write from %0d, READ_REQUEST from %0d", what,
+             run_start < 0 ? -1 : (run_start - base) / 10, write_start < 0 ? -1 : (write_start - base) / 10,
+             request_start < 0 ? -1 : (request_start - base) / 10);
+    check(write_start >= 0, $sformatf("%s: the write never left for node %0d", what, FAR_NODE));
+    check(request_start >= 0, $sformatf("%s: no READ_REQUEST reached node %0d", what, OTHER_NODE));
+    check(run_start >= 0 && write_start >= run_start,
+          $sformatf("%s: the write left for node %0d outside its resend run, so the case was not reached", what,
+                    FAR_NODE));
+    if (write_start >= 0 && request_start >= 0) begin
+      check(write_start < request_start,
+            $sformatf("%s: READ_REQUEST to node %0d started on rout %0d cycles before the write to node %0d posted ahead of it",
+                      what, OTHER_NODE, (write_start - request_start) / 10, FAR_NODE));
+    end
+
+    value = u_ring.memory_read(FAR_NODE, u_reference.remote_address(written));
+    check(value === 32'h5E5F_0000 + trial,
+          $sformatf("%s: node %0d holds %h at %h, expected %h", what, FAR_NODE, value,
+                    u_reference.remote_address(written), 32'h5E5F_0000 + trial));
+  endtask
+
+  task automatic strict_read_behind_resend();
+    map(RESEND_WRITES, FAR_NODE, 16'h3030, ENTRY_WRITABLE);
+    map(RESEND_STRICT, OTHER_NODE, 16'h3040, ENTRY_STRICT);
+    map(RESEND_READS, FAR_NODE, 16'h3050, 32'h0);
+
+    // Retry echo over several phases of the node's timing
+    for (int trial = 0; trial < 6; trial++) strict_read_behind_resend_case(BY_RETRY_ECHO, 40, trial, trial);
+
+    // Retry timer with runs of read requests
+    write_register(RETRY_TIME, 32'd1000);
+    for (int trial = 0; trial < 3; trial++) begin
+      strict_read_behind_resend_case(BY_RETRY_TIMER, 20 * trial, 0, 6 + trial);
+    end
+    write_register(RETRY_TIME, 32'd2048);
+    check_far_memory("STRICT reads behind a resend to another node");
   endtask
 
   // ==========================================================================
