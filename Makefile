@@ -38,8 +38,9 @@ route_INPUTS     := flow/route.tcl flow/corners.tcl flow/parasitics.tcl flow/con
                     $(wildcard $(SDC_FILE)) flow/sdc/tringa.sdc
 eco_INPUTS       := flow/eco.tcl flow/ring_outputs.tcl flow/corners.tcl flow/parasitics.tcl flow/config.tcl $(BUILD_DIR)/6_route.odb \
                     $(wildcard $(SDC_FILE)) flow/sdc/tringa.sdc
-closure_INPUTS   := flow/closure.tcl flow/ring_output_cells.tcl flow/ring_outputs.tcl flow/corners.tcl \
-                    flow/parasitics.tcl flow/config.tcl flow/sdc/tringa_func.sdc $(BUILD_DIR)/7_eco.odb \
+closure_INPUTS   := flow/closure.tcl flow/ring_output_cells.tcl flow/ring_outputs.tcl flow/test_hold.tcl \
+                    flow/corners.tcl flow/parasitics.tcl flow/config.tcl flow/sdc/tringa_func.sdc \
+                    flow/sdc/tringa_shift.sdc flow/sdc/tringa_capture.sdc $(BUILD_DIR)/7_eco.odb \
                     $(BUILD_DIR)/7_eco_slow.spef $(BUILD_DIR)/7_eco_fast.spef \
                     $(wildcard $(SDC_FILE)) flow/sdc/tringa.sdc
 finish_INPUTS    := flow/finish.tcl flow/config.tcl scripts/stream_gds.py scripts/fill.py \
@@ -166,8 +167,8 @@ $(BUILD_DIR)/7_eco.odb: $(STAMPS)/eco.sha
 	@test -f $@
 
 # Placement and cell changes on the routed database for the items that the
-# ECO's repair leaves: input delay chains, ring output delay cells and long
-# clock-tree nets (flow/closure.tcl).
+# ECO's repair leaves: input delay chains, ring output delay cells, long
+# clock-tree nets and test-mode hold (flow/closure.tcl).
 $(BUILD_DIR)/7_closure.odb: $(STAMPS)/closure.sha
 	@rm -f $@
 	$(call run_stage,7_closure,$(OPENROAD) flow/closure.tcl)

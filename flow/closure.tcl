@@ -29,6 +29,14 @@
 #   3. A clock-tree net whose wire delay to some load exceeds
 #      clock_wire_limit at the slow corner gets a buf_16 repeater at the
 #      midpoint between its driver and its far loads, which take it over.
+#   4. A register data pin under test_hold_margin of hold in shift or
+#      capture, at the slow or fast corner, each read in a session of its
+#      own (flow/test_hold.tcl), gets a delay cell in front of it that covers
+#      the shortfall, where its functional setup keeps
+#      test_hold_setup_margin.
+#
+# Rule 4 came from the 1.3 layout (run R22), where sign-off read -0.024 ns
+# of hold in both test modes on the host FIFOs' pointer synchronizers.
 #
 # Everything else stays placed; only nets whose pins change or move are
 # routed again. The stage reads 7_eco and writes 7_closure with its
@@ -388,9 +396,80 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# 4. Test-mode hold
+# ----------------------------------------------------------------------------
+# In shift and capture clk drives the host registers through u_lclk_mux,
+# whose core-side input the ECO stage moves after the route stage's
+# test-mode hold repair, so paths between the host and core trees keep hold
+# only by the balance of the two trees. Both test modes run clk at 25 MHz,
+# so the functional setup is the one to keep. A cell's nominal delay is
+# its fast-corner delay on a short net.
+set test_hold_margin       0.05
+set test_hold_setup_margin 1.0
+set test_hold_cells        {sg13g2_dlygate4sd1_1 0.07 sg13g2_dlygate4sd2_1 0.12 sg13g2_dlygate4sd3_1 0.20}
+
+proc read_test_hold {stage tag} {
+  set worst [dict create]
+  foreach mode {shift capture} {
+    foreach corner {slow fast} {
+      set file [file join $::report_dir ${::stage_output}_test_hold_${tag}_${mode}_$corner.txt]
+      exec -ignorestderr env STAGE=$stage CORNER=$corner MODE=$mode MARGIN=$::test_hold_margin OUTPUT=$file \
+        openroad -no_splash -exit flow/test_hold.tcl
+      set channel [open $file r]
+      foreach line [split [read $channel] "\n"] {
+        if {[string trim $line] eq ""} {
+          continue
+        }
+        if {[llength $line] != 3} {
+          error "test hold: unparsed line '$line' in $file"
+        }
+        lassign $line endpoint startpoint slack
+        if {![dict exists $worst $endpoint] || $slack < [lindex [dict get $worst $endpoint] 1]} {
+          dict set worst $endpoint [list $startpoint $slack $mode $corner]
+        }
+      }
+      close $channel
+    }
+  }
+  return $worst
+}
+
+set hold_cells {}
+dict for {endpoint entry} [read_test_hold $stage_input before] {
+  lassign $entry startpoint slack mode corner
+  set split [string last / $endpoint]
+  if {$split < 0 || [string first / $startpoint] < 0} {
+    utl::report [format "closure: test hold %s from %s %.3f ns (%s, %s) is a port path, left to the port delay cells" \
+      $endpoint $startpoint $slack $mode $corner]
+    continue
+  }
+  set path [find_timing_paths -to [get_pins $endpoint] -path_delay max]
+  set setup [expr {$path eq "" ? "unconstrained" : [format %.3f [get_property $path slack]]}]
+  if {$setup ne "unconstrained" && $setup < $test_hold_setup_margin} {
+    utl::report [format "closure: test hold %s %.3f ns (%s, %s) left, functional setup %.3f ns" \
+      $endpoint $slack $mode $corner $setup]
+    continue
+  }
+  set shortfall [expr {$test_hold_margin - $slack}]
+  set master ""
+  foreach {cell delay} $test_hold_cells {
+    set master $cell
+    if {$delay >= $shortfall} {
+      break
+    }
+  }
+  set iterm [[$block findInst [string range $endpoint 0 [expr {$split - 1}]]] findITerm \
+    [string range $endpoint [expr {$split + 1}] end]]
+  lappend hold_cells [list $endpoint $master [iterm_centre $iterm]]
+  utl::report [format "closure: test hold %s from %s %.3f ns (%s, %s), functional setup %s; %s in front" \
+    $endpoint $startpoint $slack $mode $corner $setup $master]
+}
+
+# ----------------------------------------------------------------------------
 # Edits, placement and routing
 # ----------------------------------------------------------------------------
-set needed [expr {[llength $chain_moves] || [llength $ring_swaps] || [llength $clock_repeaters]}]
+set needed [expr {[llength $chain_moves] || [llength $ring_swaps] || [llength $clock_repeaters]
+                  || [llength $hold_cells]}]
 if {$needed} {
   remove_fillers
   set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
@@ -422,6 +501,16 @@ if {$needed} {
     set new_net [[[$block findInst $load_inst] findITerm $load_pin] getNet]
     $new_net setSigType CLOCK
     utl::report "closure: repeater [[[driver_iterm $new_net] getInst] getName] drives [$new_net getName]"
+    incr index
+  }
+  set index 0
+  foreach entry $hold_cells {
+    lassign $entry endpoint master location
+    lassign [split $endpoint /] load_inst load_pin
+    set load_iterm [[$block findInst $load_inst] findITerm $load_pin]
+    insert_buffer -buffer_cell $master -net [get_nets [[$load_iterm getNet] getName]] -load_pins [get_pins $endpoint] \
+      -location $location -buffer_name hold_closure_$index -net_name hold_closure_net_$index
+    utl::report "closure: [[[driver_iterm [$load_iterm getNet]] getInst] getName] drives $endpoint"
     incr index
   }
 
@@ -531,6 +620,11 @@ set report_error [catch {
     > [file join $report_dir ${stage_output}_electrical.rpt]
   foreach corner {slow fast} {
     exec -ignorestderr env STAGE=$stage_output CORNER=$corner openroad -no_splash -exit flow/ring_outputs.tcl
+  }
+  set test_hold_after [read_test_hold $stage_output after]
+  utl::report "closure: [dict size $test_hold_after] test-mode hold endpoints under $test_hold_margin ns after"
+  dict for {endpoint entry} $test_hold_after {
+    utl::report [format "closure: test hold after %s %.3f ns (%s, %s)" $endpoint {*}[lrange $entry 1 end]]
   }
 } message]
 if {$report_error} {
