@@ -216,8 +216,9 @@ Table 1.1 Findings
 
 Table 2.1 lists what the bench and the mutant runs found after the RTL
 freeze, the known weakness that release 1.1 closes, a capacitance miss
-of the 1.0 layout found after its release and the three sign-off misses of
-the first 1.2 layout, with the fix and the check that now covers it. The mutant numbers are those of the sign-off
+of the 1.0 layout found after its release, the three sign-off misses of
+the first 1.2 layout and the one of the first 1.3 layout, with the fix and
+the check that now covers it. The mutant numbers are those of the sign-off
 command's default draw.
 
 Table 2.1 Findings after freeze
@@ -375,6 +376,18 @@ Table 2.1 Findings after freeze
        and its far loads.
      - Sign-off clocks in R21: port skew within its limit for every clock,
        mode and corner
+   * - F13
+     - The first 1.3 layout (R22) missed hold by 0.024 ns in shift and
+       capture at the fast corner on three host FIFO pointer
+       synchronizers. In the test modes their host-tree source registers
+       take ``clk`` through the test clock multiplexer, whose core input
+       the ECO stage moves after the route stage's test-mode hold repair.
+     - minor
+     - The closure stage gives each register data pin with under 0.05 ns
+       of hold in shift or capture, at the slow or fast corner, a delay
+       cell that covers the shortfall, where its functional setup keeps
+       1 ns. Seven cells went in.
+     - Sign-off slack in R22: hold +0.090 ns in every mode
 
 3 Review of the release 1.1 plan
 ================================

@@ -9,12 +9,15 @@ on the north and south sides connect to the card's PCI-to-local-bus bridge,
 and the ring input (west) and ring output (east) connect to ring connectors
 at opposite ends of the card.
 
-These notes describe release 1.2, laid out from its RTL and mended on the
-routed database by the closure stage. Section 10 gives what changed since
-the earlier releases. Release 1.2 is not signed off, because the sign-off
-command leaves two checks open, both listed in section 9. Every measured
-figure comes from run R21, the release run of 1.2, one ``make signoff`` at
-commit ab93992, unless a figure names another run.
+These notes describe release 1.3, commit 80a6b70, laid out from its RTL and
+mended on the routed database by the closure stage. Section 10 gives what
+changed since the earlier releases. Release 1.3 is not signed off, because
+the sign-off command leaves the two checks of section 9 open. Every measured
+figure comes from run R22, the release run of 1.3, unless a figure names
+another run. R22 built the layout through the ECO stage by ``make signoff`` in a fresh clone
+of commit 570d93c with an empty build folder, and resumed at the closure
+stage in a fresh clone of 80a6b70 with a copy of that build folder (section
+10.4).
 
 1 Pads
 ======
@@ -25,7 +28,7 @@ commit ab93992, unless a figure names another run.
 Table 1.1 gives the order of the pads along each side, as set by the
 Tringa-SMA specification, section 10. Position 1 is the west end of the
 north and south sides and the south end of the west and east sides. The
-pads check of R21 found the final layout in this order.
+pads check of R22 found the final layout in this order.
 
 Table 1.1 Pad order
 
@@ -113,9 +116,9 @@ IOVDD, IOVSS    3 + 3  3.3 V    north, south, east
 ==============  =====  =======  =========================
 
 Memory BIST with all nine controllers running is the peak load of the core
-supply. It draws 103.59 mW against 80.29 mW for the line-rate traffic
-workload. With the pads the traffic workload draws more, 142.49 mW against
-114.92 mW. These figures are taken at the typical corner from the bench's
+supply. It draws 103.68 mW against 80.35 mW for the line-rate traffic
+workload. With the pads the traffic workload draws more, 142.56 mW against
+115.01 mW. These figures are taken at the typical corner from the bench's
 activity on the final netlist, with 9 pF on every output.
 
 2.2 Power grid
@@ -145,12 +148,12 @@ to the TopMetal2 straps. Over each macro the Metal5 straps cross the
 macro's VDD!, VDDARRAY! and VSS! pins on Metal4 and meet the TopMetal1
 straps above. The signal routing stays on Metal1 to Metal5.
 
-The static IR drop at the peak is 0.91% (10.9 mV) on VDD and 0.78%
-(9.3 mV) on VSS, against a limit of 1.6% at the peak. The sign-off command
-takes the BIST workload from its own simulation, 121.3 mW at the typical
-corner, and analyses the 110 mW of it that the pad cells do not draw. The
-analysis covers VDD and VSS with ideal supplies at the pads. It leaves out
-the pads' own current and does not analyse IOVDD and IOVSS.
+The static IR drop at the peak is 0.90% (10.8 mV) on VDD and 0.72% (8.7 mV)
+on VSS, against a limit of 1.6% at the peak. The sign-off command takes the
+BIST workload from its own simulation, 120.9 mW at the typical corner, and
+analyses the 109.4 mW of it that the pad cells do not draw. The analysis
+covers VDD and VSS with ideal supplies at the pads. It leaves out the pads'
+own current and does not analyse IOVDD and IOVSS.
 
 3 Board load and drive
 ======================
@@ -264,11 +267,13 @@ In shift and capture the local bus controls, the ring inputs and the scan
 pins are timed against ``clk`` with 10 ns of input and output delay. The
 flow itself places and routes with the functional constraints and
 ``scan_en`` left free, so that the scan enable net is buffered and the scan
-paths are repaired for hold.
+paths are repaired for hold. The closure stage then reads hold in shift and
+capture at the slow and fast corners, and puts a delay cell in front of
+every register data pin with less than 0.05 ns (section 10.4).
 
 In capture ``scan_en`` is left free and timed against ``clk`` with an input
 delay of 18.0 to 22.0 ns, so the capture constraints check the scan enable
-net to every scan flop and clock gate (11,813 scan flops and 92 clock
+net to every scan flop and clock gate (11,912 scan flops and 92 clock
 gates), together with the shift and capture paths.
 
 5 Reset and bring-up
@@ -376,29 +381,29 @@ Table 6.1 Scan chains
 =====  ==============  ===============  ======  ==============
 Chain  Scan in         Scan out         Flops   Lockup latches
 =====  ==============  ===============  ======  ==============
-0      ``lb_ad[0]``    ``lb_ad[16]``    738     0
-1      ``lb_ad[1]``    ``lb_ad[17]``    738     1
-2      ``lb_ad[2]``    ``lb_ad[18]``    739     0
-3      ``lb_ad[3]``    ``lb_ad[19]``    739     23
-4      ``lb_ad[4]``    ``lb_ad[20]``    738     0
-5      ``lb_ad[5]``    ``lb_ad[21]``    738     0
-6      ``lb_ad[6]``    ``lb_ad[22]``    739     0
-7      ``lb_ad[7]``    ``lb_ad[23]``    738     23
-8      ``lb_ad[8]``    ``lb_ad[24]``    738     0
-9      ``lb_ad[9]``    ``lb_ad[25]``    738     0
-10     ``lb_ad[10]``   ``lb_ad[26]``    738     16
-11     ``lb_ad[11]``   ``lb_ad[27]``    739     0
-12     ``lb_ad[12]``   ``lb_ad[28]``    738     8
-13     ``lb_ad[13]``   ``lb_ad[29]``    738     0
-14     ``lb_ad[14]``   ``lb_ad[30]``    738     12
-15     ``lb_ad[15]``   ``lb_ad[31]``    739     11
-all                                     11,813  94
+0      ``lb_ad[0]``    ``lb_ad[16]``    744     1
+1      ``lb_ad[1]``    ``lb_ad[17]``    745     0
+2      ``lb_ad[2]``    ``lb_ad[18]``    744     0
+3      ``lb_ad[3]``    ``lb_ad[19]``    745     23
+4      ``lb_ad[4]``    ``lb_ad[20]``    745     0
+5      ``lb_ad[5]``    ``lb_ad[21]``    744     0
+6      ``lb_ad[6]``    ``lb_ad[22]``    745     0
+7      ``lb_ad[7]``    ``lb_ad[23]``    744     0
+8      ``lb_ad[8]``    ``lb_ad[24]``    744     23
+9      ``lb_ad[9]``    ``lb_ad[25]``    745     0
+10     ``lb_ad[10]``   ``lb_ad[26]``    745     16
+11     ``lb_ad[11]``   ``lb_ad[27]``    744     0
+12     ``lb_ad[12]``   ``lb_ad[28]``    744     8
+13     ``lb_ad[13]``   ``lb_ad[29]``    745     0
+14     ``lb_ad[14]``   ``lb_ad[30]``    745     11
+15     ``lb_ad[15]``   ``lb_ad[31]``    744     12
+all                                     11,912  94
 =====  ==============  ===============  ======  ==============
 
-A full load or unload takes 739 shift cycles, which is 29.56 us at 25 MHz.
-A shift simulation of the final netlist passes through all 16 chains with
-no mismatch. The spare flops are not on the chains. No test patterns and no
-fault coverage figure come with the hand-off.
+A full load or unload takes 745 shift cycles, which is 29.80 us at 25 MHz.
+A shift simulation of the final netlist passes through all 16 chains with no
+mismatch. The spare flops are not on the chains. No
+test patterns and no fault coverage figure come with the hand-off.
 
 7 Memory BIST
 =============
@@ -474,15 +479,14 @@ Index  Memory            Words x bits  Core cycles  Time
 8      receive queue     512 x 32      30,720       307.2 us
 =====  ================  ============  ===========  ========
 
-In R21 ``make bist-gate`` ran ``+test=bist`` and ``+test=bist_abort`` on
-the final netlist, with a check of every BIST-port operation against the
-March table of the specification (section 8, table 8.1). All nine
-controllers ran both address orders on every port and reported done and no
-failure, in 30,722 BIST_EN cycles (307.37 us)
-for the 1024 x 32 and 512 x 32 macros and 15,362 (153.77 us) for the
-256-word ones, and the abort run passed. The log is the hand-off's
-``bist_gate.log``. With a stuck data bit in a copy of the bypass FIFO's
-model, the same run reports controller 7 failing.
+In R22 ``make bist-gate`` ran ``+test=bist`` and ``+test=bist_abort`` on the
+final netlist, with a check of every BIST-port operation against the March
+table of the specification (section 8, table 8.1). All nine controllers ran
+both address orders on every port and reported done and no failure, in
+30,722 BIST_EN cycles (307.37 us) for the 1024 x 32 and 512 x 32 macros and
+15,362 (153.77 us) for the 256-word ones, and the abort run passed. The log
+is the hand-off's ``bist_gate.log``. With a stuck data bit in a copy of the
+bypass FIFO's model, the same run reports controller 7 failing.
 
 8 Hand-off views
 ================
@@ -536,32 +540,32 @@ fast   1.32 V, -40 C      1.32 V, -55 C       1.32 V, 3.6 V   0.89
 The constraint files are written by the timer after it has read each mode.
 The pad table is read from the final database and checked against the
 specification's pad order and cells before the manifest is written. The
-spare map contains 968 cells in 121 tied-off groups, 1.30% of the 74,470
-instances, with every standard cell within 164.9 um of a group. Release
-1.2 uses none of them.
+spare map contains 968 cells in 121 tied-off groups, 1.30% of the 74,706
+instances, with every standard cell within 161.7 um of a group. Release 1.3
+uses none of them.
 
-In R21 ``make handoff`` wrote every view of the table above. Its own
-extraction, with the flow's scale factors, gives setup +0.11 ns at the slow
-corner and hold +0.03 ns at the fast one, so the timing views are a little
-more pessimistic than the sign-off extraction (setup +0.132 ns, hold
-+0.051 ns). The manifest names commit ab93992 for every view, the BIST log
+In R22 ``make handoff`` wrote every view of the table above. Its own
+extraction, with the flow's scale factors, gives setup +0.01 ns at the slow
+corner and hold +0.07 ns at the fast one, so the timing views are a little
+more pessimistic than the sign-off extraction (setup +0.129 ns, hold +0.090
+ns). The manifest names commit 80a6b70 for every view, the BIST log
 included.
 
 9 Misses and weaknesses
 =======================
 
-Table 9.1 gives every miss and weakness that R21 left, with its figure. The
-first two rows stand on the sign-off command's pending list and are its
-only open checks. Setup, hold, slew, fanout and port skew are met. The
-pending capacitance row covers every capacitance item of the command, so
-the project's own capacitance check judges the other pins at the slow,
-typical and fast corners. It finds no pin over its limit other than the 32
+Table 9.1 gives every miss and weakness that R22 left, with its figure. The
+first two rows stand on the sign-off command's pending list and are its only
+open checks. Setup, hold, slew, fanout and port skew are met. The pending
+capacitance row covers every capacitance item of the command, so the
+project's own capacitance check judges the other pins at the slow, typical
+and fast corners. It finds no pin over its limit other than the 32
 ``lb_ad`` ports and the 53 pad pins that drive the board.
 
-Table 9.1 Misses and weaknesses, R21
+Table 9.1 Misses and weaknesses, R22
 
 ========================  ==============================================  ===============================================
-Item                      Figure (R21)                                    Cause and state
+Item                      Figure (R22)                                    Cause and state
 ========================  ==============================================  ===============================================
 capacitance, bus ports    the 32 ``lb_ad`` ports, 9.29 pF against         The sign-off command holds the board's load on
                           2.4 pF at the slow corner                       a bidirectional port to the limit of the
@@ -589,6 +593,19 @@ pad exit rule (Pad.fR)    1,134 markers at the 100 bond pads              The ki
                                                                           pin reaches only 3 um past the bond pad before
                                                                           the cell's own supply bus. The sign-off DRC
                                                                           passes with these markers.
+STRICT read behind a      not measured, a rule of the design              A STRICT read request waits at the head of the
+marked-sent packet                                                        new-packet queue while a packet to another
+                                                                          target that was marked sent is unsent. A busy
+                                                                          or absent target delays it until that packet
+                                                                          is sent or given up (specification, section
+                                                                          3.4), and the queue behind it waits too.
+                                                                          Reads without STRICT are not held.
+loss report of a          not measured, a rule of the design              A packet marked sent without going out that
+marked-sent packet                                                        is dropped with its target at the retry limit
+                                                                          is reported lost, although it may have left
+                                                                          fewer than 1 + RETRY_LIMIT times. Only the
+                                                                          packet at the limit has left 1 + RETRY_LIMIT
+                                                                          times (specification, section 3.3).
 ========================  ==============================================  ===============================================
 
 Meeting the Pad.fR recommendation would take bond pads set further out with
@@ -603,22 +620,27 @@ check skips them. Equivalence with the synthesized netlist is proved with
 IOVDD, IOVSS and the pads' own current. Scan capture has no test patterns
 (section 6.2).
 
-The specification also lists known weaknesses of the ring protocol. The
-echo generator can drop a due acknowledgement behind a full echo queue
-(section 3.2). A waiting busy probe can delay retries to other targets
-(section 3.3). A late response to a request that was reported lost, or one
-delivered again after a core reset, is dropped by the request generation,
-except when the tracker has committed an even number of requests (two or
-more) while the response was on the ring, or when a peer holds the response
-across a chip reset of this node (section 2.4).
+The specification also lists known weaknesses of the ring protocol. The echo
+generator can drop a due acknowledgement behind a full echo queue (section
+3.2). A waiting busy probe can delay retries to other targets (section 3.3).
+A late response to a request that was reported lost, or one delivered again
+after a core reset, is dropped by the request generation, except when the
+tracker has committed an even number of requests (two or more) while the
+response was on the ring, or when a peer holds the response across a chip
+reset of this node (section 2.4). Release 1.3 adds the last two rows of
+table 9.1: the hold of a STRICT read request behind a packet marked sent to
+another target, and the loss report of a marked-sent packet that is dropped
+at the retry limit (section 3.3).
 
 10 Release history
 ==================
 
-Each release was made by one ``make signoff`` run. Release 1.0 is commit
-d8144c0 (R16), release 1.1 commit a756860 (R18) and release 1.2 commit
-ab93992 (R21). None is signed off. Each ended with the verdict SIGNOFF OPEN,
-with the two ``tool:`` rows of table 9.1 as the only open checks.
+Each release was made by one ``make signoff`` run, that of 1.3 in two parts
+(section 10.4). Release 1.0 is commit d8144c0 (R16), release 1.1 commit
+a756860 (R18), release 1.2 commit ab93992 (R21) and release 1.3 commit
+80a6b70 (R22). None is signed off. Releases 1.0 to 1.2 each ended with the
+verdict SIGNOFF OPEN, with the two ``tool:`` rows of table 9.1 as the only
+open checks, and so did release 1.3.
 
 10.1 Release 1.0
 ----------------
@@ -752,20 +774,19 @@ of its new-packet queue in a register, so that the sweep's look-up of the
 head no longer starts from a read of the queue. The sign-off configuration
 is ``signoff/tringa.toml``, and it freezes nothing.
 
-The chip is laid out again from the RTL. R20 made that layout, and it
-ended with three sign-off misses: setup -0.789 ns from ``rin_data[14]``,
-whose six delay cells had been legalized apart, output hold -0.004 ns on
-``rout_data[7]`` at the fast corner, and a ``clk_host`` port skew of
-0.625 ns against 0.6 ns. A closure stage (``flow/closure.tcl``, ``make
-closure``) now runs on the routed database between the ECO and finishing
-stages and mends each of these by a rule. It places an input delay chain
-that detours by more than 100 um and keeps under 1 ns of setup evenly
-along the path from its pad to its register. It gives each ring output with
-under 0.1 ns of setup or hold the last delay cell (dlygate4sd1, sd2 or sd3)
-that centres the port in its timing window, read one corner a session. It
-gives a clock-tree net with more than 0.3 ns of wire delay at the slow
-corner a buf_16 repeater for its far loads. Only nets whose pins changed or
-moved are routed again.
+The chip is laid out again from the RTL. R20 made that layout, and it ended
+with three sign-off misses: setup -0.789 ns from ``rin_data[14]``, whose six
+delay cells had been legalized apart, output hold -0.004 ns on
+``rout_data[7]`` at the fast corner, and a ``clk_host`` port skew of 0.625
+ns against 0.6 ns. A closure stage (``flow/closure.tcl``, ``make closure``)
+now runs on the routed database between the ECO and finishing stages and
+mends each of these by a rule. It places an input delay chain that detours
+by more than 100 um and keeps under 1 ns of setup evenly along the path from
+its pad to its register. It gives each ring output with under 0.1 ns of
+setup or hold the last delay cell (dlygate4sd1, sd2 or sd3) that centres the
+port in its timing window, read one corner a session. It gives a clock-tree
+net with more than 0.3 ns of wire delay at the slow corner a buf_16 repeater
+for its far loads. Only nets whose pins changed or moved are routed again.
 
 R21 ran ``make signoff`` at ab93992 in the clone of R20, and the stages
 before the closure stage were taken from R20 unchanged. The closure stage
@@ -809,3 +830,90 @@ The repeater of the closure stage brought the latest ``clk_host`` arrival
 at the slow corner from 3.542 ns in R20 to 3.197 ns, and its skew from
 0.867 ns to 0.522 ns. It added one buffer and one level to that tree. The
 other trees are those of R20.
+
+10.4 Release 1.3
+----------------
+
+Release 1.3 mends three defects that were found when release 1.2 was driven
+at its ports. The design review lists them in its section 5, table 5.1, each
+with the bench step that fails on the release 1.2 RTL and passes on 1.3. A
+STRICT read now flushes the gather slots of every node, not only those of
+its own node (P25). A packet that was marked sent without going out is
+flagged in its slot, so its first send by a resend run is not counted as a
+resend, and it leaves 1 + RETRY_LIMIT times before it is reported lost
+(P26). A STRICT read request waits at the head of the retry store's
+new-packet queue while a marked-sent packet to another target is unsent
+(P27). The repairs change only the RTL, and the sign-off configuration takes
+the name ``tringa-1.3``.
+
+The chip is laid out again from the RTL. Synthesis gives 49,340 cells
+against 48,004 for 1.2 (R20). R22 ran ``make signoff`` in a fresh clone of
+570d93c with an empty build folder, with the flow of release 1.2 unchanged.
+The first sign-off pass on that layout found hold in shift and capture 0.024
+ns short at the fast corner, on three first-stage registers of the host
+FIFOs' pointer synchronizers (``u_command_fifo.u_write_pointer_sync`` and
+``u_response_fifo.u_read_pointer_sync``). In test mode their source
+registers on the ``clk_host`` tree take ``clk`` through the test clock
+multiplexer, so the path is a direct flop-to-flop path of one clock. Commit
+80a6b70 adds a fourth rule to the closure stage (``flow/test_hold.tcl``).
+A register data pin with less than 0.05 ns of hold in shift or capture, at
+the slow or fast corner, each read in a session of its own, gets a delay
+cell in front of it that covers the shortfall, where its functional setup
+keeps 1 ns. ``make signoff`` then resumed at the closure stage in a fresh
+clone of 80a6b70 with a copy of the build folder, so every stage before the
+closure stage is that of 570d93c, whose inputs to those stages are the
+same.
+
+The closure stage of R22 placed the ``rin_data[15]`` chain, which detoured
+by 132 um, along the 652 um path from its pad to its register, and the chain
+now walks 747 um, 95 um over the direct path. It gave eight ring outputs a
+new last cell: ``rout_data[4]`` to ``[7]``, ``[9]`` and ``[12]`` a
+dlygate4sd3, and ``rout_data[10]`` and ``[11]`` a dlygate4sd2.
+``rout_data[13]`` keeps its dlygate4sd1 with 0.086 ns of setup on the
+stage's extraction, because no other candidate leaves more. No clock-tree
+net had more than 0.3 ns of wire delay, so the stage placed no repeater. The
+test-mode hold rule put a delay cell (six dlygate4sd2 and one dlygate4sd1)
+in front of seven synchronizer registers, four of the command FIFO and three
+of the response FIFO, which had -0.055 to -0.009 ns of shift hold at the
+fast corner on the stage's extraction, with at least 9.09 ns of functional
+setup. The stage routed 37 nets again, with no routing or antenna violation,
+and left no test-mode endpoint under 0.05 ns of hold. On the stage's
+extraction setup is +0.010 ns and hold +0.073 ns in the functional mode,
+both before and after the stage.
+
+The sign-off command gave SIGNOFF OPEN for ``tringa-1.3``: 26 checks
+passed, and the two open checks are the ``tool:`` rows of table 9.1,
+electrical (25 of 37 items) and routing (5 of 6). Setup is +0.129 ns
+(output setup of ``rout_data[13]``, slow corner) and hold +0.090 ns (a scan
+path in shift and capture, fast corner) over every mode and corner, with
+slack passing 78 of 78 items and clocks 44 of 44. The ``clk_host`` port skew
+is 0.246 ns against 0.6 ns at the slow corner. DRC with seal ring and fill
+has 0 markers, LVS passes 26 of 26 items and equivalence 6 of 6. The bench
+passes 18 of 18 items, gate simulation 24 of 24, coverage 5 of 5, and the
+mutants check passes with survivors 2 and 5 of the 30 and 101 of the 20.
+The static IR drop is 0.90% on VDD and 0.72% on VSS. The project's own
+checks pass: scan shift, the four-state check, floorplan and scan plan (135
+of 135), pads, spares, power workloads, capacitance at three corners, the
+BIST gate simulation and the BIST bench on the RTL.
+Each of their ten failing cases fails as it should.
+
+Table 10.4 gives each clock tree of the 1.3 layout in R22, measured in the
+same way as table 10.3.
+
+Table 10.4 Clock trees, 1.3 layout, R22 (ns)
+
+=========  ======  =====  ======  =====  =====  ======  ========  ======  =====  =========
+Clock      Corner  Regs   Macros  Bufs   Gates  Levels  Earliest  Latest  Skew   Flop skew
+=========  ======  =====  ======  =====  =====  ======  ========  ======  =====  =========
+clk_core   slow    10982  17      3090   93     19      2.037     3.379   1.342  0.705
+clk_core   fast    10982  17      3090   93     19      0.875     1.490   0.614  0.359
+clk_host   slow    727    0       212    1      14      2.565     2.972   0.406  0.406
+clk_host   fast    727    0       212    1      14      1.086     1.295   0.209  0.209
+clk_tck    slow    131    0       74     0      6       1.492     1.560   0.068  0.068
+clk_tck    fast    131    0       74     0      6       0.621     0.651   0.030  0.030
+clk_rin    slow    314    0       57     1      4       1.055     1.070   0.016  0.016
+clk_rin    fast    314    0       57     1      4       0.440     0.452   0.012  0.012
+=========  ======  =====  ======  =====  =====  ======  ========  ======  =====  =========
+
+The earliest ``clk_core`` arrival is the clock pin of the translation SRAM.
+The ``clk_core`` tree has 99 more registers than in 1.2 and one more level.

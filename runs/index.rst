@@ -88,6 +88,16 @@ R21   trial, closure stage on R20 eco          closure    +0.14   0       +0.04 
 R21   release 1.2, closure stage               closure    +0.08   0       +0.04   --        0      2,538,068 (64%)  r21_release_1_2_closure.rst
 R21   whole sign-off, commit ab93992           signoff    +0.132  0       +0.051  --        0      1,503,348        r21_release_1_2_closure.rst
 R21   rebuild from empty, commit ad42af1       closure    +0.08   0       +0.04   --        0      2,538,068 (64%)  r21_release_1_2_closure.rst
+R22   1.3 bench, three repairs and steps       bench      --      --      --      --        --     --               r22_release_1_3.rst
+R22   start 1 at c5447d5, global route         grt        +0.26   --      +0.02   --        --     --               r22_release_1_3.rst
+R22   start 3 at 1d265cb, detailed route       route      +2.69   0       -0.01   --        0      --               r22_release_1_3.rst
+R22   start 4 at 570d93c, global route         grt        +0.24   0       -0.74   0         --     2,527,610 (63%)  r22_release_1_3.rst
+R22   start 4, ECO stage                       eco        +0.01   0       +0.07   --        0      2,533,970 (64%)  r22_release_1_3.rst
+R22   start 4, closure stage                   closure    +0.01   0       +0.07   --        0      2,533,981 (64%)  r22_release_1_3.rst
+R22   first pass, slack and clocks             signoff    +0.129  0       -0.024  --        --     --               r22_release_1_3.rst
+R22   trial, closure rule 4 on start 4 eco     closure    +0.01   0       +0.07   --        0      2,534,082 (64%)  r22_release_1_3.rst
+R22   release 1.3 at 80a6b70, closure stage    closure    +0.01   0       +0.07   --        0      2,534,082 (64%)  r22_release_1_3.rst
+R22   whole sign-off, commit 80a6b70           signoff    +0.129  0       +0.090  --        0      1,499,362        r22_release_1_3.rst
 ====  =======================================  =========  ======  ======  ======  ========  =====  ===============  =============================
 
 Placement slack is with ideal clocks; its worst paths are the ring outputs,
@@ -138,3 +148,11 @@ which began at the closure stage, and last ``make gds`` from an empty
 folder in a fresh clone, which repeated its layout byte for byte. Its
 closure rows are the stage's own extraction, and its sign-off row the
 sign-off command's, with the command's cell area.
+R22 is the release run of 1.3. Start 1 was stopped by hand, start 2
+stopped in synthesis and start 3 ended with its working session at the ECO
+stage (their rows are the flow's own reports where there are any). Start 4
+ran from an empty folder in a fresh clone of 570d93c; its first sign-off
+pass is the slack and clock checks alone. The closure rule 4 trial ran on a
+copy of start 4's ECO database in a scratch folder, and the release rows
+ran in a fresh clone of 80a6b70 with a copy of start 4's build folder. The
+trial and release closure stages gave the same figures.

@@ -53,3 +53,21 @@ tringa-1.2,setup_slack_ns,0.1319
 tringa-1.2,synth_cells,48361
 tringa-1.2,timed_endpoints,133319
 tringa-1.2,wire_length_um,6.04823e+06
+tringa-1.3,bench_bist_power_from_ns,43957
+tringa-1.3,bench_bist_power_to_ns,83957
+tringa-1.3,bench_bypass_latency_cycles,18
+tringa-1.3,bench_rin_packet_cycles,39
+tringa-1.3,bench_rout_packet_cycles,39
+tringa-1.3,cell_area_um2,1.49936e+06
+tringa-1.3,core_area_um2,3.98561e+06
+tringa-1.3,die_area_um2,7.3968e+06
+tringa-1.3,excepted_endpoints,24520
+tringa-1.3,exceptions,23
+tringa-1.3,hold_slack_ns,0.089656
+tringa-1.3,max_delays_ns,10
+tringa-1.3,period_ns,10
+tringa-1.3,power_mw,120.865
+tringa-1.3,setup_slack_ns,0.129237
+tringa-1.3,synth_cells,49317
+tringa-1.3,timed_endpoints,134594
+tringa-1.3,wire_length_um,5.6421e+06
