@@ -13,94 +13,74 @@ inside a 100-pad ring, on a 2,680 x 2,760 um die.
 
 ## Status
 
-**Release 1.2 is commit ab93992.** It is not signed off: the sign-off
+**Release 1.3 is commit 80a6b70.** It is not signed off: the sign-off
 command leaves two checks open, both on its pending list as faults of the
 check (`tool:` rows below); every other check passes. The layout was built
-by `make signoff` in one release clone: run R20 laid the chip out from the
-RTL through the ECO stage (record `runs/r20_release_1_2.rst`), and run
-R21 resumed in the same clone at ab93992 from the new closure stage, whose
-scripts were the only changed inputs (record
-`runs/r21_release_1_2_closure.rst`). The figures below and in
-`runs/signoff.csv` (rows `tringa-1.2`) and the picture above come from R21;
-later commits change only documents and run records. The sign-off
-command's verdict:
+from the RTL by `make signoff` in run R22 (record
+`runs/r22_release_1_3.rst`). Its fourth start laid the chip out from an
+empty build folder in a fresh clone of 570d93c, and the first sign-off pass
+of that layout missed test-mode hold by 0.024 ns. The closure stage
+gained a rule for it at 80a6b70, and `make signoff` resumed there in a
+fresh clone with a copy of the build folder, so every stage before the
+closure stage is that of 570d93c, whose inputs to those stages are the same. The
+figures below and in `runs/signoff.csv` (rows `tringa-1.3`) and the
+picture above come from that resumed run; later commits change only
+documents and run records.
+The sign-off command's verdict:
 
-    SIGNOFF OPEN tringa-1.2 (not signed off): 26 passed; open: routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN tringa-1.3 (not signed off): 26 passed; open: routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The first pass through sign-off (R20) failed on three items, which the
-closure stage (`flow/closure.tcl`, `make closure`, between the ECO stage
-and the GDS) now mends by rule on the routed database:
-- setup -0.789 ns from `rin_data[14]` to its register: the bit's six kept
-  delay cells had been legalised in a zigzag. Input chains that detour by
-  more than 100 um and keep under 1 ns of setup are placed again evenly
-  from the pad to the register; `rin_data[14]` now keeps 0.94 ns on the
-  flow's extraction.
-- output hold -0.004 ns on `rout_data[7]` at the fast corner: each ring
-  output with under 0.1 ns of setup or hold gets the last delay cell that
-  leaves the larger of the two, read one corner a session. Twelve ports
-  changed; the worst ring output now keeps 0.132 ns of setup and 0.124 ns
-  of hold in sign-off.
-- `clk_host` port skew 0.625 ns against 0.6 ns: one host-tree net ran
-  1.5 mm with 0.48 ns of wire delay. Clock-tree nets with over 0.3 ns of
-  wire delay get a buf_16 repeater; the skew is now 0.323 ns.
+What changed since 1.2 (commit ab93992):
+- **RTL repairs.** Release 1.2 was driven at its ports against the chip
+  interface and the specification, and two defects were found. A STRICT
+  read request left ahead of a gathered write to another node, because the
+  flush of a STRICT read swept only the gather slots of its own node
+  (design review P25). A packet first sent by a resend run counted that
+  send as a resend, so it was reported lost after one send where it should
+  leave 1 + RETRY_LIMIT times (P26). The flush now sweeps the gather slots
+  of every node, and a per-slot flag keeps that first send out of the
+  count. While the layout ran, a probe of the
+  first repair found a third case: a STRICT read request to one node could
+  still overtake a write to another node that the retry store had marked
+  sent behind that node's resend, by up to 392 cycles in 48 of 263 trials
+  (P27). The retry store now holds a STRICT read request at the head of its
+  new-packet queue while such a packet is unsent. Each repair has a bench
+  step that fails on the 1.2 RTL and passes on 1.3 (R22 record, section 1).
+  The specification, sections 2.5 and 3.3, and the chip interface, table
+  9.1, state the rules as they now hold.
+- **Layout from the RTL.** The flow is that of release 1.2 with one more
+  rule in the closure stage: a register data pin under 0.05 ns of hold in
+  shift or capture, read at the slow and fast corners one session each,
+  gets a delay cell in front of it where its functional setup keeps 1 ns
+  (`flow/test_hold.tcl`). On the first pass the host FIFOs' pointer
+  synchronizers missed hold by 0.024 ns in both test modes, after the ECO
+  stage had moved the test clock multiplexer; seven cells went in. The chip
+  has 49,340 cells at synthesis against 48,004 for 1.2.
 
-What changed since 1.1 (commit a756860):
-- **RTL repairs.** Release 1.1 was driven at its ports against the chip
-  interface and the specification, and twenty defects were found. Six were
-  serious: a STRICT read overtook earlier writes to other lines of its
-  node, a line could be held by two trackers so that a word was returned
-  twice, RESP_HEADER did not restart a started response, a read answered
-  pending before its request was never requested, a write waiting at a
-  retry-limit drop was applied twice, and an acknowledgement just before a
-  peer's reset notice was half applied. The design review, table 4.1, lists
-  all twenty with their repairs. Each has a bench step that fails on the
-  1.1 RTL and passes on 1.2 (record `runs/r19_release_1_2_repairs.rst`).
-- **One layout from the sources.** The request generation, its bench steps
-  and the constraints of 1.1, which were patches applied by make to a
-  copy, are now in `rtl/`, `tb/` and `flow/sdc/`. The whole chip is laid
-  out again from the RTL. The scripts and patches of the 1.1 ECO
-  (`flow/eco_1_1.tcl`, `eco/1.1/`, `signoff/tringa_1_1.toml`,
-  `scripts/check_base_layers.py` and its failing case, the spare check's
-  used-spares case) stay in the tree outside the build and CI; they run at
-  commit a756860 with `make signoff` there.
-- **Line rate at reset values.** The workload run measures with every
-  register at its reset value (FAIR_WAIT 256, RING_TURN 800), where it
-  wrote 64 and 64 before.
-- **Flow.** The global route stage repairs setup in its TNS mode with
-  unlimited passes, as the tree stage does, and its hold repair and the
-  route stage's test-mode delays handle the ring input delay chains
-  without the tool errors that stopped the first release starts. The retry
-  store keeps the head of its new-packet queue in a register (R20 record,
-  section 1). The closure stage is new (above).
-- **Capacitance check.** The sign-off command's pending capacitance row
-  covers every capacitance item, so the project's own check now stands in
-  for every pin other than the board-loaded ports and pads, at every corner
-  (`make capacitance`, with a failing case).
+Table of targets against the release run R22:
 
-Table of targets against the release run R21:
-
-| Target (specification) | Limit | Measured, R21 | Status |
+| Target (specification) | Limit | Measured, R22 | Status |
 |---|---|---|---|
-| Setup at the slow corner with OCV, 100 MHz core | slack >= 0 | +0.132 ns (`rout_flag` output setup); +0.325 ns between registers; every mode | met |
-| Hold at the fast corner, every mode | slack >= 0 | +0.051 ns (func and bist), +0.053 ns (shift and capture); ring output hold +0.124 ns | met |
+| Setup at the slow corner with OCV, 100 MHz core | slack >= 0 | +0.129 ns (`rout_data[13]` output setup); +0.178 ns between registers (the enable of the gather unit's spill clock gate); every mode | met |
+| Hold at the fast corner, every mode | slack >= 0 | +0.090 ns in func, bist, shift and capture; ring output hold +0.105 ns | met |
 | Host bus 9 ns in, 8 ns out, 2 ns hold; ring 4.0 ns in, 4.5 ns out | port budgets in every mode | sdc 45 of 45, constrained 33 of 33, slack 78 of 78 | met |
-| Clock skew at port registers, clock-pin slew | sign-off limits | clocks 44 of 44; `clk_host` port skew 0.323 ns (limit 0.6), `clk_core` 0.198 ns (0.5); clock slew 71 ps (150) | met |
+| Clock skew at port registers, clock-pin slew | sign-off limits | clocks 44 of 44; `clk_host` port skew 0.246 ns (limit 0.6), `clk_core` 0.280 ns (0.5); clock slew 138 ps (150) | met |
 | Bypass latency | at most 6 core cycles | bench assertion holds in every run | met |
 | Line rate, each ring link | one 64-byte data packet every 40 core cycles | 39 cycles on `rin` and 39 on `rout`, workload run with every register at its reset value (FAIR_WAIT 256, RING_TURN 800) | met |
-| Starting core utilization | 52% | 52%, floorplan check | met |
+| Starting core utilization | 52% | the flow sets 52%; the pad ring sets a larger core, which the synthesized cells fill to 50.4% (floorplan check) | met |
 | Die area | at most 7,396,800 um2 (locked goal) | 7,396,800 um2 | met |
-| Static IR drop at 1.25 x peak | 2% (1.6% at the peak) | 0.91% on VDD (10.9 mV) and 0.78% on VSS at 110 mW, the BIST window | met |
+| Static IR drop at 1.25 x peak | 2% (1.6% at the peak) | 0.90% on VDD (10.8 mV) and 0.72% on VSS (8.7 mV) for the BIST window, 120.9 mW with the pads | met |
 | Antenna | 0 | 0 (1 of 1 item) | met |
-| DRC on the final GDS with seal ring and fill | clean, no waiver | 0 markers (3 of 3 items, 4,317 s); the kit's Pad.fR recommendation at the bond pads, 1,134 markers inside the pad cells, is not counted | met |
+| DRC on the final GDS with seal ring and fill | clean, no waiver | 0 markers (3 of 3 items, 5,602 s); the kit's Pad.fR recommendation at the bond pads, 1,134 markers inside the pad cells, is not counted | met |
 | LVS | clean | 26 of 26 items | met |
-| Spare cells | >= 1%, every cell within 200 um | 968 cells, 1.30% of 74,470 instances, worst 164.9 um | met |
+| Spare cells | >= 1%, every cell within 200 um | 968 cells, 1.30% of 74,706 instances, worst 161.7 um | met |
 | Slew, capacitance, fanout | kit and SDC limits, 9 pF board load | slew and fanout 0 pins over; capacitance only the 32 `lb_ad` ports (tool) at every corner, and the own check passes at the slow, typical and fast corners | open (tool) |
 | Routing layers | Metal1 to Metal5 | core on Metal2 to Metal5; 86 ports on bond pads (tool) | open (tool) |
-| Bench, coverage, mutants, gate simulation | every run passes; 90% lines and branches; 85% and 70% of mutants | bench 18 of 18 items; lines 97.71%, branches 95.82%; mutants 28 of 30 and 19 of 20 (survivors 2, 5, 101); gate simulation 24 of 24 | met |
-| Size | about 32,000 cells (estimate) | 48,004 cells at synthesis with `STREAMS` at 4, its least value (48,361 as the sign-off command counts them); 2,538,068 um2 of cells after the closure stage (64%) | -- |
+| Bench, coverage, mutants, gate simulation | every run passes; 90% lines and branches; 85% and 70% of mutants | bench 18 of 18 items; lines 97.73%, branches 95.84%; mutants 28 of 30 and 19 of 20 (survivors 2, 5, 101); gate simulation 24 of 24 | met |
+| Size | about 32,000 cells (estimate) | 49,340 cells at synthesis with `STREAMS` at 4, its least value (49,317 as the sign-off command counts them); 2,534,082 um2 of cells after the closure stage (64%) | -- |
 
 Open, each in `signoff/pending` (tried again with the sign-off command at
-version 1.6d in R21, failing as before):
+version 1.6d in R22, failing as before):
 - `tool:` electrical, the 32 `lb_ad` ports, at every corner and in every
   mode. The sign-off command holds the board's 9 pF load on a bidirectional
   port to the capacitance limit of the board's own driver, which the locked
@@ -113,22 +93,37 @@ version 1.6d in R21, failing as before):
   The project's floorplan check holds signal routing to Metal1 to Metal5
   instead.
 
-Own checks of R21, run by `make signoff` after the sign-off command: scan
-shift through all 16 chains (11,813 scan flops) PASS, four-state reset
+Own checks of R22, run by `make signoff` after the sign-off command: scan
+shift through all 16 chains (11,912 scan flops) PASS, four-state reset
 check PASS (29,600 samples), floorplan and scan plan 135 of 135, pads PASS,
-spares PASS, peak power PASS (BIST draws 103.59 mW on the core supply
-against 80.29 mW for the traffic workload), capacitance PASS at the slow,
+spares PASS, peak power PASS (BIST draws 103.68 mW on the core supply
+against 80.35 mW for the traffic workload), capacitance PASS at the slow,
 typical and fast corners (85 violators at each: exactly the 32 `lb_ad`
 ports and the 53 output pads under the board load), memory BIST on the
 final netlist PASS, BIST bench of the RTL PASS. The clock trees at the slow
-corner: `clk_core` skew 1.205 ns over all sinks and 0.723 ns between
-registers, `clk_host` 0.522 ns (0.867 ns before the closure stage).
+corner: `clk_core` skew 1.342 ns over all sinks and 0.705 ns between
+registers, `clk_host` 0.406 ns.
 All ten failing cases failed as they should (check-bad, pads-bad,
 pad-table-bad, spares-bad, power-bad, bist-gate-bad, march-check-bad,
-scan-shift-bad, x-check-bad, capacitance-bad). The whole `make signoff` of
-R21, from the closure stage on, took two hours.
+scan-shift-bad, x-check-bad, capacitance-bad). The resumed `make signoff`
+of R22, from the closure stage on, took 169 minutes.
 
 Listed, not a sign-off miss:
+- A STRICT read request waits at the head of the new-packet queue while a
+  packet to another target that was marked sent is unsent. If that target
+  is busy or has left the ring, the read waits until the packet is sent or
+  given up (specification, section 3.4), and the queue behind it waits too.
+  Reads without STRICT are not held.
+- A packet marked sent without going out that is dropped with its target at
+  the retry limit is reported lost, although it may have left fewer than
+  1 + RETRY_LIMIT times or not at all. Only the packet at the limit has
+  left 1 + RETRY_LIMIT times.
+- A STRICT read right behind gathered writes waits for their packets, so
+  it is usually answered pending at READ_WAIT 80 and repeated by the host
+  on LINE_ARRIVED.
+- The step `strict_read_behind_resend` depends on the phase of the resend:
+  on the RTL before the STRICT hold, two of its six echo trials pass. A
+  timing change elsewhere can make more of them pass on a defective RTL.
 - With the interleaved traffic pattern of one line write after each line
   read, the workload gives 40 and 40 at the reset values, and one echo
   waits about 1,500 cycles behind the ring turn, long enough for the bench's
@@ -136,25 +131,25 @@ Listed, not a sign-off miss:
   section 2). At FAIR_WAIT and RING_TURN of 64 that pattern gives 42 and
   42. The line-rate figures above are those of the grouped pattern.
 - The bench runs with `STREAMS` at 4, as the chip is built. With 12
-  trackers three runs fail on the 1.1 RTL as well, so the repairs are not
-  checked at that size.
+  trackers the ordering run and the new step of the errors run pass on
+  1.3, and the errors run fails one older step ("held response left 78
+  cycles before the notice, not inside the restart"), which fails on the
+  1.2 RTL at 12 too.
 - The read engine records one line for reads answered pending before their
   request. A further such read while the record is taken is answered
   pending without a request, and the host must repeat every read answered
   pending on LINE_ARRIVED (chip interface, section 5.2). A second read
   while the record is taken is not a bench step.
-- A packet marked sent without going out (behind a resend, or to a peer not
-  in step) counts as sent, and a retry-limit drop reports it lost. A
-  restart's resend can be lost if both resend entries stay busy and a
+- A restart's resend can be lost if both resend entries stay busy and a
   second restart comes first. A notice that ends in the same cycle as a
   retry-limit restart of another peer takes that restart's receive-side
-  clear. None was seen in a run.
+  clear. Neither was seen in a run.
 - A response restarted by RESP_HEADER keeps its slot without the busy-target
   admission check of its new target. The specification limits busy targets
   for class 0 only.
-- Several new bench steps hit timing windows of a few cycles (notices
-  against hand-offs, the echo after a piggyback, acknowledgements before a
-  notice); a timing change elsewhere can make them pass on a defective RTL.
+- Several bench steps hit timing windows of a few cycles (notices against
+  hand-offs, the echo after a piggyback, acknowledgements before a notice);
+  a timing change elsewhere can make them pass on a defective RTL.
 - The DRC notes 1,134 markers of the kit's recommended pad metal-exit
   rule (Pad.fR, 7 um) at the bond pads, where the I/O cell's pad pin gives
   3 um before the cell's supply bus. Meeting it would need the bond pads
@@ -165,35 +160,27 @@ Listed, not a sign-off miss:
   which changes anything at the ports (R19 record, section 3).
 - The hand-off timing views use the flow's extraction, a little more
   pessimistic than sign-off.
-- The closure stage spreads a pulled-apart input chain evenly from pad to
-  register. That cost `rin_data[15]`, whose chain it also moved, 0.09 ns
-  against the compact placement beside its pad (0.67 ns of setup left on
-  the flow's extraction); a chain whose cells stay together keeps the
-  compact shape (R21 record, section 2).
-- R21 resumed R20's clone at the closure stage, so every stage before it
-  is R20's (built at the commits of the R20 record, table 1.1, the last
-  ac1bcac). A `make gds` from an empty folder in a fresh clone of the same
-  flow gave byte-identical databases and DEF, and a GDS that differs only
-  in its date fields (R21 record, section 5). The closure stage's rules
-  were tried on this one layout only.
-- The retry stores grew by about 1,070 cells each, from comparing every
-  echo with all 24 slots. The chip has 48,004 cells at synthesis against
-  45,553 for 1.0, with `STREAMS` at its least value.
+- The closure stage's rules 1 to 3 were made on the 1.2 layout and rule 4
+  on the 1.3 layout; each has been run on those layouts only. The closure
+  stage leaves the enable of the gather unit's spill clock gate at
+  +0.010 ns of setup on the flow's extraction (+0.178 ns in sign-off).
+- The clock-pin slew is 138 ps at the typical corner against a limit of
+  150 ps, where 1.2 had 71 ps.
 
-The first pass of release 1.2 through sign-off (R20, commit ac1bcac)
-ended SIGNOFF FAIL on the three items above; its figures were the
-`tringa-1.2` rows of `runs/signoff.csv` until R21 renewed them.
-
-**Release 1.1 is commit a756860, tag `v1.1`**, a metal-only ECO of 1.0
-made by one `make signoff` in a fresh clone (R18, 242 minutes): SIGNOFF
-OPEN with only the two `tool:` rows open, after three core outputs of the
-1.0 layout over 300 fF at the slow corner were mended by spare buffers. Its
-record is `runs/r18_release_1_1.rst`. **Release 1.0 is commit d8144c0**
+**Release 1.2 is commit ab93992** (R20 laid it out and R21 ran the closure
+stage and the sign-off, records `runs/r20_release_1_2.rst` and
+`runs/r21_release_1_2_closure.rst`), SIGNOFF OPEN with the same two
+`tool:` rows; its figures are the `tringa-1.2` rows of `runs/signoff.csv`.
+**Release 1.1 is commit a756860**, a metal-only ECO of 1.0 made by one
+`make signoff` in a fresh clone (R18, `runs/r18_release_1_1.rst`),
+SIGNOFF OPEN with the same two rows. **Release 1.0 is commit d8144c0**
 (R16, `runs/r16_release_1_0.rst`), SIGNOFF OPEN with the same two rows,
-which also hid those three capacitance misses. Their figures are the
-`tringa` and `tringa-1.1` rows of `runs/signoff.csv`. The scripts and
-patches of the 1.1 ECO stay in the tree outside the build and CI and run
-at a756860.
+which also hid three capacitance misses that 1.1 mended. Their figures are
+the `tringa` and `tringa-1.1` rows of `runs/signoff.csv`. The scripts and
+patches of the 1.1 ECO (`flow/eco_1_1.tcl`, `eco/1.1/`,
+`signoff/tringa_1_1.toml`, `scripts/check_base_layers.py` and its failing
+case, the spare check's used-spares case) stay in the tree outside the
+build and CI and run at commit a756860 with `make signoff` there.
 
 ## Building
 
@@ -210,7 +197,7 @@ or kit folder (R17: 2.6 s with `xvfb-run` hidden).
 | `make ci` | the test command: bench, coverage and mutants, the flow through placement, the floorplan, pad and spare checks, early sign-off, four-state check |
 | `make place` | synthesis, floorplan with the pad ring, power grid, scan, placement in `build/tringa/` |
 | `make gds` | clock tree, routing, ECO, closure stage, fill, seal ring and `build/tringa/final.gds` |
-| `make closure` | the closure stage on the ECO database: input delay chains, ring output delay cells, long clock-tree nets (`flow/closure.tcl`) |
+| `make closure` | the closure stage on the ECO database: input delay chains, ring output delay cells, long clock-tree nets, test-mode hold (`flow/closure.tcl`, `flow/test_hold.tcl`) |
 | `make handoff` | hand-off views in `build/tringa/handoff/`: GDS, abstract LEF, netlists, SPEF and timing models at the slow, typical and fast corners, the SDC of every mode, pad table, spare map, scan chains and a manifest |
 | `make bist-gate` | memory BIST and BIST abort on the final netlist with the March check, log in the hand-off folder |
 | `make bist-rtl-checks` | the BIST bench on the RTL: March check and a stuck SRAM cell, which bind into the SRAM models |
@@ -221,11 +208,11 @@ or kit folder (R17: 2.6 s with `xvfb-run` hidden).
 
 `build/` may be a link to a cache folder, and `BUILD_DIR` moves the flow's
 folder. Each stage is redone when the content of its inputs changes, not
-their dates. From an empty build folder the flow to GDS took about 85 minutes at 8
-threads a stage for release 1.1 (R18); the 1.2 stage times are in the R20
-record, and the closure stage took 618 s in R21. A fresh clone of commit
-ab93992 ran `.ci/run` (which calls `make ci`) with an empty HOME and
-passed in 1,082 s.
+their dates. From an empty build folder the flow to GDS took about 115
+minutes at 8 threads a stage for release 1.3 (R22 record, section 3; the
+closure stage took 1,158 s with its test-mode hold rule). A fresh clone of
+commit 80a6b70 ran `.ci/run` (which calls `make ci`) with an empty HOME and
+passed in 1,458 s (beside other runs).
 
 ## Repository
 
