@@ -53,7 +53,10 @@ module tringa_retry_control (
   output logic [3:0]             new_command,
   input  logic                   new_take,
 
-  // Packet body reads, data two cycles after the enable
+  // Packet body reads, data two cycles after the enable. read_hold marks
+  // read_slot as the slot of a packet taken by the transmitter, from the
+  // cycle after the take until its last body word has returned.
+  input  logic                   read_hold,
   input  logic                   read_enable,
   input  logic [4:0]             read_slot,
   input  logic [4:0]             read_word,
@@ -255,11 +258,15 @@ module tringa_retry_control (
   logic         admit_decide;
   logic         admit_ok;
 
+  // A slot freed while the transmitter still reads the packet it took from
+  // it, by an acknowledgement or by a drop at the retry limit, is not given
+  // to a new packet until that read has ended, so a packet leaves with the
+  // content its number had when it was taken.
   always_comb begin
     free_found = 1'b0;
     free_slot  = '0;
     for (int i = SLOTS - 1; i >= 0; i--) begin
-      if (!valid_q[i] && !reserved_q[i]) begin
+      if (!valid_q[i] && !reserved_q[i] && !(read_hold && read_slot == 5'(i))) begin
         free_found = 1'b1;
         free_slot  = 5'(i);
       end

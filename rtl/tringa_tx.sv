@@ -319,6 +319,9 @@ module tringa_tx #(
   logic [3:0]  new1_command;
   logic        new1_take;
 
+  logic        body_hold;
+  logic        body0_hold;
+  logic        body1_hold;
   logic        body0_read;
   logic        body1_read;
   logic [4:0]  body_slot_q;
@@ -437,6 +440,7 @@ module tringa_tx #(
     .new_seq          (new0_seq),
     .new_command      (new0_command),
     .new_take         (new0_take),
+    .read_hold        (body0_hold),
     .read_enable      (body0_read),
     .read_slot        (body_slot_q),
     .read_word        (body_word_q),
@@ -506,6 +510,7 @@ module tringa_tx #(
     .new_seq          (new1_seq),
     .new_command      (new1_command),
     .new_take         (new1_take),
+    .read_hold        (body1_hold),
     .read_enable      (body1_read),
     .read_slot        (body_slot_q),
     .read_word        (body_word_q),
@@ -978,6 +983,12 @@ module tringa_tx #(
   assign piggyback_node  = packet_target_q;
   assign piggyback_taken = (generate_state_q == GENERATE_START) && packet_data_q && piggyback_valid;
 
+  // The slot of a packet taken for a send is held from its store until the
+  // last body word has returned from it.
+  assign body_hold  = packet_data_q && (generate_state_q == GENERATE_START || generate_state_q == GENERATE_SOURCE ||
+                                        generate_state_q == GENERATE_BODY  || generate_state_q == GENERATE_WAIT);
+  assign body0_hold = body_hold && !packet_class_q;
+  assign body1_hold = body_hold && packet_class_q;
   assign body0_read = (generate_state_q == GENERATE_BODY) && !packet_class_q && (launch_space >= 4'd2);
   assign body1_read = (generate_state_q == GENERATE_BODY) && packet_class_q && (launch_space >= 4'd2);
   assign body_data  = read_class_q[1] ? body1_data : body0_data;
