@@ -394,7 +394,7 @@ specification, section 3, or listed in section 7 where it is still open.
   (specification, section 2.4). Neither model has tags with a generation,
   so neither checks the fix or its residue. The testbench covers both in
   the runs errors and reset_core.
-* The specification's retry-echo rule (ignored while a resend is queued or
+* The specification's retry-echo rule (no new resend while one is queued or
   running), the acknowledgement carried by retry and busy echoes, and the
   duplicate that draws no echo of its own are not in the message model.
 * Early timer expiry is not checked, so the models rely on the echo wait of

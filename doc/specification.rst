@@ -224,7 +224,11 @@ section 7.5). New packets of class 0 come from the write-gather unit and the rea
 engine, and those of class 1 from the response port. Retry store 0 holds
 class 0 and retry store 1 class 1, so responses never wait behind requests.
 Each store has 24 slots of 21 words, enough for the longest packet, and a
-slot is freed as soon as its packet is acknowledged. The CRC is computed as
+slot is freed as soon as its packet is acknowledged. A slot that is freed,
+by an acknowledgement or by a drop at the retry limit, while the transmitter
+still reads the packet it took from it is given to a new packet only after
+the last body word of that read has returned. A packet therefore leaves with
+the content of its number even when it was acknowledged after its take. The CRC is computed as
 the symbols leave, so a header can be changed for a retransmission. The ring
 output register is the merge point of the bypass path and the node's own
 packets.
@@ -389,9 +393,11 @@ leaves after every write dispatched before it.
 The source acts on echoes and timers as follows:
 
 * ECHO_RETRYc with number r: acknowledge r - 1 and resend from r in order.
-  The echo is ignored while a resend to that target is queued or running.
+  While a resend to that target is queued or running, the echo only
+  acknowledges r - 1 and starts no resend.
   A resend run carries every held number from its start to the newest, in
-  order, and skips a number acknowledged meanwhile.
+  order, and skips a number acknowledged meanwhile. A number acknowledged
+  after the transmitter has taken it still leaves, with its own content.
 * ECHO_BUSYc with number r: acknowledge r - 1 and treat the target as busy
   (below). The busy echo replaces any resend queued or running for that
   target.

@@ -3,7 +3,7 @@
 # ============================================================================
 
 include = "signoff/tringa.limits.toml"
-name = "tringa-1.3"
+name = "tringa-1.4"
 design = "design.json"
 patience = 6
 
