@@ -2198,6 +2198,7 @@ module tringa_tb;
 
     retry_limit_cases();
     first_send_in_resend_run();
+    slot_refilled_during_resend();
     late_response_after_loss();
     far_node_restart();
 
@@ -5304,6 +5305,219 @@ module tringa_tb;
     end
     write_register(RETRY_TIME, 32'd2048);
     check_far_memory("STRICT reads behind a resend to another node");
+  endtask
+
+  // ==========================================================================
+  // Repairs of release 1.4
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // Retry store slot refilled during a resend
+  // --------------------------------------------------------------------------
+
+  localparam int REFILL_HELD  = 36;
+  localparam int REFILL_OTHER = 37;
+
+  localparam int FREED_BY_ACK   = 0;
+  localparam int FREED_BY_RETRY = 1;
+  localparam int FREED_BY_LIMIT = 2;
+  localparam int FREED_BY_BUSY  = 3;
+
+  // S1 of a data packet to a node under a number, at the ring output pins
+  task automatic wait_rout_start(input int node, input int number, input int limit, output bit seen);
+    logic [15:0] first;
+    int          position;
+    int          waited;
+    position = 0;
+    waited = 0;
+    seen = 0;
+    while (!seen && waited < limit) begin
+      @(negedge rout_clk);
+      waited++;
+      if (!rout_flag) begin
+        position = 0;
+      end else begin
+        if (position == 0) first = rout_data;
+        if (position == 1) seen = int'(first[5:0]) == node && is_data_packet(int'(rout_data[15:12])) &&
+                                  int'(rout_data[11:6]) == number;
+        position++;
+      end
+    end
+  endtask
+
+  // The far node takes single-word writes and withholds its acknowledgements.
+  // When the retry timer's resend of the oldest starts on rout, the input is
+  // packed with passing traffic, so the next resend waits at the output
+  // after the transmitter has taken it. Its slot is then freed by an
+  // acknowledgement of the newest, by a retry or busy echo for the newest, or
+  // by the drop at RETRY_LIMIT 1, and four writes to the other node are
+  // posted to take the free slots. Each resend to the far node must carry
+  // exactly the words of its first send. After the busy echo the probe of the
+  // newest is answered with ECHO_ACK0, which must end the busy state.
+  task automatic slot_refill_case(input int cause);
+    logic [31:0] value;
+    longint      queued;
+    longint      posted;
+    longint      resend_start;
+    string       what;
+    int          writes;
+    int          mark;
+    int          links;
+    int          first;
+    int          newest;
+    int          waited;
+    int          sends;
+    int          bad_crc;
+    int          echo_command;
+    bit          seen;
+
+    case (cause)
+      FREED_BY_ACK:   what = "slot freed by ECHO_ACK0 during a resend";
+      FREED_BY_RETRY: what = "slot freed by the acknowledgement implied by ECHO_RETRY0 during a resend";
+      FREED_BY_BUSY:  what = "slot freed by the acknowledgement implied by ECHO_BUSY0 during a resend";
+      default:        what = "slot freed by a drop at RETRY_LIMIT during a resend";
+    endcase
+    writes = cause == FREED_BY_LIMIT ? 2 : 3;
+    write_register(RETRY_LIMIT, cause == FREED_BY_LIMIT ? 32'd1 : 32'd15);
+    wait_until_quiet(12000, what);
+    u_ring.resend_watch_start();
+    bad_crc = u_ring.bad_crc_seen;
+
+    // Writes to the far node, taken but not acknowledged
+    mark = u_ring.writes.size();
+    links = u_ring.link_start.size();
+    u_ring.withhold_acks[2 * FAR_NODE] = 1;
+    for (int line = 0; line < writes; line++) begin
+      write_bytes(window_address(REFILL_HELD) + 64 * (4 * cause + line) + 4 * line,
+                  32'h5E60_0000 + 16 * cause + line, 4'hF);
+    end
+    waited = 0;
+    while (u_ring.writes.size() < mark + writes && waited < 2000) begin
+      cycles(10);
+      waited += 10;
+    end
+    check(u_ring.writes.size() == mark + writes, $sformatf("%s: %0d of %0d writes reached node %0d", what,
+                                                           u_ring.writes.size() - mark, writes, FAR_NODE));
+    first = u_ring.writes.size() > mark ? u_ring.writes[mark].number : 0;
+    newest = (first + writes - 1) & 63;
+
+    // Resend of the oldest, then a packed input
+    wait_rout_start(FAR_NODE, first, 4000, seen);
+    check(seen, $sformatf("%s: number %0d was not resent within 4000 cycles", what, first));
+    u_ring.passing_mode = 2;
+    u_ring.obey_go = 0;
+    cycles(100);
+
+    // Free the slots of the held resend
+    if (cause == FREED_BY_LIMIT) begin
+      waited = 0;
+      read_register(LOST_COUNT, value);
+      while (value < writes && waited < 4000) begin
+        cycles(20);
+        waited += 20;
+        read_register(LOST_COUNT, value);
+      end
+      check(value == writes, $sformatf("%s: LOST_COUNT %0d, expected %0d", what, value, writes));
+    end else begin
+      case (cause)
+        FREED_BY_ACK:   echo_command = ECHO_ACK0;
+        FREED_BY_RETRY: echo_command = ECHO_RETRY0;
+        default:        echo_command = ECHO_BUSY0;
+      endcase
+      queued = u_ring.now();
+      u_ring.queue_echo(FAR_NODE, echo_command, newest);
+      waited = 0;
+      while (u_ring.sent_time_of[echo_command] < queued && waited < 200) begin
+        cycles(1);
+        waited++;
+      end
+    end
+    cycles(40);
+
+    // Four writes to the other node take the free slots
+    for (int line = 0; line < 4; line++) begin
+      write_bytes(window_address(REFILL_OTHER) + 64 * (4 * cause + line) + 4 * (15 - line),
+                  32'h5E70_0000 + 16 * cause + line, 4'hF);
+    end
+    posted = $time;
+    cycles(300);
+    u_ring.passing_mode = 0;
+    u_ring.obey_go = 1;
+
+    // The probe of the newest follows the held resend, and it is answered
+    // only after its last symbol, because the far node would otherwise
+    // acknowledge the held resend as a duplicate and end the busy state early
+    if (cause == FREED_BY_BUSY) begin
+      wait_rout_start(FAR_NODE, newest, 2000, seen);
+      check(seen, $sformatf("%s: no probe of number %0d within 2000 cycles of the input clearing", what, newest));
+      cycles(expected_symbols(MASKED_WRITE) + 2);
+      read_register(STATUS, value);
+      check(value[STATUS_BUSY_SEEN], $sformatf("%s: STATUS %h without BUSY_SEEN", what, value));
+      u_ring.queue_echo(FAR_NODE, ECHO_ACK0, newest);
+    end
+    u_ring.withhold_acks[2 * FAR_NODE] = 0;
+    wait_delivered(OTHER_NODE, store_line(REFILL_OTHER, 4 * cause + 3), 3000);
+
+    // Last acknowledgement and loss report
+    if (cause == FREED_BY_RETRY) u_ring.queue_echo(FAR_NODE, ECHO_ACK0, newest);
+    if (cause == FREED_BY_LIMIT) expect_lost(writes, what);
+    wait_until_quiet(12000, what);
+
+    // No busy target left
+    if (cause == FREED_BY_BUSY) begin
+      write_bytes(window_address(REFILL_HELD) + 64 * (4 * cause + writes) + 4 * writes,
+                  32'h5E60_0000 + 16 * cause + writes, 4'hF);
+      wait_delivered(FAR_NODE, store_line(REFILL_HELD, 4 * cause + writes), 400);
+      check(deliveries(FAR_NODE, store_line(REFILL_HELD, 4 * cause + writes)) == 1,
+            $sformatf("%s: a write to node %0d after the probe was answered was taken %0d times within 400 cycles",
+                      what, FAR_NODE, deliveries(FAR_NODE, store_line(REFILL_HELD, 4 * cause + writes))));
+      wait_until_quiet(12000, what);
+    end
+    u_ring.resend_watch = 0;
+
+    // The held resend left after the writes were posted
+    sends = 0;
+    resend_start = -1;
+    for (int index = links; index < u_ring.link_start.size(); index++) begin
+      if (u_ring.link_target[index] == FAR_NODE && u_ring.link_command[index] == MASKED_WRITE &&
+          u_ring.link_number[index] == ((first + 1) & 63)) begin
+        sends++;
+        if (sends == 2) resend_start = u_ring.link_start[index];
+      end
+    end
+    $display("errors: %s: %0d resends compared, resend of %0d at cycle %0d, writes to node %0d posted by cycle %0d",
+             what, u_ring.resends_compared, (first + 1) & 63, resend_start / 10, OTHER_NODE, posted / 10);
+    check(resend_start > posted,
+          $sformatf("%s: number %0d was not resent after the writes to node %0d were posted, so the case was not reached",
+                    what, (first + 1) & 63, OTHER_NODE));
+    foreach (u_ring.resend_faults[index]) check(0, $sformatf("%s: %s", what, u_ring.resend_faults[index]));
+    check(u_ring.bad_crc_seen == bad_crc,
+          $sformatf("%s: %0d packets with a bad CRC", what, u_ring.bad_crc_seen - bad_crc));
+    for (int line = 0; line < 4; line++) begin
+      check(deliveries(OTHER_NODE, store_line(REFILL_OTHER, 4 * cause + line)) == 1,
+            $sformatf("%s: write %0d to node %0d delivered %0d times", what, line, OTHER_NODE,
+                      deliveries(OTHER_NODE, store_line(REFILL_OTHER, 4 * cause + line))));
+    end
+  endtask
+
+  task automatic slot_refilled_during_resend();
+    logic [31:0] retry_time;
+    logic [31:0] retry_limit;
+
+    read_register(RETRY_TIME, retry_time);
+    read_register(RETRY_LIMIT, retry_limit);
+    map(REFILL_HELD, FAR_NODE, 16'h0B00 + 16'(REFILL_HELD), ENTRY_WRITABLE);
+    map(REFILL_OTHER, OTHER_NODE, 16'h0B00 + 16'(REFILL_OTHER), ENTRY_WRITABLE);
+    write_register(RETRY_TIME, 32'd1200);
+    slot_refill_case(FREED_BY_ACK);
+    slot_refill_case(FREED_BY_RETRY);
+    slot_refill_case(FREED_BY_LIMIT);
+    slot_refill_case(FREED_BY_BUSY);
+    unmap(REFILL_HELD);
+    unmap(REFILL_OTHER);
+    write_register(RETRY_TIME, retry_time);
+    write_register(RETRY_LIMIT, retry_limit);
+    write_register(STATUS, 32'h7FF);
   endtask
 
   // ==========================================================================

@@ -915,6 +915,7 @@ module tringa_tb_ring (
       link_command.push_back(command);
       link_number.push_back(packet.sequence_number());
       link_address.push_back(is_request(command) ? packet.address() : 32'h0);
+      if (resend_watch) resend_compare(packet, start_time);
       served_packet(packet);
     end else if (target == LOCAL_NODE && dut_takes) begin
       fail($sformatf("packet addressed to the node under test came out of it: %s", packet.describe()));
@@ -1376,6 +1377,107 @@ module tringa_tb_ring (
 
   function automatic int held_count(int node, int packet_class);
     return held[pair(node, packet_class)].size();
+  endfunction
+
+  // ==========================================================================
+  // Checks for the repairs of release 1.4: retry store
+  // ==========================================================================
+
+  // Every numbered packet from the node under test is kept as it first left
+  // under its number, and each later send under that number must repeat it
+  // from S1 to the last symbol before the CRC. S0 is left out because its
+  // acknowledgement may change. A reset notice renumbers the packets for its
+  // node, so that node's record starts again.
+  bit         resend_watch;
+  ring_packet first_sends[int];
+  longint     first_send_cycle[int];
+  int         resends_compared;
+  string      resend_faults[$];
+
+  initial begin
+    resend_watch = 0;
+    resends_compared = 0;
+  end
+
+  function automatic void resend_watch_start();
+    resend_watch = 1;
+    first_sends.delete();
+    first_send_cycle.delete();
+    resends_compared = 0;
+    resend_faults.delete();
+  endfunction
+
+  function automatic void resend_compare(ring_packet packet, longint start_time);
+    ring_packet  first;
+    int          command;
+    int          key;
+    int          offset;
+    int          last;
+    int          differing;
+    int          enabled_word;
+    int          other_word;
+    int          word;
+    logic [63:0] mask;
+    string       field;
+
+    command = packet.command();
+    if (command == RESET_NOTICE) begin
+      for (int number = 0; number < 128; number++) begin
+        first_sends.delete(pair(packet.target(), 0) * 64 + number);
+        first_send_cycle.delete(pair(packet.target(), 0) * 64 + number);
+      end
+      return;
+    end
+    if (!is_data_packet(command) && command != READ_REQUEST) return;
+
+    key = pair(packet.target(), command_class(command)) * 64 + packet.sequence_number();
+    if (!first_sends.exists(key)) begin
+      first = new();
+      first.symbols = packet.symbols;
+      first_sends[key] = first;
+      first_send_cycle[key] = start_time / 10;
+      return;
+    end
+    resends_compared++;
+    first = first_sends[key];
+
+    // The header is reported first, then the first data word that the mask
+    // enables, then any other data word
+    field = "";
+    offset = first.data_offset();
+    last = offset > 0 ? offset : first.symbols.size() - 1;
+    if (packet.symbols[1] !== first.symbols[1]) begin
+      field = $sformatf("S1 %h where the first send had %h", packet.symbols[1], first.symbols[1]);
+    end else begin
+      for (int index = 2; index < last && field == ""; index++) begin
+        if (packet.symbols[index] === first.symbols[index]) continue;
+        if (command == MASKED_WRITE && index >= 4) field = $sformatf("mask %h where the first send had %h",
+                                                                     packet.byte_mask(), first.byte_mask());
+        else if (command == READ_RESPONSE) field = $sformatf("S2 %h where the first send had %h",
+                                                             packet.symbols[2], first.symbols[2]);
+        else field = $sformatf("address %h where the first send had %h", packet.address(), first.address());
+      end
+    end
+    differing = 0;
+    enabled_word = -1;
+    other_word = -1;
+    mask = first.byte_mask();
+    for (int index = 0; offset > 0 && field == "" && index < 16; index++) begin
+      if (packet.data_word(index) === first.data_word(index)) continue;
+      differing++;
+      if (mask[4 * index +: 4] != 0 && enabled_word < 0) enabled_word = index;
+      if (other_word < 0) other_word = index;
+    end
+    if (field == "" && differing > 0) begin
+      word = enabled_word >= 0 ? enabled_word : other_word;
+      field = $sformatf("data word %0d %h where the first send had %h, %0d of 16 data words differing", word,
+                        packet.data_word(word), first.data_word(word), differing);
+    end
+    if (field != "") begin
+      resend_faults.push_back($sformatf("%s %0d to node %0d left again at cycle %0d with %s (first send at cycle %0d)",
+                                        command_name(command), packet.sequence_number(), packet.target(),
+                                        start_time / 10, field, first_send_cycle[key]));
+    end
   endfunction
 
 endmodule
