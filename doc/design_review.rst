@@ -699,3 +699,36 @@ Table 5.1 Findings at the ports after release 1.2
        Its first send by a resend run is not counted, and it is not at the
        limit before that send.
      - ``+test=errors``, first_send_in_resend_run
+
+6 Findings at the ports after release 1.3
+=========================================
+
+Release 1.3 was driven at its ports against the chip interface and the
+specification in the same way as the earlier releases. Table 6.1 lists what
+failed, with the repair of release 1.4 and the bench step that fails on the
+release 1.3 RTL and passes on 1.4.
+
+Table 6.1 Findings at the ports after release 1.3
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Tag
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P28
+     - A resend taken by the transmitter and held at the output by passing
+       traffic left with the data words of another packet, when its slot
+       was freed meanwhile by an acknowledgement and given to a new write.
+       The target drops it as a duplicate, so no data is applied, but the
+       link carries a packet with a good CRC and another packet's data.
+     - minor
+     - Each retry store leaves the slot that the transmitter is reading out
+       of its free-slot search until the last body word has returned, so
+       every path that frees a slot (acknowledgement, the acknowledgement
+       implied by a retry or busy echo, the drop at the retry limit) is
+       covered.
+     - ``+test=errors``, slot_refilled_during_resend
