@@ -34,9 +34,15 @@
 #      own (flow/test_hold.tcl), gets a delay cell in front of it that covers
 #      the shortfall, where its functional setup keeps
 #      test_hold_setup_margin.
+#   5. On each register-to-register path under setup_fix_margin of setup,
+#      every driver whose output slew exceeds setup_slew_limit at the slow
+#      corner is strengthened: a small buffer becomes a buf_8, and another
+#      gate gets a buf_8 that takes over its loads.
 #
 # Rule 4 came from the 1.3 layout (run R22), where sign-off read -0.024 ns
-# of hold in both test modes on the host FIFOs' pointer synchronizers.
+# of hold in both test modes on the host FIFOs' pointer synchronizers, and
+# rule 5 from the 1.4 layout (run R23), where the ECO stage's repair left
+# -0.28 ns of setup on the stage's extraction behind weak buffers.
 #
 # Everything else stays placed; only nets whose pins change or move are
 # routed again. The stage reads 7_eco and writes 7_closure with its
@@ -466,10 +472,70 @@ dict for {endpoint entry} [read_test_hold $stage_input before] {
 }
 
 # ----------------------------------------------------------------------------
+# 5. Slow drivers on register paths under the setup margin
+# ----------------------------------------------------------------------------
+# The ECO stage repairs setup on its estimate of the touched nets, and their
+# routed wires can come out longer. On the 1.4 layout (run R23) its repair
+# ended at +0.050 ns on the estimate and the extraction read -0.28 ns at the
+# enable of the gather unit's spill clock gate: a buf_2 that repair_design
+# had put on a fanout net drove 0.22 pF at 0.69 ns of slew, and the buf_1
+# after it 0.11 pF at 0.67 ns. On each register-to-register path under
+# setup_fix_margin on this stage's extraction, every driver whose output
+# slew at the slow corner exceeds setup_slew_limit is strengthened: a buf_1,
+# buf_2 or buf_4 becomes a buf_8, and any other gate gets a buf_8 beside it
+# that takes over its loads. Delay cells (they hold hold), kept cells, clock
+# nets, macros and pads are left alone, and so are paths from or to a port,
+# which rules 1 and 2 and the port budgets govern.
+set setup_fix_margin 0.10
+set setup_slew_limit 0.35
+
+set setup_resizes {}
+set setup_buffers {}
+set setup_paths [find_timing_paths -path_delay max -slack_max $setup_fix_margin \
+  -group_path_count 1000 -endpoint_path_count 1]
+set setup_seen [dict create]
+set setup_path_count 0
+foreach path $setup_paths {
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  if {[get_property $start is_port] || [get_property $end is_port]} {
+    continue
+  }
+  incr setup_path_count
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"
+        || [get_property $pin slew_max] <= $setup_slew_limit} {
+      continue
+    }
+    set db_iterm [sta::sta_to_db_pin $pin]
+    set driver [$db_iterm getInst]
+    set db_net [$db_iterm getNet]
+    set master [[$driver getMaster] getName]
+    if {$db_net eq "NULL" || [$driver isDoNotTouch] || [[$driver getMaster] isBlock]
+        || [string match u_pad_* [$driver getName]] || [string match clkbuf* [$driver getName]]
+        || [$db_net getSigType] eq "CLOCK" || [string match sg13g2_dlygate* $master]
+        || [dict exists $setup_seen [$driver getName]]} {
+      continue
+    }
+    dict set setup_seen [$driver getName] 1
+    utl::report [format "closure: setup driver %s (%s) %.3f ns of slew on %s, path slack %.3f ns to %s" \
+      [$driver getName] $master [get_property $pin slew_max] [$db_net getName] [get_property $path slack] \
+      [get_full_name $end]]
+    if {[regexp {^sg13g2_buf_(1|2|4)$} $master]} {
+      lappend setup_resizes [$driver getName]
+    } else {
+      lappend setup_buffers [list [$db_net getName] [iterm_centre $db_iterm]]
+    }
+  }
+}
+utl::report "closure: $setup_path_count register paths under $setup_fix_margin ns of setup; [llength $setup_resizes] buffers to buf_8, [llength $setup_buffers] buf_8 added"
+
+# ----------------------------------------------------------------------------
 # Edits, placement and routing
 # ----------------------------------------------------------------------------
 set needed [expr {[llength $chain_moves] || [llength $ring_swaps] || [llength $clock_repeaters]
-                  || [llength $hold_cells]}]
+                  || [llength $hold_cells] || [llength $setup_resizes] || [llength $setup_buffers]}]
 if {$needed} {
   remove_fillers
   set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
@@ -511,6 +577,16 @@ if {$needed} {
     insert_buffer -buffer_cell $master -net [get_nets [[$load_iterm getNet] getName]] -load_pins [get_pins $endpoint] \
       -location $location -buffer_name hold_closure_$index -net_name hold_closure_net_$index
     utl::report "closure: [[[driver_iterm [$load_iterm getNet]] getInst] getName] drives $endpoint"
+    incr index
+  }
+  foreach name $setup_resizes {
+    replace_cell $name sg13g2_buf_8
+  }
+  set index 0
+  foreach entry $setup_buffers {
+    lassign $entry net_name location
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -location $location \
+      -buffer_name setup_closure_$index -net_name setup_closure_net_$index
     incr index
   }
 
