@@ -38,11 +38,14 @@
 #      every driver whose output slew exceeds setup_slew_limit at the slow
 #      corner is strengthened: a small buffer becomes a buf_8, and another
 #      gate gets a buf_8 that takes over its loads.
+#   6. Every core driver over a slew or capacitance limit on the stage's
+#      extraction is strengthened in the same way.
 #
 # Rule 4 came from the 1.3 layout (run R22), where sign-off read -0.024 ns
 # of hold in both test modes on the host FIFOs' pointer synchronizers, and
 # rule 5 from the 1.4 layout (run R23), where the ECO stage's repair left
-# -0.28 ns of setup on the stage's extraction behind weak buffers.
+# -0.28 ns of setup on the stage's extraction behind weak buffers, and a
+# buf_1 over its capacitance limit that the ECO stage's repair had left.
 #
 # Everything else stays placed; only nets whose pins change or move are
 # routed again. The stage reads 7_eco and writes 7_closure with its
@@ -530,6 +533,62 @@ foreach path $setup_paths {
   }
 }
 utl::report "closure: $setup_path_count register paths under $setup_fix_margin ns of setup; [llength $setup_resizes] buffers to buf_8, [llength $setup_buffers] buf_8 added"
+
+# ----------------------------------------------------------------------------
+# 6. Slew and capacitance left on the extraction
+# ----------------------------------------------------------------------------
+# The ECO stage repairs slew and capacitance on its estimate of the touched
+# nets. On the 1.4 layout (run R23) a buf_1 of the placement repair,
+# place23449, drove 0.31 pF against its limit of 0.30 pF at the slow corner
+# from the route stage on, on the flow's extraction and in sign-off, where
+# the pending capacitance row of the lb_ad ports covers every capacitance
+# item. Every core driver that the stage's extraction finds over a slew or
+# capacitance limit is strengthened as in rule 5; a delay cell keeps its
+# master and gets a buf_8 after it. Pad pins, ports, kept cells, clock nets
+# and macros are left alone, as in the ECO stage.
+set electrical_report [file join $report_dir ${stage_output}_electrical_before.rpt]
+report_check_types -max_slew -max_capacitance -violators > $electrical_report
+set channel [open $electrical_report r]
+set electrical_lines [split [read $channel] "\n"]
+close $channel
+set electrical_count 0
+foreach line $electrical_lines {
+  if {![string match "*VIOLATED*" $line]} {
+    continue
+  }
+  set name [string map {\\ ""} [lindex $line 0]]
+  if {[string first / $name] < 0 || [string match u_pad_*/pad $name]} {
+    continue
+  }
+  set split [string last / $name]
+  set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$split + 1}] end]]}]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::report "closure: electrical violator $name left, no connected pin of that name in the database"
+    continue
+  }
+  set db_net [$iterm getNet]
+  set driver_term [driver_iterm $db_net]
+  if {$driver_term eq "NULL"} {
+    continue
+  }
+  set driver [$driver_term getInst]
+  set master [[$driver getMaster] getName]
+  if {[$driver isDoNotTouch] || [[$driver getMaster] isBlock] || [string match u_pad_* [$driver getName]]
+      || [string match clkbuf* [$driver getName]] || [$db_net getSigType] eq "CLOCK"
+      || [dict exists $setup_seen [$driver getName]]} {
+    continue
+  }
+  dict set setup_seen [$driver getName] 1
+  incr electrical_count
+  utl::report "closure: electrical driver [$driver getName] ($master) on [$db_net getName]: [string trim $line]"
+  if {[regexp {^sg13g2_buf_(1|2|4)$} $master]} {
+    lappend setup_resizes [$driver getName]
+  } else {
+    lappend setup_buffers [list [$db_net getName] [iterm_centre $driver_term]]
+  }
+}
+utl::report "closure: $electrical_count drivers over a slew or capacitance limit in the core"
 
 # ----------------------------------------------------------------------------
 # Edits, placement and routing
