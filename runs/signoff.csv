@@ -71,3 +71,21 @@ tringa-1.3,setup_slack_ns,0.129237
 tringa-1.3,synth_cells,49317
 tringa-1.3,timed_endpoints,134594
 tringa-1.3,wire_length_um,5.6421e+06
+tringa-1.4,bench_bist_power_from_ns,43957
+tringa-1.4,bench_bist_power_to_ns,83957
+tringa-1.4,bench_bypass_latency_cycles,18
+tringa-1.4,bench_rin_packet_cycles,39
+tringa-1.4,bench_rout_packet_cycles,39
+tringa-1.4,cell_area_um2,1.51245e+06
+tringa-1.4,core_area_um2,3.98561e+06
+tringa-1.4,die_area_um2,7.3968e+06
+tringa-1.4,excepted_endpoints,24520
+tringa-1.4,exceptions,23
+tringa-1.4,hold_slack_ns,0.06202
+tringa-1.4,max_delays_ns,10
+tringa-1.4,period_ns,10
+tringa-1.4,power_mw,120.958
+tringa-1.4,setup_slack_ns,0.098748
+tringa-1.4,synth_cells,49417
+tringa-1.4,timed_endpoints,134594
+tringa-1.4,wire_length_um,6.21339e+06
