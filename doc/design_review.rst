@@ -388,6 +388,32 @@ Table 2.1 Findings after freeze
        cell that covers the shortfall, where its functional setup keeps
        1 ns. Seven cells went in.
      - Sign-off slack in R22: hold +0.090 ns in every mode
+   * - F14
+     - On the 1.4 layout (R23) the ECO stage's repair ended at +0.050 ns
+       of setup on its estimate of the touched nets, and the extraction of
+       the rerouted layout read -0.281 ns at the enable of the gather
+       unit's spill clock gate: a buf_2 that the ECO's own repair had put
+       on a fanout net drove 0.22 pF at 0.69 ns of slew, and the buf_1
+       after it 0.11 pF at 0.67 ns.
+     - serious
+     - The closure stage reads every register-to-register path under
+       0.10 ns of setup on its own extraction and strengthens each driver
+       with over 0.35 ns of slew at the slow corner: a small buffer
+       becomes a buf_8, another gate gets a buf_8 beside it. Nine drivers
+       were strengthened.
+     - Sign-off slack in R23: setup +0.267 ns between registers (the
+       spill clock gate's enable) and +0.099 ns in all, every mode
+   * - F15
+     - On the same layout a buf_1 of the placement repair drove 0.31 pF
+       against its 0.30 pF limit at the slow corner, from the route stage
+       on. The ECO's repair left it, and the sign-off capacitance items
+       that would show it are those of the pending ``lb_ad`` row.
+     - minor
+     - The closure stage strengthens every core driver over a slew or
+       capacitance limit on its own extraction in the same way.
+     - The project's capacitance check in R23 (section 6 of the R23
+       record): no pin over its limit other than the board-loaded ports
+       and pads
 
 3 Review of the release 1.1 plan
 ================================

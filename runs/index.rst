@@ -98,6 +98,13 @@ R22   first pass, slack and clocks             signoff    +0.129  0       -0.024
 R22   trial, closure rule 4 on start 4 eco     closure    +0.01   0       +0.07   --        0      2,534,082 (64%)  r22_release_1_3.rst
 R22   release 1.3 at 80a6b70, closure stage    closure    +0.01   0       +0.07   --        0      2,534,082 (64%)  r22_release_1_3.rst
 R22   whole sign-off, commit 80a6b70           signoff    +0.129  0       +0.090  --        0      1,499,362        r22_release_1_3.rst
+R23   1.4 bench, repair P28 and its step       bench      --      --      --      --        --     --               r23_release_1_4.rst
+R23   start 2 at 39cb5c3, global route         grt        +0.11   0       -0.79   0         --     2,539,052 (64%)  r23_release_1_4.rst
+R23   start 2, detailed route                  route      +3.33   0       -0.03   --        0      2,545,330 (64%)  r23_release_1_4.rst
+R23   start 2, ECO stage                       eco        -0.28   --      +0.04   --        0      2,546,778 (64%)  r23_release_1_4.rst
+R23   first pass at 044d0e1, stopped           signoff    --      --      --      --        --     --               r23_release_1_4.rst
+R23   release 1.4 at c84029a, closure stage    closure    +0.09   --      +0.05   --        0      2,547,175 (64%)  r23_release_1_4.rst
+R23   whole sign-off, commit c84029a           signoff    +0.099  0       +0.062  --        0      1,512,450        r23_release_1_4.rst
 ====  =======================================  =========  ======  ======  ======  ========  =====  ===============  =============================
 
 Placement slack is with ideal clocks; its worst paths are the ring outputs,
@@ -156,3 +163,12 @@ pass is the slack and clock checks alone. The closure rule 4 trial ran on a
 copy of start 4's ECO database in a scratch folder, and the release rows
 ran in a fresh clone of 80a6b70 with a copy of start 4's build folder. The
 trial and release closure stages gave the same figures.
+R23 is the release run of 1.4. Start 1 ended with its working session in
+detailed routing and has no row. Start 2 ran from an empty folder in the
+working checkout at 39cb5c3; its rows are the flow's own reports, and the
+ECO and closure WNS are those of the ``clk_core`` group, since the flow's
+worst path (-0.58 ns) is its own bound on ``scan_en`` into ``clk_host``
+scan enables, which sign-off does not have (record, section 3). The first
+sign-off pass at 044d0e1 was stopped after its slack, clock and electrical
+checks. The release rows ran at c84029a in the same folder, from the
+closure stage on.

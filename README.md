@@ -13,74 +13,64 @@ inside a 100-pad ring, on a 2,680 x 2,760 um die.
 
 ## Status
 
-**Release 1.3 is commit 80a6b70.** It is not signed off: the sign-off
+**Release 1.4 is commit c84029a.** It is not signed off: the sign-off
 command leaves two checks open, both on its pending list as faults of the
-check (`tool:` rows below); every other check passes. The layout was built
-from the RTL by `make signoff` in run R22 (record
-`runs/r22_release_1_3.rst`). Its fourth start laid the chip out from an
-empty build folder in a fresh clone of 570d93c, and the first sign-off pass
-of that layout missed test-mode hold by 0.024 ns. The closure stage
-gained a rule for it at 80a6b70, and `make signoff` resumed there in a
-fresh clone with a copy of the build folder, so every stage before the
-closure stage is that of 570d93c, whose inputs to those stages are the same. The
-figures below and in `runs/signoff.csv` (rows `tringa-1.3`) and the
-picture above come from that resumed run; later commits change only
-documents and run records.
+check (`tool:` rows below); every other check passes. Run R23 (record
+`runs/r23_release_1_4.rst`) laid the chip out from the RTL with an empty
+build folder and ran `make signoff` at c84029a, which resumed at the
+closure stage: the stages before it ran at 39cb5c3, whose inputs to them
+are the same. The figures below, the rows `tringa-1.4` of
+`runs/signoff.csv` and the picture above come from R23; later commits
+change only documents and run records.
 The sign-off command's verdict:
 
-    SIGNOFF OPEN tringa-1.3 (not signed off): 26 passed; open: routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN tringa-1.4 (not signed off): 27 passed; open: routing, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-What changed since 1.2 (commit ab93992):
-- **RTL repairs.** Release 1.2 was driven at its ports against the chip
-  interface and the specification, and two defects were found. A STRICT
-  read request left ahead of a gathered write to another node, because the
-  flush of a STRICT read swept only the gather slots of its own node
-  (design review P25). A packet first sent by a resend run counted that
-  send as a resend, so it was reported lost after one send where it should
-  leave 1 + RETRY_LIMIT times (P26). The flush now sweeps the gather slots
-  of every node, and a per-slot flag keeps that first send out of the
-  count. While the layout ran, a probe of the
-  first repair found a third case: a STRICT read request to one node could
-  still overtake a write to another node that the retry store had marked
-  sent behind that node's resend, by up to 392 cycles in 48 of 263 trials
-  (P27). The retry store now holds a STRICT read request at the head of its
-  new-packet queue while such a packet is unsent. Each repair has a bench
-  step that fails on the 1.2 RTL and passes on 1.3 (R22 record, section 1).
-  The specification, sections 2.5 and 3.3, and the chip interface, table
-  9.1, state the rules as they now hold.
-- **Layout from the RTL.** The flow is that of release 1.2 with one more
-  rule in the closure stage: a register data pin under 0.05 ns of hold in
-  shift or capture, read at the slow and fast corners one session each,
-  gets a delay cell in front of it where its functional setup keeps 1 ns
-  (`flow/test_hold.tcl`). On the first pass the host FIFOs' pointer
-  synchronizers missed hold by 0.024 ns in both test modes, after the ECO
-  stage had moved the test clock multiplexer; seven cells went in. The chip
-  has 49,340 cells at synthesis against 48,004 for 1.2.
+What changed since 1.3 (commit 80a6b70):
+- **Retry store.** A slot that is freed while the transmitter still reads
+  the packet it took from it (by an acknowledgement, by the
+  acknowledgement implied by a retry or busy echo, or by the drop of a
+  target's packets at the retry limit) is given out again only after the
+  last body word has returned, so a packet leaves with the content that
+  its number had when the transmitter took it (design review P28;
+  specification, sections 2.6 and 3.3). The bench step
+  `slot_refilled_during_resend` of the errors run covers the four ways a
+  slot is freed. Section 3.3 also states the retry echo for a target whose
+  resend is queued or running as the RTL handles it: the echo only
+  acknowledges `r-1`.
+- **Closure stage.** Two more rules on the routed database: each driver
+  with over 0.35 ns of slew on a register path under 0.10 ns of setup, and
+  each core driver over a slew or capacitance limit, is strengthened on the
+  stage's own extraction (a small buffer becomes a buf_8, another gate gets
+  a buf_8 beside it). They serve nets that the ECO stage judges on its
+  estimate of the routed wire (design review F14 and F15).
+- **Layout from the RTL**: 49,440 cells at synthesis against 49,340 for
+  1.3.
 
-Table of targets against the release run R22:
+Table of targets against the release run R23:
 
-| Target (specification) | Limit | Measured, R22 | Status |
+| Target (specification) | Limit | Measured, R23 | Status |
 |---|---|---|---|
-| Setup at the slow corner with OCV, 100 MHz core | slack >= 0 | +0.129 ns (`rout_data[13]` output setup); +0.178 ns between registers (the enable of the gather unit's spill clock gate); every mode | met |
-| Hold at the fast corner, every mode | slack >= 0 | +0.090 ns in func, bist, shift and capture; ring output hold +0.105 ns | met |
+| Setup at the slow corner with OCV, 100 MHz core | slack >= 0 | +0.099 ns (`rout_data[6]` output setup); +0.267 ns between registers (the enable of the gather unit's spill clock gate); every mode | met |
+| Hold at the fast corner, every mode | slack >= 0 | +0.062 ns in shift and capture (`rin_data[6]` to its register), +0.067 ns in func and bist; ring output hold +0.115 ns | met |
 | Host bus 9 ns in, 8 ns out, 2 ns hold; ring 4.0 ns in, 4.5 ns out | port budgets in every mode | sdc 45 of 45, constrained 33 of 33, slack 78 of 78 | met |
-| Clock skew at port registers, clock-pin slew | sign-off limits | clocks 44 of 44; `clk_host` port skew 0.246 ns (limit 0.6), `clk_core` 0.280 ns (0.5); clock slew 138 ps (150) | met |
+| Clock skew at port registers, clock-pin slew | sign-off limits | clocks 44 of 44; `clk_host` port skew 0.222 ns (limit 0.6), `clk_core` 0.201 ns (0.5); clock slew 112 ps (150) | met |
 | Bypass latency | at most 6 core cycles | bench assertion holds in every run | met |
 | Line rate, each ring link | one 64-byte data packet every 40 core cycles | 39 cycles on `rin` and 39 on `rout`, workload run with every register at its reset value (FAIR_WAIT 256, RING_TURN 800) | met |
-| Starting core utilization | 52% | the flow sets 52%; the pad ring sets a larger core, which the synthesized cells fill to 50.4% (floorplan check) | met |
+| Starting core utilization | 52% | the flow sets 52%; the pad ring sets a larger core, which the synthesized cells fill to 50.5% (floorplan check) | met |
 | Die area | at most 7,396,800 um2 (locked goal) | 7,396,800 um2 | met |
-| Static IR drop at 1.25 x peak | 2% (1.6% at the peak) | 0.90% on VDD (10.8 mV) and 0.72% on VSS (8.7 mV) for the BIST window, 120.9 mW with the pads | met |
+| Static IR drop at 1.25 x peak | 2% (1.6% at the peak) | 0.91% on VDD (10.9 mV) and 0.73% on VSS (8.7 mV) for the BIST window, 121.0 mW with the pads | met |
 | Antenna | 0 | 0 (1 of 1 item) | met |
-| DRC on the final GDS with seal ring and fill | clean, no waiver | 0 markers (3 of 3 items, 5,602 s); the kit's Pad.fR recommendation at the bond pads, 1,134 markers inside the pad cells, is not counted | met |
+| DRC on the final GDS with seal ring and fill | clean, no waiver | 0 markers (3 of 3 items, 6,010 s); the kit's Pad.fR recommendation at the bond pads, 1,134 markers inside the pad cells, is not counted | met |
 | LVS | clean | 26 of 26 items | met |
-| Spare cells | >= 1%, every cell within 200 um | 968 cells, 1.30% of 74,706 instances, worst 161.7 um | met |
+| Spare cells | >= 1%, every cell within 200 um | 968 cells, 1.28% of 75,634 instances, worst 162.6 um | met |
 | Slew, capacitance, fanout | kit and SDC limits, 9 pF board load | slew and fanout 0 pins over; capacitance only the 32 `lb_ad` ports (tool) at every corner, and the own check passes at the slow, typical and fast corners | open (tool) |
 | Routing layers | Metal1 to Metal5 | core on Metal2 to Metal5; 86 ports on bond pads (tool) | open (tool) |
 | Bench, coverage, mutants, gate simulation | every run passes; 90% lines and branches; 85% and 70% of mutants | bench 18 of 18 items; lines 97.73%, branches 95.84%; mutants 28 of 30 and 19 of 20 (survivors 2, 5, 101); gate simulation 24 of 24 | met |
-| Size | about 32,000 cells (estimate) | 49,340 cells at synthesis with `STREAMS` at 4, its least value (49,317 as the sign-off command counts them); 2,534,082 um2 of cells after the closure stage (64%) | -- |
+| Size | about 32,000 cells (estimate) | 49,440 cells at synthesis with `STREAMS` at 4, its least value (49,417 as the sign-off command counts them); 2,547,175 um2 of cells after the closure stage (64%) | -- |
 
 Open, each in `signoff/pending` (tried again with the sign-off command at
-version 1.6d in R22, failing as before):
+version 1.6d in R23, failing as before):
 - `tool:` electrical, the 32 `lb_ad` ports, at every corner and in every
   mode. The sign-off command holds the board's 9 pF load on a bidirectional
   port to the capacitance limit of the board's own driver, which the locked
@@ -93,20 +83,21 @@ version 1.6d in R22, failing as before):
   The project's floorplan check holds signal routing to Metal1 to Metal5
   instead.
 
-Own checks of R22, run by `make signoff` after the sign-off command: scan
+Own checks of R23, run by `make signoff` after the sign-off command: scan
 shift through all 16 chains (11,912 scan flops) PASS, four-state reset
 check PASS (29,600 samples), floorplan and scan plan 135 of 135, pads PASS,
-spares PASS, peak power PASS (BIST draws 103.68 mW on the core supply
-against 80.35 mW for the traffic workload), capacitance PASS at the slow,
+spares PASS, peak power PASS (BIST draws 103.41 mW on the core supply
+against 80.12 mW for the traffic workload), capacitance PASS at the slow,
 typical and fast corners (85 violators at each: exactly the 32 `lb_ad`
 ports and the 53 output pads under the board load), memory BIST on the
 final netlist PASS, BIST bench of the RTL PASS. The clock trees at the slow
-corner: `clk_core` skew 1.342 ns over all sinks and 0.705 ns between
-registers, `clk_host` 0.406 ns.
+corner: `clk_core` skew 1.040 ns over all sinks and 0.536 ns between
+registers, `clk_host` 0.378 ns.
 All ten failing cases failed as they should (check-bad, pads-bad,
 pad-table-bad, spares-bad, power-bad, bist-gate-bad, march-check-bad,
-scan-shift-bad, x-check-bad, capacitance-bad). The resumed `make signoff`
-of R22, from the closure stage on, took 169 minutes.
+scan-shift-bad, x-check-bad, capacitance-bad). The `make signoff` of R23
+at c84029a, from the closure stage to the last failing case, took
+185 minutes.
 
 Listed, not a sign-off miss:
 - A STRICT read request waits at the head of the new-packet queue while a
@@ -121,9 +112,17 @@ Listed, not a sign-off miss:
 - A STRICT read right behind gathered writes waits for their packets, so
   it is usually answered pending at READ_WAIT 80 and repeated by the host
   on LINE_ARRIVED.
+- A retry-store slot freed during a send or resend that passing traffic
+  holds at the output stays out of the free-slot search until the
+  transmitter has read its last body word, so under dense passing traffic
+  new writes can wait for a free slot a little longer.
 - The step `strict_read_behind_resend` depends on the phase of the resend:
   on the RTL before the STRICT hold, two of its six echo trials pass. A
   timing change elsewhere can make more of them pass on a defective RTL.
+- In the busy case of `slot_refilled_during_resend`, the busy probe of the
+  newest number and a resend of that number look alike at `rout`: the step
+  checks the content of every send under the number and that the busy
+  state ends when the probe is answered, not which of the two a send was.
 - With the interleaved traffic pattern of one line write after each line
   read, the workload gives 40 and 40 at the reset values, and one echo
   waits about 1,500 cycles behind the ring turn, long enough for the bench's
@@ -131,10 +130,12 @@ Listed, not a sign-off miss:
   section 2). At FAIR_WAIT and RING_TURN of 64 that pattern gives 42 and
   42. The line-rate figures above are those of the grouped pattern.
 - The bench runs with `STREAMS` at 4, as the chip is built. With 12
-  trackers the ordering run and the new step of the errors run pass on
-  1.3, and the errors run fails one older step ("held response left 78
-  cycles before the notice, not inside the restart"), which fails on the
-  1.2 RTL at 12 too.
+  trackers the new step of the errors run passes on 1.4; the reset_core
+  run fails (its request generation covers four streams, specification,
+  section 2.4), the polling run fails (its LINE_ARRIVED check assumes four
+  trackers) and the errors run fails one older step ("held response left
+  78 cycles before the notice, not inside the restart"), each on the 1.3
+  RTL too.
 - The read engine records one line for reads answered pending before their
   request. A further such read while the record is taken is answered
   pending without a request, and the host must repeat every read answered
@@ -160,27 +161,35 @@ Listed, not a sign-off miss:
   which changes anything at the ports (R19 record, section 3).
 - The hand-off timing views use the flow's extraction, a little more
   pessimistic than sign-off.
-- The closure stage's rules 1 to 3 were made on the 1.2 layout and rule 4
-  on the 1.3 layout; each has been run on those layouts only. The closure
-  stage leaves the enable of the gather unit's spill clock gate at
-  +0.010 ns of setup on the flow's extraction (+0.178 ns in sign-off).
-- The clock-pin slew is 138 ps at the typical corner against a limit of
-  150 ps, where 1.2 had 71 ps.
+- The closure stage's rules were each made on one layout (rules 1 to 3 on
+  1.2, rule 4 on 1.3, rules 5 and 6 on 1.4) and have run only on the
+  layouts since. Its setup rule strengthens drivers but repairs no other
+  cause, and the ECO stage's repair still judges the touched nets on its
+  estimate of their wire.
+- The flow reports a worst setup slack of -0.58 ns after the ECO stage: the
+  flow's own 10 ns bound from `clk_core` to `clk_host`, applied to
+  `scan_en`, which the flow times as a core-clock input so that its net is
+  buffered, through five hold cells of the test-mode repair. Sign-off holds
+  `scan_en` constant in func, bist and shift, and capture runs at 25 MHz;
+  the flow's bound is not a requirement of the chip.
+- The route of 1.4 is 10% longer than that of 1.3 (6.21 m of wire against
+  5.64 m) for 100 more cells from the same flow; the cause was not looked
+  into.
 
-**Release 1.2 is commit ab93992** (R20 laid it out and R21 ran the closure
+**Release 1.3 is commit 80a6b70** (R22, `runs/r22_release_1_3.rst`),
+**release 1.2 commit ab93992** (R20 laid it out and R21 ran the closure
 stage and the sign-off, records `runs/r20_release_1_2.rst` and
-`runs/r21_release_1_2_closure.rst`), SIGNOFF OPEN with the same two
-`tool:` rows; its figures are the `tringa-1.2` rows of `runs/signoff.csv`.
-**Release 1.1 is commit a756860**, a metal-only ECO of 1.0 made by one
-`make signoff` in a fresh clone (R18, `runs/r18_release_1_1.rst`),
-SIGNOFF OPEN with the same two rows. **Release 1.0 is commit d8144c0**
-(R16, `runs/r16_release_1_0.rst`), SIGNOFF OPEN with the same two rows,
-which also hid three capacitance misses that 1.1 mended. Their figures are
-the `tringa` and `tringa-1.1` rows of `runs/signoff.csv`. The scripts and
-patches of the 1.1 ECO (`flow/eco_1_1.tcl`, `eco/1.1/`,
-`signoff/tringa_1_1.toml`, `scripts/check_base_layers.py` and its failing
-case, the spare check's used-spares case) stay in the tree outside the
-build and CI and run at commit a756860 with `make signoff` there.
+`runs/r21_release_1_2_closure.rst`), **release 1.1 commit a756860**, a
+metal-only ECO of 1.0 made by one `make signoff` in a fresh clone (R18,
+`runs/r18_release_1_1.rst`), and **release 1.0 commit d8144c0** (R16,
+`runs/r16_release_1_0.rst`). Each ended SIGNOFF OPEN with the same two
+`tool:` rows; the verdict of 1.0 also hid three capacitance misses that 1.1
+mended. Their figures are the `tringa-1.3`, `tringa-1.2`, `tringa-1.1` and
+`tringa` rows of `runs/signoff.csv`. The scripts and patches of the 1.1 ECO
+(`flow/eco_1_1.tcl`, `eco/1.1/`, `signoff/tringa_1_1.toml`,
+`scripts/check_base_layers.py` and its failing case, the spare check's
+used-spares case) stay in the tree outside the build and CI and run at
+commit a756860 with `make signoff` there.
 
 ## Building
 
@@ -197,7 +206,7 @@ or kit folder (R17: 2.6 s with `xvfb-run` hidden).
 | `make ci` | the test command: bench, coverage and mutants, the flow through placement, the floorplan, pad and spare checks, early sign-off, four-state check |
 | `make place` | synthesis, floorplan with the pad ring, power grid, scan, placement in `build/tringa/` |
 | `make gds` | clock tree, routing, ECO, closure stage, fill, seal ring and `build/tringa/final.gds` |
-| `make closure` | the closure stage on the ECO database: input delay chains, ring output delay cells, long clock-tree nets, test-mode hold (`flow/closure.tcl`, `flow/test_hold.tcl`) |
+| `make closure` | the closure stage on the ECO database: input delay chains, ring output delay cells, long clock-tree nets, test-mode hold, weak drivers on near-critical register paths and slew or capacitance left on the extraction (`flow/closure.tcl`, `flow/test_hold.tcl`) |
 | `make handoff` | hand-off views in `build/tringa/handoff/`: GDS, abstract LEF, netlists, SPEF and timing models at the slow, typical and fast corners, the SDC of every mode, pad table, spare map, scan chains and a manifest |
 | `make bist-gate` | memory BIST and BIST abort on the final netlist with the March check, log in the hand-off folder |
 | `make bist-rtl-checks` | the BIST bench on the RTL: March check and a stuck SRAM cell, which bind into the SRAM models |
@@ -208,11 +217,11 @@ or kit folder (R17: 2.6 s with `xvfb-run` hidden).
 
 `build/` may be a link to a cache folder, and `BUILD_DIR` moves the flow's
 folder. Each stage is redone when the content of its inputs changes, not
-their dates. From an empty build folder the flow to GDS took about 115
-minutes at 8 threads a stage for release 1.3 (R22 record, section 3; the
-closure stage took 1,158 s with its test-mode hold rule). A fresh clone of
-commit 80a6b70 ran `.ci/run` (which calls `make ci`) with an empty HOME and
-passed in 1,458 s (beside other runs).
+their dates. From an empty build folder the flow to GDS took about 130
+minutes at 8 threads a stage for release 1.4 (R23 record, section 3; the
+closure stage took 1,366 s). A fresh clone of commit c84029a ran `.ci/run`
+(which calls `make ci`) with an empty HOME and passed in 1,801 s (beside
+other runs).
 
 ## Repository
 
