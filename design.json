@@ -19,6 +19,7 @@
     "rtl/tringa_elastic_buffer.sv",
     "rtl/tringa_bypass.sv",
     "rtl/tringa_sequence_checker.sv",
+    "rtl/tringa_request_epoch.sv",
     "rtl/tringa_retry_control.sv",
     "rtl/tringa_rx.sv",
     "rtl/tringa_tx.sv",

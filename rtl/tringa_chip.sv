@@ -2,7 +2,9 @@
 // tringa_chip.sv  Pad ring, test clock muxes and core of Tringa-SMA
 // ============================================================================
 
-module tringa_chip (
+module tringa_chip #(
+  parameter int STREAMS = 4
+) (
   // Local bus
   inout  wire [31:0] lb_ad,
   input  wire [3:0]  lb_be_n,
@@ -665,7 +667,9 @@ module tringa_chip (
   // Core
   // ==========================================================================
 
-  tringa_core u_core (
+  tringa_core #(
+    .STREAMS (STREAMS)
+  ) u_core (
     .clk        (clk_pad),
     .lclk       (lclk_core),
     .rin_clk    (rin_clk_core),

@@ -224,6 +224,7 @@ module tringa_core
   logic [5:0]  response_port_target;
   logic [1:0]  response_port_line;
   logic [3:0]  response_port_tag;
+  logic [5:0]  response_port_epoch;
   logic [3:0]  response_port_index;
   logic [31:0] response_port_data;
 
@@ -284,6 +285,7 @@ module tringa_core
     .response_port_target (response_port_target),
     .response_port_line   (response_port_line),
     .response_port_tag    (response_port_tag),
+    .response_port_epoch  (response_port_epoch),
     .response_port_index  (response_port_index),
     .response_port_data   (response_port_data),
     .interrupt            (core_interrupt),
@@ -394,13 +396,25 @@ module tringa_core
   logic        read_request_strict;
   logic        request_lost_valid;
   logic [3:0]  request_lost_tag;
+  logic        request_stored_valid;
+  logic [3:0]  request_stored_tag;
+  logic        pair_restart_valid;
+  logic [5:0]  pair_restart_node;
+  logic [5:0]  entry_epoch_node;
+  logic [5:0]  entry_epoch_current;
+  logic [5:0]  response_epoch_node;
+  logic [5:0]  response_epoch_current;
 
   logic        response_word_valid;
+  logic [5:0]  response_source;
+  logic        response_old;
   logic [3:0]  response_tag;
   logic [1:0]  response_line;
   logic [3:0]  response_word;
   logic [31:0] response_data;
   logic        response_end_valid;
+  logic [5:0]  response_end_source;
+  logic        response_end_old;
   logic [3:0]  response_end_tag;
   logic [1:0]  response_end_line;
   logic        response_end_crc_good;
@@ -441,7 +455,6 @@ module tringa_core
   ) u_read_engine (
     .clk                           (clk),
     .rst_n                         (core_rst_n),
-    .chip_rst_n                    (rst_n),
     .test_mode                     (test_mode),
     .scan_enable                   (scan_en),
     .read_wait                     (read_wait[11:0]),
@@ -474,12 +487,20 @@ module tringa_core
     .read_request_strict           (read_request_strict),
     .request_lost_valid            (request_lost_valid),
     .request_lost_tag              (request_lost_tag),
+    .request_stored_valid          (request_stored_valid),
+    .request_stored_tag            (request_stored_tag),
+    .pair_restart_valid            (pair_restart_valid),
+    .pair_restart_node             (pair_restart_node),
     .response_valid                (response_word_valid),
+    .response_source               (response_source),
+    .response_old                  (response_old),
     .response_tag                  (response_tag),
     .response_line                 (response_line),
     .response_word                 (response_word),
     .response_data                 (response_data),
     .response_end_valid            (response_end_valid),
+    .response_end_source           (response_end_source),
+    .response_end_old              (response_end_old),
     .response_end_tag              (response_end_tag),
     .response_end_line             (response_end_line),
     .response_end_crc_good         (response_end_crc_good),
@@ -610,9 +631,7 @@ module tringa_core
   logic        tx_quiet;
   logic        rx_quiet;
 
-  tringa_tx #(
-    .TAG_GENERATION (STREAMS <= 4)
-  ) u_tx (
+  tringa_tx u_tx (
     .clk                       (clk),
     .rst_n                     (core_rst_n),
     .test_mode                 (test_mode),
@@ -642,6 +661,8 @@ module tringa_core
     .read_request_strict       (read_request_strict),
     .request_lost_valid        (request_lost_valid),
     .request_lost_tag          (request_lost_tag),
+    .request_stored_valid      (request_stored_valid),
+    .request_stored_tag        (request_stored_tag),
     .handoff_valid             (handoff_valid),
     .handoff_ready             (handoff_ready),
     .handoff_slot              (handoff_slot),
@@ -657,6 +678,9 @@ module tringa_core
     .response_header_ready     (response_header_ready),
     .response_header_target    (response_port_target),
     .response_header_tag       ({response_port_tag, response_port_line}),
+    .response_header_epoch     (response_port_epoch),
+    .response_epoch_node       (response_epoch_node),
+    .response_epoch_current    (response_epoch_current),
     .response_data_valid       (response_port_valid & response_port_ready),
     .response_data_word        (response_port_data),
     .ack_valid                 (ack_valid),
@@ -681,6 +705,8 @@ module tringa_core
     .piggyback_taken           (piggyback_taken),
     .restart_valid             (restart_valid),
     .restart_node              (restart_node),
+    .pair_restart_valid        (pair_restart_valid),
+    .pair_restart_node         (pair_restart_node),
     .peer_synced               (peer_synced),
     .busy_limit_valid          (busy_limit_valid),
     .busy_limit_node           (busy_limit_node),
@@ -698,6 +724,23 @@ module tringa_core
     .store1_bist_b             (retry_store1_bist_b),
     .store1_bist_a_read_data   (retry_store1_read_data_a),
     .store1_bist_b_read_data   (retry_store1_read_data_b)
+  );
+
+  // ==========================================================================
+  // Request epochs
+  // ==========================================================================
+
+  tringa_request_epoch u_request_epoch (
+    .clk            (clk),
+    .chip_rst_n     (rst_n),
+    .core_rst_n     (core_rst_n),
+    .test_mode      (test_mode),
+    .restart_valid  (pair_restart_valid),
+    .restart_node   (pair_restart_node),
+    .entry_node     (entry_epoch_node),
+    .entry_epoch    (entry_epoch_current),
+    .response_node  (response_epoch_node),
+    .response_epoch (response_epoch_current)
   );
 
   tringa_rx u_rx (
@@ -736,12 +779,18 @@ module tringa_core
     .queue_commit          (queue_commit),
     .queue_abort           (queue_abort),
     .queue_room            (queue_room),
+    .epoch_node            (entry_epoch_node),
+    .epoch_current         (entry_epoch_current),
     .response_valid        (response_word_valid),
+    .response_source       (response_source),
+    .response_old          (response_old),
     .response_tag          (response_tag),
     .response_line         (response_line),
     .response_word         (response_word),
     .response_data         (response_data),
     .response_end_valid    (response_end_valid),
+    .response_end_source   (response_end_source),
+    .response_end_old      (response_end_old),
     .response_end_tag      (response_end_tag),
     .response_end_line     (response_end_line),
     .response_end_crc_good (response_end_crc_good),

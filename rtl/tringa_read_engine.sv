@@ -9,7 +9,6 @@ module tringa_read_engine
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        chip_rst_n,
   input  logic        test_mode,
   input  logic        scan_enable,
 
@@ -54,15 +53,25 @@ module tringa_read_engine
 
   input  logic        request_lost_valid,
   input  logic [3:0]  request_lost_tag,
+  input  logic        request_stored_valid,
+  input  logic [3:0]  request_stored_tag,
+
+  // Pair restarts in the transmitter
+  input  logic        pair_restart_valid,
+  input  logic [5:0]  pair_restart_node,
 
   // Read responses from the receiver
   input  logic        response_valid,
+  input  logic [5:0]  response_source,
+  input  logic        response_old,
   input  logic [3:0]  response_tag,
   input  logic [1:0]  response_line,
   input  logic [3:0]  response_word,
   input  logic [31:0] response_data,
 
   input  logic        response_end_valid,
+  input  logic [5:0]  response_end_source,
+  input  logic        response_end_old,
   input  logic [3:0]  response_end_tag,
   input  logic [1:0]  response_end_line,
   input  logic        response_end_crc_good,
@@ -94,7 +103,6 @@ module tringa_read_engine
   localparam int GROUP_BITS   = 26 - SLOT_BITS;
   localparam int PAGE_GROUPS  = 10 - SLOT_BITS;
   localparam int PAIRS        = STREAMS * (STREAMS - 1) / 2;
-  localparam bit GENERATION   = STREAMS <= 4;
 
   typedef enum logic [1:0] {
     SLOT_EMPTY,
@@ -200,10 +208,9 @@ module tringa_read_engine
   logic [LINES-1:0]     slot_is_notified;
   logic [STREAMS-1:0]   tracker_outstanding;
 
-  logic [STREAMS-1:0]   tracker_generation;
+  logic [STREAMS-1:0]   tracker_stored;
+  logic [STREAMS-1:0]   tracker_restarted;
   logic [3:0]           request_tag;
-  logic [3:0]           response_tag_in;
-  logic [3:0]           response_end_tag_in;
   logic [3:0]           lost_tag_in;
 
   always_comb begin
@@ -482,7 +489,8 @@ module tringa_read_engine
         wait_timer <= wait_timer - 12'd1;
       end
 
-      if (request_lost_valid && waited_valid && lost_tag_in == waited_tracker) begin
+      if (waited_valid && ((request_lost_valid && lost_tag_in == waited_tracker) ||
+                           tracker_restarted[waited_tracker])) begin
         waited_lost <= 1'b1;
       end
 
@@ -951,50 +959,34 @@ module tringa_read_engine
   assign read_request_strict       = commit_strict;
 
   // ==========================================================================
-  // Request generations
+  // Requests in retry store 0
   // ==========================================================================
 
-  // Each tracker's generation flips with every request that it commits and
-  // rides in tag bit 2, which is free with four trackers. A late response to
-  // the request before carries the other generation, and its end is taken as
-  // a tag beyond the trackers, so its line never becomes ready. Its words may
-  // still land in a filling slot, but every word of the awaited line is
-  // written again before that line's own end. Only the chip reset clears the
-  // generations, because after a core reset the peers deliver again the
-  // responses that they still hold.
-  if (GENERATION) begin : g_generation
-    logic generation_rst_n;
-    logic request_generation;
-    logic end_stale;
+  // A pair restart ends every request to that node that has reached retry
+  // store 0, because the peer answers such a request with OLD set or not at
+  // all. A request that reaches the store after the restart goes out as new.
+  assign request_tag = request_tracker;
+  assign lost_tag_in = request_lost_tag;
 
-    tringa_reset_sync u_generation_reset (
-      .clk       (clk),
-      .rst_n_in  (chip_rst_n),
-      .test_mode (test_mode),
-      .rst_n_out (generation_rst_n)
-    );
-
-    always_ff @(posedge clk or negedge generation_rst_n) begin
-      if (!generation_rst_n) begin
-        tracker_generation <= '0;
-      end else if (commit_now) begin
-        tracker_generation[request_tracker[1:0]] <= ~tracker_generation[request_tracker[1:0]];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tracker_stored <= '0;
+    end else begin
+      for (int tracker = 0; tracker < STREAMS; tracker++) begin
+        if (commit_now && int'(request_tracker) == tracker) begin
+          tracker_stored[tracker] <= 1'b0;
+        end else if (request_stored_valid && int'(request_stored_tag) == tracker) begin
+          tracker_stored[tracker] <= 1'b1;
+        end
       end
     end
+  end
 
-    assign request_generation  = tracker_generation[request_tracker[1:0]];
-    assign end_stale           = response_end_tag[2] ^ tracker_generation[response_end_tag[1:0]];
-
-    assign request_tag         = {1'b0, request_generation, request_tracker[1:0]};
-    assign response_tag_in     = {response_tag[3], 1'b0, response_tag[1:0]};
-    assign response_end_tag_in = {response_end_tag[3], end_stale, response_end_tag[1:0]};
-    assign lost_tag_in         = {request_lost_tag[3], 1'b0, request_lost_tag[1:0]};
-  end else begin : g_no_generation
-    assign tracker_generation  = '0;
-    assign request_tag         = request_tracker;
-    assign response_tag_in     = response_tag;
-    assign response_end_tag_in = response_end_tag;
-    assign lost_tag_in         = request_lost_tag;
+  always_comb begin
+    for (int tracker = 0; tracker < STREAMS; tracker++) begin
+      tracker_restarted[tracker] = pair_restart_valid & tracker_stored[tracker]
+                                 & (tracker_node[tracker] == pair_restart_node);
+    end
   end
 
   // ==========================================================================
@@ -1091,43 +1083,57 @@ module tringa_read_engine
   // ==========================================================================
 
   logic                     response_stage_valid;
+  logic [5:0]               response_stage_source;
+  logic                     response_stage_old;
   logic [TRACKER_BITS-1:0]  response_stage_tag;
   logic [1:0]               response_stage_line;
   logic [3:0]               response_stage_word;
   logic [31:0]              response_stage_data;
   logic [LINE_BITS-1:0]     response_index;
   logic                     response_slot_open;
+  logic [STREAMS-1:0]       response_source_match;
 
   logic                     port_a_enable [2];
   logic [7:0]               port_a_address;
   logic [31:0]              port_a_data;
 
+  // A response fills a slot only from the node that its tracker asked and
+  // without OLD, so a late answer to an ended request never lands
   always_comb begin
+    for (int tracker = 0; tracker < STREAMS; tracker++) begin
+      response_source_match[tracker] = (int'(response_stage_tag) == tracker)
+                                     & (tracker_node[tracker] == response_stage_source);
+    end
     response_index     = line_index_of(response_stage_tag, response_stage_line[SLOT_BITS-1:0]);
     response_slot_open = response_stage_valid
-                       & (int'(response_stage_tag) < STREAMS)
+                       & ~response_stage_old
+                       & (|response_source_match)
                        & (int'(response_stage_line) < SLOTS)
                        & slot_is_filling[response_index];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      response_stage_valid <= 1'b0;
-      response_stage_tag   <= '0;
-      response_stage_line  <= '0;
-      response_stage_word  <= '0;
-      response_stage_data  <= '0;
-      port_a_enable[0]     <= 1'b0;
-      port_a_enable[1]     <= 1'b0;
-      port_a_address       <= '0;
-      port_a_data          <= '0;
+      response_stage_valid  <= 1'b0;
+      response_stage_source <= '0;
+      response_stage_old    <= 1'b0;
+      response_stage_tag    <= '0;
+      response_stage_line   <= '0;
+      response_stage_word   <= '0;
+      response_stage_data   <= '0;
+      port_a_enable[0]      <= 1'b0;
+      port_a_enable[1]      <= 1'b0;
+      port_a_address        <= '0;
+      port_a_data           <= '0;
     end else begin
       response_stage_valid <= response_valid & ~quiesce_request;
       if (response_valid) begin
-        response_stage_tag  <= response_tag_in;
-        response_stage_line <= response_line;
-        response_stage_word <= response_word;
-        response_stage_data <= response_data;
+        response_stage_source <= response_source;
+        response_stage_old    <= response_old;
+        response_stage_tag    <= response_tag;
+        response_stage_line   <= response_line;
+        response_stage_word   <= response_word;
+        response_stage_data   <= response_data;
       end
 
       port_a_enable[0] <= response_slot_open & ~line_buffer_of(response_index);
@@ -1139,38 +1145,57 @@ module tringa_read_engine
     end
   end
 
-  // Line completion, two stages like the words so that it never passes them
+  // Line completion, two stages like the words so that it never passes them.
+  // Pair restarts take the loss stage, behind the ends of earlier responses.
   logic                     end_stage_valid;
+  logic [5:0]               end_stage_source;
+  logic                     end_stage_old;
   logic [TRACKER_BITS-1:0]  end_stage_tag;
   logic [1:0]               end_stage_line;
+  logic [STREAMS-1:0]       end_source_match;
   logic                     end_apply_valid;
   logic [LINE_BITS-1:0]     end_apply_index;
   logic                     lost_apply_valid;
   logic [TRACKER_BITS-1:0]  lost_apply_tag;
+  logic [STREAMS-1:0]       restart_apply;
+
+  always_comb begin
+    for (int tracker = 0; tracker < STREAMS; tracker++) begin
+      end_source_match[tracker] = (int'(end_stage_tag) == tracker)
+                                & (tracker_node[tracker] == end_stage_source);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       end_stage_valid  <= 1'b0;
+      end_stage_source <= '0;
+      end_stage_old    <= 1'b0;
       end_stage_tag    <= '0;
       end_stage_line   <= '0;
       end_apply_valid  <= 1'b0;
       end_apply_index  <= '0;
       lost_apply_valid <= 1'b0;
       lost_apply_tag   <= '0;
+      restart_apply    <= '0;
     end else begin
       end_stage_valid <= response_end_valid & response_end_crc_good & ~quiesce_request;
       if (response_end_valid) begin
-        end_stage_tag  <= response_end_tag_in;
-        end_stage_line <= response_end_line;
+        end_stage_source <= response_end_source;
+        end_stage_old    <= response_end_old;
+        end_stage_tag    <= response_end_tag;
+        end_stage_line   <= response_end_line;
       end
 
       end_apply_valid <= end_stage_valid
-                       & (int'(end_stage_tag) < STREAMS)
+                       & ~end_stage_old
+                       & (|end_source_match)
                        & (int'(end_stage_line) < SLOTS);
       end_apply_index <= line_index_of(end_stage_tag, end_stage_line[SLOT_BITS-1:0]);
 
       lost_apply_valid <= request_lost_valid & (int'(lost_tag_in) < STREAMS);
       lost_apply_tag   <= lost_tag_in;
+      restart_apply    <= tracker_restarted;
     end
   end
 
@@ -1196,7 +1221,8 @@ module tringa_read_engine
 
     for (int line = 0; line < LINES; line++) begin
       end_vector[line]           = end_apply_valid & (int'(end_apply_index) == line) & slot_is_filling[line];
-      lost_vector[line]          = lost_apply_valid & (int'(lost_apply_tag) == line / SLOTS) & slot_is_filling[line];
+      lost_vector[line]          = ((lost_apply_valid & (int'(lost_apply_tag) == line / SLOTS)) | restart_apply[line / SLOTS])
+                                 & slot_is_filling[line];
       commit_fill_vector[line]   = commit_now & (int'(request_tracker) == line / SLOTS) & commit_fill[line % SLOTS];
       commit_clear_vector[line]  = commit_now & request_demand & (int'(request_tracker) == line / SLOTS);
       commit_notify_vector[line] = commit_now & request_record & (int'(request_tracker) * SLOTS == line);

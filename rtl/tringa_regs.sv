@@ -55,6 +55,7 @@ module tringa_regs (
   output logic [5:0]  response_port_target,
   output logic [1:0]  response_port_line,
   output logic [3:0]  response_port_tag,
+  output logic [5:0]  response_port_epoch,
   output logic [3:0]  response_port_index,
   output logic [31:0] response_port_data,
 
@@ -289,6 +290,7 @@ module tringa_regs (
   logic [5:0] response_target_q;
   logic [1:0] response_line_q;
   logic [3:0] response_tag_q;
+  logic [5:0] response_epoch_q;
   logic [3:0] response_index_q;
   logic       response_valid_q;
   logic [3:0] response_word_index_q;
@@ -302,6 +304,7 @@ module tringa_regs (
       response_target_q  <= '0;
       response_line_q    <= '0;
       response_tag_q     <= '0;
+      response_epoch_q   <= '0;
       response_index_q   <= '0;
       response_valid_q   <= 1'b0;
     end else begin
@@ -313,6 +316,7 @@ module tringa_regs (
         response_target_q  <= register_write_data[5:0];
         response_line_q    <= register_write_data[7:6];
         response_tag_q     <= register_write_data[11:8];
+        response_epoch_q   <= register_write_data[17:12];
         response_index_q   <= '0;
       end else if (written(INDEX_RESP_DATA) && response_started_q) begin
         response_valid_q <= 1'b1;
@@ -335,6 +339,7 @@ module tringa_regs (
   assign response_port_target = response_target_q;
   assign response_port_line   = response_line_q;
   assign response_port_tag    = response_tag_q;
+  assign response_port_epoch  = response_epoch_q;
   assign response_port_index  = response_word_index_q;
   assign response_port_data   = response_data_q;
 

@@ -38,6 +38,7 @@ module tringa_retry_control (
   input  logic [3:0]             commit_command,
   input  logic [3:0]             commit_tag,
   input  logic                   commit_strict,
+  input  logic                   commit_old,
 
   // Launch candidates
   output logic                   resend_valid,
@@ -84,6 +85,7 @@ module tringa_retry_control (
   output logic [5:0]             lost_node,
   output logic [3:0]             lost_tag,
   output logic [3:0]             lost_command,
+  output logic [tringa_pkg::RETRY_SLOTS-1:0] restarted,
   output logic                   retransmit_event,
   output logic                   idle,
 
@@ -120,6 +122,7 @@ module tringa_retry_control (
   logic [SLOTS-1:0] young_q;
   logic [SLOTS-1:0] aging_q;
   logic [SLOTS-1:0] expired_q;
+  logic [SLOTS-1:0] restarted_q;
   logic [5:0]       target_q  [SLOTS];
   logic [5:0]       seq_q     [SLOTS];
   logic [BUSY_PEERS-1:0] busy_valid_q;
@@ -1167,6 +1170,26 @@ module tringa_retry_control (
 
   // The sweep's last step hands over to the table; the slot under the
   // pointer then was renumbered on the first step already.
+  // Packets held across a restart of their target, and responses built
+  // from a request that arrived before one, leave marked as old
+  assign restarted = restarted_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restarted_q <= '0;
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (commit_write && commit_slot == 5'(i)) begin
+          restarted_q[i] <= commit_old;
+        end else if (restart_state_q == RESTART_COUNT && restart_steps_q != '0 && !sweep_hold &&
+                     !restart_drop_wait && look_slot == 5'(i) && valid_q[i] &&
+                     look_target == restart_node_q) begin
+          restarted_q[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
   assign renumber_write = (restart_state_q == RESTART_RENUMBER) && (restart_steps_q != '0) && !sweep_hold &&
                           valid_q[look_slot] && look_target == restart_node_q;
   assign renumber_seq   = look_seq - restart_next_q + 6'(restart_count_q);
@@ -1334,7 +1357,7 @@ module tringa_retry_control (
         lost_command <= commit_command;
       end else begin
         lost_node    <= engine_target_q;
-        lost_tag     <= fetch_tag;
+        lost_tag     <= restarted_q[offer_slot_q] ? 4'hF : fetch_tag;
         lost_command <= fetch_command;
       end
     end

@@ -53,14 +53,20 @@ module tringa_rx (
   output logic                   queue_commit,
   output logic                   queue_abort,
   input  logic [9:0]             queue_room,
+  output logic [5:0]             epoch_node,
+  input  logic [5:0]             epoch_current,
 
   // Read responses to the read engine
   output logic                   response_valid,
+  output logic [5:0]             response_source,
+  output logic                   response_old,
   output logic [3:0]             response_tag,
   output logic [1:0]             response_line,
   output logic [3:0]             response_word,
   output logic [31:0]            response_data,
   output logic                   response_end_valid,
+  output logic [5:0]             response_end_source,
+  output logic                   response_end_old,
   output logic [3:0]             response_end_tag,
   output logic [1:0]             response_end_line,
   output logic                   response_end_crc_good,
@@ -139,6 +145,7 @@ module tringa_rx (
   logic [15:0] address_high_q;
   logic [3:0]  tag_q;
   logic [1:0]  line_q;
+  logic        old_q;
   logic        candidate_q;
   logic        room_q;
   logic [5:0]  expected_length;
@@ -312,6 +319,7 @@ module tringa_rx (
   assign request_command  = (command_q == CMD_LINE_WRITE) || (command_q == CMD_MASKED_WRITE) ||
                             (command_q == CMD_READ_REQUEST);
   assign response_command = (command_q == CMD_READ_RESPONSE);
+  assign epoch_node       = source_q;
   assign reserved_command = (command_q == 4'd0) || (command_q > CMD_ECHO_RESYNC);
 
   always_comb begin
@@ -348,6 +356,7 @@ module tringa_rx (
       address_high_q <= '0;
       tag_q          <= '0;
       line_q         <= '0;
+      old_q          <= 1'b0;
       candidate_q    <= 1'b0;
       room_q         <= 1'b0;
     end else if (local_symbol) begin
@@ -377,6 +386,7 @@ module tringa_rx (
           address_high_q <= stage_data_q;
           tag_q          <= stage_data_q[5:2];
           line_q         <= stage_data_q[1:0];
+          old_q          <= stage_data_q[15];
         end
         6'd3: begin
           if (command_q == CMD_READ_REQUEST) begin
@@ -415,6 +425,8 @@ module tringa_rx (
     if (!rst_n) begin
       queue_word_valid <= 1'b0;
       response_valid   <= 1'b0;
+      response_source  <= '0;
+      response_old     <= 1'b0;
       response_tag     <= '0;
       response_line    <= '0;
       response_word    <= '0;
@@ -428,6 +440,7 @@ module tringa_rx (
         word_q[31:28] <= command_q;
         word_q[21:16] <= source_q;
         if (command_q == CMD_READ_REQUEST) begin
+          word_q[27:22] <= epoch_current;
           word_q[13:12] <= stage_data_q[5:4];
           word_q[11:8]  <= stage_data_q[3:0];
           word_q[4:0]   <= 5'd1;
@@ -449,8 +462,10 @@ module tringa_rx (
 
       if (local_symbol && candidate_q && response_command && index_q >= 6'd4 && !index_q[0] &&
           index_q <= 6'd34) begin
-        response_valid <= 1'b1;
-        response_tag   <= tag_q;
+        response_valid  <= 1'b1;
+        response_source <= source_q;
+        response_old    <= old_q;
+        response_tag    <= tag_q;
         response_line  <= line_q;
         response_word  <= 4'((index_q - 6'd4) >> 1);
       end
@@ -528,6 +543,8 @@ module tringa_rx (
       queue_commit          <= 1'b0;
       queue_abort           <= 1'b0;
       response_end_valid    <= 1'b0;
+      response_end_source   <= '0;
+      response_end_old      <= 1'b0;
       response_end_tag      <= '0;
       response_end_line     <= '0;
       response_end_crc_good <= 1'b0;
@@ -537,6 +554,8 @@ module tringa_rx (
       queue_commit          <= end_valid_q && end_candidate_q && end_request_q && end_accept;
       queue_abort           <= end_valid_q && end_candidate_q && end_request_q && !end_accept;
       response_end_valid    <= end_valid_q && end_candidate_q && end_response_q;
+      response_end_source   <= source_q;
+      response_end_old      <= old_q;
       response_end_tag      <= tag_q;
       response_end_line     <= line_q;
       response_end_crc_good <= end_accept;

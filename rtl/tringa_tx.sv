@@ -2,9 +2,7 @@
 // tringa_tx.sv  Ring transmitter, retry stores and output merge
 // ============================================================================
 
-module tringa_tx #(
-  parameter bit TAG_GENERATION = 1'b0
-) (
+module tringa_tx (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   test_mode,
@@ -42,6 +40,8 @@ module tringa_tx #(
   input  logic                   read_request_strict,
   output logic                   request_lost_valid,
   output logic [3:0]             request_lost_tag,
+  output logic                   request_stored_valid,
+  output logic [3:0]             request_stored_tag,
 
   // Gather hand-off and stream buffer reads
   input  logic                   handoff_valid,
@@ -61,6 +61,9 @@ module tringa_tx #(
   output logic                   response_header_ready,
   input  logic [5:0]             response_header_target,
   input  logic [5:0]             response_header_tag,
+  input  logic [5:0]             response_header_epoch,
+  output logic [5:0]             response_epoch_node,
+  input  logic [5:0]             response_epoch_current,
   input  logic                   response_data_valid,
   input  logic [31:0]            response_data_word,
 
@@ -87,6 +90,8 @@ module tringa_tx #(
   output logic                   piggyback_taken,
   output logic                   restart_valid,
   output logic [5:0]             restart_node,
+  output logic                   pair_restart_valid,
+  output logic [5:0]             pair_restart_node,
   output logic [63:0]            peer_synced,
 
   // Busy targets of class 0 at their slot limit
@@ -350,6 +355,9 @@ module tringa_tx #(
   logic        intake_handoff_q;
   logic [5:0]  response_target_q;
   logic [5:0]  response_tag_q;
+  logic [5:0]  response_epoch_q;
+  logic [23:0] restarted0;
+  logic [23:0] restarted1;
   logic [4:0]  response_slot_q;
   logic [4:0]  intake_slot_q;
   logic        intake_allocate;
@@ -377,6 +385,8 @@ module tringa_tx #(
   assign peer_restart_node  = notice_live ? notice_node : limit_restart_node;
   assign restart_valid      = limit_restart;
   assign restart_node       = limit_restart_node;
+  assign pair_restart_valid = peer_restart;
+  assign pair_restart_node  = peer_restart_node;
 
   // Notice hold
   always_ff @(posedge clk or negedge rst_n) begin
@@ -428,6 +438,7 @@ module tringa_tx #(
     .commit_command   (commit0_command),
     .commit_tag       (commit0_tag),
     .commit_strict    (intake_strict_q),
+    .commit_old       (1'b0),
     .resend_valid     (resend0_valid),
     .resend_slot      (resend0_slot),
     .resend_target    (resend0_target),
@@ -462,6 +473,7 @@ module tringa_tx #(
     .lost_node        (lost0_node),
     .lost_tag         (lost0_tag),
     .lost_command     (lost0_command),
+    .restarted        (restarted0),
     .retransmit_event (retransmit0),
     .idle             (retry0_idle),
     .bist_a           (store0_bist_a),
@@ -498,6 +510,7 @@ module tringa_tx #(
     .commit_command   (CMD_READ_RESPONSE),
     .commit_tag       (response_tag_q[5:2]),
     .commit_strict    (1'b0),
+    .commit_old       (response_epoch_q != response_epoch_current),
     .resend_valid     (resend1_valid),
     .resend_slot      (resend1_slot),
     .resend_target    (resend1_target),
@@ -532,6 +545,7 @@ module tringa_tx #(
     .lost_node        (lost1_node),
     .lost_tag         (),
     .lost_command     (),
+    .restarted        (restarted1),
     .retransmit_event (retransmit1),
     .idle             (retry1_idle),
     .bist_a           (store1_bist_a),
@@ -617,12 +631,8 @@ module tringa_tx #(
   assign commit0_command     = intake_handoff_q ? (intake_full_q ? CMD_LINE_WRITE : CMD_MASKED_WRITE) :
                                                   CMD_READ_REQUEST;
   assign commit0_tag         = intake_tag_q;
-
-  // A loss report needs the tracker only, so a request's generation bit goes
-  // out in the header but is not kept with the command.
-  logic [3:0] tag_keep;
-
-  assign tag_keep = TAG_GENERATION ? 4'b1011 : 4'b1111;
+  assign request_stored_valid = commit0_valid && commit0_ready && !intake_handoff_q;
+  assign request_stored_tag   = intake_tag_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -663,7 +673,7 @@ module tringa_tx #(
             prefer_handoff_q <= !intake_handoff_q;
           end
           if (intake_allocate) begin
-            intake_tag_q   <= intake_handoff_q ? 4'd0 : read_request_tag & tag_keep;
+            intake_tag_q   <= intake_handoff_q ? 4'd0 : read_request_tag;
             intake_strict_q <= !intake_handoff_q && read_request_strict;
             intake_full_q  <= intake_handoff_q && handoff_full;
             intake_state_q <= INTAKE_HEADER;
@@ -794,6 +804,7 @@ module tringa_tx #(
   assign response_header_ready = response_admit || (response_state_q == RESPONSE_DATA);
   assign allocate1             = response_header_valid && response_admit;
   assign commit1_valid         = (response_state_q == RESPONSE_COMMIT);
+  assign response_epoch_node   = response_target_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -801,6 +812,7 @@ module tringa_tx #(
       response_count_q  <= '0;
       response_target_q <= '0;
       response_tag_q    <= '0;
+      response_epoch_q  <= '0;
       response_slot_q   <= '0;
     end else begin
       case (response_state_q)
@@ -809,6 +821,7 @@ module tringa_tx #(
           if (allocate1) begin
             response_target_q <= response_header_target;
             response_tag_q    <= response_header_tag;
+            response_epoch_q  <= response_header_epoch;
             response_slot_q   <= allocate1_slot;
             response_state_q  <= RESPONSE_DATA;
           end
@@ -818,6 +831,7 @@ module tringa_tx #(
             response_count_q  <= '0;
             response_target_q <= response_header_target;
             response_tag_q    <= response_header_tag;
+            response_epoch_q  <= response_header_epoch;
           end else if (response_data_valid) begin
             response_count_q <= response_count_q + 4'd1;
             if (response_count_q == 4'd15) begin
@@ -963,6 +977,8 @@ module tringa_tx #(
   logic        choose_notice;
   logic        may_launch;
   logic [31:0] body_data;
+  logic        body_restarted;
+  logic [1:0]  read_head_q;
 
   assign launch_space = 4'(LAUNCH_DEPTH) - launch_count_q - {2'b0, read_pending_q[0], 1'b0} - {2'b0, read_pending_q[1], 1'b0};
   assign may_launch   = enable && !quiesce_request && (generate_state_q == GENERATE_IDLE) &&
@@ -993,6 +1009,11 @@ module tringa_tx #(
   assign body1_read = (generate_state_q == GENERATE_BODY) && packet_class_q && (launch_space >= 4'd2);
   assign body_data  = read_class_q[1] ? body1_data : body0_data;
 
+  // A response held across a restart of its target, or built from a request
+  // taken before one, goes out with OLD set. A read request held across a
+  // restart goes out with tag 15, because its tracker has been ended.
+  assign body_restarted = read_class_q[1] ? restarted1[body_slot_q] : restarted0[body_slot_q];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       generate_state_q <= GENERATE_IDLE;
@@ -1006,11 +1027,14 @@ module tringa_tx #(
       body_word_q      <= '0;
       read_pending_q   <= '0;
       read_first_q     <= '0;
+      read_head_q      <= '0;
       read_class_q     <= '0;
     end else begin
       read_pending_q <= {read_pending_q[0], body0_read || body1_read};
       read_first_q   <= {read_first_q[0], (body0_read || body1_read) && body_word_q == '0 &&
                                           packet_command_q == CMD_READ_RESPONSE};
+      read_head_q    <= {read_head_q[0], (body0_read || body1_read) && body_word_q == '0 &&
+                                         packet_command_q == CMD_READ_REQUEST};
       read_class_q   <= {read_class_q[0], packet_class_q};
 
       case (generate_state_q)
@@ -1116,6 +1140,12 @@ module tringa_tx #(
           launch_push_data[0] = body_data[15:0];
           launch_push_data[1] = body_data[31:16];
           launch_push_count   = read_first_q[1] ? 2'd1 : 2'd2;
+          if (read_first_q[1] && body_restarted) begin
+            launch_push_data[0][15] = 1'b1;
+          end
+          if (read_head_q[1] && body_restarted) begin
+            launch_push_data[1][3:0] = 4'hF;
+          end
         end
       end
     endcase
