@@ -90,7 +90,20 @@ module tringa_tb;
   // Chip and models
   // ==========================================================================
 
+  // Stream trackers of the chip. The default build keeps the chip's own
+  // value, so the chip is instantiated without a parameter unless the
+  // count is chosen with +define+TRINGA_STREAMS.
+`ifdef TRINGA_STREAMS
+  localparam int STREAMS = `TRINGA_STREAMS;
+
+  tringa_chip #(
+    .STREAMS (STREAMS)
+  ) dut (
+`else
+  localparam int STREAMS = 4;
+
   tringa_chip dut (
+`endif
     .lb_ad      (lb_ad),
     .lb_be_n    (lb_be_n),
     .lb_ads_n   (lb_ads_n),
@@ -126,7 +139,9 @@ module tringa_tb;
     .lb_int_n   (lb_int_n)
   );
 
-  tringa_tb_ring u_ring (
+  tringa_tb_ring #(
+    .STREAMS (STREAMS)
+  ) u_ring (
     .rin_clk   (rin_clk),
     .rin_data  (rin_data),
     .rin_flag  (rin_flag),
@@ -539,6 +554,7 @@ module tringa_tb;
     int          source;
     int          count;
     int          tag;
+    int          epoch;
     logic [31:0] address;
     logic [63:0] mask;
     logic [31:0] data[16];
@@ -584,6 +600,7 @@ module tringa_tb;
       entry.source = int'(header[21:16]);
       entry.count = int'(header[13:12]);
       entry.tag = int'(header[11:8]);
+      entry.epoch = int'(header[27:22]);
       entry.mask = 64'hFFFF_FFFF_FFFF_FFFF;
       pop(entry.address);
       case (entry.command)
@@ -611,7 +628,7 @@ module tringa_tb;
       end
       if (entry.command == READ_REQUEST) begin
         for (int line = 0; line <= entry.count; line++) begin
-          write_register(RESP_HEADER, (entry.tag << 8) | (line << 6) | entry.source);
+          write_register(RESP_HEADER, (entry.epoch << 12) | (entry.tag << 8) | (line << 6) | entry.source);
           for (int index = 0; index < 16; index++) begin
             write_register(RESP_DATA, host_memory_read(entry.address + 64 * line + 4 * index));
           end
@@ -623,6 +640,38 @@ module tringa_tb;
       if (count == 0) read_register(RQ_COUNT, count);
     end
   endtask
+
+  // Request epoch of a source at the node: the restarts of the pair since
+  // rst_n, that is every reset notice that the node answers, every core
+  // reset, and every restart at a retry limit that a step reports with
+  // limit_restart. A host answer without a queue entry writes this value.
+  int epoch_base[64];
+  int limit_restarts[64];
+
+  initial begin
+    foreach (epoch_base[node]) begin
+      epoch_base[node] = 0;
+      limit_restarts[node] = 0;
+    end
+  end
+
+  function automatic int restarts_seen(input int node);
+    return u_ring.dut_resyncs[node] + u_host.core_resets + limit_restarts[node];
+  endfunction
+
+  function automatic int epoch_of(input int node);
+    return (restarts_seen(node) - epoch_base[node]) & 63;
+  endfunction
+
+  function automatic void limit_restart(input int node);
+    limit_restarts[node]++;
+  endfunction
+
+  // Nothing restarts while rst_n is low, so the count is taken at release
+  always @(posedge rst_n) begin
+    u_host.core_held = 0;
+    foreach (epoch_base[node]) epoch_base[node] = restarts_seen(node);
+  end
 
   // Receive-queue entries served for one remote address
   function automatic int served_at(input logic [31:0] address);
@@ -1327,6 +1376,7 @@ module tringa_tb;
   // every acknowledgement of the answers, so it still holds all four at the
   // core reset. It renumbers and resends them after its answer to the new
   // notice, which is held until a read after the reset has taken a tracker.
+  // It took the node's notice, so it resends them with OLD.
   task automatic redelivery_after_core_reset();
     localparam int TRACKERS = 4;
     logic [31:0] old_line[TRACKERS];
@@ -1400,7 +1450,8 @@ module tringa_tb;
     if (u_ring.read_requests.size() > requests) tag = u_ring.read_requests[requests].tag;
     match = -1;
     foreach (old_response[index]) begin
-      if (old_response[index] != null && tag >= 0 && old_response[index].response_tag() % 4 == tag % 4) match = index;
+      if (old_response[index] != null && tag >= 0 &&
+          u_ring.tracker_of(old_response[index].response_tag()) == u_ring.tracker_of(tag)) match = index;
     end
     check(match >= 0, $sformatf("redelivery: no response held for the tracker of tag %0d", tag));
     if (match >= 0) begin
@@ -3308,7 +3359,9 @@ module tringa_tb;
   // The far node takes a read request but holds its response, and never
   // acknowledges the request, so the node reports it lost at the retry limit.
   // The response is then released by the next request from the same
-  // tracker, for another line, and arrives ahead of that request's own.
+  // tracker, for another line, and arrives ahead of that request's own. The
+  // far node took the notice of the restart that followed the loss, so the
+  // late response carries OLD.
   task automatic late_response_after_loss();
     logic [31:0] lost_line;
     logic [31:0] line;
@@ -3342,7 +3395,7 @@ module tringa_tb;
     u_ring.withhold_acks[2 * FAR_NODE] = 0;
     expect_lost(1, "lost read request");
     tracker = -1;
-    if (u_ring.read_requests.size() > requests) tracker = u_ring.read_requests[requests].tag;
+    if (u_ring.read_requests.size() > requests) tracker = u_ring.tracker_of(u_ring.read_requests[requests].tag);
     check(tracker >= 0 && u_ring.delayed_packet != null, "lost read request: no request taken with its response held");
     late = u_ring.delayed_packet;
     cycles(400);
@@ -3351,11 +3404,8 @@ module tringa_tb;
     stale = u_reference.host_read(lost_line);
     reached = 0;
     reads = 0;
-    if (tracker >= 0) begin
-      u_ring.release_page = 16'h0A00;
-      u_ring.release_tracker = tracker & 3;
-    end
-    while (!reached && reads < 8 && tracker >= 0) begin
+    if (tracker >= 0) u_ring.arm_release(tracker, 1, 0);
+    while (!reached && reads < 2 * STREAMS && tracker >= 0) begin
       line = window_address(19) + 64 * (81 + reads);
       read_line_word(line, first, value, pending);
       expected = u_reference.host_read(line);
@@ -3363,16 +3413,16 @@ module tringa_tb;
       reads++;
       if (reached) begin
         answer = u_ring.read_requests[u_ring.read_requests.size() - 1].answer;
-        $display("errors: tag %0d reported lost, late response released by tag %0d, read %0d, answered %h then %h after %0d pending",
+        $display("errors: tracker %0d reported lost, late response released by tag %0d, read %0d, answered %h then %h after %0d pending",
                  tracker, u_ring.release_request_tag, reads, first, value, pending);
         check(first !== stale && value !== stale,
-              $sformatf("read %h after a lost request of its tracker returned %h, the data of line %h (tag %0d) reported lost",
+              $sformatf("read %h after a lost request of its tracker returned %h, the data of line %h (tracker %0d) reported lost",
                         line, first === stale ? first : value, lost_line, tracker));
       end
       check(value === expected, $sformatf("read %h returned %h after %0d pending answers, expected %h", line, value,
                                           pending, expected));
     end
-    check(reached, $sformatf("lost read request: no request from tracker %0d in %0d reads", tracker & 3, reads));
+    check(reached, $sformatf("lost read request: no request from tracker %0d in %0d reads", tracker, reads));
     u_ring.release_tracker = -1;
     if (!reached) u_ring.release_delayed(u_ring.now());
 
@@ -4141,11 +4191,11 @@ module tringa_tb;
     foreach (counts[case_index]) begin
       wait_until_quiet(8000, "before a restarted response");
       previous = u_ring.responses.size();
-      write_register(RESP_HEADER, (32'd11 << 8) | (32'd2 << 6) | FAR_NODE);
+      write_register(RESP_HEADER, (epoch_of(FAR_NODE) << 12) | (32'd11 << 8) | (32'd2 << 6) | FAR_NODE);
       for (int word = 0; word < counts[case_index]; word++) begin
         write_register(RESP_DATA, pattern(14, counts[case_index], word));
       end
-      write_register(RESP_HEADER, (32'd8 << 8) | (32'd0 << 6) | FAR_NODE);
+      write_register(RESP_HEADER, (epoch_of(FAR_NODE) << 12) | (32'd8 << 8) | (32'd0 << 6) | FAR_NODE);
       for (int word = 0; word < 16; word++) write_register(RESP_DATA, pattern(15, counts[case_index], word));
       wait_responses(previous + 1, 2000);
       wait_until_quiet(8000, "after a restarted response");
@@ -4199,7 +4249,7 @@ module tringa_tb;
               $sformatf("read miss against a notice returned %h", value));
       end
       HANDOFF_RESPONSE: begin
-        write_register(RESP_HEADER, (32'(index % 16) << 8) | OTHER_NODE);
+        write_register(RESP_HEADER, (epoch_of(OTHER_NODE) << 12) | (32'(index % 16) << 8) | OTHER_NODE);
         for (int word = 0; word < 16; word++) write_register(RESP_DATA, pattern(3, index, word));
       end
       default: begin
@@ -5655,6 +5705,836 @@ module tringa_tb;
     acknowledgement_during_restart();
   endtask
 
+  // ==========================================================================
+  // Late and redelivered read responses
+  // ==========================================================================
+
+  // Peer A answers late, and B is the target of the tracker's new request
+  localparam int PEER_A = FAR_NODE;
+  localparam int PEER_B = OTHER_NODE;
+
+  // Windows without PREFETCH, so that each read fetches one line
+  localparam int LATE_A      = 40;
+  localparam int LATE_B      = 41;
+  localparam int LATE_A_LOW  = 42;
+  localparam int LATE_A_HIGH = 43;
+  localparam int LATE_B_HIGH = 44;
+
+  // A held response waits this many cycles unless released earlier
+  localparam longint HELD = 64'd1_000_000;
+
+  int late_round;
+
+  initial late_round = 40;
+
+  // Named check of the late_responses run, reported whether it holds or not
+  function automatic void verdict(input bit condition, input string message);
+    if (condition) $display("%t PASS %s", $time, message);
+    else check(0, {"FAIL ", message});
+  endfunction
+
+  function automatic logic [31:0] late_address(input int window, input logic [31:0] remote);
+    return window_address(window) | {16'd0, remote[15:0]};
+  endfunction
+
+  // Registers of the cases: a read request is lost after two resends, and a
+  // read waits for its line rather than being answered pending
+  task automatic late_registers();
+    write_register(READ_WAIT, 32'd1900);
+    write_register(ECHO_DELAY, 32'd60);
+    write_register(RETRY_TIME, 32'd300);
+    write_register(RETRY_LIMIT, 32'd2);
+    write_register(HOLD, 32'd1023);
+    u_host.phase_limit = 1025;
+    map(LATE_A, PEER_A, 16'h9400, 32'h0);
+    map(LATE_B, PEER_B, 16'h9401, 32'h0);
+    map(LATE_A_LOW, PEER_A, 16'h100F, 32'h0);
+    map(LATE_A_HIGH, PEER_A, 16'h107F, 32'h0);
+    map(LATE_B_HIGH, PEER_B, 16'h1015, 32'h0);
+  endtask
+
+  // Chip reset in mid-run. The far nodes keep their state and answer the
+  // notices that follow.
+  task automatic late_reset_assert();
+    u_ring.dut_takes = 0;
+    u_ring.lenient = 1;
+    @(negedge clk);
+    rst_n = 0;
+    u_host.monitor = 0;
+  endtask
+
+  task automatic late_reset_release(input string what);
+    #1000;
+    rst_n = 1;
+    u_reference.chip_reset();
+    repeat (4) @(posedge lclk);
+    u_host.monitor = 1;
+    wait_core_ready(what);
+    u_ring.lenient = 0;
+    late_registers();
+    enable_node(0, what);
+  endtask
+
+  // Nothing left to acknowledge between a peer and the node
+  task automatic wait_peer_idle(input int node, input string what);
+    int waited;
+    waited = 0;
+    while ((u_ring.held_count(node, 0) > 0 || u_ring.held_count(node, 1) > 0 ||
+            u_ring.pending_acks[2 * node] > 0 || u_ring.pending_acks[2 * node + 1] > 0) && waited < 4000) begin
+      cycles(10);
+      waited += 10;
+    end
+    check(waited < 4000, $sformatf("%s: node %0d still holds packets for the node", what, node));
+  endtask
+
+  // Read of a word, repeated a few times while it is answered pending
+  task automatic late_read(input logic [31:0] address, output logic [31:0] first, output logic [31:0] value,
+                           output int pending);
+    u_host.read_word(address, first);
+    value = first;
+    pending = 0;
+    while (value == 32'hFFFF_FFFF && pending < 3) begin
+      @(negedge lclk);
+      u_host.read_word(address, value);
+      pending++;
+    end
+  endtask
+
+  // Arrival of the held response against the request that released it
+  task automatic late_timing(input string what, input ring_packet late);
+    ring_packet answer;
+    longint     origin;
+    int         waited;
+
+    if (u_ring.release_request == null || late == null) return;
+    answer = u_ring.release_request.answer;
+    waited = 0;
+    while (answer.finished_time < 0 && waited < 1000) begin
+      cycles(10);
+      waited += 10;
+    end
+    origin = u_ring.release_request.start / 10;
+    $display("%s: TAG %0d to node %0d left rout at cycle %0d = T; node %0d's late TAG %0d OLD %0d fully on rin at T+%0d, the own answer at T+%0d",
+             what, u_ring.release_request.tag, u_ring.release_request.node, origin, late.node, late.response_tag(),
+             late.response_old(), late.finished_time / 10 + 1 - origin, answer.finished_time / 10 + 1 - origin);
+    verdict(late.finished_time > u_ring.release_request.start && late.finished_time / 10 < answer.first_sent_time,
+            $sformatf("%s: the late response arrived on rin while the request that it meets was outstanding", what));
+  endtask
+
+  // Reads of one line each until the tracker has committed the given
+  // number of requests. The held response leaves when the last of them
+  // reaches its node, ahead of that request's own answer, which is held 400
+  // cycles. That read must return its own line's word.
+  task automatic late_reads(input string what, input int tracker, input int commits, input int window,
+                            input logic [31:0] first_remote, input ring_packet late, input logic [31:0] late_line);
+    logic [31:0] remote;
+    logic [31:0] address;
+    logic [31:0] first;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] stale;
+    int          pending;
+    int          reads;
+    bit          released;
+
+    u_ring.arm_release(tracker, commits, 400);
+    released = 0;
+    reads = 0;
+    while (!released && reads < 3 * STREAMS) begin
+      remote = first_remote + 64 * reads;
+      address = late_address(window, remote);
+      late_read(address, first, value, pending);
+      expected = u_reference.host_read(address);
+      released = u_ring.release_tracker < 0;
+      reads++;
+      if (!released) check(value === expected, $sformatf("%s: read %h returned %h, expected %h", what, remote, value,
+                                                         expected));
+    end
+    verdict(released, $sformatf("%s: tracker %0d made %0d requests in %0d reads, and the late response left at the last",
+                                what, tracker, commits, reads));
+    if (released) begin
+      stale = u_ring.memory_read(late.node, {late_line[31:6], remote[5:0]});
+      verdict(first === expected && value === expected,
+              $sformatf("%s: read %h of node %0d returns %h, not %h of node %0d's late line %h (answered %h, then %h after %0d pending)",
+                        what, remote, u_reference.entry_node(address), expected, stale, late.node, late_line, first,
+                        value, pending));
+      late_timing(what, late);
+    end else begin
+      u_ring.release_tracker = -1;
+      u_ring.release_delayed(u_ring.now());
+    end
+    u_ring.release_answer_delay = 0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Chip reset with a held answer
+  // --------------------------------------------------------------------------
+
+  // Tracker 0's first request after rst_n goes to A, which acknowledges it
+  // and holds its answer. After a chip reset tracker 0's first request goes
+  // to B, and A's answer arrives while it is outstanding.
+  task automatic late_chip_reset_case();
+    logic [31:0] value;
+    ring_packet  late;
+    int          mark;
+    int          tracker;
+
+    mark = u_ring.read_requests.size();
+    u_ring.delay_enable = 1;
+    u_ring.delay_address = 32'h9400_36C0;
+    u_ring.delay_time = HELD;
+    u_host.read_word(late_address(LATE_A, 32'h9400_36C0), value);
+    tracker = u_ring.read_requests.size() > mark ? u_ring.tracker_of(u_ring.read_requests[mark].tag) : -1;
+    late = u_ring.delayed_packet;
+    check(value == 32'hFFFF_FFFF && tracker == 0 && late != null,
+          $sformatf("chip reset: read of A's held line returned %h through tracker %0d", value, tracker));
+    if (late == null) return;
+    wait_peer_idle(PEER_A, "chip reset");
+    late_reset_assert();
+    late_reset_release("chip reset");
+    late_reads("chip reset", tracker, 1, LATE_B, 32'h9401_6EE0, late, 32'h9400_36C0);
+    wait_until_quiet(8000, "chip reset");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Chip reset with answers in the receive path
+  // --------------------------------------------------------------------------
+
+  // A's answers to trackers 1 and 0 reach rin while rst_n holds the node,
+  // so A keeps them. After the reset A delivers them again, the one for
+  // tracker 0 last and fully on rin about 146 ns after the address phase of
+  // a read that makes tracker 0 request another line of A. Tracker 0 then
+  // commits while that answer is still in the node's receive path.
+  task automatic late_receive_path_case();
+    logic [31:0] value;
+    logic [31:0] first;
+    logic [31:0] address;
+    logic [31:0] expected;
+    logic [31:0] stale;
+    ring_packet  kept[$];
+    ring_packet  redelivered;
+    ring_packet  last;
+    realtime     target;
+    realtime     taken;
+    longint      start;
+    int          mark;
+    int          pending;
+    int          waited;
+    int          far_retry;
+    int          tracker;
+
+    write_register(READ_WAIT, 32'd300);
+    mark = u_ring.read_requests.size();
+    u_ring.park_responses = 1;
+    u_host.read_word(late_address(LATE_A_LOW, 32'h100F_AF40), value);
+    u_host.read_word(late_address(LATE_A_LOW, 32'h100F_0C00), value);
+    u_ring.park_responses = 0;
+    check(u_ring.read_requests.size() == mark + 2 && u_ring.parked.size() == 2 &&
+          u_ring.tracker_of(u_ring.read_requests[mark].tag) == 0 &&
+          u_ring.tracker_of(u_ring.read_requests[mark + 1].tag) == 1,
+          "chip reset in mid-traffic: the reads before the reset did not take trackers 0 and 1");
+    if (u_ring.parked.size() != 2) return;
+    kept = '{u_ring.parked[1], u_ring.parked[0]};
+    u_ring.parked = kept;
+
+    // Both answers leave while rst_n is low
+    far_retry = u_ring.retry_time;
+    u_ring.retry_time = 100000;
+    u_ring.redelivery_time[PEER_A] = u_ring.now() + HELD;
+    late_reset_assert();
+    u_ring.release_parked();
+    cycles(90);
+    check(u_ring.held_count(PEER_A, 1) == 2 && kept[1].finished_time > 0,
+          $sformatf("chip reset in mid-traffic: A holds %0d answers sent during the reset", u_ring.held_count(PEER_A, 1)));
+    late_reset_release("chip reset in mid-traffic");
+    cycles(50);
+    redelivered = kept[0];
+    last = kept[1];
+
+    // The first answer starts at a known cycle, so the read can be placed
+    // against the end of the second. The second follows after one idle, and
+    // its last symbol is taken 5 ns after it is driven. The address phase is
+    // sampled 20 ns after the rising lclk edge at which the read is queued.
+    start = u_ring.now() + 10;
+    u_ring.redelivery_time[PEER_A] = start;
+    waited = 0;
+    while (redelivered.finished_time < start * 10 && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    target = redelivered.finished_time + 370 + 5 - 146;
+    @(posedge lclk);
+    while ($realtime + 30 < target) @(posedge lclk);
+    address = late_address(LATE_A_HIGH, 32'h107F_0FA4);
+    mark = u_ring.read_requests.size();
+    late_read(address, first, value, pending);
+    expected = u_reference.host_read(address);
+    stale = u_ring.memory_read(PEER_A, 32'h100F_AF64);
+    taken = address_time + lclk_period / 2.0;
+    waited = 0;
+    while (u_ring.read_requests.size() == mark && waited < 1000) begin
+      cycles(10);
+      waited += 10;
+    end
+    tracker = u_ring.read_requests.size() > mark ? u_ring.tracker_of(u_ring.read_requests[mark].tag) : -1;
+    $display("chip reset in mid-traffic: tracker 0's old answer fully on rin %0.0f ns after the address phase, the new request TAG %0d left rout %0d cycles after it",
+             last.finished_time + 5 - taken, tracker >= 0 ? u_ring.read_requests[mark].tag : -1,
+             tracker >= 0 ? (u_ring.read_requests[mark].start - last.finished_time) / 10 : -1);
+    verdict(tracker == 0 && last.response_old() && last.finished_time + 5 - taken >= 126 &&
+            last.finished_time + 5 - taken <= 166 && u_ring.read_requests[mark].start > last.finished_time,
+            "chip reset in mid-traffic: tracker 0 requested the new line while A's redelivered answer to its old request was in the receive path");
+    verdict(first === expected && value === expected,
+            $sformatf("chip reset in mid-traffic: read %h of node %0d returns %h, not %h of A's line 100faf40 from before the reset (answered %h, then %h after %0d pending)",
+                      32'h107F_0FA4, PEER_A, expected, stale, first, value, pending));
+    u_ring.retry_time = far_retry;
+    wait_until_quiet(8000, "chip reset in mid-traffic");
+  endtask
+
+  // A of release 1.4 holds its answer to tracker 1 across a chip reset and
+  // delivers it while tracker 1 awaits a line of B for a read answered
+  // pending. Only the SOURCE check can drop it.
+  task automatic late_line_arrived_case();
+    logic [31:0] value;
+    logic [31:0] first;
+    logic [31:0] address;
+    logic [31:0] expected;
+    logic [31:0] status;
+    ring_packet  redelivered;
+    int          mark;
+    int          pending;
+    int          waited;
+    int          far_retry;
+    int          tracker;
+
+    u_ring.release_14[PEER_A] = 1;
+    write_register(READ_WAIT, 32'd300);
+    mark = u_ring.read_requests.size();
+    u_ring.park_responses = 1;
+    u_host.read_word(late_address(LATE_A_LOW, 32'h100F_4000), value);
+    u_ring.park_responses = 0;
+    check(u_ring.read_requests.size() == mark + 1 && u_ring.parked.size() == 1 &&
+          u_ring.tracker_of(u_ring.read_requests[mark].tag) == 1,
+          "LINE_ARRIVED: the read before the reset did not take tracker 1");
+    if (u_ring.parked.size() != 1) return;
+    redelivered = u_ring.parked[0];
+    far_retry = u_ring.retry_time;
+    u_ring.retry_time = 100000;
+    u_ring.redelivery_time[PEER_A] = u_ring.now() + HELD;
+    late_reset_assert();
+    u_ring.release_parked();
+    cycles(50);
+    check(u_ring.held_count(PEER_A, 1) == 1, "LINE_ARRIVED: A holds no answer sent during the reset");
+    late_reset_release("LINE_ARRIVED");
+
+    // Tracker 0 serves a read, and tracker 1's read of B is answered pending
+    read_check(late_address(LATE_B_HIGH, 32'h1015_0040), 1, "LINE_ARRIVED, first read after the reset");
+    write_register(STATUS, PENDING_BITS);
+    address = late_address(LATE_B_HIGH, 32'h1015_F544);
+    u_ring.delay_enable = 1;
+    u_ring.delay_address = 32'h1015_F540;
+    u_ring.delay_time = HELD;
+    mark = u_ring.read_requests.size();
+    u_host.read_word(address, value);
+    tracker = u_ring.read_requests.size() > mark ? u_ring.tracker_of(u_ring.read_requests[mark].tag) : -1;
+    read_register(STATUS, status);
+    check(value == 32'hFFFF_FFFF && tracker == 1 && status[STATUS_LINE_PENDING],
+          $sformatf("LINE_ARRIVED: read of B's held line returned %h through tracker %0d, STATUS %h", value, tracker,
+                    status));
+
+    // A's old answer with tracker 1's TAG
+    u_ring.redelivery_time[PEER_A] = u_ring.now();
+    waited = 0;
+    while (u_ring.held_count(PEER_A, 1) > 0 && waited < 2000) begin
+      cycles(10);
+      waited += 10;
+    end
+    cycles(100);
+    read_register(STATUS, status);
+    verdict(u_ring.held_count(PEER_A, 1) == 0 && !status[STATUS_LINE_ARRIVED],
+            $sformatf("LINE_ARRIVED: A's redelivered TAG %0d answer, taken and acknowledged, leaves STATUS.LINE_ARRIVED at 0 while tracker 1 awaits B (STATUS %h)",
+                      redelivered.response_tag(), status));
+
+    // B's line arrives
+    u_ring.release_delayed(u_ring.now());
+    cycles(600);
+    read_register(STATUS, status);
+    verdict(status[STATUS_LINE_ARRIVED], $sformatf("LINE_ARRIVED: set when B's line 1015f540 arrives (STATUS %h)", status));
+    late_read(address, first, value, pending);
+    expected = u_reference.host_read(address);
+    verdict(first === expected && value === expected,
+            $sformatf("LINE_ARRIVED: read %h of node %0d returns %h, not %h of A's line 100f4000 (answered %h, then %h after %0d pending)",
+                      32'h1015_F544, PEER_B, expected, u_ring.memory_read(PEER_A, 32'h100F_4004), first, value,
+                      pending));
+    write_register(STATUS, PENDING_BITS);
+    u_ring.release_14[PEER_A] = 0;
+    u_ring.retry_time = far_retry;
+    wait_until_quiet(8000, "LINE_ARRIVED");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Loss report
+  // --------------------------------------------------------------------------
+
+  // Tracker t's request to A is taken but never acknowledged, so it leaves
+  // three times and is reported lost, and the pair restarts. A's answer to
+  // it arrives while t's given request since the loss is outstanding.
+  task automatic late_loss_case(input string what, input int window, input int commits, input logic [31:0] lost_line,
+                                input logic [31:0] first_remote);
+    logic [31:0] value;
+    logic [31:0] status;
+    ring_packet  late;
+    int          requests;
+    int          links;
+    int          sends;
+    int          mark;
+    int          tracker;
+
+    wait_until_quiet(8000, {what, ": before"});
+    write_register(STATUS, 32'h7FF);
+    write_register(LOST_COUNT, 0);
+    requests = u_ring.read_requests.size();
+    links = u_ring.link_address.size();
+    mark = u_ring.notices;
+    u_ring.delay_enable = 1;
+    u_ring.delay_address = lost_line;
+    u_ring.delay_time = HELD;
+    u_ring.withhold_acks[2 * PEER_A] = 1;
+    u_host.read_word(late_address(LATE_A, lost_line), value);
+    wait_notice(mark, what);
+    u_ring.withhold_acks[2 * PEER_A] = 0;
+    limit_restart(PEER_A);
+    read_register(STATUS, status);
+    sends = 0;
+    for (int index = links; index < u_ring.link_address.size(); index++) begin
+      if (u_ring.link_command[index] == READ_REQUEST && u_ring.link_address[index] == lost_line) sends++;
+    end
+    check(value == 32'hFFFF_FFFF && sends == 3 && status[STATUS_LOST_REQUEST] && !status[STATUS_LINE_PENDING],
+          $sformatf("%s: read of the lost line returned %h after %0d sends, STATUS %h", what, value, sends, status));
+    expect_lost(1, what);
+    tracker = u_ring.read_requests.size() > requests ? u_ring.tracker_of(u_ring.read_requests[requests].tag) : -1;
+    late = u_ring.delayed_packet;
+    check(tracker >= 0 && late != null, $sformatf("%s: no request taken with its answer held", what));
+    if (late == null) return;
+    late_reads(what, tracker, commits, window, first_remote, late, lost_line);
+    wait_until_quiet(8000, {what, ": after"});
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Restarts of the pair while a tracker awaits A
+  // --------------------------------------------------------------------------
+
+  // A's notice while a read waits on its answer (peer) or on its
+  // acknowledgement (store). Either way the read is answered with all ones
+  // and the error bit, with neither LINE_PENDING nor LOST_REQUEST. A's
+  // answers are held until released, delayed or parked.
+  task automatic late_restart_read(input string what, input logic [31:0] line, input bit unacknowledged,
+                                   output int tracker, output longint restart_time);
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] lost;
+    longint      answered;
+    int          requests;
+    int          waited;
+
+    wait_until_quiet(8000, {what, ": before"});
+    wait_peer_idle(PEER_A, what);
+    write_register(STATUS, 32'h7FF);
+    write_register(LOST_COUNT, 0);
+    requests = u_ring.read_requests.size();
+    if (unacknowledged) begin
+      u_ring.park_responses = 1;
+    end else begin
+      u_ring.delay_enable = 1;
+      u_ring.delay_address = line;
+      u_ring.delay_time = HELD;
+    end
+    u_ring.withhold_acks[2 * PEER_A] = unacknowledged;
+    restart_time = -1;
+    answered = -1;
+    fork
+      begin
+        u_host.read_word(late_address(LATE_A, line), value);
+        answered = $time;
+      end
+      begin
+        waited = 0;
+        while (u_ring.read_requests.size() == requests && waited < 1000) begin
+          cycles(1);
+          waited++;
+        end
+        cycles(unacknowledged ? 60 : 200);
+        restart_time = $time;
+        late_round = (late_round + 1) & 63;
+        u_ring.restart_node(PEER_A, late_round);
+      end
+    join
+    read_register(STATUS, status);
+    read_register(LOST_COUNT, lost);
+    tracker = u_ring.read_requests.size() > requests ? u_ring.tracker_of(u_ring.read_requests[requests].tag) : -1;
+    verdict(value == 32'hFFFF_FFFF && answered - restart_time < 4000 && !status[STATUS_LINE_PENDING] &&
+            !status[STATUS_LOST_REQUEST] && lost == 0,
+            $sformatf("%s: the read waiting on tracker %0d's request to A is answered %h %0d cycles after A's notice, with neither LINE_PENDING nor LOST_REQUEST (STATUS %h, LOST_COUNT %0d)",
+                      what, tracker, value, (answered - restart_time) / 10, status, lost));
+    waited = 0;
+    while (u_ring.restart_round[PEER_A] >= 0 && waited < 2000) begin
+      cycles(10);
+      waited += 10;
+    end
+    check(u_ring.restart_round[PEER_A] < 0, $sformatf("%s: A's notice not answered", what));
+  endtask
+
+  task automatic late_peer_restart_case();
+    ring_packet  late;
+    longint      restart_time;
+    int          tracker;
+
+    late_restart_read("peer restart", 32'h9400_0900, 0, tracker, restart_time);
+    late = u_ring.delayed_packet;
+    if (late == null || tracker < 0) return;
+    late_reads("peer restart", tracker, 2, LATE_B, 32'h9401_402C, late, 32'h9400_0900);
+    wait_until_quiet(8000, "peer restart: after");
+  endtask
+
+  // The request is still in retry store 0 at A's notice, so it leaves again
+  // renumbered from 0 and with TAG 15. A's answer to that is held until
+  // tracker 3 fills a line of A, because 3 is what TAG 15 leaves of a
+  // tracker index with its upper bits or with 12 trackers taken off.
+  task automatic late_store_restart_case();
+    logic [31:0] address;
+    logic [31:0] first;
+    logic [31:0] value;
+    logic [31:0] expected;
+    ring_packet  original;
+    ring_packet  tagless;
+    ring_packet  answer;
+    longint      restart_time;
+    int          tracker;
+    int          requests;
+    int          resent;
+    int          waited;
+    int          pending;
+    int          reads;
+    bit          met;
+
+    requests = u_ring.read_requests.size();
+    late_restart_read("retry store 0", 32'h9400_0A00, 1, tracker, restart_time);
+    original = u_ring.read_requests.size() > requests ? u_ring.read_requests[requests].answer : null;
+    resent = -1;
+    waited = 0;
+    while (resent < 0 && waited < 3000) begin
+      for (int index = requests; index < u_ring.read_requests.size(); index++) begin
+        if (u_ring.read_requests[index].address == 32'h9400_0A00 && u_ring.read_requests[index].start > restart_time) begin
+          resent = index;
+        end
+      end
+      cycles(10);
+      waited += 10;
+    end
+    tagless = resent >= 0 ? u_ring.read_requests[resent].answer : null;
+    verdict(resent >= 0 && u_ring.read_requests[resent].tag == 15 && u_ring.read_requests[resent].number == 0,
+            $sformatf("retry store 0: tracker %0d's request held across A's notice leaves again numbered %0d with TAG %0d",
+                      tracker, resent >= 0 ? u_ring.read_requests[resent].number : -1,
+                      resent >= 0 ? u_ring.read_requests[resent].tag : -1));
+
+    // Reads of A, each answer parked, until one takes tracker 3
+    met = 0;
+    reads = 0;
+    while (!met && reads < 2 * STREAMS && tagless != null) begin
+      address = late_address(LATE_A, 32'h9400_0C24 + 64 * reads);
+      requests = u_ring.read_requests.size();
+      fork
+        late_read(address, first, value, pending);
+        begin
+          waited = 0;
+          while (u_ring.read_requests.size() == requests && waited < 1000) begin
+            cycles(1);
+            waited++;
+          end
+          answer = u_ring.read_requests.size() > requests ? u_ring.read_requests[requests].answer : null;
+          met = answer != null && u_ring.tracker_of(u_ring.read_requests[requests].tag) == 3;
+          if (met) begin
+            u_ring.release_parked_packet(tagless);
+            waited = 0;
+            while (tagless.finished_time < 0 && waited < 1000) begin
+              cycles(10);
+              waited += 10;
+            end
+            cycles(100);
+          end
+          if (answer != null) u_ring.release_parked_packet(answer);
+        end
+      join
+      expected = u_reference.host_read(address);
+      reads++;
+      if (met) begin
+        verdict(first === expected && value === expected,
+                $sformatf("retry store 0: the answer to the TAG 15 request, arriving while tracker 3 fills line %h of A, reaches no tracker: read %h returns %h, not %h (answered %h, then %h after %0d pending)",
+                          32'h9400_0C00 + 64 * (reads - 1), 32'h9400_0C24 + 64 * (reads - 1), expected,
+                          u_ring.memory_read(PEER_A, 32'h9400_0A24), first, value, pending));
+      end else begin
+        check(value === expected, $sformatf("retry store 0: read %h returned %h, expected %h", address, value, expected));
+      end
+    end
+    verdict(met, $sformatf("retry store 0: tracker 3 made a request to A within %0d reads", reads));
+
+    // The answer to the first send, with OLD, changes nothing either
+    u_ring.park_responses = 0;
+    if (original != null) u_ring.release_parked_packet(original);
+    u_ring.release_parked();
+    wait_until_quiet(8000, "retry store 0: after");
+    for (int index = 0; index < STREAMS + 1; index++) begin
+      read_check(late_address(LATE_A, 32'h9400_0A00 + 64 * index), 1, "retry store 0: read after the restart");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset
+  // --------------------------------------------------------------------------
+
+  // A holds its answer to tracker t's request across a core reset of the
+  // node, and it arrives while t's second request since the reset is
+  // outstanding
+  task automatic late_core_reset_case();
+    logic [31:0] value;
+    ring_packet  late;
+    int          mark;
+    int          tracker;
+
+    wait_until_quiet(8000, "core reset: before");
+    mark = u_ring.read_requests.size();
+    u_ring.delay_enable = 1;
+    u_ring.delay_address = 32'h9400_0B00;
+    u_ring.delay_time = HELD;
+    u_host.read_word(late_address(LATE_A, 32'h9400_0B00), value);
+    tracker = u_ring.read_requests.size() > mark ? u_ring.tracker_of(u_ring.read_requests[mark].tag) : -1;
+    late = u_ring.delayed_packet;
+    check(value == 32'hFFFF_FFFF && tracker >= 0 && late != null,
+          $sformatf("core reset: read of A's held line returned %h through tracker %0d", value, tracker));
+    if (late == null) return;
+    wait_peer_idle(PEER_A, "core reset");
+    core_reset_cycle();
+    u_reference.core_reset();
+    wait_core_ready("core reset");
+    late_registers();
+    enable_node(0, "core reset");
+    late_reads("core reset", tracker, 2, LATE_B, 32'h9401_502C, late, 32'h9400_0B00);
+    wait_until_quiet(8000, "core reset: after");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // The node as responder
+  // --------------------------------------------------------------------------
+
+  // Next receive-queue entry, a read request, popped and not answered
+  task automatic pop_request(input string what, output queue_entry entry);
+    logic [31:0] count;
+    logic [31:0] header;
+    int          waited;
+
+    waited = 0;
+    read_register(RQ_COUNT, count);
+    while (count < 2 && waited < 100) begin
+      cycles(20);
+      waited++;
+      read_register(RQ_COUNT, count);
+    end
+    entry = new();
+    entry.command = -1;
+    if (count < 2) begin
+      check(0, $sformatf("%s: no read request in the receive queue", what));
+      return;
+    end
+    pop(header);
+    pop(entry.address);
+    entry.command = int'(header[31:28]);
+    entry.source = int'(header[21:16]);
+    entry.count = int'(header[13:12]);
+    entry.tag = int'(header[11:8]);
+    entry.epoch = int'(header[27:22]);
+    check(entry.command == READ_REQUEST && header[4:0] == 5'd1,
+          $sformatf("%s: receive-queue header %h is not a read request", what, header));
+  endtask
+
+  task automatic answer_request(input queue_entry entry, input int epoch);
+    write_register(RESP_HEADER, (epoch << 12) | (entry.tag << 8) | entry.source);
+    for (int index = 0; index < 16; index++) write_register(RESP_DATA, host_memory_read(entry.address + 4 * index));
+  endtask
+
+  // Responses that reached a node after a mark, with a tag, taken or dropped for OLD
+  function automatic int responses_with(input int mark, input int node, input int tag);
+    int count;
+    count = 0;
+    for (int index = mark; index < u_ring.responses.size(); index++) begin
+      if (u_ring.responses[index].node == node && u_ring.responses[index].tag == tag) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic int old_responses_with(input int mark, input int node, input int tag);
+    int count;
+    count = 0;
+    for (int index = mark; index < u_ring.old_responses.size(); index++) begin
+      if (u_ring.old_responses[index].node == node && u_ring.old_responses[index].tag == tag) count++;
+    end
+    return count;
+  endfunction
+
+  // A response that the node holds for A, unacknowledged, when A's notice
+  // arrives leaves again with OLD
+  task automatic late_held_response_case();
+    int taken;
+    int dropped;
+    int waited;
+
+    wait_until_quiet(8000, "held response: before");
+    wait_peer_idle(PEER_A, "held response");
+    taken = u_ring.responses.size();
+    dropped = u_ring.old_responses.size();
+    u_ring.withhold_acks[2 * PEER_A + 1] = 1;
+    u_ring.send_read_request(PEER_A, 32'h0009_1000, 0, 6);
+    waited = 0;
+    while (u_ring.responses.size() == taken && waited < 3000) begin
+      cycles(10);
+      waited += 10;
+      if (waited % 200 == 0) serve_queue();
+    end
+    waited = 0;
+    while (u_ring.held_count(PEER_A, 0) > 0 && waited < 1000) begin
+      cycles(10);
+      waited += 10;
+    end
+    check(u_ring.held_count(PEER_A, 0) == 0, "held response: A's request not acknowledged");
+    late_round = (late_round + 1) & 63;
+    u_ring.restart_node(PEER_A, late_round);
+    waited = 0;
+    while (u_ring.old_responses.size() == dropped && u_ring.responses.size() == taken + 1 && waited < 3000) begin
+      cycles(10);
+      waited += 10;
+    end
+    cycles(200);
+    verdict(responses_with(taken, PEER_A, 6) == 1 && u_ring.responses.size() == taken + 1 &&
+            old_responses_with(dropped, PEER_A, 6) >= 1,
+            $sformatf("held response: the node's answer TAG 6 to A left with OLD 0, and again with OLD 1 after A's notice (%0d sends with OLD 0, %0d with OLD 1)",
+                      responses_with(taken, PEER_A, 6), old_responses_with(dropped, PEER_A, 6)));
+    wait_until_quiet(8000, "held response: after");
+  endtask
+
+  // Every request epoch is 0 after rst_n, so an answer written with EPOCH 0,
+  // as the host software of earlier releases writes it, leaves with OLD 0
+  task automatic late_epoch_after_reset();
+    queue_entry entry_a;
+    queue_entry entry_b;
+    int         taken;
+    int         dropped;
+
+    taken = u_ring.responses.size();
+    dropped = u_ring.old_responses.size();
+    u_ring.send_read_request(PEER_A, 32'h0009_4000, 0, 10);
+    u_ring.send_read_request(PEER_B, 32'h0009_5000, 0, 11);
+    cycles(300);
+    pop_request("EPOCH after rst_n", entry_a);
+    pop_request("EPOCH after rst_n", entry_b);
+    verdict(entry_a.epoch == 0 && entry_b.epoch == 0 && epoch_of(PEER_A) == 0 && epoch_of(PEER_B) == 0,
+            $sformatf("EPOCH after rst_n: the entries of A and B carry EPOCH %0d and %0d, expected 0", entry_a.epoch,
+                      entry_b.epoch));
+    answer_request(entry_a, 0);
+    answer_request(entry_b, 0);
+    wait_until_quiet(8000, "EPOCH after rst_n");
+    verdict(responses_with(taken, PEER_A, 10) == 1 && responses_with(taken, PEER_B, 11) == 1 &&
+            u_ring.old_responses.size() == dropped,
+            $sformatf("EPOCH after rst_n: answers written with EPOCH 0 leave with OLD 0 (%0d of 2 with OLD 0, %0d with OLD 1)",
+                      responses_with(taken, PEER_A, 10) + responses_with(taken, PEER_B, 11),
+                      u_ring.old_responses.size() - dropped));
+  endtask
+
+  // EPOCH of the entries against the restarts seen, and answers written with
+  // the EPOCH of an entry from before a restart of the pair, or with the
+  // current one
+  task automatic late_epoch_case();
+    queue_entry  first_a;
+    queue_entry  second_a;
+    queue_entry  entry_b;
+    int          taken;
+    int          dropped;
+    int          waited;
+
+    wait_until_quiet(8000, "EPOCH: before");
+    serve_queue();
+    taken = u_ring.responses.size();
+    dropped = u_ring.old_responses.size();
+    u_ring.send_read_request(PEER_A, 32'h0009_2000, 0, 7);
+    u_ring.send_read_request(PEER_B, 32'h0009_3000, 0, 9);
+    cycles(300);
+    pop_request("EPOCH", first_a);
+    pop_request("EPOCH", entry_b);
+    verdict(first_a.source == PEER_A && first_a.epoch == epoch_of(PEER_A),
+            $sformatf("EPOCH: A's entry carries EPOCH %0d, A's pair having restarted %0d times since rst_n",
+                      first_a.epoch, epoch_of(PEER_A)));
+    verdict(entry_b.source == PEER_B && entry_b.epoch == epoch_of(PEER_B),
+            $sformatf("EPOCH: B's entry carries EPOCH %0d, B's pair having restarted %0d times since rst_n",
+                      entry_b.epoch, epoch_of(PEER_B)));
+    answer_request(entry_b, entry_b.epoch);
+    wait_peer_idle(PEER_A, "EPOCH");
+    late_round = (late_round + 1) & 63;
+    u_ring.restart_node(PEER_A, late_round);
+    waited = 0;
+    while (u_ring.restart_round[PEER_A] >= 0 && waited < 2000) begin
+      cycles(10);
+      waited += 10;
+    end
+    u_ring.send_read_request(PEER_A, 32'h0009_2040, 0, 8);
+    cycles(300);
+    pop_request("EPOCH", second_a);
+    verdict(second_a.epoch == ((first_a.epoch + 1) & 63) && second_a.epoch == epoch_of(PEER_A),
+            $sformatf("EPOCH: A's entry after A's notice carries EPOCH %0d, one above %0d", second_a.epoch,
+                      first_a.epoch));
+
+    // Old entry first, then the current one
+    answer_request(first_a, first_a.epoch);
+    answer_request(second_a, second_a.epoch);
+    wait_until_quiet(8000, "EPOCH: answers");
+    verdict(old_responses_with(dropped, PEER_A, 7) == 1 && responses_with(taken, PEER_A, 7) == 0,
+            $sformatf("EPOCH: the answer written with EPOCH %0d of A's entry from before A's notice left with OLD 1 (%0d with OLD 1, %0d with OLD 0)",
+                      first_a.epoch, old_responses_with(dropped, PEER_A, 7), responses_with(taken, PEER_A, 7)));
+    verdict(responses_with(taken, PEER_A, 8) == 1 && old_responses_with(dropped, PEER_A, 8) == 0 &&
+            responses_with(taken, PEER_B, 9) == 1 && old_responses_with(dropped, PEER_B, 9) == 0,
+            "EPOCH: the answers written with the current EPOCH of A and of B left with OLD 0");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run
+  // --------------------------------------------------------------------------
+
+  task automatic run_late_responses();
+    power_on();
+    late_registers();
+    enable_node(0, "late_responses");
+    $display("late_responses: %0d stream trackers", STREAMS);
+
+    late_epoch_after_reset();
+
+    // Each chip reset case starts from rst_n, so that the trackers and
+    // their tags are those of the case
+    late_chip_reset_case();
+    late_reset_assert();
+    late_reset_release("before the reset in mid-traffic");
+    late_receive_path_case();
+    late_line_arrived_case();
+
+    late_loss_case("loss report", LATE_B, 2, 32'h9400_0780, 32'h9401_102C);
+    late_loss_case("loss report, next request to A", LATE_A, 1, 32'h9400_0800, 32'h9400_202C);
+    u_ring.release_14[PEER_A] = 1;
+    late_loss_case("loss report, A of release 1.4", LATE_B, 2, 32'h9400_0880, 32'h9401_302C);
+    u_ring.release_14[PEER_A] = 0;
+    late_peer_restart_case();
+    late_store_restart_case();
+    late_core_reset_case();
+    late_held_response_case();
+    late_epoch_case();
+    wait_until_quiet(8000, "late_responses drain");
+    expect_register(RQ_COUNT, 0, 32'hFFFF_FFFF, "late_responses RQ_COUNT");
+  endtask
+
   // Each run in its own process keeps the generated code of one run apart
   bit finished;
 
@@ -5688,8 +6568,11 @@ module tringa_tb;
     finished = 1;
   end
 
+  // The late-response cases start from rst_n, so they follow the chip
+  // reset run; +test=late_responses runs them alone
   initial if (test == "reset_chip") begin
     run_reset_chip();
+    run_late_responses();
     finished = 1;
   end
 
@@ -5723,11 +6606,16 @@ module tringa_tb;
     finished = 1;
   end
 
+  initial if (test == "late_responses") begin
+    run_late_responses();
+    finished = 1;
+  end
+
   initial begin
     int total;
     #1;
     if (!(test inside {"workload", "bist", "bist_abort", "reset_core", "reset_rin", "reset_chip", "ordering",
-                       "polling", "errors", "bypass", "fairness", "receive"})) begin
+                       "polling", "errors", "bypass", "fairness", "receive", "late_responses"})) begin
       check(0, $sformatf("unknown test %s", test));
       finished = 1;
     end

@@ -71,6 +71,8 @@ module tringa_tb_host (
   int          phase_limit;
   longint      transfers;
   int          longest_wait;
+  int          core_resets;      // writes that set RESET_CTRL.CORE
+  bit          core_held;        // RESET_CTRL.CORE as last written
 
   logic        drive;
   logic [31:0] drive_value;
@@ -87,6 +89,8 @@ module tringa_tb_host (
     phase_limit = 66;
     transfers = 0;
     longest_wait = 0;
+    core_resets = 0;
+    core_held = 0;
     drive = 0;
     drive_value = 0;
     phase = 0;
@@ -154,6 +158,10 @@ module tringa_tb_host (
 
       if (!lb_ready_n) begin
         if (!current.write) current.data[phase] = lb_ad;
+        if (current.write && current.address + 4 * phase == (REGISTER_WINDOW | RESET_CTRL)) begin
+          if (current.data[phase][0] && !core_held) core_resets++;
+          core_held = current.data[phase][0];
+        end
         if (waited > longest_wait) longest_wait = waited;
         current.wait_cycles += waited;
         phase++;

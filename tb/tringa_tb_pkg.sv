@@ -193,12 +193,16 @@ package tringa_tb_pkg;
     bit          held;            // in the retry list
     bit          queued;          // waiting in the resend list
     bit          start_of_data;   // counted as a data packet
+    int          epoch;           // responder's request epoch of the request a response answers, -1 none
+    longint      finished_time;   // last symbol of the latest send driven on rin, in ns
 
     function new();
       number = -1;
       sends = 0;
       held = 0;
       queued = 0;
+      epoch = -1;
+      finished_time = -1;
     endfunction
 
     function int command();
@@ -290,6 +294,10 @@ package tringa_tb_pkg;
 
     function int response_line();
       return int'(symbols[2][1:0]);
+    endfunction
+
+    function bit response_old();
+      return symbols[2][15];
     endfunction
 
     function logic [63:0] byte_mask();

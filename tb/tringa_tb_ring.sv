@@ -2,7 +2,9 @@
 // tringa_tb_ring.sv  Far side of a two-node ring for the testbench
 // ============================================================================
 
-module tringa_tb_ring (
+module tringa_tb_ring #(
+  parameter int STREAMS = 4
+) (
   input  logic        rin_clk,
   output logic [15:0] rin_data,
   output logic        rin_flag,
@@ -38,6 +40,7 @@ module tringa_tb_ring (
     int          node;
     int          tag;
     int          line;
+    bit          old;
     logic [31:0] data[16];
     longint      arrival;
   endclass
@@ -47,6 +50,8 @@ module tringa_tb_ring (
     logic [31:0] address;
     int          count;
     int          tag;
+    int          number;
+    longint      start;           // S0 on rout, in ns
     longint      arrival;
     ring_packet  answer;          // response of its first line
   endclass
@@ -82,7 +87,9 @@ module tringa_tb_ring (
   logic [31:0] delay_address;
   int     delay_time;
   int     release_tracker;        // release the delayed response at a request from this tracker, -1 never
-  logic [15:0] release_page;      // remote page of that request
+  int     release_commits;        // at this request of the tracker since the release was armed
+  int     release_seen;
+  int     release_answer_delay;   // cycles before the releasing request is answered, 0 as any other
   bit     measure_latency;
   bit     dut_takes;              // node under test is enabled and takes its packets
   bit     passing_loss_allowed;   // passing packets may be lost (resets, BIST)
@@ -98,6 +105,16 @@ module tringa_tb_ring (
   bit     park_responses;         // responses wait until released, in the order released
   int     restart_round[64];      // round of this side's own notice to the node under test, -1 none
   longint resync_received_time[64];
+  longint redelivery_time[64];    // resent responses to the node under test wait until this cycle
+
+  // Release 1.5 peers. Each keeps a request epoch of the node under test,
+  // advanced at every restart of the pair, marks OLD on every response that
+  // answers a request from before the latest restart, and as a requester
+  // drops a response with OLD set. A peer of release 1.4 marks nothing and
+  // takes every response.
+  bit     release_14[64];
+  int     epoch[64];
+  int     dut_resyncs[64];        // reset notices that the node under test answered
 
   // One-shot faults
   bit     corrupt_next_response;
@@ -149,6 +166,7 @@ module tringa_tb_ring (
 
   write_record    writes[$];
   response_record responses[$];
+  response_record old_responses[$];   // dropped for OLD
   request_record  read_requests[$];
 
   // ==========================================================================
@@ -205,6 +223,7 @@ module tringa_tb_ring (
   logic [31:0] link_address[$];   // line of a request, else 0
   ring_packet delayed_packet;
   int     release_request_tag;    // tag of the request that released the delayed response
+  request_record release_request;
 
   // GO bit seen in the idles from the node under test
   int     go_low_idles;
@@ -243,8 +262,11 @@ module tringa_tb_ring (
     delay_address = 0;
     delay_time = 0;
     release_tracker = -1;
-    release_page = 0;
+    release_commits = 1;
+    release_seen = 0;
+    release_answer_delay = 0;
     release_request_tag = -1;
+    release_request = null;
     measure_latency = 0;
     corrupt_next_response = 0;
     corrupted_number = -1;
@@ -283,6 +305,10 @@ module tringa_tb_ring (
       first_request_number[node] = -1;
       restart_round[node] = -1;
       resync_received_time[node] = -1;
+      redelivery_time[node] = 0;
+      release_14[node] = 0;
+      epoch[node] = 0;
+      dut_resyncs[node] = 0;
     end
     park_responses = 0;
     serves[FAR_NODE] = 1;
@@ -480,6 +506,7 @@ module tringa_tb_ring (
       if (echo_list[position].node != node) kept.push_back(echo_list[position]);
     end
     echo_list = kept;
+    epoch[node] = (epoch[node] + 1) & 63;
     notice_number[node] = number;
     first_request_number[node] = -1;
     if (stale_next_resync) begin
@@ -509,6 +536,25 @@ module tringa_tb_ring (
   function automatic void release_delayed(longint at_cycle);
     if (delayed_packet != null) delayed_packet.created_time = at_cycle;
     delayed_packet = null;
+  endfunction
+
+  // Tracker of a request tag: TAG [2] was a request generation in releases
+  // 1.1 to 1.4 with four trackers, and TAG 15 names no tracker
+  function automatic int tracker_of(int tag);
+    if (tag == 15) return -1;
+    if (STREAMS <= 4) return tag & 3;
+    return tag;
+  endfunction
+
+  // The delayed response leaves when a given request of a tracker arrives,
+  // counted from now, ahead of that request's own answer
+  function automatic void arm_release(int tracker, int commits, int answer_delay);
+    release_tracker = tracker;
+    release_commits = commits;
+    release_seen = 0;
+    release_answer_delay = answer_delay;
+    release_request = null;
+    release_request_tag = -1;
   endfunction
 
   localparam longint PARKED = 64'h7FFF_FFFF_FFFF;
@@ -547,6 +593,7 @@ module tringa_tb_ring (
       resend_point[index] = 0;
       withhold_acks[index] = 0;
     end
+    epoch[node] = (epoch[node] + 1) & 63;
     restart_round[node] = round;
     packet = echo(LOCAL_NODE, node, RESET_NOTICE, round);
     packet.node = node;
@@ -611,26 +658,35 @@ module tringa_tb_ring (
         writes.push_back(record);
       end
       READ_REQUEST: begin
+        int turnaround;
         request = new();
         request.node = node;
         request.address = packet.address();
         request.count = packet.request_count();
         request.tag = packet.request_tag();
+        request.number = packet.sequence_number();
+        request.start = packet.sent_time;
         request.arrival = $time;
         read_requests.push_back(request);
 
         // The tracker's late response goes ahead of this request's own
-        if (release_tracker >= 0 && delayed_packet != null && request.tag[1:0] == release_tracker[1:0] &&
-            request.address[31:16] == release_page) begin
-          release_request_tag = request.tag;
-          release_tracker = -1;
-          release_delayed(now());
+        turnaround = response_turnaround;
+        if (release_tracker >= 0 && delayed_packet != null && tracker_of(request.tag) == release_tracker) begin
+          release_seen++;
+          if (release_seen >= release_commits) begin
+            release_request_tag = request.tag;
+            release_request = request;
+            release_tracker = -1;
+            release_delayed(now());
+            if (release_answer_delay > 0) turnaround = release_answer_delay;
+          end
         end
         for (int line = 0; line <= request.count; line++) begin
           for (int word = 0; word < 16; word++) begin
             line_data[word] = memory_read(node, request.address + 64 * line + 4 * word);
           end
           response = read_response(LOCAL_NODE, node, request.tag, line, line_data);
+          response.epoch = epoch[node];
           if (line == 0) request.answer = response;
           if (park_responses) begin
             queue_new(response, node, PARKED);
@@ -640,7 +696,7 @@ module tringa_tb_ring (
             delayed_packet = response;
             delay_enable = 0;
           end else begin
-            queue_new(response, node, now() + response_turnaround);
+            queue_new(response, node, now() + turnaround);
           end
         end
       end
@@ -649,9 +705,12 @@ module tringa_tb_ring (
         answer.node = node;
         answer.tag = packet.response_tag();
         answer.line = packet.response_line();
+        answer.old = packet.response_old();
         answer.arrival = $time;
         for (int word = 0; word < 16; word++) answer.data[word] = packet.data_word(word);
-        responses.push_back(answer);
+        if (packet.symbols[2][14:6] != 9'd0) fail($sformatf("response T symbol %h with bits 14:6 set", packet.symbols[2]));
+        if (answer.old && !release_14[node]) old_responses.push_back(answer);
+        else responses.push_back(answer);
       end
       default: ;
     endcase
@@ -753,6 +812,7 @@ module tringa_tb_ring (
         retry_from(node, command - ECHO_RETRY0, packet.sequence_number());
       end
       ECHO_RESYNC: begin
+        dut_resyncs[node]++;
         if (restart_round[node] < 0 || packet.sequence_number() != restart_round[node]) begin
           fail($sformatf("%s answers no reset notice from this side", packet.describe()));
         end else begin
@@ -916,6 +976,9 @@ module tringa_tb_ring (
       link_number.push_back(packet.sequence_number());
       link_address.push_back(is_request(command) ? packet.address() : 32'h0);
       if (resend_watch) resend_compare(packet, start_time);
+
+      // A packet from the node under test keeps its start on rout
+      packet.sent_time = start_time;
       served_packet(packet);
     end else if (target == LOCAL_NODE && dut_takes) begin
       fail($sformatf("packet addressed to the node under test came out of it: %s", packet.describe()));
@@ -987,6 +1050,7 @@ module tringa_tb_ring (
   // ==========================================================================
 
   logic [15:0] transmit_symbols[$];
+  ring_packet  transmit_packet;
   int          transmit_index;
   int          idles_due;
   int          packets_sent;
@@ -1080,7 +1144,8 @@ module tringa_tb_ring (
     while (resend_list.size() > 0 && !resend_list[0].held) void'(resend_list.pop_front());
     if (resend_list.size() > 0) begin
       packet = resend_list[0];
-      if (not_before[pair(packet.node, packet.packet_class)] <= now()) begin
+      if (not_before[pair(packet.node, packet.packet_class)] <= now() &&
+          (packet.packet_class == 0 || redelivery_time[packet.node] <= now())) begin
         void'(resend_list.pop_front());
         packet.queued = 0;
         return packet;
@@ -1133,9 +1198,16 @@ module tringa_tb_ring (
         if (packet.sends > 1) resent_since_ack[index] = 1;
         packet.sent_time = now();
         piggyback(packet);
+
+        // The mark stays once set, as the epoch only advances
+        if (command == READ_RESPONSE && !release_14[packet.node] && packet.epoch >= 0 &&
+            packet.epoch != epoch[packet.node]) begin
+          packet.symbols[2][15] = 1'b1;
+        end
       end
     end
     packet.sealed(transmit_symbols);
+    transmit_packet = packet;
 
     // Faults
     if (command == READ_RESPONSE && packet.sends == 1 && lose_next_response) begin
@@ -1207,6 +1279,7 @@ module tringa_tb_ring (
         rin_data = transmit_symbols[transmit_index];
         transmit_index++;
         if (transmit_index == transmit_symbols.size()) begin
+          if (transmit_packet != null) transmit_packet.finished_time = $time;
           idles_due = gap_idles;
           if (extra_idle_period > 0 && packets_sent % extra_idle_period == 0) idles_due++;
         end
@@ -1367,6 +1440,17 @@ module tringa_tb_ring (
     if (parked.size() == 0) return;
     packet = parked.pop_front();
     packet.created_time = now();
+  endfunction
+
+  // One parked response leaves now, whatever its place
+  function automatic void release_parked_packet(ring_packet packet);
+    foreach (parked[index]) begin
+      if (parked[index] == packet) begin
+        packet.created_time = now();
+        parked.delete(index);
+        return;
+      end
+    end
   endfunction
 
   // Packet as built, with a good CRC and outside the numbering of any pair
