@@ -199,8 +199,9 @@ Table 1.1 Findings
      - serious
      - A discard flag replaces the generation bit, and the slot is reused
        only after its response or its loss. A late response after a loss
-       report was left as a known weakness of release 1.0 and is closed in
-       release 1.1 (table 2.1, F8).
+       report was left as a known weakness of release 1.0, narrowed in
+       release 1.1 (table 2.1, F8) and mended in release 1.5 (table 7.1,
+       P29).
      - ``+test=ordering``: two writes during a delayed fill
    * - R2-6
      - The ring output budget of 4.5 ns lets data leave 5.2 ns after the
@@ -318,8 +319,8 @@ Table 2.1 Findings after freeze
      - Release 1.1 gives each tracker a one-bit request generation, inverted
        at every commit and sent in TAG [2]. The end of a response whose
        generation differs is dropped, a loss report ignores TAG [2], and
-       only ``rst_n`` clears the generations. The residue is stated in the
-       specification, section 2.4.
+       only ``rst_n`` clears the generations. Release 1.5 replaces the
+       generation (table 7.1, P29).
      - ``+test=errors``, step late_response_after_loss;
        ``+test=reset_core``, step redelivery_after_core_reset. Both fail on
        the 1.0 RTL and pass on the patched RTL
@@ -479,8 +480,8 @@ Table 3.1 Findings on the release 1.1 plan
        notice, and a generation that is reset with the core matches them to
        new requests.
      - serious
-     - Only the chip reset clears the generations. The residue is stated in
-       the specification, section 2.4.
+     - Only the chip reset clears the generations. Release 1.5 replaces
+       them (table 7.1, P29).
      - ``+test=reset_core``, step redelivery_after_core_reset
    * - E5
      - The spare check requires every spare input on a tie cell, so it fails
@@ -758,3 +759,56 @@ Table 6.1 Findings at the ports after release 1.3
        implied by a retry or busy echo, the drop at the retry limit) is
        covered.
      - ``+test=errors``, slot_refilled_during_resend
+
+7 Findings at the ports after release 1.4
+=========================================
+
+Release 1.4 was driven at its ports against the chip interface and the
+specification in the same way as the earlier releases. Table 7.1 lists what
+failed, with the repair of release 1.5 and the bench run that covers it.
+
+Table 7.1 Findings at the ports after release 1.4
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Tag
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P29
+     - A late read response completed the slot of a later request of the
+       same tracker, because the read engine matched a response by TAG
+       alone, without its SOURCE, and TAG held one generation bit at
+       ``STREAMS`` = 4 and none above. A host read then returned a word of
+       another line, and STATUS.LINE_ARRIVED could be set by it. After a
+       loss report of a request to node 7 and eight one-line reads of node
+       30, the read of 0x940118ac returned word 11 of node 7's line
+       0x94000780 instead of node 30's line 0x94011880. After a chip reset
+       a response that a peer held was taken by the first request of its
+       tracker, at ``STREAMS`` = 4 and 12, and a response that node 49
+       delivered again set LINE_ARRIVED for a line that node 36 had not
+       sent.
+     - serious
+     - The tag is the tracker index, and TAG 15 names no tracker. A
+       response is taken only with OLD = 0 and from the node of its
+       tracker's request. Every pair restart ends the tracker requests to
+       that node that have entered retry store 0, and held read requests
+       are sent again with TAG 15. Each node keeps a 6-bit request epoch
+       for every source node, advanced at every pair restart and core
+       reset and cleared by ``rst_n`` alone. The receive-queue entry
+       carries it and the host writes it back in RESP_HEADER. A response
+       with another epoch at its commit, or held at a restart, is sent
+       with OLD = 1 (specification, sections 2.4 and 3.3).
+     - The late-response steps of the reset_chip run (also alone as
+       ``+test=late_responses``): a late answer after a loss report, with
+       the next request to another node, to the same node and to a peer of
+       release 1.4, a response held across a chip reset, one still in the
+       receive path at the commit, a response delivered again by a third
+       node (LINE_ARRIVED), a peer restart, a core reset, and the
+       responder's OLD, TAG 15 and EPOCH. ``make late-responses-12`` runs
+       them with 12 trackers, and ``make late-responses-bad`` sees them
+       fail on a read engine that takes OLD responses. They fail on the
+       1.4 RTL at 4 and 12 trackers (run R24).

@@ -333,16 +333,24 @@ The host serves the requests of other nodes from the receive queue. On
 RQ_NONEMPTY it reads RQ_COUNT, then pops the header from RQ_DATA and the
 LENGTH words that follow, and applies each entry in queue order. A write
 changes the enabled bytes of its line. A read request is answered with
-COUNT + 1 responses, each made of one RESP_HEADER write with the request's
-source and tag and the line index, and sixteen RESP_DATA writes. The queue
-must be drained steadily, because a full queue makes other nodes back off.
+COUNT + 1 responses, each made of one RESP_HEADER write and sixteen
+RESP_DATA writes. The header carries the line index and, copied unchanged
+from the entry, the request's SOURCE as TARGET, its TAG and its EPOCH. A
+response with another epoch leaves marked old, and its requester drops it
+(chip interface, section 6.2). After a chip reset the host answers no read
+request that it popped before the reset, because the reset clears the
+epochs and such an answer could pass as current. The queue must be drained
+steadily, because a full queue makes other nodes back off.
 
 A remote read that returns all ones may be a real value or a read answered
 pending. STATUS.LINE_PENDING tells them apart, and repeating the read returns
 the line once it has arrived. STATUS.LINE_ARRIVED, enabled in INT_ENABLE,
 tells the host when to repeat it, and the host then repeats every read that
-was answered pending. A host that polls a remote flag simply reads
-it again, and each read after the first fetches the line afresh.
+was answered pending. The line never arrives when a restart of the pair with
+its node ends the request, so the host also repeats those reads when
+STATUS.LOST_REQUEST or STATUS.PEER_RESET is set. A host that polls a remote
+flag simply reads it again, and each read after the first fetches the line
+afresh.
 
 A single remote write is posted. To know that it has been delivered, read
 back a word of the same line, which is fetched only after the write has left.
@@ -628,15 +636,19 @@ IOVDD, IOVSS and the pads' own current. Scan capture has no test patterns
 The specification also lists known weaknesses of the ring protocol. The echo
 generator can drop a due acknowledgement behind a full echo queue (section
 3.2). A waiting busy probe can delay retries to other targets (section 3.3).
-A late response to a request that was reported lost, or one delivered again
-after a core reset, is dropped by the request generation, except when the
-tracker has committed an even number of requests (two or more) while the
-response was on the ring, or when a peer holds the response across a chip
-reset of this node (section 2.4). Release 1.3 adds two rows of table 9.1:
-the hold of a STRICT read request behind a packet marked sent to another
-target, and the loss report of a marked-sent packet that is dropped at the
-retry limit (section 3.3). Release 1.4 adds its last row, the hold of a
-retry-store slot while the transmitter reads it (section 2.6).
+A late read response, after a loss report, a restart of the pair or a
+reset of either node, is dropped because its responder marks it with OLD or
+because it comes from another node than the tracker's current request. It
+is still taken in three cases (section 2.4). The request epoch that marks it
+has 6 bits, so a response passes when the epoch has advanced by a multiple
+of 64 since its request. A chip reset clears the epochs, so an answer to a
+request that the host popped before a chip reset can pass. A peer of an
+earlier release never sets OLD, so its late answer is taken when the
+tracker's current request goes to the same peer. Release 1.3 adds two
+rows of table 9.1: the hold of a STRICT read request behind a packet marked
+sent to another target, and the loss report of a marked-sent packet that is
+dropped at the retry limit (section 3.3). Release 1.4 adds its last row, the
+hold of a retry-store slot while the transmitter reads it (section 2.6).
 
 10 Release history
 ==================
@@ -681,7 +693,7 @@ Item                        Release 1.0                                   Releas
 ==========================  ============================================  ============================================
 stale line after a loss     a late or redelivered response fills the      request generation in TAG [2], and the end
 report or a core reset      next request's slot with the old line         of a stale response is dropped
-                                                                          (specification, section 2.4)
+                                                                          (design review, table 2.1, F8)
 ``tms``, ``tdi``            input delay 20 ns against ``tck``             input delay 48.0 to 52.0 ns, changed at the
                                                                           falling edge (chip interface, section 11.4)
 ``scan_en``                 constant in every mode                        free in capture, input delay 18.0 to 22.0 ns

@@ -8,7 +8,7 @@ window and the register window. The test interface (TAP, scan and test mode)
 shares pads with the local bus. This document gives what can be seen at the
 pins and in the registers. The units behind them, the protocol rules and the
 timing budgets are in the Tringa-SMA specification. The document describes
-release 1.1 and notes where release 1.0 differs.
+release 1.5 and notes where earlier releases differ.
 
 1 Pins
 ======
@@ -252,7 +252,7 @@ Offset           Name             Access      Reset       Fields
 0x14C            LINK_DOWN_COUNT  RO, WC      0           link-down events
 0x150            RQ_COUNT         RO          0           committed words in the receive queue
 0x154            RQ_DATA          RO, pop     --          next receive-queue word (section 6.1)
-0x160            RESP_HEADER      WO          --          TARGET [5:0], TAG [11:8], LINE [7:6]
+0x160            RESP_HEADER      WO          --          TARGET [5:0], LINE [7:6], TAG [11:8], EPOCH [17:12]
 0x164            RESP_DATA        WO          --          response data word (section 6.2)
 0x170            LOST_INFO        RO          0           NODE [5:0], CLASS [8] of the last lost packet
 0x10000-0x10FFC  TABLE[i]         RW          --          translation entry i = offset[11:2]
@@ -387,7 +387,13 @@ record of one line, which is requested once a tracker and the request
 engine are free. While the record is taken, a further such read is answered
 pending and its line is not fetched, so the host repeats every read
 answered pending when LINE_ARRIVED is set. A read of a line whose read request is reported lost is answered
-with all ones, STATUS.LOST_REQUEST is set and LINE_PENDING is not.
+with all ones, STATUS.LOST_REQUEST is set and LINE_PENDING is not. A read
+whose request is ended by a restart of the pair with its node (specification,
+section 2.4) is answered with all ones as well, with neither LINE_PENDING nor
+LOST_REQUEST set by it. A line that a read answered pending waited for does
+not arrive once its request has been ended in this way. Such a restart
+follows a loss report or a reset notice from that node, which sets
+STATUS.LOST_REQUEST or STATUS.PEER_RESET.
 
 A read that misses is answered about READ_WAIT + 32 core cycles after its
 data phase starts, counting the clock crossings and the decoder pipeline.
@@ -425,8 +431,8 @@ Table 6.1 Receive-queue entry
 ======  ==========================================================
 Word    Contents
 ======  ==========================================================
-0       header: CMD [31:28], SOURCE [21:16], COUNT [13:12],
-        TAG [11:8], LENGTH [4:0], other bits 0
+0       header: CMD [31:28], EPOCH [27:22], SOURCE [21:16],
+        COUNT [13:12], TAG [11:8], LENGTH [4:0], other bits 0
 1       remote byte address, bits 5:0 zero
 2, 3    masked write only: byte mask [31:0], [63:32]
 rest    write only: 16 data words
@@ -434,15 +440,19 @@ rest    write only: 16 data words
 
 CMD is the packet command (table 7.2). LENGTH is the number of words that
 follow the header: 1 for a read request, 17 for a line write and 19 for a
-masked write. COUNT and TAG are 0 except in a read request, where COUNT is
-the number of lines less one and TAG identifies the request at its
-requester. Data word k holds bytes 4k to 4k+3 of the line, little endian.
-Bit i of the byte mask enables byte i of the line.
+masked write. COUNT, TAG and EPOCH are 0 except in a read request, where
+COUNT is the number of lines less one, TAG identifies the request at its
+requester and EPOCH is the request epoch of the source when the request was
+taken (specification, section 2.4). Data word k holds bytes 4k to 4k+3 of
+the line, little endian. Bit i of the byte mask enables byte i of the line.
 
-In a read request from this chip TAG [1:0] is the stream tracker, TAG [2]
-the tracker's request generation and TAG [3] is 0 (specification, section
-2.4). Release 1.0 sends TAG [2] as 0. A responder returns TAG unchanged in
-every response to the request, whatever its value.
+In a read request from this chip TAG is the index of the stream tracker that
+made it, so TAG [3:2] is 0 with ``STREAMS`` at 4 or fewer. A request that
+retry store 0 holds at a restart of the pair with its target carries TAG 15
+in every later send, and TAG 15 names no tracker (specification, section
+2.4). Releases 1.1 to 1.4 send a
+request generation in TAG [2]. A responder returns TAG unchanged in every
+response to the request, whatever its value.
 
 The host must apply writes and answer read requests in queue order, so that
 a read request sees every write that arrived before it from the same node.
@@ -465,6 +475,7 @@ Bits   Field   Value
 5:0    TARGET  SOURCE of the read request
 7:6    LINE    line index within the request, 0 to COUNT
 11:8   TAG     TAG of the read request
+17:12  EPOCH   EPOCH of the read request's entry
 =====  ======  =================================================
 
 Line i of a request is at its address + 64 * i. The second RESP_DATA write
@@ -472,6 +483,14 @@ waits in the command queue until a response slot is free, which is at most
 until an earlier response is acknowledged or reported lost. A
 response to a node that is not in step is dropped and reported lost
 (specification, section 3.3).
+
+The host must write back the EPOCH of the request's entry unchanged. A
+response whose EPOCH differs from the current request epoch of its TARGET
+when the sixteenth RESP_DATA write commits it is sent with OLD = 1 (table
+7.4), and a requester of release 1.5 drops it. Host software of earlier
+releases writes 0 in these bits, so its responses carry OLD = 1 whenever the
+epoch of their TARGET is not 0, as it is after the first restart of the pair
+or core reset of this node.
 
 7 Ring link
 ===========
@@ -568,12 +587,18 @@ Symbol  Contents
 ======  ==========================================================
 AH      remote byte address [31:16]
 AL      remote byte address [15:0], bits 5:0 zero
-AR      {address [15:6], COUNT [1:0], TAG [3:0]}; COUNT is lines - 1
-T       {10'b0, TAG [3:0], LINE [1:0]}
+AR      {address [15:6], COUNT [1:0], TAG [3:0]}. COUNT is lines - 1.
+        TAG is the tracker, or 15 in a request sent again after a
+        restart of the pair with its target.
+T       {OLD, 9'b0, TAG [3:0], LINE [1:0]}
 M0..M3  byte mask [15:0], [31:16], [47:32], [63:48]
 D2k     data word k [15:0]
 D2k+1   data word k [31:16]
 ======  ==========================================================
+
+OLD is 1 in a response that answers a request from before a restart of the
+pair, and the requester then drops the response (specification, sections
+2.4 and 3.3). A node of an earlier release sends OLD as 0 and ignores it.
 
 7.4 CRC
 -------
@@ -665,7 +690,8 @@ CORE               Writing 0 to RESET_CTRL.CORE releases the core. Both
                    executed and no answer from before it is returned. The
                    first data phase after CORE_IN_RESET reads 0 is executed
                    normally. Every unacknowledged packet, gather slot, held
-                   line and receive-queue word is lost. The node sends reset
+                   line and receive-queue word is lost. The request epoch
+                   of every node advances by one. The node sends reset
                    notices once ENABLE is set again.
 RIN                Writing 0 to RESET_CTRL.RIN releases the ring input. The
                    elastic buffer restarts at a fill of 6 and discards every
@@ -758,16 +784,21 @@ Table 9.1 Outcomes
      - Responses use their own retry store and never wait behind requests.
        The order between the classes is free.
    * - Late response to a read request reported lost, or delivered again
-       after a core reset
-     - If the tracker has issued its next request, the late response may
-       write its words into that request's line slot, but its end is
-       dropped, because its TAG [2] differs from the tracker's generation.
-       The awaited response writes every word again before its own end, so
-       reads of the new line return the new line's data. The late response
-       is still taken if the tracker has committed an even number of
-       requests (two or more) since the one that it answers (specification,
-       section 2.4). In release 1.0 it fills the slot, and reads of the new
-       line can return the old line's data.
+       after a restart of the pair or a reset of either node
+     - The requester has ended the request, at the pair restart that
+       follows every loss report and every reset notice that it takes, or by
+       clearing its trackers at its own reset. The late response arrives
+       with OLD = 1, or from another node than the tracker's current
+       request, and is dropped. It writes no word, makes no line ready and
+       does not set LINE_ARRIVED, and a read of the tracker's new line
+       returns the new line's data. The cases in which a late response is
+       still taken are given in the specification, section 2.4.
+   * - Tracker request and a restart of the pair with its target
+     - A request that has entered retry store 0 is ended, and a read
+       waiting on it is answered with all ones. A held copy is sent again
+       with TAG 15. A request that the tracker has committed but retry
+       store 0 has not yet taken is not ended and leaves after the restart
+       with the tracker's TAG.
 
 10 Response and acknowledgement timers
 ======================================

@@ -386,14 +386,13 @@ specification, section 3, or listed in section 7 where it is still open.
 7 Open points
 =============
 
-* A tracker slot is reused once its request is reported lost, and a
-  response to that request can still arrive, because a loss report does not
-  prove that the request was lost. In release 1.0 it then fills the new
-  request's slot. Release 1.1 carries a one-bit request generation in TAG
-  bit 2 and drops the end of a response of the other generation
-  (specification, section 2.4). Neither model has tags with a generation,
-  so neither checks the fix or its residue. The testbench covers both in
-  the runs errors and reset_core.
+* A tracker slot is reused once its request is reported lost or ended by a
+  pair restart, and a response to that request can still arrive, because a
+  loss report does not prove that the request was lost. The responder marks
+  such a response with OLD and the requester checks its SOURCE
+  (specification, section 2.4). Neither model has tags, epochs or the OLD
+  bit, so neither checks these rules. The testbench covers them in the
+  errors, reset_core and reset_chip runs.
 * The specification's retry-echo rule (no new resend while one is queued or
   running), the acknowledgement carried by retry and busy echoes, and the
   duplicate that draws no echo of its own are not in the message model.

@@ -126,11 +126,11 @@ holds or awaits that line, no request is made and the read is served from
 that slot (a prefetch then ends its stream). A request stays inside one
 aligned group of ``SLOTS`` lines, and a prefetch never crosses a 64 KB page
 of the remote node. Each tracker has at most one request outstanding, and
-the request carries a tag that names the tracker and its request generation
-(below). Line slots carry a discard flag. A host write to a pending line
+the request carries the tracker's index as its tag (below). Line slots carry
+a discard flag. A host write to a pending line
 sets the flag, and the response for it is dropped on arrival. A slot is
 reused only after its response has arrived or its request has been reported
-lost.
+lost or ended by a pair restart (below).
 
 In a window without PREFETCH or with STRICT a request fetches one line, which
 is discarded after the read that asked for it has been answered. A read that
@@ -143,44 +143,57 @@ has no request outstanding, behind a waiting demand and ahead of
 prefetches. A core reset clears it. A read whose request is reported lost
 is answered with all ones and the error bit, not as pending.
 
+The read request carries TAG = tracker index (chip interface, section 6.1),
+so TAG [3:2] is 0 with ``STREAMS`` at 4 or fewer. TAG 15 names no tracker,
+because ``STREAMS`` is at most 12. A response is taken by tracker TAG only if
+TAG is below ``STREAMS``, its OLD bit (chip interface, table 7.4) is 0, its
+SOURCE is the node of the tracker's request and the line slot that LINE
+names is filling. Any other response writes none of its words, and its end
+makes no slot ready and does not set STATUS.LINE_ARRIVED. The packet itself
+is accepted and acknowledged by the sequence rules as any other (section
+3.1). A loss report names the tracker by TAG, and a loss report of tag 15
+ends no tracker.
+
 Note that a loss report does not prove that the request was lost (section
-3.3). A late response to a request reported lost can still arrive after the
-tracker's next request has been issued, and it would then fill that
-request's slot with the old line. A core reset has the same hazard, because
-the peers renumber and deliver again the responses that they still hold
-(section 3.4).
+3.3), and a peer can still answer a request that this node has given up. A
+pair restart with node x is a restart of x at a retry limit (section 3.3) or
+a reset notice from x that this node takes (section 3.4). A core or chip
+reset of this node clears every tracker. At every pair restart with x, every
+tracker request to x that has entered retry store 0 is ended as if it were
+reported lost. Its filling slots are emptied, and a read waiting on it is
+answered with all ones and the error bit. LOST_COUNT and
+STATUS.LOST_REQUEST are not changed by this. A request that a tracker has
+committed but retry store 0 has not yet taken is not ended. It enters the
+store after the restart and leaves normally. Read requests that retry store
+0 holds for x at the restart are sent again with TAG 15 (section 3.3), so
+their answers reach no tracker.
 
-Each tracker therefore keeps a one-bit request generation, which is inverted
-whenever the tracker commits a request. The read request carries TAG =
-{0, generation, tracker [1:0]} (chip interface, section 6.1), with the
-generation after its commit has inverted it, so the first request of a
-tracker after a chip reset has TAG [2] = 1. The words of a
-response are written into a filling slot of its tracker whatever their
-generation, but the end of a response whose TAG [2] differs from the
-tracker's current generation is dropped, so that line never becomes ready.
-Every line of a response carries all 16 words, so the awaited response
-writes every word again before its own end, as it does after a response
-with a bad CRC. A loss report names the tracker by TAG [3] and TAG [1:0] and
-ignores TAG [2]. The transmitter therefore does not keep TAG [2] with the
-command that it stores in word 19 of a retry slot. The generation exists
-only with ``STREAMS`` at 4 or fewer, because with more trackers every tag
-bit is a tracker bit.
+A responder marks with OLD = 1 every response that answers a request from
+before a restart of its pair with the requester (section 3.3). For this
+every node keeps a 6-bit request epoch for each source node. The epoch of
+node x advances by one at every pair restart with x, and the epochs of all
+nodes advance by one at every core reset. The request epochs are cleared by
+the chip reset (``rst_n``) alone. Their reset is released through a
+two-stage synchronizer of its own on ``clk_core``, which test mode bypasses
+as it does the others (section 5).
 
-The generations are cleared by the chip reset (``rst_n``) alone and are kept
-through a core reset. Their reset is released through a two-stage
-synchronizer of its own on ``clk_core``, which test mode bypasses as it
-does the others (section 5).
+A late response can still be taken in three cases. The epoch has 6 bits, so
+a response is not marked when the epoch of its pair has advanced by a
+multiple of 64 since its request was taken into the receive queue. A chip
+reset clears the epochs, so an answer to a request that the host took from
+the queue before a chip reset of its node can carry the current epoch. A
+node of an earlier release sends every response with OLD = 0, so a late
+response from it is dropped only when it comes from another node than the
+tracker's current request or answers a request sent with TAG 15. Host
+software must copy EPOCH from the receive-queue entry into RESP_HEADER
+(chip interface, section 6.2), because a response with another epoch is
+sent with OLD = 1 (section 3.3), and it must not answer a read request that
+it took from the queue before a chip reset.
 
-A late response is still taken as the answer to a later request of its
-tracker if, while the response was on the ring, that tracker has committed
-an even number of requests (two or more) since the request that the
-response answers. After a chip reset the generations start at 0 again, so a
-response that a peer holds across a chip reset of this node can be taken by
-the first or the second request of its tracker. A node of release 1.0 sends
-tags below 4 and returns every tag unchanged, so it works with nodes of
-release 1.1 both as requester and as responder. As a requester it keeps the
-weakness of release 1.0, in which the tag is the tracker index alone and a
-late response fills the next request's slot.
+A node of an earlier release returns every tag unchanged, sends OLD = 0 and
+ignores the OLD bit of the responses that it receives, so it works with
+nodes of release 1.5 both as requester and as responder. As a requester it
+keeps the weaknesses of its own release.
 
 2.5 Write-gather unit
 ---------------------
@@ -390,6 +403,13 @@ of a STRICT window waits at the head of the queue of new packets while a
 packet to another target is marked sent and not yet carried, so that it
 leaves after every write dispatched before it.
 
+A read request taken into the receive queue carries in its entry the current
+request epoch of its source (section 2.4), and the host writes that epoch
+back with each response (chip interface, section 6.2). A response whose
+epoch differs from the current epoch of its target when it is committed to
+retry store 1 is sent with OLD = 1, because the pair has restarted since the
+request was taken.
+
 The source acts on echoes and timers as follows:
 
 * ECHO_RETRYc with number r: acknowledge r - 1 and resend from r in order.
@@ -444,6 +464,14 @@ for it in both classes, and starts a new round of the reset handshake
 target is in step again, and new packets to the target follow it in order.
 A restart of a peer whose drop is running starts when the drop ends, and
 echoes from a peer are ignored while its restart runs.
+
+Every pair restart, at a retry limit or by a reset notice that the node
+takes (section 3.4), also acts on read traffic. It advances the request
+epoch of the peer and ends the tracker requests to the peer that have
+entered retry store 0 (section 2.4). The held packets keep their place in
+the renumbering, but every later send of a held read request carries TAG 15,
+so its answer reaches no tracker, and every later send of a held response
+carries OLD = 1, so its requester drops it.
 
 Up to four busy targets are tracked per class. On ECHO_BUSYc r from a
 tracked target t, the source waits a backoff and then resends packet r
@@ -528,13 +556,14 @@ Until a peer is in step, the node drops every packet from it except a reset
 notice or a resync, and sends it nothing but notices and resync answers.
 Packets dropped in this way are recovered by retry after the handshake.
 
-A node that receives a RESET_NOTICE from s sets its sequence state for s to
-zero in both directions and both classes, renumbers the packets that it holds
-for s from 0 in their order, sets STATUS.PEER_RESET and answers ECHO_RESYNC.
-Delivery to s therefore restarts at the oldest unacknowledged packet, and a
-packet that s had delivered without acknowledging it is delivered again. A
-read response delivered again in this way is judged by its request
-generation (section 2.4).
+A node that takes a RESET_NOTICE from s restarts the pair. It sets its
+sequence state for s to zero in both directions and both classes, renumbers
+the packets that it holds for s from 0 in their order, sets
+STATUS.PEER_RESET and answers ECHO_RESYNC, and it acts on read traffic as at
+every pair restart (section 3.3). Delivery to s therefore restarts at the
+oldest unacknowledged packet, and a packet that s had delivered without
+acknowledging it is delivered again. A read response delivered again in
+this way carries OLD = 1, and s drops it (section 2.4).
 The notice does not change whether s is in step for this node, which
 depends only on the answers to this node's own notices. A repeated notice
 is answered again. A restart takes 53 core cycles whatever the number of
@@ -660,9 +689,9 @@ core (CORE)         The core, the host halves of both FIFOs and the elastic
                     core-register cycles itself (reads all ones, writes dropped,
                     HSTATUS.REFUSED) until it sees the core out of reset. Every
                     packet held, line slot, gather slot and queue entry is lost.
-                    The read engine keeps its request generations (section
-                    2.4). After release and ENABLE, the node runs the reset
-                    handshake.
+                    The request epochs are kept, and each advances by one
+                    (section 2.4). After release and ENABLE, the node runs
+                    the reset handshake.
 ring input (RIN)    The ring input capture and the elastic buffer. Symbols are
                     dropped, the core reads an empty buffer and counts
                     link-down. After release the reader starts at a fill of
@@ -779,9 +808,7 @@ placement, and a lockup latch is inserted where a chain changes from one
 branch of the clock tree to another. The clock gates are
 ``sg13g2_slgcp_1`` behind the wrapper ``tringa_clock_gate``, with the test
 enable on ``scan_en``. The TAP and the other ``tck`` registers are not
-scanned, so test control stays usable. In the layout of release 1.1 the four
-request generation flops (section 2.4) are spare flops wired by the ECO, and
-they are not on the chains. The length of each chain is given in
+scanned, so test control stays usable. The length of each chain is given in
 the integration notes (section 6), and a shift simulation runs through every
 chain.
 
