@@ -265,7 +265,7 @@ ci: tools
 	signoff run signoff/tringa.toml --only placement,macros,grid -D database=4_place --out build/signoff_ci_layout
 	signoff run signoff/tringa.toml --early $(BUILD_DIR)/4_place.odb --out build/signoff_early
 	scripts/x_check_sim.sh $(BUILD_DIR)/1_synth.v $(X_CHECK_WORK)
-	$(MAKE) bist-rtl-checks x-check-bad check-bad march-check-bad
+	$(MAKE) bist-rtl-checks x-check-bad check-bad march-check-bad late-responses-12 late-responses-bad
 
 .PHONY: x-check-bad scan-shift-bad
 x-check-bad: $(BUILD_DIR)/1_synth.v
@@ -443,6 +443,55 @@ march-check-bad:
 	  { tail -n 5 $(MARCH_BAD_WORK)/signoff.log; echo "march-check-bad: failed for another reason"; exit 1; }
 	@grep -m 1 "%Error" $(MARCH_BAD_LOG)
 	@echo "march-check-bad: failed as expected"
+
+# The late-response cases at 12 stream trackers, on a copy of the RTL and the
+# bench with that count, and at 4 on a copy whose read engine takes responses
+# marked OLD, where they must fail.
+LATE12_WORK := build/late_responses_12
+LATE_BAD_WORK := build/late_responses_bad
+
+define LATE_BENCH_DESIGN
+import json, sys
+work = sys.argv[1]
+design = json.load(open("design.json"))
+design["files"] = [work + "/" + path for path in design["files"]]
+design["bench"]["files"] = [work + "/" + path for path in design["bench"]["files"]]
+design["bench"]["plusargs"] = ["+test=late_responses"]
+json.dump(design, open(work + "/design.json", "w"), indent=2)
+endef
+export LATE_BENCH_DESIGN
+
+# $(1) work folder
+define late_bench
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	cp -r rtl tb $(1)/
+	python3 -c "$$LATE_BENCH_DESIGN" $(1)
+	sed 's|^design = .*|design = "$(1)/design.json"|' signoff/tringa.toml > $(1)/late_bench.toml
+endef
+
+.PHONY: late-responses-12 late-responses-bad
+late-responses-12:
+	$(call late_bench,$(LATE12_WORK))
+	sed -i 's/parameter int STREAMS = 4/parameter int STREAMS = 12/' $(LATE12_WORK)/rtl/tringa_chip.sv
+	sed -i 's/localparam int STREAMS = 4;/localparam int STREAMS = 12;/' $(LATE12_WORK)/tb/tringa_tb.sv
+	@grep -q "parameter int STREAMS = 12" $(LATE12_WORK)/rtl/tringa_chip.sv
+	@grep -q "localparam int STREAMS = 12;" $(LATE12_WORK)/tb/tringa_tb.sv
+	signoff run $(LATE12_WORK)/late_bench.toml --only bench --out $(LATE12_WORK)/signoff -j 2
+	@grep -q "late_responses: 12 stream trackers" $(LATE12_WORK)/signoff/bench/run.test=late_responses.log
+	@echo "late-responses-12: passed with 12 stream trackers"
+
+late-responses-bad:
+	$(call late_bench,$(LATE_BAD_WORK))
+	patch -s -p1 -d $(LATE_BAD_WORK) < tests/cases/read_engine_takes_old.patch
+	@if signoff run $(LATE_BAD_WORK)/late_bench.toml --only bench --out $(LATE_BAD_WORK)/signoff -j 2 \
+	    > $(LATE_BAD_WORK)/signoff.log 2>&1; then \
+	  echo "late-responses-bad: a read engine that takes OLD responses passed"; exit 1; \
+	fi
+	@grep -q "BENCH FAIL" $(LATE_BAD_WORK)/signoff/bench/run.test=late_responses.log || \
+	  { tail -n 5 $(LATE_BAD_WORK)/signoff.log; echo "late-responses-bad: failed for another reason"; exit 1; }
+	@grep -m 3 "ERROR" $(LATE_BAD_WORK)/signoff/bench/run.test=late_responses.log
+	@echo "late-responses-bad: failed as expected"
 
 # ----------------------------------------------------------------------------
 # Sign-off
