@@ -306,6 +306,12 @@ detailed_placement
 # buffers left overflow there (GRT-0116) where the first route had none. The
 # block is routed again from scratch once repair is done.
 global_route -end_incremental -allow_congestion
+
+# The fresh route of R24 left one track of overflow on Metal5 in two cells of
+# the gap between the core's top edge and the pad ring, where repair's
+# buffers push horizontal detours. Metal5 carries 18% of its capacity, so its
+# reserve is lowered for this route.
+set_global_routing_layer_adjustment Metal5 0.10
 if {[catch {
   global_route -congestion_iterations 50 -verbose \
     -congestion_report_file [file join $report_dir 6_route_congestion_repair.rpt]
