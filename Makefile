@@ -168,7 +168,8 @@ $(BUILD_DIR)/7_eco.odb: $(STAMPS)/eco.sha
 
 # Placement and cell changes on the routed database for the items that the
 # ECO's repair leaves: input delay chains, ring output delay cells, long
-# clock-tree nets and test-mode hold (flow/closure.tcl).
+# clock-tree nets, test-mode hold, weak drivers on near-critical register
+# paths and slew or capacitance left on the extraction (flow/closure.tcl).
 $(BUILD_DIR)/7_closure.odb: $(STAMPS)/closure.sha
 	@rm -f $@
 	$(call run_stage,7_closure,$(OPENROAD) flow/closure.tcl)
