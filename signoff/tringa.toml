@@ -3,7 +3,7 @@
 # ============================================================================
 
 include = "signoff/tringa.limits.toml"
-name = "tringa-1.4"
+name = "tringa-1.5"
 design = "design.json"
 patience = 6
 
