@@ -9,14 +9,16 @@ on the north and south sides connect to the card's PCI-to-local-bus bridge,
 and the ring input (west) and ring output (east) connect to ring connectors
 at opposite ends of the card.
 
-These notes describe release 1.4, commit c84029a, laid out from its RTL and
-mended on the routed database by the closure stage. Section 10 gives what
-changed since the earlier releases. Release 1.4 is not signed off, because
-the sign-off command leaves the two checks of section 9 open. Every measured
-figure comes from run R23, the release run of 1.4, unless a figure names
-another run. R23 built the layout from an empty build folder, and ran
-``make signoff`` at c84029a, which resumed at the closure stage (section
-10.5).
+These notes describe release 1.5. Its RTL and bench (commits da7e628 and
+cbbd835) mend the handling of late read responses (section 10.6), and its
+layout has not been finished. Every layout and sign-off figure therefore
+comes from the last finished layout, that of release 1.4 (commit c84029a,
+run R23), unless a figure names another run. R23 built that layout from an
+empty build folder, mended it on the routed database with the closure
+stage, and ran ``make signoff`` at c84029a, which resumed at the closure
+stage (section 10.5). Release 1.4 is not signed off, because the sign-off
+command leaves the two checks of section 9 open. Section 10 gives what
+changed since the earlier releases.
 
 1 Pads
 ======
@@ -645,10 +647,12 @@ of 64 since its request. A chip reset clears the epochs, so an answer to a
 request that the host popped before a chip reset can pass. A peer of an
 earlier release never sets OLD, so its late answer is taken when the
 tracker's current request goes to the same peer. Release 1.3 adds two
-rows of table 9.1: the hold of a STRICT read request behind a packet marked
-sent to another target, and the loss report of a marked-sent packet that is
-dropped at the retry limit (section 3.3). Release 1.4 adds its last row, the
-hold of a retry-store slot while the transmitter reads it (section 2.6).
+rows of the chip interface's table 9.1: the hold of a STRICT read request
+behind a packet marked sent to another target, and the loss report of a
+marked-sent packet that is dropped at the retry limit (section 3.3).
+Release 1.4 adds the hold of a retry-store slot while the transmitter reads
+it (section 2.6), and release 1.5 the end of a tracker request at a restart
+of the pair with its target (section 2.4).
 
 10 Release history
 ==================
@@ -1005,3 +1009,24 @@ clk_rin    fast    314    0       59     1      4       0.461     0.478   0.017 
 The earliest ``clk_core`` arrival is the clock pin of a line buffer SRAM.
 The ``clk_core`` tree has the registers of 1.3 and one level less, and its
 flop skew at the slow corner fell from 0.705 ns to 0.536 ns.
+
+10.6 Release 1.5
+----------------
+
+Release 1.5 mends one defect that was found when release 1.4 was driven at
+its ports: a late or redelivered read response was taken as the answer to a
+later request of its tracker, and a host read could return a word of
+another line (design review, table 7.1, P29). A tracker now takes a
+response only from the node of its request and only with OLD at 0. Every
+restart of a pair ends the tracker requests to that node that have entered
+retry store 0, and the responder marks with OLD every answer to a request
+from before the restart, through the request epoch that the receive-queue
+entry carries and the host writes back in RESP_HEADER (specification,
+sections 2.4, 3.3 and 3.4; chip interface, sections 6.1, 6.2 and 7.3). TAG
+is the tracker index again. Host software must copy EPOCH from the entry
+into RESP_HEADER. The sign-off configuration takes the name ``tringa-1.5``.
+
+The RTL has 52,636 cells at synthesis against 49,440 for 1.4, most of the
+difference in the table of request epochs. Its bench passes 18 of 18 items
+at ``STREAMS`` 4, and the late-response steps pass at 12. Run R24 started
+the layout from the RTL, and it has not been finished (record, section 3).

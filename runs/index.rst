@@ -105,6 +105,10 @@ R23   start 2, ECO stage                       eco        -0.28   --      +0.04 
 R23   first pass at 044d0e1, stopped           signoff    --      --      --      --        --     --               r23_release_1_4.rst
 R23   release 1.4 at c84029a, closure stage    closure    +0.09   --      +0.05   --        0      2,547,175 (64%)  r23_release_1_4.rst
 R23   whole sign-off, commit c84029a           signoff    +0.099  0       +0.062  --        0      1,512,450        r23_release_1_4.rst
+R24   1.5 bench, mend P29 and its steps        bench      --      --      --      --        --     52,636 cells     r24_release_1_5.rst
+R24   start 1, global route after repair       grt        +0.06   0       +0.08   2         --     --               r24_release_1_5.rst
+R24   start 2 at da7e628, placement            placement  -2.16   -41.54  --      --        --     2,376,157 (60%)  r24_release_1_5.rst
+R24   start 2, clock tree                      cts        -0.11   -0.11   -0.02   --        --     2,570,029 (64%)  r24_release_1_5.rst
 ====  =======================================  =========  ======  ======  ======  ========  =====  ===============  =============================
 
 Placement slack is with ideal clocks; its worst paths are the ring outputs,
@@ -172,3 +176,8 @@ scan enables, which sign-off does not have (record, section 3). The first
 sign-off pass at 044d0e1 was stopped after its slack, clock and electrical
 checks. The release rows ran at c84029a in the same folder, from the
 closure stage on.
+R24 made the RTL and bench of release 1.5. Start 1 ran the working tree
+before the epoch fix and stopped at the global route after repair with the
+overflow given (its setup and hold are the repair's own figures). Start 2
+ran at da7e628 from an empty folder; its rows are the flow's own reports,
+and its global route had not finished when the record was written.

@@ -13,41 +13,50 @@ inside a 100-pad ring, on a 2,680 x 2,760 um die.
 
 ## Status
 
-**Release 1.4 is commit c84029a.** It is not signed off: the sign-off
-command leaves two checks open, both on its pending list as faults of the
-check (`tool:` rows below); every other check passes. Run R23 (record
-`runs/r23_release_1_4.rst`) laid the chip out from the RTL with an empty
-build folder and ran `make signoff` at c84029a, which resumed at the
-closure stage: the stages before it ran at 39cb5c3, whose inputs to them
-are the same. The figures below, the rows `tringa-1.4` of
-`runs/signoff.csv` and the picture above come from R23; later commits
-change only documents and run records.
-The sign-off command's verdict:
+**Release 1.5 is the RTL of commit da7e628, with the bench of cbbd835; its
+layout has not finished.** The last finished layout is that of release 1.4,
+commit c84029a (run R23, record `runs/r23_release_1_4.rst`), and every
+layout and sign-off figure below, the rows `tringa-1.4` of
+`runs/signoff.csv` and the picture above come from it. Release 1.4 is not
+signed off: the sign-off command leaves two checks open, both on its
+pending list as faults of the check (`tool:` rows below). Its verdict:
 
     SIGNOFF OPEN tringa-1.4 (not signed off): 27 passed; open: routing, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-What changed since 1.3 (commit 80a6b70):
-- **Retry store.** A slot that is freed while the transmitter still reads
-  the packet it took from it (by an acknowledgement, by the
-  acknowledgement implied by a retry or busy echo, or by the drop of a
-  target's packets at the retry limit) is given out again only after the
-  last body word has returned, so a packet leaves with the content that
-  its number had when the transmitter took it (design review P28;
-  specification, sections 2.6 and 3.3). The bench step
-  `slot_refilled_during_resend` of the errors run covers the four ways a
-  slot is freed. Section 3.3 also states the retry echo for a target whose
-  resend is queued or running as the RTL handles it: the echo only
-  acknowledges `r-1`.
-- **Closure stage.** Two more rules on the routed database: each driver
-  with over 0.35 ns of slew on a register path under 0.10 ns of setup, and
-  each core driver over a slew or capacitance limit, is strengthened on the
-  stage's own extraction (a small buffer becomes a buf_8, another gate gets
-  a buf_8 beside it). They serve nets that the ECO stage judges on its
-  estimate of the routed wire (design review F14 and F15).
-- **Layout from the RTL**: 49,440 cells at synthesis against 49,340 for
-  1.3.
+Run R24 (record `runs/r24_release_1_5.rst`) made the RTL and bench of 1.5
+and started its layout from an empty build folder; the layout stopped in
+global routing and was not finished. On 1.5 the sign-off command's
+pre-layout checks pass (lock, design, bench 18 of 18, coverage, mutants 2
+of 2), and so do the late-response steps at 12 trackers
+(`make late-responses-12`).
 
-Table of targets against the release run R23:
+What changes in 1.5 (design review P29; specification, sections 2.4, 3.3
+and 3.4; chip interface, sections 6 and 7):
+- **Late read responses.** A response is taken by its tracker only from
+  the node of the tracker's request and only with its new OLD bit (T
+  symbol bit 15) at 0. Every restart of a pair, at a retry limit or by a
+  reset notice taken, ends the tracker requests to that node that have
+  entered retry store 0 (the read is answered with the error bit); held
+  read requests leave afterwards with TAG 15, which names no tracker, and
+  held responses with OLD set. Each node keeps a 6-bit request epoch per
+  source node, which the receive-queue entry carries (EPOCH, header bits
+  27:22) and the host writes back in RESP_HEADER (bits 17:12); a response
+  whose epoch is no longer current leaves with OLD set. TAG is the tracker
+  index; the one-bit request generation of 1.1 to 1.4 is gone. Host
+  software must copy EPOCH.
+- **Bench.** Late-response steps at the end of the reset_chip run (alone
+  with `+test=late_responses`): the loss report, chip reset and mid-traffic
+  chip reset cases of the defect, the LINE_ARRIVED case, a peer of release
+  1.4, a peer restart, a core reset, and the responder's OLD, TAG 15 and
+  EPOCH. On the 1.4 RTL 16 of them fail at 4 trackers and 17 at 12; on 1.5
+  all pass at both. The ring model's nodes behave as release 1.5 nodes.
+- **Size.** 52,636 cells at synthesis against 49,440 for 1.4, most of the
+  difference the epoch table.
+- **Global route.** Metal5's reserve is 0.10 for the route after repair,
+  after one track of overflow in the gap between the core and the pad ring
+  stopped the first start.
+
+Table of targets against the release 1.4 run R23 (the bench row is of 1.5):
 
 | Target (specification) | Limit | Measured, R23 | Status |
 |---|---|---|---|
@@ -66,8 +75,8 @@ Table of targets against the release run R23:
 | Spare cells | >= 1%, every cell within 200 um | 968 cells, 1.28% of 75,634 instances, worst 162.6 um | met |
 | Slew, capacitance, fanout | kit and SDC limits, 9 pF board load | slew and fanout 0 pins over; capacitance only the 32 `lb_ad` ports (tool) at every corner, and the own check passes at the slow, typical and fast corners | open (tool) |
 | Routing layers | Metal1 to Metal5 | core on Metal2 to Metal5; 86 ports on bond pads (tool) | open (tool) |
-| Bench, coverage, mutants, gate simulation | every run passes; 90% lines and branches; 85% and 70% of mutants | bench 18 of 18 items; lines 97.73%, branches 95.84%; mutants 28 of 30 and 19 of 20 (survivors 2, 5, 101); gate simulation 24 of 24 | met |
-| Size | about 32,000 cells (estimate) | 49,440 cells at synthesis with `STREAMS` at 4, its least value (49,417 as the sign-off command counts them); 2,547,175 um2 of cells after the closure stage (64%) | -- |
+| Bench, coverage, mutants, gate simulation | every run passes; 90% lines and branches; 85% and 70% of mutants | 1.5 (R24): bench 18 of 18 items; lines 97.85%, branches 95.99%; mutants 93.3% and 95.0% (survivors 2, 5, 101). Gate simulation 24 of 24 on the 1.4 netlist; not run on 1.5 | met on the RTL |
+| Size | about 32,000 cells (estimate) | 1.5: 52,636 cells at synthesis with `STREAMS` at 4, its least value (1.4: 49,440; 2,547,175 um2 of cells after the closure stage, 64%) | -- |
 
 Open, each in `signoff/pending` (tried again with the sign-off command at
 version 1.6d in R23, failing as before):
@@ -130,12 +139,21 @@ Listed, not a sign-off miss:
   section 2). At FAIR_WAIT and RING_TURN of 64 that pattern gives 42 and
   42. The line-rate figures above are those of the grouped pattern.
 - The bench runs with `STREAMS` at 4, as the chip is built. With 12
-  trackers the new step of the errors run passes on 1.4; the reset_core
-  run fails (its request generation covers four streams, specification,
-  section 2.4), the polling run fails (its LINE_ARRIVED check assumes four
-  trackers) and the errors run fails one older step ("held response left
-  78 cycles before the notice, not inside the restart"), each on the 1.3
-  RTL too.
+  trackers the late-response steps pass (`make late-responses-12`, in
+  `make ci`); of the whole bench at 12, 15 of 18 items pass: the reset_core
+  run (its reads assume four-line groups), the polling run (its
+  LINE_ARRIVED check assumes four trackers) and one errors step ("held
+  response left 78 cycles before the notice") fail, as on 1.3 and 1.4.
+- A late read response is still taken in three cases (specification,
+  section 2.4): when the epoch of its pair has advanced by a multiple of 64
+  since its request, when the host answers after a chip reset a request
+  that it popped before it, and when a peer of an earlier release, which
+  never sets OLD, answers late and the tracker's current request goes to
+  that same peer. Host software of earlier releases writes no EPOCH, so its
+  answers leave with OLD set once the pair has restarted.
+- A restart of a pair ends every tracker request to that node in retry
+  store 0, also one that the peer would still have answered, so reads
+  around a restart can be answered with the error bit.
 - The read engine records one line for reads answered pending before their
   request. A further such read while the record is taken is answered
   pending without a request, and the host must repeat every read answered
@@ -176,7 +194,8 @@ Listed, not a sign-off miss:
   5.64 m) for 100 more cells from the same flow; the cause was not looked
   into.
 
-**Release 1.3 is commit 80a6b70** (R22, `runs/r22_release_1_3.rst`),
+**Release 1.4 is commit c84029a** (R23), **release 1.3 commit 80a6b70**
+(R22, `runs/r22_release_1_3.rst`),
 **release 1.2 commit ab93992** (R20 laid it out and R21 ran the closure
 stage and the sign-off, records `runs/r20_release_1_2.rst` and
 `runs/r21_release_1_2_closure.rst`), **release 1.1 commit a756860**, a
@@ -203,13 +222,15 @@ or kit folder (R17: 2.6 s with `xvfb-run` hidden).
 
 | command | result |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, the flow through placement, the floorplan, pad and spare checks, early sign-off, four-state check |
+| `make ci` | the test command: bench, coverage and mutants, the flow through placement, the floorplan, pad and spare checks, early sign-off, four-state check, the late-response steps at 12 trackers and their failing case |
 | `make place` | synthesis, floorplan with the pad ring, power grid, scan, placement in `build/tringa/` |
 | `make gds` | clock tree, routing, ECO, closure stage, fill, seal ring and `build/tringa/final.gds` |
 | `make closure` | the closure stage on the ECO database: input delay chains, ring output delay cells, long clock-tree nets, test-mode hold, weak drivers on near-critical register paths and slew or capacitance left on the extraction (`flow/closure.tcl`, `flow/test_hold.tcl`) |
 | `make handoff` | hand-off views in `build/tringa/handoff/`: GDS, abstract LEF, netlists, SPEF and timing models at the slow, typical and fast corners, the SDC of every mode, pad table, spare map, scan chains and a manifest |
 | `make bist-gate` | memory BIST and BIST abort on the final netlist with the March check, log in the hand-off folder |
 | `make bist-rtl-checks` | the BIST bench on the RTL: March check and a stuck SRAM cell, which bind into the SRAM models |
+| `make late-responses-12` | the late-response steps on copies of the RTL and bench with 12 stream trackers |
+| `make late-responses-bad` | the same steps at 4 trackers on a read engine that takes OLD responses; must fail |
 | `make capacitance` | capacitance violators at the slow, typical and fast corners on the hand-off extraction; fails on any pin other than the board-loaded ports and pads |
 | `make signoff` | the release: every stage, the BIST simulation, the hand-off views, `signoff run signoff/tringa.toml --record` and the project's own checks with their failing cases |
 | `make tools` | the tool check that `make signoff` and `make ci` run first |
