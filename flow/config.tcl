@@ -141,10 +141,14 @@ if {[info exists ::env(SDC_FILE)]} {
 set scan_replace_hook flow/scan_replace.tcl
 set scan_stitch_hook  flow/scan_stitch.tcl
 
-# Global-route layer adjustments for the congestion estimate
+# Global-route layer adjustments for the congestion estimate. With 0.50 on
+# Metal3 the global route of release 1.5 (R24) stopped in its electrical
+# repair with GRT-0232 at the top of the north arm, where gather-slot nets
+# run horizontally; 0.40 lets the first route end without overflow in 17
+# extra rounds instead of 46, and the repair's incremental routes fit.
 set layer_adjustments {
   Metal2 0.65
-  Metal3 0.50
+  Metal3 0.40
   Metal4 0.15
   Metal5 0.15
 }

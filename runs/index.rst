@@ -109,6 +109,7 @@ R24   1.5 bench, mend P29 and its steps        bench      --      --      --    
 R24   start 1, global route after repair       grt        +0.06   0       +0.08   2         --     --               r24_release_1_5.rst
 R24   start 2 at da7e628, placement            placement  -2.16   -41.54  --      --        --     2,376,157 (60%)  r24_release_1_5.rst
 R24   start 2, clock tree                      cts        -0.11   -0.11   -0.02   --        --     2,570,029 (64%)  r24_release_1_5.rst
+R24   trial, Metal3 reserve 0.40               grt        -0.58   -32.4   +0.08   0         --     --               r24_release_1_5.rst
 ====  =======================================  =========  ======  ======  ======  ========  =====  ===============  =============================
 
 Placement slack is with ideal clocks; its worst paths are the ring outputs,
@@ -179,5 +180,8 @@ closure stage on.
 R24 made the RTL and bench of release 1.5. Start 1 ran the working tree
 before the epoch fix and stopped at the global route after repair with the
 overflow given (its setup and hold are the repair's own figures). Start 2
-ran at da7e628 from an empty folder; its rows are the flow's own reports,
-and its global route had not finished when the record was written.
+ran at da7e628 from an empty folder and stopped in the global route with
+GRT-0232; its rows are the flow's own reports. The trial row is the global
+route of start 2's clock-tree database with the Metal3 reserve at 0.40, in
+a scratch copy; its WNS and TNS are those of the second setup repair and
+its hold that of the hold repair.

@@ -122,8 +122,9 @@ Start    RTL                          Stopped at                                
 =======  ===========================  ==========================================================  ================================
 1        1.5 before the epoch fix     global route: GRT-0116 after repair, one track of           Metal5 reserve 0.10 for the
          (working tree)               overflow on Metal5 in two cells beside ``u_pad_lb_ready_n``  route after repair, 45b93cc
-2        da7e628                      global route, repair of the electrical limits still          --
-                                      running when the run record was written
+2        da7e628                      global route: GRT-0232 (routing congestion too high) in     Metal3 reserve 0.40 (section 4)
+                                      the electrical repair's incremental routing, after 100
+                                      minutes
 =======  ===========================  ==========================================================  ================================
 
 Start 1 reached the global route's repair with setup +0.062 ns and hold
@@ -154,16 +155,61 @@ at 8 threads:
    6_1_grt: first route 0 overflow, setup -2.76 before repair
 
 Its electrical repair on the global route ran far longer than in start 1
-(over 80 minutes against about 10). Stack samples showed it in fanout
-repeater insertion, where each buffer makes the incremental global router
-reroute the touched nets. The net was not identified.
+and then stopped the stage:
 
-4 Not done
+.. code-block:: text
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+   Error: global_route.tcl, 281 GRT-0232
+
+Stack samples showed the repair in fanout repeater insertion, where each
+buffer makes the incremental global router reroute the touched nets. The
+first route of the stage had needed its extra iterations to end without
+overflow. The congestion estimate of the clock-tree database (``flow/report.tcl``,
+picture ``r24_cts_congestion.png``) shows one hot spot: the top of the
+north arm of the cross of logic, between the receive queue and the first
+stream buffer, at x 1330 to 1370 um and y 2190 to 2340 um, on gather-slot
+nets running horizontally. Start 1's overflow lay just above it, in the gap
+to the pad ring. The 384 flops of the epoch table sit at the centre of the
+cross (x 1230 to 1563 um, y 1342 to 1569 um), not in the hot spot.
+Whether the 3,196 added cells push the gather logic north was not checked.
+
+4 Trials at the global route
+============================
+
+Three trials ran in a scratch copy, each on start 2's databases or from its
+placement, with one change each. Table 4.1 gives them.
+
+Table 4.1 Global-route trials on start 2
+
+===========================================  ==============================================================
+Change                                       Result
+===========================================  ==============================================================
+electrical repair moved before the           the same slow fanout repair, stopped by hand after 25 minutes
+incremental global route
+routability-driven global placement          the congestion estimate of its clock-tree database has 55
+                                             overflows against 3, in the same hot spot; stopped in the
+                                             global route
+Metal3 reserve 0.40 instead of 0.50 in the   first route without overflow after 17 extra rounds (start 2:
+global route                                 46); electrical repair done in about 10 minutes (245
+                                             buffers); fresh route after repair 0 overflow; setup
+                                             -1.764 ns on the fresh route, -0.582 ns (TNS -32.4 ns, 83
+                                             endpoints) after the second setup repair
+===========================================  ==============================================================
+
+The Metal3 reserve removes the congestion stop, so the flow takes it for
+every stage that routes globally (``flow/config.tcl``). The setup left
+after the global route is far worse than in R23 (+0.11 ns), and the fresh
+route after repair loses 1.8 ns against the repair's own estimate. Those
+paths were not read.
+
+5 Not done
 ==========
 
 - The layout of release 1.5 did not finish, so neither the sign-off command
   nor the own checks ran on it. The figures of the README and of
   ``runs/signoff.csv`` are still those of release 1.4 (R23, c84029a).
-- The slow electrical repair of start 2 was not explained.
+- The critical paths of the Metal3 trial (-0.58 ns after the global route)
+  were not read, and no start ran with the new reserve from the RTL.
 - The bench's older assumptions of four trackers (reset_core, polling and
   one errors step) were not changed.
