@@ -24,8 +24,11 @@ pending list as faults of the check (`tool:` rows below). Its verdict:
     SIGNOFF OPEN tringa-1.4 (not signed off): 27 passed; open: routing, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
 Run R24 (record `runs/r24_release_1_5.rst`) made the RTL and bench of 1.5
-and started its layout from an empty build folder; the layout stopped in
-global routing and was not finished. On 1.5 the sign-off command's
+and started its layout from an empty build folder twice; both starts
+stopped in global routing, the second with GRT-0232 (routing congestion too
+high) at the top of the north arm of the cross of logic. A trial with a
+lower Metal3 reserve (0.40, now the flow's setting) routed that stage
+without overflow but left setup at -0.58 ns, whose paths were not read. On 1.5 the sign-off command's
 pre-layout checks pass (lock, design, bench 18 of 18, coverage, mutants 2
 of 2), and so do the late-response steps at 12 trackers
 (`make late-responses-12`).
@@ -54,7 +57,8 @@ and 3.4; chip interface, sections 6 and 7):
   difference the epoch table.
 - **Global route.** Metal5's reserve is 0.10 for the route after repair,
   after one track of overflow in the gap between the core and the pad ring
-  stopped the first start.
+  stopped the first start, and Metal3's reserve is 0.40 in every stage that
+  routes globally, after the second start stopped on congestion.
 
 Table of targets against the release 1.4 run R23 (the bench row is of 1.5):
 
