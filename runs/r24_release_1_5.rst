@@ -194,14 +194,20 @@ Metal3 reserve 0.40 instead of 0.50 in the   first route without overflow after 
 global route                                 46); electrical repair done in about 10 minutes (245
                                              buffers); fresh route after repair 0 overflow; setup
                                              -1.764 ns on the fresh route, -0.582 ns (TNS -32.4 ns, 83
-                                             endpoints) after the second setup repair
+                                             endpoints) after the second setup repair; the antenna
+                                             repair inserted 48 diodes, and its incremental reroute still
+                                             ran 30 minutes later, when the trial was stopped
 ===========================================  ==============================================================
 
-The Metal3 reserve removes the congestion stop, so the flow takes it for
-every stage that routes globally (``flow/config.tcl``). The setup left
-after the global route is far worse than in R23 (+0.11 ns), and the fresh
-route after repair loses 1.8 ns against the repair's own estimate. Those
-paths were not read.
+The Metal3 reserve removes the congestion stop of the electrical repair,
+so the flow takes it for every stage that routes globally
+(``flow/config.tcl``). It does not remove the hot spot: the antenna
+repair's reroute thrashed in the same way, the setup left after the global
+route is far worse than in R23 (+0.11 ns), and the fresh route after repair
+loses 1.8 ns against the repair's own estimate. Those paths were not read.
+The hot spot needs room at the top of the north arm (placement or
+floorplan), which no trial tried. Start 3, from the RTL with the new
+reserve at 20a4416, was in the global route when this record was written.
 
 5 Not done
 ==========

@@ -27,8 +27,10 @@ Run R24 (record `runs/r24_release_1_5.rst`) made the RTL and bench of 1.5
 and started its layout from an empty build folder twice; both starts
 stopped in global routing, the second with GRT-0232 (routing congestion too
 high) at the top of the north arm of the cross of logic. A trial with a
-lower Metal3 reserve (0.40, now the flow's setting) routed that stage
-without overflow but left setup at -0.58 ns, whose paths were not read. On 1.5 the sign-off command's
+lower Metal3 reserve (0.40, now the flow's setting) got through the
+electrical repair and a fresh route without overflow, but left setup at
+-0.58 ns and thrashed again in the antenna repair's reroute. The hot spot
+needs room at the top of the north arm, which no trial tried. On 1.5 the sign-off command's
 pre-layout checks pass (lock, design, bench 18 of 18, coverage, mutants 2
 of 2), and so do the late-response steps at 12 trackers
 (`make late-responses-12`).
