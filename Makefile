@@ -266,7 +266,7 @@ ci: tools
 	signoff run signoff/tringa.toml --only placement,macros,grid -D database=4_place --out build/signoff_ci_layout
 	signoff run signoff/tringa.toml --early $(BUILD_DIR)/4_place.odb --out build/signoff_early
 	scripts/x_check_sim.sh $(BUILD_DIR)/1_synth.v $(X_CHECK_WORK)
-	$(MAKE) bist-rtl-checks x-check-bad check-bad march-check-bad late-responses-12 late-responses-bad
+	$(MAKE) bist-rtl-checks x-check-bad check-bad march-check-bad late-responses-12 late-responses-bad first-reads-bad
 
 .PHONY: x-check-bad scan-shift-bad
 x-check-bad: $(BUILD_DIR)/1_synth.v
@@ -447,27 +447,29 @@ march-check-bad:
 
 # The late-response cases at 12 stream trackers, on a copy of the RTL and the
 # bench with that count, and at 4 on a copy whose read engine takes responses
-# marked OLD, where they must fail.
+# marked OLD, where they must fail. The first-read cases on a copy whose read
+# engine leaves reset with its flush request raised, where they must fail.
 LATE12_WORK := build/late_responses_12
 LATE_BAD_WORK := build/late_responses_bad
+FIRST_BAD_WORK := build/first_reads_bad
 
 define LATE_BENCH_DESIGN
 import json, sys
-work = sys.argv[1]
+work, test = sys.argv[1], sys.argv[2]
 design = json.load(open("design.json"))
 design["files"] = [work + "/" + path for path in design["files"]]
 design["bench"]["files"] = [work + "/" + path for path in design["bench"]["files"]]
-design["bench"]["plusargs"] = ["+test=late_responses"]
+design["bench"]["plusargs"] = ["+test=" + test]
 json.dump(design, open(work + "/design.json", "w"), indent=2)
 endef
 export LATE_BENCH_DESIGN
 
-# $(1) work folder
+# $(1) work folder, $(2) bench run (late_responses unless given)
 define late_bench
 	@rm -rf $(1)
 	@mkdir -p $(1)
 	cp -r rtl tb $(1)/
-	python3 -c "$$LATE_BENCH_DESIGN" $(1)
+	python3 -c "$$LATE_BENCH_DESIGN" $(1) $(or $(2),late_responses)
 	sed 's|^design = .*|design = "$(1)/design.json"|' signoff/tringa.toml > $(1)/late_bench.toml
 endef
 
@@ -493,6 +495,20 @@ late-responses-bad:
 	  { tail -n 5 $(LATE_BAD_WORK)/signoff.log; echo "late-responses-bad: failed for another reason"; exit 1; }
 	@grep -m 3 "ERROR" $(LATE_BAD_WORK)/signoff/bench/run.test=late_responses.log
 	@echo "late-responses-bad: failed as expected"
+
+.PHONY: first-reads-bad
+first-reads-bad:
+	$(call late_bench,$(FIRST_BAD_WORK),first_reads)
+	patch -s -p1 -d $(FIRST_BAD_WORK) < tests/cases/read_engine_flush_at_reset.patch
+	@if signoff run $(FIRST_BAD_WORK)/late_bench.toml --only bench --out $(FIRST_BAD_WORK)/signoff -j 2 \
+	    > $(FIRST_BAD_WORK)/signoff.log 2>&1; then \
+	  echo "first-reads-bad: a read engine that leaves reset with a flush request passed"; exit 1; \
+	fi
+	@grep -q "ERROR first_reads: first read after a .* reset, write .* returned" \
+	    $(FIRST_BAD_WORK)/signoff/bench/run.test=first_reads.log || \
+	  { tail -n 5 $(FIRST_BAD_WORK)/signoff.log; echo "first-reads-bad: failed for another reason"; exit 1; }
+	@grep -m 3 "ERROR" $(FIRST_BAD_WORK)/signoff/bench/run.test=first_reads.log
+	@echo "first-reads-bad: failed as expected"
 
 # ----------------------------------------------------------------------------
 # Sign-off

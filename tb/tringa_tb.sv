@@ -6535,6 +6535,62 @@ module tringa_tb;
     expect_register(RQ_COUNT, 0, 32'hFFFF_FFFF, "late_responses RQ_COUNT");
   endtask
 
+  // ==========================================================================
+  // First read after a reset
+  // ==========================================================================
+
+  // Every read request first flushes the gathered writes of its group
+  // (specification, section 2.5), and so does the first one after a chip
+  // reset or a core reset. Each case resets the node, brings it up, posts
+  // one word into a GATHER window and reads it back at once, so that the
+  // read request must wait for the flush to close the open slot; the word
+  // stays open for GATHER_TIMEOUT cycles otherwise. The write is delayed by
+  // 0 to FIRST_READ_DELAYS - 1 core cycles after the bring-up, so that the
+  // pair meets the node at as many phases of its clocks.
+  localparam int FIRST_READ_WINDOW = 45;
+  localparam int FIRST_READ_DELAYS = 12;
+
+  task automatic first_read_case(input bit core_reset, input int delay);
+    logic [31:0] address;
+    string       what;
+
+    what = $sformatf("first read after a %s reset, write %0d cycles after the bring-up",
+                     core_reset ? "core" : "chip", delay);
+    wait_until_quiet(8000, what);
+    if (core_reset) begin
+      core_reset_cycle();
+      u_reference.core_reset();
+      wait_core_ready(what);
+      late_registers();
+      enable_node(0, what);
+    end else begin
+      late_reset_assert();
+      late_reset_release(what);
+    end
+    map(FIRST_READ_WINDOW, PEER_A, 16'h9405, ENTRY_GATHER | ENTRY_WRITABLE);
+    address = window_address(FIRST_READ_WINDOW) + 64 * (FIRST_READ_DELAYS * core_reset + delay);
+    repeat (delay) @(posedge clk);
+    write_bytes(address, {16'hF12D, 8'(core_reset), 8'(delay)}, 4'hF);
+    read_check(address, 1, what);
+  endtask
+
+  task automatic run_first_reads();
+    for (int delay = 0; delay < FIRST_READ_DELAYS; delay++) first_read_case(0, delay);
+    for (int delay = 0; delay < FIRST_READ_DELAYS; delay++) first_read_case(1, delay);
+    wait_until_quiet(8000, "first reads drain");
+
+    // Each posted word reached the far node
+    for (int core_reset = 0; core_reset < 2; core_reset++) begin
+      for (int delay = 0; delay < FIRST_READ_DELAYS; delay++) begin
+        logic [31:0] far_address;
+        far_address = {16'h9405, 16'(64 * (FIRST_READ_DELAYS * core_reset + delay))};
+        check(u_ring.memory_read(PEER_A, far_address) == {16'hF12D, 8'(core_reset), 8'(delay)},
+              $sformatf("first reads: node %0d word %h holds %h", PEER_A, far_address,
+                        u_ring.memory_read(PEER_A, far_address)));
+      end
+    end
+  endtask
+
   // Each run in its own process keeps the generated code of one run apart
   bit finished;
 
@@ -6568,11 +6624,13 @@ module tringa_tb;
     finished = 1;
   end
 
-  // The late-response cases start from rst_n, so they follow the chip
-  // reset run; +test=late_responses runs them alone
+  // The late-response and first-read cases start from rst_n, so they follow
+  // the chip reset run; +test=late_responses and +test=first_reads run them
+  // alone
   initial if (test == "reset_chip") begin
     run_reset_chip();
     run_late_responses();
+    run_first_reads();
     finished = 1;
   end
 
@@ -6611,11 +6669,19 @@ module tringa_tb;
     finished = 1;
   end
 
+  initial if (test == "first_reads") begin
+    power_on();
+    late_registers();
+    enable_node(0, "first_reads");
+    run_first_reads();
+    finished = 1;
+  end
+
   initial begin
     int total;
     #1;
     if (!(test inside {"workload", "bist", "bist_abort", "reset_core", "reset_rin", "reset_chip", "ordering",
-                       "polling", "errors", "bypass", "fairness", "receive", "late_responses"})) begin
+                       "polling", "errors", "bypass", "fairness", "receive", "late_responses", "first_reads"})) begin
       check(0, $sformatf("unknown test %s", test));
       finished = 1;
     end
