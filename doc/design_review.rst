@@ -218,9 +218,11 @@ Table 1.1 Findings
 Table 2.1 lists what the bench and the mutant runs found after the RTL
 freeze, the known weakness that release 1.1 closes, a capacitance miss
 of the 1.0 layout found after its release, the three sign-off misses of
-the first 1.2 layout and the one of the first 1.3 layout, with the fix and
-the check that now covers it. The mutant numbers are those of the sign-off
-command's default draw.
+the first 1.2 layout and the one of the first 1.3 layout, and a one-line
+fault of the 1.5 read engine that every test of the continuous integration
+passed, with the fix and the check that now covers it. The mutant numbers
+are those of the sign-off command's default draw; the read engine fault
+(F16) is not in it.
 
 Table 2.1 Findings after freeze
 
@@ -415,6 +417,25 @@ Table 2.1 Findings after freeze
      - The project's capacitance check in R23 (section 6 of the R23
        record): no pin over its limit other than the board-loaded ports
        and pads
+   * - F16
+     - A read engine whose flush request is set by reset instead of
+       cleared passed every test of the continuous integration. Until the
+       first read after a chip reset or a core reset, the write-gather
+       unit then runs one flush after another for the reset address (node
+       0, line 0). The first read's flush can end on a sweep that compared
+       the slots with that address, so the read request leaves ahead of an
+       open slot that holds a write to its line, and the host reads the
+       line as it was before its own write. No bench step wrote and then
+       read a line as the first read after a reset.
+     - minor
+     - None in the design; the bench gained a step.
+     - The first-read steps of the reset_chip run (also alone as
+       ``+test=first_reads``): after each of 12 chip resets and 12 core
+       resets, one word posted into a GATHER window 0 to 11 core cycles
+       after the bring-up and read back at once, and every word at the far
+       node at the end. ``make first-reads-bad`` sees them fail on that
+       read engine, in 2 of the chip reset cases and 3 of the core reset
+       cases (run R25)
 
 3 Review of the release 1.1 plan
 ================================

@@ -9,9 +9,9 @@ on the north and south sides connect to the card's PCI-to-local-bus bridge,
 and the ring input (west) and ring output (east) connect to ring connectors
 at opposite ends of the card.
 
-These notes describe release 1.5. Its RTL and bench (commits da7e628 and
-cbbd835) mend the handling of late read responses (section 10.6), and its
-layout has not been finished. Every layout and sign-off figure therefore
+These notes describe release 1.5. Its RTL (commit da7e628) mends the
+handling of late read responses (section 10.6), its bench is that of
+commit 2d8dc61, and its layout has not been finished. Every layout and sign-off figure therefore
 comes from the last finished layout, that of release 1.4 (commit c84029a,
 run R23), unless a figure names another run. R23 built that layout from an
 empty build folder, mended it on the routed database with the closure

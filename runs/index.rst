@@ -110,6 +110,7 @@ R24   start 1, global route after repair       grt        +0.06   0       +0.08 
 R24   start 2 at da7e628, placement            placement  -2.16   -41.54  --      --        --     2,376,157 (60%)  r24_release_1_5.rst
 R24   start 2, clock tree                      cts        -0.11   -0.11   -0.02   --        --     2,570,029 (64%)  r24_release_1_5.rst
 R24   trial, Metal3 reserve 0.40               grt        -0.58   -32.4   +0.08   0         --     --               r24_release_1_5.rst
+R25   first-read steps, fault of F16           bench      --      --      --      --        --     --               r25_first_reads.rst
 ====  =======================================  =========  ======  ======  ======  ========  =====  ===============  =============================
 
 Placement slack is with ideal clocks; its worst paths are the ring outputs,

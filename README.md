@@ -13,7 +13,7 @@ inside a 100-pad ring, on a 2,680 x 2,760 um die.
 
 ## Status
 
-**Release 1.5 is the RTL of commit da7e628, with the bench of cbbd835; its
+**Release 1.5 is the RTL of commit da7e628, with the bench of 2d8dc61; its
 layout has not finished.** The last finished layout is that of release 1.4,
 commit c84029a (run R23, record `runs/r23_release_1_4.rst`), and every
 layout and sign-off figure below, the rows `tringa-1.4` of
@@ -34,6 +34,13 @@ needs room at the top of the north arm, which no trial tried. On 1.5 the sign-of
 pre-layout checks pass (lock, design, bench 18 of 18, coverage, mutants 2
 of 2), and so do the late-response steps at 12 trackers
 (`make late-responses-12`).
+
+Run R25 (record `runs/r25_first_reads.rst`) added the first-read steps to
+the bench at 2d8dc61, after a read engine whose flush request is set by
+reset had passed every CI test: after chip and core resets a word is posted
+and read back at once as the first read (design review F16). They fail on
+that read engine (`make first-reads-bad`), and the pre-layout checks pass
+at 2d8dc61 with the figures of R24. The RTL is unchanged.
 
 What changes in 1.5 (design review P29; specification, sections 2.4, 3.3
 and 3.4; chip interface, sections 6 and 7):
@@ -81,7 +88,7 @@ Table of targets against the release 1.4 run R23 (the bench row is of 1.5):
 | Spare cells | >= 1%, every cell within 200 um | 968 cells, 1.28% of 75,634 instances, worst 162.6 um | met |
 | Slew, capacitance, fanout | kit and SDC limits, 9 pF board load | slew and fanout 0 pins over; capacitance only the 32 `lb_ad` ports (tool) at every corner, and the own check passes at the slow, typical and fast corners | open (tool) |
 | Routing layers | Metal1 to Metal5 | core on Metal2 to Metal5; 86 ports on bond pads (tool) | open (tool) |
-| Bench, coverage, mutants, gate simulation | every run passes; 90% lines and branches; 85% and 70% of mutants | 1.5 (R24): bench 18 of 18 items; lines 97.85%, branches 95.99%; mutants 93.3% and 95.0% (survivors 2, 5, 101). Gate simulation 24 of 24 on the 1.4 netlist; not run on 1.5 | met on the RTL |
+| Bench, coverage, mutants, gate simulation | every run passes; 90% lines and branches; 85% and 70% of mutants | 1.5 (R24, and R25 at 2d8dc61): bench 18 of 18 items; lines 97.85%, branches 95.99%; mutants 93.3% and 95.0% (survivors 2, 5, 101). Gate simulation 24 of 24 on the 1.4 netlist; not run on 1.5 | met on the RTL |
 | Size | about 32,000 cells (estimate) | 1.5: 52,636 cells at synthesis with `STREAMS` at 4, its least value (1.4: 49,440; 2,547,175 um2 of cells after the closure stage, 64%) | -- |
 
 Open, each in `signoff/pending` (tried again with the sign-off command at
@@ -228,7 +235,7 @@ or kit folder (R17: 2.6 s with `xvfb-run` hidden).
 
 | command | result |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, the flow through placement, the floorplan, pad and spare checks, early sign-off, four-state check, the late-response steps at 12 trackers and their failing case |
+| `make ci` | the test command: bench, coverage and mutants, the flow through placement, the floorplan, pad and spare checks, early sign-off, four-state check, the late-response steps at 12 trackers and their failing case, the first-read steps' failing case |
 | `make place` | synthesis, floorplan with the pad ring, power grid, scan, placement in `build/tringa/` |
 | `make gds` | clock tree, routing, ECO, closure stage, fill, seal ring and `build/tringa/final.gds` |
 | `make closure` | the closure stage on the ECO database: input delay chains, ring output delay cells, long clock-tree nets, test-mode hold, weak drivers on near-critical register paths and slew or capacitance left on the extraction (`flow/closure.tcl`, `flow/test_hold.tcl`) |
@@ -237,6 +244,7 @@ or kit folder (R17: 2.6 s with `xvfb-run` hidden).
 | `make bist-rtl-checks` | the BIST bench on the RTL: March check and a stuck SRAM cell, which bind into the SRAM models |
 | `make late-responses-12` | the late-response steps on copies of the RTL and bench with 12 stream trackers |
 | `make late-responses-bad` | the same steps at 4 trackers on a read engine that takes OLD responses; must fail |
+| `make first-reads-bad` | the first-read steps (`+test=first_reads`) on a read engine whose flush request is set by reset; must fail |
 | `make capacitance` | capacitance violators at the slow, typical and fast corners on the hand-off extraction; fails on any pin other than the board-loaded ports and pads |
 | `make signoff` | the release: every stage, the BIST simulation, the hand-off views, `signoff run signoff/tringa.toml --record` and the project's own checks with their failing cases |
 | `make tools` | the tool check that `make signoff` and `make ci` run first |
