@@ -121,6 +121,15 @@ set macro_strap_pitch 30.0
 # Placement
 # ----------------------------------------------------------------------------
 set place_density   0.60
+
+# Soft blockages that cap the density of the global placement (x0 y0 x1 y1
+# in um, percent). The top of the north arm, between the receive queue and
+# the first stream buffer, draws the gather slots towards the north pads and
+# both macros' pin channels; packed there, their horizontal nets overflowed
+# the global route of release 1.5 (R24).
+set place_density_caps {
+  1085.0 2180.0 1576.0 2396.5 60
+}
 set min_route_layer Metal2
 set max_route_layer Metal5
 set clock_port      clk

@@ -39,11 +39,24 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_l
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
+# Density caps
+foreach {x0 y0 x1 y1 density} $place_density_caps {
+  create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $density -soft
+}
+
 global_placement \
   -timing_driven \
   -density $place_density \
   -pad_left 1 \
   -pad_right 1
+
+# The legaliser takes a soft blockage for a hard one, so the caps go once
+# the cells have been spread
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 # Stitching adds pins after the constraints were read, so they are read
 # again: the timer otherwise reports the scan-data paths from lb_ad[15:0]

@@ -404,6 +404,13 @@ module tringa_core
   logic [5:0]  entry_epoch_current;
   logic [5:0]  response_epoch_node;
   logic [5:0]  response_epoch_current;
+  logic        response_before_restart;
+  logic        response_commit;
+  logic        request_taken;
+  logic [2:0]  request_taken_lines;
+  logic        request_read;
+  logic [2:0]  request_read_lines;
+  logic        answers_full;
 
   logic        response_word_valid;
   logic [5:0]  response_source;
@@ -681,6 +688,8 @@ module tringa_core
     .response_header_epoch     (response_port_epoch),
     .response_epoch_node       (response_epoch_node),
     .response_epoch_current    (response_epoch_current),
+    .response_before_restart   (response_before_restart),
+    .response_commit           (response_commit),
     .response_data_valid       (response_port_valid & response_port_ready),
     .response_data_word        (response_port_data),
     .ack_valid                 (ack_valid),
@@ -731,16 +740,23 @@ module tringa_core
   // ==========================================================================
 
   tringa_request_epoch u_request_epoch (
-    .clk            (clk),
-    .chip_rst_n     (rst_n),
-    .core_rst_n     (core_rst_n),
-    .test_mode      (test_mode),
-    .restart_valid  (pair_restart_valid),
-    .restart_node   (pair_restart_node),
-    .entry_node     (entry_epoch_node),
-    .entry_epoch    (entry_epoch_current),
-    .response_node  (response_epoch_node),
-    .response_epoch (response_epoch_current)
+    .clk                     (clk),
+    .chip_rst_n              (rst_n),
+    .core_rst_n              (core_rst_n),
+    .test_mode               (test_mode),
+    .restart_valid           (pair_restart_valid),
+    .restart_node            (pair_restart_node),
+    .entry_node              (entry_epoch_node),
+    .entry_epoch             (entry_epoch_current),
+    .response_node           (response_epoch_node),
+    .response_epoch          (response_epoch_current),
+    .request_taken           (request_taken),
+    .request_taken_lines     (request_taken_lines),
+    .request_read            (request_read),
+    .request_read_lines      (request_read_lines),
+    .response_commit         (response_commit),
+    .response_before_restart (response_before_restart),
+    .answers_full            (answers_full)
   );
 
   tringa_rx u_rx (
@@ -781,6 +797,9 @@ module tringa_core
     .queue_room            (queue_room),
     .epoch_node            (entry_epoch_node),
     .epoch_current         (entry_epoch_current),
+    .request_taken         (request_taken),
+    .request_taken_lines   (request_taken_lines),
+    .answers_full          (answers_full),
     .response_valid        (response_word_valid),
     .response_source       (response_source),
     .response_old          (response_old),
@@ -846,6 +865,8 @@ module tringa_core
     .queue_head_valid (queue_head_valid),
     .queue_head_data  (queue_head_data),
     .queue_pop        (queue_pop),
+    .request_read       (request_read),
+    .request_read_lines (request_read_lines),
     .bist_a           (receive_queue_bist_a),
     .bist_b           (receive_queue_bist_b),
     .bist_a_read_data (receive_queue_read_data_a),

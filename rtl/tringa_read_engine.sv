@@ -982,9 +982,12 @@ module tringa_read_engine
     end
   end
 
+  // A tracker that commits in the cycle of a restart holds its new request
+  // after it, which retry store 0 has not taken
   always_comb begin
     for (int tracker = 0; tracker < STREAMS; tracker++) begin
       tracker_restarted[tracker] = pair_restart_valid & tracker_stored[tracker]
+                                 & ~(commit_now & (int'(request_tracker) == tracker))
                                  & (tracker_node[tracker] == pair_restart_node);
     end
   end

@@ -767,7 +767,9 @@ module tringa_retry_control (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin : request_table
+    logic [5:0] target_after [REQUESTS];
+
     if (!rst_n) begin
       request_valid_q <= '0;
       for (int r = 0; r < REQUESTS; r++) begin
@@ -779,6 +781,10 @@ module tringa_retry_control (
         request_wait_q[r]   <= '0;
       end
     end else begin
+      for (int r = 0; r < REQUESTS; r++) begin
+        target_after[r] = request_target_q[r];
+      end
+
       for (int r = 0; r < REQUESTS; r++) begin
         if (request_valid_q[r] && request_wait_q[r] != '0) begin
           request_wait_q[r] <= request_wait_q[r] - 20'd1;
@@ -803,6 +809,7 @@ module tringa_retry_control (
         end else if (request_free) begin
           request_valid_q[request_free_index]  <= 1'b1;
           request_target_q[request_free_index] <= event_node;
+          target_after[request_free_index] = event_node;
           request_seq_q[request_free_index]    <= event_seq;
           request_walk_q[request_free_index]   <= 1'b0;
           request_busy_q[request_free_index]   <= 1'b1;
@@ -816,6 +823,7 @@ module tringa_retry_control (
       if (retry_take && !event_queued && !engine_on_event && !busy_known && request_free) begin
         request_valid_q[request_free_index]  <= 1'b1;
         request_target_q[request_free_index] <= event_node;
+        target_after[request_free_index] = event_node;
         request_seq_q[request_free_index]    <= event_seq;
         request_walk_q[request_free_index]   <= 1'b0;
         request_busy_q[request_free_index]   <= 1'b0;
@@ -836,6 +844,7 @@ module tringa_retry_control (
         end else if (request_free) begin
           request_valid_q[request_free_index]  <= 1'b1;
           request_target_q[request_free_index] <= event_node;
+          target_after[request_free_index] = event_node;
           request_seq_q[request_free_index]    <= implied_seq + 6'd1;
           request_walk_q[request_free_index]   <= 1'b0;
           request_busy_q[request_free_index]   <= 1'b0;
@@ -847,6 +856,7 @@ module tringa_retry_control (
       if (scan_timeout && scan_free) begin
         request_valid_q[scan_free_index]  <= 1'b1;
         request_target_q[scan_free_index] <= look_target;
+        target_after[scan_free_index] = look_target;
         request_seq_q[scan_free_index]    <= look_seq;
         request_walk_q[scan_free_index]   <= 1'b1;
         request_busy_q[scan_free_index]   <= 1'b0;
@@ -856,10 +866,11 @@ module tringa_retry_control (
 
       // Renumbered packets go again from zero once the peer is in step. The
       // entry waits for that, so that packets marked sent meanwhile leave
-      // ahead of any new packet.
+      // ahead of any new packet. An entry taken in this cycle is judged by
+      // its new target.
       if (restart_active) begin
         for (int r = 0; r < REQUESTS; r++) begin
-          if (request_target_q[r] == restart_node_q) begin
+          if (target_after[r] == restart_node_q) begin
             request_valid_q[r] <= 1'b0;
           end
         end
@@ -867,6 +878,7 @@ module tringa_retry_control (
       if (restart_request && request_free) begin
         request_valid_q[request_free_index]  <= 1'b1;
         request_target_q[request_free_index] <= restart_node_q;
+        target_after[request_free_index] = restart_node_q;
         request_seq_q[request_free_index]    <= '0;
         request_walk_q[request_free_index]   <= 1'b0;
         request_busy_q[request_free_index]   <= 1'b0;
@@ -1320,10 +1332,16 @@ module tringa_retry_control (
       end else if (probe_end) begin
         busy_valid_q[busy_known_index] <= 1'b0;
       end
+
+      // A spare taken in this cycle is judged by its new peer
       for (int b = 0; b < BUSY_PEERS; b++) begin
-        if (restart_active && busy_peer_q[b] == restart_node_q) begin
+        if (restart_active && busy_peer_q[b] == restart_node_q &&
+            !(busy_take && !busy_known && busy_spare && busy_spare_index == 2'(b))) begin
           busy_valid_q[b] <= 1'b0;
         end
+      end
+      if (restart_active && busy_take && !busy_known && busy_spare && event_node == restart_node_q) begin
+        busy_valid_q[busy_spare_index] <= 1'b0;
       end
     end
   end

@@ -55,6 +55,9 @@ module tringa_rx (
   input  logic [9:0]             queue_room,
   output logic [5:0]             epoch_node,
   input  logic [5:0]             epoch_current,
+  output logic                   request_taken,
+  output logic [2:0]             request_taken_lines,
+  input  logic                   answers_full,
 
   // Read responses to the read engine
   output logic                   response_valid,
@@ -145,6 +148,7 @@ module tringa_rx (
   logic [15:0] address_high_q;
   logic [3:0]  tag_q;
   logic [1:0]  line_q;
+  logic [1:0]  count_q;
   logic        old_q;
   logic        candidate_q;
   logic        room_q;
@@ -167,6 +171,8 @@ module tringa_rx (
   logic        end_candidate_q;
   logic        end_accept;
   logic        end_request_q;
+  logic        end_read_q;
+  logic [1:0]  end_count_q;
   logic        end_response_q;
   logic        end_header_q;
 
@@ -356,6 +362,7 @@ module tringa_rx (
       address_high_q <= '0;
       tag_q          <= '0;
       line_q         <= '0;
+      count_q        <= '0;
       old_q          <= 1'b0;
       candidate_q    <= 1'b0;
       room_q         <= 1'b0;
@@ -378,7 +385,8 @@ module tringa_rx (
           command_q   <= new_command;
           seq_q       <= new_seq;
           source_q    <= new_source;
-          room_q      <= (queue_room >= words_needed);
+          room_q      <= (queue_room >= words_needed) &&
+                         !(new_command == CMD_READ_REQUEST && answers_full);
           candidate_q <= 1'b0;
         end
         6'd2: begin
@@ -390,7 +398,8 @@ module tringa_rx (
         end
         6'd3: begin
           if (command_q == CMD_READ_REQUEST) begin
-            tag_q <= stage_data_q[3:0];
+            tag_q   <= stage_data_q[3:0];
+            count_q <= stage_data_q[5:4];
           end
         end
         default: begin
@@ -479,6 +488,8 @@ module tringa_rx (
       end_good_q      <= 1'b0;
       end_candidate_q <= 1'b0;
       end_request_q   <= 1'b0;
+      end_read_q      <= 1'b0;
+      end_count_q     <= '0;
       end_response_q  <= 1'b0;
       end_header_q    <= 1'b0;
     end else begin
@@ -487,6 +498,8 @@ module tringa_rx (
                          ((index_q == expected_length) || (reserved_command && index_q >= 6'd2));
       end_candidate_q <= candidate_q;
       end_request_q   <= request_command && room_q;
+      end_read_q      <= (command_q == CMD_READ_REQUEST) && room_q;
+      end_count_q     <= count_q;
       end_response_q  <= response_command;
       end_header_q    <= (index_q >= 6'd2);
     end
@@ -542,6 +555,8 @@ module tringa_rx (
     if (!rst_n) begin
       queue_commit          <= 1'b0;
       queue_abort           <= 1'b0;
+      request_taken         <= 1'b0;
+      request_taken_lines   <= '0;
       response_end_valid    <= 1'b0;
       response_end_source   <= '0;
       response_end_old      <= 1'b0;
@@ -553,6 +568,8 @@ module tringa_rx (
     end else begin
       queue_commit          <= end_valid_q && end_candidate_q && end_request_q && end_accept;
       queue_abort           <= end_valid_q && end_candidate_q && end_request_q && !end_accept;
+      request_taken         <= end_valid_q && end_candidate_q && end_read_q && end_accept;
+      request_taken_lines   <= 3'(end_count_q) + 3'd1;
       response_end_valid    <= end_valid_q && end_candidate_q && end_response_q;
       response_end_source   <= source_q;
       response_end_old      <= old_q;

@@ -19,6 +19,8 @@ module tringa_rx_queue (
   output logic                   queue_head_valid,
   output logic [31:0]            queue_head_data,
   input  logic                   queue_pop,
+  output logic                   request_read,
+  output logic [2:0]             request_read_lines,
 
   // Memory BIST and quiesce
   input  tringa_pkg::bist_port_t bist_a,
@@ -110,6 +112,33 @@ module tringa_rx_queue (
   end
 
   assign queue_head_valid = head_valid_q;
+
+  // --------------------------------------------------------------------------
+  // Read requests taken whole by the host
+  // --------------------------------------------------------------------------
+
+  logic [4:0] entry_left_q;
+  logic       entry_read_q;
+  logic [2:0] entry_lines_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_left_q  <= '0;
+      entry_read_q  <= 1'b0;
+      entry_lines_q <= '0;
+    end else if (pop) begin
+      if (entry_left_q == '0) begin
+        entry_left_q  <= queue_head_data[4:0];
+        entry_read_q  <= queue_head_data[31:28] == tringa_pkg::CMD_READ_REQUEST;
+        entry_lines_q <= 3'(queue_head_data[13:12]) + 3'd1;
+      end else begin
+        entry_left_q <= entry_left_q - 5'd1;
+      end
+    end
+  end
+
+  assign request_read       = pop && entry_read_q && entry_left_q == 5'd1;
+  assign request_read_lines = entry_lines_q;
 
   // --------------------------------------------------------------------------
   // Receive queue SRAM

@@ -101,6 +101,7 @@ module tringa_sequence_checker (
 
   logic [PENDING-1:0] pending_valid_q;
   logic [5:0]         pending_node_q  [PENDING];
+  logic [5:0]         pending_node_next [PENDING];
   logic               pending_class_q [PENDING];
   logic [5:0]         pending_seq_q   [PENDING];
   logic [2:0]         pending_count_q [PENDING];
@@ -119,6 +120,7 @@ module tringa_sequence_checker (
 
   logic               echo_valid_q;
   logic [5:0]         echo_node_q;
+  logic [5:0]         echo_node_next;
   logic               echo_class_q;
   logic [1:0]         echo_kind_q;
   logic [5:0]         echo_seq_q;
@@ -349,6 +351,15 @@ module tringa_sequence_checker (
   assign hit_covered = (piggyback_clear && piggyback_index == pending_hit_index) ||
                        (due_echo && pending_due_index == pending_hit_index);
 
+  always_comb begin
+    for (int i = 0; i < PENDING; i++) begin
+      pending_node_next[i] = pending_node_q[i];
+    end
+    if (note_ack && !pending_hit && pending_free) begin
+      pending_node_next[pending_free_index] = end_source;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_valid_q <= '0;
@@ -393,9 +404,11 @@ module tringa_sequence_checker (
         pending_left_q[pending_free_index]  <= echo_delay;
       end
 
+      // A restart compares the node that each entry holds after this
+      // cycle, since a free entry can be taken for another node in it
       if (restart_now) begin
         for (int i = 0; i < PENDING; i++) begin
-          if (pending_node_q[i] == restart_target) begin
+          if (pending_node_next[i] == restart_target) begin
             pending_valid_q[i] <= 1'b0;
           end
         end
@@ -409,6 +422,15 @@ module tringa_sequence_checker (
 
   // A new urgent echo replaces one not yet taken, since the source's retry
   // timer recovers a lost echo.
+  always_comb begin
+    echo_node_next = echo_node_q;
+    if (urgent_echo) begin
+      echo_node_next = end_source;
+    end else if (due_echo) begin
+      echo_node_next = pending_node_q[pending_due_index];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       echo_valid_q <= 1'b0;
@@ -443,7 +465,7 @@ module tringa_sequence_checker (
         echo_seq_q   <= pending_seq_q[pending_due_index];
       end
 
-      if (restart_now && echo_node_q == restart_target) begin
+      if (restart_now && echo_node_next == restart_target) begin
         echo_valid_q <= 1'b0;
       end
     end

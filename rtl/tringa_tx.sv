@@ -64,6 +64,8 @@ module tringa_tx (
   input  logic [5:0]             response_header_epoch,
   output logic [5:0]             response_epoch_node,
   input  logic [5:0]             response_epoch_current,
+  input  logic                   response_before_restart,
+  output logic                   response_commit,
   input  logic                   response_data_valid,
   input  logic [31:0]            response_data_word,
 
@@ -510,7 +512,7 @@ module tringa_tx (
     .commit_command   (CMD_READ_RESPONSE),
     .commit_tag       (response_tag_q[5:2]),
     .commit_strict    (1'b0),
-    .commit_old       (response_epoch_q != response_epoch_current),
+    .commit_old       ((response_epoch_q != response_epoch_current) || response_before_restart),
     .resend_valid     (resend1_valid),
     .resend_slot      (resend1_slot),
     .resend_target    (resend1_target),
@@ -805,6 +807,7 @@ module tringa_tx (
   assign allocate1             = response_header_valid && response_admit;
   assign commit1_valid         = (response_state_q == RESPONSE_COMMIT);
   assign response_epoch_node   = response_target_q;
+  assign response_commit       = commit1_valid && commit1_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
