@@ -251,7 +251,25 @@ report_worst_slack -min
 # repair there is slow, so the tree stage repairs with 0.3 ns in hand.
 repair_design_every_mode -max_wire_length 800 -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 10000 -verbose
+
+# Hold repair stops with RSZ-3009 when it tries to buffer a net whose only
+# load is a delay chain cell (the pad's core-side net of rin_data[3] in the
+# release 1.5 layout), so the nets into the chains are left to them, as in
+# the global route.
+set chain_nets {}
+foreach inst [$block getInsts] {
+  if {![string match rin_*_delay_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend chain_nets [[$iterm getNet] getName]
+    }
+  }
+}
+set_dont_touch [get_nets $chain_nets]
 repair_timing -hold -hold_margin 0.08 -verbose
+unset_dont_touch [get_nets $chain_nets]
 
 detailed_placement
 optimize_mirroring
