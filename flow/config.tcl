@@ -122,7 +122,7 @@ set macro_strap_pitch 30.0
 # ----------------------------------------------------------------------------
 set place_density   0.60
 
-# Soft blockages that cap the density of the global placement (x0 y0 x1 y1
+# Partial blockages that cap the density of the global placement (x0 y0 x1 y1
 # in um, percent). The top of the north arm, between the receive queue and
 # the first stream buffer, draws the gather slots towards the north pads and
 # both macros' pin channels; packed there, their horizontal nets overflowed

@@ -41,7 +41,7 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_l
 # ----------------------------------------------------------------------------
 # Density caps
 foreach {x0 y0 x1 y1 density} $place_density_caps {
-  create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $density -soft
+  create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $density
 }
 
 global_placement \
@@ -50,10 +50,10 @@ global_placement \
   -pad_left 1 \
   -pad_right 1
 
-# The legaliser takes a soft blockage for a hard one, so the caps go once
-# the cells have been spread
+# The legaliser takes a partial blockage for a full one, so the caps go
+# once the cells have been spread
 foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
+  if {[$blockage getMaxDensity] < 100.0} {
     odb::dbBlockage_destroy $blockage
   }
 }
