@@ -277,8 +277,25 @@ report_worst_slack -min
 # R10 (-0.24 against about -0.48 before the ECO), so repair keeps 0.3 ns in
 # hand, as the tree stage does.
 set grt_setup_margin 0.3
-global_route -start_incremental
+
+# Electrical repair runs on placement estimates and the block is routed
+# again after it. On global-route parasitics every repeater that it made
+# rerouted its nets incrementally, and the repair of release 1.5 ran for
+# over 100 minutes (R24) before the router gave up with GRT-0232.
+estimate_parasitics -placement
 repair_design_every_mode -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+detailed_placement
+if {[catch {
+  global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file [file join $report_dir 6_route_congestion_electrical.rpt]
+} message]} {
+  write_db [file join $build_dir 6_1_grt_failed.odb]
+  error "global route after electrical repair: $message"
+}
+estimate_parasitics -global_routing
+report_worst_slack -max
+
+global_route -start_incremental
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -max_passes 10000 -verbose
 
 # The ring inputs' hold is set by the delay chains of the tree stage. Hold
