@@ -266,7 +266,8 @@ ci: tools
 	signoff run signoff/tringa.toml --only placement,macros,grid -D database=4_place --out build/signoff_ci_layout
 	signoff run signoff/tringa.toml --early $(BUILD_DIR)/4_place.odb --out build/signoff_early
 	scripts/x_check_sim.sh $(BUILD_DIR)/1_synth.v $(X_CHECK_WORK)
-	$(MAKE) bist-rtl-checks x-check-bad check-bad march-check-bad late-responses-12 late-responses-bad first-reads-bad
+	$(MAKE) bist-rtl-checks x-check-bad check-bad march-check-bad late-responses-12 late-responses-bad first-reads-bad \
+	  late-epoch-bad echo-restart-bad
 
 .PHONY: x-check-bad scan-shift-bad
 x-check-bad: $(BUILD_DIR)/1_synth.v
@@ -452,6 +453,9 @@ march-check-bad:
 LATE12_WORK := build/late_responses_12
 LATE_BAD_WORK := build/late_responses_bad
 FIRST_BAD_WORK := build/first_reads_bad
+EPOCH_BAD_WORK := build/late_epoch_bad
+ECHO_BAD_WORK  := build/echo_restart_bad
+COMMA := ,
 
 define LATE_BENCH_DESIGN
 import json, sys
@@ -459,12 +463,12 @@ work, test = sys.argv[1], sys.argv[2]
 design = json.load(open("design.json"))
 design["files"] = [work + "/" + path for path in design["files"]]
 design["bench"]["files"] = [work + "/" + path for path in design["bench"]["files"]]
-design["bench"]["plusargs"] = ["+test=" + test]
+design["bench"]["plusargs"] = ["+test=" + name for name in test.split(",")]
 json.dump(design, open(work + "/design.json", "w"), indent=2)
 endef
 export LATE_BENCH_DESIGN
 
-# $(1) work folder, $(2) bench run (late_responses unless given)
+# $(1) work folder, $(2) bench runs, comma-separated (late_responses unless given)
 define late_bench
 	@rm -rf $(1)
 	@mkdir -p $(1)
@@ -475,14 +479,14 @@ endef
 
 .PHONY: late-responses-12 late-responses-bad
 late-responses-12:
-	$(call late_bench,$(LATE12_WORK))
+	$(call late_bench,$(LATE12_WORK),late_responses$(COMMA)late_epoch$(COMMA)echo_restart)
 	sed -i 's/parameter int STREAMS = 4/parameter int STREAMS = 12/' $(LATE12_WORK)/rtl/tringa_chip.sv
 	sed -i 's/localparam int STREAMS = 4;/localparam int STREAMS = 12;/' $(LATE12_WORK)/tb/tringa_tb.sv
 	@grep -q "parameter int STREAMS = 12" $(LATE12_WORK)/rtl/tringa_chip.sv
 	@grep -q "localparam int STREAMS = 12;" $(LATE12_WORK)/tb/tringa_tb.sv
 	signoff run $(LATE12_WORK)/late_bench.toml --only bench --out $(LATE12_WORK)/signoff -j 2
 	@grep -q "late_responses: 12 stream trackers" $(LATE12_WORK)/signoff/bench/run.test=late_responses.log
-	@echo "late-responses-12: passed with 12 stream trackers"
+	@echo "late-responses-12: the late-response, late-epoch and echo-restart steps passed with 12 stream trackers"
 
 late-responses-bad:
 	$(call late_bench,$(LATE_BAD_WORK))
@@ -509,6 +513,36 @@ first-reads-bad:
 	  { tail -n 5 $(FIRST_BAD_WORK)/signoff.log; echo "first-reads-bad: failed for another reason"; exit 1; }
 	@grep -m 3 "ERROR" $(FIRST_BAD_WORK)/signoff/bench/run.test=first_reads.log
 	@echo "first-reads-bad: failed as expected"
+
+# The late-epoch steps on a responder that marks OLD by the 6-bit epoch
+# alone, and the echo-restart steps on an echo register that a restart
+# clears by the node it held before the cycle. Both must fail.
+.PHONY: late-epoch-bad echo-restart-bad
+late-epoch-bad:
+	$(call late_bench,$(EPOCH_BAD_WORK),late_epoch)
+	patch -s -p1 -d $(EPOCH_BAD_WORK) < tests/cases/request_epoch_without_positions.patch
+	@if signoff run $(EPOCH_BAD_WORK)/late_bench.toml --only bench --out $(EPOCH_BAD_WORK)/signoff -j 2 \
+	    > $(EPOCH_BAD_WORK)/signoff.log 2>&1; then \
+	  echo "late-epoch-bad: a responder without answer positions passed"; exit 1; \
+	fi
+	@grep -q "ERROR late_epoch: 64 notices, entry held by the host: the first of 2 answers" \
+	    $(EPOCH_BAD_WORK)/signoff/bench/run.test=late_epoch.log || \
+	  { tail -n 5 $(EPOCH_BAD_WORK)/signoff.log; echo "late-epoch-bad: failed for another reason"; exit 1; }
+	@grep -m 3 "ERROR" $(EPOCH_BAD_WORK)/signoff/bench/run.test=late_epoch.log
+	@echo "late-epoch-bad: failed as expected"
+
+echo-restart-bad:
+	$(call late_bench,$(ECHO_BAD_WORK),echo_restart)
+	patch -s -p1 -d $(ECHO_BAD_WORK) < tests/cases/sequence_checker_echo_held_node.patch
+	@if signoff run $(ECHO_BAD_WORK)/late_bench.toml --only bench --out $(ECHO_BAD_WORK)/signoff -j 2 \
+	    > $(ECHO_BAD_WORK)/signoff.log 2>&1; then \
+	  echo "echo-restart-bad: an echo register cleared by its earlier node passed"; exit 1; \
+	fi
+	@grep -q "ERROR echo_restart: .* no ECHO_ACK1 .* to Y within" \
+	    $(ECHO_BAD_WORK)/signoff/bench/run.test=echo_restart.log || \
+	  { tail -n 5 $(ECHO_BAD_WORK)/signoff.log; echo "echo-restart-bad: failed for another reason"; exit 1; }
+	@grep -m 3 "ERROR" $(ECHO_BAD_WORK)/signoff/bench/run.test=echo_restart.log
+	@echo "echo-restart-bad: failed as expected"
 
 # ----------------------------------------------------------------------------
 # Sign-off

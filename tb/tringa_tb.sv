@@ -6591,6 +6591,649 @@ module tringa_tb;
     end
   endtask
 
+  // ==========================================================================
+  // Late answers after many restarts of a pair
+  // ==========================================================================
+
+  // A requester asks the node for a line with TAG EPOCH_TAG, and the host
+  // takes the entry and holds its answer, or leaves the entry in the receive
+  // queue. The pair then restarts a given number of times, by the
+  // requester's notices and by core resets of the node, and the requester
+  // asks for another line with the same TAG. The host answers both in queue
+  // order, each with the EPOCH of its entry. The first answer must leave with
+  // OLD 1 and the second with OLD 0, also when the restarts are a multiple of
+  // 64 and the 6-bit epoch is back where it was.
+  localparam int EPOCH_TAG = 6;
+
+  // Requesters outside MEMBERS for the 64-notice case, spread over the node
+  // numbers, since each node keeps a record of its own
+  localparam int EPOCH_NODES[4] = '{0, 33, 56, 63};
+
+  function automatic void epoch_verdict(input bit condition, input string message);
+    if (condition) begin
+      $display("%t PASS late_epoch: %s", $time, message);
+    end else begin
+      $display("%t ERROR late_epoch: %s", $time, message);
+      errors++;
+    end
+  endfunction
+
+  task automatic wait_queue_words(input int words, input string what);
+    logic [31:0] count;
+    int          waited;
+    waited = 0;
+    read_register(RQ_COUNT, count);
+    while (count < words && waited < 2000) begin
+      cycles(20);
+      waited += 20;
+      read_register(RQ_COUNT, count);
+    end
+    check(count >= words, $sformatf("%s: %0d of %0d words in the receive queue", what, count, words));
+  endtask
+
+  // A requester's notice, taken and answered
+  task automatic epoch_notice(input int node, input string what);
+    int waited;
+    late_round = (late_round + 1) & 63;
+    u_ring.restart_node(node, late_round);
+    waited = 0;
+    while (u_ring.restart_round[node] >= 0 && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    check(u_ring.restart_round[node] < 0, $sformatf("%s: node %0d's notice not answered", what, node));
+  endtask
+
+  // A requester outside MEMBERS gets no notice from the node, so its own
+  // notice starts both sides of the pair from 0
+  task automatic epoch_join(input int node, input string what);
+    u_ring.serves[node] = 1;
+    epoch_notice(node, what);
+  endtask
+
+  task automatic epoch_core_reset(input string what);
+    wait_until_quiet(8000, what);
+    core_reset_cycle();
+    u_reference.core_reset();
+    wait_core_ready(what);
+    late_registers();
+    enable_node(0, what);
+  endtask
+
+  // Answers that reached a requester with EPOCH_TAG after the marks, the
+  // first two in arrival order
+  task automatic epoch_answers(input int node, input int taken, input int dropped, output int count,
+                               output bit old[2], output logic [31:0] data[2][16]);
+    longint arrival[$];
+    bit     marked[$];
+    int     position[$];
+    int     first;
+    int     second;
+
+    for (int index = taken; index < u_ring.responses.size(); index++) begin
+      if (u_ring.responses[index].node != node || u_ring.responses[index].tag != EPOCH_TAG) continue;
+      arrival.push_back(u_ring.responses[index].arrival);
+      marked.push_back(0);
+      position.push_back(index);
+    end
+    for (int index = dropped; index < u_ring.old_responses.size(); index++) begin
+      if (u_ring.old_responses[index].node != node || u_ring.old_responses[index].tag != EPOCH_TAG) continue;
+      arrival.push_back(u_ring.old_responses[index].arrival);
+      marked.push_back(1);
+      position.push_back(index);
+    end
+    count = arrival.size();
+    first = -1;
+    second = -1;
+    foreach (arrival[index]) begin
+      if (first < 0 || arrival[index] < arrival[first]) begin
+        second = first;
+        first = index;
+      end else if (second < 0 || arrival[index] < arrival[second]) begin
+        second = index;
+      end
+    end
+    old = '{0, 0};
+    foreach (old[rank]) begin
+      int chosen;
+      chosen = rank == 0 ? first : second;
+      if (chosen < 0) continue;
+      old[rank] = marked[chosen];
+      for (int word = 0; word < 16; word++) begin
+        data[rank][word] = marked[chosen] ? u_ring.old_responses[position[chosen]].data[word] :
+                                            u_ring.responses[position[chosen]].data[word];
+      end
+    end
+  endtask
+
+  task automatic epoch_wrap_case(input int node, input string what, input int notices, input int core_resets,
+                                 input bit queued, input logic [31:0] old_line, input logic [31:0] new_line);
+    queue_entry  old_entry;
+    queue_entry  new_entry;
+    logic [31:0] data[2][16];
+    bit          old[2];
+    bit          old_data;
+    bit          new_data;
+    string       old_note;
+    string       new_note;
+    longint      start;
+    int          taken;
+    int          dropped;
+    int          count;
+    int          waited;
+    int          core_step;
+    int          cores;
+
+    wait_until_quiet(8000, {what, ": before"});
+    serve_queue();
+    wait_peer_idle(node, what);
+    start = u_ring.now();
+    taken = u_ring.responses.size();
+    dropped = u_ring.old_responses.size();
+
+    // First request, taken and acknowledged
+    u_ring.send_read_request(node, old_line, 0, EPOCH_TAG);
+    wait_queue_words(2, what);
+    wait_peer_idle(node, what);
+    if (!queued) pop_request(what, old_entry);
+
+    // Restarts, the core resets spread among the notices
+    core_step = core_resets > 0 ? (notices + core_resets) / core_resets : 0;
+    cores = 0;
+    for (int index = 0; index < notices + core_resets; index++) begin
+      if (core_step > 0 && cores < core_resets && index % core_step == core_step - 1) begin
+        epoch_core_reset(what);
+        cores++;
+      end else begin
+        epoch_notice(node, what);
+      end
+    end
+
+    // Second request with the same TAG, then both answers in queue order
+    u_ring.send_read_request(node, new_line, 0, EPOCH_TAG);
+    wait_queue_words(queued ? 4 : 2, what);
+    if (queued) pop_request(what, old_entry);
+    pop_request(what, new_entry);
+    if (old_entry.command != READ_REQUEST || new_entry.command != READ_REQUEST) return;
+    $display("late_epoch: %s: entries carry EPOCH %0d and %0d, %0d restarts of the pair in %0d cycles", what,
+             old_entry.epoch, new_entry.epoch, notices + core_resets, u_ring.now() - start);
+    answer_request(old_entry, old_entry.epoch);
+    answer_request(new_entry, new_entry.epoch);
+    waited = 0;
+    count = 0;
+    while (count < 2 && waited < 3000) begin
+      cycles(10);
+      waited += 10;
+      count = responses_with(taken, node, EPOCH_TAG) + old_responses_with(dropped, node, EPOCH_TAG);
+    end
+    epoch_answers(node, taken, dropped, count, old, data);
+    old_data = count >= 1;
+    new_data = count >= 2;
+    for (int word = 0; word < 16; word++) begin
+      if (count >= 1 && data[0][word] !== host_memory_read(old_line + 4 * word)) old_data = 0;
+      if (count >= 2 && data[1][word] !== host_memory_read(new_line + 4 * word)) new_data = 0;
+    end
+    old_note = "its";
+    new_note = "its";
+    if (!old_data) old_note = "other";
+    if (!new_data) new_note = "other";
+    epoch_verdict(count == 2 && old[0] && old_data,
+                  $sformatf("%s: the first of %0d answers to node %0d's TAG %0d left rout with OLD %0d, expected 1, and %s data of line %h",
+                            what, count, node, EPOCH_TAG, old[0], old_note, old_line));
+    epoch_verdict(count == 2 && !old[1] && new_data,
+                  $sformatf("%s: the second of %0d answers to node %0d's TAG %0d left rout with OLD %0d, expected 0, and %s data of line %h",
+                            what, count, node, EPOCH_TAG, old[1], new_note, new_line));
+    wait_until_quiet(8000, {what, ": after"});
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Records that the answers have passed
+  // --------------------------------------------------------------------------
+
+  // Two requesters whose node numbers differ in every bit, so that a sweep
+  // of the records that never reaches one value of a bit misses one of them
+  localparam int SWEEP_HIGH = 50;
+  localparam int SWEEP_LOW  = 13;
+  localparam int SWEEP_TAG  = 9;
+
+  // Four-line requests of A and B are taken in batches of SWEEP_BATCH, 128
+  // receive-queue words. Between the requesters' old and new answers
+  // SWEEP_ANSWERED lines are answered, and SWEEP_BEHIND lines are taken
+  // behind the new requests and left unanswered. A record from the
+  // requesters' notices that stayed after its answers had passed it would
+  // then lie 1,248 and 1,247 places ahead of the two new answers in the
+  // 11-bit count, inside the 1,402 and 1,401 lines unanswered at their
+  // commits, and mark them OLD. The lines unanswered stay below the 1,536 at
+  // which read requests are refused.
+  localparam int SWEEP_BATCH    = 64;
+  localparam int SWEEP_ANSWERED = 800;
+  localparam int SWEEP_BEHIND   = 1400;
+
+  // Entries of the lines behind that stay in the receive queue, 480 of its
+  // 512 words. The host reads the older ones whole, which costs far less
+  // bus time than answering them.
+  localparam int SWEEP_KEPT = 240;
+
+  // Four-line requests alternately from A and B, taken behind the entries
+  // already queued
+  task automatic sweep_requests(input int requests, input int queued, input logic [31:0] base,
+                                input string what);
+    for (int index = 0; index < requests; index++) begin
+      u_ring.send_read_request(index % 2 ? PEER_B : PEER_A, base + 256 * index, 3, SWEEP_TAG);
+    end
+    wait_queue_words(2 * (queued + requests), what);
+  endtask
+
+  // The first answer to a requester's EPOCH_TAG after the marks
+  task automatic sweep_answer(input int node, input int taken, input int dropped, input logic [31:0] line,
+                              output int count, output bit old, output bit good_data);
+    logic [31:0] data[2][16];
+    bit          marked[2];
+    int          waited;
+
+    waited = 0;
+    count = 0;
+    while (count < 1 && waited < 3000) begin
+      cycles(10);
+      waited += 10;
+      count = responses_with(taken, node, EPOCH_TAG) + old_responses_with(dropped, node, EPOCH_TAG);
+    end
+    epoch_answers(node, taken, dropped, count, marked, data);
+    old = marked[0];
+    good_data = count >= 1;
+    for (int word = 0; word < 16; word++) begin
+      if (count >= 1 && data[0][word] !== host_memory_read(line + 4 * word)) good_data = 0;
+    end
+  endtask
+
+  task automatic epoch_sweep_case();
+    queue_entry  entries[2];
+    queue_entry  entry;
+    int          nodes[2];
+    string       what;
+    longint      start;
+    logic [31:0] base;
+    int          taken;
+    int          dropped;
+    int          filler_taken;
+    int          filler_dropped;
+    int          current;
+    int          marked;
+    int          busy;
+    int          requests;
+    int          queued;
+    int          lines;
+    int          count;
+    bit          old;
+    bit          good_data;
+    string       note;
+
+    what = "passed records";
+    nodes = '{SWEEP_HIGH, SWEEP_LOW};
+    wait_until_quiet(8000, {what, ": before"});
+    serve_queue();
+    start = u_ring.now();
+    foreach (nodes[index]) epoch_join(nodes[index], what);
+
+    // Old requests, held by the host across the requesters' notices
+    taken = u_ring.responses.size();
+    dropped = u_ring.old_responses.size();
+    foreach (nodes[index]) u_ring.send_read_request(nodes[index], 32'h000A_1000 + 64 * index, 0, EPOCH_TAG);
+    wait_queue_words(4, what);
+    foreach (nodes[index]) pop_request(what, entries[index]);
+    foreach (nodes[index]) begin
+      wait_peer_idle(nodes[index], what);
+      epoch_notice(nodes[index], what);
+    end
+    foreach (nodes[index]) begin
+      if (entries[index].command == READ_REQUEST) answer_request(entries[index], entries[index].epoch);
+    end
+    foreach (nodes[index]) begin
+      sweep_answer(nodes[index], taken, dropped, 32'h000A_1000 + 64 * index, count, old, good_data);
+      note = "its";
+      if (!good_data) note = "other";
+      epoch_verdict(count == 1 && old && good_data,
+                    $sformatf("%s: %0d answers to node %0d's request from before its notice, the first with OLD %0d, expected 1, and %s data",
+                              what, count, nodes[index], old, note));
+    end
+
+    // Lines of A and B answered in queue order, the records now behind them
+    filler_taken = u_ring.responses.size();
+    filler_dropped = u_ring.old_responses.size();
+    busy = u_ring.received[ECHO_BUSY0];
+    base = 32'h000B_0000;
+    for (lines = 0; lines < SWEEP_ANSWERED; lines += 4 * requests) begin
+      requests = (SWEEP_ANSWERED - lines) / 4 < SWEEP_BATCH ? (SWEEP_ANSWERED - lines) / 4 : SWEEP_BATCH;
+      sweep_requests(requests, 0, base, what);
+      serve_queue();
+      base += 256 * requests;
+    end
+    wait_until_quiet(8000, {what, ": answers of A and B"});
+    current = responses_with(filler_taken, PEER_A, SWEEP_TAG) + responses_with(filler_taken, PEER_B, SWEEP_TAG);
+    marked = old_responses_with(filler_dropped, PEER_A, SWEEP_TAG) +
+             old_responses_with(filler_dropped, PEER_B, SWEEP_TAG);
+    epoch_verdict(current == SWEEP_ANSWERED && marked == 0,
+                  $sformatf("%s: %0d of %0d answers to A and B left rout with OLD 0, %0d with OLD 1", what, current,
+                            SWEEP_ANSWERED, marked));
+
+    // New requests, with lines of A and B taken behind them
+    taken = u_ring.responses.size();
+    dropped = u_ring.old_responses.size();
+    foreach (nodes[index]) u_ring.send_read_request(nodes[index], 32'h000A_1080 + 64 * index, 0, EPOCH_TAG);
+    wait_queue_words(4, what);
+    foreach (nodes[index]) pop_request(what, entries[index]);
+    queued = 0;
+    for (lines = 0; lines < SWEEP_BEHIND; lines += 4 * requests) begin
+      requests = (SWEEP_BEHIND - lines) / 4 < SWEEP_BATCH ? (SWEEP_BEHIND - lines) / 4 : SWEEP_BATCH;
+      for (; queued + requests > SWEEP_KEPT; queued--) pop_request(what, entry);
+      sweep_requests(requests, queued, base, what);
+      queued += requests;
+      base += 256 * requests;
+    end
+    check(u_ring.received[ECHO_BUSY0] == busy,
+          $sformatf("%s: %0d busy echoes for requests", what, u_ring.received[ECHO_BUSY0] - busy));
+    foreach (nodes[index]) begin
+      if (entries[index].command == READ_REQUEST) answer_request(entries[index], entries[index].epoch);
+    end
+    foreach (nodes[index]) begin
+      sweep_answer(nodes[index], taken, dropped, 32'h000A_1080 + 64 * index, count, old, good_data);
+      note = "its";
+      if (!good_data) note = "other";
+      epoch_verdict(count == 1 && !old && good_data,
+                    $sformatf("%s: %0d answers to node %0d's new request, %0d lines behind it, the first with OLD %0d, expected 0, and %s data",
+                              what, count, nodes[index], SWEEP_BEHIND, old, note));
+    end
+    $display("late_epoch: %s: %0d cycles", what, u_ring.now() - start);
+
+    // The host answers nothing that it took before a chip reset, and the
+    // reset clears the counts
+    wait_until_quiet(8000, {what, ": after"});
+    late_reset_assert();
+    late_reset_release({what, ": chip reset"});
+    foreach (nodes[index]) u_ring.serves[nodes[index]] = 0;
+  endtask
+
+  task automatic run_late_epoch();
+    longint start;
+    start = u_ring.now();
+    epoch_wrap_case(PEER_A, "64 notices, entry held by the host", 64, 0, 0, 32'h000A_0000, 32'h000A_0040);
+    epoch_wrap_case(PEER_A, "65 notices, entry held by the host", 65, 0, 0, 32'h000A_0080, 32'h000A_00C0);
+    epoch_wrap_case(PEER_A, "128 notices, entry held by the host", 128, 0, 0, 32'h000A_0100, 32'h000A_0140);
+    epoch_wrap_case(PEER_A, "64 notices, entry left in the receive queue", 64, 0, 1, 32'h000A_0180,
+                    32'h000A_01C0);
+    epoch_wrap_case(PEER_A, "60 notices and 4 core resets, entry held by the host", 60, 4, 0, 32'h000A_0200,
+                    32'h000A_0240);
+    foreach (EPOCH_NODES[index]) begin
+      epoch_join(EPOCH_NODES[index], "64 notices from outside MEMBERS");
+      epoch_wrap_case(EPOCH_NODES[index], $sformatf("64 notices from node %0d, entry held by the host",
+                                                    EPOCH_NODES[index]), 64, 0, 0,
+                      32'h000A_0280 + 128 * index, 32'h000A_02C0 + 128 * index);
+      u_ring.serves[EPOCH_NODES[index]] = 0;
+    end
+    epoch_sweep_case();
+    expect_register(RQ_COUNT, 0, 32'hFFFF_FFFF, "late_epoch RQ_COUNT");
+    $display("late_epoch: %0d cycles", u_ring.now() - start);
+  endtask
+
+  // ==========================================================================
+  // Acknowledgement echoes at a restart of another pair
+  // ==========================================================================
+
+  // Y sends a read response with TAG 15, a late answer that no tracker
+  // takes, and gets nothing that could carry its acknowledgement, so it
+  // must leave as ECHO_ACK1 ECHO_SWEEP_DELAY cycles after the response. A
+  // restart of the pair with X, by X's notice or by the retry limit of the
+  // node's write to X, is swept over the cycles around the point at which
+  // that echo is loaded for sending, and around the end of Y's response.
+  // Each case starts with such a response from X and its own echo, so that
+  // the echo and the pending acknowledgement that the restart meets last
+  // served X. Neither response reaches the receive queue.
+  localparam int ECHO_X            = FAR_NODE;
+  localparam int ECHO_Y            = OTHER_NODE;
+  localparam int ECHO_SWEEP_DELAY  = 16;
+  localparam int ECHO_SWEEP_SPAN   = 12;
+  localparam int ECHO_LATE_BOUND   = 40;
+  localparam int ECHO_LIMIT_WINDOW = 46;
+
+  // A restart at the retry limit reaches the ring as X's notice about 40
+  // cycles after the end of a response from Y that it meets, and the echo
+  // for that response is loaded ECHO_SWEEP_DELAY + 1 cycles after the
+  // response. The sweep takes the notice from 28 to 69 cycles after the
+  // response's end, which covers both points by 12 cycles. A case is on
+  // target when the notice arrives as planned or up to ECHO_PUSH cycles
+  // later, as long as Y's echo can hold it back on rout.
+  localparam int ECHO_LIMIT_FIRST = 28;
+  localparam int ECHO_LIMIT_LAST  = 69;
+  localparam int ECHO_PUSH        = 6;
+
+  int echo_case;
+
+  initial echo_case = 0;
+
+  function automatic void echo_verdict(input bit condition, input string message);
+    if (condition) begin
+      $display("%t PASS echo_restart: %s", $time, message);
+    end else begin
+      $display("%t ERROR echo_restart: %s", $time, message);
+      errors++;
+    end
+  endfunction
+
+  // Arrival cycle of the first ECHO_ACK1 to a node for a number after a mark, -1 none
+  function automatic longint echo_arrival(input int mark, input int node, input int number);
+    for (int index = mark; index < u_ring.ack_echoes.size(); index++) begin
+      if (u_ring.ack_echoes[index].node == node && u_ring.ack_echoes[index].packet_class == 1 &&
+          u_ring.ack_echoes[index].number == number) begin
+        return u_ring.ack_echoes[index].arrival;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Nothing owed either way for 20 cycles
+  task automatic echo_settle(input string what);
+    int waited;
+    int settled;
+    waited = 0;
+    settled = 0;
+    while (settled < 20 && waited < 8000) begin
+      cycles(1);
+      waited++;
+      settled = u_ring.quiet ? settled + 1 : 0;
+    end
+    check(settled >= 20, $sformatf("%s: ring did not settle", what));
+  endtask
+
+  // RETRY_TIME 94 makes the timer step 48 cycles, two turns of the retry
+  // store's slot scan, so that the restart at the retry limit mostly keeps
+  // one distance from the resend before it
+  task automatic echo_registers();
+    write_register(ECHO_DELAY, ECHO_SWEEP_DELAY);
+    write_register(RETRY_TIME, 32'd94);
+    write_register(RETRY_LIMIT, 32'd1);
+    write_register(STATUS, 32'h7FF);
+    write_register(LOST_COUNT, 0);
+    map(ECHO_LIMIT_WINDOW, ECHO_X, 16'h0B46, ENTRY_GATHER | ENTRY_WRITABLE);
+  endtask
+
+  // Response with TAG 15 from a node, its last symbol driven on rin at the
+  // given time in ns or as soon as possible. Symbols change on the falling
+  // edge, so it is queued half a cycle ahead of the edge of its first symbol.
+  task automatic echo_response(input int node, input longint finish, output ring_packet packet);
+    logic [31:0] data[16];
+
+    foreach (data[word]) data[word] = pattern(12, echo_case, word);
+    while (longint'($time) < finish - 355) @(posedge rin_clk);
+    packet = read_response(LOCAL_NODE, node, 15, 0, data);
+    u_ring.queue_new(packet, node, u_ring.now());
+    while (packet.finished_time < 0) @(posedge rin_clk);
+  endtask
+
+  // X's response and its echo
+  task automatic echo_from_x(input string what);
+    ring_packet packet;
+    int         mark;
+    int         waited;
+
+    mark = u_ring.ack_echoes.size();
+    echo_response(ECHO_X, 0, packet);
+    waited = 0;
+    while (echo_arrival(mark, ECHO_X, packet.number) < 0 && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    check(echo_arrival(mark, ECHO_X, packet.number) >= 0, $sformatf("%s: X's response drew no echo", what));
+  endtask
+
+  // Y's echo within ECHO_LATE_BOUND cycles of its due time, and no resend of the response
+  task automatic echo_check(input string what, input int mark, input ring_packet response);
+    longint due;
+    longint arrival;
+    int     waited;
+
+    due = response.finished_time / 10 + ECHO_SWEEP_DELAY;
+    waited = 0;
+    while (echo_arrival(mark, ECHO_Y, response.number) < 0 && u_ring.now() <= due + ECHO_LATE_BOUND &&
+           waited < 4000) begin
+      cycles(1);
+      waited++;
+    end
+    arrival = echo_arrival(mark, ECHO_Y, response.number);
+    if (arrival < 0) begin
+      wait_until_quiet(8000, {what, ": after"});
+      echo_verdict(0, $sformatf("%s: no ECHO_ACK1 %0d to Y within %0d cycles of the response's end, and Y sent the response %0d times",
+                                what, response.number, ECHO_SWEEP_DELAY + ECHO_LATE_BOUND, response.sends));
+    end else begin
+      echo_verdict(arrival <= due + ECHO_LATE_BOUND && response.sends == 1,
+                   $sformatf("%s: ECHO_ACK1 %0d to Y reached the ring %0d cycles after the response's end, and Y sent the response %0d times",
+                             what, response.number, arrival - due + ECHO_SWEEP_DELAY, response.sends));
+    end
+  endtask
+
+  // X's notice, its last symbol ECHO_SWEEP_DELAY + offset cycles after that of Y's response
+  task automatic echo_notice_case(input int offset);
+    ring_packet response;
+    ring_packet notice;
+    string      what;
+    int         mark;
+    int         waited;
+
+    what = $sformatf("notice %0d", offset);
+    echo_settle(what);
+    echo_from_x(what);
+    mark = u_ring.ack_echoes.size();
+    echo_response(ECHO_Y, 0, response);
+    while (longint'($time) < response.finished_time + 10 * (ECHO_SWEEP_DELAY + offset) - 25) @(posedge rin_clk);
+    late_round = (late_round + 1) & 63;
+    u_ring.restart_node(ECHO_X, late_round);
+    notice = u_ring.echo_list[u_ring.echo_list.size() - 1];
+    waited = 0;
+    while (u_ring.restart_round[ECHO_X] >= 0 && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    check(u_ring.restart_round[ECHO_X] < 0, $sformatf("%s: X's notice not answered", what));
+    echo_check($sformatf("X's notice ends %0d cycles after Y's response plus ECHO_DELAY",
+                         (notice.finished_time - response.finished_time) / 10 - ECHO_SWEEP_DELAY), mark, response);
+    echo_case++;
+  endtask
+
+  // The node's write to X is taken and never acknowledged. RETRY_LIMIT is
+  // 1, so the pair restarts at the timeout of the one resend. Y's response
+  // is placed so that X's notice should reach the ring the target number
+  // of cycles after it, taking the notice the guessed number of cycles
+  // after the resend. Without a target Y sends nothing.
+  task automatic echo_limit_case(input int target, input longint guess, output int achieved,
+                                 output longint delay);
+    ring_packet  response;
+    logic [31:0] status;
+    string       what;
+    longint      last;
+    int          duplicates;
+    int          notices;
+    int          mark;
+    int          waited;
+
+    what = $sformatf("retry limit %0d", target);
+    echo_settle(what);
+    echo_from_x(what);
+    notices = u_ring.notices;
+    duplicates = u_ring.duplicate_times.size();
+    mark = u_ring.ack_echoes.size();
+    last = -1;
+    response = null;
+    u_ring.withhold_acks[2 * ECHO_X] = 1;
+    write_line(window_address(ECHO_LIMIT_WINDOW) + 64 * echo_case, 14, echo_case);
+    waited = 0;
+    while (u_ring.duplicate_times.size() == duplicates && waited < 4000) begin
+      cycles(1);
+      waited++;
+    end
+    if (u_ring.duplicate_times.size() > duplicates) begin
+      last = u_ring.duplicate_times[u_ring.duplicate_times.size() - 1];
+      if (target >= 0) echo_response(ECHO_Y, 10 * (last + guess - target), response);
+    end
+    check(last >= 0, $sformatf("%s: the write to X was not sent again", what));
+    wait_notice(notices, what);
+    u_ring.withhold_acks[2 * ECHO_X] = 0;
+    limit_restart(ECHO_X);
+    delay = u_ring.arrival_time[RESET_NOTICE] - last;
+    read_register(STATUS, status);
+    check(status[STATUS_LOST_REQUEST], $sformatf("%s: STATUS %h without LOST_REQUEST", what, status));
+    achieved = -1;
+    if (response != null) begin
+      achieved = int'(u_ring.arrival_time[RESET_NOTICE] - response.finished_time / 10);
+      echo_check($sformatf("X's notice at the retry limit reaches the ring %0d cycles after Y's response", achieved),
+                 mark, response);
+    end
+    write_register(STATUS, 32'h7FF);
+    write_register(LOST_COUNT, 0);
+    echo_case++;
+  endtask
+
+  task automatic run_echo_restart();
+    bit     covered[ECHO_LIMIT_LAST - ECHO_LIMIT_FIRST + 1];
+    longint start;
+    longint delay;
+    longint guess;
+    string  missed;
+    int     far_retry;
+    int     achieved;
+    int     cases;
+
+    start = u_ring.now();
+    far_retry = u_ring.retry_time;
+    u_ring.retry_time = 400;
+    echo_registers();
+    for (int offset = -ECHO_SWEEP_SPAN; offset <= ECHO_SWEEP_SPAN; offset++) echo_notice_case(offset);
+
+    // The distance from the resend to the notice is taken from a restart
+    // without Y, and a target missed is tried twice more
+    echo_limit_case(-1, 0, achieved, guess);
+    $display("echo_restart: X's notice reached the ring %0d cycles after the resend at the retry limit", guess);
+    cases = 0;
+    for (int target = ECHO_LIMIT_FIRST; target <= ECHO_LIMIT_LAST; target++) begin
+      covered[target - ECHO_LIMIT_FIRST] = 0;
+      for (int attempt = 0; attempt < 3 && !covered[target - ECHO_LIMIT_FIRST]; attempt++) begin
+        echo_limit_case(target, guess, achieved, delay);
+        cases++;
+        covered[target - ECHO_LIMIT_FIRST] = achieved >= target && achieved <= target + ECHO_PUSH;
+      end
+    end
+    missed = "";
+    foreach (covered[index]) if (!covered[index]) missed = {missed, $sformatf(" %0d", index + ECHO_LIMIT_FIRST)};
+    if (missed == "") missed = " none";
+    echo_verdict(missed == " none",
+                 $sformatf("the retry-limit sweep placed X's notice %0d to %0d cycles after Y's response in %0d cases, missing:%s",
+                           ECHO_LIMIT_FIRST, ECHO_LIMIT_LAST, cases, missed));
+
+    u_ring.retry_time = far_retry;
+    write_register(ECHO_DELAY, 32'd160);
+    write_register(RETRY_TIME, 32'd2048);
+    write_register(RETRY_LIMIT, 32'd8);
+    $display("echo_restart: %0d cycles", u_ring.now() - start);
+  endtask
+
   // Each run in its own process keeps the generated code of one run apart
   bit finished;
 
@@ -6625,12 +7268,14 @@ module tringa_tb;
   end
 
   // The late-response and first-read cases start from rst_n, so they follow
-  // the chip reset run; +test=late_responses and +test=first_reads run them
-  // alone
+  // the chip reset run, and the late-epoch cases follow them.
+  // +test=late_responses, +test=first_reads and +test=late_epoch run each
+  // group alone.
   initial if (test == "reset_chip") begin
     run_reset_chip();
     run_late_responses();
     run_first_reads();
+    run_late_epoch();
     finished = 1;
   end
 
@@ -6659,8 +7304,10 @@ module tringa_tb;
     finished = 1;
   end
 
+  // +test=echo_restart runs the echo sweeps alone
   initial if (test == "receive") begin
     run_receive();
+    run_echo_restart();
     finished = 1;
   end
 
@@ -6677,11 +7324,27 @@ module tringa_tb;
     finished = 1;
   end
 
+  initial if (test == "late_epoch") begin
+    power_on();
+    late_registers();
+    enable_node(0, "late_epoch");
+    run_late_epoch();
+    finished = 1;
+  end
+
+  initial if (test == "echo_restart") begin
+    power_on();
+    enable_node(0, "echo_restart");
+    run_echo_restart();
+    finished = 1;
+  end
+
   initial begin
     int total;
     #1;
     if (!(test inside {"workload", "bist", "bist_abort", "reset_core", "reset_rin", "reset_chip", "ordering",
-                       "polling", "errors", "bypass", "fairness", "receive", "late_responses", "first_reads"})) begin
+                       "polling", "errors", "bypass", "fairness", "receive", "late_responses", "first_reads",
+                       "late_epoch", "echo_restart"})) begin
       check(0, $sformatf("unknown test %s", test));
       finished = 1;
     end

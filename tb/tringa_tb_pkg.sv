@@ -193,7 +193,7 @@ package tringa_tb_pkg;
     bit          held;            // in the retry list
     bit          queued;          // waiting in the resend list
     bit          start_of_data;   // counted as a data packet
-    int          epoch;           // responder's request epoch of the request a response answers, -1 none
+    int          restarts;        // responder's pair restarts when the request it answers was taken, -1 none
     longint      finished_time;   // last symbol of the latest send driven on rin, in ns
 
     function new();
@@ -201,7 +201,7 @@ package tringa_tb_pkg;
       sends = 0;
       held = 0;
       queued = 0;
-      epoch = -1;
+      restarts = -1;
       finished_time = -1;
     endfunction
 

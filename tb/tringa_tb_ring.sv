@@ -107,13 +107,13 @@ module tringa_tb_ring #(
   longint resync_received_time[64];
   longint redelivery_time[64];    // resent responses to the node under test wait until this cycle
 
-  // Release 1.5 peers. Each keeps a request epoch of the node under test,
-  // advanced at every restart of the pair, marks OLD on every response that
-  // answers a request from before the latest restart, and as a requester
+  // Release 1.5 peers. Each counts the restarts of its pair with the node
+  // under test, marks OLD on every response that answers a request taken
+  // before the latest restart, whatever their number, and as a requester
   // drops a response with OLD set. A peer of release 1.4 marks nothing and
   // takes every response.
   bit     release_14[64];
-  int     epoch[64];
+  int     pair_restarts[64];
   int     dut_resyncs[64];        // reset notices that the node under test answered
 
   // One-shot faults
@@ -307,7 +307,7 @@ module tringa_tb_ring #(
       resync_received_time[node] = -1;
       redelivery_time[node] = 0;
       release_14[node] = 0;
-      epoch[node] = 0;
+      pair_restarts[node] = 0;
       dut_resyncs[node] = 0;
     end
     park_responses = 0;
@@ -506,7 +506,7 @@ module tringa_tb_ring #(
       if (echo_list[position].node != node) kept.push_back(echo_list[position]);
     end
     echo_list = kept;
-    epoch[node] = (epoch[node] + 1) & 63;
+    pair_restarts[node]++;
     notice_number[node] = number;
     first_request_number[node] = -1;
     if (stale_next_resync) begin
@@ -593,7 +593,7 @@ module tringa_tb_ring #(
       resend_point[index] = 0;
       withhold_acks[index] = 0;
     end
-    epoch[node] = (epoch[node] + 1) & 63;
+    pair_restarts[node]++;
     restart_round[node] = round;
     packet = echo(LOCAL_NODE, node, RESET_NOTICE, round);
     packet.node = node;
@@ -686,7 +686,7 @@ module tringa_tb_ring #(
             line_data[word] = memory_read(node, request.address + 64 * line + 4 * word);
           end
           response = read_response(LOCAL_NODE, node, request.tag, line, line_data);
-          response.epoch = epoch[node];
+          response.restarts = pair_restarts[node];
           if (line == 0) request.answer = response;
           if (park_responses) begin
             queue_new(response, node, PARKED);
@@ -1199,9 +1199,9 @@ module tringa_tb_ring #(
         packet.sent_time = now();
         piggyback(packet);
 
-        // The mark stays once set, as the epoch only advances
-        if (command == READ_RESPONSE && !release_14[packet.node] && packet.epoch >= 0 &&
-            packet.epoch != epoch[packet.node]) begin
+        // The mark stays once set, as the count only rises
+        if (command == READ_RESPONSE && !release_14[packet.node] && packet.restarts >= 0 &&
+            packet.restarts != pair_restarts[packet.node]) begin
           packet.symbols[2][15] = 1'b1;
         end
       end
