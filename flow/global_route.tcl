@@ -337,20 +337,21 @@ if {[catch {
   error "global route after repair: $message"
 }
 
-# The fresh route differs from the incremental one that repair saw: setup
-# went from -0.21 to -0.52 ns. One more round of setup repair runs on the
-# final routes, and its few nets are rerouted incrementally.
-estimate_parasitics -global_routing
-if {[sta::worst_slack -max] < $grt_setup_margin} {
-  utl::report [format "global route: setup %.3f ns on the fresh route, repairing again" [sta::worst_slack -max]]
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -max_passes 10000 -verbose
-  detailed_placement
-  global_route -end_incremental -congestion_report_file [file join $report_dir 6_route_congestion_repair2.rpt]
-}
-
+# The fresh route and the antenna repair's reroutes differ from the routes
+# that repair saw: setup went from -0.21 to -0.52 ns on the fresh route of
+# R12, and in R26 an antenna reroute took a nor3_1's net round a retry store
+# (0.38 pF, -7.3 ns). One more round of electrical and setup repair runs on
+# the final routes, and its few nets are rerouted incrementally.
 repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
 check_placement -verbose
+
+estimate_parasitics -global_routing
+utl::report [format "global route: setup %.3f ns on the final routes, repairing again" [sta::worst_slack -max]]
+global_route -start_incremental
+repair_design_every_mode -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -max_passes 10000 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $report_dir 6_route_congestion_repair2.rpt]
 
 estimate_parasitics -global_routing
 set setup_slack [sta::worst_slack -max]
