@@ -218,9 +218,10 @@ Table 1.1 Findings
 Table 2.1 lists what the bench and the mutant runs found after the RTL
 freeze, the known weakness that release 1.1 closes, a capacitance miss
 of the 1.0 layout found after its release, the three sign-off misses of
-the first 1.2 layout and the one of the first 1.3 layout, and a one-line
+the first 1.2 layout and the one of the first 1.3 layout, a one-line
 fault of the 1.5 read engine that every test of the continuous integration
-passed, with the fix and the check that now covers it. The mutant numbers
+passed, and two mutants of the 1.5 answer positions, with the fix and the
+check that now covers it. The mutant numbers
 are those of the sign-off command's default draw; the read engine fault
 (F16) is not in it.
 
@@ -436,6 +437,20 @@ Table 2.1 Findings after freeze
        node at the end. ``make first-reads-bad`` sees them fail on that
        read engine, in 2 of the chip reset cases and 3 of the core reset
        cases (run R25)
+   * - F17
+     - Two mutants of the answer positions of release 1.5 survived the
+       first late-epoch steps: the record of node 7 never kept (mutant 13,
+       named ``mark_valid_q[56]`` in the netlist, whose packed bits count
+       the RTL's elements from the top), and the sweep that clears passed
+       records stuck below node 32 (mutant 91). No step used a requester of 32 or above, and none
+       answered enough lines after a record had been passed for a stale
+       record to meet a current answer.
+     - minor
+     - None in the design; the bench gained two cases.
+     - The late-epoch steps: the 64-notice case from nodes 0, 7, 33, 56
+       and 63, and the passed-records case from nodes 50 and 13 with 800
+       answered and 1,400 queued lines. Each kills its mutant on a copy of
+       the RTL with the fault (run R26)
 
 3 Review of the release 1.1 plan
 ================================
@@ -833,3 +848,64 @@ Table 7.1 Findings at the ports after release 1.4
        them with 12 trackers, and ``make late-responses-bad`` sees them
        fail on a read engine that takes OLD responses. They fail on the
        1.4 RTL at 4 and 12 trackers (run R24).
+
+8 Findings at the ports after release 1.5
+=========================================
+
+The RTL of release 1.5 was driven at its ports in the same way. Table 8.1
+lists what failed, with the repair and the bench steps that cover it.
+
+Table 8.1 Findings at the ports after release 1.5
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Tag
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P30
+     - A late answer was sent with OLD = 0 after 64 restarts of its pair,
+       because the 6-bit request epoch had come round to the value that
+       the request's entry carried. The requester's tracker, with a new
+       request outstanding to the same node and the same TAG, took it. At
+       node 17 with READ_WAIT 400, node 24 answered the request for line
+       0x94000100 after 64 reset notices, and the read of 0x8c8 of line
+       0x940008c0 returned word 2 of line 0x94000100.
+     - serious
+     - The responder counts the read-request lines taken into the receive
+       queue, the lines whose entries the host has read whole and the
+       responses committed. A pair restart records the taken count for its
+       node and a core reset the read count for all nodes, and a response
+       committed at a position below a record leaves with OLD = 1,
+       whatever the number of restarts. Read requests are refused with a
+       busy echo while 1,536 lines are unanswered (specification, section
+       2.4).
+     - The late-epoch steps of the reset_chip run (also alone as
+       ``+test=late_epoch``): the chip as responder, a late answer after
+       64, 65 and 128 reset notices and after 60 notices and 4 core resets,
+       with the entry held by the host or still queued, the 64-notice case
+       from nodes 0, 7, 12, 33, 56 and 63, and records passed by 800 answered
+       lines with 1,400 queued. ``make late-epoch-bad`` sees them fail
+       without the answer positions. They fail on the RTL of c531b86 at 4
+       and 12 trackers (run R26).
+   * - P31
+     - A due acknowledgement echo to one node was cancelled when a pair
+       restart with another node acted in the cycle in which the echo was
+       loaded, because the echo register compared the node that it held
+       before that cycle. The echo's pending record was freed as well, so
+       the peer recovered only through its retry timer and resent packets
+       that had been taken.
+     - minor
+     - The echo register, the pending acknowledgement records, the
+       retry-request table and the busy-peer table compare the node that
+       they hold after the cycle of a restart. A tracker that commits in
+       the cycle of a restart of its previous node keeps its new request.
+     - The echo-restart steps of the receive run (also alone as
+       ``+test=echo_restart``): a reset notice from one node swept over
+       +-12 cycles around the loading of a due echo to another, and a
+       retry-limit restart swept over 42 points that cover both the echo and
+       a new pending record. ``make echo-restart-bad`` sees them fail on the
+       earlier echo register. They fail on the RTL of c531b86 (run R26).

@@ -337,11 +337,14 @@ LENGTH words that follow, and applies each entry in queue order. A write
 changes the enabled bytes of its line. A read request is answered with
 COUNT + 1 responses, each made of one RESP_HEADER write and sixteen
 RESP_DATA writes. The header carries the line index and, copied unchanged
-from the entry, the request's SOURCE as TARGET, its TAG and its EPOCH. A
-response with another epoch leaves marked old, and its requester drops it
-(chip interface, section 6.2). After a chip reset the host answers no read
-request that it popped before the reset, because the reset clears the
-epochs and such an answer could pass as current. The queue must be drained
+from the entry, the request's SOURCE as TARGET, its TAG and its EPOCH. The
+host answers every read request, in queue order, because the node tells an
+answer to a request from before a restart of its pair by its place in that
+order and sends it marked old, and its requester drops it (chip interface,
+section 6.2). A response with another epoch leaves marked old as well. After
+a chip reset the host answers no read request that it popped before the
+reset, because the reset clears the counts and epochs and such an answer
+could pass as current. The queue must be drained
 steadily, because a full queue makes other nodes back off.
 
 A remote read that returns all ones may be a real value or a read answered
@@ -640,12 +643,10 @@ generator can drop a due acknowledgement behind a full echo queue (section
 3.2). A waiting busy probe can delay retries to other targets (section 3.3).
 A late read response, after a loss report, a restart of the pair or a
 reset of either node, is dropped because its responder marks it with OLD or
-because it comes from another node than the tracker's current request. It
-is still taken in three cases (section 2.4). The request epoch that marks it
-has 6 bits, so a response passes when the epoch has advanced by a multiple
-of 64 since its request. A chip reset clears the epochs, so an answer to a
-request that the host popped before a chip reset can pass. A peer of an
-earlier release never sets OLD, so its late answer is taken when the
+because it comes from another node than the tracker's current request.
+With host software that follows the rules above, no late response is taken,
+whatever the number of restarts since its request (section 2.4). A peer of
+an earlier release never sets OLD, so its late answer is taken when the
 tracker's current request goes to the same peer. Release 1.3 adds two
 rows of the chip interface's table 9.1: the hold of a STRICT read request
 behind a packet marked sent to another target, and the loss report of a
@@ -1013,18 +1014,21 @@ flop skew at the slow corner fell from 0.705 ns to 0.536 ns.
 10.6 Release 1.5
 ----------------
 
-Release 1.5 mends one defect that was found when release 1.4 was driven at
-its ports: a late or redelivered read response was taken as the answer to a
-later request of its tracker, and a host read could return a word of
-another line (design review, table 7.1, P29). A tracker now takes a
-response only from the node of its request and only with OLD at 0. Every
-restart of a pair ends the tracker requests to that node that have entered
-retry store 0, and the responder marks with OLD every answer to a request
-from before the restart, through the request epoch that the receive-queue
-entry carries and the host writes back in RESP_HEADER (specification,
-sections 2.4, 3.3 and 3.4; chip interface, sections 6.1, 6.2 and 7.3). TAG
-is the tracker index again. Host software must copy EPOCH from the entry
-into RESP_HEADER. The sign-off configuration takes the name ``tringa-1.5``.
+In release 1.5 a late or redelivered read response is no longer taken as
+the answer to a later request of its tracker (design review, table 7.1,
+P29 and P30). A tracker takes a response only from the node of its request
+and only with OLD at 0. Every restart of a pair ends the tracker requests to
+that node that have entered retry store 0. The responder marks with OLD
+every answer to a request from before a restart of its pair or a core
+reset, by the answer's place in queue order and by the request epoch that
+the receive-queue entry carries and the host writes back in RESP_HEADER
+(specification, sections 2.4, 3.3 and 3.4; chip interface, sections 6.1,
+6.2 and 7.3). A read request is refused with a busy echo while 1,536 lines
+are unanswered. A restart of one pair keeps a due acknowledgement echo to
+another node that is loaded in its cycle (P31). TAG is the tracker index
+again. Host software must copy EPOCH from the entry into RESP_HEADER and
+answer every read request in queue order. The sign-off configuration takes
+the name ``tringa-1.5``.
 
 The RTL has 52,636 cells at synthesis against 49,440 for 1.4, most of the
 difference in the table of request epochs. Its bench passes 18 of 18 items

@@ -423,7 +423,8 @@ are placed in the 512-word receive queue, which the host reads one word at
 a time from RQ_DATA. A packet is committed to the queue only after its CRC
 has been checked, and RQ_COUNT counts committed words only. A read of
 RQ_DATA with RQ_COUNT at 0 returns all ones and removes nothing. A request
-that arrives without room for its whole entry is refused with a busy echo.
+that arrives without room for its whole entry is refused with a busy echo,
+and so is a read request while 1,536 lines of read requests are unanswered.
 Table 6.1 gives the entry.
 
 Table 6.1 Receive-queue entry
@@ -455,7 +456,9 @@ request generation in TAG [2]. A responder returns TAG unchanged in every
 response to the request, whatever its value.
 
 The host must apply writes and answer read requests in queue order, so that
-a read request sees every write that arrived before it from the same node.
+a read request sees every write that arrived before it from the same node,
+and answer each read request with one response for each line. The node
+tells a late answer by its place in that order (section 6.2).
 
 6.2 Response port
 -----------------
@@ -484,10 +487,14 @@ until an earlier response is acknowledged or reported lost. A
 response to a node that is not in step is dropped and reported lost
 (specification, section 3.3).
 
-The host must write back the EPOCH of the request's entry unchanged. A
-response whose EPOCH differs from the current request epoch of its TARGET
-when the sixteenth RESP_DATA write commits it is sent with OLD = 1 (table
-7.4), and a requester of release 1.5 drops it. Host software of earlier
+The n-th response that the sixteenth RESP_DATA write commits answers the
+n-th line of the read requests taken into the receive queue. A response is
+sent with OLD = 1 (table 7.4), and a requester of release 1.5 drops it, when
+a pair restart with its TARGET or a core reset of this node came after its
+request was taken into the queue (specification, section 2.4), whatever the
+number of restarts. The host must also write back the EPOCH of the request's
+entry unchanged, and a response whose EPOCH differs from the current
+request epoch of its TARGET is sent with OLD = 1 as well. Host software of earlier
 releases writes 0 in these bits, so its responses carry OLD = 1 whenever the
 epoch of their TARGET is not 0, as it is after the first restart of the pair
 or core reset of this node.
@@ -791,14 +798,22 @@ Table 9.1 Outcomes
        with OLD = 1, or from another node than the tracker's current
        request, and is dropped. It writes no word, makes no line ready and
        does not set LINE_ARRIVED, and a read of the tracker's new line
-       returns the new line's data. The cases in which a late response is
-       still taken are given in the specification, section 2.4.
+       returns the new line's data. With host software that follows
+       section 6, no late response is taken, whatever the number of
+       restarts since its request. A responder of an earlier release sends
+       OLD = 0 (specification, section 2.4).
    * - Tracker request and a restart of the pair with its target
      - A request that has entered retry store 0 is ended, and a read
        waiting on it is answered with all ones. A held copy is sent again
        with TAG 15. A request that the tracker has committed but retry
        store 0 has not yet taken is not ended and leaves after the restart
-       with the tracker's TAG.
+       with the tracker's TAG, also when the tracker commits it in the cycle
+       of the restart.
+   * - Restart of one pair in the cycle in which an echo, an acknowledgement
+       record or a resend request for another node is loaded
+     - The restart clears the sequence state of its own peer only. The
+       echo, record or request for the other node is kept, and a due
+       ECHO_ACKc to it leaves at the next gap.
 
 10 Response and acknowledgement timers
 ======================================

@@ -169,26 +169,38 @@ store after the restart and leaves normally. Read requests that retry store
 their answers reach no tracker.
 
 A responder marks with OLD = 1 every response that answers a request from
-before a restart of its pair with the requester (section 3.3). For this
-every node keeps a 6-bit request epoch for each source node. The epoch of
-node x advances by one at every pair restart with x, and the epochs of all
-nodes advance by one at every core reset. The request epochs are cleared by
-the chip reset (``rst_n``) alone. Their reset is released through a
-two-stage synchronizer of its own on ``clk_core``, which test mode bypasses
-as it does the others (section 5).
+before a restart of its pair with the requester (section 3.3). It tells
+them apart by the response's position. The host answers read requests in
+queue order with one response for each line (chip interface, section 6), so
+the n-th response that it commits answers the n-th line of the read
+requests taken into the receive queue. Each node counts the lines taken,
+the lines whose entries the host has read whole, and the responses
+committed. Every pair restart with x records the count of lines taken so
+far for x, and every core reset records the count read so far for all
+nodes. A response to x committed at a position below either record answers
+a request from before the restart. This holds whatever the number of
+restarts since the request. The counts are 11 bits wide. While 1,536 lines
+are unanswered, a read request is refused with a busy echo (section 3.1),
+so that no record is ever mistaken for a later one. A core reset empties
+the receive queue, and the lines whose entries the host had not read whole
+leave the count with it.
 
-A late response can still be taken in three cases. The epoch has 6 bits, so
-a response is not marked when the epoch of its pair has advanced by a
-multiple of 64 since its request was taken into the receive queue. A chip
-reset clears the epochs, so an answer to a request that the host took from
-the queue before a chip reset of its node can carry the current epoch. A
-node of an earlier release sends every response with OLD = 0, so a late
-response from it is dropped only when it comes from another node than the
-tracker's current request or answers a request sent with TAG 15. Host
-software must copy EPOCH from the receive-queue entry into RESP_HEADER
-(chip interface, section 6.2), because a response with another epoch is
-sent with OLD = 1 (section 3.3), and it must not answer a read request that
-it took from the queue before a chip reset.
+Each node also keeps a 6-bit request epoch for each source node, which the
+read-request entry carries and the host writes back (chip interface,
+section 6.2). The epoch of node x advances by one at every pair restart
+with x, and the epochs of all nodes advance by one at every core reset. A
+response whose epoch is not the current one is marked OLD as well. The
+counts, records and epochs are cleared by the chip reset (``rst_n``)
+alone. Their reset is released through a two-stage synchronizer of its own
+on ``clk_core``, which test mode bypasses as it does the others (section 5).
+
+Host software must copy EPOCH from the receive-queue entry into
+RESP_HEADER, answer read requests in queue order with one response for each
+line, and not answer a read request that it took from the queue before a
+chip reset. Within these rules no late response reaches a tracker of this
+release. A node of an earlier release sends every response with OLD = 0, so
+a late response from it is dropped only when it comes from another node
+than the tracker's current request or answers a request sent with TAG 15.
 
 A node of an earlier release returns every tag unchanged, sends OLD = 0 and
 ignores the OLD bit of the responses that it receives, so it works with
@@ -345,7 +357,9 @@ Table 3.1 Target actions
 d           Action
 ==========  ===============================================================
 0           Accept if there is room and advance e. A request needs room in
-            the receive queue for its whole entry. A response always has
+            the receive queue for its whole entry, and a read request finds
+            none while 1,536 lines are unanswered (section 2.4). A response
+            always has
             room in its line slot, or it is dropped because its slot is
             marked discard. A request without room is dropped and answered
             with ECHO_BUSYc carrying n, e is unchanged, and s and c are
@@ -405,10 +419,11 @@ leaves after every write dispatched before it.
 
 A read request taken into the receive queue carries in its entry the current
 request epoch of its source (section 2.4), and the host writes that epoch
-back with each response (chip interface, section 6.2). A response whose
-epoch differs from the current epoch of its target when it is committed to
-retry store 1 is sent with OLD = 1, because the pair has restarted since the
-request was taken.
+back with each response (chip interface, section 6.2). A response is sent
+with OLD = 1 when, at its commit to retry store 1, its position lies below
+the record of a later restart of the pair or core reset, or its epoch
+differs from the current epoch of its target, because the pair has
+restarted since the request was taken.
 
 The source acts on echoes and timers as follows:
 
