@@ -337,14 +337,23 @@ if {[catch {
   error "global route after repair: $message"
 }
 
-# The fresh route and the antenna repair's reroutes differ from the routes
-# that repair saw: setup went from -0.21 to -0.52 ns on the fresh route of
-# R12, and in R26 an antenna reroute took a nor3_1's net round a retry store
-# (0.38 pF, -7.3 ns). One more round of electrical and setup repair runs on
-# the final routes, and its few nets are rerouted incrementally.
+# The antenna repair's reroutes can take a net far round a macro (R26: a
+# nor3_1's net round a retry store, 0.38 pF, -7.3 ns), and an incremental
+# route cannot start after them (EST-0104). The block is routed once more
+# from scratch with the repair's diodes in place, and one more round of
+# electrical and setup repair runs on those routes, as after the tree.
+# Antennas that the diodes do not cover are left to the repair after
+# detailed routing.
 repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
 check_placement -verbose
 
+if {[catch {
+  global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file [file join $report_dir 6_route_congestion_final.rpt]
+} message]} {
+  write_db [file join $build_dir 6_1_grt_failed.odb]
+  error "global route after the antenna repair: $message"
+}
 estimate_parasitics -global_routing
 utl::report [format "global route: setup %.3f ns on the final routes, repairing again" [sta::worst_slack -max]]
 global_route -start_incremental
