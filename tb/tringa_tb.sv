@@ -6607,7 +6607,7 @@ module tringa_tb;
 
   // Requesters outside MEMBERS for the 64-notice case, spread over the node
   // numbers, since each node keeps a record of its own
-  localparam int EPOCH_NODES[4] = '{0, 33, 56, 63};
+  localparam int EPOCH_NODES[5] = '{0, 7, 33, 56, 63};
 
   function automatic void epoch_verdict(input bit condition, input string message);
     if (condition) begin
