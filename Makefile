@@ -32,7 +32,7 @@ place_INPUTS     := flow/place.tcl flow/parasitics.tcl flow/config.tcl $(BUILD_D
                     $(wildcard $(SDC_FILE)) flow/sdc/tringa.sdc $(wildcard flow/scan_stitch.tcl)
 cts_INPUTS       := flow/cts.tcl flow/corners.tcl flow/parasitics.tcl flow/config.tcl $(BUILD_DIR)/4_place.odb \
                     $(wildcard $(SDC_FILE)) flow/sdc/tringa.sdc
-grt_INPUTS       := flow/global_route.tcl flow/corners.tcl flow/parasitics.tcl flow/config.tcl $(BUILD_DIR)/5_cts.odb \
+grt_INPUTS       := flow/global_route.tcl flow/global_route_final.tcl flow/corners.tcl flow/parasitics.tcl flow/config.tcl $(BUILD_DIR)/5_cts.odb \
                     $(wildcard $(SDC_FILE)) flow/sdc/tringa.sdc
 route_INPUTS     := flow/route.tcl flow/corners.tcl flow/parasitics.tcl flow/config.tcl $(BUILD_DIR)/6_1_grt.odb \
                     $(wildcard $(SDC_FILE)) flow/sdc/tringa.sdc
@@ -144,9 +144,12 @@ $(BUILD_DIR)/5_cts.odb: $(STAMPS)/cts.sha
 	@test -f $@
 
 # Global routing stops short of its database unless setup is within 0.5 ns.
+# The last route and repair after the antenna repair need a session of
+# their own.
 $(BUILD_DIR)/6_1_grt.odb: $(STAMPS)/grt.sha
 	@rm -f $@
 	$(call run_stage,6_1_grt,$(OPENROAD) flow/global_route.tcl)
+	$(call run_stage,6_1_grt_final,$(OPENROAD) flow/global_route_final.tcl)
 	@test -f $@
 
 $(BUILD_DIR)/6_route.odb: $(STAMPS)/route.sha

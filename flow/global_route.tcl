@@ -338,49 +338,10 @@ if {[catch {
 }
 
 # The antenna repair's reroutes can take a net far round a macro (R26: a
-# nor3_1's net round a retry store, 0.38 pF, -7.3 ns), and an incremental
-# route cannot start after them (EST-0104). The block is routed once more
-# from scratch with the repair's diodes in place, and one more round of
-# electrical and setup repair runs on those routes, as after the tree.
-# Antennas that the diodes do not cover are left to the repair after
-# detailed routing.
+# nor3_1's net round a retry store, 0.38 pF, -7.3 ns), and no repair can run
+# after it in this session (EST-0104, inconsistent parasitics state, also
+# after a fresh route). The last route and repair run in a session of their
+# own (global_route_final.tcl).
 repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
 check_placement -verbose
-
-if {[catch {
-  global_route -congestion_iterations 50 -verbose \
-    -congestion_report_file [file join $report_dir 6_route_congestion_final.rpt]
-} message]} {
-  write_db [file join $build_dir 6_1_grt_failed.odb]
-  error "global route after the antenna repair: $message"
-}
-estimate_parasitics -global_routing
-utl::report [format "global route: setup %.3f ns on the final routes, repairing again" [sta::worst_slack -max]]
-global_route -start_incremental
-repair_design_every_mode -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -max_passes 10000 -verbose
-detailed_placement
-global_route -end_incremental -congestion_report_file [file join $report_dir 6_route_congestion_repair2.rpt]
-
-estimate_parasitics -global_routing
-set setup_slack [sta::worst_slack -max]
-set hold_slack [sta::worst_slack -min]
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-report_design_area
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} \
-  > [file join $report_dir 6_grt_setup.rpt]
-report_checks -path_delay min -group_path_count 3 -scenes fast -format full_clock_expanded \
-  > [file join $report_dir 6_grt_hold.rpt]
-
-# Detailed routing takes most of the run, so it starts only near closure:
-# the database is saved only then.
-set route_setup_limit -0.5
-if {$setup_slack < $route_setup_limit} {
-  write_db [file join $build_dir 6_1_grt_slow.odb]
-  error [format "global route: setup slack %.3f ns, below the %.1f ns needed to start detailed routing" \
-    $setup_slack $route_setup_limit]
-}
-write_db [file join $build_dir 6_1_grt.odb]
-
+write_db [file join $build_dir 6_1_grt_antenna.odb]
