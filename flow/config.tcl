@@ -126,15 +126,16 @@ set place_density   0.60
 # in um, percent). The top of the north arm, between the receive queue and
 # the first stream buffer, draws the gather slots towards the north pads and
 # both macros' pin channels; packed there, their horizontal nets overflowed
-# the global route of release 1.5 (R24). The east pin channels, between the
-# stream buffers and the retry stores, take the SRAMs' data registers, and
-# later their antenna guards, tie cells and repair buffers: at 89% with
-# padding, two scan flops there found no place in the global route's
-# legalisation (R26).
+# the global route of release 1.5 (R24). The east end of the first stream
+# buffer's pin channel takes the SRAM's data registers, and later their
+# antenna guards, tie cells and repair buffers: at 89% with padding, two scan
+# flops there found no place in the global route's legalisation (R26). A cap
+# over both east channels whole pushed their cells into the east side of the
+# core, where the global route took 3 times the direct length for the
+# transmitter's idle count (R26).
 set place_density_caps {
   1085.0 2180.0 1576.0 2396.5 60
-  1576.0 2153.0 2373.6 2217.0 60
-  1576.0  539.0 2373.6  603.0 60
+  2150.0 2153.0 2373.6 2217.0 70
 }
 set min_route_layer Metal2
 set max_route_layer Metal5
