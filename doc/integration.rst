@@ -1030,7 +1030,9 @@ again. Host software must copy EPOCH from the entry into RESP_HEADER and
 answer every read request in queue order. The sign-off configuration takes
 the name ``tringa-1.5``.
 
-The RTL has 52,636 cells at synthesis against 49,440 for 1.4, most of the
-difference in the table of request epochs. Its bench passes 18 of 18 items
-at ``STREAMS`` 4, and the late-response steps pass at 12. Run R24 started
-the layout from the RTL, and it has not been finished (record, section 3).
+The RTL has 56,317 cells at synthesis against 49,440 for 1.4, most of the
+difference in the request epochs and the answer-position records. Its
+bench passes 18 of 18 items at ``STREAMS`` 4, and the late-response,
+late-epoch and echo-restart steps pass at 12. Run R26 lays it out from the
+RTL, and its layout has not been finished (record, section 3). The last
+finished layout is that of release 1.4.

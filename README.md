@@ -13,61 +13,67 @@ inside a 100-pad ring, on a 2,680 x 2,760 um die.
 
 ## Status
 
-**Release 1.5 is the RTL of commit da7e628, with the bench of 2d8dc61; its
+**Release 1.5 is the RTL of commit 5ad82d4, with the bench of d9290a2; its
 layout has not finished.** The last finished layout is that of release 1.4,
 commit c84029a (run R23, record `runs/r23_release_1_4.rst`), and every
 layout and sign-off figure below, the rows `tringa-1.4` of
-`runs/signoff.csv` and the picture above come from it. Release 1.4 is not
-signed off: the sign-off command leaves two checks open, both on its
-pending list as faults of the check (`tool:` rows below). Its verdict:
+`runs/signoff.csv` and the picture above come from it. That layout still
+has the late-response defect that 1.5 mends. Release 1.4 is not signed off:
+the sign-off command leaves two checks open, both on its pending list as
+faults of the check (`tool:` rows below). Its verdict:
 
     SIGNOFF OPEN tringa-1.4 (not signed off): 27 passed; open: routing, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-Run R24 (record `runs/r24_release_1_5.rst`) made the RTL and bench of 1.5
-and started its layout from an empty build folder twice; both starts
-stopped in global routing, the second with GRT-0232 (routing congestion too
-high) at the top of the north arm of the cross of logic. A trial with a
-lower Metal3 reserve (0.40, now the flow's setting) got through the
-electrical repair and a fresh route without overflow, but left setup at
--0.58 ns and thrashed again in the antenna repair's reroute. The hot spot
-needs room at the top of the north arm, which no trial tried. On 1.5 the sign-off command's
-pre-layout checks pass (lock, design, bench 18 of 18, coverage, mutants 2
-of 2), and so do the late-response steps at 12 trackers
-(`make late-responses-12`).
+On 1.5 the sign-off command's pre-layout checks pass at d9290a2 (lock,
+design, bench 18 of 18, coverage, mutants 2 of 2), and so do the
+late-response, late-epoch and echo-restart steps at 12 trackers (`make
+late-responses-12`). The layout of 1.5 is run R26 (record
+`runs/r26_release_1_5_layout.rst`); the state of its starts is given there.
 
-Run R25 (record `runs/r25_first_reads.rst`) added the first-read steps to
-the bench at 2d8dc61, after a read engine whose flush request is set by
-reset had passed every CI test: after chip and core resets a word is posted
-and read back at once as the first read (design review F16). They fail on
-that read engine (`make first-reads-bad`), and the pre-layout checks pass
-at 2d8dc61 with the figures of R24. The RTL is unchanged.
-
-What changes in 1.5 (design review P29; specification, sections 2.4, 3.3
-and 3.4; chip interface, sections 6 and 7):
+What changes in 1.5 (design review P29 to P31; specification, sections
+2.4, 3.3 and 3.4; chip interface, sections 6, 7 and 9):
 - **Late read responses.** A response is taken by its tracker only from
-  the node of the tracker's request and only with its new OLD bit (T
-  symbol bit 15) at 0. Every restart of a pair, at a retry limit or by a
-  reset notice taken, ends the tracker requests to that node that have
-  entered retry store 0 (the read is answered with the error bit); held
-  read requests leave afterwards with TAG 15, which names no tracker, and
-  held responses with OLD set. Each node keeps a 6-bit request epoch per
-  source node, which the receive-queue entry carries (EPOCH, header bits
-  27:22) and the host writes back in RESP_HEADER (bits 17:12); a response
-  whose epoch is no longer current leaves with OLD set. TAG is the tracker
-  index; the one-bit request generation of 1.1 to 1.4 is gone. Host
-  software must copy EPOCH.
-- **Bench.** Late-response steps at the end of the reset_chip run (alone
-  with `+test=late_responses`): the loss report, chip reset and mid-traffic
-  chip reset cases of the defect, the LINE_ARRIVED case, a peer of release
-  1.4, a peer restart, a core reset, and the responder's OLD, TAG 15 and
-  EPOCH. On the 1.4 RTL 16 of them fail at 4 trackers and 17 at 12; on 1.5
-  all pass at both. The ring model's nodes behave as release 1.5 nodes.
-- **Size.** 52,636 cells at synthesis against 49,440 for 1.4, most of the
-  difference the epoch table.
-- **Global route.** Metal5's reserve is 0.10 for the route after repair,
-  after one track of overflow in the gap between the core and the pad ring
-  stopped the first start, and Metal3's reserve is 0.40 in every stage that
-  routes globally, after the second start stopped on congestion.
+  the node of the tracker's request and only with its OLD bit (T symbol
+  bit 15) at 0. Every restart of a pair, at a retry limit or by a reset
+  notice taken, ends the tracker requests to that node that have entered
+  retry store 0 (the read is answered with the error bit); held read
+  requests leave afterwards with TAG 15, which names no tracker, and held
+  responses with OLD set. TAG is the tracker index; the one-bit request
+  generation of 1.1 to 1.4 is gone.
+- **OLD at the responder.** The node counts the read-request lines taken
+  into its receive queue, the lines whose entries the host has read whole
+  and the responses committed. Each pair restart records the taken count
+  for its node and each core reset the read count for all nodes; a
+  response committed at a position below a record answers a request from
+  before the restart and leaves with OLD set, whatever the number of
+  restarts. The 6-bit request epoch per source node, which the
+  receive-queue entry carries (EPOCH, header bits 27:22) and the host
+  writes back in RESP_HEADER (bits 17:12), marks a response too. Read
+  requests are refused with a busy echo while 1,536 lines are unanswered.
+  Host software must copy EPOCH and answer read requests in queue order
+  with one response a line.
+- **Restarts.** A restart of one pair no longer cancels a due
+  acknowledgement echo, a pending acknowledgement record, a resend request
+  or a busy-peer entry that is loaded for another node in its cycle, nor a
+  tracker's new request committed in it.
+- **Bench.** Late-response steps in the reset_chip run
+  (`+test=late_responses`), late-epoch steps in the same run
+  (`+test=late_epoch`: late answers after 64, 65 and 128 restarts and
+  after core resets, from requesters spread over the node numbers, and
+  passed records) and echo-restart steps in the receive run
+  (`+test=echo_restart`: a notice or a retry-limit restart swept over the
+  cycles around the loading of a due echo to another node). The new steps
+  fail on the RTL before the mends at 4 and 12 trackers and pass on 1.5 at
+  both. The ring model's nodes behave as release 1.5 nodes.
+- **Size.** 56,317 cells at synthesis against 49,440 for 1.4, most of the
+  difference the request epochs and the 64 answer-position records.
+- **Flow.** Placement caps the density at 60% at the top of the north arm
+  and in the east pin channels. The tree stage's hold repair leaves the
+  nets into the ring input delay chains alone. The global route repairs
+  slew and capacitance on placement estimates and routes again before its
+  setup and hold repair, and after the antenna repair it routes once more
+  from scratch and repairs slew, capacitance and setup on those routes.
+  Metal3's reserve is 0.40 and Metal5's 0.10 for the route after repair.
 
 Table of targets against the release 1.4 run R23 (the bench row is of 1.5):
 
@@ -157,13 +163,20 @@ Listed, not a sign-off miss:
   run (its reads assume four-line groups), the polling run (its
   LINE_ARRIVED check assumes four trackers) and one errors step ("held
   response left 78 cycles before the notice") fail, as on 1.3 and 1.4.
-- A late read response is still taken in three cases (specification,
-  section 2.4): when the epoch of its pair has advanced by a multiple of 64
-  since its request, when the host answers after a chip reset a request
-  that it popped before it, and when a peer of an earlier release, which
-  never sets OLD, answers late and the tracker's current request goes to
-  that same peer. Host software of earlier releases writes no EPOCH, so its
-  answers leave with OLD set once the pair has restarted.
+- With host software that copies EPOCH, answers read requests in queue
+  order with one response a line and answers nothing popped before a chip
+  reset, no late read response is taken (specification, section 2.4). A
+  peer of an earlier release never sets OLD, so its late answer is taken
+  when the tracker's current request goes to that same peer. Host software
+  of earlier releases writes no EPOCH, so its answers leave with OLD set
+  once the pair has restarted. A host that skips an answer makes the
+  answers after it look older, so they can leave with OLD set and their
+  reads end only at a restart of the pair; one that answers a line twice
+  can let a late answer through.
+- Read requests are refused with a busy echo while 1,536 lines are
+  unanswered, a limit that the receive queue alone (1,024 lines of read
+  requests at most) cannot reach; a host that holds over 512 lines after
+  taking them from the queue can meet it.
 - A restart of a pair ends every tracker request to that node in retry
   store 0, also one that the peer would still have answered, so reads
   around a restart can be answered with the error bit.
@@ -235,16 +248,18 @@ or kit folder (R17: 2.6 s with `xvfb-run` hidden).
 
 | command | result |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, the flow through placement, the floorplan, pad and spare checks, early sign-off, four-state check, the late-response steps at 12 trackers and their failing case, the first-read steps' failing case |
+| `make ci` | the test command: bench, coverage and mutants, the flow through placement, the floorplan, pad and spare checks, early sign-off, four-state check, the late-response, late-epoch and echo-restart steps at 12 trackers, and the failing cases of the late-response, first-read, late-epoch and echo-restart steps |
 | `make place` | synthesis, floorplan with the pad ring, power grid, scan, placement in `build/tringa/` |
 | `make gds` | clock tree, routing, ECO, closure stage, fill, seal ring and `build/tringa/final.gds` |
 | `make closure` | the closure stage on the ECO database: input delay chains, ring output delay cells, long clock-tree nets, test-mode hold, weak drivers on near-critical register paths and slew or capacitance left on the extraction (`flow/closure.tcl`, `flow/test_hold.tcl`) |
 | `make handoff` | hand-off views in `build/tringa/handoff/`: GDS, abstract LEF, netlists, SPEF and timing models at the slow, typical and fast corners, the SDC of every mode, pad table, spare map, scan chains and a manifest |
 | `make bist-gate` | memory BIST and BIST abort on the final netlist with the March check, log in the hand-off folder |
 | `make bist-rtl-checks` | the BIST bench on the RTL: March check and a stuck SRAM cell, which bind into the SRAM models |
-| `make late-responses-12` | the late-response steps on copies of the RTL and bench with 12 stream trackers |
+| `make late-responses-12` | the late-response, late-epoch and echo-restart steps on copies of the RTL and bench with 12 stream trackers |
 | `make late-responses-bad` | the same steps at 4 trackers on a read engine that takes OLD responses; must fail |
 | `make first-reads-bad` | the first-read steps (`+test=first_reads`) on a read engine whose flush request is set by reset; must fail |
+| `make late-epoch-bad` | the late-epoch steps (`+test=late_epoch`) on a responder that marks OLD by the 6-bit epoch alone; must fail |
+| `make echo-restart-bad` | the echo-restart steps (`+test=echo_restart`) on an echo register that a restart clears by the node it held before the cycle; must fail |
 | `make capacitance` | capacitance violators at the slow, typical and fast corners on the hand-off extraction; fails on any pin other than the board-loaded ports and pads |
 | `make signoff` | the release: every stage, the BIST simulation, the hand-off views, `signoff run signoff/tringa.toml --record` and the project's own checks with their failing cases |
 | `make tools` | the tool check that `make signoff` and `make ci` run first |
