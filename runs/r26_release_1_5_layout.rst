@@ -215,8 +215,19 @@ folder.
 4 Sign-off
 ==========
 
-The sign-off command's pre-layout checks ran on the RTL of 5ad82d4 with the
-bench of da2858c: lock, design, bench 18 of 18, coverage 5 of 5 and
-mutants 2 of 2, with the survivors 2, 5, 13 and 102 (13 before node 7 was
-added; 102 is the gather staging mutant that earlier draws numbered 101).
+The sign-off command's pre-layout checks (``signoff run signoff/tringa.toml
+--only lock,design,bench,mutants,coverage``) ran on the RTL of 5ad82d4 with
+the bench of da2858c and again with that of d9290a2. Table 4.1 gives both.
+
+Table 4.1 Pre-layout checks of 1.5
+
+=========  ===================  ==========================  ===============================
+Bench      Bench                Coverage                    Mutants
+=========  ===================  ==========================  ===============================
+da2858c    18 of 18             5 of 5                      2 of 2; survivors 2, 5, 13, 102
+d9290a2    18 of 18             lines 97.85%, branches      93.3% and 95.0%; survivors 2,
+                                96.01%                      5, 102
+=========  ===================  ==========================  ===============================
+
+Mutant 102 is the gather staging mutant that earlier draws numbered 101.
 The whole sign-off waits for the layout.

@@ -25,7 +25,8 @@ faults of the check (`tool:` rows below). Its verdict:
     SIGNOFF OPEN tringa-1.4 (not signed off): 27 passed; open: routing, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
 On 1.5 the sign-off command's pre-layout checks pass at d9290a2 (lock,
-design, bench 18 of 18, coverage, mutants 2 of 2), and so do the
+design, bench 18 of 18, coverage, mutants 2 of 2 with the survivors 2, 5
+and 102), and so do the
 late-response, late-epoch and echo-restart steps at 12 trackers (`make
 late-responses-12`). The layout of 1.5 is run R26 (record
 `runs/r26_release_1_5_layout.rst`); the state of its starts is given there.
@@ -94,8 +95,8 @@ Table of targets against the release 1.4 run R23 (the bench row is of 1.5):
 | Spare cells | >= 1%, every cell within 200 um | 968 cells, 1.28% of 75,634 instances, worst 162.6 um | met |
 | Slew, capacitance, fanout | kit and SDC limits, 9 pF board load | slew and fanout 0 pins over; capacitance only the 32 `lb_ad` ports (tool) at every corner, and the own check passes at the slow, typical and fast corners | open (tool) |
 | Routing layers | Metal1 to Metal5 | core on Metal2 to Metal5; 86 ports on bond pads (tool) | open (tool) |
-| Bench, coverage, mutants, gate simulation | every run passes; 90% lines and branches; 85% and 70% of mutants | 1.5 (R24, and R25 at 2d8dc61): bench 18 of 18 items; lines 97.85%, branches 95.99%; mutants 93.3% and 95.0% (survivors 2, 5, 101). Gate simulation 24 of 24 on the 1.4 netlist; not run on 1.5 | met on the RTL |
-| Size | about 32,000 cells (estimate) | 1.5: 52,636 cells at synthesis with `STREAMS` at 4, its least value (1.4: 49,440; 2,547,175 um2 of cells after the closure stage, 64%) | -- |
+| Bench, coverage, mutants, gate simulation | every run passes; 90% lines and branches; 85% and 70% of mutants | 1.5 (R26, at d9290a2): bench 18 of 18 items; lines 97.85%, branches 96.01%; mutants 93.3% and 95.0% (survivors 2, 5, 102). Gate simulation 24 of 24 on the 1.4 netlist; not run on 1.5 | met on the RTL |
+| Size | about 32,000 cells (estimate) | 1.5: 56,317 cells at synthesis with `STREAMS` at 4, its least value (1.4: 49,440; 2,547,175 um2 of cells after the closure stage, 64%) | -- |
 
 Open, each in `signoff/pending` (tried again with the sign-off command at
 version 1.6d in R23, failing as before):
@@ -201,8 +202,9 @@ Listed, not a sign-off miss:
   set outward with a strap, a floorplan change.
 - Surviving mutants: 2 (the first stage of the ring input buffer's reset
   synchronizer), 5 (the BIST failing address, caught only by the stuck cell
-  of the BIST bench) and 101 (gather staging under the BIST quiesce), none of
-  which changes anything at the ports (R19 record, section 3).
+  of the BIST bench) and 102 (gather staging under the BIST quiesce, 101 in
+  earlier draws), none of which changes anything at the ports (R19 record,
+  section 3).
 - The hand-off timing views use the flow's extraction, a little more
   pessimistic than sign-off.
 - The closure stage's rules were each made on one layout (rules 1 to 3 on
