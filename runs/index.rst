@@ -111,6 +111,11 @@ R24   start 2 at da7e628, placement            placement  -2.16   -41.54  --    
 R24   start 2, clock tree                      cts        -0.11   -0.11   -0.02   --        --     2,570,029 (64%)  r24_release_1_5.rst
 R24   trial, Metal3 reserve 0.40               grt        -0.58   -32.4   +0.08   0         --     --               r24_release_1_5.rst
 R25   first-read steps, fault of F16           bench      --      --      --      --        --     --               r25_first_reads.rst
+R26   1.5 mends P30, P31 and their steps       bench      --      --      --      --        --     56,317 cells     r26_release_1_5_layout.rst
+R26   trial, last repair in a new session      grt        +0.07   --      -0.19   --        --     --               r26_release_1_5_layout.rst
+R26   start 8 at afb5422, placement            placement  -2.04   -163.9  --      --        --     2,458,046 (60%)  r26_release_1_5_layout.rst
+R26   start 8, clock tree                      cts        +0.17   0       -0.12   --        --     2,655,584 (65%)  r26_release_1_5_layout.rst
+R26   start 8, global route, last repair       grt        -3.06   -178.4  -0.19   0         --     2,703,295 (66%)  r26_release_1_5_layout.rst
 ====  =======================================  =========  ======  ======  ======  ========  =====  ===============  =============================
 
 Placement slack is with ideal clocks; its worst paths are the ring outputs,
@@ -186,3 +191,9 @@ GRT-0232; its rows are the flow's own reports. The trial row is the global
 route of start 2's clock-tree database with the Metal3 reserve at 0.40, in
 a scratch copy; its WNS and TNS are those of the second setup repair and
 its hold that of the hold repair.
+R26 made the mends P30 and P31 and their bench steps, and started the
+layout of 1.5 eight times in one build folder (record, table 3.1). The
+trial row is a new session on the database of a scratch copy of start 3's
+script after its antenna repair (WNS and hold after its last repair). The
+start 8 rows are the flow's own reports; its global route stopped at the
+gate for detailed routing.

@@ -191,7 +191,10 @@ Start  Stopped at                Seen                                           
        detailed routing          transmitter's idle count: its two-pin nets 0.5 mm apart were    first channel, at 70%
                                  routed over about 1.6 mm, after the caps had pushed the         (afb5422)
                                  channels' cells into the east side of the core
-8      (running)
+8      global route, gate for    the post-antenna route read -1.10 ns; after the last repair     not found in this run
+       detailed routing          and the incremental reroute of its nets, -3.06 ns and TNS
+                                 -178.4 ns: a buf_2 of the placement repair drove 0.71 pF and
+                                 an inv_1 0.34 pF on that path
 =====  ========================  ==============================================================  ===============================
 
 A trial of start 3's script at 6 threads, in a scratch copy, went through
@@ -208,9 +211,30 @@ estimate of the placement, which has no overflow. In the east pin channel of
 the first stream buffer, cells, 398 antenna guards, 172 tie cells and
 repair buffers had filled 89% of the sites with padding before the caps.
 
-Start 8 runs from the placement with the caps of afb5422. Beside it, a
-copy of the flow with both east channels capped at 75% runs in a scratch
-folder.
+Start 8 ran from the placement with the caps of afb5422: placement
+setup -2.04 ns (TNS -163.9 ns), 2,458,046 um2 (60%); tree +0.17 ns, hold
+-0.12 ns; global route, first route -5.78 ns, after the electrical repair
+on placement estimates and a fresh route -7.44 ns, after the setup repair
+on incremental routes +0.10 ns, then the hold repair and the antenna
+repair. Its last session reads -1.10 ns on a fresh route with the diodes
+and -3.06 ns (TNS -178.4 ns, 2,703,295 um2, 66%) after its repair, whose
+nets the incremental route took round again. Every global route of this
+release reads setup 3 to 7 ns worse on a route than on the incremental
+routes that repair saw, and the repair's own nets come out longest.
+
+A trial of start 8's last session on its own antenna database, at 4
+threads in a scratch folder, added one more route from scratch after the
+repair's incremental end: -3.06 ns after the incremental end, -1.29 ns on
+the fresh route. A fresh route gives back most of what the incremental end
+loses, but not what the repair gained.
+
+The layout of release 1.5 has not finished in R26. What the next start
+has to settle is the global route's last repair: repair is judged on
+incremental routes, and the incremental end reroutes the repaired nets
+long. A repair judged on a fresh route and followed by another fresh
+route, repeated until setup holds, is the next thing to try; a closer look
+at why the repaired nets detour (the east side of the core between the
+retry stores carried the worst of them) comes with it.
 
 4 Sign-off
 ==========

@@ -69,12 +69,14 @@ What changes in 1.5 (design review P29 to P31; specification, sections
 - **Size.** 56,317 cells at synthesis against 49,440 for 1.4, most of the
   difference the request epochs and the 64 answer-position records.
 - **Flow.** Placement caps the density at 60% at the top of the north arm
-  and in the east pin channels. The tree stage's hold repair leaves the
-  nets into the ring input delay chains alone. The global route repairs
-  slew and capacitance on placement estimates and routes again before its
-  setup and hold repair, and after the antenna repair it routes once more
-  from scratch and repairs slew, capacitance and setup on those routes.
-  Metal3's reserve is 0.40 and Metal5's 0.10 for the route after repair.
+  and at 70% at the east end of the first stream buffer's pin channel. The
+  tree stage's hold repair leaves the nets into the ring input delay chains
+  alone. The global route repairs slew and capacitance on placement
+  estimates and routes again before its setup and hold repair, and after
+  the antenna repair a session of its own (`flow/global_route_final.tcl`)
+  routes from scratch and repairs slew, capacitance and setup on those
+  routes. Metal3's reserve is 0.40 and Metal5's 0.10 for the route after
+  repair. These changes are not yet proven by a finished layout (R26).
 
 Table of targets against the release 1.4 run R23 (the bench row is of 1.5):
 
