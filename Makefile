@@ -32,8 +32,10 @@ place_INPUTS     := flow/place.tcl flow/parasitics.tcl flow/config.tcl $(BUILD_D
                     $(wildcard $(SDC_FILE)) flow/sdc/tringa.sdc $(wildcard flow/scan_stitch.tcl)
 cts_INPUTS       := flow/cts.tcl flow/corners.tcl flow/parasitics.tcl flow/config.tcl $(BUILD_DIR)/4_place.odb \
                     $(wildcard $(SDC_FILE)) flow/sdc/tringa.sdc
-grt_INPUTS       := flow/global_route.tcl flow/global_route_final.tcl flow/corners.tcl flow/parasitics.tcl flow/config.tcl $(BUILD_DIR)/5_cts.odb \
+antenna_INPUTS   := flow/global_route.tcl flow/corners.tcl flow/parasitics.tcl flow/config.tcl $(BUILD_DIR)/5_cts.odb \
                     $(wildcard $(SDC_FILE)) flow/sdc/tringa.sdc
+grt_INPUTS       := flow/global_route_final.tcl flow/corners.tcl flow/parasitics.tcl flow/config.tcl \
+                    $(BUILD_DIR)/6_1_grt_antenna.odb $(wildcard $(SDC_FILE)) flow/sdc/tringa.sdc
 route_INPUTS     := flow/route.tcl flow/corners.tcl flow/parasitics.tcl flow/config.tcl $(BUILD_DIR)/6_1_grt.odb \
                     $(wildcard $(SDC_FILE)) flow/sdc/tringa.sdc
 eco_INPUTS       := flow/eco.tcl flow/ring_outputs.tcl flow/corners.tcl flow/parasitics.tcl flow/config.tcl $(BUILD_DIR)/6_route.odb \
@@ -87,7 +89,8 @@ $(STAMPS)/pdn.sha:       $(BUILD_DIR)/2_floorplan.odb
 $(STAMPS)/place.sha:     $(BUILD_DIR)/3_pdn.odb
 $(STAMPS)/image.sha:     $(BUILD_DIR)/4_place.odb
 $(STAMPS)/cts.sha:       $(BUILD_DIR)/4_place.odb
-$(STAMPS)/grt.sha:       $(BUILD_DIR)/5_cts.odb
+$(STAMPS)/antenna.sha:   $(BUILD_DIR)/5_cts.odb
+$(STAMPS)/grt.sha:       $(BUILD_DIR)/6_1_grt_antenna.odb
 $(STAMPS)/route.sha:     $(BUILD_DIR)/6_1_grt.odb
 $(STAMPS)/eco.sha:       $(BUILD_DIR)/6_route.odb
 $(STAMPS)/closure.sha:   $(BUILD_DIR)/7_eco.odb
@@ -143,12 +146,16 @@ $(BUILD_DIR)/5_cts.odb: $(STAMPS)/cts.sha
 	$(call run_stage,5_cts,$(OPENROAD) flow/cts.tcl)
 	@test -f $@
 
-# Global routing stops short of its database unless setup is within 0.5 ns.
-# The last route and repair after the antenna repair need a session of
-# their own.
-$(BUILD_DIR)/6_1_grt.odb: $(STAMPS)/grt.sha
+# Global routing up to the antenna repair, then the last route in a session
+# of its own, which stops short of its database unless setup is within
+# 0.5 ns.
+$(BUILD_DIR)/6_1_grt_antenna.odb: $(STAMPS)/antenna.sha
 	@rm -f $@
 	$(call run_stage,6_1_grt,$(OPENROAD) flow/global_route.tcl)
+	@test -f $@
+
+$(BUILD_DIR)/6_1_grt.odb: $(STAMPS)/grt.sha
+	@rm -f $@
 	$(call run_stage,6_1_grt_final,$(OPENROAD) flow/global_route_final.tcl)
 	@test -f $@
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# global_route_final.tcl  Last global route and repair after the antennas
+# global_route_final.tcl  Last global route after the antenna repair
 # ============================================================================
 
 source flow/config.tcl
@@ -10,13 +10,10 @@ read_db [file join $build_dir 6_1_grt_antenna.odb]
 set block [ord::get_db_block]
 read_flow_constraints
 set_flow_parasitics
-set_dont_use $dont_use_cells
-set_dont_use $repair_dont_use
 
 set report_dir [file join $build_dir reports]
 file mkdir $report_dir
 
-set_placement_padding -global -left 1 -right 1
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -25,30 +22,19 @@ foreach {layer adjustment} $layer_adjustments {
 # ----------------------------------------------------------------------------
 # Route with the antenna diodes in place
 # ----------------------------------------------------------------------------
-# Antennas that the diodes do not cover are left to the repair after
-# detailed routing.
+# The route weighs each layer's resistance. On the antenna database of R26
+# it read setup -0.21 ns where the plain route read -1.10 ns. A repair on
+# incremental routes after it made things worse: -4.95 ns at its
+# incremental end and -2.03 ns on a route from scratch after that, so the
+# slack left here goes to the repairs after detailed routing. Antennas that
+# the diodes do not cover are left to the repair after detailed routing.
 if {[catch {
-  global_route -congestion_iterations 50 -verbose \
+  global_route -congestion_iterations 50 -resistance_aware -verbose \
     -congestion_report_file [file join $report_dir 6_route_congestion_final.rpt]
 } message]} {
   write_db [file join $build_dir 6_1_grt_failed.odb]
   error "global route after the antenna repair: $message"
 }
-
-# ----------------------------------------------------------------------------
-# Last repair
-# ----------------------------------------------------------------------------
-# Slew, capacitance and setup on these routes, as after the tree, with the
-# same 0.3 ns in hand. In the trial of R26 this took 205 and 13 buffers and
-# left setup at +0.07 ns.
-estimate_parasitics -global_routing
-utl::report [format "global route: setup %.3f ns on the final routes, repairing again" [sta::worst_slack -max]]
-global_route -start_incremental
-repair_design_every_mode -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 10000 -verbose
-detailed_placement
-global_route -end_incremental -congestion_report_file [file join $report_dir 6_route_congestion_repair2.rpt]
-check_placement -verbose
 
 estimate_parasitics -global_routing
 set setup_slack [sta::worst_slack -max]

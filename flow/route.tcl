@@ -137,12 +137,13 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-# New cells need guides, and their nets a fresh antenna repair.
+# New cells need guides, and their nets a fresh antenna repair. The guides
+# weigh each layer's resistance, as the global route's last session does.
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 50 \
+global_route -congestion_iterations 50 -resistance_aware \
   -congestion_report_file [file join $report_dir 6_route_congestion.rpt]
 repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
 check_placement -verbose
