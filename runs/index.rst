@@ -116,6 +116,7 @@ R26   trial, last repair in a new session      grt        +0.07   --      -0.19 
 R26   start 8 at afb5422, placement            placement  -2.04   -163.9  --      --        --     2,458,046 (60%)  r26_release_1_5_layout.rst
 R26   start 8, clock tree                      cts        +0.17   0       -0.12   --        --     2,655,584 (65%)  r26_release_1_5_layout.rst
 R26   start 8, global route, last repair       grt        -3.06   -178.4  -0.19   0         --     2,703,295 (66%)  r26_release_1_5_layout.rst
+R26   start 9, resistance-aware last route     grt        -0.21   -2.38   0.00    0         --     2,697,210 (66%)  r26_release_1_5_layout.rst
 ====  =======================================  =========  ======  ======  ======  ========  =====  ===============  =============================
 
 Placement slack is with ideal clocks; its worst paths are the ring outputs,
@@ -196,4 +197,5 @@ layout of 1.5 eight times in one build folder (record, table 3.1). The
 trial row is a new session on the database of a scratch copy of start 3's
 script after its antenna repair (WNS and hold after its last repair). The
 start 8 rows are the flow's own reports; its global route stopped at the
-gate for detailed routing.
+gate for detailed routing. Start 9 ran the last session of 76c1a89 by hand
+on start 8's antenna database.

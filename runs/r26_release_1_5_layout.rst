@@ -191,10 +191,12 @@ Start  Stopped at                Seen                                           
        detailed routing          transmitter's idle count: its two-pin nets 0.5 mm apart were    first channel, at 70%
                                  routed over about 1.6 mm, after the caps had pushed the         (afb5422)
                                  channels' cells into the east side of the core
-8      global route, gate for    the post-antenna route read -1.10 ns; after the last repair     not found in this run
-       detailed routing          and the incremental reroute of its nets, -3.06 ns and TNS
+8      global route, gate for    the post-antenna route read -1.10 ns; after the last repair     resistance-aware last route
+       detailed routing          and the incremental reroute of its nets, -3.06 ns and TNS       without repair (76c1a89)
                                  -178.4 ns: a buf_2 of the placement repair drove 0.71 pF and
                                  an inv_1 0.34 pF on that path
+9      (detailed route running)  last session of 76c1a89 on start 8's antenna database:          --
+                                 setup -0.21 ns, hold 0.00 ns, TNS -2.38 ns, 0 overflow
 =====  ========================  ==============================================================  ===============================
 
 A trial of start 3's script at 6 threads, in a scratch copy, went through
@@ -222,19 +224,50 @@ nets the incremental route took round again. Every global route of this
 release reads setup 3 to 7 ns worse on a route than on the incremental
 routes that repair saw, and the repair's own nets come out longest.
 
-A trial of start 8's last session on its own antenna database, at 4
-threads in a scratch folder, added one more route from scratch after the
-repair's incremental end: -3.06 ns after the incremental end, -1.29 ns on
-the fresh route. A fresh route gives back most of what the incremental end
-loses, but not what the repair gained.
+Trials of start 8's last session on its own antenna database, each a new
+session in a scratch folder at 3 or 4 threads, gave table 3.2. A copy of
+the flow with both east channels capped at 75% instead, run beside start 8
+at 8 threads, read -1.53 ns on the fresh route of its last session and was
+stopped.
 
-The layout of release 1.5 has not finished in R26. What the next start
-has to settle is the global route's last repair: repair is judged on
-incremental routes, and the incremental end reroutes the repaired nets
-long. A repair judged on a fresh route and followed by another fresh
-route, repeated until setup holds, is the next thing to try; a closer look
-at why the repaired nets detour (the east side of the core between the
-retry stores carried the worst of them) comes with it.
+Table 3.2 The last session of the global route on start 8's antenna database
+
+==========================================================  ===========  ============
+Last session                                                Setup (ns)   TNS (ns)
+==========================================================  ===========  ============
+route from scratch, as start 8                              -1.10        --
+the same, repair on incremental routes, incremental end      -3.06        -178.4
+the same, then one more route from scratch                  -1.29        --
+route from scratch, top 20% of critical nets first          -1.38        -33.0
+route from scratch, resistance-aware                        -0.21        -2.38
+resistance-aware, repair, incremental end                    -4.95        --
+the same, then one more resistance-aware route              -2.03        -117.5
+==========================================================  ===========  ============
+
+Every repair on incremental routes made the routes after it worse, and the
+resistance-aware route alone came within the gate for detailed routing.
+From 76c1a89 the last session routes resistance-aware and repairs nothing,
+leaving the slack to the repairs after detailed routing, and the route
+stage's guides are resistance-aware too. The global route is two make
+steps with stamps of their own, so that a change to the last session does
+not rerun the first.
+
+Start 9 took start 8's antenna database (the first step of the global
+route is unchanged since 855a0b7) and ran the last session of 76c1a89 by
+hand, with the Makefile's command line at 8 threads, because the split of
+the stage into two stamped steps gave the first a new stamp that would
+have rerun it. Its log:
+
+.. code-block:: text
+
+   [INFO GRT-0018] Total wirelength: 9279741 um
+   worst slack max -0.21
+   worst slack min 0.00
+   tns max -2.38
+   Design area 2697210 um^2 66% utilization.
+
+The detailed route started from it the same way. Figures beyond this point
+are not part of this record.
 
 4 Sign-off
 ==========

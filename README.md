@@ -29,7 +29,9 @@ design, bench 18 of 18, coverage, mutants 2 of 2 with the survivors 2, 5
 and 102), and so do the
 late-response, late-epoch and echo-restart steps at 12 trackers (`make
 late-responses-12`). The layout of 1.5 is run R26 (record
-`runs/r26_release_1_5_layout.rst`); the state of its starts is given there.
+`runs/r26_release_1_5_layout.rst`): its global route now ends within the
+gate for detailed routing (setup -0.21 ns, resistance-aware, 76c1a89), and
+no start has yet reached the GDS or the sign-off command.
 
 What changes in 1.5 (design review P29 to P31; specification, sections
 2.4, 3.3 and 3.4; chip interface, sections 6, 7 and 9):
