@@ -275,9 +275,9 @@ or kit folder (R17: 2.6 s with `xvfb-run` hidden).
 folder. Each stage is redone when the content of its inputs changes, not
 their dates. From an empty build folder the flow to GDS took about 130
 minutes at 8 threads a stage for release 1.4 (R23 record, section 3; the
-closure stage took 1,366 s). A fresh clone of commit c84029a ran `.ci/run`
-(which calls `make ci`) with an empty HOME and passed in 1,801 s (beside
-other runs).
+closure stage took 1,366 s). A fresh clone of commit 6299ece ran `.ci/run`
+(which calls `make ci`) with an empty HOME and passed in 4,963 s (beside
+two layout runs).
 
 ## Repository
 
