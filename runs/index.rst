@@ -117,6 +117,7 @@ R26   start 8 at afb5422, placement            placement  -2.04   -163.9  --    
 R26   start 8, clock tree                      cts        +0.17   0       -0.12   --        --     2,655,584 (65%)  r26_release_1_5_layout.rst
 R26   start 8, global route, last repair       grt        -3.06   -178.4  -0.19   0         --     2,703,295 (66%)  r26_release_1_5_layout.rst
 R26   start 9, resistance-aware last route     grt        -0.21   -2.38   0.00    0         --     2,697,210 (66%)  r26_release_1_5_layout.rst
+R26   start 9, detailed route                  route      +0.49   0       -0.02   --        0      2,704,554 (66%)  r26_release_1_5_layout.rst
 ====  =======================================  =========  ======  ======  ======  ========  =====  ===============  =============================
 
 Placement slack is with ideal clocks; its worst paths are the ring outputs,
@@ -197,5 +198,6 @@ layout of 1.5 eight times in one build folder (record, table 3.1). The
 trial row is a new session on the database of a scratch copy of start 3's
 script after its antenna repair (WNS and hold after its last repair). The
 start 8 rows are the flow's own reports; its global route stopped at the
-gate for detailed routing. Start 9 ran the last session of 76c1a89 by hand
-on start 8's antenna database.
+gate for detailed routing. Start 9 ran the last session of 76c1a89 and
+then the route stage by hand on start 8's antenna database; the ECO stage
+and the rest did not run in R26.

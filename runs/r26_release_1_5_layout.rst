@@ -195,8 +195,9 @@ Start  Stopped at                Seen                                           
        detailed routing          and the incremental reroute of its nets, -3.06 ns and TNS       without repair (76c1a89)
                                  -178.4 ns: a buf_2 of the placement repair drove 0.71 pF and
                                  an inv_1 0.34 pF on that path
-9      (detailed route running)  last session of 76c1a89 on start 8's antenna database:          --
-                                 setup -0.21 ns, hold 0.00 ns, TNS -2.38 ns, 0 overflow
+9      detailed route done;      last session of 76c1a89 on start 8's antenna database:          --
+       ECO not run in R26        setup -0.21 ns, hold 0.00 ns, TNS -2.38 ns, 0 overflow; route
+                                 stage 0 violations, 0 antennas, setup +0.49 ns, hold -0.02 ns
 =====  ========================  ==============================================================  ===============================
 
 A trial of start 3's script at 6 threads, in a scratch copy, went through
@@ -266,8 +267,25 @@ have rerun it. Its log:
    tns max -2.38
    Design area 2697210 um^2 66% utilization.
 
-The detailed route started from it the same way. Figures beyond this point
-are not part of this record.
+The route stage (flow/route.tcl of 76c1a89) then ran by hand the same way
+on that database, in 69 minutes at 8 threads. Its detailed route went from
+29,407 violations in the first pass to 0; the antenna check found 52
+violations, which the repair brought to 0, and the reroute of the diodes'
+nets ended with 0 violations again. On the flow's extraction:
+
+.. code-block:: text
+
+   route: 0 violations after detailed routing, 0 antenna violations
+   worst slack max 0.49
+   worst slack min -0.02
+   tns max 0.00
+   tns min -0.03
+   Design area 2704554 um^2 66% utilization.
+
+The ECO, closure and finish stages, the GDS and the sign-off command have
+not run on it. The build folder's stamps do not cover starts 9's two
+steps, so the next ``make`` reruns the global route from its first step;
+at 8 threads it is deterministic and gives the same databases.
 
 4 Sign-off
 ==========
