@@ -283,7 +283,7 @@ nets ended with 0 violations again. On the flow's extraction:
    Design area 2704554 um^2 66% utilization.
 
 The ECO, closure and finish stages, the GDS and the sign-off command have
-not run on it. The build folder's stamps do not cover starts 9's two
+not run on it. The build folder's stamps do not cover start 9's two
 steps, so the next ``make`` reruns the global route from its first step;
 at 8 threads it is deterministic and gives the same databases.
 
