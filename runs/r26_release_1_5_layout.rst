@@ -200,8 +200,8 @@ Start  Stopped at                Seen                                           
                                  stage 0 violations, 0 antennas, setup +0.49 ns, hold -0.02 ns
 =====  ========================  ==============================================================  ===============================
 
-A trial of start 3's script at 6 threads, in a scratch copy, went through
-the hold repair but left setup at -7.31 ns after the antenna repair: its
+A trial of the global-route script of 92aadf9 on start 3's tree database,
+at 6 threads in a scratch copy, went through the hold repair but left setup at -7.31 ns after the antenna repair: its
 reroutes had taken a nor3_1's net (four loads, one of them in the south-east
 pin channel) round retry store 1, 0.38 pF. A new session on that database,
 with a fresh route and a last electrical and setup repair, added 205 and 13
@@ -210,9 +210,10 @@ of start 7.
 
 The density caps took the top of the north arm, the hot spot of R24, from
 the most used part of the core to one of the least used in the congestion
-estimate of the placement, which has no overflow. In the east pin channel of
-the first stream buffer, cells, 398 antenna guards, 172 tie cells and
-repair buffers had filled 89% of the sites with padding before the caps.
+estimate of the placement, which has no overflow. At the east end of the
+first stream buffer's pin channel (x 2,000 to 2,374 um), cells, 398
+antenna guards, 172 tie cells and repair buffers had filled 89% of the
+sites with padding in that trial.
 
 Start 8 ran from the placement with the caps of afb5422: placement
 setup -2.04 ns (TNS -163.9 ns), 2,458,046 um2 (60%); tree +0.17 ns, hold
