@@ -199,5 +199,6 @@ trial row is a new session on the database of a scratch copy of start 3's
 script after its antenna repair (WNS and hold after its last repair). The
 start 8 rows are the flow's own reports; its global route stopped at the
 gate for detailed routing. Start 9 ran the last session of 76c1a89 and
-then the route stage by hand on start 8's antenna database; the ECO stage
-and the rest did not run in R26.
+then the route stage by hand on start 8's antenna database; the ECO stage,
+run the same way, read setup -9.84 ns before its repair and stopped with an
+error, and the rest did not run in R26.

@@ -195,9 +195,11 @@ Start  Stopped at                Seen                                           
        detailed routing          and the incremental reroute of its nets, -3.06 ns and TNS       without repair (76c1a89)
                                  -178.4 ns: a buf_2 of the placement repair drove 0.71 pF and
                                  an inv_1 0.34 pF on that path
-9      detailed route done;      last session of 76c1a89 on start 8's antenna database:          --
-       ECO not run in R26        setup -0.21 ns, hold 0.00 ns, TNS -2.38 ns, 0 overflow; route
-                                 stage 0 violations, 0 antennas, setup +0.49 ns, hold -0.02 ns
+9      ECO stage, by hand        last session of 76c1a89 on start 8's antenna database:          --
+                                 setup -0.21 ns, hold 0.00 ns, TNS -2.38 ns, 0 overflow; route
+                                 stage 0 violations, 0 antennas, setup +0.49 ns by its report;
+                                 the ECO read -9.84 ns and stopped on ``invalid command name
+                                 "NULL"``
 =====  ========================  ==============================================================  ===============================
 
 A trial of the global-route script of 92aadf9 on start 3's tree database,
@@ -283,8 +285,23 @@ nets ended with 0 violations again. On the flow's extraction:
    tns min -0.03
    Design area 2704554 um^2 66% utilization.
 
-The ECO, closure and finish stages, the GDS and the sign-off command have
-not run on it. The build folder's stamps do not cover start 9's two
+The ECO stage (flow/eco.tcl), run by hand on that database, read setup
+-9.84 ns, hold -0.05 ns and 389 slew, capacitance and fanout violations in
+the core before its repair, far from the route stage's own +0.49 ns; the
+cause of the difference was not examined. Its repair left setup violations
+(RSZ-0062), and the stage stopped after its hold repair with ``invalid
+command name "NULL"`` in its reroute block (eco.tcl, line 582), without a
+database:
+
+.. code-block:: text
+
+   eco: before, setup -9.839 ns, hold -0.047 ns, 389 slew, capacitance and fanout violations in the core
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   Error: eco.tcl, 582 invalid command name "NULL"
+
+The closure and finish stages, the GDS and the sign-off command have not
+run. The build folder's stamps do not cover start 9's two
 steps, so the next ``make`` reruns the global route from its first step;
 at 8 threads it is deterministic and gives the same databases.
 

@@ -31,10 +31,11 @@ late-response, late-epoch and echo-restart steps at 12 trackers (`make
 late-responses-12`). The layout of 1.5 is run R26 (record
 `runs/r26_release_1_5_layout.rst`): its global route now ends within the
 gate for detailed routing (setup -0.21 ns, resistance-aware, 76c1a89), and
-its detailed route, run stage by stage by hand, ended with 0 violations, 0
-antenna violations and setup +0.49 ns on the flow's extraction. The ECO,
-closure and finish stages, the GDS and the sign-off command have not run on
-it.
+its detailed route, run stage by stage by hand, ended with 0 violations
+and 0 antenna violations (setup +0.49 ns by the route stage's report). The
+ECO stage read setup -9.84 ns and 389 electrical violations on that
+database and stopped with an error in its reroute block, so the closure
+and finish stages, the GDS and the sign-off command have not run.
 
 What changes in 1.5 (design review P29 to P31; specification, sections
 2.4, 3.3 and 3.4; chip interface, sections 6, 7 and 9):
