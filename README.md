@@ -26,9 +26,8 @@ faults of the check (`tool:` rows below). Its verdict:
 
 On 1.5 the sign-off command's pre-layout checks pass at d9290a2 (lock,
 design, bench 18 of 18, coverage, mutants 2 of 2 with the survivors 2, 5
-and 102), and so do the
-late-response, late-epoch and echo-restart steps at 12 trackers (`make
-late-responses-12`). The layout of 1.5 is run R26 (record
+and 102), and so do the late-response, late-epoch and echo-restart steps at
+12 trackers (`make late-responses-12`). The layout of 1.5 is run R26 (record
 `runs/r26_release_1_5_layout.rst`): its global route now ends within the
 gate for detailed routing (setup -0.21 ns, resistance-aware, 76c1a89), and
 its detailed route, run stage by stage by hand, ended with 0 violations
